@@ -1,0 +1,23 @@
+# ----------------------------------------------------------------------------
+# Makefile : Sueca-TSU build, checks and hand-off views
+# ----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD       ?= build
+THREADS     ?= 4
+
+export BUILD THREADS
+
+# ----------------------------------------------------------------------------
+# Stage fragments
+# ----------------------------------------------------------------------------
+
+-include tools/tools.mk
+-include $(sort $(wildcard mk/*.mk))
+
+help:
+	@echo "targets: ci model synth floorplan place route signoff views picture"
+
+.PHONY: help
