@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// sueca_pkg.sv : shared sizes and record types
+// sueca_pkg.sv : common sizes and record types
 // ----------------------------------------------------------------------------
 
 package sueca_pkg;
