@@ -1,0 +1,1057 @@
+// ----------------------------------------------------------------------------
+// tsu_addr_bank.sv : address table bank with chain walk and sweeper
+// ----------------------------------------------------------------------------
+
+module tsu_addr_bank
+  import sueca_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  test_en,
+
+  input  logic                  req_valid,
+  input  logic [INDEX_W-1:0]    req_index,
+  input  logic [TAG_W-1:0]      req_tag,
+  input  logic                  req_is_write,
+  input  logic [TASK_W-1:0]     req_task_id,
+  input  logic [GEN_W-1:0]      req_task_gen,
+  output logic                  req_ready,
+
+  output logic                  rec_valid,
+  output link_rec_t             rec,
+  input  logic                  rec_ready,
+
+  input  logic [NUM_TASKS-1:0]  task_active,
+  input  logic [TASK_W-1:0]     alloc_ptr,
+  input  logic [GEN_W-1:0]      alloc_epoch,
+
+  output logic                  init_done
+);
+
+  // --------------------------------------------------------------------------
+  // Word layout
+  // --------------------------------------------------------------------------
+
+  localparam int REF_W    = TASK_W + GEN_W;
+  localparam int PTR_W    = OVF_W + 1;
+  localparam int E_VALID  = 63;
+  localparam int E_TAG    = 36;
+  localparam int E_WRV    = 35;
+  localparam int E_WR     = 16;
+  localparam int E_RD     = 8;
+  localparam int E_CHAIN  = 0;
+  localparam int N_REF    = 45;
+  localparam int N_NEXT   = 37;
+
+  localparam int REC_DEPTH   = 4;
+  localparam int SWEEP_SHARE = 16;
+  localparam int CREDIT_MIN  = -64;
+  localparam int FREE_LOW    = 4;
+  localparam int FREE_LAUNCH = 2;
+
+  typedef enum logic [3:0] {
+    S_INIT,
+    S_IDLE,
+    S_CMP,
+    S_NEW,
+    S_NODE,
+    S_TAKE_ISSUE,
+    S_TAKE_DATA,
+    S_SW_CAP_ENT,
+    S_SW_ENT,
+    S_SW_RD_ENT,
+    S_SW_CAP_NODE,
+    S_SW_NODE,
+    S_SW_RD_NODE,
+    S_SW_ENT_DONE,
+    S_SW_FIN
+  } state_t;
+
+  state_t state_q;
+  state_t state_d;
+
+  // --------------------------------------------------------------------------
+  // Macro
+  // --------------------------------------------------------------------------
+
+  logic        mem_ce;
+  logic        mem_we;
+  logic [7:0]  mem_addr;
+  logic [63:0] mem_wdata;
+  logic [63:0] mem_rdata;
+
+  tsu_sram_256x64 u_sram (
+    .clk   (clk),
+    .ce    (mem_ce),
+    .we    (mem_we),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .rdata (mem_rdata)
+  );
+
+  // --------------------------------------------------------------------------
+  // Overflow free map
+  // --------------------------------------------------------------------------
+
+  logic [127:0]     free_map_q;
+  logic [7:0]       free_count_q;
+  logic [OVF_W-1:0] first_free;
+  logic             take_word;
+  logic             free_word;
+  logic [OVF_W-1:0] free_idx;
+
+  // The two lowest free words are found a cycle ahead, so an allocation
+  // only compares against the word taken in the cycle before.
+  logic [OVF_W-1:0] lowest_free;
+  logic [OVF_W-1:0] second_free;
+  logic [OVF_W-1:0] lowest_free_q;
+  logic [OVF_W-1:0] second_free_q;
+  logic [OVF_W-1:0] taken_q;
+  logic             took_q;
+
+  logic [127:0] other_free;
+
+  always_comb begin
+    lowest_free = '0;
+    for (int i = 127; i >= 0; i--) begin
+      if (free_map_q[i]) begin
+        lowest_free = OVF_W'(i);
+      end
+    end
+  end
+
+  assign other_free = free_map_q & ~(128'd1 << lowest_free);
+
+  always_comb begin
+    second_free = '0;
+    for (int i = 127; i >= 0; i--) begin
+      if (other_free[i]) begin
+        second_free = OVF_W'(i);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lowest_free_q <= lowest_free;
+    second_free_q <= second_free;
+    taken_q       <= first_free;
+    took_q        <= take_word;
+  end
+
+  assign first_free = (took_q && taken_q == lowest_free_q) ? second_free_q : lowest_free_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_map_q   <= '1;
+      free_count_q <= 8'd128;
+    end
+    else begin
+      if (take_word) begin
+        free_map_q[first_free] <= 1'b0;
+      end
+      if (free_word) begin
+        free_map_q[free_idx] <= 1'b1;
+      end
+      free_count_q <= free_count_q - 8'(take_word) + 8'(free_word);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Record queue
+  // --------------------------------------------------------------------------
+
+  link_rec_t  rec_slot_q [REC_DEPTH];
+  logic [1:0] rec_wr_q;
+  logic [1:0] rec_rd_q;
+  logic [2:0] rec_count_q;
+  logic       rec_push;
+  link_rec_t  rec_d;
+  logic       rec_pop;
+  logic       rec_room;
+  logic       rec_room2;
+
+  for (genvar s = 0; s < REC_DEPTH; s++) begin : gen_rec
+    logic      rec_gclk;
+    link_rec_t rec_r;
+
+    tsu_clock_gate u_gate (
+      .clk     (clk),
+      .enable  (rec_push && rec_wr_q == 2'(s)),
+      .test_en (test_en),
+      .gclk    (rec_gclk)
+    );
+
+    always_ff @(posedge rec_gclk) begin
+      rec_r <= rec_d;
+    end
+
+    assign rec_slot_q[s] = rec_r;
+  end
+
+  assign rec_valid = rec_count_q != 3'd0;
+  assign rec       = rec_slot_q[rec_rd_q];
+  assign rec_pop   = rec_valid && rec_ready;
+  assign rec_room  = rec_count_q < 3'(REC_DEPTH);
+  assign rec_room2 = rec_count_q < 3'(REC_DEPTH - 1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rec_wr_q    <= '0;
+      rec_rd_q    <= '0;
+      rec_count_q <= '0;
+    end
+    else begin
+      rec_wr_q    <= rec_wr_q + 2'(rec_push);
+      rec_rd_q    <= rec_rd_q + 2'(rec_pop);
+      rec_count_q <= rec_count_q + 3'(rec_push) - 3'(rec_pop);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Lookup registers
+  // --------------------------------------------------------------------------
+
+  logic [INDEX_W-1:0] lk_index;
+  logic [TAG_W-1:0]   lk_tag;
+  logic               lk_is_write;
+  logic [TASK_W-1:0]  lk_id;
+  logic [GEN_W-1:0]   lk_gen;
+  logic               launch;
+  logic               lk_gclk;
+
+  tsu_clock_gate u_lookup_gate (
+    .clk     (clk),
+    .enable  (launch),
+    .test_en (test_en),
+    .gclk    (lk_gclk)
+  );
+
+  always_ff @(posedge lk_gclk) begin
+    lk_index    <= req_index;
+    lk_tag      <= req_tag;
+    lk_is_write <= req_is_write;
+    lk_id       <= req_task_id;
+    lk_gen      <= req_task_gen;
+  end
+
+  // address of the word whose data the lookup reads next
+  logic             look_en;
+  logic [PTR_W-1:0] look_d;
+  logic [PTR_W-1:0] look_q;
+  logic             look_gclk;
+
+  tsu_clock_gate u_look_gate (
+    .clk     (clk),
+    .enable  (look_en),
+    .test_en (test_en),
+    .gclk    (look_gclk)
+  );
+
+  always_ff @(posedge look_gclk) begin
+    look_q <= look_d;
+  end
+
+  // invalid home word met on the way down the chain
+  logic             home_en;
+  logic             home_free_d;
+  logic [PTR_W-1:0] home_chain_d;
+  logic             home_free_q;
+  logic [PTR_W-1:0] home_chain_q;
+  logic             home_gclk;
+
+  tsu_clock_gate u_home_gate (
+    .clk     (clk),
+    .enable  (home_en),
+    .test_en (test_en),
+    .gclk    (home_gclk)
+  );
+
+  always_ff @(posedge home_gclk) begin
+    home_free_q  <= home_free_d;
+    home_chain_q <= home_chain_d;
+  end
+
+  // reader node to write and its successor
+  logic             node_en;
+  logic [OVF_W-1:0] node_idx_q;
+  logic [PTR_W-1:0] node_next_d;
+  logic [PTR_W-1:0] node_next_q;
+  logic             node_gclk;
+
+  tsu_clock_gate u_node_gate (
+    .clk     (clk),
+    .enable  (node_en),
+    .test_en (test_en),
+    .gclk    (node_gclk)
+  );
+
+  always_ff @(posedge node_gclk) begin
+    node_idx_q  <= first_free;
+    node_next_q <= node_next_d;
+  end
+
+  logic             new_en;
+  logic [OVF_W-1:0] new_idx_q;
+
+  always_ff @(posedge clk) begin
+    if (new_en) begin
+      new_idx_q <= first_free;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Sweeper registers
+  // --------------------------------------------------------------------------
+
+  logic [INDEX_W-1:0] sw_index_q;
+  logic signed [7:0]  sw_credit_q;
+  logic               sw_forced_q;
+  logic               low_turn_q;
+  logic               sw_done;
+  logic               sw_start;
+  logic               sw_force;
+
+  // last sweeper read address
+  logic             sw_addr_en;
+  logic [PTR_W-1:0] sw_addr_d;
+  logic [PTR_W-1:0] sw_addr_q;
+  logic             sw_addr_gclk;
+
+  tsu_clock_gate u_sw_addr_gate (
+    .clk     (clk),
+    .enable  (sw_addr_en),
+    .test_en (test_en),
+    .gclk    (sw_addr_gclk)
+  );
+
+  always_ff @(posedge sw_addr_gclk) begin
+    sw_addr_q <= sw_addr_d;
+  end
+
+  // captured word and the liveness of its reference
+  logic        cur_en;
+  logic [63:0] cur_q;
+  logic        cur_live_q;
+  logic        cur_gclk;
+  logic        cap_live;
+
+  tsu_clock_gate u_cur_gate (
+    .clk     (clk),
+    .enable  (cur_en),
+    .test_en (test_en),
+    .gclk    (cur_gclk)
+  );
+
+  always_ff @(posedge cur_gclk) begin
+    cur_q      <= mem_rdata;
+    cur_live_q <= cap_live;
+  end
+
+  // entry being cleaned
+  logic             ent_en;
+  logic [63:0]      ent_d;
+  logic [PTR_W-1:0] ent_addr_d;
+  logic [63:0]      ent_q;
+  logic [PTR_W-1:0] ent_addr_q;
+  logic             ent_gclk;
+
+  tsu_clock_gate u_ent_gate (
+    .clk     (clk),
+    .enable  (ent_en),
+    .test_en (test_en),
+    .gclk    (ent_gclk)
+  );
+
+  always_ff @(posedge ent_gclk) begin
+    ent_q      <= ent_d;
+    ent_addr_q <= ent_addr_d;
+  end
+
+  // chain predecessor of that entry
+  logic             prv_en;
+  logic [63:0]      prv_d;
+  logic [PTR_W-1:0] prv_addr_d;
+  logic [63:0]      prv_q;
+  logic [PTR_W-1:0] prv_addr_q;
+  logic             prv_gclk;
+
+  tsu_clock_gate u_prv_gate (
+    .clk     (clk),
+    .enable  (prv_en),
+    .test_en (test_en),
+    .gclk    (prv_gclk)
+  );
+
+  always_ff @(posedge prv_gclk) begin
+    prv_q      <= prv_d;
+    prv_addr_q <= prv_addr_d;
+  end
+
+  // last live reader node of that entry
+  logic             nod_en;
+  logic [63:0]      nod_d;
+  logic [PTR_W-1:0] nod_addr_d;
+  logic [63:0]      nod_q;
+  logic [PTR_W-1:0] nod_addr_q;
+  logic             nod_gclk;
+
+  tsu_clock_gate u_nod_gate (
+    .clk     (clk),
+    .enable  (nod_en),
+    .test_en (test_en),
+    .gclk    (nod_gclk)
+  );
+
+  always_ff @(posedge nod_gclk) begin
+    nod_q      <= nod_d;
+    nod_addr_q <= nod_addr_d;
+  end
+
+  logic ent_dirty_q;
+  logic ent_dirty_d;
+  logic prv_dirty_q;
+  logic prv_dirty_d;
+  logic prv_valid_q;
+  logic prv_valid_d;
+  logic nod_dirty_q;
+  logic nod_dirty_d;
+  logic nod_valid_q;
+  logic nod_valid_d;
+
+  // --------------------------------------------------------------------------
+  // Reference liveness
+  // --------------------------------------------------------------------------
+
+  // A reference is live while its task has not started its walk and the
+  // generation is the one the identifier holds now.
+  logic [REF_W-1:0]  cap_ref;
+  logic [TASK_W-1:0] cap_id;
+  logic [GEN_W-1:0]  cap_gen;
+  logic [GEN_W-1:0]  cap_cur_gen;
+
+  assign cap_ref     = (state_q == S_SW_CAP_NODE) ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_WR +: REF_W];
+  assign cap_id      = cap_ref[REF_W-1:GEN_W];
+  assign cap_gen     = cap_ref[GEN_W-1:0];
+  assign cap_cur_gen = (cap_id < alloc_ptr) ? alloc_epoch : alloc_epoch - 1'b1;
+  assign cap_live    = task_active[cap_id] && cap_gen == cap_cur_gen && (state_q == S_SW_CAP_NODE || mem_rdata[E_WRV]);
+
+  // --------------------------------------------------------------------------
+  // Arbitration
+  // --------------------------------------------------------------------------
+
+  logic sw_state;
+  logic sw_clean;
+  logic can_launch;
+
+  assign sw_state   = state_q inside {S_SW_CAP_ENT, S_SW_ENT, S_SW_RD_ENT, S_SW_CAP_NODE,
+                                      S_SW_NODE, S_SW_RD_NODE, S_SW_ENT_DONE, S_SW_FIN};
+  assign sw_clean   = !ent_dirty_q && !prv_dirty_q && !nod_dirty_q;
+  assign sw_force   = sw_credit_q >= 0 || (free_count_q < 8'(FREE_LOW) && low_turn_q);
+  assign can_launch = req_valid && !sw_force && free_count_q >= 8'(FREE_LAUNCH);
+
+  // A sweep visit in idle time gives way to a lookup while it holds no
+  // unwritten change, and restarts from the same home entry later.
+  assign launch    = can_launch && (state_q == S_IDLE || (sw_state && !sw_forced_q && sw_clean));
+  assign req_ready = launch;
+  assign sw_start  = state_q == S_IDLE && !launch;
+
+  logic              sw_busy;
+  logic signed [9:0] sw_credit_next;
+
+  assign sw_busy        = !launch && (sw_start || sw_state);
+  assign sw_credit_next = 10'(sw_credit_q) + 10'sd1 - 10'(SWEEP_SHARE);
+
+  // --------------------------------------------------------------------------
+  // Lookup compare
+  // --------------------------------------------------------------------------
+
+  logic hit;
+  logic chain_more;
+  logic at_home;
+  logic create_home;
+  logic terminal;
+
+  assign hit         = mem_rdata[E_VALID] && mem_rdata[E_TAG +: TAG_W] == lk_tag;
+  assign chain_more  = mem_rdata[E_CHAIN + OVF_W];
+  assign at_home     = !look_q[OVF_W];
+  assign create_home = at_home ? !mem_rdata[E_VALID] : home_free_q;
+  assign terminal    = hit || !chain_more;
+
+  // new entry fields
+  logic [REF_W:0]   self_writer;
+  logic [PTR_W-1:0] self_reader;
+  logic [63:0]      fresh_entry;
+
+  assign self_writer = {1'b1, lk_id, lk_gen};
+  assign self_reader = {1'b1, first_free};
+  assign fresh_entry = {1'b1, lk_tag, lk_is_write ? self_writer : (REF_W+1)'(0), lk_is_write ? PTR_W'(0) : self_reader, PTR_W'(0)};
+
+  // --------------------------------------------------------------------------
+  // Sweeper decisions
+  // --------------------------------------------------------------------------
+
+  logic [63:0]      eff;
+  logic [PTR_W-1:0] eff_addr;
+  logic             eff_dirty;
+  logic             eff_live;
+  logic [63:0]      home_word;
+  logic             home_dirty;
+  logic [63:0]      cleaned;
+
+  assign cleaned = {cur_q[63:E_WRV+1], cur_live_q, cur_q[E_WRV-1:0]};
+
+  assign eff       = (state_q == S_SW_ENT) ? cleaned : ent_q;
+  assign eff_addr  = (state_q == S_SW_ENT) ? sw_addr_q : ent_addr_q;
+  assign eff_dirty = (state_q == S_SW_ENT) ? (cur_q[E_WRV] && !cur_live_q) : ent_dirty_q;
+  assign eff_live  = eff[E_WRV] || eff[E_RD + OVF_W];
+
+  assign home_word  = eff_live ? eff : {56'd0, eff[E_CHAIN +: PTR_W]};
+  assign home_dirty = eff_dirty || (!eff_live && eff[E_VALID]);
+
+  // --------------------------------------------------------------------------
+  // Next state
+  // --------------------------------------------------------------------------
+
+  logic [INDEX_W-1:0] init_idx_q;
+
+  always_comb begin
+    state_d      = state_q;
+    mem_ce       = 1'b0;
+    mem_we       = 1'b0;
+    mem_addr     = '0;
+    mem_wdata    = '0;
+    rec_push     = 1'b0;
+    rec_d        = '0;
+    take_word    = 1'b0;
+    free_word    = 1'b0;
+    free_idx     = '0;
+    look_en      = 1'b0;
+    look_d       = look_q;
+    home_en      = 1'b0;
+    home_free_d  = 1'b0;
+    home_chain_d = '0;
+    node_en      = 1'b0;
+    node_next_d  = '0;
+    new_en       = 1'b0;
+    sw_addr_en   = 1'b0;
+    sw_addr_d    = sw_addr_q;
+    cur_en       = 1'b0;
+    ent_en       = 1'b0;
+    ent_d        = ent_q;
+    ent_addr_d   = ent_addr_q;
+    prv_en       = 1'b0;
+    prv_d        = prv_q;
+    prv_addr_d   = prv_addr_q;
+    nod_en       = 1'b0;
+    nod_d        = nod_q;
+    nod_addr_d   = nod_addr_q;
+    ent_dirty_d  = ent_dirty_q;
+    prv_dirty_d  = prv_dirty_q;
+    prv_valid_d  = prv_valid_q;
+    nod_dirty_d  = nod_dirty_q;
+    nod_valid_d  = nod_valid_q;
+    sw_done      = 1'b0;
+
+    rec_d.succ_id  = lk_id;
+    rec_d.succ_gen = lk_gen;
+
+    if (launch) begin
+      // home read of a new lookup
+      mem_ce       = 1'b1;
+      mem_addr     = {1'b0, req_index};
+      look_en      = 1'b1;
+      look_d       = {1'b0, req_index};
+      home_en      = 1'b1;
+      home_free_d  = 1'b0;
+      home_chain_d = '0;
+      ent_dirty_d  = 1'b0;
+      prv_dirty_d  = 1'b0;
+      prv_valid_d  = 1'b0;
+      nod_dirty_d  = 1'b0;
+      nod_valid_d  = 1'b0;
+      state_d      = S_CMP;
+    end
+    else begin
+      case (state_q)
+
+        // clear home entries
+        S_INIT: begin
+          mem_ce   = 1'b1;
+          mem_we   = 1'b1;
+          mem_addr = {1'b0, init_idx_q};
+          if (init_idx_q == INDEX_W'(127)) begin
+            state_d = S_IDLE;
+          end
+        end
+
+        // sweeper visit of the next home entry
+        S_IDLE: begin
+          if (sw_start) begin
+            mem_ce      = 1'b1;
+            mem_addr    = {1'b0, sw_index_q};
+            sw_addr_en  = 1'b1;
+            sw_addr_d   = {1'b0, sw_index_q};
+            ent_dirty_d = 1'b0;
+            prv_dirty_d = 1'b0;
+            prv_valid_d = 1'b0;
+            nod_dirty_d = 1'b0;
+            nod_valid_d = 1'b0;
+            state_d     = S_SW_CAP_ENT;
+          end
+        end
+
+        // read data against the tag, write back at once
+        S_CMP: begin
+          rec_d.pred_valid = 1'b0;
+          rec_d.last       = 1'b1;
+          if (terminal && !rec_room) begin
+            state_d = S_CMP;
+          end
+          else if (hit) begin
+            mem_ce    = 1'b1;
+            mem_we    = 1'b1;
+            mem_addr  = look_q;
+            mem_wdata = mem_rdata;
+            if (lk_is_write) begin
+              mem_wdata[E_WRV:E_WR]    = self_writer;
+              mem_wdata[E_RD +: PTR_W] = '0;
+              rec_push         = mem_rdata[E_WRV] || !mem_rdata[E_RD + OVF_W];
+              rec_d.pred_valid = mem_rdata[E_WRV];
+              rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
+              rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
+              rec_d.last       = !mem_rdata[E_RD + OVF_W];
+              state_d          = S_IDLE;
+
+              // The entry goes back with the last reader node, so the
+              // first node is read now instead.
+              if (mem_rdata[E_RD + OVF_W]) begin
+                ent_en     = 1'b1;
+                ent_d      = mem_wdata;
+                ent_addr_d = look_q;
+                look_en    = 1'b1;
+                look_d     = mem_rdata[E_RD +: PTR_W];
+                mem_we     = 1'b0;
+                mem_addr   = mem_rdata[E_RD +: PTR_W];
+                state_d    = S_TAKE_DATA;
+                if (!rec_room2) begin
+                  mem_ce  = 1'b0;
+                  state_d = S_TAKE_ISSUE;
+                end
+              end
+            end
+            else begin
+              mem_wdata[E_RD +: PTR_W] = self_reader;
+              take_word        = 1'b1;
+              node_en          = 1'b1;
+              node_next_d      = mem_rdata[E_RD +: PTR_W];
+              rec_push         = 1'b1;
+              rec_d.pred_valid = mem_rdata[E_WRV];
+              rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
+              rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
+              state_d          = S_NODE;
+            end
+          end
+          else if (chain_more) begin
+            mem_ce   = 1'b1;
+            mem_addr = {1'b1, mem_rdata[E_CHAIN +: OVF_W]};
+            look_en  = 1'b1;
+            look_d   = {1'b1, mem_rdata[E_CHAIN +: OVF_W]};
+            if (at_home) begin
+              home_en      = 1'b1;
+              home_free_d  = !mem_rdata[E_VALID];
+              home_chain_d = mem_rdata[E_CHAIN +: PTR_W];
+            end
+            state_d = S_CMP;
+          end
+          else if (create_home) begin
+            mem_ce    = 1'b1;
+            mem_we    = 1'b1;
+            mem_addr  = {1'b0, lk_index};
+            mem_wdata = fresh_entry;
+            if (!at_home) begin
+              mem_wdata[E_CHAIN +: PTR_W] = home_chain_q;
+            end
+            rec_push = 1'b1;
+            if (lk_is_write) begin
+              state_d = S_IDLE;
+            end
+            else begin
+              take_word = 1'b1;
+              node_en   = 1'b1;
+              state_d   = S_NODE;
+            end
+          end
+          else begin
+            mem_ce    = 1'b1;
+            mem_we    = 1'b1;
+            mem_addr  = look_q;
+            mem_wdata = mem_rdata;
+            mem_wdata[E_CHAIN +: PTR_W] = {1'b1, first_free};
+            take_word = 1'b1;
+            new_en    = 1'b1;
+            rec_push  = 1'b1;
+            state_d   = S_NEW;
+          end
+        end
+
+        // new overflow entry at the end of the chain
+        S_NEW: begin
+          mem_ce    = 1'b1;
+          mem_we    = 1'b1;
+          mem_addr  = {1'b1, new_idx_q};
+          mem_wdata = fresh_entry;
+          if (lk_is_write) begin
+            state_d = S_IDLE;
+          end
+          else begin
+            take_word = 1'b1;
+            node_en   = 1'b1;
+            state_d   = S_NODE;
+          end
+        end
+
+        // reader node
+        S_NODE: begin
+          mem_ce    = 1'b1;
+          mem_we    = 1'b1;
+          mem_addr  = {1'b1, node_idx_q};
+          mem_wdata = {lk_id, lk_gen, node_next_q, 37'd0};
+          state_d   = S_IDLE;
+        end
+
+        // writer takes the reader list
+        S_TAKE_ISSUE: begin
+          if (rec_room) begin
+            mem_ce   = 1'b1;
+            mem_addr = look_q;
+            state_d  = S_TAKE_DATA;
+          end
+        end
+
+        S_TAKE_DATA: begin
+          rec_push         = 1'b1;
+          rec_d.pred_valid = 1'b1;
+          rec_d.pred_id    = mem_rdata[N_REF + GEN_W +: TASK_W];
+          rec_d.pred_gen   = mem_rdata[N_REF +: GEN_W];
+          rec_d.last       = !mem_rdata[N_NEXT + OVF_W];
+          free_word        = 1'b1;
+          free_idx         = look_q[OVF_W-1:0];
+          look_en          = 1'b1;
+          look_d           = mem_rdata[N_NEXT +: PTR_W];
+          if (!mem_rdata[N_NEXT + OVF_W]) begin
+            mem_ce    = 1'b1;
+            mem_we    = 1'b1;
+            mem_addr  = ent_addr_q;
+            mem_wdata = ent_q;
+            state_d   = S_IDLE;
+          end
+          else if (rec_room2) begin
+            mem_ce   = 1'b1;
+            mem_addr = mem_rdata[N_NEXT +: PTR_W];
+            state_d  = S_TAKE_DATA;
+          end
+          else begin
+            state_d = S_TAKE_ISSUE;
+          end
+        end
+
+        // capture a word and the liveness of its reference
+        S_SW_CAP_ENT: begin
+          cur_en  = 1'b1;
+          state_d = S_SW_ENT;
+        end
+
+        S_SW_CAP_NODE: begin
+          cur_en  = 1'b1;
+          state_d = S_SW_NODE;
+        end
+
+        S_SW_RD_ENT: begin
+          mem_ce   = 1'b1;
+          mem_addr = sw_addr_q;
+          state_d  = S_SW_CAP_ENT;
+        end
+
+        S_SW_RD_NODE: begin
+          mem_ce   = 1'b1;
+          mem_addr = sw_addr_q;
+          state_d  = S_SW_CAP_NODE;
+        end
+
+        // reader list of an entry
+        S_SW_NODE: begin
+          if (!cur_live_q) begin
+            free_word = 1'b1;
+            free_idx  = sw_addr_q[OVF_W-1:0];
+            if (nod_valid_q) begin
+              nod_en      = 1'b1;
+              nod_d       = nod_q;
+              nod_d[N_NEXT +: PTR_W] = cur_q[N_NEXT +: PTR_W];
+              nod_dirty_d = 1'b1;
+            end
+            else begin
+              ent_en      = 1'b1;
+              ent_d       = ent_q;
+              ent_d[E_RD +: PTR_W] = cur_q[N_NEXT +: PTR_W];
+              ent_dirty_d = 1'b1;
+            end
+            if (cur_q[N_NEXT + OVF_W]) begin
+              mem_ce     = 1'b1;
+              mem_addr   = cur_q[N_NEXT +: PTR_W];
+              sw_addr_en = 1'b1;
+              sw_addr_d  = cur_q[N_NEXT +: PTR_W];
+              state_d    = S_SW_CAP_NODE;
+            end
+            else begin
+              if (nod_valid_q) begin
+                mem_ce      = 1'b1;
+                mem_we      = 1'b1;
+                mem_addr    = nod_addr_q;
+                mem_wdata   = nod_d;
+                nod_dirty_d = 1'b0;
+              end
+              state_d = S_SW_ENT_DONE;
+            end
+          end
+          else begin
+            if (nod_valid_q && nod_dirty_q) begin
+              mem_ce    = 1'b1;
+              mem_we    = 1'b1;
+              mem_addr  = nod_addr_q;
+              mem_wdata = nod_q;
+            end
+            nod_en      = 1'b1;
+            nod_d       = cur_q;
+            nod_addr_d  = sw_addr_q;
+            nod_valid_d = 1'b1;
+            nod_dirty_d = 1'b0;
+            if (!cur_q[N_NEXT + OVF_W]) begin
+              state_d = S_SW_ENT_DONE;
+            end
+            else if (nod_valid_q && nod_dirty_q) begin
+              sw_addr_en = 1'b1;
+              sw_addr_d  = cur_q[N_NEXT +: PTR_W];
+              state_d    = S_SW_RD_NODE;
+            end
+            else begin
+              mem_ce     = 1'b1;
+              mem_addr   = cur_q[N_NEXT +: PTR_W];
+              sw_addr_en = 1'b1;
+              sw_addr_d  = cur_q[N_NEXT +: PTR_W];
+              state_d    = S_SW_CAP_NODE;
+            end
+          end
+        end
+
+        // entry with its readers known, then its chain successor
+        S_SW_ENT, S_SW_ENT_DONE: begin
+          if (state_q == S_SW_ENT && cur_q[E_RD + OVF_W]) begin
+            ent_en      = 1'b1;
+            ent_d       = cleaned;
+            ent_addr_d  = sw_addr_q;
+            ent_dirty_d = eff_dirty;
+            nod_valid_d = 1'b0;
+            nod_dirty_d = 1'b0;
+            mem_ce      = 1'b1;
+            mem_addr    = cur_q[E_RD +: PTR_W];
+            sw_addr_en  = 1'b1;
+            sw_addr_d   = cur_q[E_RD +: PTR_W];
+            state_d     = S_SW_CAP_NODE;
+          end
+          else if (!prv_valid_q) begin
+            ent_dirty_d = 1'b0;
+            if (eff[E_CHAIN + OVF_W]) begin
+              prv_en      = 1'b1;
+              prv_d       = home_word;
+              prv_addr_d  = eff_addr;
+              prv_valid_d = 1'b1;
+              prv_dirty_d = home_dirty;
+              mem_ce      = 1'b1;
+              mem_addr    = eff[E_CHAIN +: PTR_W];
+              sw_addr_en  = 1'b1;
+              sw_addr_d   = eff[E_CHAIN +: PTR_W];
+              state_d     = S_SW_CAP_ENT;
+            end
+            else begin
+              if (home_dirty) begin
+                mem_ce    = 1'b1;
+                mem_we    = 1'b1;
+                mem_addr  = eff_addr;
+                mem_wdata = home_word;
+              end
+              sw_done = 1'b1;
+            end
+          end
+          else if (!eff_live) begin
+            ent_dirty_d = 1'b0;
+            free_word = 1'b1;
+            free_idx  = eff_addr[OVF_W-1:0];
+            prv_en    = 1'b1;
+            prv_d     = prv_q;
+            prv_d[E_CHAIN +: PTR_W] = eff[E_CHAIN +: PTR_W];
+            if (eff[E_CHAIN + OVF_W]) begin
+              prv_dirty_d = 1'b1;
+              mem_ce      = 1'b1;
+              mem_addr    = eff[E_CHAIN +: PTR_W];
+              sw_addr_en  = 1'b1;
+              sw_addr_d   = eff[E_CHAIN +: PTR_W];
+              state_d     = S_SW_CAP_ENT;
+            end
+            else begin
+              prv_dirty_d = 1'b0;
+              mem_ce      = 1'b1;
+              mem_we      = 1'b1;
+              mem_addr    = prv_addr_q;
+              mem_wdata   = prv_d;
+              sw_done     = 1'b1;
+            end
+          end
+          else begin
+            ent_dirty_d = 1'b0;
+            if (prv_dirty_q) begin
+              mem_ce    = 1'b1;
+              mem_we    = 1'b1;
+              mem_addr  = prv_addr_q;
+              mem_wdata = prv_q;
+            end
+            prv_en      = 1'b1;
+            prv_d       = eff;
+            prv_addr_d  = eff_addr;
+            prv_dirty_d = eff_dirty;
+            if (eff[E_CHAIN + OVF_W]) begin
+              sw_addr_en = 1'b1;
+              sw_addr_d  = eff[E_CHAIN +: PTR_W];
+              if (prv_dirty_q) begin
+                state_d = S_SW_RD_ENT;
+              end
+              else begin
+                mem_ce   = 1'b1;
+                mem_addr = eff[E_CHAIN +: PTR_W];
+                state_d  = S_SW_CAP_ENT;
+              end
+            end
+            else if (eff_dirty && prv_dirty_q) begin
+              state_d = S_SW_FIN;
+            end
+            else if (eff_dirty) begin
+              prv_dirty_d = 1'b0;
+              mem_ce      = 1'b1;
+              mem_we      = 1'b1;
+              mem_addr    = eff_addr;
+              mem_wdata   = eff;
+              sw_done     = 1'b1;
+            end
+            else begin
+              sw_done = 1'b1;
+            end
+          end
+        end
+
+        S_SW_FIN: begin
+          mem_ce      = 1'b1;
+          mem_we      = 1'b1;
+          mem_addr    = prv_addr_q;
+          mem_wdata   = prv_q;
+          prv_dirty_d = 1'b0;
+          sw_done     = 1'b1;
+        end
+
+        default: begin
+          state_d = S_IDLE;
+        end
+      endcase
+
+      if (sw_done) begin
+        ent_dirty_d = 1'b0;
+        prv_dirty_d = 1'b0;
+        prv_valid_d = 1'b0;
+        nod_dirty_d = 1'b0;
+        nod_valid_d = 1'b0;
+        state_d     = S_IDLE;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // State and sweeper bookkeeping
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      state_q     <= S_INIT;
+      init_idx_q  <= '0;
+      init_done   <= 1'b0;
+      sw_index_q  <= '0;
+      sw_credit_q <= 8'(CREDIT_MIN);
+      sw_forced_q <= 1'b0;
+      low_turn_q  <= 1'b0;
+      ent_dirty_q <= 1'b0;
+      prv_dirty_q <= 1'b0;
+      prv_valid_q <= 1'b0;
+      nod_dirty_q <= 1'b0;
+      nod_valid_q <= 1'b0;
+    end
+    else begin
+      state_q     <= state_d;
+      ent_dirty_q <= ent_dirty_d;
+      prv_dirty_q <= prv_dirty_d;
+      prv_valid_q <= prv_valid_d;
+      nod_dirty_q <= nod_dirty_d;
+      nod_valid_q <= nod_valid_d;
+
+      if (state_q == S_INIT) begin
+        init_idx_q <= init_idx_q + 1'b1;
+        if (init_idx_q == INDEX_W'(127)) begin
+          init_done <= 1'b1;
+        end
+      end
+
+      if (sw_done) begin
+        sw_index_q <= sw_index_q + 1'b1;
+      end
+
+      // Every cycle earns the sweeper one unit and every sweeper cycle
+      // costs SWEEP_SHARE units, so under full load it still gets one bank
+      // cycle in SWEEP_SHARE on average.
+      if (state_q != S_INIT) begin
+        if (sw_busy) begin
+          sw_credit_q <= sw_credit_next < 10'(CREDIT_MIN) ? 8'(CREDIT_MIN) : 8'(sw_credit_next);
+        end
+        else if (sw_credit_q < 8'sd15) begin
+          sw_credit_q <= sw_credit_q + 8'sd1;
+        end
+      end
+
+      if (sw_start) begin
+        sw_forced_q <= sw_force;
+      end
+      else if (sw_force && sw_state) begin
+        sw_forced_q <= 1'b1;
+      end
+
+      if (launch) begin
+        low_turn_q <= 1'b1;
+      end
+      else if (sw_done) begin
+        low_turn_q <= 1'b0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  take_has_word : assert property (
+    @(posedge clk) rst || !take_word || free_count_q != 8'd0 && !free_word
+  );
+
+  free_was_taken : assert property (
+    @(posedge clk) rst || !free_word || !free_map_q[free_idx]
+  );
+
+  rec_no_overflow : assert property (
+    @(posedge clk) rst || !rec_push || rec_room
+  );
+
+endmodule
