@@ -1,0 +1,434 @@
+// ----------------------------------------------------------------------------
+// tsu_task_table.sv : task words with one update stage per macro
+// ----------------------------------------------------------------------------
+
+module tsu_task_table
+  import sueca_pkg::*;
+#(
+  parameter int LINKS_W = 10
+)
+(
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          test_en,
+
+  // walker
+  input  logic                          dec_valid,
+  input  logic [TASK_W-1:0]             dec_id,
+  output logic                          dec_grant,
+  input  logic                          walk_valid,
+  input  logic [TASK_W-1:0]             walk_id,
+  output logic                          walk_grant,
+  output logic                          walk_result_valid,
+  output logic                          walk_result_list,
+  output logic [NODE_W-1:0]             walk_result_head,
+  output logic [NODE_W-1:0]             walk_result_tail,
+
+  // ready queue
+  input  logic                          link_write_valid,
+  input  logic [TASK_W-1:0]             link_write_id,
+  input  logic [TASK_W-1:0]             link_write_next,
+  input  logic                          link_write_urgent,
+  output logic                          link_write_grant,
+  input  logic                          link_read_valid,
+  input  logic [TASK_W-1:0]             link_read_id,
+  output logic                          link_read_grant,
+  output logic                          link_read_result_valid,
+  output logic [TASK_W-1:0]             link_read_result_next,
+  output logic [GEN_W-1:0]              link_read_result_gen,
+
+  // link engine
+  input  logic                          token_valid,
+  input  logic [TASK_W-1:0]             token_id,
+  input  logic [LINKS_W-1:0]            token_links,
+  output logic                          token_grant,
+  input  logic                          append_valid,
+  input  logic [TASK_W-1:0]             append_pred_id,
+  input  logic [GEN_W-1:0]              append_pred_gen,
+  input  logic [TASK_W-1:0]             append_succ_id,
+  output logic                          append_grant,
+  output logic                          append_result_valid,
+  output logic                          append_result_ok,
+  output logic                          append_result_retry,
+  output logic [NODE_W-1:0]             append_result_node,
+  output logic                          append_result_list,
+  output logic [NODE_W-1:0]             append_result_tail,
+  output logic [TASK_W-1:0]             append_result_tail_succ,
+  input  logic                          init_valid,
+  input  logic [TASK_W-1:0]             init_id,
+  input  logic [GEN_W-1:0]              init_gen,
+  output logic                          init_grant,
+
+  // free successor nodes, one per pool macro
+  input  logic [3:0]                    node_free_valid,
+  input  logic [3:0][NODE_W-3:0]        node_free_word,
+  output logic                          node_take_valid,
+  output logic [1:0]                    node_take_macro,
+
+  // tasks made ready, from a decrement and from a token
+  output logic [1:0]                    ready_valid,
+  output logic [1:0][TASK_W-1:0]        ready_id,
+  output logic [1:0][GEN_W-1:0]         ready_gen
+);
+
+  // --------------------------------------------------------------------------
+  // Task word
+  // --------------------------------------------------------------------------
+
+  localparam int COUNT_W = 11;
+
+  localparam logic [2:0] ST_FREE    = 3'd0;
+  localparam logic [2:0] ST_LINKING = 3'd1;
+  localparam logic [2:0] ST_WAITING = 3'd2;
+  localparam logic [2:0] ST_READY   = 3'd3;
+  localparam logic [2:0] ST_WALKING = 3'd4;
+
+  typedef struct packed {
+    logic [2:0]         state;
+    logic [COUNT_W-1:0] count;
+    logic               list;
+    logic [NODE_W-1:0]  head;
+    logic [NODE_W-1:0]  tail;
+    logic [TASK_W-1:0]  tail_succ;
+    logic [TASK_W-1:0]  link;
+    logic [GEN_W-1:0]   gen;
+    logic               spare;
+  } task_word_t;
+
+  // --------------------------------------------------------------------------
+  // Operations, in priority order
+  // --------------------------------------------------------------------------
+
+  localparam int NUM_OPS = 7;
+
+  localparam logic [2:0] OP_DEC        = 3'd0;
+  localparam logic [2:0] OP_WALK       = 3'd1;
+  localparam logic [2:0] OP_LINK_WRITE = 3'd2;
+  localparam logic [2:0] OP_LINK_READ  = 3'd3;
+  localparam logic [2:0] OP_TOKEN      = 3'd4;
+  localparam logic [2:0] OP_APPEND     = 3'd5;
+  localparam logic [2:0] OP_INIT       = 3'd6;
+
+  logic [NUM_OPS-1:0]             op_valid;
+  logic [7:0][TASK_W-1:0]         op_id;
+  logic [NUM_OPS-1:0]             op_grant;
+
+  assign op_valid[OP_DEC]        = dec_valid;
+  assign op_valid[OP_WALK]       = walk_valid;
+  assign op_valid[OP_LINK_WRITE] = link_write_valid;
+  assign op_valid[OP_LINK_READ]  = link_read_valid;
+  assign op_valid[OP_TOKEN]      = token_valid;
+  assign op_valid[OP_APPEND]     = append_valid;
+  assign op_valid[OP_INIT]       = init_valid;
+
+  assign op_id[OP_DEC]        = dec_id;
+  assign op_id[OP_WALK]       = walk_id;
+  assign op_id[OP_LINK_WRITE] = link_write_id;
+  assign op_id[OP_LINK_READ]  = link_read_id;
+  assign op_id[OP_TOKEN]      = token_id;
+  assign op_id[OP_APPEND]     = append_pred_id;
+  assign op_id[OP_INIT]       = init_id;
+  assign op_id[7]             = '0;
+
+  assign dec_grant        = op_grant[OP_DEC];
+  assign walk_grant       = op_grant[OP_WALK];
+  assign link_write_grant = op_grant[OP_LINK_WRITE];
+  assign link_read_grant  = op_grant[OP_LINK_READ];
+  assign token_grant      = op_grant[OP_TOKEN];
+  assign append_grant     = op_grant[OP_APPEND];
+  assign init_grant       = op_grant[OP_INIT];
+
+  // first free pool macro after the one to avoid, the avoided one last
+  function automatic logic [2:0] pick_macro(input logic [1:0] avoid, input logic [3:0] avail);
+    logic [1:0] macro;
+    pick_macro = 3'b000;
+    for (int k = 4; k >= 1; k--) begin
+      macro = avoid + 2'(k);
+      if (avail[macro]) begin
+        pick_macro = {1'b1, macro};
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Per-macro arbitration and update stage
+  // --------------------------------------------------------------------------
+
+  logic [3:0][NUM_OPS-1:0] grant;
+  logic [3:0]              stage_active;
+  logic [3:0][2:0]         stage_kind;
+  logic [3:0][6:0]         stage_index;
+  task_word_t [3:0]        current;
+  logic [3:0]              dec_ready;
+  logic [3:0]              token_ready;
+  logic [3:0]              append_ok;
+  logic [3:0]              append_retry;
+  logic [3:0][NODE_W-1:0]  append_node;
+
+  for (genvar j = 0; j < 4; j++) begin : gen_macro
+
+    logic [NUM_OPS-1:0] request;
+    logic [NUM_OPS-1:0] winner;
+    logic [2:0]         granted_op;
+    logic               any_grant;
+    logic [6:0]         granted_word;
+    logic               stage_valid;
+    logic [2:0]         stage_op;
+    logic [6:0]         stage_word;
+    logic               stage_forward;
+    logic [GEN_W-1:0]   stage_gen;
+    logic [TASK_W-1:0]  stage_arg;
+    logic [LINKS_W-1:0] stage_links;
+    logic [63:0]        read_data;
+    task_word_t         last_word;
+    task_word_t         word;
+    task_word_t         updated;
+    logic               write;
+    logic               alive;
+    logic [2:0]         pick;
+    logic [NODE_W-1:0]  node;
+    logic [COUNT_W-1:0] count_sum;
+    logic [COUNT_W-1:0] count_less;
+    logic               became_ready_dec;
+    logic               became_ready_token;
+    logic               ok;
+    logic               retry;
+    logic               stage_clk;
+    logic               last_clk;
+
+    // arbitration
+    always_comb begin
+      for (int o = 0; o < NUM_OPS; o++) begin
+        request[o] = op_valid[o] && (op_id[o][1:0] == 2'(j));
+      end
+    end
+
+    always_comb begin
+      winner     = '0;
+      granted_op = OP_DEC;
+      if (link_write_urgent && request[OP_LINK_WRITE]) begin
+        winner[OP_LINK_WRITE] = 1'b1;
+        granted_op            = OP_LINK_WRITE;
+      end
+      else begin
+        for (int o = NUM_OPS - 1; o >= 0; o--) begin
+          if (request[o]) begin
+            winner     = '0;
+            winner[o]  = 1'b1;
+            granted_op = 3'(o);
+          end
+        end
+      end
+    end
+
+    assign any_grant    = |winner;
+    assign granted_word = op_id[granted_op][TASK_W-1:2];
+
+    // stage registers
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stage_valid <= 1'b0;
+      end
+      else begin
+        stage_valid <= any_grant;
+      end
+    end
+
+    tsu_clock_gate u_stage_gate (
+      .clk     (clk),
+      .enable  (any_grant),
+      .test_en (test_en),
+      .gclk    (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      stage_op      <= granted_op;
+      stage_word    <= granted_word;
+      stage_forward <= stage_valid && (stage_word == granted_word);
+      stage_gen     <= winner[OP_APPEND] ? append_pred_gen : init_gen;
+      stage_arg     <= winner[OP_APPEND] ? append_succ_id : link_write_next;
+      stage_links   <= token_links;
+    end
+
+    // macro
+    tsu_rf_128x64 u_rf (
+      .clk   (clk),
+      .ren   (any_grant && !winner[OP_INIT]),
+      .raddr (granted_word),
+      .rdata (read_data),
+      .wen   (stage_valid && write),
+      .waddr (stage_word),
+      .wdata (updated),
+      .wmask ({64{1'b1}})
+    );
+
+    // The macro returns the old word when the same word is written at the
+    // read edge, so the previous operation's result is forwarded. An
+    // operation that does not write must leave its result equal to the word.
+    tsu_clock_gate u_last_gate (
+      .clk     (clk),
+      .enable  (stage_valid),
+      .test_en (test_en),
+      .gclk    (last_clk)
+    );
+
+    always_ff @(posedge last_clk) begin
+      last_word <= updated;
+    end
+
+    assign word = stage_forward ? last_word : task_word_t'(read_data);
+
+    // update
+    assign alive = (word.gen == stage_gen)
+                && (word.state != ST_WALKING)
+                && (word.state != ST_FREE);
+    assign pick  = pick_macro(word.tail[1:0], node_free_valid);
+    assign node  = {node_free_word[pick[1:0]], pick[1:0]};
+
+    assign count_sum  = word.count + COUNT_W'(stage_links) - COUNT_W'(1);
+    assign count_less = word.count - COUNT_W'(1);
+
+    assign became_ready_token = (count_sum == '0);
+    assign became_ready_dec   = (count_less == '0) && (word.state == ST_WAITING);
+    assign ok                 = alive && pick[2];
+    assign retry              = alive && !pick[2];
+
+    always_comb begin
+      updated = word;
+      write   = 1'b1;
+      case (stage_op)
+        OP_INIT: begin
+          updated       = '0;
+          updated.state = ST_LINKING;
+          updated.count = COUNT_W'(1);
+          updated.gen   = stage_gen;
+        end
+        OP_APPEND: begin
+          write = ok;
+          if (ok) begin
+            updated.list      = 1'b1;
+            updated.tail      = node;
+            updated.tail_succ = stage_arg;
+          end
+          if (ok && !word.list) begin
+            updated.head = node;
+          end
+        end
+        OP_TOKEN: begin
+          updated.count = count_sum;
+          updated.state = became_ready_token ? ST_READY : ST_WAITING;
+        end
+        OP_DEC: begin
+          updated.count = count_less;
+          if (became_ready_dec) begin
+            updated.state = ST_READY;
+          end
+        end
+        OP_WALK: begin
+          updated.state = ST_WALKING;
+        end
+        OP_LINK_WRITE: begin
+          updated.link = stage_arg;
+        end
+        default: begin
+          write = 1'b0;
+        end
+      endcase
+    end
+
+    // per-macro results
+    assign grant[j]        = winner;
+    assign stage_active[j] = stage_valid;
+    assign stage_kind[j]   = stage_op;
+    assign stage_index[j]  = stage_word;
+    assign current[j]      = word;
+    assign dec_ready[j]    = became_ready_dec;
+    assign token_ready[j]  = became_ready_token;
+    assign append_ok[j]    = ok;
+    assign append_retry[j] = retry;
+    assign append_node[j]  = node;
+
+    // checks
+    token_on_linking : assert property (
+      @(posedge clk) rst || !(stage_valid && (stage_op == OP_TOKEN)) || ((word.state == ST_LINKING) && !count_sum[COUNT_W-1])
+    );
+
+    dec_before_ready : assert property (
+      @(posedge clk) rst || !(stage_valid && (stage_op == OP_DEC)) || ((word.state == ST_LINKING) || (word.state == ST_WAITING))
+    );
+
+    walk_after_ready : assert property (
+      @(posedge clk) rst || !(stage_valid && (stage_op == OP_WALK)) || ((word.state == ST_READY))
+    );
+
+  end
+
+  always_comb begin
+    op_grant = '0;
+    for (int j = 0; j < 4; j++) begin
+      op_grant = op_grant | grant[j];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Results
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    walk_result_valid       = 1'b0;
+    walk_result_list        = 1'b0;
+    walk_result_head        = '0;
+    walk_result_tail        = '0;
+    link_read_result_valid  = 1'b0;
+    link_read_result_next   = '0;
+    link_read_result_gen    = '0;
+    append_result_valid     = 1'b0;
+    append_result_ok        = 1'b0;
+    append_result_retry     = 1'b0;
+    append_result_node      = '0;
+    append_result_list      = 1'b0;
+    append_result_tail      = '0;
+    append_result_tail_succ = '0;
+    node_take_valid         = 1'b0;
+    node_take_macro         = '0;
+    ready_valid             = '0;
+    ready_id                = '0;
+    ready_gen               = '0;
+
+    for (int j = 0; j < 4; j++) begin
+      if (stage_active[j] && (stage_kind[j] == OP_WALK)) begin
+        walk_result_valid = 1'b1;
+        walk_result_list  = current[j].list;
+        walk_result_head  = current[j].head;
+        walk_result_tail  = current[j].tail;
+      end
+      if (stage_active[j] && (stage_kind[j] == OP_LINK_READ)) begin
+        link_read_result_valid = 1'b1;
+        link_read_result_next  = current[j].link;
+        link_read_result_gen   = current[j].gen;
+      end
+      if (stage_active[j] && (stage_kind[j] == OP_APPEND)) begin
+        append_result_valid     = 1'b1;
+        append_result_ok        = append_ok[j];
+        append_result_retry     = append_retry[j];
+        append_result_node      = append_node[j];
+        append_result_list      = current[j].list;
+        append_result_tail      = current[j].tail;
+        append_result_tail_succ = current[j].tail_succ;
+        node_take_valid         = append_ok[j];
+        node_take_macro         = append_node[j][1:0];
+      end
+      if (stage_active[j] && (stage_kind[j] == OP_DEC) && dec_ready[j]) begin
+        ready_valid[0] = 1'b1;
+        ready_id[0]    = {stage_index[j], 2'(j)};
+        ready_gen[0]   = current[j].gen;
+      end
+      if (stage_active[j] && (stage_kind[j] == OP_TOKEN) && token_ready[j]) begin
+        ready_valid[1] = 1'b1;
+        ready_id[1]    = {stage_index[j], 2'(j)};
+        ready_gen[1]   = current[j].gen;
+      end
+    end
+  end
+
+endmodule
