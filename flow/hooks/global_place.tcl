@@ -1,0 +1,14 @@
+# ----------------------------------------------------------------------------
+# global_place.tcl : setup timing after global placement
+# ----------------------------------------------------------------------------
+
+# Worst and total slack count every corner, which for setup is the slow one
+set report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
+
+report_worst_slack -max > $report
+report_tns -max >> $report
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -format full_clock_expanded >> $report
+
+report_worst_slack -max
+report_tns -max

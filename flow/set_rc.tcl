@@ -1,0 +1,8 @@
+# ----------------------------------------------------------------------------
+# set_rc.tcl : resistance of the M8 and M9 grid layers
+# ----------------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the grid
+# analysis of the final report. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
