@@ -1,0 +1,140 @@
+==========================
+Sueca-TSU Design Review
+==========================
+
+The implementation plan was reviewed before design work, against the
+requirements and the locked limits, by readers who had no part in it. They
+worked concrete cases through the plan and reported only faults that they
+could show with a failing case. The plan was then fixed. This document keeps
+the result.
+
+
+1 Findings
+==========
+
+The following table gives each finding with its failing case, its severity,
+the fix or the reason for none, and the test or run that covers it. Bench
+runs are named by their plusargs, and runs marked planned have not landed
+yet.
+
+=====  ================================  ========  ================================  ================================
+Item   Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ================================
+R1     Four registration nodes head      Serious   Completions no longer touch the   Reference model rate estimate,
+       every successor list. A                     banks. References are checked     bench ``+test=workload``
+       completion costs 4 walker cycles            against the task word             (``cycles_per_desc``) and
+       before its first successor,                 (identifier, generation, state)   ``+test=latency``
+       completions run at one per 4 to             when read, and a sweeper removes  (``cmpl_to_disp_cycles``)
+       6 cycles, the pool needs 7                  dead ones. Every macro group is
+       accesses per cycle against 4,               budgeted.
+       and the banks reach 100%.
+R2     R1 reads A and opens group node   Serious   Group nodes removed. Readers are  Murphi message model (no leak,
+       G. R1 completes and G is freed,             nodes in the entry's own bank,    no deadlock at exhaustion),
+       but A's entry still names G. G              taken by the next writer or       bench ``+test=readonly``
+       is reused as a link node and a              freed by the sweeper, which also
+       later reader corrupts it.                   frees dead entries.
+       Read-only lines leak their
+       entries until intake stops.
+R3     B reads X, written by A, and is   Serious   One read-modify-write stage per   Murphi pipeline model, bench
+       accepted at the edge of A's                 task-table macro. The walk start  ``+test=races`` (completion
+       completion. A's walk ends before            marks the task WALKING in the     swept from 3 edges before to 6
+       B's link is appended, so B is               same stage that appends use,      edges after the dependent
+       never dispatched, or waits for a            appends to a walking or           descriptor, and with the
+       younger task that reuses A's                completed task are skipped, and   identifier reused)
+       identifier.                                 generations stop a reused
+                                                   identifier matching.
+R4     (a) B's count reaches 0 from      Serious   A task's count starts with a      Murphi pipeline model, bench
+       A1's completion before the link             token for its pending lookups,    ``+test=races`` (early release
+       from A2 exists, so B runs before            removed after the last one. All   with a slow lookup, a task
+       A2. (b) C reads two lines                   task-word updates pass one stage  reading several lines written by
+       written by A, and two                       with same-word forwarding.        one task)
+       back-to-back decrements of C's
+       count read the same old value,
+       so C is never released.
+R5     A core reset with eight tasks on  Serious   A domain is in reset from the     Bench ``+test=resets`` (each
+       the cores. The old task 0's                 edge at which its synchronized    reset alone in mid-traffic,
+       completion walks the new task               reset asserts. A core reset       stale completions, credits
+       0's list, and the cores return              discards all tasks, the cluster   restarting, first access after
+       eight credits on top of the                 resets the cores' dispatch        each reset) and ``+test=apb``
+       restarted eight. The ready                  queues with it, and a completion  (access during a core reset)
+       outputs stay high for 2 to 3                for a task that is not
+       edges after the pin asserts.                dispatched is dropped, counted
+                                                   and flagged.
+R6     The goal of 2 cycles per          Moderate  The goal is the eight-bank        First synthesis run record,
+       descriptor cannot be met at 6               figure, and is locked again from  which states the bank count and
+       banks, which the requirements               the requirements' 3 cycles if     why, planned
+       accept at 3 cycles.                         fewer banks are chosen.
+R7     The cell ceiling of 100,000       Moderate  No change. Cell counts are        First synthesis run record and
+       passes up to 150,000 cells                  estimates, and the ceiling        the README's target table,
+       against a plan of 50,000.                   guards against gross growth. The  planned
+                                                   first synthesis holds the
+                                                   planned size and records it.
+R8     512 readers of one line wrap a    Moderate  Superseded by R2. Group counts    Bench ``+test=readonly``
+       9-bit group count to 0 and                  no longer exist, and reader
+       release the next writer early.              nodes are counted one by one.
+R9     Hold buffers at the macro pins    Moderate  Hold padding goes only on         Routed timing of the bank and
+       sit on the loop from read data              register-fed inputs ahead of the  walker loops at SS and FF in the
+       back to the same macros, about              select that closes each loop.     first full pass, planned
+       70 ps at FF and 130 ps at SS,
+       and cut the 0.846 ns loop budget
+       to about 0.71 ns.
+=====  ================================  ========  ================================  ================================
+
+The review also recomputed and found sound the macro area of 9,550 um2, the
+52% utilization over the 31,810 um2 L, the 282 x 141 um outline and its
+notch, the word widths, the intake path of the plan, the SRAM timing of 240
+ps read and 55 ps setup with the typical-view derate, the pin pitch on every
+edge, the payload macro load, and the mode names and port prefixes in the
+limits.
+
+
+2 Changes After the Review
+==========================
+
+The following changes were made after the review and are documented in the
+Sueca-TSU Specification. The first four are checked by the Murphi models.
+None of them has had a separate review.
+
+* Identifiers are given out in cyclic order, and the generation is the wrap
+  count of the allocation pointer.
+* A bank handles one lookup at a time, without forwarding between lookups.
+* A 16-entry lookup tracker in the link engine holds each task's pending
+  lookups and link count.
+* The predecessor count is signed, so decrements can arrive before the
+  token.
+* The outline grew from 282 x 141 um to 322 x 161 um, with the same notch
+  shares, after the first placement of the full netlist used 20,821 um2 of
+  cells and macros against the 16,550 um2 of the estimate.
+
+
+3 Findings in the Specification
+===============================
+
+Deriving the cycle counts of the RTL for the specification showed the
+following faults. The fix column says which are open.
+
+=====  ================================  ========  ================================  ================================
+Item   Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ================================
+S1     The link engine takes one record  Serious   Records without a predecessor     Bench ``+test=workload``
+       per cycle, and every lookup                 are taken from every bank in the  (``cycles_per_desc``)
+       emits at least one. Four-operand            cycle they arrive, and only
+       descriptors need at least 4                 appends go one per cycle.
+       cycles each against the goal of
+       2.0.
+S2     A task with 4 operands in 4       Serious   Fixed with S1. Every operand      Bench ``+test=latency``
+       banks and no predecessors                   count reaches the ready queue at  (``desc_to_ready_cycles``)
+       reaches the ready queue 3 edges             the same edge.
+       after a one-operand task, so
+       ``desc_to_ready_cycles`` is 11
+       against the bound of 9.
+S3     ``cmpl_ready`` rises 3 edges      Moderate  The completion port's ready is    Bench ``+test=resets``
+       after the core reset is                     held low until initialization
+       released, during the 128 cycles             ends.
+       of initialization.
+S4     The workload's reader nodes are   Serious   Open. The budget counts the       Bench ``+test=workload``
+       never taken by a writer, so the             removals now, and the banks have  (``cycles_per_desc``)
+       sweeper removes two per                     no margin at 2.0 cycles per
+       descriptor, and the banks run               descriptor.
+       near 100%.
+=====  ================================  ========  ================================  ================================

@@ -1,0 +1,759 @@
+=======================
+Sueca-TSU Specification
+=======================
+
+Sueca-TSU is the task dependence scheduler of one 16-core cluster. It accepts
+task descriptors from the cluster's router, finds each task's predecessors
+through a hashed address table, keeps a successor list for every task in
+flight, and dispatches a task to the cores once all its predecessors have
+completed. The block is one flat level, ``sueca_tsu``, in ASAP7 at 850 MHz,
+with 18 SRAM macros and an estimated 50,000 placed cells. One level keeps the
+crossbar, which spans the block, inside a single timing run.
+
+The scheme follows the hardware task manager described in Implementation of
+Nexus: Dynamic Hardware Management Support for Multicore Platforms, chapter 3
+(Dependency Resolution) and chapter 5 (Hash Function and Collision
+Resolution), with a hashed address table, collision chains, a free list and
+per-task predecessor counts. The ports, formats and registers are specified
+in the Sueca-TSU Interface Specification, which this document does not
+repeat.
+
+Figures in this document are derived unless a run is named. Figures that
+rest on the typical-only SRAM views are estimates.
+
+
+1 Units
+=======
+
+The units follow the data flow from the descriptor pins to the dispatch
+pins. Each is one module in its own file, and every SRAM, clock gate and
+synchronizer is reached through a wrapper. The following table lists them
+with their instance names, which the floorplan uses to find the macros.
+
+=================  ===========================  ===========================================
+Unit               Instance                     Function
+=================  ===========================  ===========================================
+Intake             ``u_intake``                 Registers the descriptor, merges equal
+                                                addresses, hashes operands, gives out
+                                                identifiers, holds two descriptors
+Crossbar           ``u_crossbar``               Four lanes into one 8-entry queue per
+                                                bank, in descriptor order
+Address bank       ``gen_bank[i].u_bank``       One 256x64 single-port macro, one lookup
+                                                at a time, chain walk, reader list,
+                                                sweeper
+Link engine        ``u_link``                   Takes the banks' records, appends links,
+                                                tracks lookups, removes the token
+Task table         ``u_task_table``             Four 128x64 1R1W macros, one
+                                                read-modify-write stage each
+Successor pool     ``u_pool``                   Four 256x32 macros, 1,024 nodes, free map
+Walker             ``u_walker``                 Completion port, dispatched map, list walk,
+                                                decrements
+Ready queue        ``u_ready``                  FIFO of ready tasks, linked through the
+                                                task table
+Dispatch           ``u_dispatch``               Two 256x64 payload macros, credits,
+                                                dispatch link
+Configuration      ``u_config``                 APB slave, clock crossing, counters
+=================  ===========================  ===========================================
+
+The bank count ``NUM_BANKS`` is a package parameter from 6 to 8. The design
+is built with 8 banks, and the throughput goal of 2.0 cycles per descriptor
+is the eight-bank figure. With 6 banks the goal is 3.0 cycles, as the
+requirements allow.
+
+
+2 Dependence Scheme
+===================
+
+2.1 Identifiers, Generations and Liveness
+-----------------------------------------
+
+Intake gives out task identifiers in cyclic order from an allocation pointer
+``alloc_ptr`` (9 bits). The 10-bit ``alloc_epoch`` counts the wraps of the
+pointer, and a task's generation is the epoch at its allocation. Because
+every identifier is given out exactly once per wrap, the current generation
+of identifier ``id`` follows from the pointer alone:
+
+::
+
+    current_gen(id) = (id < alloc_ptr) ? alloc_epoch : alloc_epoch - 1
+
+Intake keeps two flags per identifier in flip-flops. ``task_busy`` is set at
+allocation and cleared when the task's walk ends. ``task_active`` is set at
+allocation and cleared when the walk starts. A reference (id, gen) held in a
+table is live if ``task_active[id]`` is set and gen equals
+``current_gen(id)``. Intake gives out the next identifier only when its
+``task_busy`` flag is clear, so it never skips one, and the generation of an
+identifier always advances by exactly one between two of its tasks.
+
+Completions touch only the successor lists and the task table, so the banks
+keep their bandwidth for intake. References in the address table are
+therefore never cleared when a task completes. They are checked when they
+are read and removed later by the sweeper (section 2.8).
+
+2.2 Address Table
+-----------------
+
+Each bank holds 128 home entries (words 0 to 127) and 128 overflow words
+(words 128 to 255). An overflow word holds either a chained entry or a reader
+node, and a 128-bit free map per bank tracks them. A line's bank, home index
+and tag come from the hash of the Interface Specification, section Address
+Mapping. The index takes 7 address bits, so the 27-bit tag holds the rest at
+every bank count.
+
+The address entry has the following layout.
+
+=======  =====================================================
+Bits     Field
+=======  =====================================================
+[63]     Valid
+[62:36]  Tag, line address [33:7]
+[35]     Writer valid
+[34:26]  Writer identifier
+[25:16]  Writer generation
+[15:8]   Reader-list head: [15] valid, [14:8] overflow index
+[7:0]    Chain: [7] valid, [6:0] overflow index
+=======  =====================================================
+
+The reader node has the following layout.
+
+=======  =====================================================
+Bits     Field
+=======  =====================================================
+[63:55]  Reader identifier
+[54:45]  Reader generation
+[44:37]  Next node: [44] valid, [43:37] overflow index
+[36:0]   Zero
+=======  =====================================================
+
+A bank handles one lookup at a time. It reads the home word, compares the
+tag, follows the chain one word per cycle, and writes the entry back at the
+edge after its read data arrives. Lookups to one entry are therefore applied
+in the order of the bank's queue, without forwarding. The crossbar queues are
+filled in descriptor order, so this is acceptance order. A home word that is
+invalid but still heads a chain keeps its chain pointer, and a lookup follows
+the chain from it before it creates an entry.
+
+The effect of a lookup depends on its mode:
+
+* A reader (mode in) emits the writer reference, if any, and pushes itself
+  as a new reader node at the head of the entry's reader list.
+* A writer (mode out or inout) emits the writer reference and every reader
+  reference, reading and freeing each reader node, then sets itself as the
+  writer and empties the reader list.
+
+Every lookup emits at least one record to the link engine. The last record of
+a lookup carries ``last``, and a lookup without references emits one record
+without a predecessor. The following table gives the bank cycles of each
+lookup kind, from its home read until the bank can start the next lookup.
+
+=====================================  ===========  ====================
+Lookup                                 Bank cycles  Macro accesses
+=====================================  ===========  ====================
+Writer, entry found, no readers        2            read, write
+Writer, entry found, k readers         3 + k        2 + k
+Reader, entry found                    3            read, write, write
+New entry in a free home word          2 or 3       as above
+New entry at the end of a chain        one more     pointer write
+Each chain word read before the match  one more     one read
+=====================================  ===========  ====================
+
+A lookup needs at most two overflow words (a new entry and a reader node), so
+a bank starts no lookup while fewer than two are free.
+
+2.3 Task Table
+--------------
+
+The task table holds one 64-bit word per identifier, in four 128x64 1R1W
+macros. Bits [1:0] of the identifier select the macro and bits [8:2] the
+word. The task word has the following layout.
+
+=======  ============================================================
+Bits     Field
+=======  ============================================================
+[63:61]  State: 0 FREE, 1 LINKING, 2 WAITING, 3 READY, 4 WALKING
+[60:50]  Predecessor count, 11-bit two's complement
+[49]     Successor list valid
+[48:39]  Successor list head node
+[38:29]  Successor list tail node
+[28:20]  Successor identifier held in the tail node
+[19:11]  Ready-queue link
+[10:1]   Generation
+[0]      Spare
+=======  ============================================================
+
+Whether a task has been dispatched is kept in the walker's 512-flop
+dispatched map, not in the word.
+
+Every update of a task word passes the read-modify-write stage of its macro.
+The stage reads the word at the grant edge and writes the new word at the
+next edge, so each macro takes one operation per cycle. When two operations
+on one word are granted in consecutive cycles, the macro returns the old word
+to the second, and the stage forwards the first one's result instead. The
+operations are listed in the following table in their fixed priority order.
+
+==========  ==============  ====================================================
+Operation   Requester       Effect
+==========  ==============  ====================================================
+Decrement   Walker          count - 1. READY if the result is 0 and the state
+                            is WAITING.
+Walk start  Walker          State WALKING. Returns list valid, head and tail.
+Link write  Ready queue     Writes the ready-queue link field.
+Link read   Ready queue     Returns the link field and the generation.
+Token       Link engine     count + links - 1. READY if the result is 0, else
+                            WAITING.
+Append      Link engine     On the predecessor. Rejected if the generation
+                            differs or the state is WALKING or FREE. Otherwise
+                            takes a free pool node, which becomes the new tail,
+                            and returns the old tail.
+Init        Link engine     Writes the new task's word: LINKING, count 1,
+                            empty list, its generation.
+==========  ==============  ====================================================
+
+A link write from the ready queue moves to the top when three or more ready
+tasks wait to be linked, and the link engine holds its token operations
+meanwhile, so the ready queue's holding buffer never overflows. The link
+engine holds any operation on a task whose init is still queued, because the
+init has the lowest priority.
+
+2.4 Successor Pool
+------------------
+
+The pool holds 1,024 nodes in four 256x32 single-port macros. Bits [1:0] of
+the node index select the macro and bits [9:2] the word. A node has the
+following layout.
+
+=======  =================================
+Bits     Field
+=======  =================================
+[31:23]  Successor identifier
+[22]     Next valid
+[21:12]  Next node
+[11:0]   Zero
+=======  =================================
+
+The node needs no generation, because a successor cannot complete, and its
+identifier cannot be reused, while it still has a predecessor. A 1,024-flop
+free map offers one free node per macro from a register, preferring a macro
+other than the old tail's. An append writes the new node and rewrites the old
+tail node with its cached successor and the new next pointer, so it costs two
+pool writes and no read. The walker's read always wins its macro, and a link
+write waits.
+
+2.5 Lookup Tracker, Token and Count
+-----------------------------------
+
+The link engine keeps a 16-entry lookup tracker indexed by identifier bits
+[3:0]. Each entry holds the task's pending lookups (0 to 4) and its count of
+links made. Intake gives out an identifier only when its tracker entry is
+free. The rules for the count are these:
+
+* The count starts at 1, a token that stands for the task's pending lookups.
+* Each successful append adds a link to the tracker entry, not to the word.
+* When the last record of the last lookup has been resolved, the token
+  operation adds links - 1 to the count. The task is READY if the result is
+  0, and WAITING otherwise.
+* Each walk of a predecessor decrements the count once per link. The task is
+  READY when the count reaches 0 in state WAITING.
+* A decrement can reach the word before the token, while the task is
+  LINKING. The count can then be 0 or negative, and the task is not released
+  until the token has been applied.
+
+The count is 11 bits wide. A task has at most 4 lookups, and each can emit
+one writer reference and at most 128 reader references (one per overflow word
+of its bank), so a task has at most 516 links. The count therefore stays
+within -515 and 516, and the link total within 10 bits.
+
+2.6 Completion Walk
+-------------------
+
+The walker takes a completion from its queue, checks the dispatched map and
+drops the completion if the task is not dispatched. Otherwise it requests a
+walk start, which marks the task WALKING and returns its list, and clears the
+task's ``task_active`` flag. It then reads one node per cycle. The next
+pointer goes from the pool's read data through the 4:1 node select to the
+address pins of all four pool macros within one cycle. For each node it
+queues a decrement of the successor and frees the node. At the tail, or at
+once for an empty list, the walk ends and the identifier's ``task_busy`` flag
+is cleared. A walk does not start while an append to that task still has pool
+writes pending.
+
+2.7 Races Closed by the Design
+------------------------------
+
+The following rules close the races between the units. The design review
+records the failing cases that led to them.
+
+=================================  ============================================
+Race                               Rule
+=================================  ============================================
+Link appended after the            Walk start and append pass the same stage.
+predecessor's walk                 An append to a WALKING or FREE task is
+                                   rejected, and a walk reads the tail as of
+                                   its start.
+Release between two of a task's    The count holds a token until the last
+own links                          lookup has been resolved.
+Two decrements of one count in     The stage forwards the first result to the
+consecutive cycles                 second.
+Reused identifier matching an old  The generation must match, and the sweeper
+reference                          removes dead references in time (section
+                                   5).
+Task waiting for itself            Equal addresses in one descriptor are
+                                   merged at intake.
+Completion for a task not          Dropped, counted and flagged.
+dispatched
+Walk of a list with pool writes    The walk waits until the writes are done.
+pending
+=================================  ============================================
+
+2.8 Sweeper
+-----------
+
+Each bank has a sweeper that visits the home entries in index order. A visit
+covers the home entry, its reader list, and every chained entry with its own
+reader list. The sweeper makes the following changes:
+
+* It clears a writer reference that is not live.
+* It unlinks and frees a reader node that is not live.
+* It invalidates a home entry with no live writer and no readers, keeping
+  its chain pointer.
+* It unlinks and frees a chained entry with no live writer and no readers.
+
+The sweeper uses idle bank cycles, and an idle visit gives way to a lookup
+while it holds no unwritten change. It also holds a signed credit, which
+gains one unit in every cycle that the sweeper does not use and loses 15 in
+every cycle that it does, within -64 and 15. While the credit is 0 or more,
+the sweeper is forced. A forced visit starts once the lookup in progress has
+finished, and no lookup starts until it ends. Under full load the sweeper
+therefore gets at least one bank cycle in 16. When fewer than 4 overflow
+words are free, the sweeper and the lookups take turns.
+
+2.9 Exhaustion and Progress
+---------------------------
+
+Exhaustion of identifiers, tracker entries, pool nodes or overflow words
+stalls intake and never deadlocks. Completions and walks never wait for
+intake. The walker has the top two task-table priorities and wins every pool
+macro it reads. The ready queue holds all 512 tasks. Every task in flight can
+therefore complete, and completed walks free identifiers and nodes, while
+the sweeper frees overflow words of completed tasks.
+
+
+3 Pipeline and Latency
+======================
+
+3.1 Intake Path
+---------------
+
+The following table gives the edges of a one-operand task without
+predecessors, bank conflicts or chain collisions, counted from its acceptance
+edge a. The figures are derived from the RTL.
+
+======  ========================================================
+Edge    Event
+======  ========================================================
+a       Descriptor captured at the pins
+a + 1   Operands merged and hashed, descriptor in the intake
+        buffer
+a + 2   Identifier given, lookup in the bank queue, init queued
+a + 3   Bank reads the home word
+a + 4   Tag compared, entry written back, record queued
+a + 5   Record taken by the link engine, tracker entry due
+a + 6   Token granted, task word read
+a + 7   Count 0 written, task READY and in the ready queue (r)
+a + 8   Ready queue presents the task, dispatch pops it
+a + 9   Payload read
+a + 10  ``disp_valid`` sampled high (r + 3)
+======  ========================================================
+
+The figure ``desc_to_ready_cycles`` is therefore 10 - 3 = 7 against the
+bound of 9. The link engine takes the records that carry no predecessor from
+every bank in the same cycle, so a task with up to four operands in
+different banks reaches the ready queue at the same edge.
+
+3.2 Completion Path
+-------------------
+
+The following table gives the edges from the acceptance edge c of a
+completion whose task has one successor, which it releases, with no
+contention. The figures are derived from the RTL.
+
+======  ========================================================
+Edge    Event
+======  ========================================================
+c       Completion captured at the pins
+c + 1   Dispatched map checked, walk start granted
+c + 2   Head and tail returned, first pool node read
+c + 3   Node data, decrement queued
+c + 4   Decrement granted, successor's word read
+c + 5   Count 0 written, successor READY (r)
+c + 8   Successor's ``disp_valid`` sampled high (r + 3)
+======  ========================================================
+
+The figure ``cmpl_to_disp_cycles`` is therefore 8 against the bound of 10.
+
+3.3 Dispatch Delay
+------------------
+
+A task enters the ready queue at the edge that writes its word READY. The
+ready queue registers it at that edge r and presents it in the next cycle if
+it is empty. Dispatch pops it at edge r + 1 with a credit, reads the payload
+macro, and drives ``disp_valid`` from edge r + 2, so it is sampled high at
+edge r + 3. An assertion in the dispatch unit checks that a task presented
+with a credit available is on the link two edges later. The payload of a task
+that is still in the two-slot write buffer is forwarded from the buffer.
+
+
+4 Throughput Budget
+===================
+
+The sustained workload has four operands per descriptor, two in, one out and
+one inout, and about two successor links per task. In the testbench's
+workload one in operand reads a line written 16 to 48 tasks earlier, the
+other reads one of 1,024 read-only lines, the out operand writes a new line,
+and the inout operand updates one of 32 lines. No later task writes a line
+that this workload reads, so every reader node is removed by the sweeper and
+none by a writer.
+
+The following table counts the resources that one such descriptor uses, with
+no chain collisions, against those available in 2 cycles at 8 banks and in 3
+cycles at 6 banks. The counts are derived from the cycle counts of section 2.
+
+==================  ===============================  ========  =========  =========
+Resource            Use per descriptor               Used      8 banks,   6 banks,
+                                                               2 cycles   3 cycles
+==================  ===============================  ========  =========  =========
+Address banks       2 readers at 3, 2 writers at 2,  10 + s    16         18
+(bank cycles)       sweeper work s
+Link engine         2 records with a predecessor,    2         2          3
+(appends)           one append per cycle
+Task table          init, 2 appends, token, walk     7 + q     8          12
+(operations)        start, 2 decrements, ready
+                    queue q (0 to 2)
+Successor pool      2 links at 2 writes, 2 walk      6         8          12
+(accesses)          reads
+Payload             1 write, 1 read                  2         4          6
+(accesses)
+==================  ===============================  ========  =========  =========
+
+The link engine takes every record without a predecessor in the cycle it
+arrives, and starts one append per cycle for the records with one. The two
+appends per descriptor fill that path at 2.0 cycles per descriptor. The task
+table runs at 7 of 8 operations (88%) while the ready queue stays within its
+four front registers, and above 100% once ready tasks are linked through the
+table. The banks carry 10 cycles of lookups (63%) plus the sweeper's removal
+of two reader nodes and one dead entry per descriptor, which takes about 2
+cycles per node or entry, so s is about 6 and the banks run near 100%. At 8
+banks the goal of 2.0 cycles per descriptor therefore has no margin in the
+append path, the task table or the banks.
+
+The reference model's rate estimate (``rate_estimate.py`` with its default
+settings) counts lookups, reader pushes and chain reads but not the
+sweeper's removals or the record rate. It gives 0.74 chain reads per
+descriptor, a bank load of 67% and an estimate of 1.73 cycles per
+descriptor at 8 banks, and with ``--banks 6`` it gives 2.14 chain reads and
+2.64 cycles. The measured figure is the testbench's ``cycles_per_desc`` from
+its workload run (``+test=workload``).
+
+A bank queue that stays full also holds tasks in their lookup phase, and
+intake gives out no identifier while the task 16 places earlier is still in
+that phase. The bank load therefore also bounds intake through the lookup
+tracker.
+
+
+5 Sweeper Visiting Interval
+===========================
+
+A reference (id, g) left in a table becomes dead when the walk of task
+(id, g) starts. That happens before identifier id is given out again, which
+is 512 allocations after the task's own allocation. The identifier carries
+generation g again only after 512 x 1,024 = 524,288 allocations. Between the
+death of a reference and the first task that could match it there are
+therefore at least 524,288 - 512 = 523,776 allocations. Intake gives out at
+most one identifier per cycle, so this is at least 523,776 cycles (616 us at
+850 MHz). At the sustained rate of one descriptor every 2 cycles it is
+1,047,552 cycles.
+
+The sweeper must visit every entry within that time. A visit costs at most 4
+cycles per word that it reads, and one pass over the 128 home entries reads
+each of the 256 words of the bank at most once, so a pass needs at most
+S = 4 x 256 = 1,024 sweeper cycles. Under full load the credit of section
+2.8 gives the sweeper one cycle in 16, and each of the 128 visits can also
+wait for the rest of the lookup in progress, at most L cycles. The interval
+between two visits of one entry is at most one pass:
+
+::
+
+    I = 16 x S + 128 x L = 16,384 + 128 x L cycles
+
+The longest lookup is a writer that follows a chain and takes a reader list,
+which together hold at most the 128 overflow words. With records leaving at
+one per cycle, L is at most 3 + 128 = 131 cycles. If the link engine serves
+the eight banks in turn and this bank waits 8 cycles for every record, L is at
+most 3 + 8 x 128 = 1,027 cycles. The following table gives the interval and
+its margin.
+
+==================================  ===========  ================  ======
+Case                                L (cycles)   I (cycles)        Margin
+==================================  ===========  ================  ======
+Sustained workload, no chain        3            16,768            31x
+Longest lookup, records at once     131          33,152            15x
+Longest lookup, records in turn     1,027        147,840           3.5x
+==================================  ===========  ================  ======
+
+The margin is the ratio of 523,776 cycles to I. The last case assumes that
+the link engine keeps taking records, which it does while pool nodes are
+free. When the pool is empty, appends wait for walks to free nodes, and the
+bank can wait longer. Intake is then stalled too, so no identifiers are given
+out and the reference comes no closer to a match.
+
+
+6 Timing Budget
+===============
+
+The core clock has a period of 1.176 ns at the SS corner (0.63 V, 100 C),
+with 35 ps of setup uncertainty and 5% OCV derates. The SRAM macros have
+typical views only. Their Liberty gives 218 ps from clock to read data and
+50 ps of setup and hold on every input, and they carry a further 10% derate.
+The following table gives the budget of a loop that starts and ends at an
+SRAM, such as the bank's read-modify-write. The SRAM figures are estimates.
+
+=====================================  ================================
+Item                                   Value
+=====================================  ================================
+Period                                 1.176 ns
+Setup uncertainty                      0.035 ns
+Available                              1.176 - 0.035 = 1.141 ns
+SRAM read, 218 ps + 10%                0.240 ns
+SRAM setup, 50 ps + 10%                0.055 ns
+Logic and wire                         1.141 - 0.240 - 0.055 = 0.846 ns
+=====================================  ================================
+
+The 0.846 ns include the 5% OCV derate of the cells and wires on the path.
+Three loops use them, as the following table lists.
+
+======================  ===================================================
+Loop                    Content
+======================  ===================================================
+Bank read-modify-write  Read data, 27-bit tag compare, new entry select,
+                        write data and address at the same macro
+Walker                  Pool read data, 4:1 node select, next pointer,
+                        address pins of all four pool macros
+Task table stage        Read data, forwarding select, count add, new word
+                        at the write port of the same macro
+======================  ===================================================
+
+The crossbar path runs from the intake buffer, which already holds the hashed
+operands, through the lane select into the bank queues, and starts and ends
+at flip-flops. Macro inputs need 55 ps
+of hold with the derate. Hold buffers go on register-fed inputs ahead of the
+select that closes each loop, and never between a macro's read data and its
+own address or write-data pins.
+
+The port budgets leave the following time inside the block, before the
+first or after the last flip-flop.
+
+==============================  ======  =========================
+Ports                           Delay   Inside the block
+==============================  ======  =========================
+``desc_*``, ``cmpl_*`` inputs   450 ps  1.141 - 0.450 = 0.691 ns
+``desc_ready``, ``cmpl_ready``  450 ps  0.691 ns
+``disp_*`` outputs              590 ps  1.141 - 0.590 = 0.551 ns
+``disp_credit``                 590 ps  0.551 ns
+``apb_*`` inputs                4 ns    10 - 0.035 - 4 = 5.965 ns
+``apb_*`` outputs               4 ns    5 - 0.035 - 4 = 0.965 ns
+==============================  ======  =========================
+
+The APB slave registers its inputs at the rising edge and drives
+``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` from flip-flops on the
+falling edge, so the response path has half a period to the pins.
+
+
+7 Clocks, Resets and Modes
+==========================
+
+``core_clk`` runs at 850 MHz and clocks every unit except the APB slave.
+``apb_pclk`` runs at 100 MHz and is asynchronous to it. Configuration crosses
+from the APB domain by request and acknowledge through two-flop
+synchronizers, with the data held stable while the request is pending.
+Register reads cross the same way in the other direction. Every path between
+the clocks is bounded by one ``core_clk`` period in the constraints.
+
+Each reset is asynchronous at its pin and passes a two-flop synchronizer into
+its domain. Every internal flip-flop resets synchronously, because no ASAP7
+scan flip-flop has an asynchronous reset. A domain is in reset from the edge
+at which its synchronized reset asserts until its initialization ends. The
+core domain initializes by clearing the 128 home entries of every bank and
+loading the configuration from the APB domain. The reset behaviour at the
+ports is specified in the Interface Specification, section Resets.
+
+Two modes are timed. In ``func`` the scan enable is held low. In ``shift``
+both clocks run at 100 MHz from the tester, in phase, and are timed together.
+Every register group with a common enable of eight or more bits has an ICG
+clock gate behind the ``tsu_clock_gate`` wrapper, with ``scan_en`` as its
+test enable.
+
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is an L inside a 2:1 bounding box. The router's notch takes 40%
+of the width and half of the height at the upper right. No shape of the block
+enters the notch on any layer. The plan's first estimate sized the box from
+about 7,000 um2 of cells and the macros, as the following table derives.
+
+=============  =====================================================
+Item           First estimate
+=============  =====================================================
+Bounding box   282 x 141 = 39,762 um2
+Notch          (0.4 x 282) x (0.5 x 141) = 112.8 x 70.5 = 7,952.4 um2
+L              39,762 - 7,952.4 = 31,809.6 um2
+Utilization    (7,000 + 9,550) / 31,810 = 52%
+=============  =====================================================
+
+The first placement of the full netlist, with scan flip-flops, port buffers
+and tap cells, used 20,821 um2 of cells and macros, so the cells take about
+11,270 um2 rather than 7,000. At 52% the core must hold 20,821 / 0.52 =
+40,040 um2. For a box of width W the L has 0.5 W x W - 0.2 W x W = 0.4 W2,
+so the box was widened to 322 x 161, as the following table derives. The
+core is the L inset by about 1 um, with its edges on the site and row grid.
+
+=============  =====================================================
+Item           Outline as placed
+=============  =====================================================
+Bounding box   322 x 161 = 51,842 um2
+Notch          128.8 x 80.5 = 10,368.4 um2
+L              51,842 - 10,368.4 = 41,473.6 um2
+Core L         39,880.8 um2
+Utilization    20,821 / 39,880.8 = 52.2%
+=============  =====================================================
+
+The floorplan check holds the placed design to 52% over the core L, within 3
+points.
+
+8.2 Macro Area
+--------------
+
+The macro sizes are taken from the kit's LEF views. The following table gives
+the macro area.
+
+===================  =====  ===============  =========  ============
+Macro                Count  Size (um)        Each um2   Total um2
+===================  =====  ===============  =========  ============
+fakeram_256x64       10     16.720 x 42.000  702.24     7,022.4
+fakeregfile_128x64   4      8.360 x 33.600   280.90     1,123.6
+fakeram7_256x32      4      8.360 x 42.000   351.12     1,404.5
+Total                18                                 9,550.5
+===================  =====  ===============  =========  ============
+
+8.3 Macro Placement
+-------------------
+
+The macros follow the data flow from the notch to the left edge. Every macro
+lies flush with the core edge or at least 14 um from it, because rows under
+14 um beside a macro get no tap cells, and each has a 1 um halo. All macro
+pins lie on one long edge of the macro, on M4, so every pair is mirrored to
+make its pins face a channel. The following table gives the placement that
+the floorplan generator derives for the outline of section 8.1.
+
+===========  ======  ===============================  ===========  =============
+Macros       Master  Lower left (um)                  Orientation  Pins face
+===========  ======  ===============================  ===========  =============
+Banks 0-7    256x64  x = 59.216 + 69.44 p for pair p  MY, R0       20 um channel
+                     (+ 36.72 for its second bank),                of the pair
+                     y = 2.16
+Payload 0    256x64  (1.026, 2.16)                    MY           Inward
+Payload 1    256x64  (1.026, 116.76)                  R180         Inward
+Pool 0-3     256x32  x from 126.746 to 183.826,       R180, MX     16 um
+                     y = 116.76                                    channels
+Task table   128x64  x from 61.306 to 118.386,        R180, MX     16 um
+0-3                  y = 125.16                                    channels
+===========  ======  ===============================  ===========  =============
+
+The eight banks stand along the bottom edge in four mirrored pairs, flush
+with the right core edge. A pair is 16.72 + 20 + 16.72 = 53.44 um wide, and
+the pairs stand 16 um apart, so the row spans 4 x 53.44 + 3 x 16 = 261.76 um.
+The row leaves 41.47 um between the lower payload macro and bank 0 for the
+configuration logic and the bottom pins. Intake and the crossbar sit above
+the right-hand pairs, in the 35 um band between the bank tops at y = 44.16
+and the notch's lower core edge, under the descriptor pins.
+
+The pool stands against the top edge next to the notch's vertical edge, in
+two pairs with 16 um channels, so the walker's select sits between the
+address pins of all four macros. The task table stands left of it in the
+same way. The link engine lies in the 72 um band between the bank row and
+these two groups. The payload macros stand in the left corners with their
+pins facing inward, and the dispatch stage and its pins lie in the 72 um
+between them.
+
+8.4 Pins
+--------
+
+Each interface has its pins on the edge that faces its partner. The
+following table gives the spans that the floorplan generator derives, and
+the room per pin.
+
+==============  ===============  =====  ================  ====  ===========
+Interface       Edge             Layer  Span (um)         Pins  um per pin
+==============  ===============  =====  ================  ====  ===========
+Descriptor      Notch, lower     M5     195.2 to 320.0    258   0.48
+Completion      Notch, vertical  M4     82.5 to 115.76    18    1.85
+Dispatch        Left             M4     45.16 to 115.76   98    0.72
+APB, resets,    Bottom           M5     19.746 to 57.216  101   0.37
+scan
+``core_clk``    Bottom           M5     126.624           1
+==============  ===============  =====  ================  ====  ===========
+
+Pins sit on tracks of 0.048 um pitch, so even the bottom span gives each pin
+more than seven tracks. ``core_clk`` enters at the point of the bottom edge
+nearest the L's centre of mass (x = 136.85 um) that is clear of the macros,
+in the gap between the first and second bank pairs.
+
+
+9 Clock Tree, Scan and Power
+============================
+
+The clock tree of ``core_clk`` starts at its bottom pin. The macros' clock
+pins are balanced with the register tree, not on a separate tree. The design
+uses full scan in 8 chains, balanced within 10%, stitched by placement after
+the first global placement. A chain that passes from one clock domain to the
+other goes through a lockup latch, and no chain ends on a synchronizer's
+first stage.
+
+Signals route on M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh
+that also crosses the macros' M4 supply pins, M7 straps, and an M8 and M9
+mesh fed at the chip's bump sites. The static IR drop limit is 3% per rail,
+21 mV at the nominal 0.7 V, and the whole of it belongs to this level. The
+macros are budgeted as always active, as 10 x 3 + 4 x 2 + 4 x 1.5 = 44 mW,
+and the cells at the sustained workload's activity. SLVT cells stay at or
+below 25% of instances, and LVT is the main flavour.
+
+
+10 Verification
+===============
+
+The dependence scheme is model-checked in Murphi at the smallest size at
+which requests collide, once at message level and once as the bank and task
+table pipelines cycle by cycle. The models, what they leave out and what
+they found are described in Sueca-TSU Protocol Models.
+
+The self-checking testbench is written from the Interface Specification and
+checks every dispatch against the reference model's predecessor sets and its
+own scoreboard. Its sustained workload run measures ``cycles_per_desc`` and
+gives the activity for power, and a directed run measures
+``desc_to_ready_cycles`` and ``cmpl_to_disp_cycles`` at the ports.
+
+
+11 Late Kit ECO
+===============
+
+The ECO starts from the signed-off routed database. A script builds the
+constrained kit from the installed one, without the full-adder and majority
+cells, the AOI and OAI cells with a three-input group, and the smallest SLVT
+inverter and buffer, and with the M1 to M7 capacitance raised by 10% in the
+layer RC values and the extraction rules. A second script replaces every
+banned instance, repairs timing and routes incrementally, with the macro
+placement, the pins and the power grid frozen. The ECO has its own sign-off
+configuration with the same limits.
