@@ -47,7 +47,31 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "sueca_tsu_tb",
+    "files": [
+      "tb/sueca_tsu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/deps.hex",
+      "tests/cases/random.hex"
+    ],
+    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=deps",
+      "+test=random",
+      "+test=stream +seed=2",
+      "+test=races",
+      "+test=latency",
+      "+test=workload",
+      "+test=readonly",
+      "+test=exhaust",
+      "+test=apb",
+      "+test=resets"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/sueca_model.py",
   "macros": [

@@ -1,0 +1,1916 @@
+// ----------------------------------------------------------------------------
+// sueca_tsu_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sueca_tsu_tb;
+
+  // ==========================================================================
+  // Sizes and encodings
+  // ==========================================================================
+
+  // bank count of the address mapping, kept here so that netlists run too
+  localparam int NUM_BANKS      = 8;
+  localparam int NUM_IDS        = 512;
+  localparam int MAX_TASKS      = 16384;
+  localparam int MAX_LINES      = 32768;
+  localparam int CASE_WORDS     = 32768;
+  localparam int CREDIT_MAX     = 127;
+  localparam int DISPATCH_DELAY = 3;
+  localparam int INIT_CYCLES    = 128;
+  localparam int LIVE_BOUND     = 2500;
+  localparam int STALL_BOUND    = 5000;
+
+  localparam logic [63:0] CASE_MAGIC = 64'h5355_4543_4153_4531;
+  localparam logic [63:0] CASE_END   = 64'h454E_444F_4643_4153;
+
+  localparam logic [11:0] REG_ID          = 12'h000;
+  localparam logic [11:0] REG_CTRL        = 12'h004;
+  localparam logic [11:0] REG_CREDIT_INIT = 12'h008;
+  localparam logic [11:0] REG_STATUS      = 12'h00C;
+  localparam logic [11:0] REG_DESC_COUNT  = 12'h010;
+  localparam logic [11:0] REG_DISP_COUNT  = 12'h014;
+  localparam logic [11:0] REG_CMPL_COUNT  = 12'h018;
+  localparam logic [11:0] REG_DROP_COUNT  = 12'h01C;
+  localparam logic [11:0] REG_CREDITS     = 12'h020;
+  localparam logic [31:0] ID_VALUE        = 32'h5453_0001;
+
+  localparam logic [1:0] MODE_NONE  = 2'b00;
+  localparam logic [1:0] MODE_IN    = 2'b01;
+  localparam logic [1:0] MODE_OUT   = 2'b10;
+  localparam logic [1:0] MODE_INOUT = 2'b11;
+
+  localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // random streams
+  localparam int STIM = 0;
+  localparam int CORE = 1;
+  localparam int AUX  = 2;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk    = 1'b0;
+  logic         core_rst_n  = 1'b0;
+  logic         apb_pclk    = 1'b0;
+  logic         apb_presetn = 1'b0;
+
+  logic         desc_valid  = 1'b0;
+  logic [255:0] desc_data   = '0;
+  logic         desc_ready;
+
+  logic         cmpl_valid  = 1'b0;
+  logic [15:0]  cmpl_data   = '0;
+  logic         cmpl_ready;
+
+  logic         disp_valid;
+  logic [95:0]  disp_data;
+  logic         disp_credit = 1'b0;
+
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  logic [7:0]   scan_out;
+
+  sueca_tsu dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  // The APB clock starts off phase, since the two clocks are unrelated.
+  initial begin
+    #3.3;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Run state and reporting
+  // ==========================================================================
+
+  string  test_name = "deps";
+  int     seed      = 1;
+  int     errors    = 0;
+  longint cycle     = 0;
+  longint watchdog_limit = 400000;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, text);
+    $error("%s", text);
+    if (errors >= 20) begin
+      $display("BENCH FAIL too many errors");
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE cycle %0d: %s", cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Random source (same generator as the reference model)
+  // ==========================================================================
+
+  int unsigned rng_state [3];
+
+  function automatic void rng_seed(int which, int unsigned value);
+    rng_state[which] = value * 32'd2654435761 + 32'd1;
+    if (rng_state[which] == 0)
+      rng_state[which] = 1;
+  endfunction
+
+  function automatic int unsigned rand_next(int which);
+    int unsigned x;
+    x = rng_state[which];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    rng_state[which] = x;
+    return x;
+  endfunction
+
+  function automatic int rand_below(int which, int bound);
+    return int'(rand_next(which) % bound);
+  endfunction
+
+  function automatic logic [63:0] rand_word(int which);
+    logic [31:0] high;
+    logic [31:0] low;
+    high = rand_next(which);
+    low  = rand_next(which);
+    return {high, low};
+  endfunction
+
+  // ==========================================================================
+  // Lines and descriptors
+  // ==========================================================================
+
+  function automatic int line_bank(logic [33:0] a);
+    logic [5:0] fold;
+    fold = a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ {2'b00, a[33:30]};
+    return int'(fold) % NUM_BANKS;
+  endfunction
+
+  function automatic int line_index(logic [33:0] a);
+    return int'(a[6:0] ^ a[13:7] ^ a[20:14] ^ a[27:21]);
+  endfunction
+
+  bit fresh_used [logic [33:0]];
+
+  // A line never used before in this run, optionally on a given bank and index.
+  function automatic logic [33:0] fresh_line(int bank = -1, int index = -1);
+    logic [33:0] a;
+    logic [31:0] draw;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      draw = rand_next(AUX);
+      a = {3'b111, draw[30:0]};
+      if (index >= 0)
+        a[6:0] = 7'(index) ^ a[13:7] ^ a[20:14] ^ a[27:21];
+      if (bank >= 0 && line_bank(a) != bank)
+        continue;
+      if (fresh_used.exists(a))
+        continue;
+      fresh_used[a] = 1'b1;
+      return a;
+    end
+    fail("no fresh line found");
+    return '0;
+  endfunction
+
+  function automatic logic [255:0] make_desc(logic [63:0] payload,
+                                             logic [33:0] a0, logic [1:0] m0,
+                                             logic [33:0] a1, logic [1:0] m1,
+                                             logic [33:0] a2, logic [1:0] m2,
+                                             logic [33:0] a3, logic [1:0] m3);
+    logic [255:0] d;
+    logic [63:0]  reserved;
+    reserved = rand_word(AUX);
+    d = '0;
+    d[63:0]    = payload;
+    d[99:64]   = {m0, a0};
+    d[135:100] = {m1, a1};
+    d[171:136] = {m2, a2};
+    d[207:172] = {m3, a3};
+    d[255:208] = reserved[47:0];
+    return d;
+  endfunction
+
+  // unused slots carry a random address with mode none
+  function automatic logic [33:0] junk_line();
+    return {2'b01, rand_next(AUX)};
+  endfunction
+
+  // ==========================================================================
+  // Descriptor source
+  // ==========================================================================
+
+  typedef struct {
+    logic [255:0] data;
+    int           file_task;
+    int           file_case;
+    int           latency;
+    int           gap;
+    longint       not_before;
+    bit           manual;
+    int           tag;
+  } desc_item_t;
+
+  desc_item_t desc_q [$];
+  desc_item_t desc_cur;
+  bit         desc_busy    = 1'b0;
+  int         desc_gap     = 0;
+  int         desc_gap_pct = 0;
+  int         next_tag     = 1;
+
+  function automatic int push_desc(logic [255:0] data, bit manual = 1'b0,
+                                   longint not_before = 0, int latency = 0);
+    desc_item_t item;
+    item.data       = data;
+    item.file_task  = -1;
+    item.file_case  = -1;
+    item.latency    = latency;
+    item.gap        = 0;
+    item.not_before = not_before;
+    item.manual     = manual;
+    item.tag        = next_tag;
+    next_tag++;
+    desc_q.push_back(item);
+    return item.tag;
+  endfunction
+
+  // ==========================================================================
+  // Scoreboard
+  // ==========================================================================
+
+  // per task, numbered by acceptance since the last core reset
+  int          task_count = 0;
+  logic [63:0] sb_payload    [MAX_TASKS];
+  longint      sb_accepted   [MAX_TASKS];
+  longint      sb_dispatched [MAX_TASKS];
+  longint      sb_completed  [MAX_TASKS];
+  longint      sb_avail_acc  [MAX_TASKS];
+  longint      sb_avail_cmp  [MAX_TASKS];
+  int          sb_case       [MAX_TASKS];
+  int          sb_latency    [MAX_TASKS];
+  bit          sb_manual     [MAX_TASKS];
+  int          sb_preds      [MAX_TASKS][$];
+
+  int          id_owner  [NUM_IDS];
+  int          tag_task  [int];
+
+  // per line, readers since the last writer
+  int          line_slot    [logic [33:0]];
+  int          slot_writer  [MAX_LINES];
+  int          slot_readers [MAX_LINES][$];
+  int          slot_count = 0;
+
+  // case file predecessors, by task number within the file
+  int          file_preds [MAX_TASKS][$];
+  int          file_base = -1;
+
+  // counters since the last core reset
+  int          dispatched_total = 0;
+  int          completed_total  = 0;
+  int          cmpl_total       = 0;
+  int          expected_drops   = 0;
+  bit          dropped_flag     = 1'b0;
+  int          credits          = 16;
+  longint      avail_cycles     = 0;
+  longint      last_dispatch    = 0;
+  int          first_open       = 0;
+  longint      max_wait         = 0;
+
+  // configuration as written over APB
+  int          apb_credit_init  = 16;
+
+  function automatic void scoreboard_clear();
+    for (int n = 0; n < task_count; n++)
+      sb_preds[n].delete();
+    for (int s = 0; s < slot_count; s++)
+      slot_readers[s].delete();
+    line_slot.delete();
+    tag_task.delete();
+    slot_count       = 0;
+    task_count       = 0;
+    file_base        = -1;
+    dispatched_total = 0;
+    completed_total  = 0;
+    cmpl_total       = 0;
+    expected_drops   = 0;
+    dropped_flag     = 1'b0;
+    credits          = apb_credit_init;
+    first_open       = 0;
+    last_dispatch    = cycle;
+    for (int i = 0; i < NUM_IDS; i++)
+      id_owner[i] = -1;
+  endfunction
+
+  function automatic int slot_of(logic [33:0] addr);
+    if (line_slot.exists(addr))
+      return line_slot[addr];
+    if (slot_count >= MAX_LINES) begin
+      fail("scoreboard line table full");
+      return 0;
+    end
+    line_slot[addr] = slot_count;
+    slot_writer[slot_count] = -1;
+    slot_count++;
+    return slot_count - 1;
+  endfunction
+
+  function automatic string list_text(int values [$]);
+    string text;
+    text = "{";
+    foreach (values[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
+    return {text, "}"};
+  endfunction
+
+  function automatic bit same_list(int first [$], int second [$]);
+    if (first.size() != second.size())
+      return 1'b0;
+    foreach (first[i])
+      if (first[i] != second[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // accepted descriptor
+  function automatic void on_accept(desc_item_t item);
+    int          n;
+    int          id;
+    logic [1:0]  merged [logic [33:0]];
+    bit          found  [int];
+    int          preds  [$];
+    int          wanted [$];
+    logic [33:0] addr;
+    logic [1:0]  mode;
+
+    n = task_count;
+    if (n >= MAX_TASKS) begin
+      fail("scoreboard task table full");
+      return;
+    end
+    task_count++;
+    id = n % NUM_IDS;
+
+    sb_payload[n]    = item.data[63:0];
+    sb_accepted[n]   = cycle;
+    sb_dispatched[n] = -1;
+    sb_completed[n]  = -1;
+    sb_avail_acc[n]  = avail_cycles;
+    sb_avail_cmp[n]  = 0;
+    sb_case[n]       = item.file_case;
+    sb_latency[n]    = item.latency;
+    sb_manual[n]     = item.manual;
+    tag_task[item.tag] = n;
+
+    // operand merge
+    for (int k = 0; k < 4; k++) begin
+      addr = item.data[64 + 36 * k +: 34];
+      mode = item.data[98 + 36 * k +: 2];
+      if (mode == MODE_NONE)
+        continue;
+      if (merged.exists(addr))
+        merged[addr] = merged[addr] | mode;
+      else
+        merged[addr] = mode;
+    end
+
+    // last writer, and readers since it for a write
+    foreach (merged[a]) begin
+      int slot;
+      slot = slot_of(a);
+      if (slot_writer[slot] >= 0)
+        found[slot_writer[slot]] = 1'b1;
+      if (merged[a][1])
+        for (int r = 0; r < slot_readers[slot].size(); r++)
+          found[slot_readers[slot][r]] = 1'b1;
+    end
+    foreach (found[p])
+      preds.push_back(p);
+    foreach (merged[a]) begin
+      int slot;
+      slot = slot_of(a);
+      if (merged[a][1]) begin
+        slot_writer[slot] = n;
+        slot_readers[slot].delete();
+      end else begin
+        slot_readers[slot].push_back(n);
+      end
+    end
+    sb_preds[n] = preds;
+
+    // agreement with the reference model
+    if (item.file_task >= 0) begin
+      if (item.file_task == 0)
+        file_base = n;
+      for (int i = 0; i < file_preds[item.file_task].size(); i++)
+        wanted.push_back(file_preds[item.file_task][i] + file_base);
+      if (!same_list(wanted, preds))
+        fail($sformatf("case %0d task %0d: model predecessors %s, bench %s",
+                       item.file_case, item.file_task, list_text(wanted), list_text(preds)));
+    end
+  endfunction
+
+  // dispatched word
+  function automatic void on_dispatch(logic [95:0] word);
+    int          id;
+    int          n;
+    logic [9:0]  gen;
+    longint      start;
+
+    if ($isunknown(word)) begin
+      fail($sformatf("dispatch word has unknown bits: %h", word));
+      return;
+    end
+    id  = int'(word[72:64]);
+    gen = word[82:73];
+    if (word[95:83] != '0)
+      fail($sformatf("dispatch word bits [95:83] are %h, not zero", word[95:83]));
+
+    if (credits == 0)
+      fail("dispatch without a credit");
+    else
+      credits--;
+
+    // runs stay far below 1024 wraps, so identifier and generation name one task
+    n = id + NUM_IDS * int'(gen);
+    if (n >= task_count) begin
+      fail($sformatf("dispatch of identifier %0d generation %0d, which no accepted task holds", id, gen));
+      return;
+    end
+    if (sb_dispatched[n] >= 0) begin
+      fail($sformatf("task %0d (identifier %0d) dispatched a second time", n, id));
+      return;
+    end
+    if (n >= NUM_IDS && !(sb_completed[n - NUM_IDS] >= 0 && sb_completed[n - NUM_IDS] < cycle))
+      fail($sformatf("task %0d dispatched while identifier %0d still belongs to task %0d",
+                     n, id, n - NUM_IDS));
+    if (word[63:0] != sb_payload[n])
+      fail($sformatf("task %0d dispatched with payload %h, expected %h",
+                     n, word[63:0], sb_payload[n]));
+
+    start = sb_avail_acc[n];
+    for (int i = 0; i < sb_preds[n].size(); i++) begin
+      int p;
+      p = sb_preds[n][i];
+      if (sb_completed[p] < 0 || sb_completed[p] >= cycle)
+        fail($sformatf("task %0d (case %0d) dispatched before its predecessor %0d completed",
+                       n, sb_case[n], p));
+      else if (sb_avail_cmp[p] > start)
+        start = sb_avail_cmp[p];
+    end
+    if (avail_cycles - start > max_wait)
+      max_wait = avail_cycles - start;
+    if (avail_cycles - start > LIVE_BOUND)
+      fail($sformatf("task %0d waited %0d cycles with credits after it could run",
+                     n, avail_cycles - start));
+
+    sb_dispatched[n] = cycle;
+    id_owner[id]     = n;
+    dispatched_total++;
+    last_dispatch = cycle;
+    core_accept(n);
+  endfunction
+
+  // accepted completion
+  function automatic void on_complete(logic [15:0] word);
+    int id;
+    int n;
+    if ($isunknown(word[8:0])) begin
+      fail("completion with unknown identifier bits");
+      return;
+    end
+    id = int'(word[8:0]);
+    cmpl_total++;
+    n = id_owner[id];
+    if (n >= 0) begin
+      sb_completed[n] = cycle;
+      sb_avail_cmp[n] = avail_cycles;
+      id_owner[id]    = -1;
+      completed_total++;
+    end else begin
+      expected_drops++;
+      dropped_flag = 1'b1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core model: cores, credits and completions
+  // ==========================================================================
+
+  int     core_limit       = 16;
+  int     core_lat_min     = 8;
+  int     core_lat_max     = 40;
+  bit     core_hold        = 1'b0;
+  bit     credit_return_en = 1'b1;
+  int     credit_gap_pct   = 0;
+  int     cmpl_gap_pct     = 0;
+  int     core_queue [$];
+  int     run_task   [$];
+  longint run_done   [$];
+  int     pending_credits  = 0;
+  int     extra_credits    = 0;
+  logic [15:0] cmpl_q [$];
+
+  typedef struct {
+    logic [15:0] word;
+    longint      not_before;
+    int          handle;
+  } forced_t;
+
+  forced_t     forced_q [$];
+  bit          cmpl_busy   = 1'b0;
+  bit          cmpl_forced = 1'b0;
+  int          cmpl_handle = 0;
+  longint      forced_at [int];
+
+  function automatic logic [15:0] cmpl_word(int id);
+    logic [31:0] draw;
+    draw = rand_next(AUX);
+    return {draw[6:0], 9'(id)};
+  endfunction
+
+  function automatic void core_accept(int n);
+    core_queue.push_back(n);
+  endfunction
+
+  function automatic void core_clear();
+    core_queue.delete();
+    run_task.delete();
+    run_done.delete();
+    cmpl_q.delete();
+    forced_q.delete();
+    pending_credits = 0;
+    extra_credits   = 0;
+  endfunction
+
+  function automatic void core_step();
+    int i;
+    int n;
+    int latency;
+
+    if (!core_hold) begin
+      i = 0;
+      while (i < run_task.size()) begin
+        if (run_done[i] <= cycle) begin
+          cmpl_q.push_back(cmpl_word(run_task[i] % NUM_IDS));
+          run_task.delete(i);
+          run_done.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    end
+
+    while (run_task.size() < core_limit && core_queue.size() > 0) begin
+      n = core_queue.pop_front();
+      latency = sb_latency[n];
+      if (latency <= 0)
+        latency = core_lat_min + rand_below(CORE, core_lat_max - core_lat_min + 1);
+      run_task.push_back(n);
+      run_done.push_back(sb_manual[n] ? NEVER : cycle + latency);
+      pending_credits++;
+    end
+  endfunction
+
+  // completion of a held task, accepted at or after edge not_before
+  function automatic int force_complete(int n, longint not_before);
+    forced_t item;
+    for (int i = 0; i < run_task.size(); i++)
+      if (run_task[i] == n) begin
+        run_task.delete(i);
+        run_done.delete(i);
+        break;
+      end
+    item.word       = cmpl_word(n % NUM_IDS);
+    item.not_before = not_before;
+    item.handle     = next_tag;
+    next_tag++;
+    forced_q.push_back(item);
+    return item.handle;
+  endfunction
+
+  // completion word with any identifier, as a stale core would send it
+  function automatic int force_stale(int id, longint not_before);
+    forced_t item;
+    item.word       = cmpl_word(id);
+    item.not_before = not_before;
+    item.handle     = next_tag;
+    next_tag++;
+    forced_q.push_back(item);
+    return item.handle;
+  endfunction
+
+  // ==========================================================================
+  // Reset tracking
+  // ==========================================================================
+
+  int  rst_edges      = 0;
+  bit  reset_acted    = 1'b0;
+  bit  core_in_reset  = 1'b1;
+  int  since_release  = 0;
+  int  init_cycles    = 0;
+  int  resets_seen    = 0;
+  longint first_desc_edge = -1;
+  longint first_cmpl_edge = -1;
+
+  // ==========================================================================
+  // Edge process: monitor, scoreboard, drivers
+  // ==========================================================================
+
+  always @(posedge core_clk) begin : edge_process
+    bit desc_fire;
+    bit cmpl_fire;
+    bit window;
+
+    // reset window: pin low, synchronizer not yet through
+    if (!core_rst_n)
+      rst_edges++;
+    else if (rst_edges > 0) begin
+      rst_edges = 0;
+      since_release = 0;
+    end
+    window = (rst_edges >= 1 && rst_edges <= 3);
+
+    if (rst_edges == 1)
+      core_clear();
+    if (rst_edges == 4) begin
+      scoreboard_clear();
+      first_desc_edge = -1;
+      first_cmpl_edge = -1;
+      core_in_reset = 1'b1;
+      reset_acted   = 1'b1;
+      resets_seen++;
+    end
+
+    desc_fire = 1'b0;
+    cmpl_fire = 1'b0;
+    if (reset_acted) begin
+      if ($isunknown({desc_ready, cmpl_ready, disp_valid}))
+        fail($sformatf("control output unknown: desc_ready %b cmpl_ready %b disp_valid %b",
+                       desc_ready, cmpl_ready, disp_valid));
+      desc_fire = desc_valid && (desc_ready === 1'b1);
+      cmpl_fire = cmpl_valid && (cmpl_ready === 1'b1);
+
+      if (rst_edges >= 4 && (desc_ready !== 1'b0 || cmpl_ready !== 1'b0 || disp_valid !== 1'b0))
+        fail("ready or disp_valid high while the core domain is in reset");
+
+      if (rst_edges == 0 && first_desc_edge < 0 && desc_ready === 1'b1)
+        first_desc_edge = cycle;
+      if (rst_edges == 0 && first_cmpl_edge < 0 && cmpl_ready === 1'b1)
+        first_cmpl_edge = cycle;
+
+      if (core_in_reset && rst_edges == 0) begin
+        since_release++;
+        if (disp_valid === 1'b1)
+          fail("disp_valid high during core initialization");
+        if (desc_ready === 1'b1 || cmpl_ready === 1'b1) begin
+          core_in_reset = 1'b0;
+          init_cycles   = since_release;
+          if (since_release < INIT_CYCLES)
+            fail($sformatf("core initialization ended after %0d cycles, fewer than %0d",
+                           since_release, INIT_CYCLES));
+        end
+      end
+    end
+
+    // transfers at this edge
+    if (reset_acted && !window) begin
+      if (desc_fire)
+        on_accept(desc_cur);
+      if (disp_valid === 1'b1)
+        on_dispatch(disp_data);
+      if (cmpl_fire) begin
+        on_complete(cmpl_data);
+        if (cmpl_forced)
+          forced_at[cmpl_handle] = cycle;
+      end
+      if (disp_credit)
+        credits = (credits < CREDIT_MAX) ? credits + 1 : CREDIT_MAX;
+      if (credits > 0)
+        avail_cycles++;
+      progress_check();
+      core_step();
+    end
+
+    // descriptor driver
+    if (desc_fire)
+      desc_busy = 1'b0;
+    if (!desc_busy) begin
+      if (desc_gap > 0) begin
+        desc_gap--;
+        desc_valid <= 1'b0;
+      end else if (desc_q.size() > 0 && desc_q[0].not_before <= cycle + 1
+                   && (desc_gap_pct == 0 || rand_below(STIM, 100) >= desc_gap_pct)) begin
+        desc_cur   = desc_q.pop_front();
+        desc_busy  = 1'b1;
+        desc_valid <= 1'b1;
+        desc_data  <= desc_cur.data;
+        if (desc_q.size() > 0)
+          desc_gap = desc_q[0].gap;
+      end else begin
+        desc_valid <= 1'b0;
+      end
+    end
+
+    // completion driver
+    if (cmpl_fire)
+      cmpl_busy = 1'b0;
+    if (window && !cmpl_forced)
+      cmpl_busy = 1'b0;
+    if (!cmpl_busy) begin
+      if (forced_q.size() > 0 && forced_q[0].not_before <= cycle + 1) begin
+        forced_t item;
+        item        = forced_q.pop_front();
+        cmpl_busy   = 1'b1;
+        cmpl_forced = 1'b1;
+        cmpl_handle = item.handle;
+        cmpl_valid  <= 1'b1;
+        cmpl_data   <= item.word;
+      end else if (cmpl_q.size() > 0 && forced_q.size() == 0
+                   && (cmpl_gap_pct == 0 || rand_below(CORE, 100) >= cmpl_gap_pct)) begin
+        cmpl_busy   = 1'b1;
+        cmpl_forced = 1'b0;
+        cmpl_valid  <= 1'b1;
+        cmpl_data   <= cmpl_q.pop_front();
+      end else begin
+        cmpl_forced = 1'b0;
+        cmpl_valid  <= 1'b0;
+      end
+    end
+
+    // credit driver
+    if (extra_credits > 0) begin
+      disp_credit <= 1'b1;
+      extra_credits--;
+    end else if (credit_return_en && pending_credits > 0
+                 && (credit_gap_pct == 0 || rand_below(CORE, 100) >= credit_gap_pct)) begin
+      disp_credit <= 1'b1;
+      pending_credits--;
+    end else begin
+      disp_credit <= 1'b0;
+    end
+
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_limit));
+      $display("BENCH FAIL watchdog");
+      $finish;
+    end
+    cycle++;
+  end
+
+  // Dispatch must go on while a task could run and credits remain.
+  function automatic void progress_check();
+    if (cycle - last_dispatch < STALL_BOUND || credits == 0)
+      return;
+    while (first_open < task_count && sb_dispatched[first_open] >= 0)
+      first_open++;
+    for (int n = first_open; n < task_count; n++) begin
+      bit ready;
+      if (sb_dispatched[n] >= 0)
+        continue;
+      ready = 1'b1;
+      for (int i = 0; i < sb_preds[n].size(); i++)
+        if (sb_completed[sb_preds[n][i]] < 0)
+          ready = 1'b0;
+      if (ready) begin
+        fail($sformatf("no dispatch for %0d cycles while task %0d could run", STALL_BOUND, n));
+        last_dispatch = cycle;
+        return;
+      end
+    end
+  endfunction
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  // A clocked process drives the bus, as the core side does, because a test
+  // thread resumed at a clock edge writes its non-blocking updates in a
+  // different order in each simulator.
+  bit          apb_request  = 1'b0;
+  bit          apb_release  = 1'b0;
+  bit          apb_done     = 1'b0;
+  bit          apb_write_rq = 1'b0;
+  logic [11:0] apb_addr_rq  = '0;
+  logic [31:0] apb_data_rq  = '0;
+  logic [31:0] apb_rdata_rs = '0;
+  logic        apb_error_rs = 1'b0;
+  int          apb_waits_rs = 0;
+  int          apb_phase    = 0;
+
+  always @(posedge apb_pclk) begin : apb_master
+    case (apb_phase)
+      0: if (apb_request) begin
+        if (apb_release) begin
+          apb_presetn <= 1'b1;
+          apb_release = 1'b0;
+        end
+        apb_psel    <= 1'b1;
+        apb_penable <= 1'b0;
+        apb_pwrite  <= apb_write_rq;
+        apb_paddr   <= apb_addr_rq;
+        apb_pwdata  <= apb_data_rq;
+        apb_phase   = 1;
+      end
+      1: begin
+        apb_penable <= 1'b1;
+        apb_waits_rs = 0;
+        apb_phase    = 2;
+      end
+      default: begin
+        if ($isunknown(apb_pready)) begin
+          fail($sformatf("apb_pready unknown in a transfer to %h", apb_addr_rq));
+          apb_waits_rs = 1000;
+        end
+        if (apb_pready === 1'b1 || apb_waits_rs >= 400) begin
+          if (apb_pready !== 1'b1)
+            fail($sformatf("APB transfer to %h never completes", apb_addr_rq));
+          apb_rdata_rs = apb_prdata;
+          apb_error_rs = apb_pslverr;
+          apb_psel    <= 1'b0;
+          apb_penable <= 1'b0;
+          apb_pwrite  <= 1'b0;
+          apb_request = 1'b0;
+          apb_done    = 1'b1;
+          apb_phase   = 0;
+        end else begin
+          apb_waits_rs++;
+        end
+      end
+    endcase
+  end
+
+  task automatic apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output logic error, output int waits);
+    apb_write_rq = write;
+    apb_addr_rq  = addr;
+    apb_data_rq  = wdata;
+    apb_done     = 1'b0;
+    apb_request  = 1'b1;
+    while (!apb_done)
+      @(negedge apb_pclk);
+    rdata = apb_rdata_rs;
+    error = apb_error_rs;
+    waits = apb_waits_rs;
+    if (write && !error && addr == REG_CREDIT_INIT)
+      apb_credit_init = int'(wdata[6:0]);
+  endtask
+
+  // transfer whose setup phase is the first cycle after apb_presetn rises
+  task automatic apb_access_at_release(input logic [11:0] addr, output logic [31:0] rdata,
+                                       output logic error);
+    int waits;
+    @(negedge apb_pclk);
+    apb_release = 1'b1;
+    apb_access(1'b0, addr, '0, rdata, error, waits);
+  endtask
+
+  task automatic apb_read(input logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    int   waits;
+    apb_access(1'b0, addr, '0, data, error, waits);
+    if (error !== 1'b0)
+      fail($sformatf("read of %h ends with PSLVERR %b", addr, error));
+  endtask
+
+  task automatic apb_write(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] returned;
+    logic        error;
+    int          waits;
+    apb_access(1'b1, addr, data, returned, error, waits);
+    if (error !== 1'b0)
+      fail($sformatf("write of %h to %h ends with PSLVERR %b", data, addr, error));
+    if (returned !== '0)
+      fail($sformatf("write to %h returns %h on apb_prdata, not zero", addr, returned));
+  endtask
+
+  task automatic apb_expect(input logic [11:0] addr, input logic [31:0] value,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] data;
+    apb_read(addr, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %h reads %h, expected %h (mask %h)", what, addr, data, value, mask));
+  endtask
+
+  task automatic apb_expect_error(input bit write, input logic [11:0] addr, input bit no_wait,
+                                  input string what);
+    logic [31:0] data;
+    logic        error;
+    int          waits;
+    apb_access(write, addr, 32'hFFFF_FFFF, data, error, waits);
+    if (error !== 1'b1)
+      fail($sformatf("%s: %s of %h ends without PSLVERR", what, write ? "write" : "read", addr));
+    if (data !== '0)
+      fail($sformatf("%s: %s of %h with PSLVERR returns %h on apb_prdata, not zero",
+                     what, write ? "write" : "read", addr, data));
+    if (no_wait && waits != 0)
+      fail($sformatf("%s: access to %h took %0d wait states, expected none", what, addr, waits));
+  endtask
+
+  // ==========================================================================
+  // Sequencing helpers (test thread works between edges)
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge core_clk);
+  endtask
+
+  function automatic int task_of(int tag);
+    return tag_task.exists(tag) ? tag_task[tag] : -1;
+  endfunction
+
+  task automatic wait_accepted(int tag, int limit, output int n);
+    int waited;
+    waited = 0;
+    n = task_of(tag);
+    while (n < 0) begin
+      @(negedge core_clk);
+      n = task_of(tag);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("descriptor %0d not accepted within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dispatched(int tag, int limit, output int n);
+    int waited;
+    wait_accepted(tag, limit, n);
+    if (n < 0)
+      return;
+    waited = 0;
+    while (sb_dispatched[n] < 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("task %0d not dispatched within %0d cycles", n, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit all_done();
+    if (desc_q.size() > 0 || desc_busy || forced_q.size() > 0 || cmpl_q.size() > 0 || cmpl_busy)
+      return 1'b0;
+    if (run_task.size() > 0 || core_queue.size() > 0)
+      return 1'b0;
+    for (int n = first_open; n < task_count; n++)
+      if (sb_dispatched[n] < 0 || sb_completed[n] < 0)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // every accepted task dispatched once and completed
+  task automatic drain(int limit);
+    int waited;
+    waited = 0;
+    while (!all_done()) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        for (int n = 0; n < task_count; n++)
+          if (sb_dispatched[n] < 0) begin
+            fail($sformatf("liveness: task %0d (identifier %0d, case %0d) never dispatched",
+                           n, n % NUM_IDS, sb_case[n]));
+            break;
+          end
+        if (desc_q.size() > 0 || desc_busy)
+          fail($sformatf("liveness: %0d descriptors never accepted", desc_q.size() + desc_busy));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_init(int limit);
+    int waited;
+    waited = 0;
+    while (core_in_reset || rst_edges != 0) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("core initialization does not end");
+        return;
+      end
+    end
+  endtask
+
+  // core reset pin, driven between edges as an unsynchronized pin would be
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #(period_ns * 0.2);
+    core_rst_n = 1'b0;
+  endtask
+
+  task automatic core_reset_release();
+    @(posedge core_clk);
+    #(period_ns * 0.35);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int low_cycles);
+    core_reset_assert();
+    repeat (low_cycles) @(posedge core_clk);
+    core_reset_release();
+  endtask
+
+  // register state against the scoreboard, on a quiet link
+  task automatic check_registers(string what);
+    cycles(40);
+    apb_expect(REG_DESC_COUNT, task_count, 32'hFFFF_FFFF, {what, " DESC_COUNT"});
+    apb_expect(REG_DISP_COUNT, dispatched_total, 32'hFFFF_FFFF, {what, " DISP_COUNT"});
+    apb_expect(REG_CMPL_COUNT, cmpl_total, 32'hFFFF_FFFF, {what, " CMPL_COUNT"});
+    apb_expect(REG_DROP_COUNT, expected_drops, 32'hFFFF_FFFF, {what, " DROP_COUNT"});
+    apb_expect(REG_STATUS, {6'd0, 10'd0, 14'd0, 1'b1, dropped_flag}, 32'h03FF_0003, {what, " STATUS"});
+    apb_expect(REG_CREDITS, credits, 32'h0000_00FF, {what, " CREDITS"});
+  endtask
+
+  task automatic finish_run();
+    note($sformatf("tasks %0d, dispatched %0d, completions %0d, dropped %0d, longest wait %0d cycles",
+                   task_count, dispatched_total, cmpl_total, expected_drops, max_wait));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Case files from the reference model
+  // ==========================================================================
+
+  logic [63:0] case_words [CASE_WORDS];
+
+  task automatic load_cases(string path);
+    int pos;
+    int count;
+    int preds;
+    logic [63:0] control;
+    desc_item_t item;
+
+    for (int i = 0; i < CASE_WORDS; i++)
+      case_words[i] = '0;
+    $readmemh(path, case_words);
+    if (case_words[0] !== CASE_MAGIC) begin
+      fail($sformatf("case file %s is missing or unreadable", path));
+      return;
+    end
+    count = int'(case_words[1]);
+    pos = 2;
+    for (int t = 0; t < count; t++) begin
+      if (pos + 5 >= CASE_WORDS) begin
+        fail($sformatf("case file %s ends inside task %0d", path, t));
+        return;
+      end
+      item.data       = {case_words[pos + 3], case_words[pos + 2], case_words[pos + 1], case_words[pos]};
+      control         = case_words[pos + 4];
+      preds           = int'(control[15:0]);
+      item.latency    = int'(control[31:16]);
+      item.gap        = int'(control[47:32]);
+      item.file_case  = int'(control[63:48]);
+      item.file_task  = t;
+      item.not_before = 0;
+      item.manual     = 1'b0;
+      item.tag        = next_tag;
+      next_tag++;
+      pos += 5;
+      file_preds[t].delete();
+      for (int p = 0; p < preds; p++)
+        file_preds[t].push_back(int'(case_words[pos + p]));
+      pos += preds;
+      desc_q.push_back(item);
+    end
+    if (case_words[pos] !== CASE_END)
+      fail($sformatf("case file %s: end word missing after %0d tasks", path, count));
+    note($sformatf("%s: %0d tasks", path, count));
+  endtask
+
+  // ==========================================================================
+  // Stimulus generators
+  // ==========================================================================
+
+  // sustained workload, drawn exactly as the reference model draws it
+  function automatic logic [255:0] workload_desc(int number);
+    int          distance;
+    int          shared;
+    logic [33:0] first_in;
+    logic [63:0] payload;
+    distance = 16 + rand_below(STIM, 33);
+    shared   = rand_below(STIM, 1024);
+    if (number >= distance)
+      first_in = (34'd1 << 30) | 34'(number - distance);
+    else
+      first_in = (34'd2 << 30) | 34'(shared);
+    payload = rand_word(STIM);
+    return make_desc(payload,
+                     first_in, MODE_IN,
+                     (34'd2 << 30) | (34'd1 << 20) | 34'(shared), MODE_IN,
+                     (34'd1 << 30) | 34'(number), MODE_OUT,
+                     (34'd3 << 30) | 34'(number % 32), MODE_INOUT);
+  endfunction
+
+  logic [33:0] stream_lines [16];
+
+  function automatic void stream_setup();
+    int bank;
+    int index;
+    bank  = rand_below(AUX, NUM_BANKS);
+    index = rand_below(AUX, 128);
+    for (int i = 0; i < 12; i++)
+      stream_lines[i] = fresh_line();
+    for (int i = 12; i < 16; i++)
+      stream_lines[i] = fresh_line(bank, index);
+  endfunction
+
+  // heavy-conflict descriptor on the stream's sixteen lines
+  function automatic logic [255:0] stream_desc();
+    logic [33:0] a [4];
+    logic [1:0]  m [4];
+    for (int k = 0; k < 4; k++) begin
+      a[k] = stream_lines[rand_below(STIM, 16)];
+      m[k] = 2'(rand_below(STIM, 4));
+      if (m[k] == MODE_NONE && rand_below(STIM, 2) == 0)
+        a[k] = junk_line();
+    end
+    return make_desc(rand_word(STIM), a[0], m[0], a[1], m[1], a[2], m[2], a[3], m[3]);
+  endfunction
+
+  function automatic logic [255:0] empty_desc();
+    return make_desc(rand_word(STIM), junk_line(), MODE_NONE, junk_line(), MODE_NONE,
+                     junk_line(), MODE_NONE, junk_line(), MODE_NONE);
+  endfunction
+
+  function automatic logic [255:0] one_desc(logic [33:0] a, logic [1:0] m);
+    return make_desc(rand_word(STIM), a, m, junk_line(), MODE_NONE,
+                     junk_line(), MODE_NONE, junk_line(), MODE_NONE);
+  endfunction
+
+  function automatic logic [255:0] two_desc(logic [33:0] a, logic [1:0] ma,
+                                            logic [33:0] b, logic [1:0] mb);
+    return make_desc(rand_word(STIM), a, ma, b, mb, junk_line(), MODE_NONE, junk_line(), MODE_NONE);
+  endfunction
+
+  function automatic logic [255:0] four_desc(logic [33:0] a, logic [33:0] b, logic [33:0] c,
+                                             logic [33:0] d, logic [1:0] m);
+    return make_desc(rand_word(STIM), a, m, b, m, c, m, d, m);
+  endfunction
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // dependence cases and random streams from the reference model
+  task automatic run_file(string path, bit with_exactness);
+    load_cases(path);
+    drain(60000);
+    if (with_exactness)
+      exactness();
+    check_registers("after the cases");
+  endtask
+
+  // tasks that do not conflict with a held task must not wait for it
+  task automatic exactness();
+    int          held_tag;
+    int          held;
+    int          tags [$];
+    int          n;
+    int          waited;
+    logic [33:0] r;
+    logic [33:0] w;
+    logic [33:0] chained_w;
+    logic [33:0] chained_r;
+
+    r = fresh_line();
+    w = fresh_line();
+    chained_w = fresh_line(line_bank(w), line_index(w));
+    chained_r = fresh_line(line_bank(r), line_index(r));
+    held_tag = push_desc(two_desc(r, MODE_IN, w, MODE_OUT), 1'b1);
+    wait_dispatched(held_tag, 2000, held);
+
+    tags.push_back(push_desc(one_desc(r, MODE_IN)));
+    tags.push_back(push_desc(one_desc(chained_w, MODE_OUT)));
+    tags.push_back(push_desc(one_desc(chained_r, MODE_INOUT)));
+    tags.push_back(push_desc(empty_desc()));
+    tags.push_back(push_desc(make_desc(rand_word(STIM), r, MODE_IN, chained_w, MODE_IN,
+                                       fresh_line(line_bank(w)), MODE_OUT, r, MODE_IN)));
+    tags.push_back(push_desc(two_desc(chained_r, MODE_IN, fresh_line(line_bank(r)), MODE_INOUT)));
+
+    foreach (tags[i]) begin
+      wait_accepted(tags[i], 400, n);
+      waited = 0;
+      while (n >= 0 && sb_dispatched[n] < 0 && waited < 200) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (n >= 0 && sb_dispatched[n] < 0)
+        fail($sformatf("exactness: task %0d waits for held task %0d, which it does not conflict with",
+                       n, held));
+    end
+
+    // a writer of the held task's read line waits, and its readers after it
+    tags.delete();
+    tags.push_back(push_desc(one_desc(r, MODE_OUT)));
+    tags.push_back(push_desc(one_desc(w, MODE_IN)));
+    cycles(100);
+    foreach (tags[i])
+      if (task_of(tags[i]) >= 0 && sb_dispatched[task_of(tags[i])] >= 0)
+        fail($sformatf("exactness: task %0d ran while the task it conflicts with was held",
+                       task_of(tags[i])));
+    void'(force_complete(held, cycle + 2));
+    drain(4000);
+  endtask
+
+  // random heavy-conflict stream with back-pressure on every link
+  task automatic run_stream();
+    stream_setup();
+    core_limit     = 4;
+    core_lat_min   = 1;
+    core_lat_max   = 60;
+    desc_gap_pct   = 20;
+    cmpl_gap_pct   = 30;
+    credit_gap_pct = 30;
+    for (int i = 0; i < 700; i++)
+      void'(push_desc((rand_below(STIM, 10) == 0) ? empty_desc() : stream_desc()));
+    drain(80000);
+    check_registers("after the stream");
+  endtask
+
+  // completion of a writer around the edge of a dependent reader's acceptance
+  task automatic race_sweep();
+    int          a_tag;
+    int          b_tag;
+    int          a;
+    int          b;
+    int          handle;
+    longint      base;
+    logic [33:0] x;
+
+    for (int offset = -3; offset <= 6; offset++) begin
+      x = fresh_line();
+      a_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(a_tag, 2000, a);
+      cycles(30);
+      base = cycle + 4;
+      b_tag = push_desc(one_desc(x, MODE_IN), 1'b0, (offset >= 0) ? base : base - offset);
+      void'(push_desc(one_desc(x, MODE_OUT), 1'b0, base + 8));
+      handle = force_complete(a, (offset >= 0) ? base + offset : base);
+      wait_accepted(b_tag, 2000, b);
+      drain(4000);
+      if (b >= 0 && forced_at.exists(handle))
+        note($sformatf("completion sweep offset %0d: reader accepted at %0d, writer completed at %0d (offset %0d)",
+                       offset, sb_accepted[b], forced_at[handle], forced_at[handle] - sb_accepted[b]));
+    end
+  endtask
+
+  // the same sweep with the writer's identifier reused right after its completion
+  task automatic race_reuse();
+    int          a_tag;
+    int          b_tag;
+    int          a;
+    int          b;
+    int          handle;
+    longint      base;
+    logic [33:0] x;
+
+    for (int offset = 0; offset <= 3; offset++) begin
+      x = fresh_line();
+      a_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(a_tag, 2000, a);
+      core_lat_min = 1;
+      core_lat_max = 4;
+      for (int i = 0; i < NUM_IDS - 2; i++)
+        void'(push_desc(empty_desc()));
+      drain_all_but_held(20000);
+      base = cycle + 4;
+      b_tag = push_desc(one_desc(x, MODE_IN), 1'b0, base);
+      void'(push_desc(one_desc(x, MODE_OUT), 1'b0, base));
+      handle = force_complete(a, base + offset);
+      wait_accepted(b_tag, 2000, b);
+      drain(6000);
+      if (b >= 0 && forced_at.exists(handle))
+        note($sformatf("completion sweep with reuse, offset %0d: reader %0d accepted at %0d, writer completed at %0d",
+                       offset, b, sb_accepted[b], forced_at[handle]));
+    end
+    core_lat_min = 8;
+    core_lat_max = 40;
+  endtask
+
+  // wait until only held tasks remain
+  task automatic drain_all_but_held(int limit);
+    int waited;
+    bit open;
+    waited = 0;
+    forever begin
+      open = (desc_q.size() > 0 || desc_busy || cmpl_q.size() > 0 || cmpl_busy || core_queue.size() > 0);
+      for (int n = first_open; n < task_count && !open; n++)
+        if (!sb_manual[n] && (sb_dispatched[n] < 0 || sb_completed[n] < 0))
+          open = 1'b1;
+      if (!open)
+        return;
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail("tasks did not finish while one task was held");
+        return;
+      end
+    end
+  endtask
+
+  // reader of two lines whose second lookup waits behind its bank
+  task automatic race_early_release();
+    int          w1_tag;
+    int          w2_tag;
+    int          b_tag;
+    int          w1;
+    int          w2;
+    int          b;
+    longint      base;
+    logic [33:0] x;
+    logic [33:0] y;
+    int          bank;
+
+    for (int offset = 0; offset <= 3; offset++) begin
+      x = fresh_line();
+      bank = (line_bank(x) + 1 + rand_below(AUX, NUM_BANKS - 1)) % NUM_BANKS;
+      y = fresh_line(bank);
+      w1_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      w2_tag = push_desc(one_desc(y, MODE_OUT), 1'b1);
+      wait_dispatched(w1_tag, 2000, w1);
+      wait_dispatched(w2_tag, 2000, w2);
+      cycles(30);
+      base = cycle + 4;
+      void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
+                                fresh_line(bank), MODE_IN, fresh_line(bank), MODE_OUT), 1'b0, base - 2));
+      void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
+                                fresh_line(bank), MODE_IN, junk_line(), MODE_NONE), 1'b0, base - 1));
+      b_tag = push_desc(two_desc(x, MODE_IN, y, MODE_IN), 1'b0, base);
+      void'(force_complete(w1, base + offset));
+      wait_accepted(b_tag, 2000, b);
+      cycles(200);
+      if (b >= 0 && sb_dispatched[b] >= 0)
+        fail($sformatf("early release offset %0d: reader %0d dispatched while its second writer is held", offset, b));
+      void'(force_complete(w2, cycle + 2));
+      drain(4000);
+    end
+  endtask
+
+  // one task reading several lines written by one task
+  task automatic race_double_link();
+    int          w_tag;
+    int          w;
+    logic [33:0] x [4];
+
+    for (int lines = 2; lines <= 4; lines++) begin
+      for (int k = 0; k < 4; k++)
+        x[k] = fresh_line();
+      w_tag = push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_OUT), 1'b1);
+      wait_dispatched(w_tag, 2000, w);
+      void'(push_desc(make_desc(rand_word(STIM), x[0], MODE_IN, x[1], MODE_IN,
+                                x[2], (lines > 2) ? MODE_IN : MODE_NONE,
+                                x[3], (lines > 3) ? MODE_IN : MODE_NONE)));
+      void'(push_desc(two_desc(x[1], MODE_INOUT, x[0], MODE_IN)));
+      void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_IN)));
+      cycles(60);
+      void'(force_complete(w, cycle + 2));
+      drain(4000);
+    end
+  endtask
+
+  task automatic run_races();
+    race_sweep();
+    race_early_release();
+    race_double_link();
+    race_reuse();
+    check_registers("after the races");
+  endtask
+
+  // ports to ports latency, one task at a time on an idle block
+  task automatic run_latency();
+    int          tag;
+    int          n;
+    int          held;
+    int          handle;
+    int          worst_ready;
+    int          worst_cmpl;
+    int          value;
+    longint      first;
+    logic [33:0] a [4];
+    logic [33:0] x;
+
+    worst_ready = 0;
+    for (int pass = 0; pass < 3; pass++)
+      for (int count = 0; count <= 4; count++) begin
+        for (int k = 0; k < 4; k++)
+          a[k] = fresh_line((k * NUM_BANKS / 4 + pass) % NUM_BANKS, 16 * pass + 4 * count + k);
+        tag = push_desc(make_desc(rand_word(STIM),
+                                  a[0], (count > 0) ? ((pass == 1) ? MODE_OUT : MODE_IN) : MODE_NONE,
+                                  a[1], (count > 1) ? ((pass == 2) ? MODE_INOUT : MODE_IN) : MODE_NONE,
+                                  a[2], (count > 2) ? MODE_OUT : MODE_NONE,
+                                  a[3], (count > 3) ? MODE_IN : MODE_NONE), 1'b0, cycle + 3);
+        wait_dispatched(tag, 2000, n);
+        if (n >= 0) begin
+          value = int'(sb_dispatched[n] - sb_accepted[n]) - DISPATCH_DELAY;
+          note($sformatf("descriptor with %0d operands: accepted %0d, dispatched %0d, to ready %0d",
+                         count, sb_accepted[n], sb_dispatched[n], value));
+          if (value > worst_ready)
+            worst_ready = value;
+        end
+        drain(2000);
+      end
+
+    worst_cmpl = 0;
+    for (int successors = 1; successors <= 3; successors++) begin
+      x = fresh_line();
+      tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(tag, 2000, held);
+      for (int s = 0; s < successors; s++)
+        void'(push_desc(make_desc(rand_word(STIM), fresh_line(), MODE_IN, x, MODE_IN,
+                                  fresh_line(), MODE_OUT, junk_line(), MODE_NONE)));
+      cycles(80);
+      handle = force_complete(held, cycle + 3);
+      cycles(60);
+      first = NEVER;
+      for (int s = 1; s <= successors && held + s < task_count; s++)
+        if (sb_dispatched[held + s] >= 0 && sb_dispatched[held + s] < first)
+          first = sb_dispatched[held + s];
+      if (forced_at.exists(handle) && first != NEVER) begin
+        value = int'(first - forced_at[handle]);
+        note($sformatf("%0d successors: completion at %0d, first successor dispatched %0d, %0d cycles",
+                       successors, forced_at[handle], first, value));
+        if (value > worst_cmpl)
+          worst_cmpl = value;
+      end else begin
+        fail("latency run: no released successor seen");
+      end
+      drain(2000);
+    end
+    $display("FIGURE desc_to_ready_cycles %0d", worst_ready);
+    $display("FIGURE cmpl_to_disp_cycles %0d", worst_cmpl);
+    check_registers("after the latency run");
+  endtask
+
+  // sustained workload
+  task automatic run_workload();
+    localparam int TOTAL  = 1400;
+    localparam int WARMUP = 200;
+    localparam int WINDOW = 1000;
+    int     stalled;
+    int     window;
+    longint in_flight;
+    real    rate;
+
+    rng_seed(STIM, seed);
+    stalled   = 0;
+    window    = 0;
+    in_flight = 0;
+    core_lat_min = 8;
+    core_lat_max = 40;
+    for (int i = 0; i < TOTAL; i++)
+      void'(push_desc(workload_desc(i)));
+    while (task_count <= WARMUP + WINDOW) begin
+      @(negedge core_clk);
+      if (task_count > WARMUP) begin
+        window++;
+        in_flight += task_count - completed_total;
+        if (!desc_ready)
+          stalled++;
+      end
+      if (cycle > 60000) begin
+        fail("workload: intake did not reach the end of the window");
+        break;
+      end
+    end
+    if (task_count > WARMUP + WINDOW) begin
+      rate = real'(sb_accepted[WARMUP + WINDOW] - sb_accepted[WARMUP]) / real'(WINDOW);
+      $display("FIGURE cycles_per_desc %0.3f", rate);
+      note($sformatf("workload window: desc_ready low in %0d of %0d cycles, %0.1f tasks in flight on average",
+                     stalled, window, real'(in_flight) / real'(window)));
+    end
+    drain(60000);
+    check_registers("after the workload");
+  endtask
+
+  // read-only stream over more distinct lines than the overflow words hold
+  task automatic run_readonly();
+    int          count;
+    logic [33:0] recent [$];
+    logic [33:0] a [4];
+
+    count = 128 * NUM_BANKS / 2 + 1;
+    for (int i = 0; i < count; i++) begin
+      for (int k = 0; k < 4; k++) begin
+        a[k] = fresh_line();
+        recent.push_back(a[k]);
+      end
+      void'(push_desc(four_desc(a[0], a[1], a[2], a[3], MODE_IN)));
+    end
+    for (int i = 0; i < 24; i++)
+      void'(push_desc(two_desc(recent[rand_below(AUX, recent.size())], MODE_OUT,
+                               recent[recent.size() - 1 - rand_below(AUX, 64)], MODE_INOUT)));
+    for (int i = 0; i < 24; i++)
+      void'(push_desc(one_desc(recent[recent.size() - 1 - rand_below(AUX, 64)], MODE_IN)));
+    note($sformatf("read-only stream: %0d readers of %0d distinct lines", count, 4 * count));
+    drain(80000);
+    check_registers("after the read-only stream");
+  endtask
+
+  // a stall of intake: desc_valid high with desc_ready low for a while
+  task automatic expect_stall(string what, int start, int accepted_limit);
+    int quiet;
+    int waited;
+    quiet  = 0;
+    waited = 0;
+    while (quiet < 300) begin
+      int earlier;
+      earlier = task_count;
+      @(negedge core_clk);
+      quiet = (task_count == earlier && desc_valid) ? quiet + 1 : 0;
+      waited++;
+      if (waited > 20000) begin
+        fail($sformatf("%s: intake never stalled", what));
+        return;
+      end
+    end
+    note($sformatf("%s: intake stalled after %0d tasks", what, task_count - start));
+    if (task_count - start > accepted_limit)
+      fail($sformatf("%s: %0d tasks accepted, at most %0d fit", what, task_count - start, accepted_limit));
+  endtask
+
+  task automatic run_exhaust();
+    int          tag;
+    int          held;
+    int          start;
+    logic [31:0] data;
+    logic [33:0] x [4];
+
+    // identifiers: every task stays on the cores
+    core_limit = 1024;
+    core_hold  = 1'b1;
+    for (int i = 0; i < NUM_IDS + 20; i++)
+      void'(push_desc(empty_desc()));
+    // intake may hold two accepted descriptors without identifiers
+    expect_stall("identifiers", 0, NUM_IDS + 2);
+    if (task_count < NUM_IDS)
+      fail($sformatf("identifiers: intake stalled at %0d tasks, before all %0d identifiers were used",
+                     task_count, NUM_IDS));
+    apb_read(REG_STATUS, data);
+    if (data[25:16] != 10'(NUM_IDS) || data[1] != 1'b0)
+      fail($sformatf("identifiers: STATUS %h, expected %0d tasks in flight and not idle", data, NUM_IDS));
+    core_hold = 1'b0;
+    core_lat_min = 1;
+    core_lat_max = 8;
+    drain(20000);
+    core_limit = 16;
+
+    // pool nodes: a chain of writers of four lines behind one held task
+    for (int k = 0; k < 4; k++)
+      x[k] = fresh_line(k * 2 % NUM_BANKS);
+    tag = push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_OUT), 1'b1);
+    wait_dispatched(tag, 2000, held);
+    start = task_count;
+    for (int i = 0; i < 300; i++)
+      void'(push_desc(four_desc(x[0], x[1], x[2], x[3], (i % 3 == 0) ? MODE_INOUT : MODE_OUT)));
+    expect_stall("pool nodes", start, 1024 / 4 + 16);
+    void'(force_complete(held, cycle + 2));
+    drain(40000);
+
+    // overflow words: readers of four lines held on the cores
+    core_lat_min = 8;
+    core_lat_max = 40;
+    for (int k = 0; k < 4; k++)
+      x[k] = fresh_line(k * 2 % NUM_BANKS);
+    core_limit = 1024;
+    core_hold  = 1'b1;
+    start = task_count;
+    for (int i = 0; i < 300; i++)
+      void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_IN)));
+    void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_OUT)));
+    for (int i = 0; i < 20; i++)
+      void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_IN)));
+    expect_stall("overflow words", start, 256 + 16);
+    core_hold = 1'b0;
+    drain(40000);
+    core_limit = 16;
+
+    // many successors of one held writer
+    for (int k = 0; k < 4; k++)
+      x[k] = fresh_line(k * 2 % NUM_BANKS);
+    tag = push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_OUT), 1'b1);
+    wait_dispatched(tag, 2000, held);
+    start = task_count;
+    for (int i = 0; i < 300; i++)
+      void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_IN)));
+    void'(push_desc(four_desc(x[0], x[1], x[2], x[3], MODE_OUT)));
+    expect_stall("successors", start, 256 + 16);
+    void'(force_complete(held, cycle + 2));
+    drain(40000);
+    check_registers("after exhaustion");
+
+    // credits: none at reset, then returned one by one
+    apb_write(REG_CREDIT_INIT, 32'h0000_0000);
+    cycles(100);
+    core_reset(4);
+    wait_init(2000);
+    apb_expect(REG_CREDITS, 0, 32'h0000_00FF, "credit starvation CREDITS");
+    credit_return_en = 1'b0;
+    for (int i = 0; i < 10; i++)
+      void'(push_desc(empty_desc()));
+    cycles(300);
+    if (dispatched_total != 0)
+      fail($sformatf("credit starvation: %0d tasks dispatched without credits", dispatched_total));
+    extra_credits = 3;
+    cycles(300);
+    if (dispatched_total != 3)
+      fail($sformatf("credit starvation: %0d tasks dispatched for 3 credits", dispatched_total));
+    credit_return_en = 1'b1;
+    extra_credits = 7;
+    drain(4000);
+    cycles(20);
+
+    // credit ceiling
+    extra_credits = CREDIT_MAX + 20;
+    cycles(CREDIT_MAX + 60);
+    apb_expect(REG_CREDITS, CREDIT_MAX, 32'h0000_00FF, "credit ceiling CREDITS");
+    credit_return_en = 1'b0;
+    for (int i = 0; i < CREDIT_MAX + 5; i++)
+      void'(push_desc(empty_desc()));
+    cycles(600);
+    if (dispatched_total != 10 + CREDIT_MAX)
+      fail($sformatf("credit ceiling: %0d tasks dispatched, expected %0d",
+                     dispatched_total - 10, CREDIT_MAX));
+    credit_return_en = 1'b1;
+    drain(8000);
+    check_registers("after credit starvation");
+
+    apb_write(REG_CREDIT_INIT, 32'd16);
+    cycles(100);
+    core_reset(3);
+    wait_init(2000);
+    apb_expect(REG_CREDITS, 16, 32'h0000_00FF, "credits after restore");
+  endtask
+
+  // configuration registers
+  task automatic run_apb();
+    logic [31:0] data;
+    int          tag;
+    int          n;
+    int          earlier;
+    logic [11:0] unmapped [7];
+
+    // values after reset
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL reset");
+    apb_expect(REG_CREDIT_INIT, 32'd16, 32'hFFFF_FFFF, "CREDIT_INIT reset");
+    apb_expect(REG_STATUS, 32'h2, 32'hFFFF_FFFF, "STATUS reset");
+    apb_expect(REG_DESC_COUNT, 0, 32'hFFFF_FFFF, "DESC_COUNT reset");
+    apb_expect(REG_DISP_COUNT, 0, 32'hFFFF_FFFF, "DISP_COUNT reset");
+    apb_expect(REG_CMPL_COUNT, 0, 32'hFFFF_FFFF, "CMPL_COUNT reset");
+    apb_expect(REG_DROP_COUNT, 0, 32'hFFFF_FFFF, "DROP_COUNT reset");
+    apb_expect(REG_CREDITS, 16, 32'hFFFF_FFFF, "CREDITS reset");
+
+    // read-write fields and their unused bits
+    apb_write(REG_CTRL, 32'hFFFF_FFFF);
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL unused bits");
+    apb_write(REG_CREDIT_INIT, 32'hFFFF_FF85);
+    apb_expect(REG_CREDIT_INIT, 32'h05, 32'hFFFF_FFFF, "CREDIT_INIT field");
+
+    // writes of read-only registers
+    apb_expect_error(1'b1, REG_ID, 1'b1, "read-only");
+    apb_expect_error(1'b1, REG_DESC_COUNT, 1'b1, "read-only");
+    apb_expect_error(1'b1, REG_DISP_COUNT, 1'b1, "read-only");
+    apb_expect_error(1'b1, REG_CMPL_COUNT, 1'b1, "read-only");
+    apb_expect_error(1'b1, REG_DROP_COUNT, 1'b1, "read-only");
+    apb_expect_error(1'b1, REG_CREDITS, 1'b1, "read-only");
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a write");
+    apb_expect(REG_CREDITS, 16, 32'hFFFF_FFFF, "CREDITS after a write");
+
+    // unmapped and unaligned offsets
+    unmapped = '{12'h024, 12'h040, 12'h100, 12'h800, 12'hFFC, 12'h005, 12'h00E};
+    foreach (unmapped[i]) begin
+      apb_expect_error(1'b0, unmapped[i], 1'b1, "unmapped");
+      apb_expect_error(1'b1, unmapped[i], 1'b1, "unmapped");
+    end
+
+    // intake enable
+    apb_write(REG_CTRL, 32'h0);
+    cycles(100);
+    earlier = task_count;
+    for (int i = 0; i < 4; i++)
+      void'(push_desc(empty_desc()));
+    cycles(300);
+    if (task_count != earlier)
+      fail("CTRL.INTAKE_EN low: descriptors were accepted");
+    apb_write(REG_CTRL, 32'h1);
+    drain(2000);
+
+    // dropped completions and the sticky flag
+    tag = push_desc(empty_desc(), 1'b1);
+    wait_dispatched(tag, 2000, n);
+    void'(force_stale((n + 7) % NUM_IDS, cycle + 2));
+    cycles(20);
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_0001, "STATUS.DROPPED set");
+    apb_expect(REG_DROP_COUNT, 1, 32'hFFFF_FFFF, "DROP_COUNT after a stale completion");
+    apb_write(REG_STATUS, 32'h0);
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_0001, "STATUS.DROPPED after writing 0");
+    apb_write(REG_STATUS, 32'h1);
+    dropped_flag = 1'b0;
+    apb_expect(REG_STATUS, 32'h0, 32'h0000_0001, "STATUS.DROPPED after writing 1");
+    apb_read(REG_STATUS, data);
+    if (data[25:16] != 10'd1)
+      fail($sformatf("STATUS.TASKS_IN_FLIGHT %0d with one task on a core", data[25:16]));
+    void'(force_complete(n, cycle + 2));
+    cycles(20);
+    void'(force_stale(n % NUM_IDS, cycle + 2));
+    drain(2000);
+    check_registers("after dropped completions");
+
+    // CREDIT_INIT takes effect at the next core reset only
+    apb_expect(REG_CREDITS, credits, 32'h0000_00FF, "CREDITS before the core reset");
+    cycles(100);
+    core_reset_assert();
+
+    // core-domain registers during core reset
+    repeat (4) @(posedge apb_pclk);
+    apb_expect_error(1'b0, REG_STATUS, 1'b1, "core in reset");
+    apb_expect_error(1'b0, REG_DESC_COUNT, 1'b1, "core in reset");
+    apb_expect_error(1'b0, REG_DISP_COUNT, 1'b1, "core in reset");
+    apb_expect_error(1'b0, REG_CMPL_COUNT, 1'b1, "core in reset");
+    apb_expect_error(1'b0, REG_DROP_COUNT, 1'b1, "core in reset");
+    apb_expect_error(1'b0, REG_CREDITS, 1'b1, "core in reset");
+    apb_expect_error(1'b1, REG_STATUS, 1'b1, "core in reset");
+    apb_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during core reset");
+    apb_expect(REG_CREDIT_INIT, 32'h05, 32'hFFFF_FFFF, "CREDIT_INIT during core reset");
+    core_reset_release();
+    apb_expect_error(1'b0, REG_STATUS, 1'b1, "core initialization");
+    wait_init(2000);
+    cycles(10);
+    apb_expect(REG_CREDITS, 5, 32'h0000_00FF, "CREDITS after the core reset");
+    apb_expect(REG_DESC_COUNT, 0, 32'hFFFF_FFFF, "DESC_COUNT after the core reset");
+
+    // five credits, cores that keep them
+    credit_return_en = 1'b0;
+    for (int i = 0; i < 9; i++)
+      void'(push_desc(empty_desc()));
+    cycles(300);
+    if (dispatched_total != 5)
+      fail($sformatf("CREDIT_INIT 5: %0d tasks dispatched without returned credits", dispatched_total));
+    credit_return_en = 1'b1;
+    drain(2000);
+    apb_write(REG_CREDIT_INIT, 32'd16);
+    cycles(100);
+    check_registers("after the register run");
+  endtask
+
+  // each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    logic        error;
+    int          stale;
+    int          earlier;
+    int          tag;
+    int          n;
+
+    stream_setup();
+    for (int i = 0; i < 400; i++)
+      void'(push_desc(stream_desc()));
+
+    // core reset alone, tasks on the cores
+    while (run_task.size() < 4 && cycle < 20000)
+      @(negedge core_clk);
+    stale = (run_task.size() > 0) ? run_task[0] % NUM_IDS : 0;
+    note($sformatf("core reset with %0d tasks on the cores, %0d accepted", run_task.size(), task_count));
+    core_reset(6);
+    void'(force_stale(stale, 0));
+    void'(force_stale((stale + 1) % NUM_IDS, 0));
+    wait_init(2000);
+    cycles(2);
+    if (task_count == 0 || sb_accepted[0] != first_desc_edge)
+      fail("descriptor held through the core reset was not taken in the first cycle desc_ready allows");
+    if (cmpl_total == 0)
+      fail("stale completion held through the core reset was not taken in the first cycle cmpl_ready allows");
+    note($sformatf("core initialization took %0d cycles, desc_ready at %0d, cmpl_ready at %0d",
+                   init_cycles, first_desc_edge, first_cmpl_edge));
+    drain(40000);
+    if (expected_drops < 1)
+      fail("stale completion after the core reset was not dropped");
+    check_registers("after the core reset");
+
+    // APB reset alone, traffic continuing
+    apb_write(REG_CREDIT_INIT, 32'd12);
+    for (int i = 0; i < 400; i++)
+      void'(push_desc(stream_desc()));
+    cycles(150);
+    earlier = dispatched_total;
+    @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    if (dispatched_total == earlier)
+      fail("no dispatch while the APB domain was in reset");
+    earlier = dispatched_total;
+
+    // transfer in the first APB cycle after the reset
+    apb_access_at_release(REG_ID, data, error);
+    apb_credit_init = 16;
+    if (error !== 1'b0 || data !== ID_VALUE)
+      fail($sformatf("first APB read after the APB reset: data %h, PSLVERR %b", data, error));
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after the APB reset");
+    apb_expect(REG_CREDIT_INIT, 32'd16, 32'hFFFF_FFFF, "CREDIT_INIT after the APB reset");
+    cycles(100);
+    if (dispatched_total == earlier)
+      fail("no dispatch after the APB reset");
+
+    // core-domain read in the first APB cycle after a second APB reset
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (3) @(posedge apb_pclk);
+    apb_access_at_release(REG_CREDITS, data, error);
+    if (error !== 1'b0)
+      fail("first APB read of a core register after the APB reset ends with PSLVERR");
+    drain(40000);
+    check_registers("after the APB reset");
+
+    // descriptor in the first cycle after a quiet core reset
+    tag = push_desc(one_desc(fresh_line(), MODE_OUT), 1'b0, cycle + 12);
+    core_reset(4);
+    wait_init(2000);
+    wait_dispatched(tag, 2000, n);
+    if (n != 0 || sb_accepted[0] != first_desc_edge)
+      fail("descriptor held through a quiet core reset is not task 0 in the first cycle desc_ready allows");
+    drain(2000);
+    check_registers("after the quiet core reset");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    rng_seed(STIM, seed);
+    rng_seed(CORE, seed + 1000);
+    rng_seed(AUX, seed + 2000);
+    for (int i = 0; i < NUM_IDS; i++)
+      id_owner[i] = -1;
+    $display("NOTE test %s seed %0d core_clk %0.3f ns", test_name, seed, period_ns);
+
+    // both domains in reset from the start
+    repeat (8) @(posedge core_clk);
+    repeat (3) @(posedge apb_pclk);
+    #1.1;
+    apb_presetn = 1'b1;
+    #0.7;
+    core_rst_n = 1'b1;
+    wait_init(4000);
+    if (apb_pready === 1'bx || apb_pslverr === 1'bx)
+      fail("APB outputs unknown after reset");
+
+    if (test_name == "deps")
+      run_file("tests/cases/deps.hex", 1'b1);
+    else if (test_name == "random")
+      run_file("tests/cases/random.hex", 1'b0);
+    else if (test_name == "stream")
+      run_stream();
+    else if (test_name == "races")
+      run_races();
+    else if (test_name == "latency")
+      run_latency();
+    else if (test_name == "workload")
+      run_workload();
+    else if (test_name == "readonly")
+      run_readonly();
+    else if (test_name == "exhaust")
+      run_exhaust();
+    else if (test_name == "apb")
+      run_apb();
+    else if (test_name == "resets")
+      run_resets();
+    else
+      fail($sformatf("unknown test %s", test_name));
+
+    finish_run();
+  end
+
+endmodule
