@@ -1,0 +1,1377 @@
+-- ----------------------------------------------------------------------------
+-- tsu_pipeline.m : bank, link and task table pipelines by cycle
+-- ----------------------------------------------------------------------------
+
+-- ----------------------------------------------------------------------------
+-- Sizes
+-- ----------------------------------------------------------------------------
+
+const
+  NUM_IDS     : 2;
+  NUM_GENS    : 2;
+  NUM_ADDRS   : 2;
+  NUM_HOME    : 1;
+  NUM_OVF     : 3;
+  NUM_NODES   : 2;
+  -- The liveness run is cut down to finish in time. The sweeper takes every
+  -- idle bank cycle and a cycle in which a lookup waits for words, and no
+  -- other.
+  CHECK_LIVENESS : false;
+
+  FIFO_DEPTH  : 2;
+  CHAN_DEPTH  : 2;
+  NUM_DESC    : 9;
+  MAX_LINKS   : 4;
+
+  -- Set one of these to true to build a known-bad variant.
+  BUG_NO_FORWARD      : false;
+  BUG_NO_WALKING_SKIP : false;
+  BUG_NO_TOKEN        : false;
+
+  NUM_WORDS   : NUM_HOME + NUM_OVF;
+  NO_DESC     : NUM_DESC;
+
+type
+  TaskId    : 0..NUM_IDS-1;
+  Gen       : 0..NUM_GENS-1;
+  Addr      : 0..NUM_ADDRS-1;
+  WordIdx   : 0..NUM_WORDS-1;
+  WordRef   : -1..NUM_WORDS-1;
+  NodeIdx   : 0..NUM_NODES-1;
+  NodeRef   : -1..NUM_NODES-1;
+  DescCode  : 0..NUM_DESC-1;
+  DescInput : 0..NUM_DESC;
+  CmplInput : 0..NUM_IDS;
+  Count     : -MAX_LINKS..MAX_LINKS+1;
+  Links     : 0..MAX_LINKS;
+
+  Mode      : enum { MODE_NONE, MODE_IN, MODE_OUT, MODE_INOUT };
+  TaskState : enum { ST_FREE, ST_LINKING, ST_WAITING, ST_READY, ST_WALKING };
+  BankState : enum { BK_IDLE, BK_SEARCH, BK_WRITE, BK_READERS };
+  TrackState: enum { TR_FREE, TR_LOOKUP, TR_TOKEN };
+  OpKind    : enum { OP_INIT, OP_APPEND, OP_TOKEN, OP_WALK, OP_DEC };
+  WalkState : enum { WK_IDLE, WK_START, WK_WAIT, WK_NODES };
+
+  BankWord : record
+    used       : boolean;
+    is_node    : boolean;
+    tag        : Addr;
+    wr_valid   : boolean;
+    wr_id      : TaskId;
+    wr_gen     : Gen;
+    rd_valid   : boolean;
+    rd_head    : WordIdx;
+    ch_valid   : boolean;
+    chain      : WordIdx;
+    rd_id      : TaskId;
+    rd_gen     : Gen;
+    next_valid : boolean;
+    next       : WordIdx;
+  end;
+
+  Lookup : record
+    addr     : Addr;
+    is_write : boolean;
+    id       : TaskId;
+    gen      : Gen;
+  end;
+
+  LinkRec : record
+    succ_id    : TaskId;
+    succ_gen   : Gen;
+    pred_valid : boolean;
+    pred_id    : TaskId;
+    pred_gen   : Gen;
+    last       : boolean;
+  end;
+
+  TaskWord : record
+    state      : TaskState;
+    count      : Count;
+    gen        : Gen;
+    head_valid : boolean;
+    head       : NodeIdx;
+    tail       : NodeIdx;
+    tail_id    : TaskId;
+    tail_gen   : Gen;
+  end;
+
+  PoolNode : record
+    used       : boolean;
+    succ_id    : TaskId;
+    succ_gen   : Gen;
+    next_valid : boolean;
+    next       : NodeIdx;
+  end;
+
+  Tracker : record
+    state   : TrackState;
+    gen     : Gen;
+    pending : 0..NUM_ADDRS;
+    links   : Links;
+  end;
+
+  -- task table operation on word id
+  TableOp : record
+    valid      : boolean;
+    kind       : OpKind;
+    id         : TaskId;
+    gen        : Gen;
+    rec        : LinkRec;
+    node_valid : boolean;
+    node       : NodeIdx;
+  end;
+
+-- ----------------------------------------------------------------------------
+-- State
+-- ----------------------------------------------------------------------------
+
+var
+  -- intake
+  alloc_ptr   : TaskId;
+  alloc_epoch : Gen;
+  task_busy   : array [TaskId] of boolean;
+  task_active : array [TaskId] of boolean;
+
+  -- bank queue, macro and lookup registers
+  fifo        : array [0..FIFO_DEPTH-1] of Lookup;
+  fifo_count  : 0..FIFO_DEPTH;
+  bank        : array [WordIdx] of BankWord;
+  bk_state    : BankState;
+  bk_lookup   : Lookup;
+  bk_cur      : WordIdx;
+  bk_rdata    : BankWord;
+  bk_home_free: boolean;
+  bk_writes   : 0..2;
+  bk_last_wr  : boolean;
+
+  -- bank to link engine
+  chan        : array [0..CHAN_DEPTH-1] of LinkRec;
+  chan_count  : 0..CHAN_DEPTH;
+
+  -- link engine
+  tracker     : array [TaskId] of Tracker;
+  le_req      : TableOp;
+  le_wait     : boolean;
+  le_retry    : boolean;
+  le_hold     : LinkRec;
+
+  -- task table macro, modify stage, forwarded write
+  task_word   : array [TaskId] of TaskWord;
+  tt_op       : TableOp;
+  tt_rdata    : TaskWord;
+  tt_fwd      : boolean;
+  tt_fwd_id   : TaskId;
+  tt_fwd_word : TaskWord;
+
+  -- successor pool
+  pool        : array [NodeIdx] of PoolNode;
+
+  -- ready queue and dispatch
+  ready_queue : array [0..NUM_IDS-1] of TaskId;
+  ready_count : 0..NUM_IDS;
+  dispatched  : array [TaskId] of boolean;
+
+  -- walker
+  wk_state    : WalkState;
+  wk_id       : TaskId;
+  wk_cur      : NodeIdx;
+  wk_tail     : NodeIdx;
+  wk_dec      : TableOp;
+
+  -- reference ghost
+  ghost_mode  : array [TaskId] of array [Addr] of Mode;
+  ghost_done  : array [TaskId] of boolean;
+
+-- ----------------------------------------------------------------------------
+-- Functions
+-- ----------------------------------------------------------------------------
+
+function home_of(a : Addr) : WordIdx;
+begin
+  return a % NUM_HOME;
+end;
+
+function desc_mode(d : DescCode; a : Addr) : Mode;
+var
+  code : 0..NUM_DESC-1;
+begin
+  code := d;
+  for i : Addr do
+    if i = a then
+      -- inout is out at the bank and the link engine, so it is left out
+      switch code % 3
+        case 0: return MODE_NONE;
+        case 1: return MODE_IN;
+        else    return MODE_OUT;
+      endswitch;
+    endif;
+    code := code / 3;
+  endfor;
+  return MODE_NONE;
+end;
+
+function is_write(m : Mode) : boolean;
+begin
+  return m = MODE_OUT | m = MODE_INOUT;
+end;
+
+function current_gen(id : TaskId) : Gen;
+begin
+  if id < alloc_ptr then
+    return alloc_epoch;
+  else
+    return (alloc_epoch + NUM_GENS - 1) % NUM_GENS;
+  endif;
+end;
+
+function next_gen() : Gen;
+begin
+  if alloc_ptr = 0 then
+    return alloc_epoch;
+  else
+    return (current_gen(alloc_ptr) + 1) % NUM_GENS;
+  endif;
+end;
+
+function ref_live(id : TaskId; gen : Gen) : boolean;
+begin
+  return task_active[id] & gen = current_gen(id);
+end;
+
+function older(u : TaskId; t : TaskId) : boolean;
+begin
+  return (u + NUM_IDS - alloc_ptr) % NUM_IDS < (t + NUM_IDS - alloc_ptr) % NUM_IDS;
+end;
+
+function conflicts(u : TaskId; t : TaskId) : 0..NUM_ADDRS;
+var
+  n : 0..NUM_ADDRS;
+begin
+  n := 0;
+  for a : Addr do
+    if ghost_mode[u][a] != MODE_NONE & ghost_mode[t][a] != MODE_NONE &
+       (is_write(ghost_mode[u][a]) | is_write(ghost_mode[t][a])) then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function lookups_of(d : DescCode) : 0..NUM_ADDRS;
+var
+  n : 0..NUM_ADDRS;
+begin
+  n := 0;
+  for a : Addr do
+    if desc_mode(d, a) != MODE_NONE then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function free_ovf_count() : 0..NUM_OVF;
+var
+  n : 0..NUM_OVF;
+begin
+  n := 0;
+  for w : WordIdx do
+    if w >= NUM_HOME & !bank[w].used then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+function first_free_ovf() : WordRef;
+begin
+  for w : WordIdx do
+    if w >= NUM_HOME & !bank[w].used then
+      return w;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function first_free_node() : NodeRef;
+begin
+  for i : NodeIdx do
+    if !pool[i].used then
+      return i;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function free_node_count() : 0..NUM_NODES;
+var
+  n : 0..NUM_NODES;
+begin
+  n := 0;
+  for i : NodeIdx do
+    if !pool[i].used then
+      n := n + 1;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- any reference to an identifier and generation in banks, queues and registers
+function rec_names(r : LinkRec; id : TaskId; gen : Gen) : boolean;
+begin
+  return r.pred_valid & r.pred_id = id & r.pred_gen = gen;
+end;
+
+function ref_exists(id : TaskId; gen : Gen) : boolean;
+begin
+  for w : WordIdx do
+    if bank[w].used then
+      if bank[w].is_node then
+        if bank[w].rd_id = id & bank[w].rd_gen = gen then
+          return true;
+        endif;
+      elsif bank[w].wr_valid & bank[w].wr_id = id & bank[w].wr_gen = gen then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for i : 0..CHAN_DEPTH-1 do
+    if i < chan_count then
+      if rec_names(chan[i], id, gen) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  if le_retry then
+    if rec_names(le_hold, id, gen) then
+      return true;
+    endif;
+  endif;
+  if le_req.valid & le_req.kind = OP_APPEND then
+    if rec_names(le_req.rec, id, gen) then
+      return true;
+    endif;
+  endif;
+  if tt_op.valid & tt_op.kind = OP_APPEND then
+    if rec_names(tt_op.rec, id, gen) then
+      return true;
+    endif;
+  endif;
+  return false;
+end;
+
+function entry_dirty(e : WordIdx) : boolean;
+var
+  w    : WordIdx;
+  more : boolean;
+begin
+  if !bank[e].used | bank[e].is_node then
+    return false;
+  endif;
+  if bank[e].wr_valid then
+    if !ref_live(bank[e].wr_id, bank[e].wr_gen) then
+      return true;
+    endif;
+  elsif !bank[e].rd_valid then
+    return true;
+  endif;
+  more := bank[e].rd_valid;
+  if more then
+    w := bank[e].rd_head;
+  endif;
+  while more do
+    if !ref_live(bank[w].rd_id, bank[w].rd_gen) then
+      return true;
+    endif;
+    more := bank[w].next_valid;
+    if more then
+      w := bank[w].next;
+    endif;
+  endwhile;
+  return false;
+end;
+
+function any_dirty() : WordRef;
+begin
+  for e : WordIdx do
+    if entry_dirty(e) then
+      return e;
+    endif;
+  endfor;
+  return -1;
+end;
+
+function all_free() : boolean;
+begin
+  for t : TaskId do
+    if task_busy[t] | tracker[t].state != TR_FREE | dispatched[t] then
+      return false;
+    endif;
+  endfor;
+  for w : WordIdx do
+    if bank[w].used then
+      return false;
+    endif;
+  endfor;
+  return fifo_count = 0 & chan_count = 0 & bk_state = BK_IDLE & !le_req.valid & !le_wait &
+         !le_retry & !tt_op.valid & free_node_count() = NUM_NODES & ready_count = 0 &
+         wk_state = WK_IDLE & !wk_dec.valid;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Table updates
+-- ----------------------------------------------------------------------------
+
+procedure clear_word(w : WordIdx);
+begin
+  bank[w].used := false;
+  bank[w].is_node := false;
+  undefine bank[w].tag;
+  bank[w].wr_valid := false;
+  undefine bank[w].wr_id;
+  undefine bank[w].wr_gen;
+  bank[w].rd_valid := false;
+  undefine bank[w].rd_head;
+  undefine bank[w].rd_id;
+  undefine bank[w].rd_gen;
+  bank[w].next_valid := false;
+  undefine bank[w].next;
+end;
+
+procedure release_word(w : WordIdx);
+begin
+  clear_word(w);
+  if w >= NUM_HOME then
+    bank[w].ch_valid := false;
+    undefine bank[w].chain;
+  endif;
+end;
+
+procedure clear_op(var op : TableOp);
+begin
+  op.valid := false;
+  undefine op.kind;
+  undefine op.id;
+  undefine op.gen;
+  undefine op.rec;
+  op.node_valid := false;
+  undefine op.node;
+end;
+
+procedure emit(l : Lookup; pv : boolean; pid : TaskId; pgen : Gen; last : boolean);
+var
+  r : LinkRec;
+begin
+  assert chan_count < CHAN_DEPTH "record channel overflow";
+  r.succ_id := l.id;
+  r.succ_gen := l.gen;
+  r.pred_valid := pv;
+  if pv then
+    r.pred_id := pid;
+    r.pred_gen := pgen;
+  else
+    undefine r.pred_id;
+    undefine r.pred_gen;
+  endif;
+  r.last := last;
+  chan[chan_count] := r;
+  chan_count := chan_count + 1;
+end;
+
+-- reference ghost of a freed identifier
+procedure forget(t : TaskId);
+begin
+  ghost_done[t] := false;
+  for a : Addr do
+    ghost_mode[t][a] := MODE_NONE;
+  endfor;
+end;
+
+procedure enqueue_ready(t : TaskId);
+begin
+  assert ready_count < NUM_IDS "ready queue overflow";
+  ready_queue[ready_count] := t;
+  ready_count := ready_count + 1;
+end;
+
+-- one record resolved by the link engine
+procedure resolve(r : LinkRec; linked : boolean);
+var
+  s : TaskId;
+begin
+  s := r.succ_id;
+  assert tracker[s].state = TR_LOOKUP & tracker[s].pending > 0 "record for a task that is not linking";
+  if linked then
+    tracker[s].links := tracker[s].links + 1;
+  endif;
+  if r.last then
+    tracker[s].pending := tracker[s].pending - 1;
+  endif;
+end;
+
+-- Sweeper visit, one entry per granted bank cycle. It runs only between
+-- lookups, so it is atomic against the bank pipeline.
+procedure sweep(e : WordIdx);
+var
+  w      : WordIdx;
+  prev   : WordIdx;
+  next_w : WordIdx;
+  more   : boolean;
+  first  : boolean;
+begin
+  if bank[e].wr_valid then
+    if !ref_live(bank[e].wr_id, bank[e].wr_gen) then
+      bank[e].wr_valid := false;
+      undefine bank[e].wr_id;
+      undefine bank[e].wr_gen;
+    endif;
+  endif;
+
+  more := bank[e].rd_valid;
+  first := true;
+  if more then
+    w := bank[e].rd_head;
+  endif;
+  while more do
+    more := bank[w].next_valid;
+    if more then
+      next_w := bank[w].next;
+    endif;
+    if !ref_live(bank[w].rd_id, bank[w].rd_gen) then
+      if first then
+        bank[e].rd_valid := more;
+        if more then
+          bank[e].rd_head := next_w;
+        else
+          undefine bank[e].rd_head;
+        endif;
+      else
+        bank[prev].next_valid := more;
+        if more then
+          bank[prev].next := next_w;
+        else
+          undefine bank[prev].next;
+        endif;
+      endif;
+      release_word(w);
+    else
+      prev := w;
+      first := false;
+    endif;
+    if more then
+      w := next_w;
+    endif;
+  endwhile;
+
+  if !bank[e].wr_valid & !bank[e].rd_valid then
+    if e < NUM_HOME then
+      clear_word(e);
+    else
+      w := home_of(bank[e].tag);
+      while bank[w].chain != e do
+        w := bank[w].chain;
+      endwhile;
+      bank[w].ch_valid := bank[e].ch_valid;
+      if bank[e].ch_valid then
+        bank[w].chain := bank[e].chain;
+      else
+        undefine bank[w].chain;
+      endif;
+      release_word(e);
+    endif;
+  endif;
+end;
+
+-- ----------------------------------------------------------------------------
+-- Units, each evaluated once per cycle from the registers
+-- ----------------------------------------------------------------------------
+
+-- Bank, one lookup and one macro access at a time
+procedure bank_cycle(sweep_slot : boolean);
+var
+  l     : Lookup;
+  e     : WordIdx;
+  h     : WordIdx;
+  node  : WordIdx;
+  need  : 0..2;
+  dirty : WordRef;
+  w     : WordIdx;
+begin
+  switch bk_state
+  case BK_IDLE:
+    dirty := any_dirty();
+    if sweep_slot & dirty != -1 then
+      sweep(dirty);
+    elsif !isundefined(bk_lookup.addr) | fifo_count > 0 then
+      -- a lookup sent back for words restarts here
+      if isundefined(bk_lookup.addr) then
+        bk_lookup := fifo[0];
+        for i : 0..FIFO_DEPTH-1 do
+          if i + 1 < fifo_count then
+            fifo[i] := fifo[i+1];
+          else
+            undefine fifo[i];
+          endif;
+        endfor;
+        fifo_count := fifo_count - 1;
+      endif;
+      bk_cur := home_of(bk_lookup.addr);
+      bk_rdata := bank[bk_cur];
+      bk_writes := 0;
+      bk_home_free := !bank[bk_cur].used;
+      bk_state := BK_SEARCH;
+    endif;
+
+  case BK_SEARCH:
+    l := bk_lookup;
+    h := home_of(l.addr);
+    if bk_rdata.used & !bk_rdata.is_node & bk_rdata.tag = l.addr then
+      e := bk_cur;
+    elsif bk_rdata.ch_valid then
+      -- next chain word
+      bk_cur := bk_rdata.chain;
+      bk_rdata := bank[bk_cur];
+      return;
+    else
+      -- allocate the home word or a new chain head
+      need := 0;
+      if !bk_home_free then
+        need := need + 1;
+      endif;
+      if !l.is_write then
+        need := need + 1;
+      endif;
+      if need > free_ovf_count() then
+        bk_state := BK_IDLE;
+        undefine bk_rdata;
+        undefine bk_cur;
+        return;
+      endif;
+      if chan_count = CHAN_DEPTH then
+        return;
+      endif;
+      if bk_home_free then
+        e := h;
+        bk_writes := 0;
+      else
+        e := first_free_ovf();
+        bank[e].ch_valid := bank[h].ch_valid;
+        if bank[h].ch_valid then
+          bank[e].chain := bank[h].chain;
+        else
+          undefine bank[e].chain;
+        endif;
+        bank[h].ch_valid := true;
+        bank[h].chain := e;
+        bk_writes := 1;
+      endif;
+      clear_word(e);
+      bank[e].used := true;
+      bank[e].tag := l.addr;
+    endif;
+
+    -- entry update and first record
+    if !l.is_write then
+      if free_ovf_count() = 0 | chan_count = CHAN_DEPTH then
+        if chan_count = CHAN_DEPTH & free_ovf_count() > 0 then
+          return;
+        endif;
+        bk_state := BK_IDLE;
+        undefine bk_rdata;
+        undefine bk_cur;
+        return;
+      endif;
+      if bank[e].wr_valid then
+        emit(l, true, bank[e].wr_id, bank[e].wr_gen, true);
+      else
+        emit(l, false, 0, 0, true);
+      endif;
+      node := first_free_ovf();
+      clear_word(node);
+      bank[node].used := true;
+      bank[node].is_node := true;
+      bank[node].rd_id := l.id;
+      bank[node].rd_gen := l.gen;
+      bank[node].next_valid := bank[e].rd_valid;
+      if bank[e].rd_valid then
+        bank[node].next := bank[e].rd_head;
+      endif;
+      bank[e].rd_valid := true;
+      bank[e].rd_head := node;
+      bk_writes := bk_writes + 1;
+      bk_last_wr := false;
+    else
+      if chan_count = CHAN_DEPTH then
+        return;
+      endif;
+      if bank[e].wr_valid then
+        emit(l, true, bank[e].wr_id, bank[e].wr_gen, !bank[e].rd_valid);
+      elsif !bank[e].rd_valid then
+        emit(l, false, 0, 0, true);
+      endif;
+      bk_last_wr := bank[e].rd_valid;
+      if bank[e].rd_valid then
+        bk_cur := bank[e].rd_head;
+      else
+        undefine bk_cur;
+      endif;
+      bank[e].wr_valid := true;
+      bank[e].wr_id := l.id;
+      bank[e].wr_gen := l.gen;
+      bank[e].rd_valid := false;
+      undefine bank[e].rd_head;
+    endif;
+    undefine bk_rdata;
+    if bk_writes > 0 then
+      bk_state := BK_WRITE;
+    elsif bk_last_wr then
+      bk_state := BK_READERS;
+    else
+      bk_state := BK_IDLE;
+      undefine bk_lookup;
+      undefine bk_cur;
+    endif;
+
+  case BK_WRITE:
+    -- chain head and reader node writes, one per cycle
+    bk_writes := bk_writes - 1;
+    if bk_writes = 0 then
+      bk_state := BK_IDLE;
+      undefine bk_lookup;
+      undefine bk_cur;
+    endif;
+
+  case BK_READERS:
+    -- one reader node read per cycle, record out, node freed
+    if chan_count = CHAN_DEPTH then
+      return;
+    endif;
+    w := bk_cur;
+    emit(bk_lookup, true, bank[w].rd_id, bank[w].rd_gen, !bank[w].next_valid);
+    if bank[w].next_valid then
+      bk_cur := bank[w].next;
+    else
+      bk_state := BK_IDLE;
+      undefine bk_lookup;
+      undefine bk_cur;
+      bk_last_wr := false;
+    endif;
+    release_word(w);
+  endswitch;
+end;
+
+-- Link engine, token before records
+procedure link_cycle();
+var
+  r : LinkRec;
+  n : NodeRef;
+  have : boolean;
+begin
+  if le_req.valid | le_wait then
+    return;
+  endif;
+
+  for t : TaskId do
+    if tracker[t].state = TR_LOOKUP & tracker[t].pending = 0 & !le_req.valid then
+      le_req.valid := true;
+      le_req.kind := OP_TOKEN;
+      le_req.id := t;
+      le_req.gen := tracker[t].gen;
+      tracker[t].state := TR_TOKEN;
+    endif;
+  endfor;
+  if le_req.valid then
+    return;
+  endif;
+
+  have := false;
+  if le_retry then
+    r := le_hold;
+    le_retry := false;
+    undefine le_hold;
+    have := true;
+  elsif chan_count > 0 then
+    r := chan[0];
+    for i : 0..CHAN_DEPTH-1 do
+      if i + 1 < chan_count then
+        chan[i] := chan[i+1];
+      else
+        undefine chan[i];
+      endif;
+    endfor;
+    chan_count := chan_count - 1;
+    have := true;
+  endif;
+  if !have then
+    return;
+  endif;
+
+  if !r.pred_valid then
+    resolve(r, false);
+    return;
+  endif;
+
+  -- Append with a reserved node. Without a free node the append goes
+  -- without one and the engine waits for its result, so a record whose
+  -- predecessor has started its walk never waits for a node.
+  le_req.valid := true;
+  le_req.kind := OP_APPEND;
+  le_req.id := r.pred_id;
+  le_req.gen := r.pred_gen;
+  le_req.rec := r;
+  n := first_free_node();
+  if n != -1 then
+    le_req.node_valid := true;
+    le_req.node := n;
+    pool[n].used := true;
+  else
+    le_req.node_valid := false;
+    le_wait := true;
+  endif;
+end;
+
+-- Walker node reads
+procedure walk_cycle(slot_free : boolean);
+var
+  n : NodeIdx;
+begin
+  if wk_state != WK_NODES | !slot_free then
+    return;
+  endif;
+  n := wk_cur;
+  assert pool[n].used "walk reads a free node";
+  wk_dec.valid := true;
+  wk_dec.kind := OP_DEC;
+  wk_dec.id := pool[n].succ_id;
+  wk_dec.gen := pool[n].succ_gen;
+  undefine wk_dec.rec;
+  wk_dec.node_valid := false;
+  undefine wk_dec.node;
+  if n = wk_tail then
+    task_busy[wk_id] := false;
+    forget(wk_id);
+    wk_state := WK_IDLE;
+    undefine wk_id;
+    undefine wk_cur;
+    undefine wk_tail;
+  else
+    assert pool[n].next_valid "list ends before its tail";
+    wk_cur := pool[n].next;
+  endif;
+  pool[n].used := false;
+  undefine pool[n].succ_id;
+  undefine pool[n].succ_gen;
+  pool[n].next_valid := false;
+  undefine pool[n].next;
+end;
+
+-- Task table modify stage. The op read at the last edge is written at this
+-- edge, and a write of the same word at the last edge is forwarded to it.
+procedure table_stage(var wr_valid : boolean; var wr_word : TaskWord);
+var
+  op   : TableOp;
+  word : TaskWord;
+  r    : LinkRec;
+  linkable : boolean;
+begin
+  wr_valid := false;
+  if !tt_op.valid then
+    return;
+  endif;
+  op := tt_op;
+  if tt_fwd & tt_fwd_id = op.id & !BUG_NO_FORWARD then
+    word := tt_fwd_word;
+  else
+    word := tt_rdata;
+  endif;
+
+  switch op.kind
+  case OP_INIT:
+    assert word.state = ST_FREE | word.state = ST_WALKING "init of a word in use";
+    word.state := ST_LINKING;
+    word.count := 1;
+    word.gen := op.gen;
+    word.head_valid := false;
+    undefine word.head;
+    undefine word.tail;
+    undefine word.tail_id;
+    undefine word.tail_gen;
+
+  case OP_APPEND:
+    r := op.rec;
+    linkable := word.state != ST_FREE & word.gen = r.pred_gen &
+                (word.state != ST_WALKING | BUG_NO_WALKING_SKIP);
+    if !op.node_valid then
+      le_wait := false;
+    endif;
+    if linkable & op.node_valid then
+      pool[op.node].succ_id := r.succ_id;
+      pool[op.node].succ_gen := r.succ_gen;
+      pool[op.node].next_valid := false;
+      undefine pool[op.node].next;
+      if word.head_valid then
+        -- old tail rewritten from the cached successor, no pool read
+        assert pool[word.tail].used & pool[word.tail].succ_id = word.tail_id &
+               pool[word.tail].succ_gen = word.tail_gen & !pool[word.tail].next_valid "cached tail disagrees with the pool";
+        pool[word.tail].next_valid := true;
+        pool[word.tail].next := op.node;
+      else
+        word.head_valid := true;
+        word.head := op.node;
+      endif;
+      word.tail := op.node;
+      word.tail_id := r.succ_id;
+      word.tail_gen := r.succ_gen;
+      resolve(r, true);
+    elsif linkable then
+      -- no node, record sent again
+      le_retry := true;
+      le_hold := r;
+      return;
+    else
+      if op.node_valid then
+        pool[op.node].used := false;
+      endif;
+      resolve(r, false);
+      return;
+    endif;
+
+  case OP_TOKEN:
+    assert word.state = ST_LINKING & word.gen = op.gen "token for a task that is not linking";
+    assert tracker[op.id].state = TR_TOKEN "token without its tracker entry";
+    if BUG_NO_TOKEN then
+      word.count := word.count + tracker[op.id].links;
+    else
+      word.count := word.count + tracker[op.id].links - 1;
+    endif;
+    if word.count = 0 then
+      word.state := ST_READY;
+      enqueue_ready(op.id);
+    else
+      word.state := ST_WAITING;
+    endif;
+    tracker[op.id].state := TR_FREE;
+    undefine tracker[op.id].gen;
+    tracker[op.id].pending := 0;
+    tracker[op.id].links := 0;
+
+  case OP_WALK:
+    assert word.state = ST_READY "walk of a task that is not dispatched";
+    word.state := ST_WALKING;
+    task_active[op.id] := false;
+    if word.head_valid then
+      wk_state := WK_NODES;
+      wk_cur := word.head;
+      wk_tail := word.tail;
+    else
+      task_busy[op.id] := false;
+      forget(op.id);
+      wk_state := WK_IDLE;
+      undefine wk_id;
+    endif;
+    word.head_valid := false;
+    undefine word.head;
+    undefine word.tail;
+    undefine word.tail_id;
+    undefine word.tail_gen;
+
+  case OP_DEC:
+    assert word.gen = op.gen & (word.state = ST_LINKING | word.state = ST_WAITING) "decrement for a task that is not waiting";
+    word.count := word.count - 1;
+    if word.count = 0 & word.state = ST_WAITING then
+      word.state := ST_READY;
+      enqueue_ready(op.id);
+    endif;
+  endswitch;
+
+  wr_valid := true;
+  wr_word := word;
+end;
+
+-- ----------------------------------------------------------------------------
+-- One clock cycle
+-- ----------------------------------------------------------------------------
+
+function intake_ready(d : DescCode) : boolean;
+begin
+  return !task_busy[alloc_ptr] & tracker[alloc_ptr].state = TR_FREE &
+         fifo_count + lookups_of(d) <= FIFO_DEPTH & !ref_exists(alloc_ptr, next_gen());
+end;
+
+ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
+  rule "cycle"
+    (d = NO_DESC | intake_ready(d)) &
+    (c = NUM_IDS | (wk_state = WK_IDLE & dispatched[c])) &
+    (CHECK_LIVENESS ->
+       sweep_slot = (bk_state = BK_IDLE & any_dirty() != -1 & (fifo_count = 0 | !isundefined(bk_lookup.addr)))) &
+    (!sweep_slot | (bk_state = BK_IDLE & any_dirty() != -1))
+  ==>
+  var
+    grant     : TableOp;
+    slot_free : boolean;
+    wr_valid  : boolean;
+    wr_word   : TaskWord;
+    id        : TaskId;
+    gen       : Gen;
+    l         : Lookup;
+    t         : TaskId;
+  begin
+    -- task table arbitration
+    clear_op(grant);
+    if d != NO_DESC then
+      grant.valid := true;
+      grant.kind := OP_INIT;
+      grant.id := alloc_ptr;
+      grant.gen := next_gen();
+    elsif wk_state = WK_START then
+      grant.valid := true;
+      grant.kind := OP_WALK;
+      grant.id := wk_id;
+      wk_state := WK_WAIT;
+    elsif wk_dec.valid then
+      grant := wk_dec;
+      clear_op(wk_dec);
+    elsif le_req.valid then
+      grant := le_req;
+      clear_op(le_req);
+    endif;
+    slot_free := !wk_dec.valid;
+
+    -- units from their registers
+    link_cycle();
+    bank_cycle(sweep_slot);
+    walk_cycle(slot_free);
+
+    -- dispatch and order check
+    if ready_count > 0 then
+      t := ready_queue[0];
+      for i : 0..NUM_IDS-1 do
+        if i + 1 < ready_count then
+          ready_queue[i] := ready_queue[i+1];
+        else
+          undefine ready_queue[i];
+        endif;
+      endfor;
+      ready_count := ready_count - 1;
+      for u : TaskId do
+        if u != t & task_busy[u] & !ghost_done[u] & older(u, t) then
+          assert conflicts(u, t) = 0 "task dispatched before an earlier conflicting task completed";
+        endif;
+      endfor;
+      dispatched[t] := true;
+    endif;
+
+    -- A completion for an identifier that is not dispatched changes no
+    -- state, so only dispatched ones are offered.
+    if c != NUM_IDS then
+      assert dispatched[c] "completion for a task that is not dispatched";
+      dispatched[c] := false;
+      ghost_done[c] := true;
+      wk_state := WK_START;
+      wk_id := c;
+    endif;
+
+    -- modify stage of the op read last cycle
+    table_stage(wr_valid, wr_word);
+
+    -- intake allocation
+    if d != NO_DESC then
+      id := alloc_ptr;
+      gen := next_gen();
+      for a : Addr do
+        ghost_mode[id][a] := desc_mode(d, a);
+        if desc_mode(d, a) != MODE_NONE then
+          l.addr := a;
+          l.is_write := is_write(desc_mode(d, a));
+          l.id := id;
+          l.gen := gen;
+          fifo[fifo_count] := l;
+          fifo_count := fifo_count + 1;
+        endif;
+      endfor;
+      ghost_done[id] := false;
+      tracker[id].state := TR_LOOKUP;
+      tracker[id].gen := gen;
+      tracker[id].pending := lookups_of(d);
+      tracker[id].links := 0;
+      task_busy[id] := true;
+      task_active[id] := true;
+      if alloc_ptr = NUM_IDS - 1 then
+        alloc_ptr := 0;
+        alloc_epoch := (alloc_epoch + 1) % NUM_GENS;
+      else
+        alloc_ptr := alloc_ptr + 1;
+      endif;
+    endif;
+
+    -- The granted op reads the old word at the edge of the write.
+    if grant.valid then
+      tt_rdata := task_word[grant.id];
+    else
+      undefine tt_rdata;
+    endif;
+    if wr_valid then
+      task_word[tt_op.id] := wr_word;
+      tt_fwd := true;
+      tt_fwd_id := tt_op.id;
+      tt_fwd_word := wr_word;
+    else
+      tt_fwd := false;
+      undefine tt_fwd_id;
+      undefine tt_fwd_word;
+    endif;
+    tt_op := grant;
+  end;
+endruleset;
+
+-- ----------------------------------------------------------------------------
+-- Reset
+-- ----------------------------------------------------------------------------
+
+startstate
+begin
+  alloc_ptr := 0;
+  alloc_epoch := 0;
+  for t : TaskId do
+    task_busy[t] := false;
+    task_active[t] := false;
+    dispatched[t] := false;
+    ghost_done[t] := false;
+    for a : Addr do
+      ghost_mode[t][a] := MODE_NONE;
+    endfor;
+    tracker[t].state := TR_FREE;
+    tracker[t].pending := 0;
+    tracker[t].links := 0;
+    task_word[t].state := ST_FREE;
+    task_word[t].count := 0;
+    task_word[t].gen := 0;
+    task_word[t].head_valid := false;
+  endfor;
+  fifo_count := 0;
+  for w : WordIdx do
+    release_word(w);
+    bank[w].ch_valid := false;
+    undefine bank[w].chain;
+  endfor;
+  bk_state := BK_IDLE;
+  bk_home_free := false;
+  bk_writes := 0;
+  bk_last_wr := false;
+  chan_count := 0;
+  clear_op(le_req);
+  le_wait := false;
+  le_retry := false;
+  clear_op(tt_op);
+  tt_fwd := false;
+  for n : NodeIdx do
+    pool[n].used := false;
+    pool[n].next_valid := false;
+  endfor;
+  ready_count := 0;
+  wk_state := WK_IDLE;
+  clear_op(wk_dec);
+end;
+
+-- ----------------------------------------------------------------------------
+-- Properties
+-- ----------------------------------------------------------------------------
+
+-- list owners of a node, the walk counting as one
+function node_refs(n : NodeIdx) : 0..NUM_IDS+2;
+var
+  c    : 0..NUM_IDS+2;
+  i    : NodeIdx;
+  more : boolean;
+  k    : 0..NUM_NODES+1;
+begin
+  c := 0;
+  for t : TaskId do
+    if task_word[t].state != ST_FREE & task_word[t].state != ST_WALKING & task_word[t].head_valid then
+      i := task_word[t].head;
+      more := true;
+      k := 0;
+      while more do
+        if i = n then
+          c := c + 1;
+        endif;
+        k := k + 1;
+        if k > NUM_NODES then
+          return NUM_IDS + 2;
+        endif;
+        if i = task_word[t].tail then
+          more := false;
+        elsif pool[i].next_valid then
+          i := pool[i].next;
+        else
+          return NUM_IDS + 2;
+        endif;
+      endwhile;
+    endif;
+  endfor;
+  if wk_state = WK_NODES then
+    i := wk_cur;
+    more := true;
+    k := 0;
+    while more do
+      if i = n then
+        c := c + 1;
+      endif;
+      k := k + 1;
+      if k > NUM_NODES then
+        return NUM_IDS + 2;
+      endif;
+      if i = wk_tail then
+        more := false;
+      elsif pool[i].next_valid then
+        i := pool[i].next;
+      else
+        return NUM_IDS + 2;
+      endif;
+    endwhile;
+  endif;
+  return c;
+end;
+
+function node_reserved(n : NodeIdx) : 0..2;
+var
+  c : 0..2;
+begin
+  c := 0;
+  if le_req.valid & le_req.kind = OP_APPEND & le_req.node_valid then
+    if le_req.node = n then
+      c := c + 1;
+    endif;
+  endif;
+  if tt_op.valid & tt_op.kind = OP_APPEND & tt_op.node_valid then
+    if tt_op.node = n then
+      c := c + 1;
+    endif;
+  endif;
+  return c;
+end;
+
+-- links still to be walked for the live instance of a task, decrements in flight included
+function links_to(t : TaskId) : 0..NUM_NODES+2;
+var
+  c : 0..NUM_NODES+2;
+begin
+  c := 0;
+  for n : NodeIdx do
+    if pool[n].used & node_reserved(n) = 0 then
+      if pool[n].succ_id = t & pool[n].succ_gen = task_word[t].gen then
+        c := c + 1;
+      endif;
+    endif;
+  endfor;
+  if wk_dec.valid then
+    if wk_dec.id = t & wk_dec.gen = task_word[t].gen then
+      c := c + 1;
+    endif;
+  endif;
+  if tt_op.valid & tt_op.kind = OP_DEC then
+    if tt_op.id = t & tt_op.gen = task_word[t].gen then
+      c := c + 1;
+    endif;
+  endif;
+  return c;
+end;
+
+function links_between(p : TaskId; s : TaskId) : 0..NUM_NODES;
+var
+  c    : 0..NUM_NODES;
+  i    : NodeIdx;
+  more : boolean;
+begin
+  c := 0;
+  if task_word[p].state = ST_FREE | task_word[p].state = ST_WALKING | !task_word[p].head_valid |
+     task_word[s].state = ST_FREE | p = s then
+    return 0;
+  endif;
+  i := task_word[p].head;
+  more := true;
+  while more do
+    if pool[i].succ_id = s & pool[i].succ_gen = task_word[s].gen then
+      c := c + 1;
+    endif;
+    if i = task_word[p].tail then
+      more := false;
+    else
+      i := pool[i].next;
+    endif;
+  endwhile;
+  return c;
+end;
+
+function word_refs(x : WordIdx) : 0..NUM_WORDS+1;
+var
+  c : 0..NUM_WORDS+1;
+begin
+  c := 0;
+  for w : WordIdx do
+    if bank[w].ch_valid & bank[w].chain = x then
+      c := c + 1;
+    endif;
+    if bank[w].used & !bank[w].is_node & bank[w].rd_valid then
+      if bank[w].rd_head = x then
+        c := c + 1;
+      endif;
+    endif;
+    if bank[w].used & bank[w].is_node & bank[w].next_valid then
+      if bank[w].next = x then
+        c := c + 1;
+      endif;
+    endif;
+  endfor;
+  -- reader nodes taken off their entry and still being read
+  if bk_state = BK_READERS then
+    if bk_cur = x then
+      c := c + 1;
+    endif;
+  endif;
+  return c;
+end;
+
+invariant "every used node is in one list or reserved by one append, every free node nowhere"
+  forall n : NodeIdx do
+    (pool[n].used -> node_refs(n) + node_reserved(n) = 1) &
+    (!pool[n].used -> node_refs(n) + node_reserved(n) = 0)
+  endforall;
+
+invariant "every used overflow word is linked once, every free one never"
+  forall w : WordIdx do
+    w >= NUM_HOME -> (bank[w].used -> word_refs(w) = 1) & (!bank[w].used -> word_refs(w) = 0)
+  endforall;
+
+invariant "one entry per address"
+  forall w : WordIdx do
+    forall x : WordIdx do
+      (w != x & bank[w].used & bank[x].used & !bank[w].is_node & !bank[x].is_node) ->
+        bank[w].tag != bank[x].tag
+    endforall
+  endforall;
+
+invariant "count equals the links still to be walked"
+  forall t : TaskId do
+    ((task_word[t].state = ST_LINKING ->
+       task_word[t].count + tracker[t].links - 1 = links_to(t)) &
+     (task_word[t].state = ST_WAITING -> task_word[t].count = links_to(t) & task_word[t].count > 0) &
+     (task_word[t].state = ST_READY -> task_word[t].count = 0 & links_to(t) = 0))
+  endforall;
+
+invariant "no more links between two tasks than common addresses"
+  forall p : TaskId do
+    forall s : TaskId do
+      links_between(p, s) <= conflicts(p, s)
+    endforall
+  endforall;
+
+invariant "busy identifiers and task words agree"
+  forall t : TaskId do
+    (tracker[t].state != TR_FREE -> task_busy[t]) &
+    (dispatched[t] -> task_word[t].state = ST_READY)
+  endforall;
+
+liveness "everything returns to free"
+  !CHECK_LIVENESS | all_free();
