@@ -165,6 +165,7 @@ module tsu_addr_bank
   logic [1:0] rec_rd_q;
   logic [2:0] rec_count_q;
   logic       rec_push;
+  logic       rec_load;
   link_rec_t  rec_d;
   logic       rec_pop;
   logic       rec_room;
@@ -176,7 +177,7 @@ module tsu_addr_bank
 
     tsu_clock_gate u_gate (
       .clk     (clk),
-      .enable  (rec_push && rec_wr_q == 2'(s)),
+      .enable  (rec_load && rec_wr_q == 2'(s)),
       .test_en (test_en),
       .gclk    (rec_gclk)
     );
@@ -188,6 +189,9 @@ module tsu_addr_bank
     assign rec_slot_q[s] = rec_r;
   end
 
+  // A free slot loads in every cycle that may push, so the liveness of a
+  // reference reaches only the pointers and not the clock gates.
+  assign rec_load  = rec_room && (state_q == S_CMP || state_q == S_TAKE_DATA);
   assign rec_valid = rec_count_q != 3'd0;
   assign rec       = rec_slot_q[rec_rd_q];
   assign rec_pop   = rec_valid && rec_ready;
@@ -407,6 +411,11 @@ module tsu_addr_bank
     nod_addr_q <= nod_addr_d;
   end
 
+  // The sweeper reads the next reader node while it decides the current
+  // one, so a list costs one cycle per node.
+  logic pre_q;
+  logic pre_d;
+
   logic ent_dirty_q;
   logic ent_dirty_d;
   logic prv_dirty_q;
@@ -424,16 +433,35 @@ module tsu_addr_bank
 
   // A reference is live while its task has not started its walk and the
   // generation is the one the identifier holds now.
+  logic              read_node;
   logic [REF_W-1:0]  cap_ref;
   logic [TASK_W-1:0] cap_id;
   logic [GEN_W-1:0]  cap_gen;
   logic [GEN_W-1:0]  cap_cur_gen;
+  logic              ref_live;
 
-  assign cap_ref     = (state_q == S_SW_CAP_NODE) ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_WR +: REF_W];
+  assign read_node   = state_q inside {S_SW_CAP_NODE, S_SW_NODE, S_SW_ENT, S_TAKE_DATA};
+  assign cap_ref     = read_node ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_WR +: REF_W];
   assign cap_id      = cap_ref[REF_W-1:GEN_W];
   assign cap_gen     = cap_ref[GEN_W-1:0];
   assign cap_cur_gen = (cap_id < alloc_ptr) ? alloc_epoch : alloc_epoch - 1'b1;
-  assign cap_live    = task_active[cap_id] && cap_gen == cap_cur_gen && (state_q == S_SW_CAP_NODE || mem_rdata[E_WRV]);
+  assign ref_live    = task_active[cap_id] && cap_gen == cap_cur_gen;
+  assign cap_live    = ref_live && (read_node || mem_rdata[E_WRV]);
+
+  // A dead reference leaves the bank without a predecessor, or not at all
+  // unless it closes the lookup. A closing record still goes the ordered way
+  // once an earlier record of the lookup went there, so the link engine
+  // cannot count the lookup finished ahead of that append.
+  logic sent_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || launch) begin
+      sent_q <= 1'b0;
+    end
+    else if (rec_push && rec_d.pred_valid) begin
+      sent_q <= 1'b1;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Arbitration
@@ -551,6 +579,7 @@ module tsu_addr_bank
     nod_dirty_d  = nod_dirty_q;
     nod_valid_d  = nod_valid_q;
     sw_done      = 1'b0;
+    pre_d        = 1'b0;
 
     rec_d.succ_id  = lk_id;
     rec_d.succ_gen = lk_gen;
@@ -615,8 +644,8 @@ module tsu_addr_bank
             if (lk_is_write) begin
               mem_wdata[E_WRV:E_WR]    = self_writer;
               mem_wdata[E_RD +: PTR_W] = '0;
-              rec_push         = mem_rdata[E_WRV] || !mem_rdata[E_RD + OVF_W];
-              rec_d.pred_valid = mem_rdata[E_WRV];
+              rec_push         = cap_live || !mem_rdata[E_RD + OVF_W];
+              rec_d.pred_valid = cap_live;
               rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
               rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
               rec_d.last       = !mem_rdata[E_RD + OVF_W];
@@ -645,7 +674,7 @@ module tsu_addr_bank
               node_en          = 1'b1;
               node_next_d      = mem_rdata[E_RD +: PTR_W];
               rec_push         = 1'b1;
-              rec_d.pred_valid = mem_rdata[E_WRV];
+              rec_d.pred_valid = cap_live;
               rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
               rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
               state_d          = S_NODE;
@@ -729,8 +758,8 @@ module tsu_addr_bank
         end
 
         S_TAKE_DATA: begin
-          rec_push         = 1'b1;
-          rec_d.pred_valid = 1'b1;
+          rec_push         = cap_live || !mem_rdata[N_NEXT + OVF_W];
+          rec_d.pred_valid = cap_live || sent_q;
           rec_d.pred_id    = mem_rdata[N_REF + GEN_W +: TASK_W];
           rec_d.pred_gen   = mem_rdata[N_REF +: GEN_W];
           rec_d.last       = !mem_rdata[N_NEXT + OVF_W];
@@ -759,11 +788,21 @@ module tsu_addr_bank
         S_SW_CAP_ENT: begin
           cur_en  = 1'b1;
           state_d = S_SW_ENT;
+          if (mem_rdata[E_RD + OVF_W]) begin
+            mem_ce   = 1'b1;
+            mem_addr = mem_rdata[E_RD +: PTR_W];
+            pre_d    = 1'b1;
+          end
         end
 
         S_SW_CAP_NODE: begin
           cur_en  = 1'b1;
           state_d = S_SW_NODE;
+          if (mem_rdata[N_NEXT + OVF_W]) begin
+            mem_ce   = 1'b1;
+            mem_addr = mem_rdata[N_NEXT +: PTR_W];
+            pre_d    = 1'b1;
+          end
         end
 
         S_SW_RD_ENT: begin
@@ -795,7 +834,17 @@ module tsu_addr_bank
               ent_d[E_RD +: PTR_W] = cur_q[N_NEXT +: PTR_W];
               ent_dirty_d = 1'b1;
             end
-            if (cur_q[N_NEXT + OVF_W]) begin
+            if (cur_q[N_NEXT + OVF_W] && pre_q) begin
+              cur_en     = 1'b1;
+              sw_addr_en = 1'b1;
+              sw_addr_d  = cur_q[N_NEXT +: PTR_W];
+              if (mem_rdata[N_NEXT + OVF_W]) begin
+                mem_ce   = 1'b1;
+                mem_addr = mem_rdata[N_NEXT +: PTR_W];
+                pre_d    = 1'b1;
+              end
+            end
+            else if (cur_q[N_NEXT + OVF_W]) begin
               mem_ce     = 1'b1;
               mem_addr   = cur_q[N_NEXT +: PTR_W];
               sw_addr_en = 1'b1;
@@ -828,6 +877,16 @@ module tsu_addr_bank
             if (!cur_q[N_NEXT + OVF_W]) begin
               state_d = S_SW_ENT_DONE;
             end
+            else if (pre_q) begin
+              cur_en     = 1'b1;
+              sw_addr_en = 1'b1;
+              sw_addr_d  = cur_q[N_NEXT +: PTR_W];
+              if (!(nod_valid_q && nod_dirty_q) && mem_rdata[N_NEXT + OVF_W]) begin
+                mem_ce   = 1'b1;
+                mem_addr = mem_rdata[N_NEXT +: PTR_W];
+                pre_d    = 1'b1;
+              end
+            end
             else if (nod_valid_q && nod_dirty_q) begin
               sw_addr_en = 1'b1;
               sw_addr_d  = cur_q[N_NEXT +: PTR_W];
@@ -852,11 +911,22 @@ module tsu_addr_bank
             ent_dirty_d = eff_dirty;
             nod_valid_d = 1'b0;
             nod_dirty_d = 1'b0;
-            mem_ce      = 1'b1;
-            mem_addr    = cur_q[E_RD +: PTR_W];
             sw_addr_en  = 1'b1;
             sw_addr_d   = cur_q[E_RD +: PTR_W];
-            state_d     = S_SW_CAP_NODE;
+            if (pre_q) begin
+              cur_en  = 1'b1;
+              state_d = S_SW_NODE;
+              if (mem_rdata[N_NEXT + OVF_W]) begin
+                mem_ce   = 1'b1;
+                mem_addr = mem_rdata[N_NEXT +: PTR_W];
+                pre_d    = 1'b1;
+              end
+            end
+            else begin
+              mem_ce   = 1'b1;
+              mem_addr = cur_q[E_RD +: PTR_W];
+              state_d  = S_SW_CAP_NODE;
+            end
           end
           else if (!prv_valid_q) begin
             ent_dirty_d = 1'b0;
@@ -990,9 +1060,11 @@ module tsu_addr_bank
       prv_valid_q <= 1'b0;
       nod_dirty_q <= 1'b0;
       nod_valid_q <= 1'b0;
+      pre_q       <= 1'b0;
     end
     else begin
       state_q     <= state_d;
+      pre_q       <= pre_d;
       ent_dirty_q <= ent_dirty_d;
       prv_dirty_q <= prv_dirty_d;
       prv_valid_q <= prv_valid_d;
@@ -1043,15 +1115,19 @@ module tsu_addr_bank
   // --------------------------------------------------------------------------
 
   take_has_word : assert property (
-    @(posedge clk) rst || !take_word || free_count_q != 8'd0 && !free_word
+    @(posedge clk) (rst !== 1'b0) || !take_word || free_count_q != 8'd0 && !free_word
   );
 
   free_was_taken : assert property (
-    @(posedge clk) rst || !free_word || !free_map_q[free_idx]
+    @(posedge clk) (rst !== 1'b0) || !free_word || !free_map_q[free_idx]
   );
 
   rec_no_overflow : assert property (
-    @(posedge clk) rst || !rec_push || rec_room
+    @(posedge clk) (rst !== 1'b0) || !rec_push || rec_room
+  );
+
+  rec_push_loads : assert property (
+    @(posedge clk) (rst !== 1'b0) || !rec_push || rec_load
   );
 
 endmodule
