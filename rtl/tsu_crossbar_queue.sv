@@ -105,7 +105,7 @@ module tsu_crossbar_queue
   end
 
   no_overflow : assert property (
-    @(posedge clk) rst || !push || room
+    @(posedge clk) (rst !== 1'b0) || !push || room
   );
 
 endmodule

@@ -277,8 +277,10 @@ module tsu_intake
   logic [NUM_TASKS-1:0] done_mask;
 
   assign alloc_mask = NUM_TASKS'(issue) << alloc_ptr;
-  assign start_mask = NUM_TASKS'(walk_start_valid) << walk_start_id;
-  assign done_mask  = NUM_TASKS'(walk_done_valid) << walk_done_id;
+  // The walker's identifiers are not qualified by their valids, so the
+  // valid selects the mask instead of gating a shift by an unknown amount.
+  assign start_mask = walk_start_valid ? (NUM_TASKS'(1) << walk_start_id) : '0;
+  assign done_mask  = walk_done_valid ? (NUM_TASKS'(1) << walk_done_id) : '0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -305,11 +307,11 @@ module tsu_intake
   // --------------------------------------------------------------------------
 
   hold_no_overflow : assert property (
-    @(posedge clk) rst || !accepted || hold_count_q != 2'(HOLD_DEPTH) || issue
+    @(posedge clk) (rst !== 1'b0) || !accepted || hold_count_q != 2'(HOLD_DEPTH) || issue
   );
 
   walk_done_busy : assert property (
-    @(posedge clk) rst || !walk_done_valid || task_busy[walk_done_id]
+    @(posedge clk) (rst !== 1'b0) || !walk_done_valid || task_busy[walk_done_id]
   );
 
 endmodule

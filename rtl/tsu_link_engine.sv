@@ -548,25 +548,25 @@ module tsu_link_engine
   // --------------------------------------------------------------------------
 
   alloc_to_busy_slot : assert property (
-    @(posedge clk) rst || !(alloc_fire) || (!track_busy[alloc_slot])
+    @(posedge clk) (rst !== 1'b0) || !(alloc_fire) || (!track_busy[alloc_slot])
   );
 
   record_without_task : assert property (
-    @(posedge clk) rst || !(head_valid) || (track_busy[head.succ_id[TRACK_W-1:0]] && (track_id[head.succ_id[TRACK_W-1:0]] == head.succ_id[TASK_W-1:TRACK_W]))
+    @(posedge clk) (rst !== 1'b0) || !(head_valid) || (track_busy[head.succ_id[TRACK_W-1:0]] && (track_id[head.succ_id[TRACK_W-1:0]] == head.succ_id[TASK_W-1:TRACK_W]))
   );
 
   for (genvar i = 0; i < NUM_TRACK; i++) begin : gen_track_check
     lookup_underflow : assert property (
-      @(posedge clk) rst || (finished[i] == '0) || (track_busy[i] && (track_pending[i] >= finished[i]))
+      @(posedge clk) (rst !== 1'b0) || (finished[i] == '0) || (track_busy[i] && (track_pending[i] >= finished[i]))
     );
   end
 
   retry_only_alone : assert property (
-    @(posedge clk) rst || !(second_valid && second.append && outcome.retry) || (second.probe && !first_valid)
+    @(posedge clk) (rst !== 1'b0) || !(second_valid && second.append && outcome.retry) || (second.probe && !first_valid)
   );
 
   write_queue_overflow : assert property (
-    @(posedge clk) rst || !(write_push) || (write_kept < 3'(WRITE_DEPTH))
+    @(posedge clk) (rst !== 1'b0) || !(write_push) || (write_kept < 3'(WRITE_DEPTH))
   );
 
 endmodule

@@ -319,15 +319,15 @@ module tsu_ready_queue
   // --------------------------------------------------------------------------
 
   hold_overflow : assert property (
-    @(posedge clk) rst || ((hold_count + 4'(to_hold)) <= 4'(HOLD_DEPTH))
+    @(posedge clk) (rst !== 1'b0) || ((hold_count + 4'(to_hold)) <= 4'(HOLD_DEPTH))
   );
 
   pop_when_empty : assert property (
-    @(posedge clk) rst || !(rq_pop) || (rq_valid)
+    @(posedge clk) (rst !== 1'b0) || !(rq_pop) || (rq_valid)
   );
 
   read_result_lost : assert property (
-    @(posedge clk) rst || !(read_inflight) || (link_read_result_valid)
+    @(posedge clk) (rst !== 1'b0) || !(read_inflight) || (link_read_result_valid)
   );
 
 endmodule

@@ -168,11 +168,11 @@ module tsu_succ_pool
     assign node_free_word[j]  = offer_word;
 
     node_released_twice : assert property (
-      @(posedge clk) rst || !(release_here) || (!map[free_node[NODE_W-1:2]])
+      @(posedge clk) (rst !== 1'b0) || !(release_here) || (!map[free_node[NODE_W-1:2]])
     );
 
     node_taken_free : assert property (
-      @(posedge clk) rst || !(take) || (offer_valid && map[offer_word])
+      @(posedge clk) (rst !== 1'b0) || !(take) || (offer_valid && map[offer_word])
     );
 
   end

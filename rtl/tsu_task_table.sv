@@ -350,15 +350,15 @@ module tsu_task_table
 
     // checks
     token_on_linking : assert property (
-      @(posedge clk) rst || !(stage_valid && (stage_op == OP_TOKEN)) || ((word.state == ST_LINKING) && !count_sum[COUNT_W-1])
+      @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_TOKEN)) || ((word.state == ST_LINKING) && !count_sum[COUNT_W-1])
     );
 
     dec_before_ready : assert property (
-      @(posedge clk) rst || !(stage_valid && (stage_op == OP_DEC)) || ((word.state == ST_LINKING) || (word.state == ST_WAITING))
+      @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_DEC)) || ((word.state == ST_LINKING) || (word.state == ST_WAITING))
     );
 
     walk_after_ready : assert property (
-      @(posedge clk) rst || !(stage_valid && (stage_op == OP_WALK)) || ((word.state == ST_READY))
+      @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_WALK)) || ((word.state == ST_READY))
     );
 
   end

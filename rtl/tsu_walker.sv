@@ -367,19 +367,19 @@ module tsu_walker
   // --------------------------------------------------------------------------
 
   dispatch_twice : assert property (
-    @(posedge clk) rst || !(disp_fire) || (!dispatched[disp_id])
+    @(posedge clk) (rst !== 1'b0) || !(disp_fire) || (!dispatched[disp_id])
   );
 
   list_ends_at_tail : assert property (
-    @(posedge clk) rst || !(node_valid && !node_last) || (read_next_valid)
+    @(posedge clk) (rst !== 1'b0) || !(node_valid && !node_last) || (read_next_valid)
   );
 
   cmpl_queue_overflow : assert property (
-    @(posedge clk) rst || !(cmpl_push) || ((cmpl_count != 3'(CMPL_DEPTH)) || cmpl_pop)
+    @(posedge clk) (rst !== 1'b0) || !(cmpl_push) || ((cmpl_count != 3'(CMPL_DEPTH)) || cmpl_pop)
   );
 
   dec_queue_overflow : assert property (
-    @(posedge clk) rst || !(dec_push) || ((dec_count != 3'(DEC_DEPTH)) || dec_pop)
+    @(posedge clk) (rst !== 1'b0) || !(dec_push) || ((dec_count != 3'(DEC_DEPTH)) || dec_pop)
   );
 
 endmodule
