@@ -15,9 +15,11 @@ export BUILD THREADS
 # ----------------------------------------------------------------------------
 
 -include tools/tools.mk
+-include tools/equivalence.mk
 -include $(sort $(wildcard mk/*.mk))
 
 help:
-	@echo "targets: ci model synth floorplan place route signoff views picture"
+	@echo "targets: ci model synth floorplan place route gds views signoff picture"
+	@echo "checks:  equivalence floorplan-check scan-check scan-shift reset-sim reset-sim-bad"
 
 .PHONY: help
