@@ -69,7 +69,9 @@
       "+test=readonly",
       "+test=exhaust",
       "+test=apb",
-      "+test=resets"
+      "+test=resets",
+      "+test=sweep",
+      "+test=burst"
     ]
   },
   "spec": "doc/interface.rst",

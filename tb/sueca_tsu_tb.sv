@@ -18,6 +18,8 @@ module sueca_tsu_tb;
   localparam int CASE_WORDS     = 32768;
   localparam int CREDIT_MAX     = 127;
   localparam int DISPATCH_DELAY = 3;
+  localparam int READY_BOUND    = 9;
+  localparam int DISPATCH_BOUND = 10;
   localparam int INIT_CYCLES    = 128;
   localparam int LIVE_BOUND     = 2500;
   localparam int STALL_BOUND    = 5000;
@@ -175,13 +177,17 @@ module sueca_tsu_tb;
 
   bit fresh_used [logic [33:0]];
 
-  // A line never used before in this run, optionally on a given bank and index.
-  function automatic logic [33:0] fresh_line(int bank = -1, int index = -1);
+  // A line never used before in this run, optionally on a given bank and
+  // index. Wide lines draw all 34 address bits, so that every tag bit of an
+  // address entry takes both values.
+  function automatic logic [33:0] fresh_line(int bank = -1, int index = -1, bit wide = 1'b0);
     logic [33:0] a;
     logic [31:0] draw;
+    logic [31:0] high;
     for (int attempt = 0; attempt < 100000; attempt++) begin
       draw = rand_next(AUX);
-      a = {3'b111, draw[30:0]};
+      high = wide ? rand_next(AUX) : 32'h7;
+      a = {high[2:0], draw[30:0]};
       if (index >= 0)
         a[6:0] = 7'(index) ^ a[13:7] ^ a[20:14] ^ a[27:21];
       if (bank >= 0 && line_bank(a) != bank)
@@ -1435,6 +1441,28 @@ module sueca_tsu_tb;
                          count, sb_accepted[n], sb_dispatched[n], value));
           if (value > worst_ready)
             worst_ready = value;
+          if (value > READY_BOUND)
+            fail($sformatf("task %0d with %0d operands took %0d cycles to ready, bound %0d",
+                           n, count, value, READY_BOUND));
+        end
+        drain(2000);
+      end
+
+    // The sweeper runs in every idle bank, so single lookups arrive at
+    // random points of its visits. Each bank gets its own home indices.
+    for (int round = 0; round < 6; round++)
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        cycles(rand_below(AUX, 40));
+        tag = push_desc(one_desc(fresh_line(bank, 64 + round, 1'b1), 2'(1 + rand_below(AUX, 3))),
+                        1'b0, cycle + 3);
+        wait_dispatched(tag, 2000, n);
+        if (n >= 0) begin
+          value = int'(sb_dispatched[n] - sb_accepted[n]) - DISPATCH_DELAY;
+          if (value > worst_ready)
+            worst_ready = value;
+          if (value > READY_BOUND)
+            fail($sformatf("task %0d with one operand in bank %0d took %0d cycles to ready, bound %0d",
+                           n, bank, value, READY_BOUND));
         end
         drain(2000);
       end
@@ -1460,6 +1488,9 @@ module sueca_tsu_tb;
                        successors, forced_at[handle], first, value));
         if (value > worst_cmpl)
           worst_cmpl = value;
+        if (value > DISPATCH_BOUND)
+          fail($sformatf("first successor dispatched %0d cycles after the completion, bound %0d",
+                         value, DISPATCH_BOUND));
       end else begin
         fail("latency run: no released successor seen");
       end
@@ -1670,6 +1701,243 @@ module sueca_tsu_tb;
     apb_expect(REG_CREDITS, 16, 32'h0000_00FF, "credits after restore");
   endtask
 
+  // identifiers up to the start of the next generation, on fast cores
+  task automatic advance_generation();
+    int target;
+    core_lat_min = 1;
+    core_lat_max = 4;
+    target = (task_count / NUM_IDS + 1) * NUM_IDS;
+    for (int n = task_count; n < target; n++)
+      void'(push_desc(empty_desc()));
+    drain(20000);
+    core_lat_min = 8;
+    core_lat_max = 40;
+  endtask
+
+  // one line in each bank of a half, all with one mode
+  function automatic logic [255:0] half_desc(logic [33:0] lines [NUM_BANKS], int half, logic [1:0] mode);
+    return four_desc(lines[4 * half], lines[4 * half + 1], lines[4 * half + 2], lines[4 * half + 3], mode);
+  endfunction
+
+  task automatic wait_intake(int limit);
+    int waited;
+    waited = 0;
+    while (desc_q.size() > 0 || desc_busy) begin
+      @(negedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%0d descriptors not accepted within %0d cycles", desc_q.size() + desc_busy, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic dispatched_by(int tags [$], int limit, string what);
+    int n;
+    foreach (tags[i]) begin
+      wait_dispatched(tags[i], limit, n);
+      if (n < 0 || sb_dispatched[n] < 0)
+        fail($sformatf("%s: task %0d not dispatched", what, n));
+    end
+  endtask
+
+  // completions in the given order, a gap of cycles apart
+  task automatic complete_all(int tags [$], int gap);
+    int n;
+    foreach (tags[i]) begin
+      wait_dispatched(tags[i], 2000, n);
+      if (n >= 0)
+        void'(force_complete(n, cycle + 2));
+      cycles(gap);
+    end
+  endtask
+
+  // Reader lists of live and completed readers in every bank, on a home
+  // entry and on an entry chained behind it, left to the sweeper before
+  // writers take them. Every task names one line, so a link lost in one
+  // bank is not covered by another. A reader behind a held writer checks
+  // the stored generation.
+  task automatic sweep_pass();
+    logic [33:0] x [NUM_BANKS];
+    logic [33:0] y [NUM_BANKS];
+    logic [33:0] v [NUM_BANKS];
+    int          live_x [$];
+    int          live_y [$];
+    int          held_v [$];
+    int          writer_x [$];
+    int          writer_y [$];
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      x[b] = fresh_line(b, -1, 1'b1);
+      y[b] = fresh_line(b, line_index(x[b]), 1'b1);
+      v[b] = fresh_line(b, -1, 1'b1);
+    end
+
+    // held writers, and readers behind them
+    for (int b = 0; b < NUM_BANKS; b++)
+      held_v.push_back(push_desc(one_desc(v[b], MODE_OUT), 1'b1));
+    for (int b = 0; b < NUM_BANKS; b++)
+      void'(push_desc(one_desc(v[b], MODE_IN)));
+
+    // readers of x, held and completing in turn, the oldest held
+    for (int i = 0; i < 13; i++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        if (i % 2 == 0)
+          live_x.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
+        else
+          void'(push_desc(one_desc(x[b], MODE_IN)));
+
+    // readers of the chained line, a held one behind a completing one
+    for (int b = 0; b < NUM_BANKS; b++)
+      live_y.push_back(push_desc(one_desc(y[b], MODE_IN), 1'b1));
+    for (int b = 0; b < NUM_BANKS; b++)
+      void'(push_desc(one_desc(y[b], MODE_IN)));
+
+    // time for the sweeper, then readers of other lines reuse the freed words
+    cycles(1500);
+    for (int round = 0; round < 3; round++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        void'(push_desc(two_desc(fresh_line(b, -1, 1'b1), MODE_IN, fresh_line(b, -1, 1'b1), MODE_IN)));
+    cycles(300);
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      writer_x.push_back(push_desc(one_desc(x[b], MODE_OUT)));
+      writer_y.push_back(push_desc(one_desc(y[b], (b % 2 == 0) ? MODE_OUT : MODE_INOUT)));
+    end
+    cycles(400);
+
+    // Readers complete one at a time, the oldest first, so a writer that
+    // lost the link to a later reader is dispatched ahead of it. Writers of x
+    // wait for their own readers only.
+    complete_all(live_x, 4);
+    dispatched_by(writer_x, 600, "writer of a line whose readers completed");
+    complete_all(live_y, 4);
+    dispatched_by(writer_y, 600, "writer of a chained line whose readers completed");
+    complete_all(held_v, 4);
+    drain(20000);
+  endtask
+
+  task automatic run_sweep();
+    core_limit = 1024;
+    sweep_pass();
+    advance_generation();
+    advance_generation();
+    sweep_pass();
+    advance_generation();
+    sweep_pass();
+    core_limit = 16;
+    check_registers("after the sweeper passes");
+  endtask
+
+  // Two held writers with many single successors are released while the
+  // cores keep their credits, so the ready queue grows into its list while
+  // decrements and new tasks keep arriving.
+  task automatic burst_release();
+    int          tags [2];
+    int          held [2];
+    logic [33:0] x [NUM_BANKS];
+
+    // each writer covers four banks, so no bank runs out of reader nodes
+    for (int b = 0; b < NUM_BANKS; b++)
+      x[b] = fresh_line(b);
+    for (int k = 0; k < 2; k++) begin
+      tags[k] = push_desc(half_desc(x, k, MODE_OUT), 1'b1);
+      wait_dispatched(tags[k], 2000, held[k]);
+    end
+    for (int i = 0; i < 180; i++)
+      for (int k = 0; k < 2; k++)
+        void'(push_desc(two_desc(x[4 * k + i % 4], MODE_IN, fresh_line(), MODE_OUT)));
+    wait_intake(20000);
+    cycles(100);
+
+    credit_return_en = 1'b0;
+    for (int i = 0; i < 16; i++)
+      void'(push_desc(empty_desc()));
+    cycles(200);
+    for (int k = 0; k < 2; k++)
+      void'(force_complete(held[k], cycle + 2 + k));
+    for (int i = 0; i < 100; i++)
+      void'(push_desc(empty_desc()));
+    cycles(1500);
+    credit_return_en = 1'b1;
+    drain(20000);
+  endtask
+
+  // Completions of a writer around the acceptance of its second successor,
+  // whose link rewrites the tail node of the writer's list.
+  task automatic append_race();
+    int          a_tag;
+    int          a;
+    longint      base;
+    logic [33:0] x;
+
+    for (int linked = 1; linked <= 2; linked++)
+      for (int offset = -4; offset <= 10; offset++) begin
+        x = fresh_line();
+        a_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+        wait_dispatched(a_tag, 2000, a);
+        for (int i = 0; i < linked; i++)
+          void'(push_desc(two_desc(x, MODE_IN, fresh_line(), MODE_OUT)));
+        cycles(40);
+        base = cycle + 4;
+        void'(push_desc(two_desc(fresh_line(), MODE_OUT, x, MODE_IN), 1'b0,
+                        (offset >= 0) ? base : base - offset));
+        void'(force_complete(a, (offset >= 0) ? base + offset : base));
+        drain(4000);
+      end
+  endtask
+
+  // Completion to dispatch while other tasks append links to a held writer.
+  // The walker goes ahead of those appends in the pool and the task table.
+  task automatic dispatch_under_appends();
+    int          h_tag;
+    int          h;
+    int          p_tag;
+    int          p;
+    int          s_tag;
+    int          s;
+    int          handle;
+    int          value;
+    logic [33:0] line_h [NUM_BANKS];
+    logic [33:0] x;
+
+    for (int b = 0; b < NUM_BANKS; b++)
+      line_h[b] = fresh_line(b);
+    h_tag = push_desc(half_desc(line_h, 0, MODE_OUT), 1'b1);
+    wait_dispatched(h_tag, 2000, h);
+    for (int round = 0; round < 8; round++) begin
+      x = fresh_line();
+      p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(p_tag, 2000, p);
+      s_tag = push_desc(one_desc(x, MODE_IN));
+      wait_accepted(s_tag, 2000, s);
+      cycles(40);
+      for (int i = 0; i < 16; i++)
+        void'(push_desc(two_desc(line_h[i % 4], MODE_IN, fresh_line(), MODE_OUT)));
+      cycles(20 + round);
+      handle = force_complete(p, cycle + 2);
+      wait_dispatched(s_tag, 2000, s);
+      if (s >= 0 && forced_at.exists(handle)) begin
+        value = int'(sb_dispatched[s] - forced_at[handle]);
+        if (value > DISPATCH_BOUND)
+          fail($sformatf("successor dispatched %0d cycles after the completion, with appends to another task, bound %0d",
+                         value, DISPATCH_BOUND));
+      end
+      wait_intake(4000);
+    end
+    void'(force_complete(h, cycle + 2));
+    drain(20000);
+  endtask
+
+  task automatic run_burst();
+    core_limit = 1024;
+    burst_release();
+    append_race();
+    dispatch_under_appends();
+    core_limit = 16;
+    check_registers("after the bursts");
+  endtask
+
   // configuration registers
   task automatic run_apb();
     logic [31:0] data;
@@ -1851,6 +2119,28 @@ module sueca_tsu_tb;
     drain(40000);
     check_registers("after the APB reset");
 
+    // APB reset with intake disabled: the register returns to its reset
+    // value, and the core keeps the copy it holds until the next write
+    apb_write(REG_CTRL, 32'h0);
+    cycles(100);
+    earlier = task_count;
+    for (int i = 0; i < 4; i++)
+      void'(push_desc(empty_desc()));
+    cycles(200);
+    @(negedge apb_pclk);
+    apb_presetn = 1'b0;
+    repeat (4) @(posedge apb_pclk);
+    apb_access_at_release(REG_CTRL, data, error);
+    if (error !== 1'b0 || data !== 32'h1)
+      fail($sformatf("first APB read of CTRL after the APB reset: data %h, PSLVERR %b", data, error));
+    cycles(300);
+    if (task_count != earlier)
+      fail($sformatf("%0d descriptors accepted with intake disabled across an APB reset",
+                     task_count - earlier));
+    apb_write(REG_CTRL, 32'h1);
+    drain(4000);
+    check_registers("after the APB reset with intake disabled");
+
     // descriptor in the first cycle after a quiet core reset
     tag = push_desc(one_desc(fresh_line(), MODE_OUT), 1'b0, cycle + 12);
     core_reset(4);
@@ -1905,6 +2195,10 @@ module sueca_tsu_tb;
       run_exhaust();
     else if (test_name == "apb")
       run_apb();
+    else if (test_name == "sweep")
+      run_sweep();
+    else if (test_name == "burst")
+      run_burst();
     else if (test_name == "resets")
       run_resets();
     else
