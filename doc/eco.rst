@@ -1,0 +1,341 @@
+=============================
+Sueca-TSU Late Kit ECO
+=============================
+
+After sign-off, Sueca-TSU takes a late update of the ASAP7 kit as an ECO on
+the frozen routed database. The update bans a set of cells and raises the
+wire capacitance of the signal layers. The frozen design's RTL, constraints
+and flow scripts stay as they are, so that make still rebuilds the frozen
+database. The ECO is a script on that database, run against a constrained
+copy of the kit that a second script builds from the installed one. It must
+leave no banned instance, keep the macro placement, the pins and the power
+grid exactly as frozen, and meet every target of the specification again.
+
+
+1 Kit change
+============
+
+1.1 Banned cells
+----------------
+
+The banned cells are found from their Liberty functions, not from a list.
+The following table gives each family, the rule that finds it and its
+cells. Every cell is banned in all four flavours of the kit (L, R, SL and
+SRAM), apart from the smallest SLVT inverter and buffer, which exist only
+in SL. That makes 98 cells.
+
+======================  ===================================  =======================================
+Family                  Rule                                 Cells
+======================  ===================================  =======================================
+Full adder              An output is the majority of three   FAx1
+                        inputs, or its complement, and a
+                        second output exists
+Majority                The only output is the majority of   MAJx2, MAJx3, MAJIxp5
+                        three inputs, or its complement
+AOI with a three-input  Name, pin groups and function agree  AOI31xp33, AOI31xp67, AOI311xp33,
+group                   on an inverted sum of products,      AOI32xp33, AOI321xp33, AOI322xp5,
+                        and a group has three pins           AOI33xp33, AOI331xp33, AOI332xp33,
+                                                             AOI333xp33
+OAI with a three-input  Name, pin groups and function agree  OAI31xp33, OAI31xp67, OAI311xp33,
+group                   on an inverted product of sums,      OAI32xp33, OAI321xp33, OAI322xp33,
+                        and a group has three pins           OAI33xp33, OAI331xp33, OAI332xp33,
+                                                             OAI333xp33
+Smallest SLVT inverter  Least area, then least output        INVxp33_ASAP7_75t_SL
+                        max_capacitance, then least input
+                        capacitance, among INV cells
+Smallest SLVT buffer    The same rule among BUF cells        BUFx2_ASAP7_75t_SL
+======================  ===================================  =======================================
+
+INVxp33, INVxp67 and INVx1 have the same area (0.04374 um2), and INVxp33
+has the weakest drive. The hold cells HB1xp67 to HB4xp67 are delay cells
+and are not counted as buffers. HB1xp67 is smaller than BUFx2 (0.05832
+against 0.07290 um2). The flow's dont-use list bars it, and hold repair
+frees only the LVT delay cells. The half adder HAxp5 and the AO and OA cells with three-input groups
+(AO331x1, OA332x1 and others) are not named by the update and stay allowed.
+
+1.2 Capacitance
+---------------
+
+Capacitance per unit length on M1 to M7 is raised by 10% in three places,
+as the following table shows. M8, M9 and every resistance stay as
+installed.
+
+============================  ==============================================  =============
+View                          Values changed                                  Used by
+============================  ==============================================  =============
+Layer RC (``setRC.tcl``)      ``set_layer_rc -capacitance`` of M1 to M7, and  ECO repair
+                              both ``set_wire_rc`` capacitances
+Extraction rules              Coupling and fringe columns of every OVER,      ECO reports,
+(``rcx_patterns.rules``)      UNDER, DIAGUNDER and OVERUNDER table of Metal   sign-off
+                              1 to 7 (2,005 rows)
+Technology LEF                None, since it has no CAPACITANCE statement     none
+============================  ==============================================  =============
+
+The following table gives the layer values before and after, in the units of
+the platform's layer RC file.
+
+========  ============  ============
+Layer     Installed     Constrained
+========  ============  ============
+M1        1.00E-10      1.10E-10
+M2        1.84542E-01   2.02996E-01
+M3        1.53955E-01   1.69351E-01
+M4        1.89434E-01   2.08377E-01
+M5        1.71593E-01   1.88752E-01
+M6        1.76146E-01   1.93761E-01
+M7        1.47030E-01   1.61733E-01
+signal    1.73323E-01   1.90655E-01
+clock     1.44549E-01   1.59004E-01
+========  ============  ============
+
+
+2 Constrained kit
+=================
+
+``make eco-kit`` runs ``eco/make_kit.py`` on the installed platform and
+writes the constrained kit to ``build/eco/kit``, which is never committed.
+The kit has the layout of a platform folder, so the stock flow's GDS merge
+can take it as its platform. It holds the following:
+
+* every standard-cell Liberty file without the banned cells, at SS, TT and
+  FF,
+* the cell LEFs without the banned macros,
+* the scaled ``setRC.tcl`` and ``rcx_patterns.rules``,
+* links to every other file of the installed platform,
+* ``banned_cells.txt``, the list that the ECO and its check read, and
+  ``kit_report.txt``, which records every change.
+
+Removal from the Liberty also bars the cells from synthesis and repair,
+since no tool can pick a cell without a view. The script fails if a family
+of the update finds no cell, if a cell's name, pin groups and function
+disagree, if the corners disagree on the smallest SLVT cells, if a banned
+cell is missing from the SS, TT or FF Liberty or from the LEFs, or if any of
+the nine capacitance values or the rule tables of any of the seven layers is
+not found.
+
+
+3 ECO run
+=========
+
+``make eco`` brings the frozen design up to date and then runs the steps in
+the following table. Each step is a file target, so a step runs again only
+when its inputs change. ``ECO_START``, ``ECO_START_DEF`` and
+``ECO_START_SYNTH`` name another routed database, its DEF and its
+synthesized netlist, with ``ECO_START_STAGE`` left empty so that the flow is
+not run.
+
+======================  ==================================================
+Target                  Action
+======================  ==================================================
+``eco-kit``             Builds the constrained kit
+``eco-before``          Copies the frozen database, its DEF and its
+                        synthesized netlist, and reports the extracted
+                        slack on the installed kit and on the new
+                        capacitance
+``eco-reference``       Writes the equivalence reference (section 4)
+``eco-run``             Runs ``eco/eco.tcl`` on the copy
+``eco-gds``             Merges the GDS with the stock flow's merge
+``eco-after``           Reports the ECO's extracted slack on the
+                        constrained kit
+``eco-check``           Checks the netlist and layout (section 4)
+``eco-check-bad``       Runs the same check on a bad case, which must fail
+``eco-vt-check``        Holds the ECO to the specification's Vt mix
+``eco-scan-check``      Traces and shifts the scan chains of the ECO
+``eco-replace-test``    Tests every replacement against the Liberty
+                        functions (section 3.1), and a changed copy, which
+                        must fail
+``eco-equivalence``     Proves the ECO's netlist equal to the RTL
+======================  ==================================================
+
+The ECO script reads the constrained Liberty at the slow and fast corners,
+the frozen database and the functional constraints, with the scaled layer
+RC. It then takes these steps:
+
+1. Fill is removed and the incremental global router is started.
+2. Every banned instance is replaced as the following table shows. New cells
+   take the flavour of the cell they replace and are put at its origin.
+3. Design rules and timing are repaired on global-route parasitics, with the
+   frozen flow's repair procedure (setup margin 0, hold margin 10 ps, hold
+   cells kept off the SRAM loops).
+4. Every frozen cell that kept its master and its place is locked,
+   detailed placement legalizes the new, resized and shifted cells, and the
+   lock is lifted.
+5. The wires of every net on a new, resized or moved cell, or on a removed
+   one, are deleted, and the global router ends its incremental run.
+6. The notch keep-out of the frozen flow is drawn again, the detailed router
+   routes the changed nets, antennas are repaired in up to three rounds, and
+   the keep-out is removed.
+7. Fill is placed, supplies are connected, and the database, DEF, netlist
+   and SDC are written.
+
+The replacements are given in the following table.
+
+==============================  ================================================
+Banned cell                     Replacement
+==============================  ================================================
+FAx1                            SN = XNOR2x1(XOR2x1(A, B), CI),
+                                CON = AOI22x1(A, B, CI, OR2x2(A, B))
+MAJx2, MAJx3                    AO22x1 (AO22x2 for MAJx3) of (A, B) and
+                                (C, OR2x2(A, B))
+MAJIxp5                         AOI22x1 of (A, B) and (C, OR2x2(A, B))
+AOI and OAI with a three-input  Each group of two or three pins becomes an AND
+group                           (OR for OAI), and the groups meet in a NOR2,
+                                NOR3 (NAND2, NAND3) or an inverter
+INVxp33_ASAP7_75t_SL            INVx1_ASAP7_75t_SL, same footprint
+BUFx2_ASAP7_75t_SL              BUFx2_ASAP7_75t_L, same footprint
+==============================  ================================================
+
+An output that the frozen netlist leaves open gets no replacement cells.
+The replacement is kept in ``eco/replace.tcl``, which the ECO and the
+equivalence reference both source.
+
+3.1 Replacement test
+--------------------
+
+``make eco-replace-test`` writes a netlist with one instance of each of the
+98 banned cells, every pin on a port, and runs the replacement on it. Each
+banned cell's outputs are then compared with the replacement's for every
+input combination, gate by gate from the installed Liberty functions. The
+test also changes the first full adder's XNOR2 into an XOR2 in a copy of
+the result, and requires that copy to fail on that adder's sum.
+
+
+4 Frozen items
+==============
+
+The ECO never writes the macros, the pins or the supply nets. The following
+table gives how each frozen item is kept and what checks it.
+
+=====================  ==========================================  ================================
+Item                   Kept by                                     Checked by
+=====================  ==========================================  ================================
+RTL, constraints and   The ECO reads only the routed database      Sign-off lock
+flow scripts
+Macro placement        Macros are FIXED and never edited           ``eco/check_eco.py``, sign-off
+                                                                   ``frozen`` placement
+Pins and outline       Never edited                                ``eco/check_eco.py``, sign-off
+                                                                   ``frozen`` ports, pins,
+                                                                   pin_order, outline
+Power grid             Special nets are never edited               ``eco/check_eco.py`` (every
+                                                                   supply net's wiring), sign-off
+                                                                   ``frozen`` layers M8, V8, M9
+Registers, taps and    Locked through legalization                 Sign-off ``frozen`` placement
+clock tree
+=====================  ==========================================  ================================
+
+``eco/check_eco.py`` fails on any banned instance in the netlist or the DEF,
+on any change to a macro's placement, a pin, the die area or a supply net's
+wiring, and on a missing DEF section. Its bad case in
+``tests/cases/eco_bad`` holds each of these faults once, and
+``make eco-check-bad`` requires every one to be reported.
+
+The ECO has its own sign-off configuration, ``signoff/sueca_tsu_eco.toml``.
+It includes the same locked limits and the frozen configuration's modes,
+port budgets, crossings, exceptions and power sources. It replaces the kit's
+Liberty and extraction rules at the SS, TT and FF corners with the
+constrained kit's, and adds the [frozen] table. Its placement item excepts
+the cells that the ECO may remove or move (synthesized logic, repair
+buffers and hold cells, by name), so that it holds macros, registers, taps and
+the clock tree in place.
+
+Two views of the installed kit remain in that configuration. The layout is
+read with the installed LEFs, because the frozen start still holds banned
+cells, and the technology LEF has no capacitance to change. A banned cell
+left in the layout therefore finds no timing view and fails timing, besides
+the ECO's own check. The frozen synthesized netlist cannot be read with the
+constrained Liberty either, so the reference for equivalence is that
+netlist with the replacement applied (``eco/reference.tcl``). Equivalence
+then proves everything else that the ECO changed, and the replacement
+itself rests on the test of section 3.1.
+
+
+5 Results
+=========
+
+The figures below come from the first complete ECO run (``make eco``),
+on the frozen flow's routed database at the time of writing. Slack is
+extracted at SS and FF in the functional mode, setup at SS and hold at FF,
+in ps. The following table compares the frozen design on the installed kit,
+the same design on the new capacitance, and the ECO.
+
+=================================  ==========  ============  ========
+Figure                             Frozen      Frozen, new   ECO
+                                               capacitance
+=================================  ==========  ============  ========
+Setup WNS, SS                      +47.7       +38.1         +24.1
+Hold WNS, FF                       +7.4        +8.6          +9.0
+Slew, capacitance, fanout misses   0           0             0
+Banned instances                   305         305           0
+SLVT share of cells                                          0.60%
+=================================  ==========  ============  ========
+
+The run replaced 281 FAx1_ASAP7_75t_L, 10 FAx1_ASAP7_75t_SL, 6
+MAJx2_ASAP7_75t_L, 5 MAJx2_ASAP7_75t_SL, 2 MAJx3_ASAP7_75t_L and one
+BUFx2_ASAP7_75t_SL. The replacement added 1,190 cells and left setup at
+-68.8 ps on global-route parasitics. Repair then added 678 hold cells, none on
+an SRAM loop, and 876 frozen cells changed master (the buffer swap and
+repair's resizing). No locked cell moved. Of the nets,
+5,411 lost their wires and were routed again, and the detailed router left
+no violation. The scan chains traced and shifted (8 chains of 1,629 to
+1,630 flops), and the ECO's netlist was proved equal to the RTL
+(``make eco-equivalence``, EQUIVALENT in about a minute). A second
+``make eco`` in an empty build folder gave the same figures in 6 minutes
+40 seconds.
+
+The sign-off command was run on this ECO database with the groups in the
+following table, on ``signoff/sueca_tsu_eco.toml``. Its DRC had not ended
+when this note was written, and clocks and the function, power and project
+groups were not run on it. Clocks passed (16 of
+16) on the ECO of an earlier routed database of the same flow.
+
+=============  ======  ====================================================
+Check          Result  Items
+=============  ======  ====================================================
+structure      PASS    7 of 7
+placement      PASS    4 of 4
+grid           PASS    7 of 7
+lvs            PASS    7 of 7
+equiv          PASS    6 of 6, against the reference of section 4
+electrical     PASS    13 of 13
+routing        PASS    6 of 6
+macros         PASS    15 of 15
+frozen         PASS    9 of 9, in a second run (the first failed 8 of 9,
+                       because the exception list still named the port
+                       buffers ``input*`` and ``output*``, which an
+                       earlier database had moved and this one did not)
+slack          FAIL    33 of 36, hold in the shift mode at SS, TT and FF
+=============  ======  ====================================================
+
+The exception list was cut to the four names that matched before the second
+run. Shift-mode hold fails by -139 ps at SS on the configuration crossings
+(``u_config.cfg_hold_*`` to ``u_config.credit_init`` and
+``u_config.intake_en``). The frozen database fails the same paths, so the
+miss is not the ECO's. The following table gives the worst shift-mode hold
+slack from ``eco/report.tcl`` with the shift constraints, in ps.
+
+==========  ===================  ==============================
+Corner      Frozen, installed    ECO, constrained kit
+            kit
+==========  ===================  ==============================
+SS          -128.0               -135.3
+FF          -85.5                -89.4
+==========  ===================  ==============================
+
+The flow repairs hold in the functional mode only, and the ECO takes its
+repair procedure unchanged.
+
+
+6 Open items
+============
+
+* Shift-mode hold fails on the configuration crossings, in the frozen
+  design and in the ECO alike (section 5).
+* The full sign-off run on ``signoff/sueca_tsu_eco.toml`` has not been
+  made. The exception list of the frozen placement check follows the cells
+  that a run moves, so a new frozen database can need it brought up to date.
+* ``make eco-equivalence`` fails whenever the RTL has changed since the
+  frozen database was built, as it did once here at the bank macros'
+  control pins. The frozen RTL must stay as it is for the ECO to pass.
+* The AOI and OAI replacements and the SLVT inverter swap were exercised only
+  by the replacement test, since the frozen design holds none of those
+  cells.
