@@ -23,3 +23,8 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* *_ASAP7_75t_R
 
 # One line of the synthesis log with cells, area and slack
 SYNTH_SUMMARY = grep -h "FLOW-040"
+
+# Netlist simulation: a file list and the top are appended. The cells' timing
+# blocks stay off, so the netlist runs on zero delays.
+SIM_EXE         ?= poppy
+NETLIST_SIM_CMD  = $(SIM_EXE) sim -nospecify --threads $(THREADS)
