@@ -72,8 +72,12 @@ export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # ----------------------------------------------------------------------------
-# Final report
+# Later stages
 # ----------------------------------------------------------------------------
 
 export PRE_FINAL_REPORT_TCL = $(FLOW_ROOT)set_rc.tcl
+
+# Clock tree, routing and the final database have their own file, so that
+# a change there leaves the floorplan and placement as they are.
+include $(FLOW_ROOT)clock_route.mk
 

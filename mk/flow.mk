@@ -38,7 +38,12 @@ FLOW_FLOORPLAN_MK := $(FLOW_BUILD)/floorplan/floorplan.mk
 FLOW_FLOORPLAN_TCL:= $(FLOW_BUILD)/floorplan/floorplan.tcl
 FLOW_FLOORPLAN_JS := $(FLOW_BUILD)/floorplan/floorplan.json
 FLOW_PLACED_DEF   := $(FLOW_BUILD)/placed.def
-FLOW_PICTURE      := $(FLOW_BUILD)/placed.png
+FLOW_PLACED_NETLIST := $(FLOW_BUILD)/placed.v
+FLOW_FINAL_ODB    := $(FLOW_RESULTS)/6_final.odb
+FLOW_FINAL_DEF    := $(FLOW_RESULTS)/6_final.def
+FLOW_FINAL_NETLIST:= $(FLOW_RESULTS)/6_final.v
+FLOW_GDS          := $(FLOW_RESULTS)/6_final.gds
+FLOW_PICTURE      := $(FLOW_BUILD)/routed.png
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -123,7 +128,7 @@ place: floorplan
 	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_SETTINGS), \
 	  $(FLOW_ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp && \
 	  $(FLOW_ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	  FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_PLACED_DEF) \
+	  FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_VERILOG=$(FLOW_PLACED_NETLIST) \
 	  FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_LIBS="$(FLOW_SS_LIBS) $(FLOW_MACRO_LIBS)" \
 	  FLOW_REPORT=$(FLOW_BUILD)/place_checks.rpt FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
 	    $(PNR_CMD) flow/checks/place_checks.tcl,$(FLOW_PLACED_DEF))
@@ -132,7 +137,7 @@ place: floorplan
 FLOW_PLACE_BAD := tests/cases/place_bad
 
 place-checks-bad: place
-	@FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF= \
+	@FLOW_ODB=$(FLOW_RESULTS)/3_place.odb FLOW_DEF= FLOW_VERILOG= \
 	  FLOW_SDC=$(abspath $(FLOW_PLACE_BAD)/func_bad.sdc) FLOW_LIBS="$(FLOW_SS_LIBS) $(FLOW_MACRO_LIBS)" \
 	  FLOW_REPORT=$(FLOW_BUILD)/place_checks_bad.rpt FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
 	    $(PNR_CMD) flow/checks/place_checks.tcl > $(FLOW_BUILD)/place_checks_bad.log 2>&1; status=$$?; \
@@ -145,7 +150,7 @@ place-checks-bad: place
 	  echo "place-checks-bad: the bad constraints failed with every expected miss"
 
 # ----------------------------------------------------------------------------
-# Floorplan check and layout picture
+# Floorplan check
 # ----------------------------------------------------------------------------
 
 FLOW_CHECK = $(PYTHON) scripts/check_floorplan.py --config flow/config.mk \
@@ -169,16 +174,4 @@ floorplan-check-bad:
 	  done < $(FLOW_BAD_CASE)/expected.txt; \
 	  echo "floorplan-check-bad: the bad case failed with every expected miss"
 
-# The picture is drawn wide enough to show single cells, then scaled down
-IMAGE_SCALE ?= convert
-
-picture: place
-	$(call flow_stage,picture,$(FLOW_STAMPS)/place flow/picture.tcl,$(FLOW_SETTINGS), \
-	  QT_QPA_PLATFORM=offscreen FLOW_DEF=$(FLOW_PLACED_DEF) FLOW_PNG=$(FLOW_BUILD)/placed_full.png \
-	  FLOW_LEFS="$(FLOW_TECH_LEF) $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)" \
-	    $(VIEW_EXE) -no_splash -exit flow/picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 \
-	  || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; } ; \
-	  $(IMAGE_SCALE) $(FLOW_BUILD)/placed_full.png -resize 900x $(FLOW_PICTURE) && \
-	  echo "picture: $(FLOW_PICTURE)",$(FLOW_PICTURE))
-
-.PHONY: synth floorplan place place-checks-bad floorplan-check floorplan-check-bad picture
+.PHONY: synth floorplan place place-checks-bad floorplan-check floorplan-check-bad

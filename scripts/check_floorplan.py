@@ -400,6 +400,10 @@ class Checker:
         width = max(p[0] for p in self.plan["die"])
         height = max(p[1] for p in self.plan["die"])
         notch_x, notch_y = self.plan["notch"][:2]
+        # Pins on the notch edges may stop short of the edge by the gap that
+        # the floorplan gives, since the router takes the outside of the L
+        # for an obstruction
+        gap = self.plan.get("notch_pin_gap", 0.0)
         pins = {p["name"]: p for p in self.layout.pins if not p["special"]}
         sides = {
             "desc_": "notch_lower", "cmpl_": "notch_vertical", "disp_": "left",
@@ -417,8 +421,8 @@ class Checker:
             on_edge = {
                 "bottom": abs(y0) < 1e-3 and 0 <= x0 and x1 <= width,
                 "left": abs(x0) < 1e-3 and 0 <= y0 and y1 <= height,
-                "notch_lower": abs(y1 - notch_y) < 1e-3 and notch_x <= x0 and x1 <= width,
-                "notch_vertical": abs(x1 - notch_x) < 1e-3 and notch_y <= y0 and y1 <= height,
+                "notch_lower": -1e-3 < notch_y - y1 < gap + 1e-3 and notch_x <= x0 and x1 <= width,
+                "notch_vertical": -1e-3 < notch_x - x1 < gap + 1e-3 and notch_y <= y0 and y1 <= height,
             }[edge]
             if not on_edge:
                 self.miss("pins", f"{name} is not on the {edge.replace('_', ' ')} edge")

@@ -141,6 +141,9 @@ foreach name {VDD VSS} {
 if {$::env(FLOW_DEF) ne ""} {
   write_def $::env(FLOW_DEF)
 }
+if {$::env(FLOW_VERILOG) ne ""} {
+  write_verilog $::env(FLOW_VERILOG)
+}
 
 set report [open $::env(FLOW_REPORT) w]
 puts $report "endpoints      $endpoints"

@@ -31,6 +31,9 @@ ROW_HEIGHT = 0.270
 MANUFACTURING_GRID = 0.001
 M4_PITCH = 0.048
 M4_OFFSET = 0.012
+M5_PITCH = 0.048
+M5_OFFSET = 0.012
+MACRO_PIN_WIDTH = 0.024
 
 # ----------------------------------------------------------------------------
 # Macro spacing
@@ -47,10 +50,17 @@ PAYLOAD_GAP_MIN = 30.0
 # Pins
 # ----------------------------------------------------------------------------
 
+# Macro groups whose pin column is kept clear of the M5 tracks
+PIN_COLUMN_GROUPS = {"task_table"}
+
 HORIZONTAL_PIN_LAYER = "M4"
 VERTICAL_PIN_LAYER = "M5"
 PIN_TRACK_PITCH = 0.048
 PIN_MIN_TRACKS = 3
+
+# The router takes the outside of the L for an obstruction of wide metal, so
+# pins on the notch edges stop the M4 and M5 wide-metal spacing short of it
+NOTCH_PIN_GAP = 0.072
 
 MASTERS = {
     "bank": "fakeram_256x64",
@@ -158,9 +168,27 @@ class Floorplan:
             total += x0 * y1 - x1 * y0
         return abs(total) / 2.0
 
+    @staticmethod
+    def between_tracks(x, width, orientation):
+        # The register file's pin edge is the densest. Where an M5 track
+        # ran through its pins, the router took that one track for many of
+        # them and left hundreds of spacing faults, so its pin column is set
+        # midway between two tracks. Macros with pins on the left move left,
+        # the others right, away from a neighbour that abuts them.
+        pins_right = pin_side(orientation) == "right"
+        centre = x + width - MACRO_PIN_WIDTH / 2 if pins_right else x + MACRO_PIN_WIDTH / 2
+        target = M5_OFFSET + M5_PITCH / 2
+        if pins_right:
+            steps = math.ceil(round((centre - target) / M5_PITCH, 6))
+        else:
+            steps = math.floor(round((centre - target) / M5_PITCH, 6))
+        return round(x + target + steps * M5_PITCH - centre, 3)
+
     def add_slot(self, group, index, x, y, orientation):
         master = MASTERS[group]
         width, height = self.sizes[master]
+        if group in PIN_COLUMN_GROUPS:
+            x = self.between_tracks(x, width, orientation)
         self.slots.append({
             "group": group,
             "index": index,
@@ -319,6 +347,7 @@ class Floorplan:
             "edge_clearance": EDGE_CLEARANCE,
             "bank_channel": BANK_CHANNEL,
             "top_channel": TOP_CHANNEL,
+            "notch_pin_gap": NOTCH_PIN_GAP,
             "centroid": [round(v, 3) for v in self.centroid],
             "slots": self.slots,
             "spans": self.spans,
@@ -341,6 +370,7 @@ class Floorplan:
             f"{fmt(DIE_WIDTH)} {fmt(DIE_HEIGHT)}}}",
             f"set floorplan_pitch    {fmt(PIN_TRACK_PITCH)}",
             f"set floorplan_tracks   {PIN_MIN_TRACKS}",
+            f"set floorplan_notch_gap {fmt(NOTCH_PIN_GAP)}",
             "",
             "# macro slots: group index master pattern x y orientation",
             "set floorplan_slots {",

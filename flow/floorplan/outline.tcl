@@ -15,8 +15,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # The die is the L polygon, so the notch has no rows. The router and the
 # placer still work over the bounding box, so the notch gets a placement
 # blockage and one on every routing layer. Each routing blockage starts one
-# spacing of its layer inside the notch, which keeps the pins on the notch
-# edges legal and leaves no room for a wire.
+# track pitch of its layer inside the notch. That is as far as the end of a
+# pin on the notch edge must stay from other metal, and it leaves no room for
+# a wire. One spacing was seen to be too little, since the line-end rules ask
+# for more.
 lassign $floorplan_notch notch_x0 notch_y0 notch_x1 notch_y1
 set x0 [expr {round($notch_x0 * $dbu)}]
 set y0 [expr {round($notch_y0 * $dbu)}]
@@ -25,8 +27,8 @@ set y1 [expr {round($notch_y1 * $dbu)}]
 
 foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} {
-    set space [$layer getSpacing]
-    odb::dbObstruction_create $block $layer [expr {$x0 + $space}] [expr {$y0 + $space}] $x1 $y1
+    set pitch [$layer getPitch]
+    odb::dbObstruction_create $block $layer [expr {$x0 + $pitch}] [expr {$y0 + $pitch}] $x1 $y1
   }
 }
 odb::dbBlockage_create $block $x0 $y0 $x1 $y1
@@ -77,8 +79,8 @@ foreach span $floorplan_spans {
     set step 0.0
   }
 
-  # Each pin lies wholly inside the die and touches its edge, so no pin shape
-  # enters the notch or leaves the die.
+  # Each pin lies wholly inside the die, so no pin shape enters the notch or
+  # leaves the die.
   set depth [expr {$floorplan_pitch * 4}]
   set width 0.024
   switch $edge {
@@ -94,13 +96,21 @@ foreach span $floorplan_spans {
     set size [list $depth $width]
   }
 
+  # The router takes the outside of the L for an obstruction of wide metal,
+  # so a pin on a notch edge stops that spacing short of it. Touching the
+  # edge, each such pin was a short.
+  set inset 0.0
+  if {$edge in {notch_lower notch_vertical}} {
+    set inset $floorplan_notch_gap
+  }
+
   set position $from
   foreach port $ports {
     set along [expr {0.012 + round(($position - 0.012) / $floorplan_pitch) * $floorplan_pitch}]
     if {$dx == 0} {
-      set location [list $along [expr {$fixed + $dy * $depth / 2}]]
+      set location [list $along [expr {$fixed + $dy * ($depth / 2 + $inset)}]]
     } else {
-      set location [list [expr {$fixed + $dx * $depth / 2}] $along]
+      set location [list [expr {$fixed + $dx * ($depth / 2 + $inset)}] $along]
     }
     place_pin -pin_name $port -layer $layer -location $location -pin_size $size
     lappend assigned $port

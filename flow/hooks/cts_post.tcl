@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl : macro clocks, propagated constraints and repair after the tree
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_macros.tcl
+source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
+source $::env(FLOW_ROOT_DIR)/flow/hooks/fanout_tree.tcl
+
+# Port budgets count from the mean clock arrival, which only exists once the
+# tree is built, so the constraints are read again with it.
+set ::clock_tree_built 1
+uplevel #0 [list source $::env(FLOW_SDC)]
+estimate_parasitics -placement
+source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_balance.tcl
+flow_timing_summary 4_cts_built
+
+# The scan enable is held constant in both modes, so repair would leave its
+# net whole. The tree that placement gave it is rebuilt here wherever a
+# net of it breaks a limit.
+source $::env(FLOW_ROOT_DIR)/tools/hooks/case_port_repair.tcl
+lassign [fanout_tree scan_en] levels buffers fanout sinks
+puts "scan_en tree: $levels levels, $buffers buffers, largest fanout $fanout, $sinks pins"
+
+flow_repair_timing 4_cts
+detailed_placement
+estimate_parasitics -placement
+flow_timing_summary 4_cts

@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# signoff.mk : full build, sign-off run and the project's own checks
+# ----------------------------------------------------------------------------
+
+SIGNOFF_CONFIG := signoff/sueca_tsu.toml
+SIGNOFF_OUT    := $(BUILD)/signoff/sueca_tsu
+SIGNOFF_CHECKS := $(FLOW_BUILD)/checks
+
+# ============================================================================
+# Limits of the project's own checks
+# ============================================================================
+
+# The specification's Vt mix
+VT_MAX_SLVT_PCT = 25
+
+# Skew of the core clock across every register and macro clock pin, held to
+# 5% of the period as sign-off holds the port registers, and insertion delay
+# to a quarter of the period, which the timing model passes to the top. The
+# APB clock is reported only.
+CLOCK_LIMITS = core_clk:59:294
+
+# ============================================================================
+# Checks of the routed block
+# ============================================================================
+
+vt-check: final
+	$(PYTHON) scripts/check_vt.py --def $(FLOW_FINAL_DEF) --max-slvt-pct $(VT_MAX_SLVT_PCT) \
+	  --macros $(FLOW_MACRO_MASTERS)
+
+clock-check: views
+	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
+	  slow=$(VIEW_DIR)/clock_arrivals_slow.tsv fast=$(VIEW_DIR)/clock_arrivals_fast.tsv
+
+final-scan-check: final
+	$(MAKE) --no-print-directory scan-check scan-shift SCAN_DEF=$(FLOW_FINAL_DEF) \
+	  SCAN_NETLIST=$(FLOW_FINAL_NETLIST) SCAN_BUILD=$(SIGNOFF_CHECKS)/scan
+
+# The kept bad cases must fail
+vt-check-bad:
+	@$(PYTHON) scripts/check_vt.py --def tests/cases/vt_bad/placed.def --max-slvt-pct $(VT_MAX_SLVT_PCT); \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "vt-check-bad: exit $$status, expected 1"; exit 1; fi; \
+	  echo "vt-check-bad: the bad case failed"
+
+clock-check-bad:
+	@$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) slow=tests/cases/clock_bad/clock_arrivals.tsv; \
+	  status=$$?; if [ $$status -ne 1 ]; then echo "clock-check-bad: exit $$status, expected 1"; exit 1; fi; \
+	  echo "clock-check-bad: the bad case failed"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every step runs, whatever an earlier one gave, and each failure is counted.
+# Only one whole sign-off run may go at a time on the machine.
+# The floorplan check reads the placed DEF, since the final DEF carries no
+# routing blockages in the notch.
+SIGNOFF_STEPS = gds views signoff-run final-scan-check floorplan-check vt-check clock-check \
+    vt-check-bad clock-check-bad
+
+signoff:
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@passed=0; failed=0; missed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "---- $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); missed="$$missed $$step"; \
+	  fi; \
+	done; \
+	if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+# A whole run at 90,000 cells takes over 30 GB with every core, so its
+# threads are pinned.
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+
+.PHONY: vt-check clock-check final-scan-check vt-check-bad clock-check-bad \
+    signoff signoff-run
