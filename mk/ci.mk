@@ -16,12 +16,17 @@ SCAN_BUILD    = $(CI_BUILD)/scan
 # ============================================================================
 
 # Every step runs, whatever an earlier one gave, and each failure is counted.
-CI_STEPS = ci-bench place ci-early equivalence floorplan-check floorplan-check-bad \
-    scan-check scan-shift scan-cases
+# The bench sign-off, with its mutants and coverage, runs beside the layout
+# steps so that the whole run stays within the CI budget.
+CI_STEPS = place ci-early equivalence floorplan-check floorplan-check-bad \
+    scan-check scan-shift scan-cases reset-sim reset-sim-bad
 
 ci:
 	@mkdir -p $(CI_BUILD)
-	@passed=0; failed=0; missed=""; \
+	@rm -f $(CI_BUILD)/ci-bench.rc
+	@( $(MAKE) --no-print-directory ci-bench > $(CI_BUILD)/ci-bench.log 2>&1; \
+	   echo $$? > $(CI_BUILD)/ci-bench.rc ) & \
+	passed=0; failed=0; missed=""; \
 	for step in $(CI_STEPS); do \
 	  echo "---- $$step"; \
 	  start=$$(date +%s); \
@@ -32,12 +37,20 @@ ci:
 	  fi; \
 	  echo "---- $$step: $$result in $$(( $$(date +%s) - start )) s"; \
 	done; \
+	wait; \
+	echo "---- ci-bench"; \
+	cat $(CI_BUILD)/ci-bench.log; \
+	if [ "$$(cat $(CI_BUILD)/ci-bench.rc 2>/dev/null)" = "0" ]; then \
+	  passed=$$((passed + 1)); echo "---- ci-bench: pass"; \
+	else \
+	  failed=$$((failed + 1)); missed="$$missed ci-bench"; echo "---- ci-bench: FAIL"; \
+	fi; \
 	if [ -n "$$missed" ]; then echo "failed steps:$$missed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
 ci-bench:
-	signoff run $(SIGNOFF_TOML) --only lock,design,bench --out $(CI_BUILD)/so_bench
+	signoff run $(SIGNOFF_TOML) --only lock,design,bench,mutants,coverage --out $(CI_BUILD)/so_bench
 
 ci-early:
 	@test -f $(SCAN_DEF) || { echo "ci-early: no placed layout $(SCAN_DEF)"; exit 1; }
