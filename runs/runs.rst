@@ -1,0 +1,22 @@
+============
+Run Table
+============
+
+The following table lists every run that decided something. Timing is at
+the slow corner for setup and the fast corner for hold, in the functional
+mode unless the note names another. Area is cell area with macros. Figures
+from placement or earlier use ideal clocks and estimated wires.
+
+====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
+Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow   DRC     Area (um2)   Note
+====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
+001   8be39a1     synthesis        +4         0          n/a          n/a        n/a     18,503.5     8 banks kept; 6 banks 15,710.9
+002   8be39a1     placement        +49.0      0          n/a          n/a        n/a     20,110.8     outline set to 322 x 161 um
+003   76451ad     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.529 cycles per descriptor
+004   76451ad     sign-off         +59.4      0          +6.3         0          0       20,936.2     shift hold -131.5, IR 9.6%
+====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
+
+Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
+overflow is that of detailed routing (global routing left 111 tracks on
+edges with spare capacity), and its DRC count is the router's and the deck's
+markers beyond those of a stock block.
