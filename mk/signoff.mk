@@ -55,7 +55,7 @@ clock-check-bad:
 # The floorplan check reads the placed DEF, since the final DEF carries no
 # routing blockages in the notch.
 SIGNOFF_STEPS = gds views signoff-run final-scan-check floorplan-check vt-check clock-check \
-    vt-check-bad clock-check-bad
+    vt-check-bad clock-check-bad reset-sim reset-sim-bad reset-sim-netlist eco eco-signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
