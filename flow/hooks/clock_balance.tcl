@@ -5,20 +5,20 @@
 # In scan shift the tester drives both clocks in phase and they are timed
 # together, so paths from one domain to the other need the two trees to
 # arrive together. The APB tree is small and arrives early, so delay cells
-# at its root bring its mean arrival up to the core clock's, by the average
-# of the slow corner's late and the fast corner's early arrivals. Balanced at
-# the slow corner alone, the fast corner kept 6 ps of hold misses. Functional
-# timing between the clocks is bounded without latency, and the port budgets
-# count from the mean arrival, so neither moves.
+# at its root bring its mean early arrival at the fast corner, where hold
+# binds, to a few ps after the core clock's. Balanced on the slow corner's
+# means, the fast corner kept 6 ps of hold misses from the APB domain into
+# the core domain. Functional timing between the clocks is bounded without
+# latency, and the port budgets count from the mean arrival, so neither
+# moves.
 
 proc clock_mean_arrival {clock} {
   set total 0.0
   set count 0
   foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
-    set late  [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
-    if {[string is double -strict $late] && [string is double -strict $early]} {
-      set total [expr {$total + ($late + $early) / 2.0}]
+    if {[string is double -strict $early]} {
+      set total [expr {$total + $early}]
       incr count
     }
   }
@@ -39,9 +39,10 @@ set cells [concat $delay_cells [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]]
 unset_dont_use $delay_cells
 set block [ord::get_db_block]
 set root  [[$block findBTerm apb_pclk] getNet]
-set tolerance 4.0
+set lead      6.0
+set tolerance 6.0
 
-set core [clock_mean_arrival core_clk]
+set core [expr {[clock_mean_arrival core_clk] + $lead}]
 set apb  [clock_mean_arrival apb_pclk]
 set added 0
 foreach cell $cells {
@@ -63,5 +64,32 @@ foreach cell $cells {
   }
 }
 set_dont_use $delay_cells
-puts [format "clock balance: %d delay cells, mean arrival core_clk %.1f ps, apb_pclk %.1f ps" \
-  $added $core $apb]
+puts [format "clock balance: %d delay cells, mean early arrival core_clk %.1f ps, apb_pclk %.1f ps" \
+  $added [expr {$core - $lead}] $apb]
+
+# ----------------------------------------------------------------------------
+# Crossing endpoints
+# ----------------------------------------------------------------------------
+
+# The two trees still differ by some ps at single registers, which is as much
+# as the shortest crossings have for hold in shift mode, one way or the
+# other. Each register that captures from the other clock gets one delay cell
+# at its data pin, if its setup slack spares it. The functional crossings
+# are bounded to one core period without latency, far above the added delay.
+set crossing_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_L] 0]
+unset_dont_use $crossing_cell
+set endpoints {}
+foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
+  foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
+                  -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    if {[lsearch -exact $endpoints $name] < 0 && [get_property $pin slack_max] > 150} {
+      lappend endpoints $name
+      insert_buffer -buffer_cell $crossing_cell -load_pins [list $pin] \
+        -buffer_name clkdly_crossing -net_name clkdly_crossing_net
+    }
+  }
+}
+set_dont_use $crossing_cell
+puts "clock balance: [llength $endpoints] crossing endpoints padded"
