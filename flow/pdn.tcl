@@ -26,10 +26,17 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch 5.400 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -offset 0.513
 
-# M7 straps and the top mesh
+# M7 straps
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.800 -offset 2.000
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
-add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 4.000
+
+# M8 and M9 mesh
+# These layers carry no signals, so their straps are wide, just under the
+# 1.805 um at which the kit asks for two cuts, and stand 1.2 um apart.
+# M9 straps are centred at x = 3 + 6k um (VDD) and 6 + 6k um (VSS), which the
+# bump sites of the sign-off configuration rely on.
+add_pdn_stripe -grid core -layer M8 -width 1.800 -spacing 1.200 -pitch 6.000 -offset 0.900
+add_pdn_stripe -grid core -layer M9 -width 1.800 -spacing 1.200 -pitch 6.000 -offset 1.974 \
+    -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
