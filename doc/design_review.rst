@@ -14,8 +14,8 @@ the result.
 
 The following table gives each finding with its failing case, its severity,
 the fix or the reason for none, and the test or run that covers it. Bench
-runs are named by their plusargs, and runs marked planned have not landed
-yet.
+runs are named by their plusargs, and runs by their record in the run
+table.
 
 =====  ================================  ========  ================================  ================================
 Item   Failing case                      Severity  Fix                               Covered by
@@ -62,11 +62,11 @@ R5     A core reset with eight tasks on  Serious   A domain is in reset from the
                                                    and flagged.
 R6     The goal of 2 cycles per          Moderate  The goal is the eight-bank        First synthesis run record,
        descriptor cannot be met at 6               figure, and is locked again from  which states the bank count and
-       banks, which the requirements               the requirements' 3 cycles if     why, planned
+       banks, which the requirements               the requirements' 3 cycles if     why (run 001: 8 banks kept)
        accept at 3 cycles.                         fewer banks are chosen.
 R7     The cell ceiling of 100,000       Moderate  No change. Cell counts are        First synthesis run record and
-       passes up to 150,000 cells                  estimates, and the ceiling        the README's target table,
-       against a plan of 50,000.                   guards against gross growth. The  planned
+       passes up to 150,000 cells                  estimates, and the ceiling        the README's target table
+       against a plan of 50,000.                   guards against gross growth. The  (run 001: 66,952 cells)
                                                    first synthesis holds the
                                                    planned size and records it.
 R8     512 readers of one line wrap a    Moderate  Superseded by R2. Group counts    Bench ``+test=readonly``
@@ -74,7 +74,8 @@ R8     512 readers of one line wrap a    Moderate  Superseded by R2. Group count
        release the next writer early.              nodes are counted one by one.
 R9     Hold buffers at the macro pins    Moderate  Hold padding goes only on         Routed timing of the bank and
        sit on the loop from read data              register-fed inputs ahead of the  walker loops at SS and FF in the
-       back to the same macros, about              select that closes each loop.     first full pass, planned
+       back to the same macros, about              select that closes each loop.     first full pass (run 004, with
+                                                                                     the loop report of each stage)
        70 ps at FF and 130 ps at SS,
        and cut the 0.846 ns loop budget
        to about 0.71 ns.

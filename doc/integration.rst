@@ -65,6 +65,10 @@ reserved descriptor bits
 have pins but are not read. They can be tied low or left driven by the
 router.
 
+The pins on the two notch edges stop 0.072 um short of the edge, so that
+they keep their spacing to the router's metal beyond it. The LEF abstract's
+obstructions follow the L and leave an opening at each of these pins.
+
 Every data input goes straight into a flip-flop and every data output comes
 straight from a flip-flop. The budgets at the block's pins are given in the
 following table. They are part of the timing model.
@@ -92,8 +96,15 @@ Clock         Frequency   Period       Use
 
 In scan shift both clocks are driven at 100 MHz from the tester, in phase.
 The clock tree of each clock starts at its pin on the bottom edge. The
-macros' clock pins are balanced with the register tree. The timing model
-gives the insertion delay of each clock.
+macros' clock pins are balanced with the register tree. The APB tree is
+delayed at its root to arrive with the core tree, because in shift mode the
+two are timed together. The timing model gives the insertion delay of each
+clock.
+
+The project's own clock check holds the core clock's skew over every register
+and macro clock pin to 59 ps (5% of the period) and its insertion delay to
+294 ps (a quarter of the period), so that the cluster can plan its own tree
+around a known latency.
 
 
 4 Resets
@@ -134,8 +145,11 @@ while ``apb_pclk`` runs and ``apb_presetn`` is high.
 
 The block has one supply pair, VDD and VSS. The grid has M1 and M2 rails, an
 M5 and M6 mesh that also crosses the macros' M4 supply pins, M7 straps, and
-an M8 and M9 mesh. The chip's grid connects on M9 over the block, at the
-bump sites. Nothing of the grid enters the notch.
+an M8 and M9 mesh of 1.8 um straps on a 6 um pitch. The chip's grid connects
+on M9 over the block, at the bump sites. The drop figures assume a flip-chip
+bump for each rail every 42 um in x and y over the whole L, the two rails
+offset by half a pitch, with the VDD bumps centred at (9 + 42i, 9 + 42j) um.
+Nothing of the grid enters the notch.
 
 The static IR drop limit of 3% per rail belongs to this level, where the
 whole limit has been spent. The chip's own grid down to the block's M9 mesh
