@@ -633,6 +633,20 @@ Utilization    20,821 / 39,880.8 = 52.2%
 The floorplan check holds the placed design to 52% over the core L, within 3
 points.
 
+The outline is fixed at RTL freeze. The RTL of commit ``76451ad`` is frozen,
+and from then on an RTL change needs a reason from a report, a review or a
+failing test. The following table gives the outline's figures at freeze, as
+measured in run 004 of the run table.
+
+=========================  ==================================
+Figure                     Value at RTL freeze
+=========================  ==================================
+Die (L, 322 x 161 box)     41,473.6 um2
+Core (L)                   39,880.8 um2
+Utilization, placed        50.7%
+Utilization, routed        52.5%
+=========================  ==================================
+
 8.2 Macro Area
 --------------
 
