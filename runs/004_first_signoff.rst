@@ -3,8 +3,9 @@ Run 004: First Full Pass and Whole Sign-off
 ==============================================
 
 Run 004 took the frozen RTL (commit ``76451ad``) from synthesis to a routed,
-filled and merged GDS with the flow of commit ``807a2f2``, and ran the whole
-sign-off command on it in both modes. The flow took about six minutes on
+filled and merged GDS with the flow scripts as they stood before commit
+``807a2f2`` took them in, and ran the whole sign-off command on it in both
+modes. The flow took about six minutes on
 eight threads and the sign-off run 87 minutes on four.
 
 .. image:: images/004_routed.png
