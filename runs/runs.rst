@@ -14,9 +14,11 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 002   8be39a1     placement        +49.0      0          n/a          n/a        n/a     20,110.8     outline set to 322 x 161 um
 003   76451ad     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.529 cycles per descriptor
 004   76451ad     sign-off         +59.4      0          +6.3         0          0       20,936.2     shift hold -131.5, IR 9.6%
+005   4ba596a     sign-off (part)  +76.5      0          +8.7         0          0       n/a          shift hold +4.5, IR 1.42%
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
 overflow is that of detailed routing (global routing left 111 tracks on
 edges with spare capacity), and its DRC count is the router's and the deck's
-markers beyond those of a stock block.
+markers beyond those of a stock block. Run 005 ran only the checks that the
+layout can change, and its DRC count is the router's alone.
