@@ -6,7 +6,7 @@ Run 005 rebuilt the frozen RTL (commit ``76451ad``) from the floorplan to
 the GDS with the two fixes of commits ``44068c6`` and ``4ba596a``, and ran
 the sign-off checks that the layout can change: placement, macros, grid,
 routing, LVS, equivalence, structure, crossings, parasitics, corners, slack,
-electrical, power and static drop. The flow took under five minutes on eight
+electrical, clocks, constraints, exceptions, power and static drop. The flow took under five minutes on eight
 threads.
 
 .. image:: images/005_routed.png
@@ -58,7 +58,9 @@ complaint is the pending rows that had to be removed:
            fail pending/*: nothing fails under the pending row sueca_tsu:ir: remove the row
 
 Placement, macros, grid, routing, LVS, equivalence, structure, crossings,
-parasitics, corners, electrical and power passed.
+parasitics, corners, electrical, power, clocks, constraints and exceptions
+passed. The goals check ended in error because the bench, which gives its
+figures, was not part of this run.
 
 3 Not Checked
 =============
@@ -66,6 +68,5 @@ parasitics, corners, electrical and power passed.
 The KLayout DRC deck, the gate-level simulations, the RTL comparison and the
 bench checks were not run again on this layout. The RTL is unchanged since
 run 004, where they passed, but the layout is new, so DRC in particular
-stays to be run. The clock, constraint and exception checks had not finished
-when this record was written. The hold margin of +4.5 ps in shift mode at FF
+stays to be run. The hold margin of +4.5 ps in shift mode at FF
 is thin.
