@@ -253,30 +253,162 @@ reason = "lockup latches where a scan chain passes from one clock domain to the 
 # Power
 # ============================================================================
 
-# The chip's bumps stand about 50 um apart on each rail, VDD and VSS offset
-# by half a pitch, over the L and clear of the notch. Each bump feeds the M9
-# strap of its net under it at three points across its 16 um pad.
+# The block sits under the chip's flip-chip bump array. Each rail has a bump
+# every 42 um in x and y, VDD centred at (9 + 42i, 9 + 42j) um and VSS
+# offset by half a pitch in both directions, so that the nearest bumps of
+# the two rails stand 30 um apart. Bumps whose centre lies over the notch
+# belong to the router and are left out. A bump pad is 16 um wide and spans
+# three M9 straps of its own net (the grid puts VDD straps at x = 3 + 6k um
+# and VSS straps at 6 + 6k um). Each strap is fed at three points under the
+# pad, 6 um apart, which stand in for the pad's contact along the strap.
 [power]
 sources.VDD = [
-  ["M9", 29.826, 14.0], ["M9", 29.826, 20.0], ["M9", 29.826, 26.0],
-  ["M9", 73.026, 14.0], ["M9", 73.026, 20.0], ["M9", 73.026, 26.0],
-  ["M9", 116.226, 14.0], ["M9", 116.226, 20.0], ["M9", 116.226, 26.0],
-  ["M9", 181.026, 14.0], ["M9", 181.026, 20.0], ["M9", 181.026, 26.0],
-  ["M9", 224.226, 14.0], ["M9", 224.226, 20.0], ["M9", 224.226, 26.0],
-  ["M9", 267.426, 14.0], ["M9", 267.426, 20.0], ["M9", 267.426, 26.0],
-  ["M9", 29.826, 114.0], ["M9", 29.826, 120.0], ["M9", 29.826, 126.0],
-  ["M9", 73.026, 114.0], ["M9", 73.026, 120.0], ["M9", 73.026, 126.0],
-  ["M9", 116.226, 114.0], ["M9", 116.226, 120.0], ["M9", 116.226, 126.0],
+  ["M9", 3.0, 3.0], ["M9", 3.0, 9.0], ["M9", 3.0, 15.0],
+  ["M9", 9.0, 3.0], ["M9", 9.0, 9.0], ["M9", 9.0, 15.0],
+  ["M9", 15.0, 3.0], ["M9", 15.0, 9.0], ["M9", 15.0, 15.0],
+  ["M9", 45.0, 3.0], ["M9", 45.0, 9.0], ["M9", 45.0, 15.0],
+  ["M9", 51.0, 3.0], ["M9", 51.0, 9.0], ["M9", 51.0, 15.0],
+  ["M9", 57.0, 3.0], ["M9", 57.0, 9.0], ["M9", 57.0, 15.0],
+  ["M9", 87.0, 3.0], ["M9", 87.0, 9.0], ["M9", 87.0, 15.0],
+  ["M9", 93.0, 3.0], ["M9", 93.0, 9.0], ["M9", 93.0, 15.0],
+  ["M9", 99.0, 3.0], ["M9", 99.0, 9.0], ["M9", 99.0, 15.0],
+  ["M9", 129.0, 3.0], ["M9", 129.0, 9.0], ["M9", 129.0, 15.0],
+  ["M9", 135.0, 3.0], ["M9", 135.0, 9.0], ["M9", 135.0, 15.0],
+  ["M9", 141.0, 3.0], ["M9", 141.0, 9.0], ["M9", 141.0, 15.0],
+  ["M9", 171.0, 3.0], ["M9", 171.0, 9.0], ["M9", 171.0, 15.0],
+  ["M9", 177.0, 3.0], ["M9", 177.0, 9.0], ["M9", 177.0, 15.0],
+  ["M9", 183.0, 3.0], ["M9", 183.0, 9.0], ["M9", 183.0, 15.0],
+  ["M9", 213.0, 3.0], ["M9", 213.0, 9.0], ["M9", 213.0, 15.0],
+  ["M9", 219.0, 3.0], ["M9", 219.0, 9.0], ["M9", 219.0, 15.0],
+  ["M9", 225.0, 3.0], ["M9", 225.0, 9.0], ["M9", 225.0, 15.0],
+  ["M9", 255.0, 3.0], ["M9", 255.0, 9.0], ["M9", 255.0, 15.0],
+  ["M9", 261.0, 3.0], ["M9", 261.0, 9.0], ["M9", 261.0, 15.0],
+  ["M9", 267.0, 3.0], ["M9", 267.0, 9.0], ["M9", 267.0, 15.0],
+  ["M9", 297.0, 3.0], ["M9", 297.0, 9.0], ["M9", 297.0, 15.0],
+  ["M9", 303.0, 3.0], ["M9", 303.0, 9.0], ["M9", 303.0, 15.0],
+  ["M9", 309.0, 3.0], ["M9", 309.0, 9.0], ["M9", 309.0, 15.0],
+  ["M9", 3.0, 45.0], ["M9", 3.0, 51.0], ["M9", 3.0, 57.0],
+  ["M9", 9.0, 45.0], ["M9", 9.0, 51.0], ["M9", 9.0, 57.0],
+  ["M9", 15.0, 45.0], ["M9", 15.0, 51.0], ["M9", 15.0, 57.0],
+  ["M9", 45.0, 45.0], ["M9", 45.0, 51.0], ["M9", 45.0, 57.0],
+  ["M9", 51.0, 45.0], ["M9", 51.0, 51.0], ["M9", 51.0, 57.0],
+  ["M9", 57.0, 45.0], ["M9", 57.0, 51.0], ["M9", 57.0, 57.0],
+  ["M9", 87.0, 45.0], ["M9", 87.0, 51.0], ["M9", 87.0, 57.0],
+  ["M9", 93.0, 45.0], ["M9", 93.0, 51.0], ["M9", 93.0, 57.0],
+  ["M9", 99.0, 45.0], ["M9", 99.0, 51.0], ["M9", 99.0, 57.0],
+  ["M9", 129.0, 45.0], ["M9", 129.0, 51.0], ["M9", 129.0, 57.0],
+  ["M9", 135.0, 45.0], ["M9", 135.0, 51.0], ["M9", 135.0, 57.0],
+  ["M9", 141.0, 45.0], ["M9", 141.0, 51.0], ["M9", 141.0, 57.0],
+  ["M9", 171.0, 45.0], ["M9", 171.0, 51.0], ["M9", 171.0, 57.0],
+  ["M9", 177.0, 45.0], ["M9", 177.0, 51.0], ["M9", 177.0, 57.0],
+  ["M9", 183.0, 45.0], ["M9", 183.0, 51.0], ["M9", 183.0, 57.0],
+  ["M9", 213.0, 45.0], ["M9", 213.0, 51.0], ["M9", 213.0, 57.0],
+  ["M9", 219.0, 45.0], ["M9", 219.0, 51.0], ["M9", 219.0, 57.0],
+  ["M9", 225.0, 45.0], ["M9", 225.0, 51.0], ["M9", 225.0, 57.0],
+  ["M9", 255.0, 45.0], ["M9", 255.0, 51.0], ["M9", 255.0, 57.0],
+  ["M9", 261.0, 45.0], ["M9", 261.0, 51.0], ["M9", 261.0, 57.0],
+  ["M9", 267.0, 45.0], ["M9", 267.0, 51.0], ["M9", 267.0, 57.0],
+  ["M9", 297.0, 45.0], ["M9", 297.0, 51.0], ["M9", 297.0, 57.0],
+  ["M9", 303.0, 45.0], ["M9", 303.0, 51.0], ["M9", 303.0, 57.0],
+  ["M9", 309.0, 45.0], ["M9", 309.0, 51.0], ["M9", 309.0, 57.0],
+  ["M9", 3.0, 87.0], ["M9", 3.0, 93.0], ["M9", 3.0, 99.0],
+  ["M9", 9.0, 87.0], ["M9", 9.0, 93.0], ["M9", 9.0, 99.0],
+  ["M9", 15.0, 87.0], ["M9", 15.0, 93.0], ["M9", 15.0, 99.0],
+  ["M9", 45.0, 87.0], ["M9", 45.0, 93.0], ["M9", 45.0, 99.0],
+  ["M9", 51.0, 87.0], ["M9", 51.0, 93.0], ["M9", 51.0, 99.0],
+  ["M9", 57.0, 87.0], ["M9", 57.0, 93.0], ["M9", 57.0, 99.0],
+  ["M9", 87.0, 87.0], ["M9", 87.0, 93.0], ["M9", 87.0, 99.0],
+  ["M9", 93.0, 87.0], ["M9", 93.0, 93.0], ["M9", 93.0, 99.0],
+  ["M9", 99.0, 87.0], ["M9", 99.0, 93.0], ["M9", 99.0, 99.0],
+  ["M9", 129.0, 87.0], ["M9", 129.0, 93.0], ["M9", 129.0, 99.0],
+  ["M9", 135.0, 87.0], ["M9", 135.0, 93.0], ["M9", 135.0, 99.0],
+  ["M9", 141.0, 87.0], ["M9", 141.0, 93.0], ["M9", 141.0, 99.0],
+  ["M9", 171.0, 87.0], ["M9", 171.0, 93.0], ["M9", 171.0, 99.0],
+  ["M9", 177.0, 87.0], ["M9", 177.0, 93.0], ["M9", 177.0, 99.0],
+  ["M9", 183.0, 87.0], ["M9", 183.0, 93.0], ["M9", 183.0, 99.0],
+  ["M9", 3.0, 129.0], ["M9", 3.0, 135.0], ["M9", 3.0, 141.0],
+  ["M9", 9.0, 129.0], ["M9", 9.0, 135.0], ["M9", 9.0, 141.0],
+  ["M9", 15.0, 129.0], ["M9", 15.0, 135.0], ["M9", 15.0, 141.0],
+  ["M9", 45.0, 129.0], ["M9", 45.0, 135.0], ["M9", 45.0, 141.0],
+  ["M9", 51.0, 129.0], ["M9", 51.0, 135.0], ["M9", 51.0, 141.0],
+  ["M9", 57.0, 129.0], ["M9", 57.0, 135.0], ["M9", 57.0, 141.0],
+  ["M9", 87.0, 129.0], ["M9", 87.0, 135.0], ["M9", 87.0, 141.0],
+  ["M9", 93.0, 129.0], ["M9", 93.0, 135.0], ["M9", 93.0, 141.0],
+  ["M9", 99.0, 129.0], ["M9", 99.0, 135.0], ["M9", 99.0, 141.0],
+  ["M9", 129.0, 129.0], ["M9", 129.0, 135.0], ["M9", 129.0, 141.0],
+  ["M9", 135.0, 129.0], ["M9", 135.0, 135.0], ["M9", 135.0, 141.0],
+  ["M9", 141.0, 129.0], ["M9", 141.0, 135.0], ["M9", 141.0, 141.0],
+  ["M9", 171.0, 129.0], ["M9", 171.0, 135.0], ["M9", 171.0, 141.0],
+  ["M9", 177.0, 129.0], ["M9", 177.0, 135.0], ["M9", 177.0, 141.0],
+  ["M9", 183.0, 129.0], ["M9", 183.0, 135.0], ["M9", 183.0, 141.0],
 ]
 sources.VSS = [
-  ["M9", 48.226, 39.0], ["M9", 48.226, 45.0], ["M9", 48.226, 51.0],
-  ["M9", 91.426, 39.0], ["M9", 91.426, 45.0], ["M9", 91.426, 51.0],
-  ["M9", 156.226, 39.0], ["M9", 156.226, 45.0], ["M9", 156.226, 51.0],
-  ["M9", 199.426, 39.0], ["M9", 199.426, 45.0], ["M9", 199.426, 51.0],
-  ["M9", 242.626, 39.0], ["M9", 242.626, 45.0], ["M9", 242.626, 51.0],
-  ["M9", 48.226, 89.0], ["M9", 48.226, 95.0], ["M9", 48.226, 101.0],
-  ["M9", 91.426, 89.0], ["M9", 91.426, 95.0], ["M9", 91.426, 101.0],
-  ["M9", 156.226, 89.0], ["M9", 156.226, 95.0], ["M9", 156.226, 101.0],
+  ["M9", 24.0, 24.0], ["M9", 24.0, 30.0], ["M9", 24.0, 36.0],
+  ["M9", 30.0, 24.0], ["M9", 30.0, 30.0], ["M9", 30.0, 36.0],
+  ["M9", 36.0, 24.0], ["M9", 36.0, 30.0], ["M9", 36.0, 36.0],
+  ["M9", 66.0, 24.0], ["M9", 66.0, 30.0], ["M9", 66.0, 36.0],
+  ["M9", 72.0, 24.0], ["M9", 72.0, 30.0], ["M9", 72.0, 36.0],
+  ["M9", 78.0, 24.0], ["M9", 78.0, 30.0], ["M9", 78.0, 36.0],
+  ["M9", 108.0, 24.0], ["M9", 108.0, 30.0], ["M9", 108.0, 36.0],
+  ["M9", 114.0, 24.0], ["M9", 114.0, 30.0], ["M9", 114.0, 36.0],
+  ["M9", 120.0, 24.0], ["M9", 120.0, 30.0], ["M9", 120.0, 36.0],
+  ["M9", 150.0, 24.0], ["M9", 150.0, 30.0], ["M9", 150.0, 36.0],
+  ["M9", 156.0, 24.0], ["M9", 156.0, 30.0], ["M9", 156.0, 36.0],
+  ["M9", 162.0, 24.0], ["M9", 162.0, 30.0], ["M9", 162.0, 36.0],
+  ["M9", 192.0, 24.0], ["M9", 192.0, 30.0], ["M9", 192.0, 36.0],
+  ["M9", 198.0, 24.0], ["M9", 198.0, 30.0], ["M9", 198.0, 36.0],
+  ["M9", 204.0, 24.0], ["M9", 204.0, 30.0], ["M9", 204.0, 36.0],
+  ["M9", 234.0, 24.0], ["M9", 234.0, 30.0], ["M9", 234.0, 36.0],
+  ["M9", 240.0, 24.0], ["M9", 240.0, 30.0], ["M9", 240.0, 36.0],
+  ["M9", 246.0, 24.0], ["M9", 246.0, 30.0], ["M9", 246.0, 36.0],
+  ["M9", 276.0, 24.0], ["M9", 276.0, 30.0], ["M9", 276.0, 36.0],
+  ["M9", 282.0, 24.0], ["M9", 282.0, 30.0], ["M9", 282.0, 36.0],
+  ["M9", 288.0, 24.0], ["M9", 288.0, 30.0], ["M9", 288.0, 36.0],
+  ["M9", 24.0, 66.0], ["M9", 24.0, 72.0], ["M9", 24.0, 78.0],
+  ["M9", 30.0, 66.0], ["M9", 30.0, 72.0], ["M9", 30.0, 78.0],
+  ["M9", 36.0, 66.0], ["M9", 36.0, 72.0], ["M9", 36.0, 78.0],
+  ["M9", 66.0, 66.0], ["M9", 66.0, 72.0], ["M9", 66.0, 78.0],
+  ["M9", 72.0, 66.0], ["M9", 72.0, 72.0], ["M9", 72.0, 78.0],
+  ["M9", 78.0, 66.0], ["M9", 78.0, 72.0], ["M9", 78.0, 78.0],
+  ["M9", 108.0, 66.0], ["M9", 108.0, 72.0], ["M9", 108.0, 78.0],
+  ["M9", 114.0, 66.0], ["M9", 114.0, 72.0], ["M9", 114.0, 78.0],
+  ["M9", 120.0, 66.0], ["M9", 120.0, 72.0], ["M9", 120.0, 78.0],
+  ["M9", 150.0, 66.0], ["M9", 150.0, 72.0], ["M9", 150.0, 78.0],
+  ["M9", 156.0, 66.0], ["M9", 156.0, 72.0], ["M9", 156.0, 78.0],
+  ["M9", 162.0, 66.0], ["M9", 162.0, 72.0], ["M9", 162.0, 78.0],
+  ["M9", 192.0, 66.0], ["M9", 192.0, 72.0], ["M9", 192.0, 78.0],
+  ["M9", 198.0, 66.0], ["M9", 198.0, 72.0], ["M9", 198.0, 78.0],
+  ["M9", 204.0, 66.0], ["M9", 204.0, 72.0], ["M9", 204.0, 78.0],
+  ["M9", 234.0, 66.0], ["M9", 234.0, 72.0], ["M9", 234.0, 78.0],
+  ["M9", 240.0, 66.0], ["M9", 240.0, 72.0], ["M9", 240.0, 78.0],
+  ["M9", 246.0, 66.0], ["M9", 246.0, 72.0], ["M9", 246.0, 78.0],
+  ["M9", 276.0, 66.0], ["M9", 276.0, 72.0], ["M9", 276.0, 78.0],
+  ["M9", 282.0, 66.0], ["M9", 282.0, 72.0], ["M9", 282.0, 78.0],
+  ["M9", 288.0, 66.0], ["M9", 288.0, 72.0], ["M9", 288.0, 78.0],
+  ["M9", 24.0, 108.0], ["M9", 24.0, 114.0], ["M9", 24.0, 120.0],
+  ["M9", 30.0, 108.0], ["M9", 30.0, 114.0], ["M9", 30.0, 120.0],
+  ["M9", 36.0, 108.0], ["M9", 36.0, 114.0], ["M9", 36.0, 120.0],
+  ["M9", 66.0, 108.0], ["M9", 66.0, 114.0], ["M9", 66.0, 120.0],
+  ["M9", 72.0, 108.0], ["M9", 72.0, 114.0], ["M9", 72.0, 120.0],
+  ["M9", 78.0, 108.0], ["M9", 78.0, 114.0], ["M9", 78.0, 120.0],
+  ["M9", 108.0, 108.0], ["M9", 108.0, 114.0], ["M9", 108.0, 120.0],
+  ["M9", 114.0, 108.0], ["M9", 114.0, 114.0], ["M9", 114.0, 120.0],
+  ["M9", 120.0, 108.0], ["M9", 120.0, 114.0], ["M9", 120.0, 120.0],
+  ["M9", 150.0, 108.0], ["M9", 150.0, 114.0], ["M9", 150.0, 120.0],
+  ["M9", 156.0, 108.0], ["M9", 156.0, 114.0], ["M9", 156.0, 120.0],
+  ["M9", 162.0, 108.0], ["M9", 162.0, 114.0], ["M9", 162.0, 120.0],
+  ["M9", 24.0, 150.0], ["M9", 24.0, 156.0],
+  ["M9", 30.0, 150.0], ["M9", 30.0, 156.0],
+  ["M9", 36.0, 150.0], ["M9", 36.0, 156.0],
+  ["M9", 66.0, 150.0], ["M9", 66.0, 156.0],
+  ["M9", 72.0, 150.0], ["M9", 72.0, 156.0],
+  ["M9", 78.0, 150.0], ["M9", 78.0, 156.0],
+  ["M9", 108.0, 150.0], ["M9", 108.0, 156.0],
+  ["M9", 114.0, 150.0], ["M9", 114.0, 156.0],
+  ["M9", 120.0, 150.0], ["M9", 120.0, 156.0],
+  ["M9", 150.0, 150.0], ["M9", 150.0, 156.0],
+  ["M9", 156.0, 150.0], ["M9", 156.0, 156.0],
+  ["M9", 162.0, 150.0], ["M9", 162.0, 156.0],
 ]
 
 # ============================================================================
