@@ -65,8 +65,16 @@ figures, was not part of this run.
 3 Not Checked
 =============
 
-The KLayout DRC deck, the gate-level simulations, the RTL comparison and the
-bench checks were not run again on this layout. The RTL is unchanged since
+A separate rebuild of the same commit on four threads passed the DRC deck
+(113 of 561 windows checked, no marker beyond a stock block's), but the DRC
+of this run's own layout had not finished when this record was written. The
+deck's markers of rule V7.M8.AUX.2, which stock blocks also break, rose from
+13,889 to 49,185 with the denser M8 mesh. Global routing still ends with
+overflow (60 to 111 tracks in the rebuilds of this commit), which detailed
+routing clears.
+
+The gate-level simulations, the RTL comparison and the bench checks were not
+run again on this layout. The RTL is unchanged since
 run 004, where they passed, but the layout is new, so DRC in particular
 stays to be run. The hold margin of +4.5 ps in shift mode at FF
 is thin.
