@@ -181,11 +181,12 @@ completion word has the following fields.
 Bits     Field
 =======  ===================================
 [8:0]    Task identifier
-[15:9]   Reserved, ignored
+[15:9]   Reset epoch
 =======  ===================================
 
 The completion carries no generation. It names the task with that identifier
-that has been dispatched and has not yet completed.
+that has been dispatched and has not yet completed. Its reset epoch must be
+the one received in that task's dispatch word (section 5.1).
 
 4.2 Valid and Dropped Completions
 ---------------------------------
@@ -206,6 +207,7 @@ therefore dropped:
 * a completion for an identifier that has not been dispatched since the last
   core reset, and is still not dispatched at the check
 * a second completion for one dispatch of a task
+* a completion whose reset epoch is not the current one (section 8.1)
 
 A completion accepted at the same edge at which its task's ``disp_valid`` is
 sampled high is valid. A completion for an identifier whose dispatch is
@@ -213,10 +215,11 @@ still pending can be dropped or taken as that dispatch's completion,
 depending on when it is checked, so a testbench must accept either outcome
 for it.
 
-Because the completion carries no generation, a completion for a task that a
-core reset has discarded is taken as the completion of a new task with the
-same identifier if that task has been dispatched. The cluster avoids this by
-resetting the cores' dispatch queues with the core reset.
+A core that was running a task when a core reset discarded it can still
+return that task's completion after the reset, when a new task with the same
+identifier may have been dispatched. The reset epoch tells the two apart. The
+completion carries the epoch of the discarded task, which differs from the
+current one, so it is dropped and the new task is unaffected.
 
 
 5 Dispatch Link
@@ -233,8 +236,11 @@ Bits      Field
 [63:0]    Payload pointer, as received in ``desc_data``
 [72:64]   Task identifier
 [82:73]   Task generation
-[95:83]   Zero
+[89:83]   Reset epoch
+[95:90]   Zero
 ========  ===============================================
+
+A core must return the reset epoch unchanged in the task's completion word.
 
 ``disp_data`` is meaningful only at edges where ``disp_valid`` is sampled
 high. Each word is valid for exactly one cycle, and words can follow each
@@ -467,9 +473,18 @@ A core reset has the following effects:
 
 * every task in flight is discarded and never dispatched
 * identifiers restart at identifier 0, generation 0
+* the reset epoch advances
 * the credit counter restarts at ``CREDIT_INIT``
 * the core-domain registers return to their reset values
 * the APB-domain registers keep their values
+
+The reset epoch is a 7-bit count held in the APB domain, which a core reset
+does not clear. Each core initialization loads the epoch with ``CTRL`` and
+``CREDIT_INIT``, and the APB domain then advances it by one, modulo 128. The
+first initialization after an APB reset therefore loads epoch 0 and each later
+one loads the next value. A core reset that interrupts the load can advance
+the epoch by two. A completion from before a core reset is dropped unless
+the epoch has advanced by a multiple of 128 since.
 
 8.2 APB Reset
 -------------
@@ -480,6 +495,11 @@ abandons a pending register request. While the APB domain is in reset,
 ``apb_pready`` is low and no transfer completes. The core domain keeps
 running on the configuration it holds, and the reset values reach it only at
 the next core initialization or the next write of those registers.
+
+An APB reset also sets the reset epoch to 0, and the core domain keeps the
+epoch it has loaded. After a reset of both domains, completions of discarded
+tasks can carry the new epoch, so the cluster must reset its cores with both
+domains.
 
 8.3 Accesses After Reset
 ------------------------
@@ -569,6 +589,9 @@ dependent descriptor                      edge. It waits for no later completion
                                           task's identifier.
 A completion at the same edge as the      The completion is valid (section 4.2).
 task's own ``disp_valid``
+A completion from before a core reset     Dropped, because its reset epoch is not the
+and a new task with the same identifier   current one (section 8.1). The new task
+                                          waits for its own completion.
 Two tasks entering the ready queue at     Dispatched in a free order.
 one edge
 A credit and a dispatch at one edge       Both take effect (section 5.2).

@@ -267,7 +267,8 @@ within -515 and 516, and the link total within 10 bits.
 -------------------
 
 The walker takes a completion from its queue, checks the dispatched map and
-drops the completion if the task is not dispatched. Otherwise it requests a
+drops the completion if the task is not dispatched or if its reset epoch is
+not the current one. Otherwise it requests a
 walk start, which marks the task WALKING and returns its list, and clears the
 task's ``task_active`` flag. It then reads one node per cycle. The next
 pointer goes from the pool's read data through the 4:1 node select to the
@@ -301,6 +302,8 @@ Task waiting for itself            Equal addresses in one descriptor are
                                    merged at intake.
 Completion for a task not          Dropped, counted and flagged.
 dispatched
+Completion from before a core      Dropped by its reset epoch (section 7),
+reset, for a reused identifier     counted and flagged.
 Walk of a list with pool writes    The walk waits until the writes are done.
 pending
 =================================  ============================================
@@ -585,6 +588,16 @@ at which its synchronized reset asserts until its initialization ends. The
 core domain initializes by clearing the 128 home entries of every bank and
 loading the configuration from the APB domain. The reset behaviour at the
 ports is specified in the Interface Specification, section Resets.
+
+A core reset discards the tasks on the cores, whose completions can still
+arrive after initialization, when their identifiers name new tasks. Every
+dispatch word therefore carries a 7-bit reset epoch, which the cores return in
+the completion word, and the walker drops a completion with another epoch.
+The epoch counter is kept in the APB domain, which the core reset does not
+clear. It is sent with the configuration that each core initialization loads,
+and advanced with each such load, so it needs no transfer of its own. The
+core domain compares the epoch of each completion when it captures it, and
+keeps one stale bit in the completion queue.
 
 Two modes are timed. In ``func`` the scan enable is held low. In ``shift``
 both clocks run at 100 MHz from the tester, in phase, and are timed together.

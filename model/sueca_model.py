@@ -14,6 +14,7 @@ import sys
 NUM_BANKS = 8
 NUM_IDS = 512
 GEN_MOD = 1024
+EPOCH_COUNT = 128
 ADDR_MASK = (1 << 34) - 1
 
 MODE_NONE = 0
@@ -129,6 +130,7 @@ class Scheduler:
     """Order semantics at the ports, with no timing."""
 
     def __init__(self):
+        self.epoch = 0
         self.reset()
 
     def reset(self):
@@ -138,6 +140,12 @@ class Scheduler:
         self.touched = {}
         self.by_id = {}
         self.dropped = 0
+
+    def core_reset(self):
+        """Discards every task. The reset epoch lives outside the core domain
+        and advances, so completions of discarded tasks are dropped."""
+        self.epoch = (self.epoch + 1) % EPOCH_COUNT
+        self.reset()
 
     def accept(self, payload, raw_operands):
         number = len(self.tasks)
@@ -180,8 +188,11 @@ class Scheduler:
         self.by_id[task.id] = number
         return task
 
-    def complete(self, ident):
+    def complete(self, ident, epoch=None):
         """Returns the completed task number, or None for a dropped completion."""
+        if epoch is not None and epoch != self.epoch:
+            self.dropped += 1
+            return None
         number = self.by_id.pop(ident, None)
         if number is None:
             self.dropped += 1
@@ -446,6 +457,19 @@ def self_check():
     expect(scheduler.complete(0) is None and scheduler.dropped == 1, "completion before dispatch drops")
     scheduler.dispatch(0)
     expect(scheduler.complete(0) == 0 and scheduler.complete(0) is None, "second completion drops")
+
+    scheduler = Scheduler()
+    scheduler.accept(1, [(x, MODE_OUT)])
+    scheduler.dispatch(0)
+    old_epoch = scheduler.epoch
+    scheduler.core_reset()
+    scheduler.accept(2, [(x, MODE_OUT)])
+    scheduler.accept(3, [(x, MODE_IN)])
+    scheduler.dispatch(0)
+    expect(scheduler.complete(0, old_epoch) is None and not scheduler.tasks[0].completed,
+           "completion from before a core reset drops")
+    expect(scheduler.complete(0, scheduler.epoch) == 0 and scheduler.can_dispatch(1),
+           "completion with the current epoch releases the successor")
 
     rng = XorShift32(5)
     bank, index = 3, 77

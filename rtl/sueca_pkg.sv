@@ -13,6 +13,7 @@ package sueca_pkg;
   localparam int TASK_W       = 9;
   localparam int NUM_TASKS    = 512;
   localparam int GEN_W        = 10;
+  localparam int EPOCH_W      = 7;
 
   // address table
   localparam int ADDR_W       = 34;

@@ -77,6 +77,7 @@ module sueca_tsu
   logic                              init_done;
   logic                              intake_en;
   logic [6:0]                        credit_init;
+  logic [EPOCH_W-1:0]                epoch;
   logic [6:0]                        credits;
   logic                              desc_accept;
   logic [9:0]                        tasks_in_flight;
@@ -328,6 +329,8 @@ module sueca_tsu
     .write_grant             (pool_write_grant),
     .check_id                (check_id),
     .check_busy              (check_busy),
+    .walk_read_valid         (pool_read_valid),
+    .walk_read_node          (pool_read_node),
     .token_hold              (token_hold)
   );
 
@@ -420,6 +423,8 @@ module sueca_tsu
     .init_done         (init_done),
     .cmpl_valid        (cmpl_valid),
     .cmpl_data         (cmpl_data[TASK_W-1:0]),
+    .cmpl_epoch        (cmpl_data[TASK_W +: EPOCH_W]),
+    .epoch             (epoch),
     .cmpl_ready        (cmpl_ready),
     .cmpl_accept       (cmpl_accept),
     .cmpl_drop         (cmpl_drop),
@@ -481,6 +486,7 @@ module sueca_tsu
     .test_en     (test_en),
     .init_done   (init_done),
     .credit_init (credit_init),
+    .epoch       (epoch),
     .pl_wr_valid (pl_wr_valid),
     .pl_wr_id    (pl_wr_id),
     .pl_wr_data  (pl_wr_data),
@@ -519,6 +525,7 @@ module sueca_tsu
     .init_done       (init_done),
     .intake_en       (intake_en),
     .credit_init     (credit_init),
+    .epoch           (epoch),
     .desc_accept     (desc_accept),
     .disp_fire       (disp_fire),
     .cmpl_accept     (cmpl_accept),

@@ -2,7 +2,9 @@
 // tsu_config.sv : APB registers, clock crossing and event counters
 // ----------------------------------------------------------------------------
 
-module tsu_config (
+module tsu_config
+  import sueca_pkg::*;
+(
   // APB domain
   input  logic        apb_clk,
   input  logic        apb_rst,
@@ -23,6 +25,7 @@ module tsu_config (
   output logic        init_done,
   output logic        intake_en,
   output logic [6:0]  credit_init,
+  output logic [EPOCH_W-1:0] epoch,
   input  logic        desc_accept,
   input  logic        disp_fire,
   input  logic        cmpl_accept,
@@ -222,11 +225,13 @@ module tsu_config (
   // Configuration transfer, APB to core
   // ==========================================================================
 
-  logic       cfg_send;
-  logic       cfg_hold_clk;
-  logic       cfg_hold_load;
-  logic       cfg_hold_intake_en;
-  logic [6:0] cfg_hold_credit_init;
+  logic               cfg_send;
+  logic               cfg_hold_clk;
+  logic               cfg_hold_load;
+  logic               cfg_hold_intake_en;
+  logic [6:0]         cfg_hold_credit_init;
+  logic [EPOCH_W-1:0] cfg_hold_epoch;
+  logic [EPOCH_W-1:0] reset_epoch;
 
   assign cfg_send = ~apb_rst & ~cfg_req & ~cfg_ack_sync & (update_pending | load_req_sync);
 
@@ -251,6 +256,17 @@ module tsu_config (
     end
   end
 
+  // The reset epoch lives here, out of the core reset, and moves on with each
+  // configuration load, so every core initialization gets a new one.
+  always_ff @(posedge apb_clk) begin
+    if (apb_rst) begin
+      reset_epoch <= '0;
+    end
+    else if (cfg_send & load_req_sync) begin
+      reset_epoch <= reset_epoch + 1'b1;
+    end
+  end
+
   tsu_clock_gate u_gate_cfg_hold (
     .clk     (apb_clk),
     .enable  (cfg_send),
@@ -264,6 +280,7 @@ module tsu_config (
     cfg_hold_load        <= load_req_sync;
     cfg_hold_intake_en   <= ctrl_intake_en;
     cfg_hold_credit_init <= ctrl_credit_init;
+    cfg_hold_epoch       <= reset_epoch;
   end
 
   // ==========================================================================
@@ -350,10 +367,14 @@ module tsu_config (
     if (rst) begin
       intake_en   <= CTRL_RESET;
       credit_init <= CREDIT_INIT_RESET;
+      epoch       <= '0;
     end
     else begin
       intake_en   <= cfg_hold_intake_en;
       credit_init <= cfg_hold_credit_init;
+      if (cfg_hold_load) begin
+        epoch <= cfg_hold_epoch;
+      end
     end
   end
 

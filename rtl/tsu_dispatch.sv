@@ -10,6 +10,7 @@ module tsu_dispatch
   input  logic              test_en,
   input  logic              init_done,
   input  logic [6:0]        credit_init,
+  input  logic [EPOCH_W-1:0] epoch,
 
   // payload write from intake
   input  logic              pl_wr_valid,
@@ -282,7 +283,9 @@ module tsu_dispatch
     end
   end
 
-  assign disp_data[95:83] = '0;
+  // The epoch only changes during initialization, when nothing is dispatched.
+  assign disp_data[89:83] = epoch;
+  assign disp_data[95:90] = '0;
   assign disp_fire        = disp_valid;
   assign disp_id          = disp_data[72:64];
 

@@ -59,6 +59,8 @@ module tsu_link_engine
   // walker
   input  logic [TASK_W-1:0]             check_id,
   output logic                          check_busy,
+  input  logic                          walk_read_valid,
+  input  logic [NODE_W-1:0]             walk_read_node,
 
   // ready queue
   input  logic                          token_hold
@@ -568,5 +570,19 @@ module tsu_link_engine
   write_queue_overflow : assert property (
     @(posedge clk) (rst !== 1'b0) || !(write_push) || (write_kept < 3'(WRITE_DEPTH))
   );
+
+  // The walker never reads a node whose write is still pending, whether the
+  // write is queued or its append result has just arrived.
+  read_after_write : assert property (
+    @(posedge clk) (rst !== 1'b0) || !(walk_read_valid && second_valid && second.append && outcome.ok)
+      || ((outcome.node != walk_read_node) && !(outcome.list && (outcome.tail == walk_read_node)))
+  );
+
+  for (genvar i = 0; i < WRITE_DEPTH; i++) begin : gen_write_check
+    read_pending_write : assert property (
+      @(posedge clk) (rst !== 1'b0) || !walk_read_valid
+        || !((write_new[i] && (write_entry[i].node == walk_read_node)) || (write_old[i] && (write_entry[i].tail == walk_read_node)))
+    );
+  end
 
 endmodule

@@ -357,6 +357,13 @@ module tsu_task_table
       @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_DEC)) || ((word.state == ST_LINKING) || (word.state == ST_WAITING))
     );
 
+    // A task is released only with no predecessor left, never from LINKING
+    // by a decrement.
+    ready_at_zero : assert property (
+      @(posedge clk) (rst !== 1'b0) || !(stage_valid && write && (updated.state == ST_READY) && (word.state != ST_READY))
+        || ((updated.count == '0) && ((stage_op == OP_TOKEN) || (word.state == ST_WAITING)))
+    );
+
     walk_after_ready : assert property (
       @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_WALK)) || ((word.state == ST_READY))
     );

@@ -13,6 +13,8 @@ module tsu_walker
   // completion link
   input  logic                 cmpl_valid,
   input  logic [TASK_W-1:0]    cmpl_data,
+  input  logic [EPOCH_W-1:0]   cmpl_epoch,
+  input  logic [EPOCH_W-1:0]   epoch,
   output logic                 cmpl_ready,
   output logic                 cmpl_accept,
   output logic                 cmpl_drop,
@@ -62,6 +64,8 @@ module tsu_walker
 
   logic                    capture_valid;
   logic [TASK_W-1:0]       capture_id;
+  logic [EPOCH_W-1:0]      capture_epoch;
+  logic                    capture_stale;
   logic                    capture_ready;
   logic                    accepted;
 
@@ -71,7 +75,11 @@ module tsu_walker
   always_ff @(posedge clk) begin
     capture_valid <= cmpl_valid;
     capture_id    <= cmpl_data;
+    capture_epoch <= cmpl_epoch;
   end
+
+  // A completion from before the last core reset carries an older epoch.
+  assign capture_stale = capture_epoch != epoch;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -87,6 +95,8 @@ module tsu_walker
 
   // completion queue
   logic [CMPL_DEPTH-1:0][TASK_W-1:0] cmpl_entry;
+  logic [CMPL_DEPTH-1:0]             cmpl_stale;
+  logic                              front_stale;
   logic [1:0]                        cmpl_head;
   logic [1:0]                        cmpl_tail;
   logic [2:0]                        cmpl_count;
@@ -99,6 +109,7 @@ module tsu_walker
 
   assign front_valid = (cmpl_count != '0) || accepted;
   assign front_id    = (cmpl_count != '0) ? cmpl_entry[cmpl_head] : capture_id;
+  assign front_stale = (cmpl_count != '0) ? cmpl_stale[cmpl_head] : capture_stale;
   assign cmpl_pop    = (cmpl_count != '0) && front_take;
   assign cmpl_push   = accepted && !((cmpl_count == '0) && front_take);
 
@@ -126,6 +137,7 @@ module tsu_walker
   always_ff @(posedge clk) begin
     if (cmpl_push) begin
       cmpl_entry[cmpl_tail] <= capture_id;
+      cmpl_stale[cmpl_tail] <= capture_stale;
     end
   end
 
@@ -145,9 +157,9 @@ module tsu_walker
   logic [TASK_W-1:0]    start_id;
 
   assign front_dispatched = dispatched[front_id];
-  assign drop             = front_valid && !front_dispatched;
+  assign drop             = front_valid && (!front_dispatched || front_stale);
   assign walk_room        = (3'(pend_count) + 3'(start_inflight)) < 3'd2;
-  assign walk_valid       = front_valid && front_dispatched && walk_room;
+  assign walk_valid       = front_valid && front_dispatched && !front_stale && walk_room;
   assign walk_id          = front_id;
   assign front_take       = drop || walk_grant;
 

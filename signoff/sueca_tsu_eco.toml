@@ -190,7 +190,7 @@ reason = "request and acknowledge levels, each through a two-stage synchronizer"
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.cfg_hold_intake_en", "u_config.cfg_hold_credit_init", "u_config.cfg_hold_load",
-          "u_config.reg_hold_code", "u_config.reg_hold_clear"]
+          "u_config.cfg_hold_epoch", "u_config.reg_hold_code", "u_config.reg_hold_clear"]
 reason = "words held in the APB domain while the request is pending, taken by the core on the synchronized request"
 
 [[crossing]]
@@ -219,14 +219,6 @@ reason = "reserved descriptor bits, ignored by the interface specification"
 [[allow]]
 what   = "unread_input"
 names  = [
-  "cmpl_data[9]", "cmpl_data[10]", "cmpl_data[11]", "cmpl_data[12]", "cmpl_data[13]", "cmpl_data[14]",
-  "cmpl_data[15]",
-]
-reason = "reserved completion bits, ignored by the interface specification"
-
-[[allow]]
-what   = "unread_input"
-names  = [
   "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]",
   "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]",
   "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]",
@@ -238,9 +230,7 @@ reason = "register bits above 6 are reserved in every register and ignored on wr
 [[allow]]
 what   = "constant_output"
 names  = [
-  "disp_data[83]", "disp_data[84]", "disp_data[85]", "disp_data[86]", "disp_data[87]", "disp_data[88]",
-  "disp_data[89]", "disp_data[90]", "disp_data[91]", "disp_data[92]", "disp_data[93]", "disp_data[94]",
-  "disp_data[95]",
+  "disp_data[90]", "disp_data[91]", "disp_data[92]", "disp_data[93]", "disp_data[94]", "disp_data[95]",
 ]
 reason = "reserved dispatch bits, zero by the interface specification"
 
