@@ -21,6 +21,8 @@ module sueca_tsu_tb;
   localparam int READY_BOUND    = 9;
   localparam int DISPATCH_BOUND = 10;
   localparam int INIT_CYCLES    = 128;
+  localparam int NUM_EPOCHS     = 128;
+  localparam int NUM_GENS       = 1024;
   localparam int LIVE_BOUND     = 2500;
   localparam int STALL_BOUND    = 5000;
 
@@ -44,6 +46,11 @@ module sueca_tsu_tb;
   localparam logic [1:0] MODE_INOUT = 2'b11;
 
   localparam longint NEVER = 64'sh3FFF_FFFF_FFFF_FFFF;
+
+  // Loops over the banks that call long tasks take this variable as their
+  // bound, since a constant bound lets the simulator unroll them, which
+  // multiplies the compiled size of the bench.
+  int bank_count = NUM_BANKS;
 
   // random streams
   localparam int STIM = 0;
@@ -266,7 +273,8 @@ module sueca_tsu_tb;
   // Scoreboard
   // ==========================================================================
 
-  // per task, numbered by acceptance since the last core reset
+  // Per task, numbered by acceptance since the last core reset. The
+  // arrays hold the latest MAX_TASKS tasks, so long runs wrap around them.
   int          task_count = 0;
   logic [63:0] sb_payload    [MAX_TASKS];
   longint      sb_accepted   [MAX_TASKS];
@@ -278,9 +286,11 @@ module sueca_tsu_tb;
   int          sb_latency    [MAX_TASKS];
   bit          sb_manual     [MAX_TASKS];
   int          sb_preds      [MAX_TASKS][$];
+  logic [6:0]  sb_epoch      [MAX_TASKS];
 
-  int          id_owner  [NUM_IDS];
-  int          tag_task  [int];
+  int          id_owner   [NUM_IDS];
+  int          id_waiting [NUM_IDS][$];
+  int          tag_task   [int];
 
   // per line, readers since the last writer
   int          line_slot    [logic [33:0]];
@@ -302,14 +312,44 @@ module sueca_tsu_tb;
   longint      avail_cycles     = 0;
   longint      last_dispatch    = 0;
   int          first_open       = 0;
+  int          done_open        = 0;
   longint      max_wait         = 0;
 
   // configuration as written over APB
   int          apb_credit_init  = 16;
 
+  // reset epochs: the one the core domain loaded and the next one
+  int          epoch_now        = 0;
+  int          epoch_next       = 0;
+  bit          epoch_reported   = 1'b0;
+  int          epoch_mismatches = 0;
+  int          highest_gen      = 0;
+
+  function automatic int at(int n);
+    return n % MAX_TASKS;
+  endfunction
+
+  // A task older than the arrays has completed, because its identifier has
+  // been given out again since.
+  function automatic bit in_window(int n);
+    return n >= task_count - MAX_TASKS;
+  endfunction
+
+  function automatic bit completed_before(int n, longint edge_cycle);
+    if (!in_window(n))
+      return 1'b1;
+    return sb_completed[at(n)] >= 0 && sb_completed[at(n)] < edge_cycle;
+  endfunction
+
+  // oldest task not yet dispatched and completed
+  function automatic void advance_done();
+    while (done_open < task_count && sb_dispatched[at(done_open)] >= 0 && sb_completed[at(done_open)] >= 0)
+      done_open++;
+  endfunction
+
   function automatic void scoreboard_clear();
-    for (int n = 0; n < task_count; n++)
-      sb_preds[n].delete();
+    for (int n = 0; n < task_count && n < MAX_TASKS; n++)
+      sb_preds[at(n)].delete();
     for (int s = 0; s < slot_count; s++)
       slot_readers[s].delete();
     line_slot.delete();
@@ -324,9 +364,12 @@ module sueca_tsu_tb;
     dropped_flag     = 1'b0;
     credits          = apb_credit_init;
     first_open       = 0;
+    done_open        = 0;
     last_dispatch    = cycle;
-    for (int i = 0; i < NUM_IDS; i++)
+    for (int i = 0; i < NUM_IDS; i++) begin
       id_owner[i] = -1;
+      id_waiting[i].delete();
+    end
   endfunction
 
   function automatic int slot_of(logic [33:0] addr);
@@ -371,22 +414,25 @@ module sueca_tsu_tb;
     logic [1:0]  mode;
 
     n = task_count;
-    if (n >= MAX_TASKS) begin
+    advance_done();
+    if (n - done_open >= MAX_TASKS) begin
       fail("scoreboard task table full");
       return;
     end
     task_count++;
     id = n % NUM_IDS;
+    id_waiting[id].push_back(n);
 
-    sb_payload[n]    = item.data[63:0];
-    sb_accepted[n]   = cycle;
-    sb_dispatched[n] = -1;
-    sb_completed[n]  = -1;
-    sb_avail_acc[n]  = avail_cycles;
-    sb_avail_cmp[n]  = 0;
-    sb_case[n]       = item.file_case;
-    sb_latency[n]    = item.latency;
-    sb_manual[n]     = item.manual;
+    sb_payload[at(n)]    = item.data[63:0];
+    sb_accepted[at(n)]   = cycle;
+    sb_dispatched[at(n)] = -1;
+    sb_completed[at(n)]  = -1;
+    sb_avail_acc[at(n)]  = avail_cycles;
+    sb_avail_cmp[at(n)]  = 0;
+    sb_case[at(n)]       = item.file_case;
+    sb_latency[at(n)]    = item.latency;
+    sb_manual[at(n)]     = item.manual;
+    sb_epoch[at(n)]      = '0;
     tag_task[item.tag] = n;
 
     // operand merge
@@ -423,7 +469,7 @@ module sueca_tsu_tb;
         slot_readers[slot].push_back(n);
       end
     end
-    sb_preds[n] = preds;
+    sb_preds[at(n)] = preds;
 
     // agreement with the reference model
     if (item.file_task >= 0) begin
@@ -450,40 +496,52 @@ module sueca_tsu_tb;
     end
     id  = int'(word[72:64]);
     gen = word[82:73];
-    if (word[95:83] != '0)
-      fail($sformatf("dispatch word bits [95:83] are %h, not zero", word[95:83]));
+    if (word[95:90] != '0)
+      fail($sformatf("dispatch word bits [95:90] are %h, not zero", word[95:90]));
+    if (int'(gen) > highest_gen)
+      highest_gen = int'(gen);
+
+    // One failure per initialization, since every later word repeats it.
+    if (int'(word[89:83]) != epoch_now) begin
+      epoch_mismatches++;
+      if (!epoch_reported)
+        fail($sformatf("dispatch word carries reset epoch %0d, expected %0d", word[89:83], epoch_now));
+      epoch_reported = 1'b1;
+    end
 
     if (credits == 0)
       fail("dispatch without a credit");
     else
       credits--;
 
-    // runs stay far below 1024 wraps, so identifier and generation name one task
-    n = id + NUM_IDS * int'(gen);
-    if (n >= task_count) begin
-      fail($sformatf("dispatch of identifier %0d generation %0d, which no accepted task holds", id, gen));
+    // the oldest accepted task of the identifier that is not yet dispatched
+    if (id_waiting[id].size() == 0) begin
+      fail($sformatf("dispatch of identifier %0d generation %0d, which no waiting task holds", id, gen));
       return;
     end
-    if (sb_dispatched[n] >= 0) begin
+    n = id_waiting[id].pop_front();
+    if (int'(gen) != (n / NUM_IDS) % NUM_GENS)
+      fail($sformatf("task %0d dispatched with generation %0d, expected %0d", n, gen, (n / NUM_IDS) % NUM_GENS));
+    if (sb_dispatched[at(n)] >= 0) begin
       fail($sformatf("task %0d (identifier %0d) dispatched a second time", n, id));
       return;
     end
-    if (n >= NUM_IDS && !(sb_completed[n - NUM_IDS] >= 0 && sb_completed[n - NUM_IDS] < cycle))
+    if (n >= NUM_IDS && !completed_before(n - NUM_IDS, cycle))
       fail($sformatf("task %0d dispatched while identifier %0d still belongs to task %0d",
                      n, id, n - NUM_IDS));
-    if (word[63:0] != sb_payload[n])
+    if (word[63:0] != sb_payload[at(n)])
       fail($sformatf("task %0d dispatched with payload %h, expected %h",
-                     n, word[63:0], sb_payload[n]));
+                     n, word[63:0], sb_payload[at(n)]));
 
-    start = sb_avail_acc[n];
-    for (int i = 0; i < sb_preds[n].size(); i++) begin
+    start = sb_avail_acc[at(n)];
+    for (int i = 0; i < sb_preds[at(n)].size(); i++) begin
       int p;
-      p = sb_preds[n][i];
-      if (sb_completed[p] < 0 || sb_completed[p] >= cycle)
+      p = sb_preds[at(n)][i];
+      if (!completed_before(p, cycle))
         fail($sformatf("task %0d (case %0d) dispatched before its predecessor %0d completed",
-                       n, sb_case[n], p));
-      else if (sb_avail_cmp[p] > start)
-        start = sb_avail_cmp[p];
+                       n, sb_case[at(n)], p));
+      else if (in_window(p) && sb_avail_cmp[at(p)] > start)
+        start = sb_avail_cmp[at(p)];
     end
     if (avail_cycles - start > max_wait)
       max_wait = avail_cycles - start;
@@ -491,27 +549,28 @@ module sueca_tsu_tb;
       fail($sformatf("task %0d waited %0d cycles with credits after it could run",
                      n, avail_cycles - start));
 
-    sb_dispatched[n] = cycle;
+    sb_dispatched[at(n)] = cycle;
+    sb_epoch[at(n)]      = word[89:83];
     id_owner[id]     = n;
     dispatched_total++;
     last_dispatch = cycle;
     core_accept(n);
   endfunction
 
-  // accepted completion
+  // accepted completion, valid for a running task of the current epoch
   function automatic void on_complete(logic [15:0] word);
     int id;
     int n;
-    if ($isunknown(word[8:0])) begin
-      fail("completion with unknown identifier bits");
+    if ($isunknown(word)) begin
+      fail("completion with unknown bits");
       return;
     end
     id = int'(word[8:0]);
     cmpl_total++;
     n = id_owner[id];
-    if (n >= 0) begin
-      sb_completed[n] = cycle;
-      sb_avail_cmp[n] = avail_cycles;
+    if (n >= 0 && int'(word[15:9]) == epoch_now) begin
+      sb_completed[at(n)] = cycle;
+      sb_avail_cmp[at(n)] = avail_cycles;
       id_owner[id]    = -1;
       completed_total++;
     end else begin
@@ -550,10 +609,9 @@ module sueca_tsu_tb;
   int          cmpl_handle = 0;
   longint      forced_at [int];
 
-  function automatic logic [15:0] cmpl_word(int id);
-    logic [31:0] draw;
-    draw = rand_next(AUX);
-    return {draw[6:0], 9'(id)};
+  // A core returns the reset epoch of the task's dispatch word.
+  function automatic logic [15:0] cmpl_word(int n);
+    return {sb_epoch[at(n)], 9'(n % NUM_IDS)};
   endfunction
 
   function automatic void core_accept(int n);
@@ -579,7 +637,7 @@ module sueca_tsu_tb;
       i = 0;
       while (i < run_task.size()) begin
         if (run_done[i] <= cycle) begin
-          cmpl_q.push_back(cmpl_word(run_task[i] % NUM_IDS));
+          cmpl_q.push_back(cmpl_word(run_task[i]));
           run_task.delete(i);
           run_done.delete(i);
         end else begin
@@ -590,11 +648,11 @@ module sueca_tsu_tb;
 
     while (run_task.size() < core_limit && core_queue.size() > 0) begin
       n = core_queue.pop_front();
-      latency = sb_latency[n];
+      latency = sb_latency[at(n)];
       if (latency <= 0)
         latency = core_lat_min + rand_below(CORE, core_lat_max - core_lat_min + 1);
       run_task.push_back(n);
-      run_done.push_back(sb_manual[n] ? NEVER : cycle + latency);
+      run_done.push_back(sb_manual[at(n)] ? NEVER : cycle + latency);
       pending_credits++;
     end
   endfunction
@@ -608,7 +666,7 @@ module sueca_tsu_tb;
         run_done.delete(i);
         break;
       end
-    item.word       = cmpl_word(n % NUM_IDS);
+    item.word       = cmpl_word(n);
     item.not_before = not_before;
     item.handle     = next_tag;
     next_tag++;
@@ -616,10 +674,10 @@ module sueca_tsu_tb;
     return item.handle;
   endfunction
 
-  // completion word with any identifier, as a stale core would send it
-  function automatic int force_stale(int id, longint not_before);
+  // completion word with any identifier and epoch, as a stale core would send it
+  function automatic int force_stale(int id, longint not_before, int epoch = -1);
     forced_t item;
-    item.word       = cmpl_word(id);
+    item.word       = {7'((epoch < 0) ? epoch_now : epoch), 9'(id)};
     item.not_before = not_before;
     item.handle     = next_tag;
     next_tag++;
@@ -639,6 +697,10 @@ module sueca_tsu_tb;
   int  resets_seen    = 0;
   longint first_desc_edge = -1;
   longint first_cmpl_edge = -1;
+
+  // the APB domain's epoch count restarts with its reset
+  always @(negedge apb_presetn)
+    epoch_next = 0;
 
   // ==========================================================================
   // Edge process: monitor, scoreboard, drivers
@@ -691,8 +753,11 @@ module sueca_tsu_tb;
         if (disp_valid === 1'b1)
           fail("disp_valid high during core initialization");
         if (desc_ready === 1'b1 || cmpl_ready === 1'b1) begin
-          core_in_reset = 1'b0;
-          init_cycles   = since_release;
+          core_in_reset  = 1'b0;
+          init_cycles    = since_release;
+          epoch_now      = epoch_next;
+          epoch_next     = (epoch_next + 1) % NUM_EPOCHS;
+          epoch_reported = 1'b0;
           if (since_release < INIT_CYCLES)
             fail($sformatf("core initialization ended after %0d cycles, fewer than %0d",
                            since_release, INIT_CYCLES));
@@ -789,15 +854,15 @@ module sueca_tsu_tb;
   function automatic void progress_check();
     if (cycle - last_dispatch < STALL_BOUND || credits == 0)
       return;
-    while (first_open < task_count && sb_dispatched[first_open] >= 0)
+    while (first_open < task_count && sb_dispatched[at(first_open)] >= 0)
       first_open++;
     for (int n = first_open; n < task_count; n++) begin
       bit ready;
-      if (sb_dispatched[n] >= 0)
+      if (sb_dispatched[at(n)] >= 0)
         continue;
       ready = 1'b1;
-      for (int i = 0; i < sb_preds[n].size(); i++)
-        if (sb_completed[sb_preds[n][i]] < 0)
+      for (int i = 0; i < sb_preds[at(n)].size(); i++)
+        if (!completed_before(sb_preds[at(n)][i], cycle + 1))
           ready = 1'b0;
       if (ready) begin
         fail($sformatf("no dispatch for %0d cycles while task %0d could run", STALL_BOUND, n));
@@ -967,7 +1032,7 @@ module sueca_tsu_tb;
     if (n < 0)
       return;
     waited = 0;
-    while (sb_dispatched[n] < 0) begin
+    while (sb_dispatched[at(n)] < 0) begin
       @(negedge core_clk);
       waited++;
       if (waited > limit) begin
@@ -982,10 +1047,8 @@ module sueca_tsu_tb;
       return 1'b0;
     if (run_task.size() > 0 || core_queue.size() > 0)
       return 1'b0;
-    for (int n = first_open; n < task_count; n++)
-      if (sb_dispatched[n] < 0 || sb_completed[n] < 0)
-        return 1'b0;
-    return 1'b1;
+    advance_done();
+    return done_open >= task_count;
   endfunction
 
   // every accepted task dispatched once and completed
@@ -996,10 +1059,10 @@ module sueca_tsu_tb;
       @(negedge core_clk);
       waited++;
       if (waited > limit) begin
-        for (int n = 0; n < task_count; n++)
-          if (sb_dispatched[n] < 0) begin
+        for (int n = done_open; n < task_count; n++)
+          if (sb_dispatched[at(n)] < 0) begin
             fail($sformatf("liveness: task %0d (identifier %0d, case %0d) never dispatched",
-                           n, n % NUM_IDS, sb_case[n]));
+                           n, n % NUM_IDS, sb_case[at(n)]));
             break;
           end
         if (desc_q.size() > 0 || desc_busy)
@@ -1053,8 +1116,10 @@ module sueca_tsu_tb;
   endtask
 
   task automatic finish_run();
-    note($sformatf("tasks %0d, dispatched %0d, completions %0d, dropped %0d, longest wait %0d cycles",
-                   task_count, dispatched_total, cmpl_total, expected_drops, max_wait));
+    note($sformatf("tasks %0d, dispatched %0d, completions %0d, dropped %0d, longest wait %0d cycles, highest generation %0d",
+                   task_count, dispatched_total, cmpl_total, expected_drops, max_wait, highest_gen));
+    if (epoch_mismatches > 0)
+      note($sformatf("%0d dispatch words carried a wrong reset epoch", epoch_mismatches));
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -1225,11 +1290,11 @@ module sueca_tsu_tb;
     foreach (tags[i]) begin
       wait_accepted(tags[i], 400, n);
       waited = 0;
-      while (n >= 0 && sb_dispatched[n] < 0 && waited < 200) begin
+      while (n >= 0 && sb_dispatched[at(n)] < 0 && waited < 200) begin
         @(negedge core_clk);
         waited++;
       end
-      if (n >= 0 && sb_dispatched[n] < 0)
+      if (n >= 0 && sb_dispatched[at(n)] < 0)
         fail($sformatf("exactness: task %0d waits for held task %0d, which it does not conflict with",
                        n, held));
     end
@@ -1240,7 +1305,7 @@ module sueca_tsu_tb;
     tags.push_back(push_desc(one_desc(w, MODE_IN)));
     cycles(100);
     foreach (tags[i])
-      if (task_of(tags[i]) >= 0 && sb_dispatched[task_of(tags[i])] >= 0)
+      if (task_of(tags[i]) >= 0 && sb_dispatched[at(task_of(tags[i]))] >= 0)
         fail($sformatf("exactness: task %0d ran while the task it conflicts with was held",
                        task_of(tags[i])));
     void'(force_complete(held, cycle + 2));
@@ -1285,7 +1350,7 @@ module sueca_tsu_tb;
       drain(4000);
       if (b >= 0 && forced_at.exists(handle))
         note($sformatf("completion sweep offset %0d: reader accepted at %0d, writer completed at %0d (offset %0d)",
-                       offset, sb_accepted[b], forced_at[handle], forced_at[handle] - sb_accepted[b]));
+                       offset, sb_accepted[at(b)], forced_at[handle], forced_at[handle] - sb_accepted[at(b)]));
     end
   endtask
 
@@ -1316,7 +1381,7 @@ module sueca_tsu_tb;
       drain(6000);
       if (b >= 0 && forced_at.exists(handle))
         note($sformatf("completion sweep with reuse, offset %0d: reader %0d accepted at %0d, writer completed at %0d",
-                       offset, b, sb_accepted[b], forced_at[handle]));
+                       offset, b, sb_accepted[at(b)], forced_at[handle]));
     end
     core_lat_min = 8;
     core_lat_max = 40;
@@ -1329,8 +1394,9 @@ module sueca_tsu_tb;
     waited = 0;
     forever begin
       open = (desc_q.size() > 0 || desc_busy || cmpl_q.size() > 0 || cmpl_busy || core_queue.size() > 0);
-      for (int n = first_open; n < task_count && !open; n++)
-        if (!sb_manual[n] && (sb_dispatched[n] < 0 || sb_completed[n] < 0))
+      advance_done();
+      for (int n = done_open; n < task_count && !open; n++)
+        if (!sb_manual[at(n)] && (sb_dispatched[at(n)] < 0 || sb_completed[at(n)] < 0))
           open = 1'b1;
       if (!open)
         return;
@@ -1343,42 +1409,90 @@ module sueca_tsu_tb;
     end
   endtask
 
-  // reader of two lines whose second lookup waits behind its bank
+  // seven lookups in one bank, accepted just ahead of a task with a line there
+  function automatic void queue_bank(int bank, longint not_before);
+    void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
+                              fresh_line(bank), MODE_IN, fresh_line(bank), MODE_OUT), 1'b0, not_before - 2));
+    void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
+                              fresh_line(bank), MODE_IN, junk_line(), MODE_NONE), 1'b0, not_before - 1));
+  endfunction
+
+  // Task N reads x, last written by P, and y, last written by Q, where y's
+  // lookup waits behind a queued bank. One writer completes at swept edges
+  // around N's acceptance, and N must still wait for the other one.
   task automatic race_early_release();
-    int          w1_tag;
-    int          w2_tag;
-    int          b_tag;
-    int          w1;
-    int          w2;
-    int          b;
+    int          p_tag;
+    int          q_tag;
+    int          n_tag;
+    int          p;
+    int          q;
+    int          n;
+    int          early;
+    int          late;
+    int          handle;
+    int          pending;
+    int          offset_low;
+    int          offset_high;
+    int          in_phase;
+    int          value;
     longint      base;
     logic [33:0] x;
     logic [33:0] y;
     int          bank;
 
-    for (int offset = 0; offset <= 3; offset++) begin
-      x = fresh_line();
-      bank = (line_bank(x) + 1 + rand_below(AUX, NUM_BANKS - 1)) % NUM_BANKS;
-      y = fresh_line(bank);
-      w1_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
-      w2_tag = push_desc(one_desc(y, MODE_OUT), 1'b1);
-      wait_dispatched(w1_tag, 2000, w1);
-      wait_dispatched(w2_tag, 2000, w2);
-      cycles(30);
-      base = cycle + 4;
-      void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
-                                fresh_line(bank), MODE_IN, fresh_line(bank), MODE_OUT), 1'b0, base - 2));
-      void'(push_desc(make_desc(rand_word(STIM), fresh_line(bank), MODE_IN, fresh_line(bank), MODE_IN,
-                                fresh_line(bank), MODE_IN, junk_line(), MODE_NONE), 1'b0, base - 1));
-      b_tag = push_desc(two_desc(x, MODE_IN, y, MODE_IN), 1'b0, base);
-      void'(force_complete(w1, base + offset));
-      wait_accepted(b_tag, 2000, b);
-      cycles(200);
-      if (b >= 0 && sb_dispatched[b] >= 0)
-        fail($sformatf("early release offset %0d: reader %0d dispatched while its second writer is held", offset, b));
-      void'(force_complete(w2, cycle + 2));
-      drain(4000);
-    end
+    // time to ready of N with both lines free
+    x = fresh_line();
+    bank = (line_bank(x) + 1 + rand_below(AUX, NUM_BANKS - 1)) % NUM_BANKS;
+    base = cycle + 6;
+    queue_bank(bank, base);
+    n_tag = push_desc(two_desc(x, MODE_IN, fresh_line(bank), MODE_IN), 1'b0, base);
+    wait_dispatched(n_tag, 2000, n);
+    pending = (n >= 0) ? int'(sb_dispatched[at(n)] - sb_accepted[at(n)]) - DISPATCH_DELAY : 0;
+    note($sformatf("early release: task behind seven lookups in its second bank is ready after %0d cycles",
+                   pending));
+    drain(4000);
+    if (pending > 40)
+      pending = 40;
+
+    offset_low  = 1000;
+    offset_high = -1000;
+    in_phase    = 0;
+    for (int order = 0; order < 2; order++)
+      for (int offset = -4; offset <= pending + 2; offset++) begin
+        x = fresh_line();
+        bank = (line_bank(x) + 1 + rand_below(AUX, NUM_BANKS - 1)) % NUM_BANKS;
+        y = fresh_line(bank);
+        p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+        q_tag = push_desc(one_desc(y, MODE_OUT), 1'b1);
+        wait_dispatched(p_tag, 2000, p);
+        wait_dispatched(q_tag, 2000, q);
+        cycles(30);
+        base = cycle + 4;
+        queue_bank(bank, (offset >= 0) ? base : base - offset);
+        n_tag = push_desc(two_desc(x, MODE_IN, y, MODE_IN), 1'b0, (offset >= 0) ? base : base - offset);
+        early = (order == 0) ? p : q;
+        late  = (order == 0) ? q : p;
+        handle = force_complete(early, (offset >= 0) ? base + offset : base);
+        wait_accepted(n_tag, 2000, n);
+        cycles(pending + 60);
+        if (n >= 0 && sb_dispatched[at(n)] >= 0)
+          fail($sformatf("early release: task %0d dispatched while writer %0d is held (%0s completed first, offset %0d)",
+                         n, late, (order == 0) ? "first operand's writer" : "second operand's writer", offset));
+        if (n >= 0 && forced_at.exists(handle)) begin
+          value = int'(forced_at[handle] - sb_accepted[at(n)]);
+          offset_low  = (value < offset_low) ? value : offset_low;
+          offset_high = (value > offset_high) ? value : offset_high;
+          if (value >= 0 && value <= pending)
+            in_phase++;
+        end
+        void'(force_complete(late, cycle + 2));
+        wait_dispatched(n_tag, 400, n);
+        drain(4000);
+      end
+    note($sformatf("early release: completions from %0d to %0d edges after acceptance, %0d of them within the lookup phase",
+                   offset_low, offset_high, in_phase));
+    if (offset_low > -4 || offset_high < pending)
+      fail($sformatf("early release: completions only from %0d to %0d edges, not -4 to %0d", offset_low, offset_high, pending));
   endtask
 
   // one task reading several lines written by one task
@@ -1436,9 +1550,9 @@ module sueca_tsu_tb;
                                   a[3], (count > 3) ? MODE_IN : MODE_NONE), 1'b0, cycle + 3);
         wait_dispatched(tag, 2000, n);
         if (n >= 0) begin
-          value = int'(sb_dispatched[n] - sb_accepted[n]) - DISPATCH_DELAY;
+          value = int'(sb_dispatched[at(n)] - sb_accepted[at(n)]) - DISPATCH_DELAY;
           note($sformatf("descriptor with %0d operands: accepted %0d, dispatched %0d, to ready %0d",
-                         count, sb_accepted[n], sb_dispatched[n], value));
+                         count, sb_accepted[at(n)], sb_dispatched[at(n)], value));
           if (value > worst_ready)
             worst_ready = value;
           if (value > READY_BOUND)
@@ -1451,13 +1565,13 @@ module sueca_tsu_tb;
     // The sweeper runs in every idle bank, so single lookups arrive at
     // random points of its visits. Each bank gets its own home indices.
     for (int round = 0; round < 6; round++)
-      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int bank = 0; bank < bank_count; bank++) begin
         cycles(rand_below(AUX, 40));
         tag = push_desc(one_desc(fresh_line(bank, 64 + round, 1'b1), 2'(1 + rand_below(AUX, 3))),
                         1'b0, cycle + 3);
         wait_dispatched(tag, 2000, n);
         if (n >= 0) begin
-          value = int'(sb_dispatched[n] - sb_accepted[n]) - DISPATCH_DELAY;
+          value = int'(sb_dispatched[at(n)] - sb_accepted[at(n)]) - DISPATCH_DELAY;
           if (value > worst_ready)
             worst_ready = value;
           if (value > READY_BOUND)
@@ -1480,8 +1594,8 @@ module sueca_tsu_tb;
       cycles(60);
       first = NEVER;
       for (int s = 1; s <= successors && held + s < task_count; s++)
-        if (sb_dispatched[held + s] >= 0 && sb_dispatched[held + s] < first)
-          first = sb_dispatched[held + s];
+        if (sb_dispatched[at(held + s)] >= 0 && sb_dispatched[at(held + s)] < first)
+          first = sb_dispatched[at(held + s)];
       if (forced_at.exists(handle) && first != NEVER) begin
         value = int'(first - forced_at[handle]);
         note($sformatf("%0d successors: completion at %0d, first successor dispatched %0d, %0d cycles",
@@ -1533,7 +1647,7 @@ module sueca_tsu_tb;
       end
     end
     if (task_count > WARMUP + WINDOW) begin
-      rate = real'(sb_accepted[WARMUP + WINDOW] - sb_accepted[WARMUP]) / real'(WINDOW);
+      rate = real'(sb_accepted[at(WARMUP + WINDOW)] - sb_accepted[at(WARMUP)]) / real'(WINDOW);
       $display("FIGURE cycles_per_desc %0.3f", rate);
       note($sformatf("workload window: desc_ready low in %0d of %0d cycles, %0.1f tasks in flight on average",
                      stalled, window, real'(in_flight) / real'(window)));
@@ -1564,6 +1678,167 @@ module sueca_tsu_tb;
     note($sformatf("read-only stream: %0d readers of %0d distinct lines", count, 4 * count));
     drain(80000);
     check_registers("after the read-only stream");
+
+    // bank 0 busy, then also short of overflow words
+    core_lat_min = 4;
+    core_lat_max = 20;
+    busy_setup();
+    for (int phase = 0; phase < 2; phase++)
+      busy_stream((phase == 0) ? 8000 : 4000, (phase == 0) ? 0 : 8, 1'b0);
+    check_registers("after the busy bank");
+  endtask
+
+  // ==========================================================================
+  // Busy bank
+  // ==========================================================================
+
+  localparam int HOT_LINES   = 100;
+  localparam int SIDE_LINES  = 64;
+  localparam int COLD_LINES  = 1024;
+  localparam int PROBES      = 8;
+  localparam int PROBE_HOLD  = 800;
+
+  logic [33:0] hot_lines   [HOT_LINES];
+  logic [33:0] side_lines  [SIDE_LINES];
+  logic [33:0] cold_lines  [COLD_LINES];
+  logic [33:0] probe_lines [PROBES];
+
+  // Hot and probe lines of bank 0 each have a home index of their own.
+  // Cold lines of bank 0 are only read, and chain behind them.
+  function automatic void busy_setup();
+    for (int i = 0; i < HOT_LINES; i++)
+      hot_lines[i] = fresh_line(0, i, 1'b1);
+    for (int i = 0; i < PROBES; i++)
+      probe_lines[i] = fresh_line(0, HOT_LINES + i, 1'b1);
+    for (int i = 0; i < SIDE_LINES; i++)
+      side_lines[i] = fresh_line(1 + i % (NUM_BANKS - 1), -1, 1'b1);
+    for (int i = 0; i < COLD_LINES; i++)
+      cold_lines[i] = fresh_line(0, -1, 1'b1);
+  endfunction
+
+  // A writer in bank 0, a line of another bank, and one more operand. Each
+  // other bank sees a seventh of the lookups of bank 0, so that bank 0 sets
+  // the pace and never idles.
+  function automatic logic [255:0] busy_desc(logic [33:0] last, logic [1:0] last_mode);
+    logic [31:0] draw;
+    draw = rand_next(STIM);
+    return make_desc(rand_word(STIM),
+                     hot_lines[draw[15:0] % HOT_LINES], MODE_OUT,
+                     side_lines[draw[23:16] % SIDE_LINES], draw[24] ? MODE_IN : MODE_OUT,
+                     junk_line(), MODE_NONE,
+                     last, last_mode);
+  endfunction
+
+  // Bank 0 gets a lookup from every descriptor and is never idle, so its
+  // sweeper lives on its guaranteed share. One descriptor in cold_share
+  // also reads a cold line, whose reader nodes only the sweeper frees.
+  //
+  // With probes, every other descriptor writes a second line of bank 0, so
+  // that a gap in intake cannot leave the bank idle. Each probe line is
+  // written once near the start, and the task that has the writer's
+  // identifier and generation one full wrap later is held while a reader
+  // of the probe line passes it. A writer reference that the sweeper
+  // missed would hold that reader.
+  task automatic busy_stream(int total, int cold_share, bit probes);
+    int     first;
+    int     number;
+    int     task_number;
+    int     written [PROBES];
+    int     held_tag [PROBES];
+    int     reader_tag [PROBES];
+    bit     released [PROBES];
+    int     cleared;
+    int     passed;
+    int     held;
+    int     reader;
+    bit     cold;
+    longint first_cycle;
+    longint since;
+
+    first = task_count;
+    first_cycle = cycle;
+    for (int j = 0; j < PROBES; j++) begin
+      written[j]    = first + 600 + 53 * j;
+      held_tag[j]   = -1;
+      reader_tag[j] = -1;
+      released[j]   = 1'b0;
+    end
+    cleared = 0;
+    passed  = 0;
+
+    number = 0;
+    while (number < total || (probes && cleared < PROBES)) begin
+      while (desc_q.size() < 16 && number < total) begin
+        task_number = first + number;
+        cold = cold_share > 0 && rand_below(STIM, cold_share) == 0;
+        if (!probes) begin
+          void'(push_desc(busy_desc(cold ? cold_lines[rand_below(STIM, COLD_LINES)] : junk_line(),
+                                    cold ? MODE_IN : MODE_NONE)));
+        end else begin
+          int j;
+          j = -1;
+          for (int k = 0; k < PROBES; k++)
+            if (task_number == written[k] || task_number == written[k] + NUM_IDS * NUM_GENS
+                || task_number == written[k] + NUM_IDS * NUM_GENS + 1)
+              j = k;
+          if (j < 0)
+            void'(push_desc(busy_desc(hot_lines[rand_below(STIM, HOT_LINES)],
+                                      (number % 2 == 1) ? MODE_OUT : MODE_NONE)));
+          else if (task_number == written[j])
+            void'(push_desc(busy_desc(probe_lines[j], MODE_OUT)));
+          else if (task_number == written[j] + NUM_IDS * NUM_GENS)
+            held_tag[j] = push_desc(empty_desc(), 1'b1);
+          else
+            reader_tag[j] = push_desc(one_desc(probe_lines[j], MODE_IN));
+        end
+        number++;
+      end
+      @(negedge core_clk);
+
+      // probe readers must not wait for the held tasks
+      for (int j = 0; j < PROBES && probes; j++) begin
+        if (released[j] || reader_tag[j] < 0)
+          continue;
+        held   = task_of(held_tag[j]);
+        reader = task_of(reader_tag[j]);
+        if (held < 0 || reader < 0 || sb_dispatched[at(held)] < 0)
+          continue;
+        since = cycle - ((sb_dispatched[at(held)] > sb_accepted[at(reader)])
+                         ? sb_dispatched[at(held)] : sb_accepted[at(reader)]);
+        if (sb_dispatched[at(reader)] < 0 && since < PROBE_HOLD)
+          continue;
+        if (sb_dispatched[at(reader)] >= 0)
+          passed++;
+        else
+          fail($sformatf("busy bank: reader %0d of probe line %0d waits for task %0d (identifier %0d generation %0d), which has the identifier and generation of the line's old writer %0d",
+                         reader, j, held, held % NUM_IDS, (held / NUM_IDS) % NUM_GENS, written[j]));
+        void'(force_complete(held, cycle + 2));
+        released[j] = 1'b1;
+        cleared++;
+      end
+
+      if (cycle - first_cycle > 64 * longint'(total) + 100000) begin
+        fail($sformatf("busy bank: %0d of %0d descriptors accepted", task_count - first, total));
+        break;
+      end
+    end
+    drain(40000);
+    note($sformatf("busy bank: %0d descriptors in %0d cycles, %0.3f cycles per descriptor",
+                   task_count - first, cycle - first_cycle, real'(cycle - first_cycle) / real'(task_count - first)));
+    if (probes)
+      note($sformatf("busy bank: %0d of %0d probe readers passed the tasks that reuse their old writers' identifiers and generations",
+                     passed, PROBES));
+  endtask
+
+  task automatic run_wrap();
+    watchdog_limit = 8000000;
+    core_lat_min = 4;
+    core_lat_max = 20;
+    busy_setup();
+    busy_stream(NUM_IDS * NUM_GENS + 4 * NUM_IDS, 0, 1'b1);
+    note($sformatf("generation wrap: %0d allocations, highest generation %0d, generation of task %0d is %0d again",
+                   task_count, highest_gen, task_count - 1, ((task_count - 1) / NUM_IDS) % NUM_GENS));
+    check_registers("after the generation wrap");
   endtask
 
   // a stall of intake: desc_valid high with desc_ready low for a while
@@ -1736,7 +2011,7 @@ module sueca_tsu_tb;
     int n;
     foreach (tags[i]) begin
       wait_dispatched(tags[i], limit, n);
-      if (n < 0 || sb_dispatched[n] < 0)
+      if (n < 0 || sb_dispatched[at(n)] < 0)
         fail($sformatf("%s: task %0d not dispatched", what, n));
     end
   endtask
@@ -1767,40 +2042,40 @@ module sueca_tsu_tb;
     int          writer_x [$];
     int          writer_y [$];
 
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < bank_count; b++) begin
       x[b] = fresh_line(b, -1, 1'b1);
       y[b] = fresh_line(b, line_index(x[b]), 1'b1);
       v[b] = fresh_line(b, -1, 1'b1);
     end
 
     // held writers, and readers behind them
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       held_v.push_back(push_desc(one_desc(v[b], MODE_OUT), 1'b1));
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       void'(push_desc(one_desc(v[b], MODE_IN)));
 
     // readers of x, held and completing in turn, the oldest held
     for (int i = 0; i < 13; i++)
-      for (int b = 0; b < NUM_BANKS; b++)
+      for (int b = 0; b < bank_count; b++)
         if (i % 2 == 0)
           live_x.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
         else
           void'(push_desc(one_desc(x[b], MODE_IN)));
 
     // readers of the chained line, a held one behind a completing one
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       live_y.push_back(push_desc(one_desc(y[b], MODE_IN), 1'b1));
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       void'(push_desc(one_desc(y[b], MODE_IN)));
 
     // time for the sweeper, then readers of other lines reuse the freed words
     cycles(1500);
     for (int round = 0; round < 3; round++)
-      for (int b = 0; b < NUM_BANKS; b++)
+      for (int b = 0; b < bank_count; b++)
         void'(push_desc(two_desc(fresh_line(b, -1, 1'b1), MODE_IN, fresh_line(b, -1, 1'b1), MODE_IN)));
     cycles(300);
 
-    for (int b = 0; b < NUM_BANKS; b++) begin
+    for (int b = 0; b < bank_count; b++) begin
       writer_x.push_back(push_desc(one_desc(x[b], MODE_OUT)));
       writer_y.push_back(push_desc(one_desc(y[b], (b % 2 == 0) ? MODE_OUT : MODE_INOUT)));
     end
@@ -1817,14 +2092,113 @@ module sueca_tsu_tb;
     drain(20000);
   endtask
 
+  // Writers of lines whose earlier users have all completed, so that the
+  // sweeper is due to clean each line when its writer arrives. The writers
+  // arrive over more than one sweeper pass of an idle bank, at least 512
+  // cycles, so some lookups meet the sweeper on their entry. Each line
+  // holds a dead writer, or two dead reader nodes and a live one. A reader
+  // follows every writer at once and another one a sweeper pass later, and
+  // both must wait for it.
+  task automatic sweep_race(bit readers, int round);
+    localparam int LINES = 12;
+    localparam int COUNT = NUM_BANKS * LINES;
+    localparam int STEP  = 7;
+    logic [33:0] x [COUNT];
+    int          dead [$];
+    int          live [$];
+    int          writers [$];
+    int          handles [COUNT];
+    longint      death [COUNT];
+    longint      keys [$];
+    longint      start;
+    longint      when;
+    int          line;
+    int          n;
+    int          value;
+    int          offset_low;
+    int          offset_high;
+
+    for (int l = 0; l < COUNT; l++)
+      x[l] = fresh_line(l / LINES, (l % LINES * 10 + round * 3) % 128, 1'b1);
+
+    // Users of every line, held on the cores. The live readers come last,
+    // so that the late readers reuse identifiers of completed tasks only.
+    for (int l = 0; l < COUNT; l++)
+      if (readers) begin
+        dead.push_back(push_desc(one_desc(x[l], MODE_IN), 1'b1));
+        dead.push_back(push_desc(one_desc(x[l], MODE_IN), 1'b1));
+      end else begin
+        dead.push_back(push_desc(one_desc(x[l], MODE_OUT), 1'b1));
+      end
+    for (int l = 0; l < COUNT && readers; l++)
+      live.push_back(push_desc(one_desc(x[l], MODE_IN), 1'b1));
+    dispatched_by(dead, 2000, "sweeper race, earlier users");
+    dispatched_by(live, 2000, "sweeper race, live readers");
+    cycles(20);
+
+    // dead users complete one per cycle
+    start = cycle + 4;
+    foreach (dead[i]) begin
+      wait_accepted(dead[i], 10, n);
+      handles[readers ? i / 2 : i] = force_complete(n, start + i);
+      death[readers ? i / 2 : i] = start + i;
+    end
+
+    // writers and their readers in time order, each line at its own offset
+    for (int l = 0; l < COUNT; l++)
+      keys.push_back((death[l] + ((l * 37) % COUNT) * STEP + round % STEP) * 1024 + l);
+    keys.sort();
+    foreach (keys[k]) begin
+      when = keys[k] / 1024;
+      line = int'(keys[k] % 1024);
+      writers.push_back(push_desc(one_desc(x[line], MODE_OUT), 1'b1, when));
+      void'(push_desc(one_desc(x[line], MODE_IN), 1'b0, when));
+    end
+    wait_intake(COUNT * STEP + 4000);
+
+    // offsets as they took place
+    offset_low  = 1 << 30;
+    offset_high = -(1 << 30);
+    foreach (keys[k]) begin
+      line = int'(keys[k] % 1024);
+      n = task_of(writers[k]);
+      if (n >= 0 && forced_at.exists(handles[line])) begin
+        value = int'(sb_accepted[at(n)] - forced_at[handles[line]]);
+        offset_low  = (value < offset_low) ? value : offset_low;
+        offset_high = (value > offset_high) ? value : offset_high;
+      end
+    end
+    note($sformatf("sweeper race with %0s: %0d writers, %0d to %0d cycles after the line's last user completed",
+                   readers ? "reader nodes" : "a writer", COUNT, offset_low, offset_high));
+    if (offset_high - offset_low < 512)
+      fail($sformatf("sweeper race: writers spread over %0d cycles only", offset_high - offset_low));
+
+    cycles(COUNT * STEP);
+    for (int l = 0; l < COUNT; l++)
+      void'(push_desc(one_desc(x[l], MODE_IN)));
+    wait_intake(4000);
+
+    // Live readers go first, so every writer waits for its own. The
+    // readers behind the held writers must wait in turn.
+    cycles(100);
+    complete_all(live, 1);
+    dispatched_by(writers, 2000, "sweeper race, writer");
+    cycles(100);
+    complete_all(writers, 1);
+    drain(20000);
+  endtask
+
+  // Each step ends in a pass that checks reader lists in every bank, so a
+  // node freed twice in a race shows up in the lists that reuse it.
   task automatic run_sweep();
     core_limit = 1024;
-    sweep_pass();
-    advance_generation();
-    advance_generation();
-    sweep_pass();
-    advance_generation();
-    sweep_pass();
+    for (int step = 0; step < 3; step++) begin
+      for (int round = 2 * step; round < 2 * step + 2; round++)
+        sweep_race(round % 2 == 1, round);
+      sweep_pass();
+      for (int i = step; i < 2; i++)
+        advance_generation();
+    end
     core_limit = 16;
     check_registers("after the sweeper passes");
   endtask
@@ -1838,7 +2212,7 @@ module sueca_tsu_tb;
     logic [33:0] x [NUM_BANKS];
 
     // each writer covers four banks, so no bank runs out of reader nodes
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       x[b] = fresh_line(b);
     for (int k = 0; k < 2; k++) begin
       tags[k] = push_desc(half_desc(x, k, MODE_OUT), 1'b1);
@@ -1863,28 +2237,58 @@ module sueca_tsu_tb;
     drain(20000);
   endtask
 
-  // Completions of a writer around the acceptance of its second successor,
-  // whose link rewrites the tail node of the writer's list.
+  // Completions of a writer P around the acceptance of a successor S2,
+  // whose link rewrites the tail node of P's list. P already has one to
+  // three successors, and links to another held writer come between them,
+  // so that the nodes of P's list lie in different pool macros.
   task automatic append_race();
-    int          a_tag;
-    int          a;
+    int          p_tag;
+    int          h_tag;
+    int          s_tag;
+    int          p;
+    int          h;
+    int          s;
+    int          handle;
+    int          value;
+    int          tags [$];
+    bit          seen [int];
     longint      base;
     logic [33:0] x;
+    logic [33:0] other;
 
-    for (int linked = 1; linked <= 2; linked++)
+    for (int linked = 1; linked <= 3; linked++)
       for (int offset = -4; offset <= 10; offset++) begin
         x = fresh_line();
-        a_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
-        wait_dispatched(a_tag, 2000, a);
-        for (int i = 0; i < linked; i++)
-          void'(push_desc(two_desc(x, MODE_IN, fresh_line(), MODE_OUT)));
+        other = fresh_line();
+        tags.delete();
+        p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+        h_tag = push_desc(one_desc(other, MODE_OUT), 1'b1);
+        wait_dispatched(p_tag, 2000, p);
+        wait_dispatched(h_tag, 2000, h);
+        for (int i = 0; i < linked; i++) begin
+          tags.push_back(push_desc(two_desc(x, MODE_IN, fresh_line(), MODE_OUT)));
+          for (int k = 0; k < (offset + linked + i + 4) % 4; k++)
+            void'(push_desc(two_desc(other, MODE_IN, fresh_line(), MODE_OUT)));
+        end
         cycles(40);
         base = cycle + 4;
-        void'(push_desc(two_desc(fresh_line(), MODE_OUT, x, MODE_IN), 1'b0,
-                        (offset >= 0) ? base : base - offset));
-        void'(force_complete(a, (offset >= 0) ? base + offset : base));
+        s_tag = push_desc(two_desc(fresh_line(), MODE_OUT, x, MODE_IN), 1'b0,
+                          (offset >= 0) ? base : base - offset);
+        tags.push_back(s_tag);
+        handle = force_complete(p, (offset >= 0) ? base + offset : base);
+        dispatched_by(tags, 600, "successor of a list during an append");
+        wait_accepted(s_tag, 10, s);
+        if (s >= 0 && forced_at.exists(handle)) begin
+          value = int'(forced_at[handle] - sb_accepted[at(s)]);
+          seen[value] = 1'b1;
+        end
+        void'(force_complete(h, cycle + 2));
         drain(4000);
       end
+
+    for (int offset = -4; offset <= 10; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("append race: no completion %0d edges after the successor's acceptance", offset));
   endtask
 
   // Completion to dispatch while other tasks append links to a held writer.
@@ -1901,7 +2305,7 @@ module sueca_tsu_tb;
     logic [33:0] line_h [NUM_BANKS];
     logic [33:0] x;
 
-    for (int b = 0; b < NUM_BANKS; b++)
+    for (int b = 0; b < bank_count; b++)
       line_h[b] = fresh_line(b);
     h_tag = push_desc(half_desc(line_h, 0, MODE_OUT), 1'b1);
     wait_dispatched(h_tag, 2000, h);
@@ -1918,7 +2322,7 @@ module sueca_tsu_tb;
       handle = force_complete(p, cycle + 2);
       wait_dispatched(s_tag, 2000, s);
       if (s >= 0 && forced_at.exists(handle)) begin
-        value = int'(sb_dispatched[s] - forced_at[handle]);
+        value = int'(sb_dispatched[at(s)] - forced_at[handle]);
         if (value > DISPATCH_BOUND)
           fail($sformatf("successor dispatched %0d cycles after the completion, with appends to another task, bound %0d",
                          value, DISPATCH_BOUND));
@@ -2050,11 +2454,79 @@ module sueca_tsu_tb;
     check_registers("after the register run");
   endtask
 
+  // A task dispatched before a core reset completes after it, while a new
+  // task with its identifier runs. The old completion carries the old
+  // epoch and must be dropped.
+  task automatic late_completion();
+    localparam int LATE_ID = 5;
+    int          tag;
+    int          s_tag;
+    int          old_task;
+    int          n;
+    int          s;
+    int          handle;
+    logic [15:0] old_word;
+    logic [33:0] z;
+
+    // old task 5, held on a core
+    for (int i = (LATE_ID - task_count % NUM_IDS + NUM_IDS) % NUM_IDS; i > 0; i--)
+      void'(push_desc(empty_desc()));
+    tag = push_desc(one_desc(fresh_line(), MODE_OUT), 1'b1);
+    wait_dispatched(tag, 4000, old_task);
+    if (old_task % NUM_IDS != LATE_ID)
+      fail($sformatf("late completion: held task %0d has identifier %0d, not %0d",
+                     old_task, old_task % NUM_IDS, LATE_ID));
+    old_word = cmpl_word(old_task);
+    drain_all_but_held(4000);
+
+    // new task 5 after the core reset, with a reader of its line
+    core_reset(5);
+    wait_init(2000);
+    z = fresh_line();
+    for (int i = 0; i < LATE_ID; i++)
+      void'(push_desc(empty_desc()));
+    tag   = push_desc(one_desc(z, MODE_OUT), 1'b1);
+    s_tag = push_desc(one_desc(z, MODE_IN));
+    wait_dispatched(tag, 2000, n);
+    wait_accepted(s_tag, 2000, s);
+    if (n != LATE_ID)
+      fail($sformatf("late completion: new task %0d is not task %0d", n, LATE_ID));
+    cycles(40);
+    note($sformatf("late completion: old word %h, new task dispatched with epoch %0d",
+                   old_word, (n >= 0) ? sb_epoch[at(n)] : 0));
+
+    // old completion, dropped
+    void'(force_stale(int'(old_word[8:0]), cycle + 2, int'(old_word[15:9])));
+    cycles(60);
+    if (s >= 0 && sb_dispatched[at(s)] >= 0)
+      fail($sformatf("late completion: task %0d dispatched after the old task's completion, before its own writer's",
+                     s));
+    apb_expect(REG_DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "late completion DROP_COUNT");
+    apb_expect(REG_STATUS, 32'h1, 32'h0000_0001, "late completion STATUS.DROPPED");
+
+    // wrong epoch for the running task, dropped and the task keeps running
+    void'(force_stale(LATE_ID, cycle + 2, (epoch_now + NUM_EPOCHS / 2) % NUM_EPOCHS));
+    cycles(60);
+    if (s >= 0 && sb_dispatched[at(s)] >= 0)
+      fail($sformatf("late completion: task %0d dispatched after a completion with a wrong epoch", s));
+    apb_expect(REG_DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "wrong epoch DROP_COUNT");
+
+    // the task's own completion releases the reader
+    handle = force_complete(n, cycle + 2);
+    wait_dispatched(s_tag, 200, s);
+    if (s >= 0 && forced_at.exists(handle))
+      note($sformatf("late completion: reader dispatched %0d cycles after the new task's own completion",
+                     sb_dispatched[at(s)] - forced_at[handle]));
+    drain(2000);
+    check_registers("after the late completion");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_resets();
     logic [31:0] data;
     logic        error;
     int          stale;
+    int          stale_epoch;
     int          earlier;
     int          tag;
     int          n;
@@ -2067,13 +2539,14 @@ module sueca_tsu_tb;
     while (run_task.size() < 4 && cycle < 20000)
       @(negedge core_clk);
     stale = (run_task.size() > 0) ? run_task[0] % NUM_IDS : 0;
+    stale_epoch = epoch_now;
     note($sformatf("core reset with %0d tasks on the cores, %0d accepted", run_task.size(), task_count));
     core_reset(6);
-    void'(force_stale(stale, 0));
-    void'(force_stale((stale + 1) % NUM_IDS, 0));
+    void'(force_stale(stale, 0, stale_epoch));
+    void'(force_stale((stale + 1) % NUM_IDS, 0, stale_epoch));
     wait_init(2000);
     cycles(2);
-    if (task_count == 0 || sb_accepted[0] != first_desc_edge)
+    if (task_count == 0 || sb_accepted[at(0)] != first_desc_edge)
       fail("descriptor held through the core reset was not taken in the first cycle desc_ready allows");
     if (cmpl_total == 0)
       fail("stale completion held through the core reset was not taken in the first cycle cmpl_ready allows");
@@ -2146,17 +2619,26 @@ module sueca_tsu_tb;
     core_reset(4);
     wait_init(2000);
     wait_dispatched(tag, 2000, n);
-    if (n != 0 || sb_accepted[0] != first_desc_edge)
+    if (n != 0 || sb_accepted[at(0)] != first_desc_edge)
       fail("descriptor held through a quiet core reset is not task 0 in the first cycle desc_ready allows");
     drain(2000);
     check_registers("after the quiet core reset");
+
+    late_completion();
   endtask
 
   // ==========================================================================
   // Main sequence
   // ==========================================================================
 
+  // Each run has a process of its own, so that no compiled process holds
+  // the code of every run.
+  string run_names [] = '{"deps", "random", "stream", "races", "latency", "workload", "readonly",
+                          "exhaust", "apb", "sweep", "burst", "resets", "wrap"};
+  bit    run_started  = 1'b0;
+
   initial begin : main
+    bit known;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     rng_seed(STIM, seed);
@@ -2177,34 +2659,111 @@ module sueca_tsu_tb;
     if (apb_pready === 1'bx || apb_pslverr === 1'bx)
       fail("APB outputs unknown after reset");
 
-    if (test_name == "deps")
-      run_file("tests/cases/deps.hex", 1'b1);
-    else if (test_name == "random")
-      run_file("tests/cases/random.hex", 1'b0);
-    else if (test_name == "stream")
-      run_stream();
-    else if (test_name == "races")
-      run_races();
-    else if (test_name == "latency")
-      run_latency();
-    else if (test_name == "workload")
-      run_workload();
-    else if (test_name == "readonly")
-      run_readonly();
-    else if (test_name == "exhaust")
-      run_exhaust();
-    else if (test_name == "apb")
-      run_apb();
-    else if (test_name == "sweep")
-      run_sweep();
-    else if (test_name == "burst")
-      run_burst();
-    else if (test_name == "resets")
-      run_resets();
-    else
+    known = 1'b0;
+    foreach (run_names[i])
+      if (test_name == run_names[i])
+        known = 1'b1;
+    if (!known) begin
       fail($sformatf("unknown test %s", test_name));
+      finish_run();
+    end
+    run_started = 1'b1;
+  end
 
-    finish_run();
+  initial begin : file_run
+    wait (run_started);
+    if (test_name == "deps" || test_name == "random") begin
+      run_file({"tests/cases/", test_name, ".hex"}, test_name == "deps");
+      finish_run();
+    end
+  end
+
+  initial begin : stream_run
+    wait (run_started);
+    if (test_name == "stream") begin
+      run_stream();
+      finish_run();
+    end
+  end
+
+  initial begin : races_run
+    wait (run_started);
+    if (test_name == "races") begin
+      run_races();
+      finish_run();
+    end
+  end
+
+  initial begin : latency_run
+    wait (run_started);
+    if (test_name == "latency") begin
+      run_latency();
+      finish_run();
+    end
+  end
+
+  initial begin : workload_run
+    wait (run_started);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : readonly_run
+    wait (run_started);
+    if (test_name == "readonly") begin
+      run_readonly();
+      finish_run();
+    end
+  end
+
+  initial begin : exhaust_run
+    wait (run_started);
+    if (test_name == "exhaust") begin
+      run_exhaust();
+      finish_run();
+    end
+  end
+
+  initial begin : apb_run
+    wait (run_started);
+    if (test_name == "apb") begin
+      run_apb();
+      finish_run();
+    end
+  end
+
+  initial begin : sweep_run
+    wait (run_started);
+    if (test_name == "sweep") begin
+      run_sweep();
+      finish_run();
+    end
+  end
+
+  initial begin : burst_run
+    wait (run_started);
+    if (test_name == "burst") begin
+      run_burst();
+      finish_run();
+    end
+  end
+
+  initial begin : resets_run
+    wait (run_started);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_run();
+    end
+  end
+
+  initial begin : wrap_run
+    wait (run_started);
+    if (test_name == "wrap") begin
+      run_wrap();
+      finish_run();
+    end
   end
 
 endmodule
