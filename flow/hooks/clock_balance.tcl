@@ -74,22 +74,67 @@ puts [format "clock balance: %d delay cells, mean early arrival core_clk %.1f ps
 # The two trees still differ by some ps at single registers, which is as much
 # as the shortest crossings have for hold in shift mode, one way or the
 # other. Each register that captures from the other clock gets one delay cell
-# at its data pin, if its setup slack spares it. The functional crossings
-# are bounded to one core period without latency, far above the added delay.
+# at its data pin if its setup slack spares it. Where the pin also takes a
+# tight path of its own domain, such as a synchronous reset, the cell goes on
+# the first input along the crossing that has the slack. The functional
+# crossings are bounded to one core period without latency, far above the
+# added delay.
 set crossing_cell [lindex [get_lib_cells */HB2xp67_ASAP7_75t_L] 0]
 unset_dont_use $crossing_cell
 set endpoints {}
+set padded {}
+set unpadded {}
 foreach {from to} {apb_pclk core_clk core_clk apb_pclk} {
   foreach path [find_timing_paths -path_delay max -from [get_clocks $from] -to [get_clocks $to] \
                   -group_path_count 100000 -endpoint_path_count 1] {
-    set pin [get_property $path endpoint]
-    set name [get_full_name $pin]
-    if {[lsearch -exact $endpoints $name] < 0 && [get_property $pin slack_max] > 150} {
-      lappend endpoints $name
-      insert_buffer -buffer_cell $crossing_cell -load_pins [list $pin] \
-        -buffer_name clkdly_crossing -net_name clkdly_crossing_net
+    set endpoint [get_property $path endpoint]
+    set name [get_full_name $endpoint]
+    if {[lsearch -exact $endpoints $name] >= 0} continue
+    lappend endpoints $name
+
+    set target ""
+    if {[get_property $endpoint slack_max] > 150} {
+      set target $endpoint
+    } else {
+      set launched 0
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "input"} {
+          set launched 1
+          continue
+        }
+        if {$launched && [get_property $pin slack_max] > 150} {
+          set target $pin
+          break
+        }
+      }
     }
+    if {$target eq ""} {
+      lappend unpadded $name
+      continue
+    }
+    if {[lsearch -exact $padded [get_full_name $target]] >= 0} continue
+    lappend padded [get_full_name $target]
+    insert_buffer -buffer_cell $crossing_cell -load_pins [list $target] \
+      -buffer_name clkdly_crossing -net_name clkdly_crossing_net
   }
 }
 set_dont_use $crossing_cell
-puts "clock balance: [llength $endpoints] crossing endpoints padded"
+
+# Setup repair takes out buffers on paths that meet, these among them, so
+# they are kept from it.
+set kept 0
+foreach inst [$block getInsts] {
+  if {[string match clkdly_crossing* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr kept
+  }
+}
+if {$kept != [llength $padded]} {
+  utl::error FLW 114 "clock balance: [llength $padded] crossing delay cells inserted, $kept found"
+}
+puts "clock balance: [llength $endpoints] crossing endpoints, [llength $padded] delay cells,\
+  [llength $unpadded] without the slack for one"
+foreach name $unpadded {
+  puts "clock balance: no delay cell for $name"
+}

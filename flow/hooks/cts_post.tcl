@@ -25,3 +25,14 @@ flow_repair_timing 4_cts
 detailed_placement
 estimate_parasitics -placement
 flow_timing_summary 4_cts
+
+# crossing delay cells still in place after repair
+set crossing_left 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match clkdly_crossing* [$inst getName]]} {
+    incr crossing_left
+  }
+}
+if {$crossing_left != [llength $padded]} {
+  utl::error FLW 115 "clock balance: $crossing_left of [llength $padded] crossing delay cells left after repair"
+}
