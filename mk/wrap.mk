@@ -6,28 +6,65 @@ WRAP_BUILD     = $(abspath $(BUILD))/wrap
 WRAP_VERILATOR ?= verilator
 WRAP_ICG       = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 WRAP_BENCH     = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
-WRAP_FILES     = $(FLOW_RTL) $(sort $(wildcard macros/*.v)) $(WRAP_ICG) $(WRAP_BENCH)
+WRAP_CHECK     = tests/wrap/tsu_sweep_check.sv
+WRAP_FILES     = $(FLOW_RTL) $(sort $(wildcard macros/*.v)) $(WRAP_ICG) $(WRAP_BENCH) $(WRAP_CHECK)
 WRAP_ARGS      = +test=wrap +period_ns=1.176
+WRAP_BANKS     = $(shell sed -n 's/.*localparam int NUM_BANKS *= *\([0-9]*\);.*/\1/p' rtl/sueca_pkg.sv)
+
+# $(1) build folder, $(2) extra simulator options
+define wrap_build
+	@mkdir -p $(1)
+	@echo "sim-wrap: building in $(1)/obj"
+	@$(WRAP_VERILATOR) --binary --timing -j $(THREADS) --top-module sueca_tsu_tb --timescale 1ns/1ps \
+	  -Wno-fatal -Wno-lint -Wno-style --output-groups 4 --output-split-cfuncs 1000 $(2) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(1)/obj -o wrap_bench $(WRAP_FILES) \
+	  > $(1)/build.log 2>&1 || { grep -E "%Error" $(1)/build.log | head -20; exit 1; }
+endef
+
+# A run passes with exit 0, BENCH PASS as the bench's last line, and one
+# sweeper interval line per bank with none over the limit. The interval
+# lines come after the bench's verdict, from the end of simulation.
+define wrap_run
+	@echo "sim-wrap: running $(2), log in $(1)/wrap.log"
+	@start=$$(date +%s); \
+	$(1)/obj/wrap_bench $(2) +verilator+quiet > $(1)/wrap.log 2>&1; \
+	echo $$? > $(1)/wrap.status; \
+	echo "sim-wrap: exit $$(cat $(1)/wrap.status) after $$(( $$(date +%s) - start )) s"; \
+	grep -E "^(NOTE|BENCH|SWEEP)" $(1)/wrap.log | tail -$$(( $(WRAP_BANKS) + 6 )) || true
+endef
+
+define wrap_verdict
+	@status=$$(cat $(1)/wrap.status); \
+	last=$$(grep -v -E "^(- |SWEEP )" $(1)/wrap.log | tail -1); \
+	banks=$$(grep -c -E "^SWEEP .*longest interval [0-9]+ cycles" $(1)/wrap.log); \
+	if [ "$$status" != 0 ] || [ "$$last" != "BENCH PASS" ]; then \
+	  echo "sim-wrap: FAIL, exit $$status, last line: $$last"; exit 1; \
+	fi; \
+	if [ "$$banks" != "$(WRAP_BANKS)" ] || grep -q "^SWEEP FAIL" $(1)/wrap.log; then \
+	  echo "sim-wrap: FAIL, sweeper interval lines for $$banks of $(WRAP_BANKS) banks, or one over the limit"; exit 1; \
+	fi; \
+	echo "sim-wrap: pass"
+endef
 
 # More than 524,288 allocations take over a million cycles, far beyond the
 # bench budget of sign-off, so this run is not listed in design.json.
 sim-wrap:
-	@mkdir -p $(WRAP_BUILD)
-	@echo "sim-wrap: building in $(WRAP_BUILD)/obj"
-	@$(WRAP_VERILATOR) --binary --timing -j $(THREADS) --top-module sueca_tsu_tb --timescale 1ns/1ps \
-	  -Wno-fatal -Wno-lint -Wno-style --output-groups 4 --output-split-cfuncs 1000 \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(WRAP_BUILD)/obj -o wrap_bench $(WRAP_FILES) \
-	  > $(WRAP_BUILD)/build.log 2>&1 || { grep -E "%Error" $(WRAP_BUILD)/build.log | head -20; exit 1; }
-	@echo "sim-wrap: running, log in $(WRAP_BUILD)/wrap.log"
-	@start=$$(date +%s); \
-	$(WRAP_BUILD)/obj/wrap_bench $(WRAP_ARGS) +verilator+quiet > $(WRAP_BUILD)/wrap.log 2>&1; \
-	status=$$?; \
-	echo "sim-wrap: exit $$status after $$(( $$(date +%s) - start )) s"; \
-	grep -E "^(NOTE|BENCH)" $(WRAP_BUILD)/wrap.log | tail -6; \
-	last=$$(grep -v -E "^- " $(WRAP_BUILD)/wrap.log | tail -1); \
-	if [ "$$status" != 0 ] || [ "$$last" != "BENCH PASS" ]; then \
-	  echo "sim-wrap: FAIL"; exit 1; \
-	fi; \
-	echo "sim-wrap: pass"
+	$(call wrap_build,$(WRAP_BUILD),)
+	$(call wrap_run,$(WRAP_BUILD),$(WRAP_ARGS))
+	$(call wrap_verdict,$(WRAP_BUILD))
 
-.PHONY: sim-wrap
+# The interval check with a limit far below an idle bank's pass must fail,
+# on a short run of the sweeper race cases.
+sim-wrap-bad:
+	$(call wrap_build,$(WRAP_BUILD)_bad,+define+SWEEP_LIMIT=100)
+	$(call wrap_run,$(WRAP_BUILD)_bad,+test=sweep +period_ns=1.176)
+	@if $(MAKE) --no-print-directory wrap-verdict-bad >/dev/null 2>&1; then \
+	  echo "sim-wrap-bad: the lowered limit was not caught"; exit 1; \
+	fi; \
+	grep -m 3 "SWEEP" $(WRAP_BUILD)_bad/wrap.log; \
+	echo "sim-wrap-bad: the lowered limit failed the run"
+
+wrap-verdict-bad:
+	$(call wrap_verdict,$(WRAP_BUILD)_bad)
+
+.PHONY: sim-wrap sim-wrap-bad wrap-verdict-bad
