@@ -56,7 +56,10 @@ ECO_KIT_STAMP  = $(ECO_KIT)/banned_cells.txt
 
 # The synthesized netlist goes with the start, as the reference for
 # equivalence in sign-off
-$(ECO_START_COPY): $(ECO_START)
+# The frozen design's variables are set by a make include read after this
+# one, so the start is expanded a second time.
+.SECONDEXPANSION:
+$(ECO_START_COPY): $$(ECO_START)
 	mkdir -p $(dir $@)
 	cp $(ECO_START_SYNTH) $(dir $@)/synth.v
 	cp $(ECO_START_DEF) $(dir $@)/6_final.def
