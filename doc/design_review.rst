@@ -139,3 +139,67 @@ S4     The workload's reader nodes are   Serious   Open. The budget counts the  
        descriptor, and the banks run               descriptor.
        near 100%.
 =====  ================================  ========  ================================  ================================
+
+
+4 Second Review of the Plan
+===========================
+
+A second reading of the plan, against the requirements, worked six cases
+through it. Each case was then run on the design as it stood, with the
+directed test, assertion or measurement given in the last column. Only the
+completion across a core reset failed, and it was fixed. The other cases
+pass, because the design already has the rule that the case asks for.
+
+=====  ================================  ========  ================================  ================================
+Item   Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ================================
+C1     A task's first predecessor        Serious   None needed. The count is kept    Bench ``+test=races`` (second
+       completes while its second                  in the task word from             lookup held behind seven others,
+       lookup waits behind a bank                  allocation, with a token that     first or second writer completed
+       conflict. With the links counted            only the last lookup's token      at 32 offsets), task-table
+       in the link engine, the walker              operation removes. A decrement    assertion ``ready_at_zero``
+       releases the task early, or the             never releases a task that is
+       token write overwrites the                  still LINKING (section 2.5).
+       decrement and the task hangs.
+C2     The sweeper checks a dead         Serious   None needed. The sweeper shares   Bench ``+test=sweep`` (writer
+       writer, a lookup stores a new               the bank's one state machine      and reader variants at offsets
+       writer, and the sweeper writes              with the lookups, checks          over a whole sweeper pass), the
+       back its old copy, so a later               liveness against flip-flops in    bank's double-free assertion
+       reader misses the new writer. A             the cycle of its read, and gives
+       writer and the sweeper can also             way to a lookup only with no
+       free one reader node twice.                 unwritten change, restarting the
+                                                   visit afterwards (section 2.8).
+C3     The task table needs 10 writes    Moderate  None needed. Dispatch and walk    ``make perf``: 3.16 task-table
+       and at least 8 reads per                    state are kept in flip-flops      operations per descriptor,
+       descriptor against 8 of each at             (walker and intake), the          busiest macro 31.6% busy in the
+       2 cycles, so the rate cannot                generation is written by the      workload window (run 006)
+       reach 2.0.                                  init operation, and dead
+                                                   references are found in the
+                                                   banks, so the budget of section
+                                                   4 holds.
+C4     A completion from before a core   Serious   Fixed. Dispatch and completion    Bench ``+test=resets`` (old
+       reset arrives after a new task              words carry a reset epoch that    completion after identifier 5 is
+       with the same identifier has                the core reset does not clear,    reused, wrong epoch for a
+       been dispatched, and completes              and a completion with another     dispatched task), reference
+       it early.                                   epoch is dropped (section 7).     model self-check
+C5     The walker reads a list node      Serious   None needed. A walk does not      Bench ``+test=burst``
+       before the link engine has                  start while an append to that     (completion swept from 4 edges
+       written its next pointer, and               task has pool writes pending      before to 10 after an append to
+       follows an old pointer.                     (sections 2.6 and 2.7).           lists of 1 to 3 nodes), link
+                                                                                     engine assertions
+                                                                                     ``read_after_write`` and
+                                                                                     ``read_pending_write``
+C6     A bank kept busy by lookups       Serious   None needed. The sweeper's        ``make sim-wrap`` (526,336
+       starves its sweeper, so a dead              credit forces one bank cycle in   allocations, readers pass a
+       reference survives a full                   16 under any load (sections 2.8   writer reference left from the
+       generation wrap and a task                  and 5).                           previous wrap, visiting
+       waits for itself.                                                             interval per bank), bench
+                                                                                     ``+test=readonly`` (bank 0 busy
+                                                                                     for 8,000 descriptors)
+=====  ================================  ========  ================================  ================================
+
+The measurement for C3 also showed that the bench's workload makes about
+0.06 live successor links per task, against the two of the plan's budget,
+because the lines it reads were mostly written by tasks that have already
+completed. The workload figure therefore loads the task table and the pool
+far less than section 4 assumes.

@@ -449,6 +449,15 @@ cycles per node or entry, so s is about 6 and the banks run near 100%. At 8
 banks the goal of 2.0 cycles per descriptor therefore has no margin in the
 append path, the task table or the banks.
 
+The access probe of run 006 (``make perf``) counted 3.16 task-table
+operations per descriptor in the bench's workload window, with the busiest
+macro in use in 32% of cycles, and found the banks in use every cycle. It
+also showed that this workload makes only 0.06 live successor links per
+task, because the tasks whose lines it reads have mostly completed before
+the lookup. The measured rate therefore loads the banks and the sweeper as
+the budget assumes, but the append path, the task table and the pool far
+less.
+
 The reference model's rate estimate (``rate_estimate.py`` with its default
 settings) counts lookups, reader pushes and chain reads but not the
 sweeper's removals or the record rate. It gives 0.74 chain reads per
