@@ -61,9 +61,10 @@ The pins on the horizontal edges (the notch's lower edge and the bottom edge)
 are on M5, and those on the vertical edges (the notch's vertical edge and the
 left edge) are on M4. The exact pin positions are in the LEF abstract. The
 reserved descriptor bits
-``desc_data[255:208]`` and the reserved completion bits ``cmpl_data[15:9]``
-have pins but are not read. They can be tied low or left driven by the
-router.
+``desc_data[255:208]`` have pins but are not read. They can be tied low or
+left driven by the router. The completion bits ``cmpl_data[15:9]`` carry the
+reset epoch, which each core returns as it received it in
+``disp_data[89:83]``.
 
 The pins on the two notch edges stop 0.072 um short of the edge, so that
 they keep their spacing to the router's metal beyond it. The LEF abstract's
@@ -125,9 +126,11 @@ same reset, for the following reasons:
 * A credit returned after the reset for a word dispatched before it would be
   counted on top of the restarted credits, so the cores' queues could
   overflow.
-* The completion word carries no generation. A completion for a discarded
-  task could be taken as the completion of a new task with the same
-  identifier.
+
+A core that finishes a discarded task after the reset can still return its
+completion. The block drops it, because it carries the reset epoch of the
+dispatch before the reset. The epoch is kept in the APB domain, so a reset of
+both domains restarts it at 0, and the cores must then be reset as well.
 
 The cores' queue reset must be asserted no later than ``core_rst_n`` and
 released no later than the end of the block's initialization, which follows
