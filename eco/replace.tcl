@@ -54,6 +54,26 @@ proc new_cell {cell vt origin connections} {
   return $inst
 }
 
+# The input of a full adder or majority cell that comes from a carry chain,
+# that is from another adder or from a cell that replaced one. Left to the
+# second stage of the replacement, it passes one cell for each bit instead
+# of two. Without such an input the given default is kept.
+proc chain_input {inst pins default} {
+  foreach pin $pins {
+    set net [pin_net $inst $pin]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      set master [[$driver getMaster] getName]
+      if {[regexp {^(FAx|MAJ)} $master] || [string match eco_cell_* [$driver getName]]} {
+        return $pin
+      }
+    }
+  }
+  return $default
+}
+
 proc remove_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -82,10 +102,13 @@ foreach inst [$block getInsts] {
 
   switch -regexp -matchvar parts -- $cell {
     {^FAx} {
-      # sum = !(A ^ B ^ CI), carry = !majority(A, B, CI)
-      set a   [pin_net $inst A]
-      set b   [pin_net $inst B]
-      set ci  [pin_net $inst CI]
+      # sum = !(A ^ B ^ CI), carry = !majority(A, B, CI), both symmetric in
+      # their inputs
+      set late  [chain_input $inst {CI A B} CI]
+      set early [lsearch -all -inline -not -exact {A B CI} $late]
+      set a   [pin_net $inst [lindex $early 0]]
+      set b   [pin_net $inst [lindex $early 1]]
+      set ci  [pin_net $inst $late]
       set sum [pin_net $inst SN]
       set con [pin_net $inst CON]
       remove_cell $inst
@@ -101,10 +124,12 @@ foreach inst [$block getInsts] {
       }
     }
     {^MAJ(I?)x(p?\d+)} {
-      # majority = A.B + C.(A + B)
-      set a [pin_net $inst A]
-      set b [pin_net $inst B]
-      set c [pin_net $inst C]
+      # majority = A.B + C.(A + B), symmetric in its inputs
+      set late  [chain_input $inst {C A B} C]
+      set early [lsearch -all -inline -not -exact {A B C} $late]
+      set a [pin_net $inst [lindex $early 0]]
+      set b [pin_net $inst [lindex $early 1]]
+      set c [pin_net $inst $late]
       set y [pin_net $inst Y]
       remove_cell $inst
       set either [new_net]
