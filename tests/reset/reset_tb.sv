@@ -226,7 +226,7 @@ module reset_tb;
   bit          traffic_on = 1'b0;
   logic [33:0] lines [NUM_LINES];
   longint      due_edge [$];
-  logic [8:0]  due_id [$];
+  logic [15:0] due_id [$];
 
   function automatic logic [255:0] new_descriptor();
     logic [255:0] word;
@@ -273,7 +273,7 @@ module reset_tb;
     if (disp_fire) begin
       disp_seen++;
       due_edge.push_back(core_edge + 4 + draw() % 24);
-      due_id.push_back(disp_data[72:64]);
+      due_id.push_back({disp_data[89:83], disp_data[72:64]});
     end
 
     // completions, each returning its credit
@@ -291,7 +291,7 @@ module reset_tb;
     else if ((cmpl_fire || cmpl_valid !== 1'b1) && due_edge.size() > 0 && due_edge[0] <= core_edge) begin
       void'(due_edge.pop_front());
       cmpl_valid <= 1'b1;
-      cmpl_data  <= {7'(draw()), due_id.pop_front()};
+      cmpl_data  <= due_id.pop_front();
     end
     else if (cmpl_fire) begin
       cmpl_valid <= 1'b0;
