@@ -20,6 +20,8 @@ module sueca_tsu_tb;
   localparam int DISPATCH_DELAY = 3;
   localparam int READY_BOUND    = 9;
   localparam int DISPATCH_BOUND = 10;
+  localparam int READY_EDGES    = 7;
+  localparam int RELEASE_EDGES  = 8;
   localparam int INIT_CYCLES    = 128;
   localparam int NUM_EPOCHS     = 128;
   localparam int NUM_GENS       = 1024;
@@ -1525,6 +1527,120 @@ module sueca_tsu_tb;
     check_registers("after the races");
   endtask
 
+  // Exact edges of the intake path on a block whose tables hold only live
+  // references, so the sweeper has no change to write and gives way to
+  // every lookup. Each bank has a held writer with a long reader list, and
+  // single lookups to other home entries arrive at every point of the
+  // sweeper's visits, its visit of that list included.
+  task automatic latency_exact(inout int worst_ready);
+    localparam int ROUNDS  = 32;
+    localparam int READERS = 24;
+    logic [33:0] line_w [NUM_BANKS];
+    int          held [$];
+    int          tag;
+    int          n;
+    int          value;
+    int          index;
+    int          late;
+
+    core_limit = 1024;
+    for (int b = 0; b < bank_count; b++) begin
+      line_w[b] = fresh_line(b, -1, 1'b1);
+      held.push_back(push_desc(one_desc(line_w[b], MODE_OUT), 1'b1));
+    end
+    for (int i = 0; i < READERS; i++)
+      for (int half = 0; half < 2; half++)
+        void'(push_desc(half_desc(line_w, half, MODE_IN)));
+    wait_intake(4000);
+    cycles(200);
+
+    late = 0;
+    for (int round = 0; round < ROUNDS; round++)
+      for (int b = 0; b < bank_count; b++) begin
+        cycles(rand_below(AUX, 7));
+        index = (line_index(line_w[b]) + 1 + round) % 128;
+        tag = push_desc(one_desc(fresh_line(b, index, 1'b1), 2'(1 + (round + b) % 3)), 1'b1, cycle + 3);
+        held.push_back(tag);
+        wait_dispatched(tag, 2000, n);
+        if (n >= 0) begin
+          value = int'(sb_dispatched[at(n)] - sb_accepted[at(n)]) - DISPATCH_DELAY;
+          if (value > worst_ready)
+            worst_ready = value;
+          if (value != READY_EDGES) begin
+            late++;
+            fail($sformatf("task %0d with one operand in idle bank %0d took %0d cycles to ready, expected %0d",
+                           n, b, value, READY_EDGES));
+          end
+        end
+      end
+    note($sformatf("exact intake path: %0d of %0d single lookups off %0d cycles",
+                   late, ROUNDS * NUM_BANKS, READY_EDGES));
+
+    foreach (held[i]) begin
+      wait_accepted(held[i], 10, n);
+      if (n >= 0)
+        void'(force_complete(n, cycle + 2));
+    end
+    drain(20000);
+    core_limit = 16;
+    cycles(1500);
+  endtask
+
+  // Completion to dispatch of a single successor, exact, while a task of
+  // another list appends its link at every offset around the walk's start.
+  // Walks never wait for intake, so the other append costs no edge.
+  task automatic release_exact(inout int worst_cmpl);
+    int          p_tag;
+    int          h_tag;
+    int          s_tag;
+    int          u_tag;
+    int          p;
+    int          h;
+    int          s;
+    int          u;
+    int          handle;
+    int          value;
+    int          offset_seen;
+    bit          seen [int];
+    longint      base;
+    logic [33:0] x;
+    logic [33:0] y;
+
+    for (int offset = -4; offset <= 12; offset++) begin
+      x = fresh_line();
+      y = fresh_line();
+      p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      h_tag = push_desc(one_desc(y, MODE_OUT), 1'b1);
+      wait_dispatched(p_tag, 2000, p);
+      wait_dispatched(h_tag, 2000, h);
+      s_tag = push_desc(one_desc(x, MODE_IN));
+      cycles(40);
+      base = cycle + 4;
+      u_tag = push_desc(two_desc(y, MODE_IN, fresh_line(), MODE_OUT), 1'b0,
+                        (offset >= 0) ? base : base - offset);
+      handle = force_complete(p, (offset >= 0) ? base + offset : base);
+      wait_dispatched(s_tag, 2000, s);
+      wait_accepted(u_tag, 10, u);
+      if (s >= 0 && u >= 0 && forced_at.exists(handle)) begin
+        offset_seen = int'(forced_at[handle] - sb_accepted[at(u)]);
+        seen[offset_seen] = 1'b1;
+        value = int'(sb_dispatched[at(s)] - forced_at[handle]);
+        if (value > worst_cmpl)
+          worst_cmpl = value;
+        if (value != RELEASE_EDGES)
+          fail($sformatf("successor dispatched %0d cycles after the completion, with an append to another task %0d edges earlier, expected %0d",
+                         value, offset_seen, RELEASE_EDGES));
+      end else begin
+        fail("exact release: successor, other task or completion not seen");
+      end
+      void'(force_complete(h, cycle + 2));
+      drain(4000);
+    end
+    for (int offset = -4; offset <= 12; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("exact release: no completion %0d edges after the other task's acceptance", offset));
+  endtask
+
   // ports to ports latency, one task at a time on an idle block
   task automatic run_latency();
     int          tag;
@@ -1539,6 +1655,7 @@ module sueca_tsu_tb;
     logic [33:0] x;
 
     worst_ready = 0;
+    latency_exact(worst_ready);
     for (int pass = 0; pass < 3; pass++)
       for (int count = 0; count <= 4; count++) begin
         for (int k = 0; k < 4; k++)
@@ -1610,6 +1727,7 @@ module sueca_tsu_tb;
       end
       drain(2000);
     end
+    release_exact(worst_cmpl);
     $display("FIGURE desc_to_ready_cycles %0d", worst_ready);
     $display("FIGURE cmpl_to_disp_cycles %0d", worst_cmpl);
     check_registers("after the latency run");
@@ -2188,10 +2306,59 @@ module sueca_tsu_tb;
     drain(20000);
   endtask
 
+  // Chains of three entries on one home index in every bank, whose last
+  // entry loses its writer while the two ahead of it stay live. The sweeper
+  // unlinks and frees the last entry. New reader nodes then take the freed
+  // words, and readers of all three lines must still find their entries.
+  task automatic sweep_chain_tail();
+    logic [33:0] line_a [NUM_BANKS];
+    logic [33:0] line_b [NUM_BANKS];
+    logic [33:0] line_c [NUM_BANKS];
+    int          held [$];
+    int          dead [$];
+    int          readers [$];
+    int          n;
+
+    for (int b = 0; b < bank_count; b++) begin
+      line_a[b] = fresh_line(b, -1, 1'b1);
+      line_b[b] = fresh_line(b, line_index(line_a[b]), 1'b1);
+      line_c[b] = fresh_line(b, line_index(line_a[b]), 1'b1);
+    end
+    for (int b = 0; b < bank_count; b++) begin
+      held.push_back(push_desc(one_desc(line_a[b], MODE_OUT), 1'b1));
+      held.push_back(push_desc(one_desc(line_b[b], MODE_OUT), 1'b1));
+      dead.push_back(push_desc(one_desc(line_c[b], MODE_OUT), 1'b1));
+    end
+    dispatched_by(held, 2000, "live writer of a chain");
+    complete_all(dead, 2);
+    cycles(2000);
+
+    for (int round = 0; round < 4; round++)
+      for (int b = 0; b < bank_count; b++)
+        void'(push_desc(one_desc(fresh_line(b, -1, 1'b1), MODE_IN)));
+    wait_intake(4000);
+    cycles(100);
+    for (int b = 0; b < bank_count; b++) begin
+      readers.push_back(push_desc(one_desc(line_a[b], MODE_IN)));
+      readers.push_back(push_desc(one_desc(line_b[b], MODE_IN)));
+      void'(push_desc(one_desc(line_c[b], MODE_IN)));
+    end
+    wait_intake(4000);
+    cycles(300);
+    foreach (readers[i]) begin
+      n = task_of(readers[i]);
+      if (n >= 0 && sb_dispatched[at(n)] >= 0)
+        fail($sformatf("chain tail: reader %0d of a live chained line dispatched before its writer completed", n));
+    end
+    complete_all(held, 2);
+    drain(20000);
+  endtask
+
   // Each step ends in a pass that checks reader lists in every bank, so a
   // node freed twice in a race shows up in the lists that reuse it.
   task automatic run_sweep();
     core_limit = 1024;
+    sweep_chain_tail();
     for (int step = 0; step < 3; step++) begin
       for (int round = 2 * step; round < 2 * step + 2; round++)
         sweep_race(round % 2 == 1, round);
@@ -2333,11 +2500,50 @@ module sueca_tsu_tb;
     drain(20000);
   endtask
 
+  // Four ready tasks fill the front of the ready queue while no credit is
+  // left, and one credit comes back around the edge at which a fifth task
+  // becomes ready, so the pop and the arrival meet in every order. Each
+  // task is dispatched exactly once.
+  task automatic credit_at_full_front();
+    int tags [$];
+    int n;
+    int count;
+
+    cycles(100);
+    credit_return_en = 1'b0;
+    count = credits;
+    for (int i = 0; i < count; i++)
+      tags.push_back(push_desc(empty_desc()));
+    dispatched_by(tags, 2000, "task using up the credits");
+    cycles(20);
+    if (credits != 0)
+      fail($sformatf("full front: %0d credits left after the cores kept them all", credits));
+
+    for (int offset = 0; offset <= 10; offset++) begin
+      tags.delete();
+      for (int i = 0; i < 4; i++)
+        tags.push_back(push_desc(empty_desc()));
+      wait_intake(2000);
+      cycles(30);
+      tags.push_back(push_desc(empty_desc()));
+      wait_accepted(tags[4], 2000, n);
+      cycles(offset);
+      extra_credits = 1;
+      cycles(30);
+      extra_credits = 4;
+      dispatched_by(tags, 200, "task behind a full ready queue front");
+      cycles(10);
+    end
+    credit_return_en = 1'b1;
+    drain(4000);
+  endtask
+
   task automatic run_burst();
     core_limit = 1024;
     burst_release();
     append_race();
     dispatch_under_appends();
+    credit_at_full_front();
     core_limit = 16;
     check_registers("after the bursts");
   endtask
