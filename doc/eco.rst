@@ -185,6 +185,13 @@ INVxp33_ASAP7_75t_SL            INVx1_ASAP7_75t_SL, same footprint
 BUFx2_ASAP7_75t_SL              BUFx2_ASAP7_75t_L, same footprint
 ==============================  ================================================
 
+The three inputs of a full adder or a majority cell are interchangeable.
+The one that a carry chain drives, from another adder or from a cell that
+replaced one, takes the place of CI (C), so that the carry passes one cell a
+bit. With the chain on A or B, as synthesis often connects it, the carry
+passed the OR2x2 and the AOI22x1 of every bit, and the count adder of the
+task table missed setup by 23 ps.
+
 An output that the frozen netlist leaves open gets no replacement cells.
 The replacement is kept in ``eco/replace.tcl``, which the ECO and the
 equivalence reference both source.

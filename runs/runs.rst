@@ -15,10 +15,15 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 003   76451ad     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.529 cycles per descriptor
 004   76451ad     sign-off         +59.4      0          +6.3         0          0       20,936.2     shift hold -131.5, IR 9.6%
 005   4ba596a     sign-off (part)  +76.5      0          +8.7         0          0       n/a          shift hold +4.5, IR 1.42%
+006   d22a0ac     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          review cases C1-C6, probe, wrap run
+007   d90679d     sign-off         +67.5      0          +8.0         15         0       20,936.1     27 pass; goals open (2.529)
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
 overflow is that of detailed routing (global routing left 111 tracks on
 edges with spare capacity), and its DRC count is the router's and the deck's
 markers beyond those of a stock block. Run 005 ran only the checks that the
-layout can change, and its DRC count is the router's alone.
+layout can change, and its DRC count is the router's alone. Run 007's
+overflow is that of global routing (detailed routing left none), and its area
+is the sign-off command's cell area of 11,385.6 um2 with the 9,550.5 um2 of
+the macros.
