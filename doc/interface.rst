@@ -197,7 +197,8 @@ checks each completion when it takes the completion from that queue, which
 is one edge after its acceptance edge if no earlier completion is waiting,
 and later otherwise. The completion is valid if its identifier names a task
 that was dispatched at or before that check and has not been taken as
-completed. The task has then completed, at the completion's acceptance edge.
+completed, and if its reset epoch is the current one. The task has then
+completed, at the completion's acceptance edge.
 
 A completion that is not valid is dropped. It is accepted normally, it
 increments ``CMPL_COUNT`` and ``DROP_COUNT``, and it sets
