@@ -300,7 +300,10 @@ covers each one.
   policy, and the sweeper there takes every idle bank cycle and no cycle while
   lookups wait in the queue. Without that cut the run took 386 s.
 - Generations wrap after 2 allocations, with the intake guard of rule 11 in
-  place of the sweeper's bounded interval. The interval itself is not
-  checked.
+  place of the sweeper's bounded interval. The interval itself is measured by
+  ``make sim-wrap`` on the RTL (run 006), not here.
+- The pool's pending link writes and the rule that a walk waits for them are
+  not modelled, because the pool has no port conflicts here. The testbench's
+  burst run and two link-engine assertions cover that rule (run 006).
 - The count is a small signed range and not the 10-bit field, and its
   overflow is not checked.
