@@ -289,6 +289,7 @@ module sueca_tsu_tb;
   bit          sb_manual     [MAX_TASKS];
   int          sb_preds      [MAX_TASKS][$];
   logic [6:0]  sb_epoch      [MAX_TASKS];
+  int          sb_live       [MAX_TASKS];
 
   int          id_owner   [NUM_IDS];
   int          id_waiting [NUM_IDS][$];
@@ -472,6 +473,14 @@ module sueca_tsu_tb;
       end
     end
     sb_preds[at(n)] = preds;
+
+    // Predecessors still running or waiting at this edge. A completion at
+    // the same edge is not yet recorded, so it counts as live, as it does
+    // for the order check.
+    sb_live[at(n)] = 0;
+    foreach (preds[i])
+      if (!completed_before(preds[i], cycle))
+        sb_live[at(n)]++;
 
     // agreement with the reference model
     if (item.file_task >= 0) begin
@@ -1183,7 +1192,8 @@ module sueca_tsu_tb;
   // Stimulus generators
   // ==========================================================================
 
-  // sustained workload, drawn exactly as the reference model draws it
+  // sustained workload of the first measurements, drawn exactly as the
+  // reference model draws it
   function automatic logic [255:0] workload_desc(int number);
     int          distance;
     int          shared;
@@ -1202,6 +1212,63 @@ module sueca_tsu_tb;
                      (34'd1 << 30) | 34'(number), MODE_OUT,
                      (34'd3 << 30) | 34'(number % 32), MODE_INOUT);
   endfunction
+
+  // Linked workload lines
+  localparam logic [33:0] PRODUCER_LINES  = 34'd4 << 30;
+  localparam logic [33:0] UNWRITTEN_LINES = (34'd4 << 30) | (34'd1 << 20);
+  localparam logic [33:0] RESULT_LINES    = 34'd5 << 30;
+  localparam logic [33:0] JOIN_LINES      = (34'd5 << 30) | (34'd1 << 20);
+  localparam logic [33:0] PRIVATE_LINES   = (34'd5 << 30) | (34'd2 << 20);
+  localparam logic [33:0] HANDOFF_LINES   = 34'd6 << 30;
+  localparam logic [33:0] INOUT_LINES     = 34'd7 << 30;
+
+  // Linked workload, in groups of four or five tasks. The first task of a
+  // group produces a line that the rest of the group reads. Each later task
+  // also waits for the previous group's producer, by reading its line or by
+  // updating a line that it read, and the last task updates a line that the
+  // second and third read. A producer has no live predecessor, the last task
+  // has four and the others two, all accepted a few descriptors earlier.
+  // No task waits for the last task, so no chain of links grows across
+  // groups. The group size is drawn so that producers fall on every
+  // task-table macro. A producer's inout line was last written 32 groups
+  // earlier.
+  task automatic push_linked(int total);
+    int          number;
+    int          group;
+    int          size;
+    logic [33:0] a [4];
+    logic [33:0] earlier;
+
+    number = 0;
+    group  = 0;
+    while (number < total) begin
+      size = 4 + rand_below(STIM, 2);
+      for (int role = 0; role < size && number < total; role++) begin
+        earlier = (group > 0) ? PRODUCER_LINES | 34'(group - 1) : UNWRITTEN_LINES | 34'(number);
+        a[0] = PRODUCER_LINES | 34'(group);
+        a[2] = RESULT_LINES | 34'(number);
+        if (role == 0) begin
+          a[0] = HANDOFF_LINES | 34'(2 * group);
+          a[1] = HANDOFF_LINES | 34'(2 * group + 1);
+          a[2] = PRODUCER_LINES | 34'(group);
+          a[3] = INOUT_LINES | 34'(group % 32);
+        end else if (role < 3) begin
+          a[1] = JOIN_LINES | 34'(group);
+          a[3] = (group > 0) ? HANDOFF_LINES | 34'(2 * group + role - 3) : UNWRITTEN_LINES | 34'(number);
+        end else if (role < size - 1) begin
+          a[1] = earlier;
+          a[3] = PRIVATE_LINES | 34'(number);
+        end else begin
+          a[1] = earlier;
+          a[3] = JOIN_LINES | 34'(group);
+        end
+        void'(push_desc(make_desc(rand_word(STIM), a[0], MODE_IN, a[1], MODE_IN,
+                                  a[2], MODE_OUT, a[3], MODE_INOUT)));
+        number++;
+      end
+      group++;
+    end
+  endtask
 
   logic [33:0] stream_lines [16];
 
@@ -1734,44 +1801,88 @@ module sueca_tsu_tb;
   endtask
 
   // sustained workload
-  task automatic run_workload();
-    localparam int TOTAL  = 1400;
-    localparam int WARMUP = 200;
-    localparam int WINDOW = 1000;
+  localparam int WORKLOAD_TOTAL  = 1400;
+  localparam int WORKLOAD_WARMUP = 200;
+  localparam int WORKLOAD_WINDOW = 1000;
+
+  // One stream from an idle block, measured from the acceptance of its task
+  // WORKLOAD_WARMUP to that of its task WORKLOAD_WARMUP + WORKLOAD_WINDOW.
+  task automatic workload_phase(bit linked, output real rate, output real live);
+    int     base;
     int     stalled;
     int     window;
+    int     live_total;
+    int     pred_total;
+    longint start;
     longint in_flight;
-    real    rate;
+    string  name;
 
-    rng_seed(STIM, seed);
+    base      = task_count;
+    start     = cycle;
     stalled   = 0;
     window    = 0;
     in_flight = 0;
+    rate      = -1.0;
+    live      = -1.0;
+    rng_seed(STIM, seed);
+    rng_seed(CORE, seed + 1000);
     core_lat_min = 8;
     core_lat_max = 40;
-    for (int i = 0; i < TOTAL; i++)
-      void'(push_desc(workload_desc(i)));
-    while (task_count <= WARMUP + WINDOW) begin
+    if (linked)
+      push_linked(WORKLOAD_TOTAL);
+    else
+      for (int i = 0; i < WORKLOAD_TOTAL; i++)
+        void'(push_desc(workload_desc(i)));
+
+    while (task_count <= base + WORKLOAD_WARMUP + WORKLOAD_WINDOW) begin
       @(negedge core_clk);
-      if (task_count > WARMUP) begin
+      if (task_count > base + WORKLOAD_WARMUP) begin
         window++;
         in_flight += task_count - completed_total;
         if (!desc_ready)
           stalled++;
       end
-      if (cycle > 60000) begin
+      if (cycle - start > 60000) begin
         fail("workload: intake did not reach the end of the window");
         break;
       end
     end
-    if (task_count > WARMUP + WINDOW) begin
-      rate = real'(sb_accepted[at(WARMUP + WINDOW)] - sb_accepted[at(WARMUP)]) / real'(WINDOW);
-      $display("FIGURE cycles_per_desc %0.3f", rate);
-      note($sformatf("workload window: desc_ready low in %0d of %0d cycles, %0.1f tasks in flight on average",
-                     stalled, window, real'(in_flight) / real'(window)));
+
+    if (task_count > base + WORKLOAD_WARMUP + WORKLOAD_WINDOW) begin
+      rate = real'(sb_accepted[at(base + WORKLOAD_WARMUP + WORKLOAD_WINDOW)]
+                   - sb_accepted[at(base + WORKLOAD_WARMUP)]) / real'(WORKLOAD_WINDOW);
+      live_total = 0;
+      pred_total = 0;
+      for (int n = base + WORKLOAD_WARMUP + 1; n <= base + WORKLOAD_WARMUP + WORKLOAD_WINDOW; n++) begin
+        live_total += sb_live[at(n)];
+        pred_total += sb_preds[at(n)].size();
+      end
+      live = real'(live_total) / real'(WORKLOAD_WINDOW);
+      name = linked ? "workload" : "workload without links";
+      note($sformatf("%s window: desc_ready low in %0d of %0d cycles, %0.1f tasks in flight on average, %0.3f direct predecessors per task",
+                     name, stalled, window,
+                     real'(in_flight) / real'(window), real'(pred_total) / real'(WORKLOAD_WINDOW)));
     end
     drain(60000);
+  endtask
+
+  // The linked stream gives the figure. The stream of the first
+  // measurements follows, so that the two rates come from one run.
+  task automatic run_workload();
+    real rate;
+    real live;
+
+    workload_phase(1'b1, rate, live);
+    if (rate >= 0.0) begin
+      $display("FIGURE cycles_per_desc %0.3f", rate);
+      note($sformatf("workload window: live predecessors per task %0.3f", live));
+    end
     check_registers("after the workload");
+
+    workload_phase(1'b0, rate, live);
+    if (rate >= 0.0)
+      note($sformatf("cycles_per_desc without links %0.3f, live predecessors per task %0.3f", rate, live));
+    check_registers("after the workload without links");
   endtask
 
   // read-only stream over more distinct lines than the overflow words hold
