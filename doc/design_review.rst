@@ -198,8 +198,10 @@ C6     A bank kept busy by lookups       Serious   None needed. The sweeper's   
                                                                                      for 8,000 descriptors)
 =====  ================================  ========  ================================  ================================
 
-The measurement for C3 also showed that the bench's workload makes about
+The measurement for C3 also showed that the bench's workload made about
 0.06 live successor links per task, against the two of the plan's budget,
-because the lines it reads were mostly written by tasks that have already
-completed. The workload figure therefore loads the task table and the pool
-far less than section 4 assumes.
+because the lines it read were mostly written by tasks that had already
+completed. The workload run now measures a linked stream with two live
+predecessors per task (run 009). On it the task table does 6.68 operations
+per descriptor, within the budget of 8, and the rate is 2.959 cycles per
+descriptor.

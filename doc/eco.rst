@@ -259,90 +259,54 @@ itself rests on the test of section 3.1.
 5 Results
 =========
 
-The figures below come from the first complete ECO run (``make eco``),
-on the frozen flow's routed database at the time of writing. Slack is
-extracted at SS and FF in the functional mode, setup at SS and hold at FF,
-in ps. The following table compares the frozen design on the installed kit,
-the same design on the new capacitance, and the ECO.
+The figures below come from ``make eco`` of commit ``51cedf0`` on the routed
+database of run 007, and from the sign-off runs of run 008. Slack from the
+ECO's own reports is estimated at SS and FF in the functional mode, setup at
+SS and hold at FF, in ps. The following table compares the frozen design on
+the installed kit, the same design on the new capacitance, and the ECO.
 
 =================================  ==========  ============  ========
 Figure                             Frozen      Frozen, new   ECO
                                                capacitance
 =================================  ==========  ============  ========
-Setup WNS, SS                      +47.7       +38.1         +24.1
-Hold WNS, FF                       +7.4        +8.6          +9.0
+Setup WNS, SS                      +59.1       +53.4         +72.8
+Hold WNS, FF                       +7.3        +8.8          +8.7
 Slew, capacitance, fanout misses   0           0             0
-Banned instances                   305         305           0
-SLVT share of cells                                          0.60%
+Banned instances                   327         327           0
+SLVT share of cells                0.49%                     0.61%
 =================================  ==========  ============  ========
 
-The run replaced 281 FAx1_ASAP7_75t_L, 10 FAx1_ASAP7_75t_SL, 6
-MAJx2_ASAP7_75t_L, 5 MAJx2_ASAP7_75t_SL, 2 MAJx3_ASAP7_75t_L and one
-BUFx2_ASAP7_75t_SL. The replacement added 1,190 cells and left setup at
--68.8 ps on global-route parasitics. Repair then added 678 hold cells, none on
-an SRAM loop, and 876 frozen cells changed master (the buffer swap and
-repair's resizing). No locked cell moved. Of the nets,
-5,411 lost their wires and were routed again, and the detailed router left
-no violation. The scan chains traced and shifted (8 chains of 1,629 to
-1,630 flops), and the ECO's netlist was proved equal to the RTL
-(``make eco-equivalence``, EQUIVALENT in about a minute). A second
-``make eco`` in an empty build folder gave the same figures in 6 minutes
-40 seconds.
+The run replaced 300 FAx1_ASAP7_75t_L, 16 FAx1_ASAP7_75t_SL, 7
+MAJx2_ASAP7_75t_L, 2 MAJx2_ASAP7_75t_SL, one MAJx3_ASAP7_75t_L and one
+BUFx2_ASAP7_75t_SL. The replacement added 1,284 cells, and repair added
+1,801 more and changed the master of 604. No locked cell moved. Of the nets,
+6,787 lost their wires and were routed again, and the detailed router left no
+violation. The scan chains traced and shifted (8 chains of 1,633 to 1,634
+flops), and the ECO's netlist was proved equal to the RTL
+(``make eco-equivalence``, EQUIVALENT in 65 seconds). ``make eco`` took 5
+minutes.
 
-The sign-off command was run on this ECO database with the groups in the
-following table, on ``signoff/sueca_tsu_eco.toml``. Its DRC had not ended
-when this note was written, and clocks and the function, power and project
-groups were not run on it. Clocks passed (16 of
-16) on the ECO of an earlier routed database of the same flow.
+An earlier ECO of the same database, before the carry-chain ordering of
+section 3, left setup at -23.4 ps at SS through the task table's count adder,
+whose carry passed two replacement cells a bit.
 
-=============  ======  ====================================================
-Check          Result  Items
-=============  ======  ====================================================
-structure      PASS    7 of 7
-placement      PASS    4 of 4
-grid           PASS    7 of 7
-lvs            PASS    7 of 7
-equiv          PASS    6 of 6, against the reference of section 4
-electrical     PASS    13 of 13
-routing        PASS    6 of 6
-macros         PASS    15 of 15
-frozen         PASS    9 of 9, in a second run (the first failed 8 of 9,
-                       because the exception list still named the port
-                       buffers ``input*`` and ``output*``, which an
-                       earlier database had moved and this one did not)
-slack          FAIL    33 of 36, hold in the shift mode at SS, TT and FF
-=============  ======  ====================================================
-
-The exception list was cut to the four names that matched before the second
-run. Shift-mode hold fails by -139 ps at SS on the configuration crossings
-(``u_config.cfg_hold_*`` to ``u_config.credit_init`` and
-``u_config.intake_en``). The frozen database fails the same paths, so the
-miss is not the ECO's. The following table gives the worst shift-mode hold
-slack from ``eco/report.tcl`` with the shift constraints, in ps.
-
-==========  ===================  ==============================
-Corner      Frozen, installed    ECO, constrained kit
-            kit
-==========  ===================  ==============================
-SS          -128.0               -135.3
-FF          -85.5                -89.4
-==========  ===================  ==============================
-
-The flow repairs hold in the functional mode only, and the ECO takes its
-repair procedure unchanged.
+The sign-off command on ``signoff/sueca_tsu_eco.toml`` passed every check but
+two in its first whole run: the throughput goal, which the frozen design also
+misses and which had no pending row for this configuration yet, and the
+record, which needs a first run with ``--record``. Its slack was +87.3 ps for
+setup at SS and +8.8 ps for hold at FF, in both modes. Run 008 gives the
+report lines and the recorded run.
 
 
 6 Open items
 ============
 
-* Shift-mode hold fails on the configuration crossings, in the frozen
-  design and in the ECO alike (section 5).
-* The full sign-off run on ``signoff/sueca_tsu_eco.toml`` has not been
-  made. The exception list of the frozen placement check follows the cells
-  that a run moves, so a new frozen database can need it brought up to date.
+* The throughput goal is open for the ECO as for the frozen design.
+* The frozen placement check's exception list follows the names that repair
+  gives new and moved cells (``_*_``, ``rebuffer*``, ``remap*``, ``hold*``),
+  so a new frozen database can need it brought up to date.
 * ``make eco-equivalence`` fails whenever the RTL has changed since the
-  frozen database was built, as it did once here at the bank macros'
-  control pins. The frozen RTL must stay as it is for the ECO to pass.
+  frozen database was built, because the ECO must leave the RTL as it is.
 * The AOI and OAI replacements and the SLVT inverter swap were exercised only
   by the replacement test, since the frozen design holds none of those
   cells.

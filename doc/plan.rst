@@ -410,12 +410,18 @@ that is still in the two-slot write buffer is forwarded from the buffer.
 ===================
 
 The sustained workload has four operands per descriptor, two in, one out and
-one inout, and about two successor links per task. In the testbench's
-workload one in operand reads a line written 16 to 48 tasks earlier, the
-other reads one of 1,024 read-only lines, the out operand writes a new line,
-and the inout operand updates one of 32 lines. No later task writes a line
-that this workload reads, so every reader node is removed by the sweeper and
-none by a writer.
+one inout, and about two successor links per task. The testbench's workload
+run draws two streams. The first, which gives the measured figure, comes in
+groups of four or five tasks. The first task of a group writes a line that
+the rest of the group reads, and each later task also waits for the previous
+group's first task, so every task but the first has two or four predecessors
+that are still running or waiting when it is accepted (2.0 on average), and
+no chain of waits grows from group to group. The second stream, reported
+only as a note, is that of the first measurements: one in operand reads a
+line written 16 to 48 tasks earlier, the other reads one of 1,024 read-only
+lines, the out operand writes a new line, and the inout operand updates one
+of 32 lines. No later task writes a line that it reads, so every reader node
+is removed by the sweeper and none by a writer.
 
 The following table counts the resources that one such descriptor uses, with
 no chain collisions, against those available in 2 cycles at 8 banks and in 3
@@ -449,14 +455,15 @@ cycles per node or entry, so s is about 6 and the banks run near 100%. At 8
 banks the goal of 2.0 cycles per descriptor therefore has no margin in the
 append path, the task table or the banks.
 
-The access probe of run 006 (``make perf``) counted 3.16 task-table
-operations per descriptor in the bench's workload window, with the busiest
-macro in use in 32% of cycles, and found the banks in use every cycle. It
-also showed that this workload makes only 0.06 live successor links per
-task, because the tasks whose lines it reads have mostly completed before
-the lookup. The measured rate therefore loads the banks and the sweeper as
-the budget assumes, but the append path, the task table and the pool far
-less.
+The access probe (``make perf``) measured both streams. On the second
+stream (run 006) it counted 3.16 task-table operations per descriptor, the
+busiest macro in use in 32% of cycles, and the banks in use every cycle, with
+only 0.06 live links per task, because the tasks whose lines it reads have
+mostly completed before the lookup. On the linked stream (run 009) it counted
+1.98 appends and 6.68 task-table operations per descriptor, every task-table
+macro in use in about 60% of cycles and the pool in 58%, and intake waiting
+for the lookup tracker in 24% of cycles and for allocation in 18%. The rate is
+2.959 cycles per descriptor on the linked stream and 2.553 on the second.
 
 The reference model's rate estimate (``rate_estimate.py`` with its default
 settings) counts lookups, reader pushes and chain reads but not the

@@ -331,7 +331,7 @@ def random_stream(rng, count, line_count):
 
 
 # -----------------------------------------------------------------------------
-# Sustained workload (the testbench draws the same stream)
+# Unlinked workload (the testbench's second workload stream draws the same)
 # -----------------------------------------------------------------------------
 
 WORKLOAD_CHAIN = 32

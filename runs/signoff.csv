@@ -1,6 +1,6 @@
 name,figure,value
 sueca_tsu,bench_cmpl_to_disp_cycles,8
-sueca_tsu,bench_cycles_per_desc,2.529
+sueca_tsu,bench_cycles_per_desc,2.959
 sueca_tsu,bench_desc_to_ready_cycles,7
 sueca_tsu,cell_area_um2,11385.6
 sueca_tsu,core_area_um2,50104.2
