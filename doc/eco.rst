@@ -294,8 +294,9 @@ The sign-off command on ``signoff/sueca_tsu_eco.toml`` passed every check but
 two in its first whole run: the throughput goal, which the frozen design also
 misses and which had no pending row for this configuration yet, and the
 record, which needs a first run with ``--record``. Its slack was +87.3 ps for
-setup at SS and +8.8 ps for hold at FF, in both modes. Run 008 gives the
-report lines and the recorded run.
+setup at SS and +8.8 ps for hold at FF, in both modes. A second whole run,
+with ``--record`` and a pending row for the goal, ended SIGNOFF OPEN with 28
+checks passed and only the goal open (run 008).
 
 
 6 Open items
