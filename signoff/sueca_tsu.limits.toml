@@ -85,6 +85,11 @@ load_ff = 5.0
 figure = "bench_cycles_per_desc"
 max    = 2.0
 
+# the same rate on the unlinked stream, whose readers find no live writer
+[[goal]]
+figure = "bench_cycles_per_desc_unlinked"
+max    = 2.0
+
 # descriptor acceptance to ready queue, no predecessors or conflicts
 [[goal]]
 figure = "bench_desc_to_ready_cycles"
@@ -94,3 +99,8 @@ max    = 9
 [[goal]]
 figure = "bench_cmpl_to_disp_cycles"
 max    = 10
+
+# outline fixed at RTL freeze: the 322 x 161 um box around the L
+[[goal]]
+figure = "die_area_um2"
+max    = 51842
