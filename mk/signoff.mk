@@ -6,6 +6,9 @@ SIGNOFF_CONFIG := signoff/sueca_tsu.toml
 SIGNOFF_OUT    := $(BUILD)/signoff/sueca_tsu
 SIGNOFF_CHECKS := $(FLOW_BUILD)/checks
 
+# --record renews runs/signoff.csv from a release run
+SIGNOFF_FLAGS  ?=
+
 # ============================================================================
 # Limits of the project's own checks
 # ============================================================================
@@ -75,7 +78,7 @@ signoff:
 # A whole run at 90,000 cells takes over 30 GB with every core, so its
 # threads are pinned.
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 .PHONY: vt-check clock-check final-scan-check vt-check-bad clock-check-bad \
     signoff signoff-run
