@@ -1,78 +1,92 @@
-================================
+===========================
 Sueca-TSU Integration Notes
-================================
+===========================
 
-Sueca-TSU is one hard block per cluster, and the chip carries eight of them.
-Each instance sits beside its cluster's interconnect router, which fills the
-notch of the block's L-shaped outline. The block is delivered flat, with its
-18 SRAM macros inside, as GDS, a LEF abstract, a Liberty timing model, a
-netlist, SPEF and the SDC of each mode. This note gives what the cluster
-needs to place, connect and time it. The behaviour at the ports is specified
-in the Sueca-TSU Interface Specification.
+Sueca-TSU is the task dependence scheduler of one 16-core cluster, and the
+chip carries eight instances, one per cluster. Each instance is a flat hard
+block in ASAP7 at 850 MHz with 18 SRAM macros inside. It sits beside its
+cluster's interconnect router, which fills the notch of the block's L-shaped
+outline. It takes descriptors and completions from the router and dispatches
+tasks to the cores over a credit-based link. The behaviour at the ports is
+specified in the Sueca-TSU Interface Specification. The block is handed over
+twice, as frozen at sign-off and after the late kit ECO, and these notes
+cover both.
 
 
 1 Outline
 =========
 
-The outline is an L inside a 2:1 bounding box. The router's notch takes the
-upper right corner, 40% of the width and half of the height. The following
-table gives the outline. Coordinates are in um from the
-lower left corner of the bounding box.
+The outline is an L inside a 322 x 161 um bounding box. The router's notch
+takes the upper right corner, 40% of the width and half of the height. The
+following table gives the outline, in um from the lower left corner of the
+bounding box.
 
-=====================  =====================================
+=====================  ================================================
 Item                   Value
-=====================  =====================================
+=====================  ================================================
 Bounding box           322.0 x 161.0
-Notch                  128.8 x 80.5, from (193.2, 80.5) to
-                       (322.0, 161.0)
-Outline vertices       (0, 0), (322.0, 0), (322.0, 80.5),
-                       (193.2, 80.5), (193.2, 161.0), (0, 161.0)
+Notch                  128.8 x 80.5, from (193.2, 80.5) to (322.0, 161.0)
+Outline vertices       (0, 0), (322.0, 0), (322.0, 80.5), (193.2, 80.5),
+                       (193.2, 161.0), (0, 161.0)
 Area of the L          41,473.6 um2
-=====================  =====================================
+Core area (the L       39,880.8 um2
+inset by about 1 um)
+=====================  ================================================
 
 No shape of the block enters the notch on any layer, so the router can be
-placed and routed there without blockages from the block. The derivation of
-the outline is given in the Sueca-TSU Specification, section Floorplan.
+placed and routed there without blockages from the block. The LEF abstract
+obstructs every layer over the L and nothing over the notch. The outline and
+the macro placement are derived in the Sueca-TSU Specification, section 8.
 
 
 2 Pins
 ======
 
-Every pin lies on the edge that faces its partner. The following table gives
-the pin sides.
+Every interface has its pins on the edge that faces its partner. The pins
+are spread evenly over each span on routing tracks. The following table
+gives the pins by interface, from the final DEF, with the positions of the
+first and last pin centres along the edge.
 
-=================  ==========================================  ============
-Interface          Pins                                        Edge
-=================  ==========================================  ============
-Descriptor         ``desc_valid``, ``desc_data[255:0]``,       Notch, lower
-                   ``desc_ready``                              horizontal
-Completion         ``cmpl_valid``, ``cmpl_data[15:0]``,        Notch,
-                   ``cmpl_ready``                              vertical
-Dispatch           ``disp_valid``, ``disp_data[95:0]``,        Left
-                   ``disp_credit``
-Configuration      APB bus, 81 pins                            Bottom
-Clocks and resets  ``core_clk``, ``core_rst_n``,               Bottom
-                   ``apb_pclk``, ``apb_presetn``
-Scan               ``scan_en``, ``scan_in[7:0]``,              Bottom
-                   ``scan_out[7:0]``
-=================  ==========================================  ============
+=============  =====================================  =====  ===============  =====  ============
+Interface      Pins                                   Count  Edge             Layer  Centres (um)
+=============  =====================================  =====  ===============  =====  ============
+Descriptor     ``desc_valid``, ``desc_data[255:0]``,  258    Notch, lower     M5     x 195.18 to
+               ``desc_ready``                                                        319.98
+Completion     ``cmpl_valid``, ``cmpl_data[15:0]``,   18     Notch, vertical  M4     y 82.52 to
+               ``cmpl_ready``                                                        115.74
+Dispatch       ``disp_valid``, ``disp_data[95:0]``,   98     Left             M4     y 45.18 to
+               ``disp_credit``                                                       115.74
+Configuration  ``apb_psel``, ``apb_penable``,         81     Bottom           M5     x 20.51 to
+               ``apb_pwrite``, ``apb_paddr[11:0]``,                                  50.46
+               ``apb_pwdata[31:0]``,
+               ``apb_prdata[31:0]``, ``apb_pready``,
+               ``apb_pslverr``
+APB clock and  ``apb_pclk``, ``apb_presetn``          2      Bottom           M5     x 19.74 and
+reset                                                                                20.12
+Core reset     ``core_rst_n``                         1      Bottom           M5     x 50.84
+Scan           ``scan_en``, ``scan_in[7:0]``,         17     Bottom           M5     x 51.23 to
+               ``scan_out[7:0]``                                                     57.23
+Core clock     ``core_clk``                           1      Bottom           M5     x 126.64
+Supplies       ``VDD``, ``VSS``                       2      Top face         M9     straps over
+                                                                                     the L
+=============  =====================================  =====  ===============  =====  ============
 
-The pins on the horizontal edges (the notch's lower edge and the bottom edge)
-are on M5, and those on the vertical edges (the notch's vertical edge and the
-left edge) are on M4. The exact pin positions are in the LEF abstract. The
-reserved descriptor bits
-``desc_data[255:208]`` have pins but are not read. They can be tied low or
-left driven by the router. The completion bits ``cmpl_data[15:9]`` carry the
-reset epoch, which each core returns as it received it in
-``disp_data[89:83]``.
+``core_clk`` enters between the first and second bank pairs, at the point of
+the bottom edge nearest the L's centre of mass that is clear of the macros.
+The pins on the two notch edges stop 0.072 um short of the edge, which is
+the wide-metal spacing of M4 and M5, so that they keep their spacing to the
+router's metal beyond it. The LEF abstract leaves an opening in its
+obstructions at each of these pins.
 
-The pins on the two notch edges stop 0.072 um short of the edge, so that
-they keep their spacing to the router's metal beyond it. The LEF abstract's
-obstructions follow the L and leave an opening at each of these pins.
+The reserved descriptor bits ``desc_data[255:208]`` have pins but are not
+read. They can be tied low or left driven by the router. The dispatch bits
+``disp_data[95:90]`` are driven low. The completion bits ``cmpl_data[15:9]``
+carry the reset epoch, which each core returns as it received it in
+``disp_data[89:83]`` (section 4.3).
 
 Every data input goes straight into a flip-flop and every data output comes
-straight from a flip-flop. The budgets at the block's pins are given in the
-following table. They are part of the timing model.
+straight from a flip-flop, except ``scan_out``. The following table gives
+the budgets at the pins, which the timing model includes.
 
 ==========================  =========  ===========  ============
 Ports                       Clock      Input delay  Output delay
@@ -82,11 +96,16 @@ Ports                       Clock      Input delay  Output delay
 ``apb_*``                   apb_pclk   4 ns         4 ns
 ==========================  =========  ===========  ============
 
+The APB slave drives ``apb_pready``, ``apb_pslverr`` and ``apb_prdata`` on
+the falling edge of ``apb_pclk``, so the budget of these outputs counts from
+that edge.
+
 
 3 Clocks
 ========
 
-The block has two clocks. They are asynchronous to each other.
+The block has two clocks, asynchronous to each other, as the following
+table gives.
 
 ============  ==========  ===========  =====================================
 Clock         Frequency   Period       Use
@@ -95,31 +114,65 @@ Clock         Frequency   Period       Use
 ``apb_pclk``  100 MHz     10 ns        APB slave and configuration registers
 ============  ==========  ===========  =====================================
 
-In scan shift both clocks are driven at 100 MHz from the tester, in phase.
-The clock tree of each clock starts at its pin on the bottom edge. The
-macros' clock pins are balanced with the register tree. The APB tree is
-delayed at its root to arrive with the core tree, because in shift mode the
-two are timed together. The timing model gives the insertion delay of each
-clock.
+Each clock has one tree from its pin on the bottom edge. The macros' clock
+pins are balanced with the register tree. In scan shift both clocks are
+driven at 100 MHz from the tester, in phase, and are timed together, so the
+APB tree is delayed at its root to arrive with the core tree. The project's
+own clock check holds the core clock's skew over every register and macro
+clock pin to 59 ps and its insertion delay to 294 ps at both corners, so that
+the cluster can plan its own tree around a known latency. The frozen design
+measured 48.6 ps of skew and at most 277.7 ps of insertion delay at SS (run
+007). The ECO locks the clock tree, and its clock figures were not measured
+by that check. The timing models give the insertion delay of each clock.
 
-The project's own clock check holds the core clock's skew over every register
-and macro clock pin to 59 ps (5% of the period) and its insertion delay to
-294 ps (a quarter of the period), so that the cluster can plan its own tree
-around a known latency.
+
+Every configuration word that crosses between the clocks is held while a
+request passes a two-flop synchronizer. Every path between the clocks is
+bounded by one ``core_clk`` period and has no hold check.
 
 
 4 Resets
 ========
 
-Each reset is asynchronous at its pin and active low. Inside the block each
-passes a two-flop synchronizer, and every flip-flop resets synchronously. A
-reset must therefore be held low for at least three edges of its own clock
-while that clock runs. The block's reset behaviour is specified in the
-Sueca-TSU Interface Specification, section Resets.
+4.1 Reset Pins
+--------------
 
-``core_rst_n`` discards every task in flight and restarts the credit counter
-at ``CREDIT_INIT``. The cluster must reset the cores' dispatch queues with the
-same reset, for the following reasons:
+Each reset is asynchronous at its pin, active low, and passes a two-flop
+synchronizer into its own domain. Every flip-flop resets synchronously, so a
+reset must be held low for at least three edges of its own clock while that
+clock runs. The reset behaviour at the ports is specified in the Sueca-TSU
+Interface Specification, section 8. The following table gives what each
+reset does when it is asserted alone.
+
+===============  ============================================  ================================
+Reset            Effect in the block                           Required of the cluster
+===============  ============================================  ================================
+``core_rst_n``   Discards every task in flight. Identifiers    Reset the cores' dispatch queues
+alone            restart at 0, the credit counter restarts at  with it (section 4.2). Keep
+                 ``CREDIT_INIT``, the reset epoch advances.    ``apb_pclk`` running and
+                 Ports go quiet three edges after the          ``apb_presetn`` high, or
+                 synchronizer samples the pin low.             initialization never ends.
+``apb_presetn``  Resets ``CTRL``, ``CREDIT_INIT`` and the      Reset the cores with the next
+alone            epoch counter to 0. The core domain keeps     core reset (section 4.3).
+                 running on the configuration and epoch it
+                 holds.
+Both             Restarts everything, the epoch at 0.          Reset the cores with the block
+                                                               (section 4.3).
+===============  ============================================  ================================
+
+After a core reset, the core domain clears the 128 home entries of every
+bank and loads the configuration from the APB domain. ``desc_ready`` is
+first sampled high 132 edges after the synchronizer samples the pin high,
+when the APB domain is running and ``INTAKE_EN`` is 1. The block dispatches
+nothing and ignores ``disp_credit`` until then.
+
+4.2 Dispatch Queues
+-------------------
+
+The cluster must reset the cores' dispatch queues with ``core_rst_n``. The
+reset must be asserted no later than ``core_rst_n`` and released no later
+than the end of the block's initialization. This is needed for the
+following reasons:
 
 * A dispatch word still queued at a core after the reset would run a task
   that the block has discarded.
@@ -127,84 +180,219 @@ same reset, for the following reasons:
   counted on top of the restarted credits, so the cores' queues could
   overflow.
 
-A core that finishes a discarded task after the reset can still return its
-completion. The block drops it, because it carries the reset epoch of the
-dispatch before the reset. The epoch is kept in the APB domain, so a reset of
-both domains restarts it at 0, and the cores must then be reset as well.
+4.3 Reset Epoch
+---------------
 
-The cores' queue reset must be asserted no later than ``core_rst_n`` and
-released no later than the end of the block's initialization, which follows
-the release of ``core_rst_n`` by more than 128 ``core_clk`` cycles. The
-block dispatches nothing and ignores ``disp_credit`` until then.
+A core can still be running a discarded task when a core reset ends, and it
+can return that task's completion when a new task holds the same
+identifier. Every dispatch word therefore carries a 7-bit reset epoch in
+``disp_data[89:83]``. The core must return it unchanged in
+``cmpl_data[15:9]`` of the task's completion, and the block drops a
+completion whose epoch is not the current one.
 
-``apb_presetn`` resets the configuration registers only. The core domain
-keeps running on the configuration it holds. The core domain's
-initialization loads the configuration from the APB domain, so it ends only
-while ``apb_pclk`` runs and ``apb_presetn`` is high.
+The epoch counter is kept in the APB domain, which a core reset does not
+clear, and it advances once for each core initialization. Two limits follow:
+
+* A completion delayed across a multiple of 128 core resets carries the
+  current epoch again and is not told apart from a new one.
+* An APB reset restarts the counter at 0, while the core domain keeps the
+  epoch it holds. The next core initialization therefore loads 0 again. If
+  the core domain held 0 already, as it does after a reset of both domains
+  and one core initialization, the completions of the tasks that this core
+  reset discards carry the current epoch. The cluster must therefore reset
+  its cores with the block whenever it resets both domains, and with the
+  first core reset after an APB reset.
 
 
-5 Power
-=======
+5 Timing Model
+==============
+
+The timing model is written from the routed database with its extracted
+parasitics, one Liberty file for each corner, in the functional mode. The
+following table gives the corners.
+
+======  ========  =====  ===========  =============================================
+Corner  Voltage   Temp.  File         Use in sign-off
+======  ========  =====  ===========  =============================================
+SS      0.63 V    100 C  slow model   Setup at 850 MHz, 35 ps uncertainty, 5% OCV
+FF      0.77 V    0 C    fast model   Hold, 8 ps uncertainty, 5% OCV
+TT      0.70 V    25 C   none         Power and static IR drop only
+======  ========  =====  ===========  =============================================
+
+The model leaves the following out:
+
+* The scan shift mode. The model holds ``scan_en`` low.
+* The driving cells of the block's constraints, which would otherwise be
+  counted into every arc. The cluster's own drivers and loads apply.
+* The paths between the two clocks, which stay inside the block.
+* Any difference of parasitics between the corners. The kit has one set of
+  extraction rules, so both SPEF files hold the same parasitics.
+* Crosstalk and noise.
+
+The SRAM macros have typical views only and take a 10% derate on each side.
+Because every port is registered, no arc of the model passes through a
+macro, but the block's internal slack through the macros rests on those
+views and is an estimate. The hold margin at FF is +8.0 ps in both modes
+(run 007), so a top that is timed flat and sees more fast-corner wire at the
+ports may need its own hold repair there.
+
+
+
+6 Power Grid and Bumps
+======================
 
 The block has one supply pair, VDD and VSS. The grid has M1 and M2 rails, an
 M5 and M6 mesh that also crosses the macros' M4 supply pins, M7 straps, and
-an M8 and M9 mesh of 1.8 um straps on a 6 um pitch. The chip's grid connects
-on M9 over the block, at the bump sites. The drop figures assume a flip-chip
-bump for each rail every 42 um in x and y over the whole L, the two rails
-offset by half a pitch, with the VDD bumps centred at (9 + 42i, 9 + 42j) um.
-Nothing of the grid enters the notch.
+an M8 and M9 mesh of 1.8 um straps on a 6 um pitch. The M9 straps are the
+block's supply pins, and the chip's grid connects on M9 at the bump sites.
+Nothing of the grid enters the notch. Signals route on M1 to M7 only.
 
-The static IR drop limit of 3% per rail belongs to this level, where the
-whole limit has been spent. The chip's own grid down to the block's M9 mesh
-needs its own share of the drop, which adds to the block's. Each macro is
-budgeted as active, as the following table gives.
+The drop figures assume a flip-chip bump array over the whole chip with
+16 um pads, as the following table gives in block coordinates.
 
-===================  =====  ================  ========
-Macro                Count  Power each        Total
-===================  =====  ================  ========
-fakeram_256x64       10     3 mW              30 mW
-fakeregfile_128x64   4      2 mW              8 mW
-fakeram7_256x32      4      1.5 mW            6 mW
-===================  =====  ================  ========
+=====  ================================  ===================  =====
+Rail   Bump centres (um)                 M9 straps (um)       Bumps
+=====  ================================  ===================  =====
+VDD    (9 + 42i, 9 + 42j)                x = 3 + 6k           26
+VSS    (30 + 42i, 30 + 42j)              x = 6 + 6k           22
+=====  ================================  ===================  =====
 
-The macros draw 44 mW in total. The cells' share is taken from the sustained
-workload's activity. Signals route on M1 to M7 only, and M8 and M9 carry
-power.
+Bumps over the notch belong to the router and are left out. Every bump
+centre lies on a strap of its own rail, so each pad spans three straps of
+that rail.
 
+The specification allows a static drop of 3% per rail (21 mV at 0.7 V). The
+block's drop is measured from the bump sites, at the workload's power, and
+the chip's own drop from its supply to the bumps adds to it. The following
+table gives the drop of both designs.
 
-6 Scan
-======
-
-The design uses full scan in 8 chains, balanced within 10%, with
-``scan_in[i]`` and ``scan_out[i]`` at the ends of chain i. ``scan_en`` selects
-shift and also enables every clock gate. The chains are stitched during
-layout, so the RTL leaves ``scan_out`` tied low. A chain that passes from one
-clock domain to the other does so through a lockup latch. In functional mode
-``scan_en`` must be held low.
+=====  ===================  ===================
+Rail   Frozen (run 007)     ECO (run 008)
+=====  ===================  ===================
+VDD    1.30%                1.30%
+VSS    1.42%                1.43%
+=====  ===================  ===================
 
 
-7 Hand-Off Views
+In run 005 the worst point of both rails lay on the task table row, whose
+macros draw the most current per um of width.
+
+
+7 Power
+=======
+
+The sign-off command takes power from the final netlist and its extracted
+parasitics, at the TT corner, with the activity of the testbench's
+sustained workload run at the signed-off period. Each macro is counted as
+active, with the specification's figure added to its own Liberty power, as
+the following table gives.
+
+===================  =====  ==========  ========
+Macro                Count  Added each  Total
+===================  =====  ==========  ========
+fakeram_256x64       10     3 mW        30 mW
+fakeregfile_128x64   4      2 mW        8 mW
+fakeram7_256x32      4      1.5 mW      6 mW
+===================  =====  ==========  ========
+
+The block draws 111.5 mW in the frozen design (run 007) and 112.3 mW after
+the ECO (run 008). The two runs used different benches. Run 007's workload
+was the earlier stream alone, at 2.529 cycles per descriptor, and run 008's
+was the linked stream followed by the earlier one. The recorded figures give
+the total only, with no split between macros, clock and logic. The power is
+taken over the whole workload run, reset and warm-up included. Both
+workloads ran below the specification's rate of one descriptor every 2
+cycles, so the cells switch less than they will at that rate.
+
+
+
+8 Scan and Test Modes
+=====================
+
+The design uses full scan in 8 chains, with ``scan_in[i]`` and
+``scan_out[i]`` at the ends of chain i. The chains hold 1,633 to 1,634
+flip-flops each, in both designs. A chain that passes from one clock domain
+to the other goes through a lockup latch, and the frozen design has one.
+
+
+Two modes are timed, as the following table gives.
+
+=========  ===============  ===========================================
+Mode       ``scan_en``      Clocks
+=========  ===============  ===========================================
+``func``   held low         ``core_clk`` 850 MHz, ``apb_pclk`` 100 MHz,
+                            asynchronous
+``shift``  high             both at 100 MHz from the tester, in phase,
+                            timed together
+=========  ===============  ===========================================
+
+``scan_en`` also enables every clock gate. In the RTL ``scan_in`` is unread
+and ``scan_out`` is tied low, because the chains are stitched during layout.
+Equivalence of the netlist with the RTL is proved with ``scan_en`` held low,
+so scan mode is covered only by a simulation that shifts through every chain
+of the final netlist. No capture mode is timed, and no test patterns are
+delivered.
+
+
+9 Hand-Off Views
 ================
 
-The block is handed over twice, once as frozen at sign-off and once after
-the late kit ECO. Both sets contain the views in the following table. The ECO
-keeps the macro placement, the pins and the power grid of the frozen design
-exactly, so the LEF abstracts of the two sets are the same in outline, pins
-and obstructions.
+``make views`` builds the frozen design's views in ``build/sueca_tsu/views``,
+and ``make eco`` writes the ECO's layout, netlist and constraints in
+``build/eco/orfs/results/asap7/sueca_tsu/eco``. The following table gives
+the views of both.
 
-==============  ======================================================
-View            Contents
-==============  ======================================================
-GDS             Full layout, macros merged
-LEF             Abstract with outline, pins and obstructions
-Liberty         Timing model at the slow and fast corners
-Netlist         Verilog netlist with scan chains
-SPEF            Extracted parasitics of the routed block
-SDC             Constraints of the modes ``func`` and ``shift``
-==============  ======================================================
+=========  ===========================  ==================  =========================================
+View       Frozen design                ECO                 Contents
+=========  ===========================  ==================  =========================================
+GDS        ``sueca_tsu.gds``            ``6_final.gds``     Full layout. The macros have no layout
+                                                            in the kit and are merged empty.
+LEF        ``sueca_tsu.lef``            the frozen LEF      Abstract with outline, pins and
+                                                            obstructions in the L
+Liberty    ``sueca_tsu_slow.lib``,      not built           Timing model at SS and FF
+           ``sueca_tsu_fast.lib``
+Netlist    ``sueca_tsu.v``              ``6_final.v``       Routed netlist with scan chains
+SPEF       ``sueca_tsu_slow.spef``,     not built           Extracted parasitics
+           ``sueca_tsu_fast.spef``
+SDC        ``sueca_tsu.sdc``            ``6_final.sdc``     Functional constraints
+=========  ===========================  ==================  =========================================
 
-The hand-off views are built by ``make views``. The ECO set is built with
-the constrained kit. It uses no full-adder or
-majority cell, no AOI or OAI cell with a three-input group, and neither the
-smallest SLVT inverter nor the smallest SLVT buffer, and its parasitics are
-extracted with the raised capacitance of M1 to M7.
+The ECO keeps the outline, the pins, the macro placement and the upper grid
+of the frozen design, and the abstract's obstructions cover each used layer
+over the whole L. The frozen LEF therefore also describes the ECO, although
+no abstract is written from the ECO's database. No make target builds the
+ECO's timing model and parasitics in this release.
+
+
+10 Frozen and ECO Designs
+=========================
+
+The ECO applies a late kit update to the frozen routed database. It bans the
+full-adder and majority cells, every AOI and OAI cell with a three-input
+group, and the smallest SLVT inverter and buffer, and raises the unit
+capacitance of M1 to M7 by 10% in the layer RC values and the extraction
+rules. The following table compares the two designs.
+
+=================================  ==============  ==============
+Figure                             Frozen          ECO
+                                   (run 007)       (run 008)
+=================================  ==============  ==============
+Synthesized or reference cells     68,041          68,999
+Banned instances                   327             0
+Cell area                          11,385.6 um2    11,620.1 um2
+Signal wire length                 553,926 um      558,967 um
+Unit capacitance, M1 to M7         as installed    +10%
+Setup slack, SS, functional        +67.5 ps        +87.3 ps
+Hold slack, FF, both modes         +8.0 ps         +8.8 ps
+SLVT share of cells                0.49%           0.61%
+=================================  ==============  ==============
+
+
+The ECO's reference for equivalence is the frozen synthesized netlist with
+the same replacements, hence its larger count. The replacements added 1,284
+cells and repair 1,801 more. Registers, taps and the clock tree are locked,
+so the ECO changes only logic, repair buffers and hold cells, and every
+timing arc at the ports keeps its register. The ECO's parasitics carry the
+raised capacitance, so its slack is not comparable path by path with the
+frozen design's, although both meet every timing target.
+

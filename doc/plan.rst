@@ -755,6 +755,62 @@ nearest the L's centre of mass (x = 136.85 um) that is clear of the macros,
 in the gap between the first and second bank pairs.
 
 
+8.5 Size as Built
+-----------------
+
+The requirements estimate the block at about 50,000 placed cells. The built
+block has 83,641, not counting the macros or the fill, tap and decap cells.
+The counts come from the synthesized netlist (``synth.v``) and the final DEF
+(``6_final.def``) that the flow of commit ``d90679d`` builds from the RTL of
+commit ``d22a0ac``, the build of run 007. Both totals match that run's
+sign-off figures for synthesized cells and cell area. A cell is counted as a
+QN inverter if it is an inverter whose input is driven by a flip-flop's QN
+pin, and as part of the clock tree or scan-enable tree if it is a buffer,
+inverter or delay cell reached from ``core_clk``, ``apb_pclk`` or
+``scan_en`` only through such cells and clock gates. The following table
+gives the counts by kind.
+
+==================================  ===========  ========  ===========
+Kind                                Synthesized  Final     Final area
+                                                 DEF       (um2)
+==================================  ===========  ========  ===========
+Flip-flops (scan flip-flops in      13,065       13,065    4,762.4
+the DEF)
+Inverters on flip-flop QN outputs   6,584        6,223     273.6
+Clock gates                         165          165       43.3
+Other synthesized logic             48,225       47,270    5,003.2
+Tie cells                           2            311       13.6
+Setup and slew repair               0            4,304     321.4
+Hold buffers and delay cells        0            10,317    686.4
+Clock tree buffers and delay cells  0            916       213.4
+Scan-enable tree                    0            895       55.3
+Port buffers                        0            174       12.7
+Scan lockup latch                   0            1         0.2
+Total                               68,041       83,641    11,385.6
+Tap cells, not counted              0            6,006     175.1
+==================================  ===========  ========  ===========
+
+
+The estimate falls short for three reasons. The function needs more cells
+than it allowed, since synthesis gives 61,455 registers, clock gates and
+logic cells before any QN inverter. The banks hold 5,624 of the 13,065
+registers, the crossbar queues 1,784 and intake 1,714. Every flip-flop in
+the netlist has only a QN output, since the one rising-edge flip-flop with a
+Q output in the kit (DFFHQx4) has no scan twin and is barred. Synthesis
+keeps each register at its RTL polarity, so that equivalence can pair it
+with the RTL, and a register whose fan-out cannot absorb the inversion
+drives it through an inverter. That adds 6,584 cells. Layout adds 16,916
+cells and takes out 1,316 of those from synthesis. Hold repair adds the
+most, and 5,273 of its cells lie on paths that end only at scan inputs,
+which the shift mode times for hold at the fast corner. The scan flip-flops
+carry their own multiplexer, so scan adds no muxing cells, but the swap
+raises the flip-flop area from 3,810.0 um2 in synthesis to 4,762.4 um2.
+
+The corrected estimate for this design in ASAP7 is therefore about 84,000
+placed cells, 6.4 per register, with 11,386 um2 of cell area. It is the
+count as built, within the ceiling of 100,000 cells in the sign-off limits.
+
+
 9 Clock Tree, Scan and Power
 ============================
 
