@@ -34,6 +34,13 @@ clock-check: views
 	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
 	  slow=$(VIEW_DIR)/clock_arrivals_slow.tsv fast=$(VIEW_DIR)/clock_arrivals_fast.tsv
 
+# Cells by kind, the source of the specification's size table. It is a
+# report and holds no limit, but fails on a file that it cannot read.
+size-report: final
+	@mkdir -p $(SIGNOFF_CHECKS)
+	@set -o pipefail; $(PYTHON) scripts/count_cells.py --netlist $(FLOW_NETLIST) --def $(FLOW_FINAL_DEF) \
+	  --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) | tee $(SIGNOFF_CHECKS)/size_report.rst
+
 final-scan-check: final
 	$(MAKE) --no-print-directory scan-check scan-shift SCAN_DEF=$(FLOW_FINAL_DEF) \
 	  SCAN_NETLIST=$(FLOW_FINAL_NETLIST) SCAN_BUILD=$(SIGNOFF_CHECKS)/scan
@@ -49,6 +56,16 @@ clock-check-bad:
 	  status=$$?; if [ $$status -ne 1 ]; then echo "clock-check-bad: exit $$status, expected 1"; exit 1; fi; \
 	  echo "clock-check-bad: the bad case failed"
 
+# The bad case places a cell of a library that the flow does not read. The
+# message is checked as well, since a crash also exits with 1.
+size-report-bad:
+	@output=$$($(PYTHON) scripts/count_cells.py --netlist tests/cases/size_bad/synth.v \
+	  --def tests/cases/size_bad/final.def --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) 2>&1); \
+	  status=$$?; echo "$$output"; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL masters missing from the LEF files: HB1xp67_ASAP7_75t_SRAM" <<< "$$output"; then \
+	    echo "size-report-bad: exit $$status without the expected failure"; exit 1; fi; \
+	  echo "size-report-bad: the bad case failed"
+
 # ============================================================================
 # Sign-off
 # ============================================================================
@@ -57,8 +74,8 @@ clock-check-bad:
 # Only one whole sign-off run may go at a time on the machine.
 # The floorplan check reads the placed DEF, since the final DEF carries no
 # routing blockages in the notch.
-SIGNOFF_STEPS = gds views signoff-run final-scan-check floorplan-check vt-check clock-check \
-    vt-check-bad clock-check-bad reset-sim reset-sim-bad reset-sim-netlist eco eco-signoff
+SIGNOFF_STEPS = gds views signoff-run final-scan-check floorplan-check vt-check clock-check size-report \
+    vt-check-bad clock-check-bad size-report-bad reset-sim reset-sim-bad reset-sim-netlist eco eco-signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
@@ -80,5 +97,5 @@ signoff:
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-.PHONY: vt-check clock-check final-scan-check vt-check-bad clock-check-bad \
-    signoff signoff-run
+.PHONY: vt-check clock-check size-report final-scan-check vt-check-bad clock-check-bad size-report-bad \
+    size-report-bad signoff signoff-run
