@@ -115,9 +115,11 @@ is a task without dependences.
 2.4 Back-Pressure
 -----------------
 
-Intake holds up to two accepted descriptors before it assigns them an
-identifier. ``desc_ready`` falls when that buffer cannot take another
-descriptor, and it is low at every edge in the following cases:
+Intake holds up to three accepted descriptors before it assigns them an
+identifier. While that buffer has room, ``desc_ready`` stays high and a
+descriptor can be accepted at every edge. ``desc_ready`` falls when the
+buffer cannot take another descriptor, and it is low at every edge in the
+following cases:
 
 * the core domain is in reset or initializing (section 8.1)
 * ``CTRL.INTAKE_EN`` is 0 and the core domain has taken the value (section
@@ -127,7 +129,7 @@ Intake stops assigning identifiers, and the buffer then fills, in the
 following cases:
 
 * the next identifier in order is still in use (section 3)
-* the task 16 places earlier in order is still in its lookup phase
+* the task 64 places earlier in order is still in its lookup phase
 * a bank queue, the payload buffer or the link engine cannot take the task
 
 The last two cases depend on the state inside the block, and a testbench
@@ -161,7 +163,7 @@ until the block has walked the task's successor list after its valid
 completion. Intake never skips an identifier. While the next identifier in
 order is in use, no descriptor receives an identifier, even if other
 identifiers are free. A descriptor can still be accepted then, because
-intake buffers up to two accepted descriptors (section 2.4). It waits in the
+intake buffers up to three accepted descriptors (section 2.4). It waits in the
 buffer, and receives its identifier and generation when the identifier is
 free. A testbench must therefore not treat the acceptance of task n + 512
 before the completion of task n as an error.

@@ -35,7 +35,7 @@ Unit               Instance                     Function
 =================  ===========================  ===========================================
 Intake             ``u_intake``                 Registers the descriptor, merges equal
                                                 addresses, hashes operands, gives out
-                                                identifiers, holds two descriptors
+                                                identifiers, holds three descriptors
 Crossbar           ``u_crossbar``               Four lanes into one 8-entry queue per
                                                 bank, in descriptor order
 Address bank       ``gen_bank[i].u_bank``       One 256x64 single-port macro, one lookup
@@ -203,8 +203,9 @@ Token       Link engine     count + links - 1. READY if the result is 0, else
                             WAITING.
 Append      Link engine     On the predecessor. Rejected if the generation
                             differs or the state is WALKING or FREE. Otherwise
-                            takes a free pool node, which becomes the new tail,
-                            and returns the old tail.
+                            takes the pool node that the link engine reserved,
+                            which becomes the new tail, and returns the old
+                            tail.
 Init        Link engine     Writes the new task's word: LINKING, count 1,
                             empty list, its generation.
 ==========  ==============  ====================================================
@@ -214,6 +215,15 @@ tasks wait to be linked, and the link engine holds its token operations
 meanwhile, so the ready queue's holding buffer never overflows. The link
 engine holds any operation on a task whose init is still queued, because the
 init has the lowest priority.
+
+The link engine has two append lanes. Lane 0 sends the appends to
+predecessors in macros 0 and 1 (identifier bit [1] clear), and lane 1 those
+in macros 2 and 3, so each macro sees the appends of one lane only and its
+stage still takes one operation per cycle. Two appends can therefore start
+in one cycle, in different macros. Inits wait in one 2-entry queue per
+macro, so an init held back by a busy macro does not hold back the inits of
+the other three, and intake waits for allocation only while the queue of the
+next identifier's macro is full.
 
 2.4 Successor Pool
 ------------------
@@ -233,19 +243,62 @@ Bits     Field
 
 The node needs no generation, because a successor cannot complete, and its
 identifier cannot be reused, while it still has a predecessor. A 1,024-flop
-free map offers one free node per macro from a register, preferring a macro
-other than the old tail's. An append writes the new node and rewrites the old
-tail node with its cached successor and the new next pointer, so it costs two
-pool writes and no read. The walker's read always wins its macro, and a link
-write waits.
+free map offers one free node per macro from a register. An offer stays until
+it is taken, and a taken offer is withdrawn for one cycle while the map row
+settles. The link engine reserves a macro's offer for each append when it
+sends it: lane 0 takes the lowest offered macro and lane 1 the highest,
+leaving out the macros that appends in the stage are taking in that cycle.
+A single offer goes to a lane with a record, in turn when both have one. The
+two appends of one cycle therefore never take the same node, and the stage
+takes the reserved macro's offer without choosing.
+
+An append writes the new node and rewrites the old tail node with its cached
+successor and the new next pointer, so it costs two pool writes and no read.
+The walker's read always wins its macro, and a link write waits. The writes
+wait in an 8-entry write queue, which takes both lanes' results in one cycle.
+An entry leaves from the front at the edge after both its writes are done.
+The link engine sends an append only while the queue has room for the
+results of every append in flight and two more.
+
+Each pool macro takes the oldest queued write for it in every cycle that the
+walker does not read it, the new node of an entry ahead of its old tail.
+Writes to one node therefore stay in order, and a queued write waits only for
+the walker and for the writes queued ahead of it for its macro. With 8
+entries of two writes, a write leaves the queue within 16 cycles in which the
+walker does not read its macro. An assertion in the link engine checks at
+every edge that a macro with a queued write and no walker read takes exactly
+its oldest write.
 
 2.5 Lookup Tracker, Token and Count
 -----------------------------------
 
-The link engine keeps a 16-entry lookup tracker indexed by identifier bits
-[3:0]. Each entry holds the task's pending lookups (0 to 4) and its count of
-links made. Intake gives out an identifier only when its tracker entry is
-free. The rules for the count are these:
+The link engine keeps a 64-entry lookup tracker indexed by identifier bits
+[5:0]. Each entry holds the task's open count, its count of links made, and
+a due and an init flag. Intake gives out an identifier only when its tracker
+entry is free.
+
+The open count is the number of the task's lookups still in progress plus
+the records without ``last`` that a lane has taken and not yet resolved. It
+starts at the number of lookups. A lane that takes a record without ``last``
+adds one, every resolved record subtracts one, and so does a record without
+a predecessor, which is always the last of its lookup. The records of one
+lookup can go to different lanes and resolve out of order, and the count
+stays above zero until all of them have resolved. When it reaches zero the
+entry is due. The init flag is set when the task's init is granted. At every
+edge the link engine registers the lowest entry that is due and initialized
+after that edge, so the token request leaves from flip-flops and the pick
+over 64 entries runs in the cycle that resolves the last record.
+
+The tracker size follows from the lookup phase, from allocation to the
+token. A task's lookups wait in bank queues of 8 entries of 2 to 5 bank
+cycles each, and its records then wait for a lane. With 16 entries, intake
+waited for the tracker in 24% of cycles (run 009). With 64 entries and
+both append lanes the phase measured on the linked stream was at most 72
+cycles (99% within 51), and no more than 22 entries were busy (run 011). At
+one descriptor every 2 cycles a 72-cycle phase needs 36 entries, and 64
+entries cover 128 cycles.
+
+The rules for the count are these:
 
 * The count starts at 1, a token that stands for the task's pending lookups.
 * Each successful append adds a link to the tracker entry, not to the word.
@@ -306,6 +359,16 @@ Completion from before a core      Dropped by its reset epoch (section 7),
 reset, for a reused identifier     counted and flagged.
 Walk of a list with pool writes    The walk waits until the writes are done.
 pending
+Two appends to one predecessor     Both go to the predecessor's lane, in the
+                                   order the lane took their records.
+Last record of a lookup resolved   The open count holds the token until the
+ahead of an earlier one in the     earlier record has resolved (section 2.5).
+other lane
+Two appends of one cycle taking    The link engine reserves different macros
+the same pool node                 for them (section 2.4).
+Init of a task behind the inits    Token and appends wait for the task's own
+of other macros                    init, by its macro's queue and the tracker's
+                                   init flag.
 =================================  ============================================
 
 2.8 Sweeper
@@ -360,7 +423,8 @@ a + 1   Operands merged and hashed, descriptor in the intake
 a + 2   Identifier given, lookup in the bank queue, init queued
 a + 3   Bank reads the home word
 a + 4   Tag compared, entry written back, record queued
-a + 5   Record taken by the link engine, tracker entry due
+a + 5   Record taken by the link engine, tracker entry due and
+        registered as the token's pick
 a + 6   Token granted, task word read
 a + 7   Count 0 written, task READY and in the ready queue (r)
 a + 8   Ready queue presents the task, dispatch pops it
@@ -372,6 +436,16 @@ The figure ``desc_to_ready_cycles`` is therefore 10 - 3 = 7 against the
 bound of 9. The link engine takes the records that carry no predecessor from
 every bank in the same cycle, so a task with up to four operands in
 different banks reaches the ready queue at the same edge.
+
+Intake accepts a descriptor at every edge while its buffer has room. Because
+``desc_ready`` comes from a flip-flop, it is set one edge ahead of the
+transfer that it allows, and the descriptor enters the buffer one edge after
+that transfer. Ready is therefore raised only if the buffer has room for the
+descriptor in the port register, for the one that the present ``desc_ready``
+can admit and for one more, less the identifier given out in the present
+cycle. Later identifiers are not yet known. A buffer of three descriptors
+keeps ``desc_ready`` high while one identifier is given out per cycle. With
+two, intake accepts at most two descriptors in three cycles.
 
 3.2 Completion Path
 -------------------
@@ -403,7 +477,16 @@ it is empty. Dispatch pops it at edge r + 1 with a credit, reads the payload
 macro, and drives ``disp_valid`` from edge r + 2, so it is sampled high at
 edge r + 3. An assertion in the dispatch unit checks that a task presented
 with a credit available is on the link two edges later. The payload of a task
-that is still in the two-slot write buffer is forwarded from the buffer.
+that is still in the two-slot write buffer is forwarded from the buffer, the
+younger slot first.
+
+The payload of identifier id is kept in payload macro id[0], at word
+id[8:1], so consecutive tasks use alternate macros. A dispatch read always
+takes its macro. The oldest write in the buffer goes to its own macro in any
+cycle in which that macro is not read, and the next write waits behind it.
+The buffer's ready is a flip-flop that is high only in a cycle that starts
+with a free slot, so a write never lands in an occupied slot, which a second
+assertion checks.
 
 
 4 Throughput Budget
@@ -431,10 +514,12 @@ cycles at 6 banks. The counts are derived from the cycle counts of section 2.
 Resource            Use per descriptor               Used      8 banks,   6 banks,
                                                                2 cycles   3 cycles
 ==================  ===============================  ========  =========  =========
+Intake              1 acceptance                     1         2          3
+(descriptors)
 Address banks       2 readers at 3, 2 writers at 2,  10 + s    16         18
 (bank cycles)       sweeper work s
-Link engine         2 records with a predecessor,    2         2          3
-(appends)           one append per cycle
+Link engine         2 records with a predecessor,    2         4          6
+(appends)           two lanes of one per cycle
 Task table          init, 2 appends, token, walk     7 + q     8          12
 (operations)        start, 2 decrements, ready
                     queue q (0 to 2)
@@ -444,9 +529,18 @@ Payload             1 write, 1 read                  2         4          6
 (accesses)
 ==================  ===============================  ========  =========  =========
 
+Intake and the payload macros keep a margin of two. A task's payload is
+written shortly after its acceptance and read at its dispatch, when tasks
+accepted after it are being written. With the macros interleaved by
+identifier bit 0, the two accesses fall on one macro in about half of the
+cycles in which both occur. A split by identifier bit 8 would put both on one
+macro almost always, so that one single-port macro would carry about two
+accesses per descriptor, all of its cycles at 2.0 cycles per descriptor.
+
 The link engine takes every record without a predecessor in the cycle it
-arrives, and starts one append per cycle for the records with one. The two
-appends per descriptor fill that path at 2.0 cycles per descriptor. The task
+arrives, and starts up to two appends per cycle for the records with one,
+one per lane. The two appends per descriptor use half of that at 2.0 cycles
+per descriptor. The task
 table runs at 7 of 8 operations (88%) while the ready queue stays within its
 four front registers, and above 100% once ready tasks are linked through the
 table. The banks carry 10 cycles of lookups (63%) plus the sweeper's removal
@@ -462,8 +556,32 @@ only 0.06 live links per task, because the tasks whose lines it reads have
 mostly completed before the lookup. On the linked stream (run 009) it counted
 1.98 appends and 6.68 task-table operations per descriptor, every task-table
 macro in use in about 60% of cycles and the pool in 58%, and intake waiting
-for the lookup tracker in 24% of cycles and for allocation in 18%. The rate is
+for the lookup tracker in 24% of cycles and for allocation in 18%. The rate was
 2.959 cycles per descriptor on the linked stream and 2.553 on the second.
+
+The following table gives the probe's figures on the linked stream after
+each change of the link engine (run 011), with the rate of the second stream
+from the testbench's workload run of the same RTL.
+
+=================================  =======  ========  ==========  =========
+Figure                             Run 009  64-entry  Two append  Init
+                                            tracker   lanes       queue per
+                                                                  macro
+=================================  =======  ========  ==========  =========
+Cycles per descriptor, linked      2.959    2.969     2.780       2.481
+Cycles per descriptor, second      2.553    2.568     2.551       2.536
+Appends per descriptor             1.98     1.99      1.97        1.99
+Task-table operations per desc.    6.68     6.73      6.87        6.91
+Intake waiting for the tracker     24%      0%        0%          0%
+Intake waiting for allocation      18%      20%       38%         2%
+Intake waiting for a bank queue    9%       32%       9%          33%
+=================================  =======  ========  ==========  =========
+
+Without the tracker's limit the bank queues filled, because records waited
+for the single append path. The two lanes drained them, and intake then
+waited for the init queue, whose operation has the lowest priority in the
+task table. With a queue per macro intake waits mostly for the bank queues,
+and in 11% of cycles for the payload buffer.
 
 The reference model's rate estimate (``rate_estimate.py`` with its default
 settings) counts lookups, reader pushes and chain reads but not the
@@ -474,9 +592,9 @@ descriptor at 8 banks, and with ``--banks 6`` it gives 2.14 chain reads and
 its workload run (``+test=workload``).
 
 A bank queue that stays full also holds tasks in their lookup phase, and
-intake gives out no identifier while the task 16 places earlier is still in
-that phase. The bank load therefore also bounds intake through the lookup
-tracker.
+intake gives out no identifier while the task 64 places earlier is still in
+that phase. The 64 entries leave a margin over the phases measured under
+load (section 2.5).
 
 
 5 Sweeper Visiting Interval

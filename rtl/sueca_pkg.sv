@@ -26,8 +26,8 @@ package sueca_pkg;
   localparam int NUM_NODES    = 1024;
 
   // lookup tracker
-  localparam int TRACK_W      = 4;
-  localparam int NUM_TRACK    = 16;
+  localparam int TRACK_W      = 6;
+  localparam int NUM_TRACK    = 64;
 
   // operand modes
   localparam logic [1:0] MODE_NONE  = 2'b00;

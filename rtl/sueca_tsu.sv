@@ -121,32 +121,33 @@ module sueca_tsu
   logic [NUM_BANKS-1:0]              bank_init_done;
 
   // link engine to task table
-  logic                              init_valid;
-  logic [TASK_W-1:0]                 init_id;
-  logic [GEN_W-1:0]                  init_gen;
-  logic                              init_grant;
+  logic [3:0]                        init_valid;
+  logic [3:0][TASK_W-1:0]            init_id;
+  logic [3:0][GEN_W-1:0]             init_gen;
+  logic [3:0]                        init_grant;
   logic                              token_valid;
   logic [TASK_W-1:0]                 token_id;
   logic [LINKS_W-1:0]                token_links;
   logic                              token_grant;
-  logic                              append_valid;
-  logic [TASK_W-1:0]                 append_pred_id;
-  logic [GEN_W-1:0]                  append_pred_gen;
-  logic [TASK_W-1:0]                 append_succ_id;
-  logic                              append_grant;
-  logic                              append_result_valid;
-  logic                              append_result_ok;
-  logic                              append_result_retry;
-  logic [NODE_W-1:0]                 append_result_node;
-  logic                              append_result_list;
-  logic [NODE_W-1:0]                 append_result_tail;
-  logic [TASK_W-1:0]                 append_result_tail_succ;
+  logic [1:0]                        append_valid;
+  logic [1:0][TASK_W-1:0]            append_pred_id;
+  logic [1:0][GEN_W-1:0]             append_pred_gen;
+  logic [1:0][TASK_W-1:0]            append_succ_id;
+  logic [1:0]                        append_node_valid;
+  logic [1:0][1:0]                   append_node_macro;
+  logic [1:0]                        append_grant;
+  logic [1:0]                        append_result_valid;
+  logic [1:0]                        append_result_ok;
+  logic [1:0]                        append_result_retry;
+  logic [1:0][NODE_W-1:0]            append_result_node;
+  logic [1:0]                        append_result_list;
+  logic [1:0][NODE_W-1:0]            append_result_tail;
+  logic [1:0][TASK_W-1:0]            append_result_tail_succ;
 
   // successor pool
   logic [3:0]                        node_free_valid;
   logic [3:0][NODE_W-3:0]            node_free_word;
-  logic                              node_take_valid;
-  logic [1:0]                        node_take_macro;
+  logic [3:0]                        node_take;
   logic [3:0]                        pool_write_valid;
   logic [3:0][NODE_W-3:0]            pool_write_word;
   logic [3:0][TASK_W-1:0]            pool_write_succ;
@@ -312,6 +313,8 @@ module sueca_tsu
     .append_pred_id          (append_pred_id),
     .append_pred_gen         (append_pred_gen),
     .append_succ_id          (append_succ_id),
+    .append_node_valid       (append_node_valid),
+    .append_node_macro       (append_node_macro),
     .append_grant            (append_grant),
     .append_result_valid     (append_result_valid),
     .append_result_ok        (append_result_ok),
@@ -369,6 +372,8 @@ module sueca_tsu
     .append_pred_id          (append_pred_id),
     .append_pred_gen         (append_pred_gen),
     .append_succ_id          (append_succ_id),
+    .append_node_valid       (append_node_valid),
+    .append_node_macro       (append_node_macro),
     .append_grant            (append_grant),
     .append_result_valid     (append_result_valid),
     .append_result_ok        (append_result_ok),
@@ -383,8 +388,7 @@ module sueca_tsu
     .init_grant              (init_grant),
     .node_free_valid         (node_free_valid),
     .node_free_word          (node_free_word),
-    .node_take_valid         (node_take_valid),
-    .node_take_macro         (node_take_macro),
+    .node_take               (node_take),
     .ready_valid             (ready_valid),
     .ready_id                (ready_id),
     .ready_gen               (ready_gen)
@@ -408,8 +412,7 @@ module sueca_tsu
     .write_grant      (pool_write_grant),
     .node_free_valid  (node_free_valid),
     .node_free_word   (node_free_word),
-    .node_take_valid  (node_take_valid),
-    .node_take_macro  (node_take_macro)
+    .node_take        (node_take)
   );
 
   // ==========================================================================

@@ -153,7 +153,8 @@ module tsu_dispatch
   // ==========================================================================
 
   // A dispatch read takes its macro, and the oldest buffered write goes to its
-  // own macro whenever that one is free.
+  // own macro whenever that one is free. Identifier bit 0 selects the macro,
+  // so consecutive tasks alternate and writes and reads spread over both.
   logic [1:0]  read_sel;
   logic [1:0]  write_sel;
   logic [63:0] macro_rdata [2];
@@ -165,11 +166,11 @@ module tsu_dispatch
     logic       macro_we;
     logic [7:0] macro_addr;
 
-    assign read_sel[j]  = rq_pop & (rq_id[8] == 1'(j));
-    assign write_sel[j] = slot_valid[drain_ptr] & (slot_id[drain_ptr][8] == 1'(j)) & ~read_sel[j];
+    assign read_sel[j]  = rq_pop & (rq_id[0] == 1'(j));
+    assign write_sel[j] = slot_valid[drain_ptr] & (slot_id[drain_ptr][0] == 1'(j)) & ~read_sel[j];
     assign macro_ce     = read_sel[j] | write_sel[j];
     assign macro_we     = ~read_sel[j];
-    assign macro_addr   = read_sel[j] ? rq_id[7:0] : slot_id[drain_ptr][7:0];
+    assign macro_addr   = read_sel[j] ? rq_id[8:1] : slot_id[drain_ptr][8:1];
 
     tsu_sram_256x64 u_sram (
       .clk   (clk),
@@ -252,7 +253,7 @@ module tsu_dispatch
   logic        out_clk;
 
   always_comb begin
-    payload = macro_rdata[read_id[8]];
+    payload = macro_rdata[read_id[0]];
     if (read_bypass) begin
       payload = read_bypass_data;
     end
@@ -303,5 +304,8 @@ module tsu_dispatch
 
   // one slot per identifier
   assert property (@(posedge clk) disable iff (rst !== 1'b0) !(slot_match[0] && slot_match[1]));
+
+  // no write into an occupied slot
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(push && slot_valid[push_ptr]));
 
 endmodule

@@ -48,7 +48,7 @@ module tsu_intake
   localparam int OPERAND_LO = 64;
   localparam int OPERAND_W  = 36;
   localparam int USED_W     = OPERAND_LO + NUM_OPERANDS * OPERAND_W;
-  localparam int HOLD_DEPTH = 2;
+  localparam int HOLD_DEPTH = 3;
   localparam int HOLD_PTR_W = $clog2(HOLD_DEPTH);
 
   typedef struct packed {
@@ -205,8 +205,10 @@ module tsu_intake
   assign head       = hold_q[hold_rd_q];
   assign head_valid = hold_count_q != 2'd0;
 
-  // Ready is a flop, so it must leave room for a transfer at the next edge
-  // and for the one that may already sit in the port register.
+  // Ready is a flop, so it must leave room for the descriptor in the port
+  // register, for a transfer at the next edge and for one at the edge after.
+  // Only this cycle's issue is known, so a third entry is needed to accept one
+  // descriptor per cycle.
   logic [2:0] hold_fill;
 
   assign hold_fill = 3'(hold_count_q) + 3'(accepted) + 3'(desc_ready) - 3'(issue);

@@ -30,8 +30,7 @@ module tsu_succ_pool
   // allocation, one free node offered per macro
   output logic [3:0]                    node_free_valid,
   output logic [3:0][NODE_W-3:0]        node_free_word,
-  input  logic                          node_take_valid,
-  input  logic [1:0]                    node_take_macro
+  input  logic [3:0]                    node_take
 );
 
   localparam int WORDS = 1 << (NODE_W - 2);
@@ -136,7 +135,7 @@ module tsu_succ_pool
     logic              offer_valid;
     logic [NODE_W-3:0] offer_word;
 
-    assign take         = node_take_valid && (node_take_macro == 2'(j));
+    assign take         = node_take[j];
     assign release_here = free_valid && (free_node[1:0] == 2'(j));
 
     always_ff @(posedge clk) begin

@@ -42,28 +42,29 @@ module tsu_task_table
   input  logic [TASK_W-1:0]             token_id,
   input  logic [LINKS_W-1:0]            token_links,
   output logic                          token_grant,
-  input  logic                          append_valid,
-  input  logic [TASK_W-1:0]             append_pred_id,
-  input  logic [GEN_W-1:0]              append_pred_gen,
-  input  logic [TASK_W-1:0]             append_succ_id,
-  output logic                          append_grant,
-  output logic                          append_result_valid,
-  output logic                          append_result_ok,
-  output logic                          append_result_retry,
-  output logic [NODE_W-1:0]             append_result_node,
-  output logic                          append_result_list,
-  output logic [NODE_W-1:0]             append_result_tail,
-  output logic [TASK_W-1:0]             append_result_tail_succ,
-  input  logic                          init_valid,
-  input  logic [TASK_W-1:0]             init_id,
-  input  logic [GEN_W-1:0]              init_gen,
-  output logic                          init_grant,
+  input  logic [1:0]                    append_valid,
+  input  logic [1:0][TASK_W-1:0]        append_pred_id,
+  input  logic [1:0][GEN_W-1:0]         append_pred_gen,
+  input  logic [1:0][TASK_W-1:0]        append_succ_id,
+  input  logic [1:0]                    append_node_valid,
+  input  logic [1:0][1:0]               append_node_macro,
+  output logic [1:0]                    append_grant,
+  output logic [1:0]                    append_result_valid,
+  output logic [1:0]                    append_result_ok,
+  output logic [1:0]                    append_result_retry,
+  output logic [1:0][NODE_W-1:0]        append_result_node,
+  output logic [1:0]                    append_result_list,
+  output logic [1:0][NODE_W-1:0]        append_result_tail,
+  output logic [1:0][TASK_W-1:0]        append_result_tail_succ,
+  input  logic [3:0]                    init_valid,
+  input  logic [3:0][TASK_W-1:0]        init_id,
+  input  logic [3:0][GEN_W-1:0]         init_gen,
+  output logic [3:0]                    init_grant,
 
   // free successor nodes, one per pool macro
   input  logic [3:0]                    node_free_valid,
   input  logic [3:0][NODE_W-3:0]        node_free_word,
-  output logic                          node_take_valid,
-  output logic [1:0]                    node_take_macro,
+  output logic [3:0]                    node_take,
 
   // tasks made ready, from a decrement and from a token
   output logic [1:0]                    ready_valid,
@@ -118,16 +119,16 @@ module tsu_task_table
   assign op_valid[OP_LINK_WRITE] = link_write_valid;
   assign op_valid[OP_LINK_READ]  = link_read_valid;
   assign op_valid[OP_TOKEN]      = token_valid;
-  assign op_valid[OP_APPEND]     = append_valid;
-  assign op_valid[OP_INIT]       = init_valid;
+  assign op_valid[OP_APPEND]     = append_valid != '0;
+  assign op_valid[OP_INIT]       = init_valid != '0;
 
   assign op_id[OP_DEC]        = dec_id;
   assign op_id[OP_WALK]       = walk_id;
   assign op_id[OP_LINK_WRITE] = link_write_id;
   assign op_id[OP_LINK_READ]  = link_read_id;
   assign op_id[OP_TOKEN]      = token_id;
-  assign op_id[OP_APPEND]     = append_pred_id;
-  assign op_id[OP_INIT]       = init_id;
+  assign op_id[OP_APPEND]     = '0;
+  assign op_id[OP_INIT]       = '0;
   assign op_id[7]             = '0;
 
   assign dec_grant        = op_grant[OP_DEC];
@@ -135,20 +136,6 @@ module tsu_task_table
   assign link_write_grant = op_grant[OP_LINK_WRITE];
   assign link_read_grant  = op_grant[OP_LINK_READ];
   assign token_grant      = op_grant[OP_TOKEN];
-  assign append_grant     = op_grant[OP_APPEND];
-  assign init_grant       = op_grant[OP_INIT];
-
-  // first free pool macro after the one to avoid, the avoided one last
-  function automatic logic [2:0] pick_macro(input logic [1:0] avoid, input logic [3:0] avail);
-    logic [1:0] macro;
-    pick_macro = 3'b000;
-    for (int k = 4; k >= 1; k--) begin
-      macro = avoid + 2'(k);
-      if (avail[macro]) begin
-        pick_macro = {1'b1, macro};
-      end
-    end
-  endfunction
 
   // --------------------------------------------------------------------------
   // Per-macro arbitration and update stage
@@ -164,9 +151,15 @@ module tsu_task_table
   logic [3:0]              append_ok;
   logic [3:0]              append_retry;
   logic [3:0][NODE_W-1:0]  append_node;
+  logic [3:0]              append_take;
 
+  // Each append lane owns one pair of macros (identifier bit 1), so a macro
+  // sees the appends of one lane only. Inits come in one queue per macro.
   for (genvar j = 0; j < 4; j++) begin : gen_macro
 
+    localparam int LANE = j / 2;
+
+    logic [7:0][TASK_W-1:0] macro_id;
     logic [NUM_OPS-1:0] request;
     logic [NUM_OPS-1:0] winner;
     logic [2:0]         granted_op;
@@ -185,7 +178,6 @@ module tsu_task_table
     task_word_t         updated;
     logic               write;
     logic               alive;
-    logic [2:0]         pick;
     logic [NODE_W-1:0]  node;
     logic [COUNT_W-1:0] count_sum;
     logic [COUNT_W-1:0] count_less;
@@ -193,14 +185,21 @@ module tsu_task_table
     logic               became_ready_token;
     logic               ok;
     logic               retry;
+    logic               stage_node_valid;
+    logic [1:0]         stage_node_macro;
     logic               stage_clk;
     logic               last_clk;
 
     // arbitration
     always_comb begin
+      macro_id            = op_id;
+      macro_id[OP_APPEND] = append_pred_id[LANE];
+      macro_id[OP_INIT]   = init_id[j];
       for (int o = 0; o < NUM_OPS; o++) begin
         request[o] = op_valid[o] && (op_id[o][1:0] == 2'(j));
       end
+      request[OP_APPEND] = append_valid[LANE] && (append_pred_id[LANE][1:0] == 2'(j));
+      request[OP_INIT]   = init_valid[j];
     end
 
     always_comb begin
@@ -222,7 +221,7 @@ module tsu_task_table
     end
 
     assign any_grant    = |winner;
-    assign granted_word = op_id[granted_op][TASK_W-1:2];
+    assign granted_word = macro_id[granted_op][TASK_W-1:2];
 
     // stage registers
     always_ff @(posedge clk) begin
@@ -245,9 +244,11 @@ module tsu_task_table
       stage_op      <= granted_op;
       stage_word    <= granted_word;
       stage_forward <= stage_valid && (stage_word == granted_word);
-      stage_gen     <= winner[OP_APPEND] ? append_pred_gen : init_gen;
-      stage_arg     <= winner[OP_APPEND] ? append_succ_id : link_write_next;
-      stage_links   <= token_links;
+      stage_gen        <= winner[OP_APPEND] ? append_pred_gen[LANE] : init_gen[j];
+      stage_arg        <= winner[OP_APPEND] ? append_succ_id[LANE] : link_write_next;
+      stage_links      <= token_links;
+      stage_node_valid <= append_node_valid[LANE];
+      stage_node_macro <= append_node_macro[LANE];
     end
 
     // macro
@@ -282,16 +283,17 @@ module tsu_task_table
     assign alive = (word.gen == stage_gen)
                 && (word.state != ST_WALKING)
                 && (word.state != ST_FREE);
-    assign pick  = pick_macro(word.tail[1:0], node_free_valid);
-    assign node  = {node_free_word[pick[1:0]], pick[1:0]};
+    // The link engine reserved the node's macro when it sent the append,
+    // and that macro's offer stays until it is taken.
+    assign node  = {node_free_word[stage_node_macro], stage_node_macro};
 
     assign count_sum  = word.count + COUNT_W'(stage_links) - COUNT_W'(1);
     assign count_less = word.count - COUNT_W'(1);
 
     assign became_ready_token = (count_sum == '0);
     assign became_ready_dec   = (count_less == '0) && (word.state == ST_WAITING);
-    assign ok                 = alive && pick[2];
-    assign retry              = alive && !pick[2];
+    assign ok                 = alive && stage_node_valid;
+    assign retry              = alive && !stage_node_valid;
 
     always_comb begin
       updated = word;
@@ -347,6 +349,7 @@ module tsu_task_table
     assign append_ok[j]    = ok;
     assign append_retry[j] = retry;
     assign append_node[j]  = node;
+    assign append_take[j]  = stage_valid && (stage_op == OP_APPEND) && ok;
 
     // checks
     token_on_linking : assert property (
@@ -364,6 +367,10 @@ module tsu_task_table
         || ((updated.count == '0) && ((stage_op == OP_TOKEN) || (word.state == ST_WAITING)))
     );
 
+    reserved_node_offered : assert property (
+      @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_APPEND) && stage_node_valid) || node_free_valid[stage_node_macro]
+    );
+
     walk_after_ready : assert property (
       @(posedge clk) (rst !== 1'b0) || !(stage_valid && (stage_op == OP_WALK)) || ((word.state == ST_READY))
     );
@@ -377,6 +384,15 @@ module tsu_task_table
     end
   end
 
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      init_grant[j] = grant[j][OP_INIT];
+    end
+  end
+
+  assign append_grant[0] = grant[0][OP_APPEND] || grant[1][OP_APPEND];
+  assign append_grant[1] = grant[2][OP_APPEND] || grant[3][OP_APPEND];
+
   // --------------------------------------------------------------------------
   // Results
   // --------------------------------------------------------------------------
@@ -389,15 +405,14 @@ module tsu_task_table
     link_read_result_valid  = 1'b0;
     link_read_result_next   = '0;
     link_read_result_gen    = '0;
-    append_result_valid     = 1'b0;
-    append_result_ok        = 1'b0;
-    append_result_retry     = 1'b0;
+    append_result_valid     = '0;
+    append_result_ok        = '0;
+    append_result_retry     = '0;
     append_result_node      = '0;
-    append_result_list      = 1'b0;
+    append_result_list      = '0;
     append_result_tail      = '0;
     append_result_tail_succ = '0;
-    node_take_valid         = 1'b0;
-    node_take_macro         = '0;
+    node_take               = '0;
     ready_valid             = '0;
     ready_id                = '0;
     ready_gen               = '0;
@@ -415,15 +430,16 @@ module tsu_task_table
         link_read_result_gen   = current[j].gen;
       end
       if (stage_active[j] && (stage_kind[j] == OP_APPEND)) begin
-        append_result_valid     = 1'b1;
-        append_result_ok        = append_ok[j];
-        append_result_retry     = append_retry[j];
-        append_result_node      = append_node[j];
-        append_result_list      = current[j].list;
-        append_result_tail      = current[j].tail;
-        append_result_tail_succ = current[j].tail_succ;
-        node_take_valid         = append_ok[j];
-        node_take_macro         = append_node[j][1:0];
+        append_result_valid[j / 2]     = 1'b1;
+        append_result_ok[j / 2]        = append_ok[j];
+        append_result_retry[j / 2]     = append_retry[j];
+        append_result_node[j / 2]      = append_node[j];
+        append_result_list[j / 2]      = current[j].list;
+        append_result_tail[j / 2]      = current[j].tail;
+        append_result_tail_succ[j / 2] = current[j].tail_succ;
+      end
+      if (append_take[j]) begin
+        node_take[append_node[j][1:0]] = 1'b1;
       end
       if (stage_active[j] && (stage_kind[j] == OP_DEC) && dec_ready[j]) begin
         ready_valid[0] = 1'b1;

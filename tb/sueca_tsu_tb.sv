@@ -2104,8 +2104,8 @@ module sueca_tsu_tb;
     core_hold  = 1'b1;
     for (int i = 0; i < NUM_IDS + 20; i++)
       void'(push_desc(empty_desc()));
-    // intake may hold two accepted descriptors without identifiers
-    expect_stall("identifiers", 0, NUM_IDS + 2);
+    // intake may hold three accepted descriptors without identifiers
+    expect_stall("identifiers", 0, NUM_IDS + 3);
     if (task_count < NUM_IDS)
       fail($sformatf("identifiers: intake stalled at %0d tasks, before all %0d identifiers were used",
                      task_count, NUM_IDS));
