@@ -14,6 +14,11 @@ SYNTH_CMD    = $(SYNTH_EXE) $(SYNTH_SCRIPT_FILE)
 PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
 PNR_CMD       = $(PNR_EXE) -no_splash -exit
 
+# Error lines of a layout session: a tool message, and the line that ends a
+# script on an uncaught Tcl error. Warning lines, as a Tcl regular expression.
+PNR_ERROR_PATTERN   = ^\[ERROR |^Error:
+PNR_WARNING_PATTERN = ^\[WARNING\s
+
 # Dont-use cells
 # The platform bars the weak and scan cells. DFFHQx4 is added because it has
 # no scan twin. LVT is the main flavour and SLVT the fast one, so RVT logic is
