@@ -338,30 +338,33 @@ delivered.
 ================
 
 ``make views`` builds the frozen design's views in ``build/sueca_tsu/views``,
-and ``make eco`` writes the ECO's layout, netlist and constraints in
-``build/eco/orfs/results/asap7/sueca_tsu/eco``. The following table gives
-the views of both.
+and ``make eco-views`` builds the ECO's in ``build/eco/views`` from the
+constrained kit. Both sets hold the views in the following table, under the
+same file names.
 
-=========  ===========================  ==================  =========================================
-View       Frozen design                ECO                 Contents
-=========  ===========================  ==================  =========================================
-GDS        ``sueca_tsu.gds``            ``6_final.gds``     Full layout. The macros have no layout
-                                                            in the kit and are merged empty.
-LEF        ``sueca_tsu.lef``            the frozen LEF      Abstract with outline, pins and
-                                                            obstructions in the L
-Liberty    ``sueca_tsu_slow.lib``,      not built           Timing model at SS and FF
+=========  ===========================  =========================================
+View       Files                        Contents
+=========  ===========================  =========================================
+GDS        ``sueca_tsu.gds``            Full layout. The macros have no layout
+                                        in the kit and are merged empty.
+LEF        ``sueca_tsu.lef``            Abstract with outline, pins and
+                                        obstructions in the L
+Liberty    ``sueca_tsu_slow.lib``,      Timing model at SS and FF
            ``sueca_tsu_fast.lib``
-Netlist    ``sueca_tsu.v``              ``6_final.v``       Routed netlist with scan chains
-SPEF       ``sueca_tsu_slow.spef``,     not built           Extracted parasitics
+Netlist    ``sueca_tsu.v``              Routed netlist with scan chains
+SPEF       ``sueca_tsu_slow.spef``,     Extracted parasitics
            ``sueca_tsu_fast.spef``
-SDC        ``sueca_tsu.sdc``            ``6_final.sdc``     Functional constraints
-=========  ===========================  ==================  =========================================
+SDC        ``sueca_tsu_func.sdc``,      Constraints of the functional and scan
+           ``sueca_tsu_shift.sdc``      shift modes
+=========  ===========================  =========================================
 
 The ECO keeps the outline, the pins, the macro placement and the upper grid
-of the frozen design, and the abstract's obstructions cover each used layer
-over the whole L. The frozen LEF therefore also describes the ECO, although
-no abstract is written from the ECO's database. No make target builds the
-ECO's timing model and parasitics in this release.
+of the frozen design, and its abstract came out the same as the frozen one.
+Its timing models and parasitics come from the constrained kit, whose
+Liberty has no banned cell and whose extraction rules carry the raised
+capacitance of M1 to M7. ``make views-read`` and ``make eco-views-read``
+read each set back in the layout tool, as the Sueca-TSU Hand-Off Views notes
+describe, and those notes give the figures of both sets.
 
 
 10 Frozen and ECO Designs

@@ -74,8 +74,9 @@ size-report-bad:
 # Only one whole sign-off run may go at a time on the machine.
 # The floorplan check reads the placed DEF, since the final DEF carries no
 # routing blockages in the notch.
-SIGNOFF_STEPS = gds views signoff-run final-scan-check floorplan-check vt-check clock-check size-report \
-    vt-check-bad clock-check-bad size-report-bad reset-sim reset-sim-bad reset-sim-netlist eco eco-signoff
+SIGNOFF_STEPS = gds views views-read signoff-run final-scan-check floorplan-check vt-check clock-check \
+    size-report vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
+    reset-sim-netlist eco eco-views eco-views-read eco-signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)

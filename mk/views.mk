@@ -1,40 +1,147 @@
 # ----------------------------------------------------------------------------
-# views.mk : hand-off views of the routed block
+# views.mk : hand-off views of the frozen and ECO databases
 # ----------------------------------------------------------------------------
 
-VIEW_DIR       := $(FLOW_BUILD)/views
-VIEW_SDC       := $(VIEW_DIR)/constraints.sdc
-VIEW_RCX_RULES := $(FLOW_PLATFORM)/rcx_patterns.rules
+VIEW_DIR      := $(FLOW_BUILD)/views
+ECO_VIEW_DIR  := $(abspath $(BUILD))/eco/views
+VIEW_MODES    := func shift
+VIEW_SCRIPTS  := flow/views/write_views.tcl flow/views/write_mode.tcl flow/views/write_abstract.tcl \
+    flow/set_rc.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
 
-# Fast-corner cell libraries, all three flavours, as the flow's CORNERS use
-FLOW_FF_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
-    $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
+# Cell libraries by corner, one file a group and flavour as the platform
+# lists them. A wildcard also takes a second SIMPLE_RVT_FF file, whose delays
+# then replace those of the first.
+VIEW_LIBS_slow = $(call eco_libs,$(FLOW_PLATFORM),SS)
+VIEW_LIBS_fast = $(call eco_libs,$(FLOW_PLATFORM),FF)
+VIEW_LEFS      = $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS)
 
-VIEW_LIBS_slow = $(FLOW_SS_LIBS) $(FLOW_MACRO_LIBS)
-VIEW_LIBS_fast = $(FLOW_FF_LIBS) $(FLOW_MACRO_LIBS)
+ECO_VIEW_LIBS_slow = $(call eco_libs,$(ECO_KIT),SS)
+ECO_VIEW_LIBS_fast = $(call eco_libs,$(ECO_KIT),FF)
+ECO_VIEW_TECH_LEF  = $(ECO_KIT)/lef/asap7_tech_1x_201209.lef
+ECO_VIEW_LEFS      = $(foreach vt,L R SL,$(ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(foreach m,$(FLOW_MACRO_MASTERS),$(ECO_KIT)/lef/$(m).lef)
+
+# ============================================================================
+# Writing a set
+# ============================================================================
 
 # Each corner's parasitics, timing model and clock arrivals come from a
 # session of their own, since with both corners loaded the fast model takes
 # the slow clock-to-output. The models are written from constraints without
 # driving cells, which would otherwise add the port driver into every arc.
-views: gds
-	$(call flow_stage,views,$(FLOW_STAMPS)/gds mk/views.mk $(FLOW_SDC) flow/views/write_views.tcl \
-	    flow/views/write_abstract.tcl flow/set_rc.tcl,$(FLOW_SETTINGS), \
-	  mkdir -p $(VIEW_DIR) && \
-	  sed '/^ *set_driving_cell/d' $(FLOW_SDC) > $(VIEW_SDC) && \
-	  for corner in slow fast; do \
-	    libs="$(VIEW_LIBS_slow)"; [ $$corner = fast ] && libs="$(VIEW_LIBS_fast)"; \
-	    VIEW_CORNER=$$corner VIEW_DIR=$(VIEW_DIR) VIEW_LIBS="$$libs" VIEW_ODB=$(FLOW_FINAL_ODB) \
-	    VIEW_SDC=$(abspath $(VIEW_SDC)) VIEW_RCX_RULES=$(VIEW_RCX_RULES) FLOW_ROOT_DIR=$(CURDIR) \
-	      $(PNR_CMD) flow/views/write_views.tcl > $(VIEW_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEW_DIR)/views_$$corner.log; exit 1; }; \
-	  done && \
-	  VIEW_DIR=$(VIEW_DIR) VIEW_ODB=$(FLOW_FINAL_ODB) FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
-	    $(PNR_CMD) flow/views/write_abstract.tcl > $(VIEW_DIR)/abstract.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/abstract.log; exit 1; }; \
-	  cp $(FLOW_GDS) $(VIEW_DIR)/sueca_tsu.gds && \
-	  cp $(FLOW_RESULTS)/6_final.sdc $(VIEW_DIR)/sueca_tsu.sdc && \
-	  cp $(FLOW_FINAL_NETLIST) $(VIEW_DIR)/sueca_tsu.v && \
-	  ls -l $(VIEW_DIR),$(VIEW_DIR)/sueca_tsu.lef)
+# The constraints of each mode keep them, as sign-off reads them.
+# $(1) folder, $(2) database, $(3) GDS, $(4) netlist, $(5) slow libraries,
+# $(6) fast libraries, $(7) extraction rules, $(8) library name
+define view_write
+  mkdir -p $(1) && \
+  sed '/^ *set_driving_cell/d' $(FLOW_SDC) > $(1)/constraints.sdc && \
+  for corner in slow fast; do \
+    libs="$(5)"; [ $$corner = fast ] && libs="$(6)"; \
+    VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_LIBS="$$libs" VIEW_ODB=$(2) VIEW_LIBRARY=$(8) \
+    VIEW_SDC=$(1)/constraints.sdc VIEW_RCX_RULES=$(7) FLOW_ROOT_DIR=$(CURDIR) \
+      $(PNR_CMD) flow/views/write_views.tcl > $(1)/views_$$corner.log 2>&1 \
+    || { tail -20 $(1)/views_$$corner.log; exit 1; }; \
+  done && \
+  for mode in $(VIEW_MODES); do \
+    VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_DIR=$(1) VIEW_ODB=$(2) \
+    VIEW_SLOW_LIBS="$(5)" VIEW_FAST_LIBS="$(6)" \
+      $(PNR_CMD) flow/views/write_mode.tcl > $(1)/mode_$$mode.log 2>&1 \
+    || { tail -20 $(1)/mode_$$mode.log; exit 1; }; \
+  done && \
+  VIEW_DIR=$(1) VIEW_ODB=$(2) FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
+    $(PNR_CMD) flow/views/write_abstract.tcl > $(1)/abstract.log 2>&1 \
+  || { tail -20 $(1)/abstract.log; exit 1; }; \
+  cp $(3) $(1)/sueca_tsu.gds && \
+  cp $(4) $(1)/sueca_tsu.v && \
+  ls -l $(1)
+endef
 
-.PHONY: views
+# ============================================================================
+# Frozen set
+# ============================================================================
+
+views: gds
+	$(call flow_stage,views,$(FLOW_STAMPS)/gds mk/views.mk $(FLOW_SDC) $(VIEW_SCRIPTS),$(FLOW_SETTINGS), \
+	  $(call view_write,$(VIEW_DIR),$(FLOW_FINAL_ODB),$(FLOW_GDS),$(FLOW_FINAL_NETLIST), \
+	    $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_PLATFORM)/rcx_patterns.rules,sueca_tsu),$(VIEW_DIR)/sueca_tsu.v)
+
+# ============================================================================
+# ECO set
+# ============================================================================
+
+# Liberty and extraction rules of the constrained kit
+$(ECO_VIEW_DIR)/sueca_tsu.v: $(ECO_RESULTS)/6_final.gds $(ECO_KIT_STAMP) mk/views.mk $(FLOW_SDC) $(VIEW_SCRIPTS)
+	@rm -f $@
+	@start=$$(date +%s); \
+	$(call view_write,$(ECO_VIEW_DIR),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.v, \
+	  $(ECO_VIEW_LIBS_slow),$(ECO_VIEW_LIBS_fast),$(ECO_KIT)/rcx_patterns.rules,sueca_tsu_eco) && \
+	echo "eco-views: done in $$(( $$(date +%s) - start )) s"
+
+# The frozen design and the kit are brought up to date first, as for the ECO
+eco-views: eco-kit $(ECO_START_STAGE)
+	@$(MAKE) --no-print-directory $(ECO_VIEW_DIR)/sueca_tsu.v
+
+# ============================================================================
+# Reading a set back
+# ============================================================================
+
+# Every set is read in fresh sessions of the layout tool, one a part, corner
+# and mode. Any miss that the script reports, any error message in a log and
+# any failed session fails the set.
+# $(1) name, $(2) folder, $(3) technology LEF, $(4) cell and macro LEFs,
+# $(5) slow libraries, $(6) fast libraries, $(7) report
+define view_read
+  ( mkdir -p $(dir $(7)); \
+  start=$$(date +%s); failed=0; : > $(7); \
+  for corner in slow fast; do \
+    libs="$(5)"; [ $$corner = fast ] && libs="$(6)"; \
+    for mode in $(VIEW_MODES); do \
+      for part in abstract netlist; do \
+        log=$(dir $(7))$${part}_$${corner}_$${mode}.log; \
+        VIEW_SET_DIR=$(2) VIEW_PART=$$part VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_WORK=$(dir $(7)) \
+        VIEW_TECH_LEF=$(3) VIEW_CELL_LEFS="$(4)" VIEW_LIBS="$$libs" VIEW_WARNING_PATTERN='$(PNR_WARNING_PATTERN)' \
+          $(PNR_CMD) $(CURDIR)/flow/views/read_views.tcl > $$log 2>&1; status=$$?; \
+        grep -E '^(result|FAIL) ' $$log >> $(7); \
+        if grep -qE '$(PNR_ERROR_PATTERN)' $$log; then \
+          grep -E '$(PNR_ERROR_PATTERN)' $$log | sed "s|^|FAIL $$part $$corner $$mode: error message: |" >> $(7); failed=1; \
+        fi; \
+        if [ $$status -ne 0 ]; then \
+          grep -q "^FAIL $$part $$corner $$mode" $(7) \
+          || echo "FAIL $$part $$corner $$mode: session exit $$status" >> $(7); \
+          failed=1; \
+        fi; \
+      done; \
+    done; \
+  done; \
+  echo "$(1): read in $$(( $$(date +%s) - start )) s" >> $(7); \
+  cat $(7); \
+  [ $$failed -eq 0 ] )
+endef
+
+VIEW_READ_REPORT     = $(VIEW_DIR)/read/read.rpt
+ECO_VIEW_READ_REPORT = $(ECO_VIEW_DIR)/read/read.rpt
+
+views-read: views
+	@$(call view_read,views-read,$(VIEW_DIR),$(FLOW_TECH_LEF),$(VIEW_LEFS), \
+	  $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(VIEW_READ_REPORT))
+
+eco-views-read: eco-views
+	@$(call view_read,eco-views-read,$(ECO_VIEW_DIR),$(ECO_VIEW_TECH_LEF),$(ECO_VIEW_LEFS), \
+	  $(ECO_VIEW_LIBS_slow),$(ECO_VIEW_LIBS_fast),$(ECO_VIEW_READ_REPORT))
+
+# The kept bad set must fail with every miss that it was made for
+VIEW_BAD_CASE := tests/cases/views_bad
+
+views-read-bad:
+	@mkdir -p $(FLOW_BUILD)
+	@$(call view_read,views-read-bad,$(CURDIR)/$(VIEW_BAD_CASE),$(FLOW_TECH_LEF),$(VIEW_LEFS), \
+	  $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_BUILD)/views_bad/read.rpt) > $(FLOW_BUILD)/views_bad.log 2>&1; \
+	  status=$$?; cat $(FLOW_BUILD)/views_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "views-read-bad: exit $$status, expected 1"; exit 1; fi; \
+	  while IFS= read -r miss; do \
+	    grep -qF "FAIL $$miss" $(FLOW_BUILD)/views_bad/read.rpt \
+	      || { echo "views-read-bad: not reported: $$miss"; exit 1; }; \
+	  done < $(VIEW_BAD_CASE)/expected.txt; \
+	  echo "views-read-bad: the bad set failed with every expected miss"
+
+.PHONY: views eco-views views-read eco-views-read views-read-bad

@@ -39,7 +39,7 @@ close $report
 # Timing model
 # ----------------------------------------------------------------------------
 
-write_timing_model -library_name sueca_tsu_$corner -cell_name sueca_tsu $out/sueca_tsu_$corner.lib
+write_timing_model -library_name $::env(VIEW_LIBRARY)_$corner -cell_name sueca_tsu $out/sueca_tsu_$corner.lib
 
 # ----------------------------------------------------------------------------
 # Clock arrivals
