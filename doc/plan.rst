@@ -141,21 +141,51 @@ The effect of a lookup depends on its mode:
   reference, reading and freeing each reader node, then sets itself as the
   writer and empties the reader list.
 
+A lookup reuses words that hold only dead references, so that the sweeper
+has fewer of them to reclaim:
+
+* A reader that finds no live writer in its entry and a non-empty reader
+  list reads the head node first. If the node's reader is not live, the
+  lookup overwrites the node with itself and keeps its next pointer, and
+  the entry is not written. Otherwise it pushes a new node as above. A
+  reader behind a live writer skips the read, because every reader in that
+  list was linked behind the writer and cannot have started its walk.
+* A lookup that finds no entry for its line creates it in the first word of
+  its path that is invalid or holds an entry with no live writer and an
+  empty reader list, keeping that word's chain pointer.
+* If the path has no such word and its last entry has no live writer but a
+  reader list, the lookup reads the head node. A dead node without a
+  successor is taken over together with the entry: a reader keeps it as its
+  own node, and a writer frees it. Otherwise, or when the last entry has a
+  live writer, a new entry is appended to the chain.
+
+Liveness is taken from the flip-flops of section 2.1 in the cycle in which
+the word's read data arrives, as the sweeper takes it. A reference that is
+dead then stays dead until its identifier's generation comes round again,
+which section 5 rules out, so a word judged dead can be reused at once. The
+dead entry keeps no information: a later lookup of its old line finds no
+entry, which gives the same records as the dead entry would have given.
+
 Every lookup emits at least one record to the link engine. The last record of
 a lookup carries ``last``, and a lookup without references emits one record
 without a predecessor. The following table gives the bank cycles of each
 lookup kind, from its home read until the bank can start the next lookup.
 
-=====================================  ===========  ====================
-Lookup                                 Bank cycles  Macro accesses
-=====================================  ===========  ====================
-Writer, entry found, no readers        2            read, write
-Writer, entry found, k readers         3 + k        2 + k
-Reader, entry found                    3            read, write, write
-New entry in a free home word          2 or 3       as above
-New entry at the end of a chain        one more     pointer write
-Each chain word read before the match  one more     one read
-=====================================  ===========  ====================
+=======================================  ===========  ========================
+Lookup                                   Bank cycles  Macro accesses
+=======================================  ===========  ========================
+Writer, entry found, no readers          2            read, write
+Writer, entry found, k readers           3 + k        2 + k
+Reader, live writer or empty list        3            read, write, write
+Reader, dead head node reused            3            read, read, write
+Reader, live head behind a dead writer   4            read, read, write, write
+New entry in a free or dead word         2 or 3       as above
+New entry over one dead reader node      3 or 4       read, read, write, and a
+                                                      node write for a reader
+New entry at the end of a chain          one more     pointer write
+Head node of the last entry read first   one more     one read
+Each chain word read before the match    one more     one read
+=======================================  ===========  ========================
 
 A lookup needs at most two overflow words (a new entry and a reader node), so
 a bank starts no lookup while fewer than two are free.
@@ -369,6 +399,10 @@ the same pool node                 for them (section 2.4).
 Init of a task behind the inits    Token and appends wait for the task's own
 of other macros                    init, by its macro's queue and the tracker's
                                    init flag.
+Reuse of a dead node or entry      Judged in the cycle of the read. The bank
+while its task's walk starts       runs one lookup at a time, and the sweeper
+or the sweeper is on it            gives way only with no unwritten change and
+                                   then reads the entry again (section 2.8).
 =================================  ============================================
 
 2.8 Sweeper
@@ -385,7 +419,14 @@ reader list. The sweeper makes the following changes:
 * It unlinks and frees a chained entry with no live writer and no readers.
 
 The sweeper uses idle bank cycles, and an idle visit gives way to a lookup
-while it holds no unwritten change. It also holds a signed credit, which
+while it holds no unwritten change. A visit that gives way restarts from its
+home entry, so it holds no pointer across the lookup. A visit whose last
+decision needs no write counts as done even when a lookup takes the bank in
+that cycle, and an empty home word without a chain ends its visit when it
+is read. A home entry without a chain is written back in the cycle that
+frees the last node of its reader list. After a visit that ends without a
+write, the sweeper reads the next home entry in the same cycle unless it is
+forced. It also holds a signed credit, which
 gains one unit in every cycle that the sweeper does not use and loses 15 in
 every cycle that it does, within -64 and 15. While the credit is 0 or more,
 the sweeper is forced. A forced visit starts once the lookup in progress has
@@ -583,6 +624,34 @@ waited for the init queue, whose operation has the lowest priority in the
 task table. With a queue per macro intake waits mostly for the bank queues,
 and in 11% of cycles for the payload buffer.
 
+The reuse of dead nodes and entries (section 2.2) and the sweeper's shorter
+visits (section 2.8) were measured with the same probe, whose window was
+moved onto the second stream (``PERF_ARGS="+probe_warmup=1600
++probe_window=1000"``). The following table compares the figures of the RTL
+before and after the change. Bank figures are averages over the eight banks
+on the second stream.
+
+=================================  ===========  ===========
+Figure                             Before       After
+=================================  ===========  ===========
+Second stream, cycles per desc.    2.553        2.134
+Bank cycles in lookups             53.4%        66.0%
+Bank cycles in the sweeper         46.6%        34.0%
+Lookup waiting on the sweeper      9.7%         2.5%
+Intake waiting on a bank queue     32.4%        9.0%
+Intake waiting on payload writes   12.6%        21.4%
+Linked stream, cycles per desc.    2.959        2.975
+=================================  ===========  ===========
+
+Before the change, the overflow words of the busiest banks ran short within
+the window, because a dead node or entry waited for the sweeper's next pass,
+and the sweeper and the lookups then took turns. The reuse takes most of
+that work from the sweeper, and no bank then runs short for long. About one
+reader lookup in seven reads a live head node behind a dead writer and pays
+one more cycle. The linked stream is limited by the lookup tracker and
+allocation, and its rate over seeds 1 to 5 is 2.977 before and 2.978 after.
+The goal of 2.0 is not reached on either stream.
+
 The reference model's rate estimate (``rate_estimate.py`` with its default
 settings) counts lookups, reader pushes and chain reads but not the
 sweeper's removals or the record rate. It gives 0.74 chain reads per
@@ -622,6 +691,11 @@ between two visits of one entry is at most one pass:
 
     I = 16 x S + 128 x L = 16,384 + 128 x L cycles
 
+A lookup that reuses a dead node or entry only removes a word that the
+sweeper would otherwise have read, so it never lengthens a pass, and a
+visit that is counted in the cycle of a lookup has already read and judged
+every word it covers.
+
 The longest lookup is a writer that follows a chain and takes a reader list,
 which together hold at most the 128 overflow words. With records leaving at
 one per cycle, L is at most 3 + 128 = 131 cycles. If the link engine serves
@@ -632,7 +706,7 @@ its margin.
 ==================================  ===========  ================  ======
 Case                                L (cycles)   I (cycles)        Margin
 ==================================  ===========  ================  ======
-Sustained workload, no chain        3            16,768            31x
+Sustained workload, no chain        4            16,896            31x
 Longest lookup, records at once     131          33,152            15x
 Longest lookup, records in turn     1,027        147,840           3.5x
 ==================================  ===========  ================  ======

@@ -49,12 +49,14 @@ module tsu_addr_bank
   localparam int FREE_LOW    = 4;
   localparam int FREE_LAUNCH = 2;
 
-  typedef enum logic [3:0] {
+  typedef enum logic [4:0] {
     S_INIT,
     S_IDLE,
     S_CMP,
     S_NEW,
     S_NODE,
+    S_HEAD,
+    S_PEEK,
     S_TAKE_ISSUE,
     S_TAKE_DATA,
     S_SW_CAP_ENT,
@@ -255,28 +257,32 @@ module tsu_addr_bank
     look_q <= look_d;
   end
 
-  // invalid home word met on the way down the chain
-  logic             home_en;
-  logic             home_free_d;
-  logic [PTR_W-1:0] home_chain_d;
-  logic             home_free_q;
-  logic [PTR_W-1:0] home_chain_q;
-  logic             home_gclk;
+  // first free or dead word met on the way down the chain
+  logic             spot_en;
+  logic             spot_free_d;
+  logic [PTR_W-1:0] spot_addr_d;
+  logic [PTR_W-1:0] spot_chain_d;
+  logic             spot_free_q;
+  logic [PTR_W-1:0] spot_addr_q;
+  logic [PTR_W-1:0] spot_chain_q;
+  logic             spot_gclk;
 
-  tsu_clock_gate u_home_gate (
+  tsu_clock_gate u_spot_gate (
     .clk     (clk),
-    .enable  (home_en),
+    .enable  (spot_en),
     .test_en (test_en),
-    .gclk    (home_gclk)
+    .gclk    (spot_gclk)
   );
 
-  always_ff @(posedge home_gclk) begin
-    home_free_q  <= home_free_d;
-    home_chain_q <= home_chain_d;
+  always_ff @(posedge spot_gclk) begin
+    spot_free_q  <= spot_free_d;
+    spot_addr_q  <= spot_addr_d;
+    spot_chain_q <= spot_chain_d;
   end
 
   // reader node to write and its successor
   logic             node_en;
+  logic [OVF_W-1:0] node_idx_d;
   logic [OVF_W-1:0] node_idx_q;
   logic [PTR_W-1:0] node_next_d;
   logic [PTR_W-1:0] node_next_q;
@@ -290,7 +296,7 @@ module tsu_addr_bank
   );
 
   always_ff @(posedge node_gclk) begin
-    node_idx_q  <= first_free;
+    node_idx_q  <= node_idx_d;
     node_next_q <= node_next_d;
   end
 
@@ -313,6 +319,8 @@ module tsu_addr_bank
   logic               low_turn_q;
   logic               sw_done;
   logic               sw_start;
+  logic               sw_next;
+  logic               sw_clean_end;
   logic               sw_force;
 
   // last sweeper read address
@@ -440,7 +448,7 @@ module tsu_addr_bank
   logic [GEN_W-1:0]  cap_cur_gen;
   logic              ref_live;
 
-  assign read_node   = state_q inside {S_SW_CAP_NODE, S_SW_NODE, S_SW_ENT, S_TAKE_DATA};
+  assign read_node   = state_q inside {S_SW_CAP_NODE, S_SW_NODE, S_SW_ENT, S_TAKE_DATA, S_HEAD, S_PEEK};
   assign cap_ref     = read_node ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_WR +: REF_W];
   assign cap_id      = cap_ref[REF_W-1:GEN_W];
   assign cap_gen     = cap_ref[GEN_W-1:0];
@@ -495,15 +503,15 @@ module tsu_addr_bank
 
   logic hit;
   logic chain_more;
-  logic at_home;
-  logic create_home;
+  logic reusable;
   logic terminal;
 
-  assign hit         = mem_rdata[E_VALID] && mem_rdata[E_TAG +: TAG_W] == lk_tag;
-  assign chain_more  = mem_rdata[E_CHAIN + OVF_W];
-  assign at_home     = !look_q[OVF_W];
-  assign create_home = at_home ? !mem_rdata[E_VALID] : home_free_q;
-  assign terminal    = hit || !chain_more;
+  // A valid entry with no live writer and no readers holds nothing that a
+  // later lookup could match, so a new entry may take its word.
+  assign hit        = mem_rdata[E_VALID] && mem_rdata[E_TAG +: TAG_W] == lk_tag;
+  assign chain_more = mem_rdata[E_CHAIN + OVF_W];
+  assign reusable   = !mem_rdata[E_VALID] || (!cap_live && !mem_rdata[E_RD + OVF_W]);
+  assign terminal   = hit || !chain_more;
 
   // new entry fields
   logic [REF_W:0]   self_writer;
@@ -536,6 +544,14 @@ module tsu_addr_bank
   assign home_word  = eff_live ? eff : {56'd0, eff[E_CHAIN +: PTR_W]};
   assign home_dirty = eff_dirty || (!eff_live && eff[E_VALID]);
 
+  // A visit that ends in this cycle without a write counts as done even if
+  // a lookup takes the bank at the same edge, and an empty home word ends
+  // its visit as soon as it is read.
+  assign sw_clean_end = (state_q == S_SW_CAP_ENT && !sw_addr_q[OVF_W] && !mem_rdata[E_VALID] && !mem_rdata[E_CHAIN + OVF_W])
+                     || ((state_q == S_SW_ENT && !cur_q[E_RD + OVF_W] || state_q == S_SW_ENT_DONE)
+                         && !eff[E_CHAIN + OVF_W]
+                         && (prv_valid_q ? eff_live && !eff_dirty && !prv_dirty_q : !home_dirty));
+
   // --------------------------------------------------------------------------
   // Next state
   // --------------------------------------------------------------------------
@@ -555,10 +571,12 @@ module tsu_addr_bank
     free_idx     = '0;
     look_en      = 1'b0;
     look_d       = look_q;
-    home_en      = 1'b0;
-    home_free_d  = 1'b0;
-    home_chain_d = '0;
+    spot_en      = 1'b0;
+    spot_free_d  = 1'b0;
+    spot_addr_d  = spot_addr_q;
+    spot_chain_d = spot_chain_q;
     node_en      = 1'b0;
+    node_idx_d   = first_free;
     node_next_d  = '0;
     new_en       = 1'b0;
     sw_addr_en   = 1'b0;
@@ -579,6 +597,7 @@ module tsu_addr_bank
     nod_dirty_d  = nod_dirty_q;
     nod_valid_d  = nod_valid_q;
     sw_done      = 1'b0;
+    sw_next      = 1'b0;
     pre_d        = 1'b0;
 
     rec_d.succ_id  = lk_id;
@@ -590,15 +609,15 @@ module tsu_addr_bank
       mem_addr     = {1'b0, req_index};
       look_en      = 1'b1;
       look_d       = {1'b0, req_index};
-      home_en      = 1'b1;
-      home_free_d  = 1'b0;
-      home_chain_d = '0;
+      spot_en      = 1'b1;
+      spot_free_d  = 1'b0;
       ent_dirty_d  = 1'b0;
       prv_dirty_d  = 1'b0;
       prv_valid_d  = 1'b0;
       nod_dirty_d  = 1'b0;
       nod_valid_d  = 1'b0;
       state_d      = S_CMP;
+      sw_done      = sw_clean_end;
     end
     else begin
       case (state_q)
@@ -678,6 +697,21 @@ module tsu_addr_bank
               rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
               rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
               state_d          = S_NODE;
+              ent_en           = 1'b1;
+              ent_d            = mem_rdata;
+              ent_addr_d       = look_q;
+              look_en          = 1'b1;
+              look_d           = mem_rdata[E_RD +: PTR_W];
+
+              // Readers that follow a live writer are live as well. Behind
+              // a dead or missing writer the head node is read first, and
+              // a dead one is overwritten in place.
+              if (!cap_live && mem_rdata[E_RD + OVF_W]) begin
+                mem_we    = 1'b0;
+                mem_addr  = mem_rdata[E_RD +: PTR_W];
+                take_word = 1'b0;
+                state_d   = S_HEAD;
+              end
             end
           end
           else if (chain_more) begin
@@ -685,41 +719,51 @@ module tsu_addr_bank
             mem_addr = {1'b1, mem_rdata[E_CHAIN +: OVF_W]};
             look_en  = 1'b1;
             look_d   = {1'b1, mem_rdata[E_CHAIN +: OVF_W]};
-            if (at_home) begin
-              home_en      = 1'b1;
-              home_free_d  = !mem_rdata[E_VALID];
-              home_chain_d = mem_rdata[E_CHAIN +: PTR_W];
+            if (!spot_free_q) begin
+              spot_en      = 1'b1;
+              spot_free_d  = reusable;
+              spot_addr_d  = look_q;
+              spot_chain_d = mem_rdata[E_CHAIN +: PTR_W];
             end
             state_d = S_CMP;
           end
-          else if (create_home) begin
-            mem_ce    = 1'b1;
-            mem_we    = 1'b1;
-            mem_addr  = {1'b0, lk_index};
-            mem_wdata = fresh_entry;
-            if (!at_home) begin
-              mem_wdata[E_CHAIN +: PTR_W] = home_chain_q;
-            end
+          else begin
+            mem_ce   = 1'b1;
+            mem_we   = 1'b1;
+            mem_addr = look_q;
             rec_push = 1'b1;
-            if (lk_is_write) begin
-              state_d = S_IDLE;
+            node_en  = !lk_is_write;
+            ent_en     = 1'b1;
+            ent_d      = mem_rdata;
+            ent_addr_d = look_q;
+            look_en    = 1'b1;
+            look_d     = mem_rdata[E_RD +: PTR_W];
+
+            // new entry in a free or dead word, else appended to the chain
+            if (spot_free_q) begin
+              mem_addr  = spot_addr_q;
+              mem_wdata = fresh_entry;
+              mem_wdata[E_CHAIN +: PTR_W] = spot_chain_q;
+              take_word = !lk_is_write;
+              state_d   = lk_is_write ? S_IDLE : S_NODE;
+            end
+            else if (reusable) begin
+              mem_wdata = fresh_entry;
+              take_word = !lk_is_write;
+              state_d   = lk_is_write ? S_IDLE : S_NODE;
+            end
+            else if (!cap_live) begin
+              mem_we    = 1'b0;
+              mem_addr  = mem_rdata[E_RD +: PTR_W];
+              state_d   = S_PEEK;
             end
             else begin
+              mem_wdata = mem_rdata;
+              mem_wdata[E_CHAIN +: PTR_W] = {1'b1, first_free};
               take_word = 1'b1;
-              node_en   = 1'b1;
-              state_d   = S_NODE;
+              new_en    = 1'b1;
+              state_d   = S_NEW;
             end
-          end
-          else begin
-            mem_ce    = 1'b1;
-            mem_we    = 1'b1;
-            mem_addr  = look_q;
-            mem_wdata = mem_rdata;
-            mem_wdata[E_CHAIN +: PTR_W] = {1'b1, first_free};
-            take_word = 1'b1;
-            new_en    = 1'b1;
-            rec_push  = 1'b1;
-            state_d   = S_NEW;
           end
         end
 
@@ -736,6 +780,58 @@ module tsu_addr_bank
             take_word = 1'b1;
             node_en   = 1'b1;
             state_d   = S_NODE;
+          end
+        end
+
+        // head node behind a dead writer, reused in place if it is dead
+        S_HEAD: begin
+          mem_ce      = 1'b1;
+          mem_we      = 1'b1;
+          node_en     = 1'b1;
+          node_next_d = look_q;
+          if (cap_live) begin
+            mem_addr  = ent_addr_q;
+            mem_wdata = ent_q;
+            mem_wdata[E_WRV]         = 1'b0;
+            mem_wdata[E_RD +: PTR_W] = self_reader;
+            take_word = 1'b1;
+            state_d   = S_NODE;
+          end
+          else begin
+            mem_addr  = look_q;
+            mem_wdata = {lk_id, lk_gen, mem_rdata[N_NEXT +: PTR_W], 37'd0};
+            state_d   = S_IDLE;
+          end
+        end
+
+        // Last word of the chain has no live writer and a reader list. If
+        // the list is one dead node, the new entry takes the word and the
+        // node, else it is appended behind.
+        S_PEEK: begin
+          mem_ce   = 1'b1;
+          mem_we   = 1'b1;
+          mem_addr = ent_addr_q;
+          node_en  = !lk_is_write;
+          if (!cap_live && !mem_rdata[N_NEXT + OVF_W]) begin
+            mem_wdata = fresh_entry;
+            mem_wdata[E_CHAIN +: PTR_W] = ent_q[E_CHAIN +: PTR_W];
+            if (lk_is_write) begin
+              free_word = 1'b1;
+              free_idx  = look_q[OVF_W-1:0];
+              state_d   = S_IDLE;
+            end
+            else begin
+              mem_wdata[E_RD +: PTR_W] = look_q;
+              node_idx_d = look_q[OVF_W-1:0];
+              state_d    = S_NODE;
+            end
+          end
+          else begin
+            mem_wdata = ent_q;
+            mem_wdata[E_CHAIN +: PTR_W] = {1'b1, first_free};
+            take_word = 1'b1;
+            new_en    = 1'b1;
+            state_d   = S_NEW;
           end
         end
 
@@ -788,7 +884,10 @@ module tsu_addr_bank
         S_SW_CAP_ENT: begin
           cur_en  = 1'b1;
           state_d = S_SW_ENT;
-          if (mem_rdata[E_RD + OVF_W]) begin
+          if (sw_clean_end) begin
+            sw_done = 1'b1;
+          end
+          else if (mem_rdata[E_RD + OVF_W]) begin
             mem_ce   = 1'b1;
             mem_addr = mem_rdata[E_RD +: PTR_W];
             pre_d    = 1'b1;
@@ -851,14 +950,24 @@ module tsu_addr_bank
               sw_addr_d  = cur_q[N_NEXT +: PTR_W];
               state_d    = S_SW_CAP_NODE;
             end
+            else if (nod_valid_q) begin
+              mem_ce      = 1'b1;
+              mem_we      = 1'b1;
+              mem_addr    = nod_addr_q;
+              mem_wdata   = nod_d;
+              nod_dirty_d = 1'b0;
+              state_d     = S_SW_ENT_DONE;
+            end
+            else if (!prv_valid_q && !ent_q[E_CHAIN + OVF_W]) begin
+              // home entry without a chain whose list is now empty, written
+              // back at once
+              mem_ce    = 1'b1;
+              mem_we    = 1'b1;
+              mem_addr  = ent_addr_q;
+              mem_wdata = ent_q[E_WRV] ? ent_d : {56'd0, ent_q[E_CHAIN +: PTR_W]};
+              sw_done   = 1'b1;
+            end
             else begin
-              if (nod_valid_q) begin
-                mem_ce      = 1'b1;
-                mem_we      = 1'b1;
-                mem_addr    = nod_addr_q;
-                mem_wdata   = nod_d;
-                nod_dirty_d = 1'b0;
-              end
               state_d = S_SW_ENT_DONE;
             end
           end
@@ -1039,6 +1148,17 @@ module tsu_addr_bank
         nod_valid_d = 1'b0;
         state_d     = S_IDLE;
       end
+
+      // next home entry read at once while the port is free
+      if (sw_clean_end && !sw_force) begin
+        sw_next    = 1'b1;
+        mem_ce     = 1'b1;
+        mem_we     = 1'b0;
+        mem_addr   = {1'b0, sw_index_q + 1'b1};
+        sw_addr_en = 1'b1;
+        sw_addr_d  = {1'b0, sw_index_q + 1'b1};
+        state_d    = S_SW_CAP_ENT;
+      end
     end
   end
 
@@ -1094,7 +1214,7 @@ module tsu_addr_bank
         end
       end
 
-      if (sw_start) begin
+      if (sw_start || sw_next) begin
         sw_forced_q <= sw_force;
       end
       else if (sw_force && sw_state) begin
@@ -1124,6 +1244,14 @@ module tsu_addr_bank
 
   rec_no_overflow : assert property (
     @(posedge clk) (rst !== 1'b0) || !rec_push || rec_room
+  );
+
+  reused_node_taken : assert property (
+    @(posedge clk) (rst !== 1'b0) || !(state_q == S_HEAD && !cap_live) || look_q[OVF_W] && !free_map_q[look_q[OVF_W-1:0]]
+  );
+
+  reused_entry_taken : assert property (
+    @(posedge clk) (rst !== 1'b0) || !(state_q == S_CMP && spot_free_q && spot_addr_q[OVF_W]) || !free_map_q[spot_addr_q[OVF_W-1:0]]
   );
 
   rec_push_loads : assert property (

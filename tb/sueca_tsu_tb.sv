@@ -2477,6 +2477,9 @@ module sueca_tsu_tb;
       for (int i = step; i < 2; i++)
         advance_generation();
     end
+    reuse_head();
+    reuse_entry();
+    reuse_sweep();
     core_limit = 16;
     check_registers("after the sweeper passes");
   endtask
@@ -2942,6 +2945,217 @@ module sueca_tsu_tb;
     check_registers("after the quiet core reset");
 
     late_completion();
+  endtask
+
+  // ==========================================================================
+  // Reuse of dead reader nodes and entries
+  // ==========================================================================
+
+  // A completed reader heads the list of a line whose writer has completed.
+  // A new reader, held on its core, can overwrite that node while a writer
+  // queued right behind it in the same bank takes the list. The old reader
+  // completes at edges around the new reader's acceptance, or only after
+  // the new reader (offset 7), and the writer must wait for both.
+  task automatic reuse_head();
+    int          r0_tag;
+    int          r1_tag;
+    int          w2_tag;
+    int          r0;
+    int          r1;
+    int          w2;
+    longint      base;
+    longint      when;
+    logic [33:0] x;
+
+    for (int b = 0; b < bank_count; b++)
+      for (int offset = -3; offset <= 7; offset++) begin
+        x = fresh_line(b, -1, 1'b1);
+        void'(push_desc(one_desc(x, MODE_OUT)));
+        r0_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+        wait_dispatched(r0_tag, 2000, r0);
+        cycles(10);
+        base = cycle + 4;
+        when = (offset >= 0) ? base : base - offset;
+        r1_tag = push_desc(one_desc(x, MODE_IN), 1'b1, when);
+        w2_tag = push_desc(one_desc(x, MODE_OUT), 1'b0, when);
+        if (r0 >= 0 && offset < 7)
+          void'(force_complete(r0, (offset >= 0) ? base + offset : base));
+        wait_dispatched(r1_tag, 2000, r1);
+        wait_accepted(w2_tag, 2000, w2);
+        cycles(60);
+        if (w2 >= 0 && sb_dispatched[at(w2)] >= 0)
+          fail($sformatf("head reuse: writer %0d dispatched while reader %0d is held (bank %0d, offset %0d)",
+                         w2, r1, b, offset));
+        if (r1 >= 0)
+          void'(force_complete(r1, cycle + 2));
+        if (offset == 7) begin
+          cycles(60);
+          if (w2 >= 0 && sb_dispatched[at(w2)] >= 0)
+            fail($sformatf("head reuse: writer %0d dispatched while reader %0d is held (bank %0d)", w2, r0, b));
+          if (r0 >= 0)
+            void'(force_complete(r0, cycle + 2));
+        end
+        wait_dispatched(w2_tag, 400, w2);
+        drain(4000);
+      end
+  endtask
+
+  // A new line meets, on its home index, an entry whose last user completes
+  // at edges around the new line's acceptance: at home, at the end of a
+  // chain behind a held writer, and between two held writers. The last user
+  // is the entry's writer, its only reader behind a completed writer, its
+  // only reader, or the newer of two readers of which the older one is held.
+  // Later users of every line on the index must still find their own
+  // entries.
+  task automatic reuse_entry();
+    logic [33:0] h;
+    logic [33:0] d;
+    logic [33:0] e;
+    logic [33:0] z;
+    int          held [$];
+    int          later [$];
+    int          d_tag;
+    int          z_tag;
+    int          d_task;
+    int          z_task;
+    int          n;
+    int          b;
+    longint      base;
+    longint      when;
+
+    for (int kind = 0; kind < 4; kind++)
+      for (int place = 0; place < 3; place++)
+        for (int offset = -3; offset <= 6; offset++) begin
+          b = (offset + 3 + place * 3 + kind) % bank_count;
+          h = fresh_line(b, -1, 1'b1);
+          d = fresh_line(b, line_index(h), 1'b1);
+          e = fresh_line(b, line_index(h), 1'b1);
+          z = fresh_line(b, line_index(h), 1'b1);
+          held.delete();
+          later.delete();
+
+          // home, then the dead-to-be entry, then a held one behind it
+          if (place > 0)
+            held.push_back(push_desc(one_desc(h, MODE_OUT), 1'b1));
+          if (kind == 1)
+            void'(push_desc(one_desc(d, MODE_OUT)));
+          if (kind == 3)
+            held.push_back(push_desc(one_desc(d, MODE_IN), 1'b1));
+          d_tag = push_desc(one_desc(d, (kind == 0) ? MODE_OUT : MODE_IN), 1'b1);
+          if (place > 1)
+            held.push_back(push_desc(one_desc(e, MODE_OUT), 1'b1));
+          wait_dispatched(d_tag, 2000, d_task);
+          dispatched_by(held, 2000, "entry reuse, held writer");
+          cycles(10);
+
+          base = cycle + 4;
+          when = (offset >= 0) ? base : base - offset;
+          z_tag = push_desc(one_desc(z, (offset % 2 == 0) ? MODE_OUT : MODE_IN), 1'b1, when);
+          void'(push_desc(one_desc(d, MODE_IN), 1'b0, when));
+          if (d_task >= 0)
+            void'(force_complete(d_task, (offset >= 0) ? base + offset : base));
+          wait_dispatched(z_tag, 2000, z_task);
+          held.push_back(z_tag);
+          cycles(30);
+
+          // users that must wait for the held tasks
+          later.push_back(push_desc(one_desc(z, MODE_OUT)));
+          if (place > 0)
+            later.push_back(push_desc(one_desc(h, MODE_IN)));
+          if (place > 1)
+            later.push_back(push_desc(one_desc(e, MODE_IN)));
+          if (kind == 3)
+            later.push_back(push_desc(one_desc(d, MODE_OUT)));
+          else
+            void'(push_desc(one_desc(d, MODE_OUT)));
+          wait_intake(2000);
+          cycles(80);
+          foreach (later[i]) begin
+            n = task_of(later[i]);
+            if (n >= 0 && sb_dispatched[at(n)] >= 0)
+              fail($sformatf("entry reuse: task %0d dispatched ahead of a held task (kind %0d, place %0d, offset %0d)",
+                             n, kind, place, offset));
+          end
+          complete_all(held, 2);
+          drain(4000);
+        end
+  endtask
+
+  // In every bank a home entry holds a list of held readers, so the
+  // sweeper spends many clean cycles on its visit, and a line chained
+  // behind it loses its last user. A new line on the index, or a new
+  // reader of the chained line, arrives at a delay swept over a whole
+  // sweeper pass, and some of them take the dead word while the sweeper
+  // is on that index. Each is followed by a user that must wait for it.
+  // The held readers are renewed every few rounds, before the identifiers
+  // given out since reach theirs.
+  task automatic reuse_sweep();
+    localparam int READERS = 10;
+    localparam int ROUNDS  = 40;
+    localparam int RENEW   = 8;
+    logic [33:0] h [NUM_BANKS];
+    logic [33:0] d [NUM_BANKS];
+    logic [33:0] z [NUM_BANKS];
+    int          held [$];
+    int          dead [$];
+    int          fresh [$];
+    int          waiting [$];
+    int          n;
+    int          delay;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      if (round % RENEW == 0) begin
+        complete_all(held, 1);
+        drain(20000);
+        held.delete();
+        for (int b = 0; b < bank_count; b++)
+          h[b] = fresh_line(b, -1, 1'b1);
+        for (int i = 0; i < READERS; i++)
+          for (int b = 0; b < bank_count; b++)
+            held.push_back(push_desc(one_desc(h[b], MODE_IN), 1'b1));
+        dispatched_by(held, 4000, "sweeper reuse, held reader");
+      end
+
+      dead.delete();
+      fresh.delete();
+      waiting.delete();
+      for (int b = 0; b < bank_count; b++) begin
+        d[b] = fresh_line(b, line_index(h[b]), 1'b1);
+        z[b] = fresh_line(b, line_index(h[b]), 1'b1);
+        if (round % 2 == 1) begin
+          void'(push_desc(one_desc(d[b], MODE_OUT)));
+          dead.push_back(push_desc(one_desc(d[b], MODE_IN), 1'b1));
+        end else begin
+          dead.push_back(push_desc(one_desc(d[b], MODE_OUT), 1'b1));
+        end
+      end
+      dispatched_by(dead, 2000, "sweeper reuse, earlier user");
+      complete_all(dead, 1);
+
+      delay = (round * 11) % 400;
+      cycles(delay);
+      for (int b = 0; b < bank_count; b++)
+        if (round % 2 == 1) begin
+          fresh.push_back(push_desc(one_desc(d[b], MODE_IN), 1'b1));
+          waiting.push_back(push_desc(one_desc(d[b], MODE_OUT)));
+        end else begin
+          fresh.push_back(push_desc(one_desc(z[b], MODE_OUT), 1'b1));
+          waiting.push_back(push_desc(one_desc(z[b], MODE_IN)));
+        end
+      dispatched_by(fresh, 2000, "sweeper reuse, new user");
+      cycles(60);
+      foreach (waiting[i]) begin
+        n = task_of(waiting[i]);
+        if (n >= 0 && sb_dispatched[at(n)] >= 0)
+          fail($sformatf("sweeper reuse: task %0d dispatched ahead of the held task it follows (round %0d)",
+                         n, round));
+      end
+      complete_all(fresh, 1);
+      drain_all_but_held(4000);
+    end
+
+    complete_all(held, 1);
+    drain(20000);
   endtask
 
   // ==========================================================================

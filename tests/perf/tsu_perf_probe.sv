@@ -543,7 +543,7 @@ bind tsu_addr_bank tsu_perf_probe_bank u_perf_probe (
   .clk        (clk),
   .req_valid  (req_valid),
   .launch     (launch),
-  .in_lookup  (state_q inside {S_CMP, S_NEW, S_NODE, S_TAKE_ISSUE, S_TAKE_DATA} && !sw_state),
+  .in_lookup  (state_q inside {S_CMP, S_NEW, S_NODE, S_HEAD, S_PEEK, S_TAKE_ISSUE, S_TAKE_DATA} && !sw_state),
   .sweep_busy (sw_busy),
   .mem_ce     (mem_ce)
 );
