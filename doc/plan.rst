@@ -534,18 +534,84 @@ assertion checks.
 ===================
 
 The sustained workload has four operands per descriptor, two in, one out and
-one inout, and about two successor links per task. The testbench's workload
-run draws two streams. The first, which gives the measured figure, comes in
-groups of four or five tasks. The first task of a group writes a line that
-the rest of the group reads, and each later task also waits for the previous
-group's first task, so every task but the first has two or four predecessors
-that are still running or waiting when it is accepted (2.0 on average), and
-no chain of waits grows from group to group. The second stream, reported
-only as a note, is that of the first measurements: one in operand reads a
-line written 16 to 48 tasks earlier, the other reads one of 1,024 read-only
-lines, the out operand writes a new line, and the inout operand updates one
-of 32 lines. No later task writes a line that it reads, so every reader node
-is removed by the sweeper and none by a writer.
+one inout. The testbench's workload run draws two streams, each on a block
+just out of a core reset, and gives each its own warm-up, window and figure.
+
+The testbench models 16 cores, each running one task at a time, behind the
+dispatch link. A dispatched task waits for a free core, its credit is returned
+when it starts, and its completion is sent when its length has elapsed.
+Lengths are drawn uniformly from 8 to 24 cycles. The cores must not limit the
+measured rate, so they are specified to sustain 1.5 times the goal rate under
+an ideal scheduler, which is 2.0 / 1.5 = 1.33 cycles per task or better.
+Sixteen cores with a mean length of L complete 16 / L tasks per cycle, so L
+must be at most 16 x 1.33 = 21.3 cycles. Lengths of 8 to 24 cycles give L = 16
+and 1.0 cycle per task, the rate of the dispatch and completion links, and
+leave the cores half busy at the goal. The shortest length stays at 8 cycles,
+as in the earlier model of 8 to 40 cycles, whose figures the workload run
+still gives as notes. That model has L = 24 and sustains 1.5 cycles per task,
+only 1.33 times the goal rate, so its cores would be 75% busy at the goal.
+
+The core model run (``+test=cores``) measures that bound. A scheduler inside
+the testbench takes the block's side of the three links without delay. It
+accepts a descriptor as soon as the task that last held its identifier has
+completed, and takes every completion at once. While a credit is left, it
+dispatches in each cycle the oldest task whose predecessors have all
+completed, in the cycle after its acceptance or its last predecessor's
+completion at the earliest. The run counts the cycles per completion over
+2,000 completions after a warm-up of 1,000, on both streams and with both
+models, and fails if the workload's model sustains more than 1.33 cycles per
+task on either stream. The following table gives the derived and measured
+rates (run 010).
+
+==============  ============  ============  ===============  ===================
+Core model      Length        Mean length   Derived rate     Measured, linked
+                (cycles)      L (cycles)    (cycles/task)    and unlinked
+==============  ============  ============  ===============  ===================
+Workload        8 to 24       16            1.0              1.014, 1.026
+Earlier, notes  8 to 40       24            1.5              1.480, 1.486
+==============  ============  ============  ===============  ===================
+
+The linked stream gives ``cycles_per_desc`` and carries about two successor
+links per task. It comes in groups of four or five tasks. The first task of a
+group, its producer, writes a line that the rest of the group reads. The
+second and third tasks also update the two lines that the previous group's
+producer read, and the later tasks read the line that the previous group's
+third task updated. The last task updates a line that the second and third
+read. A producer has no live predecessor, the last task has four and every
+other task two, so a group of n tasks holds 2n links, and a task has on
+average 2.0 predecessors that are still running or waiting at its acceptance.
+No task waits for the last task of a group, so no chain of waits grows from
+group to group. A link to a producer spans at most seven descriptors. A
+producer that passes the block at once is on a core 10 cycles after its
+acceptance and completes 8 cycles later at the earliest, so at a steady rate
+of up to 18 / 7 = 2.57 cycles per descriptor every link is live at acceptance.
+The later tasks therefore read the line of the previous group's third task and
+not that of its producer, because a link to that producer would span up to
+nine descriptors and could find it completed at any rate above 2.0.
+
+The unlinked stream gives ``cycles_per_desc_unlinked`` and is that of the
+first measurements. One in operand reads a line written 16 to 48 tasks
+earlier, the other reads one of 1,024 read-only lines, the out operand writes
+a new line, and the inout operand updates one of 32 lines. No later task
+writes a line that it reads, so every reader node is removed by the sweeper
+and none by a writer. Each descriptor leaves up to three overflow words to the
+sweeper (two reader nodes and, once the home words are taken, the entry of its
+new line), so the 1,024 overflow words of the eight banks fill within about
+350 descriptors, and the rate settles after about 600 (run 010). The stream's
+warm-up is therefore 600 descriptors. Its rate over spans of 200 descriptors
+varies between 2.2 and 3.2 cycles, so its window is 2,000 descriptors.
+
+The following table gives the measurement of the two streams. A figure is the
+number of cycles from the acceptance of the last descriptor of the warm-up to
+that of the last descriptor of the window, divided by the window.
+
+==========  ============================  ===========  ===========  =================
+Stream      Figure                        Warm-up      Window       Live predecessors
+                                          (descs)      (descs)      per task
+==========  ============================  ===========  ===========  =================
+Linked      ``cycles_per_desc``           200          1,000        2.0
+Unlinked    ``cycles_per_desc_unlinked``  600          2,000        about 0.05
+==========  ============================  ===========  ===========  =================
 
 The following table counts the resources that one such descriptor uses, with
 no chain collisions, against those available in 2 cycles at 8 banks and in 3

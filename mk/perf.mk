@@ -1,18 +1,21 @@
 # ----------------------------------------------------------------------------
-# perf.mk : macro access counts in the sustained workload
+# perf.mk : workload access counts and the core model run
 # ----------------------------------------------------------------------------
 
-PERF_BUILD     = $(BUILD)/perf
-PERF_OBJ       = $(PERF_BUILD)/obj
-PERF_SIM_EXE   = $(PERF_OBJ)/workload_probe
-PERF_LOG       = $(PERF_BUILD)/workload.log
-PERF_PROBE     = tests/perf/tsu_perf_probe.sv
-PERF_TB        = tb/sueca_tsu_tb.sv
-PERF_PERIOD   ?= 1.176
-PERF_OPS_MAX  ?= 8.0
-PERF_SEED     ?= 1
-PERF_ARGS     ?=
-VERILATOR     ?= verilator
+PERF_BUILD      = $(BUILD)/perf
+PERF_OBJ        = $(PERF_BUILD)/obj
+PERF_SIM_EXE    = $(PERF_OBJ)/workload_probe
+PERF_LOG        = $(PERF_BUILD)/workload_$(PERF_STREAM).log
+PERF_PROBE      = tests/perf/tsu_perf_probe.sv
+PERF_TB         = tb/sueca_tsu_tb.sv
+PERF_PERIOD    ?= 1.176
+PERF_OPS_MAX   ?= 8.0
+PERF_SEED      ?= 1
+PERF_STREAM    ?= linked
+PERF_ARGS      ?=
+PERF_CORE_ARGS ?=
+PERF_CORE_LOG   = $(PERF_BUILD)/cores.log
+VERILATOR      ?= verilator
 
 # The bench file goes first, so its time unit covers the files after it, and
 # the probe goes last, after every module that it binds into.
@@ -57,20 +60,53 @@ $(PERF_SIM_EXE): $(PERF_FILES)
 	  -f $(PERF_BUILD)/files.f > $(PERF_OBJ)/build.log 2>&1 || \
 	  { grep -E "%Error" $(PERF_OBJ)/build.log | head -20; echo "perf: build failed"; exit 1; }
 
+# Each stream runs alone from a core reset, and the probe's window is set to
+# the stream's own warm-up and window in descriptors.
+PERF_WINDOW_linked   = +probe_warmup=200 +probe_window=1000
+PERF_WINDOW_unlinked = +probe_warmup=600 +probe_window=2000
+PERF_FIGURE_linked   = cycles_per_desc
+PERF_FIGURE_unlinked = cycles_per_desc_unlinked
+
 # The run's exit status is kept beside its log, so that the check below sees
 # a crash or a failed assertion.
 perf-run: $(PERF_SIM_EXE)
-	@echo "perf: workload run, log $(PERF_LOG)"
-	@$(PERF_SIM_EXE) +test=workload +seed=$(PERF_SEED) +period_ns=$(PERF_PERIOD) \
+	@if [ -z "$(PERF_WINDOW_$(PERF_STREAM))" ]; then \
+	  echo "perf: FAIL, unknown stream '$(PERF_STREAM)' (linked or unlinked)"; exit 1; fi
+	@echo "perf: workload run, $(PERF_STREAM) stream, log $(PERF_LOG)"
+	@$(PERF_SIM_EXE) +test=workload +workload=$(PERF_STREAM) $(PERF_WINDOW_$(PERF_STREAM)) \
+	  +seed=$(PERF_SEED) +period_ns=$(PERF_PERIOD) \
 	  $(PERF_ARGS) > $(PERF_LOG) 2>&1; echo $$? > $(PERF_LOG).status
+
+# The cores alone under the bench's zero-delay scheduler. The bench fails
+# the run if the workload's cores sustain more than 1.33 cycles per task.
+perf-cores: $(PERF_SIM_EXE)
+	@echo "perf: core model run, log $(PERF_CORE_LOG)"
+	@$(PERF_SIM_EXE) +test=cores +seed=$(PERF_SEED) +period_ns=$(PERF_PERIOD) $(PERF_CORE_ARGS) \
+	  > $(PERF_CORE_LOG) 2>&1; status=$$?; \
+	grep -E "zero-delay scheduler|^BENCH" $(PERF_CORE_LOG); \
+	verdict=$$(grep -E "^BENCH (PASS|FAIL)" $(PERF_CORE_LOG) | tail -1); \
+	if [ "$$status" != 0 ] || [ "$$verdict" != "BENCH PASS" ]; then \
+	  echo "perf: FAIL, core model run exited with $$status, verdict '$$verdict'"; exit 1; fi; \
+	echo "perf: core model run passed"
+
+# Tasks of 8 to 40 cycles must fail the core model run.
+perf-cores-bad: $(PERF_SIM_EXE)
+	@if $(MAKE) --no-print-directory perf-cores PERF_CORE_ARGS=+task_max=40 \
+	    PERF_CORE_LOG=$(PERF_BUILD)/cores_bad.log > $(PERF_BUILD)/cores_bad.out 2>&1; then \
+	  cat $(PERF_BUILD)/cores_bad.out; echo "perf-cores-bad: the long tasks were not caught"; exit 1; \
+	fi; \
+	grep "above 1.33" $(PERF_BUILD)/cores_bad.log || { cat $(PERF_BUILD)/cores_bad.out; \
+	  echo "perf-cores-bad: the run failed for another reason"; exit 1; }; \
+	echo "perf-cores-bad: the long tasks failed the core model run"
 
 # ============================================================================
 # Check
 # ============================================================================
 
 # Pass needs exit 0, BENCH PASS as the bench's last verdict, no probe error,
-# every figure present once with a number, and the task table within
-# PERF_OPS_MAX operations per descriptor.
+# every figure present once with a number, the probe's rate equal to the
+# bench's figure for the stream, and the task table within PERF_OPS_MAX
+# operations per descriptor.
 define perf_check
 	@grep -E "^(FIGURE cycles_per_desc|PROBE )" $(PERF_LOG) || true
 	@status=$$(cat $(PERF_LOG).status 2>/dev/null || echo none); \
@@ -84,6 +120,10 @@ define perf_check
 	  count=$$(grep -cE "^PROBE $$name [-+0-9.eE]+$$" $(PERF_LOG)); \
 	  if [ "$$count" != 1 ]; then echo "perf: FAIL, PROBE $$name found $$count times with a number"; fail=1; fi; \
 	done; \
+	bench_rate=$$(sed -n 's/^FIGURE $(PERF_FIGURE_$(PERF_STREAM)) //p' $(PERF_LOG)); \
+	probe_rate=$$(sed -n 's/^PROBE cycles_per_desc //p' $(PERF_LOG)); \
+	if [ -z "$$bench_rate" ] || [ "$$bench_rate" != "$$probe_rate" ]; then \
+	  echo "perf: FAIL, probe window gives '$$probe_rate', bench figure $(PERF_FIGURE_$(PERF_STREAM)) '$$bench_rate'"; fail=1; fi; \
 	ops=$$(sed -n 's/^PROBE tt_ops_per_desc //p' $(PERF_LOG)); \
 	if [ -z "$$ops" ]; then \
 	  echo "perf: FAIL, no task-table figure"; fail=1; \
@@ -96,7 +136,7 @@ define perf_check
 	echo "perf: pass"
 endef
 
-perf: perf-run
+perf: perf-run perf-cores
 	$(call perf_check,$(PERF_OPS_MAX))
 
 # The same run against a bound of 1.0 operation per descriptor must fail,
@@ -112,4 +152,4 @@ perf-bad: perf-run
 perf-check-only:
 	$(call perf_check,$(PERF_OPS_MAX))
 
-.PHONY: perf perf-run perf-bad perf-check-only
+.PHONY: perf perf-run perf-cores perf-cores-bad perf-bad perf-check-only

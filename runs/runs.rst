@@ -19,6 +19,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 007   d90679d     sign-off         +67.5      0          +8.0         15         0       20,936.1     27 pass; goals open (2.529)
 008   51cedf0     ECO sign-off     +87.3      0          +8.8         n/a        0       21,170.5     28 pass; goals open
 009   d8dea4b     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.959 cycles per descriptor, linked
+010   74009fc     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          3.094 and 2.720, cores of 8-24 cycles
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's

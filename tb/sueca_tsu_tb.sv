@@ -93,7 +93,33 @@ module sueca_tsu_tb;
   logic [7:0]   scan_in     = '0;
   logic [7:0]   scan_out;
 
-  sueca_tsu dut (.*);
+  // The cores' side of the links is shared with the zero-delay scheduler of
+  // the core model run, which the design does not see meanwhile.
+  bit           ideal_run          = 1'b0;
+  logic         ideal_desc_ready   = 1'b0;
+  logic         ideal_cmpl_ready   = 1'b0;
+  logic         ideal_disp_valid   = 1'b0;
+  logic [95:0]  ideal_disp_data    = '0;
+  logic         design_desc_ready;
+  logic         design_cmpl_ready;
+  logic         design_disp_valid;
+  logic [95:0]  design_disp_data;
+
+  sueca_tsu dut (
+    .*,
+    .desc_valid  (desc_valid && !ideal_run),
+    .desc_ready  (design_desc_ready),
+    .cmpl_valid  (cmpl_valid && !ideal_run),
+    .cmpl_ready  (design_cmpl_ready),
+    .disp_valid  (design_disp_valid),
+    .disp_data   (design_disp_data),
+    .disp_credit (disp_credit && !ideal_run)
+  );
+
+  assign desc_ready = ideal_run ? ideal_desc_ready : design_desc_ready;
+  assign cmpl_ready = ideal_run ? ideal_cmpl_ready : design_cmpl_ready;
+  assign disp_valid = ideal_run ? ideal_disp_valid : design_disp_valid;
+  assign disp_data  = ideal_run ? ideal_disp_data : design_disp_data;
 
   // ==========================================================================
   // Clocks
@@ -1223,28 +1249,32 @@ module sueca_tsu_tb;
   localparam logic [33:0] INOUT_LINES     = 34'd7 << 30;
 
   // Linked workload, in groups of four or five tasks. The first task of a
-  // group produces a line that the rest of the group reads. Each later task
-  // also waits for the previous group's producer, by reading its line or by
-  // updating a line that it read, and the last task updates a line that the
-  // second and third read. A producer has no live predecessor, the last task
-  // has four and the others two, all accepted a few descriptors earlier.
-  // No task waits for the last task, so no chain of links grows across
-  // groups. The group size is drawn so that producers fall on every
-  // task-table macro. A producer's inout line was last written 32 groups
-  // earlier.
+  // group produces a line that the rest of the group reads. The second and
+  // third tasks also update the two lines that the previous group's producer
+  // read, and the later tasks read the line that the previous group's third
+  // task updated. The last task updates a line that the second and third
+  // read. A producer has no live predecessor, the last task has four and the
+  // others two. A link to a producer spans at most seven descriptors, since
+  // a short producer can complete before a task nine descriptors later is
+  // accepted. No task waits for the last task, so no chain of links
+  // grows across groups. The group size is drawn so that producers fall on
+  // every task-table macro. A producer's inout line was last written 32
+  // groups earlier.
   task automatic push_linked(int total);
     int          number;
     int          group;
     int          size;
     logic [33:0] a [4];
-    logic [33:0] earlier;
+    logic [33:0] third_line;
+    logic [33:0] third_next;
 
-    number = 0;
-    group  = 0;
+    number     = 0;
+    group      = 0;
+    third_line = UNWRITTEN_LINES | 34'(total);
+    third_next = third_line;
     while (number < total) begin
       size = 4 + rand_below(STIM, 2);
       for (int role = 0; role < size && number < total; role++) begin
-        earlier = (group > 0) ? PRODUCER_LINES | 34'(group - 1) : UNWRITTEN_LINES | 34'(number);
         a[0] = PRODUCER_LINES | 34'(group);
         a[2] = RESULT_LINES | 34'(number);
         if (role == 0) begin
@@ -1255,17 +1285,20 @@ module sueca_tsu_tb;
         end else if (role < 3) begin
           a[1] = JOIN_LINES | 34'(group);
           a[3] = (group > 0) ? HANDOFF_LINES | 34'(2 * group + role - 3) : UNWRITTEN_LINES | 34'(number);
+          if (role == 2)
+            third_next = a[3];
         end else if (role < size - 1) begin
-          a[1] = earlier;
+          a[1] = third_line;
           a[3] = PRIVATE_LINES | 34'(number);
         end else begin
-          a[1] = earlier;
+          a[1] = third_line;
           a[3] = JOIN_LINES | 34'(group);
         end
         void'(push_desc(make_desc(rand_word(STIM), a[0], MODE_IN, a[1], MODE_IN,
                                   a[2], MODE_OUT, a[3], MODE_INOUT)));
         number++;
       end
+      third_line = third_next;
       group++;
     end
   endtask
@@ -1800,44 +1833,71 @@ module sueca_tsu_tb;
     check_registers("after the latency run");
   endtask
 
-  // sustained workload
-  localparam int WORKLOAD_TOTAL  = 1400;
-  localparam int WORKLOAD_WARMUP = 200;
-  localparam int WORKLOAD_WINDOW = 1000;
+  // task lengths in cycles, of the workload's cores and of the earlier model
+  localparam int TASK_MIN      = 8;
+  localparam int TASK_MAX      = 24;
+  localparam int LONG_TASK_MIN = 8;
+  localparam int LONG_TASK_MAX = 40;
 
-  // One stream from an idle block, measured from the acceptance of its task
-  // WORKLOAD_WARMUP to that of its task WORKLOAD_WARMUP + WORKLOAD_WINDOW.
-  task automatic workload_phase(bit linked, output real rate, output real live);
+  // warm-up and window of each stream, in descriptors
+  localparam int LINKED_WARMUP   = 200;
+  localparam int LINKED_WINDOW   = 1000;
+  localparam int UNLINKED_WARMUP = 600;
+  localparam int UNLINKED_WINDOW = 2000;
+  localparam int WORKLOAD_TAIL   = 200;
+
+  // core model run, in completions, and its bound of 1.5 times the goal rate
+  localparam int  IDEAL_WARMUP = 1000;
+  localparam int  IDEAL_WINDOW = 2000;
+  localparam real IDEAL_BOUND  = 1.33;
+
+  int task_min = TASK_MIN;
+  int task_max = TASK_MAX;
+
+  function automatic string stream_name(bit linked);
+    return linked ? "linked" : "unlinked";
+  endfunction
+
+  task automatic push_stream(bit linked, int total);
+    if (linked)
+      push_linked(total);
+    else
+      for (int i = 0; i < total; i++)
+        void'(push_desc(workload_desc(i)));
+  endtask
+
+  // Cycles per descriptor from the acceptance of task warmup to that of task
+  // warmup + window of a stream started on an idle block.
+  task automatic workload_phase(bit linked, int lat_min, int lat_max, int warmup, int window,
+                                output real rate, output real live);
     int     base;
     int     stalled;
-    int     window;
+    int     cycles_in;
     int     live_total;
     int     pred_total;
     longint start;
     longint in_flight;
     string  name;
 
+    core_reset(4);
+    wait_init(2000);
     base      = task_count;
     start     = cycle;
     stalled   = 0;
-    window    = 0;
+    cycles_in = 0;
     in_flight = 0;
     rate      = -1.0;
     live      = -1.0;
     rng_seed(STIM, seed);
     rng_seed(CORE, seed + 1000);
-    core_lat_min = 8;
-    core_lat_max = 40;
-    if (linked)
-      push_linked(WORKLOAD_TOTAL);
-    else
-      for (int i = 0; i < WORKLOAD_TOTAL; i++)
-        void'(push_desc(workload_desc(i)));
+    core_lat_min = lat_min;
+    core_lat_max = lat_max;
+    push_stream(linked, warmup + window + WORKLOAD_TAIL);
 
-    while (task_count <= base + WORKLOAD_WARMUP + WORKLOAD_WINDOW) begin
+    while (task_count <= base + warmup + window) begin
       @(negedge core_clk);
-      if (task_count > base + WORKLOAD_WARMUP) begin
-        window++;
+      if (task_count > base + warmup) begin
+        cycles_in++;
         in_flight += task_count - completed_total;
         if (!desc_ready)
           stalled++;
@@ -1848,41 +1908,155 @@ module sueca_tsu_tb;
       end
     end
 
-    if (task_count > base + WORKLOAD_WARMUP + WORKLOAD_WINDOW) begin
-      rate = real'(sb_accepted[at(base + WORKLOAD_WARMUP + WORKLOAD_WINDOW)]
-                   - sb_accepted[at(base + WORKLOAD_WARMUP)]) / real'(WORKLOAD_WINDOW);
+    name = $sformatf("%s stream, tasks of %0d to %0d cycles", stream_name(linked), lat_min, lat_max);
+    if (task_count > base + warmup + window) begin
+      rate = real'(sb_accepted[at(base + warmup + window)] - sb_accepted[at(base + warmup)])
+             / real'(window);
       live_total = 0;
       pred_total = 0;
-      for (int n = base + WORKLOAD_WARMUP + 1; n <= base + WORKLOAD_WARMUP + WORKLOAD_WINDOW; n++) begin
+      for (int n = base + warmup + 1; n <= base + warmup + window; n++) begin
         live_total += sb_live[at(n)];
         pred_total += sb_preds[at(n)].size();
       end
-      live = real'(live_total) / real'(WORKLOAD_WINDOW);
-      name = linked ? "workload" : "workload without links";
-      note($sformatf("%s window: desc_ready low in %0d of %0d cycles, %0.1f tasks in flight on average, %0.3f direct predecessors per task",
-                     name, stalled, window,
-                     real'(in_flight) / real'(window), real'(pred_total) / real'(WORKLOAD_WINDOW)));
+      live = real'(live_total) / real'(window);
+      note($sformatf("%s: %0.3f cycles per descriptor, desc_ready low in %0d of %0d cycles, %0.1f tasks in flight, %0.3f direct and %0.3f live predecessors per task",
+                     name, rate, stalled, cycles_in, real'(in_flight) / real'(cycles_in),
+                     real'(pred_total) / real'(window), live));
     end
     drain(60000);
+    check_registers({"after the ", name});
   endtask
 
-  // The linked stream gives the figure. The stream of the first
-  // measurements follows, so that the two rates come from one run.
+  // Both streams on the workload's cores give the figures, and both on the
+  // earlier cores give notes. +workload=linked or +workload=unlinked runs
+  // one stream alone, as the access probe needs.
   task automatic run_workload();
-    real rate;
-    real live;
+    string only;
+    real   rate;
+    real   live;
 
-    workload_phase(1'b1, rate, live);
-    if (rate >= 0.0) begin
-      $display("FIGURE cycles_per_desc %0.3f", rate);
-      note($sformatf("workload window: live predecessors per task %0.3f", live));
+    only = "";
+    void'($value$plusargs("workload=%s", only));
+    if (only != "" && only != "linked" && only != "unlinked") begin
+      fail($sformatf("unknown stream %s", only));
+      return;
     end
-    check_registers("after the workload");
 
-    workload_phase(1'b0, rate, live);
-    if (rate >= 0.0)
-      note($sformatf("cycles_per_desc without links %0.3f, live predecessors per task %0.3f", rate, live));
-    check_registers("after the workload without links");
+    if (only != "unlinked") begin
+      workload_phase(1'b1, task_min, task_max, LINKED_WARMUP, LINKED_WINDOW, rate, live);
+      if (rate >= 0.0)
+        $display("FIGURE cycles_per_desc %0.3f", rate);
+    end
+    if (only != "linked") begin
+      workload_phase(1'b0, task_min, task_max, UNLINKED_WARMUP, UNLINKED_WINDOW, rate, live);
+      if (rate >= 0.0)
+        $display("FIGURE cycles_per_desc_unlinked %0.3f", rate);
+    end
+    if (only != "")
+      return;
+
+    workload_phase(1'b1, LONG_TASK_MIN, LONG_TASK_MAX, LINKED_WARMUP, LINKED_WINDOW, rate, live);
+    workload_phase(1'b0, LONG_TASK_MIN, LONG_TASK_MAX, UNLINKED_WARMUP, UNLINKED_WINDOW, rate, live);
+  endtask
+
+  // Zero-delay scheduler on the cores' side of the links, set up between
+  // edges for the next edge. It accepts a descriptor whenever the task that
+  // last held its identifier has completed, dispatches the oldest task whose
+  // predecessors have all completed while a credit is left, and takes every
+  // completion.
+  int ideal_open = 0;
+
+  always @(negedge core_clk) begin : ideal_scheduler
+    int pick;
+    int next;
+
+    if (ideal_run) begin
+      next = task_count;
+      ideal_desc_ready = (next < NUM_IDS) || completed_before(next - NUM_IDS, cycle);
+      ideal_cmpl_ready = 1'b1;
+
+      while (ideal_open < task_count && sb_dispatched[at(ideal_open)] >= 0)
+        ideal_open++;
+      pick = -1;
+      if (credits > 0)
+        for (int n = ideal_open; n < task_count && pick < 0; n++) begin
+          bit ready;
+          if (sb_dispatched[at(n)] >= 0)
+            continue;
+          ready = 1'b1;
+          for (int i = 0; i < sb_preds[at(n)].size(); i++)
+            if (!completed_before(sb_preds[at(n)][i], cycle))
+              ready = 1'b0;
+          if (ready)
+            pick = n;
+        end
+
+      ideal_disp_valid = (pick >= 0);
+      if (pick >= 0)
+        ideal_disp_data = {6'd0, 7'(epoch_now), 10'((pick / NUM_IDS) % NUM_GENS), 9'(pick % NUM_IDS),
+                           sb_payload[at(pick)]};
+    end
+  end
+
+  // Cycles per task of the cores under the zero-delay scheduler, from
+  // completion IDEAL_WARMUP to completion IDEAL_WARMUP + IDEAL_WINDOW.
+  // Intake runs up to 512 tasks ahead of the completions and is still
+  // filling that span during the warm-up, so acceptances would overstate the
+  // rate.
+  task automatic ideal_phase(bit linked, int lat_min, int lat_max, output real rate);
+    int     base;
+    longint start;
+    longint first;
+    longint last;
+
+    ideal_run = 1'b0;
+    core_reset(4);
+    wait_init(2000);
+    ideal_open = 0;
+    ideal_run  = 1'b1;
+    base  = completed_total;
+    start = cycle;
+    first = -1;
+    last  = -1;
+    rate  = -1.0;
+    rng_seed(STIM, seed);
+    rng_seed(CORE, seed + 1000);
+    core_lat_min = lat_min;
+    core_lat_max = lat_max;
+    push_stream(linked, IDEAL_WARMUP + IDEAL_WINDOW + WORKLOAD_TAIL);
+
+    while (last < 0) begin
+      @(negedge core_clk);
+      if (first < 0 && completed_total - base >= IDEAL_WARMUP)
+        first = cycle;
+      if (completed_total - base >= IDEAL_WARMUP + IDEAL_WINDOW)
+        last = cycle;
+      if (cycle - start > 60000) begin
+        fail("core model run: the window did not end");
+        break;
+      end
+    end
+    if (last >= 0)
+      rate = real'(last - first) / real'(IDEAL_WINDOW);
+    drain(60000);
+    note($sformatf("%s stream, tasks of %0d to %0d cycles, zero-delay scheduler: %0.3f cycles per task",
+                   stream_name(linked), lat_min, lat_max, rate));
+  endtask
+
+  // The workload's cores must sustain IDEAL_BOUND cycles per task or less
+  // on both streams. The design sits idle behind its gated inputs.
+  task automatic run_cores();
+    real rate;
+
+    for (int linked = 1; linked >= 0; linked--) begin
+      ideal_phase(linked, task_min, task_max, rate);
+      if (rate < 0.0 || rate > IDEAL_BOUND)
+        fail($sformatf("cores of %0d to %0d cycles sustain %0.3f cycles per task, above %0.2f",
+                       task_min, task_max, rate, IDEAL_BOUND));
+    end
+    ideal_phase(1'b1, LONG_TASK_MIN, LONG_TASK_MAX, rate);
+    ideal_phase(1'b0, LONG_TASK_MIN, LONG_TASK_MAX, rate);
+    ideal_run = 1'b0;
   endtask
 
   // read-only stream over more distinct lines than the overflow words hold
@@ -3164,14 +3338,16 @@ module sueca_tsu_tb;
 
   // Each run has a process of its own, so that no compiled process holds
   // the code of every run.
-  string run_names [] = '{"deps", "random", "stream", "races", "latency", "workload", "readonly",
-                          "exhaust", "apb", "sweep", "burst", "resets", "wrap"};
+  string run_names [] = '{"deps", "random", "stream", "races", "latency", "workload", "cores",
+                          "readonly", "exhaust", "apb", "sweep", "burst", "resets", "wrap"};
   bit    run_started  = 1'b0;
 
   initial begin : main
     bit known;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("task_min=%d", task_min));
+    void'($value$plusargs("task_max=%d", task_max));
     rng_seed(STIM, seed);
     rng_seed(CORE, seed + 1000);
     rng_seed(AUX, seed + 2000);
@@ -3237,6 +3413,14 @@ module sueca_tsu_tb;
     wait (run_started);
     if (test_name == "workload") begin
       run_workload();
+      finish_run();
+    end
+  end
+
+  initial begin : cores_run
+    wait (run_started);
+    if (test_name == "cores") begin
+      run_cores();
       finish_run();
     end
   end
