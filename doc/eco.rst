@@ -192,7 +192,15 @@ bit. With the chain on A or B, as synthesis often connects it, the carry
 passed the OR2x2 and the AOI22x1 of every bit, and the count adder of the
 task table missed setup by 23 ps.
 
-An output that the frozen netlist leaves open gets no replacement cells.
+An output of a banned cell is open when its pin is unconnected or its net
+reaches no port and no input of an allowed cell. An input of another banned
+cell counts only if that cell has a used output itself. An open output gets
+no replacement cells, a banned cell without a used output is removed with
+nothing in its place, and nets left without any pin are deleted. Synthesis
+ties the unused carry of a full adder to a net of its own instead of leaving
+the pin unconnected, so most open outputs are of that kind. Treated as used,
+each such carry would take an OR2x2 and an AOI22x1 that drive nothing.
+
 The replacement is kept in ``eco/replace.tcl``, which the ECO and the
 equivalence reference both source.
 
@@ -205,6 +213,27 @@ banned cell's outputs are then compared with the replacement's for every
 input combination, gate by gate from the installed Liberty functions. The
 test also changes the first full adder's XNOR2 into an XOR2 in a copy of
 the result, and requires that copy to fail on that adder's sum.
+
+Open outputs are tested on a kept netlist, ``tests/cases/eco_open``. Its
+banned cells are given in the following table.
+
+=====================================  =========================================
+Cells                                  Outputs
+=====================================  =========================================
+FAx1 (L)                               Carry on a net without a load
+FAx1 (L)                               Carry pin unconnected
+FAx1 (SL) and MAJIxp5                  Carry loads only the majority cell, whose
+                                       output has no load
+MAJx2, AOI31xp33, INVxp33 (SL)         Output without a load
+Two FAx1 (L) in a chain                Carry into the next bit, last carry on a
+                                       port
+=====================================  =========================================
+
+After the replacement, every cell must drive a cell input or a port, no
+banned cell may remain, and the output ports must equal those of the kept
+netlist for all 32 input combinations, evaluated from the installed Liberty
+functions. A copy of the result with one OR2x2 added on a net without a load
+must fail.
 
 
 4 Frozen items
@@ -288,7 +317,42 @@ minutes.
 
 An earlier ECO of the same database, before the carry-chain ordering of
 section 3, left setup at -23.4 ps at SS through the task table's count adder,
-whose carry passed two replacement cells a bit.
+whose carry passed two replacement cells a bit. The figures above also date
+from before open outputs were recognized (section 3), so the 1,284 cells
+include replacements of carries without a load.
+
+``make eco`` was run again on the frozen database of commit ``1536c30``,
+with and without the handling of open outputs, to compare the two. That
+database holds 890 banned instances. Of their outputs, 96 carries sit on nets
+without a load and one carry pin is unconnected. The following table gives
+the figures of the two runs, with slack in ps.
+
+=================================  =================  =================
+Figure                             Open outputs       Open outputs
+                                   replaced           recognized
+=================================  =================  =================
+Cells added by the replacement     3,436              3,244
+Cells added in all                 4,516              4,405
+Cells resized, moved               891, 0             767, 29
+Nets routed again                  9,706              9,314
+Banned instances left              0                  0
+Setup WNS, SS                      -6.6               -11.2
+Hold WNS, FF                       +8.2               +8.2
+SLVT share of cells                0.51%              0.47%
+=================================  =================  =================
+
+No cell of the second ECO drives a net without a load. Both runs passed
+``eco-check``, ``eco-check-bad``, ``eco-vt-check``, ``eco-scan-check`` (8
+chains of 1,847 to 1,848 flops) and ``eco-replace-test``. The first run
+predates the kept case of section 3.1, on which its replacement leaves five
+cells that drive nothing and fails. Both missed setup on paths from bank 0's
+``rec_rd_q`` to the link engine's ``token_slot`` through three replaced
+adders. In both, ``eco-equivalence`` ended undecided, with 448 registers
+that the prover could not pair and the APB read data among the open points.
+A second try of the second ECO with a 1,200-second budget ended the same way
+after 343 seconds. The frozen placed netlist's own proof
+(``make equivalence``) on the same database ends with the same diagnosis, so
+the cause lies upstream of the ECO.
 
 The sign-off command on ``signoff/sueca_tsu_eco.toml`` passed every check but
 two in its first whole run: the throughput goal, which the frozen design also
@@ -303,6 +367,9 @@ checks passed and only the goal open (run 008).
 ============
 
 * The throughput goal is open for the ECO as for the frozen design.
+* On the frozen database of commit ``1536c30`` the ECO misses setup at SS by
+  11.2 ps, and its equivalence proof, like that of the frozen placed
+  netlist, ends undecided (section 5).
 * The frozen placement check's exception list follows the names that repair
   gives new and moved cells (``_*_``, ``rebuffer*``, ``remap*``, ``hold*``),
   so a new frozen database can need it brought up to date.

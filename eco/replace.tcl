@@ -74,6 +74,32 @@ proc chain_input {inst pins default} {
   return $default
 }
 
+# An output counts as used when its net reaches a port or the input of an
+# allowed cell, or of a banned cell with a used output. A frozen adder's carry
+# can sit on a net without any load, and that net must not get replacement
+# cells.
+proc has_load {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set sink [$iterm getInst]
+    if {![info exists ::banned([[$sink getMaster] getName])]} {
+      return 1
+    }
+    foreach output [$sink getITerms] {
+      if {[$output isOutputSignal] && [has_load [$output getNet]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 proc remove_cell {inst} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -89,6 +115,7 @@ proc remove_cell {inst} {
 # ============================================================================
 
 set eco_cells {}
+set open_outputs 0
 array set replaced {}
 set report [open $replace_report w]
 
@@ -99,6 +126,26 @@ foreach inst [$block getInsts] {
   set vt     [flavour $master]
   set origin [$inst getLocation]
   regsub {_ASAP7_75t_.*$} $master {} cell
+
+  # Open outputs, and cells with no used output at all
+  array unset used
+  set any_used 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [[$iterm getMTerm] getName]
+    set used($pin) [has_load [$iterm getNet]]
+    if {$used($pin)} {
+      set any_used 1
+    } else {
+      incr open_outputs
+    }
+  }
+  if {!$any_used} {
+    remove_cell $inst
+    incr replaced($master)
+    puts $report "$name $master open"
+    continue
+  }
 
   switch -regexp -matchvar parts -- $cell {
     {^FAx} {
@@ -112,12 +159,12 @@ foreach inst [$block getInsts] {
       set sum [pin_net $inst SN]
       set con [pin_net $inst CON]
       remove_cell $inst
-      if {$sum ne "NULL"} {
+      if {$used(SN)} {
         set half [new_net]
         new_cell XOR2x1  $vt $origin [list A $a B $b Y $half]
         new_cell XNOR2x1 $vt $origin [list A $half B $ci Y $sum]
       }
-      if {$con ne "NULL"} {
+      if {$used(CON)} {
         set either [new_net]
         new_cell OR2x2   $vt $origin [list A $a B $b Y $either]
         new_cell AOI22x1 $vt $origin [list A1 $a A2 $b B1 $ci B2 $either Y $con]
@@ -200,7 +247,17 @@ foreach inst [$block getInsts] {
 }
 close $report
 
+# Nets that the removed cells left without any pin
+foreach net_name [array names touched_nets] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+
 foreach master [lsort [array names replaced]] {
   puts [format "eco: replaced %5d %s" $replaced($master) $master]
 }
+puts "eco: $open_outputs open outputs of banned cells left without replacement"
 puts "eco: [llength $eco_cells] cells added by the replacement"

@@ -70,6 +70,14 @@ def read_netlist(path):
     return instances, assigns
 
 
+def read_ports(path):
+    text = re.sub(r"//.*", "", Path(path).read_text())
+    ports = {"input": [], "output": []}
+    for direction, names in re.findall(r"^\s*(input|output)\s+([^;]*);", text, re.M):
+        ports[direction] += [name.strip() for name in names.split(",")]
+    return {direction: sorted(names) for direction, names in ports.items()}
+
+
 TABLES = {}
 
 
@@ -155,12 +163,55 @@ def compare(banned, cells, path):
     return len(instances), failures
 
 
+# ============================================================================
+# Kept case: open outputs
+# ============================================================================
+
+def compare_case(banned, cells, case_path, path):
+    original, _ = read_netlist(case_path)
+    instances, assigns = read_netlist(path)
+    ports = read_ports(case_path)
+    if not ports["input"] or not ports["output"]:
+        raise KitError("%s has no input or no output port" % case_path)
+    if assigns:
+        raise KitError("the replaced netlist has assignments: %s" % sorted(assigns)[:5])
+    if read_ports(path) != ports:
+        raise KitError("the replaced netlist has other ports than %s" % case_path)
+    failures = ["%s (%s) is banned" % (name, master) for name, master, _ in instances if master in banned]
+
+    # Every output of a cell left by the replacement drives a cell or a port
+    loads = set(ports["output"])
+    for _, master, pins in instances:
+        inputs, _ = signal_pins(cells[master])
+        loads.update(pins[pin] for pin in inputs if pins.get(pin))
+    for name, master, pins in instances:
+        _, outputs = signal_pins(cells[master])
+        for pin in outputs:
+            if pins.get(pin) not in loads:
+                failures.append("%s (%s) %s drives no load" % (name, master, pin))
+
+    for combination in itertools.product((False, True), repeat=len(ports["input"])):
+        values = dict(zip(ports["input"], combination))
+        expected = evaluate(original, cells, values)
+        if any(port not in expected for port in ports["output"]):
+            raise KitError("%s leaves an output port undriven" % case_path)
+        result = evaluate(instances, cells, values)
+        wrong = [port for port in ports["output"] if result.get(port) != expected.get(port)]
+        if wrong:
+            failures.append("%s: wrong for inputs %s = %s"
+                            % (" ".join(wrong), " ".join(ports["input"]),
+                               "".join(str(int(v)) for v in combination)))
+            break
+    return len(instances), failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Test the banned-cell replacements")
     parser.add_argument("--banned", required=True)
     parser.add_argument("--libs", nargs="+", required=True)
     parser.add_argument("--write", help="test netlist to write")
     parser.add_argument("--check", help="replaced netlist to check")
+    parser.add_argument("--case", help="kept netlist that the checked one was replaced from")
     args = parser.parse_args()
 
     try:
@@ -170,14 +221,21 @@ def main():
             write_netlist(banned, cells, args.write)
             print("replace_test: %d banned cells written to %s" % (len(banned), args.write))
             return 0
-        count, failures = compare(banned, cells, args.check)
+        if args.case:
+            count, failures = compare_case(banned, cells, args.case, args.check)
+        else:
+            count, failures = compare(banned, cells, args.check)
     except (KitError, OSError, KeyError, ValueError, SyntaxError) as error:
         print("FAIL replace_test: %s" % error)
         return 1
     for line in failures:
         print("FAIL %s" % line)
-    print("replace_test: %d banned cells, %d cells after replacement, %d failures"
-          % (len(banned), count, len(failures)))
+    if args.case:
+        print("replace_test: %s, %d cells after replacement, %d failures"
+              % (Path(args.case).name, count, len(failures)))
+    else:
+        print("replace_test: %d banned cells, %d cells after replacement, %d failures"
+              % (len(banned), count, len(failures)))
     return 1 if failures else 0
 
 

@@ -6,7 +6,7 @@ foreach lef $::env(REPLACE_LEFS) {
   read_lef $lef
 }
 read_verilog $::env(REPLACE_NETLIST)
-link_design replace_cases
+link_design $::env(REPLACE_TOP)
 
 set db    [ord::get_db]
 set block [ord::get_db_block]

@@ -148,7 +148,8 @@ eco-equivalence: eco-run
 
 # Each replacement, on one instance of every banned cell, against the
 # installed Liberty functions. A copy with one gate of the first full adder's
-# sum changed must fail.
+# sum changed must fail. The kept case of open outputs must come out with no
+# cell that drives nothing, and a copy with one such cell added must fail.
 ECO_TEST       = $(ECO_BUILD)/replace
 ECO_TEST_LIBS  = $(foreach vt,LVT RVT SLVT SRAM, \
     $(ECO_INSTALLED)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
@@ -156,14 +157,19 @@ ECO_TEST_LIBS  = $(foreach vt,LVT RVT SLVT SRAM, \
     $(ECO_INSTALLED)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
     $(ECO_INSTALLED)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
 ECO_TEST_CHECK = $(PYTHON) eco/replace_test.py --banned $(ECO_KIT)/banned_cells.txt --libs $(ECO_TEST_LIBS)
+ECO_OPEN_CASE := tests/cases/eco_open/open_outputs.v
+
+# $(1) netlist, $(2) top module, $(3) output name in the test folder
+eco_replace_run = REPLACE_LEFS="$(ECO_INSTALLED)/lef/asap7_tech_1x_201209.lef \
+    $(wildcard $(ECO_INSTALLED)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
+  REPLACE_NETLIST=$(1) REPLACE_TOP=$(2) REPLACE_BANNED=$(ECO_KIT)/banned_cells.txt \
+  REPLACE_REPORT=$(ECO_TEST)/$(3).rpt REPLACE_OUT=$(ECO_TEST)/$(3).v FLOW_ROOT_DIR=$(CURDIR) \
+  $(PNR_CMD) eco/replace_test.tcl > $(ECO_TEST)/$(3).log 2>&1 || { tail -20 $(ECO_TEST)/$(3).log; exit 1; }
 
 eco-replace-test: eco-kit
 	mkdir -p $(ECO_TEST)
 	$(ECO_TEST_CHECK) --write $(ECO_TEST)/cases.v
-	REPLACE_LEFS="$(ECO_INSTALLED)/lef/asap7_tech_1x_201209.lef $(wildcard $(ECO_INSTALLED)/lef/asap7sc7p5t_28_*_1x_220121a.lef)" \
-	  REPLACE_NETLIST=$(ECO_TEST)/cases.v REPLACE_BANNED=$(ECO_KIT)/banned_cells.txt \
-	  REPLACE_REPORT=$(ECO_TEST)/replaced.rpt REPLACE_OUT=$(ECO_TEST)/replaced.v FLOW_ROOT_DIR=$(CURDIR) \
-	  $(PNR_CMD) eco/replace_test.tcl > $(ECO_TEST)/replace.log 2>&1 || { tail -20 $(ECO_TEST)/replace.log; exit 1; }
+	$(call eco_replace_run,$(ECO_TEST)/cases.v,replace_cases,replaced)
 	$(ECO_TEST_CHECK) --check $(ECO_TEST)/replaced.v
 	sed '0,/XNOR2x1_ASAP7_75t_L /s//XOR2x1_ASAP7_75t_L /' $(ECO_TEST)/replaced.v > $(ECO_TEST)/replaced_bad.v
 	@cmp -s $(ECO_TEST)/replaced.v $(ECO_TEST)/replaced_bad.v && { echo "eco-replace-test: bad copy not changed"; exit 1; }; \
@@ -172,6 +178,17 @@ eco-replace-test: eco-kit
 	  if [ $$status -ne 1 ]; then echo "eco-replace-test: bad copy exit $$status, expected 1"; exit 1; fi; \
 	  grep -q "^FAIL FAx1_ASAP7_75t_L SN" $(ECO_TEST)/bad.log || { echo "eco-replace-test: bad sum not reported"; exit 1; }; \
 	  echo "eco-replace-test: the changed copy failed on the full adder's sum"
+	$(call eco_replace_run,$(ECO_OPEN_CASE),replace_open,open_replaced)
+	$(ECO_TEST_CHECK) --case $(ECO_OPEN_CASE) --check $(ECO_TEST)/open_replaced.v
+	sed '/^endmodule/i OR2x2_ASAP7_75t_L open_bad (.A(a), .B(b), .Y(open_bad_net));' \
+	  $(ECO_TEST)/open_replaced.v > $(ECO_TEST)/open_replaced_bad.v
+	@$(ECO_TEST_CHECK) --case $(ECO_OPEN_CASE) --check $(ECO_TEST)/open_replaced_bad.v > $(ECO_TEST)/open_bad.log 2>&1; \
+	  status=$$?; \
+	  cat $(ECO_TEST)/open_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-replace-test: open bad copy exit $$status, expected 1"; exit 1; fi; \
+	  grep -q "^FAIL open_bad (OR2x2_ASAP7_75t_L) Y drives no load" $(ECO_TEST)/open_bad.log \
+	    || { echo "eco-replace-test: open bad cell not reported"; exit 1; }; \
+	  echo "eco-replace-test: the copy with a cell on an open net failed"
 
 # The kept bad case must fail with every miss that it was made for
 ECO_BAD_CASE := tests/cases/eco_bad
