@@ -105,14 +105,28 @@ The address entry has the following layout.
 =======  =====================================================
 Bits     Field
 =======  =====================================================
-[63]     Valid
+[63]     Inline reader: the reference in [34:16] is a reader
 [62:36]  Tag, line address [33:7]
-[35]     Writer valid
-[34:26]  Writer identifier
-[25:16]  Writer generation
+[35]     Reference valid
+[34:26]  Reference identifier
+[25:16]  Reference generation
 [15:8]   Reader-list head: [15] valid, [14:8] overflow index
 [7:0]    Chain: [7] valid, [6:0] overflow index
 =======  =====================================================
+
+The reference field holds the line's writer, or with bit [63] set one of
+its readers (the inline reader). Bit [63] is set only together with bit
+[35]. An entry is in use while bit [35] or bit [15] is set, and an entry that
+is not in use matches no lookup, whatever its tag. The entry therefore has
+no valid bit of its own.
+
+The flag takes the bit that held the entry's valid bit. A 24-bit tag would
+also free bits at 8 banks, because over GF(2) the bank, the index and line
+address bits [33:10] determine bits [9:0]. It frees none at 6 banks, where
+the bank is a residue modulo 6 rather than a set of address bits, so the
+lookup table below would differ between the two bank counts. A valid bit
+adds nothing to the rule that a word with no live reference and no readers
+can be reused, so it was taken out instead.
 
 The reader node has the following layout.
 
@@ -130,65 +144,80 @@ tag, follows the chain one word per cycle, and writes the entry back at the
 edge after its read data arrives. Lookups to one entry are therefore applied
 in the order of the bank's queue, without forwarding. The crossbar queues are
 filled in descriptor order, so this is acceptance order. A home word that is
-invalid but still heads a chain keeps its chain pointer, and a lookup follows
-the chain from it before it creates an entry.
+not in use but still heads a chain keeps its chain pointer, and a lookup
+follows the chain from it before it creates an entry.
 
 The effect of a lookup depends on its mode:
 
-* A reader (mode in) emits the writer reference, if any, and pushes itself
-  as a new reader node at the head of the entry's reader list.
-* A writer (mode out or inout) emits the writer reference and every reader
-  reference, reading and freeing each reader node, then sets itself as the
+* A reader (mode in) emits the writer reference, if any. If the entry holds
+  no live reference, the reader stores itself there as the inline reader and
+  leaves the reader list as it is. Otherwise it pushes itself as a new reader
+  node at the head of the entry's reader list.
+* A writer (mode out or inout) emits the reference in the entry if it is
+  live, writer or inline reader alike, and every reader reference of the
+  list, reading and freeing each reader node. It then sets itself as the
   writer and empties the reader list.
+
+A reader never emits an inline reader, since readers do not wait for each
+other. The reader set of a line is its inline reader and its reader list,
+so a writer takes the inline reader with the record that it emits for the
+reference field anyway, at no extra cycle.
 
 A lookup reuses words that hold only dead references, so that the sweeper
 has fewer of them to reclaim:
 
-* A reader that finds no live writer in its entry and a non-empty reader
-  list reads the head node first. If the node's reader is not live, the
-  lookup overwrites the node with itself and keeps its next pointer, and
-  the entry is not written. Otherwise it pushes a new node as above. A
-  reader behind a live writer skips the read, because every reader in that
-  list was linked behind the writer and cannot have started its walk.
+* A reader that finds a dead writer or a dead inline reader overwrites it
+  with itself as the inline reader, in two cycles and without a node.
+* A reader behind a live inline reader with a non-empty reader list reads
+  the head node first. If the node's reader is not live, the lookup
+  overwrites the node with itself and keeps its next pointer, and the entry
+  is not written. Otherwise it pushes a new node. A reader behind a live
+  writer skips the read, because every reader in that list was linked behind
+  the writer and cannot have started its walk.
 * A lookup that finds no entry for its line creates it in the first word of
-  its path that is invalid or holds an entry with no live writer and an
-  empty reader list, keeping that word's chain pointer.
-* If the path has no such word and its last entry has no live writer but a
-  reader list, the lookup reads the head node. A dead node without a
-  successor is taken over together with the entry: a reader keeps it as its
-  own node, and a writer frees it. Otherwise, or when the last entry has a
-  live writer, a new entry is appended to the chain.
+  its path that is not in use or holds an entry with no live reference and
+  an empty reader list, keeping that word's chain pointer. A new entry of a
+  reader holds the reader inline, so it needs no node.
+* If the path has no such word and its last entry has no live reference but
+  a reader list, the lookup reads the head node. A dead node without a
+  successor is freed and the new entry takes the word. Otherwise, or when
+  the last entry has a live reference, a new entry is appended to the chain.
 
 Liveness is taken from the flip-flops of section 2.1 in the cycle in which
 the word's read data arrives, as the sweeper takes it. A reference that is
 dead then stays dead until its identifier's generation comes round again,
 which section 5 rules out, so a word judged dead can be reused at once. The
 dead entry keeps no information: a later lookup of its old line finds no
-entry, which gives the same records as the dead entry would have given.
+entry, which gives the same records as the dead entry would have given. An
+inline reader that is live when it is read can start its walk before the
+entry is written back. It then stays in the entry or in front of a new node
+as a dead reference, as a reader node does.
 
 Every lookup emits at least one record to the link engine. The last record of
 a lookup carries ``last``, and a lookup without references emits one record
 without a predecessor. The following table gives the bank cycles of each
-lookup kind, from its home read until the bank can start the next lookup.
+lookup kind, from its home read until the bank can start the next lookup. A
+reader list of k nodes does not count the inline reader.
 
 =======================================  ===========  ========================
 Lookup                                   Bank cycles  Macro accesses
 =======================================  ===========  ========================
-Writer, entry found, no readers          2            read, write
-Writer, entry found, k readers           3 + k        2 + k
-Reader, live writer or empty list        3            read, write, write
-Reader, dead head node reused            3            read, read, write
-Reader, live head behind a dead writer   4            read, read, write, write
-New entry in a free or dead word         2 or 3       as above
-New entry over one dead reader node      3 or 4       read, read, write, and a
-                                                      node write for a reader
+Writer, entry found, no reader nodes     2            read, write
+Writer, entry found, k reader nodes      3 + k        2 + k
+Reader, no live reference in the entry   2            read, write
+Reader, live writer                      3            read, write, write
+Reader, live inline reader, no nodes     3            read, write, write
+Reader, live inline reader, dead head    3            read, read, write
+Reader, live inline reader, live head    4            read, read, write, write
+New entry in a free or dead word         2            read, write
+New entry over one dead reader node      3            read, read, write
 New entry at the end of a chain          one more     pointer write
 Head node of the last entry read first   one more     one read
 Each chain word read before the match    one more     one read
 =======================================  ===========  ========================
 
-A lookup needs at most two overflow words (a new entry and a reader node), so
-a bank starts no lookup while fewer than two are free.
+A lookup needs at most one overflow word, a new entry or a reader node, so a
+bank starts a lookup while one is free.
 
 2.3 Task Table
 --------------
@@ -403,6 +432,24 @@ Reuse of a dead node or entry      Judged in the cycle of the read. The bank
 while its task's walk starts       runs one lookup at a time, and the sweeper
 or the sweeper is on it            gives way only with no unwritten change and
                                    then reads the entry again (section 2.8).
+Later reader while the inline      Judged in the cycle of the read. A dead one
+reader's walk starts               is overwritten. A live one stays, and the new
+                                   reader pushes a node without a predecessor.
+                                   If its walk starts before the write-back,
+                                   it stays as a dead reference.
+Writer behind a live inline        The writer emits it in the record of the
+reader                             reference field and replaces it in the same
+                                   write-back. An append to it after its walk
+                                   has started is rejected.
+Sweeper clearing a dead inline     The clear is the entry's own write-back.
+reader while a reader lookup       The visit either writes it before the
+waits for the bank                 lookup starts or gives way before it has
+                                   recorded the change, and visits the entry
+                                   again later. The lookup reads the entry as
+                                   the sweeper left it.
+Inline reader whose identifier     Judged by identifier and generation, as a
+is given out again                 writer is. The sweeper clears it within the
+                                   interval of section 5.
 =================================  ============================================
 
 2.8 Sweeper
@@ -412,18 +459,20 @@ Each bank has a sweeper that visits the home entries in index order. A visit
 covers the home entry, its reader list, and every chained entry with its own
 reader list. The sweeper makes the following changes:
 
-* It clears a writer reference that is not live.
+* It clears a reference that is not live, writer or inline reader,
+  together with the inline flag.
 * It unlinks and frees a reader node that is not live.
-* It invalidates a home entry with no live writer and no readers, keeping
-  its chain pointer.
-* It unlinks and frees a chained entry with no live writer and no readers.
+* It writes a home entry left with no live reference and no readers back as
+  its chain pointer alone.
+* It unlinks and frees a chained entry with no live reference and no
+  readers.
 
 The sweeper uses idle bank cycles, and an idle visit gives way to a lookup
 while it holds no unwritten change. A visit that gives way restarts from its
 home entry, so it holds no pointer across the lookup. A visit whose last
 decision needs no write counts as done even when a lookup takes the bank in
-that cycle, and an empty home word without a chain ends its visit when it
-is read. A home entry without a chain is written back in the cycle that
+that cycle, and a home word that is not in use and has no chain ends its
+visit when it is read. A home entry without a chain is written back in the cycle that
 frees the last node of its reader list. After a visit that ends without a
 write, the sweeper reads the next home entry in the same cycle unless it is
 forced. It also holds a signed credit, which
@@ -623,8 +672,8 @@ Resource            Use per descriptor               Used      8 banks,   6 bank
 ==================  ===============================  ========  =========  =========
 Intake              1 acceptance                     1         2          3
 (descriptors)
-Address banks       2 readers at 3, 2 writers at 2,  10 + s    16         18
-(bank cycles)       sweeper work s
+Address banks       2 readers at 2 or 3, 2 writers   8 to      16         18
+(bank cycles)       at 2, sweeper work s             10 + s
 Link engine         2 records with a predecessor,    2         4          6
 (appends)           two lanes of one per cycle
 Task table          init, 2 appends, token, walk     7 + q     8          12
@@ -650,11 +699,14 @@ one per lane. The two appends per descriptor use half of that at 2.0 cycles
 per descriptor. The task
 table runs at 7 of 8 operations (88%) while the ready queue stays within its
 four front registers, and above 100% once ready tasks are linked through the
-table. The banks carry 10 cycles of lookups (63%) plus the sweeper's removal
-of two reader nodes and one dead entry per descriptor, which takes about 2
-cycles per node or entry, so s is about 6 and the banks run near 100%. At 8
-banks the goal of 2.0 cycles per descriptor therefore has no margin in the
-append path, the task table or the banks.
+table. A reader takes 2 cycles when the entry holds no live reference, and
+3 behind a live writer or a live inline reader. The banks therefore carry 8
+to 10 cycles of lookups (50 to 63%), plus the sweeper's removal of the reader
+nodes and dead entries that the lookups leave, which takes about 2 cycles per
+node or entry. A reader held inline leaves no node, so s is at most 6, two
+nodes and one entry per descriptor, and less where readers find no live
+reference. At 8 banks the goal of 2.0 cycles per descriptor therefore has
+little margin in the append path, the task table or the banks.
 
 The access probe (``make perf``) measured both streams. On the second
 stream (run 006) it counted 3.16 task-table operations per descriptor, the
@@ -718,6 +770,35 @@ one more cycle. The linked stream is limited by the lookup tracker and
 allocation, and its rate over seeds 1 to 5 is 2.977 before and 2.978 after.
 The goal of 2.0 is not reached on either stream.
 
+The inline reader of section 2.2 was measured with the probe on both
+streams of the bench of run 010 (``make perf`` with ``PERF_STREAM=linked``
+and ``PERF_STREAM=unlinked``, seed 1). The following table compares the RTL
+before and after the change. Bank figures are averages over the eight banks.
+
+=================================  ========  ========  ========  ========
+Figure                             Linked,   Linked,   Unlinked  Unlinked
+                                   before    after     before    after
+=================================  ========  ========  ========  ========
+Cycles per descriptor              2.417     2.425     2.154     1.597
+Bank cycles in lookups             70.4%     63.5%     67.9%     73.6%
+Bank cycles in the sweeper         29.6%     36.5%     32.1%     26.5%
+Lookup waiting on the sweeper      3.4%      3.0%      5.9%      2.0%
+Intake waiting on a bank queue     51.8%     50.9%     47.2%     21.9%
+Intake waiting on payload writes   4.5%      4.9%      6.4%      15.5%
+Task-table operations per desc.    6.91      6.92      3.08      3.25
+=================================  ========  ========  ========  ========
+
+On the unlinked stream the reads of the 1,024 read-only lines find the
+previous reader completed and overwrite it in two cycles, where they read a
+head node and overwrote it in three before, and they leave no node for the
+sweeper. A descriptor of that stream then leaves at most two overflow words,
+one reader node and the entry of its new line. Intake waits for a bank queue
+in less than half as many cycles, and more often for the payload buffer.
+The linked stream is unchanged within 0.01 cycles. Its reads mostly follow
+live writers or live inline readers and still push nodes, and the bank
+cycles that the change frees go to the sweeper, while intake still waits
+for the bank queues in half of the cycles.
+
 The reference model's rate estimate (``rate_estimate.py`` with its default
 settings) counts lookups, reader pushes and chain reads but not the
 sweeper's removals or the record rate. It gives 0.74 chain reads per
@@ -760,7 +841,9 @@ between two visits of one entry is at most one pass:
 A lookup that reuses a dead node or entry only removes a word that the
 sweeper would otherwise have read, so it never lengthens a pass, and a
 visit that is counted in the cycle of a lookup has already read and judged
-every word it covers.
+every word it covers. An inline reader lies in the entry word, which the
+visit reads anyway, and is cleared in the entry's own write-back, so it
+adds no read to a pass.
 
 The longest lookup is a writer that follows a chain and takes a reader list,
 which together hold at most the 128 overflow words. With records leaving at

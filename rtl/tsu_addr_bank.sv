@@ -34,10 +34,10 @@ module tsu_addr_bank
 
   localparam int REF_W    = TASK_W + GEN_W;
   localparam int PTR_W    = OVF_W + 1;
-  localparam int E_VALID  = 63;
+  localparam int E_INL    = 63;
   localparam int E_TAG    = 36;
-  localparam int E_WRV    = 35;
-  localparam int E_WR     = 16;
+  localparam int E_REFV   = 35;
+  localparam int E_REF    = 16;
   localparam int E_RD     = 8;
   localparam int E_CHAIN  = 0;
   localparam int N_REF    = 45;
@@ -47,7 +47,7 @@ module tsu_addr_bank
   localparam int SWEEP_SHARE = 16;
   localparam int CREDIT_MIN  = -64;
   localparam int FREE_LOW    = 4;
-  localparam int FREE_LAUNCH = 2;
+  localparam int FREE_LAUNCH = 1;
 
   typedef enum logic [4:0] {
     S_INIT,
@@ -449,12 +449,12 @@ module tsu_addr_bank
   logic              ref_live;
 
   assign read_node   = state_q inside {S_SW_CAP_NODE, S_SW_NODE, S_SW_ENT, S_TAKE_DATA, S_HEAD, S_PEEK};
-  assign cap_ref     = read_node ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_WR +: REF_W];
+  assign cap_ref     = read_node ? mem_rdata[N_REF +: REF_W] : mem_rdata[E_REF +: REF_W];
   assign cap_id      = cap_ref[REF_W-1:GEN_W];
   assign cap_gen     = cap_ref[GEN_W-1:0];
   assign cap_cur_gen = (cap_id < alloc_ptr) ? alloc_epoch : alloc_epoch - 1'b1;
   assign ref_live    = task_active[cap_id] && cap_gen == cap_cur_gen;
-  assign cap_live    = ref_live && (read_node || mem_rdata[E_WRV]);
+  assign cap_live    = ref_live && (read_node || mem_rdata[E_REFV]);
 
   // A dead reference leaves the bank without a predecessor, or not at all
   // unless it closes the lookup. A closing record still goes the ordered way
@@ -501,26 +501,29 @@ module tsu_addr_bank
   // Lookup compare
   // --------------------------------------------------------------------------
 
+  logic in_use;
   logic hit;
   logic chain_more;
   logic reusable;
   logic terminal;
 
-  // A valid entry with no live writer and no readers holds nothing that a
-  // later lookup could match, so a new entry may take its word.
-  assign hit        = mem_rdata[E_VALID] && mem_rdata[E_TAG +: TAG_W] == lk_tag;
-  assign chain_more = mem_rdata[E_CHAIN + OVF_W];
-  assign reusable   = !mem_rdata[E_VALID] || (!cap_live && !mem_rdata[E_RD + OVF_W]);
-  assign terminal   = hit || !chain_more;
+  // An entry is in use while it holds a reference or a reader list. One
+  // with no live reference and no readers holds nothing that a later
+  // lookup could match, so a new entry may take its word.
+  assign in_use      = mem_rdata[E_REFV] || mem_rdata[E_RD + OVF_W];
+  assign hit         = in_use && mem_rdata[E_TAG +: TAG_W] == lk_tag;
+  assign chain_more  = mem_rdata[E_CHAIN + OVF_W];
+  assign reusable    = !cap_live && !mem_rdata[E_RD + OVF_W];
+  assign terminal    = hit || !chain_more;
 
-  // new entry fields
-  logic [REF_W:0]   self_writer;
+  // new entry fields, a reader held inline
+  logic [REF_W:0]   self_ref;
   logic [PTR_W-1:0] self_reader;
   logic [63:0]      fresh_entry;
 
-  assign self_writer = {1'b1, lk_id, lk_gen};
+  assign self_ref    = {1'b1, lk_id, lk_gen};
   assign self_reader = {1'b1, first_free};
-  assign fresh_entry = {1'b1, lk_tag, lk_is_write ? self_writer : (REF_W+1)'(0), lk_is_write ? PTR_W'(0) : self_reader, PTR_W'(0)};
+  assign fresh_entry = {!lk_is_write, lk_tag, self_ref, PTR_W'(0), PTR_W'(0)};
 
   // --------------------------------------------------------------------------
   // Sweeper decisions
@@ -534,20 +537,20 @@ module tsu_addr_bank
   logic             home_dirty;
   logic [63:0]      cleaned;
 
-  assign cleaned = {cur_q[63:E_WRV+1], cur_live_q, cur_q[E_WRV-1:0]};
+  assign cleaned = {cur_q[E_INL] && cur_live_q, cur_q[E_INL-1:E_REFV+1], cur_live_q, cur_q[E_REFV-1:0]};
 
   assign eff       = (state_q == S_SW_ENT) ? cleaned : ent_q;
   assign eff_addr  = (state_q == S_SW_ENT) ? sw_addr_q : ent_addr_q;
-  assign eff_dirty = (state_q == S_SW_ENT) ? (cur_q[E_WRV] && !cur_live_q) : ent_dirty_q;
-  assign eff_live  = eff[E_WRV] || eff[E_RD + OVF_W];
+  assign eff_dirty = (state_q == S_SW_ENT) ? (cur_q[E_REFV] && !cur_live_q) : ent_dirty_q;
+  assign eff_live  = eff[E_REFV] || eff[E_RD + OVF_W];
 
   assign home_word  = eff_live ? eff : {56'd0, eff[E_CHAIN +: PTR_W]};
-  assign home_dirty = eff_dirty || (!eff_live && eff[E_VALID]);
+  assign home_dirty = eff_dirty;
 
   // A visit that ends in this cycle without a write counts as done even if
-  // a lookup takes the bank at the same edge, and an empty home word ends
-  // its visit as soon as it is read.
-  assign sw_clean_end = (state_q == S_SW_CAP_ENT && !sw_addr_q[OVF_W] && !mem_rdata[E_VALID] && !mem_rdata[E_CHAIN + OVF_W])
+  // a lookup takes the bank at the same edge, and a home word that is not
+  // in use ends its visit as soon as it is read.
+  assign sw_clean_end = (state_q == S_SW_CAP_ENT && !sw_addr_q[OVF_W] && !in_use && !mem_rdata[E_CHAIN + OVF_W])
                      || ((state_q == S_SW_ENT && !cur_q[E_RD + OVF_W] || state_q == S_SW_ENT_DONE)
                          && !eff[E_CHAIN + OVF_W]
                          && (prv_valid_q ? eff_live && !eff_dirty && !prv_dirty_q : !home_dirty));
@@ -661,12 +664,13 @@ module tsu_addr_bank
             mem_addr  = look_q;
             mem_wdata = mem_rdata;
             if (lk_is_write) begin
-              mem_wdata[E_WRV:E_WR]    = self_writer;
+              mem_wdata[E_INL]         = 1'b0;
+              mem_wdata[E_REFV:E_REF]  = self_ref;
               mem_wdata[E_RD +: PTR_W] = '0;
               rec_push         = cap_live || !mem_rdata[E_RD + OVF_W];
               rec_d.pred_valid = cap_live;
-              rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
-              rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
+              rec_d.pred_id    = mem_rdata[E_REF + GEN_W +: TASK_W];
+              rec_d.pred_gen   = mem_rdata[E_REF +: GEN_W];
               rec_d.last       = !mem_rdata[E_RD + OVF_W];
               state_d          = S_IDLE;
 
@@ -693,9 +697,9 @@ module tsu_addr_bank
               node_en          = 1'b1;
               node_next_d      = mem_rdata[E_RD +: PTR_W];
               rec_push         = 1'b1;
-              rec_d.pred_valid = cap_live;
-              rec_d.pred_id    = mem_rdata[E_WR + GEN_W +: TASK_W];
-              rec_d.pred_gen   = mem_rdata[E_WR +: GEN_W];
+              rec_d.pred_valid = cap_live && !mem_rdata[E_INL];
+              rec_d.pred_id    = mem_rdata[E_REF + GEN_W +: TASK_W];
+              rec_d.pred_gen   = mem_rdata[E_REF +: GEN_W];
               state_d          = S_NODE;
               ent_en           = 1'b1;
               ent_d            = mem_rdata;
@@ -703,10 +707,20 @@ module tsu_addr_bank
               look_en          = 1'b1;
               look_d           = mem_rdata[E_RD +: PTR_W];
 
-              // Readers that follow a live writer are live as well. Behind
-              // a dead or missing writer the head node is read first, and
-              // a dead one is overwritten in place.
-              if (!cap_live && mem_rdata[E_RD + OVF_W]) begin
+              // With no live reference in the entry the reader takes its
+              // place inline, and the list is kept. Readers that follow a
+              // live writer are live as well. Behind a live inline reader
+              // the head node is read first, and a dead one is overwritten
+              // in place.
+              if (!cap_live) begin
+                mem_wdata               = mem_rdata;
+                mem_wdata[E_INL]        = 1'b1;
+                mem_wdata[E_REFV:E_REF] = self_ref;
+                take_word               = 1'b0;
+                node_en                 = 1'b0;
+                state_d                 = S_IDLE;
+              end
+              else if (mem_rdata[E_INL] && mem_rdata[E_RD + OVF_W]) begin
                 mem_we    = 1'b0;
                 mem_addr  = mem_rdata[E_RD +: PTR_W];
                 take_word = 1'b0;
@@ -732,7 +746,6 @@ module tsu_addr_bank
             mem_we   = 1'b1;
             mem_addr = look_q;
             rec_push = 1'b1;
-            node_en  = !lk_is_write;
             ent_en     = 1'b1;
             ent_d      = mem_rdata;
             ent_addr_d = look_q;
@@ -744,13 +757,11 @@ module tsu_addr_bank
               mem_addr  = spot_addr_q;
               mem_wdata = fresh_entry;
               mem_wdata[E_CHAIN +: PTR_W] = spot_chain_q;
-              take_word = !lk_is_write;
-              state_d   = lk_is_write ? S_IDLE : S_NODE;
+              state_d   = S_IDLE;
             end
             else if (reusable) begin
               mem_wdata = fresh_entry;
-              take_word = !lk_is_write;
-              state_d   = lk_is_write ? S_IDLE : S_NODE;
+              state_d   = S_IDLE;
             end
             else if (!cap_live) begin
               mem_we    = 1'b0;
@@ -773,17 +784,10 @@ module tsu_addr_bank
           mem_we    = 1'b1;
           mem_addr  = {1'b1, new_idx_q};
           mem_wdata = fresh_entry;
-          if (lk_is_write) begin
-            state_d = S_IDLE;
-          end
-          else begin
-            take_word = 1'b1;
-            node_en   = 1'b1;
-            state_d   = S_NODE;
-          end
+          state_d   = S_IDLE;
         end
 
-        // head node behind a dead writer, reused in place if it is dead
+        // head node behind a live inline reader, reused in place if dead
         S_HEAD: begin
           mem_ce      = 1'b1;
           mem_we      = 1'b1;
@@ -792,7 +796,6 @@ module tsu_addr_bank
           if (cap_live) begin
             mem_addr  = ent_addr_q;
             mem_wdata = ent_q;
-            mem_wdata[E_WRV]         = 1'b0;
             mem_wdata[E_RD +: PTR_W] = self_reader;
             take_word = 1'b1;
             state_d   = S_NODE;
@@ -804,27 +807,19 @@ module tsu_addr_bank
           end
         end
 
-        // Last word of the chain has no live writer and a reader list. If
-        // the list is one dead node, the new entry takes the word and the
-        // node, else it is appended behind.
+        // Last word of the chain has no live reference and a reader list.
+        // If the list is one dead node, the new entry takes the word and
+        // frees the node, else it is appended behind.
         S_PEEK: begin
           mem_ce   = 1'b1;
           mem_we   = 1'b1;
           mem_addr = ent_addr_q;
-          node_en  = !lk_is_write;
           if (!cap_live && !mem_rdata[N_NEXT + OVF_W]) begin
             mem_wdata = fresh_entry;
             mem_wdata[E_CHAIN +: PTR_W] = ent_q[E_CHAIN +: PTR_W];
-            if (lk_is_write) begin
-              free_word = 1'b1;
-              free_idx  = look_q[OVF_W-1:0];
-              state_d   = S_IDLE;
-            end
-            else begin
-              mem_wdata[E_RD +: PTR_W] = look_q;
-              node_idx_d = look_q[OVF_W-1:0];
-              state_d    = S_NODE;
-            end
+            free_word = 1'b1;
+            free_idx  = look_q[OVF_W-1:0];
+            state_d   = S_IDLE;
           end
           else begin
             mem_wdata = ent_q;
@@ -964,7 +959,7 @@ module tsu_addr_bank
               mem_ce    = 1'b1;
               mem_we    = 1'b1;
               mem_addr  = ent_addr_q;
-              mem_wdata = ent_q[E_WRV] ? ent_d : {56'd0, ent_q[E_CHAIN +: PTR_W]};
+              mem_wdata = ent_q[E_REFV] ? ent_d : {56'd0, ent_q[E_CHAIN +: PTR_W]};
               sw_done   = 1'b1;
             end
             else begin
@@ -1252,6 +1247,10 @@ module tsu_addr_bank
 
   reused_entry_taken : assert property (
     @(posedge clk) (rst !== 1'b0) || !(state_q == S_CMP && spot_free_q && spot_addr_q[OVF_W]) || !free_map_q[spot_addr_q[OVF_W-1:0]]
+  );
+
+  inline_has_ref : assert property (
+    @(posedge clk) (rst !== 1'b0) || !(state_q inside {S_CMP, S_SW_CAP_ENT}) || !mem_rdata[E_INL] || mem_rdata[E_REFV]
   );
 
   rec_push_loads : assert property (

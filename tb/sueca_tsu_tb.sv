@@ -2654,6 +2654,9 @@ module sueca_tsu_tb;
     reuse_head();
     reuse_entry();
     reuse_sweep();
+    inline_reader();
+    inline_sweep();
+    inline_identifier();
     core_limit = 16;
     check_registers("after the sweeper passes");
   endtask
@@ -3330,6 +3333,185 @@ module sueca_tsu_tb;
 
     complete_all(held, 1);
     drain(20000);
+  endtask
+
+  // ==========================================================================
+  // Readers held in the entry
+  // ==========================================================================
+
+  // A held reader is the only user of a new line, or follows a writer that
+  // has completed, so the entry holds it inline. In the second case a
+  // reader that completes at once follows it, and its node heads the list.
+  // A second held reader and a writer arrive together while the first
+  // reader completes at edges around their acceptance, or only after them
+  // (offset 7). The second reader must run while the first is held, and
+  // the writer must wait for both.
+  task automatic inline_reader();
+    int          r1_tag;
+    int          r2_tag;
+    int          w3_tag;
+    int          r1;
+    int          r2;
+    int          w3;
+    longint      base;
+    longint      when;
+    logic [33:0] x;
+
+    for (int b = 0; b < bank_count; b++)
+      for (int offset = -3; offset <= 7; offset++) begin
+        x = fresh_line(b, -1, 1'b1);
+        if ((offset + b) % 2 == 0) begin
+          void'(push_desc(one_desc(x, MODE_OUT)));
+          drain(4000);
+        end
+        r1_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+        wait_dispatched(r1_tag, 2000, r1);
+        if ((offset + b) % 2 == 0) begin
+          void'(push_desc(one_desc(x, MODE_IN)));
+          drain_all_but_held(2000);
+        end
+        cycles(10);
+
+        base = cycle + 4;
+        when = (offset >= 0) ? base : base - offset;
+        r2_tag = push_desc(one_desc(x, MODE_IN), 1'b1, when);
+        w3_tag = push_desc(one_desc(x, MODE_OUT), 1'b0, when);
+        if (r1 >= 0 && offset < 7)
+          void'(force_complete(r1, (offset >= 0) ? base + offset : base));
+        wait_dispatched(r2_tag, 400, r2);
+        wait_accepted(w3_tag, 2000, w3);
+        cycles(60);
+        if (w3 >= 0 && sb_dispatched[at(w3)] >= 0)
+          fail($sformatf("inline reader: writer %0d dispatched while reader %0d is held (bank %0d, offset %0d)",
+                         w3, r2, b, offset));
+        if (r2 >= 0)
+          void'(force_complete(r2, cycle + 2));
+        if (offset == 7) begin
+          cycles(60);
+          if (w3 >= 0 && sb_dispatched[at(w3)] >= 0)
+            fail($sformatf("inline reader: writer %0d dispatched while inline reader %0d is held (bank %0d)",
+                           w3, r1, b));
+          if (r1 >= 0)
+            void'(force_complete(r1, cycle + 2));
+        end
+        wait_dispatched(w3_tag, 400, w3);
+        drain(4000);
+      end
+  endtask
+
+  // In every bank an entry holds a completed inline reader in front of a
+  // list of held and completed readers, so the sweeper has writes to make
+  // and nodes to free on a visit of several cycles. A new reader and a
+  // writer of the line arrive at a delay swept over a whole sweeper pass,
+  // some of them while that visit is on the entry. The new reader must run,
+  // and the writer must wait for it after the held readers have completed.
+  task automatic inline_sweep();
+    localparam int LISTED = 6;
+    localparam int ROUNDS = 40;
+    logic [33:0] x [NUM_BANKS];
+    int          first [$];
+    int          listed [$];
+    int          fresh [$];
+    int          writers [$];
+    int          n;
+
+    for (int round = 0; round < ROUNDS; round++) begin
+      first.delete();
+      listed.delete();
+      fresh.delete();
+      writers.delete();
+      for (int b = 0; b < bank_count; b++) begin
+        x[b] = fresh_line(b, -1, 1'b1);
+        first.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
+      end
+      for (int i = 0; i < LISTED; i++)
+        for (int b = 0; b < bank_count; b++)
+          if (i % 2 == 0)
+            listed.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
+          else
+            void'(push_desc(one_desc(x[b], MODE_IN)));
+      dispatched_by(first, 2000, "inline sweep, first reader");
+      dispatched_by(listed, 2000, "inline sweep, listed reader");
+      complete_all(first, 1);
+
+      cycles((round * 7) % 280);
+      for (int b = 0; b < bank_count; b++) begin
+        fresh.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
+        writers.push_back(push_desc(one_desc(x[b], MODE_OUT)));
+      end
+      dispatched_by(fresh, 400, "inline sweep, new reader");
+      complete_all(listed, 1);
+      cycles(60);
+      foreach (writers[i]) begin
+        n = task_of(writers[i]);
+        if (n >= 0 && sb_dispatched[at(n)] >= 0)
+          fail($sformatf("inline sweep: writer %0d dispatched while the new reader is held (round %0d)", n, round));
+      end
+      complete_all(fresh, 1);
+      dispatched_by(writers, 400, "inline sweep, writer");
+      drain(4000);
+    end
+  endtask
+
+  // Inline readers complete, and their identifiers come round again as new
+  // readers of the same lines, held on the cores, one generation later. In
+  // between, every bank is kept busy with readers that overwrite completed
+  // inline readers of other lines, so the sweeper gets few cycles and some
+  // old references are still in their entries when the new readers arrive.
+  // A writer of each line must wait for the new reader.
+  task automatic inline_identifier();
+    localparam int HOT = 48;
+    logic [33:0] x [NUM_BANKS];
+    logic [33:0] hot [HOT][NUM_BANKS];
+    int          old_readers [$];
+    int          new_readers [$];
+    int          writers [$];
+    int          first_id;
+    int          n;
+
+    core_lat_min = 1;
+    core_lat_max = 4;
+    for (int b = 0; b < bank_count; b++)
+      x[b] = fresh_line(b, -1, 1'b1);
+    for (int k = 0; k < HOT; k++)
+      for (int b = 0; b < bank_count; b++)
+        hot[k][b] = fresh_line(b, -1, 1'b1);
+    for (int k = 0; k < HOT; k++)
+      for (int h = 0; h < bank_count / 4; h++)
+        void'(push_desc(half_desc(hot[k], h, MODE_IN)));
+    drain(20000);
+
+    // old readers, then the busy stream up to the first old identifier
+    for (int b = 0; b < bank_count; b++)
+      old_readers.push_back(push_desc(one_desc(x[b], MODE_IN)));
+    wait_accepted(old_readers[0], 2000, n);
+    first_id = n % NUM_IDS;
+    for (int m = task_count + desc_q.size() + desc_busy, j = 0; m % NUM_IDS != first_id; m++, j++)
+      void'(push_desc(half_desc(hot[(j / (bank_count / 4)) % HOT], j % (bank_count / 4), MODE_IN)));
+
+    for (int b = 0; b < bank_count; b++)
+      new_readers.push_back(push_desc(one_desc(x[b], MODE_IN), 1'b1));
+    for (int b = 0; b < bank_count; b++)
+      writers.push_back(push_desc(one_desc(x[b], MODE_OUT)));
+    dispatched_by(new_readers, 2000, "inline identifier, new reader");
+    foreach (new_readers[b]) begin
+      wait_accepted(new_readers[b], 10, n);
+      if (n >= 0 && (n - task_of(old_readers[b])) != NUM_IDS)
+        fail($sformatf("inline identifier: new reader %0d is not %0d tasks after old reader %0d",
+                       n, NUM_IDS, task_of(old_readers[b])));
+    end
+    wait_intake(2000);
+    core_lat_min = 8;
+    core_lat_max = 40;
+    cycles(60);
+    foreach (writers[i]) begin
+      n = task_of(writers[i]);
+      if (n >= 0 && sb_dispatched[at(n)] >= 0)
+        fail($sformatf("inline identifier: writer %0d dispatched while the reader with the old reader's identifier is held", n));
+    end
+    complete_all(new_readers, 1);
+    dispatched_by(writers, 400, "inline identifier, writer");
+    drain(4000);
   endtask
 
   // ==========================================================================
