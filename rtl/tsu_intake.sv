@@ -202,7 +202,16 @@ module tsu_intake
     end
   end
 
-  assign head       = hold_q[hold_rd_q];
+  // The pointer never reaches 3, and that code reads the last entry, so that
+  // the select has a defined value everywhere.
+  always_comb begin
+    case (hold_rd_q)
+      2'd0:    head = hold_q[0];
+      2'd1:    head = hold_q[1];
+      default: head = hold_q[2];
+    endcase
+  end
+
   assign head_valid = hold_count_q != 2'd0;
 
   // Ready is a flop, so it must leave room for the descriptor in the port
