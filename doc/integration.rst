@@ -152,10 +152,9 @@ alone            restart at 0, the credit counter restarts at  with it (section 
                  ``CREDIT_INIT``, the reset epoch advances.    ``apb_pclk`` running and
                  Ports go quiet three edges after the          ``apb_presetn`` high, or
                  synchronizer samples the pin low.             initialization never ends.
-``apb_presetn``  Resets ``CTRL``, ``CREDIT_INIT`` and the      Reset the cores with the next
-alone            epoch counter to 0. The core domain keeps     core reset (section 4.3).
-                 running on the configuration and epoch it
-                 holds.
+``apb_presetn``  Resets ``CTRL`` and ``CREDIT_INIT``. The      Nothing.
+alone            core domain keeps running on the
+                 configuration and epoch it holds.
 Both             Restarts everything, the epoch at 0.          Reset the cores with the block
                                                                (section 4.3).
 ===============  ============================================  ================================
@@ -190,18 +189,18 @@ identifier. Every dispatch word therefore carries a 7-bit reset epoch in
 ``cmpl_data[15:9]`` of the task's completion, and the block drops a
 completion whose epoch is not the current one.
 
-The epoch counter is kept in the APB domain, which a core reset does not
-clear, and it advances once for each core initialization. Two limits follow:
+The epoch is kept in the core domain and is not cleared by a core reset
+alone or by an APB reset alone. It advances once for each core reset that
+follows a completed initialization, and returns to 0 when both domains are
+reset together. Two limits follow:
 
 * A completion delayed across a multiple of 128 core resets carries the
   current epoch again and is not told apart from a new one.
-* An APB reset restarts the counter at 0, while the core domain keeps the
-  epoch it holds. The next core initialization therefore loads 0 again. If
-  the core domain held 0 already, as it does after a reset of both domains
-  and one core initialization, the completions of the tasks that this core
-  reset discards carry the current epoch. The cluster must therefore reset
-  its cores with the block whenever it resets both domains, and with the
-  first core reset after an APB reset.
+* After a reset of both domains the epoch restarts at 0, so completions of
+  the tasks that this reset discards can carry the current epoch. The
+  cluster must therefore reset its cores with the block whenever it resets
+  both domains. The Sueca-TSU Interface Specification, section 8.2, gives
+  the pin timing at which two resets count as one reset of both domains.
 
 
 5 Timing Model

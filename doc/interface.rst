@@ -476,18 +476,18 @@ A core reset has the following effects:
 
 * every task in flight is discarded and never dispatched
 * identifiers restart at identifier 0, generation 0
-* the reset epoch advances
+* the reset epoch advances, unless the reset began during initialization
 * the credit counter restarts at ``CREDIT_INIT``
 * the core-domain registers return to their reset values
 * the APB-domain registers keep their values
 
-The reset epoch is a 7-bit count held in the APB domain, which a core reset
-does not clear. Each core initialization loads the epoch with ``CTRL`` and
-``CREDIT_INIT``, and the APB domain then advances it by one, modulo 128. The
-first initialization after an APB reset therefore loads epoch 0 and each later
-one loads the next value. A core reset that interrupts the load can advance
-the epoch by two. A completion from before a core reset is dropped unless
-the epoch has advanced by a multiple of 128 since.
+The reset epoch is a 7-bit count held in the core domain, which a core reset
+does not clear. It advances by one, modulo 128, at edge e0 + 2 if the
+previous initialization had ended before that edge. A core reset that begins
+during initialization leaves it unchanged, because no task has been
+dispatched with the current epoch. An APB reset alone leaves it unchanged as
+well (section 8.2). A completion from before a core reset is therefore
+dropped unless the epoch has advanced by a multiple of 128 since.
 
 8.2 APB Reset
 -------------
@@ -499,10 +499,32 @@ abandons a pending register request. While the APB domain is in reset,
 running on the configuration it holds, and the reset values reach it only at
 the next core initialization or the next write of those registers.
 
-An APB reset also sets the reset epoch to 0, and the core domain keeps the
-epoch it has loaded. After a reset of both domains, completions of discarded
-tasks can carry the new epoch, so the cluster must reset its cores with both
-domains.
+An APB reset alone does not change the reset epoch, so a later core reset
+advances it as section 8.1 states. An APB reset that arrives while a core
+initialization waits for its configuration can delay the end of that
+initialization until the APB domain has left reset and answered. It has no
+other effect on the core domain.
+
+A reset of both domains sets the reset epoch to 0, and the first
+initialization after it dispatches with epoch 0. The core domain sees the
+APB domain's reset through a two-flop synchronizer, and the epoch is cleared
+at every edge from e0 + 2 to e1 + 1 at which that synchronizer shows the APB
+domain in reset. With both clocks running, the following table gives the
+outcome of two resets close together.
+
+==========================  ==================================================
+Reset epoch                 Pins
+==========================  ==================================================
+Set to 0                    Both low together for 4 ``apb_pclk`` periods or
+                            more
+Advanced by the core reset  ``apb_presetn`` rises 3 ``apb_pclk`` periods or
+                            more before ``core_rst_n`` falls, or falls after
+                            ``core_rst_n`` rises
+Either of the two           Any other overlap
+==========================  ==================================================
+
+After a reset of both domains, completions of discarded tasks can carry the
+new epoch, so the cluster must reset its cores with both domains.
 
 8.3 Accesses After Reset
 ------------------------
@@ -595,6 +617,8 @@ task's own ``disp_valid``
 A completion from before a core reset     Dropped, because its reset epoch is not the
 and a new task with the same identifier   current one (section 8.1). The new task
                                           waits for its own completion.
+A core reset and an APB reset close       One reset of both domains or two resets
+together                                  alone, by the table of section 8.2.
 Two tasks entering the ready queue at     Dispatched in a free order.
 one edge
 A credit and a dispatch at one edge       Both take effect (section 5.2).

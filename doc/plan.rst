@@ -950,11 +950,21 @@ A core reset discards the tasks on the cores, whose completions can still
 arrive after initialization, when their identifiers name new tasks. Every
 dispatch word therefore carries a 7-bit reset epoch, which the cores return in
 the completion word, and the walker drops a completion with another epoch.
-The epoch counter is kept in the APB domain, which the core reset does not
-clear. It is sent with the configuration that each core initialization loads,
-and advanced with each such load, so it needs no transfer of its own. The
-core domain compares the epoch of each completion when it captures it, and
+The core domain compares the epoch of each completion when it captures it, and
 keeps one stale bit in the completion queue.
+
+The epoch register sits in the core domain and is left out of the core
+reset. It advances by one at the first reset edge of a core reset that finds
+initialization ended, since only then can a task carry the current value. The
+APB domain's synchronized reset crosses into the core domain through one more
+two-flop synchronizer, and the epoch is cleared at a core reset edge only
+while that synchronizer shows the APB domain in reset as well. An APB reset
+alone therefore leaves the epoch untouched, and the configuration load
+carries no epoch, so an APB reset during a load cannot change it. Keeping the
+counter in the APB domain instead would restart it at every APB reset, and a
+later core reset could then repeat the epoch of tasks still on the cores.
+After a reset of both domains the epoch is 0, and the cores must be reset
+with the block.
 
 Two modes are timed. In ``func`` the scan enable is held low. In ``shift``
 both clocks run at 100 MHz from the tester, in phase, and are timed together.

@@ -142,8 +142,8 @@ class Scheduler:
         self.dropped = 0
 
     def core_reset(self):
-        """Discards every task. The reset epoch lives outside the core domain
-        and advances, so completions of discarded tasks are dropped."""
+        """Discards every task. The reset epoch survives the core reset and
+        advances, so completions of discarded tasks are dropped."""
         self.epoch = (self.epoch + 1) % EPOCH_COUNT
         self.reset()
 

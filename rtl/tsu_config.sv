@@ -230,8 +230,6 @@ module tsu_config
   logic               cfg_hold_load;
   logic               cfg_hold_intake_en;
   logic [6:0]         cfg_hold_credit_init;
-  logic [EPOCH_W-1:0] cfg_hold_epoch;
-  logic [EPOCH_W-1:0] reset_epoch;
 
   assign cfg_send = ~apb_rst & ~cfg_req & ~cfg_ack_sync & (update_pending | load_req_sync);
 
@@ -256,17 +254,6 @@ module tsu_config
     end
   end
 
-  // The reset epoch lives here, out of the core reset, and moves on with each
-  // configuration load, so every core initialization gets a new one.
-  always_ff @(posedge apb_clk) begin
-    if (apb_rst) begin
-      reset_epoch <= '0;
-    end
-    else if (cfg_send & load_req_sync) begin
-      reset_epoch <= reset_epoch + 1'b1;
-    end
-  end
-
   tsu_clock_gate u_gate_cfg_hold (
     .clk     (apb_clk),
     .enable  (cfg_send),
@@ -280,7 +267,6 @@ module tsu_config
     cfg_hold_load        <= load_req_sync;
     cfg_hold_intake_en   <= ctrl_intake_en;
     cfg_hold_credit_init <= ctrl_credit_init;
-    cfg_hold_epoch       <= reset_epoch;
   end
 
   // ==========================================================================
@@ -367,14 +353,36 @@ module tsu_config
     if (rst) begin
       intake_en   <= CTRL_RESET;
       credit_init <= CREDIT_INIT_RESET;
-      epoch       <= '0;
     end
     else begin
       intake_en   <= cfg_hold_intake_en;
       credit_init <= cfg_hold_credit_init;
-      if (cfg_hold_load) begin
-        epoch <= cfg_hold_epoch;
-      end
+    end
+  end
+
+  // reset epoch
+  logic apb_rst_sync;
+
+  // Out of the core reset, so that a reset of both domains can be told from
+  // a core reset alone.
+  tsu_sync #(
+    .WIDTH (1)
+  ) u_sync_apb_reset (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (apb_rst),
+    .q   (apb_rst_sync)
+  );
+
+  // The epoch is left out of the core reset. It advances at the first reset
+  // edge that finds initialization ended, and is cleared only while the APB
+  // domain is in reset as well, as at power-up.
+  always_ff @(posedge clk) begin
+    if (rst & apb_rst_sync) begin
+      epoch <= '0;
+    end
+    else if (rst & init_done) begin
+      epoch <= epoch + 1'b1;
     end
   end
 

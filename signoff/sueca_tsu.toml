@@ -89,10 +89,16 @@ from   = ["u_config.cfg_req", "u_config.reg_req", "u_config.cfg_ack", "u_config.
           "u_config.load_req", "u_config.init_done"]
 reason = "request and acknowledge levels, each through a two-stage synchronizer"
 
+# APB domain's reset, which clears the reset epoch only with a core reset
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_apb.stage2_n"]
+reason = "level of the APB domain's synchronized reset, through a two-stage synchronizer into the core domain"
+
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.cfg_hold_intake_en", "u_config.cfg_hold_credit_init", "u_config.cfg_hold_load",
-          "u_config.cfg_hold_epoch", "u_config.reg_hold_code", "u_config.reg_hold_clear"]
+          "u_config.reg_hold_code", "u_config.reg_hold_clear"]
 reason = "words held in the APB domain while the request is pending, taken by the core on the synchronized request"
 
 [[crossing]]

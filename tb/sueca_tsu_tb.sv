@@ -347,7 +347,8 @@ module sueca_tsu_tb;
   // configuration as written over APB
   int          apb_credit_init  = 16;
 
-  // reset epochs: the one the core domain loaded and the next one
+  // reset epochs: the one dispatched since initialization, and the one the
+  // core domain holds
   int          epoch_now        = 0;
   int          epoch_next       = 0;
   bit          epoch_reported   = 1'b0;
@@ -735,10 +736,6 @@ module sueca_tsu_tb;
   longint first_desc_edge = -1;
   longint first_cmpl_edge = -1;
 
-  // the APB domain's epoch count restarts with its reset
-  always @(negedge apb_presetn)
-    epoch_next = 0;
-
   // ==========================================================================
   // Edge process: monitor, scoreboard, drivers
   // ==========================================================================
@@ -759,6 +756,13 @@ module sueca_tsu_tb;
 
     if (rst_edges == 1)
       core_clear();
+
+    // A core reset after initialization advances the epoch, and one that
+    // overlaps an APB reset clears it.
+    if (rst_edges == 1 && !core_in_reset)
+      epoch_next = (epoch_now + 1) % NUM_EPOCHS;
+    if (rst_edges >= 1 && !apb_presetn)
+      epoch_next = 0;
     if (rst_edges == 4) begin
       scoreboard_clear();
       first_desc_edge = -1;
@@ -793,7 +797,6 @@ module sueca_tsu_tb;
           core_in_reset  = 1'b0;
           init_cycles    = since_release;
           epoch_now      = epoch_next;
-          epoch_next     = (epoch_next + 1) % NUM_EPOCHS;
           epoch_reported = 1'b0;
           if (since_release < INIT_CYCLES)
             fail($sformatf("core initialization ended after %0d cycles, fewer than %0d",
@@ -3018,6 +3021,117 @@ module sueca_tsu_tb;
     check_registers("after the late completion");
   endtask
 
+  // APB reset pin, driven between APB edges
+  task automatic apb_reset(int low_cycles);
+    @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b0;
+    repeat (low_cycles) @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b1;
+  endtask
+
+  // A task dispatched after a reset of both domains is held on its core
+  // through an APB reset alone and then a core reset alone. Its completion
+  // must still be dropped when a new task holds its identifier. A further
+  // core reset, with an APB reset during its configuration load, must
+  // advance the epoch by exactly one.
+  task automatic epoch_across_apb_reset();
+    localparam int HELD_ID = 3;
+    int          tag;
+    int          s_tag;
+    int          old_task;
+    int          n;
+    int          s;
+    int          epoch_before;
+    real         load_delays [2] = '{0.5, 20.0};
+    logic [15:0] old_word;
+    logic [33:0] z;
+
+    // reset of both domains
+    core_reset_assert();
+    #1.0;
+    apb_presetn = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    #2.1;
+    apb_presetn = 1'b1;
+    apb_credit_init = 16;
+    core_reset_release();
+    wait_init(2000);
+
+    // old task 3, held on a core
+    for (int i = HELD_ID; i > 0; i--)
+      void'(push_desc(empty_desc()));
+    tag = push_desc(one_desc(fresh_line(), MODE_OUT), 1'b1);
+    wait_dispatched(tag, 4000, old_task);
+    if (old_task != HELD_ID)
+      fail($sformatf("epoch across an APB reset: held task %0d is not task %0d", old_task, HELD_ID));
+    old_word = cmpl_word(old_task);
+    if (old_word[15:9] != 7'd0)
+      fail($sformatf("epoch across an APB reset: first task after a reset of both domains carries epoch %0d, not 0",
+                     old_word[15:9]));
+    drain_all_but_held(4000);
+
+    // APB reset alone, then core reset alone
+    apb_reset(4);
+    apb_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "epoch across an APB reset CTRL");
+    cycles(40);
+    core_reset(5);
+    wait_init(2000);
+
+    // new task 3 with a reader of its line
+    z = fresh_line();
+    for (int i = HELD_ID; i > 0; i--)
+      void'(push_desc(empty_desc()));
+    tag   = push_desc(one_desc(z, MODE_OUT), 1'b1);
+    s_tag = push_desc(one_desc(z, MODE_IN));
+    wait_dispatched(tag, 2000, n);
+    wait_accepted(s_tag, 2000, s);
+    if (n != HELD_ID)
+      fail($sformatf("epoch across an APB reset: new task %0d is not task %0d", n, HELD_ID));
+    if (n >= 0 && sb_epoch[at(n)] == old_word[15:9])
+      fail($sformatf("epoch across an APB reset: new task dispatched with the old task's epoch %0d",
+                     old_word[15:9]));
+    cycles(40);
+    note($sformatf("epoch across an APB reset: old task dispatched with epoch %0d, new task with epoch %0d",
+                   old_word[15:9], (n >= 0) ? sb_epoch[at(n)] : 0));
+
+    // old completion, dropped
+    void'(force_stale(int'(old_word[8:0]), cycle + 2, int'(old_word[15:9])));
+    cycles(60);
+    if (s >= 0 && sb_dispatched[at(s)] >= 0)
+      fail($sformatf("epoch across an APB reset: task %0d dispatched after the old task's completion", s));
+    apb_expect(REG_DROP_COUNT, expected_drops, 32'hFFFF_FFFF, "epoch across an APB reset DROP_COUNT");
+    void'(force_complete(n, cycle + 2));
+    wait_dispatched(s_tag, 200, s);
+    drain(2000);
+
+    // Core resets with an APB reset during the configuration load. The first
+    // APB reset starts just after the core reset pin rises, so the APB
+    // domain is in reset before it can answer. The second meets the answer.
+    foreach (load_delays[k]) begin
+      epoch_before = (n >= 0) ? int'(sb_epoch[at(n)]) : 0;
+      core_reset_assert();
+      repeat (5) @(posedge core_clk);
+      core_reset_release();
+      #(load_delays[k]);
+      apb_presetn = 1'b0;
+      repeat (4) @(posedge apb_pclk);
+      #2.1;
+      apb_presetn = 1'b1;
+      wait_init(2000);
+      tag = push_desc(one_desc(fresh_line(), MODE_OUT));
+      wait_dispatched(tag, 2000, n);
+      if (n >= 0 && int'(sb_epoch[at(n)]) != (epoch_before + 1) % NUM_EPOCHS)
+        fail($sformatf("epoch across an APB reset: epoch %0d after a core reset from epoch %0d with an APB reset in its load",
+                       sb_epoch[at(n)], epoch_before));
+      note($sformatf("epoch across an APB reset: epoch %0d after a core reset from epoch %0d, APB reset %0.1f ns after the core pin rose, initialization %0d cycles",
+                     (n >= 0) ? sb_epoch[at(n)] : 0, epoch_before, load_delays[k], init_cycles));
+      drain(2000);
+    end
+    check_registers("after the epoch across an APB reset");
+  endtask
+
   // each reset alone in mid-traffic
   task automatic run_resets();
     logic [31:0] data;
@@ -3122,6 +3236,7 @@ module sueca_tsu_tb;
     check_registers("after the quiet core reset");
 
     late_completion();
+    epoch_across_apb_reset();
   endtask
 
   // ==========================================================================

@@ -506,9 +506,23 @@ module reset_tb;
     core_cycles(TRAFFIC_CYCLES);
     phase_report("APB reset alone", desc_before, disp_before, cmpl_before, apb_before);
 
+    // core reset after the APB reset, which the reset epoch must come through
+    // known
+    desc_before = desc_accepted;
+    disp_before = disp_seen;
+    cmpl_before = cmpl_accepted;
+    apb_before  = apb_done;
+    @(posedge core_clk);
+    core_rst_n <= 1'b0;
+    core_cycles(CORE_RESET_LOW);
+    core_rst_n <= 1'b1;
+    wait_core_up();
+    core_cycles(TRAFFIC_CYCLES);
+    phase_report("core reset after the APB reset", desc_before, disp_before, cmpl_before, apb_before);
+
     // summary
-    if (ready_rises != 2) begin
-      fail($sformatf("desc_ready rose after %0d of 2 core resets", ready_rises));
+    if (ready_rises != 3) begin
+      fail($sformatf("desc_ready rose after %0d of 3 core resets", ready_rises));
     end
     if (core_checked == 0 || apb_checked == 0) begin
       fail("no edge was checked");
