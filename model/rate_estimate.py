@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# rate_estimate.py : sustained descriptor rate from the macro budget
+# rate_estimate.py : sustained rate and macro budget per workload stream
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -10,145 +10,1301 @@ from collections import deque
 import sueca_model as model
 
 # -----------------------------------------------------------------------------
-# Assumptions (printed with the estimate)
+# Sizes of the design and of the candidate changes
 # -----------------------------------------------------------------------------
 
-ASSUMPTIONS = [
-    "a lookup holds its bank for one read and one write-back cycle",
-    "a reader push adds one write, and a writer adds one read per reader node",
-    "a line adds one chain read per older line resident on its home index",
-    "a line stays resident for --resident descriptors after its last lookup",
-    "each bank queues --queue lookups, and intake pushes a descriptor's lookups together",
-    "intake takes at most one descriptor per cycle",
-    "the sweeper takes one bank cycle in every --sweep-slot",
-    "every successor reference counts as a live link (pool upper bound)",
-]
+BANK_WORDS = 128
+XBAR_DEPTH = 4
+REC_DEPTH = 4
+SWEEP_SHARE = 16
+CREDIT_MIN = -64
+CREDIT_MAX = 15
+FREE_LOW = 4
+FREE_LAUNCH = 2
+HOLD_DEPTH = 2
+INIT_DEPTH = 2
+IN_DEPTH = 2
+WRITE_DEPTH = 4
+CMPL_DEPTH = 4
+DEC_DEPTH = 4
+PEND_DEPTH = 2
+POOL_WORDS = 256
+CREDITS = 16
+CORES = 16
+
+OP_DEC, OP_WALK, OP_LINK_WRITE, OP_LINK_READ, OP_TOKEN, OP_APPEND, OP_INIT = range(7)
+OP_NAMES = ["dec", "walk", "link_write", "link_read", "token", "append", "init"]
+
+CANDIDATES = {
+    "tracker64": "lookup tracker of 64 entries",
+    "ready16": "ready queue with 16 front registers",
+    "append2": "two append pipes, one per pair of task-table macros",
+    "reuse": "in-place reuse of a dead head reader node and of a dead entry",
+    "noinit": "no task-table init (stale generation reads as a fresh word)",
+    "payload0": "payload macros interleaved by identifier bit 0",
+    "port1": "intake port taking one descriptor per cycle (hold buffer of 3)",
+    "takeover": "dead-entry takeover also of an entry whose readers are all dead",
+    "inline": "reader held in the writer fields while no writer is live",
+    "sweep2": "sweeper ends a home entry without readers at its capture cycle",
+    "xbar8": "crossbar queues of 8 entries per bank",
+    "forward": "entry register: a lookup of the bank's last entry skips its read",
+    "batch": "one append operation takes two records of the same predecessor",
+}
+
+FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
+
+
+class Design:
+    def __init__(self, changes=(), tracker=None):
+        unknown = set(changes) - set(CANDIDATES)
+        if unknown:
+            raise ValueError("unknown change: " + ", ".join(sorted(unknown)))
+        self.changes = tuple(changes)
+        self.tracker = 64 if "tracker64" in changes else 16
+        if tracker is not None:
+            self.tracker = tracker
+        self.tracker_set = tracker is not None
+        self.front = 16 if "ready16" in changes else 4
+        self.pipes = 2 if "append2" in changes else 1
+        self.reuse = "reuse" in changes
+        self.init = "noinit" not in changes
+        self.payload_bit = 0 if "payload0" in changes else 8
+        self.hold_depth = HOLD_DEPTH + 1 if "port1" in changes else HOLD_DEPTH
+        self.node_reuse = self.reuse
+        self.entry_takeover = self.reuse or "takeover" in changes
+        self.list_takeover = "takeover" in changes
+        self.inline = "inline" in changes
+        self.sweep2 = "sweep2" in changes
+        self.forward = "forward" in changes
+        self.batch = "batch" in changes
+        self.xbar_depth = 2 * XBAR_DEPTH if "xbar8" in changes else XBAR_DEPTH
+
+    def name(self):
+        text = "+".join(self.changes) if self.changes else "current"
+        if self.tracker_set:
+            text += " tracker %d" % self.tracker
+        return text
+
 
 # -----------------------------------------------------------------------------
-# Access counts per lookup
+# Workload streams, drawn as the testbench draws them
 # -----------------------------------------------------------------------------
 
+PRODUCER = 4 << 30
+UNWRITTEN = (4 << 30) | (1 << 20)
+RESULT = 5 << 30
+JOIN = (5 << 30) | (1 << 20)
+PRIVATE = (5 << 30) | (2 << 20)
+HANDOFF = 6 << 30
+INOUT = 7 << 30
 
-def lookup_costs(count, seed, num_banks, resident):
-    """Bank, cost and successor references for each descriptor's lookups."""
+
+def linked_stream(seed, total):
+    """Groups of four or five tasks with two live links per task."""
     rng = model.XorShift32(seed)
-    scheduler = model.Scheduler()
-    readers = {}
-    last_seen = {}
-    home = {}
-    descriptors = []
-    totals = {"lookups": 0, "pushes": 0, "node_reads": 0, "chain_reads": 0, "refs": 0}
-
-    for number in range(count):
-        operands = model.workload_operands(rng, number)
-        rng.word64()
-        task = scheduler.accept(0, operands)
-        totals["refs"] += len(task.preds)
-        lookups = []
-        for addr, mode in task.operands.items():
-            bank, index, _ = model.bank_hash(addr, num_banks)
-            slot = home.setdefault((bank, index), [])
-            slot[:] = [line for line in slot if number - last_seen[line] < resident]
-            if addr not in slot:
-                slot.append(addr)
-            chain = slot.index(addr)
-            last_seen[addr] = number
-            cost = 2 + chain
-            if mode & model.MODE_OUT:
-                nodes = readers.pop(addr, 0)
-                cost += nodes
-                totals["node_reads"] += nodes
+    out = []
+    group = 0
+    while len(out) < total:
+        size = 4 + rng.below(2)
+        for role in range(size):
+            if len(out) >= total:
+                break
+            number = len(out)
+            earlier = (PRODUCER | (group - 1)) if group > 0 else (UNWRITTEN | number)
+            a = [PRODUCER | group, 0, RESULT | number, 0]
+            if role == 0:
+                a = [HANDOFF | (2 * group), HANDOFF | (2 * group + 1), PRODUCER | group,
+                     INOUT | (group % 32)]
+            elif role < 3:
+                a[1] = JOIN | group
+                a[3] = (HANDOFF | (2 * group + role - 3)) if group > 0 else (UNWRITTEN | number)
+            elif role < size - 1:
+                a[1] = earlier
+                a[3] = PRIVATE | number
             else:
-                readers[addr] = readers.get(addr, 0) + 1
-                cost += 1
-                totals["pushes"] += 1
-            totals["lookups"] += 1
-            totals["chain_reads"] += chain
-            lookups.append((bank, cost))
-        descriptors.append(lookups)
-    return descriptors, totals
+                a[1] = earlier
+                a[3] = JOIN | group
+            rng.word64()
+            modes = [model.MODE_IN, model.MODE_IN, model.MODE_OUT, model.MODE_INOUT]
+            out.append(list(zip(a, modes)))
+        group += 1
+    return out
+
+
+def unlinked_stream(seed, total):
+    """The stream of the first measurements, whose reads mostly find dead writers."""
+    rng = model.XorShift32(seed)
+    out = []
+    for number in range(total):
+        out.append(model.workload_operands(rng, number))
+        rng.word64()
+    return out
+
+
+STREAMS = {"linked": linked_stream, "unlinked": unlinked_stream}
 
 
 # -----------------------------------------------------------------------------
-# Bank queueing
+# Task record
 # -----------------------------------------------------------------------------
 
+class Task:
+    __slots__ = ("number", "lookups", "links", "count", "state", "active", "init_done",
+                 "accept", "issue", "token", "ready", "dispatch", "complete", "walk_start",
+                 "walk_end", "head", "tail", "tail_succ", "list", "writes_pending")
 
-def simulate(descriptors, num_banks, queue_depth, sweep_slot):
-    queues = [deque() for _ in range(num_banks)]
-    busy = [0] * num_banks
-    accepted = []
-    cycle = 0
-    position = 0
-    while position < len(descriptors):
-        lookups = descriptors[position]
-        need = [0] * num_banks
-        for bank, _ in lookups:
-            need[bank] += 1
-        if all(len(queues[b]) + need[b] <= max(queue_depth, need[b]) for b in range(num_banks)):
-            for bank, cost in lookups:
-                queues[bank].append(cost)
-            accepted.append(cycle)
-            position += 1
-        for bank in range(num_banks):
-            if busy[bank] > 0:
-                busy[bank] -= 1
-            if busy[bank] == 0 and queues[bank]:
-                if sweep_slot and cycle % sweep_slot == bank % sweep_slot:
+    def __init__(self, number):
+        self.number = number
+        self.lookups = 0
+        self.links = 0
+        self.count = 1
+        self.state = "LINKING"
+        self.active = True
+        self.init_done = False
+        self.accept = self.issue = self.token = self.ready = None
+        self.dispatch = self.complete = self.walk_start = self.walk_end = None
+        self.list = []
+        self.writes_pending = 0
+
+
+# -----------------------------------------------------------------------------
+# Address bank
+# -----------------------------------------------------------------------------
+
+class Entry:
+    __slots__ = ("tag", "valid", "writer", "inline", "readers")
+
+    def __init__(self, tag, valid=True, writer=None):
+        self.tag = tag
+        self.valid = valid
+        self.writer = writer
+        self.inline = None
+        self.readers = []
+
+
+class Bank:
+    """One bank: lookups and sweeper with the cycle counts of the RTL."""
+
+    def __init__(self, sim, number):
+        self.sim = sim
+        self.number = number
+        self.slots = [[] for _ in range(BANK_WORDS)]
+        self.used = 0
+        self.queue = deque()
+        self.records = deque()
+        self.state = "idle"
+        self.steps = deque()
+        self.credit = CREDIT_MIN
+        self.low_turn = False
+        self.forced = False
+        self.sweep_index = 0
+        self.visit = None
+        self.last = None
+        self.hit = False
+        self.stats = sim.stats
+        self.busy_key = "bank%d_busy" % number
+
+    # liveness of a reference held in the table
+    def live(self, number):
+        return number is not None and self.sim.tasks[number].active
+
+    def free(self):
+        return BANK_WORDS - self.used
+
+    # -------------------------------------------------------------------------
+    # Lookup plan
+    # -------------------------------------------------------------------------
+
+    def plan_lookup(self, lookup):
+        """Applies the lookup to the table and returns its cycles as steps."""
+        index, tag, is_write, task = lookup
+        chain = self.slots[index]
+        stats = self.stats
+        design = self.sim.design
+        steps = []
+        match = None
+        for position, entry in enumerate(chain):
+            if entry.valid and entry.tag == tag:
+                match = position
+                break
+        self.hit = design.forward and match is not None and self.last == (index, tag)
+        self.last = (index, tag)
+        if self.hit:
+            stats["lk_forwarded"] += 1
+            chain_reads = 0
+        else:
+            reads = len(chain) if match is None else match
+            chain_reads = max(reads - 1, 0) if match is None else reads
+        stats["chain_reads"] += chain_reads
+        steps += [("read", None)] * chain_reads
+
+        if match is not None:
+            entry = chain[match]
+            if is_write:
+                # the writer fields hold a writer or an inline reader, never both
+                first = entry.writer if self.live(entry.writer) else None
+                if first is None and self.live(entry.inline):
+                    first = entry.inline
+                    stats["inline_taken"] += 1
+                readers = entry.readers
+                sent = False
+                if not readers:
+                    stats["lk_writer_found"] += 1
+                    steps.append(("term", (task, first, True)))
+                else:
+                    stats["lk_writer_readers"] += 1
+                    stats["nodes_taken"] += len(readers)
+                    steps.append(("term", (task, first, False) if first is not None else None))
+                    sent = first is not None
+                    for k, reader in enumerate(readers):
+                        last = k == len(readers) - 1
+                        reader_live = self.live(reader)
+                        record = None
+                        if reader_live or last:
+                            pred = reader if (reader_live or sent) else None
+                            record = (task, pred, last)
+                            sent = sent or reader_live
+                        steps.append(("take", record))
+                    self.used -= len(readers)
+                    entry.readers = []
+                entry.writer = task
+                entry.inline = None
+            else:
+                writer_live = self.live(entry.writer)
+                if design.inline and not writer_live and not self.live(entry.inline):
+                    stats["lk_reader_inline"] += 1
+                    steps.append(("term", (task, None, True)))
+                    entry.writer = None
+                    entry.inline = task
+                elif design.node_reuse and entry.readers and not self.live(entry.readers[0]):
+                    stats["lk_reader_reuse"] += 1
+                    stats["nodes_reused"] += 1
+                    steps.append(("read", None))
+                    steps.append(("term", (task, entry.writer if writer_live else None, True)))
+                    entry.readers[0] = task
+                else:
+                    stats["lk_reader_found"] += 1
+                    if design.node_reuse and entry.readers:
+                        steps.append(("read", None))
+                    steps.append(("term", (task, entry.writer if writer_live else None, True)))
+                    steps.append(("write", None))
+                    entry.readers.insert(0, task)
+                    self.used += 1
+            return steps
+
+        # miss: a dead entry on the way is taken over when allowed
+        if design.entry_takeover:
+            taken = self.takeover(chain, steps)
+            if taken is not None:
+                stats["lk_new_reuse"] += 1
+                stats["entries_reused"] += 1
+                entry, freed = taken
+                entry.tag = tag
+                entry.writer = task if is_write else None
+                entry.inline = None
+                steps.append(("term", (task, None, True)))
+                if not is_write:
+                    if design.inline:
+                        entry.inline = task
+                    else:
+                        # a freed node of the old list is written again
+                        steps.append(("write", None))
+                        entry.readers = [task]
+                        self.used += 1
+                return steps
+
+        if chain and not chain[0].valid:
+            # invalid home word heading a chain is taken
+            stats["lk_new_home"] += 1
+            entry = chain[0]
+            entry.tag = tag
+            entry.valid = True
+            entry.writer = task if is_write else None
+            entry.inline = None
+            entry.readers = []
+            steps.append(("term", (task, None, True)))
+        elif not chain:
+            stats["lk_new_home"] += 1
+            entry = Entry(tag, True, task if is_write else None)
+            chain.append(entry)
+            steps.append(("term", (task, None, True)))
+        else:
+            stats["lk_new_chain"] += 1
+            entry = Entry(tag, True, task if is_write else None)
+            chain.append(entry)
+            self.used += 1
+            steps.append(("term", (task, None, True)))
+            steps.append(("write", None))
+        if not is_write:
+            if design.inline:
+                entry.inline = task
+            else:
+                entry.readers = [task]
+                self.used += 1
+                steps.append(("write", None))
+        return steps
+
+    def takeover(self, chain, steps):
+        """The first valid entry of the chain with no live reference in its
+        writer fields and an empty reader list, else, when allowed, the first
+        such entry with a reader list, whose nodes are read one per cycle and
+        freed if every reader is dead. Returns (entry, nodes freed) or None."""
+        stats = self.stats
+        candidates = [entry for entry in chain if entry.valid and not self.live(entry.writer)
+                      and not self.live(entry.inline)]
+        for entry in candidates:
+            if not entry.readers:
+                return entry, 0
+        if not self.sim.design.list_takeover or not candidates:
+            return None
+        entry = candidates[0]
+        for k, reader in enumerate(entry.readers):
+            steps.append(("read", None))
+            stats["takeover_reads"] += 1
+            if self.live(reader):
+                stats["takeover_failed"] += 1
+                return None
+        freed = len(entry.readers)
+        stats["takeover_nodes"] += freed
+        stats["takeover_lists"] += 1
+        self.used -= freed
+        entry.readers = []
+        return entry, freed
+
+    # -------------------------------------------------------------------------
+    # Sweeper visit plan
+    # -------------------------------------------------------------------------
+
+    def plan_visit(self, index):
+        """Cycles of one visit, whether each holds an unwritten change, and the
+        removals that it makes. Changes are applied when the visit ends."""
+        chain = self.slots[index]
+        cycles = [False, False]
+        dirty = False
+        result = {"nodes": [], "entries": [], "writers": []}
+        if not chain:
+            if not self.sim.design.sweep2:
+                cycles.append(False)
+            return cycles, result
+        prev_dirty = False
+        for position, entry in enumerate(chain):
+            if position > 0:
+                if prev_dirty:
+                    cycles.append(True)
+                cycles.append(dirty)
+            held = entry.writer if entry.writer is not None else entry.inline
+            writer_dead = held is not None and not self.live(held)
+            if writer_dead:
+                result["writers"].append((position, entry))
+                dirty = True
+            # the cheaper sweeper decides a home entry without readers as it
+            # captures it, and writes it back in that cycle
+            if not (self.sim.design.sweep2 and position == 0 and not entry.readers):
+                cycles.append(dirty)
+            live_readers = 0
+            last_dirty = False
+            for reader in entry.readers:
+                if self.live(reader):
+                    live_readers += 1
+                    if last_dirty:
+                        cycles.append(True)
+                    cycles.append(dirty)
+                    last_dirty = False
+                else:
+                    result["nodes"].append((entry, reader))
+                    dirty = True
+                    last_dirty = True
+                    cycles.append(True)
+            if entry.readers:
+                cycles.append(dirty)
+            writer_live = held is not None and not writer_dead
+            if entry.valid and not writer_live and live_readers == 0:
+                result["entries"].append((position, entry))
+                dirty = True
+            prev_dirty = dirty and position == 0 and len(chain) > 1
+        return cycles, result
+
+    def apply_visit(self, index, result):
+        chain = self.slots[index]
+        if self.last is not None and self.last[0] == index:
+            self.last = None
+        stats = self.stats
+        for position, entry in result["writers"]:
+            entry.writer = None
+            entry.inline = None
+            stats["writers_cleared"] += 1
+        for entry, reader in result["nodes"]:
+            entry.readers.remove(reader)
+            self.used -= 1
+            stats["nodes_swept"] += 1
+        removed = set(id(entry) for _, entry in result["entries"])
+        if removed:
+            kept = []
+            for position, entry in enumerate(chain):
+                if id(entry) not in removed:
+                    kept.append(entry)
+                elif position == 0:
+                    stats["entries_swept"] += 1
+                    if len(chain) > 1:
+                        entry.valid = False
+                        entry.writer = None
+                        entry.inline = None
+                        entry.readers = []
+                        kept.append(entry)
+                else:
+                    stats["entries_swept"] += 1
+                    self.used -= 1
+            if len(kept) == 1 and not kept[0].valid:
+                kept = []
+            self.slots[index] = kept
+
+    # -------------------------------------------------------------------------
+    # One cycle
+    # -------------------------------------------------------------------------
+
+    def sweep_force(self):
+        return self.credit >= 0 or (self.free() < FREE_LOW and self.low_turn)
+
+    def step(self, cycle):
+        stats = self.stats
+        request = self.queue and self.queue[0][0] < cycle
+        force = self.sweep_force()
+        can_launch = request and not force and self.free() >= FREE_LAUNCH
+        sweeping = False
+        launch = False
+
+        if self.state == "lookup":
+            kind, record = self.steps[0]
+            if kind == "term" and len(self.records) >= REC_DEPTH:
+                stats["bank_stall_cycles"] += 1
+            elif kind == "take" and len(self.records) >= REC_DEPTH - 1:
+                stats["bank_stall_cycles"] += 1
+            else:
+                self.steps.popleft()
+                stats[self.busy_key] += 1
+                if record is not None:
+                    self.records.append((cycle,) + record)
+                if not self.steps:
+                    self.state = "idle"
+            stats["bank_lookup_cycles"] += 1
+        elif self.state == "sweep":
+            cycles, result, position = self.visit
+            clean = not cycles[position - 1] if position > 0 else True
+            if can_launch and not self.forced and clean:
+                stats["visits_aborted"] += 1
+                self.visit = None
+                self.state = "idle"
+                launch = True
+            else:
+                if force:
+                    self.forced = True
+                sweeping = True
+                position += 1
+                self.visit = (cycles, result, position)
+                if position == len(cycles):
+                    self.apply_visit(self.sweep_index, result)
+                    removed = len(result["nodes"]) + len(result["entries"])
+                    stats["visits"] += 1
+                    if removed or result["writers"]:
+                        stats["visits_useful"] += 1
+                        stats["sweep_useful_cycles"] += len(cycles)
+                        stats[self.busy_key] += len(cycles)
+                    self.sweep_index = (self.sweep_index + 1) % BANK_WORDS
+                    self.low_turn = False
+                    self.state = "idle"
+                    self.visit = None
+        elif self.state == "idle":
+            if can_launch:
+                launch = True
+            else:
+                cycles, result = self.plan_visit(self.sweep_index)
+                self.visit = (cycles, result, 1)
+                self.forced = force
+                self.state = "sweep"
+                sweeping = True
+
+        if launch:
+            _, lookup = self.queue.popleft()
+            self.steps = deque(self.plan_lookup(lookup))
+            self.state = "lookup"
+            if self.hit:
+                # the entry register replaces the home read, so the first
+                # step of the lookup runs in its launch cycle
+                kind, record = self.steps[0]
+                room = REC_DEPTH - (1 if kind == "take" else 0)
+                if record is None or len(self.records) < room:
+                    self.steps.popleft()
+                    if record is not None:
+                        self.records.append((cycle,) + record)
+                    if not self.steps:
+                        self.state = "idle"
+            self.low_turn = True
+            stats["bank_lookup_cycles"] += 1
+            stats[self.busy_key] += 1
+            stats["lookups"] += 1
+
+        if sweeping:
+            stats["bank_sweep_cycles"] += 1
+            self.credit = max(CREDIT_MIN, self.credit + 1 - SWEEP_SHARE)
+        elif self.credit < CREDIT_MAX:
+            self.credit += 1
+
+
+# -----------------------------------------------------------------------------
+# The block and the testbench's core model
+# -----------------------------------------------------------------------------
+
+class Block:
+    def __init__(self, stream, design, latency, seed, num_banks):
+        self.design = design
+        self.stream = stream
+        self.num_banks = num_banks
+        self.latency = latency
+        self.core_rng = model.XorShift32(seed + 1000)
+        self.tasks = []
+        self.stats = {key: 0 for key in STAT_KEYS}
+        self.banks = [Bank(self, b) for b in range(num_banks)]
+        self.later = {}
+
+        # intake
+        self.next_desc = 0
+        self.port = None
+        self.hold = deque()
+        self.desc_ready = True
+        self.alloc_ptr = 0
+        self.id_busy = {}
+        self.track = {}
+
+        # link engine
+        self.inits = deque()
+        self.pipes = [deque() for _ in range(design.pipes)]
+        self.flight = []
+        self.rr = 0
+        self.writes = [deque() for _ in range(design.pipes)]
+
+        # pool, walker, ready queue, dispatch
+        self.pool_free = [POOL_WORDS] * 4
+        self.pool_taken = [0] * 4
+        self.cmpl_queue = deque()
+        self.walk_wait = None
+        self.pend = deque()
+        self.loop = None
+        self.decs = deque()
+        self.front = deque()
+        self.listed = deque()
+        self.link_writes = deque()
+        self.credits = CREDITS
+        self.payload_slots = deque()
+        self.payload_ready = True
+
+        # testbench core model
+        self.core_queue = deque()
+        self.running = []
+        self.cmpl_pending = deque()
+        self.pending_credits = 0
+        self.cmpl_out = None
+
+    def at(self, cycle, action):
+        self.later.setdefault(cycle, []).append(action)
+
+    # -------------------------------------------------------------------------
+    # Task table arbitration
+    # -------------------------------------------------------------------------
+
+    def table_cycle(self, cycle, requests):
+        """requests: op -> list of (task number, action). One grant per macro,
+        by priority, and each requester gets at most one grant per cycle."""
+        granted = {}
+        busy = [False] * 4
+        for op in sorted(requests):
+            for task, action in requests[op]:
+                macro = self.tasks[task].number % model.NUM_IDS % 4
+                if busy[macro]:
+                    self.stats["wait_" + OP_NAMES[op]] += 1
                     continue
-                busy[bank] = queues[bank].popleft()
-        cycle += 1
-    return accepted
+                busy[macro] = True
+                self.stats["op_" + OP_NAMES[op]] += 1
+                self.stats["tt%d_ops" % macro] += 1
+                granted.setdefault(op, []).append(task)
+                action()
+                break
+        return granted
+
+    # -------------------------------------------------------------------------
+    # Simulation
+    # -------------------------------------------------------------------------
+
+    def run(self, warmup, window):
+        stats = self.stats
+        total = len(self.stream)
+        cycle = 0
+        self.window = None
+        start = end = None
+        while True:
+            cycle += 1
+            if cycle > 400000:
+                raise RuntimeError("no progress after %d cycles" % cycle)
+            for action in self.later.pop(cycle, []):
+                action()
+            in_window = start is not None and end is None
+            if in_window:
+                self.window_cycle(cycle)
+            self.bench_cores(cycle)
+            self.walker(cycle)
+            self.table(cycle)
+            self.link_records(cycle)
+            for bank in self.banks:
+                bank.step(cycle)
+            self.intake(cycle)
+            self.payload(cycle)
+            fired = self.accept(cycle, total)
+            if fired is not None and fired == warmup:
+                start = cycle
+                self.snapshot = dict(stats)
+            if fired is not None and fired == warmup + window:
+                end = cycle
+                break
+        self.window = (start, end)
+        self.window_stats = {key: stats[key] - self.snapshot.get(key, 0) for key in stats}
+        return (end - start) / window
+
+    def window_cycle(self, cycle):
+        stats = self.stats
+        in_flight = sum(1 for t in self.tasks if t.walk_end is None)
+        stats["track_busy_sum"] += len(self.track)
+        stats["ids_busy_sum"] += in_flight
+        stats["cycles"] += 1
+        # busier payload macro over blocks of 64 cycles, since the macro
+        # selected by bit 8 changes only every 256 identifiers
+        if stats["cycles"] % 64 == 0:
+            counts = (stats["payload0"], stats["payload1"])
+            last = getattr(self, "payload_mark", counts)
+            stats["payload_busy"] += max(counts[0] - last[0], counts[1] - last[1])
+            self.payload_mark = counts
+        elif stats["cycles"] == 1:
+            self.payload_mark = (stats["payload0"], stats["payload1"])
+
+    # testbench: cores, credits and completions
+    def bench_cores(self, cycle):
+        done = [n for n, end in self.running if end <= cycle]
+        self.running = [(n, end) for n, end in self.running if end > cycle]
+        for n in done:
+            self.cmpl_pending.append(n)
+        while len(self.running) < CORES and self.core_queue:
+            n = self.core_queue.popleft()
+            low, high = self.latency
+            length = low + self.core_rng.below(high - low + 1)
+            self.running.append((n, cycle + length))
+            self.pending_credits += 1
+            self.stats["core_busy_sum"] += length
+        if self.pending_credits:
+            self.pending_credits -= 1
+            self.at(cycle + 2, self.credit_return)
+        if self.cmpl_pending and len(self.cmpl_queue) + 1 <= CMPL_DEPTH - 1:
+            n = self.cmpl_pending.popleft()
+            self.at(cycle + 1, lambda n=n: self.cmpl_queue.append((cycle + 1, n)))
+
+    def credit_return(self):
+        self.credits += 1
+
+    # walker: walk starts, node loop and decrements
+    def walker(self, cycle):
+        self.pool_read = [False] * 4
+        self.walk_request = None
+        if self.cmpl_queue and self.cmpl_queue[0][0] < cycle and len(self.pend) < PEND_DEPTH \
+                and self.walk_wait is None:
+            _, n = self.cmpl_queue[0]
+            self.walk_request = n
+
+        if self.loop is None and self.pend and self.pend[0][0] <= cycle:
+            _, n = self.pend[0]
+            task = self.tasks[n]
+            if not task.list:
+                self.pend.popleft()
+                self.finish_walk(n, cycle)
+            elif task.writes_pending == 0 and len(self.decs) < DEC_DEPTH:
+                self.pend.popleft()
+                self.loop = [n, list(task.list), cycle]
+        if self.loop is not None:
+            n, nodes, ready = self.loop
+            if ready <= cycle and len(self.decs) < DEC_DEPTH:
+                node, succ = nodes.pop(0)
+                self.stats["pool_reads"] += 1
+                self.stats["pool%d_reads" % (node % 4)] += 1
+                self.pool_read[node % 4] = True
+                self.at(cycle + 1, lambda node=node: self.free_node(node))
+                self.at(cycle + 1, lambda succ=succ: self.decs.append((cycle + 1, succ)))
+                if nodes:
+                    self.loop = [n, nodes, cycle + 1]
+                else:
+                    self.loop = None
+                    self.at(cycle + 1, lambda n=n: self.finish_walk(n, cycle + 1))
+
+    def free_node(self, node):
+        self.pool_free[node % 4] += 1
+
+    def finish_walk(self, n, cycle):
+        task = self.tasks[n]
+        task.walk_end = cycle
+        self.at(cycle + 1, lambda: self.id_busy.pop(n % model.NUM_IDS, None))
+
+    # task table, one cycle
+    def table(self, cycle):
+        requests = {}
+
+        if self.decs and self.decs[0][0] < cycle:
+            succ = self.decs[0][1]
+            requests[OP_DEC] = [(succ, lambda: self.do_dec(cycle))]
+        if self.walk_request is not None:
+            n = self.walk_request
+            requests[OP_WALK] = [(n, lambda: self.do_walk(cycle))]
+        if self.link_writes:
+            requests[OP_LINK_WRITE] = [(self.link_writes[0], lambda: self.do_link_write(cycle))]
+        if self.listed and self.listed[0][0] < cycle and len(self.front) < self.design.front \
+                and self.listed[0][1] not in self.link_writes:
+            requests[OP_LINK_READ] = [(self.listed[0][1], lambda: self.do_link_read(cycle))]
+        token = self.token_candidate(cycle)
+        if token is not None:
+            requests[OP_TOKEN] = [(token, lambda: self.do_token(cycle))]
+        appends = self.append_candidates(cycle)
+        if appends:
+            requests[OP_APPEND] = appends
+        if self.inits and self.inits[0][0] < cycle:
+            n = self.inits[0][1]
+            requests[OP_INIT] = [(n, lambda: self.do_init(cycle))]
+        self.table_cycle(cycle, requests)
+        self.pool_writes(cycle)
+
+    def do_dec(self, cycle):
+        _, succ = self.decs.popleft()
+        task = self.tasks[succ]
+        task.count -= 1
+        if task.count == 0 and task.state == "WAITING":
+            task.state = "READY"
+            self.at(cycle + 1, lambda: self.make_ready(succ, cycle + 1))
+
+    def do_walk(self, cycle):
+        _, n = self.cmpl_queue.popleft()
+        task = self.tasks[n]
+        task.state = "WALKING"
+        task.walk_start = cycle
+        self.at(cycle + 1, lambda: setattr(task, "active", False))
+        self.pend.append((cycle + 1, n))
+
+    def do_link_write(self, cycle):
+        self.link_writes.popleft()
+
+    def do_link_read(self, cycle):
+        _, n = self.listed.popleft()
+        self.at(cycle + 1, lambda: self.front.append((cycle + 1, n)))
+
+    def make_ready(self, n, cycle):
+        self.tasks[n].ready = cycle
+        if not self.listed and len(self.front) < self.design.front:
+            self.front.append((cycle, n))
+        else:
+            self.listed.append((cycle, n))
+            self.link_writes.append(n)
+
+    def token_candidate(self, cycle):
+        due = [slot for slot, entry in self.track.items()
+               if entry["pending"] == 0 and entry["due"] < cycle
+               and self.tasks[entry["task"]].init_done]
+        if not due or len(self.link_writes) >= 3:
+            return None
+        slot = min(due)
+        self.token_slot = slot
+        return self.track[slot]["task"]
+
+    def do_token(self, cycle):
+        slot = self.token_slot
+        entry = self.track[slot]
+        n = entry["task"]
+        task = self.tasks[n]
+        task.token = cycle
+        self.stats["track_hold_sum"] += cycle - task.issue
+        self.at(cycle + 1, lambda: self.track.pop(slot, None))
+        task.count += task.links - 1
+        if task.count == 0:
+            task.state = "READY"
+            self.at(cycle + 1, lambda: self.make_ready(n, cycle + 1))
+        else:
+            task.state = "WAITING"
+
+    def do_init(self, cycle):
+        _, n = self.inits.popleft()
+        self.at(cycle + 1, lambda: setattr(self.tasks[n], "init_done", True))
+
+    # link engine: record intake and append pipes
+    def link_records(self, cycle):
+        stats = self.stats
+        for bank in self.banks:
+            if bank.records and bank.records[0][0] < cycle and bank.records[0][2] is None:
+                _, succ, _, last = bank.records.popleft()
+                stats["records_direct"] += 1
+                self.lookup_done(succ, cycle)
+        taken = [False] * len(self.pipes)
+        for k in range(self.num_banks):
+            b = (self.rr + k) % self.num_banks
+            bank = self.banks[b]
+            if not (bank.records and bank.records[0][0] < cycle and bank.records[0][2] is not None):
+                continue
+            pred = bank.records[0][2]
+            pipe = (pred % 4) // 2 if len(self.pipes) == 2 else 0
+            if taken[pipe] or len(self.pipes[pipe]) >= IN_DEPTH:
+                continue
+            taken[pipe] = True
+            _, succ, pred, last = bank.records.popleft()
+            stats["records_pred"] += 1
+            self.pipes[pipe].append((cycle + 1, succ, pred, last))
+            self.rr = (b + 1) % self.num_banks
+            if all(taken):
+                break
+
+    def lookup_done(self, succ, cycle):
+        entry = self.track[succ % model.NUM_IDS % self.design.tracker]
+        entry["pending"] -= 1
+        if entry["pending"] == 0:
+            entry["due"] = cycle
+
+    def append_candidates(self, cycle):
+        out = []
+        for p, queue in enumerate(self.pipes):
+            if not queue or queue[0][0] > cycle:
+                continue
+            _, succ, pred, last = queue[0]
+            if len(self.writes[p]) + sum(1 for f in self.flight if f[0] == p) >= WRITE_DEPTH:
+                self.stats["append_hold_writes"] += 1
+                continue
+            if not self.tasks[pred].init_done or not self.tasks[succ].init_done:
+                self.stats["append_hold_init"] += 1
+                continue
+            out.append((pred, lambda p=p: self.do_append(p, cycle)))
+        return out
+
+    def do_append(self, p, cycle):
+        records = [self.pipes[p].popleft()]
+        # a batched append takes the next record too when it names the same
+        # predecessor, and writes both nodes and the old tail in the pool
+        queue = self.pipes[p]
+        if self.design.batch and queue and queue[0][0] <= cycle \
+                and queue[0][2] == records[0][2]:
+            records.append(queue.popleft())
+            self.stats["append_batched"] += 1
+        for k, (_, succ, pred, last) in enumerate(records):
+            self.append_one(p, cycle, succ, pred, last, chained=k > 0)
+
+    def append_one(self, p, cycle, succ, pred, last, chained):
+        ptask = self.tasks[pred]
+        alive = ptask.state not in ("WALKING",) and ptask.walk_start is None
+        entry = None
+        if alive:
+            avoid = ptask.list[-1][0] % 4 if ptask.list else 0
+            macro = None
+            # an offer taken in one cycle is refilled in the next
+            for k in range(1, 5):
+                m = (avoid + k) % 4
+                if self.pool_free[m] > 0 and self.pool_taken[m] not in (cycle - 1, cycle):
+                    macro = m
+                    break
+            if macro is None:
+                raise RuntimeError("no pool offer for an append in cycle %d" % cycle)
+            self.pool_taken[macro] = cycle
+            node = macro + 4 * (POOL_WORDS - self.pool_free[macro])
+            self.pool_free[macro] -= 1
+            tail = ptask.list[-1][0] if ptask.list else None
+            if chained:
+                # the first node of the batch is written with its next pointer
+                tail = None
+            ptask.list.append((node, succ))
+            ptask.writes_pending += 1
+            entry = [pred, node, tail]
+            self.stats["append_live"] += 1
+        else:
+            self.stats["append_dead"] += 1
+        self.flight.append((p, cycle + 2))
+        self.at(cycle + 2, lambda: self.resolve(p, succ, last, entry, cycle + 2))
+
+    def resolve(self, p, succ, last, entry, cycle):
+        self.flight = [f for f in self.flight if not (f[0] == p and f[1] == cycle)]
+        if entry is not None:
+            self.tasks[succ].links += 1
+            self.writes[p].append(entry)
+        if last:
+            self.lookup_done(succ, cycle)
+
+    def pool_writes(self, cycle):
+        used = [False] * 4
+        for queue in self.writes:
+            for entry in list(queue):
+                pred, node, tail = entry
+                for which in (2, 1):
+                    target = entry[which]
+                    if target is None:
+                        continue
+                    macro = target % 4
+                    if self.pool_read[macro] or used[macro]:
+                        self.stats["pool_write_wait"] += 1
+                        continue
+                    used[macro] = True
+                    entry[which] = None
+                    self.stats["pool_writes"] += 1
+                    self.stats["pool%d_writes" % macro] += 1
+                if entry[1] is None and entry[2] is None:
+                    queue.remove(entry)
+                    self.tasks[pred].writes_pending -= 1
+
+    # intake: hold buffer, identifier, tracker, crossbar, init and payload
+    def intake(self, cycle):
+        stats = self.stats
+        issue = False
+        if self.hold and self.hold[0][0] < cycle:
+            _, number, lookups = self.hold[0]
+            ident = self.alloc_ptr
+            slot = ident % self.design.tracker
+            need = {}
+            for lookup in lookups:
+                need[lookup[0]] = need.get(lookup[0], 0) + 1
+            if ident in self.id_busy:
+                stats["stall_id"] += 1
+            elif slot in self.track:
+                stats["stall_tracker"] += 1
+            elif any(len(self.banks[b].queue) + k > self.design.xbar_depth
+                     for b, k in need.items()):
+                stats["stall_crossbar"] += 1
+            elif self.design.init and len(self.inits) >= INIT_DEPTH:
+                stats["stall_alloc"] += 1
+            elif not self.payload_ready:
+                stats["stall_payload"] += 1
+            else:
+                issue = True
+        else:
+            stats["stall_empty"] += 1
+
+        if issue:
+            _, number, lookups = self.hold.popleft()
+            task = self.tasks[number]
+            task.issue = cycle
+            task.lookups = len(lookups)
+            ident = self.alloc_ptr
+            self.alloc_ptr = (self.alloc_ptr + 1) % model.NUM_IDS
+            self.id_busy[ident] = number
+            slot = ident % self.design.tracker
+            self.track[slot] = {"task": number, "pending": len(lookups), "due": cycle}
+            if self.design.init:
+                self.inits.append((cycle, number))
+            else:
+                task.init_done = True
+            self.payload_slots.append(number)
+            for bank, index, tag, is_write in lookups:
+                self.banks[bank].queue.append((cycle, (index, tag, is_write, number)))
+            stats["issued"] += 1
+        self.issued = issue
+
+    def payload_macro(self, n):
+        return ((n % model.NUM_IDS) >> self.design.payload_bit) & 1
+
+    def payload(self, cycle):
+        # dispatch pops one ready task per cycle with a credit
+        reading = None
+        if self.front and self.front[0][0] < cycle and self.credits > 0:
+            _, n = self.front.popleft()
+            self.credits -= 1
+            reading = self.payload_macro(n)
+            self.stats["payload%d" % reading] += 1
+            if self.payload_slots and reading == self.payload_macro(self.payload_slots[0]):
+                self.stats["payload_shared"] += 1
+            task = self.tasks[n]
+            task.dispatch = cycle + 2
+            self.at(cycle + 2, lambda n=n: self.core_queue.append(n))
+        if self.payload_slots:
+            n = self.payload_slots[0]
+            macro = self.payload_macro(n)
+            if macro != reading:
+                self.payload_slots.popleft()
+                self.stats["payload%d" % macro] += 1
+        self.payload_ready = len(self.payload_slots) < 2
+
+    # descriptor port: ready is a flop that leaves room for the port register
+    def accept(self, cycle, total):
+        fired = None
+        port = self.port
+        fill = len(self.hold) + (1 if port is not None else 0) + (1 if self.desc_ready else 0) \
+            - (1 if self.issued else 0)
+        if port is not None:
+            self.hold.append(port)
+        self.port = None
+        if self.desc_ready and self.next_desc < total:
+            number = self.next_desc
+            self.next_desc += 1
+            task = Task(number)
+            task.accept = cycle
+            self.tasks.append(task)
+            operands = model.merge_operands(self.stream[number])
+            lookups = []
+            for addr, mode in operands.items():
+                bank, index, tag = model.bank_hash(addr, self.num_banks)
+                lookups.append((bank, index, tag, bool(mode & model.MODE_OUT)))
+            self.port = (cycle, number, lookups)
+            fired = number
+        if len(self.hold) > self.design.hold_depth:
+            raise RuntimeError("hold buffer overflow in cycle %d" % cycle)
+        self.desc_ready = fill <= self.design.hold_depth - 1
+        return fired
+
+
+STAT_KEYS = [
+    "cycles", "issued", "lookups", "chain_reads",
+    "lk_writer_found", "lk_writer_readers", "lk_reader_found", "lk_reader_reuse",
+    "lk_new_home", "lk_new_chain", "lk_new_reuse",
+    "nodes_taken", "nodes_swept", "nodes_reused", "entries_swept", "entries_reused",
+    "writers_cleared", "lk_forwarded", "inline_taken", "lk_reader_inline",
+    "takeover_reads", "takeover_failed", "takeover_nodes", "takeover_lists", "visits", "visits_useful", "visits_aborted", "sweep_useful_cycles",
+    "bank_lookup_cycles", "bank_sweep_cycles", "bank_stall_cycles",
+    "records_direct", "records_pred", "append_live", "append_dead",
+    "append_hold_writes", "append_batched", "append_hold_init",
+    "pool_reads", "pool_writes", "pool_write_wait",
+    "stall_empty", "stall_id", "stall_tracker", "stall_crossbar", "stall_alloc", "stall_payload",
+    "track_busy_sum", "track_hold_sum", "ids_busy_sum", "core_busy_sum",
+] + ["op_" + name for name in OP_NAMES] + ["wait_" + name for name in OP_NAMES] \
+  + ["tt%d_ops" % j for j in range(4)] + ["pool%d_reads" % j for j in range(4)] \
+  + ["pool%d_writes" % j for j in range(4)] + ["payload0", "payload1", "payload_shared", "payload_busy"] \
+  + ["bank%d_busy" % j for j in range(8)]
+
+
+# -----------------------------------------------------------------------------
+# Budget per descriptor
+# -----------------------------------------------------------------------------
+
+def measure(stream_name, design, latency, seed, banks, warmup, window):
+    stream = STREAMS[stream_name](seed, warmup + window + 200)
+    block = Block(stream, design, latency, seed, banks)
+    rate = block.run(warmup, window)
+    w = block.window_stats
+    per = {key: value / window for key, value in w.items()}
+    cycles = w["cycles"]
+    tasks = [t for t in block.tasks[warmup:warmup + window]]
+    holds = sorted(t.token - t.issue + 1 for t in tasks if t.token is not None)
+    lives = sorted(t.walk_end - t.issue + 1 for t in tasks if t.walk_end is not None)
+    per["rate"] = rate
+    per["track_hold"] = sum(holds) / len(holds)
+    per["track_hold_p95"] = holds[int(0.95 * (len(holds) - 1))]
+    per["lifetime"] = sum(lives) / len(lives)
+    per["lifetime_p95"] = lives[int(0.95 * (len(lives) - 1))]
+    per["busiest_bank"] = max(w["bank%d_busy" % j] for j in range(banks)) / window
+    per["busiest_tt"] = max(w["tt%d_ops" % j] for j in range(4)) / window
+    per["busiest_pool"] = max(w["pool%d_reads" % j] + w["pool%d_writes" % j] for j in range(4)) / window
+    per["busiest_payload"] = w["payload_busy"] / (cycles - cycles % 64) * cycles / window
+    for key in ("stall_empty", "stall_id", "stall_tracker", "stall_crossbar", "stall_alloc",
+                "stall_payload", "bank_lookup_cycles", "bank_sweep_cycles"):
+        per[key + "_share"] = w[key] / cycles / (banks if key.startswith("bank") else 1)
+    removals = w["nodes_swept"] + w["entries_swept"]
+    per["removals"] = removals / window
+    per["cycles_per_removal"] = w["sweep_useful_cycles"] / removals if removals else 0.0
+    per["lookup_bank_cycles"] = (w["bank_lookup_cycles"] - w["bank_stall_cycles"]) / window
+    return per
+
+
+def resources(per, design, banks, latency):
+    """Rows of (resource, use per descriptor, units, note). A unit serves one
+    use per cycle, so use / units is the rate at which the resource is full."""
+    low, high = latency
+    tt_ops = sum(per["op_" + name] for name in OP_NAMES)
+    garbage = per["nodes_swept"] + per["entries_swept"]
+    sweep = garbage * per["cycles_per_removal"]
+    rows = [
+        ("intake port", 1.0 if design.hold_depth > HOLD_DEPTH else 1.5, 1,
+         "1 descriptor per cycle" if design.hold_depth > HOLD_DEPTH else "2 descriptors in 3 cycles"),
+        ("address banks", per["lookup_bank_cycles"] + sweep, banks,
+         "lookups %.2f, sweeper %.2f" % (per["lookup_bank_cycles"], sweep)),
+        ("busiest bank", per["busiest_bank"] * banks, banks,
+         "lookup and useful sweeper cycles of the busiest bank"),
+        ("record path", per["records_pred"], design.pipes, "records with a predecessor"),
+        ("append path", per["op_append"], design.pipes,
+         "live %.2f, dead %.2f" % (per["append_live"], per["append_dead"])),
+        ("task table, busiest", per["busiest_tt"] * 4, 4, "%.2f operations in all" % tt_ops),
+        ("successor pool, busiest", per["busiest_pool"] * 4, 4,
+         "reads %.2f, writes %.2f" % (per["pool_reads"], per["pool_writes"])),
+        ("payload macro", per["busiest_payload"], 1,
+         "busier macro, 64-cycle blocks; reads meeting a write %.2f" % per["payload_shared"]),
+        ("walker node loop", per["pool_reads"], 1, "one node per cycle"),
+        ("lookup tracker", per["track_hold"], design.tracker,
+         "%.1f cycles held (95%%: %d)" % (per["track_hold"], per["track_hold_p95"])),
+        ("identifiers", per["lifetime"], model.NUM_IDS,
+         "%.1f cycles lifetime (95%%: %d)" % (per["lifetime"], per["lifetime_p95"])),
+        ("cores (testbench)", (low + high) / 2.0, CORES, "task length %d to %d" % (low, high)),
+    ]
+    return rows
+
+
+def print_budget(title, rows, rate):
+    print(title)
+    print("  %-24s %8s %6s %10s %8s  %s" % ("resource", "use", "units", "full at", "load", "note"))
+    for name, use, units, note in rows:
+        full = use / units
+        print("  %-24s %8.2f %6d %10.3f %7.0f%%  %s" % (name, use, units, full, 100 * full / rate, note))
+    bound = max(rows, key=lambda row: row[1] / row[2])
+    print("  bottleneck: %s, full at %.3f cycles per descriptor" % (bound[0], bound[1] / bound[2]))
+
+
+# -----------------------------------------------------------------------------
+# Check against the access probe
+# -----------------------------------------------------------------------------
+
+# Probe figures per descriptor, seed 1, 1,000-descriptor window after 200:
+# the linked stream of run 009 and the unlinked stream of runs 006 and 009.
+PROBE = {
+    "linked": {
+        "rate": 2.959, "op_append": 1.979, "append_live": 1.729, "append_dead": 0.250,
+        "op_dec": 1.709, "op_walk": 0.993, "op_token": 0.997, "op_init": 1.000,
+        "pool_reads": 1.708, "pool_writes": 2.797,
+        "stall_tracker_share": 0.242, "stall_alloc_share": 0.175,
+        "busiest_tt": 1.688, "busiest_pool": 1.702,
+    },
+    "unlinked": {
+        "rate": 2.529, "op_append": 0.088, "op_dec": 0.061, "op_walk": 1.006,
+        "op_token": 1.001, "op_init": 1.001, "bank_lookup_cycles_share": 0.535,
+        "stall_crossbar_share": 0.320,
+    },
+}
+
+# Allowed difference: 4% of a rate, and a tenth of a count or share, or 0.05
+# where that is small.
+def within(key, value, reference):
+    share = 0.04 if key == "rate" else 0.10
+    return abs(value - reference) <= max(share * abs(reference), 0.0 if key == "rate" else 0.05)
+
+
+def check(args):
+    failures = 0
+    for stream in ("linked", "unlinked"):
+        per = measure(stream, Design(), (8, 40), 1, model.NUM_BANKS, 200, 1000)
+        for key, reference in PROBE[stream].items():
+            value = per[key]
+            verdict = "ok" if within(key, value, reference) else "MISS"
+            failures += verdict != "ok"
+            print("%-9s %-26s model %7.3f  probe %7.3f  %s" % (stream, key, value, reference, verdict))
+    print("check: %s" % ("pass" if failures == 0 else "%d figures outside the tolerance" % failures))
+    return 1 if failures else 0
 
 
 # -----------------------------------------------------------------------------
 # Report
 # -----------------------------------------------------------------------------
 
+def parse_latency(text):
+    low, high = (int(part) for part in text.split(":"))
+    if not 1 <= low <= high:
+        raise argparse.ArgumentTypeError("task length must be LOW:HIGH with 1 <= LOW <= HIGH")
+    return low, high
+
+
+def parse_changes(text):
+    changes = []
+    for part in text.split(","):
+        for name in (FIRST_FIVE if part == "five" else (part,) if part else ()):
+            if name not in changes:
+                changes.append(name)
+    unknown = set(changes) - set(CANDIDATES)
+    if unknown:
+        raise argparse.ArgumentTypeError("unknown change: " + ", ".join(sorted(unknown)))
+    return tuple(changes)
+
+
+def short_name(changes):
+    """Design name with the first five changes folded into one word."""
+    if not changes:
+        return "current"
+    if all(name in changes for name in FIRST_FIVE):
+        rest = [name for name in changes if name not in FIRST_FIVE]
+        if all(name in changes for name in CANDIDATES):
+            return "all"
+        return "+".join(["five"] + rest)
+    return "+".join(changes)
+
 
 def main():
-    parser = argparse.ArgumentParser(description="sustained rate estimate")
-    parser.add_argument("--tasks", type=int, default=4000)
-    parser.add_argument("--warmup", type=int, default=500)
+    parser = argparse.ArgumentParser(description="sustained rate and macro budget")
+    parser.add_argument("--stream", choices=["linked", "unlinked", "both"], default="both")
+    parser.add_argument("--design", default="",
+                        help="comma list of: five (the first five), "
+                        + ", ".join(CANDIDATES))
+    parser.add_argument("--latency", type=parse_latency, default=(8, 40),
+                        help="core task length LOW:HIGH in cycles (testbench: 8:40)")
+    parser.add_argument("--rate", type=float, default=2.0, help="rate of the load column")
     parser.add_argument("--banks", type=int, default=model.NUM_BANKS)
-    parser.add_argument("--queue", type=int, default=4)
-    parser.add_argument("--resident", type=int, default=256)
-    parser.add_argument("--sweep-slot", type=int, default=16)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--warmup", type=int, default=200)
+    parser.add_argument("--window", type=int, default=1000)
+    parser.add_argument("--check", action="store_true", help="compare with the probe figures")
+    parser.add_argument("--candidates", action="store_true",
+                        help="rate of every candidate change, alone and together")
+    parser.add_argument("--extra", action="append", default=[], type=parse_changes,
+                        help="with --candidates, a further design to add (as --design)")
+    parser.add_argument("--tracker", type=int, default=None,
+                        help="lookup tracker entries, overriding the design's")
     args = parser.parse_args()
 
-    descriptors, totals = lookup_costs(args.tasks, args.seed, args.banks, args.resident)
-    accepted = simulate(descriptors, args.banks, args.queue, args.sweep_slot)
-    window = accepted[args.warmup:]
-    rate = (window[-1] - window[0]) / (len(window) - 1)
+    if args.check:
+        return check(args)
 
-    per = {key: value / args.tasks for key, value in totals.items()}
-    bank_cycles = 2 * per["lookups"] + per["pushes"] + per["node_reads"] + per["chain_reads"]
-    links = per["refs"]
+    streams = ["linked", "unlinked"] if args.stream == "both" else [args.stream]
+    if args.candidates:
+        later = [name for name in CANDIDATES if name not in FIRST_FIVE]
+        designs = [()] + [(name,) for name in CANDIDATES] + [FIRST_FIVE] \
+            + [FIRST_FIVE + (name,) for name in later] + [tuple(CANDIDATES)] \
+            + args.extra
+        columns = [("address banks", "banks"), ("busiest bank", "bank1"),
+                   ("append path", "append"), ("task table, busiest", "table"),
+                   ("successor pool, busiest", "pool"), ("payload macro", "paylo"),
+                   ("walker node loop", "walk"), ("lookup tracker", "track"),
+                   ("intake port", "port")]
+        print("loads at %.2f cycles per descriptor, task length %d to %d, seed %d"
+              % (args.rate, args.latency[0], args.latency[1], args.seed))
+        print("%-9s %-24s %6s %s  %s" % ("stream", "design", "rate",
+                                        " ".join("%6s" % short for _, short in columns),
+                                        "bottleneck"))
+        for stream in streams:
+            for changes in designs:
+                design = Design(changes, args.tracker)
+                per = measure(stream, design, args.latency, args.seed, args.banks,
+                              args.warmup, args.window)
+                rows = resources(per, design, args.banks, args.latency)
+                load = {name: use / units / args.rate for name, use, units, _ in rows}
+                bound = max(rows, key=lambda row: row[1] / row[2])
+                print("%-9s %-24s %6.3f %s  %s %.3f" % (
+                    stream, short_name(changes), per["rate"],
+                    " ".join("%5.0f%%" % (100 * load[name]) for name, _ in columns),
+                    bound[0], bound[1] / bound[2]))
+        return 0
 
-    print("assumptions:")
-    for text in ASSUMPTIONS:
-        print("  - " + text)
-    print("settings: banks %d, queue %d lookups per bank, resident %d descriptors, "
-          "sweeper 1 cycle in %d" % (args.banks, args.queue, args.resident, args.sweep_slot))
-    print("workload: %d descriptors (two in, one out, one inout), seed %d" % (args.tasks, args.seed))
-    print("per descriptor: lookups %.2f, reader pushes %.2f, reader-node reads %.2f, "
-          "chain reads %.2f, successor references %.2f"
-          % (per["lookups"], per["pushes"], per["node_reads"], per["chain_reads"], links))
-
-    period = 2.0
-    rows = [
-        ("address banks", bank_cycles, args.banks * period),
-        ("successor pool", 2 * links + links, 4 * period),
-        ("task table reads", links + links + 1 + 1, 4 * period),
-        ("task table writes", links + links + 1 + 1 + 1, 4 * period),
-        ("payload", 2, 2 * period),
-    ]
-    print("%-18s %8s %10s %6s" % ("macro group", "used", "available", "load"))
-    for name, used, available in rows:
-        print("%-18s %8.2f %10.1f %5.0f%%" % (name, used, available, 100 * used / available))
-    print("estimate cycles_per_desc %.3f (bank queueing, descriptors %d to %d)"
-          % (rate, args.warmup, args.tasks - 1))
+    try:
+        changes = parse_changes(args.design)
+    except argparse.ArgumentTypeError as error:
+        parser.error(str(error))
+    design = Design(changes, args.tracker)
+    for stream in streams:
+        per = measure(stream, design, args.latency, args.seed, args.banks, args.warmup, args.window)
+        print("stream %s, design %s, task length %d to %d, seed %d" %
+              (stream, design.name(), args.latency[0], args.latency[1], args.seed))
+        print("  lookups: writer found %.2f, writer with readers %.2f, reader found %.2f, "
+              "reader reusing a node %.2f, new at home %.2f, new in chain %.2f, "
+              "new reusing an entry %.2f, chain reads %.2f" %
+              (per["lk_writer_found"], per["lk_writer_readers"], per["lk_reader_found"],
+               per["lk_reader_reuse"], per["lk_new_home"], per["lk_new_chain"],
+               per["lk_new_reuse"], per["chain_reads"]))
+        print("  sweeper: nodes %.2f, entries %.2f, writers cleared %.2f, %.2f cycles per removal, "
+              "%.1f%% of bank cycles; nodes taken by writers %.2f" %
+              (per["nodes_swept"], per["entries_swept"], per["writers_cleared"],
+               per["cycles_per_removal"], 100 * per["bank_sweep_cycles_share"], per["nodes_taken"]))
+        print("  task table: " + ", ".join("%s %.2f" % (name, per["op_" + name]) for name in OP_NAMES))
+        print("  intake stalls: " + ", ".join("%s %.1f%%" % (key, 100 * per["stall_%s_share" % key])
+                                              for key in ("empty", "id", "tracker", "crossbar",
+                                                          "alloc", "payload")))
+        print_budget("  budget at %.2f cycles per descriptor:" % args.rate,
+                     resources(per, design, args.banks, args.latency), args.rate)
+        print("  estimate cycles_per_desc %.3f (descriptors %d to %d)" %
+              (per["rate"], args.warmup, args.warmup + args.window))
     return 0
 
 
