@@ -20,6 +20,9 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 008   51cedf0     ECO sign-off     +87.3      0          +8.8         n/a        0       21,170.5     28 pass; goals open
 009   d8dea4b     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.959 cycles per descriptor, linked
 010   74009fc     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          3.094 and 2.720, cores of 8-24 cycles
+011   4fc0696     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.522 and 2.547, cores of 8-40 cycles
+012   40544b3     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.382 and 2.010, cores of 8-40 cycles
+013   7ab60a9     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.425 and 1.597, cores of 8-24 cycles
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -30,3 +33,7 @@ layout can change, and its DRC count is the router's alone. Run 007's
 overflow is that of global routing (detailed routing left none), and its area
 is the sign-off command's cell area of 11,385.6 um2 with the 9,550.5 um2 of
 the macros.
+
+The notes of runs 010 to 013 give the rate of the linked stream and then
+that of the unlinked stream. Runs 011 and 012 used the bench of their own
+commit, and runs 010 and 013 that of commit ``64706b0``.
