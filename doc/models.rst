@@ -5,41 +5,55 @@ Sueca-TSU Dependence Protocol Models
 1 Design
 ========
 
-The dependence scheme is checked in two Murphi models before its RTL is
-written. ``model/tsu_messages.m`` describes the protocol as messages between
-the intake, the address banks, the link engine, the task table, the successor
-pool, the ready queue and the completion walker. Each unit step is atomic, and
-every interleaving of the steps is explored. ``model/tsu_pipeline.m``
-describes the same units clock cycle by clock cycle. It has the bank's
-read-modify-write with its chain and reader list, and the task table's
-read-modify-write stage with forwarding. The link engine's appends, the
-walker's walk-start, the token and the decrements all pass that stage. The
-environment picks the descriptor, the completion and the sweeper slot in every
-cycle.
+The dependence scheme is checked in two Murphi models. ``model/tsu_messages.m``
+describes the protocol as messages between the intake, the address banks, the
+link engine, the task table, the successor pool, the ready queue and the
+completion walker. Each unit step is atomic, and every interleaving of the
+steps is explored. The link engine has two append lanes, each a channel with
+its own order: a lane queue, one append sent to the task table and one result
+on its way back. Pool writes wait in a write queue and reach the macro content
+one write at a time. ``model/tsu_pipeline.m`` describes the same units clock
+cycle by clock cycle. It has the bank's read-modify-write with its chain and
+reader list, two task-table macros with a read-modify-write stage and
+forwarding each, the two lanes with their stage and result registers, the
+registered token pick and the pool's node offers. The environment picks the
+descriptor, the completion and the sweeper slot in every cycle.
 
 Both models run at the smallest size at which requests collide. Two
 identifiers are enough for reuse, and two addresses share one home index in
-one bank, so a chain always forms. The following table gives the sizes.
+one bank, so a chain always forms. Two appends of one task can then go to
+both lanes, to a live predecessor and to a dead reference of the task's own
+earlier generation. Two links made in both lanes need three live tasks, so a
+third message run has three identifiers on one line. The lane of a record is
+its predecessor's identifier modulo 2, which stands for identifier bit [1].
+The following table gives the sizes.
 
 .. table:: Model sizes
 
-   ======================== ============== ============== ====================
-   Parameter                Messages       Pipeline       Hardware
-   ======================== ============== ============== ====================
-   Task identifiers         2              2              512
-   Generations              2              2              1,024
-   Addresses                2              2              2\ :sup:`34` lines
-   Banks                    1 (2 in a      1              8
+   ======================== ============== ============= ============== ====================
+   Parameter                Messages       Messages,     Pipeline       Hardware
+                                           lanes
+   ======================== ============== ============= ============== ====================
+   Task identifiers         2              3             2              512
+   Generations              2              2             2              1,024
+   Addresses                2              1             2              2\ :sup:`34` lines
+   Banks                    1 (2 in a      1             1              8
                             second run)
-   Home entries per bank    1              1              128
-   Overflow words per bank  3 (2 with 2    3              128
+   Home entries per bank    1              1             1              128
+   Overflow words per bank  3 (2 with 2    2             3              128
                             banks)
-   Pool nodes               2              2              1,024
-   Lookup queue per bank    2              2              crossbar FIFO
-   Record channel per bank  3              2              rec_valid/rec_ready
-   Operand modes            none, in,      none, in, out  none, in, out, inout
-                            out, inout
-   ======================== ============== ============== ====================
+   Task-table macros        one per        one per       2              4
+                            identifier     identifier
+   Append lanes             2              2             2              2
+   Lane queue               1              1             1              2
+   Pool nodes               2              2             2, one per     1,024 in 4 macros
+                                                         macro (1 in a
+                                                         second run)
+   Pool write queue         2 entries      2 entries     none           8 entries
+   Lookup queue per bank    2              2             2              crossbar FIFO
+   Record channel per bank  3              3             1              rec_valid/rec_ready
+   Operand modes            none, in, out  none, in, out none, in, out  none, in, out, inout
+   ======================== ============== ============= ============== ====================
 
 The models have no bound on the number of tasks. Identifiers are allocated
 cyclically for as long as the environment supplies descriptors, so reuse and
@@ -63,24 +77,28 @@ ghost is cleared when the identifier is freed.
                      them writes it.
    Data              A task's count plus its pending links minus the token
                      equals the links still to be walked that name it. This
-                     includes decrements in flight. A link joins an older task
-                     to a later conflicting one. No two tasks have more links
+                     includes decrements in flight and links whose result has
+                     not reached the lane. A link joins an older task to a
+                     later conflicting one. No two tasks have more links
                      between them than common addresses. A live writer or
                      reader reference names a task with that mode.
-   Lost or duplicate Every used pool node is in exactly one list, in the walk
-   link              in progress or reserved by one append. A free node is in
-                     none of these.
+   Lost or duplicate Every used pool node is in exactly one list or in the
+   link              walk in progress. A free node is in none and is reserved
+                     by one append at most.
+   Written node      In the message model, a used node without a queued write
+                     holds the link that the task table made. The walker reads
+                     a node only after its writes.
    Leak              Every used overflow word is linked exactly once from a
                      chain, a reader list or the bank's reader walk. A free
                      word is never linked. Each address has at most one entry.
    Unexpected        A record for a task that is not linking, a token,
-   message           decrement or walk for a word in the wrong state or
-                     generation, and a cached tail that disagrees with the
-                     pool, are errors.
+   message           decrement, init or walk for a word in the wrong state or
+                     generation, a pool write to a free node, and a cached
+                     tail that disagrees with the pool, are errors.
    No deadlock       The verifier's deadlock check, and a liveness property:
                      from every reachable state, a state can be reached in
-                     which every identifier, node, overflow word, queue and
-                     register is free.
+                     which every identifier, node, overflow word, queue, lane
+                     and register is free.
    ================= ==========================================================
 
 The liveness property is reachability of the free state from every state. It
@@ -92,22 +110,34 @@ assume no fairness.
 ===============
 
 The intake accepts a descriptor when the next identifier in order is free and
-its tracker entry is idle. It writes the task word (LINKING, count 1, the new
-generation), sets ``task_busy`` and ``task_active``, and queues one lookup per
-operand in its bank. The generation is derived as in the RTL:
-``current_gen(id)`` is ``alloc_epoch`` below ``alloc_ptr`` and
+its tracker entry is idle. It sets ``task_busy`` and ``task_active``, opens the
+tracker entry with one count per lookup, queues the task's init and queues one
+lookup per operand in its bank. The init writes the task word (LINKING, count
+1, the new generation) in a later step. The generation is derived as in the
+RTL: ``current_gen(id)`` is ``alloc_epoch`` below ``alloc_ptr`` and
 ``alloc_epoch - 1`` from it on.
 
 A bank lookup is one step. An ``in`` lookup emits the writer reference and
-pushes a reader node. An ``out`` or ``inout`` lookup emits the writer and every
-reader, frees the reader nodes, and becomes the writer. The final record
-carries ``last``. The link engine takes one record per step. It appends to a
+pushes a reader node. An ``out`` lookup emits the writer and every reader,
+frees the reader nodes, and becomes the writer. The final record carries
+``last``.
+
+The link engine takes one record of a bank per step. A record without a
+predecessor closes its lookup. Any other record goes to the lane of its
+predecessor, and one without ``last`` adds one to the open count. A lane sends
+its head with a node that it reserves. The task table appends to a
 predecessor whose word has the record's generation and has not started its
-walk, and otherwise skips the record. The token step adds ``links - 1`` to the
-count once the last lookup has resolved. The walker accepts a completion for a
-dispatched task, marks it WALKING and detaches its list, and then takes one
-node per step, decrementing the successor and freeing the node. The sweeper
-may visit any entry that holds a dead reference or no reference, in any state.
+walk, taking the reserved node, and otherwise rejects the record. The result
+returns to the lane, which subtracts one from the open count and queues the
+link's two pool writes. The token step adds ``links - 1`` to the count once
+the open count is zero and the init is written. Each pool write is done in a
+step of its own, after every earlier queued write to the same node.
+
+The walker accepts a completion for a dispatched task, marks it WALKING and
+detaches its list. Once no write for that list is queued or returning, it
+takes one node per step, decrementing the successor and freeing the node. The
+sweeper may visit any entry that holds a dead reference or no reference, in
+any state.
 
 4 Pipeline Model
 ================
@@ -120,73 +150,109 @@ start of the cycle, and the following table lists the per-cycle behaviour.
    ================ ==========================================================
    Unit             Cycle behaviour
    ================ ==========================================================
-   Intake           Accepts a descriptor, sends INIT to the task table and
-                    pushes the lookups into the bank queue.
+   Intake           Accepts a descriptor, opens the tracker entry, queues the
+                    init and pushes the lookups into the bank queue.
    Bank             Idle: sweeper visit or home read. Search: compare, then
                     either a chain read or the entry write-back with the first
                     record out. Write: one extra cycle per chain-head or
                     reader-node write. Readers: one reader node read per cycle,
                     one record out, node freed. A full channel stalls the bank.
-   Link engine      Token request first, then a held record, then the channel
-                    head. A record without a predecessor resolves at once.
-   Task table       One macro for both identifiers. The op granted in cycle
-                    *n* reads the macro at edge *n* and is modified and written
-                    in cycle *n+1*. A write at the same edge as the read is
-                    forwarded.
+   Link engine      Takes the channel's record: a record without a predecessor
+                    closes its lookup, others go to their lane. Each lane
+                    requests an append for its head with a reserved node, or
+                    alone without a node when none is offered. A result is
+                    resolved in the cycle after the stage. The token pick is
+                    registered from the flags after the edge.
+   Task table       One macro per identifier, each taking one op per cycle in
+                    the order decrement, walk start, token, append, init. The
+                    op granted in cycle *n* reads the macro at edge *n* and is
+                    modified and written in cycle *n+1*. A write at the same
+                    edge as the read is forwarded.
+   Pool             One node per macro. An offer is registered from the free
+                    node and withdrawn for a cycle after a take. Lane 0
+                    reserves the lowest offer and lane 1 the highest, skipping
+                    a macro that a stage takes in that cycle. A single offer
+                    goes to a lane with a head, in turn.
    Walker           Completion, then walk-start through the stage, then one
                     node per cycle into a one-entry decrement slot.
    Ready, dispatch  FIFO of identifiers, one dispatch per cycle, credits
                     always available.
    ================ ==========================================================
 
-Both identifiers share one task-table macro, which is the case of two
-identifiers four apart in the RTL. Every op then contends for the same stage,
-and forwarding always matters.
+The two identifiers sit in different macros and different lanes, which is
+the case of two identifiers whose bits [1:0] differ in bit 1. Every op on a
+task then contends with the other ops on that task only, and forwarding
+applies to every back-to-back pair on a macro.
 
 5 Results
 =========
 
 The following table gives the figures from one ``make model`` run (rumur
 2025.02.02, verifiers built with ``-O2 -mcx16``, four threads). That run took
-8 minutes 16 seconds with the known-bad variants and the compilation. Each
-check ran well inside its five-minute limit.
+14 minutes 42 seconds with the known-bad variants and the compilation. Each
+check ran inside its five-minute limit.
 
 .. table:: Model runs
 
    ================== ============================== ============ ========== =======
    Run                Configuration                  States       Time       Result
    ================== ============================== ============ ========== =======
-   ``messages``       as in section 1                1,128,035    62 s       pass
-   ``messages_banks`` two banks, 2 overflow words    452,644      30 s       pass
-   ``pipeline``       as in section 1, no liveness   3,865,197    115 s      pass
-   ``pipeline_live``  liveness, sweeper fixed        602,655      51 s       pass
+   ``messages``       as in section 1, liveness      2,473,287    106 s      pass
+   ``messages_banks`` two banks, 2 overflow words    1,181,446    62 s       pass
+   ``messages_lanes`` three tasks, one line          376,435      15 s       pass
+   ``pipeline``       as in section 1, no liveness   2,894,470    59 s       pass
+   ``pipeline_node``  one pool node, no liveness     2,997,666    56 s       pass
+   ``pipeline_live``  liveness, sweeper fixed        1,579,866    138 s      pass
    ================== ============================== ============ ========== =======
 
+Every message run also checks liveness. The three-task run is the only
+message run in which two lanes make links at once and the pool runs out
+while a predecessor is live, as its variants "shared node" and "replay
+waits" show. The pipeline run with one pool node is the only pipeline run in
+which an append goes without a node and is sent back. An error placed on
+that path was reached after 26 cycles with one node and never with two.
+
 Every check is shown to fail once on a bad input. ``make model`` builds the
-variants in the following table from the same sources, each with one constant
-changed, and passes only if each stops on the property named. It runs them on
-one thread, so that the trace is the shortest.
+variants in the following table from the same sources, each with one or two
+constants changed, and passes only if each stops on the property named. It
+runs them on one thread, so that the trace is the shortest.
 
 .. table:: Known-bad variants
 
    ============================== ======================================== =====
    Variant                        Caught by                                Steps
    ============================== ======================================== =====
-   lookup skips the chain when    one entry per address                    12
+   lookup skips the chain when    one entry per address                    13
    the home word is empty
-   append ignores WALKING         every used node is in exactly one list   14
+   append ignores WALKING         every used node is in exactly one list   21
    (messages)
-   no token                       count equals the links still to be       2
+   no token                       count equals the links still to be       3
                                   walked
-   no generation guard            live references name tasks with the      19
+   no generation guard            live references name tasks with the      22
                                   matching mode
-   2 overflow words, 1 bank       deadlock                                 4
-   no forwarding in the task      busy identifiers and task words agree    8
+   2 overflow words, 1 bank       deadlock                                 6
+   last only: the open count      order at dispatch                        21
+   holds lookups, not records
+   appends ignore inits           order at dispatch                        12
+   write order: queued pool       a node without pending writes holds its  20
+   writes in any order            link
+   walk ignores writes            walk reads a node before its write       15
+   shared node (three tasks): a   every free node is reserved once at      19
+   lane ignores the other lane's  most
+   reservation
+   split lanes (three tasks):     a node without pending writes holds its  20
+   lane by successor              link
+   replay waits (three tasks):    deadlock                                 66
+   the rule of this release
+   no forwarding in the task      token for a task that is not linking     4
    table stage
-   append ignores WALKING         every used node is in one list or        12
-   (pipeline)                     reserved by one append
+   append ignores WALKING         every used node is in exactly one list   10
+   (pipeline)
    no token (pipeline)            count equals the links still to be       4
                                   walked
+   last only (pipeline)           record for a task that is not linking    18
+   no taking: a lane reserves     every free node is reserved once at      19
+   the node that a stage takes    most
    ============================== ======================================== =====
 
 6 Decisions
@@ -207,34 +273,62 @@ The models needed the following rules, which the RTL must keep.
    With fewer words the oldest task in flight can block on words that its own
    earlier lookups hold (variant "2 overflow words"). The 128 words of a bank
    are far above this limit.
-4. The task table grants in the order INIT, walker (walk-start, then
-   decrement), link engine. INIT therefore reaches the stage before any token
-   of the same task, even for a descriptor with no operands.
+4. The init has the lowest priority in its macro, so the token and every
+   append wait for it. The token waits through the tracker's init flag. An
+   append waits while the init of its predecessor or of its successor is
+   queued. Without the first wait the append finds the predecessor's old word
+   and is rejected, and the link is lost. Without the second a walk can
+   decrement a word that its init then overwrites (variant "appends ignore
+   inits").
 5. The lookup tracker holds the task's generation from ``alloc_gen``. The
-   token op takes its generation from there, because INIT may still be in the
-   stage when the token is requested.
-6. The link engine reserves a pool node when it sends an append. With no free
-   node it sends the append without one and sends nothing more until the
-   result returns. In the stage, a predecessor that is walking or has another
-   generation resolves the record without a node, and a live one returns the
-   record to be sent again. The records of one task thus resolve in order, so
-   the record with ``last`` never overtakes an earlier one.
-7. The tracker's pending count falls when a record resolves, and the token is
-   requested from the tracker registers in the following cycle.
-8. Walk-start marks the word WALKING in the stage and hands its head and tail
-   to the walker. The word stays WALKING after the walk, and INIT accepts
-   WALKING or FREE, so the walk needs no write at its end. ``task_busy`` clears
-   when the tail node is read, or at walk-start for an empty list.
-9. The walker reads the next node only when its decrement slot is empty or is
-   granted in that cycle.
-10. Writes from the task-table stage leave the ready-link field unchanged
-    (write mask), so that the ready queue's own masked writes of that field
-    are never overwritten with stale data.
-11. A reference must leave the banks before its identifier has been allocated
+   token op takes its generation from there, because the init may still be in
+   the stage when the token is requested.
+6. The records of one lookup can resolve out of order in the two lanes. The
+   open count therefore holds every record taken without ``last`` as well as
+   every lookup in progress, and the token waits until it is zero. Counting
+   only the records with ``last`` releases a writer while its append to a live
+   reader is still in the other lane (variant "last only").
+7. Appends to one predecessor go through one lane, in the order in which the
+   lane took their records. The two lanes' results reach the write queue in
+   either order, so only the order within a lane keeps the two writes of one
+   node in the order in which the task table made them (variant "split
+   lanes"). The RTL's lanes have equal latency, which the models do not rely
+   on.
+8. Each lane reserves its node when it sends the append, and the stage takes
+   exactly that node. Two reservations never name one node: the lanes take
+   the lowest and the highest offer, a single offer goes to one lane, and a
+   lane skips the pool macro that a stage takes in that cycle, whose offer is
+   still shown (variants "shared node" and "no taking").
+9. With no node offered, one append goes alone without a node, and nothing
+   else is sent until it has resolved. A live predecessor sends the record
+   back to the front of its lane. That record may go again without a node
+   while none is offered, because its predecessor can complete without
+   freeing a node, and the nodes freed meanwhile can go to the other lane
+   (variant "replay waits", bench case 9).
+10. A queued pool write waits only for the writes queued ahead of it for the
+    same node (variant "write order"). The walker reads a list only when no
+    write for it is queued or returning from the task table (variant "walk
+    ignores writes").
+11. Walk-start marks the word WALKING in the stage and hands its head and tail
+    to the walker. The word stays WALKING after the walk, and the init accepts
+    WALKING or FREE, so the walk needs no write at its end. ``task_busy``
+    clears when the tail node is read, or at walk-start for an empty list.
+12. The walker reads the next node only when its decrement slot is empty or is
+    granted in that cycle.
+13. Writes from the task-table stage leave the ready-link field unchanged, so
+    that the ready queue's own writes of that field are never overwritten with
+    stale data.
+14. A reference must leave the banks before its identifier has been allocated
     1,024 more times, about 524,000 allocations in all. Otherwise a stale
     reference matches a live task (variant "no generation guard"). The models
     stand for the sweeper's visiting interval with a guard at intake. The
-    specification must derive that interval from the guaranteed sweeper slot.
+    specification derives that interval from the guaranteed sweeper slot.
+
+The link engine first kept rule 9 only in part: a record sent back went
+again only with a node, which is the "replay waits" variant. Its deadlock
+needs the other lane to take every node freed while the record waits at the
+head of its lane. The RTL now lets a record sent back go again without a
+node while none is offered, as rule 9 states.
 
 7 Bench Cases
 =============
@@ -265,12 +359,37 @@ should therefore sweep the named event over a few edges around each case.
    so that A's list fills the pool while A's completion is held back. The
    following appends must wait without loss. After A completes, every task
    must be dispatched, and the pool must return to 1,024 free nodes.
-6. **Records resolved out of order.** This case comes from an early run of the
-   pipeline model. The engine's wait was then released by any append result,
-   so a record sent again for want of a node resolved after a later record of
-   the same task that carried ``last``. The tracker was freed before the
-   retried record arrived. In the RTL, case 5 reaches this state with a
-   second task that still has several records pending when the pool runs out.
+6. **Last record in the other lane first.** D and L read X, and D completes,
+   while L's completion is held back. D's identifier has bit 1 clear and L's
+   has it set. W then writes X before the sweeper has visited X, so W's
+   lookup emits the record for L first and the one for the dead D, with
+   ``last``, after it. Lane 1 is kept busy with appends to other
+   predecessors with bit 1 set, so D's record resolves first. W must not be
+   dispatched before L completes.
+7. **Reservation beside a take.** The pool is filled as in case 5, less two
+   nodes in different pool macros. A writes X and B writes Y, with bits 1 of
+   their identifiers different. C reads X and Y, in different banks, so that
+   its two appends start in one cycle or in consecutive cycles. Neither may
+   take the other's node: C must be dispatched after both A and B complete,
+   and the pool must return to 1,024 free nodes.
+8. **Init behind other operations.** T0 reads X, and T1 writes X on the next
+   edge. T0's init is held back in its macro by a run of decrements and walk
+   starts on identifiers of that macro, from completions released just
+   before. T1's append to T0 must wait for T0's init, and T1 must not be
+   dispatched before T0 completes.
+9. **Record sent back after its predecessor completes.** This case comes from
+   the three-task run with the rule of this release. The pool is filled as in
+   case 5 with A's completion held back. P writes Y, which no other task
+   touches, and P's completion is held back too. S reads Y, and its append to
+   P goes without a node and is sent back. P's completion is then released,
+   and its walk frees no node. S has no predecessor left, so it must be
+   dispatched while A's completion is still held back. With the rule of this
+   release S waits for A. In the model the nodes were held by S's own
+   successors, and S never became ready.
+
+Cases 1 to 5 come from the first model runs. Cases 6 to 8 are the failing
+states of the variants "last only", "shared node" with "no taking", and
+"appends ignore inits", which the design must not reach.
 
 8 Omissions
 ===========
@@ -280,30 +399,38 @@ covers each one.
 
 - The ready queue is a FIFO of identifiers and not the list linked through the
   task table. Its masked link writes are therefore not checked against the
-  stage (rule 10).
+  stage (rule 13), and its hold on the token while three ready tasks wait to
+  be linked is left out.
 - Dispatch has no credits, payload store or fixed delay. The pipeline model
   dispatches in the cycle after a task becomes ready.
 - Configuration, APB, clock domains and resets are left out. A core reset in
   mid-traffic and a stale completion after it are left to the testbench.
 - The intake merge is taken as given. A descriptor names each address at most
-  once, with one mode.
-- The crossbar, the lookup tracker's indexing by ``id[3:0]`` and its stall are
+  once, with one mode. ``inout`` behaves as ``out`` at the bank and the link
+  engine, so both models leave it out.
+- The crossbar, the lookup tracker's indexing by ``id[5:0]`` and its stall are
   collapsed into one queue per bank and one tracker entry per identifier.
-- The pipeline model has one bank, one task-table macro and a pool without port
-  conflicts. ``inout`` behaves as ``out`` at the bank and the link engine, so
-  the pipeline model leaves it out. It offers completions only for dispatched
-  identifiers, because the dropped completion changes no state.
+  The init queue of each macro holds one identifier, because every identifier
+  has a macro of its own.
+- The lane is the predecessor's identifier modulo 2, and the lane queue is
+  one deep. The message model keeps room in the write queue for each append
+  in flight, one step at a time, rather than for two more.
+- The pipeline model has one bank and a pool without port conflicts. Its
+  appends write the pool at once, so it has no write queue, and the walker's
+  wait for queued writes and their order per node are checked in the message
+  model only. The link engine's assertions check them in the RTL.
+  It offers completions only for dispatched identifiers, because the dropped
+  completion changes no state.
 - The message model has no stale completion and no drop counter.
 - A sweeper visit is one step, or one bank cycle in the pipeline model. It
-  visits any dirty entry, not the home entries in order. The safety runs let
-  it take any idle bank cycle or none. The pipeline liveness run fixes the
-  policy, and the sweeper there takes every idle bank cycle and no cycle while
-  lookups wait in the queue. Without that cut the run took 386 s.
-- Generations wrap after 2 allocations, with the intake guard of rule 11 in
+  visits any dirty entry, not the home entries in order. The message model
+  lets it take any step or none. The pipeline safety run makes it take every
+  idle bank cycle with an empty queue, and lets it take a cycle or not while
+  lookups wait. Without that cut the run took 256 s for 9.3 million states.
+  The pipeline liveness run takes a cycle while lookups wait only for a
+  lookup sent back for words.
+- Generations wrap after 2 allocations, with the intake guard of rule 14 in
   place of the sweeper's bounded interval. The interval itself is measured by
   ``make sim-wrap`` on the RTL (run 006), not here.
-- The pool's pending link writes and the rule that a walk waits for them are
-  not modelled, because the pool has no port conflicts here. The testbench's
-  burst run and two link-engine assertions cover that rule (run 006).
-- The count is a small signed range and not the 10-bit field, and its
+- The count is a small signed range and not the 11-bit field, and its
   overflow is not checked.

@@ -36,7 +36,7 @@ Unit               Instance                     Function
 Intake             ``u_intake``                 Registers the descriptor, merges equal
                                                 addresses, hashes operands, gives out
                                                 identifiers, holds three descriptors
-Crossbar           ``u_crossbar``               Four lanes into one 8-entry queue per
+Crossbar           ``u_crossbar``               Four lanes into one 4-entry queue per
                                                 bank, in descriptor order
 Address bank       ``gen_bank[i].u_bank``       One 256x64 single-port macro, one lookup
                                                 at a time, chain walk, reader list,
@@ -203,7 +203,7 @@ reader list of k nodes does not count the inline reader.
 Lookup                                   Bank cycles  Macro accesses
 =======================================  ===========  ========================
 Writer, entry found, no reader nodes     2            read, write
-Writer, entry found, k reader nodes      3 + k        2 + k
+Writer, entry found, k reader nodes      2 + k        2 + k
 Reader, no live reference in the entry   2            read, write
 Reader, live writer                      3            read, write, write
 Reader, live inline reader, no nodes     3            read, write, write
@@ -311,8 +311,17 @@ A single offer goes to a lane with a record, in turn when both have one. The
 two appends of one cycle therefore never take the same node, and the stage
 takes the reserved macro's offer without choosing.
 
+With no offer at all, one append goes alone without a node, and nothing else
+is sent until its result is back. It is rejected if its predecessor is dead
+and sent back otherwise. A record that was sent back may itself go again in
+this way. If it waited for a node instead, every node could sit in the list
+of its own task, which can't complete before the record is resolved. The
+message model found that deadlock with three tasks and two nodes (Sueca-TSU
+Dependence Protocol Models, section 6, rule 9).
+
 An append writes the new node and rewrites the old tail node with its cached
 successor and the new next pointer, so it costs two pool writes and no read.
+The first append to a task with an empty list writes only its new node.
 The walker's read always wins its macro, and a link write waits. The writes
 wait in an 8-entry write queue, which takes both lanes' results in one cycle.
 An entry leaves from the front at the edge after both its writes are done.
@@ -349,7 +358,7 @@ after that edge, so the token request leaves from flip-flops and the pick
 over 64 entries runs in the cycle that resolves the last record.
 
 The tracker size follows from the lookup phase, from allocation to the
-token. A task's lookups wait in bank queues of 8 entries of 2 to 5 bank
+token. A task's lookups wait in bank queues of 4 entries of 2 to 5 bank
 cycles each, and its records then wait for a lane. With 16 entries, intake
 waited for the tracker in 24% of cycles (run 009). With 64 entries and
 both append lanes the phase measured on the linked stream was at most 72
@@ -390,6 +399,12 @@ once for an empty list, the walk ends and the identifier's ``task_busy`` flag
 is cleared. A walk does not start while an append to that task still has pool
 writes pending.
 
+Walk starts run ahead of the node loop. Up to two started walks wait with
+their head and tail, and the next walk reads its head node in the cycle in
+which the previous walk's tail node arrives. A walk start therefore costs the
+loop no cycle, and the walker follows one link in every cycle while links
+remain.
+
 2.7 Races Closed by the Design
 ------------------------------
 
@@ -425,6 +440,9 @@ ahead of an earlier one in the     earlier record has resolved (section 2.5).
 other lane
 Two appends of one cycle taking    The link engine reserves different macros
 the same pool node                 for them (section 2.4).
+Record sent back while the pool    It may go again without a node, and is
+is empty                           rejected once its predecessor is dead
+                                   (section 2.4).
 Init of a task behind the inits    Token and appends wait for the task's own
 of other macros                    init, by its macro's queue and the tracker's
                                    init flag.
@@ -582,6 +600,17 @@ assertion checks.
 4 Throughput Budget
 ===================
 
+The goal is one four-operand descriptor every 2.0 cycles at 8 banks, on both
+streams of the testbench's workload run. This section counts the operations
+that a descriptor needs on each resource, compares them with what the
+resource serves in 2.0 cycles, and gives the measured rates of the built
+RTL. A resource is budgeted at no more than 80% of its cycles at the goal
+rate, because its queues then stay short enough not to stall intake.
+
+
+4.1 Workload and Core Model
+---------------------------
+
 The sustained workload has four operands per descriptor, two in, one out and
 one inout. The testbench's workload run draws two streams, each on a block
 just out of a core reset, and gives each its own warm-up, window and figure.
@@ -662,155 +691,315 @@ Linked      ``cycles_per_desc``           200          1,000        2.0
 Unlinked    ``cycles_per_desc_unlinked``  600          2,000        about 0.05
 ==========  ============================  ===========  ===========  =================
 
-The following table counts the resources that one such descriptor uses, with
-no chain collisions, against those available in 2 cycles at 8 banks and in 3
-cycles at 6 banks. The counts are derived from the cycle counts of section 2.
 
-==================  ===============================  ========  =========  =========
-Resource            Use per descriptor               Used      8 banks,   6 banks,
-                                                               2 cycles   3 cycles
-==================  ===============================  ========  =========  =========
-Intake              1 acceptance                     1         2          3
-(descriptors)
-Address banks       2 readers at 2 or 3, 2 writers   8 to      16         18
-(bank cycles)       at 2, sweeper work s             10 + s
-Link engine         2 records with a predecessor,    2         4          6
-(appends)           two lanes of one per cycle
-Task table          init, 2 appends, token, walk     7 + q     8          12
-(operations)        start, 2 decrements, ready
-                    queue q (0 to 2)
-Successor pool      2 links at 2 writes, 2 walk      6         8          12
-(accesses)          reads
-Payload             1 write, 1 read                  2         4          6
-(accesses)
-==================  ===============================  ========  =========  =========
+4.2 Operations per Descriptor
+-----------------------------
 
-Intake and the payload macros keep a margin of two. A task's payload is
-written shortly after its acceptance and read at its dispatch, when tasks
-accepted after it are being written. With the macros interleaved by
-identifier bit 0, the two accesses fall on one macro in about half of the
-cycles in which both occur. A split by identifier bit 8 would put both on one
-macro almost always, so that one single-port macro would carry about two
-accesses per descriptor, all of its cycles at 2.0 cycles per descriptor.
+The linked stream's lookups follow from its groups and the bank cycles of
+section 2.2. The following table counts them for each task of a group, with
+every entry in its home word and no chain collisions. A producer's two read
+lines are new, and its inout line was last written 32 groups earlier by a
+task that has completed.
 
-The link engine takes every record without a predecessor in the cycle it
-arrives, and starts up to two appends per cycle for the records with one,
-one per lane. The two appends per descriptor use half of that at 2.0 cycles
-per descriptor. The task
-table runs at 7 of 8 operations (88%) while the ready queue stays within its
-four front registers, and above 100% once ready tasks are linked through the
-table. A reader takes 2 cycles when the entry holds no live reference, and
-3 behind a live writer or a live inline reader. The banks therefore carry 8
-to 10 cycles of lookups (50 to 63%), plus the sweeper's removal of the reader
-nodes and dead entries that the lookups leave, which takes about 2 cycles per
-node or entry. A reader held inline leaves no node, so s is at most 6, two
-nodes and one entry per descriptor, and less where readers find no live
-reference. At 8 banks the goal of 2.0 cycles per descriptor therefore has
-little margin in the append path, the task table or the banks.
+=============  ================================================  ===========  =====
+Task           Lookups and bank cycles                           Bank cycles  Links
+=============  ================================================  ===========  =====
+Producer       4 new entries or dead writers at 2                8            0
+Second         Producer line behind a live writer at 3, join     9            2
+               line new at 2, result line new at 2, handoff
+               line writer taking a live inline reader at 2
+Third          Producer line at 3, join line behind a live       10           2
+               inline reader at 3, result at 2, handoff at 2
+Fourth of      Producer line at 3, previous third task's line    10           2
+five           behind a live writer at 3, result at 2, private
+               line new at 2
+Last           Producer line at 3, previous third task's line    12           4
+               at 3, result at 2, join line writer taking the
+               inline reader and one node at 4
+=============  ================================================  ===========  =====
 
-The access probe (``make perf``) measured both streams. On the second
-stream (run 006) it counted 3.16 task-table operations per descriptor, the
-busiest macro in use in 32% of cycles, and the banks in use every cycle, with
-only 0.06 live links per task, because the tasks whose lines it reads have
-mostly completed before the lookup. On the linked stream (run 009) it counted
-1.98 appends and 6.68 task-table operations per descriptor, every task-table
-macro in use in about 60% of cycles and the pool in 58%, and intake waiting
-for the lookup tracker in 24% of cycles and for allocation in 18%. The rate was
-2.959 cycles per descriptor on the linked stream and 2.553 on the second.
+A group of four takes 39 bank cycles and one of five 49, so with both sizes
+equally often a descriptor takes 88 / 9 = 9.8 bank cycles of lookups and
+has 2.0 links. Each group leaves 2n dead entries (producer, join and two
+handoff lines, n result lines and n - 4 private lines) and 2n - 4 dead reader
+nodes (n - 1 on the producer line and n - 3 on the third task's line), which
+is 2.0 entries and 1.1 nodes per descriptor for the sweeper or for later
+lookups to reuse.
 
-The following table gives the probe's figures on the linked stream after
-each change of the link engine (run 011), with the rate of the second stream
-from the testbench's workload run of the same RTL.
+The unlinked stream's reads mostly find a completed writer or reader and
+store themselves inline at 2 cycles, or create a new entry at 2, and about
+one read in five finds a live inline reader and pushes a node at 3. Its
+writes create a new entry or find a dead writer at 2. The rest of its counts
+are taken from the reference model's rate estimate (section 4.4).
 
-=================================  =======  ========  ==========  =========
-Figure                             Run 009  64-entry  Two append  Init
-                                            tracker   lanes       queue per
-                                                                  macro
-=================================  =======  ========  ==========  =========
-Cycles per descriptor, linked      2.959    2.969     2.780       2.481
-Cycles per descriptor, second      2.553    2.568     2.551       2.536
-Appends per descriptor             1.98     1.99      1.97        1.99
-Task-table operations per desc.    6.68     6.73      6.87        6.91
-Intake waiting for the tracker     24%      0%        0%          0%
-Intake waiting for allocation      18%      20%       38%         2%
-Intake waiting for a bank queue    9%       32%       9%          33%
-=================================  =======  ========  ==========  =========
+The following table gives the operations per descriptor of both streams.
+Derived figures assume no chain collisions. Estimated figures come from
+``rate_estimate.py --design built --latency 8:24`` with seed 1, and measured
+ones from the access probe on the built RTL (run 013).
 
-Without the tracker's limit the bank queues filled, because records waited
-for the single append path. The two lanes drained them, and intake then
-waited for the init queue, whose operation has the lowest priority in the
-task table. With a queue per macro intake waits mostly for the bank queues,
-and in 11% of cycles for the payload buffer.
+=====================================  ====================  ====================
+Operation per descriptor               Linked                Unlinked
+=====================================  ====================  ====================
+Lookups                                4                     4
+Bank cycles in lookups                 9.8 derived,          9.1 estimated
+                                       10.2 estimated
+Chain reads, included above            0.34 estimated        0.36 estimated
+Removals left to the sweeper           1.95 estimated        0.81 estimated
+Bank cycles in the sweeper             4.0 estimated         1.8 estimated
+Records with a predecessor             2.0                   0.21 estimated
+Appends                                2.0                   0.21 estimated
+Task-table operations                  7.0 derived,          3.25 measured
+                                       6.92 measured
+Pool writes                            3.26 estimated        0.13 estimated
+Pool reads (walker nodes)              2.0                   0.12 estimated
+Walk starts and completions            1                     1
+Payload writes and reads               1 and 1               1 and 1
+=====================================  ====================  ====================
 
-The reuse of dead nodes and entries (section 2.2) and the sweeper's shorter
-visits (section 2.8) were measured with the same probe, whose window was
-moved onto the second stream (``PERF_ARGS="+probe_warmup=1600
-+probe_window=1000"``). The following table compares the figures of the RTL
-before and after the change. Bank figures are averages over the eight banks
-on the second stream.
+The seven task-table operations of a linked descriptor are its init, two
+appends, token and walk start and two decrements of its successors. A ready
+task that finds the ready queue's front registers full adds a link write
+and a link read, which the probe did not see on either stream. An append
+writes its new node and rewrites the old tail, but the first append to a
+task finds no tail, so a linked descriptor takes about 3.3 pool writes
+rather than 4. The sweeper
+takes about 2.1 bank cycles per removal in the estimate, and the lookups
+reuse the rest of the dead words as section 2.2 describes. If the sweeper
+removed all 3.1 dead words of a linked descriptor, it would take about 6.2
+bank cycles.
 
-=================================  ===========  ===========
-Figure                             Before       After
-=================================  ===========  ===========
-Second stream, cycles per desc.    2.553        2.134
-Bank cycles in lookups             53.4%        66.0%
-Bank cycles in the sweeper         46.6%        34.0%
-Lookup waiting on the sweeper      9.7%         2.5%
-Intake waiting on a bank queue     32.4%        9.0%
-Intake waiting on payload writes   12.6%        21.4%
-Linked stream, cycles per desc.    2.959        2.975
-=================================  ===========  ===========
 
-Before the change, the overflow words of the busiest banks ran short within
-the window, because a dead node or entry waited for the sweeper's next pass,
-and the sweeper and the lookups then took turns. The reuse takes most of
-that work from the sweeper, and no bank then runs short for long. About one
-reader lookup in seven reads a live head node behind a dead writer and pays
-one more cycle. The linked stream is limited by the lookup tracker and
-allocation, and its rate over seeds 1 to 5 is 2.977 before and 2.978 after.
-The goal of 2.0 is not reached on either stream.
+4.3 Resource Budget
+-------------------
 
-The inline reader of section 2.2 was measured with the probe on both
-streams of the bench of run 010 (``make perf`` with ``PERF_STREAM=linked``
-and ``PERF_STREAM=unlinked``, seed 1). The following table compares the RTL
-before and after the change. Bank figures are averages over the eight banks.
+The following table gives each resource's use per descriptor, what it
+serves in 2.0 cycles, and its load at the goal rate of 2.0 cycles per
+descriptor on each stream. A load over the 80% aim is marked with an
+asterisk. Uses come from section 4.2, and a load taken from the estimate
+is that of its busiest macro or bank.
 
-=================================  ========  ========  ========  ========
-Figure                             Linked,   Linked,   Unlinked  Unlinked
-                                   before    after     before    after
-=================================  ========  ========  ========  ========
-Cycles per descriptor              2.417     2.425     2.154     1.597
-Bank cycles in lookups             70.4%     63.5%     67.9%     73.6%
-Bank cycles in the sweeper         29.6%     36.5%     32.1%     26.5%
-Lookup waiting on the sweeper      3.4%      3.0%      5.9%      2.0%
-Intake waiting on a bank queue     51.8%     50.9%     47.2%     21.9%
-Intake waiting on payload writes   4.5%      4.9%      6.4%      15.5%
-Task-table operations per desc.    6.91      6.92      3.08      3.25
-=================================  ========  ========  ========  ========
+=========================  ==========================  =========  =========  =========
+Resource                   Use per descriptor          Served in  Load,      Load,
+                                                       2 cycles   linked     unlinked
+=========================  ==========================  =========  =========  =========
+Intake port                1 descriptor                2          50%        50%
+Address banks, lookups     10.2 and 9.1 bank cycles    16         64%        57%
+Address banks, in all      14.2 and 10.9 bank cycles   16         89% *      68%
+                           with the sweeper
+Busiest bank               1.82 and 1.39 bank cycles   2          91% *      69%
+                           (estimate)
+Record path                2.0 and 0.21 records with   4          50%        5%
+                           a predecessor, one per
+                           lane and cycle
+Append lanes               2.0 and 0.21 appends        4          50%        5%
+Task-table macro           6.92 and 3.25 operations    8          87% *      41%
+                           over 4 macros
+Pool macro                 5.2 and 0.25 accesses       8          82% *      10%
+                           over 4 macros
+Walker node loop           2.0 and 0.12 nodes          2          100% *     6%
+Completion port            1 completion                2          50%        50%
+Payload macro              1 write and 1 read over     4          50%        50%
+                           2 macros
+Lookup tracker             33 and 13 cycles held       128        26%        10%
+                           (64 entries)
+Identifiers                118 and 37 cycles in        1,024      12%        4%
+                           flight (512 identifiers)
+=========================  ==========================  =========  =========  =========
 
-On the unlinked stream the reads of the 1,024 read-only lines find the
-previous reader completed and overwrite it in two cycles, where they read a
-head node and overwrote it in three before, and they leave no node for the
-sweeper. A descriptor of that stream then leaves at most two overflow words,
-one reader node and the entry of its new line. Intake waits for a bank queue
-in less than half as many cycles, and more often for the payload buffer.
-The linked stream is unchanged within 0.01 cycles. Its reads mostly follow
-live writers or live inline readers and still push nodes, and the bank
-cycles that the change frees go to the sweeper, while intake still waits
-for the bank queues in half of the cycles.
+The linked stream puts four resources over the aim, and the unlinked
+stream none. The following paragraphs give the reasons for each row that
+needs one.
 
-The reference model's rate estimate (``rate_estimate.py`` with its default
-settings) counts lookups, reader pushes and chain reads but not the
-sweeper's removals or the record rate. It gives 0.74 chain reads per
-descriptor, a bank load of 67% and an estimate of 1.73 cycles per
-descriptor at 8 banks, and with ``--banks 6`` it gives 2.14 chain reads and
-2.64 cycles. The measured figure is the testbench's ``cycles_per_desc`` from
-its workload run (``+test=workload``).
+The banks carry 10.2 bank cycles of lookups and 4.0 of removals on the
+linked stream, 89% of their cycles, and 100% if the sweeper had to remove
+every dead word. The load of a single bank is higher while a group passes.
+The group's producer line lies in one bank and is read by every other task
+of the group at 3 cycles, which is 3 x 3.5 = 10.5 cycles of that bank in
+the 9 cycles that a group of 4.5 tasks takes at 2.0. That bank's queue fills
+and intake stops, while the other banks have room.
 
-A bank queue that stays full also holds tasks in their lookup phase, and
-intake gives out no identifier while the task 64 places earlier is still in
-that phase. The 64 entries leave a margin over the phases measured under
-load (section 2.5).
+The record path takes every record without a predecessor in the cycle in
+which it arrives, and one record with a predecessor per lane and cycle.
+The readers of a producer line all name the producer and therefore go to
+one lane, in bursts from one bank, so a bank's 4-entry record queue can be
+full at a load of 50%. The append lanes start at most two appends per
+cycle, one in each pair of task-table macros, and an append waits for the
+decrements, walk starts and tokens of its macro, which rank above it.
+
+The task table at 6.92 operations per descriptor puts 1.73 on each macro
+per descriptor, 87% of its cycles at 2.0. The pool takes 5.2 accesses per
+descriptor, 65% of its four macros' cycles on average. The estimate puts
+its busiest macro at 82%, because the appends of one cycle take different
+macros and the walker's reads do not spread evenly.
+
+The walker follows one link per cycle (section 2.6). The linked stream has
+two links per task, and at one descriptor every 2 cycles that is the
+requirements' rate of one successor link per cycle, so the node loop is
+full at exactly 2.0 and has no margin on this stream. A walk start does not
+take a cycle of the node loop. It is one task-table operation on the
+completing task's macro, up to two started walks wait with their lists, and
+the next walk reads its head node in the cycle in which the previous walk's
+tail node arrives. A walk also waits while an append to its task has pool
+writes pending, and the loop pauses while its decrement queue is nearly
+full.
+
+The payload macros are interleaved by identifier bit 0 and carry one
+access per descriptor each, 50% at 2.0. A dispatch read always takes its
+macro, so the buffered write of a new task waits whenever its macro is
+read. Intake then waits for the two-slot write buffer in 4.9% of cycles on
+the linked stream and 15.5% on the unlinked one (run 013). This costs rate
+on the unlinked stream, which meets the goal, and is not a limit of the
+linked one.
+
+The lookup tracker and the identifiers are sized from the cycles that a
+task holds them. A tracker entry is held for 33 cycles on the linked stream
+in the estimate (95% within 52), so 17 of the 64 entries are busy at 2.0,
+and no more than 22 were seen busy on the RTL (run 011). A task holds its
+identifier for 118 cycles, so 59 of the 512 are in flight.
+
+
+4.4 Estimate and Measurement
+----------------------------
+
+The reference model's rate estimate (``rate_estimate.py``) simulates the
+units cycle by cycle with the testbench's streams and core model, and
+reports the loads of section 4.3. Its ``built`` design models the RTL of run
+013. It differs from that RTL in the following points:
+
+* A writer that takes k reader nodes costs 2 + k bank cycles, one fewer
+  than in section 2.2, which is 0.22 bank cycles per linked descriptor.
+* A new entry may take over an entry whose reader list holds any number of
+  dead nodes, read one per cycle. The RTL takes over only a list of one dead
+  node without a successor.
+* The shorter sweeper visits are modelled only for a home entry without
+  readers. A visit that gives way after its last decision, and the
+  write-back in the cycle that frees a home entry's last node, are not.
+* The pool writes wait in one 4-entry queue per lane, where the RTL has one
+  8-entry queue for both lanes.
+* A finished lookup waits for room in its record queue in 11% of bank
+  cycles on the linked stream, against about 15% measured.
+
+With ``--check`` the estimate is held to the probe's counts of runs 006 and
+009 on the earlier RTL, within 4% on the rate. The following table compares
+the estimate of the built design with the testbench's figures and the
+probe's counts on the built RTL (``make perf`` with ``PERF_STREAM=linked``
+and ``PERF_STREAM=unlinked``, seed 1, commit ``7ab60a9``, run 013). Bank
+figures are averages over the eight banks. The later RTL changes, a defined
+read of the intake buffer's unused pointer code and the reset epoch, were
+not measured again.
+
+=====================================  =========  =========  =========  =========
+Figure                                 Linked,    Linked,    Unlinked,  Unlinked,
+                                       estimate   measured   estimate   measured
+=====================================  =========  =========  =========  =========
+Cycles per descriptor, seed 1          2.327      2.425      1.485      1.597
+Cycles per descriptor, seeds 1 to 3    2.398      n/a        1.494      n/a
+Intake waiting on a bank queue         47.7%      50.9%      16.6%      21.9%
+Intake waiting on payload writes       2.5%       4.9%       16.1%      15.5%
+Bank cycles in lookups                 65.7%      63.5%      76.5%      73.6%
+Bank cycles in the sweeper             34.3%      36.5%      23.5%      26.5%
+Lookup waiting on the sweeper          n/a        3.0%       n/a        2.0%
+Task-table operations per desc.        6.87       6.92       3.33       3.25
+=====================================  =========  =========  =========  =========
+
+The bank cycles in lookups include those in which a finished lookup waits
+for room in its record queue. The sweeper takes every bank cycle that no
+lookup holds, so the two shares add up to 100% and show occupancy rather
+than demand. The 63.5% of the linked stream are 12.3 bank cycles per
+descriptor at 2.425, of which about 2.9 are waits for the record queue,
+which leaves about 9.4 against the 9.8 derived in section 4.2.
+
+With 6 banks the estimate gives 2.572 cycles per descriptor on the linked
+stream and 1.955 on the unlinked one, against the 6-bank goal of 3.0
+(``--banks 6``).
+
+
+4.5 Throughput Changes
+----------------------
+
+Three changes were made to the design of the first sign-off to approach the
+goal. The following table gives the rates on both streams after each, with
+the core model of 8 to 40 cycles and run 009's links (a warm-up of 200
+descriptors on both streams), and with the workload of section 4.1. The
+records of runs 011 to 013 give their counts.
+
+=====================  =======  ===========  ===========  ===========  ===========
+Design                 Commit   Linked,      Unlinked,    Linked,      Unlinked,
+                                8 to 40      8 to 40      section 4.1  section 4.1
+=====================  =======  ===========  ===========  ===========  ===========
+First sign-off         d22a0ac  2.959        2.553        3.094        2.720
+Link engine            4fc0696  2.522        2.547        n/a          n/a
+Bank reuse             40544b3  2.382        2.010        2.417        2.154
+Inline reader          7ab60a9  n/a          n/a          2.425        1.597
+=====================  =======  ===========  ===========  ===========  ===========
+
+The following table gives what limited each design on the linked stream and
+on the unlinked stream. The shares are of intake cycles.
+
+=====================  ==========================  ==========================
+Design                 Linked stream limit         Unlinked stream limit
+=====================  ==========================  ==========================
+First sign-off         Lookup tracker (24%) and    Banks busy every cycle,
+                       allocation (18%)            the sweeper removing dead
+                                                   reader nodes and entries
+Link engine            Bank queues (33%)           Bank queues, the same
+                                                   sweeper work
+Bank reuse             Bank queues (52%)           Bank queues (47%), reads
+                                                   of read-only lines at 3
+                                                   cycles with a node
+Inline reader          Bank queues (51%), record   Goal met, payload writes
+                       queues, walker              (16%)
+=====================  ==========================  ==========================
+
+The link engine change brought two append lanes, a 64-entry lookup tracker
+and one init queue per task-table macro, with the payload macros split by
+identifier bit 0 and a three-descriptor intake buffer. The bank reuse change
+let lookups reuse dead nodes and entries and shortened the sweeper's visits.
+The inline reader change kept a reader in the entry itself, so that a read
+behind no live reference needs no node.
+
+
+4.6 Open Item
+-------------
+
+The unlinked stream meets the goal at 1.597 cycles per descriptor. The
+linked stream does not, at 2.425 against 2.0 (run 013), for the following
+reasons:
+
+* The bank queues stall intake in about half of the cycles (50.9%).
+* Each group's producer line is read by every other task of the group at 3
+  bank cycles with a new node, because its readers follow a live writer.
+  The line's bank gets about 10.5 cycles of reads in the 9 cycles of a
+  group (section 4.3).
+* A finished lookup waits for room in its bank's 4-entry record queue in
+  about 15% of cycles.
+* The walker needs two node reads per task, so it is full at 2.0.
+
+The following remedies were modelled with the rate estimate on top of the
+built design (task lengths of 8 to 24 cycles, seed 1) and were not built.
+The following table gives their estimated rates.
+
+==========================================  ===========  ===========
+Remedy                                      Linked       Unlinked
+==========================================  ===========  ===========
+None (``built``)                            2.327        1.485
+Entry forwarding (``forward``)              2.372        1.506
+Batched appends (``batch``)                 2.171        1.485
+Forwarding and batching                     2.192        1.506
+Bank queues of 8 entries (``xbar8``)        2.257        1.436
+Forwarding, batching and 8-entry queues     2.124        1.475
+==========================================  ===========  ===========
+
+Entry forwarding keeps a bank's last entry in a register, so that a lookup
+of the same line skips the home read. It gains nothing on this stream,
+whose reads of one line are separated by lookups of other lines in the same
+bank. A batched append takes two records of the same predecessor in one
+task-table operation and writes both nodes. Two successors per pool node
+would halve the walker's node reads to one per descriptor, which no other
+remedy can do. It changes the node format, the append and the walk, and was
+not modelled. No modelled combination reaches 2.0, and the walker alone
+holds the linked stream above 2.0 until its node reads per task fall below
+two.
 
 
 5 Sweeper Visiting Interval

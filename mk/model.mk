@@ -14,28 +14,42 @@ RUMUR         ?= rumur
 # ----------------------------------------------------------------------------
 
 # Runs that must finish with no error
-MODEL_PASS := messages messages_banks pipeline pipeline_live
+MODEL_PASS := messages messages_banks messages_lanes pipeline pipeline_node pipeline_live
+
+# Three tasks on one line, the smallest size at which both lanes link
+LANES := NUM_IDS=3 NUM_ADDRS=1 NUM_DESC=3 NUM_OVF=2
 
 messages.src       := tsu_messages.m
 messages.set       :=
 messages_banks.src := tsu_messages.m
 messages_banks.set := NUM_BANKS=2 NUM_OVF=2
+messages_lanes.src := tsu_messages.m
+messages_lanes.set := $(LANES)
 pipeline.src       := tsu_pipeline.m
 pipeline.set       :=
+pipeline_node.src  := tsu_pipeline.m
+pipeline_node.set  := NUM_NODES=1
 pipeline_live.src  := tsu_pipeline.m
 pipeline_live.set  := CHECK_LIVENESS=true
 
 # Known-bad variants, each of which must fail on the property named
 MODEL_FAIL := messages_no_chain_search messages_no_walking_skip messages_no_token \
-              messages_no_gen_guard messages_two_words \
-              pipeline_no_forward pipeline_no_walking_skip pipeline_no_token
+              messages_no_gen_guard messages_two_words messages_last_only \
+              messages_no_init_wait messages_write_order messages_walk_no_wait \
+              messages_shared_node messages_split_lanes messages_replay_waits \
+              pipeline_no_forward pipeline_no_walking_skip pipeline_no_token \
+              pipeline_last_only pipeline_no_taking
+
+NODE_LISTS   := invariant "every used node is in exactly one list, every free node in none and reserved once at most" failed
+NODE_WRITTEN := invariant "a node without pending writes holds its link" failed
+ORDER        := task dispatched before an earlier conflicting task completed
 
 messages_no_chain_search.src  := tsu_messages.m
 messages_no_chain_search.set  := BUG_NO_CHAIN_SEARCH=true
 messages_no_chain_search.want := invariant "one entry per address" failed
 messages_no_walking_skip.src  := tsu_messages.m
 messages_no_walking_skip.set  := BUG_NO_WALKING_SKIP=true
-messages_no_walking_skip.want := invariant "every used node is in exactly one list, every free node in none" failed
+messages_no_walking_skip.want := $(NODE_LISTS)
 messages_no_token.src         := tsu_messages.m
 messages_no_token.set         := BUG_NO_TOKEN=true
 messages_no_token.want        := invariant "count equals the links still to be walked" failed
@@ -45,15 +59,42 @@ messages_no_gen_guard.want    := invariant "live references name tasks with the 
 messages_two_words.src        := tsu_messages.m
 messages_two_words.set        := NUM_OVF=2
 messages_two_words.want       := deadlock
+messages_last_only.src        := tsu_messages.m
+messages_last_only.set        := BUG_LAST_ONLY=true
+messages_last_only.want       := $(ORDER)
+messages_no_init_wait.src     := tsu_messages.m
+messages_no_init_wait.set     := BUG_NO_INIT_WAIT=true
+messages_no_init_wait.want    := $(ORDER)
+messages_write_order.src      := tsu_messages.m
+messages_write_order.set      := BUG_WRITE_ORDER=true
+messages_write_order.want     := $(NODE_WRITTEN)
+messages_walk_no_wait.src     := tsu_messages.m
+messages_walk_no_wait.set     := BUG_WALK_NO_WAIT=true
+messages_walk_no_wait.want    := walk reads a node before its write
+messages_shared_node.src      := tsu_messages.m
+messages_shared_node.set      := $(LANES) BUG_SHARED_NODE=true
+messages_shared_node.want     := $(NODE_LISTS)
+messages_split_lanes.src      := tsu_messages.m
+messages_split_lanes.set      := $(LANES) BUG_SPLIT_LANES=true
+messages_split_lanes.want     := $(NODE_WRITTEN)
+messages_replay_waits.src     := tsu_messages.m
+messages_replay_waits.set     := $(LANES) CHECK_LIVENESS=false BUG_REPLAY_WAITS=true
+messages_replay_waits.want    := deadlock
 pipeline_no_forward.src       := tsu_pipeline.m
 pipeline_no_forward.set       := BUG_NO_FORWARD=true
-pipeline_no_forward.want      := invariant "busy identifiers and task words agree" failed
+pipeline_no_forward.want      := token for a task that is not linking
 pipeline_no_walking_skip.src  := tsu_pipeline.m
 pipeline_no_walking_skip.set  := BUG_NO_WALKING_SKIP=true
-pipeline_no_walking_skip.want := invariant "every used node is in one list or reserved by one append, every free node nowhere" failed
+pipeline_no_walking_skip.want := $(NODE_LISTS)
 pipeline_no_token.src         := tsu_pipeline.m
 pipeline_no_token.set         := BUG_NO_TOKEN=true
 pipeline_no_token.want        := invariant "count equals the links still to be walked" failed
+pipeline_last_only.src        := tsu_pipeline.m
+pipeline_last_only.set        := BUG_LAST_ONLY=true
+pipeline_last_only.want       := record for a task that is not linking
+pipeline_no_taking.src        := tsu_pipeline.m
+pipeline_no_taking.set        := BUG_NO_TAKING=true
+pipeline_no_taking.want       := $(NODE_LISTS)
 
 # ----------------------------------------------------------------------------
 # Build

@@ -49,9 +49,16 @@ CANDIDATES = {
     "xbar8": "crossbar queues of 8 entries per bank",
     "forward": "entry register: a lookup of the bank's last entry skips its read",
     "batch": "one append operation takes two records of the same predecessor",
+    "initq": "one init queue of two entries per task-table macro",
+    "skipread": "a reader behind a live writer pushes its node without reading the head",
 }
 
 FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
+
+# The RTL of the inline reader, as far as the model goes: crossbar queues of
+# 4 entries, a ready queue of 4 front registers and an init operation.
+BUILT = ("tracker64", "append2", "reuse", "payload0", "port1", "takeover", "inline",
+         "sweep2", "initq", "skipread")
 
 
 class Design:
@@ -78,6 +85,8 @@ class Design:
         self.forward = "forward" in changes
         self.batch = "batch" in changes
         self.xbar_depth = 2 * XBAR_DEPTH if "xbar8" in changes else XBAR_DEPTH
+        self.init_queues = 4 if "initq" in changes else 1
+        self.skip_read = "skipread" in changes
 
     def name(self):
         text = "+".join(self.changes) if self.changes else "current"
@@ -99,18 +108,26 @@ HANDOFF = 6 << 30
 INOUT = 7 << 30
 
 
-def linked_stream(seed, total):
-    """Groups of four or five tasks with two live links per task."""
+def linked_stream(seed, total, third=True):
+    """Groups of four or five tasks with two live links per task. The later
+    tasks of a group read the line that the previous group's third task
+    updated (the testbench since run 010), or with third=False the previous
+    group's producer line (run 009)."""
     rng = model.XorShift32(seed)
     out = []
     group = 0
+    third_line = UNWRITTEN | total
+    third_next = third_line
     while len(out) < total:
         size = 4 + rng.below(2)
         for role in range(size):
             if len(out) >= total:
                 break
             number = len(out)
-            earlier = (PRODUCER | (group - 1)) if group > 0 else (UNWRITTEN | number)
+            if third:
+                earlier = third_line
+            else:
+                earlier = (PRODUCER | (group - 1)) if group > 0 else (UNWRITTEN | number)
             a = [PRODUCER | group, 0, RESULT | number, 0]
             if role == 0:
                 a = [HANDOFF | (2 * group), HANDOFF | (2 * group + 1), PRODUCER | group,
@@ -118,6 +135,8 @@ def linked_stream(seed, total):
             elif role < 3:
                 a[1] = JOIN | group
                 a[3] = (HANDOFF | (2 * group + role - 3)) if group > 0 else (UNWRITTEN | number)
+                if role == 2:
+                    third_next = a[3]
             elif role < size - 1:
                 a[1] = earlier
                 a[3] = PRIVATE | number
@@ -127,8 +146,13 @@ def linked_stream(seed, total):
             rng.word64()
             modes = [model.MODE_IN, model.MODE_IN, model.MODE_OUT, model.MODE_INOUT]
             out.append(list(zip(a, modes)))
+        third_line = third_next
         group += 1
     return out
+
+
+def linked_stream_009(seed, total):
+    return linked_stream(seed, total, third=False)
 
 
 def unlinked_stream(seed, total):
@@ -141,7 +165,7 @@ def unlinked_stream(seed, total):
     return out
 
 
-STREAMS = {"linked": linked_stream, "unlinked": unlinked_stream}
+STREAMS = {"linked": linked_stream, "unlinked": unlinked_stream, "linked009": linked_stream_009}
 
 
 # -----------------------------------------------------------------------------
@@ -276,7 +300,8 @@ class Bank:
                     steps.append(("term", (task, None, True)))
                     entry.writer = None
                     entry.inline = task
-                elif design.node_reuse and entry.readers and not self.live(entry.readers[0]):
+                elif design.node_reuse and entry.readers and not self.live(entry.readers[0]) \
+                        and not (design.skip_read and writer_live):
                     stats["lk_reader_reuse"] += 1
                     stats["nodes_reused"] += 1
                     steps.append(("read", None))
@@ -284,7 +309,8 @@ class Bank:
                     entry.readers[0] = task
                 else:
                     stats["lk_reader_found"] += 1
-                    if design.node_reuse and entry.readers:
+                    if design.node_reuse and entry.readers and not (design.skip_read and writer_live):
+                        stats["lk_reader_head_read"] += 1
                         steps.append(("read", None))
                     steps.append(("term", (task, entry.writer if writer_live else None, True)))
                     steps.append(("write", None))
@@ -576,7 +602,7 @@ class Block:
         self.track = {}
 
         # link engine
-        self.inits = deque()
+        self.inits = [deque() for _ in range(design.init_queues)]
         self.pipes = [deque() for _ in range(design.pipes)]
         self.flight = []
         self.rr = 0
@@ -613,9 +639,14 @@ class Block:
 
     def table_cycle(self, cycle, requests):
         """requests: op -> list of (task number, action). One grant per macro,
-        by priority, and each requester gets at most one grant per cycle."""
+        by priority, and each requester gets at most one grant per cycle. The
+        append lanes and the init queues per macro are requesters of their
+        own, so their operation can be granted in more than one macro."""
         granted = {}
         busy = [False] * 4
+        several = {OP_APPEND} if self.design.pipes > 1 else set()
+        if self.design.init_queues > 1:
+            several.add(OP_INIT)
         for op in sorted(requests):
             for task, action in requests[op]:
                 macro = self.tasks[task].number % model.NUM_IDS % 4
@@ -627,7 +658,8 @@ class Block:
                 self.stats["tt%d_ops" % macro] += 1
                 granted.setdefault(op, []).append(task)
                 action()
-                break
+                if op not in several:
+                    break
         return granted
 
     # -------------------------------------------------------------------------
@@ -769,9 +801,10 @@ class Block:
         appends = self.append_candidates(cycle)
         if appends:
             requests[OP_APPEND] = appends
-        if self.inits and self.inits[0][0] < cycle:
-            n = self.inits[0][1]
-            requests[OP_INIT] = [(n, lambda: self.do_init(cycle))]
+        inits = [(queue[0][1], lambda queue=queue: self.do_init(queue, cycle))
+                 for queue in self.inits if queue and queue[0][0] < cycle]
+        if inits:
+            requests[OP_INIT] = inits
         self.table_cycle(cycle, requests)
         self.pool_writes(cycle)
 
@@ -831,8 +864,8 @@ class Block:
         else:
             task.state = "WAITING"
 
-    def do_init(self, cycle):
-        _, n = self.inits.popleft()
+    def do_init(self, queue, cycle):
+        _, n = queue.popleft()
         self.at(cycle + 1, lambda: setattr(self.tasks[n], "init_done", True))
 
     # link engine: record intake and append pipes
@@ -867,8 +900,14 @@ class Block:
         if entry["pending"] == 0:
             entry["due"] = cycle
 
+    def offers(self, cycle):
+        return sum(1 for m in range(4)
+                   if self.pool_free[m] > 0 and self.pool_taken[m] not in (cycle - 1, cycle))
+
     def append_candidates(self, cycle):
         out = []
+        # each append of the cycle needs an offer of its own
+        offers = self.offers(cycle)
         for p, queue in enumerate(self.pipes):
             if not queue or queue[0][0] > cycle:
                 continue
@@ -879,6 +918,10 @@ class Block:
             if not self.tasks[pred].init_done or not self.tasks[succ].init_done:
                 self.stats["append_hold_init"] += 1
                 continue
+            if offers == 0:
+                self.stats["append_hold_offer"] += 1
+                continue
+            offers -= 1
             out.append((pred, lambda p=p: self.do_append(p, cycle)))
         return out
 
@@ -887,8 +930,9 @@ class Block:
         # a batched append takes the next record too when it names the same
         # predecessor, and writes both nodes and the old tail in the pool
         queue = self.pipes[p]
+        spare = self.offers(cycle) - sum(1 for q in self.pipes[p + 1:] if q and q[0][0] <= cycle)
         if self.design.batch and queue and queue[0][0] <= cycle \
-                and queue[0][2] == records[0][2]:
+                and queue[0][2] == records[0][2] and spare >= 2:
             records.append(queue.popleft())
             self.stats["append_batched"] += 1
         for k, (_, succ, pred, last) in enumerate(records):
@@ -972,7 +1016,7 @@ class Block:
             elif any(len(self.banks[b].queue) + k > self.design.xbar_depth
                      for b, k in need.items()):
                 stats["stall_crossbar"] += 1
-            elif self.design.init and len(self.inits) >= INIT_DEPTH:
+            elif self.design.init and len(self.init_queue(ident)) >= INIT_DEPTH:
                 stats["stall_alloc"] += 1
             elif not self.payload_ready:
                 stats["stall_payload"] += 1
@@ -992,7 +1036,7 @@ class Block:
             slot = ident % self.design.tracker
             self.track[slot] = {"task": number, "pending": len(lookups), "due": cycle}
             if self.design.init:
-                self.inits.append((cycle, number))
+                self.init_queue(ident).append((cycle, number))
             else:
                 task.init_done = True
             self.payload_slots.append(number)
@@ -1000,6 +1044,9 @@ class Block:
                 self.banks[bank].queue.append((cycle, (index, tag, is_write, number)))
             stats["issued"] += 1
         self.issued = issue
+
+    def init_queue(self, ident):
+        return self.inits[ident % 4 % len(self.inits)]
 
     def payload_macro(self, n):
         return ((n % model.NUM_IDS) >> self.design.payload_bit) & 1
@@ -1056,13 +1103,14 @@ class Block:
 STAT_KEYS = [
     "cycles", "issued", "lookups", "chain_reads",
     "lk_writer_found", "lk_writer_readers", "lk_reader_found", "lk_reader_reuse",
+    "lk_reader_head_read",
     "lk_new_home", "lk_new_chain", "lk_new_reuse",
     "nodes_taken", "nodes_swept", "nodes_reused", "entries_swept", "entries_reused",
     "writers_cleared", "lk_forwarded", "inline_taken", "lk_reader_inline",
     "takeover_reads", "takeover_failed", "takeover_nodes", "takeover_lists", "visits", "visits_useful", "visits_aborted", "sweep_useful_cycles",
     "bank_lookup_cycles", "bank_sweep_cycles", "bank_stall_cycles",
     "records_direct", "records_pred", "append_live", "append_dead",
-    "append_hold_writes", "append_batched", "append_hold_init",
+    "append_hold_writes", "append_batched", "append_hold_init", "append_hold_offer",
     "pool_reads", "pool_writes", "pool_write_wait",
     "stall_empty", "stall_id", "stall_tracker", "stall_crossbar", "stall_alloc", "stall_payload",
     "track_busy_sum", "track_hold_sum", "ids_busy_sum", "core_busy_sum",
@@ -1178,7 +1226,9 @@ def within(key, value, reference):
 def check(args):
     failures = 0
     for stream in ("linked", "unlinked"):
-        per = measure(stream, Design(), (8, 40), 1, model.NUM_BANKS, 200, 1000)
+        # the probe's linked figures come from the stream of run 009
+        source = "linked009" if stream == "linked" else stream
+        per = measure(source, Design(), (8, 40), 1, model.NUM_BANKS, 200, 1000)
         for key, reference in PROBE[stream].items():
             value = per[key]
             verdict = "ok" if within(key, value, reference) else "MISS"
@@ -1202,7 +1252,8 @@ def parse_latency(text):
 def parse_changes(text):
     changes = []
     for part in text.split(","):
-        for name in (FIRST_FIVE if part == "five" else (part,) if part else ()):
+        group = {"five": FIRST_FIVE, "built": BUILT}.get(part, (part,) if part else ())
+        for name in group:
             if name not in changes:
                 changes.append(name)
     unknown = set(changes) - set(CANDIDATES)
@@ -1215,6 +1266,11 @@ def short_name(changes):
     """Design name with the first five changes folded into one word."""
     if not changes:
         return "current"
+    if all(name in changes for name in CANDIDATES):
+        return "all"
+    if all(name in changes for name in BUILT):
+        rest = [name for name in changes if name not in BUILT]
+        return "+".join(["built"] + rest)
     if all(name in changes for name in FIRST_FIVE):
         rest = [name for name in changes if name not in FIRST_FIVE]
         if all(name in changes for name in CANDIDATES):
@@ -1225,12 +1281,15 @@ def short_name(changes):
 
 def main():
     parser = argparse.ArgumentParser(description="sustained rate and macro budget")
-    parser.add_argument("--stream", choices=["linked", "unlinked", "both"], default="both")
+    parser.add_argument("--stream", choices=["linked", "unlinked", "both", "linked009"],
+                        default="both",
+                        help="linked009 is the linked stream of run 009")
     parser.add_argument("--design", default="",
-                        help="comma list of: five (the first five), "
-                        + ", ".join(CANDIDATES))
-    parser.add_argument("--latency", type=parse_latency, default=(8, 40),
-                        help="core task length LOW:HIGH in cycles (testbench: 8:40)")
+                        help="comma list of: five (the first five), built (the RTL "
+                        "of the inline reader), " + ", ".join(CANDIDATES))
+    parser.add_argument("--latency", type=parse_latency, default=(8, 24),
+                        help="core task length LOW:HIGH in cycles (testbench: 8:24, "
+                        "8:40 for its notes)")
     parser.add_argument("--rate", type=float, default=2.0, help="rate of the load column")
     parser.add_argument("--banks", type=int, default=model.NUM_BANKS)
     parser.add_argument("--seed", type=int, default=1)
@@ -1287,12 +1346,17 @@ def main():
         per = measure(stream, design, args.latency, args.seed, args.banks, args.warmup, args.window)
         print("stream %s, design %s, task length %d to %d, seed %d" %
               (stream, design.name(), args.latency[0], args.latency[1], args.seed))
-        print("  lookups: writer found %.2f, writer with readers %.2f, reader found %.2f, "
+        print("  lookups: writer found %.2f, writer with readers %.2f (nodes %.2f), "
+              "reader inline %.2f, reader found %.2f (head read %.2f), "
               "reader reusing a node %.2f, new at home %.2f, new in chain %.2f, "
-              "new reusing an entry %.2f, chain reads %.2f" %
-              (per["lk_writer_found"], per["lk_writer_readers"], per["lk_reader_found"],
+              "new reusing an entry %.2f (node reads %.2f), chain reads %.2f" %
+              (per["lk_writer_found"], per["lk_writer_readers"], per["nodes_taken"],
+               per["lk_reader_inline"], per["lk_reader_found"], per["lk_reader_head_read"],
                per["lk_reader_reuse"], per["lk_new_home"], per["lk_new_chain"],
-               per["lk_new_reuse"], per["chain_reads"]))
+               per["lk_new_reuse"], per["takeover_reads"], per["chain_reads"]))
+        print("  record queues: a finished lookup waits for room in %.1f%% of bank cycles"
+              % (100 * per["bank_stall_cycles"] / per["cycles"] / args.banks
+                 if per["cycles"] else 0.0))
         print("  sweeper: nodes %.2f, entries %.2f, writers cleared %.2f, %.2f cycles per removal, "
               "%.1f%% of bank cycles; nodes taken by writers %.2f" %
               (per["nodes_swept"], per["entries_swept"], per["writers_cleared"],

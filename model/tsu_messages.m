@@ -16,14 +16,26 @@ const
   NUM_NODES   : 2;
   FIFO_DEPTH  : 2;
   CHAN_DEPTH  : 3;
-  NUM_DESC    : 16;
+  LANE_DEPTH  : 1;
+  WRITE_DEPTH : 2;
+  NUM_MODES   : 3;
+  NUM_DESC    : 9;
+  CHECK_LIVENESS : true;
   MAX_LINKS   : 4;
+  MAX_OPEN    : 6;
 
   -- Set one of these to true to build a known-bad variant.
   BUG_NO_CHAIN_SEARCH : false;
   BUG_NO_WALKING_SKIP : false;
   BUG_NO_TOKEN        : false;
   BUG_NO_GEN_GUARD    : false;
+  BUG_LAST_ONLY       : false;
+  BUG_SHARED_NODE     : false;
+  BUG_SPLIT_LANES     : false;
+  BUG_NO_INIT_WAIT    : false;
+  BUG_WRITE_ORDER     : false;
+  BUG_WALK_NO_WAIT    : false;
+  BUG_REPLAY_WAITS    : false;
 
   NUM_WORDS   : NUM_HOME + NUM_OVF;
 
@@ -39,10 +51,12 @@ type
   DescCode  : 0..NUM_DESC-1;
   Count     : -MAX_LINKS..MAX_LINKS+1;
   Links     : 0..MAX_LINKS;
+  Lane      : 0..1;
 
   Mode      : enum { MODE_NONE, MODE_IN, MODE_OUT, MODE_INOUT };
   TaskState : enum { ST_FREE, ST_LINKING, ST_WAITING, ST_READY, ST_DISPATCHED, ST_WALKING };
   WalkState : enum { WALK_IDLE, WALK_START, WALK_NODES };
+  Outcome   : enum { OUT_OK, OUT_REJECT, OUT_RETRY };
 
   -- address entry or reader node, one word of a bank
   BankWord : record
@@ -87,18 +101,52 @@ type
     tail       : NodeIdx;
   end;
 
+  -- link as made in the task table, and the macro content that the queued
+  -- writes have reached
   PoolNode : record
-    used       : boolean;
-    succ_id    : TaskId;
-    succ_gen   : Gen;
-    next_valid : boolean;
-    next       : NodeIdx;
+    used         : boolean;
+    succ_id      : TaskId;
+    succ_gen     : Gen;
+    next_valid   : boolean;
+    next         : NodeIdx;
+    written      : boolean;
+    written_next : boolean;
+    written_to   : NodeIdx;
   end;
 
   Tracker : record
-    busy    : boolean;
-    pending : 0..NUM_ADDRS;
-    links   : Links;
+    busy  : boolean;
+    gen   : Gen;
+    open  : 0..MAX_OPEN;
+    links : Links;
+  end;
+
+  -- append sent to the task table with its reserved node
+  Append : record
+    valid      : boolean;
+    rec        : LinkRec;
+    node_valid : boolean;
+    node       : NodeIdx;
+  end;
+
+  -- append result on its way back to the lane
+  Result : record
+    valid    : boolean;
+    rec      : LinkRec;
+    outcome  : Outcome;
+    probe    : boolean;
+    node     : NodeIdx;
+    has_tail : boolean;
+    tail     : NodeIdx;
+  end;
+
+  -- the two pool writes of one link, new node first
+  PoolWrite : record
+    pred     : TaskId;
+    node     : NodeIdx;
+    node_due : boolean;
+    tail     : NodeIdx;
+    tail_due : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -121,10 +169,19 @@ var
   chan        : array [BankId] of array [0..CHAN_DEPTH-1] of LinkRec;
   chan_count  : array [BankId] of 0..CHAN_DEPTH;
 
-  -- link engine, task table, pool
+  -- link engine lanes, task table, pool write queue
   tracker     : array [TaskId] of Tracker;
+  init_due    : array [TaskId] of boolean;
+  lane        : array [Lane] of array [0..LANE_DEPTH-1] of LinkRec;
+  lane_count  : array [Lane] of 0..LANE_DEPTH;
+  replay_valid: array [Lane] of boolean;
+  replay      : array [Lane] of LinkRec;
+  request     : array [Lane] of Append;
+  result      : array [Lane] of Result;
   task_word   : array [TaskId] of TaskWord;
   pool        : array [NodeIdx] of PoolNode;
+  writes      : array [0..WRITE_DEPTH-1] of PoolWrite;
+  write_count : 0..WRITE_DEPTH;
 
   -- ready queue and dispatch
   ready_queue : array [0..NUM_IDS-1] of TaskId;
@@ -162,14 +219,14 @@ begin
   code := d;
   for i : Addr do
     if i = a then
-      switch code % 4
+      switch code % NUM_MODES
         case 0: return MODE_NONE;
         case 1: return MODE_IN;
         case 2: return MODE_OUT;
         else    return MODE_INOUT;
       endswitch;
     endif;
-    code := code / 4;
+    code := code / NUM_MODES;
   endfor;
   return MODE_NONE;
 end;
@@ -296,14 +353,137 @@ begin
   return n;
 end;
 
-function first_free_node() : NodeRef;
+function node_reserved(n : NodeIdx) : 0..2;
+var
+  c : 0..2;
 begin
-  for i : NodeIdx do
-    if !pool[i].used then
-      return i;
+  c := 0;
+  for l : Lane do
+    if request[l].valid & request[l].node_valid then
+      if request[l].node = n then
+        c := c + 1;
+      endif;
     endif;
   endfor;
-  return -1;
+  return c;
+end;
+
+-- Node that a lane reserves, the lowest for lane 0 and the highest for
+-- lane 1, skipping the other lane's reservation.
+function offered_node(l : Lane) : NodeRef;
+var
+  n : NodeRef;
+begin
+  n := -1;
+  for i : NodeIdx do
+    if !pool[i].used & (BUG_SHARED_NODE | node_reserved(i) = 0) then
+      if l = 1 | n = -1 then
+        n := i;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- lane of a record, by its predecessor
+function lane_of(r : LinkRec) : Lane;
+begin
+  if BUG_SPLIT_LANES then
+    return r.succ_id % 2;
+  endif;
+  return r.pred_id % 2;
+end;
+
+-- lane head: the record sent back for want of a node comes first
+function head_valid(l : Lane) : boolean;
+begin
+  return replay_valid[l] | lane_count[l] > 0;
+end;
+
+function lane_head(l : Lane) : LinkRec;
+begin
+  if replay_valid[l] then
+    return replay[l];
+  endif;
+  return lane[l][0];
+end;
+
+function head_initialized(l : Lane) : boolean;
+var
+  r : LinkRec;
+begin
+  r := lane_head(l);
+  return !init_due[r.pred_id] & !init_due[r.succ_id];
+end;
+
+function appends_in_flight() : 0..4;
+var
+  c : 0..4;
+begin
+  c := 0;
+  for l : Lane do
+    if request[l].valid then
+      c := c + 1;
+    endif;
+    if result[l].valid then
+      c := c + 1;
+    endif;
+  endfor;
+  return c;
+end;
+
+-- an append sent without a node, which holds back every other append
+function probe_in_flight() : boolean;
+begin
+  for l : Lane do
+    if request[l].valid & !request[l].node_valid then
+      return true;
+    endif;
+    if result[l].valid & result[l].probe then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- pool writes still to be done for a node, queued or in a result
+function node_write_pending(n : NodeIdx) : boolean;
+begin
+  for i : 0..WRITE_DEPTH-1 do
+    if i < write_count then
+      if (writes[i].node_due & writes[i].node = n) | (writes[i].tail_due & writes[i].tail = n) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for l : Lane do
+    if result[l].valid & result[l].outcome = OUT_OK then
+      if result[l].node = n | (result[l].has_tail & result[l].tail = n) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- pool writes still to be done for a list, the walker's check before it reads
+function list_write_pending(t : TaskId) : boolean;
+begin
+  for i : 0..WRITE_DEPTH-1 do
+    if i < write_count then
+      if writes[i].pred = t then
+        return true;
+      endif;
+    endif;
+  endfor;
+  for l : Lane do
+    if result[l].valid & result[l].outcome = OUT_OK then
+      if result[l].rec.pred_id = t then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
 end;
 
 -- pred is linkable when its word has the generation and has not started its walk
@@ -319,6 +499,11 @@ begin
     return true;
   endif;
   return task_word[id].state != ST_WALKING;
+end;
+
+function rec_names(r : LinkRec; id : TaskId; gen : Gen) : boolean;
+begin
+  return r.pred_valid & r.pred_id = id & r.pred_gen = gen;
 end;
 
 -- any reference to an identifier and generation left in banks, queues or records
@@ -338,11 +523,35 @@ begin
     endfor;
     for i : 0..CHAN_DEPTH-1 do
       if i < chan_count[b] then
-        if chan[b][i].pred_valid & chan[b][i].pred_id = id & chan[b][i].pred_gen = gen then
+        if rec_names(chan[b][i], id, gen) then
           return true;
         endif;
       endif;
     endfor;
+  endfor;
+  for l : Lane do
+    for i : 0..LANE_DEPTH-1 do
+      if i < lane_count[l] then
+        if rec_names(lane[l][i], id, gen) then
+          return true;
+        endif;
+      endif;
+    endfor;
+    if replay_valid[l] then
+      if rec_names(replay[l], id, gen) then
+        return true;
+      endif;
+    endif;
+    if request[l].valid then
+      if rec_names(request[l].rec, id, gen) then
+        return true;
+      endif;
+    endif;
+    if result[l].valid then
+      if rec_names(result[l].rec, id, gen) then
+        return true;
+      endif;
+    endif;
   endfor;
   return false;
 end;
@@ -351,10 +560,18 @@ end;
 function all_free() : boolean;
 begin
   for t : TaskId do
-    if task_busy[t] | tracker[t].busy | dispatched[t] then
+    if task_busy[t] | tracker[t].busy | dispatched[t] | init_due[t] then
       return false;
     endif;
   endfor;
+  for l : Lane do
+    if lane_count[l] != 0 | replay_valid[l] | request[l].valid | result[l].valid then
+      return false;
+    endif;
+  endfor;
+  if write_count != 0 then
+    return false;
+  endif;
   for b : BankId do
     if fifo_count[b] != 0 | chan_count[b] != 0 then
       return false;
@@ -501,15 +718,11 @@ ruleset d : DescCode do
     endfor;
     ghost_done[id] := false;
 
-    -- task word and tracker
-    task_word[id].state := ST_LINKING;
-    task_word[id].count := 1;
-    task_word[id].gen := gen;
-    task_word[id].head_valid := false;
-    undefine task_word[id].head;
-    undefine task_word[id].tail;
+    -- init queued, tracker entry open for the lookups
+    init_due[id] := true;
     tracker[id].busy := true;
-    tracker[id].pending := n;
+    tracker[id].gen := gen;
+    tracker[id].open := n;
     tracker[id].links := 0;
 
     task_busy[id] := true;
@@ -775,23 +988,47 @@ endruleset;
 -- Link engine
 -- ----------------------------------------------------------------------------
 
-function record_needs_node(b : BankId) : boolean;
+-- The task word is written by its init, which waits in its macro's queue.
+ruleset t : TaskId do
+  rule "task table init"
+    init_due[t]
+  ==>
+  begin
+    assert task_word[t].state = ST_FREE "init of a word in use";
+    task_word[t].state := ST_LINKING;
+    task_word[t].count := 1;
+    task_word[t].gen := tracker[t].gen;
+    task_word[t].head_valid := false;
+    undefine task_word[t].head;
+    undefine task_word[t].tail;
+    init_due[t] := false;
+  end;
+endruleset;
+
+procedure check_record(r : LinkRec);
+var
+  s : TaskId;
 begin
-  if !chan[b][0].pred_valid then
-    return false;
-  endif;
-  return pred_linkable(chan[b][0].pred_id, chan[b][0].pred_gen);
+  s := r.succ_id;
+  assert tracker[s].busy & tracker[s].open > 0 & tracker[s].gen = r.succ_gen "record for a task that is not linking";
+  assert init_due[s] | (task_word[s].state = ST_LINKING & task_word[s].gen = r.succ_gen) "record does not match its task word";
 end;
 
+procedure close_open(s : TaskId);
+begin
+  tracker[s].open := tracker[s].open - 1;
+end;
+
+-- A record without a predecessor is the last of its lookup and closes it at
+-- once. Other records go to the lane of their predecessor. Each one taken
+-- without last holds the lookup open until it is resolved.
 ruleset b : BankId do
-  rule "link engine record"
-    chan_count[b] > 0 & (!record_needs_node(b) | free_node_count() > 0)
+  rule "link engine take"
+    chan_count[b] > 0 & (!chan[b][0].pred_valid | lane_count[lane_of(chan[b][0])] < LANE_DEPTH)
   ==>
   var
     r : LinkRec;
-    p : TaskId;
-    s : TaskId;
-    n : NodeIdx;
+    l : Lane;
   begin
     r := chan[b][0];
     for i : 0..CHAN_DEPTH-1 do
@@ -802,45 +1039,223 @@ ruleset b : BankId do
       endif;
     endfor;
     chan_count[b] := chan_count[b] - 1;
+    check_record(r);
 
-    s := r.succ_id;
-    assert tracker[s].busy & tracker[s].pending > 0 "record for a task that is not linking";
-    assert task_word[s].state = ST_LINKING & task_word[s].gen = r.succ_gen "record does not match its task word";
-
-    if r.pred_valid then
-      p := r.pred_id;
-      assert !(p = s & r.pred_gen = r.succ_gen) "task names itself as predecessor";
-      if pred_linkable(p, r.pred_gen) then
-        -- append to the tail, no pool read
-        n := first_free_node();
-        pool[n].used := true;
-        pool[n].succ_id := s;
-        pool[n].succ_gen := r.succ_gen;
-        pool[n].next_valid := false;
-        undefine pool[n].next;
-        if task_word[p].head_valid then
-          assert pool[task_word[p].tail].used & !pool[task_word[p].tail].next_valid "tail node is not the end of its list";
-          pool[task_word[p].tail].next_valid := true;
-          pool[task_word[p].tail].next := n;
-        else
-          task_word[p].head_valid := true;
-          task_word[p].head := n;
-        endif;
-        task_word[p].tail := n;
-        tracker[s].links := tracker[s].links + 1;
+    if !r.pred_valid then
+      assert r.last "record without a predecessor before the last";
+      close_open(r.succ_id);
+    else
+      assert !(r.pred_id = r.succ_id & r.pred_gen = r.succ_gen) "task names itself as predecessor";
+      l := lane_of(r);
+      lane[l][lane_count[l]] := r;
+      lane_count[l] := lane_count[l] + 1;
+      if !r.last & !BUG_LAST_ONLY then
+        tracker[r.succ_id].open := tracker[r.succ_id].open + 1;
       endif;
-    endif;
-
-    if r.last then
-      tracker[s].pending := tracker[s].pending - 1;
     endif;
   end;
 endruleset;
 
--- token removal after the last lookup result
+-- A lane sends its head with a reserved node. With no node left, one append
+-- goes alone without one, and nothing else is sent until it has resolved. A
+-- record sent back may go again the same way, because its predecessor can
+-- complete without freeing a node. Appends wait for the inits of both tasks.
+ruleset l : Lane do
+  rule "link engine send"
+    head_valid(l) & !request[l].valid & !probe_in_flight() &
+    write_count + appends_in_flight() < WRITE_DEPTH &
+    (BUG_NO_INIT_WAIT | head_initialized(l)) &
+    (offered_node(l) != -1 |
+     (appends_in_flight() = 0 & (l = 0 | !head_valid(0)) &
+      (BUG_REPLAY_WAITS -> !replay_valid[0] & !replay_valid[1])))
+  ==>
+  var
+    n : NodeRef;
+  begin
+    request[l].valid := true;
+    request[l].rec := lane_head(l);
+    n := offered_node(l);
+    if n != -1 then
+      request[l].node_valid := true;
+      request[l].node := n;
+    else
+      request[l].node_valid := false;
+      undefine request[l].node;
+    endif;
+    if replay_valid[l] then
+      replay_valid[l] := false;
+      undefine replay[l];
+    else
+      for i : 0..LANE_DEPTH-1 do
+        if i + 1 < lane_count[l] then
+          lane[l][i] := lane[l][i+1];
+        else
+          undefine lane[l][i];
+        endif;
+      endfor;
+      lane_count[l] := lane_count[l] - 1;
+    endif;
+  end;
+endruleset;
+
+-- Append at the predecessor's word. A live word takes the reserved node as
+-- its new tail and returns the old one. A walking or reused word rejects the
+-- record, and the reserved node stays free.
+ruleset l : Lane do
+  rule "task table append"
+    request[l].valid & !result[l].valid
+  ==>
+  var
+    r : LinkRec;
+    p : TaskId;
+    n : NodeIdx;
+  begin
+    r := request[l].rec;
+    p := r.pred_id;
+    result[l].valid := true;
+    result[l].rec := r;
+    result[l].probe := !request[l].node_valid;
+    result[l].has_tail := false;
+    undefine result[l].node;
+    undefine result[l].tail;
+    if !pred_linkable(p, r.pred_gen) then
+      result[l].outcome := OUT_REJECT;
+    elsif !request[l].node_valid then
+      result[l].outcome := OUT_RETRY;
+    else
+      n := request[l].node;
+      result[l].outcome := OUT_OK;
+      result[l].node := n;
+      pool[n].used := true;
+      pool[n].succ_id := r.succ_id;
+      pool[n].succ_gen := r.succ_gen;
+      pool[n].next_valid := false;
+      undefine pool[n].next;
+      if task_word[p].head_valid then
+        assert pool[task_word[p].tail].used & !pool[task_word[p].tail].next_valid "tail node is not the end of its list";
+        pool[task_word[p].tail].next_valid := true;
+        pool[task_word[p].tail].next := n;
+        result[l].has_tail := true;
+        result[l].tail := task_word[p].tail;
+      else
+        task_word[p].head_valid := true;
+        task_word[p].head := n;
+      endif;
+      task_word[p].tail := n;
+    endif;
+    request[l].valid := false;
+    undefine request[l].rec;
+    request[l].node_valid := false;
+    undefine request[l].node;
+  end;
+endruleset;
+
+-- The lane resolves the result. A link queues its two pool writes, and a
+-- record sent without a node is sent again ahead of the lane.
+ruleset l : Lane do
+  rule "link engine result"
+    result[l].valid
+  ==>
+  var
+    r : LinkRec;
+    s : TaskId;
+  begin
+    r := result[l].rec;
+    s := r.succ_id;
+    check_record(r);
+    switch result[l].outcome
+    case OUT_RETRY:
+      assert !replay_valid[l] "second record sent back in one lane";
+      replay_valid[l] := true;
+      replay[l] := r;
+    case OUT_OK:
+      assert write_count < WRITE_DEPTH "pool write queue overflow";
+      writes[write_count].pred := r.pred_id;
+      writes[write_count].node := result[l].node;
+      writes[write_count].node_due := true;
+      writes[write_count].tail_due := result[l].has_tail;
+      if result[l].has_tail then
+        writes[write_count].tail := result[l].tail;
+      else
+        undefine writes[write_count].tail;
+      endif;
+      write_count := write_count + 1;
+      tracker[s].links := tracker[s].links + 1;
+      if r.last | !BUG_LAST_ONLY then
+        close_open(s);
+      endif;
+    else
+      if r.last | !BUG_LAST_ONLY then
+        close_open(s);
+      endif;
+    endswitch;
+    result[l].valid := false;
+    undefine result[l].rec;
+    undefine result[l].outcome;
+    result[l].probe := false;
+    undefine result[l].node;
+    result[l].has_tail := false;
+    undefine result[l].tail;
+  end;
+endruleset;
+
+-- Each pool macro takes its oldest queued write, so the writes of one node
+-- are done in queue order.
+function write_ahead(i : 0..WRITE_DEPTH-1; n : NodeIdx) : boolean;
+begin
+  for j : 0..WRITE_DEPTH-1 do
+    if j < i then
+      if (writes[j].node_due & writes[j].node = n) | (writes[j].tail_due & writes[j].tail = n) then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+ruleset i : 0..WRITE_DEPTH-1; old : boolean do
+  rule "pool write"
+    i < write_count &
+    (old -> writes[i].tail_due & (BUG_WRITE_ORDER | !write_ahead(i, writes[i].tail))) &
+    (!old -> writes[i].node_due & (BUG_WRITE_ORDER | !write_ahead(i, writes[i].node)))
+  ==>
+  var
+    n : NodeIdx;
+  begin
+    if old then
+      n := writes[i].tail;
+      assert pool[n].used "pool write to a free node";
+      pool[n].written_next := true;
+      pool[n].written_to := writes[i].node;
+      writes[i].tail_due := false;
+      undefine writes[i].tail;
+    else
+      n := writes[i].node;
+      assert pool[n].used "pool write to a free node";
+      pool[n].written := true;
+      pool[n].written_next := false;
+      undefine pool[n].written_to;
+      writes[i].node_due := false;
+    endif;
+
+    -- entry done
+    if !writes[i].node_due & !writes[i].tail_due then
+      for j : 0..WRITE_DEPTH-1 do
+        if j >= i & j + 1 < write_count then
+          writes[j] := writes[j+1];
+        elsif j >= i then
+          undefine writes[j];
+        endif;
+      endfor;
+      write_count := write_count - 1;
+    endif;
+  end;
+endruleset;
+
+-- token removal once the open count is zero and the init is written
 ruleset t : TaskId do
   rule "link engine token"
-    tracker[t].busy & tracker[t].pending = 0
+    tracker[t].busy & tracker[t].open = 0 & !init_due[t]
   ==>
   begin
     assert task_word[t].state = ST_LINKING "token for a task that is not linking";
@@ -856,7 +1271,8 @@ ruleset t : TaskId do
       task_word[t].state := ST_WAITING;
     endif;
     tracker[t].busy := false;
-    tracker[t].pending := 0;
+    undefine tracker[t].gen;
+    tracker[t].open := 0;
     tracker[t].links := 0;
   end;
 endruleset;
@@ -933,8 +1349,9 @@ begin
   undefine task_word[t].tail;
 end;
 
+-- The walker reads a list only after its queued pool writes are done.
 rule "walk node"
-  walk_state = WALK_NODES
+  walk_state = WALK_NODES & (BUG_WALK_NO_WAIT | !list_write_pending(walk_id))
 ==>
 var
   n : NodeIdx;
@@ -944,6 +1361,7 @@ begin
   n := walk_cur;
   t := walk_id;
   assert pool[n].used "walk reads a free node";
+  assert pool[n].written "walk reads a node before its write";
   s := pool[n].succ_id;
   assert task_word[s].gen = pool[n].succ_gen &
          (task_word[s].state = ST_LINKING | task_word[s].state = ST_WAITING) "decrement for a task that is not waiting";
@@ -964,14 +1382,17 @@ begin
     task_busy[t] := false;
     forget(t);
   else
-    assert pool[n].next_valid "list ends before its tail";
-    walk_cur := pool[n].next;
+    assert pool[n].written_next "list ends before its tail";
+    walk_cur := pool[n].written_to;
   endif;
   pool[n].used := false;
   undefine pool[n].succ_id;
   undefine pool[n].succ_gen;
   pool[n].next_valid := false;
   undefine pool[n].next;
+  pool[n].written := false;
+  pool[n].written_next := false;
+  undefine pool[n].written_to;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -991,8 +1412,9 @@ begin
       ghost_mode[t][a] := MODE_NONE;
     endfor;
     tracker[t].busy := false;
-    tracker[t].pending := 0;
+    tracker[t].open := 0;
     tracker[t].links := 0;
+    init_due[t] := false;
     task_word[t].state := ST_FREE;
     task_word[t].count := 0;
     task_word[t].gen := 0;
@@ -1010,7 +1432,19 @@ begin
   for n : NodeIdx do
     pool[n].used := false;
     pool[n].next_valid := false;
+    pool[n].written := false;
+    pool[n].written_next := false;
   endfor;
+  for l : Lane do
+    lane_count[l] := 0;
+    replay_valid[l] := false;
+    request[l].valid := false;
+    request[l].node_valid := false;
+    result[l].valid := false;
+    result[l].probe := false;
+    result[l].has_tail := false;
+  endfor;
+  write_count := 0;
   ready_count := 0;
   walk_state := WALK_IDLE;
 end;
@@ -1115,6 +1549,22 @@ begin
   return c;
 end;
 
+-- links made in the task table whose result the lane has not taken
+function links_returning(t : TaskId) : 0..2;
+var
+  c : 0..2;
+begin
+  c := 0;
+  for l : Lane do
+    if result[l].valid & result[l].outcome = OUT_OK then
+      if result[l].rec.succ_id = t then
+        c := c + 1;
+      endif;
+    endif;
+  endfor;
+  return c;
+end;
+
 -- references to one overflow word from chains and reader lists
 function word_refs(b : BankId; x : WordIdx) : 0..NUM_WORDS+1;
 var
@@ -1190,12 +1640,17 @@ begin
   return true;
 end;
 
-invariant "every used node is in exactly one list, every free node in none"
+invariant "every used node is in exactly one list, every free node in none and reserved once at most"
   forall n : NodeIdx do
-    pool[n].used -> node_refs(n) = 1
-  endforall &
+    (pool[n].used -> node_refs(n) = 1 & node_reserved(n) = 0) &
+    (!pool[n].used -> node_refs(n) = 0 & node_reserved(n) <= 1)
+  endforall;
+
+invariant "a node without pending writes holds its link"
   forall n : NodeIdx do
-    !pool[n].used -> node_refs(n) = 0
+    (pool[n].used & !node_write_pending(n)) ->
+      (pool[n].written & pool[n].written_next = pool[n].next_valid &
+       (pool[n].next_valid -> pool[n].written_to = pool[n].next))
   endforall;
 
 invariant "every used overflow word is linked once, every free one never"
@@ -1218,7 +1673,7 @@ invariant "one entry per address"
 invariant "count equals the links still to be walked"
   forall t : TaskId do
     (task_word[t].state = ST_LINKING ->
-       task_word[t].count + tracker[t].links - 1 = links_to(t)) &
+       task_word[t].count + tracker[t].links + links_returning(t) - 1 = links_to(t)) &
     (task_word[t].state = ST_WAITING -> task_word[t].count = links_to(t) & task_word[t].count > 0) &
     ((task_word[t].state = ST_READY | task_word[t].state = ST_DISPATCHED) ->
        task_word[t].count = 0 & links_to(t) = 0)
@@ -1248,10 +1703,11 @@ invariant "live references name tasks with the matching mode"
 
 invariant "busy identifiers and task words agree"
   forall t : TaskId do
-    (task_busy[t] = (task_word[t].state != ST_FREE)) &
-    (tracker[t].busy = (task_word[t].state = ST_LINKING)) &
+    (task_busy[t] = (init_due[t] | task_word[t].state != ST_FREE)) &
+    (init_due[t] -> task_word[t].state = ST_FREE & tracker[t].busy) &
+    (tracker[t].busy = (init_due[t] | task_word[t].state = ST_LINKING)) &
     (dispatched[t] -> task_word[t].state = ST_DISPATCHED)
   endforall;
 
 liveness "everything returns to free"
-  all_free();
+  !CHECK_LIVENESS | all_free();

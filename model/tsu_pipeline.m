@@ -13,20 +13,25 @@ const
   NUM_HOME    : 1;
   NUM_OVF     : 3;
   NUM_NODES   : 2;
-  -- The liveness run is cut down to finish in time. The sweeper takes every
-  -- idle bank cycle and a cycle in which a lookup waits for words, and no
-  -- other.
+  -- The runs are cut down to finish in time. The sweeper takes every idle
+  -- bank cycle with nothing queued. While lookups wait it may take a cycle
+  -- or not, and in the liveness run it takes one only for a lookup sent back
+  -- for words.
   CHECK_LIVENESS : false;
 
   FIFO_DEPTH  : 2;
-  CHAN_DEPTH  : 2;
+  CHAN_DEPTH  : 1;
+  LANE_DEPTH  : 1;
   NUM_DESC    : 9;
   MAX_LINKS   : 4;
+  MAX_OPEN    : 5;
 
   -- Set one of these to true to build a known-bad variant.
   BUG_NO_FORWARD      : false;
   BUG_NO_WALKING_SKIP : false;
   BUG_NO_TOKEN        : false;
+  BUG_LAST_ONLY       : false;
+  BUG_NO_TAKING       : false;
 
   NUM_WORDS   : NUM_HOME + NUM_OVF;
   NO_DESC     : NUM_DESC;
@@ -38,12 +43,17 @@ type
   WordIdx   : 0..NUM_WORDS-1;
   WordRef   : -1..NUM_WORDS-1;
   NodeIdx   : 0..NUM_NODES-1;
-  NodeRef   : -1..NUM_NODES-1;
   DescCode  : 0..NUM_DESC-1;
   DescInput : 0..NUM_DESC;
   CmplInput : 0..NUM_IDS;
   Count     : -MAX_LINKS..MAX_LINKS+1;
   Links     : 0..MAX_LINKS;
+
+  -- Task-table macros and append lanes, one identifier in each. Each pool
+  -- macro holds one node.
+  Macro     : 0..1;
+  MacroFlags: array [Macro] of boolean;
+  NodeFlags : array [NodeIdx] of boolean;
 
   Mode      : enum { MODE_NONE, MODE_IN, MODE_OUT, MODE_INOUT };
   TaskState : enum { ST_FREE, ST_LINKING, ST_WAITING, ST_READY, ST_WALKING };
@@ -51,6 +61,7 @@ type
   TrackState: enum { TR_FREE, TR_LOOKUP, TR_TOKEN };
   OpKind    : enum { OP_INIT, OP_APPEND, OP_TOKEN, OP_WALK, OP_DEC };
   WalkState : enum { WK_IDLE, WK_START, WK_WAIT, WK_NODES };
+  Outcome   : enum { OUT_OK, OUT_REJECT, OUT_RETRY };
 
   BankWord : record
     used       : boolean;
@@ -107,8 +118,9 @@ type
   Tracker : record
     state   : TrackState;
     gen     : Gen;
-    pending : 0..NUM_ADDRS;
+    open    : 0..MAX_OPEN;
     links   : Links;
+    init    : boolean;
   end;
 
   -- task table operation on word id
@@ -120,6 +132,14 @@ type
     rec        : LinkRec;
     node_valid : boolean;
     node       : NodeIdx;
+  end;
+
+  -- append result, resolved by its lane in the next cycle
+  Result : record
+    valid   : boolean;
+    rec     : LinkRec;
+    outcome : Outcome;
+    probe   : boolean;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -149,20 +169,26 @@ var
   chan        : array [0..CHAN_DEPTH-1] of LinkRec;
   chan_count  : 0..CHAN_DEPTH;
 
-  -- link engine
+  -- link engine: tracker, init queues, lanes, token pick, node offers
   tracker     : array [TaskId] of Tracker;
-  le_req      : TableOp;
-  le_wait     : boolean;
-  le_retry    : boolean;
-  le_hold     : LinkRec;
+  init_due    : array [TaskId] of boolean;
+  lane        : array [Macro] of array [0..LANE_DEPTH-1] of LinkRec;
+  lane_count  : array [Macro] of 0..LANE_DEPTH;
+  replay_valid: array [Macro] of boolean;
+  replay      : array [Macro] of LinkRec;
+  result      : array [Macro] of Result;
+  pick_valid  : boolean;
+  pick_id     : TaskId;
+  offer       : NodeFlags;
+  turn        : boolean;
 
-  -- task table macro, modify stage, forwarded write
+  -- task table macros, modify stages, forwarded writes
   task_word   : array [TaskId] of TaskWord;
-  tt_op       : TableOp;
-  tt_rdata    : TaskWord;
-  tt_fwd      : boolean;
-  tt_fwd_id   : TaskId;
-  tt_fwd_word : TaskWord;
+  tt_op       : array [Macro] of TableOp;
+  tt_rdata    : array [Macro] of TaskWord;
+  tt_fwd      : array [Macro] of boolean;
+  tt_fwd_id   : array [Macro] of TaskId;
+  tt_fwd_word : array [Macro] of TaskWord;
 
   -- successor pool
   pool        : array [NodeIdx] of PoolNode;
@@ -294,16 +320,6 @@ begin
   return -1;
 end;
 
-function first_free_node() : NodeRef;
-begin
-  for i : NodeIdx do
-    if !pool[i].used then
-      return i;
-    endif;
-  endfor;
-  return -1;
-end;
-
 function free_node_count() : 0..NUM_NODES;
 var
   n : 0..NUM_NODES;
@@ -315,6 +331,18 @@ begin
     endif;
   endfor;
   return n;
+end;
+
+
+function macro_of(id : TaskId) : Macro;
+begin
+  return id % 2;
+end;
+
+-- lane of a record, the macro of its predecessor
+function lane_of(r : LinkRec) : Macro;
+begin
+  return r.pred_id % 2;
 end;
 
 -- any reference to an identifier and generation in banks, queues and registers
@@ -343,21 +371,30 @@ begin
       endif;
     endif;
   endfor;
-  if le_retry then
-    if rec_names(le_hold, id, gen) then
-      return true;
+  for l : Macro do
+    for i : 0..LANE_DEPTH-1 do
+      if i < lane_count[l] then
+        if rec_names(lane[l][i], id, gen) then
+          return true;
+        endif;
+      endif;
+    endfor;
+    if replay_valid[l] then
+      if rec_names(replay[l], id, gen) then
+        return true;
+      endif;
     endif;
-  endif;
-  if le_req.valid & le_req.kind = OP_APPEND then
-    if rec_names(le_req.rec, id, gen) then
-      return true;
+    if result[l].valid then
+      if rec_names(result[l].rec, id, gen) then
+        return true;
+      endif;
     endif;
-  endif;
-  if tt_op.valid & tt_op.kind = OP_APPEND then
-    if rec_names(tt_op.rec, id, gen) then
-      return true;
+    if tt_op[l].valid & tt_op[l].kind = OP_APPEND then
+      if rec_names(tt_op[l].rec, id, gen) then
+        return true;
+      endif;
     endif;
-  endif;
+  endfor;
   return false;
 end;
 
@@ -402,10 +439,11 @@ begin
   return -1;
 end;
 
+
 function all_free() : boolean;
 begin
   for t : TaskId do
-    if task_busy[t] | tracker[t].state != TR_FREE | dispatched[t] then
+    if task_busy[t] | tracker[t].state != TR_FREE | dispatched[t] | init_due[t] then
       return false;
     endif;
   endfor;
@@ -414,8 +452,13 @@ begin
       return false;
     endif;
   endfor;
-  return fifo_count = 0 & chan_count = 0 & bk_state = BK_IDLE & !le_req.valid & !le_wait &
-         !le_retry & !tt_op.valid & free_node_count() = NUM_NODES & ready_count = 0 &
+  for l : Macro do
+    if lane_count[l] != 0 | replay_valid[l] | result[l].valid | tt_op[l].valid then
+      return false;
+    endif;
+  endfor;
+  return fifo_count = 0 & chan_count = 0 & bk_state = BK_IDLE & !pick_valid &
+         free_node_count() = NUM_NODES & ready_count = 0 &
          wk_state = WK_IDLE & !wk_dec.valid;
 end;
 
@@ -495,20 +538,6 @@ begin
   ready_count := ready_count + 1;
 end;
 
--- one record resolved by the link engine
-procedure resolve(r : LinkRec; linked : boolean);
-var
-  s : TaskId;
-begin
-  s := r.succ_id;
-  assert tracker[s].state = TR_LOOKUP & tracker[s].pending > 0 "record for a task that is not linking";
-  if linked then
-    tracker[s].links := tracker[s].links + 1;
-  endif;
-  if r.last then
-    tracker[s].pending := tracker[s].pending - 1;
-  endif;
-end;
 
 -- Sweeper visit, one entry per granted bank cycle. It runs only between
 -- lookups, so it is atomic against the bank pipeline.
@@ -761,75 +790,232 @@ begin
   endswitch;
 end;
 
--- Link engine, token before records
-procedure link_cycle();
-var
-  r : LinkRec;
-  n : NodeRef;
-  have : boolean;
-begin
-  if le_req.valid | le_wait then
-    return;
-  endif;
 
-  for t : TaskId do
-    if tracker[t].state = TR_LOOKUP & tracker[t].pending = 0 & !le_req.valid then
-      le_req.valid := true;
-      le_req.kind := OP_TOKEN;
-      le_req.id := t;
-      le_req.gen := tracker[t].gen;
-      tracker[t].state := TR_TOKEN;
+-- ----------------------------------------------------------------------------
+-- Link engine, from the registers at the start of the cycle
+-- ----------------------------------------------------------------------------
+
+function head_valid(l : Macro) : boolean;
+begin
+  return replay_valid[l] | lane_count[l] > 0;
+end;
+
+-- a record sent back for want of a node comes first
+function lane_head(l : Macro) : LinkRec;
+begin
+  if replay_valid[l] then
+    return replay[l];
+  endif;
+  return lane[l][0];
+end;
+
+-- An append in a stage takes its node now, and the offer of that pool macro
+-- is withdrawn in the next cycle.
+function taking(n : NodeIdx) : boolean;
+begin
+  for k : Macro do
+    if tt_op[k].valid & tt_op[k].kind = OP_APPEND & tt_op[k].node_valid then
+      if tt_op[k].node = n then
+        return true;
+      endif;
     endif;
   endfor;
-  if le_req.valid then
-    return;
-  endif;
+  return false;
+end;
 
-  have := false;
-  if le_retry then
-    r := le_hold;
-    le_retry := false;
-    undefine le_hold;
-    have := true;
-  elsif chan_count > 0 then
-    r := chan[0];
-    for i : 0..CHAN_DEPTH-1 do
-      if i + 1 < chan_count then
-        chan[i] := chan[i+1];
-      else
-        undefine chan[i];
-      endif;
-    endfor;
-    chan_count := chan_count - 1;
-    have := true;
-  endif;
-  if !have then
-    return;
-  endif;
+function offered(n : NodeIdx) : boolean;
+begin
+  return offer[n] & (BUG_NO_TAKING | !taking(n));
+end;
 
-  if !r.pred_valid then
-    resolve(r, false);
-    return;
-  endif;
+function offer_count() : 0..NUM_NODES;
+var
+  c : 0..NUM_NODES;
+begin
+  c := 0;
+  for n : NodeIdx do
+    if offered(n) then
+      c := c + 1;
+    endif;
+  endfor;
+  return c;
+end;
 
-  -- Append with a reserved node. Without a free node the append goes
-  -- without one and the engine waits for its result, so a record whose
-  -- predecessor has started its walk never waits for a node.
-  le_req.valid := true;
-  le_req.kind := OP_APPEND;
-  le_req.id := r.pred_id;
-  le_req.gen := r.pred_gen;
-  le_req.rec := r;
-  n := first_free_node();
-  if n != -1 then
-    le_req.node_valid := true;
-    le_req.node := n;
-    pool[n].used := true;
+function in_flight() : boolean;
+begin
+  for k : Macro do
+    if (tt_op[k].valid & tt_op[k].kind = OP_APPEND) | result[k].valid then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- an append without a node holds back every other until it has resolved
+function blocked() : boolean;
+begin
+  for k : Macro do
+    if tt_op[k].valid & tt_op[k].kind = OP_APPEND & !tt_op[k].node_valid then
+      return true;
+    endif;
+    if result[k].valid & result[k].probe then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- Reservation: lane 0 takes the lowest offer and lane 1 the highest. A single
+-- offer goes to a lane with a record, in turn when both have one. With no
+-- offer, one append goes alone without a node.
+procedure reserve(l : Macro; var node_valid : boolean; var node : NodeIdx; var probe : boolean);
+var
+  none   : boolean;
+  single : boolean;
+  first  : boolean;
+  found  : boolean;
+begin
+  none := offer_count() = 0;
+  single := offer_count() = 1;
+  first := head_valid(0) & (!head_valid(1) | !turn);
+  if l = 0 then
+    node_valid := !none & !(single & !first);
   else
-    le_req.node_valid := false;
-    le_wait := true;
+    node_valid := !none & !(single & first);
+  endif;
+  found := false;
+  for n : NodeIdx do
+    if offered(n) & (l = 1 | !found) then
+      node := n;
+      found := true;
+    endif;
+  endfor;
+  if !node_valid then
+    undefine node;
+  endif;
+  probe := none & !in_flight() & (l = 0 | !head_valid(0));
+end;
+
+-- Append request of a lane. It waits for the inits of both tasks.
+procedure append_request(l : Macro; var op : TableOp);
+var
+  r     : LinkRec;
+  nv    : boolean;
+  n     : NodeIdx;
+  probe : boolean;
+begin
+  clear_op(op);
+  if !head_valid(l) | blocked() then
+    return;
+  endif;
+  r := lane_head(l);
+  if init_due[r.pred_id] | init_due[r.succ_id] then
+    return;
+  endif;
+  reserve(l, nv, n, probe);
+  if !nv & !probe then
+    return;
+  endif;
+  op.valid := true;
+  op.kind := OP_APPEND;
+  op.id := r.pred_id;
+  op.gen := r.pred_gen;
+  op.rec := r;
+  op.node_valid := nv;
+  if nv then
+    op.node := n;
   endif;
 end;
+
+-- The lane resolves the result registered in the last cycle. A record sent
+-- back goes to the front of its lane.
+procedure lane_resolve(l : Macro);
+var
+  r : LinkRec;
+  s : TaskId;
+begin
+  if !result[l].valid then
+    return;
+  endif;
+  r := result[l].rec;
+  s := r.succ_id;
+  assert tracker[s].state = TR_LOOKUP & tracker[s].open > 0 & tracker[s].gen = r.succ_gen "record for a task that is not linking";
+  if result[l].outcome = OUT_RETRY then
+    assert !replay_valid[l] "second record sent back in one lane";
+    replay_valid[l] := true;
+    replay[l] := r;
+  else
+    if result[l].outcome = OUT_OK then
+      tracker[s].links := tracker[s].links + 1;
+    endif;
+    if r.last | !BUG_LAST_ONLY then
+      tracker[s].open := tracker[s].open - 1;
+    endif;
+  endif;
+  result[l].valid := false;
+  undefine result[l].rec;
+  undefine result[l].outcome;
+  result[l].probe := false;
+end;
+
+-- The lanes take at most one record from the bank per cycle. A record
+-- without a predecessor closes its lookup at once, and one taken by a lane
+-- without last holds the lookup open until it resolves.
+procedure record_take(room : array [Macro] of boolean);
+var
+  r : LinkRec;
+  l : Macro;
+  s : TaskId;
+begin
+  if chan_count = 0 then
+    return;
+  endif;
+  r := chan[0];
+  s := r.succ_id;
+  if r.pred_valid then
+    l := lane_of(r);
+    if !room[l] then
+      return;
+    endif;
+  endif;
+  for i : 0..CHAN_DEPTH-1 do
+    if i + 1 < chan_count then
+      chan[i] := chan[i+1];
+    else
+      undefine chan[i];
+    endif;
+  endfor;
+  chan_count := chan_count - 1;
+  assert tracker[s].state = TR_LOOKUP & tracker[s].open > 0 & tracker[s].gen = r.succ_gen "record for a task that is not linking";
+
+  if !r.pred_valid then
+    assert r.last "record without a predecessor before the last";
+    tracker[s].open := tracker[s].open - 1;
+  else
+    assert !(r.pred_id = s & r.pred_gen = r.succ_gen) "task names itself as predecessor";
+    lane[l][lane_count[l]] := r;
+    lane_count[l] := lane_count[l] + 1;
+    if !r.last & !BUG_LAST_ONLY then
+      tracker[s].open := tracker[s].open + 1;
+    endif;
+  endif;
+end;
+
+-- Token pick, registered from the flags after the edge, so that the request
+-- leaves from flip-flops. A task is eligible once its lookups have resolved
+-- and its init has been granted.
+procedure token_pick();
+begin
+  pick_valid := false;
+  undefine pick_id;
+  for t : TaskId do
+    if !pick_valid & tracker[t].state = TR_LOOKUP & tracker[t].open = 0 & tracker[t].init then
+      pick_valid := true;
+      pick_id := t;
+    endif;
+  endfor;
+end;
+
 
 -- Walker node reads
 procedure walk_cycle(slot_free : boolean);
@@ -866,9 +1052,11 @@ begin
   undefine pool[n].next;
 end;
 
--- Task table modify stage. The op read at the last edge is written at this
--- edge, and a write of the same word at the last edge is forwarded to it.
-procedure table_stage(var wr_valid : boolean; var wr_word : TaskWord);
+
+-- Task table modify stage of one macro. The op read at the last edge is
+-- written at this edge, and a write of the same word at the last edge is
+-- forwarded to it.
+procedure table_stage(m : Macro; var wr_valid : boolean; var wr_word : TaskWord; var take : NodeFlags);
 var
   op   : TableOp;
   word : TaskWord;
@@ -876,14 +1064,14 @@ var
   linkable : boolean;
 begin
   wr_valid := false;
-  if !tt_op.valid then
+  if !tt_op[m].valid then
     return;
   endif;
-  op := tt_op;
-  if tt_fwd & tt_fwd_id = op.id & !BUG_NO_FORWARD then
-    word := tt_fwd_word;
+  op := tt_op[m];
+  if tt_fwd[m] & tt_fwd_id[m] = op.id & !BUG_NO_FORWARD then
+    word := tt_fwd_word[m];
   else
-    word := tt_rdata;
+    word := tt_rdata[m];
   endif;
 
   switch op.kind
@@ -899,13 +1087,17 @@ begin
     undefine word.tail_gen;
 
   case OP_APPEND:
+    -- The result goes to the lane of this macro.
     r := op.rec;
     linkable := word.state != ST_FREE & word.gen = r.pred_gen &
                 (word.state != ST_WALKING | BUG_NO_WALKING_SKIP);
-    if !op.node_valid then
-      le_wait := false;
-    endif;
+    result[m].valid := true;
+    result[m].rec := r;
+    result[m].probe := !op.node_valid;
     if linkable & op.node_valid then
+      -- reserved node taken, pool written at once
+      take[op.node] := true;
+      pool[op.node].used := true;
       pool[op.node].succ_id := r.succ_id;
       pool[op.node].succ_gen := r.succ_gen;
       pool[op.node].next_valid := false;
@@ -923,17 +1115,12 @@ begin
       word.tail := op.node;
       word.tail_id := r.succ_id;
       word.tail_gen := r.succ_gen;
-      resolve(r, true);
+      result[m].outcome := OUT_OK;
     elsif linkable then
-      -- no node, record sent again
-      le_retry := true;
-      le_hold := r;
+      result[m].outcome := OUT_RETRY;
       return;
     else
-      if op.node_valid then
-        pool[op.node].used := false;
-      endif;
-      resolve(r, false);
+      result[m].outcome := OUT_REJECT;
       return;
     endif;
 
@@ -953,8 +1140,9 @@ begin
     endif;
     tracker[op.id].state := TR_FREE;
     undefine tracker[op.id].gen;
-    tracker[op.id].pending := 0;
+    tracker[op.id].open := 0;
     tracker[op.id].links := 0;
+    tracker[op.id].init := false;
 
   case OP_WALK:
     assert word.state = ST_READY "walk of a task that is not dispatched";
@@ -1005,41 +1193,97 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
     (c = NUM_IDS | (wk_state = WK_IDLE & dispatched[c])) &
     (CHECK_LIVENESS ->
        sweep_slot = (bk_state = BK_IDLE & any_dirty() != -1 & (fifo_count = 0 | !isundefined(bk_lookup.addr)))) &
-    (!sweep_slot | (bk_state = BK_IDLE & any_dirty() != -1))
+    (!sweep_slot | (bk_state = BK_IDLE & any_dirty() != -1)) &
+    ((bk_state = BK_IDLE & fifo_count = 0 & isundefined(bk_lookup.addr) & any_dirty() != -1) -> sweep_slot)
   ==>
   var
-    grant     : TableOp;
+    grant     : array [Macro] of TableOp;
+    append    : array [Macro] of TableOp;
+    room      : MacroFlags;
+    was_free  : NodeFlags;
+    take      : NodeFlags;
+    got       : boolean;
+    flip      : boolean;
     slot_free : boolean;
-    wr_valid  : boolean;
-    wr_word   : TaskWord;
+    wr_valid  : array [Macro] of boolean;
+    wr_word   : array [Macro] of TaskWord;
     id        : TaskId;
     gen       : Gen;
     l         : Lookup;
     t         : TaskId;
   begin
-    -- task table arbitration
-    clear_op(grant);
-    if d != NO_DESC then
-      grant.valid := true;
-      grant.kind := OP_INIT;
-      grant.id := alloc_ptr;
-      grant.gen := next_gen();
-    elsif wk_state = WK_START then
-      grant.valid := true;
-      grant.kind := OP_WALK;
-      grant.id := wk_id;
-      wk_state := WK_WAIT;
-    elsif wk_dec.valid then
-      grant := wk_dec;
-      clear_op(wk_dec);
-    elsif le_req.valid then
-      grant := le_req;
-      clear_op(le_req);
-    endif;
+    -- requests from the registers
+    for k : Macro do
+      append_request(k, append[k]);
+      room[k] := lane_count[k] < LANE_DEPTH;
+    endfor;
+    for n : NodeIdx do
+      was_free[n] := !pool[n].used;
+    endfor;
+    flip := offer_count() = 1 & head_valid(0) & head_valid(1);
+
+    -- Arbitration per macro: decrement, walk start, token, append, init.
+    for m : Macro do
+      clear_op(grant[m]);
+      if wk_dec.valid & macro_of(wk_dec.id) = m then
+        grant[m] := wk_dec;
+        clear_op(wk_dec);
+      elsif wk_state = WK_START & macro_of(wk_id) = m then
+        grant[m].valid := true;
+        grant[m].kind := OP_WALK;
+        grant[m].id := wk_id;
+        wk_state := WK_WAIT;
+      elsif pick_valid & macro_of(pick_id) = m then
+        grant[m].valid := true;
+        grant[m].kind := OP_TOKEN;
+        grant[m].id := pick_id;
+        grant[m].gen := tracker[pick_id].gen;
+        tracker[pick_id].state := TR_TOKEN;
+      elsif append[m].valid then
+        grant[m] := append[m];
+        if replay_valid[m] then
+          replay_valid[m] := false;
+          undefine replay[m];
+        else
+          for i : 0..LANE_DEPTH-1 do
+            if i + 1 < lane_count[m] then
+              lane[m][i] := lane[m][i+1];
+            else
+              undefine lane[m][i];
+            endif;
+          endfor;
+          lane_count[m] := lane_count[m] - 1;
+        endif;
+      else
+        got := false;
+        for u : TaskId do
+          if !got & init_due[u] & macro_of(u) = m then
+            got := true;
+            grant[m].valid := true;
+            grant[m].kind := OP_INIT;
+            grant[m].id := u;
+            grant[m].gen := tracker[u].gen;
+            init_due[u] := false;
+            tracker[u].init := true;
+          endif;
+        endfor;
+      endif;
+    endfor;
     slot_free := !wk_dec.valid;
 
+    -- lanes resolve last cycle's results, then the stages give this cycle's
+    for k : Macro do
+      lane_resolve(k);
+    endfor;
+    for n : NodeIdx do
+      take[n] := false;
+    endfor;
+    for m : Macro do
+      table_stage(m, wr_valid[m], wr_word[m], take);
+    endfor;
+    record_take(room);
+
     -- units from their registers
-    link_cycle();
     bank_cycle(sweep_slot);
     walk_cycle(slot_free);
 
@@ -1072,10 +1316,7 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
       wk_id := c;
     endif;
 
-    -- modify stage of the op read last cycle
-    table_stage(wr_valid, wr_word);
-
-    -- intake allocation
+    -- intake allocation, init queued in the macro of the identifier
     if d != NO_DESC then
       id := alloc_ptr;
       gen := next_gen();
@@ -1093,8 +1334,10 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
       ghost_done[id] := false;
       tracker[id].state := TR_LOOKUP;
       tracker[id].gen := gen;
-      tracker[id].pending := lookups_of(d);
+      tracker[id].open := lookups_of(d);
       tracker[id].links := 0;
+      tracker[id].init := false;
+      init_due[id] := true;
       task_busy[id] := true;
       task_active[id] := true;
       if alloc_ptr = NUM_IDS - 1 then
@@ -1105,23 +1348,34 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
       endif;
     endif;
 
+    -- registers of the link engine and the pool's offers
+    token_pick();
+    if flip then
+      turn := !turn;
+    endif;
+    for n : NodeIdx do
+      offer[n] := was_free[n] & !take[n];
+    endfor;
+
     -- The granted op reads the old word at the edge of the write.
-    if grant.valid then
-      tt_rdata := task_word[grant.id];
-    else
-      undefine tt_rdata;
-    endif;
-    if wr_valid then
-      task_word[tt_op.id] := wr_word;
-      tt_fwd := true;
-      tt_fwd_id := tt_op.id;
-      tt_fwd_word := wr_word;
-    else
-      tt_fwd := false;
-      undefine tt_fwd_id;
-      undefine tt_fwd_word;
-    endif;
-    tt_op := grant;
+    for m : Macro do
+      if grant[m].valid then
+        tt_rdata[m] := task_word[grant[m].id];
+      else
+        undefine tt_rdata[m];
+      endif;
+      if wr_valid[m] then
+        task_word[tt_op[m].id] := wr_word[m];
+        tt_fwd[m] := true;
+        tt_fwd_id[m] := tt_op[m].id;
+        tt_fwd_word[m] := wr_word[m];
+      else
+        tt_fwd[m] := false;
+        undefine tt_fwd_id[m];
+        undefine tt_fwd_word[m];
+      endif;
+      tt_op[m] := grant[m];
+    endfor;
   end;
 endruleset;
 
@@ -1142,8 +1396,10 @@ begin
       ghost_mode[t][a] := MODE_NONE;
     endfor;
     tracker[t].state := TR_FREE;
-    tracker[t].pending := 0;
+    tracker[t].open := 0;
     tracker[t].links := 0;
+    tracker[t].init := false;
+    init_due[t] := false;
     task_word[t].state := ST_FREE;
     task_word[t].count := 0;
     task_word[t].gen := 0;
@@ -1160,14 +1416,20 @@ begin
   bk_writes := 0;
   bk_last_wr := false;
   chan_count := 0;
-  clear_op(le_req);
-  le_wait := false;
-  le_retry := false;
-  clear_op(tt_op);
-  tt_fwd := false;
+  for k : Macro do
+    lane_count[k] := 0;
+    replay_valid[k] := false;
+    result[k].valid := false;
+    result[k].probe := false;
+    clear_op(tt_op[k]);
+    tt_fwd[k] := false;
+  endfor;
+  pick_valid := false;
+  turn := false;
   for n : NodeIdx do
     pool[n].used := false;
     pool[n].next_valid := false;
+    offer[n] := false;
   endfor;
   ready_count := 0;
   wk_state := WK_IDLE;
@@ -1239,16 +1501,29 @@ var
   c : 0..2;
 begin
   c := 0;
-  if le_req.valid & le_req.kind = OP_APPEND & le_req.node_valid then
-    if le_req.node = n then
-      c := c + 1;
+  for k : Macro do
+    if tt_op[k].valid & tt_op[k].kind = OP_APPEND & tt_op[k].node_valid then
+      if tt_op[k].node = n then
+        c := c + 1;
+      endif;
     endif;
-  endif;
-  if tt_op.valid & tt_op.kind = OP_APPEND & tt_op.node_valid then
-    if tt_op.node = n then
-      c := c + 1;
+  endfor;
+  return c;
+end;
+
+-- links made in a stage whose result the lane has not resolved
+function links_returning(t : TaskId) : 0..2;
+var
+  c : 0..2;
+begin
+  c := 0;
+  for k : Macro do
+    if result[k].valid & result[k].outcome = OUT_OK then
+      if result[k].rec.succ_id = t then
+        c := c + 1;
+      endif;
     endif;
-  endif;
+  endfor;
   return c;
 end;
 
@@ -1259,7 +1534,7 @@ var
 begin
   c := 0;
   for n : NodeIdx do
-    if pool[n].used & node_reserved(n) = 0 then
+    if pool[n].used then
       if pool[n].succ_id = t & pool[n].succ_gen = task_word[t].gen then
         c := c + 1;
       endif;
@@ -1270,11 +1545,13 @@ begin
       c := c + 1;
     endif;
   endif;
-  if tt_op.valid & tt_op.kind = OP_DEC then
-    if tt_op.id = t & tt_op.gen = task_word[t].gen then
-      c := c + 1;
+  for k : Macro do
+    if tt_op[k].valid & tt_op[k].kind = OP_DEC then
+      if tt_op[k].id = t & tt_op[k].gen = task_word[t].gen then
+        c := c + 1;
+      endif;
     endif;
-  endif;
+  endfor;
   return c;
 end;
 
@@ -1333,10 +1610,10 @@ begin
   return c;
 end;
 
-invariant "every used node is in one list or reserved by one append, every free node nowhere"
+invariant "every used node is in exactly one list, every free node in none and reserved once at most"
   forall n : NodeIdx do
-    (pool[n].used -> node_refs(n) + node_reserved(n) = 1) &
-    (!pool[n].used -> node_refs(n) + node_reserved(n) = 0)
+    (pool[n].used -> node_refs(n) = 1 & node_reserved(n) = 0) &
+    (!pool[n].used -> node_refs(n) = 0 & node_reserved(n) <= 1)
   endforall;
 
 invariant "every used overflow word is linked once, every free one never"
@@ -1355,7 +1632,7 @@ invariant "one entry per address"
 invariant "count equals the links still to be walked"
   forall t : TaskId do
     ((task_word[t].state = ST_LINKING ->
-       task_word[t].count + tracker[t].links - 1 = links_to(t)) &
+       task_word[t].count + tracker[t].links + links_returning(t) - 1 = links_to(t)) &
      (task_word[t].state = ST_WAITING -> task_word[t].count = links_to(t) & task_word[t].count > 0) &
      (task_word[t].state = ST_READY -> task_word[t].count = 0 & links_to(t) = 0))
   endforall;
@@ -1370,6 +1647,7 @@ invariant "no more links between two tasks than common addresses"
 invariant "busy identifiers and task words agree"
   forall t : TaskId do
     (tracker[t].state != TR_FREE -> task_busy[t]) &
+    (init_due[t] -> tracker[t].state = TR_LOOKUP & !tracker[t].init) &
     (dispatched[t] -> task_word[t].state = ST_READY)
   endforall;
 

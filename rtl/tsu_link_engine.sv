@@ -250,7 +250,6 @@ module tsu_link_engine
   } outcome_t;
 
   logic [1:0]              lane_head_valid;
-  logic [1:0]              lane_replay_valid;
   logic [1:0]              lane_first_valid;
   flight_t [1:0]           lane_first;
   logic [1:0]              lane_second_valid;
@@ -324,15 +323,17 @@ module tsu_link_engine
 
   // With no offer at all, one append goes alone as a probe, so that a link
   // to a completed predecessor is still rejected while the pool is empty.
-  // Nothing else is sent until the probe's result is back.
+  // Nothing else is sent until the probe's result is back. A record sent back
+  // for want of a node may go again as a probe: if it waited for a node, the
+  // nodes could all sit in its own task's list, and nothing would move.
   assign in_flight = (lane_first_valid != '0) || (lane_second_valid != '0);
   assign blocked   = (lane_first_valid[0] && lane_first[0].probe)
                   || (lane_first_valid[1] && lane_first[1].probe)
                   || (lane_second_valid[0] && lane_second[0].probe)
                   || (lane_second_valid[1] && lane_second[1].probe);
 
-  assign probe[0] = offer_none && !in_flight && (lane_replay_valid == '0);
-  assign probe[1] = offer_none && !in_flight && (lane_replay_valid == '0) && !lane_head_valid[0];
+  assign probe[0] = offer_none && !in_flight;
+  assign probe[1] = offer_none && !in_flight && !lane_head_valid[0];
 
   // Room is kept for every append in flight and for two more, so that a
   // result never finds the write queue full.
@@ -445,7 +446,6 @@ module tsu_link_engine
     end
 
     assign lane_head_valid[l]   = head_valid;
-    assign lane_replay_valid[l] = replay_valid;
     assign lane_first_valid[l]  = first_valid;
     assign lane_first[l]        = first;
     assign lane_second_valid[l] = second_valid;
