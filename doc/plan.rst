@@ -179,9 +179,10 @@ has fewer of them to reclaim:
   an empty reader list, keeping that word's chain pointer. A new entry of a
   reader holds the reader inline, so it needs no node.
 * If the path has no such word and its last entry has no live reference but
-  a reader list, the lookup reads the head node. A dead node without a
-  successor is freed and the new entry takes the word. Otherwise, or when
-  the last entry has a live reference, a new entry is appended to the chain.
+  a reader list, the lookup reads the head node. If the list is that one
+  dead node, the node is freed and the new entry is written over the last
+  entry, in the last entry's word. Otherwise, or when the last entry has a
+  live reference, a new entry is appended to the chain.
 
 Liveness is taken from the flip-flops of section 2.1 in the cycle in which
 the word's read data arrives, as the sweeper takes it. A reference that is
@@ -490,16 +491,27 @@ while it holds no unwritten change. A visit that gives way restarts from its
 home entry, so it holds no pointer across the lookup. A visit whose last
 decision needs no write counts as done even when a lookup takes the bank in
 that cycle, and a home word that is not in use and has no chain ends its
-visit when it is read. A home entry without a chain is written back in the cycle that
-frees the last node of its reader list. After a visit that ends without a
-write, the sweeper reads the next home entry in the same cycle unless it is
-forced. It also holds a signed credit, which
-gains one unit in every cycle that the sweeper does not use and loses 15 in
-every cycle that it does, within -64 and 15. While the credit is 0 or more,
+visit when it is read. A home entry without a chain is written back in the
+cycle that frees the last node of its reader list. After a visit that ends
+without a write, the sweeper reads the next home entry in the same cycle
+unless it is forced.
+
+A signed credit, kept within -256 and 15, decides when the sweeper is
+forced. It gains one unit in every cycle in which a lookup holds the bank.
+When a visit completes, it pays 15 units for each cycle of the attempt that
+completed it, and the cycles of an attempt that gave way are not paid. The
+count of an attempt's cycles saturates at 15. While the credit is 0 or more,
 the sweeper is forced. A forced visit starts once the lookup in progress has
-finished, and no lookup starts until it ends. Under full load the sweeper
-therefore gets at least one bank cycle in 16. When fewer than 4 overflow
-words are free, the sweeper and the lookups take turns.
+finished, or the visit in progress goes on forced, and no lookup starts
+until it ends.
+
+Every paid cycle therefore belongs to a visit that completed, and under full
+load the sweeper gets at least one such cycle in 16 bank cycles. A visit
+that keeps giving way pays nothing while the lookups earn units, so it is
+forced after at most 256 cycles of lookups and the lookup in progress. The
+floor of -256 lets a burst of lookups run that long before a visit is
+forced, which section 5 weighs against the visiting interval. When fewer
+than 4 overflow words are free, the sweeper and the lookups take turns.
 
 2.9 Exhaustion and Progress
 ---------------------------
@@ -1015,38 +1027,54 @@ most one identifier per cycle, so this is at least 523,776 cycles (616 us at
 850 MHz). At the sustained rate of one descriptor every 2 cycles it is
 1,047,552 cycles.
 
-The sweeper must visit every entry within that time. A visit costs at most 4
-cycles per word that it reads, and one pass over the 128 home entries reads
-each of the 256 words of the bank at most once, so a pass needs at most
-S = 4 x 256 = 1,024 sweeper cycles. Under full load the credit of section
-2.8 gives the sweeper one cycle in 16, and each of the 128 visits can also
-wait for the rest of the lookup in progress, at most L cycles. The interval
-between two visits of one entry is at most one pass:
+The sweeper must visit every entry within that time. An uninterrupted
+visit costs at most 4 cycles per word that it reads, and one pass over the
+128 home entries reads each of the 256 words of the bank at most once, so
+the visits of a pass take at most S = 4 x 256 = 1,024 cycles together when
+none of them is cut off. A visit of c cycles can be cut off by lookups, and
+L is the longest lookup.
+
+The credit of section 2.8 bounds the time from the completion of one visit
+to that of the next. In that time the credit pays for nothing and starts at
+-256 or more. A lookup starts only while the credit is negative, and each of
+its cycles adds one unit, so fewer than 256 + L lookup cycles fall in that
+time, in at most 128 lookups of 2 cycles or more. Each lookup cuts off at
+most one attempt, of at most c - 1 cycles, and the attempt that completes
+the visit takes c cycles. A visit therefore completes within
 
 ::
 
-    I = 16 x S + 128 x L = 16,384 + 128 x L cycles
+    256 + L + 128 (c - 1) + c  <  256 + L + 129 c cycles
+
+The interval between two visits of one entry is at most one pass of 128
+visits:
+
+::
+
+    I = 128 x (256 + L) + 129 x S = 164,864 + 128 x L cycles
 
 A lookup that reuses a dead node or entry only removes a word that the
 sweeper would otherwise have read, so it never lengthens a pass, and a
 visit that is counted in the cycle of a lookup has already read and judged
 every word it covers. An inline reader lies in the entry word, which the
 visit reads anyway, and is cleared in the entry's own write-back, so it
-adds no read to a pass.
+adds no read to a pass. A word that one visit frees and a lookup then hands
+to an entry later in the same pass is read twice, which S does not count.
+The sweeper-interval run below measures passes with such reuse.
 
 The longest lookup is a writer that follows a chain and takes a reader list,
 which together hold at most the 128 overflow words. With records leaving at
 one per cycle, L is at most 3 + 128 = 131 cycles. If the link engine serves
-the eight banks in turn and this bank waits 8 cycles for every record, L is at
-most 3 + 8 x 128 = 1,027 cycles. The following table gives the interval and
-its margin.
+the eight banks in turn and this bank waits 8 cycles for every record, L is
+at most 3 + 8 x 128 = 1,027 cycles. The following table gives the interval
+and its margin.
 
 ==================================  ===========  ================  ======
 Case                                L (cycles)   I (cycles)        Margin
 ==================================  ===========  ================  ======
-Sustained workload, no chain        4            16,896            31x
-Longest lookup, records at once     131          33,152            15x
-Longest lookup, records in turn     1,027        147,840           3.5x
+Sustained workload, no chain        4            165,376           3.2x
+Longest lookup, records at once     131          181,632           2.9x
+Longest lookup, records in turn     1,027        296,320           1.8x
 ==================================  ===========  ================  ======
 
 The margin is the ratio of 523,776 cycles to I. The last case assumes that
@@ -1054,6 +1082,38 @@ the link engine keeps taking records, which it does while pool nodes are
 free. When the pool is empty, appends wait for walks to free nodes, and the
 bank can wait longer. Intake is then stalled too, so no identifiers are given
 out and the reference comes no closer to a match.
+
+The sweeper-interval run (``make sim-wrap``) measures the longest interval of
+every bank in two runs. The wrap run keeps bank 0 busy through 526,336
+allocations. The give-way run extends the sweep run's last case, in which
+bank 0 gets a two-cycle reader lookup every third cycle for 210,000 cycles,
+and holds every bank to the bound of 181,632 cycles for lookups of up to 131
+cycles. The earlier credit paid 15 units for every sweeper cycle at once,
+floored at -64. In the give-way run each idle attempt then paid and gave way
+to the next lookup, so the credit stayed at its floor, and the visit of
+entry 32, whose inline reader had completed, was never forced. The following
+table gives bank 0's longest interval.
+
+==============  ===========================  ================
+Run             Earlier credit               Credit as built
+==============  ===========================  ================
+Wrap            5,504                        6,035
+Give-way        210,127, over the bound      5,238
+==============  ===========================  ================
+
+The floor was chosen on the two workload streams (``make perf``, seeds 1 to
+6). The following table gives the mean cycles per descriptor.
+
+=======================================  ========  ==========
+Credit                                   Linked    Unlinked
+=======================================  ========  ==========
+Earlier, every sweeper cycle paid, -64   2.442     1.599
+Completed attempts paid, floor -64       2.454     1.616
+Completed attempts paid, floor -256      2.426     1.583
+=======================================  ========  ==========
+
+With seed 1, the testbench's figures go from 2.425 to 2.411 on the linked
+stream and from 1.597 to 1.581 on the unlinked one.
 
 
 6 Timing Budget

@@ -45,7 +45,9 @@ module tsu_addr_bank
 
   localparam int REC_DEPTH   = 4;
   localparam int SWEEP_SHARE = 16;
-  localparam int CREDIT_MIN  = -64;
+  localparam int CREDIT_MIN  = -256;
+  localparam int CREDIT_MAX  = 15;
+  localparam int RUN_MAX     = 15;
   localparam int FREE_LOW    = 4;
   localparam int FREE_LAUNCH = 1;
 
@@ -314,7 +316,8 @@ module tsu_addr_bank
   // --------------------------------------------------------------------------
 
   logic [INDEX_W-1:0] sw_index_q;
-  logic signed [7:0]  sw_credit_q;
+  logic signed [8:0]  sw_credit_q;
+  logic [3:0]         sw_run_q;
   logic               sw_forced_q;
   logic               low_turn_q;
   logic               sw_done;
@@ -491,11 +494,27 @@ module tsu_addr_bank
   assign req_ready = launch;
   assign sw_start  = state_q == S_IDLE && !launch;
 
-  logic              sw_busy;
-  logic signed [9:0] sw_credit_next;
+  logic sw_busy;
 
-  assign sw_busy        = !launch && (sw_start || sw_state);
-  assign sw_credit_next = 10'(sw_credit_q) + 10'sd1 - 10'(SWEEP_SHARE);
+  assign sw_busy = !launch && (sw_start || sw_state);
+
+  // Credit candidates from registers only, so the late visit-done decision
+  // selects among them. A completed visit pays SWEEP_SHARE - 1 units for
+  // each cycle of its last attempt, with or without the cycle that ends it.
+  logic        [4:0] sw_run_busy;
+  logic signed [9:0] sw_paid_busy;
+  logic signed [9:0] sw_paid_free;
+  logic signed [8:0] sw_credit_done_busy;
+  logic signed [8:0] sw_credit_done_free;
+  logic signed [8:0] sw_credit_gain;
+
+  assign sw_run_busy         = 5'(sw_run_q) + 5'd1;
+  assign sw_paid_busy        = 10'(sw_credit_q) - 10'(SWEEP_SHARE - 1) * 10'(sw_run_busy);
+  assign sw_paid_free        = 10'(sw_credit_q) + 10'sd1 - 10'(SWEEP_SHARE - 1) * 10'(sw_run_q);
+  assign sw_credit_done_busy = (sw_paid_busy < 10'(CREDIT_MIN)) ? 9'(CREDIT_MIN) : 9'(sw_paid_busy);
+  assign sw_credit_done_free = (sw_paid_free < 10'(CREDIT_MIN)) ? 9'(CREDIT_MIN)
+                             : (sw_paid_free > 10'(CREDIT_MAX)) ? 9'(CREDIT_MAX) : 9'(sw_paid_free);
+  assign sw_credit_gain      = (sw_credit_q < 9'(CREDIT_MAX)) ? sw_credit_q + 9'sd1 : sw_credit_q;
 
   // --------------------------------------------------------------------------
   // Lookup compare
@@ -808,8 +827,8 @@ module tsu_addr_bank
         end
 
         // Last word of the chain has no live reference and a reader list.
-        // If the list is one dead node, the new entry takes the word and
-        // frees the node, else it is appended behind.
+        // If the list is one dead node, the new entry is written over that
+        // last entry and the node is freed, else it is appended behind.
         S_PEEK: begin
           mem_ce   = 1'b1;
           mem_we   = 1'b1;
@@ -1167,7 +1186,8 @@ module tsu_addr_bank
       init_idx_q  <= '0;
       init_done   <= 1'b0;
       sw_index_q  <= '0;
-      sw_credit_q <= 8'(CREDIT_MIN);
+      sw_credit_q <= 9'(CREDIT_MIN);
+      sw_run_q    <= '0;
       sw_forced_q <= 1'b0;
       low_turn_q  <= 1'b0;
       ent_dirty_q <= 1'b0;
@@ -1197,16 +1217,25 @@ module tsu_addr_bank
         sw_index_q <= sw_index_q + 1'b1;
       end
 
-      // Every cycle earns the sweeper one unit and every sweeper cycle
-      // costs SWEEP_SHARE units, so under full load it still gets one bank
-      // cycle in SWEEP_SHARE on average.
+      // A lookup cycle earns one unit, and a visit pays only when it
+      // completes. Attempts that gave way are not paid, so a visit that
+      // keeps giving way is forced once the lookups have earned the credit
+      // back.
       if (state_q != S_INIT) begin
-        if (sw_busy) begin
-          sw_credit_q <= sw_credit_next < 10'(CREDIT_MIN) ? 8'(CREDIT_MIN) : 8'(sw_credit_next);
+        if (sw_done) begin
+          sw_credit_q <= sw_busy ? sw_credit_done_busy : sw_credit_done_free;
         end
-        else if (sw_credit_q < 8'sd15) begin
-          sw_credit_q <= sw_credit_q + 8'sd1;
+        else if (!sw_busy) begin
+          sw_credit_q <= sw_credit_gain;
         end
+      end
+
+      // sweeper cycles of the visit in progress, saturated
+      if (sw_done || launch) begin
+        sw_run_q <= '0;
+      end
+      else if (sw_busy && sw_run_q != 4'(RUN_MAX)) begin
+        sw_run_q <= sw_run_q + 1'b1;
       end
 
       if (sw_start || sw_next) begin

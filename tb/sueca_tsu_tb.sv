@@ -2660,8 +2660,81 @@ module sueca_tsu_tb;
     inline_reader();
     inline_sweep();
     inline_identifier();
+    sweep_give_way();
     core_limit = 16;
     check_registers("after the sweeper passes");
+  endtask
+
+  // Bank 0 gets a two-cycle reader lookup every third cycle, so each sweeper
+  // visit of more than one cycle is cut off by the next lookup. Home word 3
+  // is not in use and heads a chain to a held writer, home word 17 holds a
+  // completed writer, and the read lines hold completed inline readers, so
+  // every visit past the clean home words needs a second read or a write.
+  // The visiting interval of this run is measured by the sweeper-interval
+  // build. A reader of the chained line must still wait for its writer.
+  task automatic sweep_give_way();
+    localparam int HOT   = 64;
+    localparam int SPACE = 3;
+    logic [33:0] hot [HOT];
+    logic [33:0] head_line;
+    logic [33:0] chained_line;
+    logic [33:0] dead_line;
+    int          total;
+    int          held;
+    int          reader;
+    int          readers [$];
+    int          number;
+    int          n;
+    longint      start;
+
+    total = 2000;
+    void'($value$plusargs("give_way_descs=%d", total));
+    if (total < 600)
+      total = 600;
+    head_line    = fresh_line(0, 3, 1'b1);
+    chained_line = fresh_line(0, 3, 1'b1);
+    dead_line    = fresh_line(0, 17, 1'b1);
+    for (int i = 0; i < HOT; i++)
+      hot[i] = fresh_line(0, 32 + i, 1'b1);
+
+    // chain on index 3 behind a completed writer, dead writer on index 17
+    void'(push_desc(one_desc(head_line, MODE_OUT)));
+    held = push_desc(one_desc(chained_line, MODE_OUT), 1'b1);
+    void'(push_desc(one_desc(dead_line, MODE_OUT)));
+    for (int i = 0; i < HOT; i++)
+      void'(push_desc(one_desc(hot[i], MODE_IN)));
+    wait_intake(2000);
+    cycles(600);
+
+    // The chained line's writer is released before its identifier comes
+    // round again, and its reader is the only lookup of index 3.
+    start  = cycle + 20;
+    reader = -1;
+    number = 0;
+    while (number < total) begin
+      while (desc_q.size() < 16 && number < total) begin
+        if (number == 200)
+          reader = push_desc(one_desc(chained_line, MODE_IN), 1'b0, start + SPACE * number);
+        else
+          void'(push_desc(one_desc(hot[number % HOT], MODE_IN), 1'b0, start + SPACE * number));
+        number++;
+      end
+      @(negedge core_clk);
+      if (number >= 400 && held >= 0) begin
+        n = task_of(reader);
+        if (n < 0 || sb_dispatched[at(n)] >= 0)
+          fail($sformatf("give-way: reader %0d of the chained line on index 3 not held by its writer", n));
+        wait_accepted(held, 10, n);
+        void'(force_complete(n, cycle + 2));
+        held = -1;
+      end
+    end
+    wait_intake(4000);
+    note($sformatf("give-way: %0d reader lookups in bank 0, one every %0d cycles, in %0d cycles",
+                   total, SPACE, cycle - start));
+    readers.push_back(reader);
+    dispatched_by(readers, 2000, "give-way, reader of the chained line");
+    drain(20000);
   endtask
 
   // Two held writers with many single successors are released while the

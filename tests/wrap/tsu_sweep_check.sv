@@ -18,11 +18,15 @@ module tsu_sweep_check #(
 );
 
   longint cycle;
+  longint limit;
   longint last_visit [128];
   longint longest;
   longint visits;
 
+  // A run can set a tighter limit, derived for its own traffic.
   initial begin
+    limit = LIMIT;
+    void'($value$plusargs("sweep_limit=%d", limit));
     cycle   = 0;
     longest = 0;
     visits  = 0;
@@ -44,8 +48,8 @@ module tsu_sweep_check #(
       if (cycle - last_visit[sw_index] > longest) begin
         longest <= cycle - last_visit[sw_index];
       end
-      if (cycle - last_visit[sw_index] > LIMIT) begin
-        $error("SWEEP %m: entry %0d visited after %0d cycles, limit %0d", sw_index, cycle - last_visit[sw_index], LIMIT);
+      if (cycle - last_visit[sw_index] > limit) begin
+        $error("SWEEP %m: entry %0d visited after %0d cycles, limit %0d", sw_index, cycle - last_visit[sw_index], limit);
       end
       last_visit[sw_index] <= cycle;
     end
@@ -61,8 +65,8 @@ module tsu_sweep_check #(
       end
     end
     $display("SWEEP %m: %0d visits, longest interval %0d cycles", visits, worst);
-    if (worst > LIMIT) begin
-      $display("SWEEP FAIL %m: longest interval %0d cycles, limit %0d", worst, LIMIT);
+    if (worst > limit) begin
+      $display("SWEEP FAIL %m: longest interval %0d cycles, limit %0d", worst, limit);
     end
   end
 
