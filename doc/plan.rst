@@ -263,18 +263,29 @@ Token       Link engine     count + links - 1. READY if the result is 0, else
                             WAITING.
 Append      Link engine     On the predecessor. Rejected if the generation
                             differs or the state is WALKING or FREE. Otherwise
-                            takes the pool node that the link engine reserved,
-                            which becomes the new tail, and returns the old
-                            tail.
+                            takes the pool node of the macro chosen at its
+                            grant (section 2.4), which becomes the new tail,
+                            and returns the old tail.
 Init        Link engine     Writes the new task's word: LINKING, count 1,
                             empty list, its generation.
 ==========  ==============  ====================================================
 
-A link write from the ready queue moves to the top when three or more ready
-tasks wait to be linked, and the link engine holds its token operations
-meanwhile, so the ready queue's holding buffer never overflows. The link
-engine holds any operation on a task whose init is still queued, because the
-init has the lowest priority.
+A link write from the ready queue moves to the top, ahead of the walker's
+operations in its macro, when three or more ready tasks wait to be linked,
+and the link engine holds its token operations meanwhile, so the ready
+queue's holding buffer never overflows. This is the only case in which an
+operation goes ahead of the walker.
+
+The init has the lowest priority, so a task word can be read by another
+operation before its init has written it, and would then still hold the
+identifier's previous task. The link engine therefore holds an operation
+while the init of any task that it names is queued. A token waits for the
+tracker's init flag of its task (section 2.5). An append waits while the
+init of its predecessor or of its successor is in its macro's queue. The
+predecessor's wait matters when a successor's lookup finds a writer whose
+init is held behind decrements of its macro, because the reference is live
+from allocation (section 2.1) and the append would otherwise be rejected and
+the dependence lost.
 
 The link engine has two append lanes. Lane 0 sends the appends to
 predecessors in macros 0 and 1 (identifier bit [1] clear), and lane 1 those
@@ -305,12 +316,17 @@ The node needs no generation, because a successor cannot complete, and its
 identifier cannot be reused, while it still has a predecessor. A 1,024-flop
 free map offers one free node per macro from a register. An offer stays until
 it is taken, and a taken offer is withdrawn for one cycle while the map row
-settles. The link engine reserves a macro's offer for each append when it
-sends it: lane 0 takes the lowest offered macro and lane 1 the highest,
-leaving out the macros that appends in the stage are taking in that cycle.
-A single offer goes to a lane with a record, in turn when both have one. The
-two appends of one cycle therefore never take the same node, and the stage
-takes the reserved macro's offer without choosing.
+settles. The link engine chooses a pool macro for each append anew in
+every cycle in which it presents the append, from that cycle's offers, and
+the choice takes effect only at the append's grant. Lane 0 takes the lowest
+offered macro and lane 1 the highest, leaving out the macros whose offers
+the appends in the stage are taking in that cycle. A single offer goes to
+one lane with a record, in turn when both have one, and only that lane
+presents an append. An append that is not granted, for example because the
+walker takes its task-table macro, holds no node, and the offer it was shown
+is free for either lane in the next cycle. The two appends granted in one
+cycle therefore never take the same node, and the stage takes the offer of
+the macro chosen at the grant without choosing again.
 
 With no offer at all, one append goes alone without a node, and nothing else
 is sent until its result is back. It is rejected if its predecessor is dead
@@ -326,7 +342,7 @@ The first append to a task with an empty list writes only its new node.
 The walker's read always wins its macro, and a link write waits. The writes
 wait in an 8-entry write queue, which takes both lanes' results in one cycle.
 An entry leaves from the front at the edge after both its writes are done.
-The link engine sends an append only while the queue has room for the
+The link engine presents an append only while the queue has room for the
 results of every append in flight and two more.
 
 Each pool macro takes the oldest queued write for it in every cycle that the
@@ -336,7 +352,7 @@ the walker and for the writes queued ahead of it for its macro. With 8
 entries of two writes, a write leaves the queue within 16 cycles in which the
 walker does not read its macro. An assertion in the link engine checks at
 every edge that a macro with a queued write and no walker read takes exactly
-its oldest write.
+its oldest write. Section 2.6 gives the bound that follows at the ports.
 
 2.5 Lookup Tracker, Token and Count
 -----------------------------------
@@ -397,8 +413,28 @@ pointer goes from the pool's read data through the 4:1 node select to the
 address pins of all four pool macros within one cycle. For each node it
 queues a decrement of the successor and frees the node. At the tail, or at
 once for an empty list, the walk ends and the identifier's ``task_busy`` flag
-is cleared. A walk does not start while an append to that task still has pool
-writes pending.
+is cleared.
+
+An append is pending from its grant until both of its pool writes are done,
+and a walk reads no node of its task while an append to that task is
+pending. The walker asks in the cycle before it would read the first node,
+and the link engine answers from the appends in their result stage and from
+every entry of the write queue. An append granted at the edge before the
+walk start is then in its result stage, since its writes enter the queue
+only at the following edge, and an earlier one is in the queue or done. An
+append cannot be granted at the walk start's edge, because the walker has
+the higher priority, and one granted later finds the task WALKING and is
+rejected. A walk waits for the appends to its own task only.
+
+The wait bounds the release at the ports. The last append that can reach a
+task completed at edge c is granted at edge c, and its writes enter the
+queue at c + 2. With no other walk in progress the walker reads no pool
+macro, so by section 2.4 both writes are done by edge c + 18. The first node
+is then read at c + 19 instead of c + 2, and the first released successor's
+``disp_valid`` is sampled high at most 25 cycles after the completion,
+against 8 without a pending append (section 3.2). The testbench checks 25 in
+this case and exactly 8 for a completion whose task has no pending append
+while other tasks' appends are queued.
 
 Walk starts run ahead of the node loop. Up to two started walks wait with
 their head and tail, and the next walk reads its head node in the cycle in
@@ -432,21 +468,25 @@ Completion for a task not          Dropped, counted and flagged.
 dispatched
 Completion from before a core      Dropped by its reset epoch (section 7),
 reset, for a reused identifier     counted and flagged.
-Walk of a list with pool writes    The walk waits until the writes are done.
-pending
+Walk of a list with pool writes    The walk reads no node while an append to
+pending, or with an append in its  the task is in its result stage or has a
+result stage                       queued write (section 2.6).
 Two appends to one predecessor     Both go to the predecessor's lane, in the
                                    order the lane took their records.
 Last record of a lookup resolved   The open count holds the token until the
 ahead of an earlier one in the     earlier record has resolved (section 2.5).
 other lane
-Two appends of one cycle taking    The link engine reserves different macros
-the same pool node                 for them (section 2.4).
+Two appends of one cycle taking    The pool macro is chosen in every cycle in
+the same pool node                 which an append is presented and taken at
+                                   its grant, and a single offer goes to one
+                                   lane only (section 2.4).
 Record sent back while the pool    It may go again without a node, and is
 is empty                           rejected once its predecessor is dead
                                    (section 2.4).
-Init of a task behind the inits    Token and appends wait for the task's own
-of other macros                    init, by its macro's queue and the tracker's
-                                   init flag.
+Init of a task behind the inits    A token waits for its task's init by the
+of other macros, or behind         tracker's init flag. An append waits while
+higher-priority operations of its  the init of its predecessor or of its
+own macro                          successor is queued (section 2.3).
 Reuse of a dead node or entry      Judged in the cycle of the read. The bank
 while its task's walk starts       runs one lookup at a time, and the sweeper
 or the sweeper is on it            gives way only with no unwritten change and
@@ -518,7 +558,8 @@ than 4 overflow words are free, the sweeper and the lookups take turns.
 
 Exhaustion of identifiers, tracker entries, pool nodes or overflow words
 stalls intake and never deadlocks. Completions and walks never wait for
-intake. The walker has the top two task-table priorities and wins every pool
+intake. The walker has the top two task-table priorities, below only an
+urgent link write of the ready queue (section 2.3), and wins every pool
 macro it reads. The ready queue holds all 512 tasks. Every task in flight can
 therefore complete, and completed walks free identifiers and nodes, while
 the sweeper frees overflow words of completed tasks.

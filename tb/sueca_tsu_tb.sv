@@ -22,6 +22,7 @@ module sueca_tsu_tb;
   localparam int DISPATCH_BOUND = 10;
   localparam int READY_EDGES    = 7;
   localparam int RELEASE_EDGES  = 8;
+  localparam int WALK_WAIT_BOUND = 25;
   localparam int INIT_CYCLES    = 128;
   localparam int NUM_EPOCHS     = 128;
   localparam int NUM_GENS       = 1024;
@@ -1622,10 +1623,115 @@ module sueca_tsu_tb;
     end
   endtask
 
+  // Completions of a writer P whose list holds one node, swept so that the
+  // walk start is granted in the cycles around the grant of a second
+  // successor's append. That append rewrites the node's next pointer, and
+  // a walk that reads the node before the rewrite loses the second
+  // successor. Each successor must be released within the bound that
+  // queued appends allow.
+  task automatic race_walk_after_append();
+    int          p_tag;
+    int          s_tag;
+    int          p;
+    int          s;
+    int          handle;
+    int          value;
+    int          tags [$];
+    bit          seen [int];
+    longint      base;
+    logic [33:0] x;
+
+    for (int offset = 2; offset <= 10; offset++) begin
+      x = fresh_line();
+      p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(p_tag, 2000, p);
+      tags.delete();
+      tags.push_back(push_desc(one_desc(x, MODE_IN)));
+      cycles(40);
+      base = cycle + 4;
+      s_tag = push_desc(one_desc(x, MODE_IN), 1'b0, base);
+      tags.push_back(s_tag);
+      handle = force_complete(p, base + offset);
+      dispatched_by(tags, WALK_WAIT_BOUND + 40, "successor of a list during an append");
+      wait_accepted(s_tag, 10, s);
+      if (s >= 0 && forced_at.exists(handle)) begin
+        seen[int'(forced_at[handle] - sb_accepted[at(s)])] = 1'b1;
+        value = int'(sb_dispatched[at(s)] - forced_at[handle]);
+        if (value > WALK_WAIT_BOUND)
+          fail($sformatf("walk after append: successor dispatched %0d cycles after the completion, bound %0d",
+                         value, WALK_WAIT_BOUND));
+      end
+      drain(4000);
+    end
+    for (int offset = 4; offset <= 8; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("walk after append: no completion %0d edges after the successor's acceptance", offset));
+  endtask
+
+  // A writer P on identifier macro m is accepted while a walk decrements
+  // only tasks of macro m, so its init waits behind the decrements. A
+  // reader of P's line is accepted next, and its append to P must wait for
+  // P's init rather than find the word of P's identifier's last task.
+  task automatic race_held_init();
+    int          h_tag;
+    int          h;
+    int          p_tag;
+    int          p;
+    int          r_tag;
+    int          r;
+    int          handle;
+    int          count;
+    int          macro;
+    logic [33:0] line_h;
+    logic [33:0] x;
+
+    for (int delay = 0; delay < 6; delay++) begin
+      line_h = fresh_line();
+      h_tag = push_desc(one_desc(line_h, MODE_OUT), 1'b1);
+      wait_dispatched(h_tag, 2000, h);
+      wait_intake(100);
+      cycles(20);
+
+      // readers of H on every fourth identifier, the rest empty
+      macro = (task_count + 2) % 4;
+      count = 0;
+      while (count < 16) begin
+        if (task_count_queued() % 4 == macro) begin
+          void'(push_desc(one_desc(line_h, MODE_IN)));
+          count++;
+        end else begin
+          void'(push_desc(empty_desc()));
+        end
+      end
+      wait_intake(400);
+      cycles(40);
+
+      // P on macro m, accepted while H's walk decrements its successors
+      while (task_count_queued() % 4 != macro)
+        void'(push_desc(empty_desc()));
+      handle = force_complete(h, cycle + 2);
+      x = fresh_line();
+      p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1, cycle + 4 + delay);
+      r_tag = push_desc(one_desc(x, MODE_IN));
+      wait_accepted(p_tag, 400, p);
+      wait_accepted(r_tag, 400, r);
+      cycles(100);
+      if (r >= 0 && sb_dispatched[at(r)] >= 0)
+        fail($sformatf("held init: reader %0d dispatched while its writer is held (delay %0d)", r, delay));
+      if (p >= 0 && forced_at.exists(handle))
+        note($sformatf("held init: writer accepted %0d edges after the completion of the walked task",
+                       sb_accepted[at(p)] - forced_at[handle]));
+      complete_all('{p_tag}, 1);
+      drain(4000);
+    end
+  endtask
+
   task automatic run_races();
     race_sweep();
     race_early_release();
     race_double_link();
+    race_walk_after_append();
+    race_held_init();
     race_reuse();
     check_registers("after the races");
   endtask
@@ -2413,6 +2519,11 @@ module sueca_tsu_tb;
     end
   endtask
 
+  // task number that the next descriptor pushed will get
+  function automatic int task_count_queued();
+    return task_count + int'(desc_busy) + desc_q.size();
+  endfunction
+
   task automatic dispatched_by(int tags [$], int limit, string what);
     int n;
     foreach (tags[i]) begin
@@ -2867,6 +2978,61 @@ module sueca_tsu_tb;
     drain(20000);
   endtask
 
+  // Completion to dispatch of a single successor while appends to two other
+  // held writers, one on each append lane, keep several entries in the
+  // link engine's write queue. A walk waits only for the pool writes of its
+  // own task's appends, so every offset takes exactly the uncontended edges.
+  task automatic release_beside_appends();
+    int          h_tag [2];
+    int          h;
+    int          p_tag;
+    int          p;
+    int          s_tag;
+    int          s;
+    int          handle;
+    int          value;
+    int          late;
+    logic [33:0] line_h [NUM_BANKS];
+    logic [33:0] x;
+
+    late = 0;
+    for (int offset = 0; offset < 30; offset += 2) begin
+      for (int b = 0; b < bank_count; b++)
+        line_h[b] = fresh_line(b);
+      for (int k = 0; k < 2; k++) begin
+        while (((task_count_queued() >> 1) & 1) != k)
+          void'(push_desc(empty_desc()));
+        h_tag[k] = push_desc(half_desc(line_h, k, MODE_OUT), 1'b1);
+      end
+      for (int k = 0; k < 2; k++)
+        wait_dispatched(h_tag[k], 2000, h);
+      x = fresh_line();
+      p_tag = push_desc(one_desc(x, MODE_OUT), 1'b1);
+      wait_dispatched(p_tag, 2000, p);
+      s_tag = push_desc(one_desc(x, MODE_IN));
+      wait_accepted(s_tag, 2000, s);
+      cycles(40);
+      for (int i = 0; i < 16; i++)
+        void'(push_desc(make_desc(rand_word(STIM),
+                                  line_h[2 * (i % 2)], MODE_IN, line_h[2 * (i % 2) + 1], MODE_IN,
+                                  line_h[4 + 2 * (i % 2)], MODE_IN, line_h[5 + 2 * (i % 2)], MODE_IN)));
+      handle = force_complete(p, cycle + 6 + offset);
+      wait_dispatched(s_tag, 2000, s);
+      if (s >= 0 && forced_at.exists(handle)) begin
+        value = int'(sb_dispatched[at(s)] - forced_at[handle]);
+        if (value != RELEASE_EDGES) begin
+          late++;
+          fail($sformatf("successor dispatched %0d cycles after the completion, beside appends to other tasks, expected %0d",
+                         value, RELEASE_EDGES));
+        end
+      end
+      wait_intake(4000);
+      complete_all('{h_tag[0], h_tag[1]}, 1);
+      drain(4000);
+    end
+    note($sformatf("release beside appends: %0d of 15 releases off %0d edges", late, RELEASE_EDGES));
+  endtask
+
   // Four ready tasks fill the front of the ready queue while no credit is
   // left, and one credit comes back around the edge at which a fifth task
   // becomes ready, so the pop and the arrival meet in every order. Each
@@ -2905,11 +3071,66 @@ module sueca_tsu_tb;
     drain(4000);
   endtask
 
+  // Readers of two held writers, one on each append lane, arrive back to
+  // back while a walk decrements other tasks and tokens take task-table
+  // macros, so the pool often offers a single node while both lanes hold
+  // a record. Every reader must count both writers exactly once.
+  task automatic burst_single_offer();
+    int          w_tag [2];
+    int          w;
+    int          g_tag;
+    int          g;
+    int          readers [$];
+    logic [33:0] x [NUM_BANKS];
+    logic [33:0] line_g;
+
+    for (int round = 0; round < 4; round++) begin
+      for (int b = 0; b < bank_count; b++)
+        x[b] = fresh_line(b);
+
+      // the first writer on identifier bit 1 clear, the second on bit 1 set
+      for (int k = 0; k < 2; k++) begin
+        while (((task_count_queued() >> 1) & 1) != k)
+          void'(push_desc(empty_desc()));
+        w_tag[k] = push_desc(half_desc(x, k, MODE_OUT), 1'b1);
+      end
+      line_g = fresh_line();
+      g_tag = push_desc(one_desc(line_g, MODE_OUT), 1'b1);
+      for (int k = 0; k < 2; k++)
+        wait_dispatched(w_tag[k], 2000, w);
+      wait_dispatched(g_tag, 2000, g);
+      for (int i = 0; i < 12; i++)
+        void'(push_desc(one_desc(line_g, MODE_IN)));
+      wait_intake(400);
+      cycles(40);
+
+      if (g >= 0)
+        void'(force_complete(g, cycle + 6 + 5 * round));
+      readers.delete();
+      for (int i = 0; i < 40; i++)
+        readers.push_back(push_desc(make_desc(rand_word(STIM),
+                                              x[2 * (i % 2)], MODE_IN, x[2 * (i % 2) + 1], MODE_IN,
+                                              x[4 + 2 * (i % 2)], MODE_IN, x[5 + 2 * (i % 2)], MODE_IN)));
+      wait_intake(2000);
+      cycles(80);
+      foreach (readers[i]) begin
+        w = task_of(readers[i]);
+        if (w >= 0 && sb_dispatched[at(w)] >= 0)
+          fail($sformatf("single offer: reader %0d dispatched while both writers are held", w));
+      end
+      complete_all('{w_tag[0], w_tag[1]}, 1);
+      dispatched_by(readers, 400, "single offer, reader of two writers");
+      drain(4000);
+    end
+  endtask
+
   task automatic run_burst();
     core_limit = 1024;
     burst_release();
+    burst_single_offer();
     append_race();
     dispatch_under_appends();
+    release_beside_appends();
     credit_at_full_front();
     core_limit = 16;
     check_registers("after the bursts");
