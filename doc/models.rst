@@ -13,11 +13,12 @@ steps is explored. The link engine has two append lanes, each a channel with
 its own order: a lane queue, one append sent to the task table and one result
 on its way back. Pool writes wait in a write queue and reach the macro content
 one write at a time. ``model/tsu_pipeline.m`` describes the same units clock
-cycle by clock cycle. It has the bank's read-modify-write with its chain and
-reader list, two task-table macros with a read-modify-write stage and
-forwarding each, the two lanes with their stage and result registers, the
-registered token pick and the pool's node offers. The environment picks the
-descriptor, the completion and the sweeper slot in every cycle.
+cycle by clock cycle. It has the bank's read-modify-write with its chain,
+inline reader and reader list and its reuse of dead words, two task-table
+macros with a read-modify-write stage and forwarding each, the two lanes with
+their stage and result registers, the registered token pick and the pool's
+node offers. The environment picks the descriptor, the completion and the
+sweeper slot in every cycle.
 
 Both models run at the smallest size at which requests collide. Two
 identifiers are enough for reuse, and two addresses share one home index in
@@ -80,8 +81,9 @@ ghost is cleared when the identifier is freed.
                      includes decrements in flight and links whose result has
                      not reached the lane. A link joins an older task to a
                      later conflicting one. No two tasks have more links
-                     between them than common addresses. A live writer or
-                     reader reference names a task with that mode.
+                     between them than common addresses. A live writer
+                     names a task that writes the line, and a live inline
+                     reader or reader node one that reads it.
    Lost or duplicate Every used pool node is in exactly one list or in the
    link              walk in progress. A free node is in none and is reserved
                      by one append at most.
@@ -90,7 +92,8 @@ ghost is cleared when the identifier is freed.
                      a node only after its writes.
    Leak              Every used overflow word is linked exactly once from a
                      chain, a reader list or the bank's reader walk. A free
-                     word is never linked. Each address has at most one entry.
+                     word is never linked. Each address has at most one entry,
+                     and an entry in use holds a reference or a reader list.
    Unexpected        A record for a task that is not linking, a token,
    message           decrement, init or walk for a word in the wrong state or
                      generation, a pool write to a free node, and a cached
@@ -117,10 +120,22 @@ lookup per operand in its bank. The init writes the task word (LINKING, count
 RTL: ``current_gen(id)`` is ``alloc_epoch`` below ``alloc_ptr`` and
 ``alloc_epoch - 1`` from it on.
 
-A bank lookup is one step. An ``in`` lookup emits the writer reference and
-pushes a reader node. An ``out`` lookup emits the writer and every reader,
-frees the reader nodes, and becomes the writer. The final record carries
-``last``.
+A bank lookup is one step. It starts while one overflow word is free and
+the channel has room for its records. A lookup that finds no entry emits one
+record without a predecessor. It creates the entry in the first word of its
+path that is not in use or holds neither a live reference nor readers,
+keeping that word's chain pointer. Without such a word it takes over the
+last entry if that entry's list is one dead node, and otherwise appends a
+new overflow entry to the chain. A reader's new entry holds it inline.
+
+An ``in`` lookup that finds its entry becomes the inline reader when the
+entry holds no live reference, and keeps the list. Behind a live inline
+reader it overwrites a dead head node or pushes a node, and behind a live
+writer it emits the writer and pushes a node. An ``out`` lookup emits the
+live reference, writer or inline reader alike, and every live reader node,
+frees the nodes, and becomes the writer. A dead last node still closes the
+lookup, and it names its reader as the predecessor once an earlier record
+of the lookup has gone to a lane. The final record carries ``last``.
 
 The link engine takes one record of a bank per step. A record without a
 predecessor closes its lookup. Any other record goes to the lane of its
@@ -136,8 +151,10 @@ step of its own, after every earlier queued write to the same node.
 The walker accepts a completion for a dispatched task, marks it WALKING and
 detaches its list. Once no write for that list is queued or returning, it
 takes one node per step, decrementing the successor and freeing the node. The
-sweeper may visit any entry that holds a dead reference or no reference, in
-any state.
+sweeper may visit, at any step, any entry that holds a dead writer, a dead
+inline reader or a dead reader node. The visit clears the dead reference,
+unlinks and frees the dead nodes, and frees an entry left with no reference
+and no readers, except that a home word keeps its chain pointer.
 
 4 Pipeline Model
 ================
@@ -152,11 +169,16 @@ start of the cycle, and the following table lists the per-cycle behaviour.
    ================ ==========================================================
    Intake           Accepts a descriptor, opens the tracker entry, queues the
                     init and pushes the lookups into the bank queue.
-   Bank             Idle: sweeper visit or home read. Search: compare, then
-                    either a chain read or the entry write-back with the first
-                    record out. Write: one extra cycle per chain-head or
-                    reader-node write. Readers: one reader node read per cycle,
-                    one record out, node freed. A full channel stalls the bank.
+   Bank             Idle: sweeper visit, or the home read of a lookup while
+                    an overflow word is free. Search: compare, then a chain
+                    read, or the write-back with the first record out.
+                    Head: the head node behind a live inline reader,
+                    overwritten if dead. Peek: the head node of a last entry
+                    with a list and no live reference, taken over if it is
+                    one dead node. Write: one cycle for a reader node or a new
+                    chained entry. Readers: one reader node per cycle, a
+                    record out for a live node or a closing dead one, node
+                    freed. A full channel stalls the bank.
    Link engine      Takes the channel's record: a record without a predecessor
                     closes its lookup, others go to their lane. Each lane
                     requests an append for its head with a reserved node, or
@@ -179,6 +201,15 @@ start of the cycle, and the following table lists the per-cycle behaviour.
                     always available.
    ================ ==========================================================
 
+The bank judges liveness from the flags at the start of the cycle in which
+the read data arrives, so a walk start in the stage of that cycle is seen a
+cycle later, as in the RTL. Each lookup takes the bank cycles of the RTL for
+its kind. The model makes a lookup's writes in the cycle that decides them
+and then waits out the write cycle, and a writer's entry is written in its
+search cycle rather than with its last reader node. Nothing reads the bank
+in between, because it runs one lookup at a time and the sweeper runs only
+between lookups.
+
 The two identifiers sit in different macros and different lanes, which is
 the case of two identifiers whose bits [1:0] differ in bit 1. Every op on a
 task then contends with the other ops on that task only, and forwarding
@@ -188,29 +219,32 @@ applies to every back-to-back pair on a macro.
 =========
 
 The following table gives the figures from one ``make model`` run (rumur
-2025.02.02, verifiers built with ``-O2 -mcx16``, four threads). That run took
-14 minutes 42 seconds with the known-bad variants and the compilation. Each
-check ran inside its five-minute limit.
+2025.02.02, verifiers built with ``-O2 -mcx16``, four threads) on the banks
+with the inline reader and the reuse of dead words. That run took 16 minutes
+32 seconds with the known-bad variants and the compilation. Each check ran
+inside its five-minute limit.
 
 .. table:: Model runs
 
    ================== ============================== ============ ========== =======
    Run                Configuration                  States       Time       Result
    ================== ============================== ============ ========== =======
-   ``messages``       as in section 1, liveness      2,473,287    106 s      pass
-   ``messages_banks`` two banks, 2 overflow words    1,181,446    62 s       pass
-   ``messages_lanes`` three tasks, one line          376,435      15 s       pass
-   ``pipeline``       as in section 1, no liveness   2,894,470    59 s       pass
-   ``pipeline_node``  one pool node, no liveness     2,997,666    56 s       pass
-   ``pipeline_live``  liveness, sweeper fixed        1,579,866    138 s      pass
+   ``messages``       as in section 1, liveness      1,475,817    69 s       pass
+   ``messages_banks`` two banks, 2 overflow words    573,645      32 s       pass
+   ``messages_lanes`` three tasks, one line          381,139      15 s       pass
+   ``pipeline``       as in section 1, no liveness   1,778,031    38 s       pass
+   ``pipeline_node``  one pool node, no liveness     1,821,719    39 s       pass
+   ``pipeline_live``  liveness, sweeper fixed        1,042,847    101 s      pass
    ================== ============================== ============ ========== =======
 
 Every message run also checks liveness. The three-task run is the only
 message run in which two lanes make links at once and the pool runs out
 while a predecessor is live, as its variants "shared node" and "replay
-waits" show. The pipeline run with one pool node is the only pipeline run in
-which an append goes without a node and is sent back. An error placed on
-that path was reached after 26 cycles with one node and never with two.
+waits" show. It is also the only run with three readers of one line, which
+the variants "reuse live head" and "inline overwrite" need. The pipeline
+run with one pool node is the only pipeline run in which an append goes
+without a node and is sent back. An error placed on that path was reached
+after 14 cycles with one node and never with two.
 
 Every check is shown to fail once on a bad input. ``make model`` builds the
 variants in the following table from the same sources, each with one or two
@@ -230,8 +264,8 @@ runs them on one thread, so that the trace is the shortest.
                                   walked
    no generation guard            live references name tasks with the      22
                                   matching mode
-   2 overflow words, 1 bank       deadlock                                 6
-   last only: the open count      order at dispatch                        21
+   2 overflow words, 1 bank       deadlock                                 24
+   last only: the open count      order at dispatch                        36
    holds lookups, not records
    appends ignore inits           order at dispatch                        12
    write order: queued pool       a node without pending writes holds its  20
@@ -250,9 +284,27 @@ runs them on one thread, so that the trace is the shortest.
    (pipeline)
    no token (pipeline)            count equals the links still to be       4
                                   walked
-   last only (pipeline)           record for a task that is not linking    18
-   no taking: a lane reserves     every free node is reserved once at      19
+   last only (pipeline)           record for a task that is not linking    24
+   no taking: a lane reserves     every free node is reserved once at      23
    the node that a stage takes    most
+   reuse live head (three         order at dispatch                        25
+   tasks): a reader overwrites a
+   live head node
+   writer skips inline: a writer  order at dispatch                        9
+   ignores the inline reader
+   inline overwrite (three        order at dispatch                        17
+   tasks): a reader overwrites a
+   live inline reader
+   sweep live inline: the         order at dispatch                        10
+   sweeper clears a live inline
+   reader
+   takeover live: a new entry     order at dispatch                        19
+   takes over an entry whose one
+   node is live
+   writer skips inline            order at dispatch                        8
+   (pipeline)
+   sweep live inline (pipeline)   order at dispatch                        9
+   takeover live (pipeline)       order at dispatch                        16
    ============================== ======================================== =====
 
 6 Decisions
@@ -261,18 +313,22 @@ runs them on one thread, so that the trace is the shortest.
 The models needed the following rules, which the RTL must keep.
 
 1. A home word that the sweeper empties keeps its chain pointer. A lookup
-   searches the home word and the whole chain before it allocates. It takes
-   the home word if that is empty, and otherwise inserts a new overflow entry
-   at the head of the chain.
-2. A lookup checks for its overflow words (a new entry, a reader node or both)
-   before it writes anything. Without them it goes back to idle and keeps its
-   place. The sweeper takes the bank, and the lookup then restarts from the
-   home read, because the sweeper may have changed the chain.
+   searches the home word and the whole chain before it creates an entry
+   (variant "lookup skips the chain"). The new entry takes the first word of
+   the path that holds no live reference and no readers, keeping its chain
+   pointer. Otherwise it takes over the last entry or is appended at the end
+   of the chain (rule 19).
+2. A lookup needs at most one overflow word, a reader node or a new entry,
+   and starts only while one is free, even when it needs none. It never gives
+   the bank back once started.
 3. Each bank needs at least two overflow words per lookup that one task can
-   send to it, less one for the home word. With four operands that is seven.
-   With fewer words the oldest task in flight can block on words that its own
-   earlier lookups hold (variant "2 overflow words"). The 128 words of a bank
-   are far above this limit.
+   send to it, less one. A chained entry stays in use while its list holds a
+   live node, after the reference that created it has died, so one lookup
+   can hold two words. With four operands that is seven. With fewer words the
+   oldest task in flight can wait for a free word while its own earlier
+   lookups hold them all (variant "2 overflow words", in which the lookup
+   would have taken the empty home word). The 128 words of a bank are far
+   above this limit.
 4. The init has the lowest priority in its macro, so the token and every
    append wait for it. The token waits through the tracker's init flag. An
    append waits while the init of its predecessor or of its successor is
@@ -323,6 +379,29 @@ The models needed the following rules, which the RTL must keep.
     reference matches a live task (variant "no generation guard"). The models
     stand for the sweeper's visiting interval with a guard at intake. The
     specification derives that interval from the guaranteed sweeper slot.
+
+15. Liveness is judged in the cycle in which the word's read data arrives,
+    from the flags at the start of that cycle. A reference judged dead stays
+    dead while rule 14 holds, so its word can be reused at once. A reference
+    judged live whose walk starts before the write-back stays in the bank as
+    a dead reference, and an append to it is rejected.
+16. A reader overwrites the reference field only when it holds no live
+    reference (variant "inline overwrite"). Behind a live inline reader it
+    overwrites the head node only when that node's reader is dead (variant
+    "reuse live head"), and keeps the node's next pointer. It never emits the
+    inline reader.
+17. A writer emits a live inline reader in the record of the reference field
+    and replaces it in the same write-back (variant "writer skips inline").
+18. The sweeper clears an inline reader only when it is dead, as it does a
+    writer (variant "sweep live inline").
+19. A new entry takes over the last entry of its path only when that entry
+    has no live reference and its list is one dead node, which is freed
+    (variant "takeover live").
+20. A writer's records skip dead reader nodes, but a dead last node closes
+    the lookup. It goes with its reader as the predecessor once an earlier
+    record of the lookup has gone to a lane, so that the link engine holds
+    the token behind that record (rule 6), and without a predecessor
+    otherwise.
 
 The link engine first kept rule 9 only in part: a record sent back went
 again only with a node, which is the "replay waits" variant. Its deadlock
@@ -387,9 +466,29 @@ should therefore sweep the named event over a few edges around each case.
    release S waits for A. In the model the nodes were held by S's own
    successors, and S never became ready.
 
+10. **Live head node behind a live inline reader.** R1 and R2 read X, so R1
+    is held inline and R2 in the head node. R3 reads X while both are live
+    and must push a node of its own. R1 completes, and W then writes X. W
+    must not be dispatched before R2 and R3 complete.
+11. **Writer behind a live inline reader.** R reads X, which has no entry, so
+    R is held inline. W writes X while R's completion is held back. W must
+    not be dispatched before R completes.
+12. **Reader behind a live inline reader.** R1 reads X and is held inline.
+    R2 reads X while R1 is live, and W writes X. W must not be dispatched
+    before both readers complete.
+13. **Sweeper over a live inline reader.** R reads X, and its completion is
+    held back over several sweeper visits of X's home entry. W then writes X
+    and must not be dispatched before R completes.
+14. **Entry over a live reader node.** X and Y share a bank and a home index.
+    P writes Y, and R reads Y, so R's node sits in Y's list. P completes and
+    the sweeper clears its reference. T then reads X and writes Y, while R's
+    completion is held back. T's lookup of X must append a new entry, and T
+    must not be dispatched before R completes.
+
 Cases 1 to 5 come from the first model runs. Cases 6 to 8 are the failing
 states of the variants "last only", "shared node" with "no taking", and
-"appends ignore inits", which the design must not reach.
+"appends ignore inits", and cases 10 to 14 those of the variants of rules
+16 to 19, which the design must not reach.
 
 8 Omissions
 ===========
@@ -423,12 +522,15 @@ covers each one.
   completion changes no state.
 - The message model has no stale completion and no drop counter.
 - A sweeper visit is one step, or one bank cycle in the pipeline model. It
-  visits any dirty entry, not the home entries in order. The message model
-  lets it take any step or none. The pipeline safety run makes it take every
-  idle bank cycle with an empty queue, and lets it take a cycle or not while
-  lookups wait. Without that cut the run took 256 s for 9.3 million states.
-  The pipeline liveness run takes a cycle while lookups wait only for a
-  lookup sent back for words.
+  visits any dirty entry, not the home entries in order, and its own cycles,
+  its giving way to a lookup and the credit that forces it are left out. The
+  visit's decisions rest on liveness at its reads and its writes follow
+  without a lookup in between, so the atomic visit makes the same changes.
+  The message model lets it take any step or none. The pipeline safety run
+  makes it take every idle bank cycle with an empty queue, and lets it take
+  a cycle or not while lookups wait. The pipeline liveness run takes a cycle
+  while lookups wait only when no overflow word is free, in place of the
+  turns that the RTL gives the sweeper below 4 free words.
 - Generations wrap after 2 allocations, with the intake guard of rule 14 in
   place of the sweeper's bounded interval. The interval itself is measured by
   ``make sim-wrap`` on the RTL (run 006), not here.

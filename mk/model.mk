@@ -37,8 +37,13 @@ MODEL_FAIL := messages_no_chain_search messages_no_walking_skip messages_no_toke
               messages_no_gen_guard messages_two_words messages_last_only \
               messages_no_init_wait messages_write_order messages_walk_no_wait \
               messages_shared_node messages_split_lanes messages_replay_waits \
+              messages_reuse_live_head messages_writer_skips_inline \
+              messages_inline_overwrite messages_sweep_live_inline \
+              messages_takeover_live \
               pipeline_no_forward pipeline_no_walking_skip pipeline_no_token \
-              pipeline_last_only pipeline_no_taking
+              pipeline_last_only pipeline_no_taking \
+              pipeline_writer_skips_inline pipeline_sweep_live_inline \
+              pipeline_takeover_live
 
 NODE_LISTS   := invariant "every used node is in exactly one list, every free node in none and reserved once at most" failed
 NODE_WRITTEN := invariant "a node without pending writes holds its link" failed
@@ -80,6 +85,21 @@ messages_split_lanes.want     := $(NODE_WRITTEN)
 messages_replay_waits.src     := tsu_messages.m
 messages_replay_waits.set     := $(LANES) CHECK_LIVENESS=false BUG_REPLAY_WAITS=true
 messages_replay_waits.want    := deadlock
+messages_reuse_live_head.src      := tsu_messages.m
+messages_reuse_live_head.set      := $(LANES) BUG_REUSE_LIVE_HEAD=true
+messages_reuse_live_head.want     := $(ORDER)
+messages_writer_skips_inline.src  := tsu_messages.m
+messages_writer_skips_inline.set  := BUG_WRITER_SKIPS_INLINE=true
+messages_writer_skips_inline.want := $(ORDER)
+messages_inline_overwrite.src     := tsu_messages.m
+messages_inline_overwrite.set     := $(LANES) BUG_INLINE_OVERWRITE=true
+messages_inline_overwrite.want    := $(ORDER)
+messages_sweep_live_inline.src    := tsu_messages.m
+messages_sweep_live_inline.set    := BUG_SWEEP_LIVE_INLINE=true
+messages_sweep_live_inline.want   := $(ORDER)
+messages_takeover_live.src        := tsu_messages.m
+messages_takeover_live.set        := BUG_TAKEOVER_LIVE=true
+messages_takeover_live.want       := $(ORDER)
 pipeline_no_forward.src       := tsu_pipeline.m
 pipeline_no_forward.set       := BUG_NO_FORWARD=true
 pipeline_no_forward.want      := token for a task that is not linking
@@ -95,6 +115,15 @@ pipeline_last_only.want       := record for a task that is not linking
 pipeline_no_taking.src        := tsu_pipeline.m
 pipeline_no_taking.set        := BUG_NO_TAKING=true
 pipeline_no_taking.want       := $(NODE_LISTS)
+pipeline_writer_skips_inline.src  := tsu_pipeline.m
+pipeline_writer_skips_inline.set  := BUG_WRITER_SKIPS_INLINE=true
+pipeline_writer_skips_inline.want := $(ORDER)
+pipeline_sweep_live_inline.src    := tsu_pipeline.m
+pipeline_sweep_live_inline.set    := BUG_SWEEP_LIVE_INLINE=true
+pipeline_sweep_live_inline.want   := $(ORDER)
+pipeline_takeover_live.src        := tsu_pipeline.m
+pipeline_takeover_live.set        := BUG_TAKEOVER_LIVE=true
+pipeline_takeover_live.want       := $(ORDER)
 
 # ----------------------------------------------------------------------------
 # Build

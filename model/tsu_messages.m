@@ -36,6 +36,11 @@ const
   BUG_WRITE_ORDER     : false;
   BUG_WALK_NO_WAIT    : false;
   BUG_REPLAY_WAITS    : false;
+  BUG_REUSE_LIVE_HEAD     : false;
+  BUG_WRITER_SKIPS_INLINE : false;
+  BUG_INLINE_OVERWRITE    : false;
+  BUG_SWEEP_LIVE_INLINE   : false;
+  BUG_TAKEOVER_LIVE       : false;
 
   NUM_WORDS   : NUM_HOME + NUM_OVF;
 
@@ -64,6 +69,7 @@ type
     is_node    : boolean;
     tag        : Addr;
     wr_valid   : boolean;
+    inline_reader : boolean;
     wr_id      : TaskId;
     wr_gen     : Gen;
     rd_valid   : boolean;
@@ -595,6 +601,7 @@ begin
   bank[b][w].is_node := false;
   undefine bank[b][w].tag;
   bank[b][w].wr_valid := false;
+  bank[b][w].inline_reader := false;
   undefine bank[b][w].wr_id;
   undefine bank[b][w].wr_gen;
   bank[b][w].rd_valid := false;
@@ -743,35 +750,143 @@ endruleset;
 -- Address banks
 -- ----------------------------------------------------------------------------
 
--- words and record slots that the head lookup needs before it starts
+function entry_live(b : BankId; w : WordIdx) : boolean;
+begin
+  if !bank[b][w].wr_valid then
+    return false;
+  endif;
+  return ref_live(bank[b][w].wr_id, bank[b][w].wr_gen);
+end;
+
+function node_live(b : BankId; w : WordIdx) : boolean;
+begin
+  return ref_live(bank[b][w].rd_id, bank[b][w].rd_gen);
+end;
+
+-- first word on the path that a new entry may take
+function spot_of(b : BankId; a : Addr) : WordRef;
+var
+  w     : WordIdx;
+  steps : 0..NUM_WORDS+1;
+begin
+  w := home_of(a);
+  steps := 0;
+  while steps <= NUM_WORDS do
+    if !bank[b][w].used | (!entry_live(b, w) & !bank[b][w].rd_valid) then
+      return w;
+    endif;
+    if !bank[b][w].ch_valid then
+      return -1;
+    endif;
+    w := bank[b][w].chain;
+    steps := steps + 1;
+  endwhile;
+  error "address chain does not end";
+  return -1;
+end;
+
+function last_of(b : BankId; a : Addr) : WordIdx;
+var
+  w     : WordIdx;
+  steps : 0..NUM_WORDS+1;
+begin
+  w := home_of(a);
+  steps := 0;
+  while bank[b][w].ch_valid & steps <= NUM_WORDS do
+    w := bank[b][w].chain;
+    steps := steps + 1;
+  endwhile;
+  return w;
+end;
+
+-- last entry whose list is one dead node, taken over by a new entry
+function takeover(b : BankId; w : WordIdx) : boolean;
+var
+  n : WordIdx;
+begin
+  if entry_live(b, w) | !bank[b][w].rd_valid then
+    return false;
+  endif;
+  n := bank[b][w].rd_head;
+  return (BUG_TAKEOVER_LIVE | !node_live(b, n)) & !bank[b][n].next_valid;
+end;
+
+-- records of a writer that finds its entry
+function writer_records(b : BankId; e : WordIdx) : 0..NUM_OVF+1;
+var
+  n    : 0..NUM_OVF+1;
+  w    : WordIdx;
+  more : boolean;
+begin
+  n := 0;
+  if entry_live(b, e) & !(BUG_WRITER_SKIPS_INLINE & bank[b][e].inline_reader) then
+    n := n + 1;
+  elsif !bank[b][e].rd_valid then
+    return 1;
+  endif;
+  more := bank[b][e].rd_valid;
+  if more then
+    w := bank[b][e].rd_head;
+  endif;
+  while more do
+    more := bank[b][w].next_valid;
+    if node_live(b, w) | !more then
+      n := n + 1;
+    endif;
+    if more then
+      w := bank[b][w].next;
+    endif;
+  endwhile;
+  return n;
+end;
+
+-- A lookup starts while one overflow word is free, which is all that it can
+-- need, and while the channel has room for its records.
 function lookup_can_start(b : BankId) : boolean;
 var
   l       : Lookup;
   e       : WordRef;
-  words   : 0..2;
   records : 0..NUM_OVF+1;
 begin
   l := fifo[b][0];
   e := find_entry(b, l.addr);
-  words := 0;
-  if e = -1 & bank[b][home_of(l.addr)].used then
-    words := words + 1;
-  endif;
-  if !l.is_write then
-    words := words + 1;
-    records := 1;
-  elsif e = -1 then
+  if !l.is_write | e = -1 then
     records := 1;
   else
-    records := reader_count(b, e);
-    if bank[b][e].wr_valid then
-      records := records + 1;
-    endif;
-    if records = 0 then
-      records := 1;
-    endif;
+    records := writer_records(b, e);
   endif;
-  return words <= free_ovf_count(b) & chan_count[b] + records <= CHAN_DEPTH;
+  return free_ovf_count(b) >= 1 & chan_count[b] + records <= CHAN_DEPTH;
+end;
+
+-- new entry in a word, its chain field kept
+procedure fresh_entry(b : BankId; w : WordIdx; l : Lookup);
+begin
+  clear_word(b, w);
+  bank[b][w].used := true;
+  bank[b][w].tag := l.addr;
+  bank[b][w].wr_valid := true;
+  bank[b][w].inline_reader := !l.is_write;
+  bank[b][w].wr_id := l.id;
+  bank[b][w].wr_gen := l.gen;
+end;
+
+procedure push_node(b : BankId; e : WordIdx; l : Lookup);
+var
+  node : WordRef;
+begin
+  node := first_free_ovf(b);
+  assert node != -1 "reader node without a free word";
+  clear_word(b, node);
+  bank[b][node].used := true;
+  bank[b][node].is_node := true;
+  bank[b][node].rd_id := l.id;
+  bank[b][node].rd_gen := l.gen;
+  bank[b][node].next_valid := bank[b][e].rd_valid;
+  if bank[b][e].rd_valid then
+    bank[b][node].next := bank[b][e].rd_head;
+  endif;
+  bank[b][e].rd_valid := true;
+  bank[b][e].rd_head := node;
 end;
 
 ruleset b : BankId do
@@ -781,11 +896,11 @@ ruleset b : BankId do
   var
     l     : Lookup;
     e     : WordRef;
-    h     : WordIdx;
     w     : WordIdx;
     node  : WordIdx;
     more  : boolean;
     sent  : boolean;
+    live  : boolean;
   begin
     l := fifo[b][0];
     for i : 0..FIFO_DEPTH-1 do
@@ -797,72 +912,87 @@ ruleset b : BankId do
     endfor;
     fifo_count[b] := fifo_count[b] - 1;
 
-    -- find or allocate the entry
+    -- new entry: a free or dead word, a last entry over one dead node, or
+    -- a new word at the end of the chain
     e := find_entry(b, l.addr);
-    h := home_of(l.addr);
     if e = -1 then
-      if !bank[b][h].used then
-        e := h;
-      else
-        e := first_free_ovf(b);
-        bank[b][e].ch_valid := bank[b][h].ch_valid;
-        if bank[b][h].ch_valid then
-          bank[b][e].chain := bank[b][h].chain;
+      emit(b, l, false, 0, 0, true);
+      e := spot_of(b, l.addr);
+      if e = -1 then
+        w := last_of(b, l.addr);
+        if takeover(b, w) then
+          release_word(b, bank[b][w].rd_head);
+          e := w;
         else
+          e := first_free_ovf(b);
+          assert e != -1 "new entry without a free word";
+          bank[b][w].ch_valid := true;
+          bank[b][w].chain := e;
+          bank[b][e].ch_valid := false;
           undefine bank[b][e].chain;
         endif;
-        bank[b][h].ch_valid := true;
-        bank[b][h].chain := e;
       endif;
-      clear_word(b, e);
-      bank[b][e].used := true;
-      bank[b][e].tag := l.addr;
+      fresh_entry(b, e, l);
+      return;
     endif;
 
+    live := entry_live(b, e);
     if !l.is_write then
-      -- reader pushes a node
-      if bank[b][e].wr_valid then
-        emit(b, l, true, bank[b][e].wr_id, bank[b][e].wr_gen, true);
-      else
+      -- A reader with no live reference in the entry goes inline. Behind a
+      -- live inline reader it reuses a dead head node, else it pushes one.
+      if !live | (BUG_INLINE_OVERWRITE & bank[b][e].inline_reader) then
         emit(b, l, false, 0, 0, true);
+        bank[b][e].wr_valid := true;
+        bank[b][e].inline_reader := true;
+        bank[b][e].wr_id := l.id;
+        bank[b][e].wr_gen := l.gen;
+      elsif bank[b][e].inline_reader then
+        emit(b, l, false, 0, 0, true);
+        if bank[b][e].rd_valid then
+          node := bank[b][e].rd_head;
+          if BUG_REUSE_LIVE_HEAD | !node_live(b, node) then
+            bank[b][node].rd_id := l.id;
+            bank[b][node].rd_gen := l.gen;
+          else
+            push_node(b, e, l);
+          endif;
+        else
+          push_node(b, e, l);
+        endif;
+      else
+        emit(b, l, true, bank[b][e].wr_id, bank[b][e].wr_gen, true);
+        push_node(b, e, l);
       endif;
-      node := first_free_ovf(b);
-      clear_word(b, node);
-      bank[b][node].used := true;
-      bank[b][node].is_node := true;
-      bank[b][node].rd_id := l.id;
-      bank[b][node].rd_gen := l.gen;
-      bank[b][node].next_valid := bank[b][e].rd_valid;
-      if bank[b][e].rd_valid then
-        bank[b][node].next := bank[b][e].rd_head;
-      endif;
-      bank[b][e].rd_valid := true;
-      bank[b][e].rd_head := node;
     else
-      -- writer takes the reader list
+      -- A writer takes the live reference and every live reader. A dead
+      -- last node still closes the lookup, in order once a record went out.
       sent := false;
       more := bank[b][e].rd_valid;
-      if bank[b][e].wr_valid then
+      if live & !(BUG_WRITER_SKIPS_INLINE & bank[b][e].inline_reader) then
         emit(b, l, true, bank[b][e].wr_id, bank[b][e].wr_gen, !more);
         sent := true;
+      elsif !more then
+        emit(b, l, false, 0, 0, true);
       endif;
       if more then
         w := bank[b][e].rd_head;
       endif;
       while more do
         more := bank[b][w].next_valid;
-        emit(b, l, true, bank[b][w].rd_id, bank[b][w].rd_gen, !more);
-        sent := true;
+        if node_live(b, w) then
+          emit(b, l, true, bank[b][w].rd_id, bank[b][w].rd_gen, !more);
+          sent := true;
+        elsif !more then
+          emit(b, l, sent, bank[b][w].rd_id, bank[b][w].rd_gen, true);
+        endif;
         node := w;
         if more then
           w := bank[b][w].next;
         endif;
         release_word(b, node);
       endwhile;
-      if !sent then
-        emit(b, l, false, 0, 0, true);
-      endif;
       bank[b][e].wr_valid := true;
+      bank[b][e].inline_reader := false;
       bank[b][e].wr_id := l.id;
       bank[b][e].wr_gen := l.gen;
       bank[b][e].rd_valid := false;
@@ -873,6 +1003,14 @@ endruleset;
 
 -- A sweeper visit cleans one entry. It may take any bank cycle, so every
 -- order of visits against lookups is explored.
+function sweep_ref(b : BankId; e : WordIdx) : boolean;
+begin
+  if !bank[b][e].wr_valid then
+    return false;
+  endif;
+  return !entry_live(b, e) | (BUG_SWEEP_LIVE_INLINE & bank[b][e].inline_reader);
+end;
+
 function entry_dirty(b : BankId; e : WordIdx) : boolean;
 var
   w    : WordIdx;
@@ -881,11 +1019,7 @@ begin
   if !bank[b][e].used | bank[b][e].is_node then
     return false;
   endif;
-  if bank[b][e].wr_valid then
-    if !ref_live(bank[b][e].wr_id, bank[b][e].wr_gen) then
-      return true;
-    endif;
-  elsif !bank[b][e].rd_valid then
+  if sweep_ref(b, e) then
     return true;
   endif;
   more := bank[b][e].rd_valid;
@@ -893,7 +1027,7 @@ begin
     w := bank[b][e].rd_head;
   endif;
   while more do
-    if !ref_live(bank[b][w].rd_id, bank[b][w].rd_gen) then
+    if !node_live(b, w) then
       return true;
     endif;
     more := bank[b][w].next_valid;
@@ -916,13 +1050,12 @@ ruleset b : BankId; e : WordIdx do
     first  : boolean;
     h      : WordIdx;
   begin
-    -- dead writer
-    if bank[b][e].wr_valid then
-      if !ref_live(bank[b][e].wr_id, bank[b][e].wr_gen) then
-        bank[b][e].wr_valid := false;
-        undefine bank[b][e].wr_id;
-        undefine bank[b][e].wr_gen;
-      endif;
+    -- dead writer or inline reader
+    if sweep_ref(b, e) then
+      bank[b][e].wr_valid := false;
+      bank[b][e].inline_reader := false;
+      undefine bank[b][e].wr_id;
+      undefine bank[b][e].wr_gen;
     endif;
 
     -- dead readers, unlinked and freed
@@ -936,7 +1069,7 @@ ruleset b : BankId; e : WordIdx do
       if more then
         next_w := bank[b][w].next;
       endif;
-      if !ref_live(bank[b][w].rd_id, bank[b][w].rd_gen) then
+      if !node_live(b, w) then
         if first then
           bank[b][e].rd_valid := more;
           if more then
@@ -1696,8 +1829,12 @@ invariant "live references name tasks with the matching mode"
   forall b : BankId do
     forall w : WordIdx do
       (bank[b][w].used & !bank[b][w].is_node) -> readers_match(b, w) &
+      (bank[b][w].wr_valid | bank[b][w].rd_valid) &
+      (bank[b][w].inline_reader -> bank[b][w].wr_valid) &
       (bank[b][w].wr_valid ->
-         (ref_live(bank[b][w].wr_id, bank[b][w].wr_gen) -> is_write(ghost_mode[bank[b][w].wr_id][bank[b][w].tag])))
+         (ref_live(bank[b][w].wr_id, bank[b][w].wr_gen) ->
+            (bank[b][w].inline_reader -> ghost_mode[bank[b][w].wr_id][bank[b][w].tag] = MODE_IN) &
+            (!bank[b][w].inline_reader -> is_write(ghost_mode[bank[b][w].wr_id][bank[b][w].tag]))))
     endforall
   endforall;
 

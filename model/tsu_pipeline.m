@@ -15,8 +15,8 @@ const
   NUM_NODES   : 2;
   -- The runs are cut down to finish in time. The sweeper takes every idle
   -- bank cycle with nothing queued. While lookups wait it may take a cycle
-  -- or not, and in the liveness run it takes one only for a lookup sent back
-  -- for words.
+  -- or not, and in the liveness run it takes one only while no overflow
+  -- word is free.
   CHECK_LIVENESS : false;
 
   FIFO_DEPTH  : 2;
@@ -32,6 +32,11 @@ const
   BUG_NO_TOKEN        : false;
   BUG_LAST_ONLY       : false;
   BUG_NO_TAKING       : false;
+  BUG_REUSE_LIVE_HEAD     : false;
+  BUG_WRITER_SKIPS_INLINE : false;
+  BUG_INLINE_OVERWRITE    : false;
+  BUG_SWEEP_LIVE_INLINE   : false;
+  BUG_TAKEOVER_LIVE       : false;
 
   NUM_WORDS   : NUM_HOME + NUM_OVF;
   NO_DESC     : NUM_DESC;
@@ -54,10 +59,11 @@ type
   Macro     : 0..1;
   MacroFlags: array [Macro] of boolean;
   NodeFlags : array [NodeIdx] of boolean;
+  IdFlags   : array [TaskId] of boolean;
 
   Mode      : enum { MODE_NONE, MODE_IN, MODE_OUT, MODE_INOUT };
   TaskState : enum { ST_FREE, ST_LINKING, ST_WAITING, ST_READY, ST_WALKING };
-  BankState : enum { BK_IDLE, BK_SEARCH, BK_WRITE, BK_READERS };
+  BankState : enum { BK_IDLE, BK_SEARCH, BK_HEAD, BK_PEEK, BK_WRITE, BK_READERS };
   TrackState: enum { TR_FREE, TR_LOOKUP, TR_TOKEN };
   OpKind    : enum { OP_INIT, OP_APPEND, OP_TOKEN, OP_WALK, OP_DEC };
   WalkState : enum { WK_IDLE, WK_START, WK_WAIT, WK_NODES };
@@ -68,6 +74,7 @@ type
     is_node    : boolean;
     tag        : Addr;
     wr_valid   : boolean;
+    inline_reader : boolean;
     wr_id      : TaskId;
     wr_gen     : Gen;
     rd_valid   : boolean;
@@ -161,9 +168,9 @@ var
   bk_lookup   : Lookup;
   bk_cur      : WordIdx;
   bk_rdata    : BankWord;
-  bk_home_free: boolean;
-  bk_writes   : 0..2;
-  bk_last_wr  : boolean;
+  bk_spot     : WordRef;
+  bk_entry    : WordIdx;
+  bk_sent     : boolean;
 
   -- bank to link engine
   chan        : array [0..CHAN_DEPTH-1] of LinkRec;
@@ -398,7 +405,34 @@ begin
   return false;
 end;
 
-function entry_dirty(e : WordIdx) : boolean;
+-- Liveness as the bank sees it, from the flags at the start of the cycle
+function live_at(active : IdFlags; id : TaskId; gen : Gen) : boolean;
+begin
+  return active[id] & gen = current_gen(id);
+end;
+
+function entry_live(active : IdFlags; x : BankWord) : boolean;
+begin
+  if !x.wr_valid then
+    return false;
+  endif;
+  return live_at(active, x.wr_id, x.wr_gen);
+end;
+
+function node_live(active : IdFlags; x : BankWord) : boolean;
+begin
+  return live_at(active, x.rd_id, x.rd_gen);
+end;
+
+function sweep_ref(active : IdFlags; e : WordIdx) : boolean;
+begin
+  if !bank[e].wr_valid then
+    return false;
+  endif;
+  return !entry_live(active, bank[e]) | (BUG_SWEEP_LIVE_INLINE & bank[e].inline_reader);
+end;
+
+function entry_dirty(active : IdFlags; e : WordIdx) : boolean;
 var
   w    : WordIdx;
   more : boolean;
@@ -406,11 +440,7 @@ begin
   if !bank[e].used | bank[e].is_node then
     return false;
   endif;
-  if bank[e].wr_valid then
-    if !ref_live(bank[e].wr_id, bank[e].wr_gen) then
-      return true;
-    endif;
-  elsif !bank[e].rd_valid then
+  if sweep_ref(active, e) then
     return true;
   endif;
   more := bank[e].rd_valid;
@@ -418,7 +448,7 @@ begin
     w := bank[e].rd_head;
   endif;
   while more do
-    if !ref_live(bank[w].rd_id, bank[w].rd_gen) then
+    if !node_live(active, bank[w]) then
       return true;
     endif;
     more := bank[w].next_valid;
@@ -429,16 +459,15 @@ begin
   return false;
 end;
 
-function any_dirty() : WordRef;
+function any_dirty(active : IdFlags) : WordRef;
 begin
   for e : WordIdx do
-    if entry_dirty(e) then
+    if entry_dirty(active, e) then
       return e;
     endif;
   endfor;
   return -1;
 end;
-
 
 function all_free() : boolean;
 begin
@@ -472,6 +501,7 @@ begin
   bank[w].is_node := false;
   undefine bank[w].tag;
   bank[w].wr_valid := false;
+  bank[w].inline_reader := false;
   undefine bank[w].wr_id;
   undefine bank[w].wr_gen;
   bank[w].rd_valid := false;
@@ -541,7 +571,7 @@ end;
 
 -- Sweeper visit, one entry per granted bank cycle. It runs only between
 -- lookups, so it is atomic against the bank pipeline.
-procedure sweep(e : WordIdx);
+procedure sweep(e : WordIdx; active : IdFlags);
 var
   w      : WordIdx;
   prev   : WordIdx;
@@ -549,12 +579,11 @@ var
   more   : boolean;
   first  : boolean;
 begin
-  if bank[e].wr_valid then
-    if !ref_live(bank[e].wr_id, bank[e].wr_gen) then
-      bank[e].wr_valid := false;
-      undefine bank[e].wr_id;
-      undefine bank[e].wr_gen;
-    endif;
+  if sweep_ref(active, e) then
+    bank[e].wr_valid := false;
+    bank[e].inline_reader := false;
+    undefine bank[e].wr_id;
+    undefine bank[e].wr_gen;
   endif;
 
   more := bank[e].rd_valid;
@@ -567,7 +596,7 @@ begin
     if more then
       next_w := bank[w].next;
     endif;
-    if !ref_live(bank[w].rd_id, bank[w].rd_gen) then
+    if !node_live(active, bank[w]) then
       if first then
         bank[e].rd_valid := more;
         if more then
@@ -616,180 +645,241 @@ end;
 -- Units, each evaluated once per cycle from the registers
 -- ----------------------------------------------------------------------------
 
--- Bank, one lookup and one macro access at a time
-procedure bank_cycle(sweep_slot : boolean);
+-- new entry in a word, its chain field kept
+procedure fresh_entry(w : WordIdx; l : Lookup);
+begin
+  clear_word(w);
+  bank[w].used := true;
+  bank[w].tag := l.addr;
+  bank[w].wr_valid := true;
+  bank[w].inline_reader := !l.is_write;
+  bank[w].wr_id := l.id;
+  bank[w].wr_gen := l.gen;
+end;
+
+-- Reader node at the head of an entry's list. The word is taken and the
+-- entry written in this cycle, and the node is written in the next.
+procedure push_node(e : WordIdx; l : Lookup);
 var
-  l     : Lookup;
-  e     : WordIdx;
-  h     : WordIdx;
-  node  : WordIdx;
-  need  : 0..2;
-  dirty : WordRef;
-  w     : WordIdx;
+  node : WordRef;
+begin
+  node := first_free_ovf();
+  assert node != -1 "reader node without a free word";
+  clear_word(node);
+  bank[node].used := true;
+  bank[node].is_node := true;
+  bank[node].rd_id := l.id;
+  bank[node].rd_gen := l.gen;
+  bank[node].next_valid := bank[e].rd_valid;
+  if bank[e].rd_valid then
+    bank[node].next := bank[e].rd_head;
+  endif;
+  bank[e].rd_valid := true;
+  bank[e].rd_head := node;
+  bk_state := BK_WRITE;
+end;
+
+-- new overflow entry at the end of the chain, pointer now, entry next cycle
+procedure append_entry(w : WordIdx; l : Lookup);
+var
+  e : WordRef;
+begin
+  e := first_free_ovf();
+  assert e != -1 "new entry without a free word";
+  bank[w].ch_valid := true;
+  bank[w].chain := e;
+  bank[e].ch_valid := false;
+  undefine bank[e].chain;
+  fresh_entry(e, l);
+  bk_state := BK_WRITE;
+end;
+
+procedure bank_done();
+begin
+  bk_state := BK_IDLE;
+  undefine bk_lookup;
+  undefine bk_cur;
+  undefine bk_rdata;
+  undefine bk_spot;
+  undefine bk_entry;
+  bk_sent := false;
+end;
+
+-- Bank, one lookup and one macro access at a time. Liveness is judged from
+-- the flags at the start of the cycle in which the read data arrives.
+procedure bank_cycle(sweep_slot : boolean; active : IdFlags);
+var
+  l        : Lookup;
+  e        : WordIdx;
+  w        : WordIdx;
+  live     : boolean;
+  reusable : boolean;
+  more     : boolean;
+  dirty    : WordRef;
 begin
   switch bk_state
   case BK_IDLE:
-    dirty := any_dirty();
+    -- sweeper slot, or the home read of a lookup while a word is free
+    dirty := any_dirty(active);
     if sweep_slot & dirty != -1 then
-      sweep(dirty);
-    elsif !isundefined(bk_lookup.addr) | fifo_count > 0 then
-      -- a lookup sent back for words restarts here
-      if isundefined(bk_lookup.addr) then
-        bk_lookup := fifo[0];
-        for i : 0..FIFO_DEPTH-1 do
-          if i + 1 < fifo_count then
-            fifo[i] := fifo[i+1];
-          else
-            undefine fifo[i];
-          endif;
-        endfor;
-        fifo_count := fifo_count - 1;
-      endif;
+      sweep(dirty, active);
+    elsif fifo_count > 0 & free_ovf_count() >= 1 then
+      bk_lookup := fifo[0];
+      for i : 0..FIFO_DEPTH-1 do
+        if i + 1 < fifo_count then
+          fifo[i] := fifo[i+1];
+        else
+          undefine fifo[i];
+        endif;
+      endfor;
+      fifo_count := fifo_count - 1;
       bk_cur := home_of(bk_lookup.addr);
       bk_rdata := bank[bk_cur];
-      bk_writes := 0;
-      bk_home_free := !bank[bk_cur].used;
+      bk_spot := -1;
+      bk_sent := false;
       bk_state := BK_SEARCH;
     endif;
 
   case BK_SEARCH:
     l := bk_lookup;
-    h := home_of(l.addr);
+    e := bk_cur;
+    live := entry_live(active, bk_rdata);
+    reusable := !bk_rdata.used | (!live & !bk_rdata.rd_valid);
     if bk_rdata.used & !bk_rdata.is_node & bk_rdata.tag = l.addr then
-      e := bk_cur;
+      if chan_count = CHAN_DEPTH then
+        return;
+      endif;
+      if l.is_write then
+        -- the live reference goes out, writer or inline reader alike
+        more := bank[e].rd_valid;
+        if live & !(BUG_WRITER_SKIPS_INLINE & bank[e].inline_reader) then
+          emit(l, true, bank[e].wr_id, bank[e].wr_gen, !more);
+          bk_sent := true;
+        elsif !more then
+          emit(l, false, 0, 0, true);
+        endif;
+        if more then
+          bk_cur := bank[e].rd_head;
+        endif;
+        bank[e].wr_valid := true;
+        bank[e].inline_reader := false;
+        bank[e].wr_id := l.id;
+        bank[e].wr_gen := l.gen;
+        bank[e].rd_valid := false;
+        undefine bank[e].rd_head;
+        undefine bk_rdata;
+        if more then
+          bk_state := BK_READERS;
+        else
+          bank_done();
+        endif;
+      elsif !live | (BUG_INLINE_OVERWRITE & bank[e].inline_reader) then
+        -- inline over a dead or missing reference, list kept
+        emit(l, false, 0, 0, true);
+        bank[e].wr_valid := true;
+        bank[e].inline_reader := true;
+        bank[e].wr_id := l.id;
+        bank[e].wr_gen := l.gen;
+        bank_done();
+      elsif bank[e].inline_reader & bank[e].rd_valid then
+        -- head node read behind a live inline reader
+        emit(l, false, 0, 0, true);
+        bk_entry := e;
+        bk_cur := bank[e].rd_head;
+        bk_rdata := bank[bk_cur];
+        bk_state := BK_HEAD;
+      else
+        if bank[e].inline_reader then
+          emit(l, false, 0, 0, true);
+        else
+          emit(l, true, bank[e].wr_id, bank[e].wr_gen, true);
+        endif;
+        undefine bk_rdata;
+        push_node(e, l);
+      endif;
     elsif bk_rdata.ch_valid then
-      -- next chain word
+      -- next chain word, the first free or dead one kept
+      if bk_spot = -1 & reusable then
+        bk_spot := e;
+      endif;
       bk_cur := bk_rdata.chain;
       bk_rdata := bank[bk_cur];
-      return;
     else
-      -- allocate the home word or a new chain head
-      need := 0;
-      if !bk_home_free then
-        need := need + 1;
-      endif;
-      if !l.is_write then
-        need := need + 1;
-      endif;
-      if need > free_ovf_count() then
-        bk_state := BK_IDLE;
-        undefine bk_rdata;
-        undefine bk_cur;
-        return;
-      endif;
       if chan_count = CHAN_DEPTH then
         return;
       endif;
-      if bk_home_free then
-        e := h;
-        bk_writes := 0;
+      emit(l, false, 0, 0, true);
+      if bk_spot != -1 then
+        fresh_entry(bk_spot, l);
+        bank_done();
+      elsif reusable then
+        fresh_entry(e, l);
+        bank_done();
+      elsif !live then
+        -- last entry with a list and no live reference, head read first
+        bk_entry := e;
+        bk_cur := bank[e].rd_head;
+        bk_rdata := bank[bk_cur];
+        bk_state := BK_PEEK;
       else
-        e := first_free_ovf();
-        bank[e].ch_valid := bank[h].ch_valid;
-        if bank[h].ch_valid then
-          bank[e].chain := bank[h].chain;
-        else
-          undefine bank[e].chain;
-        endif;
-        bank[h].ch_valid := true;
-        bank[h].chain := e;
-        bk_writes := 1;
+        undefine bk_rdata;
+        append_entry(e, l);
       endif;
-      clear_word(e);
-      bank[e].used := true;
-      bank[e].tag := l.addr;
     endif;
 
-    -- entry update and first record
-    if !l.is_write then
-      if free_ovf_count() = 0 | chan_count = CHAN_DEPTH then
-        if chan_count = CHAN_DEPTH & free_ovf_count() > 0 then
-          return;
-        endif;
-        bk_state := BK_IDLE;
-        undefine bk_rdata;
-        undefine bk_cur;
-        return;
-      endif;
-      if bank[e].wr_valid then
-        emit(l, true, bank[e].wr_id, bank[e].wr_gen, true);
-      else
-        emit(l, false, 0, 0, true);
-      endif;
-      node := first_free_ovf();
-      clear_word(node);
-      bank[node].used := true;
-      bank[node].is_node := true;
-      bank[node].rd_id := l.id;
-      bank[node].rd_gen := l.gen;
-      bank[node].next_valid := bank[e].rd_valid;
-      if bank[e].rd_valid then
-        bank[node].next := bank[e].rd_head;
-      endif;
-      bank[e].rd_valid := true;
-      bank[e].rd_head := node;
-      bk_writes := bk_writes + 1;
-      bk_last_wr := false;
+  case BK_HEAD:
+    -- a dead head node is overwritten in place, next pointer kept
+    l := bk_lookup;
+    w := bk_cur;
+    if BUG_REUSE_LIVE_HEAD | !node_live(active, bk_rdata) then
+      bank[w].rd_id := l.id;
+      bank[w].rd_gen := l.gen;
+      bank_done();
     else
-      if chan_count = CHAN_DEPTH then
-        return;
-      endif;
-      if bank[e].wr_valid then
-        emit(l, true, bank[e].wr_id, bank[e].wr_gen, !bank[e].rd_valid);
-      elsif !bank[e].rd_valid then
-        emit(l, false, 0, 0, true);
-      endif;
-      bk_last_wr := bank[e].rd_valid;
-      if bank[e].rd_valid then
-        bk_cur := bank[e].rd_head;
-      else
-        undefine bk_cur;
-      endif;
-      bank[e].wr_valid := true;
-      bank[e].wr_id := l.id;
-      bank[e].wr_gen := l.gen;
-      bank[e].rd_valid := false;
-      undefine bank[e].rd_head;
+      undefine bk_rdata;
+      push_node(bk_entry, l);
     endif;
-    undefine bk_rdata;
-    if bk_writes > 0 then
-      bk_state := BK_WRITE;
-    elsif bk_last_wr then
-      bk_state := BK_READERS;
+
+  case BK_PEEK:
+    -- one dead node: the new entry takes the word and the node is freed
+    l := bk_lookup;
+    w := bk_cur;
+    if (BUG_TAKEOVER_LIVE | !node_live(active, bk_rdata)) & !bk_rdata.next_valid then
+      release_word(w);
+      fresh_entry(bk_entry, l);
+      bank_done();
     else
-      bk_state := BK_IDLE;
-      undefine bk_lookup;
-      undefine bk_cur;
+      undefine bk_rdata;
+      append_entry(bk_entry, l);
     endif;
 
   case BK_WRITE:
-    -- chain head and reader node writes, one per cycle
-    bk_writes := bk_writes - 1;
-    if bk_writes = 0 then
-      bk_state := BK_IDLE;
-      undefine bk_lookup;
-      undefine bk_cur;
-    endif;
+    -- reader node or new entry write
+    bank_done();
 
   case BK_READERS:
-    -- one reader node read per cycle, record out, node freed
-    if chan_count = CHAN_DEPTH then
+    -- One reader node per cycle, freed. A live one goes out, and a dead
+    -- last one closes the lookup, in order once a record went out.
+    w := bk_cur;
+    more := bank[w].next_valid;
+    live := node_live(active, bank[w]);
+    if (live | !more) & chan_count = CHAN_DEPTH then
       return;
     endif;
-    w := bk_cur;
-    emit(bk_lookup, true, bank[w].rd_id, bank[w].rd_gen, !bank[w].next_valid);
-    if bank[w].next_valid then
+    if live then
+      emit(bk_lookup, true, bank[w].rd_id, bank[w].rd_gen, !more);
+      bk_sent := true;
+    elsif !more then
+      emit(bk_lookup, bk_sent, bank[w].rd_id, bank[w].rd_gen, true);
+    endif;
+    if more then
       bk_cur := bank[w].next;
     else
-      bk_state := BK_IDLE;
-      undefine bk_lookup;
-      undefine bk_cur;
-      bk_last_wr := false;
+      bank_done();
     endif;
     release_word(w);
   endswitch;
 end;
-
 
 -- ----------------------------------------------------------------------------
 -- Link engine, from the registers at the start of the cycle
@@ -1192,9 +1282,9 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
     (d = NO_DESC | intake_ready(d)) &
     (c = NUM_IDS | (wk_state = WK_IDLE & dispatched[c])) &
     (CHECK_LIVENESS ->
-       sweep_slot = (bk_state = BK_IDLE & any_dirty() != -1 & (fifo_count = 0 | !isundefined(bk_lookup.addr)))) &
-    (!sweep_slot | (bk_state = BK_IDLE & any_dirty() != -1)) &
-    ((bk_state = BK_IDLE & fifo_count = 0 & isundefined(bk_lookup.addr) & any_dirty() != -1) -> sweep_slot)
+       sweep_slot = (bk_state = BK_IDLE & any_dirty(task_active) != -1 & (fifo_count = 0 | free_ovf_count() = 0))) &
+    (!sweep_slot | (bk_state = BK_IDLE & any_dirty(task_active) != -1)) &
+    ((bk_state = BK_IDLE & fifo_count = 0 & any_dirty(task_active) != -1) -> sweep_slot)
   ==>
   var
     grant     : array [Macro] of TableOp;
@@ -1211,8 +1301,10 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
     gen       : Gen;
     l         : Lookup;
     t         : TaskId;
+    active    : IdFlags;
   begin
     -- requests from the registers
+    active := task_active;
     for k : Macro do
       append_request(k, append[k]);
       room[k] := lane_count[k] < LANE_DEPTH;
@@ -1284,7 +1376,7 @@ ruleset d : DescInput; c : CmplInput; sweep_slot : boolean do
     record_take(room);
 
     -- units from their registers
-    bank_cycle(sweep_slot);
+    bank_cycle(sweep_slot, active);
     walk_cycle(slot_free);
 
     -- dispatch and order check
@@ -1412,9 +1504,7 @@ begin
     undefine bank[w].chain;
   endfor;
   bk_state := BK_IDLE;
-  bk_home_free := false;
-  bk_writes := 0;
-  bk_last_wr := false;
+  bk_sent := false;
   chan_count := 0;
   for k : Macro do
     lane_count[k] := 0;
