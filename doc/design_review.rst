@@ -205,3 +205,93 @@ completed. The workload run now measures a linked stream with two live
 predecessors per task (run 009). On it the task table does 6.68 operations
 per descriptor, within the budget of 8, and the rate is 2.959 cycles per
 descriptor.
+
+
+5 Review of the Throughput Change
+=================================
+
+The changes for the sustained rate (two append lanes, the 64-entry lookup
+tracker, one init queue per task-table macro, the payload split, the
+three-entry intake buffer, in-place reuse in the banks, the inline reader and
+the new workload core model) were reviewed in the same way, by one reader who
+had no part in them and got only the requirements and the changed plan. The
+reader worked cases through the plan and stopped at five serious faults.
+Two of them were faults of the RTL as well as of the plan, and both were
+fixed. The other three were text that a designer could read two ways, one of
+which fails, and the RTL already followed the safe reading. The following
+table gives the findings.
+
+=====  ================================  ========  ================================  ================================
+Item   Failing case                      Severity  Fix                               Covered by
+=====  ================================  ========  ================================  ================================
+T1     A bank gets a 2-cycle lookup      Serious   Fixed. A visit pays for its       ``make sim-wrap`` give-way run
+       every third cycle. Each idle                cycles only when it completes,    (70,000 lookups, longest
+       cycle the sweeper starts a                  and every cycle in which a        interval 5,238 cycles; the
+       visit that needs more than one              lookup holds the bank earns       earlier RTL failed at 210,127
+       cycle and gives way to the next             credit, so a visit that keeps     cycles against 181,632), bench
+       lookup, which spends the credit             giving way is forced (sections    ``+test=sweep`` give-way case
+       without progress. No visit is               2.8 and 5).
+       forced, the rest of the bank is
+       never swept, and after a
+       generation wrap a task waits
+       for itself.
+T2     An APB reset alone clears the     Serious   Fixed. The epoch lives in the     Bench ``+test=resets`` (APB
+       epoch counter. The next core                core domain outside the core      reset alone, then core reset,
+       reset loads the epoch of tasks              reset, advances at each core      stale completion dropped;
+       still running, and one of their             reset after an initialization,    failed on the earlier RTL),
+       completions is accepted for a               and clears only when the APB      ``make reset-sim`` fourth phase
+       new task with the same                      domain is in reset too
+       identifier.                                 (section 7; Interface
+                                                   Specification, section 8).
+T3     A single pool node is reserved    Serious   Text fixed. The reservation is    Bench ``+test=burst`` single-
+       by an append that waits for its             made anew in every cycle in       offer case (fails when both
+       grant, and then by the other                which an append is presented      lanes take one offer), assertion
+       lane, so two appends take one               and takes effect at its grant,    ``reserved_nodes_apart`` in
+       node.                                       and the lanes never take the      ``make sim-assert``
+                                                   same offer (section 2.4).
+T4     A walk start granted in the       Serious   Text fixed. An append counts as   Bench ``+test=races`` walk-
+       cycle after an append's grant               pending from its grant: the       after-append case (completion
+       reads the tail node before the              walker's first read waits while   swept over offsets 2 to 10;
+       append has rewritten it, so the             the append is in its result       fails without the result-stage
+       new successor is never                      stage or any of its writes is     term), assertion
+       decremented.                                queued (sections 2.6 and 2.7).    ``read_after_write``
+T5     An append to a predecessor        Serious   Text fixed. An append waits       Bench ``+test=races`` held-init
+       whose init is still queued is               while the init of its             case (fails without the
+       rejected against the word of the            predecessor or of its own task    predecessor's init check)
+       identifier's previous task, so              is queued (section 2.7).
+       the successor runs before its
+       writer.
+T6     The budget does not show the      Moderate  Section 4 rewritten: a walker     Runs 011 to 013, rate estimate
+       goal: the walker is missing and             row (full at 2.0 with two links   ``--check`` and ``--design
+       is full at two links per task,              per task), the bank sum with      built``
+       the bank sum leaves out chain               chain reads and the sweeper, and
+       reads, and no run measures all              one measurement of the final
+       the changes together.                       RTL on both streams.
+T7     After a core reset alone, a       Moderate  None in the RTL. The integration  Bench ``+test=resets``
+       credit returned for a word                  notes require the cores'
+       dispatched before the reset is              dispatch queues to be reset with
+       counted on top of the restarted             the core domain (Sueca-TSU
+       credits.                                    Integration Notes, section 4.2).
+T8     Section 4 has a reader read a     Minor     Text fixed in the rewrite of      None needed
+       live head node behind a dead                section 4.
+       writer, which section 2.2 does
+       not allow.
+T9     "The new entry takes the word"    Minor     Text fixed: the last entry's      None needed
+       can mean the freed node's word              word is taken (section 2.2).
+       or the last entry's.
+T10    Section 2.3 moves the ready       Minor     Text fixed: only an urgent link   None needed
+       queue's link write to the top,              write goes ahead of the walker
+       while section 2.9 relies on the             (sections 2.3 and 2.9).
+       walker having the top two
+       priorities.
+=====  ================================  ========  ================================  ================================
+
+The linked stream still misses the rate after the change (2.425 cycles per
+descriptor against 2.0, run 013). Its causes and the remedies that were
+modelled but not built are given in section 4.6 of the Sueca-TSU
+Specification. The unlinked stream meets it (1.597).
+
+Finding T1 also shows that the answer to C6 of section 4 was incomplete. The
+credit did force one bank cycle in 16, but a visit that gave way spent it
+without progress, and the sweep and wrap runs of that time did not reach
+that case. The give-way run now does.
