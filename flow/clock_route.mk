@@ -23,7 +23,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Margins in ps. Hold keeps some in hand for the fast corner's extracted
 # wires.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 10
+export HOLD_SLACK_MARGIN  = 20
 
 # ----------------------------------------------------------------------------
 # Global route
