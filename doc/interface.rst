@@ -133,8 +133,9 @@ following cases:
 * a bank queue, the payload buffer or the link engine cannot take the task
 
 The last two cases depend on the state inside the block, and a testbench
-must not predict them. Every descriptor offered is eventually accepted if the
-cores complete every task that is dispatched to them and return its credit.
+must not predict them, except in the cases of section 6.4. Every descriptor
+offered is eventually accepted if the cores complete every task that is
+dispatched to them and return its credit.
 
 
 3 Task Identifiers and Generations
@@ -341,6 +342,43 @@ The sustained workload has four operands per descriptor (two in, one out,
 one inout), about two successor links per task, and 16 cores that return
 credits and completions. The bound of 2.0 applies at 8 banks. At 6 banks the
 block is specified for 3.0.
+
+6.4 Bank Timing
+---------------
+
+A bank serves one lookup at a time, in the bank cycles of the Sueca-TSU
+Specification, section 2.2, and its sweeper takes bank cycles by the credit
+of section 2.8 of that document. The following table gives the cases in
+which this timing is seen at the ports. Lines are placed by the mapping of
+section 10. A lookup of two bank cycles is a writer whose line has an entry
+without reader nodes in its own home word, or a line new to a home word
+that is not in use and heads no chain. A task counts from its acceptance,
+with the ready queue empty and a credit available.
+
+======================================  ==========================================
+Case                                    Outcome at the ports
+======================================  ==========================================
+A task with two operands in one idle    ``desc_to_ready_cycles`` is exactly 9
+bank, each a lookup of two bank cycles
+The same, but the first operand is a    ``desc_to_ready_cycles`` is exactly 10,
+line new to a home word that holds no   because the new entry takes the home word
+live reference and no readers and       after one chain read
+heads a chain of one live entry
+N single-operand tasks, each a lookup   Accepted within 2N + (2N + 271) / 15 + 16
+of two bank cycles in one bank,         cycles, because the sweeper takes at most
+offered while that bank's queue is      one cycle in 16 of a busy bank, plus its
+full                                    credit range of 271 units
+Four-operand tasks in four banks, each  ``desc_to_ready_cycles`` is exactly 7.
+bank getting a lookup of two bank       Every sweeper visit of up to five cycles
+cycles every 6 cycles, and no walk      completes in the four idle cycles and the
+start in the task's task-table macro    next lookup's first cycle, so none is
+at its token's edge                     forced
+N readers that each need a new reader   Accepted within 4N + 200 cycles, because
+node, offered to a bank that has idled  one pass of an idle bank's sweeper frees
+1,124 cycles since its other readers    every reader node of a completed task
+completed, with N at most 128 less the
+bank's live reader nodes and entries
+======================================  ==========================================
 
 
 7 Configuration Registers

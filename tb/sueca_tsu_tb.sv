@@ -2169,10 +2169,360 @@ module sueca_tsu_tb;
   endtask
 
   // read-only stream over more distinct lines than the overflow words hold
+  // ==========================================================================
+  // Bank timing and sweeper cases
+  // ==========================================================================
+
+  // cycles from acceptance to ready of a task, or -1 if it was not dispatched
+  task automatic mutA_ready_cycles(int tag, output int value);
+    int n;
+    value = -1;
+    wait_dispatched(tag, 2000, n);
+    if (n >= 0 && sb_dispatched[at(n)] >= 0)
+      value = int'(sb_dispatched[at(n)] - sb_accepted[at(n)]) - DISPATCH_DELAY;
+  endtask
+
+  // Two operands in one idle bank, each a new entry in a free home word of
+  // two bank cycles. The second lookup starts when the first one ends, so
+  // the task is ready two edges after a task with one operand.
+  task automatic mutA_bank_pair();
+    localparam int ROUNDS = 4;
+    logic [33:0] first;
+    logic [33:0] second;
+    int          tag;
+    int          value;
+
+    for (int round = 0; round < ROUNDS; round++)
+      for (int b = 0; b < bank_count; b++) begin
+        cycles(rand_below(AUX, 11));
+        first  = fresh_line(b, 2 * round, 1'b1);
+        second = fresh_line(b, 2 * round + 1, 1'b1);
+        tag = push_desc(two_desc(first, (round % 2 == 0) ? MODE_OUT : MODE_IN,
+                                 second, (round < 2) ? MODE_IN : MODE_INOUT), 1'b0, cycle + 3);
+        mutA_ready_cycles(tag, value);
+        if (value != READY_EDGES + 2)
+          fail($sformatf("two lookups in idle bank %0d: ready after %0d cycles, expected %0d",
+                         b, value, READY_EDGES + 2));
+      end
+    drain(4000);
+  endtask
+
+  // A home word with no live entry heads a chain to a held writer. A new
+  // line on that index reads the chained entry and is then written into the
+  // home word, three bank cycles in all, so a second lookup in the same
+  // task is ready one edge later than behind a free home word.
+  task automatic mutA_home_reuse();
+    localparam int INDEX = 40;
+    logic [33:0] home_line [NUM_BANKS];
+    logic [33:0] chained [NUM_BANKS];
+    int          home_tag [$];
+    int          held [$];
+    int          tag;
+    int          value;
+    int          n;
+
+    core_limit = 1024;
+    for (int b = 0; b < bank_count; b++) begin
+      home_line[b] = fresh_line(b, INDEX, 1'b1);
+      chained[b]   = fresh_line(b, INDEX, 1'b1);
+      home_tag.push_back(push_desc(one_desc(home_line[b], MODE_OUT), 1'b1));
+      held.push_back(push_desc(one_desc(chained[b], MODE_OUT), 1'b1));
+    end
+    dispatched_by(held, 2000, "home reuse, chained writer");
+    complete_all(home_tag, 2);
+    cycles(600);
+
+    for (int b = 0; b < bank_count; b++) begin
+      tag = push_desc(two_desc(fresh_line(b, INDEX, 1'b1), (b % 2 == 0) ? MODE_OUT : MODE_IN,
+                               fresh_line(b, INDEX + 1, 1'b1), MODE_OUT), 1'b0, cycle + 3);
+      mutA_ready_cycles(tag, value);
+      if (value != READY_EDGES + 3)
+        fail($sformatf("new line on a free home word ahead of a chain in bank %0d: second lookup ready after %0d cycles, expected %0d",
+                       b, value, READY_EDGES + 3));
+      cycles(rand_below(AUX, 11));
+    end
+    foreach (held[i]) begin
+      wait_accepted(held[i], 10, n);
+      if (n >= 0)
+        void'(force_complete(n, cycle + 2));
+    end
+    drain(4000);
+    core_limit = 16;
+  endtask
+
+  // A bank kept busy by single two-cycle writer lookups runs its sweeper
+  // only when forced. Each forced visit pays 15 units of credit per cycle and
+  // each lookup cycle earns one, and the credit stays within -256 and 15, so
+  // the sweeper takes at most (lookup cycles + 271) / 15 cycles. The window
+  // allows 16 more for the intake buffer and bank queue at its two ends.
+  task automatic mutA_busy_share();
+    localparam int LINES  = 128;
+    localparam int WARMUP = 160;
+    localparam int WINDOW = 384;
+    logic [33:0] lines [LINES];
+    int          first_tag;
+    int          last_tag;
+    int          first;
+    int          last;
+    int          tag;
+    int          limit;
+    longint      span;
+
+    for (int b = 0; b < bank_count; b++) begin
+      for (int i = 0; i < LINES; i++)
+        lines[i] = fresh_line(b, i, 1'b1);
+      for (int k = 0; k < WARMUP + WINDOW; k++) begin
+        tag = push_desc(one_desc(lines[k % LINES], MODE_OUT));
+        if (k == WARMUP)
+          first_tag = tag;
+        if (k == WARMUP + WINDOW - 1)
+          last_tag = tag;
+      end
+      wait_intake(8 * (WARMUP + WINDOW));
+      wait_accepted(first_tag, 10, first);
+      wait_accepted(last_tag, 10, last);
+      limit = 2 * (WINDOW - 1) + (2 * (WINDOW - 1) + 271) / 15 + 16;
+      if (first >= 0 && last >= 0) begin
+        span = sb_accepted[at(last)] - sb_accepted[at(first)];
+        note($sformatf("busy bank %0d: %0d writer lookups in %0d cycles, limit %0d",
+                       b, WINDOW - 1, span, limit));
+        if (span > limit)
+          fail($sformatf("busy bank %0d: %0d two-cycle lookups took %0d cycles, more than %0d with the sweeper's share",
+                         b, WINDOW - 1, span, limit));
+      end
+      drain(4000);
+    end
+  endtask
+
+  // A line of one bank gets a live inline reader and a list of readers that
+  // all complete, which leaves their nodes to the sweeper. After a full
+  // pass of the idle bank, at most 1,024 cycles, a second line behind a live
+  // inline reader takes a live reader node per lookup, more than the bank
+  // had free, and must go through at four bank cycles per lookup.
+  task automatic mutA_node_reclaim();
+    localparam int READERS = 100;
+    localparam int PASS    = 1024;
+    logic [33:0] dead_line;
+    logic [33:0] live_line;
+    int          held [$];
+    int          readers [$];
+    int          batch [$];
+    int          n;
+    longint      start;
+
+    for (int b = 0; b < bank_count; b++) begin
+      dead_line = fresh_line(b, -1, 1'b1);
+      live_line = fresh_line(b, (line_index(dead_line) + 64) % 128, 1'b1);
+      held.delete();
+      readers.delete();
+      batch.delete();
+      held.push_back(push_desc(one_desc(dead_line, MODE_IN), 1'b1));
+      held.push_back(push_desc(one_desc(live_line, MODE_IN), 1'b1));
+      for (int i = 0; i < READERS; i++)
+        readers.push_back(push_desc(one_desc(dead_line, MODE_IN), 1'b1));
+      dispatched_by(readers, 4000, "node reclaim, first list");
+      complete_all(readers, 1);
+      cycles(PASS + 100);
+
+      start = cycle;
+      for (int i = 0; i < READERS; i++)
+        batch.push_back(push_desc(one_desc(live_line, MODE_IN), 1'b1));
+      wait_intake(4 * READERS + 200);
+      note($sformatf("node reclaim in bank %0d: %0d readers taking nodes accepted in %0d cycles",
+                     b, READERS, cycle - start));
+      complete_all(batch, 1);
+      complete_all(held, 1);
+      drain(20000);
+    end
+  endtask
+
+  // A home line in every bank has a live inline reader and a list of a
+  // completed reader ahead of a live one. The sweeper frees the completed
+  // reader's node and must write the new list head back to the entry, since
+  // the freed word is then taken by a node of another line. The writer of
+  // the home line waits for its own live readers, and only for them.
+  task automatic mutA_head_removal();
+    localparam int OTHERS = 6;
+    logic [33:0] home_line [NUM_BANKS];
+    logic [33:0] other_line [NUM_BANKS];
+    int          inline_readers [$];
+    int          live_nodes [$];
+    int          others [$];
+    int          writers [$];
+    int          n;
+
+    cycles(1200);
+    for (int b = 0; b < bank_count; b++) begin
+      home_line[b]  = fresh_line(b, -1, 1'b1);
+      other_line[b] = fresh_line(b, (line_index(home_line[b]) + 64) % 128, 1'b1);
+      inline_readers.push_back(push_desc(one_desc(home_line[b], MODE_IN), 1'b1));
+      live_nodes.push_back(push_desc(one_desc(home_line[b], MODE_IN), 1'b1));
+      void'(push_desc(one_desc(home_line[b], MODE_IN)));
+    end
+    dispatched_by(live_nodes, 2000, "head removal, live reader");
+    cycles(1200);
+
+    for (int b = 0; b < bank_count; b++)
+      for (int i = 0; i <= OTHERS; i++)
+        others.push_back(push_desc(one_desc(other_line[b], MODE_IN), 1'b1));
+    for (int b = 0; b < bank_count; b++)
+      writers.push_back(push_desc(one_desc(home_line[b], MODE_OUT)));
+    wait_intake(2000);
+    cycles(100);
+
+    complete_all(inline_readers, 2);
+    cycles(100);
+    foreach (writers[i]) begin
+      n = task_of(writers[i]);
+      if (n < 0 || sb_dispatched[at(n)] >= 0)
+        fail($sformatf("head removal: writer %0d of the home line in bank %0d did not wait for its live reader",
+                       n, i));
+    end
+    complete_all(live_nodes, 2);
+    foreach (writers[i]) begin
+      wait_dispatched(writers[i], 400, n);
+      if (n < 0 || sb_dispatched[at(n)] < 0)
+        fail($sformatf("head removal: writer of the home line in bank %0d waits for a reader of another line", i));
+    end
+    complete_all(others, 1);
+    drain(20000);
+  endtask
+
+  // In every bank a home line holds a live inline reader and a live reader
+  // node, and a line chained behind it holds a live inline reader and a
+  // list of a completed reader ahead of a live one. The sweeper removes the
+  // completed reader from the chained line's list only. Once the home
+  // line's readers complete, its writer must not wait for the chained
+  // line's live reader.
+  task automatic mutA_chained_lists();
+    logic [33:0] home_line [NUM_BANKS];
+    logic [33:0] chained [NUM_BANKS];
+    int          home_readers [$];
+    int          chained_held [$];
+    int          writers [$];
+    int          n;
+
+    for (int b = 0; b < bank_count; b++) begin
+      home_line[b] = fresh_line(b, -1, 1'b1);
+      chained[b]   = fresh_line(b, line_index(home_line[b]), 1'b1);
+    end
+    for (int b = 0; b < bank_count; b++) begin
+      home_readers.push_back(push_desc(one_desc(home_line[b], MODE_IN), 1'b1));
+      home_readers.push_back(push_desc(one_desc(home_line[b], MODE_IN), 1'b1));
+      chained_held.push_back(push_desc(one_desc(chained[b], MODE_IN), 1'b1));
+      chained_held.push_back(push_desc(one_desc(chained[b], MODE_IN), 1'b1));
+      void'(push_desc(one_desc(chained[b], MODE_IN)));
+    end
+    dispatched_by(chained_held, 2000, "chained lists, live reader");
+    cycles(1500);
+
+    complete_all(home_readers, 2);
+    cycles(20);
+    for (int b = 0; b < bank_count; b++)
+      writers.push_back(push_desc(one_desc(home_line[b], MODE_OUT)));
+    foreach (writers[i]) begin
+      wait_dispatched(writers[i], 400, n);
+      if (n < 0 || sb_dispatched[at(n)] < 0)
+        fail($sformatf("chained lists: writer of the home line in bank %0d waits for a reader of the chained line",
+                       i));
+    end
+    for (int b = 0; b < bank_count; b++)
+      writers.push_back(push_desc(one_desc(chained[b], MODE_OUT)));
+    cycles(200);
+    complete_all(chained_held, 2);
+    drain(20000);
+  endtask
+
+  // Every bank gets a two-cycle writer lookup every sixth cycle, so the
+  // sweeper has four idle cycles between lookups. Two home entries of each
+  // bank head a chain of two live writers, whose visit takes five cycles and
+  // ends without a write in the cycle in which the next lookup starts. That
+  // visit counts as done, so every visit completes within one gap and pays
+  // more credit than the lookup earned. No visit is forced, and every task
+  // is ready exactly READY_EDGES cycles after its acceptance.
+  //
+  // The run starts with this case, so the held writers keep identifiers
+  // that the stream does not reach again.
+  //
+  // Each task completes 45 edges after its acceptance. The walk start then
+  // falls 10 edges after a token of its task-table macro, which takes a
+  // token every 12 edges 6 edges after the acceptance and an init 2 edges
+  // after it, so the walker never delays a token.
+  task automatic mutA_gap_stream();
+    localparam int LINES  = 24;
+    localparam int CHAINS = 2;
+    localparam int COUNT  = 400;
+    localparam int SPACE  = 3;
+    localparam int RUN    = 45;
+    logic [33:0] lines [NUM_BANKS][LINES];
+    logic [33:0] half_lines [NUM_BANKS];
+    int          held [$];
+    int          tags [$];
+    int          number;
+    int          value;
+    int          late;
+    int          worst;
+    longint      start;
+
+    core_lat_min = 4;
+    core_lat_max = 20;
+    for (int b = 0; b < bank_count; b++) begin
+      for (int i = 0; i < LINES; i++)
+        lines[b][i] = fresh_line(b, i, 1'b1);
+      for (int k = 0; k < CHAINS; k++) begin
+        held.push_back(push_desc(one_desc(fresh_line(b, 100 + k, 1'b1), MODE_OUT), 1'b1));
+        held.push_back(push_desc(one_desc(fresh_line(b, 100 + k, 1'b1), MODE_OUT), 1'b1));
+      end
+    end
+    dispatched_by(held, 2000, "gap stream, chained writer");
+    cycles(600);
+
+    start  = cycle + 10;
+    number = 0;
+    late   = 0;
+    worst  = 0;
+    while (number < COUNT || tags.size() > 0) begin
+      while (desc_q.size() < 8 && number < COUNT) begin
+        for (int b = 0; b < bank_count; b++)
+          half_lines[b] = lines[b][(number / 2) % LINES];
+        tags.push_back(push_desc(half_desc(half_lines, number % 2, MODE_OUT), 1'b1,
+                                 start + SPACE * number));
+        number++;
+      end
+      @(negedge core_clk);
+      while (tags.size() > 0 && task_of(tags[0]) >= 0 && sb_dispatched[at(task_of(tags[0]))] >= 0) begin
+        value = int'(sb_dispatched[at(task_of(tags[0]))] - sb_accepted[at(task_of(tags[0]))]) - DISPATCH_DELAY;
+        worst = (value > worst) ? value : worst;
+        if (value != READY_EDGES) begin
+          late++;
+          fail($sformatf("gap stream: task %0d ready after %0d cycles, expected %0d",
+                         task_of(tags[0]), value, READY_EDGES));
+        end
+        void'(force_complete(task_of(tags[0]), sb_accepted[at(task_of(tags[0]))] + RUN));
+        void'(tags.pop_front());
+      end
+      if (cycle - start > SPACE * COUNT + 4000) begin
+        fail($sformatf("gap stream: %0d tasks not dispatched", tags.size()));
+        break;
+      end
+    end
+    note($sformatf("gap stream: %0d tasks, one lookup per bank every %0d cycles, %0d late, worst %0d",
+                   COUNT, 2 * SPACE, late, worst));
+    foreach (held[i])
+      void'(force_complete(task_of(held[i]), cycle + 2));
+    drain(20000);
+    core_lat_min = 8;
+    core_lat_max = 40;
+  endtask
+
   task automatic run_readonly();
     int          count;
     logic [33:0] recent [$];
     logic [33:0] a [4];
+
+    mutA_bank_pair();
+    mutA_home_reuse();
+    mutA_busy_share();
 
     count = 128 * NUM_BANKS / 2 + 1;
     for (int i = 0; i < count; i++) begin
@@ -2757,6 +3107,10 @@ module sueca_tsu_tb;
   // node freed twice in a race shows up in the lists that reuse it.
   task automatic run_sweep();
     core_limit = 1024;
+    mutA_gap_stream();
+    mutA_chained_lists();
+    mutA_node_reclaim();
+    mutA_head_removal();
     sweep_chain_tail();
     for (int step = 0; step < 3; step++) begin
       for (int round = 2 * step; round < 2 * step + 2; round++)
