@@ -210,7 +210,7 @@ eco-check-bad: eco-kit
 
 # Sign-off of the ECO database, one whole run at a time on the machine
 eco-signoff: eco-gds eco-reference
-	signoff run signoff/sueca_tsu_eco.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sueca_tsu_eco
+	signoff run signoff/sueca_tsu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sueca_tsu_eco
 
 # The frozen design is brought up to date first. Every step runs, whatever
 # an earlier one gave.

@@ -6,8 +6,11 @@ SIGNOFF_CONFIG := signoff/sueca_tsu.toml
 SIGNOFF_OUT    := $(BUILD)/signoff/sueca_tsu
 SIGNOFF_CHECKS := $(FLOW_BUILD)/checks
 
-# --record renews runs/signoff.csv from a release run
+# --record renews runs/signoff.csv from a release run. The sign-off command's
+# jobs are set apart from the layout's threads, so that a release run keeps
+# the layout of the thread count it was closed at.
 SIGNOFF_FLAGS  ?=
+SIGNOFF_JOBS   ?= $(THREADS)
 
 # ============================================================================
 # Limits of the project's own checks
@@ -97,7 +100,7 @@ signoff:
 # A whole run at 90,000 cells takes over 30 GB with every core, so its
 # threads are pinned.
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
 .PHONY: vt-check clock-check size-report final-scan-check vt-check-bad clock-check-bad size-report-bad \
     size-report-bad signoff signoff-run
