@@ -15,13 +15,15 @@ source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_balance.tcl
 flow_timing_summary 4_cts_built
 
 # The scan enable is held constant in both modes, so repair would leave its
-# net whole. The tree that placement gave it is rebuilt here wherever a
-# net of it breaks a limit.
+# net whole. The tree that placement gave it is rebuilt here wherever a net
+# of it breaks a limit, and kept whole while timing repair runs, which
+# otherwise merged its nets (one inverter was left driving 140 pins).
 source $::env(FLOW_ROOT_DIR)/tools/hooks/case_port_repair.tcl
+hold_tree scan_en 1
+flow_repair_timing 4_cts
+hold_tree scan_en 0
 lassign [fanout_tree scan_en] levels buffers fanout sinks
 puts "scan_en tree: $levels levels, $buffers buffers, largest fanout $fanout, $sinks pins"
-
-flow_repair_timing 4_cts
 detailed_placement
 estimate_parasitics -placement
 flow_timing_summary 4_cts

@@ -38,3 +38,37 @@ proc fanout_tree {port} {
   }
   return [list $level $buffers $max_fanout $sinks]
 }
+
+# The nets of a port's buffer tree, from the port to the last buffer
+proc tree_nets {port} {
+  set block [ord::get_db_block]
+  set current [list [[$block findBTerm $port] getNet]]
+  set nets {}
+  while {[llength $current] > 0} {
+    set next {}
+    foreach net $current {
+      lappend nets $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] {
+          if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        }
+      }
+    }
+    set current $next
+  }
+  return $nets
+}
+
+# Timing repair rebuffers held nets without regard to their slew, so a
+# tree is kept out of its reach while it runs.
+proc hold_tree {port flag} {
+  foreach net [tree_nets $port] {
+    $net setDoNotTouch $flag
+  }
+}
+

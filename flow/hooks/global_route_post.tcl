@@ -8,9 +8,16 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 flow_timing_summary 5_1_grt_routed
 
-# Repair
+# Repair. The scan enable's tree is kept whole during timing repair, as after
+# the clock tree, and repaired again on the routes' estimates.
+source $::env(FLOW_ROOT_DIR)/flow/hooks/fanout_tree.tcl
 repair_design
+hold_tree scan_en 1
 flow_repair_timing 5_1_grt
+hold_tree scan_en 0
+source $::env(FLOW_ROOT_DIR)/tools/hooks/case_port_repair.tcl
+lassign [fanout_tree scan_en] levels buffers fanout sinks
+puts "scan_en tree at global route: $levels levels, $buffers buffers, largest fanout $fanout"
 
 # Cells that moved or arrived get their routes
 global_route -start_incremental
