@@ -490,6 +490,48 @@ states of the variants "last only", "shared node" with "no taking", and
 "appends ignore inits", and cases 10 to 14 those of the variants of rules
 16 to 19, which the design must not reach.
 
+The following table names the testbench run and task that cover each case.
+Where the task differs from the case, the difference is given.
+
+====  ===========  ============================  ==========================================
+Case  Run          Task                          Difference
+====  ===========  ============================  ==========================================
+1     races        ``mutB_append_behind_walk``   None. The completion is swept over 0 to 10
+                                                 edges after the writer's acceptance.
+2     races        ``mutB_token_then_append``    None. The reader follows at 1 to 4 edges.
+3     sweep        ``sweep_give_way``            The empty home word heads a chain to a
+                                                 held writer, and a reader of the chained
+                                                 line must wait for it.
+4     exhaust,     ``run_exhaust`` (overflow     Readers of four lines are held until
+      readonly     words), ``run_readonly``      intake stalls. The read-only run names
+                                                 more distinct lines than the overflow
+                                                 words hold, without holding completions.
+5     exhaust      ``run_exhaust`` (pool nodes,  The pool is filled by a chain of writers
+                   successors)                   behind one held writer.
+6     races        ``mutB_last_record_first``    The reader that completes early is held
+                                                 instead, and its lane is kept busy, so
+                                                 the writer's last record resolves first.
+7     burst        ``burst_single_offer``,       The pool is not filled to two nodes. Both
+                   ``mutB_single_offer_round``   lanes hold records while the pool offers
+                                                 one node, and the link engine's assertion
+                                                 on reserved nodes checks every edge.
+8     races        ``race_held_init``            None.
+9     races        ``mutB_sent_back_record``     None. The pool is filled by a chain of
+                                                 256 writers.
+10    none         none                          No run holds a live head node behind a
+                                                 live inline reader after the inline
+                                                 reader completes.
+11    sweep        ``inline_reader``             The writer arrives with a second held
+                                                 reader (offset 7).
+12    sweep        ``inline_reader``             None (offset 7).
+13    sweep        ``sweep_pass``                The held inline reader of each line stays
+                                                 through 1,500 cycles of sweeper visits
+                                                 before its writer arrives.
+14    sweep        ``reuse_entry``               The new line meets an entry whose writer
+                                                 has completed while its only reader is
+                                                 held.
+====  ===========  ============================  ==========================================
+
 8 Omissions
 ===========
 

@@ -1726,6 +1726,161 @@ module sueca_tsu_tb;
     end
   endtask
 
+  // Reader A is held, and writer B of its line follows. A completes at
+  // edges around the arrival of B's record for A at the link engine, so
+  // that A's walk start and B's append meet in the stage in both orders.
+  // B must wait for A's completion and be dispatched once.
+  task automatic mutB_append_behind_walk();
+    int          a_tag;
+    int          b_tag;
+    int          a;
+    int          b;
+    int          handle;
+    bit          seen [int];
+    longint      base;
+    logic [33:0] x;
+
+    for (int offset = 0; offset <= 10; offset++) begin
+      x = fresh_line();
+      a_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+      wait_dispatched(a_tag, 2000, a);
+      cycles(30);
+      base = cycle + 4;
+      b_tag = push_desc(one_desc(x, MODE_OUT), 1'b0, base);
+      handle = force_complete(a, base + offset);
+      wait_dispatched(b_tag, 400, b);
+      if (b >= 0 && forced_at.exists(handle))
+        seen[int'(forced_at[handle] - sb_accepted[at(b)])] = 1'b1;
+      drain(4000);
+    end
+    for (int offset = 3; offset <= 7; offset++)
+      if (!seen.exists(offset))
+        fail($sformatf("append behind a walk: no completion %0d edges after the writer's acceptance", offset));
+  endtask
+
+  // Writer A and reader B of its line are accepted on consecutive edges or
+  // a few edges apart, so that A's token and B's append to A pass the
+  // stage back to back. B must not run before A completes.
+  task automatic mutB_token_then_append();
+    int          a_tag;
+    int          b_tag;
+    int          a;
+    int          b;
+    longint      base;
+    logic [33:0] x;
+
+    for (int gap = 0; gap <= 4; gap++) begin
+      x = fresh_line();
+      base = cycle + 4;
+      a_tag = push_desc(one_desc(x, MODE_OUT), 1'b1, base);
+      b_tag = push_desc(one_desc(x, MODE_IN), 1'b0, base + gap);
+      wait_dispatched(a_tag, 400, a);
+      wait_accepted(b_tag, 400, b);
+      if (a >= 0 && b >= 0 && sb_accepted[at(b)] - sb_accepted[at(a)] > gap + 1)
+        fail($sformatf("token and append: reader accepted %0d edges after its writer, expected %0d",
+                       sb_accepted[at(b)] - sb_accepted[at(a)], (gap == 0) ? 1 : gap));
+      cycles(60);
+      if (b >= 0 && sb_dispatched[at(b)] >= 0)
+        fail($sformatf("token and append: reader %0d dispatched while writer %0d is held", b, a));
+      if (a >= 0)
+        void'(force_complete(a, cycle + 2));
+      drain(4000);
+    end
+  endtask
+
+  // Readers D and L of a line are held, D in the entry and L in a node, on
+  // different append lanes. Writer W of the line arrives while readers of
+  // held writer H keep D's lane busy, so W's last record, the one for L,
+  // resolves before the one for D. W must wait for both readers.
+  task automatic mutB_last_record_first();
+    int          h_tag;
+    int          d_tag;
+    int          l_tag;
+    int          w_tag;
+    int          h;
+    int          d;
+    int          l;
+    int          w;
+    logic [33:0] line_h [NUM_BANKS];
+    logic [33:0] x;
+
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int b = 0; b < bank_count; b++)
+        line_h[b] = fresh_line(b);
+      x = fresh_line(0);
+      h_tag = mutB_on_lane(lane, half_desc(line_h, 1, MODE_OUT), 1'b1);
+      d_tag = mutB_on_lane(lane, one_desc(x, MODE_IN), 1'b1);
+      l_tag = mutB_on_lane(1 - lane, one_desc(x, MODE_IN), 1'b1);
+      wait_dispatched(h_tag, 2000, h);
+      wait_dispatched(d_tag, 2000, d);
+      wait_dispatched(l_tag, 2000, l);
+      cycles(20);
+
+      for (int i = 0; i < 12; i++) begin
+        if (i == 3)
+          w_tag = push_desc(one_desc(x, MODE_OUT));
+        void'(push_desc(half_desc(line_h, 1, MODE_IN)));
+      end
+      wait_intake(2000);
+      cycles(60);
+      wait_accepted(w_tag, 10, w);
+      if (w >= 0 && sb_dispatched[at(w)] >= 0)
+        fail($sformatf("last record first: writer %0d dispatched while both readers are held (lane %0d)", w, lane));
+      complete_all('{d_tag}, 1);
+      cycles(60);
+      if (w >= 0 && sb_dispatched[at(w)] >= 0)
+        fail($sformatf("last record first: writer %0d dispatched while reader %0d is held (lane %0d)", w, l, lane));
+      complete_all('{l_tag}, 1);
+      wait_dispatched(w_tag, 400, w);
+      complete_all('{h_tag}, 1);
+      drain(4000);
+    end
+  endtask
+
+  // A chain of 256 writers of four lines behind held writer A takes all
+  // 1,024 pool nodes. S reads the line of held writer P, and its append
+  // goes without a node and is sent back while P is live. Once P completes,
+  // S has no predecessor left and must be dispatched while A is still held.
+  task automatic mutB_sent_back_record(int wait_edges);
+    int          a_tag;
+    int          p_tag;
+    int          s_tag;
+    int          a;
+    int          p;
+    int          s;
+    int          handle;
+    int          value;
+    logic [33:0] line_a [4];
+    logic [33:0] line_p;
+
+    for (int k = 0; k < 4; k++)
+      line_a[k] = fresh_line(2 * k);
+    line_p = fresh_line(1);
+    a_tag = push_desc(four_desc(line_a[0], line_a[1], line_a[2], line_a[3], MODE_OUT), 1'b1);
+    p_tag = push_desc(one_desc(line_p, MODE_OUT), 1'b1);
+    wait_dispatched(a_tag, 2000, a);
+    wait_dispatched(p_tag, 2000, p);
+    for (int i = 0; i < 256; i++)
+      void'(push_desc(four_desc(line_a[0], line_a[1], line_a[2], line_a[3], MODE_OUT)));
+    wait_intake(20000);
+    cycles(100);
+
+    s_tag = push_desc(one_desc(line_p, MODE_IN));
+    wait_accepted(s_tag, 2000, s);
+    cycles(wait_edges);
+    if (s >= 0 && sb_dispatched[at(s)] >= 0)
+      fail($sformatf("sent-back record: task %0d dispatched while its writer %0d is held", s, p));
+    handle = force_complete(p, cycle + 2);
+    wait_dispatched(s_tag, 400, s);
+    if (s >= 0 && forced_at.exists(handle) && sb_dispatched[at(s)] >= 0) begin
+      value = int'(sb_dispatched[at(s)] - forced_at[handle]);
+      note($sformatf("sent-back record: task %0d dispatched %0d cycles after its writer's completion, with the pool empty",
+                     s, value));
+    end
+    void'(force_complete(a, cycle + 2));
+    drain(40000);
+  endtask
+
   task automatic run_races();
     race_sweep();
     race_early_release();
@@ -1733,6 +1888,11 @@ module sueca_tsu_tb;
     race_walk_after_append();
     race_held_init();
     race_reuse();
+    mutB_append_behind_walk();
+    mutB_token_then_append();
+    mutB_last_record_first();
+    mutB_sent_back_record(20);
+    mutB_sent_back_record(60);
     check_registers("after the races");
   endtask
 
@@ -3478,6 +3638,160 @@ module sueca_tsu_tb;
     end
   endtask
 
+  // descriptor whose task gets an identifier of the given append lane
+  function automatic int mutB_on_lane(int lane, logic [255:0] data, bit manual = 1'b0,
+                                      longint not_before = 0);
+    while (((task_count_queued() >> 1) & 1) != lane)
+      void'(push_desc(empty_desc()));
+    return push_desc(data, manual, not_before);
+  endfunction
+
+  // Writer Q has 64 successors, the last of them T alone on Q's line, and
+  // held writer H has readers that arrive while Q's walk runs. Appends of
+  // one lane that come six edges apart all take the same pool macro (the
+  // lowest offer for lane 0, the highest for lane 1), so Q's list and H's
+  // nodes share one macro, which Q's walk reads in every cycle. H's pool
+  // writes therefore fill the front of the write queue, and S's appends to
+  // writer P, on the other lane, queue behind them with writes to other
+  // macros, which must leave at once. P completes during Q's walk, so its
+  // walk reads its first node as Q's tail node arrives, and S must be
+  // dispatched exactly one edge per link after T.
+  task automatic mutB_walk_behind_queue(int lane, int stuck, int links, int delay);
+    int          g_tag;
+    int          q_tag;
+    int          h_tag;
+    int          p_tag;
+    int          s_tag;
+    int          t_tag;
+    int          g;
+    int          q;
+    int          h;
+    int          p;
+    int          s;
+    int          t;
+    int          value;
+    longint      base;
+    logic [33:0] line_g;
+    logic [33:0] line_q;
+    logic [33:0] line_h;
+    logic [33:0] line_p [3];
+
+    line_q = fresh_line(0);
+    line_g = fresh_line(1);
+    line_h = fresh_line(2);
+    for (int k = 0; k < 3; k++)
+      line_p[k] = fresh_line(4 + k);
+    g_tag = mutB_on_lane(lane, one_desc(line_g, MODE_OUT), 1'b1);
+    q_tag = mutB_on_lane(1 - lane, one_desc(line_q, MODE_OUT), 1'b1);
+    h_tag = mutB_on_lane(1 - lane, one_desc(line_h, MODE_OUT), 1'b1);
+    p_tag = mutB_on_lane(lane, make_desc(rand_word(STIM), line_p[0], MODE_OUT, line_p[1], MODE_OUT,
+                                         line_p[2], MODE_OUT, junk_line(), MODE_NONE), 1'b1);
+    wait_dispatched(g_tag, 2000, g);
+    wait_dispatched(q_tag, 2000, q);
+    wait_dispatched(h_tag, 2000, h);
+    wait_dispatched(p_tag, 2000, p);
+
+    // Q's list, held back by G
+    base = cycle + 4;
+    for (int i = 0; i < 64; i++)
+      void'(push_desc(two_desc(line_q, MODE_IN, line_g, MODE_IN), 1'b0, base + 6 * i));
+    t_tag = push_desc(one_desc(line_q, MODE_IN));
+    wait_intake(2000);
+    cycles(60);
+
+    // Q's walk, H's queued writes, then S and P's completion
+    base = cycle + 4;
+    void'(force_complete(q, base));
+    for (int i = 0; i < stuck; i++)
+      void'(push_desc(one_desc(line_h, MODE_IN), 1'b0, base + 6 * i));
+    s_tag = push_desc(make_desc(rand_word(STIM), line_p[0], MODE_IN, line_p[1], (links > 1) ? MODE_IN : MODE_NONE,
+                                line_p[2], (links > 2) ? MODE_IN : MODE_NONE, junk_line(), MODE_NONE),
+                      1'b0, base + 6 * stuck + delay);
+    wait_accepted(s_tag, 2000, s);
+    if (s >= 0)
+      void'(force_complete(p, sb_accepted[at(s)] + 14));
+    wait_dispatched(t_tag, 2000, t);
+    wait_dispatched(s_tag, 2000, s);
+    if (s >= 0 && t >= 0) begin
+      value = int'(sb_dispatched[at(s)] - sb_dispatched[at(t)]);
+      if (value != links)
+        fail($sformatf("walk behind queued writes: task %0d with %0d links dispatched %0d edges after task %0d, expected %0d (lane %0d, %0d writes queued ahead, delay %0d)",
+                       s, links, value, t, links, lane, stuck, delay));
+    end
+    wait_intake(4000);
+    complete_all('{h_tag, g_tag}, 1);
+    drain(4000);
+  endtask
+
+  // S's entries take places 2 to 7 of the write queue, while room is kept
+  // for every append in flight and two more
+  task automatic mutB_queued_writes();
+    for (int lane = 0; lane < 2; lane++)
+      for (int stuck = 2; stuck <= 6; stuck++)
+        for (int delay = 0; delay < 3; delay++)
+          mutB_walk_behind_queue(lane, stuck, (stuck < 4) ? 3 : 7 - stuck, delay);
+  endtask
+
+  // A chain of writers on lane 0 fills pool macros 0 to 2, since lane 0
+  // takes the lowest offer and never reaches macro 3 alone. The pool then
+  // offers one node at a time. Readers of held writer V keep lane 1 busy
+  // while T, a reader of U, waits on lane 0 and must get every other offer.
+  // U completes well after T's acceptance, so T must be released in the
+  // uncontended edges.
+  task automatic mutB_single_offer_round(int wait_edges);
+    int          w_tag;
+    int          v_tag;
+    int          u_tag;
+    int          t_tag;
+    int          w;
+    int          v;
+    int          u;
+    int          t;
+    int          handle;
+    int          value;
+    logic [33:0] line_w [NUM_BANKS];
+    logic [33:0] line_v [NUM_BANKS];
+    logic [33:0] line_u;
+
+    for (int b = 0; b < bank_count; b++) begin
+      line_w[b] = fresh_line(b);
+      line_v[b] = fresh_line(b);
+    end
+    line_u = fresh_line(4);
+    u_tag = mutB_on_lane(0, one_desc(line_u, MODE_OUT), 1'b1);
+    v_tag = mutB_on_lane(1, half_desc(line_v, 1, MODE_OUT), 1'b1);
+    w_tag = mutB_on_lane(0, half_desc(line_w, 0, MODE_OUT), 1'b1);
+    wait_dispatched(u_tag, 2000, u);
+    wait_dispatched(v_tag, 2000, v);
+    wait_dispatched(w_tag, 2000, w);
+
+    // 192 writers of four links each, 768 nodes
+    for (int i = 0; i < 192; i++)
+      void'(mutB_on_lane(0, half_desc(line_w, 0, MODE_OUT)));
+    wait_intake(20000);
+    cycles(100);
+
+    for (int i = 0; i < 16; i++) begin
+      if (i == 4)
+        t_tag = push_desc(one_desc(line_u, MODE_IN));
+      void'(push_desc(half_desc(line_v, 1, MODE_IN)));
+    end
+    wait_accepted(t_tag, 2000, t);
+    if (t >= 0) begin
+      handle = force_complete(u, sb_accepted[at(t)] + wait_edges);
+      wait_dispatched(t_tag, 400, t);
+    end
+    if (t >= 0 && forced_at.exists(handle) && sb_dispatched[at(t)] >= 0) begin
+      value = int'(sb_dispatched[at(t)] - forced_at[handle]);
+      if (value != RELEASE_EDGES)
+        fail($sformatf("single offers: task %0d dispatched %0d cycles after the completion of its writer, %0d edges after its acceptance, expected %0d",
+                       t, value, wait_edges, RELEASE_EDGES));
+    end
+    wait_intake(4000);
+    complete_all('{v_tag, w_tag}, 1);
+    drain(40000);
+  endtask
+
   task automatic run_burst();
     core_limit = 1024;
     burst_release();
@@ -3486,6 +3800,9 @@ module sueca_tsu_tb;
     dispatch_under_appends();
     release_beside_appends();
     credit_at_full_front();
+    mutB_queued_writes();
+    mutB_single_offer_round(30);
+    mutB_single_offer_round(40);
     core_limit = 16;
     check_registers("after the bursts");
   endtask
