@@ -518,9 +518,11 @@ Case  Run          Task                          Difference
 8     races        ``race_held_init``            None.
 9     races        ``mutB_sent_back_record``     None. The pool is filled by a chain of
                                                  256 writers.
-10    none         none                          No run holds a live head node behind a
-                                                 live inline reader after the inline
-                                                 reader completes.
+10    sweep        ``case10_inline_and_nodes``   None. In every bank the writer follows
+                                                 the inline reader's completion at once
+                                                 or 1,200 cycles later, beyond one pass
+                                                 of an idle bank's sweeper, and either
+                                                 listed reader completes first.
 11    sweep        ``inline_reader``             The writer arrives with a second held
                                                  reader (offset 7).
 12    sweep        ``inline_reader``             None (offset 7).

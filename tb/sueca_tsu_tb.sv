@@ -3286,6 +3286,7 @@ module sueca_tsu_tb;
     inline_sweep();
     inline_identifier();
     sweep_give_way();
+    case10_inline_and_nodes();
     core_limit = 16;
     check_registers("after the sweeper passes");
   endtask
@@ -4592,6 +4593,76 @@ module sueca_tsu_tb;
     complete_all(new_readers, 1);
     dispatched_by(writers, 400, "inline identifier, writer");
     drain(4000);
+  endtask
+
+  // In every bank a held reader R1 of a new line sits inline, a held R2
+  // takes the head node and a held R3 arrives while both are live, so it
+  // must push a node of its own. R1 completes before the writer arrives,
+  // at once or after more than a pass of the idle bank's sweeper. The
+  // writer must wait for R2 and R3, whichever completes first.
+  task automatic case10_inline_and_nodes();
+    int          r1_tag;
+    int          r2_tag;
+    int          r3_tag;
+    int          w_tag;
+    int          r1;
+    int          r2;
+    int          r3;
+    int          w;
+    int          first;
+    int          second;
+    int          waited;
+    logic [33:0] x;
+
+    for (int b = 0; b < bank_count; b++)
+      for (int variant = 0; variant < 4; variant++) begin
+        x = fresh_line(b, -1, 1'b1);
+        r1_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+        wait_dispatched(r1_tag, 2000, r1);
+        r2_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+        wait_dispatched(r2_tag, 2000, r2);
+        r3_tag = push_desc(one_desc(x, MODE_IN), 1'b1);
+        wait_dispatched(r3_tag, 2000, r3);
+        if (r1 < 0 || r2 < 0 || r3 < 0)
+          continue;
+
+        // inline reader completes
+        cycles(10);
+        void'(force_complete(r1, cycle + 2));
+        waited = 0;
+        while (sb_completed[at(r1)] < 0 && waited <= 400) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        if (sb_completed[at(r1)] < 0)
+          fail($sformatf("case 10: completion of inline reader %0d not accepted (bank %0d)", r1, b));
+        if (variant >= 2)
+          cycles(1200);
+
+        w_tag = push_desc(one_desc(x, MODE_OUT));
+        wait_accepted(w_tag, 2000, w);
+        if (w < 0)
+          continue;
+        cycles(60);
+        if (sb_dispatched[at(w)] >= 0)
+          fail($sformatf("case 10: writer %0d dispatched while readers %0d and %0d are held (bank %0d, variant %0d)",
+                         w, r2, r3, b, variant));
+
+        // listed readers complete one at a time
+        first  = (variant % 2 == 0) ? r2 : r3;
+        second = (variant % 2 == 0) ? r3 : r2;
+        void'(force_complete(first, cycle + 2));
+        cycles(60);
+        if (sb_dispatched[at(w)] >= 0)
+          fail($sformatf("case 10: writer %0d dispatched while reader %0d is held (bank %0d, variant %0d)",
+                         w, second, b, variant));
+        void'(force_complete(second, cycle + 2));
+        wait_dispatched(w_tag, 400, w);
+        if (sb_dispatched[at(w)] >= 0 && !completed_before(second, sb_dispatched[at(w)]))
+          fail($sformatf("case 10: writer %0d dispatched before the completion of reader %0d (bank %0d, variant %0d)",
+                         w, second, b, variant));
+        drain(4000);
+      end
   endtask
 
   // ==========================================================================
