@@ -279,6 +279,18 @@ task's ``disp_valid`` is sampled high at edge r + 3. This delay D = 3 is
 fixed and is checked by an assertion in the RTL. The entry edge is not
 visible at the ports, so the latency figures of section 6.3 subtract D.
 
+The queue is empty at edge r when every task that entered it before r has
+its ``disp_valid`` sampled high at edge r + 2 or earlier. The delay does not
+depend on the dispatch words of other tasks in the edges before r, nor on
+how recently the task was accepted.
+
+A task whose operands all have mode none needs no lookup. When it is
+accepted while intake holds no other descriptor and no task is in its
+lookup phase, or at the edge after another such task, it enters the queue at
+edge a + 5, where a is its acceptance edge. Its ``desc_to_ready_cycles`` is
+then exactly 5 if the queue is empty and a credit is available at that
+edge.
+
 5.4 Ready Queue Order
 ---------------------
 

@@ -2010,6 +2010,100 @@ module sueca_tsu_tb;
         fail($sformatf("exact release: no completion %0d edges after the other task's acceptance", offset));
   endtask
 
+  // Readers of one held writer are released one per cycle and are all read
+  // from the payload macro of one identifier parity. Two tasks without
+  // operands, accepted back to back with the first of that parity, then
+  // find their payload writes held in the write buffer until their own
+  // dispatch reads, the first task's in the older slot and the second's in
+  // the younger one. The offset of their acceptance from the completion
+  // goes from ahead of the last reader's release to past it.
+  task automatic cov_payload_bypass();
+    localparam int READERS    = 6;
+    localparam int EMPTY_READY = 5;
+    localparam int NOMINAL    = READERS + 1;
+    logic [33:0] line_x;
+    logic [33:0] line_y;
+    int          p_tag;
+    int          h_tag;
+    int          first_tag;
+    int          second_tag;
+    int          reader_tags [$];
+    int          p;
+    int          h;
+    int          first;
+    int          second;
+    int          reader;
+    int          handle;
+    int          offset_seen;
+    longint      base;
+    longint      accepted;
+    bit          seen [int];
+
+    for (int offset = READERS - 1; offset <= READERS + 3; offset++) begin
+      line_x = fresh_line();
+      line_y = fresh_line();
+      h_tag = push_desc(one_desc(line_y, MODE_OUT), 1'b1);
+      p_tag = push_desc(one_desc(line_x, MODE_OUT), 1'b1);
+
+      // readers of x, with a task held behind y after each
+      reader_tags.delete();
+      for (int k = 0; k < READERS; k++) begin
+        reader_tags.push_back(push_desc(one_desc(line_x, MODE_IN)));
+        void'(push_desc(one_desc(line_y, MODE_IN)));
+      end
+      wait_dispatched(h_tag, 2000, h);
+      wait_dispatched(p_tag, 2000, p);
+      wait_intake(2000);
+      cycles(40);
+
+      base = cycle + 4;
+      handle = force_complete(p, base);
+      first_tag  = push_desc(empty_desc(), 1'b0, base + offset - 1);
+      second_tag = push_desc(empty_desc(), 1'b0, base + offset);
+      wait_dispatched(second_tag, 2000, second);
+      wait_dispatched(first_tag, 10, first);
+      if (first < 0 || second < 0 || !forced_at.exists(handle)) begin
+        fail("payload bypass: tasks or completion not seen");
+        continue;
+      end
+      accepted = sb_accepted[at(second)];
+      offset_seen = int'(accepted - forced_at[handle]);
+      seen[offset_seen] = 1'b1;
+      if (sb_accepted[at(first)] != accepted - 1)
+        fail($sformatf("payload bypass: tasks %0d and %0d accepted at %0d and %0d, not back to back",
+                       first, second, sb_accepted[at(first)], accepted));
+
+      // Each task enters a queue that is empty by then, so both keep the
+      // fixed delay.
+      if (offset_seen >= NOMINAL
+          && (sb_dispatched[at(first)] != accepted - 1 + EMPTY_READY + DISPATCH_DELAY
+              || sb_dispatched[at(second)] != accepted + EMPTY_READY + DISPATCH_DELAY))
+        fail($sformatf("payload bypass: tasks without operands ready %0d and %0d edges after acceptance, %0d edges after the completion, expected %0d",
+                       sb_dispatched[at(first)] - sb_accepted[at(first)] - DISPATCH_DELAY,
+                       sb_dispatched[at(second)] - accepted - DISPATCH_DELAY, offset_seen, EMPTY_READY));
+
+      // The readers' words take every edge before the first task's, so the
+      // macro of its parity is read at every edge from its payload write on.
+      if (offset_seen == NOMINAL)
+        for (int k = 0; k < READERS; k++) begin
+          wait_dispatched(reader_tags[k], 10, reader);
+          if (reader < 0)
+            continue;
+          if (reader % 2 != first % 2)
+            fail($sformatf("payload bypass: reader %0d and task %0d differ in identifier parity", reader, first));
+          if (sb_dispatched[at(reader)] != accepted + 1 + k)
+            fail($sformatf("payload bypass: reader %0d dispatched %0d edges after the second task's acceptance, expected %0d",
+                           reader, sb_dispatched[at(reader)] - accepted, 1 + k));
+        end
+
+      void'(force_complete(h, cycle + 2));
+      drain(4000);
+    end
+    if (!seen.exists(NOMINAL))
+      fail($sformatf("payload bypass: no round with the second task accepted %0d edges after the completion", NOMINAL));
+    note($sformatf("payload bypass: %0d rounds, offsets %0d to %0d", seen.size(), READERS - 1, READERS + 3));
+  endtask
+
   // ports to ports latency, one task at a time on an idle block
   task automatic run_latency();
     int          tag;
@@ -2097,6 +2191,7 @@ module sueca_tsu_tb;
       drain(2000);
     end
     release_exact(worst_cmpl);
+    cov_payload_bypass();
     $display("FIGURE desc_to_ready_cycles %0d", worst_ready);
     $display("FIGURE cmpl_to_disp_cycles %0d", worst_cmpl);
     check_registers("after the latency run");
