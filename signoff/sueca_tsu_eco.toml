@@ -32,7 +32,7 @@ gds   = "$results/6_final.gds"
 start  = "build/eco/start/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
-except = ["_*_", "rebuffer*", "remap*", "hold*"]
+except = ["_*_", "rebuffer*", "remap*", "load_slew*"]
 reason = "banned cells are replaced and repair resizes logic on the frozen floorplan, pins and upper grid"
 
 # ============================================================================
