@@ -121,10 +121,12 @@ APB tree is delayed at its root to arrive with the core tree. The project's
 own clock check holds the core clock's skew over every register and macro
 clock pin to 59 ps and its insertion delay to 294 ps at both corners, so that
 the cluster can plan its own tree around a known latency. The frozen design
-measured 48.6 ps of skew and at most 277.7 ps of insertion delay at SS (run
-007). The ECO locks the clock tree, and its clock figures were not measured
-by that check. The timing models give the insertion delay of each clock.
-
+measured 35.6 ps of skew and at most 294.9 ps of insertion delay at SS (run
+014), at the clock pin of task-table macro 3. That is 0.9 ps over the
+check's limit, and Sueca-TSU Release 1.0, section 5, lists it as open. The
+ECO locks the clock tree, so that check was not run on it, and the sign-off
+command's port-skew check covers it. The timing models give the insertion
+delay of each clock.
 
 Every configuration word that crosses between the clocks is held while a
 request passes a two-flop synchronizer. Every path between the clocks is
@@ -157,6 +159,9 @@ alone            core domain keeps running on the
                  configuration and epoch it holds.
 Both             Restarts everything, the epoch at 0.          Reset the cores with the block
                                                                (section 4.3).
+Power-up         The epoch is cleared only by a reset of both  Hold both resets low together
+                 domains, so a power-up with the core reset    for 4 ``apb_pclk`` periods or
+                 alone leaves it unknown.                      more, with both clocks running.
 ===============  ============================================  ================================
 
 After a core reset, the core domain clears the 128 home entries of every
@@ -202,6 +207,10 @@ reset together. Two limits follow:
   both domains. The Sueca-TSU Interface Specification, section 8.2, gives
   the pin timing at which two resets count as one reset of both domains.
 
+The epoch register is cleared in no other way. At power-up it is unknown
+until both domains have been in reset together, so the cluster must assert
+both resets at power-up.
+
 
 5 Timing Model
 ==============
@@ -231,10 +240,11 @@ The model leaves the following out:
 The SRAM macros have typical views only and take a 10% derate on each side.
 Because every port is registered, no arc of the model passes through a
 macro, but the block's internal slack through the macros rests on those
-views and is an estimate. The hold margin at FF is +8.0 ps in both modes
-(run 007), so a top that is timed flat and sees more fast-corner wire at the
-ports may need its own hold repair there.
-
+views and is an estimate. In run 014 the hold slack at FF in the functional
+mode is +16.7 ps in the frozen design and +17.5 ps after the ECO. The worst
+hold slack of any mode and corner is +1.2 ps in the frozen design and +5.4
+ps after the ECO, both in the shift mode at SS. A top that is timed flat and
+sees more fast-corner wire at the ports may need its own hold repair there.
 
 
 6 Power Grid and Bumps
@@ -266,15 +276,16 @@ the chip's own drop from its supply to the bumps adds to it. The following
 table gives the drop of both designs.
 
 =====  ===================  ===================
-Rail   Frozen (run 007)     ECO (run 008)
+Rail   Frozen (run 014)     ECO (run 014)
 =====  ===================  ===================
-VDD    1.30%                1.30%
-VSS    1.42%                1.43%
+VDD    1.31%                1.31%
+VSS    1.44%                1.44%
 =====  ===================  ===================
 
-
-In run 005 the worst point of both rails lay on the task table row, whose
-macros draw the most current per um of width.
+The macro power behind these figures rests on the typical-only SRAM views
+and the specification's added figures, so the drop is an estimate. In run
+014 the worst point of both rails lay on task-table macro 2, in the task
+table row, whose macros draw the most current per um of width.
 
 
 7 Power
@@ -294,22 +305,33 @@ fakeregfile_128x64   4      2 mW        8 mW
 fakeram7_256x32      4      1.5 mW      6 mW
 ===================  =====  ==========  ========
 
-The block draws 111.5 mW in the frozen design (run 007) and 112.3 mW after
-the ECO (run 008). The two runs used different benches. Run 007's workload
-was the earlier stream alone, at 2.529 cycles per descriptor, and run 008's
-was the linked stream followed by the earlier one. The recorded figures give
-the total only, with no split between macros, clock and logic. The power is
-taken over the whole workload run, reset and warm-up included. Both
-workloads ran below the specification's rate of one descriptor every 2
-cycles, so the cells switch less than they will at that rate.
+The following table gives the power of both designs in run 014. The ECO's
+sign-off ran the later bench of commit ``ce53020``, whose workload run is
+unchanged.
 
+===================  ========================  ========================
+Figure               Frozen                    ECO
+===================  ========================  ========================
+Total                116.6 mW                  116.9 mW
+Macros               97.3 mW                   97.4 mW
+Clock tree           5.5 mW                    5.6 mW
+Leakage              2.4 mW                    2.4 mW
+===================  ========================  ========================
+
+The power is taken over the whole workload run. It runs the linked and the
+unlinked stream on the workload's cores and then both again on the earlier
+cores of 8 to 40 cycles, each stream on a block just out of a core reset, so
+resets and warm-ups are included. The linked stream runs at 2.411 cycles per
+descriptor, below the specification's rate of one descriptor every 2 cycles,
+and the unlinked stream at 1.581. The macros' figures rest on their typical
+views and are estimates.
 
 
 8 Scan and Test Modes
 =====================
 
 The design uses full scan in 8 chains, with ``scan_in[i]`` and
-``scan_out[i]`` at the ends of chain i. The chains hold 1,633 to 1,634
+``scan_out[i]`` at the ends of chain i. The chains hold 1,853 to 1,854
 flip-flops each, in both designs. A chain that passes from one clock domain
 to the other goes through a lockup latch, and the frozen design has one.
 
@@ -363,7 +385,8 @@ Its timing models and parasitics come from the constrained kit, whose
 Liberty has no banned cell and whose extraction rules carry the raised
 capacitance of M1 to M7. ``make views-read`` and ``make eco-views-read``
 read each set back in the layout tool, as the Sueca-TSU Hand-Off Views notes
-describe, and those notes give the figures of both sets.
+describe, and those notes give the figures of both sets. ``make signoff``
+builds and reads both sets, and release 1.0 hands over the sets of run 014.
 
 
 10 Frozen and ECO Designs
@@ -375,26 +398,24 @@ group, and the smallest SLVT inverter and buffer, and raises the unit
 capacitance of M1 to M7 by 10% in the layer RC values and the extraction
 rules. The following table compares the two designs.
 
-=================================  ==============  ==============
-Figure                             Frozen          ECO
-                                   (run 007)       (run 008)
-=================================  ==============  ==============
-Synthesized or reference cells     68,041          68,999
-Banned instances                   327             0
-Cell area                          11,385.6 um2    11,620.1 um2
-Signal wire length                 553,926 um      558,967 um
-Unit capacitance, M1 to M7         as installed    +10%
-Setup slack, SS, functional        +67.5 ps        +87.3 ps
-Hold slack, FF, both modes         +8.0 ps         +8.8 ps
-SLVT share of cells                0.49%           0.61%
-=================================  ==============  ==============
-
+=================================  ======================  ======================
+Figure                             Frozen (run 014)        ECO (run 014)
+=================================  ======================  ======================
+Synthesized or reference cells     82,347                  84,943
+Banned instances                   924                     0
+Cell area                          13,875.8 um2            14,215.0 um2
+Signal wire length                 643,964 um              650,602 um
+Unit capacitance, M1 to M7         as installed            +10%
+Setup slack, SS, both modes        +69.5 ps                +26.9 ps
+Hold slack, SS and FF, both modes  +1.2 ps                 +5.4 ps
+SLVT share of cells                1.13%                   0.69%
+Static drop, VDD and VSS           1.31%, 1.44%            1.31%, 1.44%
+=================================  ======================  ======================
 
 The ECO's reference for equivalence is the frozen synthesized netlist with
-the same replacements, hence its larger count. The replacements added 1,284
-cells and repair 1,801 more. Registers, taps and the clock tree are locked,
-so the ECO changes only logic, repair buffers and hold cells, and every
-timing arc at the ports keeps its register. The ECO's parasitics carry the
-raised capacitance, so its slack is not comparable path by path with the
-frozen design's, although both meet every timing target.
-
+the same replacements, hence its larger count. The replacement added 3,520
+cells, and the ECO added 3,732 in all with repair. Registers, taps and the
+clock tree are locked, so the ECO changes only logic, repair buffers and
+hold cells, and every timing arc at the ports keeps its register. The ECO's
+parasitics carry the raised capacitance, so its slack is not comparable path
+by path with the frozen design's, although both meet every timing target.

@@ -1300,8 +1300,10 @@ Core L         39,880.8 um2
 Utilization    20,821 / 39,880.8 = 52.2%
 =============  =====================================================
 
-The floorplan check holds the placed design to 52% over the core L, within 3
-points.
+The floorplan check holds the placed design between 49% over the core L,
+the lower edge of the 52% target at freeze, and the placer's density of 62%.
+The throughput change added cells inside the fixed outline, and the design
+placed at 55.7% in run 014.
 
 The outline is fixed at RTL freeze. The RTL of commit ``76451ad`` is frozen,
 and from then on an RTL change needs a reason from a report, a review or a
@@ -1400,56 +1402,63 @@ in the gap between the first and second bank pairs.
 -----------------
 
 The requirements estimate the block at about 50,000 placed cells. The built
-block has 83,641, not counting the macros or the fill, tap and decap cells.
+block has 104,230, not counting the macros or the fill, tap and decap cells.
 The counts come from the synthesized netlist (``synth.v``) and the final DEF
-(``6_final.def``) that the flow of commit ``d90679d`` builds from the RTL of
-commit ``d22a0ac``, the build of run 007. Both totals match that run's
-sign-off figures for synthesized cells and cell area. A cell is counted as a
-QN inverter if it is an inverter whose input is driven by a flip-flop's QN
-pin, and as part of the clock tree or scan-enable tree if it is a buffer,
-inverter or delay cell reached from ``core_clk``, ``apb_pclk`` or
-``scan_en`` only through such cells and clock gates. The following table
-gives the counts by kind.
+(``6_final.def``) of run 014, which built commit ``bfd3a58`` from a clean
+checkout. Both totals match that run's sign-off figures for synthesized
+cells, placed cells and cell area. A cell is counted as a QN inverter if it
+is an inverter whose input is driven by a flip-flop's QN pin, and as part of
+the clock tree or scan-enable tree if it is a buffer, inverter or delay cell
+reached from ``core_clk``, ``apb_pclk`` or ``scan_en`` only through such
+cells and clock gates. The following table gives the counts by kind.
 
 ==================================  ===========  ========  ===========
 Kind                                Synthesized  Final     Final area
                                                  DEF       (um2)
 ==================================  ===========  ========  ===========
-Flip-flops (scan flip-flops in      13,065       13,065    4,762.4
+Flip-flops (scan flip-flops in      14,826       14,826    5,404.3
 the DEF)
-Inverters on flip-flop QN outputs   6,584        6,223     273.6
-Clock gates                         165          165       43.3
-Other synthesized logic             48,225       47,270    5,003.2
-Tie cells                           2            311       13.6
-Setup and slew repair               0            4,304     321.4
-Hold buffers and delay cells        0            10,317    686.4
-Clock tree buffers and delay cells  0            916       213.4
-Scan-enable tree                    0            895       55.3
-Port buffers                        0            174       12.7
+Inverters on flip-flop QN outputs   8,494        7,792     343.6
+Clock gates                         168          168       44.1
+Other synthesized logic             58,857       57,764    6,231.6
+Tie cells                           2            310       13.6
+Setup and slew repair               0            4,890     391.0
+Hold buffers and delay cells        0            17,014    1,140.3
+Clock tree buffers and delay cells  0            996       232.0
+Scan-enable tree                    0            306       63.3
+Port buffers                        0            163       11.9
 Scan lockup latch                   0            1         0.2
-Total                               68,041       83,641    11,385.6
+Total                               82,347       104,230   13,875.8
 Tap cells, not counted              0            6,006     175.1
 ==================================  ===========  ========  ===========
 
-
 The estimate falls short for three reasons. The function needs more cells
-than it allowed, since synthesis gives 61,455 registers, clock gates and
-logic cells before any QN inverter. The banks hold 5,624 of the 13,065
-registers, the crossbar queues 1,784 and intake 1,714. Every flip-flop in
-the netlist has only a QN output, since the one rising-edge flip-flop with a
-Q output in the kit (DFFHQx4) has no scan twin and is barred. Synthesis
-keeps each register at its RTL polarity, so that equivalence can pair it
-with the RTL, and a register whose fan-out cannot absorb the inversion
-drives it through an inverter. That adds 6,584 cells. Layout adds 16,916
-cells and takes out 1,316 of those from synthesis. Hold repair adds the
-most, and 5,273 of its cells lie on paths that end only at scan inputs,
-which the shift mode times for hold at the fast corner. The scan flip-flops
-carry their own multiplexer, so scan adds no muxing cells, but the swap
-raises the flip-flop area from 3,810.0 um2 in synthesis to 4,762.4 um2.
+than it allowed, since synthesis gives 73,851 registers, clock gates and
+logic cells before any QN inverter. The banks hold 5,680 of the 14,826
+registers, the link engine 2,230, intake 1,939 and the crossbar queues
+1,784. Every flip-flop in the netlist has only a QN output, since the one
+rising-edge flip-flop with a Q output in the kit (DFFHQx4) has no scan twin
+and is barred. Synthesis keeps each register at its RTL polarity, so that
+equivalence can pair it with the RTL, and a register whose fan-out cannot
+absorb the inversion drives it through an inverter. That adds 8,494 cells.
+Layout adds 23,823 cells and takes out 1,940 of those from synthesis, and
+hold repair adds the most of them. The scan flip-flops carry their own
+multiplexer, so scan adds no muxing cells, but the swap raises the
+flip-flop area from 4,323.5 um2 in synthesis to 5,404.3 um2.
 
-The corrected estimate for this design in ASAP7 is therefore about 84,000
-placed cells, 6.4 per register, with 11,386 um2 of cell area. It is the
-count as built, within the ceiling of 100,000 cells in the sign-off limits.
+The block has grown by 20,589 placed cells since run 007 (83,641). The RTL
+changes since then added 14,306 synthesized cells, among them 1,761
+flip-flops, and the throughput changes of section 4.5 account for 13,711 of
+them (81,752 cells in run 013). Hold repair keeps a margin of 20 ps since
+commit ``f58b203``, and together with the larger netlist it added 6,697 hold
+buffers and delay cells (10,317 in run 007).
+
+The corrected estimate for this design in ASAP7 is therefore the count as
+built, about 104,000 placed cells, 7.0 per register, with 13,876 um2 of
+cell area. Note that this is over the 100,000 cells that the sign-off
+limits set as a ceiling at twice the first estimate. The sign-off command
+takes that figure as the plan and holds the synthesized netlist without
+buffers and ties to 1.5 times it, which its 82,207 cells meet.
 
 
 9 Clock Tree, Scan and Power

@@ -98,11 +98,11 @@ following:
 * a driver without parasitics, or with only part of them.
 
 A driver whose net has no load has no wire and no parasitics. Such drivers
-are counted apart and do not fail. In the frozen set there are 127 of them:
-75 carry outputs of full adders and 52 SRAM read-data bits that nothing
-reads. In the ECO set the 75 are the AOI22x1 cells that took those carry
-outputs over. Slack is reported and does not fail the check, since timing is
-judged by sign-off.
+are counted apart and do not fail. In the frozen set there are 137 of them:
+85 carry outputs of full adders and 52 SRAM read-data bits that nothing
+reads. The ECO gives no replacement cell to an output that drives no load,
+so the ECO set has only the 52 SRAM bits. Slack is reported and does not
+fail the check, since timing is judged by sign-off.
 
 The one-instance top takes only the constraints on clocks and ports, since
 internal pins and library cells do not exist there. The mode's port delays
@@ -132,24 +132,34 @@ shift SDC
 4 Results
 =========
 
-The figures below come from ``make views``, ``make eco``, ``make
-eco-views``, ``make views-read`` and ``make eco-views-read`` with four
-threads, on databases built from commit ``74009fc``. The following table
-gives the netlist sessions, slack in ps. Setup is an estimate at SS and hold
-an estimate at FF wherever an SRAM path sets it.
+The figures below come from run 014, the release run of commit ``bfd3a58``
+(``make signoff`` with eight threads), in which ``make views``, ``make
+views-read``, ``make eco``, ``make eco-views`` and ``make eco-views-read``
+ran in that order. The following table gives the netlist sessions, slack in
+ps. Setup is an estimate at SS and hold an estimate at FF wherever an SRAM
+path sets it.
 
 ==============================  ==========  ==========  ==========  ==========
 Figure                          Frozen      Frozen      ECO         ECO
                                 func        shift       func        shift
 ==============================  ==========  ==========  ==========  ==========
-Setup WNS, SS                   +59.1       +769.5      +72.8       +768.3
-Hold WNS, SS                    +16.6       +16.6       +21.2       +21.2
-Setup WNS, FF                   +386.1      +871.8      +380.9      +870.8
-Hold WNS, FF                    +7.6        +7.6        +8.7        +8.7
-Instances in the netlist        83,659      83,659      86,418      86,418
+Setup WNS, SS                   +59.8       +745.1      +11.0       +743.8
+Hold WNS, SS                    +31.1       -5.7        +30.6       -1.2
+Setup WNS, FF                   +371.0      +862.0      +366.4      +861.0
+Hold WNS, FF                    +17.6       +1.9        +18.5       +4.6
+Instances in the netlist        104,248     104,248     107,057     107,057
 Unannotated drivers             0           0           0           0
-Open drivers                    127         127         127         127
+Open drivers                    137         137         52          52
 ==============================  ==========  ==========  ==========  ==========
+
+The hold figures of the shift mode at SS are negative in both sets. The
+worst path runs from ``u_config.load_req`` through a delay cell into the
+first stage of the synchronizer to the APB domain, which the shift mode
+times because both clocks come from the tester in phase. The sign-off
+command gives +1.2 ps on that path in the frozen design and +5.4 ps in the
+ECO. The hand-off SDC keeps the driving cells at the ports, and the
+difference between the two timings was not traced. The reading check reports
+slack and does not judge it, so both sets passed.
 
 The following table gives the one-instance top, in ps. The internal latency
 is the core clock's.
@@ -158,14 +168,14 @@ is the core clock's.
 Figure                          Frozen      Frozen      ECO         ECO
                                 func        shift       func        shift
 ==============================  ==========  ==========  ==========  ==========
-Internal latency, SS            235.6       235.6       241.6       241.6
-Internal latency, FF            139.5       139.5       142.5       142.5
-Setup WNS at the ports, SS      +296.6      +790.2      +287.8      +788.9
-Hold WNS at the ports, FF       +9.2        +9.2        +16.0       +16.0
+Internal latency, SS            258.9       258.9       266.2       266.2
+Internal latency, FF            153.2       153.2       157.3       157.3
+Setup WNS at the ports, SS      +272.2      +775.2      +259.2      +773.6
+Hold WNS at the ports, FF       +20.7       +20.7       +22.0       +22.0
 ==============================  ==========  ==========  ==========  ==========
 
-Writing took 85 s for each set, and reading took 19 s for the frozen set
-and 21 s for the ECO set. The bad set failed with every expected miss in
+Writing took 98 s for each set, and reading took 25 s for the frozen set
+and 20 s for the ECO set. The bad set failed with every expected miss in
 3 s.
 
 

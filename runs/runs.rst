@@ -23,6 +23,8 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 011   4fc0696     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.522 and 2.547, cores of 8-40 cycles
 012   40544b3     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.382 and 2.010, cores of 8-40 cycles
 013   7ab60a9     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.425 and 1.597, cores of 8-24 cycles
+014   bfd3a58     sign-off         +69.5      0          +1.2         43         0       23,426.3     27 pass; goals open (2.411)
+014   1eedbb7     ECO sign-off     +26.9      0          +5.4         n/a        0       23,765.5     28 pass; goals open (2.411)
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -33,6 +35,16 @@ layout can change, and its DRC count is the router's alone. Run 007's
 overflow is that of global routing (detailed routing left none), and its area
 is the sign-off command's cell area of 11,385.6 um2 with the 9,550.5 um2 of
 the macros.
+
+Run 014 is the release run, which built the frozen design and the ECO
+from a clean checkout and signed both off. Its hold figure is the worst of
+every mode and corner, which lies in the shift mode at SS, and at FF in the
+functional mode it is +16.7 ps. Its overflow is that of global routing
+(detailed routing left none), and its area is the sign-off command's cell
+area of 13,875.8 um2 with the macros. The ECO's row is its second sign-off
+run, on commit ``1eedbb7`` and the same ECO database, after the first had
+failed on the frozen-placement exceptions. Its hold figure also lies in the
+shift mode at SS.
 
 The notes of runs 010 to 013 give the rate of the linked stream and then
 that of the unlinked stream. Runs 011 and 012 used the bench of their own
