@@ -20,10 +20,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Timing repair
 # ----------------------------------------------------------------------------
 
-# Margins in ps. Hold keeps some in hand for the fast corner's extracted
-# wires.
+# Margins in ps. Repair works on estimates that foretell extraction, and
+# the hold margin covers the largest gap between them and sign-off, derived
+# in the specification's clock and timing section. Hold is repaired in both
+# modes at both corners.
 export SETUP_SLACK_MARGIN = 40
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 10
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -19,10 +19,13 @@ FLOW_RTL ?= $(shell if [ -f design.json ]; then \
     $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'; \
     else ls rtl/sueca_pkg.sv; ls rtl/*.sv | grep -v sueca_pkg.sv; fi)
 FLOW_SDC ?= constraints/func.sdc
+FLOW_SHIFT_SDC ?= constraints/shift.sdc
 
 # Slow-corner cell libraries for synthesis and checks, all three Vt flavours
 FLOW_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
     $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+FLOW_FF_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
 FLOW_MACRO_MASTERS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 FLOW_MACRO_LIBS := $(foreach m,$(FLOW_MACRO_MASTERS),$(FLOW_PLATFORM)/lib/NLDM/$(m).lib)
 FLOW_MACRO_LEFS := $(foreach m,$(FLOW_MACRO_MASTERS),$(FLOW_PLATFORM)/lef/$(m).lef)
@@ -76,6 +79,7 @@ FLOW_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     $(PNR_FLOW_ARGS) \
     DONT_USE_CELLS="$(SYNTH_DONT_USE) ICG*" \
     FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SDC=$(abspath $(FLOW_SDC)) \
+    FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC)) \
     FLOW_FLOORPLAN_MK=$(FLOW_FLOORPLAN_MK) FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
     FLOW_ROOT_DIR=$(CURDIR)
 

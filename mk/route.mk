@@ -11,7 +11,8 @@
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place mk/route.mk flow/clock_route.mk flow/hooks/cts_pre.tcl \
     flow/hooks/cts_post.tcl flow/hooks/clock_macros.tcl flow/hooks/repair.tcl \
     flow/hooks/sram_loops.tcl flow/hooks/fanout_tree.tcl \
-    flow/hooks/clock_balance.tcl
+    flow/hooks/clock_balance.tcl flow/scan/scan_reorder.tcl $(FLOW_SHIFT_SDC) tools/hooks/estimate_rules.tcl \
+    tools/hooks/case_port_repair.tcl
 
 cts: place
 	$(call flow_stage,cts,$(FLOW_CTS_INPUTS),$(FLOW_SETTINGS), \
@@ -26,7 +27,8 @@ cts: place
 FLOW_ROUTE_THREADS ?= 8
 
 grt: cts
-	$(call flow_stage,grt,$(FLOW_STAMPS)/cts flow/hooks/global_route_post.tcl,$(FLOW_SETTINGS), \
+	$(call flow_stage,grt,$(FLOW_STAMPS)/cts flow/hooks/global_route_post.tcl flow/hooks/repair.tcl \
+	  $(FLOW_SHIFT_SDC) tools/hooks/estimate_rules.tcl tools/hooks/case_port_repair.tcl,$(FLOW_SETTINGS), \
 	  $(FLOW_ORFS_MAKE) do-5_1_grt,$(FLOW_RESULTS)/5_1_grt.odb)
 
 route: grt

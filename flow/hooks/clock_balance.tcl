@@ -4,13 +4,13 @@
 
 # In scan shift the tester drives both clocks in phase and they are timed
 # together, so paths from one domain to the other need the two trees to
-# arrive together. The APB tree is small and arrives early, so delay cells
-# at its root bring its mean early arrival at the fast corner, where hold
-# binds, to a few ps after the core clock's. Balanced on the slow corner's
-# means, the fast corner kept 6 ps of hold misses from the APB domain into
-# the core domain. Functional timing between the clocks is bounded without
-# latency, and the port budgets count from the mean arrival, so neither
-# moves.
+# arrive together. The APB tree is small and arrives early, so buffers at its
+# root bring its mean early arrival to a few ps after the core clock's.
+# These are plain buffers, as in the core tree, so that the two trees keep
+# in step from corner to corner. Delay cells, balanced at the fast corner,
+# left the APB tree 72 ps behind the core tree at the slow one (run 014).
+# Functional timing between the clocks is bounded without latency, and the
+# port budgets count from the mean arrival, so neither moves.
 
 proc clock_mean_arrival {clock} {
   set total 0.0
@@ -28,15 +28,12 @@ proc clock_mean_arrival {clock} {
   return [expr {$total / $count}]
 }
 
-# Delay cells from the longest to the shortest. A cell that would carry the
-# APB tree past the core tree is taken out again, and the next shorter one
-# is tried.
-set delay_cells {}
-foreach name {HB4xp67 HB3xp67 HB2xp67 HB1xp67} {
-  lappend delay_cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0]
+# Buffers from the slowest to the fastest. One that would carry the APB tree
+# past the core tree is taken out again, and the next faster one is tried.
+set cells {}
+foreach name {BUFx2 BUFx4 BUFx12} {
+  lappend cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0]
 }
-set cells [concat $delay_cells [lindex [get_lib_cells */BUFx2_ASAP7_75t_L] 0]]
-unset_dont_use $delay_cells
 set block [ord::get_db_block]
 set root  [[$block findBTerm apb_pclk] getNet]
 set lead      6.0
@@ -50,7 +47,7 @@ foreach cell $cells {
     set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$root getName]] \
       -buffer_name clkdly_apb -net_name clknet_apb_delay]
     if {$buffer eq ""} {
-      utl::error FLW 113 "clock balance: no delay cell was inserted"
+      utl::error FLW 113 "clock balance: no buffer was inserted"
     }
     set later [clock_mean_arrival apb_pclk]
     if {$later > $core + $tolerance} {
@@ -63,8 +60,7 @@ foreach cell $cells {
     incr added
   }
 }
-set_dont_use $delay_cells
-puts [format "clock balance: %d delay cells, mean early arrival core_clk %.1f ps, apb_pclk %.1f ps" \
+puts [format "clock balance: %d buffers, mean early arrival core_clk %.1f ps, apb_pclk %.1f ps" \
   $added [expr {$core - $lead}] $apb]
 
 # ----------------------------------------------------------------------------

@@ -39,9 +39,14 @@ proc clock_leaf_buffers {net} {
 }
 
 # Each macro gets a buffer of its own beside the nearest leaf buffer of its
-# clock, on the net that feeds that leaf. A macro clock pin loads as much as
-# fifty register clock pins, so on the leaf itself it would slow that
-# leaf's registers and arrive late.
+# clock, on the net one level above the leaf, so that it is clocked about
+# one buffer ahead of the registers around it. A macro clock pin loads as
+# much as fifty register clock pins, so on the leaf itself it would slow
+# that leaf's registers and arrive late. Hung beside the leaf, as in run
+# 014, the macros were the latest sinks of the tree (294.9 ps at SS, against
+# 287.6 ps at the latest register) and their inputs took 4,300 hold cells.
+# Their read paths have 88 ps of setup slack or more, and gain the buffer's
+# delay.
 set block [ord::get_db_block]
 set leaves_of {}
 set pins_of {}
@@ -75,6 +80,10 @@ dict for {key pin_names} $pins_of {
   }
 
   set feed [[$best findITerm A] getNet]
+  set parent [$feed getFirstOutput]
+  if {$parent ne "NULL" && [regexp {^BUF} [[[$parent getInst] getMaster] getName]]} {
+    set feed [[[$parent getInst] findITerm A] getNet]
+  }
   set loads {}
   foreach pin_name $pin_names {
     [$inst findITerm $pin_name] connect $feed
@@ -85,6 +94,6 @@ dict for {key pin_names} $pins_of {
   set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $loads \
     -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
-  puts [format "clock tree: %-45s %-9s beside %-24s %6.1f um away" $inst_name \
-    [join $pin_names ,] [$best getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "clock tree: %-45s %-9s beside %-24s %6.1f um away, on %s" $inst_name \
+    [join $pin_names ,] [$best getName] [expr {$best_distance / double($dbu)}] [$feed getName]]
 }

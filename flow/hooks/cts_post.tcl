@@ -3,15 +3,20 @@
 # ----------------------------------------------------------------------------
 
 source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_macros.tcl
+source $::env(FLOW_ROOT_DIR)/flow/scan/scan_reorder.tcl
 source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
 source $::env(FLOW_ROOT_DIR)/flow/hooks/fanout_tree.tcl
 
 # Port budgets count from the mean clock arrival, which only exists once the
-# tree is built, so the constraints are read again with it.
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(FLOW_SDC)]
+# tree is built, so the constraints are read again with it. The shift mode
+# joins once the APB tree is balanced, since its port budgets count from
+# both trees.
+flow_functional_mode
+source $::env(FLOW_ROOT_DIR)/tools/hooks/estimate_rules.tcl
 estimate_parasitics -placement
 source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_balance.tcl
+flow_shift_scenes $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
+estimate_parasitics -placement
 flow_timing_summary 4_cts_built
 
 # The scan enable is held constant in both modes, so repair would leave its

@@ -4,7 +4,10 @@
 
 source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
 
-set_propagated_clock [all_clocks]
+# Both modes, as after the tree
+flow_functional_mode
+flow_shift_scenes $::env(SLOW_LIB_FILES) $::env(FAST_LIB_FILES)
+source $::env(FLOW_ROOT_DIR)/tools/hooks/estimate_rules.tcl
 estimate_parasitics -global_routing
 flow_timing_summary 5_1_grt_routed
 
@@ -26,3 +29,4 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 
 estimate_parasitics -global_routing
 flow_timing_summary 5_1_grt
+flow_hold_endpoints 5_1_grt

@@ -4,16 +4,58 @@
 
 source $::env(FLOW_ROOT_DIR)/flow/hooks/sram_loops.tcl
 
-# Setup and hold slack at each corner, to the log and a report
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+# Sign-off checks hold in both modes at both corners. The session's first
+# mode takes the name func and the functional constraints, and the shift
+# mode joins it with a scene for each corner, so that repair also sees the
+# crossings between the clocks that the functional mode leaves asynchronous.
+# Commands then go on in the functional mode.
+proc flow_functional_mode {} {
+  set_mode func
+  set ::clock_tree_built 1
+  uplevel #0 [list source $::env(FLOW_SDC)]
+}
+
+proc flow_shift_scenes {slow_libs fast_libs} {
+  if {[lsearch -exact $::flow_scenes shift_slow] >= 0} {
+    return
+  }
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  define_scene shift_slow -mode shift -liberty $slow_libs
+  define_scene shift_fast -mode shift -liberty $fast_libs
+  set_mode func
+  lappend ::flow_scenes shift_slow shift_fast
+}
+set ::flow_scenes {slow fast}
+
+# Setup and hold slack of each scene, to the log and a report
 proc flow_timing_summary {stage} {
   set report [open $::env(REPORTS_DIR)/${stage}_slack.rpt w]
-  foreach corner {slow fast} {
-    set line [format "%-6s %-5s setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f" \
-      $stage $corner \
-      [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner] \
-      [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]]
+  foreach scene $::flow_scenes {
+    set line [format "%-6s %-10s setup wns %8.1f tns %10.1f  hold wns %8.1f tns %10.1f" \
+      $stage $scene \
+      [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+      [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     puts $line
     puts $report $line
+  }
+  close $report
+}
+
+# Early slack of every endpoint under 60 ps, by scene, for the comparison
+# with sign-off that sets the hold margin
+proc flow_hold_endpoints {stage} {
+  set report [open $::env(REPORTS_DIR)/${stage}_hold_endpoints.tsv w]
+  puts $report "scene\tendpoint\tslack_ps"
+  foreach scene $::flow_scenes {
+    foreach path [find_timing_paths -path_delay min -scene $scene -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max 60] {
+      puts $report [format "%s\t%s\t%.2f" $scene [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+    }
   }
   close $report
 }
