@@ -37,12 +37,32 @@ clock-check: views
 	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
 	  slow=$(VIEW_DIR)/clock_arrivals_slow.tsv fast=$(VIEW_DIR)/clock_arrivals_fast.tsv
 
+# The ECO's tree is the one handed off, so it is held to the same limits
+eco-clock-check: eco-views
+	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
+	  slow=$(ECO_VIEW_DIR)/clock_arrivals_slow.tsv fast=$(ECO_VIEW_DIR)/clock_arrivals_fast.tsv
+
 # Cells by kind, the source of the specification's size table. It is a
 # report and holds no limit, but fails on a file that it cannot read.
 size-report: final
 	@mkdir -p $(SIGNOFF_CHECKS)
 	@set -o pipefail; $(PYTHON) scripts/count_cells.py --netlist $(FLOW_NETLIST) --def $(FLOW_FINAL_DEF) \
 	  --lef $(FLOW_CELL_LEFS) $(FLOW_MACRO_LEFS) | tee $(SIGNOFF_CHECKS)/size_report.rst
+
+# Strings of hold cells traced to the pins they pad, and put in classes by
+# their worst early path in each mode at FF on the final extraction
+FLOW_HOLD_PATTERN := ^(hold|clkdly_crossing)
+
+hold-report: final
+	@for mode in func shift; do \
+	  FLOW_ODB=$(FLOW_FINAL_ODB) FLOW_LIBS="$(FLOW_FF_LIBS) $(FLOW_MACRO_LIBS)" \
+	  FLOW_SDC=$(abspath constraints/$$mode.sdc) FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FLOW_TSV=$(FLOW_BUILD)/hold_$$mode.tsv FLOW_HOLD_PATTERN='$(FLOW_HOLD_PATTERN)' \
+	    $(PNR_CMD) flow/checks/hold_classes.tcl > $(FLOW_BUILD)/hold_$$mode.log 2>&1 \
+	  || { tail -5 $(FLOW_BUILD)/hold_$$mode.log; exit 1; }; \
+	  grep "^hold classes" $(FLOW_BUILD)/hold_$$mode.log; \
+	done
+	$(PYTHON) scripts/hold_classes.py $(FLOW_BUILD)/hold_func.tsv $(FLOW_BUILD)/hold_shift.tsv
 
 final-scan-check: final
 	$(MAKE) --no-print-directory scan-check scan-shift SCAN_DEF=$(FLOW_FINAL_DEF) \
@@ -78,9 +98,9 @@ size-report-bad:
 # The floorplan check reads the placed DEF, since the final DEF carries no
 # routing blockages in the notch.
 SIGNOFF_STEPS = gds views views-read signoff-run final-scan-check floorplan-check vt-check clock-check \
-    size-report vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
+    size-report hold-report vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
     reset-sim-netlist sim-assert sim-assert-bad perf perf-bad perf-cores-bad sim-wrap sim-wrap-bad eco eco-views \
-    eco-views-read eco-signoff
+    eco-views-read eco-clock-check eco-signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
@@ -102,5 +122,5 @@ signoff:
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 
-.PHONY: vt-check clock-check size-report final-scan-check vt-check-bad clock-check-bad size-report-bad \
+.PHONY: vt-check clock-check eco-clock-check size-report hold-report final-scan-check vt-check-bad clock-check-bad size-report-bad \
     size-report-bad signoff signoff-run
