@@ -42,12 +42,43 @@ foreach name [split [string trim [read $banned_file]] "\n"] {
 }
 close $banned_file
 
-# Frozen masters and places of every instance
+# Frozen master and place of every instance but fill, by name
+array set frozen_id {}
 array set frozen_master {}
 array set frozen_place {}
+array set frozen_orient {}
 foreach inst [$block getInsts] {
-  set frozen_master([$inst getId]) [[$inst getMaster] getName]
-  set frozen_place([$inst getId]) [$inst getLocation]
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER"} continue
+  set name [$inst getName]
+  set frozen_id($name)     [$inst getId]
+  set frozen_master($name) [$master getName]
+  set frozen_place($name)  [$inst getLocation]
+  set frozen_orient($name) [$inst getOrient]
+}
+
+# Cells that keep their place go LOCKED for a legalization and PLACED after it
+proc lock_cells {cells} {
+  set locked {}
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  return $locked
+}
+
+proc release_cells {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+proc distance_um {place_a place_b} {
+  lassign $place_a xa ya
+  lassign $place_b xb yb
+  return [expr {double(abs($xa - $xb) + abs($ya - $yb)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
 }
 
 # ============================================================================
@@ -78,23 +109,31 @@ flow_repair_timing eco
 # Placement of new and resized cells
 # ============================================================================
 
-# Every frozen cell that kept its master and its place is locked, so that
-# only new cells and those that repair resized or shifted move in
-# legalization. Repair can shift a cell off its site while it tries sizes.
-set locked {}
+# Repair shifts cells along late paths and to make room for larger ones.
+# Every frozen cell goes back to its frozen place, and those that kept their
+# master are locked, so that legalization moves only new and resized cells.
+set restored 0
+set restored_most 0.0
+set kept {}
 foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists frozen_master($id)]} continue
-  if {$frozen_master($id) eq [[$inst getMaster] getName] && $frozen_place($id) eq [$inst getLocation]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  set name [$inst getName]
+  if {![info exists frozen_master($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[$inst getLocation] ne $frozen_place($name) || [$inst getOrient] ne $frozen_orient($name)} {
+    set restored_most [expr {max($restored_most, [distance_um [$inst getLocation] $frozen_place($name)])}]
+    incr restored
+    $inst setOrient $frozen_orient($name)
+    $inst setLocation {*}$frozen_place($name)
+  }
+  if {$frozen_master($name) eq [[$inst getMaster] getName]} {
+    lappend kept $inst
   }
 }
+puts [format "eco: %d frozen cells put back after repair, largest shift %.3f um" $restored $restored_most]
+
+set locked [lock_cells $kept]
 puts "eco: [llength $locked] cells locked for legalization"
 detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+release_cells $locked
 check_placement -verbose
 
 # ============================================================================
@@ -106,12 +145,13 @@ set added 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
-  set id [$inst getId]
-  if {![info exists frozen_master($id)]} {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  if {![info exists frozen_master($name)]} {
     incr added
-  } elseif {$frozen_master($id) ne [[$inst getMaster] getName]} {
+  } elseif {$frozen_master($name) ne [[$inst getMaster] getName]} {
     incr resized
-  } elseif {$frozen_place($id) ne [$inst getLocation]} {
+  } elseif {$frozen_place($name) ne [$inst getLocation]} {
     incr moved
   } else {
     continue
@@ -195,10 +235,13 @@ puts "eco: notch ($inner_x $inner_y) to ($corner_x $corner_y), [llength $notch_o
 set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$route_args
 
-# Rerouted long nets can break antenna rules again
+# Rerouted long nets can break antenna rules again. Antenna repair places
+# diodes and repeaters, so every placed cell is locked while it runs.
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} break
+  set locked [lock_cells [$block getInsts]]
   repair_antennas
+  release_cells $locked
   detailed_route {*}$route_args
 }
 check_antennas -report_file $reports/eco_antennas.rpt
@@ -236,13 +279,80 @@ write_def     $out/6_final.def
 write_verilog -remove_cells $physical_only $out/6_final.v
 write_sdc     $out/6_final.sdc
 
+# ============================================================================
+# Change record
+# ============================================================================
+
+# Every frozen cell that is gone or has another master, and every new cell,
+# fill aside. Moves are left out, since only the cells listed may move: the
+# ECO's check holds the layout to the record, and the sign-off exceptions
+# are taken from it.
+set record {}
+set removed 0
+set resized_total 0
+set added_total 0
+set reused 0
+set resized_moved 0
+set resized_most 0.0
+set resized_most_name ""
+set strays 0
+set stray_most 0.0
+foreach name [lsort [array names frozen_master]] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    lappend record [format "%-8s %-32s %s" removed $name $frozen_master($name)]
+    incr removed
+    continue
+  }
+  if {[$inst getId] != $frozen_id($name)} {
+    incr reused
+  }
+  set master [[$inst getMaster] getName]
+  set shift [distance_um [$inst getLocation] $frozen_place($name)]
+  set turned [expr {[$inst getOrient] ne $frozen_orient($name)}]
+  if {$master ne $frozen_master($name)} {
+    lappend record [format "%-8s %-32s %-28s %s" resized $name $frozen_master($name) $master]
+    incr resized_total
+    if {$shift > 0 || $turned} {
+      incr resized_moved
+      if {$shift > $resized_most} {
+        set resized_most $shift
+        set resized_most_name $name
+      }
+    }
+  } elseif {$shift > 0 || $turned} {
+    incr strays
+    set stray_most [expr {max($stray_most, $shift)}]
+    puts "eco: $name moved [format %.3f $shift] um and is not in the change record"
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER" || [info exists frozen_master($name)]} continue
+  lappend record [format "%-8s %-32s %s" added $name [[$inst getMaster] getName]]
+  incr added_total
+}
+
+set record_file [open $out/eco_changes.txt w]
+puts $record_file "# ECO change record against [file tail $::env(ECO_START_ODB)], written by eco.tcl"
+puts $record_file [join $record "\n"]
+close $record_file
+
+puts [format "eco: %d resized cells moved, largest %.3f um (%s)" $resized_moved $resized_most $resized_most_name]
+puts [format "eco: %d cells moved outside the change record, largest %.3f um" $strays $stray_most]
+puts "eco: $reused frozen names taken by new cells"
+
 set summary [open $reports/eco_summary.rpt w]
 foreach master [lsort [array names replaced]] {
   puts $summary [format "replaced %5d %s" $replaced($master) $master]
 }
-puts $summary "added    $added"
-puts $summary "resized  $resized"
-puts $summary "moved    $moved"
-puts $summary "rerouted $rerouted"
-puts $summary "route violations $route_violations"
+puts $summary [format "removed  %5d" $removed]
+puts $summary [format "added    %5d" $added_total]
+puts $summary [format "resized  %5d" $resized_total]
+puts $summary [format "moved    %5d resized, largest %.3f um %s" $resized_moved $resized_most $resized_most_name]
+puts $summary [format "moved    %5d outside the change record, largest %.3f um" $strays $stray_most]
+puts $summary [format "put back %5d after repair, largest shift %.3f um" $restored $restored_most]
+puts $summary [format "reused   %5d frozen names" $reused]
+puts $summary [format "rerouted %5d nets" $rerouted]
+puts $summary [format "route violations %d" $route_violations]
 close $summary
