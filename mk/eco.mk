@@ -133,6 +133,44 @@ eco-check: eco-kit eco-run
 	$(ECO_CHECK) --netlist $(ECO_RESULTS)/6_final.v --def $(ECO_RESULTS)/6_final.def \
 	  --frozen-def $(ECO_BUILD)/start/6_final.def
 
+# The layout against the ECO's change record. No frozen cell may move, leave
+# or change its master unless the record lists it, and only resized cells
+# may move. The frozen placement exceptions of the ECO's sign-off are the
+# record's removed cells and its resized cells that moved, written only when
+# the check passes.
+ECO_CHANGES_CHECK = $(PYTHON) eco/check_changes.py --fill $(ECO_FILL_CELLS)
+ECO_EXCEPT        = $(ECO_BUILD)/frozen_except.toml
+
+$(ECO_EXCEPT): $(ECO_RESULTS)/6_final.odb eco/check_changes.py
+	$(ECO_CHANGES_CHECK) --frozen-def $(ECO_BUILD)/start/6_final.def --def $(ECO_RESULTS)/6_final.def \
+	  --changes $(ECO_RESULTS)/eco_changes.txt --except $@
+
+eco-changes: $(ECO_EXCEPT)
+
+# The kept bad case moves, removes, resizes and adds cells outside its record,
+# and must fail with each of them, name none of the changes that the record
+# allows and write no exceptions
+ECO_MOVED_CASE := tests/cases/eco_moved
+
+eco-changes-bad:
+	@mkdir -p $(ECO_BUILD)
+	@rm -f $(ECO_BUILD)/changes_bad.toml
+	@$(ECO_CHANGES_CHECK) --frozen-def $(ECO_MOVED_CASE)/frozen.def --def $(ECO_MOVED_CASE)/eco.def \
+	    --changes $(ECO_MOVED_CASE)/changes.txt --except $(ECO_BUILD)/changes_bad.toml \
+	    > $(ECO_BUILD)/changes_bad.log 2>&1; status=$$?; \
+	  cat $(ECO_BUILD)/changes_bad.log; \
+	  if [ $$status -ne 1 ]; then echo "eco-changes-bad: exit $$status, expected 1"; exit 1; fi; \
+	  while IFS= read -r miss; do \
+	    grep -qF "FAIL $$miss" $(ECO_BUILD)/changes_bad.log \
+	      || { echo "eco-changes-bad: not reported: $$miss"; exit 1; }; \
+	  done < $(ECO_MOVED_CASE)/expected.txt; \
+	  while IFS= read -r name; do \
+	    grep "^FAIL" $(ECO_BUILD)/changes_bad.log | grep -qF "$$name" \
+	      && { echo "eco-changes-bad: allowed change reported: $$name"; exit 1; }; \
+	  done < $(ECO_MOVED_CASE)/allowed.txt; \
+	  test ! -e $(ECO_BUILD)/changes_bad.toml || { echo "eco-changes-bad: exceptions written"; exit 1; }; \
+	  echo "eco-changes-bad: the bad case failed with every expected miss and wrote no exceptions"
+
 # The specification's Vt mix, the scan chains and equivalence with the RTL,
 # by the frozen design's own checks
 eco-vt-check: eco-run
@@ -209,14 +247,14 @@ eco-check-bad: eco-kit
 # ============================================================================
 
 # Sign-off of the ECO database, one whole run at a time on the machine
-eco-signoff: eco-gds eco-reference
+eco-signoff: eco-gds eco-reference eco-changes
 	signoff run signoff/sueca_tsu_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sueca_tsu_eco
 
 # The frozen design is brought up to date first. Every step runs, whatever
 # an earlier one gave.
 eco: eco-kit $(ECO_START_STAGE)
-	$(MAKE) --no-print-directory --keep-going eco-reference eco-gds eco-after eco-check eco-check-bad eco-vt-check \
-	  eco-scan-check eco-equivalence eco-replace-test
+	$(MAKE) --no-print-directory --keep-going eco-reference eco-gds eco-after eco-check eco-check-bad eco-changes \
+	  eco-changes-bad eco-vt-check eco-scan-check eco-equivalence eco-replace-test
 
 .PHONY: eco-kit eco-reference eco-before eco-run eco-gds eco-after eco-check eco-check-bad \
-    eco-vt-check eco-scan-check eco-equivalence eco-replace-test eco-signoff eco
+    eco-changes eco-changes-bad eco-vt-check eco-scan-check eco-equivalence eco-replace-test eco-signoff eco
