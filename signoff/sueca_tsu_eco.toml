@@ -2,7 +2,9 @@
 # sueca_tsu_eco.toml : sign-off configuration of the late kit ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/sueca_tsu.limits.toml"
+# The second file is written by make from the ECO's change record and holds
+# the frozen placement exceptions
+include = ["signoff/sueca_tsu.limits.toml", "build/eco/frozen_except.toml"]
 design  = "design.json"
 
 [vars]
@@ -21,19 +23,20 @@ gds   = "$results/6_final.gds"
 # Frozen design
 # ============================================================================
 
-# Placement holds for macros, registers, taps and the clock tree. The
-# replaced cells, and the logic and buffers that repair resizes or shifts,
-# carry the names below, and those may leave or move within their rows.
-# Each name must match a change, so a new frozen database can need the list
-# brought up to date from the failure, which names the cell. M8 and M9
-# carry only the power grid, so their wires and vias are compared whole.
-# The grid on the lower layers is compared by the ECO's own check.
+# Placement holds for every cell that the ECO keeps. The exceptions stand in
+# the included file that make eco-changes writes from the ECO's change
+# record. They name the banned cells that the ECO removed and the cells that
+# repair resized and legalization then moved, and nothing else, because every
+# other cell is locked while the ECO legalizes. A frozen cell that moves
+# without a record entry fails the ECO's own check, which then writes no
+# exceptions, so this configuration cannot be read. M8 and M9 carry only the
+# power grid, so their wires and vias are compared whole. The grid on the
+# lower layers is compared by the ECO's own check.
 [frozen]
 start  = "build/eco/start/6_final.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement"]
 layers = ["M8", "V8", "M9"]
-except = ["_*_", "rebuffer*", "remap*", "load_slew*"]
-reason = "banned cells are replaced and repair resizes logic on the frozen floorplan, pins and upper grid"
+reason = "the ECO removes the banned cells that it replaces, and legalization moves only the cells that repair resized; both are taken from its change record"
 
 # ============================================================================
 # Constrained kit
