@@ -139,6 +139,9 @@ Target                  Action
                         constrained kit
 ``eco-check``           Checks the netlist and layout (section 4)
 ``eco-check-bad``       Runs the same check on a bad case, which must fail
+``eco-changes``         Holds the layout to the ECO's change record and
+                        writes the sign-off exceptions (section 4.1)
+``eco-changes-bad``     Runs the same check on a bad case, which must fail
 ``eco-vt-check``        Holds the ECO to the specification's Vt mix
 ``eco-scan-check``      Traces and shifts the scan chains of the ECO
 ``eco-replace-test``    Tests every replacement against the Liberty
@@ -157,16 +160,26 @@ RC. It then takes these steps:
 3. Design rules and timing are repaired on global-route parasitics, with the
    frozen flow's repair procedure (setup margin 0, hold margin 10 ps, hold
    cells kept off the SRAM loops).
-4. Every frozen cell that kept its master and its place is locked,
-   detailed placement legalizes the new, resized and shifted cells, and the
-   lock is lifted.
+4. Every frozen cell that repair shifted is put back at its frozen place
+   and orientation. The frozen cells that kept their master are locked,
+   detailed placement legalizes the new and resized cells, and the lock is
+   lifted.
 5. The wires of every net on a new, resized or moved cell, or on a removed
    one, are deleted, and the global router ends its incremental run.
 6. The notch keep-out of the frozen flow is drawn again, the detailed router
-   routes the changed nets, antennas are repaired in up to three rounds, and
-   the keep-out is removed.
+   routes the changed nets, antennas are repaired in up to three rounds with
+   every placed cell locked, and the keep-out is removed.
 7. Fill is placed, supplies are connected, and the database, DEF, netlist
    and SDC are written.
+8. The change record (``eco_changes.txt`` beside the database) lists every
+   frozen cell that was removed or got another master, and every new cell,
+   fill aside. The summary report gives the count of each kind and the
+   moves (section 4.1).
+
+Repair moves cells along late paths and makes room for larger ones, and
+antenna repair places diodes and repeaters, so each of these steps could
+shift a frozen cell that the ECO has no reason to move. Resized cells are
+left free, because a cell that grows must find room in its row.
 
 The replacements are given in the following table.
 
@@ -255,8 +268,8 @@ Pins and outline       Never edited                                ``eco/check_e
 Power grid             Special nets are never edited               ``eco/check_eco.py`` (every
                                                                    supply net's wiring), sign-off
                                                                    ``frozen`` layers M8, V8, M9
-Registers, taps and    Locked through legalization                 Sign-off ``frozen`` placement
-clock tree
+Every other cell       Put back after repair and locked through    ``eco/check_changes.py``,
+                       every legalization                          sign-off ``frozen`` placement
 =====================  ==========================================  ================================
 
 ``eco/check_eco.py`` fails on any banned instance in the netlist or the DEF,
@@ -269,10 +282,8 @@ The ECO has its own sign-off configuration, ``signoff/sueca_tsu_eco.toml``.
 It includes the same locked limits and the frozen configuration's modes,
 port budgets, crossings, exceptions and power sources. It replaces the kit's
 Liberty and extraction rules at the SS, TT and FF corners with the
-constrained kit's, and adds the [frozen] table. Its placement item excepts
-the cells that the ECO may remove or move (synthesized logic, repair
-buffers and hold cells, by name), so that it holds macros, registers, taps and
-the clock tree in place.
+constrained kit's, and adds the [frozen] table, whose placement exceptions
+come from the change record (section 4.1).
 
 Two views of the installed kit remain in that configuration. The layout is
 read with the installed LEFs, because the frozen start still holds banned
@@ -285,8 +296,109 @@ then proves everything else that the ECO changed, and the replacement
 itself rests on the test of section 3.1.
 
 
+4.1 Change record and placement exceptions
+------------------------------------------
+
+``eco/check_changes.py`` compares the ECO's DEF with the frozen DEF, fill
+aside, and holds every difference to the change record. The following table
+gives what each kind of cell may do.
+
+=================================  =============================================
+Cell                               Allowed change
+=================================  =============================================
+Frozen cell listed as removed      Absent from the ECO's DEF, with the recorded
+                                   master in the frozen DEF
+Frozen cell listed as resized      The recorded new master, and any move within
+                                   the rows
+New cell listed as added           Any place, with the recorded master
+Every other frozen cell            None: same master, status, place and
+                                   orientation
+=================================  =============================================
+
+The check fails on any other difference, on a record entry that the two
+layouts do not show, on a line of the record that it cannot read and on a
+record without entries. Its bad case, ``tests/cases/eco_moved``, holds a
+buffer shifted by 0.054 um in its row, a flipped tap, a register moved by a
+row, a cell removed, a cell resized and a cell added without an entry, a
+cell left locked and an entry for a removed cell that is still placed.
+``make eco-changes-bad`` requires every one of these to be reported, none of
+the recorded changes, and no exceptions to be written.
+
+When the check passes it writes ``build/eco/frozen_except.toml``, which the
+sign-off configuration includes. Its [frozen] exceptions are the removed
+cells and the resized cells that moved, by name, since the placement item of
+sign-off counts exactly those as changes and requires every exception to
+match one. A cell that moves without an entry therefore fails the check,
+which then leaves no exceptions file, and the sign-off configuration can no
+longer be read. The file is built from each run's record and is never
+committed.
+
+Names of the flow's generated cells (``_*_``, ``rebuffer*``, ``remap*``,
+``load_slew*``) served as exceptions before. They covered 70,752 of the
+110,254 frozen cells of the run 014 database, so a move of nearly any logic
+cell would have passed. The list also had to follow each new database, and
+in run 014 it still named the hold buffers of an earlier one.
+
+
 5 Results
 =========
+
+5.1 Run 014 database
+--------------------
+
+The figures below come from ``make eco THREADS=3`` on the run 014 database,
+with the change record of section 4.1, and from ``signoff run
+signoff/sueca_tsu_eco.toml --only frozen``. Slack from the ECO's own reports
+is extracted at SS and FF in the functional mode, in ps. The following table
+compares the frozen design on the installed kit, the same design on the new
+capacitance, and the ECO.
+
+=================================  ==========  ============  ========
+Figure                             Frozen      Frozen, new   ECO
+                                               capacitance
+=================================  ==========  ============  ========
+Setup WNS, SS                      +59.8       +51.9         +11.0
+Hold WNS, FF                       +17.6       +18.7         +18.5
+Hold WNS, SS                       +31.1       +30.8         +30.6
+Slew, capacitance, fanout misses   0           0             0
+Banned instances                   924         924           0
+SLVT share of cells                1.13%                     0.69%
+=================================  ==========  ============  ========
+
+The run replaced 903 FAx1_ASAP7_75t_L, 19 FAx1_ASAP7_75t_SL, one
+MAJx2_ASAP7_75t_L and one BUFx2_ASAP7_75t_SL. The scan chains traced and
+shifted (8 chains of 1,853 to 1,854 flops), the netlist was proved equal to
+the RTL in 48 seconds, and ``make eco`` took 4.5 minutes on 3 threads.
+
+The following table gives the placement changes of the same database. The
+earlier ECO script of the release, whose sign-off named the flow's cells as
+exceptions, left the same layout, because on this database repair shifted no
+cell that kept its master and no round of antenna repair ran. The change is
+in what the exceptions cover.
+
+=====================================  ========================  ========================
+Figure                                 Exceptions by name        Exceptions from the
+                                                                 change record
+=====================================  ========================  ========================
+Frozen cells removed                   923                       923
+Cells added                            3,732                     3,732
+Frozen cells resized                   1,129                     1,129
+Resized cells moved                    137                       137
+Largest move of a resized cell         3.510 um                  3.510 um
+Other frozen cells moved               0                         0
+Frozen cells put back after repair     not counted               0
+Frozen cells covered by exceptions     70,752                    1,060
+=====================================  ========================  ========================
+
+The largest move is that of ``rebuffer1737``, an inverter that repair
+resized from INVx2 to INVx3. The buffer ``load_slew5649``, which failed the
+first sign-off of run 014, is among the 137 (BUFx4 to BUFx5, 0.054 um). The
+sign-off ``frozen`` check passed all 9 items, with 1,060 exceptions that
+each matched a change, and gave the same counts as the change record (923
+removed, 3,732 added, 1,129 resized, 137 moved).
+
+5.2 Earlier databases
+---------------------
 
 The figures below come from ``make eco`` of commit ``51cedf0`` on the routed
 database of run 007, and from the sign-off runs of run 008. Slack from the
@@ -369,10 +481,15 @@ checks passed and only the goal open (run 008).
 * The throughput goal is open for the ECO as for the frozen design.
 * On the frozen database of commit ``1536c30`` the ECO misses setup at SS by
   11.2 ps, and its equivalence proof, like that of the frozen placed
-  netlist, ends undecided (section 5).
-* The frozen placement check's exception list follows the names that repair
-  gives new and moved cells (``_*_``, ``rebuffer*``, ``remap*``, ``hold*``),
-  so a new frozen database can need it brought up to date.
+  netlist, ends undecided (section 5.2).
+* A resized cell may move wherever legalization puts it, and its exception
+  comes from the change record, so sign-off cannot tell a needed move of a
+  resized cell from another (largest 3.510 um on the run 014 database).
+* Putting back cells that repair shifted, and the lock around antenna repair,
+  did nothing on the run 014 database, so neither has been seen to act.
+* A new cell that took the name of a removed frozen cell would count as that
+  frozen cell, resized or moved. The ECO reports such names (none on the run
+  014 database), and a move of one with the frozen master fails the check.
 * ``make eco-equivalence`` fails whenever the RTL has changed since the
   frozen database was built, because the ECO must leave the RTL as it is.
 * The AOI and OAI replacements and the SLVT inverter swap were exercised only
