@@ -21,9 +21,11 @@ foreach lib $::env(ECO_FAST_LIBS) {
 }
 read_db $::env(ECO_START_ODB)
 
-set ::clock_tree_built 1
-uplevel #0 [list source $::env(ECO_SDC)]
-set_propagated_clock [all_clocks]
+# Both modes at both corners, as in the frozen flow
+source $::env(FLOW_ROOT_DIR)/tools/hooks/eco_repair.tcl
+source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
+flow_functional_mode
+flow_shift_scenes $::env(ECO_SLOW_LIBS) $::env(ECO_FAST_LIBS)
 source $kit/setRC.tcl
 source $::env(FLOW_ROOT_DIR)/flow/set_rc.tcl
 set_dont_use $::env(ECO_DONT_USE)
@@ -86,7 +88,6 @@ proc distance_um {place_a place_b} {
 # ============================================================================
 
 # Fill goes first, and the router follows every change from here on
-source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
 remove_fillers
 global_route -start_incremental
 
@@ -97,6 +98,7 @@ source [file join [file dirname [info script]] replace.tcl]
 # Timing and design rules on the new capacitance
 # ============================================================================
 
+source $::env(FLOW_ROOT_DIR)/tools/hooks/estimate_rules.tcl
 estimate_parasitics -global_routing
 flow_timing_summary eco_replaced
 

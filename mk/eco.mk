@@ -35,7 +35,8 @@ ECO_STOCK_VIEWS = ECO_SLOW_LIBS="$(call eco_libs,$(ECO_INSTALLED),SS)" ECO_FAST_
 ECO_FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
     $(cell)_ASAP7_75t_$(vt)))
 
-ECO_ENV = ECO_THREADS=$(THREADS) ECO_SDC=$(abspath $(FLOW_SDC)) FLOW_ROOT_DIR=$(CURDIR)
+ECO_ENV = ECO_THREADS=$(THREADS) ECO_SDC=$(abspath $(FLOW_SDC)) FLOW_ROOT_DIR=$(CURDIR) \
+    FLOW_SDC=$(abspath $(FLOW_SDC)) FLOW_SHIFT_SDC=$(abspath $(FLOW_SHIFT_SDC))
 
 # ============================================================================
 # Constrained kit
@@ -93,12 +94,15 @@ $(ECO_REPORTS)/before.rpt: $(ECO_START_COPY) $(ECO_KIT_STAMP) eco/report.tcl
 	  $(PNR_CMD) eco/report.tcl > $(ECO_REPORTS)/before.log 2>&1 || { tail -20 $(ECO_REPORTS)/before.log; exit 1; }
 	cat $(ECO_REPORTS)/frozen.rpt $@
 
-$(ECO_RESULTS)/6_final.odb: $(ECO_REPORTS)/before.rpt eco/eco.tcl eco/replace.tcl
+$(ECO_RESULTS)/6_final.odb: $(ECO_REPORTS)/before.rpt eco/eco.tcl eco/replace.tcl flow/hooks/repair.tcl \
+    flow/hooks/sram_loops.tcl tools/hooks/estimate_rules.tcl tools/hooks/eco_repair.tcl $(FLOW_SDC) \
+    $(FLOW_SHIFT_SDC)
 	mkdir -p $(ECO_RESULTS)
 	rm -f $@
 	$(ECO_ENV) $(ECO_KIT_VIEWS) ECO_KIT=$(ECO_KIT) ECO_START_ODB=$(ECO_START_COPY) \
 	  ECO_OUT=$(ECO_RESULTS) REPORTS_DIR=$(ECO_REPORTS) ECO_DONT_USE="$(SYNTH_DONT_USE) ICG*" \
-	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" SETUP_SLACK_MARGIN=0 HOLD_SLACK_MARGIN=10 \
+	  ECO_FILL_CELLS="$(ECO_FILL_CELLS)" SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=10 \
+	  FLOW_RCX_RULES=$(ECO_KIT)/rcx_patterns.rules \
 	  $(PNR_CMD) eco/eco.tcl > $(ECO_BUILD)/eco.log 2>&1 || { tail -30 $(ECO_BUILD)/eco.log; exit 1; }
 	grep "^eco:" $(ECO_BUILD)/eco.log
 

@@ -31,6 +31,11 @@ proc flow_shift_scenes {slow_libs fast_libs} {
 }
 set ::flow_scenes {slow fast}
 
+# Options that a caller adds to every timing repair
+if {![info exists ::flow_repair_args]} {
+  set ::flow_repair_args {}
+}
+
 # Setup and hold slack of each scene, to the log and a report
 proc flow_timing_summary {stage} {
   set report [open $::env(REPORTS_DIR)/${stage}_slack.rpt w]
@@ -105,7 +110,7 @@ proc flow_hold_before_loops {loop_cells} {
 proc flow_repair_timing {stage} {
   set block [ord::get_db_block]
 
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::flow_repair_args
 
   set loop_cells [sram_loop_cells]
   set loop_nets  [sram_loop_nets $loop_cells]
@@ -121,7 +126,7 @@ proc flow_repair_timing {stage} {
   # may use them, since one replaces a string of buffers.
   set delay_cells [get_lib_cells -quiet */HB*xp67_ASAP7_75t_L]
   unset_dont_use $delay_cells
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) {*}$::flow_repair_args
   set_dont_use $delay_cells
 
   foreach object [concat $loop_cells $loop_nets] {
