@@ -1,5 +1,64 @@
 # ----------------------------------------------------------------------------
-# clock_balance.tcl : APB tree delayed to the core tree for scan shift
+# clock_balance.tcl : macro clock pins and the APB tree balanced
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Macro clock pins
+# ----------------------------------------------------------------------------
+
+# The macros' buffers hang one level above the register leaves. Each gets
+# buffers behind it until its clock pin is no earlier than the earliest
+# register's, so that the skew over every sink stays that of the registers,
+# and the macros, clocked at the early end, need little hold padding. Their
+# input paths had 88 ps of setup slack or more at SS in run 014.
+proc clock_pin_arrival {pin} {
+  get_property [get_pins $pin] arrival_min_rise
+}
+
+set block [ord::get_db_block]
+set earliest ""
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set inst [$block findInst [file dirname [get_full_name $pin]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+  set early [get_property $pin arrival_min_rise]
+  if {[string is double -strict $early] && ($earliest eq "" || $early < $earliest)} {
+    set earliest $early
+  }
+}
+if {$earliest eq ""} {
+  utl::error FLW 116 "clock balance: no register clock pin on core_clk"
+}
+set macro_tolerance 8.0
+set macro_cells {}
+foreach name {BUFx2 BUFx4 BUFx12} {
+  lappend macro_cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0]
+}
+set macro_added 0
+foreach entry $::flow_macro_pins {
+  lassign $entry inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set pin  "$inst_name/$pin_name"
+  set arrival [clock_pin_arrival $pin]
+  foreach cell $macro_cells {
+    while {$arrival < $earliest} {
+      set net [[$inst findITerm $pin_name] getNet]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay]
+      set later [clock_pin_arrival $pin]
+      if {$later > $earliest + $macro_tolerance} {
+        remove_buffers [list $buffer]
+        break
+      }
+      set arrival $later
+      incr macro_added
+    }
+  }
+  puts [format "clock balance: %-45s at %.1f ps, earliest register %.1f ps" $inst_name $arrival $earliest]
+}
+puts "clock balance: $macro_added buffers behind the macros' clock buffers"
+
+# ----------------------------------------------------------------------------
+# APB tree
 # ----------------------------------------------------------------------------
 
 # In scan shift the tester drives both clocks in phase and they are timed
@@ -34,7 +93,6 @@ set cells {}
 foreach name {BUFx2 BUFx4 BUFx12} {
   lappend cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0]
 }
-set block [ord::get_db_block]
 set root  [[$block findBTerm apb_pclk] getNet]
 set lead      6.0
 set tolerance 6.0

@@ -39,15 +39,15 @@ proc clock_leaf_buffers {net} {
 }
 
 # Each macro gets a buffer of its own beside the nearest leaf buffer of its
-# clock, on the net one level above the leaf, so that it is clocked about
-# one buffer ahead of the registers around it. A macro clock pin loads as
+# clock, on the net one level above the leaf. A macro clock pin loads as
 # much as fifty register clock pins, so on the leaf itself it would slow
 # that leaf's registers and arrive late. Hung beside the leaf, as in run
 # 014, the macros were the latest sinks of the tree (294.9 ps at SS, against
 # 287.6 ps at the latest register) and their inputs took 4,300 hold cells.
-# Their read paths have 88 ps of setup slack or more, and gain the buffer's
-# delay.
+# One level up they come about 40 ps early, and clock_balance.tcl then
+# brings each to the earliest register's arrival.
 set block [ord::get_db_block]
+set ::flow_macro_pins {}
 set leaves_of {}
 set pins_of {}
 foreach entry $::flow_macro_clocks {
@@ -94,6 +94,7 @@ dict for {key pin_names} $pins_of {
   set buffer [insert_buffer -buffer_cell [lindex $::env(CTS_BUF_LIST) 0] -load_pins $loads \
     -location [list [expr {double($lx) / $dbu}] [expr {double($ly) / $dbu}]] \
     -buffer_name clkbuf_macro -net_name clknet_macro]
+  lappend ::flow_macro_pins [list $inst_name [lindex $pin_names 0]]
   puts [format "clock tree: %-45s %-9s beside %-24s %6.1f um away, on %s" $inst_name \
     [join $pin_names ,] [$best getName] [expr {$best_distance / double($dbu)}] [$feed getName]]
 }
