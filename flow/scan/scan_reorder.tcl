@@ -4,8 +4,8 @@
 
 # The chains are stitched by place before the clock tree exists. A hop
 # between flops on different leaf nets sees the clock derates on both
-# branches below their common buffer, and in run 014 every one of the 4,699
-# hops that needed hold cells was such a hop. Once the tree is built, each
+# branches below their common buffer. Before this step every one of the
+# 4,699 hops that took hold cells was such a hop (run 015, first layout). Once the tree is built, each
 # run of one clock in a chain is ordered again leaf by leaf: the flops of a
 # leaf stay in their placed order, and the leaves follow one another by the
 # mean position of their flops. The chains keep their flops, lockup latches
