@@ -5,8 +5,14 @@
 VIEW_DIR      := $(FLOW_BUILD)/views
 ECO_VIEW_DIR  := $(abspath $(BUILD))/eco/views
 VIEW_MODES    := func shift
-VIEW_SCRIPTS  := flow/views/write_views.tcl flow/views/write_mode.tcl flow/views/write_abstract.tcl \
-    flow/set_rc.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
+VIEW_SCRIPTS  := flow/views/extract.tcl flow/views/write_views.tcl flow/views/write_mode.tcl \
+    flow/views/write_abstract.tcl tools/hooks/views_timing.tcl $(foreach mode,$(VIEW_MODES),constraints/$(mode).sdc)
+
+# Layout sessions run at the pinned thread count. The parasitics are
+# extracted in OpenROAD, the extractor that sign-off uses, because the
+# router's own extraction gives more net capacitance than sign-off sees.
+VIEW_PNR      = $(PNR_CMD) -threads $(THREADS)
+VIEW_EXTRACT  = $(VIEW_EXE) -no_splash -exit -threads $(THREADS)
 
 # Cell libraries by corner, one file a group and flavour as the platform
 # lists them. A wildcard also takes a second SIMPLE_RVT_FF file, whose delays
@@ -25,31 +31,41 @@ ECO_VIEW_LEFS      = $(foreach vt,L R SL,$(ECO_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_
 # Writing a set
 # ============================================================================
 
-# Each corner's parasitics, timing model and clock arrivals come from a
-# session of their own, since with both corners loaded the fast model takes
-# the slow clock-to-output. The models are written from constraints without
-# driving cells, which would otherwise add the port driver into every arc.
-# The constraints of each mode keep them, as sign-off reads them.
+# The kit's rules have one model, so both corners get the same parasitics,
+# extracted from the routed DEF with the kit's layer values.
+#
+# Each corner's timing model and clock arrivals come from a session of their
+# own, since with both corners loaded the fast model takes the slow
+# clock-to-output. The models are written from constraints without driving
+# cells, which would otherwise add the port driver into every arc. The
+# constraints of each mode keep them, as sign-off reads them.
 # $(1) folder, $(2) database, $(3) GDS, $(4) netlist, $(5) slow libraries,
-# $(6) fast libraries, $(7) extraction rules, $(8) library name
+# $(6) fast libraries, $(7) kit folder, $(8) library name, $(9) DEF,
+# $(10) technology LEF, $(11) cell and macro LEFs
 define view_write
   mkdir -p $(1) && \
+  VIEW_LIBS="$(5)" VIEW_TECH_LEF="$(strip $(10))" VIEW_CELL_LEFS="$(11)" VIEW_DEF="$(strip $(9))" \
+  VIEW_LAYER_RC=$(strip $(7))/setRC.tcl VIEW_RCX_RULES=$(strip $(7))/rcx_patterns.rules \
+  VIEW_SPEF=$(1)/sueca_tsu_slow.spef \
+    $(VIEW_EXTRACT) flow/views/extract.tcl > $(1)/extract.log 2>&1 \
+  || { tail -20 $(1)/extract.log; exit 1; }; \
+  cp $(1)/sueca_tsu_slow.spef $(1)/sueca_tsu_fast.spef && \
   sed '/^ *set_driving_cell/d' $(FLOW_SDC) > $(1)/constraints.sdc && \
   for corner in slow fast; do \
     libs="$(5)"; [ $$corner = fast ] && libs="$(6)"; \
     VIEW_CORNER=$$corner VIEW_DIR=$(1) VIEW_LIBS="$$libs" VIEW_ODB=$(2) VIEW_LIBRARY=$(8) \
-    VIEW_SDC=$(1)/constraints.sdc VIEW_RCX_RULES=$(7) FLOW_ROOT_DIR=$(CURDIR) \
-      $(PNR_CMD) flow/views/write_views.tcl > $(1)/views_$$corner.log 2>&1 \
+    VIEW_SDC=$(1)/constraints.sdc FLOW_ROOT_DIR=$(CURDIR) \
+      $(VIEW_PNR) flow/views/write_views.tcl > $(1)/views_$$corner.log 2>&1 \
     || { tail -20 $(1)/views_$$corner.log; exit 1; }; \
   done && \
   for mode in $(VIEW_MODES); do \
     VIEW_MODE=$$mode VIEW_MODE_SDC=$(CURDIR)/constraints/$$mode.sdc VIEW_DIR=$(1) VIEW_ODB=$(2) \
-    VIEW_SLOW_LIBS="$(5)" VIEW_FAST_LIBS="$(6)" \
-      $(PNR_CMD) flow/views/write_mode.tcl > $(1)/mode_$$mode.log 2>&1 \
+    VIEW_SLOW_LIBS="$(5)" VIEW_FAST_LIBS="$(6)" FLOW_ROOT_DIR=$(CURDIR) \
+      $(VIEW_PNR) flow/views/write_mode.tcl > $(1)/mode_$$mode.log 2>&1 \
     || { tail -20 $(1)/mode_$$mode.log; exit 1; }; \
   done && \
   VIEW_DIR=$(1) VIEW_ODB=$(2) FLOW_FLOORPLAN_TCL=$(FLOW_FLOORPLAN_TCL) \
-    $(PNR_CMD) flow/views/write_abstract.tcl > $(1)/abstract.log 2>&1 \
+    $(VIEW_PNR) flow/views/write_abstract.tcl > $(1)/abstract.log 2>&1 \
   || { tail -20 $(1)/abstract.log; exit 1; }; \
   cp $(3) $(1)/sueca_tsu.gds && \
   cp $(4) $(1)/sueca_tsu.v && \
@@ -63,18 +79,20 @@ endef
 views: gds
 	$(call flow_stage,views,$(FLOW_STAMPS)/gds mk/views.mk $(FLOW_SDC) $(VIEW_SCRIPTS),$(FLOW_SETTINGS), \
 	  $(call view_write,$(VIEW_DIR),$(FLOW_FINAL_ODB),$(FLOW_GDS),$(FLOW_FINAL_NETLIST), \
-	    $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_PLATFORM)/rcx_patterns.rules,sueca_tsu),$(VIEW_DIR)/sueca_tsu.v)
+	    $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_PLATFORM),sueca_tsu,$(FLOW_FINAL_DEF), \
+	    $(FLOW_TECH_LEF),$(VIEW_LEFS)),$(VIEW_DIR)/sueca_tsu.v)
 
 # ============================================================================
 # ECO set
 # ============================================================================
 
-# Liberty and extraction rules of the constrained kit
+# LEFs, Liberty, layer values and extraction rules of the constrained kit
 $(ECO_VIEW_DIR)/sueca_tsu.v: $(ECO_RESULTS)/6_final.gds $(ECO_KIT_STAMP) mk/views.mk $(FLOW_SDC) $(VIEW_SCRIPTS)
 	@rm -f $@
 	@start=$$(date +%s); \
 	$(call view_write,$(ECO_VIEW_DIR),$(ECO_RESULTS)/6_final.odb,$(ECO_RESULTS)/6_final.gds,$(ECO_RESULTS)/6_final.v, \
-	  $(ECO_VIEW_LIBS_slow),$(ECO_VIEW_LIBS_fast),$(ECO_KIT)/rcx_patterns.rules,sueca_tsu_eco) && \
+	  $(ECO_VIEW_LIBS_slow),$(ECO_VIEW_LIBS_fast),$(ECO_KIT),sueca_tsu_eco,$(ECO_RESULTS)/6_final.def, \
+	  $(ECO_VIEW_TECH_LEF),$(ECO_VIEW_LEFS)) && \
 	echo "eco-views: done in $$(( $$(date +%s) - start )) s"
 
 # The frozen design and the kit are brought up to date first, as for the ECO
@@ -100,7 +118,8 @@ define view_read
         log=$(dir $(7))$${part}_$${corner}_$${mode}.log; \
         VIEW_SET_DIR=$(2) VIEW_PART=$$part VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_WORK=$(dir $(7)) \
         VIEW_TECH_LEF=$(3) VIEW_CELL_LEFS="$(4)" VIEW_LIBS="$$libs" VIEW_WARNING_PATTERN='$(PNR_WARNING_PATTERN)' \
-          $(PNR_CMD) $(CURDIR)/flow/views/read_views.tcl > $$log 2>&1; status=$$?; \
+        FLOW_ROOT_DIR=$(CURDIR) \
+          $(VIEW_PNR) $(CURDIR)/flow/views/read_views.tcl > $$log 2>&1; status=$$?; \
         grep -E '^(result|FAIL) ' $$log >> $(7); \
         if grep -qE '$(PNR_ERROR_PATTERN)' $$log; then \
           grep -E '$(PNR_ERROR_PATTERN)' $$log | sed "s|^|FAIL $$part $$corner $$mode: error message: |" >> $(7); failed=1; \

@@ -154,6 +154,7 @@ if {$part eq "abstract"} {
   if {![strict_step read_verilog [list read_verilog $top_file]] || ![strict_step link_design {link_design integration_top}]} {
     finish "not linked"
   }
+  source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
 
   # Constraints at the block's pins only, since internal pins and library
   # cells do not exist at this top. Clocks come first.
@@ -251,6 +252,7 @@ foreach path $::env(VIEW_LIBS) {
 if {![strict_step read_verilog [list read_verilog $netlist]] || ![strict_step link_design [list link_design $top]]} {
   finish "not linked"
 }
+source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
 if {$have_spef} {
   strict_step read_spef [list read_spef $spef]
 }

@@ -12,6 +12,7 @@ foreach lib $::env(VIEW_FAST_LIBS) {
   read_liberty -corner fast $lib
 }
 read_db $::env(VIEW_ODB)
+source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
 read_spef -corner slow $out/sueca_tsu_slow.spef
 read_spef -corner fast $out/sueca_tsu_fast.spef
 

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# write_views.tcl : parasitics, timing model and clock arrivals of one corner
+# write_views.tcl : timing model and clock arrivals of one corner
 # ----------------------------------------------------------------------------
 
 set corner $::env(VIEW_CORNER)
@@ -9,22 +9,14 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
+source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
+read_spef $out/sueca_tsu_$corner.spef
 
-# The hand-off constraints have no driving cells, which a timing model would
+# These constraints have no driving cells, which the timing model would
 # count into every arc.
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-source $::env(FLOW_ROOT_DIR)/flow/set_rc.tcl
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $out/sueca_tsu_$corner.spef
-read_spef $out/sueca_tsu_$corner.spef
 
 # ----------------------------------------------------------------------------
 # Slack on extracted wires
