@@ -148,19 +148,36 @@ eco-views-read: eco-views
 	@$(call view_read,eco-views-read,$(ECO_VIEW_DIR),$(ECO_VIEW_TECH_LEF),$(ECO_VIEW_LEFS), \
 	  $(ECO_VIEW_LIBS_slow),$(ECO_VIEW_LIBS_fast),$(ECO_VIEW_READ_REPORT))
 
-# The kept bad set must fail with every miss that it was made for
-VIEW_BAD_CASE := tests/cases/views_bad
+# Each kept bad set must fail with exactly the misses that it was made for:
+# every line of its list starts a reported miss, and every reported miss
+# starts with a line of the list. The sets are read from copies, and the one
+# whose GDS must pass gets a bare GDSII header record, since the repository
+# keeps no GDS.
+VIEW_BAD_CASES := views_bad views_bad_slack
+VIEW_BAD_GDS   := views_bad_slack
+
+# $(1) case
+define view_read_bad
+  rm -rf $(FLOW_BUILD)/$(1) && mkdir -p $(FLOW_BUILD)/$(1) && cp -r tests/cases/$(1) $(FLOW_BUILD)/$(1)/set && \
+  $(if $(filter $(1),$(VIEW_BAD_GDS)),printf '\000\006\000\002\002\130' > $(FLOW_BUILD)/$(1)/set/sueca_tsu.gds &&) \
+  { $(call view_read,views-read-bad $(1),$(FLOW_BUILD)/$(1)/set,$(FLOW_TECH_LEF),$(VIEW_LEFS), \
+      $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_BUILD)/$(1)/read/read.rpt) > $(FLOW_BUILD)/$(1).log 2>&1; } ; \
+  status=$$?; cat $(FLOW_BUILD)/$(1).log; \
+  if [ $$status -ne 1 ]; then echo "views-read-bad: $(1): exit $$status, expected 1"; exit 1; fi; \
+  while IFS= read -r miss; do \
+    grep -qF "FAIL $$miss" $(FLOW_BUILD)/$(1)/read/read.rpt \
+      || { echo "views-read-bad: $(1): not reported: $$miss"; exit 1; }; \
+  done < tests/cases/$(1)/expected.txt; \
+  grep '^FAIL ' $(FLOW_BUILD)/$(1)/read/read.rpt | while IFS= read -r line; do \
+    found=0; \
+    while IFS= read -r miss; do case "$$line" in "FAIL $$miss"*) found=1 ;; esac; done < tests/cases/$(1)/expected.txt; \
+    [ $$found -eq 1 ] || { echo "views-read-bad: $(1): not expected: $$line"; exit 1; }; \
+  done || exit 1; \
+  echo "views-read-bad: $(1) failed with every expected miss and no other"
+endef
 
 views-read-bad:
 	@mkdir -p $(FLOW_BUILD)
-	@$(call view_read,views-read-bad,$(CURDIR)/$(VIEW_BAD_CASE),$(FLOW_TECH_LEF),$(VIEW_LEFS), \
-	  $(VIEW_LIBS_slow),$(VIEW_LIBS_fast),$(FLOW_BUILD)/views_bad/read.rpt) > $(FLOW_BUILD)/views_bad.log 2>&1; \
-	  status=$$?; cat $(FLOW_BUILD)/views_bad.log; \
-	  if [ $$status -ne 1 ]; then echo "views-read-bad: exit $$status, expected 1"; exit 1; fi; \
-	  while IFS= read -r miss; do \
-	    grep -qF "FAIL $$miss" $(FLOW_BUILD)/views_bad/read.rpt \
-	      || { echo "views-read-bad: not reported: $$miss"; exit 1; }; \
-	  done < $(VIEW_BAD_CASE)/expected.txt; \
-	  echo "views-read-bad: the bad set failed with every expected miss"
+	@$(foreach case,$(VIEW_BAD_CASES),$(call view_read_bad,$(case)) && ) true
 
 .PHONY: views eco-views views-read eco-views-read views-read-bad

@@ -58,9 +58,23 @@ proc finish {figures} {
   exit [expr {$misses > 0}]
 }
 
+# Negative slack on either side is a miss, and so is a side with no timed
+# path, since an unconstrained set would otherwise pass
 proc slack_figures {} {
-  format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
+  set figures {}
+  foreach side {max min} check {setup hold} {
+    set worst [worst_slack -$side]
+    if {![string is double -strict $worst] || abs($worst) >= 1e29} {
+      miss "no timed $check path"
+      lappend figures "$check not timed"
+      continue
+    }
+    if {$worst < 0} {
+      miss [format "negative %s slack %.1f ps" $check $worst]
+    }
+    lappend figures [format "%s wns %.1f tns %.1f" $check $worst [total_negative_slack -$side]]
+  }
+  join $figures ", "
 }
 
 set lef     $views/$top.lef
@@ -309,5 +323,16 @@ if {$have_spef} {
     miss "annotation report lists [expr {$unannotated + $open_drivers}] drivers of $counted"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slack at every endpoint
+# ----------------------------------------------------------------------------
+
+set file [open $work/slack_${corner}_$mode.tsv w]
+puts $file "endpoint\tsetup_ps\thold_ps"
+foreach pin [sta::endpoints] {
+  puts $file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+}
+close $file
 
 finish "[llength [get_cells *]] cells, $unannotated unannotated, $open_drivers open drivers, [slack_figures]"

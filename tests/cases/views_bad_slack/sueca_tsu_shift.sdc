@@ -1,0 +1,5 @@
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -hold 500 [get_clocks clk]
+set_input_delay 2000 -max -clock clk [get_ports {a b}]
+set_input_delay 0 -min -clock clk [get_ports {a b}]
+set_output_delay 2000 -clock clk [get_ports y]
