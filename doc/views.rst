@@ -8,10 +8,15 @@ own: ``make views`` writes the frozen set to ``build/sueca_tsu/views`` from
 the frozen routed database and the installed kit, and ``make eco-views``
 writes the ECO set to ``build/eco/views`` from the ECO database and the
 constrained kit. The constrained kit's Liberty has no banned cell, and its
-extraction rules carry the capacitance of M1 to M7 raised by 10%. Both sets
-are read back in the layout tool by ``make views-read`` and ``make
+layer values and extraction rules carry the capacitance of M1 to M7 raised
+by 10%. Both sets are read back by ``make views-read`` and ``make
 eco-views-read``, as the cluster team reads them, and ``make signoff`` runs
 all four targets.
+
+The views are written so that a reader sees the timing that sign-off sees.
+The parasitics are those that sign-off extracts, and every session that
+writes or reads a set times the design as sign-off does. Section 4 gives
+the agreement and the tolerance that follows from it.
 
 The SRAM macros have typical views only, which both corners use with a 10%
 derate. Both timing models, and every slack below that a path through an
@@ -44,27 +49,39 @@ libraries ``sueca_tsu_slow`` and ``sueca_tsu_fast``, and the ECO models are
 ``sueca_tsu_eco_slow`` and ``sueca_tsu_eco_fast``. The kit has one set of
 extraction rules, so the two SPEF files of a set hold the same parasitics.
 The ECO keeps the frozen pins, outline and obstructions, and its abstract
-was the same file, byte for byte, as the frozen one in the runs of section 4.
+was the same file, byte for byte, as the frozen one in the runs of section 5.
 
 
 2 Writing
 =========
 
-Each corner's parasitics and timing model come from a session with only that
-corner's libraries loaded, because with both loaded the fast model takes the
-slow clock-to-output. The models are written from the functional
+The parasitics are extracted by OpenRCX in OpenROAD from the routed DEF,
+with the kit's extraction rules and the kit's layer values. The layer values
+must be read because they set the via resistances, which the extractor takes
+from the database and the rules do not hold. This is how sign-off extracts,
+and on the run 014 database both SPEF files of each set were the same as
+sign-off's, byte for byte after the header. The layout tool's own extraction
+is not used (section 4.1).
+
+Each corner's timing model and clock arrivals come from a session with only
+that corner's libraries loaded, because with both loaded the fast model
+takes the slow clock-to-output. The models are written from the functional
 constraints without their driving cells, which would otherwise be counted
 into every arc. The cell libraries are named one file to a group and
 flavour. A wildcard had also taken a second SIMPLE_RVT library at FF, whose
 delays then replaced those of the first in the fast model.
 
 The constraints of each mode are read on the routed database with both
-corners and their parasitics loaded, and written out again. Each port delay
+corners and the SPEF of each loaded, and written out again. Each port delay
 is then given against the register clock pin nearest to the mean clock
-arrival (``-reference_pin``), so the files need no helper script. The
-driving cells at the ports are kept, named by cell alone. The written
-library name is the slow corner's, and the reading check failed on it at the
-fast corner.
+arrival at both corners (``-reference_pin``), so the files need no helper
+script. The driving cells at the ports are kept, named by cell alone. The
+written library name is the slow corner's, and the reading check failed on
+it at the fast corner.
+
+The layout tool by default times the inputs of a gate that carry one signal
+as switching together, which sign-off does not. Every session that writes or
+reads a set turns this off, as Sueca-TSU Tool Set-Up, section 5, gives.
 
 
 3 Reading Check
@@ -81,13 +98,15 @@ Abstract   Technology LEF, the set's LEF and the corner's timing model. A
            name, linked and timed with the mode's constraints at the block's
            pins.
 Netlist    The kit's LEFs and the corner's cell libraries, the netlist, the
-           corner's SPEF and the mode's SDC, timed flat.
+           corner's SPEF and the mode's SDC, timed flat. The slack of every
+           endpoint is written to ``read/slack_CORNER_MODE.tsv`` in ps.
 =========  ==================================================================
 
 The ECO set is read with the constrained kit's LEFs and Liberty, so that a
-banned cell in its netlist would fail to link. A set fails on any of the
+banned cell in its netlist would fail to link. A session fails on any of the
 following:
 
+* negative setup or hold slack, or no timed path on one of the two sides,
 * a file that is missing or empty, or a GDS that does not begin with a
   GDSII header record,
 * a pin of the LEF that the timing model lacks, or the reverse,
@@ -98,11 +117,11 @@ following:
 * a driver without parasitics, or with only part of them.
 
 A driver whose net has no load has no wire and no parasitics. Such drivers
-are counted apart and do not fail. In the frozen set there are 137 of them:
-85 carry outputs of full adders and 52 SRAM read-data bits that nothing
-reads. The ECO gives no replacement cell to an output that drives no load,
-so the ECO set has only the 52 SRAM bits. Slack is reported and does not
-fail the check, since timing is judged by sign-off.
+are counted apart and do not fail. The frozen set has 210 of them: 85
+outputs of full adders, 52 SRAM read-data bits that nothing reads, and the
+73 reserved input ports ``desc_data[255:208]`` and ``apb_pwdata[31:7]``. The
+ECO gives no replacement cell to an output that drives no load, so the ECO
+set has 125, without the full adders.
 
 The one-instance top takes only the constraints on clocks and ports, since
 internal pins and library cells do not exist there. The mode's port delays
@@ -112,54 +131,166 @@ early and late values, so an input delay grows by it and an output delay
 shrinks by it. The model has no timing arcs on ``disp_data[95:90]``, which
 are constant zero.
 
-``make views-read-bad`` reads the kept bad set in ``tests/cases/views_bad``,
-a three-cell design, and must see it fail with each of the misses in the
-following table.
+``make views-read-bad`` reads two kept bad sets, three-cell designs in
+``tests/cases``, and each must fail with exactly the misses in its list: every
+line of the list must start a reported miss, and every reported miss must
+start with a line of the list. The sets are read from copies under
+``build``. The following table gives the faults.
 
-==========================================  ==========================================
-Fault in the bad set                        Expected miss
-==========================================  ==========================================
-No GDS                                      missing ``sueca_tsu.gds``
-No fast timing model                        missing ``sueca_tsu_fast.lib``
-Pin ``b`` left out of the slow model        pin in the LEF, not in the Liberty
-Nets ``a`` and ``n1`` left out of the slow  unannotated net, one driven by a port and
-SPEF                                        one by a cell
-A delay on an undefined clock in the        warning while the SDC is read
-shift SDC
-==========================================  ==========================================
+======================  =====================================  ===========================================
+Set                     Fault                                  Expected misses
+======================  =====================================  ===========================================
+``views_bad``           No GDS                                 missing ``sueca_tsu.gds`` in every abstract
+                                                               session
+``views_bad``           No fast timing model                   missing ``sueca_tsu_fast.lib``
+``views_bad``           Pin ``b`` left out of the slow model   pin in the LEF, not in the Liberty, and the
+                                                               link warning
+``views_bad``           Nets ``a`` and ``n1`` left out of the  unannotated net, one driven by a port and
+                        slow SPEF                              one by a cell
+``views_bad``           A delay on an undefined clock in the   warnings while the SDC is read
+                        shift SDC
+``views_bad_slack``     An output delay that leaves 16 ps of   negative setup slack in every functional
+                        the functional period                  session
+``views_bad_slack``     A hold uncertainty of 500 ps in the    negative hold slack in every shift session
+                        shift SDC
+======================  =====================================  ===========================================
+
+``views_bad_slack`` is complete otherwise, so its eight misses show the
+slack judgement alone. Its GDS is a bare header record written beside the
+copy, because the repository keeps no GDS.
 
 
-4 Results
+4 Agreement with Sign-Off
+=========================
+
+The netlist sessions were compared with the sign-off command's own
+per-endpoint slack of the same databases, endpoint by endpoint, at both
+corners, in both modes and on both sides. Each endpoint's worst slack was
+taken on either side. The differences below are the views' slack less
+sign-off's, so a negative difference is pessimistic.
+
+4.1 Cause of the Earlier Difference
+-----------------------------------
+
+The reading of the run 014 views gave -5.7 ps of hold in the shift mode at SS
+(ECO -1.2 ps), where sign-off gives +1.2 ps (+5.4 ps) on the same path, from
+``u_config.load_req`` into ``u_config.u_sync_to_apb.stage1[1]``. The views'
+parasitics were the cause. They came from the layout tool's own extraction,
+which gave a net 14% more capacitance than OpenRCX from the same rules
+(median over all nets). The same extraction also lacked the via resistances
+that the kit's layer values set. On that path the capture clock's net after
+``clkdly_apb5672`` read 8.29 fF against sign-off's 7.87 fF, which put the
+capture edge 5.1 ps late. The following table gives the hold slack of the
+path at each step, all on the run 014 database with the run 014 constraints.
+
+===============================================  ===============
+Parasitics read                                  Hold slack (ps)
+===============================================  ===============
+Layout tool's extraction (run 014 views)         -5.7
+OpenRCX, platform rules only                     -4.3
+OpenRCX, platform rules and layer values         +1.1
+Sign-off                                         +1.2
+===============================================  ===============
+
+A second difference was the layout tool's joint switching of gate inputs
+that carry one signal (section 2). It cost each such AO332 cell about 11 ps
+at SS, and 2.4 ps of the functional setup WNS. The derates of both modes,
+the SRAM derate, the driving cells, the propagated clocks, the in-phase
+clocks of the shift mode and the one-corner sessions of the models were
+each as sign-off has them. Once the two differences were removed, 99.94% of
+the comparisons inside the block agreed within 2.5 ps (section 4.3), so none
+of these is a cause there.
+
+4.2 Worst Slack
+---------------
+
+The following table gives the worst slack of the netlist sessions of the
+frozen set, in ps, before the change (run 014 views) and after it, against
+sign-off, all on the run 014 database.
+
+============  ========  ========  ========  ========  ========  ========
+Mode, corner  Setup     Setup     Setup     Hold      Hold      Hold
+              before    after     sign-off  before    after     sign-off
+============  ========  ========  ========  ========  ========  ========
+func, SS      +59.8     +69.5     +69.5     +31.1     +29.7     +29.7
+func, FF      +371.0    +371.0    +370.5    +17.6     +16.7     +16.7
+shift, SS     +745.1    +746.3    +785.8    -5.7      +1.1      +1.2
+shift, FF     +862.0    +863.0    +880.6    +1.9      +5.2      +5.2
+============  ========  ========  ========  ========  ========  ========
+
+The following table gives the same figures for the ECO set.
+
+============  ========  ========  ========  ========  ========  ========
+Mode, corner  Setup     Setup     Setup     Hold      Hold      Hold
+              before    after     sign-off  before    after     sign-off
+============  ========  ========  ========  ========  ========  ========
+func, SS      +11.0     +27.0     +26.9     +30.6     +29.5     +29.4
+func, FF      +366.4    +365.0    +365.5    +18.5     +17.5     +17.5
+shift, SS     +743.8    +745.1    +784.3    -1.2      +5.3      +5.4
+shift, FF     +861.0    +862.1    +879.6    +4.6      +7.9      +8.0
+============  ========  ========  ========  ========  ========  ========
+
+The worst setup path of the shift mode ends at an APB output, where the
+views are pessimistic (section 4.3).
+
+4.3 Endpoint Differences and Tolerance
+--------------------------------------
+
+Each set gives 245,924 comparisons inside the block and 3,142 on paths that
+start or end at a port, over both modes, both corners and both sides. The
+following table gives their differences in ps, on the run 014 database.
+
+==========  =========  ========  ========  =========  ========  ========
+Set         Paths      Within    Within    Median     Lowest    Highest
+                       1 ps      2.5 ps
+==========  =========  ========  ========  =========  ========  ========
+Frozen,     internal   42.9%     66.1%     -0.36      -38.3     +12.4
+before      ports      18.7%     39.8%     -1.57      -53.1     +18.3
+Frozen,     internal   99.2%     99.94%    0.00       -28.3     +2.2
+after       ports      32.8%     64.2%     +0.22      -39.5     +4.1
+ECO,        internal   39.9%     64.1%     -0.40      -40.5     +13.6
+before      ports      12.1%     35.2%     -1.59      -53.4     +20.3
+ECO,        internal   99.94%    99.94%    0.00       -28.3     +0.7
+after       ports      62.7%     64.2%     -0.48      -39.1     +3.6
+==========  =========  ========  ========  =========  ========  ========
+
+Inside the block, every difference beyond 2.5 ps is pessimistic and ends on
+one of 70 half-cycle paths of the APB domain, between registers on opposite
+clock edges. Their cause was not traced. At the ports the delays are given
+against a reference register (section 2). The writing session picks that
+register from both corners, and sign-off picks its own at each corner. On
+the setup side the layout tool also takes the reference's early clock
+arrival, where sign-off's reports show the late one. The port paths are
+therefore up to 39.5 ps pessimistic, and at most 4.1 ps optimistic.
+
+The tolerance follows from the highest and lowest differences of both sets.
+A slack that the views give may be up to 5 ps above sign-off's and up to
+40 ps below it. Inside the block, apart from the 70 half-cycle paths, it is
+within 2.5 ps either way. A view slack of +5 ps or more is therefore met at
+sign-off, and the reading check fails on any negative slack.
+
+
+5 Results
 =========
 
-The figures below come from run 014, the release run of commit ``bfd3a58``
-(``make signoff`` with eight threads), in which ``make views``, ``make
-views-read``, ``make eco``, ``make eco-views`` and ``make eco-views-read``
-ran in that order. The following table gives the netlist sessions, slack in
-ps. Setup is an estimate at SS and hold an estimate at FF wherever an SRAM
-path sets it.
+The figures below come from the run 014 database, with the views written
+and read at three threads by ``make views``, ``make views-read``, ``make
+eco-views`` and ``make eco-views-read``. The following table gives the
+netlist sessions, slack in ps. Setup is an estimate at SS and hold an
+estimate at FF wherever an SRAM path sets it.
 
 ==============================  ==========  ==========  ==========  ==========
 Figure                          Frozen      Frozen      ECO         ECO
                                 func        shift       func        shift
 ==============================  ==========  ==========  ==========  ==========
-Setup WNS, SS                   +59.8       +745.1      +11.0       +743.8
-Hold WNS, SS                    +31.1       -5.7        +30.6       -1.2
-Setup WNS, FF                   +371.0      +862.0      +366.4      +861.0
-Hold WNS, FF                    +17.6       +1.9        +18.5       +4.6
+Setup WNS, SS                   +69.5       +746.3      +27.0       +745.1
+Hold WNS, SS                    +29.7       +1.1        +29.5       +5.3
+Setup WNS, FF                   +371.0      +863.0      +365.0      +862.1
+Hold WNS, FF                    +16.7       +5.2        +17.5       +7.9
 Instances in the netlist        104,248     104,248     107,057     107,057
 Unannotated drivers             0           0           0           0
-Open drivers                    137         137         52          52
+Open drivers                    210         210         125         125
 ==============================  ==========  ==========  ==========  ==========
-
-The hold figures of the shift mode at SS are negative in both sets. The
-worst path runs from ``u_config.load_req`` through a delay cell into the
-first stage of the synchronizer to the APB domain, which the shift mode
-times because both clocks come from the tester in phase. The sign-off
-command gives +1.2 ps on that path in the frozen design and +5.4 ps in the
-ECO. The hand-off SDC keeps the driving cells at the ports, and the
-difference between the two timings was not traced. The reading check reports
-slack and does not judge it, so both sets passed.
 
 The following table gives the one-instance top, in ps. The internal latency
 is the core clock's.
@@ -168,18 +299,18 @@ is the core clock's.
 Figure                          Frozen      Frozen      ECO         ECO
                                 func        shift       func        shift
 ==============================  ==========  ==========  ==========  ==========
-Internal latency, SS            258.9       258.9       266.2       266.2
-Internal latency, FF            153.2       153.2       157.3       157.3
-Setup WNS at the ports, SS      +272.2      +775.2      +259.2      +773.6
-Hold WNS at the ports, FF       +20.7       +20.7       +22.0       +22.0
+Internal latency, SS            259.4       259.4       266.3       266.3
+Internal latency, FF            153.5       153.5       157.8       157.8
+Setup WNS at the ports, SS      +277.0      +776.7      +264.5      +775.3
+Hold WNS at the ports, FF       +18.8       +18.8       +20.1       +20.1
 ==============================  ==========  ==========  ==========  ==========
 
-Writing took 98 s for each set, and reading took 25 s for the frozen set
-and 20 s for the ECO set. The bad set failed with every expected miss in
-3 s.
+Writing took 114 s for the frozen set and 104 s for the ECO set, and reading
+took 12 s and 10 s. Both bad sets failed with exactly their expected misses,
+in 2 s each.
 
 
-5 Limits
+6 Limits
 ========
 
 * The timing models hold the paths from and to the ports. The model writer
@@ -187,5 +318,8 @@ and 20 s for the ECO set. The bad set failed with every expected miss in
   model may then be too tight.
 * The one-instance top shows that the views read, link and time together.
   It is no timing of the cluster, whose clock tree and port budgets the
-  cluster team sets.
+  cluster team sets. Its slack has no sign-off counterpart, so section 4
+  covers the netlist sessions only.
+* The comparison of section 4 was made on the run 014 database against that
+  run's sign-off reports. No make target repeats it.
 * The GDS is checked for its header only. The layout tool does not read it.
