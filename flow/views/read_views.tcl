@@ -58,9 +58,23 @@ proc finish {figures} {
   exit [expr {$misses > 0}]
 }
 
+# Negative slack on either side is a miss, and so is a side with no timed
+# path, since an unconstrained set would otherwise pass
 proc slack_figures {} {
-  format "setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" \
-    [worst_slack -max] [total_negative_slack -max] [worst_slack -min] [total_negative_slack -min]
+  set figures {}
+  foreach side {max min} check {setup hold} {
+    set worst [worst_slack -$side]
+    if {![string is double -strict $worst] || abs($worst) >= 1e29} {
+      miss "no timed $check path"
+      lappend figures "$check not timed"
+      continue
+    }
+    if {$worst < 0} {
+      miss [format "negative %s slack %.1f ps" $check $worst]
+    }
+    lappend figures [format "%s wns %.1f tns %.1f" $check $worst [total_negative_slack -$side]]
+  }
+  join $figures ", "
 }
 
 set lef     $views/$top.lef
@@ -154,6 +168,7 @@ if {$part eq "abstract"} {
   if {![strict_step read_verilog [list read_verilog $top_file]] || ![strict_step link_design {link_design integration_top}]} {
     finish "not linked"
   }
+  source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
 
   # Constraints at the block's pins only, since internal pins and library
   # cells do not exist at this top. Clocks come first.
@@ -251,6 +266,7 @@ foreach path $::env(VIEW_LIBS) {
 if {![strict_step read_verilog [list read_verilog $netlist]] || ![strict_step link_design [list link_design $top]]} {
   finish "not linked"
 }
+source $::env(FLOW_ROOT_DIR)/tools/hooks/views_timing.tcl
 if {$have_spef} {
   strict_step read_spef [list read_spef $spef]
 }
@@ -307,5 +323,16 @@ if {$have_spef} {
     miss "annotation report lists [expr {$unannotated + $open_drivers}] drivers of $counted"
   }
 }
+
+# ----------------------------------------------------------------------------
+# Slack at every endpoint
+# ----------------------------------------------------------------------------
+
+set file [open $work/slack_${corner}_$mode.tsv w]
+puts $file "endpoint\tsetup_ps\thold_ps"
+foreach pin [sta::endpoints] {
+  puts $file "[get_full_name $pin]\t[get_property $pin slack_max]\t[get_property $pin slack_min]"
+}
+close $file
 
 finish "[llength [get_cells *]] cells, $unannotated unannotated, $open_drivers open drivers, [slack_figures]"
