@@ -1194,8 +1194,9 @@ Task table stage        Read data, forwarding select, count add, new word
 
 The crossbar path runs from the intake buffer, which already holds the hashed
 operands, through the lane select into the bank queues, and starts and ends
-at flip-flops. Macro inputs need 55 ps
-of hold with the derate. Hold buffers go on register-fed inputs ahead of the
+at flip-flops. Macro inputs need 55 ps of hold with the derate, and the
+macros' clock taps of section 9.1 give them most of it. Hold buffers go on
+register-fed inputs ahead of the
 select that closes each loop, and never between a macro's read data and its
 own address or write-data pins.
 
@@ -1464,12 +1465,73 @@ buffers and ties to 1.5 times it, which its 82,207 cells meet.
 9 Clock Tree, Scan and Power
 ============================
 
-The clock tree of ``core_clk`` starts at its bottom pin. The macros' clock
-pins are balanced with the register tree, not on a separate tree. The design
-uses full scan in 8 chains, balanced within 10%, stitched by placement after
-the first global placement. A chain that passes from one clock domain to the
-other goes through a lockup latch, and no chain ends on a synchronizer's
-first stage.
+9.1 Clock Trees
+---------------
+
+The clock tree of ``core_clk`` starts at its bottom pin and is built of
+BUFx12 buffers on M5 wires. Each macro clock pin gets a buffer of its own
+beside the nearest leaf buffer of the register tree, fed from the net one
+level above that leaf. Buffers are then added behind it until the macro's
+clock arrives no earlier than the earliest register's, so the macros are
+clocked at the early end of the registers' spread and the skew over every
+sink stays that of the registers. Fed beside the leaf, on the leaf's own
+input net, the macros were the latest sinks of the tree (294.9 ps at SS in
+run 014) and their inputs took 4,300 hold cells. One level up without the
+added buffers they came 65.1 ps of skew ahead of the latest register. Every
+macro input path had 88 ps of setup slack or more at SS in run 014, which
+covers the earlier capture, and the macros' read paths gain the time.
+
+In scan shift both clocks are driven in phase and timed together. The APB
+tree is small, so a string of plain buffers at its root brings its mean
+arrival to within 6 ps of the core tree's. These are the same kind of cell
+as the core tree, so that the two trees follow each other from corner to
+corner. Delay cells, balanced at FF, had left the APB tree 72 ps behind the
+core tree at SS in run 014. The project's clock check holds the skew of
+``core_clk`` over every register and macro clock pin to 59 ps, 5% of the
+period, and its insertion delay to 294 ps, a quarter of the period, at
+both corners, for the frozen design and for the ECO.
+
+9.2 Scan
+--------
+
+The design uses full scan in 8 chains, balanced within 10%, stitched by
+placement after the first global placement. A chain that passes from one
+clock domain to the other goes through a lockup latch, and no chain ends on
+a synchronizer's first stage. Once the clock tree is built, each run of one
+clock and edge in a chain is ordered again leaf by leaf. The flops of a leaf
+keep their placed order, and the leaves follow one another by the mean
+position of their flops. The chains keep their flops, latches and last
+flop. A scan hop between flops on different leaf nets sees the clock
+derates on both branches below their common buffer. In the first layout
+of run 015, before this step, every one of the 4,699 hops that took hold
+cells was such a hop. The reordering cuts those hops from 7,241 to 935.
+
+9.3 Hold Repair
+---------------
+
+Sign-off checks hold in both modes at SS and FF. The layout flow therefore
+times both modes at both corners after the clock tree and at global route,
+and hold repair aims at a margin of 10 ps in all four. The margin covers the
+largest gap between the flow's estimate at global route and the sign-off
+figure on the same endpoint, over the endpoints with less than 40 ps at
+sign-off. The flow's wire estimates take the extraction rules that sign-off
+uses, which brought the largest gap on the run 014 database from 21.3 ps to
+9.1 ps. The following table gives the gap on the final layout of run 015,
+as ``scripts/hold_margin.py`` reports it. Hold binds at FF, where the
+largest gap is 9.9 ps. The largest gap at SS lies on a scan input with 38.8
+ps of slack at sign-off.
+
+==========  =========  ==========  ========  =======
+Scene       Endpoints  Median ps   99% ps    Max ps
+==========  =========  ==========  ========  =======
+func, SS    608        0.3         4.0       12.3
+func, FF    20,101     0.2         3.7       9.9
+shift, SS   608        0.3         4.0       12.3
+shift, FF   20,115     0.2         3.7       9.9
+==========  =========  ==========  ========  =======
+
+9.4 Power
+---------
 
 Signals route on M1 to M7. The grid has M1 and M2 rails, an M5 and M6 mesh
 that also crosses the macros' M4 supply pins, M7 straps, and an M8 and M9
