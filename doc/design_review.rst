@@ -295,3 +295,41 @@ Finding T1 also shows that the answer to C6 of section 4 was incomplete. The
 credit did force one bank cycle in 16, but a visit that gave way spent it
 without progress, and the sweep and wrap runs of that time did not reach
 that case. The give-way run now does.
+
+
+6 Findings on Release 1.0
+=========================
+
+The following table gives the findings on the layout and hand-off of
+release 1.0 (run 014) and how release 1.0.1 covers them. None changes the
+RTL.
+
+=====  ================================  ========  ================================  ================================
+ID     Failing case                      Severity  Fix                               Test or run
+=====  ================================  ========  ================================  ================================
+R1     The release figures came from     Moderate  One release run of both           Run 016
+       three commits: the frozen                   configurations on one commit,
+       sign-off, the ECO's second                  with the same bench.
+       sign-off and the documents.
+R2     Hold repair ran in the            Serious   Repair in both modes at both      Runs 015 and 016,
+       functional mode alone with                  corners, with a 10 ps margin      ``make hold-report``
+       20 ps on every path, which                  from the estimate's gap to
+       added 17,014 hold cells and                 sign-off, scan chains ordered by
+       left +1.2 ps in the shift mode.             clock leaf, and the APB tree of
+                                                   plain buffers (Sueca-TSU
+                                                   Specification, section 9).
+R3     The clock check failed on the     Serious   Macro clocks hung one level       ``make clock-check`` and
+       frozen design (294.9 ps                     above the leaves and brought to   ``make eco-clock-check``,
+       insertion at a task-table                   the earliest register, and the    run 016
+       macro) and was not run on the               check run on the ECO too.
+       ECO.
+R4     The views' reading session        Serious   Parasitics extracted as           ``make views-read-bad``
+       read -5.7 ps of hold where                  sign-off extracts them, and a     (case ``views_bad_slack``),
+       sign-off gave +1.2 ps, and the              reading check that fails on       run 016
+       check did not judge slack.                  negative slack.
+R5     The ECO's frozen exceptions       Moderate  Frozen cells locked while the     ``make eco-changes-bad``
+       named the flow's generated                  ECO legalizes, and exceptions     (case ``eco_moved``), run 016
+       cells, and its legalization                 written from its change record.
+       could move cells it did not
+       change.
+=====  ================================  ========  ================================  ================================

@@ -151,15 +151,20 @@ Target                  Action
 ======================  ==================================================
 
 The ECO script reads the constrained Liberty at the slow and fast corners,
-the frozen database and the functional constraints, with the scaled layer
-RC. It then takes these steps:
+the frozen database and the constraints of both modes, with the scaled
+layer RC. Like the frozen flow, it times both modes at both corners, and
+its wire estimates take the constrained kit's extraction rules. It then
+takes these steps:
 
 1. Fill is removed and the incremental global router is started.
 2. Every banned instance is replaced as the following table shows. New cells
    take the flavour of the cell they replace and are put at its origin.
 3. Design rules and timing are repaired on global-route parasitics, with the
-   frozen flow's repair procedure (setup margin 0, hold margin 10 ps, hold
-   cells kept off the SRAM loops).
+   frozen flow's repair procedure (setup margin 20 ps, hold margin 10 ps,
+   hold cells kept off the SRAM loops). Timing repair moves no cell and
+   does not place the die again. With cell moves allowed and no setup
+   margin, the ECO of the first layout of run 015 put 99 moved cells back
+   and ended at -28.3 ps of setup at SS on its own extraction.
 4. Every frozen cell that repair shifted is put back at its frozen place
    and orientation. The frozen cells that kept their master are locked,
    detailed placement legalizes the new and resized cells, and the lock is
@@ -343,7 +348,41 @@ in run 014 it still named the hold buffers of an earlier one.
 5 Results
 =========
 
-5.1 Run 014 database
+5.1 Run 016
+-----------
+
+The figures below come from run 016, the release run of commit
+``fed033b``, in which ``make signoff`` ran ``make eco`` at eight threads on
+the frozen database of the same run and then the ECO's sign-off. The
+following table gives the ECO's own reports, extracted at SS and FF in the
+functional mode, and the sign-off command's worst slack of every mode, in
+ps. The ECO's own extraction reads more capacitance than sign-off's
+(Sueca-TSU Hand-Off Views, section 4.1), so its setup figure is the lower.
+
+=================================  ==========  ============  ========  ==========
+Figure                             Frozen      Frozen, new   ECO       ECO,
+                                               capacitance             sign-off
+=================================  ==========  ============  ========  ==========
+Setup WNS, SS                      +52.3       +45.1         +17.7     +35.0
+Hold WNS, FF                       +6.7        +8.0          +10.1     +9.5
+Hold WNS, SS                       +23.4       +22.2         +21.9     +21.6
+Slew, capacitance, fanout misses   0           0             0         0
+Banned instances                   923         923           0         0
+=================================  ==========  ============  ========  ==========
+
+The run replaced 896 FAx1_ASAP7_75t_L, 26 FAx1_ASAP7_75t_SL and one
+BUFx2_ASAP7_75t_SL, and added 3,727 cells in all, 3,518 of them in the
+replacement. Repair resized 1,577 frozen cells, of which 297 moved in
+legalization (largest 2.214 um), and no other frozen cell moved. Repair
+shifted 69 frozen cells, by up to 60.7 um, although its timing repair moves
+none, and the ECO put them back at their frozen places before it
+legalized. The change record gave 1,287 exceptions, and the sign-off
+``frozen`` check passed all 9 items with none left unmatched. The SLVT
+share is 0.86%, the scan chains traced and shifted, and the netlist was
+proved equal to the RTL. The ECO's sign-off gave SIGNOFF OPEN with 28
+checks passed and only the rate goal open.
+
+5.2 Run 014 database
 --------------------
 
 The figures below come from ``make eco THREADS=3`` on the run 014 database,
@@ -397,7 +436,7 @@ sign-off ``frozen`` check passed all 9 items, with 1,060 exceptions that
 each matched a change, and gave the same counts as the change record (923
 removed, 3,732 added, 1,129 resized, 137 moved).
 
-5.2 Earlier databases
+5.3 Earlier databases
 ---------------------
 
 The figures below come from ``make eco`` of commit ``51cedf0`` on the routed
@@ -481,12 +520,17 @@ checks passed and only the goal open (run 008).
 * The throughput goal is open for the ECO as for the frozen design.
 * On the frozen database of commit ``1536c30`` the ECO misses setup at SS by
   11.2 ps, and its equivalence proof, like that of the frozen placed
-  netlist, ends undecided (section 5.2).
+  netlist, ends undecided (section 5.3).
 * A resized cell may move wherever legalization puts it, and its exception
   comes from the change record, so sign-off cannot tell a needed move of a
   resized cell from another (largest 3.510 um on the run 014 database).
-* Putting back cells that repair shifted, and the lock around antenna repair,
-  did nothing on the run 014 database, so neither has been seen to act.
+* Repair shifted 69 frozen cells in run 016, although its timing repair is
+  told to move none, and the step that moves them was not traced. Putting
+  them back acted there. The lock around antenna repair has not been seen
+  to act, since no antenna round ran.
+* The ECO keeps the frozen clock tree, and the raised capacitance brings
+  its insertion delay to 293.8 ps at SS in run 016, 0.2 ps under the clock
+  check's limit of 294 ps.
 * A new cell that took the name of a removed frozen cell would count as that
   frozen cell, resized or moved. The ECO reports such names (none on the run
   014 database), and a move of one with the frozen master fails the check.

@@ -115,18 +115,17 @@ Clock         Frequency   Period       Use
 ============  ==========  ===========  =====================================
 
 Each clock has one tree from its pin on the bottom edge. The macros' clock
-pins are balanced with the register tree. In scan shift both clocks are
-driven at 100 MHz from the tester, in phase, and are timed together, so the
-APB tree is delayed at its root to arrive with the core tree. The project's
-own clock check holds the core clock's skew over every register and macro
-clock pin to 59 ps and its insertion delay to 294 ps at both corners, so that
-the cluster can plan its own tree around a known latency. The frozen design
-measured 35.6 ps of skew and at most 294.9 ps of insertion delay at SS (run
-014), at the clock pin of task-table macro 3. That is 0.9 ps over the
-check's limit, and Sueca-TSU Release 1.0, section 5, lists it as open. The
-ECO locks the clock tree, so that check was not run on it, and the sign-off
-command's port-skew check covers it. The timing models give the insertion
-delay of each clock.
+pins hang on the register tree and are clocked at the early end of the
+registers' spread. In scan shift both clocks are driven at 100 MHz from the
+tester, in phase, and are timed together, so the APB tree is delayed at its
+root by plain buffers to arrive with the core tree. The project's own clock
+check holds the core clock's skew over every register and macro clock pin
+to 59 ps and its insertion delay to 294 ps at both corners, so that the
+cluster can plan its own tree around a known latency. In run 016 the
+frozen design measured 51.0 ps of skew and at most 287.2 ps of insertion
+delay at SS, and the ECO, whose tree is the frozen one on wires of raised
+capacitance, 51.2 ps of skew and at most 293.8 ps of insertion delay, 0.2 ps under the limit. The timing models give the insertion delay of
+each clock.
 
 Every configuration word that crosses between the clocks is held while a
 request passes a two-flop synchronizer. Every path between the clocks is
@@ -240,11 +239,10 @@ The model leaves the following out:
 The SRAM macros have typical views only and take a 10% derate on each side.
 Because every port is registered, no arc of the model passes through a
 macro, but the block's internal slack through the macros rests on those
-views and is an estimate. In run 014 the hold slack at FF in the functional
-mode is +16.7 ps in the frozen design and +17.5 ps after the ECO. The worst
-hold slack of any mode and corner is +1.2 ps in the frozen design and +5.4
-ps after the ECO, both in the shift mode at SS. A top that is timed flat and
-sees more fast-corner wire at the ports may need its own hold repair there.
+views and is an estimate. In run 016 the worst hold slack of any mode and
+corner is +9.4 ps in the frozen design, at FF in both modes, and +9.5 ps
+after the ECO. A top that is timed flat and sees more fast-corner wire at
+the ports may need its own hold repair there.
 
 
 6 Power Grid and Bumps
@@ -276,7 +274,7 @@ the chip's own drop from its supply to the bumps adds to it. The following
 table gives the drop of both designs.
 
 =====  ===================  ===================
-Rail   Frozen (run 014)     ECO (run 014)
+Rail   Frozen (run 016)     ECO (run 016)
 =====  ===================  ===================
 VDD    1.31%                1.31%
 VSS    1.44%                1.44%
@@ -284,7 +282,7 @@ VSS    1.44%                1.44%
 
 The macro power behind these figures rests on the typical-only SRAM views
 and the specification's added figures, so the drop is an estimate. In run
-014 the worst point of both rails lay on task-table macro 2, in the task
+016 the worst point of both rails lay on task-table macro 2, in the task
 table row, whose macros draw the most current per um of width.
 
 
@@ -305,16 +303,14 @@ fakeregfile_128x64   4      2 mW        8 mW
 fakeram7_256x32      4      1.5 mW      6 mW
 ===================  =====  ==========  ========
 
-The following table gives the power of both designs in run 014. The ECO's
-sign-off ran the later bench of commit ``ce53020``, whose workload run is
-unchanged.
+The following table gives the power of both designs in run 016.
 
 ===================  ========================  ========================
 Figure               Frozen                    ECO
 ===================  ========================  ========================
-Total                116.6 mW                  116.9 mW
+Total                116.5 mW                  116.9 mW
 Macros               97.3 mW                   97.4 mW
-Clock tree           5.5 mW                    5.6 mW
+Clock tree           5.6 mW                    5.6 mW
 Leakage              2.4 mW                    2.4 mW
 ===================  ========================  ========================
 
@@ -386,7 +382,10 @@ Liberty has no banned cell and whose extraction rules carry the raised
 capacitance of M1 to M7. ``make views-read`` and ``make eco-views-read``
 read each set back in the layout tool, as the Sueca-TSU Hand-Off Views notes
 describe, and those notes give the figures of both sets. ``make signoff``
-builds and reads both sets, and release 1.0 hands over the sets of run 014.
+builds and reads both sets, and release 1.0.1 hands over the sets of run
+016. Their parasitics are extracted as sign-off extracts them, and their
+reading sessions gave the same worst hold as sign-off in every mode and
+corner.
 
 
 10 Frozen and ECO Designs
@@ -399,22 +398,22 @@ capacitance of M1 to M7 by 10% in the layer RC values and the extraction
 rules. The following table compares the two designs.
 
 =================================  ======================  ======================
-Figure                             Frozen (run 014)        ECO (run 014)
+Figure                             Frozen (run 016)        ECO (run 016)
 =================================  ======================  ======================
 Synthesized or reference cells     82,347                  84,943
-Banned instances                   924                     0
-Cell area                          13,875.8 um2            14,215.0 um2
-Signal wire length                 643,964 um              650,602 um
+Banned instances                   923                     0
+Cell area                          12,848.0 um2            13,189.0 um2
+Signal wire length                 656,246 um              662,477 um
 Unit capacitance, M1 to M7         as installed            +10%
-Setup slack, SS, both modes        +69.5 ps                +26.9 ps
-Hold slack, SS and FF, both modes  +1.2 ps                 +5.4 ps
-SLVT share of cells                1.13%                   0.69%
+Setup slack, SS, both modes        +64.9 ps                +35.0 ps
+Hold slack, SS and FF, both modes  +9.4 ps                 +9.5 ps
+SLVT share of cells                1.54%                   0.86%
 Static drop, VDD and VSS           1.31%, 1.44%            1.31%, 1.44%
 =================================  ======================  ======================
 
 The ECO's reference for equivalence is the frozen synthesized netlist with
-the same replacements, hence its larger count. The replacement added 3,520
-cells, and the ECO added 3,732 in all with repair. Registers, taps and the
+the same replacements, hence its larger count. In run 016 the replacement
+added 3,518 cells, and the ECO added 3,727 in all with repair. Registers, taps and the
 clock tree are locked, so the ECO changes only logic, repair buffers and
 hold cells, and every timing arc at the ports keeps its register. The ECO's
 parasitics carry the raised capacitance, so its slack is not comparable path

@@ -1304,7 +1304,7 @@ Utilization    20,821 / 39,880.8 = 52.2%
 The floorplan check holds the placed design between 49% over the core L,
 the lower edge of the 52% target at freeze, and the placer's density of 62%.
 The throughput change added cells inside the fixed outline, and the design
-placed at 55.7% in run 014.
+placed at 55.7% in runs 014 and 016.
 
 The outline is fixed at RTL freeze. The RTL of commit ``76451ad`` is frozen,
 and from then on an RTL change needs a reason from a report, a review or a
@@ -1403,13 +1403,13 @@ in the gap between the first and second bank pairs.
 -----------------
 
 The requirements estimate the block at about 50,000 placed cells. The built
-block has 104,230, not counting the macros or the fill, tap and decap cells.
+block has 89,680, not counting the macros or the fill, tap and decap cells.
 The counts come from the synthesized netlist (``synth.v``) and the final DEF
-(``6_final.def``) of run 014, which built commit ``bfd3a58`` from a clean
-checkout. Both totals match that run's sign-off figures for synthesized
-cells, placed cells and cell area. A cell is counted as a QN inverter if it
-is an inverter whose input is driven by a flip-flop's QN pin, and as part of
-the clock tree or scan-enable tree if it is a buffer, inverter or delay cell
+(``6_final.def``) of run 016, which built commit ``fed033b`` from a clean
+checkout, and match that run's sign-off figures for synthesized cells,
+placed cells and cell area. A cell is counted as a QN inverter if it is an
+inverter whose input is driven by a flip-flop's QN pin, and as part of the
+clock tree or scan-enable tree if it is a buffer, inverter or delay cell
 reached from ``core_clk``, ``apb_pclk`` or ``scan_en`` only through such
 cells and clock gates. The following table gives the counts by kind.
 
@@ -1419,21 +1419,21 @@ Kind                                Synthesized  Final     Final area
 ==================================  ===========  ========  ===========
 Flip-flops (scan flip-flops in      14,826       14,826    5,404.3
 the DEF)
-Inverters on flip-flop QN outputs   8,494        7,792     343.6
+Inverters on flip-flop QN outputs   8,494        8,471     374.0
 Clock gates                         168          168       44.1
-Other synthesized logic             58,857       57,764    6,231.6
+Other synthesized logic             58,857       57,637    6,243.3
 Tie cells                           2            310       13.6
-Setup and slew repair               0            4,890     391.0
-Hold buffers and delay cells        0            17,014    1,140.3
-Clock tree buffers and delay cells  0            996       232.0
-Scan-enable tree                    0            306       63.3
-Port buffers                        0            163       11.9
+Setup and slew repair               0            4,433     328.0
+Hold buffers and delay cells        0            2,327     148.4
+Clock tree buffers and delay cells  0            1,018     235.6
+Scan-enable tree                    0            303       43.0
+Port buffers                        0            186       13.6
 Scan lockup latch                   0            1         0.2
-Total                               82,347       104,230   13,875.8
+Total                               82,347       89,680    12,848.0
 Tap cells, not counted              0            6,006     175.1
 ==================================  ===========  ========  ===========
 
-The estimate falls short for three reasons. The function needs more cells
+The estimate falls short for two reasons. The function needs more cells
 than it allowed, since synthesis gives 73,851 registers, clock gates and
 logic cells before any QN inverter. The banks hold 5,680 of the 14,826
 registers, the link engine 2,230, intake 1,939 and the crossbar queues
@@ -1442,24 +1442,21 @@ rising-edge flip-flop with a Q output in the kit (DFFHQx4) has no scan twin
 and is barred. Synthesis keeps each register at its RTL polarity, so that
 equivalence can pair it with the RTL, and a register whose fan-out cannot
 absorb the inversion drives it through an inverter. That adds 8,494 cells.
-Layout adds 23,823 cells and takes out 1,940 of those from synthesis, and
-hold repair adds the most of them. The scan flip-flops carry their own
-multiplexer, so scan adds no muxing cells, but the swap raises the
-flip-flop area from 4,323.5 um2 in synthesis to 5,404.3 um2.
+Layout adds 8,779 cells and takes out 1,446 of those from synthesis. The
+scan flip-flops carry their own multiplexer, so scan adds no muxing cells,
+but the swap raises the flip-flop area from 4,323.5 um2 in synthesis to
+5,404.3 um2.
 
-The block has grown by 20,589 placed cells since run 007 (83,641). The RTL
-changes since then added 14,306 synthesized cells, among them 1,761
-flip-flops, and the throughput changes of section 4.5 account for 13,711 of
-them (81,752 cells in run 013). Hold repair keeps a margin of 20 ps since
-commit ``f58b203``, and together with the larger netlist it added 6,697 hold
-buffers and delay cells (10,317 in run 007).
+Release 1.0 (run 014) placed 104,230 cells, of which 17,014 were hold
+buffers and delay cells. Hold repair then ran in the functional mode alone
+with 20 ps in hand on every path, and the scan hops and macro inputs took
+most of them. Section 9 gives the changes that brought the hold cells to
+2,327, and run 015 what each moved.
 
 The corrected estimate for this design in ASAP7 is therefore the count as
-built, about 104,000 placed cells, 7.0 per register, with 13,876 um2 of
-cell area. Note that this is over the 100,000 cells that the sign-off
-limits set as a ceiling at twice the first estimate. The sign-off command
-takes that figure as the plan and holds the synthesized netlist without
-buffers and ties to 1.5 times it, which its 82,207 cells meet.
+built, about 90,000 placed cells, 6.0 per register, with 12,848 um2 of cell
+area. That is within the 100,000 cells that the sign-off limits set as a
+ceiling at twice the first estimate.
 
 
 9 Clock Tree, Scan and Power

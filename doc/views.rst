@@ -273,41 +273,30 @@ sign-off, and the reading check fails on any negative slack.
 5 Results
 =========
 
-The figures below come from the run 014 database, with the views written
-and read at three threads by ``make views``, ``make views-read``, ``make
-eco-views`` and ``make eco-views-read``. The following table gives the
-netlist sessions, slack in ps. Setup is an estimate at SS and hold an
-estimate at FF wherever an SRAM path sets it.
+The figures below come from run 016, the release run of commit
+``fed033b``, with the views written and read at eight threads by ``make
+views``, ``make views-read``, ``make eco-views`` and ``make
+eco-views-read``. The following table gives the worst slack of the netlist
+sessions against the sign-off command's on the same database, in ps. Setup
+is an estimate at SS and hold an estimate at FF wherever an SRAM path sets
+it.
 
-==============================  ==========  ==========  ==========  ==========
-Figure                          Frozen      Frozen      ECO         ECO
-                                func        shift       func        shift
-==============================  ==========  ==========  ==========  ==========
-Setup WNS, SS                   +69.5       +746.3      +27.0       +745.1
-Hold WNS, SS                    +29.7       +1.1        +29.5       +5.3
-Setup WNS, FF                   +371.0      +863.0      +365.0      +862.1
-Hold WNS, FF                    +16.7       +5.2        +17.5       +7.9
-Instances in the netlist        104,248     104,248     107,057     107,057
-Unannotated drivers             0           0           0           0
-Open drivers                    210         210         125         125
-==============================  ==========  ==========  ==========  ==========
+============  ========  ========  ========  ========  ========  ========  ========  ========
+Mode, corner  Frozen    Frozen    Frozen    Frozen    ECO       ECO       ECO       ECO
+              setup     setup     hold      hold      setup     setup     hold      hold
+              views     sign-off  views     sign-off  views     sign-off  views     sign-off
+============  ========  ========  ========  ========  ========  ========  ========  ========
+func, SS      +64.8     +64.9     +23.8     +23.8     +35.1     +35.0     +21.7     +21.6
+func, FF      +367.5    +367.7    +9.4      +9.4      +362.2    +362.5    +9.5      +9.5
+shift, SS     +770.2    +801.4    +23.8     +23.8     +767.9    +798.9    +21.7     +21.6
+shift, FF     +879.2    +889.8    +9.4      +9.4      +878.0    +888.6    +9.5      +9.5
+============  ========  ========  ========  ========  ========  ========  ========  ========
 
-The following table gives the one-instance top, in ps. The internal latency
-is the core clock's.
-
-==============================  ==========  ==========  ==========  ==========
-Figure                          Frozen      Frozen      ECO         ECO
-                                func        shift       func        shift
-==============================  ==========  ==========  ==========  ==========
-Internal latency, SS            259.4       259.4       266.3       266.3
-Internal latency, FF            153.5       153.5       157.8       157.8
-Setup WNS at the ports, SS      +277.0      +776.7      +264.5      +775.3
-Hold WNS at the ports, FF       +18.8       +18.8       +20.1       +20.1
-==============================  ==========  ==========  ==========  ==========
-
-Writing took 114 s for the frozen set and 104 s for the ECO set, and reading
-took 12 s and 10 s. Both bad sets failed with exactly their expected misses,
-in 2 s each.
+Hold agrees with sign-off within 0.1 ps in every mode and corner of both
+sets. The shift mode's worst setup paths end at APB ports, where the
+views are pessimistic (section 4.3). The frozen netlist holds 89,698
+instances with 0 unannotated and 210 open drivers, and the ECO netlist
+holds 92,435 with 0 unannotated and 125 open drivers. Both bad sets failed with exactly their expected misses.
 
 
 6 Limits
@@ -320,6 +309,7 @@ in 2 s each.
   It is no timing of the cluster, whose clock tree and port budgets the
   cluster team sets. Its slack has no sign-off counterpart, so section 4
   covers the netlist sessions only.
-* The comparison of section 4 was made on the run 014 database against that
-  run's sign-off reports. No make target repeats it.
+* The endpoint-by-endpoint comparison of section 4 was made on the run 014
+  database against that run's sign-off reports. No make target repeats it,
+  and run 016 compares the worst slack of each mode and corner only.
 * The GDS is checked for its header only. The layout tool does not read it.

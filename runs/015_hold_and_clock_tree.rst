@@ -96,7 +96,7 @@ C in both modes at FF. Layout C places 89,680 cells by the size report
 (104,230 in run 014), of which 2,327 are hold buffers and delay cells
 (17,014). The clock check of layout C reads the arrivals of the hand-off
 views, which use sign-off's extraction (51.0 ps of skew). On the flow's own
-extraction it read 52.3 ps.
+extraction, as for layout B, it read 52.3 ps.
 
 Layout A's flow ended at +48.0 ps of setup and +10.0 ps of hold on its
 estimates at global route. Its sign-off run was stopped once layout B was
@@ -125,11 +125,9 @@ port      167      407    40.0
 all       1,748    2,198
 ========  =======  =====  ===============
 
-The port class pads inputs whose minimum input delay is 0 into registers
-that are clocked after the tree's mean arrival, and needs the most delay a
-string. The crossing class is the 84 delay cells that the clock balance
-puts on the capture registers of the crossings, of which 56 remain as hold
-cells in the shift mode.
+The port class needs the most delay a string (40.0 ps), and its cause was
+not traced. The crossing class holds the strings whose worst early path
+runs between the two clocks, which only the shift mode times.
 
 
 4 The ECO

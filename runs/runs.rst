@@ -25,6 +25,9 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 013   7ab60a9     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.425 and 1.597, cores of 8-24 cycles
 014   bfd3a58     sign-off         +69.5      0          +1.2         43         0       23,426.3     27 pass; goals open (2.411)
 014   1eedbb7     ECO sign-off     +26.9      0          +5.4         n/a        0       23,765.5     28 pass; goals open (2.411)
+015   174cadf     sign-off (part)  +64.9      0          +9.4         49         n/a     22,398.5     hold cells 2,111; clock check pass
+016   fed033b     sign-off         +64.9      0          +9.4         49         0       22,398.5     27 pass; goals open (2.411)
+016   fed033b     ECO sign-off     +35.0      0          +9.5         n/a        0       22,739.5     28 pass; goals open (2.411)
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -45,6 +48,13 @@ area of 13,875.8 um2 with the macros. The ECO's row is its second sign-off
 run, on commit ``1eedbb7`` and the same ECO database, after the first had
 failed on the frozen-placement exceptions. Its hold figure also lies in the
 shift mode at SS.
+
+Run 015 ran only the timing and electrical checks on its last layout,
+whose flow was that of commit ``174cadf``. Run 016 is the release run of
+release 1.0.1, which built the same layout and the ECO from a clean
+checkout and signed both off on one commit. Its hold figures are the worst
+of every mode and corner, and its overflow is that of global routing
+(detailed routing left none).
 
 The notes of runs 010 to 013 give the rate of the linked stream and then
 that of the unlinked stream. Runs 011 and 012 used the bench of their own
