@@ -28,6 +28,7 @@ WRITE_DEPTH = 4
 CMPL_DEPTH = 4
 DEC_DEPTH = 4
 PEND_DEPTH = 2
+HELD_ENTRIES = 4
 POOL_WORDS = 256
 CREDITS = 16
 CORES = 16
@@ -51,6 +52,10 @@ CANDIDATES = {
     "batch": "one append operation takes two records of the same predecessor",
     "initq": "one init queue of two entries per task-table macro",
     "skipread": "a reader behind a live writer pushes its node without reading the head",
+    "pair": "two successors per pool node and two decrements per cycle",
+    "held": "four held entries per bank: a lookup of a held entry skips its home read",
+    "heldreader": "with held entries, a reader behind a live writer writes only its node",
+    "lanes4": "four append lanes, one per task-table macro",
 }
 
 FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
@@ -59,6 +64,14 @@ FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
 # 4 entries, a ready queue of 4 front registers and an init operation.
 BUILT = ("tracker64", "append2", "reuse", "payload0", "port1", "takeover", "inline",
          "sweep2", "initq", "skipread")
+
+# Changes of the linked-stream attempt that follows the built RTL, and the
+# combination chosen from the table of --table
+LINKED = ("pair", "batch", "xbar8", "held", "heldreader", "lanes4", "noinit")
+CHOSEN = ("lanes4", "pair", "batch", "heldreader", "noinit")
+
+# Warm-up and window of each stream, as the testbench's workload run takes them
+WINDOWS = {"linked": (200, 1000), "unlinked": (600, 2000), "linked009": (200, 1000)}
 
 
 class Design:
@@ -73,6 +86,8 @@ class Design:
         self.tracker_set = tracker is not None
         self.front = 16 if "ready16" in changes else 4
         self.pipes = 2 if "append2" in changes else 1
+        if "lanes4" in changes:
+            self.pipes = 4
         self.reuse = "reuse" in changes
         self.init = "noinit" not in changes
         self.payload_bit = 0 if "payload0" in changes else 8
@@ -87,6 +102,9 @@ class Design:
         self.xbar_depth = 2 * XBAR_DEPTH if "xbar8" in changes else XBAR_DEPTH
         self.init_queues = 4 if "initq" in changes else 1
         self.skip_read = "skipread" in changes
+        self.pair = "pair" in changes
+        self.held = HELD_ENTRIES if "held" in changes or "heldreader" in changes else 0
+        self.held_reader = "heldreader" in changes
 
     def name(self):
         text = "+".join(self.changes) if self.changes else "current"
@@ -175,7 +193,8 @@ STREAMS = {"linked": linked_stream, "unlinked": unlinked_stream, "linked009": li
 class Task:
     __slots__ = ("number", "lookups", "links", "count", "state", "active", "init_done",
                  "accept", "issue", "token", "ready", "dispatch", "complete", "walk_start",
-                 "walk_end", "head", "tail", "tail_succ", "list", "writes_pending")
+                 "walk_end", "head", "tail", "tail_succ", "list", "writes_pending",
+                 "tail_batch")
 
     def __init__(self, number):
         self.number = number
@@ -189,6 +208,7 @@ class Task:
         self.dispatch = self.complete = self.walk_start = self.walk_end = None
         self.list = []
         self.writes_pending = 0
+        self.tail_batch = None
 
 
 # -----------------------------------------------------------------------------
@@ -224,7 +244,10 @@ class Bank:
         self.sweep_index = 0
         self.visit = None
         self.last = None
+        self.held = deque()
+        self.dirty = set()
         self.hit = False
+        self.flush = 0
         self.stats = sim.stats
         self.busy_key = "bank%d_busy" % number
 
@@ -253,6 +276,20 @@ class Bank:
                 break
         self.hit = design.forward and match is not None and self.last == (index, tag)
         self.last = (index, tag)
+        self.flush = 0
+        if design.held:
+            key = (index, tag)
+            self.hit = match is not None and key in self.held
+            if key in self.held:
+                self.held.remove(key)
+            elif len(self.held) == design.held:
+                # a held entry with a deferred write is written back on its way out
+                old = self.held.popleft()
+                if old in self.dirty:
+                    self.dirty.discard(old)
+                    self.flush = 1
+                    stats["held_flushes"] += 1
+            self.held.append(key)
         if self.hit:
             stats["lk_forwarded"] += 1
             chain_reads = 0
@@ -274,9 +311,11 @@ class Bank:
                 sent = False
                 if not readers:
                     stats["lk_writer_found"] += 1
+                    self.kind = "writer"
                     steps.append(("term", (task, first, True)))
                 else:
                     stats["lk_writer_readers"] += 1
+                    self.kind = "writer_readers"
                     stats["nodes_taken"] += len(readers)
                     steps.append(("term", (task, first, False) if first is not None else None))
                     sent = first is not None
@@ -297,18 +336,31 @@ class Bank:
                 writer_live = self.live(entry.writer)
                 if design.inline and not writer_live and not self.live(entry.inline):
                     stats["lk_reader_inline"] += 1
+                    self.kind = "reader_inline"
                     steps.append(("term", (task, None, True)))
                     entry.writer = None
                     entry.inline = task
                 elif design.node_reuse and entry.readers and not self.live(entry.readers[0]) \
                         and not (design.skip_read and writer_live):
                     stats["lk_reader_reuse"] += 1
+                    self.kind = "reader_reuse"
                     stats["nodes_reused"] += 1
                     steps.append(("read", None))
                     steps.append(("term", (task, entry.writer if writer_live else None, True)))
                     entry.readers[0] = task
+                elif self.hit and design.held_reader and writer_live:
+                    # the node write carries the record, and the entry's new
+                    # reader head stays in the register until it leaves
+                    stats["lk_reader_found"] += 1
+                    self.kind = "reader_writer" if writer_live else "reader"
+                    stats["lk_reader_held"] += 1
+                    steps.append(("term", (task, entry.writer, True)))
+                    self.dirty.add((index, tag))
+                    entry.readers.insert(0, task)
+                    self.used += 1
                 else:
                     stats["lk_reader_found"] += 1
+                    self.kind = "reader_writer" if writer_live else "reader"
                     if design.node_reuse and entry.readers and not (design.skip_read and writer_live):
                         stats["lk_reader_head_read"] += 1
                         steps.append(("read", None))
@@ -323,6 +375,7 @@ class Bank:
             taken = self.takeover(chain, steps)
             if taken is not None:
                 stats["lk_new_reuse"] += 1
+                self.kind = "new"
                 stats["entries_reused"] += 1
                 entry, freed = taken
                 entry.tag = tag
@@ -342,6 +395,7 @@ class Bank:
         if chain and not chain[0].valid:
             # invalid home word heading a chain is taken
             stats["lk_new_home"] += 1
+            self.kind = "new"
             entry = chain[0]
             entry.tag = tag
             entry.valid = True
@@ -351,11 +405,13 @@ class Bank:
             steps.append(("term", (task, None, True)))
         elif not chain:
             stats["lk_new_home"] += 1
+            self.kind = "new"
             entry = Entry(tag, True, task if is_write else None)
             chain.append(entry)
             steps.append(("term", (task, None, True)))
         else:
             stats["lk_new_chain"] += 1
+            self.kind = "new"
             entry = Entry(tag, True, task if is_write else None)
             chain.append(entry)
             self.used += 1
@@ -406,6 +462,9 @@ class Bank:
         removals that it makes. Changes are applied when the visit ends."""
         chain = self.slots[index]
         cycles = [False, False]
+        if any(key[0] == index for key in self.dirty):
+            cycles.insert(0, False)
+            self.stats["held_flushes"] += 1
         dirty = False
         result = {"nodes": [], "entries": [], "writers": []}
         if not chain:
@@ -454,6 +513,9 @@ class Bank:
         chain = self.slots[index]
         if self.last is not None and self.last[0] == index:
             self.last = None
+        for key in [key for key in self.held if key[0] == index]:
+            self.held.remove(key)
+            self.dirty.discard(key)
         stats = self.stats
         for position, entry in result["writers"]:
             entry.writer = None
@@ -496,6 +558,11 @@ class Bank:
         request = self.queue and self.queue[0][0] < cycle
         force = self.sweep_force()
         can_launch = request and not force and self.free() >= FREE_LAUNCH
+        if request and self.state != "lookup":
+            if force:
+                stats["bank_wait_force"] += 1
+            elif self.free() < FREE_LAUNCH:
+                stats["bank_wait_free"] += 1
         sweeping = False
         launch = False
 
@@ -553,7 +620,13 @@ class Bank:
             _, lookup = self.queue.popleft()
             self.steps = deque(self.plan_lookup(lookup))
             self.state = "lookup"
-            if self.hit:
+            cost = len(self.steps) + 1 + self.flush - (1 if self.hit and not self.flush else 0)
+            stats["kind_" + self.kind] += 1
+            stats["kind_cycles_" + self.kind] += cost
+            stats["bank%d_kind_cycles_%s" % (self.number, self.kind)] += cost
+            if self.flush:
+                self.steps.appendleft(("write", None))
+            if self.hit and not self.flush:
                 # the entry register replaces the home read, so the first
                 # step of the lookup runs in its launch cycle
                 kind, record = self.steps[0]
@@ -645,6 +718,8 @@ class Block:
         granted = {}
         busy = [False] * 4
         several = {OP_APPEND} if self.design.pipes > 1 else set()
+        if self.design.pair:
+            several.add(OP_DEC)
         if self.design.init_queues > 1:
             several.add(OP_INIT)
         for op in sorted(requests):
@@ -756,16 +831,18 @@ class Block:
                 self.finish_walk(n, cycle)
             elif task.writes_pending == 0 and len(self.decs) < DEC_DEPTH:
                 self.pend.popleft()
-                self.loop = [n, list(task.list), cycle]
+                self.loop = [n, [(node, list(succs)) for node, succs in task.list], cycle]
+        room = DEC_DEPTH - (1 if self.design.pair else 0)
         if self.loop is not None:
             n, nodes, ready = self.loop
-            if ready <= cycle and len(self.decs) < DEC_DEPTH:
-                node, succ = nodes.pop(0)
+            if ready <= cycle and len(self.decs) < room:
+                node, succs = nodes.pop(0)
                 self.stats["pool_reads"] += 1
                 self.stats["pool%d_reads" % (node % 4)] += 1
                 self.pool_read[node % 4] = True
                 self.at(cycle + 1, lambda node=node: self.free_node(node))
-                self.at(cycle + 1, lambda succ=succ: self.decs.append((cycle + 1, succ)))
+                for succ in succs:
+                    self.at(cycle + 1, lambda succ=succ: self.decs.append((cycle + 1, succ)))
                 if nodes:
                     self.loop = [n, nodes, cycle + 1]
                 else:
@@ -785,8 +862,12 @@ class Block:
         requests = {}
 
         if self.decs and self.decs[0][0] < cycle:
-            succ = self.decs[0][1]
-            requests[OP_DEC] = [(succ, lambda: self.do_dec(cycle))]
+            # with two successors per node, the two oldest decrements can go
+            # in one cycle when they fall in different macros
+            ready = [item for item in list(self.decs)[:2 if self.design.pair else 1]
+                     if item[0] < cycle]
+            requests[OP_DEC] = [(item[1], lambda item=item: self.do_dec(item, cycle))
+                                for item in ready]
         if self.walk_request is not None:
             n = self.walk_request
             requests[OP_WALK] = [(n, lambda: self.do_walk(cycle))]
@@ -808,8 +889,9 @@ class Block:
         self.table_cycle(cycle, requests)
         self.pool_writes(cycle)
 
-    def do_dec(self, cycle):
-        _, succ = self.decs.popleft()
+    def do_dec(self, item, cycle):
+        self.decs.remove(item)
+        succ = item[1]
         task = self.tasks[succ]
         task.count -= 1
         if task.count == 0 and task.state == "WAITING":
@@ -883,7 +965,7 @@ class Block:
             if not (bank.records and bank.records[0][0] < cycle and bank.records[0][2] is not None):
                 continue
             pred = bank.records[0][2]
-            pipe = (pred % 4) // 2 if len(self.pipes) == 2 else 0
+            pipe = (pred % 4) * len(self.pipes) // 4
             if taken[pipe] or len(self.pipes[pipe]) >= IN_DEPTH:
                 continue
             taken[pipe] = True
@@ -942,6 +1024,20 @@ class Block:
         ptask = self.tasks[pred]
         alive = ptask.state not in ("WALKING",) and ptask.walk_start is None
         entry = None
+        if alive and self.design.pair and ptask.list and len(ptask.list[-1][1]) == 1:
+            # the tail node has a free slot: fill it, one pool write and no node
+            node, succs = ptask.list[-1]
+            succs.append(succ)
+            self.stats["append_filled"] += 1
+            self.stats["append_live"] += 1
+            if chained and ptask.tail_batch == node:
+                entry = None
+            else:
+                ptask.writes_pending += 1
+                entry = [pred, None, node]
+            self.flight.append((p, cycle + 2))
+            self.at(cycle + 2, lambda: self.resolve(p, succ, last, entry, cycle + 2, True))
+            return
         if alive:
             avoid = ptask.list[-1][0] % 4 if ptask.list else 0
             macro = None
@@ -960,7 +1056,8 @@ class Block:
             if chained:
                 # the first node of the batch is written with its next pointer
                 tail = None
-            ptask.list.append((node, succ))
+            ptask.list.append((node, [succ]))
+            ptask.tail_batch = node if not chained else None
             ptask.writes_pending += 1
             entry = [pred, node, tail]
             self.stats["append_live"] += 1
@@ -969,10 +1066,11 @@ class Block:
         self.flight.append((p, cycle + 2))
         self.at(cycle + 2, lambda: self.resolve(p, succ, last, entry, cycle + 2))
 
-    def resolve(self, p, succ, last, entry, cycle):
+    def resolve(self, p, succ, last, entry, cycle, live=False):
         self.flight = [f for f in self.flight if not (f[0] == p and f[1] == cycle)]
-        if entry is not None:
+        if entry is not None or live:
             self.tasks[succ].links += 1
+        if entry is not None:
             self.writes[p].append(entry)
         if last:
             self.lookup_done(succ, cycle)
@@ -1100,6 +1198,9 @@ class Block:
         return fired
 
 
+LOOKUP_KINDS = ["writer", "writer_readers", "reader_inline", "reader_reuse", "reader",
+                "reader_writer", "new"]
+
 STAT_KEYS = [
     "cycles", "issued", "lookups", "chain_reads",
     "lk_writer_found", "lk_writer_readers", "lk_reader_found", "lk_reader_reuse",
@@ -1107,6 +1208,7 @@ STAT_KEYS = [
     "lk_new_home", "lk_new_chain", "lk_new_reuse",
     "nodes_taken", "nodes_swept", "nodes_reused", "entries_swept", "entries_reused",
     "writers_cleared", "lk_forwarded", "inline_taken", "lk_reader_inline",
+    "held_flushes", "lk_reader_held", "bank_wait_force", "bank_wait_free", "append_filled", "dec_pairs", "producer_bank_cycles",
     "takeover_reads", "takeover_failed", "takeover_nodes", "takeover_lists", "visits", "visits_useful", "visits_aborted", "sweep_useful_cycles",
     "bank_lookup_cycles", "bank_sweep_cycles", "bank_stall_cycles",
     "records_direct", "records_pred", "append_live", "append_dead",
@@ -1117,7 +1219,9 @@ STAT_KEYS = [
 ] + ["op_" + name for name in OP_NAMES] + ["wait_" + name for name in OP_NAMES] \
   + ["tt%d_ops" % j for j in range(4)] + ["pool%d_reads" % j for j in range(4)] \
   + ["pool%d_writes" % j for j in range(4)] + ["payload0", "payload1", "payload_shared", "payload_busy"] \
-  + ["bank%d_busy" % j for j in range(8)]
+  + ["bank%d_busy" % j for j in range(8)] \
+  + ["kind_" + k for k in LOOKUP_KINDS] + ["kind_cycles_" + k for k in LOOKUP_KINDS] \
+  + ["bank%d_kind_cycles_%s" % (j, k) for j in range(8) for k in LOOKUP_KINDS]
 
 
 # -----------------------------------------------------------------------------
@@ -1216,6 +1320,28 @@ PROBE = {
     },
 }
 
+# Probe figures per descriptor of the built RTL, seed 1, at the testbench's
+# windows: make perf on commit fed033b (run 017).
+PROBE_BUILT = {
+    "linked": {
+        "rate": 2.411, "op_append": 1.996, "op_dec": 1.872, "op_walk": 0.983,
+        "op_token": 1.003, "op_init": 0.999, "pool_reads": 1.873, "pool_writes": 3.134,
+        "stall_crossbar_share": 0.517, "stall_alloc_share": 0.024, "stall_payload_share": 0.044,
+    },
+    "unlinked": {
+        "rate": 1.581, "op_append": 0.159, "op_dec": 0.092, "op_walk": 1.000,
+        "op_token": 1.000, "op_init": 1.000, "pool_reads": 0.092,
+        "stall_crossbar_share": 0.204, "stall_payload_share": 0.164,
+    },
+}
+
+# Shown beside the check and not held: the model finds fewer records whose
+# predecessor has started its walk by the time of the append.
+PROBE_BUILT_SHOWN = {
+    "linked": {"append_live": 1.898, "append_dead": 0.099},
+    "unlinked": {"append_live": 0.093, "append_dead": 0.066},
+}
+
 # Allowed difference: 4% of a rate, and a tenth of a count or share, or 0.05
 # where that is small.
 def within(key, value, reference):
@@ -1225,6 +1351,7 @@ def within(key, value, reference):
 
 def check(args):
     failures = 0
+    print("first RTL, task length 8 to 40, runs 006 and 009")
     for stream in ("linked", "unlinked"):
         # the probe's linked figures come from the stream of run 009
         source = "linked009" if stream == "linked" else stream
@@ -1234,8 +1361,75 @@ def check(args):
             verdict = "ok" if within(key, value, reference) else "MISS"
             failures += verdict != "ok"
             print("%-9s %-26s model %7.3f  probe %7.3f  %s" % (stream, key, value, reference, verdict))
+    print("built RTL, task length 8 to 24, run 017")
+    for stream in ("linked", "unlinked"):
+        warmup, window = WINDOWS[stream]
+        per = measure(stream, Design(args.check_design), (8, 24), 1, model.NUM_BANKS,
+                      warmup, window)
+        for key, reference in PROBE_BUILT[stream].items():
+            value = per[key]
+            verdict = "ok" if within(key, value, reference) else "MISS"
+            failures += verdict != "ok"
+            print("%-9s %-26s model %7.3f  probe %7.3f  %s" % (stream, key, value, reference, verdict))
+        for key, reference in PROBE_BUILT_SHOWN[stream].items():
+            print("%-9s %-26s model %7.3f  probe %7.3f  not held" % (stream, key, per[key], reference))
     print("check: %s" % ("pass" if failures == 0 else "%d figures outside the tolerance" % failures))
     return 1 if failures else 0
+
+
+# -----------------------------------------------------------------------------
+# Table of the linked-stream changes
+# -----------------------------------------------------------------------------
+
+TABLE = [(), ("pair",), ("batch",), ("xbar8",), ("held",), ("heldreader",), ("lanes4",),
+         ("noinit",),
+         ("pair", "batch", "xbar8", "heldreader"),
+         ("lanes4", "pair", "batch", "xbar8", "heldreader"),
+         ("pair", "batch", "xbar8", "heldreader", "noinit"),
+         ("lanes4", "pair", "noinit"),
+         ("lanes4", "pair", "batch", "noinit"),
+         ("lanes4", "pair", "heldreader", "noinit"),
+         ("lanes4", "batch", "heldreader", "noinit"),
+         ("lanes4", "pair", "batch", "heldreader"),
+         ("pair", "batch", "heldreader", "noinit"),
+         CHOSEN,
+         CHOSEN + ("xbar8",)]
+
+STALLS = [("stall_crossbar", "bank queues"), ("stall_alloc", "init queues"),
+          ("stall_payload", "payload writes"), ("stall_tracker", "tracker")]
+
+
+def table(args):
+    """Rate of each design on both streams for seeds 1 to 3, the intake
+    stall that takes most cycles on the linked stream, and the resource with
+    the highest load at the design's own linked rate."""
+    print("task length %d to %d, windows as the testbench, seeds 1 to 3"
+          % (args.latency[0], args.latency[1]))
+    print("%-40s %22s %6s %22s %6s  %s" % ("design", "linked, seeds 1 2 3", "mean",
+                                          "unlinked, seeds 1 2 3", "mean", "linked binds"))
+    for changes in TABLE:
+        design = Design(BUILT + changes)
+        rates = {}
+        first = None
+        for stream in ("linked", "unlinked"):
+            warmup, window = WINDOWS[stream]
+            rates[stream] = []
+            for seed in (1, 2, 3):
+                per = measure(stream, design, args.latency, seed, args.banks, warmup, window)
+                rates[stream].append(per["rate"])
+                if stream == "linked" and seed == 1:
+                    first = per
+        stall, label = max(STALLS, key=lambda item: first[item[0] + "_share"])
+        rows = resources(first, design, args.banks, args.latency)
+        rows = [row for row in rows if row[0] not in ("intake port", "cores (testbench)")]
+        bound = max(rows, key=lambda row: row[1] / row[2])
+        note = "%s %.0f%% of intake cycles, %s at %.0f%%" % (
+            label, 100 * first[stall + "_share"], bound[0],
+            100 * bound[1] / bound[2] / first["rate"])
+        print("%-40s %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f %6.3f  %s" % (
+            "+".join(changes) or "built", *rates["linked"], sum(rates["linked"]) / 3,
+            *rates["unlinked"], sum(rates["unlinked"]) / 3, note))
+    return 0
 
 
 # -----------------------------------------------------------------------------
@@ -1293,9 +1487,15 @@ def main():
     parser.add_argument("--rate", type=float, default=2.0, help="rate of the load column")
     parser.add_argument("--banks", type=int, default=model.NUM_BANKS)
     parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--warmup", type=int, default=200)
-    parser.add_argument("--window", type=int, default=1000)
+    parser.add_argument("--warmup", type=int, default=None,
+                        help="descriptors before the window (default 200 linked, 600 unlinked)")
+    parser.add_argument("--window", type=int, default=None,
+                        help="descriptors in the window (default 1,000 linked, 2,000 unlinked)")
     parser.add_argument("--check", action="store_true", help="compare with the probe figures")
+    parser.add_argument("--check-design", type=parse_changes, default=BUILT,
+                        help="design held to the built RTL's probe (default built)")
+    parser.add_argument("--table", action="store_true",
+                        help="rates of the linked-stream changes, alone and combined, seeds 1 to 3")
     parser.add_argument("--candidates", action="store_true",
                         help="rate of every candidate change, alone and together")
     parser.add_argument("--extra", action="append", default=[], type=parse_changes,
@@ -1306,6 +1506,13 @@ def main():
 
     if args.check:
         return check(args)
+    if args.table:
+        return table(args)
+
+    def windows(stream):
+        warmup, window = WINDOWS[stream]
+        return (warmup if args.warmup is None else args.warmup,
+                window if args.window is None else args.window)
 
     streams = ["linked", "unlinked"] if args.stream == "both" else [args.stream]
     if args.candidates:
@@ -1327,7 +1534,7 @@ def main():
             for changes in designs:
                 design = Design(changes, args.tracker)
                 per = measure(stream, design, args.latency, args.seed, args.banks,
-                              args.warmup, args.window)
+                              *windows(stream))
                 rows = resources(per, design, args.banks, args.latency)
                 load = {name: use / units / args.rate for name, use, units, _ in rows}
                 bound = max(rows, key=lambda row: row[1] / row[2])
@@ -1343,7 +1550,8 @@ def main():
         parser.error(str(error))
     design = Design(changes, args.tracker)
     for stream in streams:
-        per = measure(stream, design, args.latency, args.seed, args.banks, args.warmup, args.window)
+        warmup, window = windows(stream)
+        per = measure(stream, design, args.latency, args.seed, args.banks, warmup, window)
         print("stream %s, design %s, task length %d to %d, seed %d" %
               (stream, design.name(), args.latency[0], args.latency[1], args.seed))
         print("  lookups: writer found %.2f, writer with readers %.2f (nodes %.2f), "
@@ -1368,7 +1576,7 @@ def main():
         print_budget("  budget at %.2f cycles per descriptor:" % args.rate,
                      resources(per, design, args.banks, args.latency), args.rate)
         print("  estimate cycles_per_desc %.3f (descriptors %d to %d)" %
-              (per["rate"], args.warmup, args.warmup + args.window))
+              (per["rate"], warmup, warmup + window))
     return 0
 
 
