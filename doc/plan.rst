@@ -1015,44 +1015,101 @@ behind no live reference needs no node.
 4.6 Open Item
 -------------
 
-The unlinked stream meets the goal at 1.597 cycles per descriptor. The
-linked stream does not, at 2.425 against 2.0 (run 013), for the following
+The unlinked stream meets the goal at 1.581 cycles per descriptor. The
+linked stream does not, at 2.411 against 2.0 (run 016), for the following
 reasons:
 
-* The bank queues stall intake in about half of the cycles (50.9%).
+* The bank queues stall intake in about half of the cycles (51.7%).
+* A finished lookup waits for room in its bank's 4-entry record queue in
+  about 15% of cycles, because the records wait for an append lane. A lane
+  serves the appends of two task-table macros in order, so an append held
+  behind the decrements, walk starts and tokens of one macro also holds the
+  appends of the other.
 * Each group's producer line is read by every other task of the group at 3
   bank cycles with a new node, because its readers follow a live writer.
   The line's bank gets about 10.5 cycles of reads in the 9 cycles of a
-  group (section 4.3).
-* A finished lookup waits for room in its bank's 4-entry record queue in
-  about 15% of cycles.
+  group (section 4.3). In the estimate, reads behind a live writer are 1.11
+  lookups and 3.48 bank cycles per descriptor, the largest use of a bank
+  after new entries, and the one that gathers in one bank.
+* The init takes one task-table operation per descriptor at the lowest
+  priority, and its queue stalls intake as soon as the appends move faster.
 * The walker needs two node reads per task, so it is full at 2.0.
 
-The following remedies were modelled with the rate estimate on top of the
-built design (task lengths of 8 to 24 cycles, seed 1) and were not built.
-The following table gives their estimated rates.
+The rate estimate was extended with the changes that address these causes,
+each of which can be switched on alone. It holds the built design to the
+probe's counts of the built RTL (``--check``, run 017) and runs 3.5%
+optimistic on the linked stream and 3.3% on the unlinked one. The changes
+are the following:
 
-==========================================  ===========  ===========
-Remedy                                      Linked       Unlinked
-==========================================  ===========  ===========
-None (``built``)                            2.327        1.485
-Entry forwarding (``forward``)              2.372        1.506
-Batched appends (``batch``)                 2.171        1.485
-Forwarding and batching                     2.192        1.506
-Bank queues of 8 entries (``xbar8``)        2.257        1.436
-Forwarding, batching and 8-entry queues     2.124        1.475
-==========================================  ===========  ===========
+* Two successors per pool node (``pair``). An append fills the free slot of
+  the predecessor's tail node before it takes a new node, a walk releases
+  both successors of a node, and the task table takes two decrements in one
+  cycle in different macros.
+* Batched appends (``batch``). One append takes two records of the same
+  predecessor and writes both successors.
+* Bank queues of 8 entries (``xbar8``).
+* Held entries (``held``). Each bank keeps its last four entries in
+  registers, and a lookup of a held entry skips its home read.
+* Held readers (``heldreader``). With held entries, a reader behind a live
+  writer of a held entry writes only its node, and the entry's new head is
+  written back when the entry leaves the registers or is swept.
+* Four append lanes (``lanes4``), one for each task-table macro.
+* No init (``noinit``). A task word left by the identifier's previous task
+  reads as the new task's initial word.
 
-Entry forwarding keeps a bank's last entry in a register, so that a lookup
-of the same line skips the home read. It gains nothing on this stream,
-whose reads of one line are separated by lookups of other lines in the same
-bank. A batched append takes two records of the same predecessor in one
-task-table operation and writes both nodes. Two successors per pool node
-would halve the walker's node reads to one per descriptor, which no other
-remedy can do. It changes the node format, the append and the walk, and was
-not modelled. No modelled combination reaches 2.0, and the walker alone
-holds the linked stream above 2.0 until its node reads per task fall below
-two.
+The following table gives the estimated rates of each change alone and of
+the combinations, on both streams with the testbench's windows and task
+lengths of 8 to 24 cycles (run 017). The last column names the intake stall
+that takes most cycles on the linked stream with seed 1, and the resource
+with the highest load at that rate.
+
+=========================================  ========  ========  ========  ========  ================================
+Design on top of the built RTL             Linked,   Linked,   Unlinked  Unlinked  Binds on the linked stream
+                                           seed 1    seeds     seed 1    seeds
+                                                     1 to 3              1 to 3
+=========================================  ========  ========  ========  ========  ================================
+None (built)                               2.327     2.398     1.529     1.543     Bank queues 48%, walker 82%
+``pair``                                   2.357     2.379     1.533     1.552     Bank queues 47%, bank 78%
+``batch``                                  2.171     2.244     1.529     1.543     Bank queues 48%, walker 85%
+``xbar8``                                  2.257     2.315     1.480     1.485     Bank queues 39%, walker 84%
+``held``                                   2.337     2.373     1.509     1.517     Bank queues 47%, walker 83%
+``heldreader``                             2.349     2.392     1.498     1.507     Bank queues 48%, walker 83%
+``lanes4``                                 2.208     2.221     1.537     1.543     Bank queues 33%, walker 84%
+``noinit``                                 2.213     2.210     1.532     1.544     Bank queues 53%, walker 85%
+pair, batch, xbar8, heldreader             2.194     2.258     1.484     1.486     Bank queues 38%, task table 77%
+The same and lanes4                        2.040     2.100     1.526     1.657     Init queues 42%, task table 81%
+The same four and noinit                   2.094     2.105     1.490     1.481     Bank queues 47%, bank 70%
+lanes4, pair, noinit                       1.969     1.964     1.546     1.547     Bank queues 47%, bank 88%
+lanes4, pair, batch, noinit                1.886     1.919     1.546     1.547     Bank queues 42%, bank 90%
+lanes4, pair, heldreader, noinit           1.851     1.889     1.508     1.514     Bank queues 36%, bank 78%
+lanes4, batch, heldreader, noinit          2.156     2.158     1.512     1.631     Bank queues 48%, walker 86%
+lanes4, pair, batch, heldreader            2.048     2.068     1.500     1.512     Init queues 27%, task table 80%
+pair, batch, heldreader, noinit            2.057     2.091     1.498     1.512     Bank queues 47%, bank 74%
+lanes4, pair, batch, heldreader, noinit    1.842     1.844     1.502     1.513     Bank queues 27%, bank 79%
+The same and xbar8                         1.805     1.839     1.885     1.732     Bank queues 19%, bank 79%
+=========================================  ========  ========  ========  ========  ================================
+
+No change alone gains more than 0.16 cycles, because each one moves the
+limit to the next cause of the list above. The four changes of the first
+combined row leave the linked stream at 2.194, bound by the record queues
+behind the append lanes. Four lanes then let the appends of one macro pass
+those of another, the task table becomes the limit and the init queues
+stall intake, and without the init the bank queues bind again. Two
+successors per node become worth their cost only in this state, because
+before it the walker was never the first limit. Held readers then take the
+producer line's reads off its bank.
+
+The combination of four lanes, two successors per node, batched appends,
+held readers and no init is the only one that stays at or below 1.90 on the
+linked stream for every seed (1.832 to 1.858), with the unlinked stream at
+1.502. Allowing for the estimate's optimism of 2 to 4%, it is expected at
+1.88 to 1.92 on the RTL. Queues of 8 entries add nothing on the linked
+stream and cost the unlinked stream up to 0.38 cycles, so they are left
+out. With this combination the estimate also shows the lookup tracker
+stalling intake in 12% of cycles, so the tracker of section 2.5 is the next
+limit. This combination is the fourth attempt at the goal. Its sections of
+the plan are being rewritten and reviewed before the RTL is changed, and
+the built RTL is still that of release 1.0.1.
 
 
 5 Sweeper Visiting Interval

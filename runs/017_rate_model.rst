@@ -1,0 +1,74 @@
+==========================================
+Run 017: Rate Model of the Linked Stream
+==========================================
+
+Run 017 is the fourth attempt at the linked stream's rate of 2.0 cycles per
+descriptor, made first in the rate estimate. It measures the built RTL of
+release 1.0.1 again with the probe, holds the estimate to those counts, and
+estimates the changes that address the causes of plan section 4.6, alone
+and combined. No RTL was changed in this run.
+
+1 Probe of the Built RTL
+========================
+
+The probe ran on the RTL of commit ``fed033b`` (``make perf`` with
+``PERF_STREAM=linked`` and ``unlinked``, seed 1). The following table gives
+its counts beside the estimate's built design (``rate_estimate.py
+--check``), which passes with every held figure inside its tolerance (4% on
+a rate, a tenth or 0.05 on a count or share).
+
+==============================  =========  =========  =========  =========
+Figure per descriptor           Linked,    Linked,    Unlinked,  Unlinked,
+                                estimate   probe      estimate   probe
+==============================  =========  =========  =========  =========
+Cycles per descriptor           2.327      2.411      1.529      1.581
+Appends                         1.997      1.996      0.208      0.159
+Decrements                      1.914      1.872      0.112      0.092
+Pool reads                      1.914      1.873      0.112      0.092
+Pool writes                     3.261      3.134      n/a        n/a
+Intake waiting on bank queues   47.7%      51.7%      21.3%      20.4%
+Intake waiting on payload       2.5%       4.4%       13.3%      16.4%
+Appends to a walking task       0.035      0.099      0.095      0.066
+==============================  =========  =========  =========  =========
+
+The appends to a task that has started its walk are shown and not held. The
+estimate finds a third of the RTL's on the linked stream. The cause was not
+traced. With the chosen combination of section 2 put in place of the built
+design, the check fails on ten figures, as it should.
+
+2 Changes and Rates
+===================
+
+The estimate gained two successors per pool node with two decrements per
+cycle, held entries in the banks, held readers and four append lanes, and
+counts bank cycles by lookup kind. Plan section 4.6 gives the table of rates
+for each change and the combinations, over seeds 1 to 3 (``rate_estimate.py
+--table``). The following lines are its last rows.
+
+::
+
+    design                                      linked, seeds 1 2 3   mean  unlinked, seeds 1 2 3   mean
+    lanes4+pair+batch+heldreader              2.048  2.056  2.099  2.068  1.500  1.537  1.498  1.512
+    pair+batch+heldreader+noinit              2.057  2.132  2.084  2.091  1.498  1.544  1.492  1.512
+    lanes4+pair+batch+heldreader+noinit       1.842  1.832  1.858  1.844  1.502  1.544  1.493  1.513
+    lanes4+pair+batch+heldreader+noinit+xbar8 1.805  1.892  1.821  1.839  1.885  1.840  1.472  1.732
+
+The four changes first considered (two successors per node, batched
+appends, queues of 8 entries and relief of the producer line's bank) reach
+2.194 together. The remaining stall is the record queues behind the append
+lanes, then the task table. Only four append lanes and the removal of the
+init bring the linked stream under 1.90.
+
+3 Result
+========
+
+The chosen combination is four append lanes, two successors per node,
+batched appends, held readers and no init, at 1.844 on the linked stream
+(1.832 to 1.858) and 1.513 on the unlinked one. With the estimate's
+optimism of 2 to 4%, it is expected at 1.88 to 1.92 on the RTL. The
+lookup tracker stalls intake in 12% of cycles in this estimate and is the
+next limit.
+
+The following was not done in this run. The RTL, the bench and the Murphi
+models are unchanged, and the rate stays open at 2.411 in both
+configurations.
