@@ -230,19 +230,48 @@ word. The task word has the following layout.
 =======  ============================================================
 Bits     Field
 =======  ============================================================
-[63:61]  State: 0 FREE, 1 LINKING, 2 WAITING, 3 READY, 4 WALKING
-[60:50]  Predecessor count, 11-bit two's complement
-[49]     Successor list valid
-[48:39]  Successor list head node
-[38:29]  Successor list tail node
-[28:20]  Successor identifier held in the tail node
+[63:62]  State: 0 LINKING, 1 WAITING, 2 READY
+[61:51]  Predecessor count, 11-bit two's complement
+[50]     Successor list valid
+[49:40]  Head node, the newest node of the list
+[39:30]  Tail node, the oldest node of the list
+[29]     Pending successor valid
+[28:20]  Pending successor identifier
 [19:11]  Ready-queue link
 [10:1]   Generation
 [0]      Spare
 =======  ============================================================
 
-Whether a task has been dispatched is kept in the walker's 512-flop
-dispatched map, not in the word.
+A task's successors are held in its pending slot, bits [29:20], and in its
+list of pool nodes, two to a node (section 2.4). Whether a task has been
+dispatched is kept in the walker's 512-flop dispatched map, and whether its
+walk has started in intake's ``task_active`` flags. The word therefore has
+no FREE or WALKING state. State 3 is never written, which an assertion in
+the task table checks.
+
+The initial word of a task holds LINKING, count 1, an empty list, an empty
+pending slot and the task's generation. It is written before the task's
+identifier is given out, at one of two points:
+
+* The core domain's initialization writes the initial word with generation 0
+  into every word, one word per macro and cycle through the macros' write
+  ports, in the 128 cycles in which the banks clear their home entries. The
+  first task of every identifier after a core reset has generation 0
+  (section 2.1), and the initialization takes no longer than before.
+* The walk start writes the initial word of the identifier's next task, with
+  the task's generation plus one, modulo 1,024. The walk start is the last
+  operation on a task's own word, and the next task of the identifier always
+  has that generation (section 2.1).
+
+Intake gives out an identifier again only after the walk of its previous
+task has ended, which is after the walk start has written the word. The
+task table therefore has no init operation, and a task never finds the word
+of the identifier's previous task. No operation of the previous task reaches
+the word after its walk start. Its token and every decrement of it come
+before it is READY, and the ready queue links and reads only tasks that it
+has not yet handed to dispatch. An append that names it carries the old
+generation and is rejected. The initial word keeps the ready-queue link
+field as it was, and the reset initialization sets that field to 0.
 
 Every update of a task word passes the read-modify-write stage of its macro.
 The stage reads the word at the grant edge and writes the new word at the
@@ -254,125 +283,238 @@ operations are listed in the following table in their fixed priority order.
 ==========  ==============  ====================================================
 Operation   Requester       Effect
 ==========  ==============  ====================================================
-Decrement   Walker          count - 1. READY if the result is 0 and the state
-                            is WAITING.
-Walk start  Walker          State WALKING. Returns list valid, head and tail.
+Decrement   Walker, port 0  count - 1. READY if the result is 0 and the state
+            or port 1       is WAITING.
+Walk start  Walker          Returns list valid, head, tail and the pending
+                            slot. Writes the initial word with the generation
+                            plus one.
 Link write  Ready queue     Writes the ready-queue link field.
 Link read   Ready queue     Returns the link field and the generation.
 Token       Link engine     count + links - 1. READY if the result is 0, else
                             WAITING.
-Append      Link engine     On the predecessor. Rejected if the generation
-                            differs or the state is WALKING or FREE. Otherwise
-                            takes the pool node of the macro chosen at its
-                            grant (section 2.4), which becomes the new tail,
-                            and returns the old tail.
-Init        Link engine     Writes the new task's word: LINKING, count 1,
-                            empty list, its generation.
+Append      Link engine,    On the predecessor, with one record or a batch of
+            lane of the     two. Rejected if the generation differs.
+            macro           Otherwise adds the successors to the pending slot
+                            and the list, takes the reserved node if it writes
+                            one, and returns the node to write (section 2.4).
 ==========  ==============  ====================================================
 
+Every operation except the link write leaves the ready-queue link field as
+it found it. The walk start's 10-bit increment of the generation runs beside
+the stage's count adder, inside the task-table loop of section 6.
+
+The initial word is an ordinary LINKING word, and every operation that can
+meet it treats it as one. A token applies links - 1 to its count of 1. A
+decrement that arrives before the token takes the count to 0 or below and
+leaves the task LINKING (section 2.5). An append puts its successor in the
+empty pending slot. A walk start, link write or link read needs a READY task
+and never meets it, which the task table's assertion on the walk start
+checks.
+
+The walker presents up to two decrements per cycle, the second only for a
+successor in another macro than the first's (section 2.6). Each macro
+therefore sees one decrement at most, and both are granted in the same
+cycle. The ready queue takes two new ready tasks per cycle, the first from
+the decrement on port 0 and the second from the decrement on port 1 or from
+the token. The link engine therefore presents no token in a cycle in which
+the walker presents a second decrement.
+
 A link write from the ready queue moves to the top, ahead of the walker's
-operations in its macro, when three or more ready tasks wait to be linked,
-and the link engine holds its token operations meanwhile, so the ready
-queue's holding buffer never overflows. This is the only case in which an
-operation goes ahead of the walker.
+operations in its macro, when three or more ready tasks wait to be linked.
+Meanwhile the link engine holds its token operations and the walker presents
+no second decrement, so the ready queue's holding buffer never overflows.
+This is the only case in which an operation goes ahead of the walker.
 
-The init has the lowest priority, so a task word can be read by another
-operation before its init has written it, and would then still hold the
-identifier's previous task. The link engine therefore holds an operation
-while the init of any task that it names is queued. A token waits for the
-tracker's init flag of its task (section 2.5). An append waits while the
-init of its predecessor or of its successor is in its macro's queue. The
-predecessor's wait matters when a successor's lookup finds a writer whose
-init is held behind decrements of its macro, because the reference is live
-from allocation (section 2.1) and the append would otherwise be rejected and
-the dependence lost.
+The link engine has four append lanes, one per macro. A record with a
+predecessor goes to the lane given by the predecessor's identifier bits
+[1:0], and each lane takes one record per cycle, round robin over the banks.
+Each macro therefore sees the appends of its own lane only, and up to four
+appends start in one cycle. Each lane has a queue of two records, a
+task-table stage, a result stage and a register for a record that was sent
+back. An append takes the lane's front record, or its two front records as
+a batch when they name the same predecessor identifier and generation and
+the lane holds a node reservation (section 2.4). The generation check is
+then the same for both records, so a batch is accepted or rejected whole.
 
-The link engine has two append lanes. Lane 0 sends the appends to
-predecessors in macros 0 and 1 (identifier bit [1] clear), and lane 1 those
-in macros 2 and 3, so each macro sees the appends of one lane only and its
-stage still takes one operation per cycle. Two appends can therefore start
-in one cycle, in different macros. Inits wait in one 2-entry queue per
-macro, so an init held back by a busy macro does not hold back the inits of
-the other three, and intake waits for allocation only while the queue of the
-next identifier's macro is full.
+The following table gives the task-table operations per descriptor. The
+linked figures are derived from the stream of section 4.1 with every link
+live, except the appends, whose batches are estimated. Estimated figures
+come from the rate estimate of this design (four lanes, two successors per
+node, batches, held readers and no init, in the configuration of run 017)
+with seed 1.
+
+===============================  ===================  ===================
+Operations per descriptor        Linked               Unlinked
+===============================  ===================  ===================
+Decrements                       2.0                  0.13 estimated
+Walk starts                      1                    1
+Tokens                           1                    1
+Appends                          1.70 estimated,      0.22 estimated
+                                 2.0 without batches
+Link writes and reads            0 estimated          0.02 estimated
+Total                            5.70                 2.37 estimated
+Per macro                        1.43                 0.59
+===============================  ===================  ===================
 
 2.4 Successor Pool
 ------------------
 
 The pool holds 1,024 nodes in four 256x32 single-port macros. Bits [1:0] of
-the node index select the macro and bits [9:2] the word. A node has the
-following layout.
+the node index select the macro and bits [9:2] the word. A node holds two
+successors and has the following layout.
 
-=======  =================================
+=======  ===============================================
 Bits     Field
-=======  =================================
-[31:23]  Successor identifier
+=======  ===============================================
+[31:23]  First successor identifier, the earlier link
 [22]     Next valid
 [21:12]  Next node
-[11:0]   Zero
-=======  =================================
+[11:3]   Second successor identifier
+[2:0]    Zero
+=======  ===============================================
 
 The node needs no generation, because a successor cannot complete, and its
-identifier cannot be reused, while it still has a predecessor. A 1,024-flop
-free map offers one free node per macro from a register. An offer stays until
-it is taken, and a taken offer is withdrawn for one cycle while the map row
-settles. The link engine chooses a pool macro for each append anew in
-every cycle in which it presents the append, from that cycle's offers, and
-the choice takes effect only at the append's grant. Lane 0 takes the lowest
-offered macro and lane 1 the highest, leaving out the macros whose offers
-the appends in the stage are taking in that cycle. A single offer goes to
-one lane with a record, in turn when both have one, and only that lane
-presents an append. An append that is not granted, for example because the
-walker takes its task-table macro, holds no node, and the offer it was shown
-is free for either lane in the next cycle. The two appends granted in one
-cycle therefore never take the same node, and the stage takes the offer of
-the macro chosen at the grant without choosing again.
+identifier cannot be reused, while it still has a predecessor. The first
+successor and the next pointer keep the bit positions of the built design,
+so the walker's next-pointer path is unchanged.
 
-With no offer at all, one append goes alone without a node, and nothing else
-is sent until its result is back. It is rejected if its predecessor is dead
-and sent back otherwise. A record that was sent back may itself go again in
-this way. If it waited for a node instead, every node could sit in the list
-of its own task, which can't complete before the record is resolved. The
-message model found that deadlock with three tasks and two nodes (Sueca-TSU
-Dependence Protocol Models, section 6, rule 9).
+The macros have no write mask, so a node is always written whole. Every node
+is written exactly once while it is in use, with both successors and its
+next pointer, and is never rewritten. A successor without a partner waits in
+the predecessor's pending slot instead, and goes into a node together with
+the next successor. No node therefore holds a single successor, and the task
+word keeps no copy of a node's contents.
 
-An append writes the new node and rewrites the old tail node with its cached
-successor and the new next pointer, so it costs two pool writes and no read.
-The first append to a task with an empty list writes only its new node.
-The walker's read always wins its macro, and a link write waits. The writes
-wait in an 8-entry write queue, which takes both lanes' results in one cycle.
-An entry leaves from the front at the edge after both its writes are done.
-The link engine presents an append only while the queue has room for the
-results of every append in flight and two more.
+A new node is pushed at the head of the list. It points to the old head and
+becomes the head, and when the list was empty it becomes the tail as well,
+so the tail is the task's first node and never changes. The pending slot
+holds the newest successor, and the list from tail to head holds the others
+in the order in which their links were made, two to a node.
 
-Each pool macro takes the oldest queued write for it in every cycle that the
-walker does not read it, the new node of an entry ahead of its old tail.
-Writes to one node therefore stay in order, and a queued write waits only for
-the walker and for the writes queued ahead of it for its macro. With 8
-entries of two writes, a write leaves the queue within 16 cycles in which the
-walker does not read its macro. An assertion in the link engine checks at
-every edge that a macro with a queued write and no walker read takes exactly
-its oldest write. Section 2.6 gives the bound that follows at the ports.
+The following table gives the effect of an append on a live predecessor,
+one whose word has the append's generation. The successors of the append's
+records are s, or s1 and s2 for a batch, and p is the pending successor.
+
+==============================  =================================  =====  ======
+Append                          Result                             Nodes  Pool
+                                                                   taken  writes
+==============================  =================================  =====  ======
+One record, pending slot empty  Pending slot set to s              0      0
+One record, pending slot full   New head {p, s}, slot emptied      1      1
+Batch, pending slot empty       New head {s1, s2}                  1      1
+Batch, pending slot full        New head {p, s1}, slot set to s2   1      1
+One record, pending slot full,  Sent back, only while no node is   0      0
+no node reserved                free
+==============================  =================================  =====  ======
+
+An append whose generation differs from the word's is rejected, makes no
+link and takes no node. A task with k live successors therefore uses k / 2
+nodes, rounded down, and its pending slot when k is odd. The stage returns
+the new node's index and contents to the lane. It takes the reserved node
+only when it writes one, so a record that sets the pending slot leaves its
+reservation offered.
+
+A 1,024-flop free map offers one free node per macro from a register. An
+offer stays until it is taken, and a taken offer is withdrawn for one cycle
+while the map row settles. The link engine hands out the offers anew in
+every cycle in which it presents appends, and the choice takes effect only at
+the append's grant. It leaves out the macros reserved by the appends in the
+task-table stage in that cycle, whether or not those appends write a node,
+because their offers are still shown. It then numbers the lanes that hold a
+record, from the lane named by a 2-bit turn register upward, and gives the
+first of them the lowest offered macro, the second the next, and so on. A
+lane left without an offer presents no append in that cycle, and the turn
+register then moves to the first such lane, so a lane with a record gets an
+offer within four cycles in which one is shown. An append that is not
+granted, for example because the walker takes its task-table macro, holds no
+node, and its offer is handed out again in the next cycle. The appends
+granted in one cycle therefore never reserve the same node, and the stage
+takes the offer of the macro chosen at the grant without choosing again.
+
+The pool registers for each macro whether its free map holds a node. While
+none does, one append goes alone without a node, and nothing else is sent
+until its result is back. The lanes with a record take this turn in order,
+starting after the lane that had the last one. The append carries one
+record. It is rejected if its predecessor is dead, sets the pending slot if
+that slot is empty, and is sent back to the front of its lane otherwise. A
+record that was sent back goes again at its lane's next turn, without a node
+while the pool is empty, and with one once a node is offered. A batch is
+formed only with a node, so none is formed while the pool is empty. A record
+to a completed predecessor is therefore rejected without waiting for a node.
+The message model found that a record which waits for a node can trap the
+block (Sueca-TSU Dependence Protocol Models, section 6, rule 9). Section 2.9
+shows that the pool can be empty only while the oldest task in flight needs
+nothing more from the link engine.
+
+The pool writes wait in a 16-entry write queue. An entry holds one node
+write, with the node's index and contents and the predecessor's identifier
+for the walker's check. The queue takes the results of all four lanes at one
+edge, and an entry leaves from the front at the edge after its write is
+done, up to four entries per edge. The link engine presents an append only
+while the queue has room for the results of every append in flight and four
+more. With up to eight appends in the lanes' two stages, the four lanes can
+start appends in every cycle while four entries are queued.
+
+The walker's read always wins its macro, and a write waits. Each pool macro
+takes the oldest queued write for it in every cycle that the walker does not
+read it. A queued write therefore waits only for the walker and for the
+writes queued ahead of it for its macro, and with 16 entries it leaves the
+queue within 16 cycles in which the walker does not read its macro. An
+assertion in the link engine checks at every edge that a macro with a queued
+write and no walker read takes exactly its oldest write. Section 2.6 gives
+the bound that follows at the ports. A node has one write, so the writes
+need no further order.
+
+The pool's accesses follow from the number of successors per task. On the
+linked stream of section 4.1, a producer has n + 1 successors, the second
+task of its group one, the third n' - 2, where n' is the size of the next
+group, and the other tasks none. With groups of four and five equally
+often, a group of 4.5 tasks uses 3.5 nodes and leaves 2.0 successors in
+pending slots. The following table gives the resulting figures. The
+unlinked stream has 0.14 live links per descriptor in the estimate of
+section 2.3, and at most one node per two of them.
+
+=========================================  =========  ===================
+Per descriptor                             Linked     Unlinked
+=========================================  =========  ===================
+Nodes taken and written                    0.78       at most 0.07
+Nodes read and freed by the walker         0.78       at most 0.07
+Pool accesses over the four macros         1.56       at most 0.14
+Successors released from a pending slot    0.44       at most 0.14
+=========================================  =========  ===================
 
 2.5 Lookup Tracker, Token and Count
 -----------------------------------
 
 The link engine keeps a 64-entry lookup tracker indexed by identifier bits
 [5:0]. Each entry holds the task's open count, its count of links made, and
-a due and an init flag. Intake gives out an identifier only when its tracker
-entry is free.
+a due flag. Intake gives out an identifier only when its tracker entry is
+free.
 
 The open count is the number of the task's lookups still in progress plus
 the records without ``last`` that a lane has taken and not yet resolved. It
 starts at the number of lookups. A lane that takes a record without ``last``
 adds one, every resolved record subtracts one, and so does a record without
-a predecessor, which is always the last of its lookup. The records of one
-lookup can go to different lanes and resolve out of order, and the count
-stays above zero until all of them have resolved. When it reaches zero the
-entry is due. The init flag is set when the task's init is granted. At every
-edge the link engine registers the lowest entry that is due and initialized
-after that edge, so the token request leaves from flip-flops and the pick
-over 64 entries runs in the cycle that resolves the last record.
+a predecessor, which is always the last of its lookup. The two records of a
+batch resolve at one edge and count one each. The records of one lookup can
+go to different lanes and resolve out of order, and the count stays above
+zero until all of them have resolved. When it reaches zero the entry is due.
+
+A task's records can fill all four lanes at once, two in each lane's queue
+and two in each of its two stages. With its four lookups that makes 28, so
+the open count is 5 bits wide. A record is sent back only while a single
+append is in flight (section 2.4), so the lanes' registers for such records
+add nothing to this. In one cycle an entry can gain four records
+from the lanes and lose eight resolved in the lanes and eight without a
+predecessor from the banks, and its link count can gain eight.
+
+At every edge the link engine registers the lowest entry that is due after
+that edge, so the token request leaves from flip-flops and the pick over 64
+entries runs in the cycle that resolves the last record. The token waits for
+no init, because the task's word is initialized before its identifier is
+given out (section 2.3). The link engine holds the token while the ready
+queue has three or more tasks to link, and in a cycle in which the walker
+presents a second decrement.
 
 The tracker size follows from the lookup phase, from allocation to the
 token. A task's lookups wait in bank queues of 4 entries of 2 to 5 bank
@@ -381,12 +523,17 @@ waited for the tracker in 24% of cycles (run 009). With 64 entries and
 both append lanes the phase measured on the linked stream was at most 72
 cycles (99% within 51), and no more than 22 entries were busy (run 011). At
 one descriptor every 2 cycles a 72-cycle phase needs 36 entries, and 64
-entries cover 128 cycles.
+entries cover 128 cycles. With four lanes and no init, the estimate holds an
+entry for 28 cycles on average (95% within 44) at 1.84 cycles per
+descriptor, and intake still waits for the tracker in 12% of cycles (run
+017), whenever the task 64 identifiers earlier is still in its lookup phase.
 
 The rules for the count are these:
 
-* The count starts at 1, a token that stands for the task's pending lookups.
-* Each successful append adds a link to the tracker entry, not to the word.
+* The count starts at 1 in the initial word, a token that stands for the
+  task's pending lookups.
+* Each record of a successful append adds a link to the tracker entry of its
+  successor, not to the word.
 * When the last record of the last lookup has been resolved, the token
   operation adds links - 1 to the count. The task is READY if the result is
   0, and WAITING otherwise.
@@ -406,41 +553,79 @@ within -515 and 516, and the link total within 10 bits.
 
 The walker takes a completion from its queue, checks the dispatched map and
 drops the completion if the task is not dispatched or if its reset epoch is
-not the current one. Otherwise it requests a
-walk start, which marks the task WALKING and returns its list, and clears the
-task's ``task_active`` flag. It then reads one node per cycle. The next
-pointer goes from the pool's read data through the 4:1 node select to the
-address pins of all four pool macros within one cycle. For each node it
-queues a decrement of the successor and frees the node. At the tail, or at
-once for an empty list, the walk ends and the identifier's ``task_busy`` flag
-is cleared.
+not the current one. Otherwise it requests a walk start, which returns the
+task's list and pending slot and leaves the word initialized for the
+identifier's next task (section 2.3), and clears the task's ``task_active``
+flag. The decrement of a pending successor is queued at the next edge,
+without a pool read. The walker then reads one node per cycle, from the head
+to the tail. The next pointer goes from the pool's read data through the 4:1
+node select to the address pins of all four pool macros within one cycle.
+The walker knows the tail from the walk start and finds the last node by
+comparing the registered index of the node that it reads with the tail, so
+the select lines of that path come from flip-flops and the loop keeps the
+length of the built design. For each node it queues the decrements of both
+successors and frees the node. At the tail, or at once for an empty list,
+the walk ends and the identifier's ``task_busy`` flag is cleared. Assertions
+check that every node before the tail has a valid next pointer and that the
+tail has none.
 
-An append is pending from its grant until both of its pool writes are done,
-and a walk reads no node of its task while an append to that task is
-pending. The walker asks in the cycle before it would read the first node,
-and the link engine answers from the appends in their result stage and from
-every entry of the write queue. An append granted at the edge before the
-walk start is then in its result stage, since its writes enter the queue
-only at the following edge, and an earlier one is in the queue or done. An
-append cannot be granted at the walk start's edge, because the walker has
-the higher priority, and one granted later finds the task WALKING and is
-rejected. A walk waits for the appends to its own task only.
+A walk therefore releases the pending successor first and then the nodes
+from the newest to the oldest, which is the reverse of the order in which
+the links were made, two at a time. The Interface Specification, section 9,
+leaves the order in which one completion's successors become ready free.
+
+The decrements wait in an 8-entry queue, which takes up to three at one
+edge. These are the two successors of the node read at the edge before and
+the pending successor of the walk start granted at the edge before. The
+queue presents its front entry on the first decrement port. It presents the
+next entry on the second port when that successor's task-table macro
+differs from the front entry's and no urgent link write is pending, so the
+two are at the top of their macros and are granted together. Both slots of
+one node can name the same successor, when it is linked to the predecessor
+through two lines, and so can a node and the pending slot. Each slot stands
+for one link in the successor's count. Two decrements of one successor fall
+in one macro, so they go in different cycles, and when these are consecutive
+the stage forwards the first result to the second.
+
+The walker reads a node, or requests a walk start, only while the queued
+decrements plus those due at the next edge plus three are at most eight.
+Those due count two for a node read at the edge before and one for a walk
+start granted at that edge, whether or not its task has a pending
+successor. The condition therefore comes from flip-flops, and the queue
+never overflows. The node loop pauses while it fails.
+
+An append that writes a node is pending from its grant until its pool write
+is done, and a walk reads no node of its task while an append to that task
+is pending. The walker asks in the cycle before it would read the head node,
+and the link engine answers from the appends in their result stage that
+write a node and from every entry of the write queue. An append granted at
+the edge before the walk start is then in its result stage, since its write
+enters the queue only at the following edge, and an earlier one is in the
+queue or done. An append cannot be granted at the walk start's edge, because
+the walker has the higher priority, and one granted later finds the next
+generation in the word and is rejected. An append that only sets the pending
+slot writes no node, and the walk start receives its successor through the
+stage's forwarding. A walk waits for the appends to its own task only, and
+its pending successor waits for none.
 
 The wait bounds the release at the ports. The last append that can reach a
-task completed at edge c is granted at edge c, and its writes enter the
+task completed at edge c is granted at edge c, and its write enters the
 queue at c + 2. With no other walk in progress the walker reads no pool
-macro, so by section 2.4 both writes are done by edge c + 18. The first node
-is then read at c + 19 instead of c + 2, and the first released successor's
-``disp_valid`` is sampled high at most 25 cycles after the completion,
-against 8 without a pending append (section 3.2). The testbench checks 25 in
-this case and exactly 8 for a completion whose task has no pending append
-while other tasks' appends are queued.
+macro, so by section 2.4 the write is done by edge c + 18. The head node is
+then read at c + 19 instead of c + 2, and a successor released from it has
+its ``disp_valid`` sampled high at most 25 cycles after the completion,
+against 8 without a pending append. A pending successor is released without
+the wait, in 7 cycles (section 3.2). The testbench checks at most 25 for a
+task whose second successor's append is granted at the completion's edge,
+exactly 8 for a task with two successors in one node while other tasks'
+appends are queued, and exactly 7 for a task with one successor.
 
 Walk starts run ahead of the node loop. Up to two started walks wait with
 their head and tail, and the next walk reads its head node in the cycle in
 which the previous walk's tail node arrives. A walk start therefore costs the
-loop no cycle, and the walker follows one link in every cycle while links
-remain.
+loop no cycle, and the walker follows one link in every cycle while nodes
+remain. On the linked stream the loop reads 0.78 nodes per descriptor
+(section 2.4), 39% of its cycles at 2.0, where the built design read two.
 
 2.7 Races Closed by the Design
 ------------------------------
@@ -452,13 +637,42 @@ records the failing cases that led to them.
 Race                               Rule
 =================================  ============================================
 Link appended after the            Walk start and append pass the same stage.
-predecessor's walk                 An append to a WALKING or FREE task is
-                                   rejected, and a walk reads the tail as of
-                                   its start.
+predecessor's walk                 The walk start writes the next generation,
+                                   so a later append is rejected, and the walk
+                                   takes the list and pending slot as of its
+                                   start.
+Append that sets the pending slot  The stage forwards the append's word to the
+in the cycle before the walk       walk start, which returns the new pending
+start                              successor, and its decrement is queued at
+                                   the next edge.
+Append that writes a node in the   The walk start gets the new head through
+cycle before the walk start        forwarding, and the walk reads no node while
+                                   the append is in its result stage or its
+                                   write is queued (section 2.6).
 Release between two of a task's    The count holds a token until the last
 own links                          lookup has been resolved.
 Two decrements of one count in     The stage forwards the first result to the
 consecutive cycles                 second.
+Two decrements of one successor    They fall in one macro and go in
+in one walk                        different cycles, never in one cycle
+                                   (section 2.6).
+Two decrements and a token making  No token is presented in a cycle with a
+three tasks ready at one edge      second decrement, so the ready queue gets
+                                   two at most (section 2.3).
+Operation of a new task before     The previous task's walk start, or the
+its word is written                core domain's initialization, writes the
+                                   initial word before the identifier is given
+                                   out (section 2.3).
+Walk start meeting the word of     Cannot occur. The task's token has written
+the identifier's previous task     the word with the task's own generation
+                                   before it became READY, and an assertion
+                                   checks READY at the walk start.
+Core reset during a walk           The walker, its queues, the lanes, the write
+                                   queue and the free map are reset, and the
+                                   initialization rewrites every task word.
+                                   Every node is free again, and completions
+                                   of discarded tasks are dropped by their
+                                   reset epoch.
 Reused identifier matching an old  The generation must match, and the sweeper
 reference                          removes dead references in time (section
                                    5).
@@ -468,25 +682,27 @@ Completion for a task not          Dropped, counted and flagged.
 dispatched
 Completion from before a core      Dropped by its reset epoch (section 7),
 reset, for a reused identifier     counted and flagged.
-Walk of a list with pool writes    The walk reads no node while an append to
-pending, or with an append in its  the task is in its result stage or has a
-result stage                       queued write (section 2.6).
-Two appends to one predecessor     Both go to the predecessor's lane, in the
-                                   order the lane took their records.
+Two appends to one predecessor     Both go to the lane of its macro and pass
+                                   the stage in the order in which the lane
+                                   took their records, alone or as one batch.
+Two records of one predecessor     Batched only when identifier and generation
+identifier at a lane's front       both match, so one check decides both.
+                                   Records of two generations go alone, and
+                                   each is checked on its own.
 Last record of a lookup resolved   The open count holds the token until the
-ahead of an earlier one in the     earlier record has resolved (section 2.5).
-other lane
-Two appends of one cycle taking    The pool macro is chosen in every cycle in
-the same pool node                 which an append is presented and taken at
-                                   its grant, and a single offer goes to one
-                                   lane only (section 2.4).
-Record sent back while the pool    It may go again without a node, and is
-is empty                           rejected once its predecessor is dead
-                                   (section 2.4).
-Init of a task behind the inits    A token waits for its task's init by the
-of other macros, or behind         tracker's init flag. An append waits while
-higher-priority operations of its  the init of its predecessor or of its
-own macro                          successor is queued (section 2.3).
+ahead of an earlier one in         earlier record has resolved (section 2.5).
+another lane
+Appends of one cycle taking the    Offers are handed out by rank in every cycle
+same pool node                     in which appends are presented, without the
+                                   stage's reservations, and take effect at the
+                                   grant (section 2.4).
+Four appends in one cycle and the  The queue keeps room for every append in
+write queue                        flight and four more, and takes four
+                                   results at one edge (section 2.4).
+Record sent back while the pool    It goes again at its lane's turn, without a
+is empty                           node, and is rejected once its predecessor
+                                   is dead, or linked once a node is offered
+                                   (sections 2.4 and 2.9).
 Reuse of a dead node or entry      Judged in the cycle of the read. The bank
 while its task's walk starts       runs one lookup at a time, and the sweeper
 or the sweeper is on it            gives way only with no unwritten change and
@@ -510,6 +726,12 @@ Inline reader whose identifier     Judged by identifier and generation, as a
 is given out again                 writer is. The sweeper clears it within the
                                    interval of section 5.
 =================================  ============================================
+
+The rules that concern the pending slot, the walk start's initial word, four
+lanes, batches and two decrements per cycle are not yet in the protocol
+models, which describe the design with two lanes and the init (Sueca-TSU
+Dependence Protocol Models, sections 3 and 4). They are to be model-checked
+before the RTL is changed.
 
 2.8 Sweeper
 -----------
@@ -558,12 +780,41 @@ than 4 overflow words are free, the sweeper and the lookups take turns.
 
 Exhaustion of identifiers, tracker entries, pool nodes or overflow words
 stalls intake and never deadlocks. Completions and walks never wait for
-intake. The walker has the top two task-table priorities, below only an
-urgent link write of the ready queue (section 2.3), and wins every pool
-macro it reads. The ready queue holds all 512 tasks. Every task in flight can
-therefore complete, and completed walks free identifiers and nodes, while
-the sweeper frees overflow words of completed tasks.
+intake or for the link engine. The walker has the top two task-table
+priorities, below only an urgent link write of the ready queue (section
+2.3), and wins every pool macro it reads. Its decrements are granted in
+every cycle without an urgent link write, and the urgent link writes empty
+the ready queue's holding buffer. The ready queue holds all 512 tasks.
+Every task in flight can therefore complete, and completed walks free
+identifiers and nodes, while the sweeper frees overflow words of completed
+tasks.
 
+The 1,024 nodes hold 2,048 links, and every task word holds one more in its
+pending slot. A record needs a node only when its predecessor is live and
+its pending slot is full, and a batch is formed only with a node. The pool
+can be empty only while the oldest task in flight has had its token, for the
+following reason. While a task is in its lookup phase, intake gives out at
+most 63 identifiers after it (section 2.5), so while the oldest task in
+flight is in that phase at most 64 tasks are in flight. A link joins two
+tasks in flight that share a line. On one line, a reader is linked to the
+last writer before it and from the first writer after it, and a writer to
+the last writer before it, so a line with m tasks in flight carries at most
+2m links. Tasks of four operands then hold at most 2 x 4 x 64 = 512 links,
+which fill at most 256 nodes.
+
+When the pool is empty, the oldest task in flight therefore needs nothing
+more from the link engine. Its predecessors are older and their walks have
+ended, so it is READY once their queued decrements have been applied, and
+its completion and walk need no node. Each oldest task in turn completes
+and frees its nodes. A record that is sent back meanwhile resolves at the
+latest when its predecessor has become the oldest task and started its walk,
+and the records behind it in its lane and in its bank's record queue then
+move on. No record waits for a walk to free a node.
+
+One task's list cannot fill the pool, because its at most 511 x 4 = 2,044
+successor links fit in 1,022 nodes. The pool fills only
+with the lists of several waiting tasks, for example when a writer follows
+many readers of a held writer's lines and is linked to each of them.
 
 3 Pipeline and Latency
 ======================
@@ -573,7 +824,8 @@ the sweeper frees overflow words of completed tasks.
 
 The following table gives the edges of a one-operand task without
 predecessors, bank conflicts or chain collisions, counted from its acceptance
-edge a. The figures are derived from the RTL.
+edge a. The figures are derived from the RTL of release 1.0.1, and the
+changes of sections 2.3 to 2.6 move none of them.
 
 ======  ========================================================
 Edge    Event
@@ -581,7 +833,7 @@ Edge    Event
 a       Descriptor captured at the pins
 a + 1   Operands merged and hashed, descriptor in the intake
         buffer
-a + 2   Identifier given, lookup in the bank queue, init queued
+a + 2   Identifier given, lookup in the bank queue
 a + 3   Bank reads the home word
 a + 4   Tag compared, entry written back, record queued
 a + 5   Record taken by the link engine, tracker entry due and
@@ -613,21 +865,28 @@ two, intake accepts at most two descriptors in three cycles.
 
 The following table gives the edges from the acceptance edge c of a
 completion whose task has one successor, which it releases, with no
-contention. The figures are derived from the RTL.
+contention. The successor is held in the task's pending slot. The figures
+are derived from the walker and the task table of sections 2.3 and 2.6, with
+the edges of the RTL of release 1.0.1.
 
 ======  ========================================================
 Edge    Event
 ======  ========================================================
 c       Completion captured at the pins
 c + 1   Dispatched map checked, walk start granted
-c + 2   Head and tail returned, first pool node read
-c + 3   Node data, decrement queued
-c + 4   Decrement granted, successor's word read
-c + 5   Count 0 written, successor READY (r)
-c + 8   Successor's ``disp_valid`` sampled high (r + 3)
+c + 2   List and pending slot returned, decrement queued
+c + 3   Decrement granted, successor's word read
+c + 4   Count 0 written, successor READY (r)
+c + 7   Successor's ``disp_valid`` sampled high (r + 3)
 ======  ========================================================
 
-The figure ``cmpl_to_disp_cycles`` is therefore 8 against the bound of 10.
+A successor held in a node takes one edge more. The walker reads the head
+node at c + 2 and queues both decrements at c + 3. They are granted at
+c + 4, and the successor is READY at c + 5 and sampled on the link at c + 8.
+A task with an even number of successors has no pending successor, so its
+first release comes from its head node. The figure ``cmpl_to_disp_cycles``
+is therefore 7 with one successor and 8 with two, against the bound of 10.
+The built design gives 8 in both cases.
 
 3.3 Dispatch Delay
 ------------------
@@ -1290,9 +1549,11 @@ Each reset is asynchronous at its pin and passes a two-flop synchronizer into
 its domain. Every internal flip-flop resets synchronously, because no ASAP7
 scan flip-flop has an asynchronous reset. A domain is in reset from the edge
 at which its synchronized reset asserts until its initialization ends. The
-core domain initializes by clearing the 128 home entries of every bank and
-loading the configuration from the APB domain. The reset behaviour at the
-ports is specified in the Interface Specification, section Resets.
+core domain initializes by clearing the 128 home entries of every bank,
+writing the initial word into every task-table word in the same 128 cycles
+(section 2.3), and loading the configuration from the APB domain. The reset
+behaviour at the ports is specified in the Interface Specification, section
+Resets.
 
 A core reset discards the tasks on the cores, whose completions can still
 arrive after initialization, when their identifiers name new tasks. Every
