@@ -515,7 +515,8 @@ earlier belongs to a discarded task.
 Let e1 be the first edge at which the synchronizer samples the pin high
 again. The core domain leaves reset after edge e1 + 1 and initializes. It
 clears the 128 home entries of every bank with 128 macro writes, all banks in
-parallel, and loads ``CTRL`` and ``CREDIT_INIT`` from the APB domain.
+parallel, writes every task-table word in the same cycles, and loads ``CTRL``
+and ``CREDIT_INIT`` from the APB domain.
 Initialization ends when both are done. The credit counter is loaded at that
 point, and ``desc_ready`` can rise. With the APB domain running and out of
 reset, the load finishes first, and ``desc_ready`` is first sampled high at
@@ -654,10 +655,15 @@ pool                                      link only after the free has been reco
                                           walk's read of a pool macro goes ahead of a
                                           link's write to it. The order is free.
 The walker and intake on the task table   An identifier is given out again only after
-                                          its walk has ended, so they never meet on one
-                                          task. On other words of one macro the
-                                          walker's operations go first. The order is
-                                          free.
+                                          its walk has ended, and the walk start
+                                          leaves the task word initialized for the
+                                          identifier's next task, so a new task never
+                                          meets the word of its previous one. On other
+                                          words of one macro the walker's operations
+                                          go first. The order is free.
+Successors released by one completion     Released in a free order, at one edge or at
+                                          different edges. The ready queue then
+                                          dispatches them by section 5.4.
 A completion at the same edge as a        The dependent task is dispatched after that
 dependent descriptor                      edge. It waits for no later completion and
                                           for no later task that reuses the completed
