@@ -367,6 +367,22 @@ without reader nodes in its own home word, or a line new to a home word
 that is not in use and heads no chain. A task counts from its acceptance,
 with the ready queue empty and a credit available.
 
+A bank also holds copies of the entries of up to four lines that it looked
+up last, its held entries (Sueca-TSU Specification, section 2.2). A lookup
+that waited in the bank's queue behind another lookup and finds its line
+held takes fewer bank cycles. A reader that finds its line held in this way
+and pushes a reader node leaves a deferred change in the held entry. While
+the bank has a deferred change, a lookup that enters its empty queue while
+it is free starts one cycle later, and the change costs one bank cycle when
+it is written back. Held entries never change which earlier tasks a task
+waits for (section 6.2). The exact figures of the following table hold when
+the case starts with no deferred change in its bank and no lookup finds its
+line held. The bound of the third case holds with held entries as well,
+since its lookups leave no deferred change, a hit only shortens a lookup,
+and a hit still adds two units to the sweeper's credit, as a lookup of two
+cycles does. The bound of the fifth case was derived without held entries
+and has not been derived again with them.
+
 ======================================  ==========================================
 Case                                    Outcome at the ports
 ======================================  ==========================================

@@ -141,9 +141,11 @@ Bits     Field
 
 A bank handles one lookup at a time. It reads the home word, compares the
 tag, follows the chain one word per cycle, and writes the entry back at the
-edge after its read data arrives. Lookups to one entry are therefore applied
-in the order of the bank's queue, without forwarding. The crossbar queues are
-filled in descriptor order, so this is acceptance order. A home word that is
+edge after its read data arrives. A lookup whose line the bank holds in
+flip-flops works on that copy instead (held entries, below). Lookups to one
+entry are therefore applied in the order of the bank's queue, each to the
+entry as the lookup before it left it. The crossbar queues are filled in
+descriptor order, so this is acceptance order. A home word that is
 not in use but still heads a chain keeps its chain pointer, and a lookup
 follows the chain from it before it creates an entry.
 
@@ -185,20 +187,143 @@ has fewer of them to reclaim:
   live reference, a new entry is appended to the chain.
 
 Liveness is taken from the flip-flops of section 2.1 in the cycle in which
-the word's read data arrives, as the sweeper takes it. A reference that is
-dead then stays dead until its identifier's generation comes round again,
-which section 5 rules out, so a word judged dead can be reused at once. The
-dead entry keeps no information: a later lookup of its old line finds no
-entry, which gives the same records as the dead entry would have given. An
-inline reader that is live when it is read can start its walk before the
-entry is written back. It then stays in the entry or in front of a new node
-as a dead reference, as a reader node does.
+the word's read data arrives, as the sweeper takes it, or for a held entry in
+the first cycle of the lookup. A reference that is dead then stays dead until
+its identifier's generation comes round again, which section 5 rules out, so
+a word judged dead can be reused at once. The dead entry keeps no
+information: a later lookup of its old line finds no entry, which gives the
+same records as the dead entry would have given. An inline reader that is
+live when it is read can start its walk before the entry is written back. It
+then stays in the entry or in front of a new node as a dead reference, as a
+reader node does.
+
+Each bank keeps copies of the entries of the lines that it looked up last,
+up to four, in four held entries (ways 0 to 3) of flip-flops. A lookup whose
+line is held works on the copy and reads neither the home word nor a chain
+word. The following table gives the content of a way.
+
+==========  ====  ====================================================
+Field       Bits  Content
+==========  ====  ====================================================
+Valid       1     The way holds a line
+Deferred    1     The way's reader-list head differs from the entry's
+                  macro word
+Home index  7     Home index of the line
+Word        8     Word address of the entry, its home word or the
+                  overflow word that holds it in the chain
+Entry       64    The address entry, in the layout above
+==========  ====  ====================================================
+
+A way's line is its home index together with the tag in its entry. No two
+valid ways have the same home index, so a lookup or a sweeper visit of one
+home index meets at most one way. The four ways take 324 flip-flops. With 8
+more for the order of the ways from the most to the least recently used, 5
+for the compare outcome (valid, hit, index match and the way) and 3 that name
+the way of the lookup in progress, the held entries take 340 flip-flops per
+bank, 2,720 at 8 banks. A hit also needs its own select of ``task_active``
+and generation compare in each bank, since the select on the read data is on
+the bank's loop (section 6).
+
+A lookup is compared with the ways one cycle before it starts, so that a
+hit is known from flip-flops. In each cycle the bank takes the lookup
+that will be at the front of its queue after the next edge, which is the
+second lookup of the queue if the front starts in this cycle and the front
+otherwise. The queue presents its first two slots from their registers, and
+the bank chooses between them by its start decision, which itself comes
+from flip-flops. The home index and tag of that lookup are compared with
+those of the four ways, and the outcome is registered. It is a hit (a way
+holds the line), an index match (a way holds another line of the same home
+index) or a miss.
+
+The registered outcome is valid in the next cycle if its lookup was in the
+queue in the cycle of the compare and no way's line changed at the edge. A
+sweeper visit that starts in the same cycle drops the way of its home index
+at that edge (section 2.8), and the compare leaves that way out, so the
+outcome stays valid. Every other change of a way's line, an install or the
+drop at a visit's read of the next home entry, makes the outcome not valid.
+Changes of a way's entry need no new compare, because a hit reads the entry
+from the way in its own first cycle.
+
+A lookup starts under the conditions of section 2.8 and while an overflow
+word is free, as before. The bank then starts the lookup at the front of its
+queue as the following table gives. The install way of a lookup is the way
+of its index match if there is one, else the lowest way that is not valid,
+else the least recently used way. All these choices come from flip-flops.
+
+=============================  ==========================================
+Outcome in the start cycle     Start of the lookup
+=============================  ==========================================
+Valid, hit                     Works on the way in this cycle, with no
+                               home read, as the table of lookups on a
+                               held entry below gives. It starts only
+                               while its record queue has room.
+Valid, index match or miss,    Home read. The install way takes the
+install way without a          lookup's home index and tag at this edge.
+deferred change
+Valid, index match or miss,    The install way's entry is written back to
+install way with a deferred    its word in this cycle, which counts as a
+change                         cycle of the lookup. The lookup stays at
+                               the front with its outcome still valid,
+                               and starts in the next cycle.
+Not valid, no way with a       Home read, and the front is compared with
+deferred change                the ways in this cycle. The lookup runs
+                               from the macro as a lookup of a line not
+                               held, even if its line is held, and its
+                               install way, the hit's way if there is
+                               one, takes its line at this edge.
+Not valid, a way with a        No start. The compare is made in this
+deferred change                cycle, and the sweeper may use it.
+=============================  ==========================================
+
+A lookup that starts with a home read loads its install way at the edge at
+which its own entry is final. That is the write of its entry, and for a new
+entry at the end of a chain the write of the new entry, not that of the last
+entry's chain pointer. A reader that overwrites a dead head node writes no
+entry, and loads the way at its last edge with the entry as it was read. The
+way then holds the entry and its word address without a deferred change.
+Until then no lookup can use the way, because the bank runs one lookup at a
+time and the sweeper does not run during a lookup. Every lookup therefore
+leaves its line held, and its way becomes the most recently used.
+
+A lookup on a held entry follows the lookup rules above, with three
+differences. It reads neither the home word nor any chain word. A writer
+reads its reader nodes from its first cycle on. A reader that pushes a node
+writes only the node, which takes an overflow word of the free map in that
+cycle as every node does, and the new reader-list head stays in the way,
+which is marked deferred. Every other hit that changes the entry writes it
+through, the whole word from the way to its word address, which clears the
+mark. A reader that overwrites a dead head node leaves the entry as it is.
+The way becomes the most recently used.
+
+The reader-list head is therefore the only deferred change. It is written
+back as the whole entry from the way, in one bank cycle, when the way is
+replaced by an install (see the start table) and before a sweeper visit of
+the way's home index (section 2.8). A core reset clears every way, and the
+deferred changes are lost together with the table that initialization
+clears. No macro read ever returns the word of a deferred way. A lookup of
+another line of the same home index has an index match and writes the way
+back before its home read, a lookup without a valid outcome does not start
+while any way is deferred, the sweeper writes the way back before it reads
+that home index, and a hit reads only reader nodes. Two assertions in the
+bank check at every edge that no macro read addresses the word of a deferred
+way and that no two valid ways have the same home index.
+
+A hit judges the way's reference from the flip-flops of section 2.1 in its
+first cycle, through its own select of ``task_active`` fed from the way that
+the outcome names. A held reference is therefore judged as a read of the
+macro word would judge it in the same cycle. If a writer's walk starts while
+its entry is held, the next hit finds it dead. A reader then stores itself
+inline in one cycle, keeps the reader list with any deferred head, writes
+the entry through and emits a record without a predecessor, and a writer
+emits no record for it. A hit in the cycle of the walk start still sees the
+writer live, and the append of its record is rejected (section 2.3).
 
 Every lookup emits at least one record to the link engine. The last record of
 a lookup carries ``last``, and a lookup without references emits one record
 without a predecessor. The following table gives the bank cycles of each
-lookup kind, from its home read until the bank can start the next lookup. A
-reader list of k nodes does not count the inline reader.
+lookup kind that starts with a home read, from its home read until the bank
+can start the next lookup. A reader list of k nodes does not count the inline
+reader.
 
 =======================================  ===========  ========================
 Lookup                                   Bank cycles  Macro accesses
@@ -215,7 +340,33 @@ New entry over one dead reader node      3            read, read, write
 New entry at the end of a chain          one more     pointer write
 Head node of the last entry read first   one more     one read
 Each chain word read before the match    one more     one read
+Install way written back first           one more     one write
 =======================================  ===========  ========================
+
+The following table gives the bank cycles of each lookup on a held entry,
+from its first cycle until the bank can start the next lookup. A hit reads
+no chain word, wherever its entry lies in the chain.
+
+======================================  ======  =================  ==============
+Lookup on a held entry                  Bank    Macro accesses     Way afterwards
+                                        cycles
+======================================  ======  =================  ==============
+Writer, no reader nodes                 1       write              Written
+                                                                   through
+Writer, k reader nodes                  1 + k   k reads, write     Written
+                                                                   through
+Reader, no live reference in the entry  1       write              Written
+                                                                   through
+Reader, live writer                     1       node write         Deferred
+Reader, live inline reader, no nodes    1       node write         Deferred
+Reader, live inline reader, dead head   2       read, node write   Unchanged
+Reader, live inline reader, live head   2       read, node write   Deferred
+======================================  ======  =================  ==============
+
+A reader behind a live writer, such as each reader of the linked stream's
+producer line, therefore takes one bank cycle instead of three while it
+waited in the queue, and the entry is written once when its way is replaced
+instead of once per reader.
 
 A lookup needs at most one overflow word, a new entry or a reader node, so a
 bank starts a lookup while one is free.
@@ -487,12 +638,14 @@ Init of a task behind the inits    A token waits for its task's init by the
 of other macros, or behind         tracker's init flag. An append waits while
 higher-priority operations of its  the init of its predecessor or of its
 own macro                          successor is queued (section 2.3).
-Reuse of a dead node or entry      Judged in the cycle of the read. The bank
-while its task's walk starts       runs one lookup at a time, and the sweeper
-or the sweeper is on it            gives way only with no unwritten change and
-                                   then reads the entry again (section 2.8).
-Later reader while the inline      Judged in the cycle of the read. A dead one
-reader's walk starts               is overwritten. A live one stays, and the new
+Reuse of a dead node or entry      Judged in the cycle of the read, or in the
+while its task's walk starts       first cycle of a hit. The bank runs one
+or the sweeper is on it            lookup at a time, and the sweeper gives way
+                                   only with no unwritten change and then
+                                   reads the entry again (section 2.8).
+Later reader while the inline      Judged in the cycle of the read, or in the
+reader's walk starts               first cycle of a hit. A dead one is
+                                   overwritten. A live one stays, and the new
                                    reader pushes a node without a predecessor.
                                    If its walk starts before the write-back,
                                    it stays as a dead reference.
@@ -504,11 +657,51 @@ Sweeper clearing a dead inline     The clear is the entry's own write-back.
 reader while a reader lookup       The visit either writes it before the
 waits for the bank                 lookup starts or gives way before it has
                                    recorded the change, and visits the entry
-                                   again later. The lookup reads the entry as
-                                   the sweeper left it.
+                                   again later. A held copy of the entry is
+                                   written back and dropped before the visit
+                                   reads it. The lookup reads the entry as the
+                                   sweeper left it.
 Inline reader whose identifier     Judged by identifier and generation, as a
 is given out again                 writer is. The sweeper clears it within the
                                    interval of section 5.
+Two readers of a held line in      The second hit reads the way as the first
+consecutive cycles, then a         left it at the edge between them and
+writer of the line                 pushes its node in front of the first
+                                   one's. The writer takes the list from the
+                                   way's head, reads both nodes from the
+                                   macro, and writes the entry through.
+Compare outcome registered while   Used only if no way's line changed at the
+the ways change                    edge, apart from the drop of a visit that
+                                   starts in that cycle, which the compare
+                                   leaves out. A hit reads the way's entry in
+                                   its own cycle (section 2.2).
+Walk start of a held writer or     Judged from the flip-flops in each hit's
+inline reader                      first cycle. A later reader stores itself
+                                   inline. A hit in the cycle of the walk
+                                   start sees it live, and its append is
+                                   rejected.
+Install over a deferred way while  The lookup's first cycle writes the way
+the lookup needs the macro         back, and its home read follows in the
+                                   next cycle.
+Lookup of another line of a held   Index match. The way is written back if
+entry's home index, such as a new  deferred and becomes the lookup's install
+entry in the home word ahead of a  way, and the lookup reads the home word and
+held chained entry                 the chain from the macro.
+Lookup that reaches an empty       It starts only while no way is deferred,
+queue, with no compare outcome     so every way equals its macro word, and it
+                                   runs from the macro. Otherwise it waits one
+                                   cycle for its compare.
+Sweeper visit of a home index      A deferred way is written back in the
+with a held entry                  attempt's first cycle, and the way is
+                                   dropped at the home read (section 2.8).
+Deferred reader-list head naming   Cannot arise. The sweeper reaches a list
+a node that the sweeper would      only from the macro word, which it reads
+free                               after the write-back, so a node linked
+                                   only from a way is never visited.
+Core reset with deferred ways      The reset clears every way. The changes
+                                   are lost with the table, whose home words
+                                   initialization clears and whose overflow
+                                   words the free map's reset frees.
 =================================  ============================================
 
 2.8 Sweeper
@@ -534,16 +727,30 @@ that cycle, and a home word that is not in use and has no chain ends its
 visit when it is read. A home entry without a chain is written back in the
 cycle that frees the last node of its reader list. After a visit that ends
 without a write, the sweeper reads the next home entry in the same cycle
-unless it is forced.
+unless it is forced or a deferred way holds that home index.
 
-A signed credit, kept within -256 and 15, decides when the sweeper is
-forced. It gains one unit in every cycle in which a lookup holds the bank.
-When a visit completes, it pays 15 units for each cycle of the attempt that
-completed it, and the cycles of an attempt that gave way are not paid. The
-count of an attempt's cycles saturates at 15. While the credit is 0 or more,
-the sweeper is forced. A forced visit starts once the lookup in progress has
-finished, or the visit in progress goes on forced, and no lookup starts
-until it ends.
+A visit works on the macro alone. Before an attempt reads its home entry, a
+deferred way of the same home index is written back in one cycle of the
+attempt, and the way of that home index is dropped at the edge of the home
+read. The read of the next home entry in the same cycle drops the way of
+that index in the same way. The visit therefore finds every reference and
+node of its home index in the macro, and no way holds a copy of a word that
+it changes. The write-back leaves no unwritten change, so an idle attempt
+can give way after it. A lookup that then takes the bank can still hit the
+way and defer a change again, which the next attempt writes back. The ways
+of other home indices hold words that the visit never reads or writes,
+because every word of a chain and of its reader lists belongs to one home
+index.
+
+A signed credit, kept within -256 and 15, decides when the sweeper is forced.
+It gains one unit in every cycle in which a lookup holds the bank, and two in
+the first cycle of a lookup that starts on a hit, so every lookup gains at
+least two units. When a visit completes, it pays 15 units for each cycle of
+the attempt that completed it, and the cycles of an attempt that gave way are
+not paid. The count of an attempt's cycles saturates at 15. While the credit
+is 0 or more, the sweeper is forced. A forced visit starts once the lookup in
+progress has finished, or the visit in progress goes on forced, and no lookup
+starts until it ends.
 
 Every paid cycle therefore belongs to a visit that completed, and under full
 load the sweeper gets at least one such cycle in 16 bank cycles. A visit
@@ -597,6 +804,14 @@ The figure ``desc_to_ready_cycles`` is therefore 10 - 3 = 7 against the
 bound of 9. The link engine takes the records that carry no predecessor from
 every bank in the same cycle, so a task with up to four operands in
 different banks reaches the ready queue at the same edge.
+
+A lookup that enters an empty bank queue at a + 2 has no compare outcome in
+the next cycle (section 2.2). It starts from the macro at once while no way
+of its bank is deferred, so the held entries move no edge of the table. If a
+way is deferred, the lookup waits one cycle for its compare. A hit then
+writes its entry or node and queues its record at a + 4 as the table gives,
+and a lookup that reads the home word moves every later edge by one, which
+gives a figure of 8.
 
 Intake accepts a descriptor at every edge while its buffer has room. Because
 ``desc_ready`` comes from a flip-flop, it is set one edge ahead of the
@@ -1068,20 +1283,23 @@ most one identifier per cycle, so this is at least 523,776 cycles (616 us at
 850 MHz). At the sustained rate of one descriptor every 2 cycles it is
 1,047,552 cycles.
 
-The sweeper must visit every entry within that time. An uninterrupted
-visit costs at most 4 cycles per word that it reads, and one pass over the
-128 home entries reads each of the 256 words of the bank at most once, so
-the visits of a pass take at most S = 4 x 256 = 1,024 cycles together when
-none of them is cut off. A visit of c cycles can be cut off by lookups, and
-L is the longest lookup.
+The sweeper must visit every entry within that time. An uninterrupted visit
+costs at most 4 cycles per word that it reads, and one cycle to write back a
+deferred way of its home index (section 2.8). One pass over the 128 home
+entries reads each of the 256 words of the bank at most once, so the visits
+of a pass take at most S = 4 x 256 + 128 = 1,152 cycles together when none of
+them is cut off. A visit of c cycles can be cut off by lookups, and L is the
+longest lookup.
 
-The credit of section 2.8 bounds the time from the completion of one visit
-to that of the next. In that time the credit pays for nothing and starts at
--256 or more. A lookup starts only while the credit is negative, and each of
-its cycles adds one unit, so fewer than 256 + L lookup cycles fall in that
-time, in at most 128 lookups of 2 cycles or more. Each lookup cuts off at
-most one attempt, of at most c - 1 cycles, and the attempt that completes
-the visit takes c cycles. A visit therefore completes within
+The credit of section 2.8 bounds the time from the completion of one visit to
+that of the next. In that time the credit pays for nothing and starts at -256
+or more. A lookup starts only while the credit is negative, each of its
+cycles adds one unit and every lookup adds at least two, so fewer than
+256 + L lookup cycles fall in that time, in at most 128 lookups. Without the
+second unit of a hit, 256 lookups of one cycle could each cut off an attempt.
+Each lookup cuts off at most one attempt, of at most c - 1 cycles, and the
+attempt that completes the visit takes c cycles. A visit therefore completes
+within
 
 ::
 
@@ -1092,30 +1310,37 @@ visits:
 
 ::
 
-    I = 128 x (256 + L) + 129 x S = 164,864 + 128 x L cycles
+    I = 128 x (256 + L) + 129 x S = 181,376 + 128 x L cycles
 
 A lookup that reuses a dead node or entry only removes a word that the
 sweeper would otherwise have read, so it never lengthens a pass, and a
 visit that is counted in the cycle of a lookup has already read and judged
 every word it covers. An inline reader lies in the entry word, which the
 visit reads anyway, and is cleared in the entry's own write-back, so it
-adds no read to a pass. A word that one visit frees and a lookup then hands
-to an entry later in the same pass is read twice, which S does not count.
-The sweeper-interval run below measures passes with such reuse.
+adds no read to a pass. A held entry is written back before the visit of its
+home index reads it and is dropped at that read, so the visit judges every
+reference of its home index, held or not, and a held copy keeps a dead
+reference no longer than its macro word would. A word that one visit frees
+and a lookup then hands to an entry later in the same pass is read twice,
+which S does not count. The sweeper-interval run below measures passes with
+such reuse.
 
-The longest lookup is a writer that follows a chain and takes a reader list,
-which together hold at most the 128 overflow words. With records leaving at
-one per cycle, L is at most 3 + 128 = 131 cycles. If the link engine serves
-the eight banks in turn and this bank waits 8 cycles for every record, L is
-at most 3 + 8 x 128 = 1,027 cycles. The following table gives the interval
-and its margin.
+The longest lookup is a writer that writes back a deferred way, follows a
+chain and takes a reader list, which together hold at most the 128 overflow
+words. With records leaving at one per cycle, L is at most 1 + 3 + 128 = 132
+cycles. If the link engine serves the eight banks in turn and this bank
+waits 8 cycles for every record, L is at most 1 + 3 + 8 x 128 = 1,028
+cycles. The longest lookup of the sustained workload takes 4 cycles, a
+reader behind a live inline reader and a live head node that does not find
+its line held, and one more for a write-back. The following table gives the
+interval and its margin.
 
 ==================================  ===========  ================  ======
 Case                                L (cycles)   I (cycles)        Margin
 ==================================  ===========  ================  ======
-Sustained workload, no chain        4            165,376           3.2x
-Longest lookup, records at once     131          181,632           2.9x
-Longest lookup, records in turn     1,027        296,320           1.8x
+Sustained workload, no chain        5            182,016           2.9x
+Longest lookup, records at once     132          198,272           2.6x
+Longest lookup, records in turn     1,028        312,960           1.7x
 ==================================  ===========  ================  ======
 
 The margin is the ratio of 523,776 cycles to I. The last case assumes that
@@ -1128,12 +1353,14 @@ The sweeper-interval run (``make sim-wrap``) measures the longest interval of
 every bank in two runs. The wrap run keeps bank 0 busy through 526,336
 allocations. The give-way run extends the sweep run's last case, in which
 bank 0 gets a two-cycle reader lookup every third cycle for 210,000 cycles,
-and holds every bank to the bound of 181,632 cycles for lookups of up to 131
-cycles. The earlier credit paid 15 units for every sweeper cycle at once,
-floored at -64. In the give-way run each idle attempt then paid and gave way
-to the next lookup, so the credit stayed at its floor, and the visit of
-entry 32, whose inline reader had completed, was never forced. The following
-table gives bank 0's longest interval.
+and holds every bank to the bound for lookups of up to 131 cycles. The runs
+of this section measured the RTL without held entries, whose bound is 181,632
+cycles (S of 1,024 cycles). With held entries the bound is that of the second
+row of the table above, 198,272 cycles. The earlier credit paid 15 units for
+every sweeper cycle at once, floored at -64. In the give-way run each idle
+attempt then paid and gave way to the next lookup, so the credit stayed at
+its floor, and the visit of entry 32, whose inline reader had completed, was
+never forced. The following table gives bank 0's longest interval.
 
 ==============  ===========================  ================
 Run             Earlier credit               Credit as built
@@ -1199,6 +1426,52 @@ macros' clock taps of section 9.1 give them most of it. Hold buffers go on
 register-fed inputs ahead of the
 select that closes each loop, and never between a macro's read data and its
 own address or write-data pins.
+
+The held entries of section 2.2 add the following paths to each bank. None
+of them runs from the macro's read data to its own pins, so the bank loop
+keeps its 0.846 ns. A path from flip-flops to the macro has 1.141 - 0.055 =
+1.086 ns less the flip-flops' clock-to-output delay, against the 0.846 ns
+that the loop has after the macro's read, and a path between flip-flops has
+the whole period less setup.
+
+=============  ======================  ===================  ==========================
+Path           Start                   End                  Content
+=============  ======================  ===================  ==========================
+Compare        Queue slot registers    Outcome flip-flops   Selects of the first two
+                                                            slots, wire from the
+                                                            crossbar band, start
+                                                            select, 34-bit compare
+                                                            with four ways
+Hit            Outcome and way         Macro address and    Way select, ``task_active``
+               flip-flops, queue       write data           select of the held
+               front                                        reference, generation
+                                                            compare, node or entry
+                                                            write data
+Install        Macro read data         Way flip-flops       The loop's write data and
+                                                            address, or a head node's
+                                                            liveness, then one select
+                                                            into the way
+Start compare  Queue front registers   Way line flip-flops  Compare and choice of the
+                                                            install way of a lookup
+                                                            without a valid outcome
+=============  ======================  ===================  ==========================
+
+The install path, and the drop at a visit's read of the next home entry,
+which clears one valid flip-flop, are the only ones that start at the read
+data. The install path loads a way at the end of a lookup from the macro, and
+on a hit it sets a reader's new head after the head node's liveness. It is of
+the kind that the bank already has in the load of its entry register, which
+holds a writer's new entry while the writer reads its nodes and takes the
+loop's write data through one select. The way flip-flops are fed from the
+write data through a buffer of their own, so the macro pins see the load that
+they see now. A way's clock gates are enabled from flip-flops in every cycle
+in which the lookup in progress may load the way, and the read data choose
+only between the new value and the way's own. No read data therefore reach a
+clock gate, as in the record queue. The start decision, which chooses the
+lookup for the compare and pops the queue, comes from flip-flops only. The
+way flip-flops of a bank are placed beside its macro pins, in the channel of
+its pair. These paths are budgeted here and have not been timed, since no
+bank with held entries has been synthesized.
 
 The port budgets leave the following time inside the block, before the
 first or after the last flip-flop.
