@@ -52,10 +52,11 @@ CANDIDATES = {
     "batch": "one append operation takes two records of the same predecessor",
     "initq": "one init queue of two entries per task-table macro",
     "skipread": "a reader behind a live writer pushes its node without reading the head",
-    "pair": "two successors per pool node and two decrements per cycle",
+    "pair": "two successors per pool node, a pending slot in the task word, two decrements per cycle",
     "held": "four held entries per bank: a lookup of a held entry skips its home read",
     "heldreader": "with held entries, a reader behind a live writer writes only its node",
     "lanes4": "four append lanes, one per task-table macro",
+    "oneway": "one held entry per bank instead of four",
 }
 
 FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
@@ -68,7 +69,7 @@ BUILT = ("tracker64", "append2", "reuse", "payload0", "port1", "takeover", "inli
 # Changes of the linked-stream attempt that follows the built RTL, and the
 # combination chosen from the table of --table
 LINKED = ("pair", "batch", "xbar8", "held", "heldreader", "lanes4", "noinit")
-CHOSEN = ("lanes4", "pair", "batch", "heldreader", "noinit")
+CHOSEN = ("lanes4", "pair", "batch", "heldreader", "noinit", "oneway")
 
 # Warm-up and window of each stream, as the testbench's workload run takes them
 WINDOWS = {"linked": (200, 1000), "unlinked": (600, 2000), "linked009": (200, 1000)}
@@ -104,6 +105,8 @@ class Design:
         self.skip_read = "skipread" in changes
         self.pair = "pair" in changes
         self.held = HELD_ENTRIES if "held" in changes or "heldreader" in changes else 0
+        if self.held and "oneway" in changes:
+            self.held = 1
         self.held_reader = "heldreader" in changes
 
     def name(self):
@@ -194,7 +197,7 @@ class Task:
     __slots__ = ("number", "lookups", "links", "count", "state", "active", "init_done",
                  "accept", "issue", "token", "ready", "dispatch", "complete", "walk_start",
                  "walk_end", "head", "tail", "tail_succ", "list", "writes_pending",
-                 "tail_batch")
+                 "pending")
 
     def __init__(self, number):
         self.number = number
@@ -208,7 +211,7 @@ class Task:
         self.dispatch = self.complete = self.walk_start = self.walk_end = None
         self.list = []
         self.writes_pending = 0
-        self.tail_batch = None
+        self.pending = None
 
 
 # -----------------------------------------------------------------------------
@@ -248,6 +251,7 @@ class Bank:
         self.dirty = set()
         self.hit = False
         self.flush = 0
+        self.compared = True
         self.stats = sim.stats
         self.busy_key = "bank%d_busy" % number
 
@@ -279,7 +283,7 @@ class Bank:
         self.flush = 0
         if design.held:
             key = (index, tag)
-            self.hit = match is not None and key in self.held
+            self.hit = match is not None and key in self.held and self.compared
             if key in self.held:
                 self.held.remove(key)
             elif len(self.held) == design.held:
@@ -556,6 +560,14 @@ class Bank:
     def step(self, cycle):
         stats = self.stats
         request = self.queue and self.queue[0][0] < cycle
+        self.compared = True
+        if request and self.sim.design.held and self.queue[0][0] == cycle - 1 \
+                and self.state != "lookup":
+            # no compare against the held entries was made for this lookup
+            self.compared = False
+            if self.dirty:
+                request = False
+                stats["held_waits"] += 1
         force = self.sweep_force()
         can_launch = request and not force and self.free() >= FREE_LAUNCH
         if request and self.state != "lookup":
@@ -833,6 +845,8 @@ class Block:
                 self.pend.popleft()
                 self.loop = [n, [(node, list(succs)) for node, succs in task.list], cycle]
         room = DEC_DEPTH - (1 if self.design.pair else 0)
+        if self.design.pair:
+            room = 2 * DEC_DEPTH - 3
         if self.loop is not None:
             n, nodes, ready = self.loop
             if ready <= cycle and len(self.decs) < room:
@@ -866,6 +880,8 @@ class Block:
             # in one cycle when they fall in different macros
             ready = [item for item in list(self.decs)[:2 if self.design.pair else 1]
                      if item[0] < cycle]
+            if len(ready) == 2 and ready[0][1] % 4 == ready[1][1] % 4:
+                ready = ready[:1]
             requests[OP_DEC] = [(item[1], lambda item=item: self.do_dec(item, cycle))
                                 for item in ready]
         if self.walk_request is not None:
@@ -877,6 +893,10 @@ class Block:
                 and self.listed[0][1] not in self.link_writes:
             requests[OP_LINK_READ] = [(self.listed[0][1], lambda: self.do_link_read(cycle))]
         token = self.token_candidate(cycle)
+        if self.design.pair and token is not None and len(requests.get(OP_DEC, [])) > 1:
+            # the ready queue takes two new ready tasks per cycle, so a token
+            # holds back the second decrement
+            requests[OP_DEC] = requests[OP_DEC][:1]
         if token is not None:
             requests[OP_TOKEN] = [(token, lambda: self.do_token(cycle))]
         appends = self.append_candidates(cycle)
@@ -901,6 +921,9 @@ class Block:
     def do_walk(self, cycle):
         _, n = self.cmpl_queue.popleft()
         task = self.tasks[n]
+        if task.pending is not None:
+            succ = task.pending
+            self.at(cycle + 1, lambda: self.decs.append((cycle + 1, succ)))
         task.state = "WALKING"
         task.walk_start = cycle
         self.at(cycle + 1, lambda: setattr(task, "active", False))
@@ -1010,34 +1033,62 @@ class Block:
     def do_append(self, p, cycle):
         records = [self.pipes[p].popleft()]
         # a batched append takes the next record too when it names the same
-        # predecessor, and writes both nodes and the old tail in the pool
+        # predecessor; with single-successor nodes it writes both nodes and
+        # the old tail, with two-successor nodes one node
         queue = self.pipes[p]
         spare = self.offers(cycle) - sum(1 for q in self.pipes[p + 1:] if q and q[0][0] <= cycle)
+        need = 1 if self.design.pair else 2
         if self.design.batch and queue and queue[0][0] <= cycle \
-                and queue[0][2] == records[0][2] and spare >= 2:
+                and queue[0][2] == records[0][2] and spare >= need:
             records.append(queue.popleft())
             self.stats["append_batched"] += 1
+        if self.design.pair:
+            self.append_pair(p, cycle, records)
+            return
         for k, (_, succ, pred, last) in enumerate(records):
             self.append_one(p, cycle, succ, pred, last, chained=k > 0)
+
+    def append_pair(self, p, cycle, records):
+        """Two successors per node. A successor without a partner waits in
+        the predecessor's pending slot, and a node is written once, whole,
+        at the head of the list."""
+        pred = records[0][2]
+        ptask = self.tasks[pred]
+        alive = ptask.state not in ("WALKING",) and ptask.walk_start is None
+        entry = None
+        if alive:
+            succs = ([ptask.pending] if ptask.pending is not None else []) + [r[1] for r in records]
+            ptask.pending = succs.pop() if len(succs) % 2 else None
+            if succs:
+                avoid = ptask.list[0][0] % 4 if ptask.list else 0
+                macro = None
+                for k in range(1, 5):
+                    m = (avoid + k) % 4
+                    if self.pool_free[m] > 0 and self.pool_taken[m] not in (cycle - 1, cycle):
+                        macro = m
+                        break
+                if macro is None:
+                    raise RuntimeError("no pool offer for an append in cycle %d" % cycle)
+                self.pool_taken[macro] = cycle
+                node = macro + 4 * (POOL_WORDS - self.pool_free[macro])
+                self.pool_free[macro] -= 1
+                ptask.list.insert(0, (node, succs))
+                ptask.writes_pending += 1
+                entry = [pred, node, None]
+            else:
+                self.stats["append_pending"] += 1
+            self.stats["append_live"] += len(records)
+        else:
+            self.stats["append_dead"] += len(records)
+        for k, (_, succ, _, last) in enumerate(records):
+            self.flight.append((p, cycle + 2))
+            self.at(cycle + 2, lambda succ=succ, last=last, k=k:
+                    self.resolve(p, succ, last, entry if k == 0 else None, cycle + 2, alive))
 
     def append_one(self, p, cycle, succ, pred, last, chained):
         ptask = self.tasks[pred]
         alive = ptask.state not in ("WALKING",) and ptask.walk_start is None
         entry = None
-        if alive and self.design.pair and ptask.list and len(ptask.list[-1][1]) == 1:
-            # the tail node has a free slot: fill it, one pool write and no node
-            node, succs = ptask.list[-1]
-            succs.append(succ)
-            self.stats["append_filled"] += 1
-            self.stats["append_live"] += 1
-            if chained and ptask.tail_batch == node:
-                entry = None
-            else:
-                ptask.writes_pending += 1
-                entry = [pred, None, node]
-            self.flight.append((p, cycle + 2))
-            self.at(cycle + 2, lambda: self.resolve(p, succ, last, entry, cycle + 2, True))
-            return
         if alive:
             avoid = ptask.list[-1][0] % 4 if ptask.list else 0
             macro = None
@@ -1057,7 +1108,6 @@ class Block:
                 # the first node of the batch is written with its next pointer
                 tail = None
             ptask.list.append((node, [succ]))
-            ptask.tail_batch = node if not chained else None
             ptask.writes_pending += 1
             entry = [pred, node, tail]
             self.stats["append_live"] += 1
@@ -1208,7 +1258,7 @@ STAT_KEYS = [
     "lk_new_home", "lk_new_chain", "lk_new_reuse",
     "nodes_taken", "nodes_swept", "nodes_reused", "entries_swept", "entries_reused",
     "writers_cleared", "lk_forwarded", "inline_taken", "lk_reader_inline",
-    "held_flushes", "lk_reader_held", "bank_wait_force", "bank_wait_free", "append_filled", "dec_pairs", "producer_bank_cycles",
+    "held_flushes", "lk_reader_held", "bank_wait_force", "bank_wait_free", "append_pending", "held_waits",
     "takeover_reads", "takeover_failed", "takeover_nodes", "takeover_lists", "visits", "visits_useful", "visits_aborted", "sweep_useful_cycles",
     "bank_lookup_cycles", "bank_sweep_cycles", "bank_stall_cycles",
     "records_direct", "records_pred", "append_live", "append_dead",
@@ -1392,8 +1442,9 @@ TABLE = [(), ("pair",), ("batch",), ("xbar8",), ("held",), ("heldreader",), ("la
          ("lanes4", "batch", "heldreader", "noinit"),
          ("lanes4", "pair", "batch", "heldreader"),
          ("pair", "batch", "heldreader", "noinit"),
-         CHOSEN,
-         CHOSEN + ("xbar8",)]
+         ("lanes4", "pair", "batch", "heldreader", "noinit"),
+         ("lanes4", "pair", "batch", "heldreader", "noinit", "xbar8"),
+         CHOSEN]
 
 STALLS = [("stall_crossbar", "bank queues"), ("stall_alloc", "init queues"),
           ("stall_payload", "payload writes"), ("stall_tracker", "tracker")]
