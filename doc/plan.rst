@@ -1535,7 +1535,8 @@ The following table gives the estimated rates of each change alone and of
 the combinations, on both streams with the testbench's windows and task
 lengths of 8 to 24 cycles (run 017). The last column names the intake stall
 that takes most cycles on the linked stream with seed 1, and the resource
-with the highest load at that rate.
+with the highest load at that rate. Held entries are four per bank unless
+``oneway`` keeps one.
 
 =========================================  ========  ========  ========  ========  ================================
 Design on top of the built RTL             Linked,   Linked,   Unlinked  Unlinked  Binds on the linked stream
@@ -1543,29 +1544,30 @@ Design on top of the built RTL             Linked,   Linked,   Unlinked  Unlinke
                                                      1 to 3              1 to 3
 =========================================  ========  ========  ========  ========  ================================
 None (built)                               2.327     2.398     1.529     1.543     Bank queues 48%, walker 82%
-``pair``                                   2.357     2.379     1.533     1.552     Bank queues 47%, bank 78%
+``pair``                                   2.375     2.385     1.538     1.545     Bank queues 50%, bank 79%
 ``batch``                                  2.171     2.244     1.529     1.543     Bank queues 48%, walker 85%
 ``xbar8``                                  2.257     2.315     1.480     1.485     Bank queues 39%, walker 84%
-``held``                                   2.337     2.373     1.509     1.517     Bank queues 47%, walker 83%
-``heldreader``                             2.349     2.392     1.498     1.507     Bank queues 48%, walker 83%
+``held``                                   2.323     2.398     1.496     1.514     Bank queues 49%, walker 84%
+``heldreader``                             2.356     2.362     1.504     1.507     Bank queues 48%, walker 82%
 ``lanes4``                                 2.208     2.221     1.537     1.543     Bank queues 33%, walker 84%
 ``noinit``                                 2.213     2.210     1.532     1.544     Bank queues 53%, walker 85%
-pair, batch, xbar8, heldreader             2.194     2.258     1.484     1.486     Bank queues 38%, task table 77%
-The same and lanes4                        2.040     2.100     1.526     1.657     Init queues 42%, task table 81%
-The same four and noinit                   2.094     2.105     1.490     1.481     Bank queues 47%, bank 70%
-lanes4, pair, noinit                       1.969     1.964     1.546     1.547     Bank queues 47%, bank 88%
-lanes4, pair, batch, noinit                1.886     1.919     1.546     1.547     Bank queues 42%, bank 90%
-lanes4, pair, heldreader, noinit           1.851     1.889     1.508     1.514     Bank queues 36%, bank 78%
-lanes4, batch, heldreader, noinit          2.156     2.158     1.512     1.631     Bank queues 48%, walker 86%
-lanes4, pair, batch, heldreader            2.048     2.068     1.500     1.512     Init queues 27%, task table 80%
-pair, batch, heldreader, noinit            2.057     2.091     1.498     1.512     Bank queues 47%, bank 74%
-lanes4, pair, batch, heldreader, noinit    1.842     1.844     1.502     1.513     Bank queues 27%, bank 79%
-The same and xbar8                         1.805     1.839     1.885     1.732     Bank queues 19%, bank 79%
+pair, batch, xbar8, heldreader             2.164     2.192     1.454     1.479     Bank queues 34%, task table 77%
+The same and lanes4                        2.066     2.072     1.484     1.501     Init queues 45%, task table 81%
+The same four and noinit                   2.081     2.113     1.468     1.510     Bank queues 43%, bank 73%
+lanes4, pair, noinit                       1.959     1.974     1.536     1.547     Bank queues 46%, bank 88%
+lanes4, pair, batch, noinit                1.896     1.934     1.542     1.549     Bank queues 39%, bank 90%
+lanes4, pair, heldreader, noinit           1.893     1.926     1.498     1.510     Bank queues 35%, bank 79%
+lanes4, batch, heldreader, noinit          2.170     2.196     1.509     1.515     Bank queues 50%, walker 86%
+lanes4, pair, batch, heldreader            2.051     2.105     1.502     1.511     Bank queues 27%, task table 80%
+pair, batch, heldreader, noinit            2.082     2.111     1.505     1.515     Bank queues 47%, bank 75%
+lanes4, pair, batch, heldreader, noinit    1.824     1.845     1.498     1.512     Bank queues 35%, bank 83%
+The row above and xbar8                    1.719     1.783     1.552     1.612     Bank queues 17%, bank 82%
+The same with oneway (chosen)              1.855     1.878     1.514     1.538     Bank queues 40%, bank 87%
 =========================================  ========  ========  ========  ========  ================================
 
 No change alone gains more than 0.16 cycles, because each one moves the
 limit to the next cause of the list above. The four changes of the first
-combined row leave the linked stream at 2.194, bound by the record queues
+combined row leave the linked stream at 2.164, bound by the record queues
 behind the append lanes. Four lanes then let the appends of one macro pass
 those of another, the task table becomes the limit and the init queues
 stall intake, and without the init the bank queues bind again. Two
@@ -1574,17 +1576,24 @@ before it the walker was never the first limit. Held readers then take the
 producer line's reads off its bank.
 
 The combination of four lanes, two successors per node, batched appends,
-held readers and no init is the only one that stays at or below 1.90 on the
-linked stream for every seed (1.832 to 1.858), with the unlinked stream at
-1.502. Allowing for the estimate's optimism of 2 to 4%, it is expected at
-1.88 to 1.92 on the RTL. Queues of 8 entries add nothing on the linked
-stream and cost the unlinked stream up to 0.38 cycles, so they are left
-out. With this combination the estimate also shows the lookup tracker
-stalling intake in 12% of cycles, so the tracker of section 2.5 is the next
-limit. This combination is the fourth attempt at the goal. Its sections of
-the plan are being rewritten and reviewed before the RTL is changed, and
-the built RTL is still that of release 1.0.1.
+held readers and no init, with one held entry per bank, is chosen. It gives
+1.855 on the linked stream with seed 1 (1.878 over seeds 1 to 3, and 1.911
+at most) and 1.514 on the unlinked one. Four held entries gain 0.03 for
+four times the flip-flops (section 8.5), and queues of 8 entries cost the
+unlinked stream up to 0.28 cycles. Without held entries the other four
+changes give 1.896 with seed 1 and 1.934 over the three seeds.
 
+Two cautions apply. The estimate has run 2 to 4% optimistic, so the chosen
+design is expected at 1.89 to 1.93 on the RTL. The gain is also partly that
+of the window. Over 3,000 descriptors the estimate settles at 1.938 (1.923
+to 1.949), where the built design stays at 2.415, because completions then
+queue before the walker and the successors of their tasks wait longer. The
+testbench's window of 1,000 descriptors ends before that, and on the RTL the
+longer window could come out at 2.0 or above. The lookup tracker is the next
+limit after the walker.
+
+This combination is the fourth attempt at the goal. Its sections of this
+plan are written, and the built RTL is still that of release 1.0.1.
 
 5 Sweeper Visiting Interval
 ===========================

@@ -841,12 +841,10 @@ class Block:
             if not task.list:
                 self.pend.popleft()
                 self.finish_walk(n, cycle)
-            elif task.writes_pending == 0 and len(self.decs) < DEC_DEPTH:
+            elif task.writes_pending == 0 and len(self.decs) < self.dec_room():
                 self.pend.popleft()
                 self.loop = [n, [(node, list(succs)) for node, succs in task.list], cycle]
-        room = DEC_DEPTH - (1 if self.design.pair else 0)
-        if self.design.pair:
-            room = 2 * DEC_DEPTH - 3
+        room = self.dec_room()
         if self.loop is not None:
             n, nodes, ready = self.loop
             if ready <= cycle and len(self.decs) < room:
@@ -862,6 +860,14 @@ class Block:
                 else:
                     self.loop = None
                     self.at(cycle + 1, lambda n=n: self.finish_walk(n, cycle + 1))
+
+    def dec_room(self):
+        """The node loop reads while the decrement queue has room for its
+        decrements and for a pending successor released by a walk start in
+        the same cycle: 4 entries for single nodes, 8 for node pairs."""
+        if self.design.pair:
+            return 2 * DEC_DEPTH - 3
+        return DEC_DEPTH
 
     def free_node(self, node):
         self.pool_free[node % 4] += 1
