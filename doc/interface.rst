@@ -367,21 +367,23 @@ without reader nodes in its own home word, or a line new to a home word
 that is not in use and heads no chain. A task counts from its acceptance,
 with the ready queue empty and a credit available.
 
-A bank also holds copies of the entries of up to four lines that it looked
-up last, its held entries (Sueca-TSU Specification, section 2.2). A lookup
-that waited in the bank's queue behind another lookup and finds its line
-held takes fewer bank cycles. A reader that finds its line held in this way
-and pushes a reader node leaves a deferred change in the held entry. While
-the bank has a deferred change, a lookup that enters its empty queue while
-it is free starts one cycle later, and the change costs one bank cycle when
-it is written back. Held entries never change which earlier tasks a task
+A bank also holds a copy of the entry of the line that it looked up last,
+its held entry (Sueca-TSU Specification, section 2.2). A lookup that waited
+in the bank's queue directly behind a lookup of the same line finds its line
+held and takes fewer bank cycles, unless a sweeper visit of that line's home
+index came between them. A reader that finds its line held in this way and
+pushes a reader node leaves a deferred change in the held entry. While the
+bank has a deferred change, a lookup that enters its empty queue while it is
+free starts one cycle later, and the change costs one bank cycle when it is
+written back, before the next lookup of another line or a sweeper visit of
+its home index. The held entry never changes which earlier tasks a task
 waits for (section 6.2). The exact figures of the following table hold when
 the case starts with no deferred change in its bank and no lookup finds its
-line held. The bound of the third case holds with held entries as well,
+line held. The bound of the third case holds with the held entry as well,
 since its lookups leave no deferred change, a hit only shortens a lookup,
 and a hit still adds two units to the sweeper's credit, as a lookup of two
-cycles does. The bound of the fifth case was derived without held entries
-and has not been derived again with them.
+cycles does. The bound of the fifth case was derived without the held entry
+and has not been derived again with it.
 
 ======================================  ==========================================
 Case                                    Outcome at the ports

@@ -7,8 +7,8 @@ task descriptors from the cluster's router, finds each task's predecessors
 through a hashed address table, keeps a successor list for every task in
 flight, and dispatches a task to the cores once all its predecessors have
 completed. The block is one flat level, ``sueca_tsu``, in ASAP7 at 850 MHz,
-with 18 SRAM macros and an estimated 50,000 placed cells. One level keeps the
-crossbar, which spans the block, inside a single timing run.
+with 18 SRAM macros and about 90,000 placed cells as built (section 8.5). One
+level keeps the crossbar, which spans the block, inside a single timing run.
 
 The scheme follows the hardware task manager described in Implementation of
 Nexus: Dynamic Hardware Management Support for Multicore Platforms, chapter 3
@@ -39,15 +39,18 @@ Intake             ``u_intake``                 Registers the descriptor, merges
 Crossbar           ``u_crossbar``               Four lanes into one 4-entry queue per
                                                 bank, in descriptor order
 Address bank       ``gen_bank[i].u_bank``       One 256x64 single-port macro, one lookup
-                                                at a time, chain walk, reader list,
-                                                sweeper
-Link engine        ``u_link``                   Takes the banks' records, appends links,
-                                                tracks lookups, removes the token
+                                                at a time, held entry of the last lookup,
+                                                chain walk, reader list, sweeper
+Link engine        ``u_link``                   Takes the banks' records into four append
+                                                lanes, batches appends, tracks lookups,
+                                                presents the token, queues pool writes
 Task table         ``u_task_table``             Four 128x64 1R1W macros, one
-                                                read-modify-write stage each
-Successor pool     ``u_pool``                   Four 256x32 macros, 1,024 nodes, free map
-Walker             ``u_walker``                 Completion port, dispatched map, list walk,
-                                                decrements
+                                                read-modify-write stage each, pending
+                                                successor slot in every word
+Successor pool     ``u_pool``                   Four 256x32 macros, 1,024 nodes of two
+                                                successors, free map, one offer per macro
+Walker             ``u_walker``                 Completion port, dispatched map, walk
+                                                start, list walk, two decrement ports
 Ready queue        ``u_ready``                  FIFO of ready tasks, linked through the
                                                 task table
 Dispatch           ``u_dispatch``               Two 256x64 payload macros, credits,
@@ -142,7 +145,7 @@ Bits     Field
 A bank handles one lookup at a time. It reads the home word, compares the
 tag, follows the chain one word per cycle, and writes the entry back at the
 edge after its read data arrives. A lookup whose line the bank holds in
-flip-flops works on that copy instead (held entries, below). Lookups to one
+flip-flops works on that copy instead (held entry, below). Lookups to one
 entry are therefore applied in the order of the bank's queue, each to the
 entry as the lookup before it left it. The crossbar queues are filled in
 descriptor order, so this is acceptance order. A home word that is
@@ -197,126 +200,121 @@ live when it is read can start its walk before the entry is written back. It
 then stays in the entry or in front of a new node as a dead reference, as a
 reader node does.
 
-Each bank keeps copies of the entries of the lines that it looked up last,
-up to four, in four held entries (ways 0 to 3) of flip-flops. A lookup whose
-line is held works on the copy and reads neither the home word nor a chain
-word. The following table gives the content of a way.
+Each bank keeps a copy of the entry of its last lookup in flip-flops, the
+held entry. A lookup whose line is held works on the copy and reads neither
+the home word nor a chain word. The following table gives the content of the
+held entry.
 
 ==========  ====  ====================================================
 Field       Bits  Content
 ==========  ====  ====================================================
-Valid       1     The way holds a line
-Deferred    1     The way's reader-list head differs from the entry's
-                  macro word
+Valid       1     The held entry holds a line
+Deferred    1     Its reader-list head differs from the entry's macro
+                  word
 Home index  7     Home index of the line
 Word        8     Word address of the entry, its home word or the
                   overflow word that holds it in the chain
 Entry       64    The address entry, in the layout above
 ==========  ====  ====================================================
 
-A way's line is its home index together with the tag in its entry. No two
-valid ways have the same home index, so a lookup or a sweeper visit of one
-home index meets at most one way. The four ways take 324 flip-flops. With 8
-more for the order of the ways from the most to the least recently used, 5
-for the compare outcome (valid, hit, index match and the way) and 3 that name
-the way of the lookup in progress, the held entries take 340 flip-flops per
-bank, 2,720 at 8 banks. A hit also needs its own select of ``task_active``
-and generation compare in each bank, since the select on the read data is on
-the bank's loop (section 6).
+The held line is the home index together with the tag in the entry. The
+held entry takes 81 flip-flops, and with 2 more for the compare outcome
+(valid and hit) 83 per bank, 664 at 8 banks. A hit also needs its own select
+of ``task_active`` and generation compare in each bank, since the select on
+the read data is on the bank's loop (section 6). The rate estimate of
+section 4 gives 1.874 cycles per descriptor on the linked stream with one
+held entry per bank and 1.868 with four, over eight seeds. Four held entries
+would take 2,720 flip-flops and, with their selects, 12,000 cells or more,
+which the cell ceiling of section 8.5 cannot absorb, so each bank holds one.
 
-A lookup is compared with the ways one cycle before it starts, so that a
-hit is known from flip-flops. In each cycle the bank takes the lookup
-that will be at the front of its queue after the next edge, which is the
-second lookup of the queue if the front starts in this cycle and the front
+A lookup is compared with the held entry one cycle before it starts, so that
+a hit is known from flip-flops. In each cycle the bank takes the lookup that
+will be at the front of its queue after the next edge, which is the second
+lookup of the queue if the front starts in this cycle and the front
 otherwise. The queue presents its first two slots from their registers, and
-the bank chooses between them by its start decision, which itself comes
-from flip-flops. The home index and tag of that lookup are compared with
-those of the four ways, and the outcome is registered. It is a hit (a way
-holds the line), an index match (a way holds another line of the same home
-index) or a miss.
+the bank chooses between them by its start decision, which itself comes from
+flip-flops. The home index and tag of that lookup are compared with the held
+line, and the outcome, a hit or a miss, is registered.
 
 The registered outcome is valid in the next cycle if its lookup was in the
-queue in the cycle of the compare and no way's line changed at the edge. A
-sweeper visit that starts in the same cycle drops the way of its home index
-at that edge (section 2.8), and the compare leaves that way out, so the
-outcome stays valid. Every other change of a way's line, an install or the
-drop at a visit's read of the next home entry, makes the outcome not valid.
-Changes of a way's entry need no new compare, because a hit reads the entry
-from the way in its own first cycle.
+queue in the cycle of the compare and the held line did not change at the
+edge. The home read of a sweeper attempt drops the held entry of that home
+index at its edge (section 2.8), and a compare in the same cycle treats the
+held entry as dropped, so the outcome stays valid. The read of the next home
+entry in the cycle in which a visit ends is not such a home read. Every other
+change of the held line makes the outcome not valid. These are the install
+of a lookup that starts with a home read and the drop at a read of the next
+home entry. Changes of the held entry's content need no new compare,
+because a hit reads the entry from the flip-flops in its own first cycle.
 
 A lookup starts under the conditions of section 2.8 and while an overflow
 word is free, as before. The bank then starts the lookup at the front of its
-queue as the following table gives. The install way of a lookup is the way
-of its index match if there is one, else the lowest way that is not valid,
-else the least recently used way. All these choices come from flip-flops.
+queue as the following table gives. All these choices come from flip-flops.
 
 =============================  ==========================================
 Outcome in the start cycle     Start of the lookup
 =============================  ==========================================
-Valid, hit                     Works on the way in this cycle, with no
-                               home read, as the table of lookups on a
-                               held entry below gives. It starts only
+Valid, hit                     Works on the held entry in this cycle, with
+                               no home read, as the table of lookups on
+                               the held entry below gives. It starts only
                                while its record queue has room.
-Valid, index match or miss,    Home read. The install way takes the
-install way without a          lookup's home index and tag at this edge.
-deferred change
-Valid, index match or miss,    The install way's entry is written back to
-install way with a deferred    its word in this cycle, which counts as a
-change                         cycle of the lookup. The lookup stays at
-                               the front with its outcome still valid,
-                               and starts in the next cycle.
-Not valid, no way with a       Home read, and the front is compared with
-deferred change                the ways in this cycle. The lookup runs
-                               from the macro as a lookup of a line not
-                               held, even if its line is held, and its
-                               install way, the hit's way if there is
-                               one, takes its line at this edge.
-Not valid, a way with a        No start. The compare is made in this
-deferred change                cycle, and the sweeper may use it.
+Valid, miss, held entry        Home read. The held entry takes the
+without a deferred change      lookup's home index and tag at this edge.
+Valid, miss, held entry with   The held entry is written back to its word
+a deferred change              in this cycle, which counts as a cycle of
+                               the lookup. The lookup stays at the front
+                               with its outcome still valid, and starts
+                               in the next cycle.
+Not valid, held entry without  Home read. The lookup runs from the macro
+a deferred change              as a lookup of a line not held, even if
+                               its line is held, and the held entry takes
+                               its line at this edge.
+Not valid, held entry with a   No start. The lookup is compared in this
+deferred change                cycle, and the sweeper may use the bank.
 =============================  ==========================================
 
-A lookup that starts with a home read loads its install way at the edge at
+A lookup that starts with a home read loads the held entry at the edge at
 which its own entry is final. That is the write of its entry, and for a new
 entry at the end of a chain the write of the new entry, not that of the last
 entry's chain pointer. A reader that overwrites a dead head node writes no
-entry, and loads the way at its last edge with the entry as it was read. The
-way then holds the entry and its word address without a deferred change.
-Until then no lookup can use the way, because the bank runs one lookup at a
-time and the sweeper does not run during a lookup. Every lookup therefore
-leaves its line held, and its way becomes the most recently used.
+entry, and loads the held entry at its last edge with the entry as it was
+read. The held entry then holds the entry and its word address without a
+deferred change. Until then no lookup can use it, because the bank runs one
+lookup at a time and the sweeper does not run during a lookup. Every lookup
+therefore leaves its line held until the next lookup of another line
+replaces it or a sweeper visit of its home index drops it.
 
-A lookup on a held entry follows the lookup rules above, with three
+A lookup on the held entry follows the lookup rules above, with three
 differences. It reads neither the home word nor any chain word. A writer
 reads its reader nodes from its first cycle on. A reader that pushes a node
 writes only the node, which takes an overflow word of the free map in that
-cycle as every node does, and the new reader-list head stays in the way,
-which is marked deferred. Every other hit that changes the entry writes it
-through, the whole word from the way to its word address, which clears the
-mark. A reader that overwrites a dead head node leaves the entry as it is.
-The way becomes the most recently used.
+cycle as every node does, and the new reader-list head stays in the held
+entry, which is marked deferred. Every other hit that changes the entry
+writes it through, the whole word from the held entry to its word address,
+which clears the mark. A reader that overwrites a dead head node leaves the
+entry as it is.
 
 The reader-list head is therefore the only deferred change. It is written
-back as the whole entry from the way, in one bank cycle, when the way is
-replaced by an install (see the start table) and before a sweeper visit of
-the way's home index (section 2.8). A core reset clears every way, and the
-deferred changes are lost together with the table that initialization
-clears. No macro read ever returns the word of a deferred way. A lookup of
-another line of the same home index has an index match and writes the way
-back before its home read, a lookup without a valid outcome does not start
-while any way is deferred, the sweeper writes the way back before it reads
-that home index, and a hit reads only reader nodes. Two assertions in the
-bank check at every edge that no macro read addresses the word of a deferred
-way and that no two valid ways have the same home index.
+back as the whole entry, in one bank cycle, before a lookup that misses
+reads the macro (see the start table) and before a sweeper visit of the held
+entry's home index (section 2.8). A core reset clears the held entry, and a
+deferred change is lost together with the table that initialization clears.
+No macro read ever returns the word of a deferred held entry. A lookup that
+misses writes it back before its home read, a lookup without a valid
+outcome does not start while it is deferred, the sweeper writes it back
+before it reads that home index, and a hit reads only reader nodes. An
+assertion in the bank checks at every edge that no macro read addresses the
+word of a deferred held entry.
 
-A hit judges the way's reference from the flip-flops of section 2.1 in its
-first cycle, through its own select of ``task_active`` fed from the way that
-the outcome names. A held reference is therefore judged as a read of the
-macro word would judge it in the same cycle. If a writer's walk starts while
-its entry is held, the next hit finds it dead. A reader then stores itself
-inline in one cycle, keeps the reader list with any deferred head, writes
-the entry through and emits a record without a predecessor, and a writer
-emits no record for it. A hit in the cycle of the walk start still sees the
-writer live, and the append of its record is rejected (section 2.3).
+A hit judges the held reference from the flip-flops of section 2.1 in its
+first cycle, through its own select of ``task_active`` fed from the held
+entry. A held reference is therefore judged as a read of the macro word
+would judge it in the same cycle. If a writer's walk starts while its entry
+is held, the next hit finds it dead. A reader then stores itself inline in
+one cycle, keeps the reader list with any deferred head, writes the entry
+through and emits a record without a predecessor, and a writer emits no
+record for it. A hit in the cycle of the walk start still sees the writer
+live, and the append of its record is rejected (section 2.3).
 
 Every lookup emits at least one record to the link engine. The last record of
 a lookup carries ``last``, and a lookup without references emits one record
@@ -340,16 +338,16 @@ New entry over one dead reader node      3            read, read, write
 New entry at the end of a chain          one more     pointer write
 Head node of the last entry read first   one more     one read
 Each chain word read before the match    one more     one read
-Install way written back first           one more     one write
+Held entry written back first            one more     one write
 =======================================  ===========  ========================
 
-The following table gives the bank cycles of each lookup on a held entry,
+The following table gives the bank cycles of each lookup on the held entry,
 from its first cycle until the bank can start the next lookup. A hit reads
 no chain word, wherever its entry lies in the chain.
 
 ======================================  ======  =================  ==============
-Lookup on a held entry                  Bank    Macro accesses     Way afterwards
-                                        cycles
+Lookup on the held entry                Bank    Macro accesses     Held entry
+                                        cycles                     afterwards
 ======================================  ======  =================  ==============
 Writer, no reader nodes                 1       write              Written
                                                                    through
@@ -363,10 +361,11 @@ Reader, live inline reader, dead head   2       read, node write   Unchanged
 Reader, live inline reader, live head   2       read, node write   Deferred
 ======================================  ======  =================  ==============
 
-A reader behind a live writer, such as each reader of the linked stream's
-producer line, therefore takes one bank cycle instead of three while it
-waited in the queue, and the entry is written once when its way is replaced
-instead of once per reader.
+A reader behind a live writer, such as a reader of the linked stream's
+producer line, therefore takes one bank cycle instead of three when it
+follows a lookup of its line in the bank's queue. The entry is then written
+once, when a lookup of another line replaces the held entry, instead of once
+per reader.
 
 A lookup needs at most one overflow word, a new entry or a reader node, so a
 bank starts a lookup while one is free.
@@ -465,16 +464,24 @@ checks.
 The walker presents up to two decrements per cycle, the second only for a
 successor in another macro than the first's (section 2.6). Each macro
 therefore sees one decrement at most, and both are granted in the same
-cycle. The ready queue takes two new ready tasks per cycle, the first from
-the decrement on port 0 and the second from the decrement on port 1 or from
-the token. The link engine therefore presents no token in a cycle in which
-the walker presents a second decrement.
+cycle. The ready queue takes at most two new ready tasks per cycle, the first
+from the decrement on port 0 and the second from the token or from the
+decrement on port 1. A token holds back the walker's second decrement, so
+the walker presents its second decrement only in a cycle in which the link
+engine presents no token. The token request leaves the link engine from
+flip-flops (section 2.5). A token that is presented but not granted, because
+a decrement or walk start takes its macro, still holds back the second
+decrement in that cycle. The other order, a second decrement that holds back
+the token, keeps tasks in the lookup tracker longer. In the rate estimate of
+section 4 intake then waits for the tracker in a quarter or more of its
+cycles, and the linked stream loses 0.2 to 0.3 cycles per descriptor.
 
 A link write from the ready queue moves to the top, ahead of the walker's
 operations in its macro, when three or more ready tasks wait to be linked.
-Meanwhile the link engine holds its token operations and the walker presents
-no second decrement, so the ready queue's holding buffer never overflows.
-This is the only case in which an operation goes ahead of the walker.
+Meanwhile the link engine holds its tokens, and the walker presents no
+second decrement even though no token is presented, so the ready queue's
+holding buffer never overflows. This is the only case in which an operation
+goes ahead of the walker.
 
 The link engine has four append lanes, one per macro. A record with a
 predecessor goes to the lane given by the predecessor's identifier bits
@@ -664,8 +671,8 @@ that edge, so the token request leaves from flip-flops and the pick over 64
 entries runs in the cycle that resolves the last record. The token waits for
 no init, because the task's word is initialized before its identifier is
 given out (section 2.3). The link engine holds the token while the ready
-queue has three or more tasks to link, and in a cycle in which the walker
-presents a second decrement.
+queue has three or more tasks to link. A token that is presented holds back
+the walker's second decrement in that cycle (section 2.3).
 
 The tracker size follows from the lookup phase, from allocation to the
 token. A task's lookups wait in bank queues of 4 entries of 2 to 5 bank
@@ -729,14 +736,16 @@ The decrements wait in an 8-entry queue, which takes up to three at one
 edge. These are the two successors of the node read at the edge before and
 the pending successor of the walk start granted at the edge before. The
 queue presents its front entry on the first decrement port. It presents the
-next entry on the second port when that successor's task-table macro
-differs from the front entry's and no urgent link write is pending, so the
-two are at the top of their macros and are granted together. Both slots of
-one node can name the same successor, when it is linked to the predecessor
-through two lines, and so can a node and the pending slot. Each slot stands
-for one link in the successor's count. Two decrements of one successor fall
-in one macro, so they go in different cycles, and when these are consecutive
-the stage forwards the first result to the second.
+next entry on the second port when that successor's task-table macro differs
+from the front entry's, no urgent link write is pending and the link engine
+presents no token (section 2.3), so the two are at the top of their macros
+and are granted together. A second entry held back by a token goes on the
+first port in a later cycle, or on the second once no token is presented.
+Both slots of one node can name the same successor, when it is linked to the
+predecessor through two lines, and so can a node and the pending slot. Each
+slot stands for one link in the successor's count. Two decrements of one
+successor fall in one macro, so they go in different cycles, and when these
+are consecutive the stage forwards the first result to the second.
 
 The walker reads a node, or requests a walk start, only while the queued
 decrements plus those due at the next edge plus three are at most eight.
@@ -807,9 +816,14 @@ consecutive cycles                 second.
 Two decrements of one successor    They fall in one macro and go in
 in one walk                        different cycles, never in one cycle
                                    (section 2.6).
-Two decrements and a token making  No token is presented in a cycle with a
-three tasks ready at one edge      second decrement, so the ready queue gets
-                                   two at most (section 2.3).
+Two decrements and a token making  A token that is presented holds back the
+three tasks ready at one edge      walker's second decrement, so the ready
+                                   queue gets two at most (section 2.3).
+Ready tasks waiting to be linked   With three or more waiting, a link write
+in the ready queue's holding       goes ahead of the walker in its macro, the
+buffer                             link engine holds its tokens and the walker
+                                   presents no second decrement, so the buffer
+                                   never overflows (section 2.3).
 Operation of a new task before     The previous task's walk start, or the
 its word is written                core domain's initialization, writes the
                                    initial word before the identifier is given
@@ -880,51 +894,56 @@ waits for the bank                 lookup starts or gives way before it has
 Inline reader whose identifier     Judged by identifier and generation, as a
 is given out again                 writer is. The sweeper clears it within the
                                    interval of section 5.
-Two readers of a held line in      The second hit reads the way as the first
-consecutive cycles, then a         left it at the edge between them and
+Two readers of a held line in      The second hit reads the held entry as the
+consecutive cycles, then a         first left it at the edge between them and
 writer of the line                 pushes its node in front of the first
                                    one's. The writer takes the list from the
-                                   way's head, reads both nodes from the
+                                   held head, reads both nodes from the
                                    macro, and writes the entry through.
-Compare outcome registered while   Used only if no way's line changed at the
-the ways change                    edge, apart from the drop of a visit that
-                                   starts in that cycle, which the compare
-                                   leaves out. A hit reads the way's entry in
-                                   its own cycle (section 2.2).
+Compare outcome registered while   Used only if the held line did not change
+the held line changes              at the edge, apart from the drop at the
+                                   home read of a sweeper attempt in that
+                                   cycle, which the compare treats as done. A
+                                   hit reads the held entry in its own cycle
+                                   (section 2.2).
 Walk start of a held writer or     Judged from the flip-flops in each hit's
 inline reader                      first cycle. A later reader stores itself
                                    inline. A hit in the cycle of the walk
                                    start sees it live, and its append is
                                    rejected.
-Install over a deferred way while  The lookup's first cycle writes the way
-the lookup needs the macro         back, and its home read follows in the
-                                   next cycle.
-Lookup of another line of a held   Index match. The way is written back if
-entry's home index, such as a new  deferred and becomes the lookup's install
-entry in the home word ahead of a  way, and the lookup reads the home word and
-held chained entry                 the chain from the macro.
-Lookup that reaches an empty       It starts only while no way is deferred,
-queue, with no compare outcome     so every way equals its macro word, and it
-                                   runs from the macro. Otherwise it waits one
-                                   cycle for its compare.
-Sweeper visit of a home index      A deferred way is written back in the
-with a held entry                  attempt's first cycle, and the way is
-                                   dropped at the home read (section 2.8).
+Lookup of another line while the   A miss. The lookup's first cycle writes
+held entry is deferred             the held entry back, and its home read
+                                   follows in the next cycle.
+Lookup of another line of the      A miss, as for any other line. The held
+held entry's home index, such as   entry is written back first if it is
+a new entry in the home word       deferred, the lookup reads the home word
+ahead of a held chained entry      and the chain from the macro, and its own
+                                   line replaces the held line.
+Lookup that reaches an empty       It starts only while the held entry has no
+queue, with no compare outcome     deferred change, so the held entry equals
+                                   its macro word, and it runs from the macro.
+                                   Otherwise it waits one cycle for its
+                                   compare.
+Sweeper visit of the held entry's  A deferred held entry is written back in
+home index                         the attempt's first cycle, and the held
+                                   entry is dropped at the home read (section
+                                   2.8).
 Deferred reader-list head naming   Cannot arise. The sweeper reaches a list
 a node that the sweeper would      only from the macro word, which it reads
 free                               after the write-back, so a node linked
-                                   only from a way is never visited.
-Core reset with deferred ways      The reset clears every way. The changes
-                                   are lost with the table, whose home words
+                                   only from the held entry is never visited.
+Core reset with a deferred held    The reset clears the held entry. The change
+entry                              is lost with the table, whose home words
                                    initialization clears and whose overflow
                                    words the free map's reset frees.
 =================================  ============================================
 
-The rules that concern the pending slot, the walk start's initial word, four
-lanes, batches and two decrements per cycle are not yet in the protocol
-models, which describe the design with two lanes and the init (Sueca-TSU
-Dependence Protocol Models, sections 3 and 4). They are to be model-checked
-before the RTL is changed.
+The rules that concern the held entry, the pending slot, the walk start's
+initial word, four lanes, batches, and two decrements per cycle with the
+token ahead of the second are not yet in the protocol models, which describe
+the design with two lanes and the init (Sueca-TSU Dependence Protocol
+Models, sections 3 and 4). They are to be model-checked before the RTL is
+changed.
 
 2.8 Sweeper
 -----------
@@ -949,20 +968,21 @@ that cycle, and a home word that is not in use and has no chain ends its
 visit when it is read. A home entry without a chain is written back in the
 cycle that frees the last node of its reader list. After a visit that ends
 without a write, the sweeper reads the next home entry in the same cycle
-unless it is forced or a deferred way holds that home index.
+unless it is forced or the held entry holds that home index with a deferred
+change.
 
-A visit works on the macro alone. Before an attempt reads its home entry, a
-deferred way of the same home index is written back in one cycle of the
-attempt, and the way of that home index is dropped at the edge of the home
-read. The read of the next home entry in the same cycle drops the way of
-that index in the same way. The visit therefore finds every reference and
-node of its home index in the macro, and no way holds a copy of a word that
-it changes. The write-back leaves no unwritten change, so an idle attempt
-can give way after it. A lookup that then takes the bank can still hit the
-way and defer a change again, which the next attempt writes back. The ways
-of other home indices hold words that the visit never reads or writes,
-because every word of a chain and of its reader lists belongs to one home
-index.
+A visit works on the macro alone. Before an attempt reads its home entry, the
+held entry is written back in one cycle of the attempt if it holds the same
+home index and has a deferred change, and it is dropped at the edge of the
+home read if it holds that home index. The read of the next home entry at
+the end of a visit drops it in the same way. The visit therefore finds every
+reference and node of its home index in the macro, and the held entry never
+holds a copy of a word that the visit changes. The write-back leaves no
+unwritten change, so an idle attempt can give way after it. A lookup that
+then takes the bank can still hit the held entry and defer a change again,
+which the next attempt writes back. A held entry of another home index holds
+a word that the visit never reads or writes, because every word of a chain
+and of its reader lists belongs to one home index.
 
 A signed credit, kept within -256 and 15, decides when the sweeper is forced.
 It gains one unit in every cycle in which a lookup holds the bank, and two in
@@ -987,14 +1007,16 @@ than 4 overflow words are free, the sweeper and the lookups take turns.
 
 Exhaustion of identifiers, tracker entries, pool nodes or overflow words
 stalls intake and never deadlocks. Completions and walks never wait for
-intake or for the link engine. The walker has the top two task-table
-priorities, below only an urgent link write of the ready queue (section
-2.3), and wins every pool macro it reads. Its decrements are granted in
-every cycle without an urgent link write, and the urgent link writes empty
-the ready queue's holding buffer. The ready queue holds all 512 tasks.
-Every task in flight can therefore complete, and completed walks free
-identifiers and nodes, while the sweeper frees overflow words of completed
-tasks.
+intake. They wait for the link engine only for the pool writes of appends to
+the walked task (section 2.6), and its tokens hold back only the walker's
+second decrement port. The walker has the top two task-table priorities,
+below only an urgent link write of the ready queue (section 2.3), and wins
+every pool macro it reads. Its first decrement port is granted in every
+cycle without an urgent link write, so the decrement queue moves in every
+such cycle. The urgent link writes empty the ready queue's holding buffer.
+The ready queue holds all 512 tasks. Every task in flight can therefore
+complete, and completed walks free identifiers and nodes, while the sweeper
+frees overflow words of completed tasks.
 
 The 1,024 nodes hold 2,048 links, and every task word holds one more in its
 pending slot. A record needs a node only when its predecessor is live and
@@ -1058,12 +1080,12 @@ every bank in the same cycle, so a task with up to four operands in
 different banks reaches the ready queue at the same edge.
 
 A lookup that enters an empty bank queue at a + 2 has no compare outcome in
-the next cycle (section 2.2). It starts from the macro at once while no way
-of its bank is deferred, so the held entries move no edge of the table. If a
-way is deferred, the lookup waits one cycle for its compare. A hit then
-writes its entry or node and queues its record at a + 4 as the table gives,
-and a lookup that reads the home word moves every later edge by one, which
-gives a figure of 8.
+the next cycle (section 2.2). It starts from the macro at once while its
+bank's held entry has no deferred change, so the held entry moves no edge of
+the table. If the held entry is deferred, the lookup waits one cycle for its
+compare. A hit then writes its entry or node and queues its record at a + 4
+as the table gives, and a lookup that reads the home word moves every later
+edge by one, which gives a figure of 8.
 
 Intake accepts a descriptor at every edge while its buffer has room. Because
 ``desc_ready`` comes from a flip-flop, it is set one edge ahead of the
@@ -1600,12 +1622,14 @@ most one identifier per cycle, so this is at least 523,776 cycles (616 us at
 1,047,552 cycles.
 
 The sweeper must visit every entry within that time. An uninterrupted visit
-costs at most 4 cycles per word that it reads, and one cycle to write back a
-deferred way of its home index (section 2.8). One pass over the 128 home
-entries reads each of the 256 words of the bank at most once, so the visits
-of a pass take at most S = 4 x 256 + 128 = 1,152 cycles together when none of
-them is cut off. A visit of c cycles can be cut off by lookups, and L is the
-longest lookup.
+costs at most 4 cycles per word that it reads, and one cycle to write back
+the held entry if it holds the visit's home index with a deferred change
+(section 2.8). Lookups between two visits can leave a deferred change at the
+next home index each time, so a pass can meet one at every visit. One pass
+over the 128 home entries reads each of the 256 words of the bank at most
+once, so the visits of a pass take at most S = 4 x 256 + 128 = 1,152 cycles
+together when none of them is cut off. A visit of c cycles can be cut off by
+lookups, and L is the longest lookup.
 
 The credit of section 2.8 bounds the time from the completion of one visit to
 that of the next. In that time the credit pays for nothing and starts at -256
@@ -1641,12 +1665,12 @@ and a lookup then hands to an entry later in the same pass is read twice,
 which S does not count. The sweeper-interval run below measures passes with
 such reuse.
 
-The longest lookup is a writer that writes back a deferred way, follows a
-chain and takes a reader list, which together hold at most the 128 overflow
-words. With records leaving at one per cycle, L is at most 1 + 3 + 128 = 132
-cycles. If the link engine serves the eight banks in turn and this bank
-waits 8 cycles for every record, L is at most 1 + 3 + 8 x 128 = 1,028
-cycles. The longest lookup of the sustained workload takes 4 cycles, a
+The longest lookup is a writer that writes back the deferred held entry,
+follows a chain and takes a reader list, which together hold at most the 128
+overflow words. With records leaving at one per cycle, L is at most
+1 + 3 + 128 = 132 cycles. If the link engine serves the eight banks in turn
+and this bank waits 8 cycles for every record, L is at most
+1 + 3 + 8 x 128 = 1,028 cycles. The longest lookup of the sustained workload takes 4 cycles, a
 reader behind a live inline reader and a live head node that does not find
 its line held, and one more for a write-back. The following table gives the
 interval and its margin.
@@ -1661,18 +1685,20 @@ Longest lookup, records in turn     1,028        312,960           1.7x
 
 The margin is the ratio of 523,776 cycles to I. The last case assumes that
 the link engine keeps taking records, which it does while pool nodes are
-free. When the pool is empty, appends wait for walks to free nodes, and the
-bank can wait longer. Intake is then stalled too, so no identifiers are given
-out and the reference comes no closer to a match.
+free. When the pool is empty, the lanes send one append at a time, and a
+record that is sent back holds its lane until its predecessor's walk starts
+or a node is offered (sections 2.4 and 2.9), so the bank can wait longer.
+Intake is then stalled too, so no identifiers are given out and the
+reference comes no closer to a match.
 
 The sweeper-interval run (``make sim-wrap``) measures the longest interval of
 every bank in two runs. The wrap run keeps bank 0 busy through 526,336
 allocations. The give-way run extends the sweep run's last case, in which
 bank 0 gets a two-cycle reader lookup every third cycle for 210,000 cycles,
 and holds every bank to the bound for lookups of up to 131 cycles. The runs
-of this section measured the RTL without held entries, whose bound is 181,632
-cycles (S of 1,024 cycles). With held entries the bound is that of the second
-row of the table above, 198,272 cycles. The earlier credit paid 15 units for
+of this section measured the RTL without the held entry, whose bound is
+181,632 cycles (S of 1,024 cycles). With the held entry the bound is that of
+the second row of the table above, 198,272 cycles. The earlier credit paid 15 units for
 every sweeper cycle at once, floored at -64. In the give-way run each idle
 attempt then paid and gave way to the next lookup, so the credit stayed at
 its floor, and the visit of entry 32, whose inline reader had completed, was
@@ -1743,51 +1769,49 @@ register-fed inputs ahead of the
 select that closes each loop, and never between a macro's read data and its
 own address or write-data pins.
 
-The held entries of section 2.2 add the following paths to each bank. None
-of them runs from the macro's read data to its own pins, so the bank loop
-keeps its 0.846 ns. A path from flip-flops to the macro has 1.141 - 0.055 =
-1.086 ns less the flip-flops' clock-to-output delay, against the 0.846 ns
-that the loop has after the macro's read, and a path between flip-flops has
-the whole period less setup.
+The held entry of section 2.2 adds the following paths to each bank. None of
+them runs from the macro's read data to its own pins, so the bank loop keeps
+its 0.846 ns. A path from flip-flops to the macro has 1.141 - 0.055 = 1.086
+ns less the flip-flops' clock-to-output delay, against the 0.846 ns that the
+loop has after the macro's read, and a path between flip-flops has the whole
+period less setup.
 
-=============  ======================  ===================  ==========================
-Path           Start                   End                  Content
-=============  ======================  ===================  ==========================
-Compare        Queue slot registers    Outcome flip-flops   Selects of the first two
-                                                            slots, wire from the
-                                                            crossbar band, start
-                                                            select, 34-bit compare
-                                                            with four ways
-Hit            Outcome and way         Macro address and    Way select, ``task_active``
-               flip-flops, queue       write data           select of the held
-               front                                        reference, generation
-                                                            compare, node or entry
-                                                            write data
-Install        Macro read data         Way flip-flops       The loop's write data and
-                                                            address, or a head node's
-                                                            liveness, then one select
-                                                            into the way
-Start compare  Queue front registers   Way line flip-flops  Compare and choice of the
-                                                            install way of a lookup
-                                                            without a valid outcome
-=============  ======================  ===================  ==========================
+=======  ======================  =====================  ==========================
+Path     Start                   End                    Content
+=======  ======================  =====================  ==========================
+Compare  Queue slot registers    Outcome flip-flops     Selects of the first two
+                                                        slots, wire from the
+                                                        crossbar band, start
+                                                        select, 34-bit compare
+                                                        with the held line
+Hit      Outcome and held-entry  Macro address and      ``task_active`` select of
+         flip-flops, queue       write data             the held reference,
+         front                                          generation compare, node
+                                                        or entry write data
+Install  Macro read data         Held-entry flip-flops  The loop's write data and
+                                                        address, or a head node's
+                                                        liveness, then one select
+                                                        into the held entry
+=======  ======================  =====================  ==========================
 
 The install path, and the drop at a visit's read of the next home entry,
 which clears one valid flip-flop, are the only ones that start at the read
-data. The install path loads a way at the end of a lookup from the macro, and
-on a hit it sets a reader's new head after the head node's liveness. It is of
-the kind that the bank already has in the load of its entry register, which
-holds a writer's new entry while the writer reads its nodes and takes the
-loop's write data through one select. The way flip-flops are fed from the
-write data through a buffer of their own, so the macro pins see the load that
-they see now. A way's clock gates are enabled from flip-flops in every cycle
-in which the lookup in progress may load the way, and the read data choose
-only between the new value and the way's own. No read data therefore reach a
-clock gate, as in the record queue. The start decision, which chooses the
-lookup for the compare and pops the queue, comes from flip-flops only. The
-way flip-flops of a bank are placed beside its macro pins, in the channel of
-its pair. These paths are budgeted here and have not been timed, since no
-bank with held entries has been synthesized.
+data. The install path loads the held entry at the end of a lookup from the
+macro, and on a hit it sets a reader's new head after the head node's
+liveness. It is of the kind that the bank already has in the load of its
+entry register, which holds a writer's new entry while the writer reads its
+nodes and takes the loop's write data through one select. The held-entry
+flip-flops are fed from the write data through a buffer of their own, so the
+macro pins see the load that they see now. The held entry's clock gates are
+enabled from flip-flops in every cycle in which the lookup in progress may
+load it, and the read data choose only between the new value and the held
+one. No read data therefore reach a clock gate, as in the record queue. The
+start decision, which chooses the lookup for the compare and pops the queue,
+comes from flip-flops only. A lookup that starts without a valid outcome
+loads the held line from the queue front registers with no compare. The
+held-entry flip-flops of a bank are placed beside its macro pins, in the
+channel of its pair. These paths are budgeted here and have not been timed,
+since no bank with a held entry has been synthesized.
 
 The port budgets leave the following time inside the block, before the
 first or after the last flip-flop.
@@ -2048,6 +2072,20 @@ The corrected estimate for this design in ASAP7 is therefore the count as
 built, about 90,000 placed cells, 6.0 per register, with 12,848 um2 of cell
 area. That is within the 100,000 cells that the sign-off limits set as a
 ceiling at twice the first estimate.
+
+The changes of sections 2.2 to 2.6 over the RTL of release 1.0.1 are
+estimated to add about 19,000 placed cells. The estimate takes the cells
+that drive each register group in the synthesized netlist of run 016, scales
+the groups that a change widens or copies, and adds the layout's 9% (89,680
+placed against 82,347 synthesized). The held entry adds 83 flip-flops per
+bank and a second select of ``task_active`` in each bank, about 8,400 cells
+at 8 banks. The four append lanes with their batches add about 3,600, the
+lookup tracker's wider updates about 3,000, the 16-entry pool write queue
+with four writes per edge about 3,400, and the pending slot and the walker's
+second decrement port about 1,100. The removed init queues take out about
+800. The block would then place about 108,000 cells, above the ceiling of
+100,000. The ceiling is therefore at risk, and the first synthesis of the
+changed RTL decides it.
 
 
 9 Clock Tree, Scan and Power
