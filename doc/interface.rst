@@ -367,24 +367,6 @@ without reader nodes in its own home word, or a line new to a home word
 that is not in use and heads no chain. A task counts from its acceptance,
 with the ready queue empty and a credit available.
 
-A bank also holds a copy of the entry of the line that it looked up last,
-its held entry (Sueca-TSU Specification, section 2.2). A lookup that waited
-in the bank's queue directly behind a lookup of the same line finds its line
-held and takes fewer bank cycles, unless a sweeper visit of that line's home
-index came between them. A reader that finds its line held in this way and
-pushes a reader node leaves a deferred change in the held entry. While the
-bank has a deferred change, a lookup that enters its empty queue while it is
-free starts one cycle later, and the change costs one bank cycle when it is
-written back, before the next lookup of another line or a sweeper visit of
-its home index. The held entry never changes which earlier tasks a task
-waits for (section 6.2). The exact figures of the following table hold when
-the case starts with no deferred change in its bank and no lookup finds its
-line held. The bound of the third case holds with the held entry as well,
-since its lookups leave no deferred change, a hit only shortens a lookup,
-and a hit still adds two units to the sweeper's credit, as a lookup of two
-cycles does. The bound of the fifth case was derived without the held entry
-and has not been derived again with it.
-
 ======================================  ==========================================
 Case                                    Outcome at the ports
 ======================================  ==========================================
@@ -533,8 +515,7 @@ earlier belongs to a discarded task.
 Let e1 be the first edge at which the synchronizer samples the pin high
 again. The core domain leaves reset after edge e1 + 1 and initializes. It
 clears the 128 home entries of every bank with 128 macro writes, all banks in
-parallel, writes every task-table word in the same cycles, and loads ``CTRL``
-and ``CREDIT_INIT`` from the APB domain.
+parallel, and loads ``CTRL`` and ``CREDIT_INIT`` from the APB domain.
 Initialization ends when both are done. The credit counter is loaded at that
 point, and ``desc_ready`` can rise. With the APB domain running and out of
 reset, the load finishes first, and ``desc_ready`` is first sampled high at
@@ -673,15 +654,10 @@ pool                                      link only after the free has been reco
                                           walk's read of a pool macro goes ahead of a
                                           link's write to it. The order is free.
 The walker and intake on the task table   An identifier is given out again only after
-                                          its walk has ended, and the walk start
-                                          leaves the task word initialized for the
-                                          identifier's next task, so a new task never
-                                          meets the word of its previous one. On other
-                                          words of one macro the walker's operations
-                                          go first. The order is free.
-Successors released by one completion     Released in a free order, at one edge or at
-                                          different edges. The ready queue then
-                                          dispatches them by section 5.4.
+                                          its walk has ended, so they never meet on one
+                                          task. On other words of one macro the
+                                          walker's operations go first. The order is
+                                          free.
 A completion at the same edge as a        The dependent task is dispatched after that
 dependent descriptor                      edge. It waits for no later completion and
                                           for no later task that reuses the completed

@@ -7,8 +7,8 @@ task descriptors from the cluster's router, finds each task's predecessors
 through a hashed address table, keeps a successor list for every task in
 flight, and dispatches a task to the cores once all its predecessors have
 completed. The block is one flat level, ``sueca_tsu``, in ASAP7 at 850 MHz,
-with 18 SRAM macros and about 90,000 placed cells as built (section 8.5). One
-level keeps the crossbar, which spans the block, inside a single timing run.
+with 18 SRAM macros and an estimated 50,000 placed cells. One level keeps the
+crossbar, which spans the block, inside a single timing run.
 
 The scheme follows the hardware task manager described in Implementation of
 Nexus: Dynamic Hardware Management Support for Multicore Platforms, chapter 3
@@ -39,18 +39,15 @@ Intake             ``u_intake``                 Registers the descriptor, merges
 Crossbar           ``u_crossbar``               Four lanes into one 4-entry queue per
                                                 bank, in descriptor order
 Address bank       ``gen_bank[i].u_bank``       One 256x64 single-port macro, one lookup
-                                                at a time, held entry of the last lookup,
-                                                chain walk, reader list, sweeper
-Link engine        ``u_link``                   Takes the banks' records into four append
-                                                lanes, batches appends, tracks lookups,
-                                                presents the token, queues pool writes
+                                                at a time, chain walk, reader list,
+                                                sweeper
+Link engine        ``u_link``                   Takes the banks' records, appends links,
+                                                tracks lookups, removes the token
 Task table         ``u_task_table``             Four 128x64 1R1W macros, one
-                                                read-modify-write stage each, pending
-                                                successor slot in every word
-Successor pool     ``u_pool``                   Four 256x32 macros, 1,024 nodes of two
-                                                successors, free map, one offer per macro
-Walker             ``u_walker``                 Completion port, dispatched map, walk
-                                                start, list walk, two decrement ports
+                                                read-modify-write stage each
+Successor pool     ``u_pool``                   Four 256x32 macros, 1,024 nodes, free map
+Walker             ``u_walker``                 Completion port, dispatched map, list walk,
+                                                decrements
 Ready queue        ``u_ready``                  FIFO of ready tasks, linked through the
                                                 task table
 Dispatch           ``u_dispatch``               Two 256x64 payload macros, credits,
@@ -144,11 +141,9 @@ Bits     Field
 
 A bank handles one lookup at a time. It reads the home word, compares the
 tag, follows the chain one word per cycle, and writes the entry back at the
-edge after its read data arrives. A lookup whose line the bank holds in
-flip-flops works on that copy instead (held entry, below). Lookups to one
-entry are therefore applied in the order of the bank's queue, each to the
-entry as the lookup before it left it. The crossbar queues are filled in
-descriptor order, so this is acceptance order. A home word that is
+edge after its read data arrives. Lookups to one entry are therefore applied
+in the order of the bank's queue, without forwarding. The crossbar queues are
+filled in descriptor order, so this is acceptance order. A home word that is
 not in use but still heads a chain keeps its chain pointer, and a lookup
 follows the chain from it before it creates an entry.
 
@@ -190,138 +185,20 @@ has fewer of them to reclaim:
   live reference, a new entry is appended to the chain.
 
 Liveness is taken from the flip-flops of section 2.1 in the cycle in which
-the word's read data arrives, as the sweeper takes it, or for a held entry in
-the first cycle of the lookup. A reference that is dead then stays dead until
-its identifier's generation comes round again, which section 5 rules out, so
-a word judged dead can be reused at once. The dead entry keeps no
-information: a later lookup of its old line finds no entry, which gives the
-same records as the dead entry would have given. An inline reader that is
-live when it is read can start its walk before the entry is written back. It
-then stays in the entry or in front of a new node as a dead reference, as a
-reader node does.
-
-Each bank keeps a copy of the entry of its last lookup in flip-flops, the
-held entry. A lookup whose line is held works on the copy and reads neither
-the home word nor a chain word. The following table gives the content of the
-held entry.
-
-==========  ====  ====================================================
-Field       Bits  Content
-==========  ====  ====================================================
-Valid       1     The held entry holds a line
-Deferred    1     Its reader-list head differs from the entry's macro
-                  word
-Home index  7     Home index of the line
-Word        8     Word address of the entry, its home word or the
-                  overflow word that holds it in the chain
-Entry       64    The address entry, in the layout above
-==========  ====  ====================================================
-
-The held line is the home index together with the tag in the entry. The
-held entry takes 81 flip-flops, and with 2 more for the compare outcome
-(valid and hit) 83 per bank, 664 at 8 banks. A hit also needs its own select
-of ``task_active`` and generation compare in each bank, since the select on
-the read data is on the bank's loop (section 6). The rate estimate of
-section 4 gives 1.874 cycles per descriptor on the linked stream with one
-held entry per bank and 1.868 with four, over eight seeds. Four held entries
-would take 2,720 flip-flops and, with their selects, 12,000 cells or more,
-which the cell ceiling of section 8.5 cannot absorb, so each bank holds one.
-
-A lookup is compared with the held entry one cycle before it starts, so that
-a hit is known from flip-flops. In each cycle the bank takes the lookup that
-will be at the front of its queue after the next edge, which is the second
-lookup of the queue if the front starts in this cycle and the front
-otherwise. The queue presents its first two slots from their registers, and
-the bank chooses between them by its start decision, which itself comes from
-flip-flops. The home index and tag of that lookup are compared with the held
-line, and the outcome, a hit or a miss, is registered.
-
-The registered outcome is valid in the next cycle if its lookup was in the
-queue in the cycle of the compare and the held line did not change at the
-edge. The home read of a sweeper attempt drops the held entry of that home
-index at its edge (section 2.8), and a compare in the same cycle treats the
-held entry as dropped, so the outcome stays valid. The read of the next home
-entry in the cycle in which a visit ends is not such a home read. Every other
-change of the held line makes the outcome not valid. These are the install
-of a lookup that starts with a home read and the drop at a read of the next
-home entry. Changes of the held entry's content need no new compare,
-because a hit reads the entry from the flip-flops in its own first cycle.
-
-A lookup starts under the conditions of section 2.8 and while an overflow
-word is free, as before. The bank then starts the lookup at the front of its
-queue as the following table gives. All these choices come from flip-flops.
-
-=============================  ==========================================
-Outcome in the start cycle     Start of the lookup
-=============================  ==========================================
-Valid, hit                     Works on the held entry in this cycle, with
-                               no home read, as the table of lookups on
-                               the held entry below gives. It starts only
-                               while its record queue has room.
-Valid, miss, held entry        Home read. The held entry takes the
-without a deferred change      lookup's home index and tag at this edge.
-Valid, miss, held entry with   The held entry is written back to its word
-a deferred change              in this cycle, which counts as a cycle of
-                               the lookup. The lookup stays at the front
-                               with its outcome still valid, and starts
-                               in the next cycle.
-Not valid, held entry without  Home read. The lookup runs from the macro
-a deferred change              as a lookup of a line not held, even if
-                               its line is held, and the held entry takes
-                               its line at this edge.
-Not valid, held entry with a   No start. The lookup is compared in this
-deferred change                cycle, and the sweeper may use the bank.
-=============================  ==========================================
-
-A lookup that starts with a home read loads the held entry at the edge at
-which its own entry is final. That is the write of its entry, and for a new
-entry at the end of a chain the write of the new entry, not that of the last
-entry's chain pointer. A reader that overwrites a dead head node writes no
-entry, and loads the held entry at its last edge with the entry as it was
-read. The held entry then holds the entry and its word address without a
-deferred change. Until then no lookup can use it, because the bank runs one
-lookup at a time and the sweeper does not run during a lookup. Every lookup
-therefore leaves its line held until the next lookup of another line
-replaces it or a sweeper visit of its home index drops it.
-
-A lookup on the held entry follows the lookup rules above, with three
-differences. It reads neither the home word nor any chain word. A writer
-reads its reader nodes from its first cycle on. A reader that pushes a node
-writes only the node, which takes an overflow word of the free map in that
-cycle as every node does, and the new reader-list head stays in the held
-entry, which is marked deferred. Every other hit that changes the entry
-writes it through, the whole word from the held entry to its word address,
-which clears the mark. A reader that overwrites a dead head node leaves the
-entry as it is.
-
-The reader-list head is therefore the only deferred change. It is written
-back as the whole entry, in one bank cycle, before a lookup that misses
-reads the macro (see the start table) and before a sweeper visit of the held
-entry's home index (section 2.8). A core reset clears the held entry, and a
-deferred change is lost together with the table that initialization clears.
-No macro read ever returns the word of a deferred held entry. A lookup that
-misses writes it back before its home read, a lookup without a valid
-outcome does not start while it is deferred, the sweeper writes it back
-before it reads that home index, and a hit reads only reader nodes. An
-assertion in the bank checks at every edge that no macro read addresses the
-word of a deferred held entry.
-
-A hit judges the held reference from the flip-flops of section 2.1 in its
-first cycle, through its own select of ``task_active`` fed from the held
-entry. A held reference is therefore judged as a read of the macro word
-would judge it in the same cycle. If a writer's walk starts while its entry
-is held, the next hit finds it dead. A reader then stores itself inline in
-one cycle, keeps the reader list with any deferred head, writes the entry
-through and emits a record without a predecessor, and a writer emits no
-record for it. A hit in the cycle of the walk start still sees the writer
-live, and the append of its record is rejected (section 2.3).
+the word's read data arrives, as the sweeper takes it. A reference that is
+dead then stays dead until its identifier's generation comes round again,
+which section 5 rules out, so a word judged dead can be reused at once. The
+dead entry keeps no information: a later lookup of its old line finds no
+entry, which gives the same records as the dead entry would have given. An
+inline reader that is live when it is read can start its walk before the
+entry is written back. It then stays in the entry or in front of a new node
+as a dead reference, as a reader node does.
 
 Every lookup emits at least one record to the link engine. The last record of
 a lookup carries ``last``, and a lookup without references emits one record
 without a predecessor. The following table gives the bank cycles of each
-lookup kind that starts with a home read, from its home read until the bank
-can start the next lookup. A reader list of k nodes does not count the inline
-reader.
+lookup kind, from its home read until the bank can start the next lookup. A
+reader list of k nodes does not count the inline reader.
 
 =======================================  ===========  ========================
 Lookup                                   Bank cycles  Macro accesses
@@ -338,34 +215,7 @@ New entry over one dead reader node      3            read, read, write
 New entry at the end of a chain          one more     pointer write
 Head node of the last entry read first   one more     one read
 Each chain word read before the match    one more     one read
-Held entry written back first            one more     one write
 =======================================  ===========  ========================
-
-The following table gives the bank cycles of each lookup on the held entry,
-from its first cycle until the bank can start the next lookup. A hit reads
-no chain word, wherever its entry lies in the chain.
-
-======================================  ======  =================  ==============
-Lookup on the held entry                Bank    Macro accesses     Held entry
-                                        cycles                     afterwards
-======================================  ======  =================  ==============
-Writer, no reader nodes                 1       write              Written
-                                                                   through
-Writer, k reader nodes                  1 + k   k reads, write     Written
-                                                                   through
-Reader, no live reference in the entry  1       write              Written
-                                                                   through
-Reader, live writer                     1       node write         Deferred
-Reader, live inline reader, no nodes    1       node write         Deferred
-Reader, live inline reader, dead head   2       read, node write   Unchanged
-Reader, live inline reader, live head   2       read, node write   Deferred
-======================================  ======  =================  ==============
-
-A reader behind a live writer, such as a reader of the linked stream's
-producer line, therefore takes one bank cycle instead of three when it
-follows a lookup of its line in the bank's queue. The entry is then written
-once, when a lookup of another line replaces the held entry, instead of once
-per reader.
 
 A lookup needs at most one overflow word, a new entry or a reader node, so a
 bank starts a lookup while one is free.
@@ -380,48 +230,19 @@ word. The task word has the following layout.
 =======  ============================================================
 Bits     Field
 =======  ============================================================
-[63:62]  State: 0 LINKING, 1 WAITING, 2 READY
-[61:51]  Predecessor count, 11-bit two's complement
-[50]     Successor list valid
-[49:40]  Head node, the newest node of the list
-[39:30]  Tail node, the oldest node of the list
-[29]     Pending successor valid
-[28:20]  Pending successor identifier
+[63:61]  State: 0 FREE, 1 LINKING, 2 WAITING, 3 READY, 4 WALKING
+[60:50]  Predecessor count, 11-bit two's complement
+[49]     Successor list valid
+[48:39]  Successor list head node
+[38:29]  Successor list tail node
+[28:20]  Successor identifier held in the tail node
 [19:11]  Ready-queue link
 [10:1]   Generation
 [0]      Spare
 =======  ============================================================
 
-A task's successors are held in its pending slot, bits [29:20], and in its
-list of pool nodes, two to a node (section 2.4). Whether a task has been
-dispatched is kept in the walker's 512-flop dispatched map, and whether its
-walk has started in intake's ``task_active`` flags. The word therefore has
-no FREE or WALKING state. State 3 is never written, which an assertion in
-the task table checks.
-
-The initial word of a task holds LINKING, count 1, an empty list, an empty
-pending slot and the task's generation. It is written before the task's
-identifier is given out, at one of two points:
-
-* The core domain's initialization writes the initial word with generation 0
-  into every word, one word per macro and cycle through the macros' write
-  ports, in the 128 cycles in which the banks clear their home entries. The
-  first task of every identifier after a core reset has generation 0
-  (section 2.1), and the initialization takes no longer than before.
-* The walk start writes the initial word of the identifier's next task, with
-  the task's generation plus one, modulo 1,024. The walk start is the last
-  operation on a task's own word, and the next task of the identifier always
-  has that generation (section 2.1).
-
-Intake gives out an identifier again only after the walk of its previous
-task has ended, which is after the walk start has written the word. The
-task table therefore has no init operation, and a task never finds the word
-of the identifier's previous task. No operation of the previous task reaches
-the word after its walk start. Its token and every decrement of it come
-before it is READY, and the ready queue links and reads only tasks that it
-has not yet handed to dispatch. An append that names it carries the old
-generation and is rejected. The initial word keeps the ready-queue link
-field as it was, and the reset initialization sets that field to 0.
+Whether a task has been dispatched is kept in the walker's 512-flop
+dispatched map, not in the word.
 
 Every update of a task word passes the read-modify-write stage of its macro.
 The stage reads the word at the grant edge and writes the new word at the
@@ -433,246 +254,125 @@ operations are listed in the following table in their fixed priority order.
 ==========  ==============  ====================================================
 Operation   Requester       Effect
 ==========  ==============  ====================================================
-Decrement   Walker, port 0  count - 1. READY if the result is 0 and the state
-            or port 1       is WAITING.
-Walk start  Walker          Returns list valid, head, tail and the pending
-                            slot. Writes the initial word with the generation
-                            plus one.
+Decrement   Walker          count - 1. READY if the result is 0 and the state
+                            is WAITING.
+Walk start  Walker          State WALKING. Returns list valid, head and tail.
 Link write  Ready queue     Writes the ready-queue link field.
 Link read   Ready queue     Returns the link field and the generation.
 Token       Link engine     count + links - 1. READY if the result is 0, else
                             WAITING.
-Append      Link engine,    On the predecessor, with one record or a batch of
-            lane of the     two. Rejected if the generation differs.
-            macro           Otherwise adds the successors to the pending slot
-                            and the list, takes the reserved node if it writes
-                            one, and returns the node to write (section 2.4).
+Append      Link engine     On the predecessor. Rejected if the generation
+                            differs or the state is WALKING or FREE. Otherwise
+                            takes the pool node of the macro chosen at its
+                            grant (section 2.4), which becomes the new tail,
+                            and returns the old tail.
+Init        Link engine     Writes the new task's word: LINKING, count 1,
+                            empty list, its generation.
 ==========  ==============  ====================================================
 
-Every operation except the link write leaves the ready-queue link field as
-it found it. The walk start's 10-bit increment of the generation runs beside
-the stage's count adder, inside the task-table loop of section 6.
-
-The initial word is an ordinary LINKING word, and every operation that can
-meet it treats it as one. A token applies links - 1 to its count of 1. A
-decrement that arrives before the token takes the count to 0 or below and
-leaves the task LINKING (section 2.5). An append puts its successor in the
-empty pending slot. A walk start, link write or link read needs a READY task
-and never meets it, which the task table's assertion on the walk start
-checks.
-
-The walker presents up to two decrements per cycle, the second only for a
-successor in another macro than the first's (section 2.6). Each macro
-therefore sees one decrement at most, and both are granted in the same
-cycle. The ready queue takes at most two new ready tasks per cycle, the first
-from the decrement on port 0 and the second from the token or from the
-decrement on port 1. A token holds back the walker's second decrement, so
-the walker presents its second decrement only in a cycle in which the link
-engine presents no token. The token request leaves the link engine from
-flip-flops (section 2.5). A token that is presented but not granted, because
-a decrement or walk start takes its macro, still holds back the second
-decrement in that cycle. The other order, a second decrement that holds back
-the token, keeps tasks in the lookup tracker longer. In the rate estimate of
-section 4 intake then waits for the tracker in a quarter or more of its
-cycles, and the linked stream loses 0.2 to 0.3 cycles per descriptor.
-
 A link write from the ready queue moves to the top, ahead of the walker's
-operations in its macro, when three or more ready tasks wait to be linked.
-Meanwhile the link engine holds its tokens, and the walker presents no
-second decrement even though no token is presented, so the ready queue's
-holding buffer never overflows. This is the only case in which an operation
-goes ahead of the walker.
+operations in its macro, when three or more ready tasks wait to be linked,
+and the link engine holds its token operations meanwhile, so the ready
+queue's holding buffer never overflows. This is the only case in which an
+operation goes ahead of the walker.
 
-The link engine has four append lanes, one per macro. A record with a
-predecessor goes to the lane given by the predecessor's identifier bits
-[1:0], and each lane takes one record per cycle, round robin over the banks.
-Each macro therefore sees the appends of its own lane only, and up to four
-appends start in one cycle. Each lane has a queue of two records, a
-task-table stage, a result stage and a register for a record that was sent
-back. An append takes the lane's front record, or its two front records as
-a batch when they name the same predecessor identifier and generation and
-the lane holds a node reservation (section 2.4). The generation check is
-then the same for both records, so a batch is accepted or rejected whole.
+The init has the lowest priority, so a task word can be read by another
+operation before its init has written it, and would then still hold the
+identifier's previous task. The link engine therefore holds an operation
+while the init of any task that it names is queued. A token waits for the
+tracker's init flag of its task (section 2.5). An append waits while the
+init of its predecessor or of its successor is in its macro's queue. The
+predecessor's wait matters when a successor's lookup finds a writer whose
+init is held behind decrements of its macro, because the reference is live
+from allocation (section 2.1) and the append would otherwise be rejected and
+the dependence lost.
 
-The following table gives the task-table operations per descriptor. The
-linked figures are derived from the stream of section 4.1 with every link
-live, except the appends, whose batches are estimated. Estimated figures
-come from the rate estimate of this design (four lanes, two successors per
-node, batches, held readers and no init, in the configuration of run 017)
-with seed 1.
-
-===============================  ===================  ===================
-Operations per descriptor        Linked               Unlinked
-===============================  ===================  ===================
-Decrements                       2.0                  0.13 estimated
-Walk starts                      1                    1
-Tokens                           1                    1
-Appends                          1.70 estimated,      0.22 estimated
-                                 2.0 without batches
-Link writes and reads            0 estimated          0.02 estimated
-Total                            5.70                 2.37 estimated
-Per macro                        1.43                 0.59
-===============================  ===================  ===================
+The link engine has two append lanes. Lane 0 sends the appends to
+predecessors in macros 0 and 1 (identifier bit [1] clear), and lane 1 those
+in macros 2 and 3, so each macro sees the appends of one lane only and its
+stage still takes one operation per cycle. Two appends can therefore start
+in one cycle, in different macros. Inits wait in one 2-entry queue per
+macro, so an init held back by a busy macro does not hold back the inits of
+the other three, and intake waits for allocation only while the queue of the
+next identifier's macro is full.
 
 2.4 Successor Pool
 ------------------
 
 The pool holds 1,024 nodes in four 256x32 single-port macros. Bits [1:0] of
-the node index select the macro and bits [9:2] the word. A node holds two
-successors and has the following layout.
+the node index select the macro and bits [9:2] the word. A node has the
+following layout.
 
-=======  ===============================================
+=======  =================================
 Bits     Field
-=======  ===============================================
-[31:23]  First successor identifier, the earlier link
+=======  =================================
+[31:23]  Successor identifier
 [22]     Next valid
 [21:12]  Next node
-[11:3]   Second successor identifier
-[2:0]    Zero
-=======  ===============================================
+[11:0]   Zero
+=======  =================================
 
 The node needs no generation, because a successor cannot complete, and its
-identifier cannot be reused, while it still has a predecessor. The first
-successor and the next pointer keep the bit positions of the built design,
-so the walker's next-pointer path is unchanged.
+identifier cannot be reused, while it still has a predecessor. A 1,024-flop
+free map offers one free node per macro from a register. An offer stays until
+it is taken, and a taken offer is withdrawn for one cycle while the map row
+settles. The link engine chooses a pool macro for each append anew in
+every cycle in which it presents the append, from that cycle's offers, and
+the choice takes effect only at the append's grant. Lane 0 takes the lowest
+offered macro and lane 1 the highest, leaving out the macros whose offers
+the appends in the stage are taking in that cycle. A single offer goes to
+one lane with a record, in turn when both have one, and only that lane
+presents an append. An append that is not granted, for example because the
+walker takes its task-table macro, holds no node, and the offer it was shown
+is free for either lane in the next cycle. The two appends granted in one
+cycle therefore never take the same node, and the stage takes the offer of
+the macro chosen at the grant without choosing again.
 
-The macros have no write mask, so a node is always written whole. Every node
-is written exactly once while it is in use, with both successors and its
-next pointer, and is never rewritten. A successor without a partner waits in
-the predecessor's pending slot instead, and goes into a node together with
-the next successor. No node therefore holds a single successor, and the task
-word keeps no copy of a node's contents.
+With no offer at all, one append goes alone without a node, and nothing else
+is sent until its result is back. It is rejected if its predecessor is dead
+and sent back otherwise. A record that was sent back may itself go again in
+this way. If it waited for a node instead, every node could sit in the list
+of its own task, which can't complete before the record is resolved. The
+message model found that deadlock with three tasks and two nodes (Sueca-TSU
+Dependence Protocol Models, section 6, rule 9).
 
-A new node is pushed at the head of the list. It points to the old head and
-becomes the head, and when the list was empty it becomes the tail as well,
-so the tail is the task's first node and never changes. The pending slot
-holds the newest successor, and the list from tail to head holds the others
-in the order in which their links were made, two to a node.
+An append writes the new node and rewrites the old tail node with its cached
+successor and the new next pointer, so it costs two pool writes and no read.
+The first append to a task with an empty list writes only its new node.
+The walker's read always wins its macro, and a link write waits. The writes
+wait in an 8-entry write queue, which takes both lanes' results in one cycle.
+An entry leaves from the front at the edge after both its writes are done.
+The link engine presents an append only while the queue has room for the
+results of every append in flight and two more.
 
-The following table gives the effect of an append on a live predecessor,
-one whose word has the append's generation. The successors of the append's
-records are s, or s1 and s2 for a batch, and p is the pending successor.
-
-==============================  =================================  =====  ======
-Append                          Result                             Nodes  Pool
-                                                                   taken  writes
-==============================  =================================  =====  ======
-One record, pending slot empty  Pending slot set to s              0      0
-One record, pending slot full   New head {p, s}, slot emptied      1      1
-Batch, pending slot empty       New head {s1, s2}                  1      1
-Batch, pending slot full        New head {p, s1}, slot set to s2   1      1
-One record, pending slot full,  Sent back, only while no node is   0      0
-no node reserved                free
-==============================  =================================  =====  ======
-
-An append whose generation differs from the word's is rejected, makes no
-link and takes no node. A task with k live successors therefore uses k / 2
-nodes, rounded down, and its pending slot when k is odd. The stage returns
-the new node's index and contents to the lane. It takes the reserved node
-only when it writes one, so a record that sets the pending slot leaves its
-reservation offered.
-
-A 1,024-flop free map offers one free node per macro from a register. An
-offer stays until it is taken, and a taken offer is withdrawn for one cycle
-while the map row settles. The link engine hands out the offers anew in
-every cycle in which it presents appends, and the choice takes effect only at
-the append's grant. It leaves out the macros reserved by the appends in the
-task-table stage in that cycle, whether or not those appends write a node,
-because their offers are still shown. It then numbers the lanes that hold a
-record, from the lane named by a 2-bit turn register upward, and gives the
-first of them the lowest offered macro, the second the next, and so on. A
-lane left without an offer presents no append in that cycle, and the turn
-register then moves to the first such lane, so a lane with a record gets an
-offer within four cycles in which one is shown. An append that is not
-granted, for example because the walker takes its task-table macro, holds no
-node, and its offer is handed out again in the next cycle. The appends
-granted in one cycle therefore never reserve the same node, and the stage
-takes the offer of the macro chosen at the grant without choosing again.
-
-The pool registers for each macro whether its free map holds a node. While
-none does, one append goes alone without a node, and nothing else is sent
-until its result is back. The lanes with a record take this turn in order,
-starting after the lane that had the last one. The append carries one
-record. It is rejected if its predecessor is dead, sets the pending slot if
-that slot is empty, and is sent back to the front of its lane otherwise. A
-record that was sent back goes again at its lane's next turn, without a node
-while the pool is empty, and with one once a node is offered. A batch is
-formed only with a node, so none is formed while the pool is empty. A record
-to a completed predecessor is therefore rejected without waiting for a node.
-The message model found that a record which waits for a node can trap the
-block (Sueca-TSU Dependence Protocol Models, section 6, rule 9). Section 2.9
-shows that the pool can be empty only while the oldest task in flight needs
-nothing more from the link engine.
-
-The pool writes wait in a 16-entry write queue. An entry holds one node
-write, with the node's index and contents and the predecessor's identifier
-for the walker's check. The queue takes the results of all four lanes at one
-edge, and an entry leaves from the front at the edge after its write is
-done, up to four entries per edge. The link engine presents an append only
-while the queue has room for the results of every append in flight and four
-more. With up to eight appends in the lanes' two stages, the four lanes can
-start appends in every cycle while four entries are queued.
-
-The walker's read always wins its macro, and a write waits. Each pool macro
-takes the oldest queued write for it in every cycle that the walker does not
-read it. A queued write therefore waits only for the walker and for the
-writes queued ahead of it for its macro, and with 16 entries it leaves the
-queue within 16 cycles in which the walker does not read its macro. An
-assertion in the link engine checks at every edge that a macro with a queued
-write and no walker read takes exactly its oldest write. Section 2.6 gives
-the bound that follows at the ports. A node has one write, so the writes
-need no further order.
-
-The pool's accesses follow from the number of successors per task. On the
-linked stream of section 4.1, a producer has n + 1 successors, the second
-task of its group one, the third n' - 2, where n' is the size of the next
-group, and the other tasks none. With groups of four and five equally
-often, a group of 4.5 tasks uses 3.5 nodes and leaves 2.0 successors in
-pending slots. The following table gives the resulting figures. The
-unlinked stream has 0.14 live links per descriptor in the estimate of
-section 2.3, and at most one node per two of them.
-
-=========================================  =========  ===================
-Per descriptor                             Linked     Unlinked
-=========================================  =========  ===================
-Nodes taken and written                    0.78       at most 0.07
-Nodes read and freed by the walker         0.78       at most 0.07
-Pool accesses over the four macros         1.56       at most 0.14
-Successors released from a pending slot    0.44       at most 0.14
-=========================================  =========  ===================
+Each pool macro takes the oldest queued write for it in every cycle that the
+walker does not read it, the new node of an entry ahead of its old tail.
+Writes to one node therefore stay in order, and a queued write waits only for
+the walker and for the writes queued ahead of it for its macro. With 8
+entries of two writes, a write leaves the queue within 16 cycles in which the
+walker does not read its macro. An assertion in the link engine checks at
+every edge that a macro with a queued write and no walker read takes exactly
+its oldest write. Section 2.6 gives the bound that follows at the ports.
 
 2.5 Lookup Tracker, Token and Count
 -----------------------------------
 
 The link engine keeps a 64-entry lookup tracker indexed by identifier bits
 [5:0]. Each entry holds the task's open count, its count of links made, and
-a due flag. Intake gives out an identifier only when its tracker entry is
-free.
+a due and an init flag. Intake gives out an identifier only when its tracker
+entry is free.
 
 The open count is the number of the task's lookups still in progress plus
 the records without ``last`` that a lane has taken and not yet resolved. It
 starts at the number of lookups. A lane that takes a record without ``last``
 adds one, every resolved record subtracts one, and so does a record without
-a predecessor, which is always the last of its lookup. The two records of a
-batch resolve at one edge and count one each. The records of one lookup can
-go to different lanes and resolve out of order, and the count stays above
-zero until all of them have resolved. When it reaches zero the entry is due.
-
-A task's records can fill all four lanes at once, two in each lane's queue
-and two in each of its two stages. With its four lookups that makes 28, so
-the open count is 5 bits wide. A record is sent back only while a single
-append is in flight (section 2.4), so the lanes' registers for such records
-add nothing to this. In one cycle an entry can gain four records
-from the lanes and lose eight resolved in the lanes and eight without a
-predecessor from the banks, and its link count can gain eight.
-
-At every edge the link engine registers the lowest entry that is due after
-that edge, so the token request leaves from flip-flops and the pick over 64
-entries runs in the cycle that resolves the last record. The token waits for
-no init, because the task's word is initialized before its identifier is
-given out (section 2.3). The link engine holds the token while the ready
-queue has three or more tasks to link. A token that is presented holds back
-the walker's second decrement in that cycle (section 2.3).
+a predecessor, which is always the last of its lookup. The records of one
+lookup can go to different lanes and resolve out of order, and the count
+stays above zero until all of them have resolved. When it reaches zero the
+entry is due. The init flag is set when the task's init is granted. At every
+edge the link engine registers the lowest entry that is due and initialized
+after that edge, so the token request leaves from flip-flops and the pick
+over 64 entries runs in the cycle that resolves the last record.
 
 The tracker size follows from the lookup phase, from allocation to the
 token. A task's lookups wait in bank queues of 4 entries of 2 to 5 bank
@@ -681,17 +381,12 @@ waited for the tracker in 24% of cycles (run 009). With 64 entries and
 both append lanes the phase measured on the linked stream was at most 72
 cycles (99% within 51), and no more than 22 entries were busy (run 011). At
 one descriptor every 2 cycles a 72-cycle phase needs 36 entries, and 64
-entries cover 128 cycles. With four lanes and no init, the estimate holds an
-entry for 28 cycles on average (95% within 44) at 1.84 cycles per
-descriptor, and intake still waits for the tracker in 12% of cycles (run
-017), whenever the task 64 identifiers earlier is still in its lookup phase.
+entries cover 128 cycles.
 
 The rules for the count are these:
 
-* The count starts at 1 in the initial word, a token that stands for the
-  task's pending lookups.
-* Each record of a successful append adds a link to the tracker entry of its
-  successor, not to the word.
+* The count starts at 1, a token that stands for the task's pending lookups.
+* Each successful append adds a link to the tracker entry, not to the word.
 * When the last record of the last lookup has been resolved, the token
   operation adds links - 1 to the count. The task is READY if the result is
   0, and WAITING otherwise.
@@ -711,81 +406,41 @@ within -515 and 516, and the link total within 10 bits.
 
 The walker takes a completion from its queue, checks the dispatched map and
 drops the completion if the task is not dispatched or if its reset epoch is
-not the current one. Otherwise it requests a walk start, which returns the
-task's list and pending slot and leaves the word initialized for the
-identifier's next task (section 2.3), and clears the task's ``task_active``
-flag. The decrement of a pending successor is queued at the next edge,
-without a pool read. The walker then reads one node per cycle, from the head
-to the tail. The next pointer goes from the pool's read data through the 4:1
-node select to the address pins of all four pool macros within one cycle.
-The walker knows the tail from the walk start and finds the last node by
-comparing the registered index of the node that it reads with the tail, so
-the select lines of that path come from flip-flops and the loop keeps the
-length of the built design. For each node it queues the decrements of both
-successors and frees the node. At the tail, or at once for an empty list,
-the walk ends and the identifier's ``task_busy`` flag is cleared. Assertions
-check that every node before the tail has a valid next pointer and that the
-tail has none.
+not the current one. Otherwise it requests a
+walk start, which marks the task WALKING and returns its list, and clears the
+task's ``task_active`` flag. It then reads one node per cycle. The next
+pointer goes from the pool's read data through the 4:1 node select to the
+address pins of all four pool macros within one cycle. For each node it
+queues a decrement of the successor and frees the node. At the tail, or at
+once for an empty list, the walk ends and the identifier's ``task_busy`` flag
+is cleared.
 
-A walk therefore releases the pending successor first and then the nodes
-from the newest to the oldest, which is the reverse of the order in which
-the links were made, two at a time. The Interface Specification, section 9,
-leaves the order in which one completion's successors become ready free.
-
-The decrements wait in an 8-entry queue, which takes up to three at one
-edge. These are the two successors of the node read at the edge before and
-the pending successor of the walk start granted at the edge before. The
-queue presents its front entry on the first decrement port. It presents the
-next entry on the second port when that successor's task-table macro differs
-from the front entry's, no urgent link write is pending and the link engine
-presents no token (section 2.3), so the two are at the top of their macros
-and are granted together. A second entry held back by a token goes on the
-first port in a later cycle, or on the second once no token is presented.
-Both slots of one node can name the same successor, when it is linked to the
-predecessor through two lines, and so can a node and the pending slot. Each
-slot stands for one link in the successor's count. Two decrements of one
-successor fall in one macro, so they go in different cycles, and when these
-are consecutive the stage forwards the first result to the second.
-
-The walker reads a node, or requests a walk start, only while the queued
-decrements plus those due at the next edge plus three are at most eight.
-Those due count two for a node read at the edge before and one for a walk
-start granted at that edge, whether or not its task has a pending
-successor. The condition therefore comes from flip-flops, and the queue
-never overflows. The node loop pauses while it fails.
-
-An append that writes a node is pending from its grant until its pool write
-is done, and a walk reads no node of its task while an append to that task
-is pending. The walker asks in the cycle before it would read the head node,
-and the link engine answers from the appends in their result stage that
-write a node and from every entry of the write queue. An append granted at
-the edge before the walk start is then in its result stage, since its write
-enters the queue only at the following edge, and an earlier one is in the
-queue or done. An append cannot be granted at the walk start's edge, because
-the walker has the higher priority, and one granted later finds the next
-generation in the word and is rejected. An append that only sets the pending
-slot writes no node, and the walk start receives its successor through the
-stage's forwarding. A walk waits for the appends to its own task only, and
-its pending successor waits for none.
+An append is pending from its grant until both of its pool writes are done,
+and a walk reads no node of its task while an append to that task is
+pending. The walker asks in the cycle before it would read the first node,
+and the link engine answers from the appends in their result stage and from
+every entry of the write queue. An append granted at the edge before the
+walk start is then in its result stage, since its writes enter the queue
+only at the following edge, and an earlier one is in the queue or done. An
+append cannot be granted at the walk start's edge, because the walker has
+the higher priority, and one granted later finds the task WALKING and is
+rejected. A walk waits for the appends to its own task only.
 
 The wait bounds the release at the ports. The last append that can reach a
-task completed at edge c is granted at edge c, and its write enters the
+task completed at edge c is granted at edge c, and its writes enter the
 queue at c + 2. With no other walk in progress the walker reads no pool
-macro, so by section 2.4 the write is done by edge c + 18. The head node is
-then read at c + 19 instead of c + 2, and a successor released from it has
-its ``disp_valid`` sampled high at most 25 cycles after the completion,
-against 8 without a pending append. A pending successor is released without
-the wait, in 7 cycles (section 3.2). The testbench checks at most 25 for a
-task whose second successor's append is granted at the completion's edge,
-exactly 8 for a task with two successors in one node while other tasks'
-appends are queued, and exactly 7 for a task with one successor.
+macro, so by section 2.4 both writes are done by edge c + 18. The first node
+is then read at c + 19 instead of c + 2, and the first released successor's
+``disp_valid`` is sampled high at most 25 cycles after the completion,
+against 8 without a pending append (section 3.2). The testbench checks 25 in
+this case and exactly 8 for a completion whose task has no pending append
+while other tasks' appends are queued.
 
 Walk starts run ahead of the node loop. Up to two started walks wait with
 their head and tail, and the next walk reads its head node in the cycle in
 which the previous walk's tail node arrives. A walk start therefore costs the
-loop no cycle, and the walker follows one link in every cycle while nodes
-remain. On the linked stream the loop reads 0.78 nodes per descriptor
-(section 2.4), 39% of its cycles at 2.0, where the built design read two.
+loop no cycle, and the walker follows one link in every cycle while links
+remain.
 
 2.7 Races Closed by the Design
 ------------------------------
@@ -797,47 +452,13 @@ records the failing cases that led to them.
 Race                               Rule
 =================================  ============================================
 Link appended after the            Walk start and append pass the same stage.
-predecessor's walk                 The walk start writes the next generation,
-                                   so a later append is rejected, and the walk
-                                   takes the list and pending slot as of its
-                                   start.
-Append that sets the pending slot  The stage forwards the append's word to the
-in the cycle before the walk       walk start, which returns the new pending
-start                              successor, and its decrement is queued at
-                                   the next edge.
-Append that writes a node in the   The walk start gets the new head through
-cycle before the walk start        forwarding, and the walk reads no node while
-                                   the append is in its result stage or its
-                                   write is queued (section 2.6).
+predecessor's walk                 An append to a WALKING or FREE task is
+                                   rejected, and a walk reads the tail as of
+                                   its start.
 Release between two of a task's    The count holds a token until the last
 own links                          lookup has been resolved.
 Two decrements of one count in     The stage forwards the first result to the
 consecutive cycles                 second.
-Two decrements of one successor    They fall in one macro and go in
-in one walk                        different cycles, never in one cycle
-                                   (section 2.6).
-Two decrements and a token making  A token that is presented holds back the
-three tasks ready at one edge      walker's second decrement, so the ready
-                                   queue gets two at most (section 2.3).
-Ready tasks waiting to be linked   With three or more waiting, a link write
-in the ready queue's holding       goes ahead of the walker in its macro, the
-buffer                             link engine holds its tokens and the walker
-                                   presents no second decrement, so the buffer
-                                   never overflows (section 2.3).
-Operation of a new task before     The previous task's walk start, or the
-its word is written                core domain's initialization, writes the
-                                   initial word before the identifier is given
-                                   out (section 2.3).
-Walk start meeting the word of     Cannot occur. The task's token has written
-the identifier's previous task     the word with the task's own generation
-                                   before it became READY, and an assertion
-                                   checks READY at the walk start.
-Core reset during a walk           The walker, its queues, the lanes, the write
-                                   queue and the free map are reset, and the
-                                   initialization rewrites every task word.
-                                   Every node is free again, and completions
-                                   of discarded tasks are dropped by their
-                                   reset epoch.
 Reused identifier matching an old  The generation must match, and the sweeper
 reference                          removes dead references in time (section
                                    5).
@@ -847,35 +468,31 @@ Completion for a task not          Dropped, counted and flagged.
 dispatched
 Completion from before a core      Dropped by its reset epoch (section 7),
 reset, for a reused identifier     counted and flagged.
-Two appends to one predecessor     Both go to the lane of its macro and pass
-                                   the stage in the order in which the lane
-                                   took their records, alone or as one batch.
-Two records of one predecessor     Batched only when identifier and generation
-identifier at a lane's front       both match, so one check decides both.
-                                   Records of two generations go alone, and
-                                   each is checked on its own.
+Walk of a list with pool writes    The walk reads no node while an append to
+pending, or with an append in its  the task is in its result stage or has a
+result stage                       queued write (section 2.6).
+Two appends to one predecessor     Both go to the predecessor's lane, in the
+                                   order the lane took their records.
 Last record of a lookup resolved   The open count holds the token until the
-ahead of an earlier one in         earlier record has resolved (section 2.5).
-another lane
-Appends of one cycle taking the    Offers are handed out by rank in every cycle
-same pool node                     in which appends are presented, without the
-                                   stage's reservations, and take effect at the
-                                   grant (section 2.4).
-Four appends in one cycle and the  The queue keeps room for every append in
-write queue                        flight and four more, and takes four
-                                   results at one edge (section 2.4).
-Record sent back while the pool    It goes again at its lane's turn, without a
-is empty                           node, and is rejected once its predecessor
-                                   is dead, or linked once a node is offered
-                                   (sections 2.4 and 2.9).
-Reuse of a dead node or entry      Judged in the cycle of the read, or in the
-while its task's walk starts       first cycle of a hit. The bank runs one
-or the sweeper is on it            lookup at a time, and the sweeper gives way
-                                   only with no unwritten change and then
-                                   reads the entry again (section 2.8).
-Later reader while the inline      Judged in the cycle of the read, or in the
-reader's walk starts               first cycle of a hit. A dead one is
-                                   overwritten. A live one stays, and the new
+ahead of an earlier one in the     earlier record has resolved (section 2.5).
+other lane
+Two appends of one cycle taking    The pool macro is chosen in every cycle in
+the same pool node                 which an append is presented and taken at
+                                   its grant, and a single offer goes to one
+                                   lane only (section 2.4).
+Record sent back while the pool    It may go again without a node, and is
+is empty                           rejected once its predecessor is dead
+                                   (section 2.4).
+Init of a task behind the inits    A token waits for its task's init by the
+of other macros, or behind         tracker's init flag. An append waits while
+higher-priority operations of its  the init of its predecessor or of its
+own macro                          successor is queued (section 2.3).
+Reuse of a dead node or entry      Judged in the cycle of the read. The bank
+while its task's walk starts       runs one lookup at a time, and the sweeper
+or the sweeper is on it            gives way only with no unwritten change and
+                                   then reads the entry again (section 2.8).
+Later reader while the inline      Judged in the cycle of the read. A dead one
+reader's walk starts               is overwritten. A live one stays, and the new
                                    reader pushes a node without a predecessor.
                                    If its walk starts before the write-back,
                                    it stays as a dead reference.
@@ -887,63 +504,12 @@ Sweeper clearing a dead inline     The clear is the entry's own write-back.
 reader while a reader lookup       The visit either writes it before the
 waits for the bank                 lookup starts or gives way before it has
                                    recorded the change, and visits the entry
-                                   again later. A held copy of the entry is
-                                   written back and dropped before the visit
-                                   reads it. The lookup reads the entry as the
-                                   sweeper left it.
+                                   again later. The lookup reads the entry as
+                                   the sweeper left it.
 Inline reader whose identifier     Judged by identifier and generation, as a
 is given out again                 writer is. The sweeper clears it within the
                                    interval of section 5.
-Two readers of a held line in      The second hit reads the held entry as the
-consecutive cycles, then a         first left it at the edge between them and
-writer of the line                 pushes its node in front of the first
-                                   one's. The writer takes the list from the
-                                   held head, reads both nodes from the
-                                   macro, and writes the entry through.
-Compare outcome registered while   Used only if the held line did not change
-the held line changes              at the edge, apart from the drop at the
-                                   home read of a sweeper attempt in that
-                                   cycle, which the compare treats as done. A
-                                   hit reads the held entry in its own cycle
-                                   (section 2.2).
-Walk start of a held writer or     Judged from the flip-flops in each hit's
-inline reader                      first cycle. A later reader stores itself
-                                   inline. A hit in the cycle of the walk
-                                   start sees it live, and its append is
-                                   rejected.
-Lookup of another line while the   A miss. The lookup's first cycle writes
-held entry is deferred             the held entry back, and its home read
-                                   follows in the next cycle.
-Lookup of another line of the      A miss, as for any other line. The held
-held entry's home index, such as   entry is written back first if it is
-a new entry in the home word       deferred, the lookup reads the home word
-ahead of a held chained entry      and the chain from the macro, and its own
-                                   line replaces the held line.
-Lookup that reaches an empty       It starts only while the held entry has no
-queue, with no compare outcome     deferred change, so the held entry equals
-                                   its macro word, and it runs from the macro.
-                                   Otherwise it waits one cycle for its
-                                   compare.
-Sweeper visit of the held entry's  A deferred held entry is written back in
-home index                         the attempt's first cycle, and the held
-                                   entry is dropped at the home read (section
-                                   2.8).
-Deferred reader-list head naming   Cannot arise. The sweeper reaches a list
-a node that the sweeper would      only from the macro word, which it reads
-free                               after the write-back, so a node linked
-                                   only from the held entry is never visited.
-Core reset with a deferred held    The reset clears the held entry. The change
-entry                              is lost with the table, whose home words
-                                   initialization clears and whose overflow
-                                   words the free map's reset frees.
 =================================  ============================================
-
-The rules that concern the held entry, the pending slot, the walk start's
-initial word, four lanes, batches, and two decrements per cycle with the
-token ahead of the second are not yet in the protocol models, which describe
-the design with two lanes and the init (Sueca-TSU Dependence Protocol
-Models, sections 3 and 4). They are to be model-checked before the RTL is
-changed.
 
 2.8 Sweeper
 -----------
@@ -968,31 +534,16 @@ that cycle, and a home word that is not in use and has no chain ends its
 visit when it is read. A home entry without a chain is written back in the
 cycle that frees the last node of its reader list. After a visit that ends
 without a write, the sweeper reads the next home entry in the same cycle
-unless it is forced or the held entry holds that home index with a deferred
-change.
+unless it is forced.
 
-A visit works on the macro alone. Before an attempt reads its home entry, the
-held entry is written back in one cycle of the attempt if it holds the same
-home index and has a deferred change, and it is dropped at the edge of the
-home read if it holds that home index. The read of the next home entry at
-the end of a visit drops it in the same way. The visit therefore finds every
-reference and node of its home index in the macro, and the held entry never
-holds a copy of a word that the visit changes. The write-back leaves no
-unwritten change, so an idle attempt can give way after it. A lookup that
-then takes the bank can still hit the held entry and defer a change again,
-which the next attempt writes back. A held entry of another home index holds
-a word that the visit never reads or writes, because every word of a chain
-and of its reader lists belongs to one home index.
-
-A signed credit, kept within -256 and 15, decides when the sweeper is forced.
-It gains one unit in every cycle in which a lookup holds the bank, and two in
-the first cycle of a lookup that starts on a hit, so every lookup gains at
-least two units. When a visit completes, it pays 15 units for each cycle of
-the attempt that completed it, and the cycles of an attempt that gave way are
-not paid. The count of an attempt's cycles saturates at 15. While the credit
-is 0 or more, the sweeper is forced. A forced visit starts once the lookup in
-progress has finished, or the visit in progress goes on forced, and no lookup
-starts until it ends.
+A signed credit, kept within -256 and 15, decides when the sweeper is
+forced. It gains one unit in every cycle in which a lookup holds the bank.
+When a visit completes, it pays 15 units for each cycle of the attempt that
+completed it, and the cycles of an attempt that gave way are not paid. The
+count of an attempt's cycles saturates at 15. While the credit is 0 or more,
+the sweeper is forced. A forced visit starts once the lookup in progress has
+finished, or the visit in progress goes on forced, and no lookup starts
+until it ends.
 
 Every paid cycle therefore belongs to a visit that completed, and under full
 load the sweeper gets at least one such cycle in 16 bank cycles. A visit
@@ -1007,43 +558,12 @@ than 4 overflow words are free, the sweeper and the lookups take turns.
 
 Exhaustion of identifiers, tracker entries, pool nodes or overflow words
 stalls intake and never deadlocks. Completions and walks never wait for
-intake. They wait for the link engine only for the pool writes of appends to
-the walked task (section 2.6), and its tokens hold back only the walker's
-second decrement port. The walker has the top two task-table priorities,
-below only an urgent link write of the ready queue (section 2.3), and wins
-every pool macro it reads. Its first decrement port is granted in every
-cycle without an urgent link write, so the decrement queue moves in every
-such cycle. The urgent link writes empty the ready queue's holding buffer.
-The ready queue holds all 512 tasks. Every task in flight can therefore
-complete, and completed walks free identifiers and nodes, while the sweeper
-frees overflow words of completed tasks.
+intake. The walker has the top two task-table priorities, below only an
+urgent link write of the ready queue (section 2.3), and wins every pool
+macro it reads. The ready queue holds all 512 tasks. Every task in flight can
+therefore complete, and completed walks free identifiers and nodes, while
+the sweeper frees overflow words of completed tasks.
 
-The 1,024 nodes hold 2,048 links, and every task word holds one more in its
-pending slot. A record needs a node only when its predecessor is live and
-its pending slot is full, and a batch is formed only with a node. The pool
-can be empty only while the oldest task in flight has had its token, for the
-following reason. While a task is in its lookup phase, intake gives out at
-most 63 identifiers after it (section 2.5), so while the oldest task in
-flight is in that phase at most 64 tasks are in flight. A link joins two
-tasks in flight that share a line. On one line, a reader is linked to the
-last writer before it and from the first writer after it, and a writer to
-the last writer before it, so a line with m tasks in flight carries at most
-2m links. Tasks of four operands then hold at most 2 x 4 x 64 = 512 links,
-which fill at most 256 nodes.
-
-When the pool is empty, the oldest task in flight therefore needs nothing
-more from the link engine. Its predecessors are older and their walks have
-ended, so it is READY once their queued decrements have been applied, and
-its completion and walk need no node. Each oldest task in turn completes
-and frees its nodes. A record that is sent back meanwhile resolves at the
-latest when its predecessor has become the oldest task and started its walk,
-and the records behind it in its lane and in its bank's record queue then
-move on. No record waits for a walk to free a node.
-
-One task's list cannot fill the pool, because its at most 511 x 4 = 2,044
-successor links fit in 1,022 nodes. The pool fills only
-with the lists of several waiting tasks, for example when a writer follows
-many readers of a held writer's lines and is linked to each of them.
 
 3 Pipeline and Latency
 ======================
@@ -1053,8 +573,7 @@ many readers of a held writer's lines and is linked to each of them.
 
 The following table gives the edges of a one-operand task without
 predecessors, bank conflicts or chain collisions, counted from its acceptance
-edge a. The figures are derived from the RTL of release 1.0.1, and the
-changes of sections 2.3 to 2.6 move none of them.
+edge a. The figures are derived from the RTL.
 
 ======  ========================================================
 Edge    Event
@@ -1062,7 +581,7 @@ Edge    Event
 a       Descriptor captured at the pins
 a + 1   Operands merged and hashed, descriptor in the intake
         buffer
-a + 2   Identifier given, lookup in the bank queue
+a + 2   Identifier given, lookup in the bank queue, init queued
 a + 3   Bank reads the home word
 a + 4   Tag compared, entry written back, record queued
 a + 5   Record taken by the link engine, tracker entry due and
@@ -1079,14 +598,6 @@ bound of 9. The link engine takes the records that carry no predecessor from
 every bank in the same cycle, so a task with up to four operands in
 different banks reaches the ready queue at the same edge.
 
-A lookup that enters an empty bank queue at a + 2 has no compare outcome in
-the next cycle (section 2.2). It starts from the macro at once while its
-bank's held entry has no deferred change, so the held entry moves no edge of
-the table. If the held entry is deferred, the lookup waits one cycle for its
-compare. A hit then writes its entry or node and queues its record at a + 4
-as the table gives, and a lookup that reads the home word moves every later
-edge by one, which gives a figure of 8.
-
 Intake accepts a descriptor at every edge while its buffer has room. Because
 ``desc_ready`` comes from a flip-flop, it is set one edge ahead of the
 transfer that it allows, and the descriptor enters the buffer one edge after
@@ -1102,28 +613,21 @@ two, intake accepts at most two descriptors in three cycles.
 
 The following table gives the edges from the acceptance edge c of a
 completion whose task has one successor, which it releases, with no
-contention. The successor is held in the task's pending slot. The figures
-are derived from the walker and the task table of sections 2.3 and 2.6, with
-the edges of the RTL of release 1.0.1.
+contention. The figures are derived from the RTL.
 
 ======  ========================================================
 Edge    Event
 ======  ========================================================
 c       Completion captured at the pins
 c + 1   Dispatched map checked, walk start granted
-c + 2   List and pending slot returned, decrement queued
-c + 3   Decrement granted, successor's word read
-c + 4   Count 0 written, successor READY (r)
-c + 7   Successor's ``disp_valid`` sampled high (r + 3)
+c + 2   Head and tail returned, first pool node read
+c + 3   Node data, decrement queued
+c + 4   Decrement granted, successor's word read
+c + 5   Count 0 written, successor READY (r)
+c + 8   Successor's ``disp_valid`` sampled high (r + 3)
 ======  ========================================================
 
-A successor held in a node takes one edge more. The walker reads the head
-node at c + 2 and queues both decrements at c + 3. They are granted at
-c + 4, and the successor is READY at c + 5 and sampled on the link at c + 8.
-A task with an even number of successors has no pending successor, so its
-first release comes from its head node. The figure ``cmpl_to_disp_cycles``
-is therefore 7 with one successor and 8 with two, against the bound of 10.
-The built design gives 8 in both cases.
+The figure ``cmpl_to_disp_cycles`` is therefore 8 against the bound of 10.
 
 3.3 Dispatch Delay
 ------------------
@@ -1598,24 +1102,63 @@ before it the walker was never the first limit. Held readers then take the
 producer line's reads off its bank.
 
 The combination of four lanes, two successors per node, batched appends,
-held readers and no init, with one held entry per bank, is chosen. It gives
-1.855 on the linked stream with seed 1 (1.878 over seeds 1 to 3, and 1.911
-at most) and 1.514 on the unlinked one. Four held entries gain 0.03 for
-four times the flip-flops (section 8.5), and queues of 8 entries cost the
-unlinked stream up to 0.28 cycles. Without held entries the other four
-changes give 1.896 with seed 1 and 1.934 over the three seeds.
+held readers and no init, with one held entry per bank, was chosen and
+specified. It gives 1.855 on the linked stream with seed 1 (1.878 over
+seeds 1 to 3) and 1.514 on the unlinked one. Four held entries gain 0.03
+for four times the flip-flops, and queues of 8 entries cost the unlinked
+stream up to 0.28 cycles. Over 3,000 descriptors the estimate settles at
+1.938, where the built design stays at 2.415, because completions then
+queue before the walker.
 
-Two cautions apply. The estimate has run 2 to 4% optimistic, so the chosen
-design is expected at 1.89 to 1.93 on the RTL. The gain is also partly that
-of the window. Over 3,000 descriptors the estimate settles at 1.938 (1.923
-to 1.949), where the built design stays at 2.415, because completions then
-queue before the walker and the successors of their tasks wait longer. The
-testbench's window of 1,000 descriptors ends before that, and on the RTL the
-longer window could come out at 2.0 or above. The lookup tracker is the next
-limit after the walker.
+The specification of this design was then held against the testbench's
+exact checks, which are part of the interface that the design must keep.
+Three of them rule it out:
 
-This combination is the fourth attempt at the goal. Its sections of this
-plan are written, and the built RTL is still that of release 1.0.1.
+* The pool exhaustion case of the exhaust run links a chain of writers of
+  four lines behind one held task and expects intake to stall within
+  1,024 / 4 + 16 = 272 writers. Two successors per node hold the chain's
+  1,200 links in 600 nodes, so intake never stalls. The case fixes the
+  pool's capacity at 1,024 links, one per node.
+* The case of a walk behind queued pool writes (burst run) expects a
+  task to be dispatched exactly one edge per link after the last
+  successor of a 65-successor walk. Two decrements per cycle end that walk
+  after about 33 cycles, so the later walk no longer follows it at once.
+  The case fixes the walker at one link per cycle.
+* Three cases expect exactly 8 edges from a completion to the dispatch of
+  a single successor, and one expects readers of one writer to be
+  dispatched oldest first. The pending slot gives 7 edges and a list pushed
+  at its head gives the newest first. These two can be kept by ending each
+  list on a node reserved in advance, whose read releases the pending
+  successor, at one loop cycle per walk (``reserve``).
+
+The following table gives the chosen design with the changes that the
+testbench would need. Nothing keeps the pool exhaustion case short of
+halving the pool's capacity in links.
+
+=========================================  ========  ========  ===========
+Design on top of the built RTL             Linked,   Linked,   Linked,
+                                           seed 1    seeds     3,000 desc.
+                                                     1 to 3    seeds 1 to 3
+=========================================  ========  ========  ===========
+Chosen                                     1.855     1.878     1.938
+Chosen and ``reserve``                     1.879     1.907     2.040
+Chosen, ``reserve`` and ``dec1``           1.945     1.951     2.135
+=========================================  ========  ========  ===========
+
+With one decrement per cycle (``dec1``) the walker is again held to the
+requirements' one link per cycle, and with two links per task it is full at
+exactly 2.0. The design that the testbench admits therefore stays at 1.945
+in the estimate, above the bar of 1.90 that allows for the estimate's
+optimism, and at 2.135 over a longer window. No combination that the
+testbench admits reaches 2.0 with a margin, so the RTL was not changed. The
+specification of the withdrawn design is kept in the history at commit
+``6d0e2e9`` (sections 2.2 to 2.9, 3, 5 and 6), with the run 017 record.
+
+The linked stream's rate therefore stays open at 2.411 after four
+attempts. The limit is the walker's one link per cycle against the
+workload's two links per task, which the requirements state as the rate
+itself and which the testbench holds exactly.
+
 
 5 Sweeper Visiting Interval
 ===========================
@@ -1630,25 +1173,20 @@ most one identifier per cycle, so this is at least 523,776 cycles (616 us at
 850 MHz). At the sustained rate of one descriptor every 2 cycles it is
 1,047,552 cycles.
 
-The sweeper must visit every entry within that time. An uninterrupted visit
-costs at most 4 cycles per word that it reads, and one cycle to write back
-the held entry if it holds the visit's home index with a deferred change
-(section 2.8). Lookups between two visits can leave a deferred change at the
-next home index each time, so a pass can meet one at every visit. One pass
-over the 128 home entries reads each of the 256 words of the bank at most
-once, so the visits of a pass take at most S = 4 x 256 + 128 = 1,152 cycles
-together when none of them is cut off. A visit of c cycles can be cut off by
-lookups, and L is the longest lookup.
+The sweeper must visit every entry within that time. An uninterrupted
+visit costs at most 4 cycles per word that it reads, and one pass over the
+128 home entries reads each of the 256 words of the bank at most once, so
+the visits of a pass take at most S = 4 x 256 = 1,024 cycles together when
+none of them is cut off. A visit of c cycles can be cut off by lookups, and
+L is the longest lookup.
 
-The credit of section 2.8 bounds the time from the completion of one visit to
-that of the next. In that time the credit pays for nothing and starts at -256
-or more. A lookup starts only while the credit is negative, each of its
-cycles adds one unit and every lookup adds at least two, so fewer than
-256 + L lookup cycles fall in that time, in at most 128 lookups. Without the
-second unit of a hit, 256 lookups of one cycle could each cut off an attempt.
-Each lookup cuts off at most one attempt, of at most c - 1 cycles, and the
-attempt that completes the visit takes c cycles. A visit therefore completes
-within
+The credit of section 2.8 bounds the time from the completion of one visit
+to that of the next. In that time the credit pays for nothing and starts at
+-256 or more. A lookup starts only while the credit is negative, and each of
+its cycles adds one unit, so fewer than 256 + L lookup cycles fall in that
+time, in at most 128 lookups of 2 cycles or more. Each lookup cuts off at
+most one attempt, of at most c - 1 cycles, and the attempt that completes
+the visit takes c cycles. A visit therefore completes within
 
 ::
 
@@ -1659,59 +1197,48 @@ visits:
 
 ::
 
-    I = 128 x (256 + L) + 129 x S = 181,376 + 128 x L cycles
+    I = 128 x (256 + L) + 129 x S = 164,864 + 128 x L cycles
 
 A lookup that reuses a dead node or entry only removes a word that the
 sweeper would otherwise have read, so it never lengthens a pass, and a
 visit that is counted in the cycle of a lookup has already read and judged
 every word it covers. An inline reader lies in the entry word, which the
 visit reads anyway, and is cleared in the entry's own write-back, so it
-adds no read to a pass. A held entry is written back before the visit of its
-home index reads it and is dropped at that read, so the visit judges every
-reference of its home index, held or not, and a held copy keeps a dead
-reference no longer than its macro word would. A word that one visit frees
-and a lookup then hands to an entry later in the same pass is read twice,
-which S does not count. The sweeper-interval run below measures passes with
-such reuse.
+adds no read to a pass. A word that one visit frees and a lookup then hands
+to an entry later in the same pass is read twice, which S does not count.
+The sweeper-interval run below measures passes with such reuse.
 
-The longest lookup is a writer that writes back the deferred held entry,
-follows a chain and takes a reader list, which together hold at most the 128
-overflow words. With records leaving at one per cycle, L is at most
-1 + 3 + 128 = 132 cycles. If the link engine serves the eight banks in turn
-and this bank waits 8 cycles for every record, L is at most
-1 + 3 + 8 x 128 = 1,028 cycles. The longest lookup of the sustained workload takes 4 cycles, a
-reader behind a live inline reader and a live head node that does not find
-its line held, and one more for a write-back. The following table gives the
-interval and its margin.
+The longest lookup is a writer that follows a chain and takes a reader list,
+which together hold at most the 128 overflow words. With records leaving at
+one per cycle, L is at most 3 + 128 = 131 cycles. If the link engine serves
+the eight banks in turn and this bank waits 8 cycles for every record, L is
+at most 3 + 8 x 128 = 1,027 cycles. The following table gives the interval
+and its margin.
 
 ==================================  ===========  ================  ======
 Case                                L (cycles)   I (cycles)        Margin
 ==================================  ===========  ================  ======
-Sustained workload, no chain        5            182,016           2.9x
-Longest lookup, records at once     132          198,272           2.6x
-Longest lookup, records in turn     1,028        312,960           1.7x
+Sustained workload, no chain        4            165,376           3.2x
+Longest lookup, records at once     131          181,632           2.9x
+Longest lookup, records in turn     1,027        296,320           1.8x
 ==================================  ===========  ================  ======
 
 The margin is the ratio of 523,776 cycles to I. The last case assumes that
 the link engine keeps taking records, which it does while pool nodes are
-free. When the pool is empty, the lanes send one append at a time, and a
-record that is sent back holds its lane until its predecessor's walk starts
-or a node is offered (sections 2.4 and 2.9), so the bank can wait longer.
-Intake is then stalled too, so no identifiers are given out and the
-reference comes no closer to a match.
+free. When the pool is empty, appends wait for walks to free nodes, and the
+bank can wait longer. Intake is then stalled too, so no identifiers are given
+out and the reference comes no closer to a match.
 
 The sweeper-interval run (``make sim-wrap``) measures the longest interval of
 every bank in two runs. The wrap run keeps bank 0 busy through 526,336
 allocations. The give-way run extends the sweep run's last case, in which
 bank 0 gets a two-cycle reader lookup every third cycle for 210,000 cycles,
-and holds every bank to the bound for lookups of up to 131 cycles. The runs
-of this section measured the RTL without the held entry, whose bound is
-181,632 cycles (S of 1,024 cycles). With the held entry the bound is that of
-the second row of the table above, 198,272 cycles. The earlier credit paid 15 units for
-every sweeper cycle at once, floored at -64. In the give-way run each idle
-attempt then paid and gave way to the next lookup, so the credit stayed at
-its floor, and the visit of entry 32, whose inline reader had completed, was
-never forced. The following table gives bank 0's longest interval.
+and holds every bank to the bound of 181,632 cycles for lookups of up to 131
+cycles. The earlier credit paid 15 units for every sweeper cycle at once,
+floored at -64. In the give-way run each idle attempt then paid and gave way
+to the next lookup, so the credit stayed at its floor, and the visit of
+entry 32, whose inline reader had completed, was never forced. The following
+table gives bank 0's longest interval.
 
 ==============  ===========================  ================
 Run             Earlier credit               Credit as built
@@ -1778,50 +1305,6 @@ register-fed inputs ahead of the
 select that closes each loop, and never between a macro's read data and its
 own address or write-data pins.
 
-The held entry of section 2.2 adds the following paths to each bank. None of
-them runs from the macro's read data to its own pins, so the bank loop keeps
-its 0.846 ns. A path from flip-flops to the macro has 1.141 - 0.055 = 1.086
-ns less the flip-flops' clock-to-output delay, against the 0.846 ns that the
-loop has after the macro's read, and a path between flip-flops has the whole
-period less setup.
-
-=======  ======================  =====================  ==========================
-Path     Start                   End                    Content
-=======  ======================  =====================  ==========================
-Compare  Queue slot registers    Outcome flip-flops     Selects of the first two
-                                                        slots, wire from the
-                                                        crossbar band, start
-                                                        select, 34-bit compare
-                                                        with the held line
-Hit      Outcome and held-entry  Macro address and      ``task_active`` select of
-         flip-flops, queue       write data             the held reference,
-         front                                          generation compare, node
-                                                        or entry write data
-Install  Macro read data         Held-entry flip-flops  The loop's write data and
-                                                        address, or a head node's
-                                                        liveness, then one select
-                                                        into the held entry
-=======  ======================  =====================  ==========================
-
-The install path, and the drop at a visit's read of the next home entry,
-which clears one valid flip-flop, are the only ones that start at the read
-data. The install path loads the held entry at the end of a lookup from the
-macro, and on a hit it sets a reader's new head after the head node's
-liveness. It is of the kind that the bank already has in the load of its
-entry register, which holds a writer's new entry while the writer reads its
-nodes and takes the loop's write data through one select. The held-entry
-flip-flops are fed from the write data through a buffer of their own, so the
-macro pins see the load that they see now. The held entry's clock gates are
-enabled from flip-flops in every cycle in which the lookup in progress may
-load it, and the read data choose only between the new value and the held
-one. No read data therefore reach a clock gate, as in the record queue. The
-start decision, which chooses the lookup for the compare and pops the queue,
-comes from flip-flops only. A lookup that starts without a valid outcome
-loads the held line from the queue front registers with no compare. The
-held-entry flip-flops of a bank are placed beside its macro pins, in the
-channel of its pair. These paths are budgeted here and have not been timed,
-since no bank with a held entry has been synthesized.
-
 The port budgets leave the following time inside the block, before the
 first or after the last flip-flop.
 
@@ -1855,11 +1338,9 @@ Each reset is asynchronous at its pin and passes a two-flop synchronizer into
 its domain. Every internal flip-flop resets synchronously, because no ASAP7
 scan flip-flop has an asynchronous reset. A domain is in reset from the edge
 at which its synchronized reset asserts until its initialization ends. The
-core domain initializes by clearing the 128 home entries of every bank,
-writing the initial word into every task-table word in the same 128 cycles
-(section 2.3), and loading the configuration from the APB domain. The reset
-behaviour at the ports is specified in the Interface Specification, section
-Resets.
+core domain initializes by clearing the 128 home entries of every bank and
+loading the configuration from the APB domain. The reset behaviour at the
+ports is specified in the Interface Specification, section Resets.
 
 A core reset discards the tasks on the cores, whose completions can still
 arrive after initialization, when their identifiers name new tasks. Every
@@ -2081,20 +1562,6 @@ The corrected estimate for this design in ASAP7 is therefore the count as
 built, about 90,000 placed cells, 6.0 per register, with 12,848 um2 of cell
 area. That is within the 100,000 cells that the sign-off limits set as a
 ceiling at twice the first estimate.
-
-The changes of sections 2.2 to 2.6 over the RTL of release 1.0.1 are
-estimated to add about 19,000 placed cells. The estimate takes the cells
-that drive each register group in the synthesized netlist of run 016, scales
-the groups that a change widens or copies, and adds the layout's 9% (89,680
-placed against 82,347 synthesized). The held entry adds 83 flip-flops per
-bank and a second select of ``task_active`` in each bank, about 8,400 cells
-at 8 banks. The four append lanes with their batches add about 3,600, the
-lookup tracker's wider updates about 3,000, the 16-entry pool write queue
-with four writes per edge about 3,400, and the pending slot and the walker's
-second decrement port about 1,100. The removed init queues take out about
-800. The block would then place about 108,000 cells, above the ceiling of
-100,000. The ceiling is therefore at risk, and the first synthesis of the
-changed RTL decides it.
 
 
 9 Clock Tree, Scan and Power

@@ -57,6 +57,8 @@ CANDIDATES = {
     "heldreader": "with held entries, a reader behind a live writer writes only its node",
     "lanes4": "four append lanes, one per task-table macro",
     "oneway": "one held entry per bank instead of four",
+    "reserve": "with pair, oldest-first release: the walk ends on a reserved node, whose read releases the pending successor",
+    "dec1": "with pair, one decrement per cycle",
 }
 
 FIRST_FIVE = ("tracker64", "ready16", "append2", "reuse", "noinit")
@@ -104,6 +106,8 @@ class Design:
         self.init_queues = 4 if "initq" in changes else 1
         self.skip_read = "skipread" in changes
         self.pair = "pair" in changes
+        self.reserve = self.pair and "reserve" in changes
+        self.decs_per_cycle = 1 if "dec1" in changes or not self.pair else 2
         self.held = HELD_ENTRIES if "held" in changes or "heldreader" in changes else 0
         if self.held and "oneway" in changes:
             self.held = 1
@@ -838,12 +842,17 @@ class Block:
         if self.loop is None and self.pend and self.pend[0][0] <= cycle:
             _, n = self.pend[0]
             task = self.tasks[n]
-            if not task.list:
+            nodes = [(node, list(succs)) for node, succs in task.list]
+            if self.design.reserve and (nodes or task.pending is not None):
+                # the reserved node ends the list, and its read releases the
+                # pending successor
+                nodes.append((4 * POOL_WORDS + n % 4, [task.pending] if task.pending is not None else []))
+            if not nodes:
                 self.pend.popleft()
                 self.finish_walk(n, cycle)
             elif task.writes_pending == 0 and len(self.decs) < self.dec_room():
                 self.pend.popleft()
-                self.loop = [n, [(node, list(succs)) for node, succs in task.list], cycle]
+                self.loop = [n, nodes, cycle]
         room = self.dec_room()
         if self.loop is not None:
             n, nodes, ready = self.loop
@@ -870,7 +879,9 @@ class Block:
         return DEC_DEPTH
 
     def free_node(self, node):
-        self.pool_free[node % 4] += 1
+        # the reserved node is not drawn from the free map here
+        if node < 4 * POOL_WORDS:
+            self.pool_free[node % 4] += 1
 
     def finish_walk(self, n, cycle):
         task = self.tasks[n]
@@ -884,7 +895,7 @@ class Block:
         if self.decs and self.decs[0][0] < cycle:
             # with two successors per node, the two oldest decrements can go
             # in one cycle when they fall in different macros
-            ready = [item for item in list(self.decs)[:2 if self.design.pair else 1]
+            ready = [item for item in list(self.decs)[:self.design.decs_per_cycle]
                      if item[0] < cycle]
             if len(ready) == 2 and ready[0][1] % 4 == ready[1][1] % 4:
                 ready = ready[:1]
@@ -927,7 +938,7 @@ class Block:
     def do_walk(self, cycle):
         _, n = self.cmpl_queue.popleft()
         task = self.tasks[n]
-        if task.pending is not None:
+        if task.pending is not None and not self.design.reserve:
             succ = task.pending
             self.at(cycle + 1, lambda: self.decs.append((cycle + 1, succ)))
         task.state = "WALKING"
@@ -1450,7 +1461,9 @@ TABLE = [(), ("pair",), ("batch",), ("xbar8",), ("held",), ("heldreader",), ("la
          ("pair", "batch", "heldreader", "noinit"),
          ("lanes4", "pair", "batch", "heldreader", "noinit"),
          ("lanes4", "pair", "batch", "heldreader", "noinit", "xbar8"),
-         CHOSEN]
+         CHOSEN,
+         CHOSEN + ("reserve",),
+         CHOSEN + ("reserve", "dec1")]
 
 STALLS = [("stall_crossbar", "bank queues"), ("stall_alloc", "init queues"),
           ("stall_payload", "payload writes"), ("stall_tracker", "tracker")]

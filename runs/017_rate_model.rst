@@ -63,23 +63,76 @@ lanes, then the task table. Only four append lanes and the removal of the
 init bring the linked stream under 1.90.
 
 Two orders of the task table were tried for a cycle with a token and two
-decrements. With the token held back, the tracker held its tasks longer and
-stalled intake in a third of cycles, at 2.140 over seeds 1 to 3. With the
-second decrement held back, the rate was 1.849, so the plan takes that
-order.
+decrements, both with four held entries. With the token held back, the
+tracker held its tasks longer and stalled intake in a third of cycles, at
+2.140 over seeds 1 to 3. With the second decrement held back, the rate was
+1.849, so the specification took that order.
 
-3 Result
-========
+3 Specification and the Testbench
+=================================
 
 The chosen combination is four append lanes, two successors per node,
 batched appends, held readers with one held entry per bank and no init, at
 1.855 on the linked stream with seed 1 (1.878 over seeds 1 to 3) and 1.514
-on the unlinked one. With the estimate's optimism of 2 to 4%, it is
-expected at 1.89 to 1.93 on the RTL. Over 3,000 descriptors the estimate
-settles at 1.938 (built design 2.415), because completions then queue
-before the walker. The testbench's window of 1,000 descriptors ends before
-that.
+on the unlinked one. Over 3,000 descriptors the estimate settles at 1.938
+(built design 2.415), because completions then queue before the walker.
 
-The following was not done in this run. The RTL, the bench and the Murphi
-models are unchanged, and the rate stays open at 2.411 in both
-configurations.
+Its plan sections were written at commit ``6d0e2e9``: an unpaired successor
+waits in a pending slot of the task word, every node is written once with
+two successors at the head of the list, the walk start writes the word of
+the identifier's next task, and each bank holds its last entry with a
+deferred reader-list head. The size of those changes was estimated from the
+synthesized netlist of run 016 at about 19,000 placed cells, which would
+take the block to about 108,000 against the ceiling of 100,000.
+
+Every check of the testbench that depends on timing, order or the states a
+case reaches was then held against that text. Six fail, listed below with
+the bench task that holds each check.
+
+=====  ============================  ==========================================
+Item   Bench case                    What the design gives instead
+=====  ============================  ==========================================
+B1     ``release_exact``             7 edges from completion to dispatch of a
+                                     single successor, against exactly 8
+B2     ``release_beside_appends``    The same
+B3     ``mutB_single_offer_round``   The same
+B4     ``cov_payload_bypass``        Readers of one writer released newest
+                                     first, against oldest first
+B5     ``mutB_walk_behind_queue``    A 65-successor walk ends after about 33
+                                     cycles, so the next walk does not follow
+                                     it and the task is not dispatched one
+                                     edge per link after the last successor
+B6     Pool exhaustion of the        1,200 links of a writer chain fit in 600
+       exhaust run                   nodes, so intake never stalls within the
+                                     272 writers that the case allows
+=====  ============================  ==========================================
+
+B1 to B4 can be kept by ending each list on a node reserved in advance,
+whose read releases the pending successor (``reserve``). B5 needs one
+decrement per cycle (``dec1``). B6 cannot be kept without halving the pool's
+capacity in links. The following lines of ``rate_estimate.py --table`` give
+the cost.
+
+::
+
+    design                                      linked, seeds 1 2 3   mean  unlinked, seeds 1 2 3   mean
+    lanes4+pair+batch+heldreader+noinit+oneway  1.855  1.911  1.868  1.878  1.514  1.579  1.522  1.538
+    ...+oneway+reserve                          1.879  1.914  1.927  1.907  1.532  1.577  1.520  1.543
+    ...+oneway+reserve+dec1                     1.945  1.999  1.909  1.951  1.529  1.577  1.520  1.542
+
+Over 3,000 descriptors the last two give 2.040 and 2.135.
+
+4 Result
+========
+
+The only designs that the estimate puts at or below 1.90 need two
+successors per node and two decrements per cycle, and the testbench rejects
+both. What it admits stays at 1.945 in the estimate and 2.135 over a longer
+window, so no RTL was changed. The rate stays open at 2.411, and its limit
+is the walker's one link per cycle against two links per task, which the
+requirements give as the rate itself. Plan section 4.6 keeps the tables, and
+commit ``6d0e2e9`` keeps the withdrawn specification.
+
+The review of the withdrawn specification is in the design review, section
+7. The following was not done in this run. The RTL, the bench, the Murphi
+models, the layout and the ECO are unchanged.

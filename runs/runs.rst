@@ -28,7 +28,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 015   174cadf     sign-off (part)  +64.9      0          +9.4         49         n/a     22,398.5     hold cells 2,111; clock check pass
 016   fed033b     sign-off         +64.9      0          +9.4         49         0       22,398.5     27 pass; goals open (2.411)
 016   fed033b     ECO sign-off     +35.0      0          +9.5         n/a        0       22,739.5     28 pass; goals open (2.411)
-017   c2332e0     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          release 1.1 design 1.855 (built 2.327)
+017   c2332e0     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          1.945 as the bench admits; not built
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -62,6 +62,6 @@ that of the unlinked stream. Runs 011 and 012 used the bench of their own
 commit, and runs 010 and 013 that of commit ``64706b0``.
 
 Run 017 changed no RTL. It probed the RTL of commit ``fed033b`` again and
-estimated the changes of release 1.1 with the rate estimate of its own
-commit. Its note gives the estimate of the chosen design on the linked
-stream with seed 1 and that of the built design.
+estimated the changes of the fourth attempt at the linked stream's rate.
+Its note gives the estimate, with seed 1, of the best design that the
+testbench's exact checks admit.
