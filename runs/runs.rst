@@ -28,7 +28,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 015   174cadf     sign-off (part)  +64.9      0          +9.4         49         n/a     22,398.5     hold cells 2,111; clock check pass
 016   fed033b     sign-off         +64.9      0          +9.4         49         0       22,398.5     27 pass; goals open (2.411)
 016   fed033b     ECO sign-off     +35.0      0          +9.5         n/a        0       22,739.5     28 pass; goals open (2.411)
-017   c2332e0     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          1.945 as the bench admits; not built
+017   264ef83     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          1.945 as the bench admits; not built
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
