@@ -333,3 +333,75 @@ R5     The ECO's frozen exceptions       Moderate  Frozen cells locked while the
        could move cells it did not
        change.
 =====  ================================  ========  ================================  ================================
+
+
+7 Review of the Fourth Rate Attempt
+===================================
+
+The fourth attempt at the linked stream's rate (run 017) specified four
+append lanes, two successors per pool node with a pending successor in the
+task word, batched appends, one held entry per address bank and no
+task-table init, in the plan of commit ``6d0e2e9``. That plan was reviewed
+in the same way, against the requirements alone. The design was withdrawn
+before any RTL was written, because the testbench's exact checks reject two
+successors per node and two decrements per cycle (run 017), so no finding
+has a fix in the RTL or a directed case. The following table gives the
+findings and what each would have needed.
+
+=====  ================================  ========  ================================
+ID     Failing case                      Severity  Fix it would need
+=====  ================================  ========  ================================
+F1     An append that writes a node at   Serious   Hand the node's successors to
+       the completion's edge makes the             the walk start by forwarding,
+       walk wait for its queued write,             and end a queue entry's match
+       and the first release comes 11              at its write edge.
+       cycles after the completion
+       against the limit of 10.
+F2     A lookup that reaches an empty    Serious   Write the held entry back in the
+       bank queue while the held entry             cycle without a compare.
+       has a deferred change loses two
+       cycles, which gives 9 cycles
+       from acceptance to ready, with
+       no margin.
+F3     The changes add about 18,700      Serious   Drop the held entry and size the
+       placed cells (108,400 in all)               write queue from the appends
+       against the ceiling of 100,000,             that can be in flight.
+       and 62.4% placed utilization in
+       the fixed outline.
+F4     At most four appends can be in    Minor     Size the write queue at 8 or 12
+       flight, since a taken offer is              entries.
+       withdrawn for a cycle, so the
+       16-entry write queue is sized
+       for a case that cannot occur.
+F5     The ready queue's holding         Minor     Give the depth, at least 6.
+       buffer has no stated depth, and
+       two grants per cycle can bring
+       5 or 6 tasks to it.
+F6     A lane that takes a later record  Minor     Take a record only after every
+       of a lookup ahead of an earlier             earlier record of its bank.
+       one can let the writer's token
+       run before its first link is
+       counted.
+F7     Tokens switch off the second      Serious   Budget the decrement ports and
+       decrement port, which leaves it             measure the rate over 3,000
+       above 80% at the goal, and the              descriptors or more.
+       rate over 3,000 descriptors is
+       1.938 in the estimate.
+F8     The resource budget of section    Minor     Give the new design's budget.
+       4 still describes the built
+       design.
+F9     A long walk whose successors      Minor     Escalate a waiting link read.
+       share one macro holds off that
+       macro's link reads.
+F10    Five figures and labels differ    Minor     Align them.
+       between sections.
+=====  ================================  ========  ================================
+
+Cases that came out correct included an append racing the walk start in
+either order, a task with an odd number of successors, pool exhaustion with
+full pending slots, a core reset in the middle of a walk with a deferred
+held entry and queued pool writes, two decrements of one successor, a
+forced sweeper visit of a deferred entry, and the bit widths of the word,
+node, held entry and counts. F3 and F7 would each have stopped the design on
+their own account. F7 agrees with the estimate over a longer window in run
+017.
