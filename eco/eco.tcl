@@ -111,26 +111,30 @@ flow_repair_timing eco
 # Placement of new and resized cells
 # ============================================================================
 
-# Repair shifts cells along late paths and to make room for larger ones.
-# Every frozen cell goes back to its frozen place, and those that kept their
+# Repair is told to move no cell. A frozen cell away from its frozen place
+# or orientation here stops the ECO, since putting it back would time and
+# route a layout that repair did not see. The frozen cells that kept their
 # master are locked, so that legalization moves only new and resized cells.
-set restored 0
-set restored_most 0.0
+set shifted 0
+set shifted_most 0.0
 set kept {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists frozen_master($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {![info exists frozen_master($name)]} continue
   if {[$inst getLocation] ne $frozen_place($name) || [$inst getOrient] ne $frozen_orient($name)} {
-    set restored_most [expr {max($restored_most, [distance_um [$inst getLocation] $frozen_place($name)])}]
-    incr restored
-    $inst setOrient $frozen_orient($name)
-    $inst setLocation {*}$frozen_place($name)
+    set shift [distance_um [$inst getLocation] $frozen_place($name)]
+    set shifted_most [expr {max($shifted_most, $shift)}]
+    incr shifted
+    puts [format "eco: %s (%s) shifted %.3f um by repair" $name [[$inst getMaster] getName] $shift]
   }
-  if {$frozen_master($name) eq [[$inst getMaster] getName]} {
+  if {[$inst getPlacementStatus] eq "PLACED" && $frozen_master($name) eq [[$inst getMaster] getName]} {
     lappend kept $inst
   }
 }
-puts [format "eco: %d frozen cells put back after repair, largest shift %.3f um" $restored $restored_most]
+puts [format "eco: %d frozen cells shifted by repair, largest %.3f um" $shifted $shifted_most]
+if {$shifted > 0} {
+  utl::error ECO 5 "repair shifted $shifted frozen cells, largest [format %.3f $shifted_most] um"
+}
 
 set locked [lock_cells $kept]
 puts "eco: [llength $locked] cells locked for legalization"
@@ -353,7 +357,7 @@ puts $summary [format "added    %5d" $added_total]
 puts $summary [format "resized  %5d" $resized_total]
 puts $summary [format "moved    %5d resized, largest %.3f um %s" $resized_moved $resized_most $resized_most_name]
 puts $summary [format "moved    %5d outside the change record, largest %.3f um" $strays $stray_most]
-puts $summary [format "put back %5d after repair, largest shift %.3f um" $restored $restored_most]
+puts $summary [format "shifted  %5d by repair, largest %.3f um" $shifted $shifted_most]
 puts $summary [format "reused   %5d frozen names" $reused]
 puts $summary [format "rerouted %5d nets" $rerouted]
 puts $summary [format "route violations %d" $route_violations]
