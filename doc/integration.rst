@@ -131,6 +131,93 @@ Every configuration word that crosses between the clocks is held while a
 request passes a two-flop synchronizer. Every path between the clocks is
 bounded by one ``core_clk`` period and has no hold check.
 
+3.1 Launch and Capture at the Ports
+-----------------------------------
+
+The port budgets of section 2 count from the clock arrival at the block's
+own registers, not from its clock pins. Sign-off resolves them against one
+register whose arrival is nearest the mean of all registers at each corner
+(the reference register), and takes the early or late arrival of that
+register as it takes the edge of an outside clock. The block therefore
+assumes the following of its neighbours:
+
+* The router launches ``desc_*`` and ``cmpl_*`` inputs, and the cores
+  launch ``disp_credit``, on the ``core_clk`` edge that reaches the block's
+  registers at the reference arrival. An input may change as soon as that
+  arrival (minimum input delay 0) and must settle within 450 ps (590 ps for
+  ``disp_credit``) of it.
+* The router and the cores capture the block's outputs on the next edge,
+  clocked as the block's registers are. The block's outputs settle 450 ps
+  (590 ps for ``disp_*``) before that edge at the reference arrival, and
+  the neighbour's hold requirement at the pin, taken against the same
+  arrival, must be no more than 0 (minimum output delay 0).
+* The APB master does the same on ``apb_pclk`` with 4 ns each way. The
+  block's APB outputs leave its registers on the falling edge.
+
+The reference arrivals of run 016, after the edge at the block's clock pin,
+are given in the following table, in ps, from sessions timed as sign-off
+times the run 016 database (one corner loaded, sign-off's parasitics).
+
+==============  ======  ===========================================  =====  =====  ====================
+Clock           Corner  Reference register                           Early  Late   Mean of registers
+==============  ======  ===========================================  =====  =====  ====================
+``core_clk``    SS      ``u_walker.dec_entry[12]``                   259.3  298.9  279.1
+``core_clk``    FF      ``u_link.track_open[242]``                   150.4  172.7  161.5
+``apb_pclk``    SS      ``u_config.cfg_hold_credit_init[1]``         282.2  331.5  310.8
+``apb_pclk``    FF      ``u_config.bus_addr[7]``                     156.2  179.1  168.6
+==============  ======  ===========================================  =====  =====  ====================
+
+Integration can check the block against its neighbours with the windows
+at the pins in the following table, in ps after the edge at the block's
+clock pin. An input must not change before its first figure and must be
+settled by its second. An output changes no earlier than its first figure
+and is settled by its second. The output figures come from sign-off's
+worst slack of each group in run 016.
+
+==========================  ======  ================  ================
+Ports                       Corner  Input or first    Second
+                                    change
+==========================  ======  ================  ================
+``desc_*``, ``cmpl_*`` in   SS      259.3             748.9
+``desc_*``, ``cmpl_*`` in   FF      150.4             622.7
+``disp_credit``             SS      259.3             888.9
+``disp_credit``             FF      150.4             762.7
+``desc_ready``,             SS      512.7             635.4
+``cmpl_ready``
+``desc_ready``,             FF      285.3             342.9
+``cmpl_ready``
+``disp_valid``,             SS      368.5             540.4
+``disp_data``
+``disp_valid``,             FF      207.5             294.7
+``disp_data``
+APB inputs                  SS      282.2             4331.5
+APB inputs                  FF      156.2             4179.1
+APB outputs                 SS      5397.8            5495.1
+APB outputs                 FF      5208.0            5254.3
+==========================  ======  ================  ================
+
+A neighbour whose launching flops are clocked no earlier than the block's
+reference register meets the minimum input delay with all of its own
+clock-to-output delay in hand. The block asks nothing of that delay, so a
+neighbour clocked earlier than the block's registers by more than its own
+shortest clock-to-output and wire delay breaks hold at the block's port
+registers, and one clocked later eats into the 450 ps or 590 ps budget.
+
+Because the minimum input delay counts from the reference register's early
+arrival and the port register captures on its own late arrival, the 5%
+derates on the clock tree open a gap of 22 ps at FF and 40 ps at SS
+between the two, with no credit for the path that they share. With the 8 ps
+hold uncertainty and the flop's hold time, a port path that has only its
+input buffer misses hold at FF by about 25 ps. Hold repair adds its 10 ps
+margin, so about 407 hold cells of some 40 ps a string pad the port paths
+(167 strings in run 016). On ``desc_data[141]`` at FF the input may change
+at 150.4 ps and reaches the flop's pin at 161.0 ps through its input
+buffer, while the flop needs it held to 185.6 ps (clock at 172.0 ps, 8 ps
+uncertainty and 5.6 ps hold time). The specification's port limits allow
+a minimum input delay of at most 0 on these ports, so the block takes
+nothing of the router's or the cores' clock-to-output
+delay, and the padding stays.
+
 
 4 Resets
 ========
