@@ -65,7 +65,13 @@ is not used (section 4.1).
 
 Each corner's timing model and clock arrivals come from a session with only
 that corner's libraries loaded, because with both loaded the fast model
-takes the slow clock-to-output. The models are written from the functional
+takes the slow clock-to-output. The make rule runs one session a corner,
+each with that corner's libraries alone, and in run 016 the log of the slow
+session read 15 cell libraries, all at SS, and that of the fast session 15,
+all at FF. The fast model's clock-to-output of ``disp_data[0]`` starts at
+205.7 ps against 357.6 ps in the slow model. Only the sessions that write
+the constraints of a mode load both corners, and they write no timing
+model. The models are written from the functional
 constraints without their driving cells, which would otherwise be counted
 into every arc. The cell libraries are named one file to a group and
 flavour. A wildcard had also taken a second SIMPLE_RVT library at FF, whose
@@ -256,12 +262,9 @@ after       ports      62.7%     64.2%     -0.48      -39.1     +3.6
 
 Inside the block, every difference beyond 2.5 ps is pessimistic and ends on
 one of 70 half-cycle paths of the APB domain, between registers on opposite
-clock edges. Their cause was not traced. At the ports the delays are given
-against a reference register (section 2). The writing session picks that
-register from both corners, and sign-off picks its own at each corner. On
-the setup side the layout tool also takes the reference's early clock
-arrival, where sign-off's reports show the late one. The port paths are
-therefore up to 39.5 ps pessimistic, and at most 4.1 ps optimistic.
+clock edges. At the ports the delays are given against a reference register
+(section 2). The port paths are up to 39.5 ps pessimistic, and at most
+4.1 ps optimistic. Section 4.4 gives the causes of both.
 
 The tolerance follows from the highest and lowest differences of both sets.
 A slack that the views give may be up to 5 ps above sign-off's and up to
@@ -269,6 +272,66 @@ A slack that the views give may be up to 5 ps above sign-off's and up to
 within 2.5 ps either way. A view slack of +5 ps or more is therefore met at
 sign-off, and the reading check fails on any negative slack.
 
+
+4.4 Cause of the Remaining Differences
+--------------------------------------
+
+The views' own files agree with sign-off. OpenROAD, sign-off's timer, read
+the frozen set of run 016 (netlist, SPEF and SDC of the set, one corner)
+and gave sign-off's slack within 0.8 ps on paths that differ by 10 to 33 ps
+in the layout tool, as the following table shows in ps at SS in the
+functional mode. These differences come from the layout tool, which reads
+the same files in two ways of its own.
+
+==========================================  =========  ============  ===========  ===========
+Endpoint, check                             Sign-off   OpenROAD,     Layout tool  Difference
+                                                       views         views
+==========================================  =========  ============  ===========  ===========
+``u_config.apb_prdata[3]`` (falling         +5069.5    +5069.5       +5059.3      -10.2
+edge), hold
+``cmpl_ready``, hold                        +279.0     +279.7        +245.6       -33.4
+``cmpl_ready``, setup                       +354.5     +355.3        +321.2       -33.3
+==========================================  =========  ============  ===========  ===========
+
+The first cause is the credit for the clock path that launch and capture
+share (clock reconvergence pessimism) between a rising launch and a falling
+capture. On ``u_config.apb_prdata[3]`` the two share ``apb_pclk`` and its
+twelve root buffers. Sign-off credits 32.9 ps there, the spread between
+the early and late rising arrival at the last shared pin, and the layout
+tool 22.7 ps. Every
+internal difference beyond 1 ps in run 016 is of this kind. They end on the
+32 ``apb_prdata`` flops, ``apb_pready`` and ``apb_pslverr``, all clocked on
+the falling edge, and on the lockup latch ``scan_lockup_0_91`` and the scan
+input behind it, 36 endpoints in all, with differences down to -18.0 ps.
+The 245,366 comparisons between registers on the same edge agree within
+1 ps.
+
+The second cause is the output delay given against a reference register.
+Sign-off takes that register's early arrival for hold and its late arrival
+for setup, as for an input delay. The layout tool takes it as a capture
+clock, the late arrival for hold and the early arrival for setup, with
+credit for the shared path. On ``cmpl_ready`` at SS the reference register
+is clocked at 258.6 ps early and 299.6 ps late, and the layout tool's hold
+requirement stands 41.0 ps later, less 7.0 ps of shared path. Every output
+reads about 33 ps pessimistic at SS and 19 ps at FF, on both sides.
+
+A third, smaller difference lies in the files. The writing session picks one
+reference register from both corners, and sign-off picks its own at each
+corner. On the core clock the two arrivals differ by under 1 ps. On the APB
+clock at SS the views' register is clocked 4.5 ps earlier (early arrival)
+and 9.6 ps earlier (late arrival) than sign-off's, so the APB input paths
+read 4.6 ps pessimistic for hold and up to 9.6 ps optimistic for setup. In
+run 016 these 46 setup comparisons, with at least 5.7 ns of slack, are the
+only ones above the tolerance's 5 ps, and the cause of section 4.3's
+highest port figures.
+
+The first two causes lie in the layout tool, not in the files, and are left
+as they are: the layout tool reads the half-cycle paths and the outputs on
+the safe side. The third would need one constraint file a corner, which the
+set does not have. The tolerance above holds inside the block. At the ports
+a view slack may be up to 10 ps above sign-off's on the setup of the APB
+inputs. The reading check's judgement of negative slack stands, since
+those paths keep some 5.7 ns of setup slack.
 
 5 Results
 =========
