@@ -161,14 +161,14 @@ takes these steps:
    take the flavour of the cell they replace and are put at its origin.
 3. Design rules and timing are repaired on global-route parasitics, with the
    frozen flow's repair procedure (setup margin 20 ps, hold margin 10 ps,
-   hold cells kept off the SRAM loops). Timing repair moves no cell and
-   does not place the die again. With cell moves allowed and no setup
-   margin, the ECO of the first layout of run 015 put 99 moved cells back
-   and ended at -28.3 ps of setup at SS on its own extraction.
-4. Every frozen cell that repair shifted is put back at its frozen place
-   and orientation. The frozen cells that kept their master are locked,
-   detailed placement legalizes the new and resized cells, and the lock is
-   lifted.
+   hold cells kept off the SRAM loops). Timing repair moves no cell, takes
+   out no buffer and does not place the die again. With cell moves allowed
+   and no setup margin, the ECO of the first layout of run 015 put 99 moved
+   cells back and ended at -28.3 ps of setup at SS on its own extraction.
+4. Every frozen cell must still stand at its frozen place and orientation,
+   or the ECO stops with an error that names each one. The frozen cells
+   that kept their master are locked, detailed placement legalizes the new
+   and resized cells, and the lock is lifted.
 5. The wires of every net on a new, resized or moved cell, or on a removed
    one, are deleted, and the global router ends its incremental run.
 6. The notch keep-out of the frozen flow is drawn again, the detailed router
@@ -185,6 +185,20 @@ Repair moves cells along late paths and makes room for larger ones, and
 antenna repair places diodes and repeaters, so each of these steps could
 shift a frozen cell that the ECO has no reason to move. Resized cells are
 left free, because a cell that grows must find room in its row.
+
+Buffer removal, a step of setup repair, also moves cells, and the repair's
+option against cell moves does not cover it. The step rebuilds the buffer
+tree of a late net: it takes some of the frozen buffers and inverters out
+and moves the others to the new tree's places, resized or not. In run 016
+it removed 68 frozen cells and moved 69 by up to 60.7 um, 40 of them
+resized (``rebuffer7764``, BUFx4f to BUFx6f, 60.707 um), and the ECO put
+them back at their frozen places before it legalized. A copy of the ECO
+that checked the placement after each step on the same database found
+every one of the 69 after setup repair and none after the replacement,
+design-rule repair or hold repair. Setup repair now leaves buffers in
+place, as Sueca-TSU Tool Set-Up, section 5, gives, and the step that put
+cells back is a check that stops the ECO instead. Run with the earlier
+repair options, that check stopped the ECO on the 69 cells.
 
 The replacements are given in the following table.
 
@@ -273,8 +287,9 @@ Pins and outline       Never edited                                ``eco/check_e
 Power grid             Special nets are never edited               ``eco/check_eco.py`` (every
                                                                    supply net's wiring), sign-off
                                                                    ``frozen`` layers M8, V8, M9
-Every other cell       Put back after repair and locked through    ``eco/check_changes.py``,
-                       every legalization                          sign-off ``frozen`` placement
+Every other cell       Left in place by repair, checked before     ``eco/eco.tcl``,
+                       legalization and locked through every       ``eco/check_changes.py``,
+                       legalization                                sign-off ``frozen`` placement
 =====================  ==========================================  ================================
 
 ``eco/check_eco.py`` fails on any banned instance in the netlist or the DEF,
@@ -348,7 +363,50 @@ in run 014 it still named the hold buffers of an earlier one.
 5 Results
 =========
 
-5.1 Run 016
+5.1 Run 017
+-----------
+
+The figures below come from run 017, ``make eco THREADS=4`` with the
+scripts of commit ``9065dc0`` on a frozen database that ``make gds
+THREADS=4`` rebuilt from the RTL of release 1.0.1. That database is the
+run 016 database, with the same DEF apart from its header, so the two ECOs
+differ only in the repair options of section 3 and the check after repair.
+The sign-off figures come from ``signoff run signoff/sueca_tsu_eco.toml
+--only slack`` and ``--only frozen`` on the ECO database. The following
+table compares them with run 016, slack in ps.
+
+=================================  ==============  ==============
+Figure                             Run 016         Run 017
+=================================  ==============  ==============
+Frozen cells shifted by repair     69 (60.707 um)  0
+Buffers removed by setup repair    68              0
+Buffers added by setup repair      104             42
+Cells resized by setup repair      3,069           3,923
+Hold cells added                   105             80
+Frozen cells removed, resized      990, 1,577      922, 1,672
+Resized cells moved, largest       297, 2.214 um   291, 2.160 um
+Cells added in all                 3,727           3,640
+Nets routed again                  10,351          10,470
+Placement exceptions               1,287           1,213
+Setup WNS, SS, ECO's report        +17.7           +23.2
+Hold WNS, FF, ECO's report         +10.1           +10.1
+Setup WNS, SS, sign-off            +35.0           +35.8
+Hold WNS, FF, sign-off             +9.5            +9.6
+Hold WNS, SS, sign-off             +21.6           +21.9
+SLVT share of cells                0.86%           0.65%
+Clock skew and insertion, SS       51.2, 293.8     51.0, 293.7
+=================================  ==============  ==============
+
+Sign-off gave the same worst slack in both modes, and the shift mode's
+figures are those of the functional mode apart from setup (+798.9 ps at SS,
++888.6 ps at FF, as in run 016). The ``frozen`` check passed all 9 items
+with 1,213 exceptions. ``make eco`` passed each of its checks: no banned
+cell, the change record with no move outside it, 8 scan chains of 1,853 to
+1,854 flops traced and shifted, and the netlist proved equal to the RTL.
+The clock check passed on the ECO's views. No whole sign-off ran on this
+database.
+
+5.2 Run 016
 -----------
 
 The figures below come from run 016, the release run of commit
@@ -382,7 +440,7 @@ share is 0.86%, the scan chains traced and shifted, and the netlist was
 proved equal to the RTL. The ECO's sign-off gave SIGNOFF OPEN with 28
 checks passed and only the rate goal open.
 
-5.2 Run 014 database
+5.3 Run 014 database
 --------------------
 
 The figures below come from ``make eco THREADS=3`` on the run 014 database,
@@ -436,7 +494,7 @@ sign-off ``frozen`` check passed all 9 items, with 1,060 exceptions that
 each matched a change, and gave the same counts as the change record (923
 removed, 3,732 added, 1,129 resized, 137 moved).
 
-5.3 Earlier databases
+5.4 Earlier databases
 ---------------------
 
 The figures below come from ``make eco`` of commit ``51cedf0`` on the routed
@@ -520,14 +578,14 @@ checks passed and only the goal open (run 008).
 * The throughput goal is open for the ECO as for the frozen design.
 * On the frozen database of commit ``1536c30`` the ECO misses setup at SS by
   11.2 ps, and its equivalence proof, like that of the frozen placed
-  netlist, ends undecided (section 5.3).
+  netlist, ends undecided (section 5.4).
 * A resized cell may move wherever legalization puts it, and its exception
   comes from the change record, so sign-off cannot tell a needed move of a
   resized cell from another (largest 3.510 um on the run 014 database).
-* Repair shifted 69 frozen cells in run 016, although its timing repair is
-  told to move none, and the step that moves them was not traced. Putting
-  them back acted there. The lock around antenna repair has not been seen
-  to act, since no antenna round ran.
+* Buffer removal moved 69 frozen cells in run 016 and is off since run
+  017. The ECO's setup repair then works by sizing and adding buffers
+  alone. The lock around antenna repair has not been seen to act, since no
+  antenna round ran.
 * The ECO keeps the frozen clock tree, and the raised capacitance brings
   its insertion delay to 293.8 ps at SS in run 016, 0.2 ps under the clock
   check's limit of 294 ps.
