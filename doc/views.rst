@@ -372,7 +372,10 @@ holds 92,435 with 0 unannotated and 125 open drivers. Both bad sets failed with 
   It is no timing of the cluster, whose clock tree and port budgets the
   cluster team sets. Its slack has no sign-off counterpart, so section 4
   covers the netlist sessions only.
-* The endpoint-by-endpoint comparison of section 4 was made on the run 014
-  database against that run's sign-off reports. No make target repeats it,
-  and run 016 compares the worst slack of each mode and corner only.
+* The endpoint-by-endpoint comparison of sections 4.2 and 4.3 was made on
+  the run 014 database against that run's sign-off reports, and that of
+  section 4.4 on the frozen set of run 016 (run 017). No make target
+  repeats them, and run 016 compares the worst slack of each mode and
+  corner only. The ECO set of run 016 was not compared endpoint by
+  endpoint.
 * The GDS is checked for its header only. The layout tool does not read it.
