@@ -168,33 +168,28 @@ Clock           Corner  Reference register                           Early  Late
 ==============  ======  ===========================================  =====  =====  ====================
 
 Integration can check the block against its neighbours with the windows
-at the pins in the following table, in ps after the edge at the block's
-clock pin. An input must not change before its first figure and must be
+at the pins in the following table, counted from the rising edge at the
+block's clock pin. An input must not change before its first figure and must be
 settled by its second. An output changes no earlier than its first figure
 and is settled by its second. The output figures come from sign-off's
 worst slack of each group in run 016.
 
-==========================  ======  ================  ================
-Ports                       Corner  Input or first    Second
-                                    change
-==========================  ======  ================  ================
-``desc_*``, ``cmpl_*`` in   SS      259.3             748.9
-``desc_*``, ``cmpl_*`` in   FF      150.4             622.7
-``disp_credit``             SS      259.3             888.9
-``disp_credit``             FF      150.4             762.7
-``desc_ready``,             SS      512.7             635.4
-``cmpl_ready``
-``desc_ready``,             FF      285.3             342.9
-``cmpl_ready``
-``disp_valid``,             SS      368.5             540.4
-``disp_data``
-``disp_valid``,             FF      207.5             294.7
-``disp_data``
-APB inputs                  SS      282.2             4331.5
-APB inputs                  FF      156.2             4179.1
-APB outputs                 SS      5397.8            5495.1
-APB outputs                 FF      5208.0            5254.3
-==========================  ======  ================  ================
+================================  ======  ============  ============
+Ports                             Corner  First (ps)    Second (ps)
+================================  ======  ============  ============
+``desc_*``, ``cmpl_*`` inputs     SS      259.3         748.9
+``desc_*``, ``cmpl_*`` inputs     FF      150.4         622.7
+``disp_credit``                   SS      259.3         888.9
+``disp_credit``                   FF      150.4         762.7
+``desc_ready``, ``cmpl_ready``    SS      512.7         635.4
+``desc_ready``, ``cmpl_ready``    FF      285.3         342.9
+``disp_valid``, ``disp_data``     SS      368.5         540.4
+``disp_valid``, ``disp_data``     FF      207.5         294.7
+APB inputs                        SS      282.2         4331.5
+APB inputs                        FF      156.2         4179.1
+APB outputs                       SS      5397.8        5495.1
+APB outputs                       FF      5208.0        5254.3
+================================  ======  ============  ============
 
 A neighbour whose launching flops are clocked no earlier than the block's
 reference register meets the minimum input delay with all of its own
@@ -215,8 +210,8 @@ at 150.4 ps and reaches the flop's pin at 161.0 ps through its input
 buffer, while the flop needs it held to 185.6 ps (clock at 172.0 ps, 8 ps
 uncertainty and 5.6 ps hold time). The specification's port limits allow
 a minimum input delay of at most 0 on these ports, so the block takes
-nothing of the router's or the cores' clock-to-output
-delay, and the padding stays.
+nothing of the router's or the cores' clock-to-output delay, and the
+padding stays.
 
 
 4 Resets
