@@ -193,9 +193,9 @@ and moves the others to the new tree's places, resized or not. In run 016
 it removed 68 frozen cells and moved 69 by up to 60.7 um, 40 of them
 resized (``rebuffer7764``, BUFx4f to BUFx6f, 60.707 um), and the ECO put
 them back at their frozen places before it legalized. A copy of the ECO
-that checked the placement after each step on the same database found
-every one of the 69 after setup repair and none after the replacement,
-design-rule repair or hold repair. Setup repair now leaves buffers in
+that checked the placement after each step on the same database found all
+69 moved by setup repair, and none moved by the replacement, design-rule
+repair or hold repair. Setup repair now leaves buffers in
 place, as Sueca-TSU Tool Set-Up, section 5, gives, and the step that put
 cells back is a check that stops the ECO instead. Run with the earlier
 repair options, that check stopped the ECO on the 69 cells.
@@ -371,8 +371,9 @@ scripts of commit ``9065dc0`` on a frozen database that ``make gds
 THREADS=4`` rebuilt from the RTL of release 1.0.1. That database is the
 run 016 database, with the same DEF apart from its header, so the two ECOs
 differ only in the repair options of section 3 and the check after repair.
-The sign-off figures come from ``signoff run signoff/sueca_tsu_eco.toml
---only slack`` and ``--only frozen`` on the ECO database. The following
+The sign-off figures come from ``signoff run signoff/sueca_tsu_eco.toml``
+with ``--only slack``, ``--only frozen`` and ``--only electrical,clocks`` on
+the ECO database, which all passed. The following
 table compares them with run 016, slack in ps.
 
 =================================  ==============  ==============

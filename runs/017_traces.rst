@@ -11,7 +11,8 @@ the figures of run 016 stand for the frozen design. The ECO then ran with
 the change below (``make eco THREADS=4``, 23:54 to 23:58), followed by the
 clock check on its views (``make eco-clock-check``, 00:04 to 00:06) and
 ``signoff run signoff/sueca_tsu_eco.toml`` with ``--only slack`` (23:59 to
-00:09) and ``--only frozen`` (00:10 to 00:13). No whole sign-off ran.
+00:09), ``--only frozen`` (00:10 to 00:13) and ``--only electrical,clocks``
+(00:13 to 00:32), each of which passed. No whole sign-off ran.
 
 
 1 ECO Moves
@@ -20,7 +21,7 @@ clock check on its views (``make eco-clock-check``, 00:04 to 00:06) and
 Run 016's ECO put 69 frozen cells back after repair, moved by up to
 60.7 um, although its timing repair had been told to move none. A copy of
 the ECO script that compared every frozen cell with its frozen place after
-each step found them all after setup repair, and none after the
+each step found all of them moved by setup repair, and none moved by the
 replacement, design-rule repair or hold repair:
 
 .. code-block:: text

@@ -28,7 +28,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 015   174cadf     sign-off (part)  +64.9      0          +9.4         49         n/a     22,398.5     hold cells 2,111; clock check pass
 016   fed033b     sign-off         +64.9      0          +9.4         49         0       22,398.5     27 pass; goals open (2.411)
 016   fed033b     ECO sign-off     +35.0      0          +9.5         n/a        0       22,739.5     28 pass; goals open (2.411)
-017   9065dc0     ECO (part)       +35.8      0          +9.6         n/a        n/a     n/a          slack, frozen pass; no cell moved
+017   9065dc0     ECO (part)       +35.8      0          +9.6         n/a        n/a     n/a          4 checks pass; no cell moved
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -58,8 +58,8 @@ of every mode and corner, and its overflow is that of global routing
 (detailed routing left none).
 
 Run 017 ran the ECO of commit ``9065dc0`` on the frozen layout of run 016,
-rebuilt at four threads, and only the sign-off checks ``slack`` and
-``frozen`` on it. Its repair moved no frozen cell, where run 016's moved
+rebuilt at four threads, and only the sign-off checks ``slack``,
+``frozen``, ``electrical`` and ``clocks`` on it, which passed. Its repair moved no frozen cell, where run 016's moved
 69.
 
 The notes of runs 010 to 013 give the rate of the linked stream and then
