@@ -29,6 +29,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 016   fed033b     sign-off         +64.9      0          +9.4         49         0       22,398.5     27 pass; goals open (2.411)
 016   fed033b     ECO sign-off     +35.0      0          +9.5         n/a        0       22,739.5     28 pass; goals open (2.411)
 017   264ef83     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          1.945 as the bench admits; not built
+018   9065dc0     ECO (part)       +35.8      0          +9.6         n/a        n/a     n/a          4 checks pass; no cell moved
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -65,3 +66,8 @@ Run 017 changed no RTL. It probed the RTL of commit ``fed033b`` again and
 estimated the changes of the fourth attempt at the linked stream's rate.
 Its note gives the estimate, with seed 1, of the best design that the
 testbench's exact checks admit.
+
+Run 018 ran the ECO of commit ``9065dc0`` on the frozen layout of run 016,
+rebuilt at four threads, and only the sign-off checks ``slack``,
+``frozen``, ``electrical`` and ``clocks`` on it, which passed. Its repair
+moved no frozen cell, where run 016's moved 69.
