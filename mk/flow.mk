@@ -24,8 +24,12 @@ FLOW_SHIFT_SDC ?= constraints/shift.sdc
 # Slow-corner cell libraries for synthesis and checks, all three Vt flavours
 FLOW_SS_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
     $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
-FLOW_FF_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
-    $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*)))
+# The kit holds two issues of the fast RVT SIMPLE library. The later one,
+# which the platform does not use, is left out, since a second library of
+# the same cells would replace the first one's delays.
+FLOW_FF_LIBS := $(filter-out %_SIMPLE_RVT_FF_nldm_250407.lib.gz, \
+    $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ, \
+    $(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 FLOW_MACRO_MASTERS := fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 FLOW_MACRO_LIBS := $(foreach m,$(FLOW_MACRO_MASTERS),$(FLOW_PLATFORM)/lib/NLDM/$(m).lib)
 FLOW_MACRO_LEFS := $(foreach m,$(FLOW_MACRO_MASTERS),$(FLOW_PLATFORM)/lef/$(m).lef)
