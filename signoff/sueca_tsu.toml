@@ -63,6 +63,16 @@ input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 
 # ============================================================================
+# Benches
+# ============================================================================
+
+# sweeper credit and overflow word turns, timed at the descriptor link
+[[extra_bench]]
+top      = "sueca_tsu_sweeper_tb"
+files    = ["tests/bench/sueca_tsu_sweeper_tb.sv"]
+plusargs = ["+test=long_visit", "+test=low_free"]
+
+# ============================================================================
 # Scan
 # ============================================================================
 

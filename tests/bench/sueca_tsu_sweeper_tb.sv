@@ -1,0 +1,558 @@
+// ----------------------------------------------------------------------------
+// sueca_tsu_sweeper_tb.sv : sweeper credit and overflow turn testbench
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module sueca_tsu_sweeper_tb;
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+
+  localparam int NUM_BANKS   = 8;
+  localparam int NUM_INDEXES = 128;
+  localparam int NUM_IDS     = 512;
+  localparam int NUM_GENS    = 1024;
+  localparam int CORE_DELAY  = 12;
+
+  localparam logic [1:0] MODE_IN   = 2'b01;
+  localparam logic [1:0] MODE_OUT  = 2'b10;
+
+  // ==========================================================================
+  // Ports and design
+  // ==========================================================================
+
+  logic         core_clk    = 1'b0;
+  logic         core_rst_n  = 1'b0;
+  logic         apb_pclk    = 1'b0;
+  logic         apb_presetn = 1'b0;
+
+  logic         desc_valid  = 1'b0;
+  logic [255:0] desc_data   = '0;
+  logic         desc_ready;
+
+  logic         cmpl_valid  = 1'b0;
+  logic [15:0]  cmpl_data   = '0;
+  logic         cmpl_ready;
+
+  logic         disp_valid;
+  logic [95:0]  disp_data;
+  logic         disp_credit = 1'b0;
+
+  logic         apb_psel    = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite  = 1'b0;
+  logic [11:0]  apb_paddr   = '0;
+  logic [31:0]  apb_pwdata  = '0;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+
+  logic         scan_en     = 1'b0;
+  logic [7:0]   scan_in     = '0;
+  logic [7:0]   scan_out;
+
+  sueca_tsu dut (.*);
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real period_ns = 1.176;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 apb_pclk = ~apb_pclk;
+  end
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  string  test_name = "long_visit";
+  int     errors    = 0;
+  longint cycle     = 0;
+  longint watchdog  = 60000;
+  bit     running   = 1'b0;
+
+  function automatic void fail(string text);
+    errors++;
+    $display("BENCH FAIL test %s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  function automatic void note(string text);
+    $display("NOTE test %s cycle %0d: %s", test_name, cycle, text);
+  endfunction
+
+  // ==========================================================================
+  // Lines
+  // ==========================================================================
+
+  function automatic int line_bank(logic [33:0] a);
+    logic [5:0] fold;
+    fold = a[5:0] ^ a[11:6] ^ a[17:12] ^ a[23:18] ^ a[29:24] ^ {2'b00, a[33:30]};
+    return int'(fold) % NUM_BANKS;
+  endfunction
+
+  function automatic int line_index(logic [33:0] a);
+    return int'(a[6:0] ^ a[13:7] ^ a[20:14] ^ a[27:21]);
+  endfunction
+
+  int unsigned tag_seed = 32'h0001_3579;
+
+  // A new tag for every line, so that no two lines of a run share one.
+  function automatic logic [33:0] new_line(int bank, int index);
+    logic [33:0] a;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      tag_seed = tag_seed * 32'd1664525 + 32'd1013904223;
+      a[33:7] = 27'(tag_seed[31:5]) ^ 27'(attempt);
+      a[6:0]  = 7'(index) ^ a[13:7] ^ a[20:14] ^ a[27:21];
+      if (line_bank(a) == bank && line_index(a) == index)
+        return a;
+    end
+    fail($sformatf("no line found for bank %0d index %0d", bank, index));
+    return '0;
+  endfunction
+
+  // ==========================================================================
+  // Tasks and scoreboard
+  // ==========================================================================
+
+  typedef struct {
+    logic [255:0] data;
+    longint       not_before;
+    int           tag;
+  } item_t;
+
+  item_t  desc_q [$];
+  item_t  desc_cur;
+  bit     desc_busy = 1'b0;
+  int     next_tag  = 0;
+
+  // per tag
+  logic [33:0] tag_line   [int];
+  logic [1:0]  tag_mode   [int];
+  bit          tag_held   [int];
+  bit          tag_free   [int];
+  int          tag_task   [int];
+
+  // per task, numbered by acceptance
+  int          task_count = 0;
+  int          task_tag   [int];
+  longint      accepted   [int];
+  longint      dispatched [int];
+  longint      completed  [int];
+  logic [6:0]  task_epoch [int];
+  int          task_preds [int][$];
+  int          id_owner   [NUM_IDS];
+
+  // per line, the last writer and the readers behind it
+  int          line_writer  [logic [33:0]];
+  int          line_readers [logic [33:0]][$];
+
+  function automatic int push_task(logic [33:0] line, logic [1:0] mode, bit held,
+                                   longint not_before = 0);
+    item_t item;
+    item.data          = '0;
+    item.data[63:0]    = {32'h5357_4550, 32'(next_tag)};
+    item.data[99:64]   = {mode, line};
+    item.not_before    = not_before;
+    item.tag           = next_tag;
+    tag_line[next_tag] = line;
+    tag_mode[next_tag] = mode;
+    tag_held[next_tag] = held;
+    tag_free[next_tag] = 1'b0;
+    desc_q.push_back(item);
+    next_tag++;
+    return item.tag;
+  endfunction
+
+  function automatic void on_accept(item_t item);
+    int          n;
+    logic [33:0] line;
+    n    = task_count;
+    line = tag_line[item.tag];
+    task_count++;
+    task_tag[n]       = item.tag;
+    tag_task[item.tag] = n;
+    accepted[n]       = cycle;
+    dispatched[n]     = -1;
+    completed[n]      = -1;
+    task_preds[n]     = {};
+    id_owner[n % NUM_IDS] = n;
+    if (line_writer.exists(line) && line_writer[line] >= 0)
+      task_preds[n].push_back(line_writer[line]);
+    if (tag_mode[item.tag] == MODE_OUT) begin
+      if (line_readers.exists(line))
+        foreach (line_readers[line][i])
+          task_preds[n].push_back(line_readers[line][i]);
+      line_writer[line]  = n;
+      line_readers[line] = {};
+    end else begin
+      line_readers[line].push_back(n);
+    end
+  endfunction
+
+  int          pending_credits = 0;
+  logic [15:0] cmpl_q    [$];
+  longint      cmpl_when [$];
+  int          cmpl_task [$];
+  int          cmpl_cur  = -1;
+
+  function automatic void complete_later(int n, longint when);
+    cmpl_q.push_back({task_epoch[n], 9'(n % NUM_IDS)});
+    cmpl_when.push_back(when);
+    cmpl_task.push_back(n);
+  endfunction
+
+  function automatic void on_dispatch(logic [95:0] word);
+    int n;
+    int id;
+    id = int'(word[72:64]);
+    n  = id_owner[id];
+    if (n < 0) begin
+      fail($sformatf("dispatch of identifier %0d, which no waiting task holds", id));
+      return;
+    end
+    if (int'(word[82:73]) != (n / NUM_IDS) % NUM_GENS)
+      fail($sformatf("task %0d dispatched with generation %0d", n, word[82:73]));
+    if (word[63:0] != {32'h5357_4550, 32'(task_tag[n])})
+      fail($sformatf("task %0d dispatched with payload %h", n, word[63:0]));
+    if (word[95:90] != '0)
+      fail($sformatf("task %0d dispatched with reserved bits %b", n, word[95:90]));
+    foreach (task_preds[n][i])
+      if (completed[task_preds[n][i]] < 0)
+        fail($sformatf("task %0d dispatched before its predecessor %0d completed", n, task_preds[n][i]));
+    dispatched[n] = cycle;
+    task_epoch[n] = word[89:83];
+    id_owner[id]  = -1;
+    pending_credits++;
+    if (!tag_held[task_tag[n]] || tag_free[task_tag[n]])
+      complete_later(n, cycle + CORE_DELAY);
+  endfunction
+
+  // A held task completes once it has been dispatched.
+  function automatic void release_task(int tag);
+    int n;
+    tag_free[tag] = 1'b1;
+    if (!tag_task.exists(tag))
+      return;
+    n = tag_task[tag];
+    if (dispatched[n] >= 0 && completed[n] < 0)
+      complete_later(n, cycle + 1);
+  endfunction
+
+  // ==========================================================================
+  // Link drivers
+  // ==========================================================================
+
+  // Handshakes are sampled at the edge and inputs change after it.
+  always @(posedge core_clk) begin
+    cycle++;
+
+    if (desc_valid && desc_ready) begin
+      on_accept(desc_cur);
+      desc_busy = 1'b0;
+    end
+    if (!desc_busy && desc_q.size() > 0 && desc_q[0].not_before <= cycle) begin
+      desc_cur  = desc_q.pop_front();
+      desc_busy = 1'b1;
+    end
+    desc_valid <= desc_busy;
+    desc_data  <= desc_busy ? desc_cur.data : '0;
+
+    // outputs are judged once initialization has ended
+    if (running && disp_valid === 1'b1)
+      on_dispatch(disp_data);
+    else if (running && $isunknown(disp_valid))
+      fail("disp_valid unknown");
+
+    disp_credit <= pending_credits > 0;
+    if (pending_credits > 0)
+      pending_credits--;
+
+    if (cmpl_valid && cmpl_ready) begin
+      completed[cmpl_cur] = cycle;
+      cmpl_cur = -1;
+    end
+    if (cmpl_cur < 0 && cmpl_q.size() > 0 && cmpl_when[0] <= cycle) begin
+      cmpl_cur = cmpl_task.pop_front();
+      cmpl_data <= cmpl_q.pop_front();
+      void'(cmpl_when.pop_front());
+    end
+    cmpl_valid <= cmpl_cur >= 0;
+
+    if (cycle > watchdog) begin
+      $display("BENCH FAIL watchdog: run still going after %0d cycles", watchdog);
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_accepted(int tag, int limit);
+    int waited;
+    waited = 0;
+    while (!tag_task.exists(tag)) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("descriptor %0d not accepted within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_dispatched(int tag, int limit);
+    int waited;
+    wait_accepted(tag, limit);
+    waited = 0;
+    while (tag_task.exists(tag) && dispatched[tag_task[tag]] < 0) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("descriptor %0d not dispatched within %0d cycles", tag, limit));
+        return;
+      end
+    end
+  endtask
+
+  // every accepted task dispatched and completed
+  task automatic drain(int limit);
+    bit done;
+    for (int waited = 0; waited <= limit; waited++) begin
+      done = desc_q.size() == 0 && !desc_busy;
+      for (int n = 0; n < task_count && done; n++)
+        done = completed[n] >= 0;
+      if (done)
+        return;
+      @(posedge core_clk);
+    end
+    for (int n = 0; n < task_count; n++)
+      if (completed[n] < 0) begin
+        fail($sformatf("task %0d (descriptor %0d) not done after %0d cycles, dispatched at %0d",
+                       n, task_tag[n], limit, dispatched[n]));
+        break;
+      end
+  endtask
+
+  function automatic longint accept_edge(int tag);
+    return tag_task.exists(tag) ? accepted[tag_task[tag]] : -1;
+  endfunction
+
+  // ==========================================================================
+  // Long sweeper visit
+  // ==========================================================================
+
+  // A line's entry holds a held writer and a list of 15 readers behind it,
+  // all live, so a visit of that entry reads 16 words and writes nothing.
+  // Writer lookups arrive every 14 cycles, too few idle cycles for that
+  // visit, so it gives way each time and the sweeper stays on the entry.
+  // A stream of two-cycle lookups then keeps the bank's queue full until
+  // the visit is forced. It lasts 16 cycles or more, so the attempt's count
+  // saturates and it pays at least 15 x 15 units, from a credit of 15 at
+  // most. The sweeper is then not forced before the lookups have earned
+  // 210 units, so the next 100 lookups run back to back in 200 cycles.
+  task automatic long_visit(int bank);
+    localparam int READERS = 15;
+    localparam int HOME    = 5;
+    localparam int DRIPS   = 64;
+    localparam int DRIP    = 14;
+    localparam int STREAM  = 330;
+    localparam int LINES   = 100;
+    localparam int VISIT   = READERS + 1;
+    localparam int WINDOW  = 100;
+    localparam int SLACK   = 4;   // intake timing at the window ends
+    logic [33:0] home_line;
+    logic [33:0] lines [LINES];
+    int          writer;
+    int          stream [$];
+    int          found;
+    longint      gap;
+    longint      span;
+    longint      start;
+
+    home_line = new_line(bank, HOME);
+    for (int i = 0; i < LINES; i++)
+      lines[i] = new_line(bank, (HOME + 1 + i) % NUM_INDEXES);
+
+    writer = push_task(home_line, MODE_OUT, 1'b1);
+    for (int i = 0; i < READERS; i++)
+      void'(push_task(home_line, MODE_IN, 1'b0));
+    wait_dispatched(writer, 500);
+    cycles(400);
+
+    start = cycle;
+    for (int i = 0; i < DRIPS; i++)
+      void'(push_task(lines[i % LINES], MODE_OUT, 1'b0, start + i * DRIP));
+    while (desc_q.size() > 0 || desc_busy)
+      @(posedge core_clk);
+    cycles(DRIP);
+
+    for (int i = 0; i < STREAM; i++)
+      stream.push_back(push_task(lines[i % LINES], MODE_OUT, 1'b0));
+    wait_accepted(stream[STREAM - 1], 8 * STREAM);
+
+    found = -1;
+    // the gap holds the visit and the two cycles of the lookup before it
+    for (int i = 1; i < STREAM && found < 0; i++) begin
+      gap = accept_edge(stream[i]) - accept_edge(stream[i - 1]);
+      if (gap >= VISIT + 2)
+        found = i;
+    end
+    if (found < 0) begin
+      fail($sformatf("bank %0d: no forced visit of %0d cycles or more in %0d lookups",
+                     bank, VISIT, STREAM));
+    end else if (found + WINDOW >= STREAM) begin
+      fail($sformatf("bank %0d: forced visit at lookup %0d leaves no window of %0d lookups",
+                     bank, found, WINDOW));
+    end else begin
+      gap  = accept_edge(stream[found]) - accept_edge(stream[found - 1]);
+      span = accept_edge(stream[found + WINDOW]) - accept_edge(stream[found]);
+      note($sformatf("bank %0d: forced visit before lookup %0d, gap %0d cycles, next %0d lookups in %0d cycles",
+                     bank, found, gap, WINDOW, span));
+      if (span > 2 * WINDOW + SLACK)
+        fail($sformatf("bank %0d: %0d lookups after a visit of %0d cycles took %0d cycles, more than %0d",
+                       bank, WINDOW, gap, span, 2 * WINDOW + SLACK));
+    end
+
+    release_task(writer);
+    drain(4000);
+  endtask
+
+  // ==========================================================================
+  // Overflow words low
+  // ==========================================================================
+
+  // A line's entry holds a held inline reader and a list of readers that
+  // are all live: a head, two that complete later, then 24 more. Fourteen
+  // other lines hold an inline reader and 7 reader nodes each, so the bank
+  // has 125 nodes and 3 free overflow words. Writer lookups of new lines
+  // then take turns with the sweeper. The two readers complete, and the
+  // sweeper's turn on the line frees their nodes, which ends the shortage
+  // mid-visit. The visit still has the 24 live nodes to read, and no lookup
+  // starts until it ends. The lookups run back to back after it, and the
+  // gap ahead of that run is the visit, at least 26 cycles.
+  task automatic low_free(int bank);
+    localparam int HOME     = 9;
+    localparam int TAIL     = 24;
+    localparam int DEAD     = 2;
+    localparam int FILLERS  = 14;
+    localparam int FILL     = 7;
+    localparam int STREAM   = 300;
+    localparam int LINES    = 100;
+    localparam int RUN      = 16;
+    localparam int RUN_SPAN = 40;
+    logic [33:0] home_line;
+    logic [33:0] filler;
+    logic [33:0] lines [LINES];
+    int          held [$];
+    int          dead [$];
+    int          head;
+    int          stream [$];
+    int          found;
+    longint      released;
+    longint      gap;
+
+    home_line = new_line(bank, HOME);
+    held.push_back(push_task(home_line, MODE_IN, 1'b1));
+    for (int i = 0; i < TAIL; i++)
+      held.push_back(push_task(home_line, MODE_IN, 1'b1));
+    for (int i = 0; i < DEAD; i++)
+      dead.push_back(push_task(home_line, MODE_IN, 1'b1));
+    head = push_task(home_line, MODE_IN, 1'b1);
+    held.push_back(head);
+    for (int f = 0; f < FILLERS; f++) begin
+      filler = new_line(bank, HOME + 1 + f);
+      for (int i = 0; i <= FILL; i++)
+        held.push_back(push_task(filler, MODE_IN, 1'b1));
+    end
+    for (int i = 0; i < LINES; i++)
+      lines[i] = new_line(bank, (HOME + 1 + FILLERS + i) % NUM_INDEXES);
+    for (int i = 0; i < STREAM; i++)
+      stream.push_back(push_task(lines[i % LINES], MODE_OUT, 1'b0));
+
+    wait_dispatched(head, 2000);
+    wait_accepted(stream[10], 2000);
+    foreach (dead[i])
+      release_task(dead[i]);
+    released = cycle;
+    wait_accepted(stream[STREAM - 1], 8 * STREAM);
+
+    found = -1;
+    for (int i = 1; i + RUN < STREAM && found < 0; i++)
+      if (accept_edge(stream[i]) > released &&
+          accept_edge(stream[i + RUN]) - accept_edge(stream[i]) <= RUN_SPAN)
+        found = i;
+    if (found < 0) begin
+      fail($sformatf("bank %0d: lookups never ran back to back after the readers completed", bank));
+    end else begin
+      gap = accept_edge(stream[found]) - accept_edge(stream[found - 1]);
+      note($sformatf("bank %0d: back-to-back lookups from lookup %0d, %0d cycles after the completions, gap ahead %0d cycles",
+                     bank, found, accept_edge(stream[found]) - released, gap));
+      if (gap < TAIL + DEAD)
+        fail($sformatf("bank %0d: lookups resumed %0d cycles after the previous one, inside the visit that ended the shortage (at least %0d)",
+                       bank, gap, TAIL + DEAD));
+    end
+
+    foreach (held[i])
+      release_task(held[i]);
+    drain(6000);
+  endtask
+
+  // ==========================================================================
+  // Sequence
+  // ==========================================================================
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    foreach (id_owner[i])
+      id_owner[i] = -1;
+
+    // both domains reset, APB released first
+    repeat (20) @(posedge core_clk);
+    apb_presetn = 1'b1;
+    repeat (10) @(posedge core_clk);
+    #(period_ns * 0.35);
+    core_rst_n = 1'b1;
+    for (int waited = 0; desc_ready !== 1'b1; waited++) begin
+      @(posedge core_clk);
+      if (waited > 1000) begin
+        $display("BENCH FAIL initialization does not end");
+        $finish;
+      end
+    end
+    running = 1'b1;
+
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (test_name == "long_visit")
+        long_visit(bank);
+      else if (test_name == "low_free")
+        low_free(bank);
+      else begin
+        fail($sformatf("unknown test %s", test_name));
+        break;
+      end
+    end
+
+    note($sformatf("%0d tasks, all dispatched and completed", task_count));
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
