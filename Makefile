@@ -20,6 +20,6 @@ export BUILD THREADS
 
 help:
 	@echo "targets: ci model synth floorplan place route gds views signoff picture"
-	@echo "checks:  equivalence floorplan-check scan-check scan-shift reset-sim reset-sim-bad"
+	@echo "checks:  equivalence floorplan-check scan-check scan-shift reset-sim reset-sim-bad mutant-proof"
 
 .PHONY: help
