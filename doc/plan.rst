@@ -551,7 +551,9 @@ that keeps giving way pays nothing while the lookups earn units, so it is
 forced after at most 256 cycles of lookups and the lookup in progress. The
 floor of -256 lets a burst of lookups run that long before a visit is
 forced, which section 5 weighs against the visiting interval. When fewer
-than 4 overflow words are free, the sweeper and the lookups take turns.
+than 4 overflow words are free, the sweeper and the lookups take turns. A
+turn of the sweeper is one whole visit, which is forced, so no lookup
+starts until it ends, even if the visit frees overflow words on its way.
 
 2.9 Exhaustion and Progress
 ---------------------------
