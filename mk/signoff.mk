@@ -23,7 +23,13 @@ VT_MAX_SLVT_PCT = 25
 # 5% of the period as sign-off holds the port registers, and insertion delay
 # to a quarter of the period, which the timing model passes to the top. The
 # APB clock is reported only.
-CLOCK_LIMITS = core_clk:59:294
+ECO_CLOCK_LIMITS = core_clk:59:294
+
+# The ECO keeps the frozen tree on wires of 10% more capacitance, which
+# makes it later. The frozen tree is held to a lower insertion target that
+# leaves room for that rise, derived in the specification's clock tree
+# section.
+CLOCK_LIMITS = core_clk:59:284
 
 # ============================================================================
 # Checks of the routed block
@@ -37,9 +43,9 @@ clock-check: views
 	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
 	  slow=$(VIEW_DIR)/clock_arrivals_slow.tsv fast=$(VIEW_DIR)/clock_arrivals_fast.tsv
 
-# The ECO's tree is the one handed off, so it is held to the same limits
+# The ECO's tree is the one handed off, held to the limits themselves
 eco-clock-check: eco-views
-	$(PYTHON) scripts/check_clock.py --clock $(CLOCK_LIMITS) \
+	$(PYTHON) scripts/check_clock.py --clock $(ECO_CLOCK_LIMITS) \
 	  slow=$(ECO_VIEW_DIR)/clock_arrivals_slow.tsv fast=$(ECO_VIEW_DIR)/clock_arrivals_fast.tsv
 
 # Cells by kind, the source of the specification's size table. It is a
