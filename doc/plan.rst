@@ -1571,27 +1571,83 @@ ceiling at twice the first estimate.
 ---------------
 
 The clock tree of ``core_clk`` starts at its bottom pin and is built of
-BUFx12 buffers on M5 wires. Each macro clock pin gets a buffer of its own
-beside the nearest leaf buffer of the register tree, fed from the net one
-level above that leaf. Buffers are then added behind it until the macro's
-clock arrives no earlier than the earliest register's, so the macros are
-clocked at the early end of the registers' spread and the skew over every
-sink stays that of the registers. Fed beside the leaf, on the leaf's own
-input net, the macros were the latest sinks of the tree (294.9 ps at SS in
-run 014) and their inputs took 4,300 hold cells. One level up without the
-added buffers they came 65.1 ps of skew ahead of the latest register. Every
-macro input path had 88 ps of setup slack or more at SS in run 014, which
-covers the earlier capture, and the macros' read paths gain the time.
+BUFx12 buffers on M5 wires. The clock gates are instantiated in RVT, and
+they take the LVT flavour of the tree's buffers before the tree is built,
+so that the tree is balanced with the faster gate. In run 016 every
+register clocked later than 280 ps at SS sat behind a gate, and the latest
+one sat two buffer levels below its gate. The RVT gate took a median
+30.0 ps at SS, and the LVT gate takes 23.6 ps. Each macro clock pin
+gets a buffer of its own beside the nearest leaf buffer of the register
+tree, fed from the net one level above that leaf. Buffers are then added
+behind it until the macro's clock arrives no earlier than the earliest
+register's, so the macros are clocked at the early end of the registers'
+spread and the skew over every sink stays that of the registers. Fed beside
+the leaf, on the leaf's own input net, the macros were the latest sinks of
+the tree (294.9 ps at SS in run 014) and their inputs took 4,300 hold
+cells. One level up without the added buffers they came 65.1 ps of skew
+ahead of the latest register. Every macro input path had 88 ps of setup
+slack or more at SS in run 014, which covers the earlier capture, and the
+macros' read paths gain the time.
 
 In scan shift both clocks are driven in phase and timed together. The APB
 tree is small, so a string of plain buffers at its root brings its mean
 arrival to within 6 ps of the core tree's. These are the same kind of cell
 as the core tree, so that the two trees follow each other from corner to
 corner. Delay cells, balanced at FF, had left the APB tree 72 ps behind the
-core tree at SS in run 014. The project's clock check holds the skew of
-``core_clk`` over every register and macro clock pin to 59 ps, 5% of the
-period, and its insertion delay to 294 ps, a quarter of the period, at
-both corners, for the frozen design and for the ECO.
+core tree at SS in run 014.
+
+The project's clock check holds the skew of ``core_clk`` over every
+register and macro clock pin to 59 ps, 5% of the period, and the ECO's
+insertion delay to 294 ps, a quarter of the period, at both corners. The
+ECO keeps the frozen tree on wires whose unit capacitance is 10% higher, so
+every clock pin arrives later in the ECO than in the frozen design. In run
+016 the latest pin at SS rose by 6.6 ps, from 287.2 ps to 293.8 ps, which
+left 0.2 ps under the limit. The frozen design is therefore held to an
+insertion target of 294 - 6.6 - 3.4 = 284 ps at both corners, which leaves
+10 ps for the rise. The margin of 3.4 ps covers a pin that rises more than
+the latest one. The largest rise of any pin was 8.7 ps in run 016, and
+9.0 ps with the ECO of run 018 on the same layout.
+
+The following table gives the insertion delay and skew of ``core_clk``
+before the tree took LVT gates, in run 016 and with the ECO of run 018, and
+in the flow run of commit ``8df8269``, from the arrivals of the hand-off
+views.
+
+========  ======  ==============  ==============  ==========  ===========
+Design    Corner  Insertion (ps)  Insertion (ps)  Skew (ps)   Skew (ps)
+                  before          ``8df8269``     before      ``8df8269``
+========  ======  ==============  ==============  ==========  ===========
+Frozen    SS      287.2           278.3           51.0        48.0
+Frozen    FF      173.6           172.6           30.8        34.3
+ECO       SS      293.7           285.8           51.0        49.7
+ECO       FF      177.6           176.9           31.0        35.3
+========  ======  ==============  ==============  ==========  ===========
+
+In the flow run of commit ``8df8269`` the latest pin at SS rose by 7.6 ps
+in the ECO and no pin by more than 9.3 ps, within the 10 ps that the target
+leaves. At FF the LVT gate gains only 2.3 ps, and the latest pin moved by
+1.0 ps. The following table gives the timing figures of the flow's reports
+in the functional mode, the hold cells, and sign-off's figures, for the
+same runs.
+
+==========================================  =========  ===========
+Figure                                      Before     ``8df8269``
+==========================================  =========  ===========
+Setup at global route, SS (ps)              +52.4      +47.9
+Hold at global route, FF (ps)               +10.5      +10.2
+Setup on the final extraction, SS (ps)      +52.3      +51.0
+Hold on the final extraction, FF (ps)       +10.1      +9.6
+Hold cells (``make hold-report``)           2,198      2,005
+Sign-off setup, frozen (ps)                 +64.9      +64.1
+Sign-off hold, frozen (ps)                  +9.4       +9.1
+Sign-off setup, ECO (ps)                    +35.8      +27.4
+Sign-off hold, ECO (ps)                     +9.6       +9.2
+==========================================  =========  ===========
+
+The ECO's setup fell by 8.4 ps. Its worst path, between two ungated
+registers, became the frozen design's worst path after the new tree's
+repair, and the ECO's replacement cells add 36.7 ps to it. Run 019 gives
+the path.
 
 9.2 Scan
 --------
