@@ -80,7 +80,7 @@ delays then replaced those of the first in the fast model.
 The constraints of each mode are read on the routed database with both
 corners and the SPEF of each loaded, and written out again. Each port delay
 is then given against the register clock pin nearest to the mean clock
-arrival at both corners (``-reference_pin``), so the files need no helper
+arrival at both corners (``-reference_pin``), so the files need no extra
 script. The driving cells at the ports are kept, named by cell alone. The
 written library name is the slow corner's, and the reading check failed on
 it at the fast corner.
