@@ -11,10 +11,11 @@ and ``make eco-clock-check``: one of commit ``816deff``, before the change,
 and one of commit ``8df8269``, the flow run of the change. The first gave
 the frozen clock figures of run 016 and the ECO clock figures of run 018
 again, to the tenth of a ps. The second then ran the sign-off command with
-``--only slack,electrical`` on the frozen design and ``--only slack`` on the
-ECO, with four jobs. An earlier build of the same change, with the ECO of
-run 016 in place of that of run 018, gave the same frozen clock arrivals,
-view slack and sign-off slack, and ran ``--only clocks``.
+``--only slack,electrical`` and ``--only clocks`` on the frozen design, and
+``--only slack`` and ``--only frozen,electrical,clocks`` on the ECO, with
+four jobs. An earlier build of the same change, with the ECO of run 016 in
+place of that of run 018, gave the same frozen clock arrivals, view slack
+and sign-off figures.
 
 
 1 The Latest Sinks
@@ -122,9 +123,11 @@ hold cells fell by 193, most of them on register-to-register paths (485 to
 230), while the macro inputs took 95 more. The layout places 89,174 cells
 (89,680), of which 5,014 are setup and slew repair cells (4,433).
 
-Sign-off's clock check on the earlier build's layout passed, with the port
+Sign-off's clock check passed on the frozen design, with the port
 registers' skew at 11.8 ps at SS (at most 58.8 ps) and the largest clock
-slew at 26.3 ps (at most 60 ps, 24.4 ps in run 016).
+slew at 26.3 ps (at most 60 ps, 24.4 ps in run 016). On the ECO it passed
+at 11.8 ps and 27.1 ps, and the ``frozen`` check passed with 1,018
+placement exceptions (1,213 in run 018).
 
 The ECO lost 8.4 ps of setup at sign-off. Its worst path runs from
 ``gen_bank[1].u_bank.rec_rd_q[0]`` to ``u_link.token_slot[1]``, between
@@ -152,8 +155,9 @@ ECO views              76           81
 ``eco-clock-check``    2            2
 =====================  ===========  ===========
 
-The sign-off runs took 616 s (frozen, slack and electrical), 633 s
-(ECO, slack) and 1,249 s (clocks, on the earlier build).
+The sign-off runs took 616 s (frozen, slack and electrical), 1,503 s
+(frozen, clocks), 633 s (ECO, slack) and 1,291 s (ECO, frozen, electrical
+and clocks).
 
 
 4 Not Run

@@ -31,7 +31,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 017   264ef83     rate estimate    n/a        n/a        n/a          n/a        n/a     n/a          1.945 as the bench admits; not built
 018   9065dc0     ECO (part)       +35.8      0          +9.6         n/a        n/a     n/a          4 checks pass; no cell moved
 019   8df8269     sign-off (part)  +64.1      0          +9.1         41         n/a     22,333.9     clock gates in LVT; insertion 278.3
-019   8df8269     ECO (part)       +27.4      0          +9.2         n/a        n/a     n/a          ECO insertion 285.8
+019   8df8269     ECO (part)       +27.4      0          +9.2         n/a        n/a     n/a          4 checks pass; insertion 285.8
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -75,7 +75,8 @@ rebuilt at four threads, and only the sign-off checks ``slack``,
 moved no frozen cell, where run 016's moved 69.
 
 Run 019 rebuilt the frozen layout with the clock gates in LVT and ran only
-the sign-off checks ``slack`` and ``electrical`` on it and ``slack`` on its
-ECO, which passed. Its frozen hold figure lies at FF in both modes, its
-overflow is that of global routing, and its area is the size report's cell
-area with the macros.
+the sign-off checks ``slack``, ``electrical`` and ``clocks`` on it, and
+``slack``, ``frozen``, ``electrical`` and ``clocks`` on its ECO, which
+passed. Its frozen hold figure lies at FF in both modes, its overflow is
+that of global routing, and its area is the size report's cell area with the
+macros.
