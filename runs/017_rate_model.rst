@@ -134,5 +134,9 @@ requirements give as the rate itself. Plan section 4.6 keeps the tables, and
 commit ``6d0e2e9`` keeps the withdrawn specification.
 
 The review of the withdrawn specification is in the design review, section
-7. The following was not done in this run. The RTL, the bench, the Murphi
+7. The Murphi models were also extended to the withdrawn design and passed
+``make model`` (12 runs and 39 bad variants in 35 minutes) without finding
+a fault. They were not merged, since the built RTL is that of the models in
+``model/``, and are kept at commit ``3bf1055`` on the branch
+``fourth-attempt-models``. The following was not done in this run. The RTL, the bench, the Murphi
 models, the layout and the ECO are unchanged.
