@@ -363,7 +363,44 @@ in run 014 it still named the hold buffers of an earlier one.
 5 Results
 =========
 
-5.1 Run 018
+5.1 Run 020
+-----------
+
+The figures below come from run 020, the release run of commit
+``1ef71c6``, in which ``make signoff`` ran ``make eco`` at eight threads on
+the frozen database of the same run and then the ECO's sign-off. The
+following table gives the ECO's own reports, extracted at SS and FF in the
+functional mode, and the sign-off command's worst slack of every mode, in
+ps. The ECO's own extraction reads more capacitance than sign-off's
+(Sueca-TSU Hand-Off Views, section 4.1), so its setup figure is the lower.
+
+=================================  ==========  ============  ========  ==========
+Figure                             Frozen      Frozen, new   ECO       ECO,
+                                               capacitance             sign-off
+=================================  ==========  ============  ========  ==========
+Setup WNS, SS                      +51.0       +42.2         +11.9     +27.4
+Hold WNS, FF                       +9.6        +9.7          +9.8      +9.2
+Hold WNS, SS                       +24.7       +25.5         +24.8     +24.4
+Slew, capacitance, fanout misses   0           0             0         0
+Banned instances                   923         923           0         0
+=================================  ==========  ============  ========  ==========
+
+The run replaced 919 FAx1_ASAP7_75t_L, 3 FAx1_ASAP7_75t_SL and one
+BUFx2_ASAP7_75t_SL. It removed 922 frozen cells and added 3,567 cells in
+all, 3,518 of them in the replacement, 11 buffers in setup repair and 38
+hold cells. Setup repair resized 3,053 cells and removed no buffer. Of the
+frozen cells, 904 were resized and 96 of those moved in legalization
+(largest 3.726 um, ``_133882_``). Repair shifted no frozen cell, and no
+cell moved outside the change record. The router routed 8,402 nets again
+and left no violation. The change record gave 1,018 exceptions, and the
+sign-off ``frozen`` check passed all 9 items with them. The SLVT share is
+0.56%, the 8 scan chains of 1,853 to 1,854 flops traced and shifted, and
+the netlist was proved equal to the RTL. The clock check passed on the
+ECO's views with 49.7 ps of skew and at most 285.8 ps of insertion delay
+at SS, 8.2 ps under its limit. The ECO's sign-off gave SIGNOFF OPEN with
+28 checks passed and only the rate goal open.
+
+5.2 Run 018
 -----------
 
 The figures below come from run 018, ``make eco THREADS=4`` with the
@@ -406,40 +443,6 @@ cell, the change record with no move outside it, 8 scan chains of 1,853 to
 1,854 flops traced and shifted, and the netlist proved equal to the RTL.
 The clock check passed on the ECO's views. No whole sign-off ran on this
 database.
-
-5.2 Run 016
------------
-
-The figures below come from run 016, the release run of commit
-``fed033b``, in which ``make signoff`` ran ``make eco`` at eight threads on
-the frozen database of the same run and then the ECO's sign-off. The
-following table gives the ECO's own reports, extracted at SS and FF in the
-functional mode, and the sign-off command's worst slack of every mode, in
-ps. The ECO's own extraction reads more capacitance than sign-off's
-(Sueca-TSU Hand-Off Views, section 4.1), so its setup figure is the lower.
-
-=================================  ==========  ============  ========  ==========
-Figure                             Frozen      Frozen, new   ECO       ECO,
-                                               capacitance             sign-off
-=================================  ==========  ============  ========  ==========
-Setup WNS, SS                      +52.3       +45.1         +17.7     +35.0
-Hold WNS, FF                       +6.7        +8.0          +10.1     +9.5
-Hold WNS, SS                       +23.4       +22.2         +21.9     +21.6
-Slew, capacitance, fanout misses   0           0             0         0
-Banned instances                   923         923           0         0
-=================================  ==========  ============  ========  ==========
-
-The run replaced 896 FAx1_ASAP7_75t_L, 26 FAx1_ASAP7_75t_SL and one
-BUFx2_ASAP7_75t_SL, and added 3,727 cells in all, 3,518 of them in the
-replacement. Repair resized 1,577 frozen cells, of which 297 moved in
-legalization (largest 2.214 um), and no other frozen cell moved. Repair
-shifted 69 frozen cells, by up to 60.7 um, although its timing repair moves
-none, and the ECO put them back at their frozen places before it
-legalized. The change record gave 1,287 exceptions, and the sign-off
-``frozen`` check passed all 9 items with none left unmatched. The SLVT
-share is 0.86%, the scan chains traced and shifted, and the netlist was
-proved equal to the RTL. The ECO's sign-off gave SIGNOFF OPEN with 28
-checks passed and only the rate goal open.
 
 5.3 Run 014 database
 --------------------
@@ -588,8 +591,9 @@ checks passed and only the goal open (run 008).
   alone. The lock around antenna repair has not been seen to act, since no
   antenna round ran.
 * The ECO keeps the frozen clock tree, and the raised capacitance brings
-  its insertion delay to 293.8 ps at SS in run 016, 0.2 ps under the clock
-  check's limit of 294 ps.
+  its insertion delay to 285.8 ps at SS in run 020, 8.2 ps under the clock
+  check's limit of 294 ps. The frozen design is held to 284 ps for this
+  reason (Sueca-TSU Specification, section 9.1).
 * A new cell that took the name of a removed frozen cell would count as that
   frozen cell, resized or moved. The ECO reports such names (none on the run
   014 database), and a move of one with the frozen master fails the check.

@@ -122,11 +122,12 @@ root by plain buffers to arrive with the core tree. The project's own clock
 check holds the core clock's skew over every register and macro clock pin
 to 59 ps and its insertion delay to 294 ps at both corners, so that the
 cluster can plan its own tree around a known latency. The frozen design is
-held to 284 ps, which leaves room for the ECO's later arrivals. In run 016 the
-frozen design measured 51.0 ps of skew and at most 287.2 ps of insertion
-delay at SS, and the ECO, whose tree is the frozen one on wires of raised
-capacitance, 51.2 ps of skew and at most 293.8 ps of insertion delay, 0.2 ps under the limit. The timing models give the insertion delay of
-each clock.
+held to 284 ps, which leaves room for the ECO's later arrivals. In run 020 the
+frozen design measured 48.0 ps of skew and at most 278.3 ps of insertion
+delay at SS, 5.7 ps under its target, and the ECO, whose tree is the frozen
+one on wires of raised capacitance, 49.7 ps of skew and at most 285.8 ps of
+insertion delay, 8.2 ps under the limit. The timing models give the
+insertion delay of each clock.
 
 Every configuration word that crosses between the clocks is held while a
 request passes a two-flop synchronizer. Every path between the clocks is
@@ -155,17 +156,21 @@ assumes the following of its neighbours:
 * The APB master does the same on ``apb_pclk`` with 4 ns each way. The
   block's APB outputs leave its registers on the falling edge.
 
-The reference arrivals of run 016, after the edge at the block's clock pin,
-are given in the following table, in ps, from sessions timed as sign-off
-times the run 016 database (one corner loaded, sign-off's parasitics).
+The reference arrivals of run 020, after the edge at the block's clock pin,
+are given in the following table, in ps, from that run's sign-off reports.
+Sign-off names the reference register and gives its arrival without
+derates, and its path reports give the late arrival. They give the early
+arrival only for ``apb_pclk``, where it lies as far below that arrival as
+the late one lies above it, so the early arrival of ``core_clk`` is taken
+the same way.
 
 ==============  ======  ===========================================  =====  =====  ====================
 Clock           Corner  Reference register                           Early  Late   Mean of registers
 ==============  ======  ===========================================  =====  =====  ====================
-``core_clk``    SS      ``u_walker.dec_entry[12]``                   259.3  298.9  279.1
-``core_clk``    FF      ``u_link.track_open[242]``                   150.4  172.7  161.5
-``apb_pclk``    SS      ``u_config.cfg_hold_credit_init[1]``         282.2  331.5  310.8
-``apb_pclk``    FF      ``u_config.bus_addr[7]``                     156.2  179.1  168.6
+``core_clk``    SS      ``gen_bank[7].u_bank.free_map_q[105]``       244.8  287.4  266.1
+``core_clk``    FF      ``u_intake.gen_hold[1].hold_r[4]``           143.7  164.9  154.3
+``apb_pclk``    SS      ``u_config.cfg_hold_credit_init[1]``         271.1  315.9  302.2
+``apb_pclk``    FF      ``u_config.ctrl_credit_init[3]``             154.4  176.1  165.3
 ==============  ======  ===========================================  =====  =====  ====================
 
 Integration can check the block against its neighbours with the windows
@@ -173,23 +178,23 @@ at the pins in the following table, counted from the rising edge at the
 block's clock pin. An input must not change before its first figure and must be
 settled by its second. An output changes no earlier than its first figure
 and is settled by its second. The output figures come from sign-off's
-worst slack of each group in run 016.
+worst slack of each group in run 020.
 
 ================================  ======  ============  ============
 Ports                             Corner  First (ps)    Second (ps)
 ================================  ======  ============  ============
-``desc_*``, ``cmpl_*`` inputs     SS      259.3         748.9
-``desc_*``, ``cmpl_*`` inputs     FF      150.4         622.7
-``disp_credit``                   SS      259.3         888.9
-``disp_credit``                   FF      150.4         762.7
-``desc_ready``, ``cmpl_ready``    SS      512.7         635.4
-``desc_ready``, ``cmpl_ready``    FF      285.3         342.9
-``disp_valid``, ``disp_data``     SS      368.5         540.4
-``disp_valid``, ``disp_data``     FF      207.5         294.7
-APB inputs                        SS      282.2         4331.5
-APB inputs                        FF      156.2         4179.1
-APB outputs                       SS      5397.8        5495.1
-APB outputs                       FF      5208.0        5254.3
+``desc_*``, ``cmpl_*`` inputs     SS      244.8         737.4
+``desc_*``, ``cmpl_*`` inputs     FF      143.7         614.9
+``disp_credit``                   SS      244.8         877.4
+``disp_credit``                   FF      143.7         754.9
+``desc_ready``, ``cmpl_ready``    SS      477.3         614.4
+``desc_ready``, ``cmpl_ready``    FF      264.6         329.3
+``disp_valid``, ``disp_data``     SS      355.6         522.8
+``disp_valid``, ``disp_data``     FF      201.1         285.4
+APB inputs                        SS      271.1         4315.9
+APB inputs                        FF      154.4         4176.1
+APB outputs                       SS      5392.4        5486.5
+APB outputs                       FF      5204.3        5248.8
 ================================  ======  ============  ============
 
 A neighbour whose launching flops are clocked no earlier than the block's
@@ -201,18 +206,18 @@ registers, and one clocked later eats into the 450 ps or 590 ps budget.
 
 Because the minimum input delay counts from the reference register's early
 arrival and the port register captures on its own late arrival, the 5%
-derates on the clock tree open a gap of 22 ps at FF and 40 ps at SS
-between the two, with no credit for the path that they share. With the 8 ps
-hold uncertainty and the flop's hold time, a port path that has only its
-input buffer misses hold at FF by about 25 ps. Hold repair adds its 10 ps
-margin, so about 407 hold cells of some 40 ps a string pad the port paths
-(167 strings in run 016). On ``desc_data[141]`` at FF the input may change
-at 150.4 ps and reaches the flop's pin at 161.0 ps through its input
-buffer, while the flop needs it held to 185.6 ps (clock at 172.0 ps, 8 ps
-uncertainty and 5.6 ps hold time). The specification's port limits allow
-a minimum input delay of at most 0 on these ports, so the block takes
-nothing of the router's or the cores' clock-to-output delay, and the
-padding stays.
+derates on the clock tree open a gap of 21 ps at FF and 43 ps at SS
+between the two in run 020, with no credit for the path that they share.
+With the 8 ps hold uncertainty and the flop's hold time, a port path that
+has only its input buffer misses hold at FF by about 25 ps. Hold repair adds
+its 10 ps margin, so about 409 hold cells of some 40 ps a string pad the
+port paths (170 strings in run 020). In run 016, on ``desc_data[141]`` at FF
+the input could change at 150.4 ps and reached the flop's pin at 161.0 ps
+through its input buffer, while the flop needed it held to 185.6 ps (clock
+at 172.0 ps, 8 ps uncertainty and 5.6 ps hold time). The specification's
+port limits allow a minimum input delay of at most 0 on these ports, so
+the block takes nothing of the router's or the cores' clock-to-output
+delay, and the padding stays.
 
 
 4 Resets
@@ -322,8 +327,8 @@ The model leaves the following out:
 The SRAM macros have typical views only and take a 10% derate on each side.
 Because every port is registered, no arc of the model passes through a
 macro, but the block's internal slack through the macros rests on those
-views and is an estimate. In run 016 the worst hold slack of any mode and
-corner is +9.4 ps in the frozen design, at FF in both modes, and +9.5 ps
+views and is an estimate. In run 020 the worst hold slack of any mode and
+corner is +9.1 ps in the frozen design, at FF in both modes, and +9.2 ps
 after the ECO. A top that is timed flat and sees more fast-corner wire at
 the ports may need its own hold repair there.
 
@@ -357,7 +362,7 @@ the chip's own drop from its supply to the bumps adds to it. The following
 table gives the drop of both designs.
 
 =====  ===================  ===================
-Rail   Frozen (run 016)     ECO (run 016)
+Rail   Frozen (run 020)     ECO (run 020)
 =====  ===================  ===================
 VDD    1.31%                1.31%
 VSS    1.44%                1.44%
@@ -365,7 +370,7 @@ VSS    1.44%                1.44%
 
 The macro power behind these figures rests on the typical-only SRAM views
 and the specification's added figures, so the drop is an estimate. In run
-016 the worst point of both rails lay on task-table macro 2, in the task
+020 the worst point of both rails lay on task-table macro 2, in the task
 table row, whose macros draw the most current per um of width.
 
 
@@ -386,14 +391,14 @@ fakeregfile_128x64   4      2 mW        8 mW
 fakeram7_256x32      4      1.5 mW      6 mW
 ===================  =====  ==========  ========
 
-The following table gives the power of both designs in run 016.
+The following table gives the power of both designs in run 020.
 
 ===================  ========================  ========================
 Figure               Frozen                    ECO
 ===================  ========================  ========================
-Total                116.5 mW                  116.9 mW
+Total                116.1 mW                  116.5 mW
 Macros               97.3 mW                   97.4 mW
-Clock tree           5.6 mW                    5.6 mW
+Clock tree           5.2 mW                    5.3 mW
 Leakage              2.4 mW                    2.4 mW
 ===================  ========================  ========================
 
@@ -465,8 +470,8 @@ Liberty has no banned cell and whose extraction rules carry the raised
 capacitance of M1 to M7. ``make views-read`` and ``make eco-views-read``
 read each set back in the layout tool, as the Sueca-TSU Hand-Off Views notes
 describe, and those notes give the figures of both sets. ``make signoff``
-builds and reads both sets, and release 1.0.1 hands over the sets of run
-016. Their parasitics are extracted as sign-off extracts them, and their
+builds and reads both sets, and release 1.0.2 hands over the sets of run
+020. Their parasitics are extracted as sign-off extracts them, and their
 reading sessions gave the same worst hold as sign-off in every mode and
 corner.
 
@@ -481,22 +486,22 @@ capacitance of M1 to M7 by 10% in the layer RC values and the extraction
 rules. The following table compares the two designs.
 
 =================================  ======================  ======================
-Figure                             Frozen (run 016)        ECO (run 016)
+Figure                             Frozen (run 020)        ECO (run 020)
 =================================  ======================  ======================
 Synthesized or reference cells     82,347                  84,943
 Banned instances                   923                     0
-Cell area                          12,848.0 um2            13,189.0 um2
-Signal wire length                 656,246 um              662,477 um
+Cell area                          12,783.4 um2            13,111.5 um2
+Signal wire length                 655,966 um              662,190 um
 Unit capacitance, M1 to M7         as installed            +10%
-Setup slack, SS, both modes        +64.9 ps                +35.0 ps
-Hold slack, SS and FF, both modes  +9.4 ps                 +9.5 ps
-SLVT share of cells                1.54%                   0.86%
+Setup slack, SS, both modes        +64.1 ps                +27.4 ps
+Hold slack, SS and FF, both modes  +9.1 ps                 +9.2 ps
+SLVT share of cells                0.86%                   0.56%
 Static drop, VDD and VSS           1.31%, 1.44%            1.31%, 1.44%
 =================================  ======================  ======================
 
 The ECO's reference for equivalence is the frozen synthesized netlist with
-the same replacements, hence its larger count. In run 016 the replacement
-added 3,518 cells, and the ECO added 3,727 in all with repair. Registers, taps and the
+the same replacements, hence its larger count. In run 020 the replacement
+added 3,518 cells, and the ECO added 3,567 in all with repair. Registers, taps and the
 clock tree are locked, so the ECO changes only logic, repair buffers and
 hold cells, and every timing arc at the ports keeps its register. The ECO's
 parasitics carry the raised capacitance, so its slack is not comparable path

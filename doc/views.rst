@@ -66,10 +66,10 @@ is not used (section 4.1).
 Each corner's timing model and clock arrivals come from a session with only
 that corner's libraries loaded, because with both loaded the fast model
 takes the slow clock-to-output. The make rule runs one session a corner,
-each with that corner's libraries alone, and in run 016 the log of the slow
+each with that corner's libraries alone, and in run 020 the log of the slow
 session read 15 cell libraries, all at SS, and that of the fast session 15,
 all at FF. The fast model's clock-to-output of ``disp_data[0]`` starts at
-205.7 ps against 357.6 ps in the slow model. Only the sessions that write
+202.9 ps against 351.7 ps in the slow model. Only the sessions that write
 the constraints of a mode load both corners, and they write no timing
 model. The models are written from the functional
 constraints without their driving cells, which would otherwise be counted
@@ -336,8 +336,8 @@ those paths keep some 5.7 ns of setup slack.
 5 Results
 =========
 
-The figures below come from run 016, the release run of commit
-``fed033b``, with the views written and read at eight threads by ``make
+The figures below come from run 020, the release run of commit
+``1ef71c6``, with the views written and read at eight threads by ``make
 views``, ``make views-read``, ``make eco-views`` and ``make
 eco-views-read``. The following table gives the worst slack of the netlist
 sessions against the sign-off command's on the same database, in ps. Setup
@@ -349,17 +349,17 @@ Mode, corner  Frozen    Frozen    Frozen    Frozen    ECO       ECO       ECO   
               setup     setup     hold      hold      setup     setup     hold      hold
               views     sign-off  views     sign-off  views     sign-off  views     sign-off
 ============  ========  ========  ========  ========  ========  ========  ========  ========
-func, SS      +64.8     +64.9     +23.8     +23.8     +35.1     +35.0     +21.7     +21.6
-func, FF      +367.5    +367.7    +9.4      +9.4      +362.2    +362.5    +9.5      +9.5
-shift, SS     +770.2    +801.4    +23.8     +23.8     +767.9    +798.9    +21.7     +21.6
-shift, FF     +879.2    +889.8    +9.4      +9.4      +878.0    +888.6    +9.5      +9.5
+func, SS      +64.1     +64.1     +24.3     +24.3     +27.4     +27.4     +24.4     +24.4
+func, FF      +375.2    +376.1    +9.1      +9.1      +370.4    +370.3    +9.2      +9.2
+shift, SS     +772.2    +794.4    +24.3     +24.3     +770.0    +792.0    +24.4     +24.4
+shift, FF     +883.2    +892.3    +9.1      +9.1      +882.0    +891.1    +9.2      +9.2
 ============  ========  ========  ========  ========  ========  ========  ========  ========
 
 Hold agrees with sign-off within 0.1 ps in every mode and corner of both
 sets. The shift mode's worst setup paths end at APB ports, where the
-views are pessimistic (section 4.3). The frozen netlist holds 89,698
+views are pessimistic (section 4.3). The frozen netlist holds 89,192
 instances with 0 unannotated and 210 open drivers, and the ECO netlist
-holds 92,435 with 0 unannotated and 125 open drivers. Both bad sets failed with exactly their expected misses.
+holds 91,837 with 0 unannotated and 125 open drivers. Both bad sets failed with exactly their expected misses.
 
 
 6 Limits
@@ -375,7 +375,7 @@ holds 92,435 with 0 unannotated and 125 open drivers. Both bad sets failed with 
 * The endpoint-by-endpoint comparison of sections 4.2 and 4.3 was made on
   the run 014 database against that run's sign-off reports, and that of
   section 4.4 on the frozen set of run 016 (run 018). No make target
-  repeats them, and run 016 compares the worst slack of each mode and
-  corner only. The ECO set of run 016 was not compared endpoint by
+  repeats them, and run 020 compares the worst slack of each mode and
+  corner only. The ECO set of run 020 was not compared endpoint by
   endpoint.
 * The GDS is checked for its header only. The layout tool does not read it.
