@@ -1018,7 +1018,7 @@ behind no live reference needs no node.
 -------------
 
 The unlinked stream meets the goal at 1.581 cycles per descriptor. The
-linked stream does not, at 2.411 against 2.0 (run 016), for the following
+linked stream does not, at 2.411 against 2.0 (runs 016 and 020), for the following
 reasons:
 
 * The bank queues stall intake in about half of the cycles (51.7%).

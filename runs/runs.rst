@@ -32,6 +32,8 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 018   9065dc0     ECO (part)       +35.8      0          +9.6         n/a        n/a     n/a          4 checks pass; no cell moved
 019   8df8269     sign-off (part)  +64.1      0          +9.1         41         n/a     22,333.9     clock gates in LVT; insertion 278.3
 019   8df8269     ECO (part)       +27.4      0          +9.2         n/a        n/a     n/a          4 checks pass; insertion 285.8
+020   1ef71c6     sign-off         +64.1      0          +9.1         41         0       22,333.8     27 pass; goals open (2.411)
+020   1ef71c6     ECO sign-off     +27.4      0          +9.2         n/a        0       22,661.9     28 pass; goals open (2.411)
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -80,3 +82,8 @@ the sign-off checks ``slack``, ``electrical`` and ``clocks`` on it, and
 passed. Its frozen hold figure lies at FF in both modes, its overflow is
 that of global routing, and its area is the size report's cell area with the
 macros.
+
+Run 020 is the release run of release 1.0.2, which built the layout of run
+019's change and the ECO from a clean checkout and signed both off on one
+commit. Its hold figures are the worst of every mode and corner, and its
+overflow is that of global routing (detailed routing left none).
