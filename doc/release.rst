@@ -331,8 +331,9 @@ section 2 lists. The following were not part of it:
 * ``make ci``, whose early sign-off run and proof of the placed netlist
   against the RTL run on every landing rather than in the release run. CI
   passed in a clean clone with an empty HOME on commit ``1ef71c6`` while
-  run 020 was running (14 passed, 0 failed, 10.5 minutes) and on the
-  commit that holds these notes (@CI_LAST@).
+  run 020 was running (14 passed, 0 failed, 10.5 minutes) and on commit
+  ``448a425``, which holds these notes but for this line (14 passed, 0
+  failed, 7.4 minutes).
 * ``make model``, last run on commit ``720a9a5``, where all six runs passed
   in 16.5 minutes. The models describe the built RTL.
 * The rate estimate of the reference model and its check against the
