@@ -286,3 +286,37 @@ cycle after a core reset ends             the APB domain sees the core down, and
 An access to ``STATUS`` in the first      Completes normally, and reads or clears the
 ``apb_pclk`` cycle after an APB reset     flag as the core domain holds it.
 ========================================  ==============================================
+
+
+8 Checks
+========
+
+The patch is checked against the frozen block's own testbench, which is
+locked and does not know the flag. The sign-off command ran the design,
+bench and mutant checks on the patched copy of commit ``255ee4e``, with a
+configuration that differs from the block's own only in its design
+description and in listing the new hold bit among the qualified crossings.
+The following table gives the results.
+
+=====================  ===================================================
+Check                  Result
+=====================  ===================================================
+Design description     14 of 14 items passed
+Testbench              12 of 12 runs passed, with the figures of the frozen
+                       design (``desc_to_ready_cycles`` 7,
+                       ``cmpl_to_disp_cycles`` 8, 2.411 cycles per
+                       descriptor)
+Mutants, all modules   29 of 30 caught
+Mutants, control       20 of 20 caught
+=====================  ===================================================
+
+No locked check rejected the definition. The survivor is the frozen design's
+own, an inverted clock on the spot-register gate of an address bank, which
+is proved to change nothing at the bank's ports. None of the 50 mutants fell
+in the changed logic.
+
+The testbench reads bit 2 of ``STATUS`` only in its read of the reset
+values, and masks it in every other read. A copy of the patch whose flag is
+never set passed all 12 runs as well. The figures above therefore show that
+the patch leaves the frozen behaviour intact, and say nothing about the flag
+itself, which needs a testbench written from this document.
