@@ -24,6 +24,9 @@ restarted credits, so the cluster then holds more credits than it has
 buffer entries, and a core can be sent more words than it can take. The
 flag lets software see that this happened, and clear it once it has
 restored the credits, for example by resetting the cores with the block.
+While words are out, a surplus credit cannot be told from the others. The
+flag is set once the count shows the surplus, at the latest when every word
+is home and the next credit returns.
 
 
 2 Registers
@@ -84,7 +87,9 @@ r + 1 comes before edge e0 + 2 of the next core reset (the interface
 specification, section 8.1). A credit sampled high at edge R - 2 or earlier
 is discarded, since the counter is held at 0 until the load edge and loaded
 at it. This narrows the interface specification, section 8.3, in which a
-credit sampled before edge R may or may not be counted.
+credit sampled before edge R may or may not be counted. It is an amendment of
+the interface specification, sections 5.2, 8.1 and 8.3, that the frozen
+counter already follows, and the flag's testbench checks it at edge R - 1.
 
 A word takes its credit two edges before its ``disp_valid`` is sampled high.
 Let C(k) be the count after edge k. Then C(R - 1) is the loaded value, and
@@ -202,7 +207,19 @@ Sampled after a0                           Unchanged
 =========================================  ===================================
 
 These cases assume that the core domain is running and initialized. The
-same holds for ``DROPPED`` in the ECO design, as in the frozen one.
+same holds for ``DROPPED`` in the ECO design, as in the frozen one, and the
+table amends the interface specification, section 8.2, for both bits.
+
+An APB reset also returns the APB domain's ``CREDIT_INIT`` to 0x10, and the
+core domain keeps its copy until the next write of ``CTRL`` or
+``CREDIT_INIT``, which sends both registers (the interface specification,
+section 7.4), or until the next initialization. After such a write the
+flag judges credits against 0x10 while the count still runs from the value
+loaded before. With a loaded value above 0x10, credits of words still out
+then set the flag, and with one below it, an excess credit can go unseen.
+After an APB reset alone, software should write ``CREDIT_INIT`` with the
+value last loaded before it writes ``CTRL``, and clear the flag if a write
+of ``CTRL`` came first.
 
 5.3 First Access After a Reset
 ------------------------------
@@ -233,6 +250,13 @@ out, and a higher value hides excess credits until the count reaches it.
 Software should change ``CREDIT_INIT`` only ahead of a core reset and clear
 the flag after the initialization that follows.
 
+A write of ``CREDIT_INIT`` during initialization is loaded by it or reaches
+the core domain just after it, and the order is free (the interface
+specification, section 8.4). In the second order the counter starts from
+the old value and the copy holds the new one, as after a write between
+initializations, and the flag follows the rule of section 3.2 with that
+copy. Software should clear the flag after such an initialization.
+
 At the edge at which the core domain takes the update, the comparison still
 uses the old copy. When the write completes in its first access cycle and no
 other write of ``CTRL`` or ``CREDIT_INIT`` completed in the 8 ``apb_pclk``
@@ -256,27 +280,31 @@ An excess credit and a write of 1 to      The flag stays set (section 4.1).
 ``CREDIT_EXCESS`` at one core edge
 A credit that is not excess and a write   The flag is cleared.
 of 1 at one core edge
-A credit and a dispatch at one edge,      The credit is excess. The count stays at
-with the count before that edge at        C(r), or at 127 at the ceiling.
-least ``CREDIT_INIT``
-A credit and a dispatch at one edge,      The credit is not excess, and the count
-with the count before that edge below     stays at C(r).
+A credit counted at the edge at which     The credit is excess. The count stays at
+a word takes one (its ``disp_valid``      C(r), or at 127 at the ceiling.
+sampled high two edges later), with the
+count before that edge at least
 ``CREDIT_INIT``
+The same, with the count before that      The credit is not excess, and the count
+edge below ``CREDIT_INIT``                stays at C(r).
 A credit at the ceiling of 127 with no    The credit is ignored and is excess.
 dispatch at its counting edge
-A credit sampled during a core reset or   Discarded, and the flag is unchanged
-initialization, or at edge R - 2 or       (0 from edge e0 + 2 on).
-earlier
+A credit sampled at edge e0 + 1 or later  Discarded, and the flag is unchanged
+during a core reset, during               (0 from edge e0 + 2 on). A credit
+initialization, or at edge R - 2 or       sampled at e0 is counted at e0 + 1
+earlier                                   (section 5.1).
 A credit sampled at edge R - 1            Counted at edge R, and excess.
 A core reset alone                        The flag is 0 from edge e0 + 2 on, and stays
                                           0 until the first excess credit counted at
                                           edge R or later.
 An APB reset alone                        The flag is unchanged. A pending write of
                                           ``STATUS`` clears by the table of section
-                                          5.2.
+                                          5.2. A later write of ``CTRL`` sends the
+                                          reset value of ``CREDIT_INIT``, which the
+                                          flag then judges against (section 5.2).
 A write of ``CREDIT_INIT`` between        The count is unchanged. Credits counted at
-initializations                           or above the new value are excess, from the
-                                          edge after the core domain takes it
+initializations, or one that reaches the  or above the new value are excess, from the
+core domain after the load edge           edge after the core domain takes it
                                           (section 6).
 An excess credit during a read of         Seen or not, in a free order. The value
 ``STATUS``                                returned was valid at one core edge.
