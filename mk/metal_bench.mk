@@ -6,7 +6,7 @@ EXCESS_BUILD   = $(BUILD)/excess
 EXCESS_TB      = tests/bench/sueca_tsu_excess_tb.sv
 EXCESS_TOP     = sueca_tsu_excess_tb
 EXCESS_CASES   = excess ignored no_excess w1c set_clear dispatch_edge core_reset apb_reset \
-                 init_write init_zero
+                 apb_reset_ctrl init_write init_zero
 EXCESS_ICG     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 EXCESS_MACROS  = $(sort $(wildcard macros/*.v))
 EXCESS_PERIOD  = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

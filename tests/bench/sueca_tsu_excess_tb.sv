@@ -707,15 +707,18 @@ module sueca_tsu_excess_tb;
       @(negedge apb_pclk);
     rdata = access_rdata;
     error = access_error;
-    if (write && addr == REG_CREDIT_INIT && !access_abandoned && error === 1'b0) begin
-      apb_credit_init = int'(wdata[6:0]);
+    // A write of CTRL sends CREDIT_INIT as well, so it updates the core
+    // domain's copy like a write of CREDIT_INIT.
+    if (write && (addr == REG_CREDIT_INIT || addr == REG_CTRL) && !access_abandoned && error === 1'b0) begin
+      if (addr == REG_CREDIT_INIT)
+        apb_credit_init = int'(wdata[6:0]);
       if (access_end_edge - config_write_end <= 8)
-        fail("bench: CREDIT_INIT written within 8 APB cycles of another configuration write");
+        fail($sformatf("bench: %h written within 8 APB cycles of another configuration write", addr));
       if (access_waits != 0)
-        fail($sformatf("CREDIT_INIT write took %0d wait states, expected none", access_waits));
+        fail($sformatf("write of %h took %0d wait states, expected none", addr, access_waits));
       config_write_end = access_end_edge;
       if (booted && r_edge >= 0) begin
-        copy_next      = int'(wdata[6:0]);
+        copy_next      = apb_credit_init;
         copy_edge_time = access_end_time + APB_PERIOD;
         copy_first     = -1;
         copy_pending   = 1'b1;
@@ -744,10 +747,14 @@ module sueca_tsu_excess_tb;
       fail($sformatf("read of %h ends with PSLVERR", addr));
   endtask
 
-  task automatic write_credit_init(int value);
+  task automatic write_config(input logic [11:0] addr, input int value);
     while (apb_edge - config_write_end <= 9)
       @(negedge apb_pclk);
-    write_reg(REG_CREDIT_INIT, 32'(value));
+    write_reg(addr, 32'(value));
+  endtask
+
+  task automatic write_credit_init(int value);
+    write_config(REG_CREDIT_INIT, value);
   endtask
 
   // ==========================================================================
@@ -1581,6 +1588,109 @@ module sueca_tsu_excess_tb;
   endtask
 
   // ==========================================================================
+  // apb_reset_ctrl: CTRL written after an APB reset alone
+  // ==========================================================================
+
+  task automatic apb_reset_alone();
+    logic [31:0] data;
+    apb_reset_assert();
+    apb_cycles(4);
+    apb_presetn = 1'b1;
+    apb_credit_init = 16;
+    apb_cycles(4);
+    read_reg(REG_CREDIT_INIT, data);
+    if (data != 32'd16)
+      fail($sformatf("CREDIT_INIT reads %0d after the APB reset, not 16", data));
+  endtask
+
+  task automatic hold_words(int count);
+    int earlier;
+    cores_hold = 1'b1;
+    earlier = dispatch_total;
+    repeat (count)
+      void'(push_desc());
+    wait_dispatches(earlier + count, 1000);
+    edges(20);
+  endtask
+
+  task automatic case_apb_reset_ctrl();
+    // Loaded 64, CTRL written first: credits of words still out are
+    // judged against 16.
+    restart(64);
+    hold_words(60);
+    check_credits("60 words out", 4);
+    apb_reset_alone();
+    release_held(1, cycle + 4, 1);
+    edges(10);
+    check_credits("one credit back before the CTRL write", 5);
+    check_status("one credit back before the CTRL write", 0);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    release_held(11, cycle + 4, 2);
+    edges(40);
+    check_credits("credits back to 16 after the CTRL write", 16);
+    check_status("credits back to 16 after the CTRL write", 0);
+    release_held(1, cycle + 4, 1);
+    edges(10);
+    check_credits("credit at 16 with 47 words out", 17);
+    check_status("credit at 16 with 47 words out", 1);
+
+    // recovery after CTRL came first: the loaded value, then a clear
+    write_credit_init(64);
+    edges(20);
+    clear_excess("CREDIT_INIT written back to 64");
+    release_held(47, cycle + 4, 2);
+    edges(120);
+    check_credits("every word home", 64);
+    check_status("every word home", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("credit above 64", 65);
+    check_status("credit above 64", 1);
+
+    // Loaded 4, CTRL written first: excess credits go unseen up to 16.
+    restart(4);
+    check_credits("after loading 4", 4);
+    apb_reset_alone();
+    write_config(REG_CTRL, 1);
+    edges(20);
+    for (int i = 0; i < 12; i++)
+      plan_credit(cycle + 3 + 2 * i);
+    edges(40);
+    check_credits("twelve excess credits", 16);
+    check_status("twelve excess credits below 16", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("excess credit at 16", 17);
+    check_status("excess credit at 16", 1);
+
+    // CREDIT_INIT written with the loaded value before CTRL
+    restart(64);
+    hold_words(60);
+    apb_reset_alone();
+    write_credit_init(64);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    release_held(60, cycle + 4, 2);
+    edges(140);
+    check_credits("CREDIT_INIT first, every word home", 64);
+    check_status("CREDIT_INIT first, every word home", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_status("CREDIT_INIT first, credit above 64", 1);
+
+    restart(4);
+    apb_reset_alone();
+    write_credit_init(4);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("CREDIT_INIT first, credit above 4", 5);
+    check_status("CREDIT_INIT first, credit above 4", 1);
+  endtask
+
+  // ==========================================================================
   // init_write: CREDIT_INIT written between initializations
   // ==========================================================================
 
@@ -1721,6 +1831,8 @@ module sueca_tsu_excess_tb;
       case_core_reset();
     else if (test_name == "apb_reset")
       case_apb_reset();
+    else if (test_name == "apb_reset_ctrl")
+      case_apb_reset_ctrl();
     else if (test_name == "init_write")
       case_init_write();
     else if (test_name == "init_zero")
