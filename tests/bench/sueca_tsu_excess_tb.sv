@@ -1108,9 +1108,10 @@ module sueca_tsu_excess_tb;
   // acceptance to the setting of DROPPED, and the write sweep must give the
   // same distance from the first surviving DROPPED to the first surviving
   // CREDIT_EXCESS. The phases repeat every 147 APB cycles at 1.176 ns, and
-  // the two sweeps take turns on phases half a repeat apart.
+  // the two sweeps take turns on phases half a repeat apart. With drop at
+  // 0 a trial places the excess credit alone.
   task automatic sweep_trial(input bit write, input int offset_edges, input real phase,
-                             output bit excess, output bit dropped);
+                             input bit drop, output bit excess, output bit dropped);
     real         start;
     longint      base;
     logic [31:0] data;
@@ -1120,14 +1121,15 @@ module sueca_tsu_excess_tb;
     align_apb(phase, start);
     base = edge_after(start);
     plan_credit(base + offset_edges - 1);
-    plan_completion(base + offset_edges, {7'd0, 9'(DROP_ID)});
+    if (drop)
+      plan_completion(base + offset_edges, {7'd0, 9'(DROP_ID)});
     apb_access(write, REG_STATUS, write ? 32'h5 : 32'h0, data, error);
     if (error !== 1'b0 || access_abandoned)
       fail($sformatf("sweep access at offset %0d ends with PSLVERR", offset_edges));
     settle();
     if (!write)
       check_status_access(data, $sformatf("read sweep offset %0d", offset_edges), fits);
-    if (!cmpl_taken.exists(base + offset_edges))
+    if (drop && !cmpl_taken.exists(base + offset_edges))
       fail($sformatf("sweep completion not accepted at edge %0d", base + offset_edges));
     if (write) begin
       edges(20);
@@ -1174,6 +1176,9 @@ module sueca_tsu_excess_tb;
     int          write_excess;
     int          write_dropped;
     int          burst;
+    int          clearing;
+    bit          excess_alone;
+    bit          dropped_alone;
     bit          excess_seen [SWEEP_MAX];
     bit          dropped_seen [SWEEP_MAX];
     bit          excess_kept [SWEEP_MAX];
@@ -1201,8 +1206,8 @@ module sueca_tsu_excess_tb;
                    read_phase, read_span, write_phase, write_span, last));
 
     for (int i = 0; i <= last; i++) begin
-      sweep_trial(1'b0, i, read_phase, excess_seen[i], dropped_seen[i]);
-      sweep_trial(1'b1, i, write_phase, excess_kept[i], dropped_kept[i]);
+      sweep_trial(1'b0, i, read_phase, 1'b1, excess_seen[i], dropped_seen[i]);
+      sweep_trial(1'b1, i, write_phase, 1'b1, excess_kept[i], dropped_kept[i]);
     end
 
     read_excess   = turn(excess_seen, last, 1'b1, "CREDIT_EXCESS seen by the read");
@@ -1218,6 +1223,29 @@ module sueca_tsu_excess_tb;
       else
         note($sformatf("clearing edge at offset %0d: an excess credit counted there kept the flag",
                        write_excess));
+    end
+
+    // Edge T as DROPPED gives it, tried with an excess credit alone at T
+    // and at T - 1 in writes timed like the sweep's. A design whose clear
+    // wins for both flags acts like one whose T is an edge later, which
+    // the APB edges allow, so no trial at the ports can tell it apart.
+    if (read_excess >= 0 && read_dropped >= 0 && write_dropped > 0) begin
+      clearing = write_dropped + read_excess - read_dropped;
+      if (clearing < 1 || clearing > last) begin
+        fail($sformatf("clearing edge at offset %0d, outside the sweep", clearing));
+      end else begin
+        sweep_trial(1'b1, clearing - 1, write_phase, 1'b0, excess_alone, dropped_alone);
+        if (excess_alone || dropped_alone)
+          fail($sformatf("credit alone at offset %0d, before the clearing edge: STATUS keeps CREDIT_EXCESS %0d, DROPPED %0d",
+                         clearing - 1, excess_alone, dropped_alone));
+        sweep_trial(1'b1, clearing, write_phase, 1'b0, excess_alone, dropped_alone);
+        if (!excess_alone || dropped_alone)
+          fail($sformatf("credit alone at the clearing edge, offset %0d: STATUS keeps CREDIT_EXCESS %0d, DROPPED %0d",
+                         clearing, excess_alone, dropped_alone));
+        else
+          note($sformatf("an excess credit alone at offset %0d kept the flag, one at %0d was cleared",
+                         clearing, clearing - 1));
+      end
     end
 
     // A write of 1 among credits that are not excess clears the flag. The
