@@ -707,15 +707,18 @@ module sueca_tsu_excess_tb;
       @(negedge apb_pclk);
     rdata = access_rdata;
     error = access_error;
-    if (write && addr == REG_CREDIT_INIT && !access_abandoned && error === 1'b0) begin
-      apb_credit_init = int'(wdata[6:0]);
+    // A write of CTRL sends CREDIT_INIT as well, so it updates the core
+    // domain's copy like a write of CREDIT_INIT.
+    if (write && (addr == REG_CREDIT_INIT || addr == REG_CTRL) && !access_abandoned && error === 1'b0) begin
+      if (addr == REG_CREDIT_INIT)
+        apb_credit_init = int'(wdata[6:0]);
       if (access_end_edge - config_write_end <= 8)
-        fail("bench: CREDIT_INIT written within 8 APB cycles of another configuration write");
+        fail($sformatf("bench: %h written within 8 APB cycles of another configuration write", addr));
       if (access_waits != 0)
-        fail($sformatf("CREDIT_INIT write took %0d wait states, expected none", access_waits));
+        fail($sformatf("write of %h took %0d wait states, expected none", addr, access_waits));
       config_write_end = access_end_edge;
       if (booted && r_edge >= 0) begin
-        copy_next      = int'(wdata[6:0]);
+        copy_next      = apb_credit_init;
         copy_edge_time = access_end_time + APB_PERIOD;
         copy_first     = -1;
         copy_pending   = 1'b1;
@@ -744,10 +747,14 @@ module sueca_tsu_excess_tb;
       fail($sformatf("read of %h ends with PSLVERR", addr));
   endtask
 
-  task automatic write_credit_init(int value);
+  task automatic write_config(input logic [11:0] addr, input int value);
     while (apb_edge - config_write_end <= 9)
       @(negedge apb_pclk);
-    write_reg(REG_CREDIT_INIT, 32'(value));
+    write_reg(addr, 32'(value));
+  endtask
+
+  task automatic write_credit_init(int value);
+    write_config(REG_CREDIT_INIT, value);
   endtask
 
   // ==========================================================================
@@ -1101,9 +1108,10 @@ module sueca_tsu_excess_tb;
   // acceptance to the setting of DROPPED, and the write sweep must give the
   // same distance from the first surviving DROPPED to the first surviving
   // CREDIT_EXCESS. The phases repeat every 147 APB cycles at 1.176 ns, and
-  // the two sweeps take turns on phases half a repeat apart.
+  // the two sweeps take turns on phases half a repeat apart. With drop at
+  // 0 a trial places the excess credit alone.
   task automatic sweep_trial(input bit write, input int offset_edges, input real phase,
-                             output bit excess, output bit dropped);
+                             input bit drop, output bit excess, output bit dropped);
     real         start;
     longint      base;
     logic [31:0] data;
@@ -1113,14 +1121,15 @@ module sueca_tsu_excess_tb;
     align_apb(phase, start);
     base = edge_after(start);
     plan_credit(base + offset_edges - 1);
-    plan_completion(base + offset_edges, {7'd0, 9'(DROP_ID)});
+    if (drop)
+      plan_completion(base + offset_edges, {7'd0, 9'(DROP_ID)});
     apb_access(write, REG_STATUS, write ? 32'h5 : 32'h0, data, error);
     if (error !== 1'b0 || access_abandoned)
       fail($sformatf("sweep access at offset %0d ends with PSLVERR", offset_edges));
     settle();
     if (!write)
       check_status_access(data, $sformatf("read sweep offset %0d", offset_edges), fits);
-    if (!cmpl_taken.exists(base + offset_edges))
+    if (drop && !cmpl_taken.exists(base + offset_edges))
       fail($sformatf("sweep completion not accepted at edge %0d", base + offset_edges));
     if (write) begin
       edges(20);
@@ -1167,6 +1176,9 @@ module sueca_tsu_excess_tb;
     int          write_excess;
     int          write_dropped;
     int          burst;
+    int          clearing;
+    bit          excess_alone;
+    bit          dropped_alone;
     bit          excess_seen [SWEEP_MAX];
     bit          dropped_seen [SWEEP_MAX];
     bit          excess_kept [SWEEP_MAX];
@@ -1194,8 +1206,8 @@ module sueca_tsu_excess_tb;
                    read_phase, read_span, write_phase, write_span, last));
 
     for (int i = 0; i <= last; i++) begin
-      sweep_trial(1'b0, i, read_phase, excess_seen[i], dropped_seen[i]);
-      sweep_trial(1'b1, i, write_phase, excess_kept[i], dropped_kept[i]);
+      sweep_trial(1'b0, i, read_phase, 1'b1, excess_seen[i], dropped_seen[i]);
+      sweep_trial(1'b1, i, write_phase, 1'b1, excess_kept[i], dropped_kept[i]);
     end
 
     read_excess   = turn(excess_seen, last, 1'b1, "CREDIT_EXCESS seen by the read");
@@ -1211,6 +1223,29 @@ module sueca_tsu_excess_tb;
       else
         note($sformatf("clearing edge at offset %0d: an excess credit counted there kept the flag",
                        write_excess));
+    end
+
+    // Edge T as DROPPED gives it, tried with an excess credit alone at T
+    // and at T - 1 in writes timed like the sweep's. A design whose clear
+    // wins for both flags acts like one whose T is an edge later, which
+    // the APB edges allow, so no trial at the ports can tell it apart.
+    if (read_excess >= 0 && read_dropped >= 0 && write_dropped > 0) begin
+      clearing = write_dropped + read_excess - read_dropped;
+      if (clearing < 1 || clearing > last) begin
+        fail($sformatf("clearing edge at offset %0d, outside the sweep", clearing));
+      end else begin
+        sweep_trial(1'b1, clearing - 1, write_phase, 1'b0, excess_alone, dropped_alone);
+        if (excess_alone || dropped_alone)
+          fail($sformatf("credit alone at offset %0d, before the clearing edge: STATUS keeps CREDIT_EXCESS %0d, DROPPED %0d",
+                         clearing - 1, excess_alone, dropped_alone));
+        sweep_trial(1'b1, clearing, write_phase, 1'b0, excess_alone, dropped_alone);
+        if (!excess_alone || dropped_alone)
+          fail($sformatf("credit alone at the clearing edge, offset %0d: STATUS keeps CREDIT_EXCESS %0d, DROPPED %0d",
+                         clearing, excess_alone, dropped_alone));
+        else
+          note($sformatf("an excess credit alone at offset %0d kept the flag, one at %0d was cleared",
+                         clearing, clearing - 1));
+      end
     end
 
     // A write of 1 among credits that are not excess clears the flag. The
@@ -1581,6 +1616,109 @@ module sueca_tsu_excess_tb;
   endtask
 
   // ==========================================================================
+  // apb_reset_ctrl: CTRL written after an APB reset alone
+  // ==========================================================================
+
+  task automatic apb_reset_alone();
+    logic [31:0] data;
+    apb_reset_assert();
+    apb_cycles(4);
+    apb_presetn = 1'b1;
+    apb_credit_init = 16;
+    apb_cycles(4);
+    read_reg(REG_CREDIT_INIT, data);
+    if (data != 32'd16)
+      fail($sformatf("CREDIT_INIT reads %0d after the APB reset, not 16", data));
+  endtask
+
+  task automatic hold_words(int count);
+    int earlier;
+    cores_hold = 1'b1;
+    earlier = dispatch_total;
+    repeat (count)
+      void'(push_desc());
+    wait_dispatches(earlier + count, 1000);
+    edges(20);
+  endtask
+
+  task automatic case_apb_reset_ctrl();
+    // Loaded 64, CTRL written first: credits of words still out are
+    // judged against 16.
+    restart(64);
+    hold_words(60);
+    check_credits("60 words out", 4);
+    apb_reset_alone();
+    release_held(1, cycle + 4, 1);
+    edges(10);
+    check_credits("one credit back before the CTRL write", 5);
+    check_status("one credit back before the CTRL write", 0);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    release_held(11, cycle + 4, 2);
+    edges(40);
+    check_credits("credits back to 16 after the CTRL write", 16);
+    check_status("credits back to 16 after the CTRL write", 0);
+    release_held(1, cycle + 4, 1);
+    edges(10);
+    check_credits("credit at 16 with 47 words out", 17);
+    check_status("credit at 16 with 47 words out", 1);
+
+    // recovery after CTRL came first: the loaded value, then a clear
+    write_credit_init(64);
+    edges(20);
+    clear_excess("CREDIT_INIT written back to 64");
+    release_held(47, cycle + 4, 2);
+    edges(120);
+    check_credits("every word home", 64);
+    check_status("every word home", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("credit above 64", 65);
+    check_status("credit above 64", 1);
+
+    // Loaded 4, CTRL written first: excess credits go unseen up to 16.
+    restart(4);
+    check_credits("after loading 4", 4);
+    apb_reset_alone();
+    write_config(REG_CTRL, 1);
+    edges(20);
+    for (int i = 0; i < 12; i++)
+      plan_credit(cycle + 3 + 2 * i);
+    edges(40);
+    check_credits("twelve excess credits", 16);
+    check_status("twelve excess credits below 16", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("excess credit at 16", 17);
+    check_status("excess credit at 16", 1);
+
+    // CREDIT_INIT written with the loaded value before CTRL
+    restart(64);
+    hold_words(60);
+    apb_reset_alone();
+    write_credit_init(64);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    release_held(60, cycle + 4, 2);
+    edges(140);
+    check_credits("CREDIT_INIT first, every word home", 64);
+    check_status("CREDIT_INIT first, every word home", 0);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_status("CREDIT_INIT first, credit above 64", 1);
+
+    restart(4);
+    apb_reset_alone();
+    write_credit_init(4);
+    write_config(REG_CTRL, 1);
+    edges(20);
+    plan_credit(cycle + 3);
+    edges(10);
+    check_credits("CREDIT_INIT first, credit above 4", 5);
+    check_status("CREDIT_INIT first, credit above 4", 1);
+  endtask
+
+  // ==========================================================================
   // init_write: CREDIT_INIT written between initializations
   // ==========================================================================
 
@@ -1721,6 +1859,8 @@ module sueca_tsu_excess_tb;
       case_core_reset();
     else if (test_name == "apb_reset")
       case_apb_reset();
+    else if (test_name == "apb_reset_ctrl")
+      case_apb_reset_ctrl();
     else if (test_name == "init_write")
       case_init_write();
     else if (test_name == "init_zero")
