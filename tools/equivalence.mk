@@ -10,9 +10,13 @@ EQ_BAD_PORT   := apb_pslverr
 PYTHON        ?= python3
 
 # Synthesis writes the stages beside its netlist. Scan outputs are taken off
-# both sides, because the RTL ties them low and the chains drive them.
-EQ_PROVE = $(PYTHON) tools/eq/prove.py --design design.json \
-    --libs $(FLOW_SS_LIBS) $(FLOW_MACRO_LIBS) --stages $(FLOW_BUILD)/synth/stages \
+# both sides, because the RTL ties them low and the chains drive them. A
+# patched copy of the RTL is proved with its own design file and stages.
+EQ_DESIGN     ?= design.json
+EQ_STAGES     ?= $(FLOW_BUILD)/synth/stages
+
+EQ_PROVE = $(PYTHON) tools/eq/prove.py --design $(EQ_DESIGN) \
+    --libs $(FLOW_SS_LIBS) $(FLOW_MACRO_LIBS) --stages $(EQ_STAGES) \
     --hold scan_en=0 --drop-port scan_out \
     --budget $(EQ_BUDGET_S) --threads $(THREADS) --synth-exe $(SYNTH_EXE) --eq-exe $(EQ_EXE)
 
