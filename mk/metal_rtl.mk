@@ -2,11 +2,11 @@
 # metal_rtl.mk : patched RTL copy of the metal-only ECO
 # ----------------------------------------------------------------------------
 
-METAL_BUILD    = $(BUILD)/metal
+METAL_BUILD   := $(abspath $(BUILD))/metal
 METAL_PATCH   ?= eco/credit_excess.patch
 METAL_INPUTS   = $(METAL_PATCH) $(sort $(wildcard rtl/*)) design.json
 METAL_HASH     = $(METAL_BUILD)/inputs.sha256
-METAL_BAD      = tests/cases/metal_bad/credit_excess_moved.patch
+METAL_BAD      = tests/cases/metal_rtl_bad/credit_excess_moved.patch
 
 # ============================================================================
 # Input hash
@@ -38,7 +38,7 @@ $(METAL_BUILD)/design.json: $(METAL_HASH)
 	  design = json.load(open("design.json")); \
 	  design["files"] = [sys.argv[1] + "/" + name if name.startswith("rtl/") else name for name in design["files"]]; \
 	  json.dump(design, open(sys.argv[2], "w"), indent=2); \
-	  open(sys.argv[2], "a").write("\n")' $(METAL_BUILD) $@
+	  open(sys.argv[2], "a").write("\n")' $(patsubst $(CURDIR)/%,%,$(METAL_BUILD)) $@
 
 metal-rtl: $(METAL_BUILD)/design.json
 	@echo "metal-rtl: $(METAL_BUILD)/design.json"
