@@ -168,7 +168,8 @@ plusargs = ["+test=long_visit", "+test=low_free"]
 top      = "sueca_tsu_excess_tb"
 files    = ["tests/bench/sueca_tsu_excess_tb.sv"]
 plusargs = ["+test=excess", "+test=ignored", "+test=no_excess", "+test=w1c", "+test=set_clear",
-            "+test=dispatch_edge", "+test=core_reset", "+test=apb_reset", "+test=init_write", "+test=init_zero"]
+            "+test=dispatch_edge", "+test=core_reset", "+test=apb_reset", "+test=init_write", "+test=init_zero",
+            "+test=apb_reset_ctrl"]
 
 # ============================================================================
 # Scan
