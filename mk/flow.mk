@@ -129,7 +129,7 @@ floorplan: synth
 # follow, so that the DEF for the early sign-off run and the floorplan check
 # hold legal cell positions.
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/hooks/global_place_skip_io.tcl \
-    flow/hooks/global_place.tcl flow/checks/place_checks.tcl \
+    flow/hooks/global_place.tcl flow/hooks/spares.tcl flow/spare_cells.txt flow/checks/place_checks.tcl \
     $(wildcard flow/scan/scan_stitch.tcl)
 
 place: floorplan

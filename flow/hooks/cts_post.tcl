@@ -4,6 +4,18 @@
 
 source $::env(FLOW_ROOT_DIR)/flow/hooks/clock_macros.tcl
 source $::env(FLOW_ROOT_DIR)/flow/scan/scan_reorder.tcl
+
+# Spare flops are held only from here on, because the tree builder moves
+# every clock pin onto a leaf net, which a held flop refuses, and the chains
+# are ordered again just above.
+set spare_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "spares: $spare_flops spare flops held after the tree"
 source $::env(FLOW_ROOT_DIR)/flow/hooks/repair.tcl
 source $::env(FLOW_ROOT_DIR)/flow/hooks/fanout_tree.tcl
 
