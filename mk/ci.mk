@@ -18,7 +18,7 @@ SCAN_BUILD    = $(CI_BUILD)/scan
 # Every step runs, whatever an earlier one gave, and each failure is counted.
 # The bench sign-off, with its mutants and coverage, runs beside the layout
 # steps so that the whole run stays within the CI budget.
-CI_STEPS = place ci-early equivalence floorplan-check floorplan-check-bad \
+CI_STEPS = place ci-early equivalence floorplan-check floorplan-check-bad spare-check-placed spare-check-bad \
     scan-check scan-shift scan-cases reset-sim reset-sim-bad sim-assert sim-assert-bad views-read-bad
 
 ci:

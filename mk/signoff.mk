@@ -103,10 +103,10 @@ size-report-bad:
 # Only one whole sign-off run may go at a time on the machine.
 # The floorplan check reads the placed DEF, since the final DEF carries no
 # routing blockages in the notch.
-SIGNOFF_STEPS = gds views views-read signoff-run final-scan-check floorplan-check vt-check clock-check \
-    size-report hold-report vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
+SIGNOFF_STEPS = gds views views-read signoff-run final-scan-check floorplan-check spare-check vt-check clock-check \
+    size-report hold-report spare-check-bad vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
     reset-sim-netlist sim-assert sim-assert-bad perf perf-bad perf-cores-bad sim-wrap sim-wrap-bad mutant-proof eco eco-views \
-    eco-views-read eco-clock-check eco-signoff
+    eco-views-read eco-clock-check eco-spare-check eco-signoff
 
 signoff:
 	@mkdir -p $(SIGNOFF_CHECKS)
