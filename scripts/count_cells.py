@@ -23,6 +23,7 @@ KINDS = [
     ("scan-enable", "Scan-enable tree"),
     ("port-buffer", "Port buffers"),
     ("lockup", "Scan lockup latch"),
+    ("spare", "Spare cells (gates, flip-flops and ties)"),
 ]
 
 # Kinds left out of the totals
@@ -35,6 +36,10 @@ CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|INV|CKINV|HB)")
 INVERTER = re.compile(r"^INV")
 DELAY = re.compile(r"^HB")
+
+# Spare cells are named by group and kind, and counted apart from the logic
+# that they resemble
+SPARE = re.compile(r"^spare_\d+_")
 
 # Instance names that placement and routing give the cells they add
 ADDED_NAMES = [
@@ -495,7 +500,9 @@ def classify(masters, nets, library, synthesized):
         lef_class = library[master]["class"]
         added = instance not in synthesized
         kind = None
-        if lef_class.startswith("BLOCK"):
+        if added and SPARE.match(instance):
+            kind = "spare"
+        elif lef_class.startswith("BLOCK"):
             kind = "macro"
         elif lef_class == "CORE WELLTAP":
             kind = "tap"
