@@ -1569,6 +1569,85 @@ built, about 90,000 placed cells, 6.0 per register, with 12,783 um2 of cell
 area. That is within the 100,000 cells that the sign-off limits set as a
 ceiling at twice the first estimate.
 
+8.6 Spare Cells
+---------------
+
+The layout carries spare cells, so that a later functional change can be
+made in the metal layers alone. They are not aimed at any particular
+change. A small change typically adds a state bit or a pipeline stage, an
+enable or a select, a decode term, or a compare or parity bit. Each of these
+takes one or two flip-flops, a few two-input gates and inverters, a 2:1
+multiplexer, and an XOR or XNOR gate, and a buffer drives a net that the
+change lengthens. The kit has no 2:1 multiplexer cell. An AO22 with one
+of the group's inverters on the select stands in for it, and also serves as
+a two-term AND-OR. A register with a load enable is a flip-flop and such a
+multiplexer, so each group holds as many AO22 cells as flip-flops.
+
+Every spare is an LVT cell, the flavour of 99% of the placed cells. Every
+kind is one that the constrained kit of the late kit ECO keeps, so the ECO
+leaves the spares as they are. The flip-flop is SDFHx1, the scan flip-flop
+that the scan swap gives the design's registers. The following table gives
+the contents of one group, and the whole design holds 56 groups, 896 cells
+in all, or 1.0% of the 89,174 placed cells of run 020.
+
+============  ========================  =========  =====  ==============================================
+Kind          Master                    Per group  Total  Reason
+============  ========================  =========  =====  ==============================================
+``flop``      ``SDFHx1_ASAP7_75t_L``    2          112    new state bit or pipeline stage, kept in scan
+``nand2``     ``NAND2x1_ASAP7_75t_L``   2          112    any two-input function with the inverters
+``nor2``      ``NOR2x1_ASAP7_75t_L``    2          112    any two-input function with the inverters
+``and2``      ``AND2x2_ASAP7_75t_L``    1          56     qualifying term without an extra inverter
+``or2``       ``OR2x2_ASAP7_75t_L``     1          56     merging term without an extra inverter
+``inv``       ``INVx2_ASAP7_75t_L``     2          112    polarity and the multiplexer's select
+``buf``       ``BUFx4_ASAP7_75t_L``     1          56     drive for a net that the change lengthens
+``mux``       ``AO22x1_ASAP7_75t_L``    2          112    2:1 multiplexer with an inverter, load enable
+``xor``       ``XOR2x2_ASAP7_75t_L``    1          56     compare, parity or count bit
+``xnor``      ``XNOR2x2_ASAP7_75t_L``   1          56     equality compare
+``tie``       ``TIELOx1_ASAP7_75t_L``   1          56     holds every input of the group low
+============  ========================  =========  =====  ==============================================
+
+The table is kept in ``flow/spare_cells.txt``, which the placement script
+and the spare check both read, with the number of groups and the distance
+limit below.
+
+The groups are placed after the first global placement, before detailed
+placement. The placed standard cells are cut in two across the longer side
+of their bounding box, with cell area in the ratio of the groups that each
+side gets, until each part holds one group. Each group thus serves the same
+cell area, so the groups lie as densely as the cells. A group stands on the
+cell nearest the centre of its part's bounds along the two diagonals, which
+keeps the part's farthest cell as near as it can be in Manhattan distance.
+Its cells are set side by side on that cell's row, and detailed placement
+gives them legal sites nearby. Every logic cell must lie within 60 um
+(Manhattan distance) of the centre of the nearest group, the mean of its
+cells' centres. The limit is set by the sparse edges of the layout, where
+port buffers and the APB clock's delay cells stand alone.
+
+Every input of a group is tied low by the group's tie cell, and every
+output is open, except the flip-flops' scan connections. The flip-flops are
+clocked from the clock port's net before the clock tree is built, so the
+tree builder puts them on a leaf, and using one touches no clock net. A
+group's two flip-flops are shared among the clocks of the registers in its
+part, in proportion and rounded, and the part's main clock takes what the
+rounding leaves. The APB registers sit together at the bottom left, and the
+part that holds them (85 of its 313 registers on ``apb_pclk``) gets one
+flip-flop on ``apb_pclk``. Each flip-flop takes ``scan_en``, holds D low,
+and is spliced into the scan hop between two rising-edge registers of its
+own clock that it lengthens least. The chains then keep their balance, and
+the later ordering of the chains by clock leaf takes the spares with the
+rest. A spare flip-flop that a change uses is therefore scanned without any
+change to a chain. Its output then drives the new logic beside the next
+scan input.
+
+The gates, tie cells and tie nets are held (``dont_touch``) from their
+placement on, so that timing repair, the clock tree and the late kit ECO
+leave them as they are. The flip-flops are held only once the tree is
+built, since the tree builder moves every clock pin onto a leaf net, which
+a held cell refuses. ``make spare-check`` checks the final layout against
+the table, the distance limit, the tied inputs and the open outputs, and
+``make eco-spare-check`` checks that the ECO keeps every spare with its
+master and place.
+
 
 9 Clock Tree, Scan and Power
 ============================
