@@ -15,6 +15,22 @@ proc clock_pin_arrival {pin} {
   get_property [get_pins $pin] arrival_min_rise
 }
 
+# A macro's branch of a few strong buffers gains less from FF to SS than the
+# registers' deeper branches. Balanced at FF alone, one macro came 27 ps
+# ahead of the earliest register at SS once routed, past the 59 ps skew
+# limit. A macro still ahead of the earliest register at SS therefore gets
+# further buffers, with the FF tolerance scaled by the ratio of the corners'
+# delays (about 1.7).
+proc clock_slow_arrival {pin} {
+  sta::redirect_string_begin
+  report_arrival -scene slow -digits 3 [get_pins $pin]
+  set text [sta::redirect_string_end]
+  if {![regexp {\^\) r ([0-9.]+):} $text -> early]} {
+    utl::error FLW 118 "clock balance: no rising arrival at SS on $pin"
+  }
+  return $early
+}
+
 set block [ord::get_db_block]
 set earliest ""
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
@@ -28,7 +44,17 @@ foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
 if {$earliest eq ""} {
   utl::error FLW 116 "clock balance: no register clock pin on core_clk"
 }
+set earliest_slow ""
+foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+  set inst [$block findInst [file dirname [get_full_name $pin]]]
+  if {$inst ne "NULL" && [[$inst getMaster] isBlock]} continue
+  set early [clock_slow_arrival [get_full_name $pin]]
+  if {$earliest_slow eq "" || $early < $earliest_slow} {
+    set earliest_slow $early
+  }
+}
 set macro_tolerance 8.0
+set slow_tolerance 14.0
 set macro_cells {}
 foreach name {BUFx2 BUFx4 BUFx12} {
   lappend macro_cells [lindex [get_lib_cells */${name}_ASAP7_75t_L] 0]
@@ -53,7 +79,23 @@ foreach entry $::flow_macro_pins {
       incr macro_added
     }
   }
-  puts [format "clock balance: %-45s at %.1f ps, earliest register %.1f ps" $inst_name $arrival $earliest]
+  set slow [clock_slow_arrival $pin]
+  foreach cell $macro_cells {
+    while {$slow < $earliest_slow} {
+      set net [[$inst findITerm $pin_name] getNet]
+      set buffer [insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] \
+        -buffer_name clkbuf_macro_delay -net_name clknet_macro_delay]
+      set later [clock_slow_arrival $pin]
+      if {$later > $earliest_slow + $slow_tolerance} {
+        remove_buffers [list $buffer]
+        break
+      }
+      set slow $later
+      incr macro_added
+    }
+  }
+  puts [format "clock balance: %-45s at %.1f ps (SS %.1f ps), earliest register %.1f ps (SS %.1f ps)" \
+    $inst_name [clock_pin_arrival $pin] $slow $earliest $earliest_slow]
 }
 puts "clock balance: $macro_added buffers behind the macros' clock buffers"
 
