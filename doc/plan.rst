@@ -1618,10 +1618,12 @@ cell area, so the groups lie as densely as the cells. A group stands on the
 cell nearest the centre of its part's bounds along the two diagonals, which
 keeps the part's farthest cell as near as it can be in Manhattan distance.
 Its cells are set side by side on that cell's row, and detailed placement
-gives them legal sites nearby. Every logic cell must lie within 60 um
+gives them legal sites nearby. Every logic cell must lie within 65 um
 (Manhattan distance) of the centre of the nearest group, the mean of its
 cells' centres. The limit is set by the sparse edges of the layout, where
-port buffers and the APB clock's delay cells stand alone.
+port buffers and the APB clock's delay cells stand alone. At global
+placement the farthest cell lies 56 um from a group, and the clock tree and
+repair add cells at those edges.
 
 Every input of a group is tied low by the group's tie cell, and every
 output is open, except the flip-flops' scan connections. The flip-flops are
@@ -1665,8 +1667,13 @@ one sat two buffer levels below its gate. The RVT gate took a median
 gets a buffer of its own beside the nearest leaf buffer of the register
 tree, fed from the net one level above that leaf. Buffers are then added
 behind it until the macro's clock arrives no earlier than the earliest
-register's, so the macros are clocked at the early end of the registers'
-spread and the skew over every sink stays that of the registers. Fed beside
+register's, first at FF and then at SS, so the macros are clocked at the
+early end of the registers' spread and the skew over every sink stays that
+of the registers. A macro's short branch of strong buffers gains less delay
+from FF to SS than the registers' deeper branches. Once the spare
+flip-flops had joined the tree, one macro balanced at FF alone came 27 ps
+ahead of the earliest register at SS after routing, and the skew at SS
+rose to 62.5 ps, over the limit below. Fed beside
 the leaf, on the leaf's own input net, the macros were the latest sinks of
 the tree (294.9 ps at SS in run 014) and their inputs took 4,300 hold
 cells. One level up without the added buffers they came 65.1 ps of skew
