@@ -405,3 +405,71 @@ forced sweeper visit of a deferred entry, and the bit widths of the word,
 node, held entry and counts. F3 and F7 would each have stopped the design on
 their own account. F7 agrees with the estimate over a longer window in run
 017.
+
+
+8 Review of the Spare Cells and the Credit Excess Flag
+======================================================
+
+Release 1.1 adds spare cells to the frozen layout (the Sueca-TSU
+Specification, section 8.6) and specifies one functional change for a
+metal-only ECO, ``STATUS.CREDIT_EXCESS`` (Sueca-TSU Credit Excess Flag).
+Both were reviewed in the same way, against the requirements and the two
+documents alone, with small netlists of the change's cone timed at SS with
+the constrained kit's capacitance. The following table gives the findings.
+
+=====  ==================================  ========  ==================================  ============================
+ID     Failing case                        Severity  Fix or reason                       Covering test or run
+=====  ==================================  ========  ==================================  ============================
+S1     After an APB reset alone, a write   Serious   The flag judges against the core's  Bench case apb_reset_ctrl
+       of ``CTRL`` sends the reset value             copy, as the change asks. The       (both orders and the
+       of ``CREDIT_INIT`` to the core, so            outcome and the recovery (write     recovery), which fails on
+       the flag judges credits against 16            ``CREDIT_INIT`` with the loaded     the frozen RTL
+       while the count runs from the                 value first) are now stated,
+       value loaded before.                          section 5.2.
+S2     A ``CREDIT_INIT`` write that        Moderate  Outcome stated, section 6.          Bench case init_write
+       reaches the core after the load
+       edge leaves the flag's outcome
+       unstated.
+S3     Legalization can move a             Moderate  The kit ECO locks every frozen      eco-spare-check in the
+       ``dont_touch`` spare beside a                 cell, spares included, while it     release run
+       replaced cell.                                legalizes, so no spare moves.
+S4     A used spare cannot be reconnected  Moderate  The metal ECO releases exactly the  The metal ECO's stage and
+       while it and its tie net are                  spares and tie pins that it uses,   its change check
+       ``dont_touch``, and the spare                 and its check holds the other
+       check would fail on a used layout.            spares to the table.
+S5     The plan had no procedure for a     Moderate  Plan section 11.2 gives it: base    Run of the metal ECO
+       metal-only change, and hold                   layers frozen, no cell added or
+       repair, which adds cells, is not              moved, repair only by the choice
+       available to it.                              of spares and rerouting, its own
+                                                     sign-off.
+S6     One ``apb_pclk`` spare flip-flop    Moderate  Every clock domain gets at least    spare-check counts the flops
+       in the design cannot build a                  two spare flip-flops, taken in the  by clock
+       change that needs two APB state               part that holds most of its
+       bits.                                         registers.
+S7     A load-enable register on a QN      Minor     NAND2 and NOR2 with joined inputs   None needed
+       flop needs two inverters, and a               serve as further inverters,
+       group holds two.                              section 8.6.
+S8     While words are out, a surplus      Minor     Section 1 states when the flag is   Bench case excess
+       credit is flagged only once the               set.
+       count shows it.
+S9     The counter's edge R - 1 narrows    Minor     Stated as an amendment that the     Bench case core_reset
+       the interface specification.                  frozen counter follows.
+S10    The credit sampled at e0 is         Minor     Row rewritten.                      Bench case core_reset
+       described two ways.
+S11    "A credit and a dispatch at one     Minor     Rows name the edge at which the     Bench case dispatch_edge
+       edge" reads as the ``disp_valid``             word takes its credit.
+       edge.
+S12    A STATUS write abandoned by an APB  Minor     Section 5.2 amends the interface    Bench case apb_reset
+       reset clears, which the interface             specification, section 8.2, for
+       specification does not say.                   both bits.
+=====  ==================================  ========  ==================================  ============================
+
+The cone of the change was found buildable from about five groups (2
+flip-flops, 8 AO22, 10 inverters, 3 XOR2, 3 XNOR2 and a few two-input
+gates), with the comparator and the flag's logic checked exhaustively, and
+with about 500 ps of setup slack at SS when its spares lie within the
+plan's distance of the credit counter. Spreading the groups in four
+directions gave nets of 120 to 140 um, which break the slew limit, so the
+spares must be chosen between the logic that they join. Tapping a frozen
+counter bit with a long branch adds up to about 60 ps to that bit's own
+paths, which the run of the metal ECO reports.

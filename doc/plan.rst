@@ -1581,7 +1581,10 @@ multiplexer, and an XOR or XNOR gate, and a buffer drives a net that the
 change lengthens. The kit has no 2:1 multiplexer cell. An AO22 with one
 of the group's inverters on the select stands in for it, and also serves as
 a two-term AND-OR. A register with a load enable is a flip-flop and such a
-multiplexer, so each group holds as many AO22 cells as flip-flops.
+multiplexer, so each group holds as many AO22 cells as flip-flops. The
+flip-flop has only a QN output, so a register with a load enable needs an
+inverter on QN as well as the select's. A NAND2 or NOR2 with its inputs
+joined serves as a further inverter.
 
 Every spare is an LVT cell, the flavour of 99% of the placed cells. Every
 kind is one that the constrained kit of the late kit ECO keeps, so the ECO
@@ -1631,9 +1634,12 @@ clocked from the clock port's net before the clock tree is built, so the
 tree builder puts them on a leaf, and using one touches no clock net. A
 group's two flip-flops are shared among the clocks of the registers in its
 part, in proportion and rounded, and the part's main clock takes what the
-rounding leaves. The APB registers sit together at the bottom left, and the
-part that holds them (85 of its 313 registers on ``apb_pclk``) gets one
-flip-flop on ``apb_pclk``. Each flip-flop takes ``scan_en``, holds D low,
+rounding leaves. A change may need a few state bits in a small domain too,
+so every clock gets at least two spare flip-flops, taken in the part that
+holds most of its registers. The APB registers sit together at the bottom
+left, and the part that holds them (85 of its 313 registers on
+``apb_pclk``) would get one ``apb_pclk`` flip-flop by proportion and gets
+two. Each flip-flop takes ``scan_en``, holds D low,
 and is spliced into the scan hop between two rising-edge registers of its
 own clock that it lengthens least. The chains then keep their balance, and
 the later ordering of the chains by clock leaf takes the spares with the
@@ -1824,11 +1830,41 @@ gives the activity for power, and a directed run measures
 11 Late Kit ECO
 ===============
 
+11.1 Kit Update
+---------------
+
 The ECO starts from the signed-off routed database. A script builds the
 constrained kit from the installed one, without the full-adder and majority
 cells, the AOI and OAI cells with a three-input group, and the smallest SLVT
 inverter and buffer, and with the M1 to M7 capacitance raised by 10% in the
 layer RC values and the extraction rules. A second script replaces every
 banned instance, repairs timing and routes incrementally, with the macro
-placement, the pins and the power grid frozen. The ECO has its own sign-off
-configuration with the same limits.
+placement, the pins and the power grid frozen. Every other frozen cell,
+the spare cells of section 8.6 included, is locked while the ECO legalizes.
+The ECO has its own sign-off configuration with the same limits.
+
+11.2 Metal-Only Change
+----------------------
+
+A functional change after the base layers are fixed is made on the routed
+database of the kit update, which is the database handed over, and is built
+only from the spare cells of section 8.6 and changes of their tie
+connections. The changed RTL is a patch applied to a copy of the frozen RTL,
+and it is synthesized with the constrained kit. The registers whose next
+state differs from the database's, and the new ones, are found by name.
+Their fan-in cones, cut at register outputs and ports, are mapped onto the
+spare kinds and placed on the nearest free spares of each kind, between
+the pins that they join. The stage releases exactly the spares and tie pins
+that it uses, rewires them and routes only the changed nets, on M1 to M7.
+
+No cell is added, removed, moved or resized, fill included, so the base
+layers, the clock tree and the M8 and M9 grid stay as they are. A spare
+flip-flop already hangs on a leaf of its clock's tree and in a scan chain,
+so using one changes neither. Timing repair is not available, since it adds
+or resizes cells. A setup or hold miss of the change can be mended only by
+another choice of spares, such as a spare buffer on a long net, and by
+rerouting. The new crossing of a change between the two clocks falls under
+the constraints of section 7, which bound every path between them. The
+change has its own sign-off configuration with the same limits, a frozen
+table that holds placement, base layers, clock tree and the grid, and an
+equivalence proof against the patched RTL.

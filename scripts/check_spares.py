@@ -45,20 +45,21 @@ def read_table(path):
                     raise CheckError("%s:%d: unreadable line %r" % (path, number, line.strip()))
     except OSError as error:
         raise CheckError("cannot read %s: %s" % (path, error))
-    for key in ("groups", "distance_um"):
+    for key in ("groups", "distance_um", "clock_flops"):
         if key not in settings:
             raise CheckError("%s sets no %s" % (path, key))
     try:
         groups = int(settings["groups"])
         distance = float(settings["distance_um"])
+        clock_flops = int(settings["clock_flops"])
     except ValueError:
-        raise CheckError("%s: unreadable groups or distance_um" % path)
+        raise CheckError("%s: unreadable groups, distance_um or clock_flops" % path)
     names = [kind for kind, master, count in kinds]
     if "tie" not in names or "flop" not in names:
         raise CheckError("%s has no tie or flop kind" % path)
     if len(set(names)) != len(names):
         raise CheckError("%s lists a kind twice" % path)
-    return groups, distance, kinds
+    return groups, distance, clock_flops, kinds
 
 
 def read_lef(paths):
@@ -454,12 +455,16 @@ def main():
         return 1
 
     try:
-        groups, limit_um, kinds = read_table(args.table)
+        groups, limit_um, clock_flops, kinds = read_table(args.table)
         masters = read_lef(lefs)
         layout = Layout(args.def_file, masters)
         failures, members, counts = check_groups(layout, groups, kinds)
         wiring, flop_clocks = check_wiring(layout, members)
         failures += wiring
+        for clock in CLOCK_PORTS:
+            if clock in layout.ports and flop_clocks[clock] < clock_flops:
+                failures.append("clock %s has %d spare flops, the table gives %d"
+                                % (clock, flop_clocks[clock], clock_flops))
         distance, farthest_um, farthest_name = check_distance(layout, members, limit_um)
         failures += distance
         if args.frozen_def:

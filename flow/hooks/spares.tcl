@@ -23,7 +23,7 @@ foreach line [split [read $table_file] "\n"] {
   }
 }
 close $table_file
-foreach key {groups distance_um} {
+foreach key {groups distance_um clock_flops} {
   if {![info exists spare_setting($key)]} {
     error "spares: spare_cells.txt sets no $key"
   }
@@ -174,6 +174,7 @@ foreach part $parts {
 # apb_pclk flops and the others core_clk alone.
 set flops_per_group [lindex [lsearch -index 0 -inline $spare_kinds flop] 2]
 set group_clocks {}
+set group_votes {}
 foreach part $parts anchor $anchors {
   set votes {}
   foreach cell $part {
@@ -195,6 +196,39 @@ foreach part $parts anchor $anchors {
   set main [lindex $ranked 0]
   set clocks [concat [lrepeat [expr {$flops_per_group - [llength $clocks]}] $main] $clocks]
   lappend group_clocks [lrange $clocks 0 [expr {$flops_per_group - 1}]]
+  lappend group_votes $votes
+}
+
+# A change may need a few state bits in a small domain too, so every clock
+# gets at least clock_flops spares, taken from the other clocks in the part
+# that holds most of its registers.
+set clock_flops $spare_setting(clock_flops)
+set all_clocks [lsort -unique [lmap inst [array names flop_clock] {set flop_clock($inst)}]]
+foreach clock $all_clocks {
+  set have [llength [lsearch -all -exact [concat {*}$group_clocks] $clock]]
+  if {$have >= $clock_flops} continue
+  set best -1
+  set best_count 0
+  set index 0
+  foreach votes $group_votes {
+    set count [expr {[dict exists $votes $clock] ? [dict get $votes $clock] : 0}]
+    if {$count > $best_count} {
+      set best $index
+      set best_count $count
+    }
+    incr index
+  }
+  set clocks [lindex $group_clocks $best]
+  for {set slot 0} {$slot < [llength $clocks] && $have < $clock_flops} {incr slot} {
+    if {[lindex $clocks $slot] ne $clock} {
+      lset clocks $slot $clock
+      incr have
+    }
+  }
+  if {$have < $clock_flops} {
+    error "spares: $clock gets $have spare flops, fewer than $clock_flops"
+  }
+  lset group_clocks $best $clocks
 }
 
 # ============================================================================
