@@ -20,8 +20,8 @@ METAL_START_NETLIST ?= $(ECO_RESULTS)/6_final.v
 # means that the wrong netlists were compared.
 METAL_MAX_REGISTERS ?= 8
 
-METAL_SPARES     := spare_*
-METAL_SCAN_PORTS := scan_out*
+METAL_SPARE_PATTERN ?= spare_*
+METAL_SCAN_PORTS    := scan_out*
 
 METAL_SLOW_LIBS = $(call eco_libs,$(METAL_KIT),SS)
 METAL_FAST_LIBS = $(call eco_libs,$(METAL_KIT),FF)
@@ -69,7 +69,7 @@ $(METAL_BUILD)/change/registers.txt: $(METAL_START)/6_final.odb $(METAL_SYNTH) e
     $(METAL_SCRIPTS)
 	mkdir -p $(dir $@)
 	$(METAL_PYTHON) eco/metal/find_change.py --libs $(METAL_SLOW_LIBS) --database $(METAL_START)/6_final.v \
-	  --changed $(METAL_SYNTH) --ignore-ports '$(METAL_SCAN_PORTS)' --spares '$(METAL_SPARES)' \
+	  --changed $(METAL_SYNTH) --ignore-ports '$(METAL_SCAN_PORTS)' --spares '$(METAL_SPARE_PATTERN)' \
 	  --max-registers $(METAL_MAX_REGISTERS) --work $(dir $@) --out $@.new
 	mv $@.new $@
 
@@ -77,7 +77,7 @@ $(METAL_BUILD)/change/registers.txt: $(METAL_START)/6_final.odb $(METAL_SYNTH) e
 $(METAL_BUILD)/map/plan.txt: $(METAL_BUILD)/change/registers.txt eco/metal/map_cones.py $(METAL_SCRIPTS)
 	mkdir -p $(dir $@)
 	$(METAL_PYTHON) eco/metal/map_cones.py --libs $(METAL_SLOW_LIBS) --database $(METAL_START)/6_final.v \
-	  --changed $(METAL_SYNTH) --changes $< --spares '$(METAL_SPARES)' --work $(dir $@) --plan $@.new
+	  --changed $(METAL_SYNTH) --changes $< --spares '$(METAL_SPARE_PATTERN)' --work $(dir $@) --plan $@.new
 	mv $@.new $@
 
 # Spares wired and the changed nets routed again
@@ -86,7 +86,7 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_BUILD)/map/plan.txt eco/metal/metal.tcl $(
 	rm -f $@
 	METAL_THREADS=$(THREADS) METAL_SLOW_LIBS="$(METAL_SLOW_LIBS)" METAL_FAST_LIBS="$(METAL_FAST_LIBS)" \
 	  METAL_START_ODB=$(METAL_START)/6_final.odb METAL_SDC=$(abspath $(FLOW_SDC)) \
-	  METAL_SPARE_PATTERN='$(METAL_SPARES)' METAL_PLAN=$< METAL_OUT=$(METAL_RESULTS) \
+	  METAL_SPARE_PATTERN='$(METAL_SPARE_PATTERN)' METAL_PLAN=$< METAL_OUT=$(METAL_RESULTS) \
 	  METAL_REPORTS=$(METAL_REPORTS) \
 	  $(PNR_CMD) eco/metal/metal.tcl > $(METAL_BUILD)/metal.log 2>&1 || { tail -30 $(METAL_BUILD)/metal.log; exit 1; }
 	grep "^metal:" $(METAL_BUILD)/metal.log
@@ -96,8 +96,8 @@ $(METAL_RESULTS)/6_final.odb: $(METAL_BUILD)/map/plan.txt eco/metal/metal.tcl $(
 $(METAL_BUILD)/compare/registers.txt: $(METAL_RESULTS)/6_final.odb eco/metal/find_change.py $(METAL_SCRIPTS)
 	mkdir -p $(dir $@)
 	$(METAL_PYTHON) eco/metal/find_change.py --libs $(METAL_SLOW_LIBS) --database $(METAL_RESULTS)/6_final.v \
-	  --changed $(METAL_SYNTH) --ignore-ports '$(METAL_SCAN_PORTS)' --spares '$(METAL_SPARES)' \
-	  --max-registers $(METAL_MAX_REGISTERS) --record $(METAL_RESULTS)/metal_changes.txt --expect-same \
+	  --changed $(METAL_SYNTH) --ignore-ports '$(METAL_SCAN_PORTS)' --spares '$(METAL_SPARE_PATTERN)' \
+	  --max-registers $(METAL_MAX_REGISTERS) --record $(METAL_RESULTS)/metal_spares.txt --expect-same \
 	  --work $(dir $@) --out $@.new
 	mv $@.new $@
 
@@ -136,7 +136,7 @@ $(METAL_REPORTS)/after_func.rpt: $(METAL_RESULTS)/6_final.odb eco/report.tcl eco
 	for mode in func shift; do \
 	  METAL_THREADS=$(THREADS) METAL_SLOW_LIBS="$(METAL_SLOW_LIBS)" METAL_FAST_LIBS="$(METAL_FAST_LIBS)" \
 	  METAL_ODB=$(METAL_RESULTS)/6_final.odb METAL_SDC=$(abspath constraints)/$$mode.sdc \
-	  METAL_SPEF=$(METAL_REPORTS)/after_$$mode.spef METAL_RECORD=$(METAL_RESULTS)/metal_changes.txt \
+	  METAL_SPEF=$(METAL_REPORTS)/after_$$mode.spef METAL_RECORD=$(METAL_RESULTS)/metal_spares.txt \
 	  METAL_PATHS=$(METAL_REPORTS)/change_$$mode METAL_MODE=$$mode \
 	  $(PNR_CMD) eco/metal/paths.tcl > $(METAL_REPORTS)/change_$$mode.log 2>&1 \
 	    || { tail -20 $(METAL_REPORTS)/change_$$mode.log; exit 1; }; \

@@ -22,7 +22,7 @@ def main():
     parser.add_argument("--max-registers", type=int, required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--out", required=True)
-    parser.add_argument("--record", help="change record of the metal stage: spare flops by register name")
+    parser.add_argument("--record", help="spare table of the metal stage: spare flops by register name")
     parser.add_argument("--expect-same", action="store_true",
                         help="check a finished change: every register must be proven equal")
     parser.add_argument("--abc", default="yosys-abc")

@@ -13,6 +13,13 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import netlist as nl
 
 
+# Area mapping with a don't-care resynthesis between two rounds. Every
+# spare taken is a gate to route, and the change's paths had hundreds of
+# picoseconds to spare, so count matters more than depth: ABC's delay
+# mapping took 45 gates for the credit excess change and this takes 41.
+MAPPING = "strash;dc2;dch,-f;map,-a;mfs;strash;dch,-f;map,-a;topo"
+
+
 def read_changes(path):
     rows = []
     with open(path) as handle:
@@ -219,7 +226,8 @@ def main():
     script = os.path.join(args.work, "map.ys")
     with open(script, "w") as handle:
         handle.write("read_verilog cells.v cone.v\nhierarchy -top cone\nflatten\ntechmap\nopt -full\nopt_clean -purge\n")
-        handle.write("abc -genlib spares.genlib\nopt_clean -purge\nstat\nwrite_verilog -noattr mapped.v\n")
+        handle.write(f"abc -genlib spares.genlib -script +{MAPPING}\nopt_clean -purge\nstat\n")
+        handle.write("write_verilog -noattr mapped.v\n")
     with open(os.path.join(args.work, "map.log"), "w") as log:
         status = subprocess.run([args.yosys, "-q", "-l", "map_full.log", "map.ys"], cwd=args.work,
                                 stdout=log, stderr=subprocess.STDOUT).returncode

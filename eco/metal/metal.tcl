@@ -688,10 +688,15 @@ write_sdc     $out/6_final.sdc
 # Change record
 # ============================================================================
 
-# Each spare used with its place and the farthest pin on the nets it joined
+# The record names each spare used and each net routed again, which the
+# metal check holds the layout to. The spare table beside it gives each
+# spare's place, its part in the change and the farthest pin on the nets it
+# joined, and the registers.
 set record [open $out/metal_changes.txt w]
+set table [open $out/metal_spares.txt w]
 puts $record "# metal change record against [file tail $::env(METAL_START_ODB)], written by metal.tcl"
-puts $record "# spare INSTANCE MASTER X_UM Y_UM ROLE FARTHEST_PIN_UM"
+puts $table "# spares of the metal change, written by metal.tcl"
+puts $table "# spare INSTANCE MASTER X_UM Y_UM ROLE FARTHEST_PIN_UM"
 set farthest_all 0
 foreach item [lsort -dictionary [array names spare_of]] {
   set inst $spare_of($item)
@@ -706,18 +711,20 @@ foreach item [lsort -dictionary [array names spare_of]] {
   }
   set farthest_all [expr {max($farthest_all, $farthest)}]
   lassign [$inst getLocation] x y
-  puts $record [format "spare    %-32s %-24s %9s %9s %-48s %8s" [$inst getName] [[$inst getMaster] getName] \
+  set master [[$inst getMaster] getName]
+  puts $record [format "spare     %-32s %s" [$inst getName] $master]
+  puts $table [format "spare    %-32s %-24s %9s %9s %-48s %8s" [$inst getName] $master \
     [microns $x] [microns $y] $item [microns $farthest]]
 }
-puts $record "# register KIND NAME INSTANCE MASTER CELLS_AHEAD_OF_D"
-foreach note $register_notes {
-  puts $record [format "register %-8s %-44s %-44s %-24s %d" {*}$note]
-}
-puts $record "# net NAME"
 foreach name [lsort $rerouted] {
-  puts $record "net      $name"
+  puts $record "rerouted  $name"
 }
 close $record
+puts $table "# register KIND NAME INSTANCE MASTER CELLS_AHEAD_OF_D"
+foreach note $register_notes {
+  puts $table [format "register %-8s %-44s %-44s %-24s %d" {*}$note]
+}
+close $table
 
 set summary [open $reports/metal_summary.rpt w]
 puts $summary [format "spares used      %5d" [array size spare_of]]
