@@ -146,6 +146,37 @@ $(METAL_REPORTS)/after_func.rpt: $(METAL_RESULTS)/6_final.odb eco/report.tcl eco
 	  $(METAL_REPORTS)/change_func.rpt $(METAL_REPORTS)/change_shift.rpt
 
 # ============================================================================
+# Bad case
+# ============================================================================
+
+# The kept bad case changes one register's logic and adds one. The proof of
+# a finished change must fail on both, and the search for a change must fail
+# on two equal netlists.
+METAL_CHANGE_BAD := tests/cases/metal_change_bad
+
+metal-compare-bad:
+	@mkdir -p $(METAL_BUILD)/compare_bad
+	@$(METAL_PYTHON) eco/metal/find_change.py --libs $(FLOW_SS_LIBS) --database $(METAL_CHANGE_BAD)/database.v \
+	    --changed $(METAL_CHANGE_BAD)/changed.v --max-registers $(METAL_MAX_REGISTERS) --expect-same \
+	    --work $(METAL_BUILD)/compare_bad/changed --out $(METAL_BUILD)/compare_bad/changed.txt \
+	    > $(METAL_BUILD)/compare_bad/changed.log 2>&1; echo $$? > $(METAL_BUILD)/compare_bad/changed.status
+	@$(METAL_PYTHON) eco/metal/find_change.py --libs $(FLOW_SS_LIBS) --database $(METAL_CHANGE_BAD)/database.v \
+	    --changed $(METAL_CHANGE_BAD)/database.v --max-registers $(METAL_MAX_REGISTERS) \
+	    --work $(METAL_BUILD)/compare_bad/same --out $(METAL_BUILD)/compare_bad/same.txt \
+	    > $(METAL_BUILD)/compare_bad/same.log 2>&1; echo $$? > $(METAL_BUILD)/compare_bad/same.status
+	@for run in changed same; do \
+	  log=$(METAL_BUILD)/compare_bad/$$run.log; cat $$log; \
+	  status=$$(cat $(METAL_BUILD)/compare_bad/$$run.status); \
+	  if [ $$status -ne 1 ]; then echo "metal-compare-bad: $$run exit $$status, expected 1"; exit 1; fi; \
+	  expected=$(METAL_CHANGE_BAD)/expected.txt; [ $$run = same ] && expected=$(METAL_CHANGE_BAD)/expected_same.txt; \
+	  while IFS= read -r miss; do \
+	    grep -qF "FAIL $$miss" $$log || { echo "metal-compare-bad: not reported: $$miss"; exit 1; }; \
+	  done < $$expected; \
+	  [ $$(grep -c "^FAIL" $$log) -eq $$(wc -l < $$expected) ] || { echo "metal-compare-bad: other failures in $$run"; exit 1; }; \
+	done; \
+	echo "metal-compare-bad: the changed copy and the equal netlists failed with every expected miss"
+
+# ============================================================================
 # Targets
 # ============================================================================
 
@@ -160,6 +191,7 @@ metal-after:   $(METAL_REPORTS)/after_func.rpt
 
 # Every step runs, whatever an earlier one gave
 metal:
-	$(MAKE) --no-print-directory --keep-going metal-compare metal-gds metal-before metal-after
+	$(MAKE) --no-print-directory --keep-going metal-compare metal-compare-bad metal-gds metal-before metal-after
 
-.PHONY: metal-synth metal-change metal-map metal-run metal-compare metal-gds metal-before metal-after metal
+.PHONY: metal-synth metal-change metal-map metal-run metal-compare metal-compare-bad metal-gds metal-before \
+    metal-after metal
