@@ -37,6 +37,24 @@ foreach inst [$block getInsts] {
   set start_cell([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Every net's wiring by length, count of elements and bounds, since the
+# detailed router can move the wires of nets next to the changed ones
+proc wire_sign {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return none
+  }
+  set box [$wire getBBox]
+  return [list [$wire getLength] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+array set start_wire {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    set start_wire([$net getName]) [wire_sign $net]
+  }
+}
+
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -640,6 +658,16 @@ foreach obstruction $notch_obstructions {
   odb::dbObstruction_destroy $obstruction
 }
 
+set moved_wires {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[info exists start_wire($name)] && $start_wire($name) ne [wire_sign $net] \
+      && [lsearch -exact $rerouted $name] < 0} {
+    lappend moved_wires $name
+  }
+}
+puts "metal: [llength $moved_wires] more nets rewired by the router"
+
 set drc_file [open $reports/metal_route_drc.rpt]
 set route_violations [regexp -all -line {^violation type} [read $drc_file]]
 close $drc_file
@@ -716,7 +744,7 @@ foreach item [lsort -dictionary [array names spare_of]] {
   puts $table [format "spare    %-32s %-24s %9s %9s %-48s %8s" [$inst getName] $master \
     [microns $x] [microns $y] $item [microns $farthest]]
 }
-foreach name [lsort $rerouted] {
+foreach name [lsort [concat $rerouted $moved_wires]] {
   puts $record "rerouted  $name"
 }
 close $record
@@ -732,9 +760,10 @@ puts $summary [format "gates            %5d" [llength $cells]]
 puts $summary [format "registers        %5d" [llength $registers]]
 puts $summary [format "farthest pin     %9s um" [microns $farthest_all]]
 puts $summary [format "nets rerouted    %5d" [llength $rerouted]]
+puts $summary [format "nets moved       %5d by the router" [llength $moved_wires]]
 puts $summary [format "route seconds    %5d" $route_seconds]
 puts $summary [format "route violations %5d" $route_violations]
 puts $summary [format "antenna nets     %5d" $antenna_violations]
 close $summary
 puts "metal: [array size spare_of] spares used, farthest pin [microns $farthest_all] um,\
-  [llength $rerouted] nets rerouted, $route_violations route violations"
+  [llength $rerouted] nets rerouted and [llength $moved_wires] moved, $route_violations route violations"
