@@ -602,3 +602,212 @@ checks passed and only the goal open (run 008).
 * The AOI and OAI replacements and the SLVT inverter swap were exercised only
   by the replacement test, since the frozen design holds none of those
   cells.
+
+
+7 Metal-only ECO
+================
+
+A functional change after the kit ECO is made on the kit ECO's routed
+database in the metal layers alone, with the spare cells of the Sueca-TSU
+Specification, section 8.6. The changed RTL is a patch that ``make
+metal-rtl`` applies to a copy of the frozen RTL. The stage synthesizes that
+copy, finds the registers whose next state differs, maps their fan-in
+cones onto the spare kinds and wires free spares in place of new cells. No
+cell is added, removed, moved or resized, fill included, so the base
+layers, the clock tree and the M8 and M9 grid stay as they are.
+
+7.1 Stage
+---------
+
+``make metal`` runs the steps in the following table. Each step is a file
+target under ``build/metal``. ``METAL_START_ODB``, ``METAL_START_DEF``,
+``METAL_START_NETLIST`` and ``METAL_KIT`` name another start, such as an
+earlier release's kit ECO database and its constrained kit.
+
+=======================  ====================================================
+Target                   Action
+=======================  ====================================================
+``metal-synth``          Synthesizes the patched copy with the frozen
+                         settings, the constrained kit's banned cells also
+                         barred, into ``build/metal/synth/sueca_tsu.v``
+``metal-change``         Finds the changed and new registers
+                         (``eco/metal/find_change.py``, section 7.2)
+``metal-map``            Maps their cones onto the spare kinds
+                         (``eco/metal/map_cones.py``, section 7.3)
+``metal-run``            Wires the spares and routes the changed nets
+                         (``eco/metal/metal.tcl``, section 7.4)
+``metal-compare``        Proves every register of the result equal to the
+                         synthesized patched copy (section 7.5)
+``metal-compare-bad``    Runs the same proof on a bad case, which must fail
+``metal-gds``            Merges the GDS with the stock flow's merge
+``metal-before``,        Report the extracted slack of the start and the
+``metal-after``          result on the constrained kit in both modes, and the
+                         change's own paths (``eco/metal/paths.tcl``)
+=======================  ====================================================
+
+The start is the kit ECO's ``6_final.odb``, its DEF and its netlist, copied
+to ``build/metal/start``. The result is written to
+``build/metal/orfs/results/asap7/sueca_tsu/metal`` as ``6_final.odb``,
+``.def``, ``.v``, ``.sdc`` and ``.gds``, with the change record
+``metal_changes.txt`` and the spare table ``metal_spares.txt``.
+
+7.2 Registers of the change
+---------------------------
+
+Registers are paired by name between the database's netlist and the
+synthesized copy, with the suffix that synthesis appends to a register's
+name left out. Both netlists are cut at every register output, clock gate
+output, macro output and input port, and each register's D, each clock
+gate's enable, each macro input and each output port becomes a compare
+point. The scan outputs are left out, since scan is added in layout. The
+two netlists form one miter with a difference output for each compare
+point, and SAT sweeping merges every output that it proves constant. An
+output left over counts as a change only if one of 4,096 random input
+patterns shows the difference, and otherwise the step fails. Registers of
+the copy that the database lacks are new, and the database's spare
+registers and scan lockup latch are left out.
+
+The step also compares the clock of each register, traced through buffers
+to a port or a clock gate, and fails on a register that changes clock. It
+fails on an empty list and on more than 8 registers, since either means
+that the wrong netlists were compared.
+
+7.3 Cones and spare kinds
+-------------------------
+
+The fan-in cones of the listed registers are taken from the synthesized
+copy and cut as in section 7.2. A cone reuses logic that the database
+already holds. Each net of the cones is matched by random simulation, plain
+or inverted, with the database's logic nets that depend on the same cut
+points. A net that simulation leaves constant, such as a wide AND, is
+matched with every such net. Every match is proven by the same SAT sweep
+before the cone stops there.
+
+A new register goes on a spare flip-flop, which is clocked by the free
+clock of its domain. A new register behind a clock gate would therefore
+take the gate's enable as a hold multiplexer on D. The spare flip-flop
+holds the complement of D at QN, as every register of the database does,
+so the cones read QN from registers as the synthesized copy does.
+
+The remaining logic is mapped by ABC onto a gate library of the spare
+kinds of the database alone, with the kit's areas. The mapping is for area
+with a round of don't-care resynthesis, because every spare taken is
+another gate to route and the change's paths have room. The step fails if
+a kind is needed more often than the database holds it.
+
+7.4 Spare assignment and routing
+--------------------------------
+
+A spare gate is free while every input is on a tie net and its output
+drives nothing, and a spare flip-flop is free while its D is tied. Each
+gate and new register is first placed at the mean of the pins on its nets,
+and these places are relaxed together. New registers then take the nearest
+free spare flip-flop of their clock, and gates the nearest free spare of
+their master, those closest to a fixed pin first.
+
+The edit starts an incremental global route and releases exactly the tie
+pins that the change uses. Unused inputs of a used spare stay tied. A
+changed register's D may be reached through buffers or delay cells with no
+other load, such as a crossing's hold padding. The new cone then drives the
+head of that chain, so that the padding stays in the path. The old cone
+stays placed and drives nothing. The dont_touch marks of the spares, their
+tie nets and the padding are lifted for the edit and set again after it.
+
+The wires of every net that gained or lost a pin are deleted, and the
+incremental global route ends. The notch keep-out of section 3 is drawn
+again for the detailed route and removed after it. Antenna repair is not
+run, since it places diodes. The stage then holds every instance, fill and
+taps included, to its start master, place and orientation, and fails on
+any difference.
+
+The change record lists each spare used and each net whose wiring differs
+from the start, by length, element count or bounds. The detailed router
+can move wires of nets beside the changed ones, and those are listed too.
+The record is the one that ``make metal-changes`` holds the layout to.
+
+7.5 Proof of the result
+-----------------------
+
+``make metal-compare`` runs the step of section 7.2 on the result's netlist
+against the synthesized copy, with each spare flip-flop taken under the
+name of the register that it holds. Every compare point must be proven
+equal. The proof pairs registers by name and cuts at them, so it does not
+replace the sequential equivalence proof of the metal sign-off.
+
+Its bad case, ``tests/cases/metal_change_bad``, holds a two-register
+netlist and a copy with one register's logic changed and one register
+added. ``make metal-compare-bad`` requires the proof to fail on the copy
+with both registers named, and the search for a change to fail on two
+equal netlists.
+
+7.6 Results
+-----------
+
+The figures below come from ``make metal THREADS=4`` with the scripts of
+commit ``8a1d0b9`` and the credit excess patch, run on the kit ECO database
+of the spare layout's development run, whose APB clock had one spare
+flip-flop. They are not a release run. The following table gives the
+change as the stage found and built it.
+
+======================================  ==========================================
+Figure                                  Value
+======================================  ==========================================
+Compare points, proven equal            16,787, 16,786
+Registers changed                       ``u_config.reg_rdata[2]``
+Registers new                           ``u_config.credit_excess`` (core_clk),
+                                        ``u_config.reg_hold_excess_clear``
+                                        (apb_pclk)
+Cells in the synthesized cones          65
+Database nets reused, cells left        39, 17
+Spare gates                             46: 13 OR2x2, 10 NOR2x1, 7 AND2x2,
+                                        7 INVx2, 5 NAND2x1, 4 AO22x1
+Spare flip-flops                        2 SDFHx1
+Farthest pin from a spare               80.7 um
+Nets routed again, moved by router      94, 5
+Detailed route                          3 s, 0 violations, 0 antenna nets
+Cells added, removed, moved, resized    0, 0, 0, 0
+Result proven against the copy          16,789 of 16,789 compare points
+======================================  ==========================================
+
+The changed D of ``u_config.reg_rdata[2]`` drives the head of its crossing
+padding, one delay cell. ``make metal-changes`` passed on the result with
+48 spares listed and rewired and 99 of 99 differing nets listed.
+
+The following table gives the extracted slack of the start and the result
+on the constrained kit, and the worst path into a changed or new register,
+in ps.
+
+==========================  ==========  ==========  ===========
+Figure                      Start       Result      Change only
+==========================  ==========  ==========  ===========
+Setup WNS, SS, functional   +23.9       +23.6       +411.3
+Hold WNS, FF, functional    +10.7       +10.7       +90.6
+Setup WNS, SS, shift        +775.5      +775.5      +9,194.0
+Hold WNS, FF, shift         +10.7       +10.7       +90.6
+Slew, capacitance, fanout   0           0
+==========================  ==========  ==========  ===========
+
+The change's worst setup path runs from ``u_dispatch.credits[1]`` through
+eight spares of the credit compare, spread over seven groups, to the
+spare flip-flop of ``u_config.credit_excess``. Its worst hold path runs
+from ``u_config.u_sync_to_apb.stage2[2]`` through one AO22 to the spare
+flip-flop of ``u_config.reg_hold_excess_clear``. The design's worst setup
+path at SS moved from bank 3's ``rec_rd_q[0]`` to bank 0's, both into
+``u_link.token_slot[1]``, by 0.3 ps. No cell on that path has a pin on a
+rerouted net. The extraction of the rerouted neighbours is the likely
+cause, which was not traced further.
+
+7.7 Open items
+--------------
+
+* The metal sign-off, the views and the stage's own checks of the metal
+  configuration have not run on this result.
+* An ECO detailed route can stop with DRT-1231 on nets that were not
+  touched. The stage does not retry such a route with those nets' wires
+  deleted, and a run that stops fails.
+* A timing miss of the change can be mended only by another choice of
+  spares. The assignment takes the nearest spares and does not weigh slack.
+* Antenna faults of the rerouted nets are reported and not repaired.
+* The hold multiplexer for a new register behind a clock gate (section 7.3)
+  has not been exercised, since both new registers of the credit excess
+  change are on free clocks.
