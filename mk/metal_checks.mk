@@ -73,10 +73,24 @@ metal-reset-sim: metal-run
 
 # The routed netlist against the patched RTL, with the stages of the patched
 # RTL's synthesis as hints
+# The change's new registers sit on spare flops, which keep their spare names
+# in the layout. The proof reads a copy of the netlist in which those flops
+# carry their RTL names, and the sign-off configuration reads their crossing
+# entries under the spare names, both written from the change's spare table.
+METAL_NAMED      := $(METAL_CHECKS_DIR)/6_final_named.v
+METAL_NAMES_TOML := $(METAL_BUILD)/registers.toml
+METAL_CROSSINGS  := "u_config.reg_hold_excess_clear:qualified:clear bit of a STATUS write, held in the APB domain while the request is pending, taken by the core on the synchronized request"
+
+metal-names: metal-run metal-synth
+	@mkdir -p $(METAL_CHECKS_DIR)
+	$(PYTHON) eco/metal/name_registers.py --spares $(METAL_RESULTS)/metal_spares.txt --synth $(METAL_SYNTH) \
+	  --netlist $(METAL_RESULTS)/6_final.v --out $(METAL_NAMED) \
+	  --crossing $(METAL_CROSSINGS) --toml $(METAL_NAMES_TOML)
+
 metal-equivalence: private EQ_DESIGN = $(METAL_DESIGN)
 metal-equivalence: private EQ_STAGES = $(METAL_STAGES)
-metal-equivalence: metal-run metal-rtl metal-synth
-	$(EQ_PROVE) --netlist $(METAL_RESULTS)/6_final.v --work $(METAL_CHECKS_DIR)/eq --expect equivalent
+metal-equivalence: metal-names metal-rtl
+	$(EQ_PROVE) --netlist $(METAL_NAMED) --work $(METAL_CHECKS_DIR)/eq --expect equivalent
 
 # Every check runs, whatever an earlier one gave
 metal-checks:
@@ -117,8 +131,8 @@ metal-clock-check: metal-views
 # ============================================================================
 
 # One whole sign-off run at a time on the machine
-metal-signoff: metal-gds metal-synth metal-rtl
+metal-signoff: metal-gds metal-synth metal-rtl metal-names
 	signoff run signoff/sueca_tsu_metal.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/sueca_tsu_metal
 
-.PHONY: metal-changes metal-changes-bad metal-vt-check metal-scan-check metal-reset-sim metal-equivalence \
+.PHONY: metal-changes metal-changes-bad metal-vt-check metal-scan-check metal-reset-sim metal-names metal-equivalence \
     metal-checks metal-views metal-views-read metal-clock-check metal-signoff

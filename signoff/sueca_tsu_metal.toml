@@ -2,7 +2,10 @@
 # sueca_tsu_metal.toml : sign-off configuration of the metal-only ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/sueca_tsu.limits.toml"
+# The second file is written by make from the metal change's spare table.
+# It holds the crossing of the change's new APB register, which sits on a
+# spare flop that keeps its spare name.
+include = ["signoff/sueca_tsu.limits.toml", "build/metal/registers.toml"]
 design  = "build/metal/design.json"
 
 [vars]
@@ -211,11 +214,6 @@ from   = ["u_config.cfg_hold_intake_en", "u_config.cfg_hold_credit_init", "u_con
 reason = "words held in the APB domain while the request is pending, taken by the core on the synchronized request"
 
 # STATUS write's clear of the credit excess bit, held beside the DROPPED clear
-[[crossing]]
-scheme = "qualified"
-from   = ["u_config.reg_hold_excess_clear"]
-reason = "clear bit of a STATUS write, held in the APB domain while the request is pending, taken by the core on the synchronized request"
-
 [[crossing]]
 scheme = "qualified"
 from   = ["u_config.reg_rdata"]
