@@ -1621,9 +1621,10 @@ Its cells are set side by side on that cell's row, and detailed placement
 gives them legal sites nearby. Every logic cell must lie within 65 um
 (Manhattan distance) of the centre of the nearest group, the mean of its
 cells' centres. The limit is set by the sparse edges of the layout, where
-port buffers and the APB clock's delay cells stand alone. At global
-placement the farthest cell lies 56 um from a group, and the clock tree and
-repair add cells at those edges.
+port buffers and the APB clock's delay cells stand alone. In the layout of
+commit ``f7516f2`` the farthest cell lay 56.1 um from a group at global
+placement and 59.8 um in the final layout, where the clock tree and repair
+add cells at those edges.
 
 Every input of a group is tied low by the group's tie cell, and every
 output is open, except the flip-flops' scan connections. The flip-flops are
@@ -1671,9 +1672,9 @@ register's, first at FF and then at SS, so the macros are clocked at the
 early end of the registers' spread and the skew over every sink stays that
 of the registers. A macro's short branch of strong buffers gains less delay
 from FF to SS than the registers' deeper branches. Once the spare
-flip-flops had joined the tree, one macro balanced at FF alone came 27 ps
-ahead of the earliest register at SS after routing, and the skew at SS
-rose to 62.5 ps, over the limit below. Fed beside
+flip-flops had joined the tree (layout of commit ``e7e2656``), one macro
+balanced at FF alone came 27 ps ahead of the earliest register at SS after
+routing, and the skew at SS rose to 62.5 ps, over the limit below. Fed beside
 the leaf, on the leaf's own input net, the macros were the latest sinks of
 the tree (294.9 ps at SS in run 014) and their inputs took 4,300 hold
 cells. One level up without the added buffers they came 65.1 ps of skew
