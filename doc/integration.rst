@@ -506,3 +506,55 @@ clock tree are locked, so the ECO changes only logic, repair buffers and
 hold cells, and every timing arc at the ports keeps its register. The ECO's
 parasitics carry the raised capacitance, so its slack is not comparable path
 by path with the frozen design's, although both meet every timing target.
+
+
+11 Metal ECO Design
+===================
+
+Release 1.1 hands over a third design, the metal ECO. It is the late kit
+ECO's routed database with one functional change made from spare cells in
+the metal layers, so its outline, pins, placement, base layers, clock tree
+and power grid are those of the late kit ECO. ``make metal-views`` builds
+its views in ``build/metal/views`` from the constrained kit, under the file
+names of section 9.
+
+11.1 Credit Excess Flag
+-----------------------
+
+The change adds ``STATUS.CREDIT_EXCESS`` (bit 2 of the register at 0x00C),
+which the Sueca-TSU Credit Excess Flag specifies. It is set when a credit
+returned on ``disp_credit`` finds every credit already at home, which
+happens when a core returns the credit of a word that was dispatched before
+a core reset alone. Writing 1 clears it, writing 0 has no effect, and a core
+reset clears it. No pin, clock or timing arc at the ports changes, and the
+other registers behave as in the frozen design.
+
+Software that uses the flag should note the following.
+
+* Read ``STATUS`` after the cores have drained, because while words are out
+  a surplus credit shows only once the count reaches ``CREDIT_INIT``.
+* After an APB reset alone, write ``CREDIT_INIT`` with the value last
+  loaded before writing ``CTRL``, since a write of ``CTRL`` also sends the
+  reset value of ``CREDIT_INIT`` to the core domain, which the flag then
+  judges against.
+* Clear the flag after every initialization that follows a change of
+  ``CREDIT_INIT``.
+
+11.2 Registers of the Change
+----------------------------
+
+The change's two new registers sit on spare flip-flops, which keep their
+spare names in the layout. The following table gives them for the metal
+database of the release run. A timing or test script that names the
+registers by their RTL names must use these instances.
+
+=====================================  ================  ===========
+RTL register                           Instance          Clock
+=====================================  ================  ===========
+``u_config.credit_excess``             see run 023       ``core_clk``
+``u_config.reg_hold_excess_clear``     see run 023       ``apb_pclk``
+=====================================  ================  ===========
+
+Both flip-flops were already on leaves of their clock trees and in the
+scan chains, so the chains, their lengths and the clock tree are as in the
+late kit ECO.

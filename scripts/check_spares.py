@@ -319,8 +319,10 @@ def check_groups(layout, groups, kinds):
     return failures, members, counts
 
 
-def check_wiring(layout, members):
-    """Inputs tied to the group's tie cell, outputs open, flops on a clock and a chain."""
+def check_wiring(layout, members, used=frozenset()):
+    """Inputs tied to the group's tie cell, outputs open, flops on a clock and a chain.
+
+    Spares that a metal change used are left out, and a tie net may reach them."""
     failures = []
     flop_clocks = Counter()
     for group, cells in sorted(members.items()):
@@ -331,11 +333,18 @@ def check_wiring(layout, members):
             tie_net = layout.net_of.get((tie, outputs[0])) if outputs else None
             if tie_net is None:
                 failures.append("tie cell %s drives no net" % tie)
-            elif any(not load[0].startswith("spare_%d_" % group) for load in layout.loads[tie_net]):
+            elif any(not load[0].startswith("spare_%d_" % group) and load[0] not in used
+                     for load in layout.loads[tie_net]):
                 failures.append("tie net %s reaches a cell outside group %d" % (tie_net, group))
 
         for instance, kind in cells:
             if kind == "tie":
+                continue
+            if instance in used:
+                net = layout.net_of.get((instance, "CLK")) if kind == "flop" else None
+                root = layout.root(net, through_gates=False) if net else None
+                if root is not None and root[0] == "PIN" and root[1] in CLOCK_PORTS:
+                    flop_clocks[root[1]] += 1
                 continue
             flop = kind == "flop"
             for pin, info in sorted(layout.pins(instance).items()):
@@ -433,6 +442,24 @@ def check_frozen(layout, frozen):
     return failures
 
 
+def read_used(path):
+    """Spares named as used by a metal change's record."""
+    used = set()
+    try:
+        with open(path) as record:
+            for line in record:
+                words = line.split("#", 1)[0].split()
+                if words and words[0] == "spare":
+                    if len(words) != 3 or not words[1].startswith("spare_"):
+                        raise CheckError("%s: unreadable line %r" % (path, line.strip()))
+                    used.add(words[1])
+    except OSError as error:
+        raise CheckError("cannot read %s: %s" % (path, error))
+    if not used:
+        raise CheckError("%s names no used spare" % path)
+    return frozenset(used)
+
+
 # ============================================================================
 # Main
 # ============================================================================
@@ -442,6 +469,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--table", required=True, help="spare cell table")
     parser.add_argument("--frozen-def", help="frozen layout that the spares must match")
+    parser.add_argument("--used", help="change record whose 'spare NAME MASTER' lines name used spares")
     parser.add_argument("--lef", nargs="*", default=None,
                         help="LEF files; default: every LEF of the ASAP7 platform")
     args = parser.parse_args()
@@ -459,7 +487,11 @@ def main():
         masters = read_lef(lefs)
         layout = Layout(args.def_file, masters)
         failures, members, counts = check_groups(layout, groups, kinds)
-        wiring, flop_clocks = check_wiring(layout, members)
+        used = read_used(args.used) if args.used else frozenset()
+        unknown = sorted(used - set(layout.components))
+        if unknown:
+            raise CheckError("used spares not in the layout: %s" % ", ".join(unknown))
+        wiring, flop_clocks = check_wiring(layout, members, used)
         failures += wiring
         for clock in CLOCK_PORTS:
             if clock in layout.ports and flop_clocks[clock] < clock_flops:
@@ -483,6 +515,8 @@ def main():
         print("check_spares: FAIL %s" % failure)
     if failures:
         return 1
+    if args.used:
+        print("check_spares: %d spares used by the change, left out of the wiring checks" % len(used))
     print("check_spares: PASS %d spare cells in %d groups" % (sum(counts.values()), groups))
     return 0
 
