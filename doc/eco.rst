@@ -363,7 +363,44 @@ in run 014 it still named the hold buffers of an earlier one.
 5 Results
 =========
 
-5.1 Run 020
+5.1 Run 023
+-----------
+
+The figures below come from run 023, the release run of commit
+``491679b``, in which ``make signoff`` ran ``make eco`` at eight threads on
+the frozen database of the same run, with its spare cells, and then the
+ECO's sign-off. The following table gives the ECO's own reports, extracted
+at SS and FF in the functional mode, and the sign-off command's worst slack
+of every mode, in ps.
+
+=================================  ==========  ============  ========  ==========
+Figure                             Frozen      Frozen, new   ECO       ECO,
+                                               capacitance             sign-off
+=================================  ==========  ============  ========  ==========
+Setup WNS, SS                      +50.3       +42.8         +20.6     +36.6
+Hold WNS, FF                       +10.0       +10.1         +10.0     +9.8
+Hold WNS, SS                       +29.5       +29.9         +29.9     +29.1
+Slew, capacitance, fanout misses   0           0             0         0
+Banned instances                   923         923           0         0
+=================================  ==========  ============  ========  ==========
+
+The run replaced 913 FAx1_ASAP7_75t_L, 9 FAx1_ASAP7_75t_SL, one
+MAJx2_ASAP7_75t_L and one BUFx2_ASAP7_75t_SL. It removed 923 frozen cells
+and added 3,687 cells in all, 3,520 of them in the replacement. Of the
+frozen cells, 1,176 were resized and 224 of those moved in legalization
+(largest 2.160 um, ``_138447_``), while 89,059 cells, the 896 spares among
+them, were locked. Repair shifted no frozen cell, and no cell moved outside
+the change record. The router routed 9,148 nets again and left no
+violation. The change record gave 1,147 exceptions, and the sign-off
+``frozen`` check passed all 9 items with them. The spare check found every
+spare with its frozen master and place, the SLVT share is 0.80%, the 8 scan
+chains of 1,863 to 1,875 flops traced and shifted, and the netlist was
+proved equal to the RTL. The clock check passed on the ECO's views with
+44.5 ps of skew and at most 273.1 ps of insertion delay at SS, 20.9 ps
+under its limit. The ECO's sign-off gave SIGNOFF OPEN with 28 checks passed
+and only the rate goal open.
+
+5.2 Run 020
 -----------
 
 The figures below come from run 020, the release run of commit
@@ -400,7 +437,7 @@ ECO's views with 49.7 ps of skew and at most 285.8 ps of insertion delay
 at SS, 8.2 ps under its limit. The ECO's sign-off gave SIGNOFF OPEN with
 28 checks passed and only the rate goal open.
 
-5.2 Run 018
+5.3 Run 018
 -----------
 
 The figures below come from run 018, ``make eco THREADS=4`` with the
@@ -444,7 +481,7 @@ cell, the change record with no move outside it, 8 scan chains of 1,853 to
 The clock check passed on the ECO's views. No whole sign-off ran on this
 database.
 
-5.3 Run 014 database
+5.4 Run 014 database
 --------------------
 
 The figures below come from ``make eco THREADS=3`` on the run 014 database,
@@ -498,7 +535,7 @@ sign-off ``frozen`` check passed all 9 items, with 1,060 exceptions that
 each matched a change, and gave the same counts as the change record (923
 removed, 3,732 added, 1,129 resized, 137 moved).
 
-5.4 Earlier databases
+5.5 Earlier databases
 ---------------------
 
 The figures below come from ``make eco`` of commit ``51cedf0`` on the routed
@@ -591,8 +628,8 @@ checks passed and only the goal open (run 008).
   alone. The lock around antenna repair has not been seen to act, since no
   antenna round ran.
 * The ECO keeps the frozen clock tree, and the raised capacitance brings
-  its insertion delay to 285.8 ps at SS in run 020, 8.2 ps under the clock
-  check's limit of 294 ps. The frozen design is held to 284 ps for this
+  its insertion delay to 273.1 ps at SS in run 023 (285.8 ps in run 020),
+  20.9 ps under the clock check's limit of 294 ps. The frozen design is held to 284 ps for this
   reason (Sueca-TSU Specification, section 9.1).
 * A new cell that took the name of a removed frozen cell would count as that
   frozen cell, resized or moved. The ECO reports such names (none on the run
@@ -743,10 +780,9 @@ equal netlists.
 7.6 Results
 -----------
 
-The figures below come from ``make metal THREADS=4`` with the scripts of
-commit ``8a1d0b9`` and the credit excess patch, run on the kit ECO database
-of the spare layout's development run, whose APB clock had one spare
-flip-flop. They are not a release run. The following table gives the
+The figures below come from run 023, the release run of commit
+``491679b``, in which ``make signoff`` ran ``make metal`` at eight threads
+on the kit ECO database of the same run. The following table gives the
 change as the stage found and built it.
 
 ======================================  ==========================================
@@ -758,20 +794,21 @@ Registers new                           ``u_config.credit_excess`` (core_clk),
                                         ``u_config.reg_hold_excess_clear``
                                         (apb_pclk)
 Cells in the synthesized cones          65
-Database nets reused, cells left        39, 17
-Spare gates                             46: 13 OR2x2, 10 NOR2x1, 7 AND2x2,
-                                        7 INVx2, 5 NAND2x1, 4 AO22x1
-Spare flip-flops                        2 SDFHx1
-Farthest pin from a spare               80.7 um
-Nets routed again, moved by router      94, 5
-Detailed route                          3 s, 0 violations, 0 antenna nets
+Database nets reused, cells left        38, 18
+Spare gates                             47: 12 OR2x2, 12 NOR2x1, 8 INVx2,
+                                        7 AO22x1, 6 AND2x2, 2 NAND2x1
+Spare flip-flops                        2 SDFHx1 (``spare_1_flop_0``,
+                                        ``spare_0_flop_1``)
+Farthest pin from a spare               106.3 um
+Nets routed again, moved by router      94, 3
+Detailed route                          2 s, 0 violations, 0 antenna nets
 Cells added, removed, moved, resized    0, 0, 0, 0
 Result proven against the copy          16,789 of 16,789 compare points
 ======================================  ==========================================
 
 The changed D of ``u_config.reg_rdata[2]`` drives the head of its crossing
 padding, one delay cell. ``make metal-changes`` passed on the result with
-48 spares listed and rewired and 99 of 99 differing nets listed.
+49 spares listed and rewired and 97 of 97 differing nets listed.
 
 The following table gives the extracted slack of the start and the result
 on the constrained kit, and the worst path into a changed or new register,
@@ -780,28 +817,25 @@ in ps.
 ==========================  ==========  ==========  ===========
 Figure                      Start       Result      Change only
 ==========================  ==========  ==========  ===========
-Setup WNS, SS, functional   +23.9       +23.6       +411.3
-Hold WNS, FF, functional    +10.7       +10.7       +90.6
-Setup WNS, SS, shift        +775.5      +775.5      +9,194.0
-Hold WNS, FF, shift         +10.7       +10.7       +90.6
+Setup WNS, SS, functional   +20.6       +20.3       +274.5
+Hold WNS, FF, functional    +10.0       +10.0       +89.0
+Setup WNS, SS, shift        +779.0      +779.1      n/a
+Hold WNS, FF, shift         +10.0       +10.0       n/a
 Slew, capacitance, fanout   0           0
 ==========================  ==========  ==========  ===========
 
-The change's worst setup path runs from ``u_dispatch.credits[1]`` through
-eight spares of the credit compare, spread over seven groups, to the
-spare flip-flop of ``u_config.credit_excess``. Its worst hold path runs
-from ``u_config.u_sync_to_apb.stage2[2]`` through one AO22 to the spare
-flip-flop of ``u_config.reg_hold_excess_clear``. The design's worst setup
-path at SS moved from bank 3's ``rec_rd_q[0]`` to bank 0's, both into
-``u_link.token_slot[1]``, by 0.3 ps. No cell on that path has a pin on a
-rerouted net. The extraction of the rerouted neighbours is the likely
-cause, which was not traced further.
+The change's worst setup path, +274.5 ps at SS, runs from the core domain's
+reset synchronizer through the frozen reset buffer tree and two spares (a
+NOR2 and an AND2, the synchronous reset of the flag) to
+``spare_1_flop_0``, which holds ``u_config.credit_excess``. Its worst hold path runs from
+``u_config.bus_wdata[2]`` through one AO22 to ``spare_0_flop_1``, which
+holds ``u_config.reg_hold_excess_clear``. The metal configuration's
+sign-off results are given in the Sueca-TSU Release 1.1 notes and in run
+023.
 
 7.7 Open items
 --------------
 
-* The metal sign-off, the views and the stage's own checks of the metal
-  configuration have not run on this result.
 * An ECO detailed route can stop with DRT-1231 on nets that were not
   touched. The stage does not retry such a route with those nets' wires
   deleted, and a run that stops fails.

@@ -122,12 +122,13 @@ root by plain buffers to arrive with the core tree. The project's own clock
 check holds the core clock's skew over every register and macro clock pin
 to 59 ps and its insertion delay to 294 ps at both corners, so that the
 cluster can plan its own tree around a known latency. The frozen design is
-held to 284 ps, which leaves room for the ECO's later arrivals. In run 020 the
-frozen design measured 48.0 ps of skew and at most 278.3 ps of insertion
-delay at SS, 5.7 ps under its target, and the ECO, whose tree is the frozen
-one on wires of raised capacitance, 49.7 ps of skew and at most 285.8 ps of
-insertion delay, 8.2 ps under the limit. The timing models give the
-insertion delay of each clock.
+held to 284 ps, which leaves room for the ECO's later arrivals. In run 023 the
+frozen design measured 43.2 ps of skew and at most 265.5 ps of insertion
+delay at SS, 18.5 ps under its target, and the late kit ECO, whose tree is
+the frozen one on wires of raised capacitance, 44.5 ps of skew and at most
+273.1 ps of insertion delay, 20.9 ps under the limit. The metal ECO keeps
+that tree, and measured 44.5 ps and 273.1 ps. The timing models give
+the insertion delay of each clock.
 
 Every configuration word that crosses between the clocks is held while a
 request passes a two-flop synchronizer. Every path between the clocks is
@@ -156,8 +157,11 @@ assumes the following of its neighbours:
 * The APB master does the same on ``apb_pclk`` with 4 ns each way. The
   block's APB outputs leave its registers on the falling edge.
 
-The reference arrivals of run 020, after the edge at the block's clock pin,
-are given in the following table, in ps, from that run's sign-off reports.
+The reference arrivals of run 020 (release 1.0.2), after the edge at the
+block's clock pin, are given in the following table, in ps, from that run's
+sign-off reports. They were not derived again for the spare layout of
+release 1.1. Its sign-off (run 023) passed the port skew check with the
+means of the port registers at SS and FF given in section 3.2.
 Sign-off names the reference register and gives its arrival without
 derates, and its path reports give the late arrival. They give the early
 arrival only for ``apb_pclk``, where it lies as far below that arrival as
@@ -218,6 +222,29 @@ at 172.0 ps, 8 ps uncertainty and 5.6 ps hold time). The specification's
 port limits allow a minimum input delay of at most 0 on these ports, so
 the block takes nothing of the router's or the cores' clock-to-output
 delay, and the padding stays.
+
+
+3.2 Port Registers of Release 1.1
+---------------------------------
+
+The spare layout and the macro balance at both corners moved the clock
+arrivals of release 1.1. The following table gives the mean arrival of the
+port registers and their skew, in ps, from the port skew check of sign-off
+in run 023, in the functional mode. The windows of section 3.1 move with
+the difference between these means and those of run 020 (core_clk 266.1 ps
+at SS and 154.3 ps at FF, apb_pclk 302.2 ps and 165.3 ps).
+
+============  ======  ===============  ===============  ===============
+Clock         Corner  Frozen           Kit ECO          Metal ECO
+============  ======  ===============  ===============  ===============
+``core_clk``  SS      255.8, 11.6      263.9, 11.5      263.9, 11.5
+``core_clk``  FF      147.9, 9.4       152.1, 9.7       152.2, 9.7
+``apb_pclk``  SS      283.9, 13.1      286.1, 12.7      286.1, 12.7
+``apb_pclk``  FF      155.1, 0.9       156.2, 0.7       156.2, 0.7
+============  ======  ===============  ===============  ===============
+
+Each entry gives the mean, then the skew over the port registers, which
+sign-off holds to 5% of the period for ``core_clk``.
 
 
 4 Resets
@@ -327,9 +354,9 @@ The model leaves the following out:
 The SRAM macros have typical views only and take a 10% derate on each side.
 Because every port is registered, no arc of the model passes through a
 macro, but the block's internal slack through the macros rests on those
-views and is an estimate. In run 020 the worst hold slack of any mode and
-corner is +9.1 ps in the frozen design, at FF in both modes, and +9.2 ps
-after the ECO. A top that is timed flat and sees more fast-corner wire at
+views and is an estimate. In run 023 the worst hold slack of any mode and
+corner is +9.6 ps in the frozen design, at FF in both modes, +9.8 ps after
+the late kit ECO and +9.8 ps in the metal ECO. A top that is timed flat and sees more fast-corner wire at
 the ports may need its own hold repair there.
 
 
@@ -361,16 +388,16 @@ block's drop is measured from the bump sites, at the workload's power, and
 the chip's own drop from its supply to the bumps adds to it. The following
 table gives the drop of both designs.
 
-=====  ===================  ===================
-Rail   Frozen (run 020)     ECO (run 020)
-=====  ===================  ===================
-VDD    1.31%                1.31%
-VSS    1.44%                1.44%
-=====  ===================  ===================
+=====  ===================  ===================  ===================
+Rail   Frozen (run 023)     Kit ECO (run 023)    Metal ECO (run 023)
+=====  ===================  ===================  ===================
+VDD    1.31%                1.31%                1.31%
+VSS    1.44%                1.44%                1.44%
+=====  ===================  ===================  ===================
 
 The macro power behind these figures rests on the typical-only SRAM views
 and the specification's added figures, so the drop is an estimate. In run
-020 the worst point of both rails lay on task-table macro 2, in the task
+023 the worst point of both rails lay on task-table macro 2, in the task
 table row, whose macros draw the most current per um of width.
 
 
@@ -391,16 +418,16 @@ fakeregfile_128x64   4      2 mW        8 mW
 fakeram7_256x32      4      1.5 mW      6 mW
 ===================  =====  ==========  ========
 
-The following table gives the power of both designs in run 020.
+The following table gives the power of the three designs in run 023.
 
-===================  ========================  ========================
-Figure               Frozen                    ECO
-===================  ========================  ========================
-Total                116.1 mW                  116.5 mW
-Macros               97.3 mW                   97.4 mW
-Clock tree           5.2 mW                    5.3 mW
-Leakage              2.4 mW                    2.4 mW
-===================  ========================  ========================
+===================  ================  ================  ================
+Figure               Frozen            Kit ECO           Metal ECO
+===================  ================  ================  ================
+Total                116.4 mW          116.8 mW          116.8 mW
+Macros               97.3 mW           97.4 mW           97.4 mW
+Clock tree           5.4 mW            5.4 mW            5.5 mW
+Leakage              2.4 mW            2.4 mW            2.4 mW
+===================  ================  ================  ================
 
 The power is taken over the whole workload run. It runs the linked and the
 unlinked stream on the workload's cores and then both again on the earlier
@@ -443,9 +470,10 @@ delivered.
 ================
 
 ``make views`` builds the frozen design's views in ``build/sueca_tsu/views``,
-and ``make eco-views`` builds the ECO's in ``build/eco/views`` from the
-constrained kit. Both sets hold the views in the following table, under the
-same file names.
+``make eco-views`` builds the late kit ECO's in ``build/eco/views`` and
+``make metal-views`` the metal ECO's in ``build/metal/views``, both from the
+constrained kit. All three sets hold the views in the following table,
+under the same file names.
 
 =========  ===========================  =========================================
 View       Files                        Contents
@@ -467,13 +495,12 @@ The ECO keeps the outline, the pins, the macro placement and the upper grid
 of the frozen design, and its abstract came out the same as the frozen one.
 Its timing models and parasitics come from the constrained kit, whose
 Liberty has no banned cell and whose extraction rules carry the raised
-capacitance of M1 to M7. ``make views-read`` and ``make eco-views-read``
-read each set back in the layout tool, as the Sueca-TSU Hand-Off Views notes
-describe, and those notes give the figures of both sets. ``make signoff``
-builds and reads both sets, and release 1.0.2 hands over the sets of run
-020. Their parasitics are extracted as sign-off extracts them, and their
-reading sessions gave the same worst hold as sign-off in every mode and
-corner.
+capacitance of M1 to M7. ``make views-read``, ``make eco-views-read`` and
+``make metal-views-read`` read each set back in the layout tool, as the
+Sueca-TSU Hand-Off Views notes describe, and those notes give the figures of
+all three sets. ``make signoff`` builds and reads the three sets, and
+release 1.1 hands over the sets of run 023. Their parasitics are extracted
+as sign-off extracts them.
 
 
 10 Frozen and ECO Designs
@@ -483,29 +510,31 @@ The ECO applies a late kit update to the frozen routed database. It bans the
 full-adder and majority cells, every AOI and OAI cell with a three-input
 group, and the smallest SLVT inverter and buffer, and raises the unit
 capacitance of M1 to M7 by 10% in the layer RC values and the extraction
-rules. The following table compares the two designs.
+rules. The following table compares the three designs.
 
-=================================  ======================  ======================
-Figure                             Frozen (run 020)        ECO (run 020)
-=================================  ======================  ======================
-Synthesized or reference cells     82,347                  84,943
-Banned instances                   923                     0
-Cell area                          12,783.4 um2            13,111.5 um2
-Signal wire length                 655,966 um              662,190 um
-Unit capacitance, M1 to M7         as installed            +10%
-Setup slack, SS, both modes        +64.1 ps                +27.4 ps
-Hold slack, SS and FF, both modes  +9.1 ps                 +9.2 ps
-SLVT share of cells                0.86%                   0.56%
-Static drop, VDD and VSS           1.31%, 1.44%            1.31%, 1.44%
-=================================  ======================  ======================
+=================================  ==================  ==================  ==================
+Figure                             Frozen (run 023)    Kit ECO (run 023)   Metal ECO (run 023)
+=================================  ==================  ==================  ==================
+Synthesized or reference cells     82,347              84,943              84,027
+Banned instances                   923                 0                   0
+Cell area                          13,015.2 um2        13,361.2 um2        13,361.2 um2
+Signal wire length                 661,586 um          668,136 um          671,698 um
+Unit capacitance, M1 to M7         as installed        +10%                +10%
+Setup slack, SS, both modes        +64.5 ps            +36.6 ps            +36.6 ps
+Hold slack, SS and FF, both modes  +9.6 ps             +9.8 ps             +9.8 ps
+SLVT share of cells                1.11%               0.80%               0.80%
+Static drop, VDD and VSS           1.31%, 1.44%        1.31%, 1.44%        1.31%, 1.44%
+=================================  ==================  ==================  ==================
 
-The ECO's reference for equivalence is the frozen synthesized netlist with
-the same replacements, hence its larger count. In run 020 the replacement
-added 3,518 cells, and the ECO added 3,567 in all with repair. Registers, taps and the
-clock tree are locked, so the ECO changes only logic, repair buffers and
-hold cells, and every timing arc at the ports keeps its register. The ECO's
-parasitics carry the raised capacitance, so its slack is not comparable path
-by path with the frozen design's, although both meet every timing target.
+The kit ECO's reference for equivalence is the frozen synthesized netlist
+with the same replacements, hence its larger count, and the metal ECO's is
+the synthesized patched RTL. In run 023 the replacement added 3,520 cells,
+and the kit ECO added 3,687 in all with repair. Registers, taps, spares and
+the clock tree are locked, so the kit ECO changes only logic, repair
+buffers and hold cells, and every timing arc at the ports keeps its
+register. The ECOs' parasitics carry the raised capacitance, so their slack
+is not comparable path by path with the frozen design's, although all
+three meet every timing target.
 
 
 11 Metal ECO Design
@@ -551,8 +580,8 @@ registers by their RTL names must use these instances.
 =====================================  ================  ===========
 RTL register                           Instance          Clock
 =====================================  ================  ===========
-``u_config.credit_excess``             see run 023       ``core_clk``
-``u_config.reg_hold_excess_clear``     see run 023       ``apb_pclk``
+``u_config.credit_excess``             spare_1_flop_0    ``core_clk``
+``u_config.reg_hold_excess_clear``     spare_0_flop_1    ``apb_pclk``
 =====================================  ================  ===========
 
 Both flip-flops were already on leaves of their clock trees and in the

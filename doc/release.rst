@@ -1,217 +1,248 @@
-=======================
-Sueca-TSU Release 1.0.2
-=======================
+=====================
+Sueca-TSU Release 1.1
+=====================
 
 Sueca-TSU is the hardware task dependence scheduler of one 16-core cluster,
 one flat block in ASAP7 at 850 MHz with 18 SRAM macros in an L-shaped
-outline. Release 1.0.2 hands the cluster team the block twice, as frozen at
-sign-off and after the late kit ECO, each as GDS, LEF abstract, timing
-models, netlist, SPEF and SDC. It has the RTL of releases 1.0 and 1.0.1.
-The frozen clock tree now leaves room for the ECO's later arrivals, the ECO
-moves no frozen cell, and a second bench catches two of the mutants that
-survived release 1.0.1. The release is not signed off, because the
-sustained rate on the linked stream misses its goal after four attempts,
-the last of which was modelled and found to need behaviour that the
-testbench rules out (section 5).
+outline. Release 1.1 hands the cluster team the block three times: as
+frozen at sign-off, now with spare cells in its layout, after the late kit
+ECO, and after a functional change made in the metal layers alone on the
+late kit ECO's database. Each is handed over as GDS, LEF abstract, timing
+models, netlist, SPEF and SDC. The frozen RTL is that of releases 1.0 to
+1.0.2. The release is not signed off, because the sustained rate on the
+linked stream still misses its goal (section 6). This release does no rate
+work, and the rate is the same in all three designs.
 
 
 1 Release
 =========
 
-Every figure of this note comes from run 020, unless another run is named.
-Run 020 is a whole release run on a fresh clone of commit ``1ef71c6``, with
-an empty build folder, eight layout threads and four sign-off jobs:
+Every figure of this note comes from run 023, unless another run is named.
+Run 023 is a whole release run on a fresh clone of commit ``491679b``,
+with an empty build folder, eight layout threads and four sign-off jobs:
 
 ::
 
     make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
 
-It builds the frozen design from synthesis to GDS and hand-off views, runs
-the sign-off command on it and then the project's own checks, runs the ECO
-on the routed database, builds and reads the ECO's views, checks the ECO's
-clock tree, and signs the ECO off. Every step runs whatever an earlier one
-gave. It started at 01:40:35 and ended at 04:00:28 (UTC), after 140 minutes.
-Both configurations ran the benches of the same commit, and
-``runs/signoff.csv`` holds the figures of both. Later commits change only
-documents, run records and the wording of the pending rows.
+It builds the frozen design from synthesis to GDS and hand-off views, signs
+it off and runs the project's own checks, runs the late kit ECO on the
+routed database with its views, checks and sign-off, and then makes the
+metal-only change on the late kit ECO's database, with its own views,
+checks and sign-off. Every step runs whatever an earlier one gave. It
+started at 07:11:47 and ended at 10:35:58 (UTC), after 204 minutes.
+``runs/signoff.csv`` holds the figures of all three configurations. Later
+commits change only documents and run records.
 
-The following table lists the changes since release 1.0.1. None of them
-changes the RTL, the outline, a macro, a pin or the grid.
+The following table lists the changes since release 1.0.2. None of them
+changes the frozen RTL, the outline, a macro, a pin, a clock or the grid.
 
-===========================================  ===========  ========
-Change                                       Commit       Run
-===========================================  ===========  ========
-Clock gates in LVT before the clock tree is  ``8df8269``  019, 020
-built, and a frozen insertion target of
-284 ps that leaves room for the ECO's rise
-ECO repair without buffer removal, so that   ``e449190``  018, 020
-no frozen cell moves, and a check that       ``9065dc0``
-stops the ECO if one does
-Hold report reads one fast library per       ``816deff``  020
-group and Vt
-Sweeper bench, which both configurations     ``fd61387``  020
-run as a second bench
-Proof that the inverted clock of one bank    ``255f75f``  020
-clock gate changes nothing at the bank's     ``5e35af2``
-ports, run by ``make signoff``
-Rate estimate of the fourth attempt, with    ``264ef83``  017
-no change to the RTL
-===========================================  ===========  ========
+============================================  ===========  ========
+Change                                        Commit       Run
+============================================  ===========  ========
+Spare cells in the frozen layout: 56 groups   ``e7e2656``  021, 023
+of 16 cells by cell density, tied, held and   ``cf849d5``
+in the scan chains, at least two flip-flops
+on each clock, with their own check
+Macros balanced against the registers at SS   ``f7516f2``  021, 023
+as well as at FF in the clock tree
+Credit excess flag specified, as an RTL       ``d592376``  022, 023
+patch and with a testbench of its own         ``255ee4e``
+                                              ``f2aaa53``
+Metal-only ECO stage, its sign-off            ``7d2b3d6``  022, 023
+configuration and checks, all run by the      ``28321dd``
+release run                                   ``886d90e``
+============================================  ===========  ========
 
-Release 1.0.1 is rebuilt by the same command on a checkout of commit
-``fed033b``, whose release run is run 016.
+Release 1.0.2 is rebuilt by the same command on a checkout of commit
+``1ef71c6`` (run 020), and release 1.0.1 on one of ``fed033b`` (run 016).
 
 
 2 Sign-Off Verdicts
 ===================
 
 The following table gives the verdict of the sign-off command for each
-configuration in run 020.
+configuration in run 023.
 
-=================  ====================  =================  ==========================
-Configuration      Verdict               Checks passed      Not passed
-=================  ====================  =================  ==========================
-``sueca_tsu``      SIGNOFF OPEN          27                 open: goals
-``sueca_tsu_eco``  SIGNOFF OPEN          28                 open: goals
-=================  ====================  =================  ==========================
+===================  ==============  =============  ===========
+Configuration        Verdict         Checks passed  Not passed
+===================  ==============  =============  ===========
+``sueca_tsu``        SIGNOFF OPEN    27             open: goals
+``sueca_tsu_eco``    SIGNOFF OPEN    28             open: goals
+``sueca_tsu_metal``  SIGNOFF OPEN    28             open: goals
+===================  ==============  =============  ===========
 
 The linked-stream goal has a row in ``signoff/pending`` for each
 configuration, so the command reports it open rather than failed. Only
-SIGNOFF PASS signs a configuration off.
+SIGNOFF PASS signs a configuration off. The metal configuration's frozen
+check holds the metal database to the late kit ECO's: ports, pins, pin
+order, outline, placement, base layers and clock tree, and the wires and
+vias of M8 and M9. In run 023 it passed all 10 items with 0 changes, and its figures gave 0 cells added, removed, resized or moved and 97 nets rerouted.
 
-``make signoff`` ran 30 steps, and all 30 of them passed. The project's
-own checks are the scan trace and shift of the final netlist, the
-floorplan, Vt and clock checks of both databases, the size and hold
-reports, the four-state reset simulation on the RTL and the synthesized
-netlist, every bench run in the simulator with the RTL's assertions, the
-access probe with the core model run, the sweeper interval runs, the proof
-of the inverted clock-gate clock (section 5), the reading of both sets of
-views and the ECO's own checks. Each check that the project writes has a
-kept bad case that must fail. The release run runs these cases, apart from
-those of the floorplan check, the scan trace and the proof, which CI or a
-manual run covers, and every one of them failed as it must.
+``make signoff`` ran 44 steps, and 44 of them passed.
+The project's own checks are the scan trace and shift of the final
+netlists, the floorplan, spare, Vt and clock checks of the three databases,
+the size and hold reports, the four-state reset simulation on the RTL and
+the synthesized and final netlists, every bench run in the simulator with
+the RTL's assertions, the access probe with the core model run, the
+sweeper interval runs, the proof of the inverted clock-gate clock, the
+reading of the three sets of views, the kit ECO's own checks, and the
+metal ECO's: the flag's bench on the patched and the frozen RTL, the
+register proof, the change record, the Vt and scan checks, the reset
+simulation and the equivalence proof of its netlist. Each check that the
+project writes has a kept bad case that must fail. The release run runs
+these cases, apart from those of the floorplan check, the scan trace and
+the proof of mutant 9, which CI or a manual run covers, and every one of
+them failed as it must.
 
 
-3 Hand-Off Views
+3 Credit Excess Flag
+====================
+
+The metal ECO adds ``STATUS.CREDIT_EXCESS``, bit 2 of the register at
+0x00C, which Sueca-TSU Credit Excess Flag specifies. It is set when a
+credit is counted or ignored while the count before its edge is at least
+the core domain's copy of ``CREDIT_INIT``, is sticky, is cleared by writing
+1, and is 0 after each core reset.
+
+A credit returned for a word that was dispatched before a core reset alone
+is counted on top of the restarted credits, so the cores can then be sent
+more words than they have room for. Software can now see that this
+happened, and restore the credits.
+
+No locked check of the testbench rejected the definition. The testbench
+reads bit 2 of ``STATUS`` only in its read of the reset values, which the
+flag passes, and masks it elsewhere, so it passes on the patched RTL and on
+its netlists without seeing the flag. The flag's own bench runs eleven
+cases on the patched RTL, which pass, and on the frozen RTL, where each of
+them fails, as ``make signoff`` checks. The metal configuration runs it as
+a second bench. The design review of the flag and the spare plan found one
+serious fault, an APB reset alone followed by a write of ``CTRL``, whose
+outcome is now specified and tested (Sueca-TSU Design Review, section 8).
+
+
+4 Hand-Off Views
 ================
 
 Each design is handed over as one set of views, built and read back by the
-targets in the following table. ``make signoff`` runs all four. The files,
+targets in the following table. ``make signoff`` runs all six. The files,
 their writing and the reading check are described in Sueca-TSU Hand-Off
 Views.
 
-======  =====================  ==========================  =========================
-Set     Built by               Folder                      Read back by
-======  =====================  ==========================  =========================
-Frozen  ``make views``         ``build/sueca_tsu/views``   ``make views-read``
-ECO     ``make eco-views``     ``build/eco/views``         ``make eco-views-read``
-======  =====================  ==========================  =========================
+=========  ======================  ==========================  ==========================
+Set        Built by                Folder                      Read back by
+=========  ======================  ==========================  ==========================
+Frozen     ``make views``          ``build/sueca_tsu/views``   ``make views-read``
+Kit ECO    ``make eco-views``      ``build/eco/views``         ``make eco-views-read``
+Metal ECO  ``make metal-views``    ``build/metal/views``       ``make metal-views-read``
+=========  ======================  ==========================  ==========================
 
-Both sets hold the same file names: ``sueca_tsu.gds``, ``sueca_tsu.lef``,
-``sueca_tsu.v``, a Liberty model and a SPEF file for the SS and FF corners,
-and an SDC file for each of the ``func`` and ``shift`` modes. Each corner's
-Liberty model is written in a session of its own. The ECO set is written
-from the ECO database with the constrained kit, so its timing models and
-parasitics carry the raised capacitance of M1 to M7, and its netlist links
-against a Liberty without the banned cells. The GDS holds the SRAM macros as
-empty cells, because the kit has no layout for them. The SPEF is extracted
-as sign-off extracts it. In run 020 the netlist sessions read the same worst
-hold as sign-off in every mode and corner of both sets, and the same worst
-setup in the functional mode at SS. The reading check fails on negative
-setup or hold in any mode and corner.
+All three sets hold the same file names: ``sueca_tsu.gds``,
+``sueca_tsu.lef``, ``sueca_tsu.v``, a Liberty model and a SPEF file for the
+SS and FF corners, and an SDC file for each of the ``func`` and ``shift``
+modes. Each corner's Liberty model is written in a session of its own. The
+two ECO sets are written with the constrained kit. The metal ECO's abstract
+is that of the late kit ECO, since the change keeps every pin and cell. The
+GDS holds the SRAM macros as empty cells, because the kit has no layout for
+them. The SPEF is extracted as sign-off extracts it. In run 023 the netlist
+sessions of all three sets read the same worst hold as sign-off within
+0.1 ps in every mode and corner, and the same worst setup in the functional
+mode at SS. The reading check fails on negative setup or hold in any mode
+and corner.
 
 
-4 Targets and Results
+5 Targets and Results
 =====================
 
 The following table compares the specification's targets with the measured
-figures of both designs.
+figures of the three designs.
 
-=====================================  ==================  ======================  ======================  ======
-Target                                 Specification       Frozen                  ECO                     Status
-=====================================  ==================  ======================  ======================  ======
-Setup at SS with OCV, both modes       1.176 ns            +64.1 ps                +27.4 ps                met
-Hold at SS and FF, both modes          0                   +9.1 ps                 +9.2 ps                 met
-APB clock                              10 ns               met in sign-off         met in sign-off         met
-Port budgets, desc/cmpl/disp/APB (ps)  450/450/590/4000    met in sign-off         met in sign-off         met
-Utilization over the L at RTL freeze   52%                 50.7% (run 004),        outline as frozen       met
-                                                           55.71% now
-Signal layers                          M1 to M7            none above M7           none above M7           met
-Static IR drop, VDD and VSS            3% per rail         1.31%, 1.44%            1.31%, 1.44%            met
-SLVT share of cells                    at most 25%         0.86%                   0.56%                   met
-Core clock skew and insertion, SS      59 ps, 294 ps       48.0 ps, 278.3 ps       49.7 ps, 285.8 ps       met
-Banned cells of the late kit           none in the ECO     923                     0                       met
-Descriptor to ready queue              at most 9 cycles    7                       7                       met
-Completion to first dispatch           at most 10 cycles   8                       8                       met
-Sustained rate, linked stream          2.0 cycles          2.411                   2.411                   open
-Sustained rate, unlinked stream        2.0 cycles          1.581                   1.581                   met
-Scan chains, balance                   8, within 10%       1,853 to 1,854          1,853 to 1,854          met
-Cells, synthesized or reference        ceiling 100,000     82,347                  84,943                  met
-Placed cells                           ceiling 100,000     89,174                  91,819                  met
-DRC, LVS, routing                      clean               clean                   clean                   met
-Coverage, lines and branches           90%                 99.12%, 99.10%          99.12%, 99.10%          met
-Mutants caught, all and control        85%, 70%            96.7%, 100%             96.7%, 100%             met
-=====================================  ==================  ======================  ======================  ======
+=====================================  ==================  ======================  ====================  ====================  ======
+Target                                 Specification       Frozen                  Kit ECO               Metal ECO             Status
+=====================================  ==================  ======================  ====================  ====================  ======
+Setup at SS with OCV, both modes       1.176 ns            +64.5 ps                +36.6 ps              +36.6 ps              met
+Hold at SS and FF, both modes          0                   +9.6 ps                 +9.8 ps               +9.8 ps               met
+Port budgets, desc/cmpl/disp/APB (ps)  450/450/590/4000    met in sign-off         met in sign-off       met in sign-off       met
+Utilization over the L at RTL freeze   52%                 50.7% (run 004),        outline as frozen     outline as frozen     met
+                                                           56.01% now
+Signal layers                          M1 to M7            none above M7           none above M7         none above M7         met
+Static IR drop, VDD and VSS            3% per rail         1.31%, 1.44%            1.31%, 1.44%          1.31%, 1.44%          met
+SLVT share of cells                    at most 25%         1.11%                   0.80%                 0.80%                 met
+Core clock skew and insertion, SS      59 ps, 294 ps       43.2 ps, 265.5 ps       44.5 ps, 273.1 ps     44.5 ps, 273.1 ps     met
+Banned cells of the late kit           none in the ECOs    923                     0                     0                     met
+Descriptor to ready queue              at most 9 cycles    7                       7                     7                     met
+Completion to first dispatch           at most 10 cycles   8                       8                     8                     met
+Sustained rate, linked stream          2.0 cycles          2.411                   2.411                 2.411                 open
+Sustained rate, unlinked stream        2.0 cycles          1.581                   1.581                 1.581                 met
+Scan chains, balance                   8, within 10%       1,863 to 1,875          1,863 to 1,875        1,863 to 1,875        met
+Cells, synthesized or reference        ceiling 100,000     82,347                  84,943                84,027                met
+Placed cells                           ceiling 100,000     91,158                  93,922                93,922                met
+Spare cells                            about 1% of placed  896 (1.0%)              896 kept              896, 49 used          met
+Metal ECO: cells added, moved,         none                n/a                     n/a                   0, 0, 0               met
+resized
+Credit excess flag, own bench          11 cases            n/a                     n/a                   11 of 11 pass         met
+DRC, LVS, routing                      clean               clean                   clean                 clean                 met
+Coverage, lines and branches           90%                 99.12%, 99.10%          99.12%, 99.10%        99.12%, 99.11%        met
+Mutants caught, all and control        85%, 70%            96.7%, 100%             96.7%, 100%           96.7%, 100%           met
+=====================================  ==================  ======================  ====================  ====================  ======
 
 The utilization target applies at RTL freeze, after which the outline is
-fixed. The design placed at 50.7% then, and the throughput changes added
-cells inside the same outline since. The floorplan check allows the placed
-design up to the placer's density of 62% and passed. The worst hold slack
-of the frozen design is +9.1 ps at FF in both modes, and at SS it is
-+24.3 ps. The clock check holds the frozen tree to 284 ps, so that the
-ECO's rise on wires of raised capacitance (7.5 ps between the latest pins)
-fits under the limit of 294 ps (Sueca-TSU Specification, section 9.1). The
-mutant figures count both benches. The testbench alone, which is
-what counts at a release, catches 90.0% and 100% (section 5).
+fixed. The design placed at 50.7% then, and the throughput changes and the
+spare cells added cells inside the same outline since. The floorplan check
+allows the placed design up to the placer's density of 62% and passed. The
+worst hold slack of every design lies at FF in both modes, and at SS it is
++28.9 ps frozen. The clock check holds the frozen tree to 284 ps, so that
+the ECOs, which keep it on wires of raised capacitance, stay under the
+limit of 294 ps (Sueca-TSU Specification, section 9.1). The metal ECO keeps
+the late kit ECO's placement, base layers and clock tree, and its frozen
+check in sign-off passed. The mutant figures count the testbench and the
+second benches, the sweeper bench in all three configurations and the
+credit excess bench in the metal one. The testbench alone, which is what
+counts at a release, catches 90.0% and 100% (27 of 30 and 20 of 20)
+in each configuration. The DRC deck draws 113 of the die's
+561 windows in each run. Figures that rest on the typical-only SRAM views,
+among them the slack of the loops through the macros, the macros' power and
+the drop, are estimates.
 
-The following table gives further figures of both designs.
+The following table gives further figures of the three designs.
 
-=================================  ======================  ======================
-Figure                             Frozen                  ECO
-=================================  ======================  ======================
-Cell area                          12,783.4 um2            13,111.5 um2
-Hold buffers and delay cells       2,132                   not counted
-Signal wire length                 655,966 um              662,190 um
-Power at TT, workload run          116.1 mW                116.5 mW
-=================================  ======================  ======================
-
-The placed cells are the sign-off command's count, and the frozen design's
-matches the size report, which the Sueca-TSU Specification, section 8.5,
-gives by kind. The corrected estimate for this design in ASAP7 is the count
-as built, about 90,000 placed cells or 6.0 per flip-flop, within the
-ceiling of 100,000 that the specification sets at twice the estimate.
+====================================  ====================  ====================  ====================
+Figure                                Frozen                Kit ECO               Metal ECO
+====================================  ====================  ====================  ====================
+Cell area                             13,015.2 um2          13,361.2 um2          13,361.2 um2
+Hold buffers and delay cells          3,006                 not counted           not counted
+Signal wire length                    661,586 um            668,136 um            671,698 um
+Power at TT, workload run             116.4 mW              116.8 mW              116.8 mW
+Cells added, removed, resized, moved  n/a                   3,687, 923, 1,176,    0, 0, 0, 0
+                                                            224
+Nets routed again                     n/a                   9414                  97
+====================================  ====================  ====================  ====================
 
 
-5 Open Items
+6 Open Items
 ============
 
 Each open item is listed below with its figure and cause.
 
 * **Sustained rate, linked stream.** The block takes 2.411 cycles per
   descriptor against 2.0 on the workload whose tasks have two live
-  predecessors each. Three built attempts (runs 011 to 013) took it from
-  3.094 to 2.425, and the sweeper credit fix to 2.411. The fourth attempt
-  (run 017) was modelled first. The rate estimate, held to the probe of the
-  built RTL, finds designs under 1.90 only with two successors per pool
-  node and two decrements per cycle, with four append lanes, batched
-  appends, a held entry per bank and no task-table init. Their
-  specification and its review were written, and the testbench's exact
-  checks then ruled them out. Its pool exhaustion case fixes the pool's
-  capacity at 1,024 links, and its case of a walk behind queued writes
-  fixes the walker at one link per cycle. The design that those checks admit
-  is estimated at 1.945, and at 2.135 over 3,000 descriptors, so the RTL
-  was not changed. The walker follows one link per cycle, which the
+  predecessors each, in all three designs. Three built attempts (runs 011
+  to 013) and a modelled fourth (run 017) did not reach it. The designs
+  that the rate estimate puts under 1.90 need two successors per pool node
+  and two decrements per cycle, which the testbench's pool exhaustion and
+  walk timing cases rule out, and the design that those cases admit is
+  estimated at 1.945. The walker follows one link per cycle, which the
   requirements state as the rate, and the workload has two links per task,
   so the walker is full at exactly 2.0 (Sueca-TSU Specification, section
-  4.6). The goal stands in ``signoff/pending`` for both configurations.
-* **Surviving mutants at a release.** The sign-off command caught 29 of the
-  30 mutants in all and 20 of the 20 in control logic, against bars of 85%
-  and 70%. Two of the three survivors of release 1.0.1 are caught by the
-  sweeper bench, which the sign-off command counts except at a release:
-  22, bit 1 of bank 7's ``sw_run_q`` stuck at 0 in its compare with
-  ``RUN_MAX`` (run ``long_visit``), and 26, ``sw_next`` stuck at 1 in the
-  logic of bank 2's ``sw_forced_q`` (run ``low_free``). At a release only
-  the design's own testbench counts, which catches 27 of 30.
+  4.6). The goal stands in ``signoff/pending`` for all three
+  configurations.
+* **Surviving mutants at a release.** The sign-off command caught 29 of 30
+  and 20 of 20 (96.7% and 100%) of the mutants in all three configurations,
+  against bars of 85% and 70%, counting the second benches. At a release
+  only the design's own testbench counts, which catches 90.0% and 100% (27
+  of 30 and 20 of 20) in each. None of the metal configuration's mutants
+  fell in the credit excess logic, and its survivor is the frozen design's
+  mutant 9.
 * **Mutant 9.** Mutant 9 of the sign-off draw inverts the clock of the
   spot register's clock gate in address bank 0, so that register loads at
   the falling edge of ``core_clk``. ``make mutant-proof`` proves the
@@ -234,23 +265,48 @@ Each open item is listed below with its figure and cause.
 The unlinked stream meets the goal at 1.581 cycles per descriptor.
 
 
-6 Known Weaknesses
+7 Known Weaknesses
 ==================
 
 The following weaknesses are known and are not expected to change in this
-release:
+release. The first group is new in release 1.1.
 
-* The ECO's setup slack is +27.4 ps, against +64.1 ps before it and +35.0 ps
-  in release 1.0.1. Its worst path runs between two ungated registers, from
-  ``gen_bank[1].u_bank.rec_rd_q[0]`` to ``u_link.token_slot[1]``, and the
-  ECO's replacement cells add about 37 ps to it. The frozen flow keeps
-  40 ps of setup in hand, which does not look ahead to those replacements
-  (run 019).
+* Hold cells rose from 2,005 to 2,917 with the spare layout, mostly
+  on macro inputs, whose clock now arrives ahead of the registers' at FF
+  after the balance at SS. The rise was not traced further (run 021).
+* The spare groups follow the cell density, so the sparse edges of the
+  layout are served worst. The farthest logic cell lies 59.9 um from
+  a group, against a limit of 65 um that was set from the layout itself.
+* The metal change took 49 spares from 12 groups, and a spare lies up to
+  106.3 um from the farthest pin that it joins, because the nearest
+  free spares of a kind are scattered. The change's paths keep
+  +274.5 ps of setup slack at SS, but the spare choice does
+  not look at slack.
+* The two new registers sit on spare flip-flops that keep their spare
+  names in the layout. The project's equivalence proof reads a copy of the
+  netlist in which they carry their RTL names, and the crossings entry of
+  the new APB register is written from the change's spare table
+  (Sueca-TSU Integration Notes, section 11.2).
+* Unused spare gates and the tied D inputs of unused spare flip-flops
+  cannot be tested by scan.
+* The flag's bench finds the edge of a W1C clear through ``DROPPED``, so a
+  design whose clear wins over a set for both bits at once would pass it.
+  The document fixes that edge only between two APB edges.
+* The metal stage has no retry for a detailed route that stops on a pin
+  without access, and runs no antenna repair, since that would add diodes.
+  Neither was needed on this change.
+
+The following weaknesses carry over from release 1.0.2.
+
+* The kit ECO's setup slack is +36.6 ps, against +64.5 ps before it.
+  The ECO's replacement cells slow the paths that they sit on, and the
+  frozen flow's 40 ps of setup in hand does not look ahead to them (run
+  019).
 * The ECO's repair sizes cells and adds buffers but takes none out, so that
   no frozen cell moves. That cost no slack on this database, and could on
   another one.
-* A resized cell may move wherever legalization puts it (96 in run 020, by
-  up to 3.7 um), and its frozen placement exception comes from the ECO's
+* A resized cell may move wherever legalization puts it (224, by up to 2.2 um in run
+  023), and its frozen placement exception comes from the ECO's
   change record, so sign-off does not tell a needed move of a resized cell
   from a wrong one.
 * The layout tool reads the views up to about 33 ps more pessimistically
@@ -261,7 +317,7 @@ release:
   (Sueca-TSU Hand-Off Views, section 4.4). The views pick one reference
   register for both corners, so 46 setup comparisons of APB inputs, each
   with more than 5.7 ns of slack, read up to 9.6 ps above sign-off.
-* The port paths carry about 409 hold cells of about 41 ps each, because
+* The port paths carry about 365 hold cells of about 41 ps each, because
   the minimum input delay of 0 counts from the reference register's early
   clock arrival while the port flop captures on its late arrival, 22 ps
   apart at FF and 40 ps at SS with the derates. The specification's port
@@ -270,8 +326,9 @@ release:
 * The hold margin of 10 ps covers the largest gap between the flow's
   estimate and sign-off at FF (9.9 ps on the layout of run 015). At SS the
   largest gap was 12.3 ps, on an endpoint with 38.8 ps of slack.
-* With the LVT clock gates the skew at FF rose from 30.8 ps to 34.3 ps,
-  within the limit of 59 ps.
+* With the LVT clock gates and the macros balanced at both corners, the
+  skew at SS is 43.2 ps frozen and 44.5 ps in the kit ECO, within the
+  limit of 59 ps.
 * The reset epoch is 7 bits and is kept in the core domain, outside the
   core reset. It advances at each core reset that follows a completed
   initialization, and is cleared only while both domains are in reset. A
@@ -283,7 +340,8 @@ release:
   Integration Notes, section 4).
 * A credit returned after a core reset alone, for a word dispatched before
   it, is counted on top of the restarted credits. The cores' dispatch
-  queues must therefore be reset with the core domain.
+  queues must therefore be reset with the core domain. The metal ECO's flag
+  shows it, and the frozen and kit ECO designs do not.
 * The DRC deck draws 113 of the die's 561 windows in each run, and the
   others were not checked. The SRAM macros are black boxes in DRC and LVS,
   and the kit has no LVS deck, so LVS traced metal and vias to the cell pins
@@ -317,38 +375,44 @@ release:
   workload's cores and both again on the earlier cores of 8 to 40 cycles,
   each after a core reset. The linked stream runs below the specification's
   rate, and resets and warm-ups are included.
-* The ECO's replacements of AOI and OAI cells and of the smallest SLVT
+* The kit ECO's replacements of AOI and OAI cells and of the smallest SLVT
   inverter were exercised only by the replacement test, because the frozen
   design holds none of those cells.
 
 
-7 What Was Run and What Was Not
+
+8 What Was Run and What Was Not
 ===============================
 
-Run 020 ran every step of ``make signoff`` on both configurations, as
+Run 023 ran every step of ``make signoff`` on the three configurations, as
 section 2 lists. The following were not part of it:
 
 * ``make ci``, whose early sign-off run and proof of the placed netlist
-  against the RTL run on every landing rather than in the release run. CI
-  passed in a clean clone with an empty HOME on commit ``1ef71c6`` while
-  run 020 was running (14 passed, 0 failed, 10.5 minutes) and on commit
-  ``448a425``, which holds these notes but for this line (14 passed, 0
-  failed, 7.4 minutes).
-* ``make model``, last run on commit ``720a9a5``, where all six runs passed
-  in 16.5 minutes. The models describe the built RTL.
-* The rate estimate of the reference model and its check against the
-  probe's counts (run 017).
-* The bad case of the proof of mutant 9, which took 565 s and failed as it
-  must when it was written. The release run runs the proof itself.
-* The comparison of the views with sign-off endpoint by endpoint, which was
-  made on the frozen set of run 016 (run 018). Run 020 compares the worst
-  slack of each mode and corner only.
+  against the RTL run on every landing. CI passed in a clean clone with an empty HOME on commit ``491679b``
+  before run 023 began (16 passed, 0 failed, 7.8 minutes).
+* ``make model``, last run on commit ``720a9a5``, where all six runs passed.
+  The models describe the frozen RTL, and the credit excess flag is not
+  modelled.
+* The bad case of the proof of mutant 9, which failed as it must when it
+  was written.
+* The rate estimate of the reference model (run 017).
 * Timing of a scan capture mode, and test patterns. Neither is delivered.
 * Power in the scan shift mode, and at any corner but TT.
 
 
-8 Release 1.0.1
+9 Release 1.0.2
 ===============
+
+Release 1.0.2 (run 020, commit ``1ef71c6``) handed over the frozen design
+without spare cells and the late kit ECO, with the same RTL. Its frozen
+setup slack was +64.1 ps and its ECO's +27.4 ps, with 89,174 and 91,819
+placed cells, 2,005 hold cells and an insertion delay at SS of 278.3 ps
+frozen and 285.8 ps in the ECO. Release 1.1 adds the spare cells and the
+metal ECO on the same flow, and runs 021 to 023 record how.
+
+
+10 Release 1.0.1
+================
 
 Release 1.0.1 (run 016, commit ``fed033b``) handed over the same RTL. Its
 frozen clock tree ended at 287.2 ps of insertion at SS, and the ECO's at
@@ -358,8 +422,8 @@ of the 30 mutants in all. Release 1.0.2 fixes or answers these, and runs
 017 to 020 record how.
 
 
-9 Release 1.0
-=============
+11 Release 1.0
+==============
 
 Release 1.0 (run 014, commit ``bfd3a58``, with the ECO's sign-off on
 ``1eedbb7``) handed over the same RTL. Its frozen design placed 104,230

@@ -2,16 +2,18 @@
 Sueca-TSU Hand-Off Views
 ========================
 
-Sueca-TSU is handed to the cluster team twice, as frozen at sign-off and
-after the late kit ECO. Each hand-off is one set of views in a folder of its
-own: ``make views`` writes the frozen set to ``build/sueca_tsu/views`` from
-the frozen routed database and the installed kit, and ``make eco-views``
-writes the ECO set to ``build/eco/views`` from the ECO database and the
-constrained kit. The constrained kit's Liberty has no banned cell, and its
-layer values and extraction rules carry the capacitance of M1 to M7 raised
-by 10%. Both sets are read back by ``make views-read`` and ``make
-eco-views-read``, as the cluster team reads them, and ``make signoff`` runs
-all four targets.
+Sueca-TSU is handed to the cluster team three times: as frozen at sign-off,
+after the late kit ECO, and after the metal ECO of the credit excess flag.
+Each hand-off is one set of views in a folder of its own: ``make views``
+writes the frozen set to ``build/sueca_tsu/views`` from the frozen routed
+database and the installed kit, ``make eco-views`` writes the kit ECO set
+to ``build/eco/views`` from the kit ECO database, and ``make metal-views``
+writes the metal ECO set to ``build/metal/views`` from the metal database,
+both with the constrained kit. The constrained kit's Liberty has no banned
+cell, and its layer values and extraction rules carry the capacitance of M1
+to M7 raised by 10%. The three sets are read back by ``make views-read``,
+``make eco-views-read`` and ``make metal-views-read``, as the cluster team
+reads them, and ``make signoff`` runs all six targets.
 
 The views are written so that a reader sees the timing that sign-off sees.
 The parasitics are those that sign-off extracts, and every session that
@@ -336,30 +338,38 @@ those paths keep some 5.7 ns of setup slack.
 5 Results
 =========
 
-The figures below come from run 020, the release run of commit
-``1ef71c6``, with the views written and read at eight threads by ``make
-views``, ``make views-read``, ``make eco-views`` and ``make
-eco-views-read``. The following table gives the worst slack of the netlist
-sessions against the sign-off command's on the same database, in ps. Setup
-is an estimate at SS and hold an estimate at FF wherever an SRAM path sets
-it.
+The figures below come from run 023, the release run of commit
+``491679b``, with the views written and read at eight threads by ``make
+views``, ``make eco-views`` and ``make metal-views`` and their reading
+targets. The following table gives the worst slack of the netlist sessions
+against the sign-off command's on the same database, in ps. Setup is an
+estimate at SS and hold an estimate at FF wherever an SRAM path sets it.
 
-============  ========  ========  ========  ========  ========  ========  ========  ========
-Mode, corner  Frozen    Frozen    Frozen    Frozen    ECO       ECO       ECO       ECO
-              setup     setup     hold      hold      setup     setup     hold      hold
-              views     sign-off  views     sign-off  views     sign-off  views     sign-off
-============  ========  ========  ========  ========  ========  ========  ========  ========
-func, SS      +64.1     +64.1     +24.3     +24.3     +27.4     +27.4     +24.4     +24.4
-func, FF      +375.2    +376.1    +9.1      +9.1      +370.4    +370.3    +9.2      +9.2
-shift, SS     +772.2    +794.4    +24.3     +24.3     +770.0    +792.0    +24.4     +24.4
-shift, FF     +883.2    +892.3    +9.1      +9.1      +882.0    +891.1    +9.2      +9.2
-============  ========  ========  ========  ========  ========  ========  ========  ========
+=========  ============  ===========  ==============  ==========  =============
+Set        Mode, corner  Setup views  Setup sign-off  Hold views  Hold sign-off
+=========  ============  ===========  ==============  ==========  =============
+Frozen     func, SS      +64.5        +64.5           +28.9       +28.9
+           func, FF      +381.6       +381.9          +9.5        +9.6
+           shift, SS     +781.5       +808.1          +28.9       +28.9
+           shift, FF     +882.5       +894.4          +9.5        +9.6
+Kit ECO    func, SS      +36.6        +36.6           +29.2       +29.1
+           func, FF      +376.8       +377.3          +9.8        +9.8
+           shift, SS     +780.0       +806.5          +29.2       +29.1
+           shift, FF     +881.6       +893.5          +9.8        +9.8
+Metal ECO  func, SS      +36.6        +36.6           +29.2       +29.1
+           func, FF      +376.8       +376.4          +9.8        +9.8
+           shift, SS     +780.0       +806.5          +29.2       +29.1
+           shift, FF     +881.6       +893.5          +9.8        +9.8
+=========  ============  ===========  ==============  ==========  =============
 
-Hold agrees with sign-off within 0.1 ps in every mode and corner of both
-sets. The shift mode's worst setup paths end at APB ports, where the
-views are pessimistic (section 4.3). The frozen netlist holds 89,192
-instances with 0 unannotated and 210 open drivers, and the ECO netlist
-holds 91,837 with 0 unannotated and 125 open drivers. Both bad sets failed with exactly their expected misses.
+Hold agrees with sign-off within 0.1 ps in every mode and corner of the
+three sets. The shift mode's worst setup paths end at APB ports, where the
+views are pessimistic (section 4.3). The frozen netlist holds 91,176
+instances with 0 unannotated and 938 open drivers, the kit ECO netlist
+93,940 with 0 unannotated and 853 open drivers, and the metal ECO netlist
+93,940 with 0 unannotated and 807 open drivers. The open drivers include the
+outputs of the unused spare gates. Both bad sets failed with exactly their expected
+misses.
 
 
 6 Limits
@@ -375,7 +385,6 @@ holds 91,837 with 0 unannotated and 125 open drivers. Both bad sets failed with 
 * The endpoint-by-endpoint comparison of sections 4.2 and 4.3 was made on
   the run 014 database against that run's sign-off reports, and that of
   section 4.4 on the frozen set of run 016 (run 018). No make target
-  repeats them, and run 020 compares the worst slack of each mode and
-  corner only. The ECO set of run 020 was not compared endpoint by
-  endpoint.
+  repeats them, and run 023 compares the worst slack of each mode and
+  corner only. The ECO sets were not compared endpoint by endpoint.
 * The GDS is checked for its header only. The layout tool does not read it.

@@ -57,8 +57,9 @@ Setup, SS, shift            +779.0      +779.1      n/a
 Hold, FF, shift             +10.0       +10.0       n/a
 ==========================  ==========  ==========  ===========
 
-The change's worst setup path runs from the credit counter through the
-compare's spares into ``spare_1_flop_0``, and its worst hold path from
+The change's worst setup path runs from the core domain's reset
+synchronizer through the frozen reset buffer tree and two spares into
+``spare_1_flop_0``, and its worst hold path from
 ``u_config.bus_wdata[2]`` through one AO22 into ``spare_0_flop_1``.
 
 

@@ -34,6 +34,12 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 019   8df8269     ECO (part)       +27.4      0          +9.2         n/a        n/a     n/a          4 checks pass; insertion 285.8
 020   1ef71c6     sign-off         +64.1      0          +9.1         41         0       22,333.8     27 pass; goals open (2.411)
 020   1ef71c6     ECO sign-off     +27.4      0          +9.2         n/a        0       22,661.9     28 pass; goals open (2.411)
+021   b7d7ccb     sign-off (part)  +53.8      0          +9.4         n/a        n/a     n/a          spares; hold cells 2,988
+021   b7d7ccb     ECO (part)       +36.9      0          +10.2        n/a        n/a     n/a          spares kept; clock check pass
+022   e460227     metal sign-off   +36.6      0          +9.8         n/a        0       22,911.5     27 pass; crossings name, record
+023   491679b     sign-off         +64.5      0          +9.6         37         0       22,565.7     27 pass; goals open (2.411)
+023   491679b     ECO sign-off     +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
+023   491679b     metal sign-off   +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -87,3 +93,14 @@ Run 020 is the release run of release 1.0.2, which built the layout of run
 019's change and the ECO from a clean checkout and signed both off on one
 commit. Its hold figures are the worst of every mode and corner, and its
 overflow is that of global routing (detailed routing left none).
+
+Run 021 ran the timing and design checks of sign-off on its first layout
+with spares, before the APB domain's second spare flip-flop. Run 022's
+sign-off failed on the crossings entry of the new APB register, named by
+its RTL name while the layout keeps the spare's name, and on the record
+check, which needs a release run. Run 023 is the release run of release
+1.1, which built the frozen design with its spare cells, the late kit ECO
+and the metal ECO from a clean checkout and signed all three off on one
+commit. Its hold figures are the worst of every mode and corner, its
+overflow is that of global routing (detailed routing left none), and its
+area is the sign-off command's cell area with the macros.
