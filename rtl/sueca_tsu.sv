@@ -165,14 +165,15 @@ module sueca_tsu
   // walker
   logic                              walk_valid;
   logic [TASK_W-1:0]                 walk_id;
+  logic                              walk_urgent;
   logic                              walk_grant;
   logic                              walk_result_valid;
   logic                              walk_result_list;
   logic [NODE_W-1:0]                 walk_result_head;
   logic [NODE_W-1:0]                 walk_result_tail;
-  logic                              dec_valid;
-  logic [TASK_W-1:0]                 dec_id;
-  logic                              dec_grant;
+  logic [1:0]                        dec_valid;
+  logic [1:0][TASK_W-1:0]            dec_id;
+  logic [1:0]                        dec_grant;
   logic [TASK_W-1:0]                 check_id;
   logic                              check_busy;
   logic                              walk_start_valid;
@@ -348,6 +349,7 @@ module sueca_tsu
     .dec_grant               (dec_grant),
     .walk_valid              (walk_valid),
     .walk_id                 (walk_id),
+    .walk_urgent             (walk_urgent),
     .walk_grant              (walk_grant),
     .walk_result_valid       (walk_result_valid),
     .walk_result_list        (walk_result_list),
@@ -435,6 +437,7 @@ module sueca_tsu
     .disp_id           (disp_id),
     .walk_valid        (walk_valid),
     .walk_id           (walk_id),
+    .walk_urgent       (walk_urgent),
     .walk_grant        (walk_grant),
     .walk_result_valid (walk_result_valid),
     .walk_result_list  (walk_result_list),

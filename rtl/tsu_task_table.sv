@@ -13,11 +13,12 @@ module tsu_task_table
   input  logic                          test_en,
 
   // walker
-  input  logic                          dec_valid,
-  input  logic [TASK_W-1:0]             dec_id,
-  output logic                          dec_grant,
+  input  logic [1:0]                    dec_valid,
+  input  logic [1:0][TASK_W-1:0]        dec_id,
+  output logic [1:0]                    dec_grant,
   input  logic                          walk_valid,
   input  logic [TASK_W-1:0]             walk_id,
+  input  logic                          walk_urgent,
   output logic                          walk_grant,
   output logic                          walk_result_valid,
   output logic                          walk_result_list,
@@ -114,7 +115,26 @@ module tsu_task_table
   logic [7:0][TASK_W-1:0]         op_id;
   logic [NUM_OPS-1:0]             op_grant;
 
-  assign op_valid[OP_DEC]        = dec_valid;
+  // decrement choice
+  // With two completions queued, the walk start goes ahead of a decrement in
+  // its macro. A walk start that lost its macro once more would hold back
+  // every completion behind it, while a decrement can be made up: the walker
+  // offers its two oldest, and one goes whenever they are in different macros.
+  logic [3:0] dec_blocked;
+  logic       dec_first_go;
+  logic       dec_second_go;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      dec_blocked[j] = (walk_urgent && walk_valid && (walk_id[1:0] == 2'(j)))
+                    || (link_write_urgent && link_write_valid && (link_write_id[1:0] == 2'(j)));
+    end
+  end
+
+  assign dec_first_go  = dec_valid[0] && !dec_blocked[dec_id[0][1:0]];
+  assign dec_second_go = dec_valid[1] && !dec_first_go && !dec_blocked[dec_id[1][1:0]];
+
+  assign op_valid[OP_DEC]        = dec_first_go || dec_second_go;
   assign op_valid[OP_WALK]       = walk_valid;
   assign op_valid[OP_LINK_WRITE] = link_write_valid;
   assign op_valid[OP_LINK_READ]  = link_read_valid;
@@ -122,7 +142,7 @@ module tsu_task_table
   assign op_valid[OP_APPEND]     = append_valid != '0;
   assign op_valid[OP_INIT]       = init_valid != '0;
 
-  assign op_id[OP_DEC]        = dec_id;
+  assign op_id[OP_DEC]        = dec_first_go ? dec_id[0] : dec_id[1];
   assign op_id[OP_WALK]       = walk_id;
   assign op_id[OP_LINK_WRITE] = link_write_id;
   assign op_id[OP_LINK_READ]  = link_read_id;
@@ -131,7 +151,8 @@ module tsu_task_table
   assign op_id[OP_INIT]       = '0;
   assign op_id[7]             = '0;
 
-  assign dec_grant        = op_grant[OP_DEC];
+  assign dec_grant[0]     = op_grant[OP_DEC] && dec_first_go;
+  assign dec_grant[1]     = op_grant[OP_DEC] && !dec_first_go;
   assign walk_grant       = op_grant[OP_WALK];
   assign link_write_grant = op_grant[OP_LINK_WRITE];
   assign link_read_grant  = op_grant[OP_LINK_READ];

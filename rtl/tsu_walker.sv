@@ -26,14 +26,15 @@ module tsu_walker
   // task table
   output logic                 walk_valid,
   output logic [TASK_W-1:0]    walk_id,
+  output logic                 walk_urgent,
   input  logic                 walk_grant,
   input  logic                 walk_result_valid,
   input  logic                 walk_result_list,
   input  logic [NODE_W-1:0]    walk_result_head,
   input  logic [NODE_W-1:0]    walk_result_tail,
-  output logic                 dec_valid,
-  output logic [TASK_W-1:0]    dec_id,
-  input  logic                 dec_grant,
+  output logic [1:0]           dec_valid,
+  output logic [TASK_W*2-1:0]  dec_id,
+  input  logic [1:0]           dec_grant,
 
   // successor pool
   output logic                 read_valid,
@@ -56,7 +57,7 @@ module tsu_walker
 );
 
   localparam int CMPL_DEPTH = 4;
-  localparam int DEC_DEPTH  = 4;
+  localparam int DEC_DEPTH  = 6;
 
   // --------------------------------------------------------------------------
   // Completion port
@@ -161,6 +162,7 @@ module tsu_walker
   assign walk_room        = (3'(pend_count) + 3'(start_inflight)) < 3'd2;
   assign walk_valid       = front_valid && front_dispatched && !front_stale && walk_room;
   assign walk_id          = front_id;
+  assign walk_urgent      = cmpl_count >= 3'd2;
   assign front_take       = drop || walk_grant;
 
   always_ff @(posedge clk) begin
@@ -274,12 +276,12 @@ module tsu_walker
   logic                   empty_done;
 
   logic [DEC_DEPTH-1:0][TASK_W-1:0] dec_entry;
-  logic [1:0]                       dec_head;
-  logic [1:0]                       dec_tail;
   logic [2:0]                       dec_count;
 
   assign node_last     = (node == walk_tail);
-  assign room          = dec_count <= 3'd1;
+  // A read now lands in the queue one edge after the node in hand, so two
+  // places must be free.
+  assign room          = dec_count <= 3'(DEC_DEPTH - 2);
   assign continue_walk = node_valid && !node_last && room;
   assign pause         = node_valid && !node_last && !room;
   assign resume_go     = resume_valid && room;
@@ -343,34 +345,36 @@ module tsu_walker
   // Decrements
   // --------------------------------------------------------------------------
 
-  logic dec_push;
-  logic dec_pop;
+  // The queue is kept in age order from entry 0, and either of the two
+  // oldest entries can leave.
+  logic       dec_push;
+  logic       dec_pop;
+  logic [2:0] dec_kept;
 
-  assign dec_push  = node_valid;
-  assign dec_pop   = (dec_count != '0) && dec_grant;
-  assign dec_valid = dec_count != '0;
-  assign dec_id    = dec_entry[dec_head];
+  assign dec_push     = node_valid;
+  assign dec_pop      = dec_grant != '0;
+  assign dec_valid[0] = dec_count != '0;
+  assign dec_valid[1] = dec_count > 3'd1;
+  assign dec_id       = {dec_entry[1], dec_entry[0]};
+  assign dec_kept     = dec_count - 3'(dec_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       dec_count <= '0;
-      dec_head  <= '0;
-      dec_tail  <= '0;
     end
     else begin
-      dec_count <= dec_count + 3'(dec_push) - 3'(dec_pop);
-      if (dec_push) begin
-        dec_tail <= dec_tail + 2'd1;
-      end
-      if (dec_pop) begin
-        dec_head <= dec_head + 2'd1;
-      end
+      dec_count <= dec_kept + 3'(dec_push);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (dec_push) begin
-      dec_entry[dec_tail] <= read_succ;
+    for (int i = 0; i < DEC_DEPTH; i++) begin
+      if (dec_pop && (i >= (dec_grant[0] ? 0 : 1)) && (i < DEC_DEPTH - 1)) begin
+        dec_entry[i] <= dec_entry[i + 1];
+      end
+      if (dec_push && (3'(i) == dec_kept)) begin
+        dec_entry[i] <= read_succ;
+      end
     end
   end
 
@@ -392,6 +396,14 @@ module tsu_walker
 
   dec_queue_overflow : assert property (
     @(posedge clk) (rst !== 1'b0) || !(dec_push) || ((dec_count != 3'(DEC_DEPTH)) || dec_pop)
+  );
+
+  dec_single_grant : assert property (
+    @(posedge clk) (rst !== 1'b0) || (dec_grant != 2'b11)
+  );
+
+  dec_grant_offered : assert property (
+    @(posedge clk) (rst !== 1'b0) || ((!dec_grant[0] || dec_valid[0]) && (!dec_grant[1] || dec_valid[1]))
   );
 
 endmodule
