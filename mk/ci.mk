@@ -19,7 +19,7 @@ SCAN_BUILD    = $(CI_BUILD)/scan
 # The bench sign-off, with its mutants and coverage, runs beside the layout
 # steps so that the whole run stays within the CI budget.
 CI_STEPS = place ci-early equivalence floorplan-check floorplan-check-bad spare-check-placed spare-check-bad \
-    scan-check scan-shift scan-cases reset-sim reset-sim-bad sim-assert sim-assert-bad views-read-bad
+    scan-check scan-shift scan-cases reset-sim reset-sim-bad sim-assert sim-assert-bad views-read-bad bounds-bench
 
 ci:
 	@mkdir -p $(CI_BUILD)

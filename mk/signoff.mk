@@ -105,7 +105,7 @@ size-report-bad:
 # routing blockages in the notch.
 SIGNOFF_STEPS = gds views views-read signoff-run final-scan-check floorplan-check spare-check vt-check clock-check \
     size-report hold-report spare-check-bad vt-check-bad clock-check-bad size-report-bad views-read-bad reset-sim reset-sim-bad \
-    reset-sim-netlist sim-assert sim-assert-bad perf perf-bad perf-cores-bad sim-wrap sim-wrap-bad mutant-proof eco eco-views \
+    reset-sim-netlist sim-assert sim-assert-bad bounds-bench perf perf-bad perf-cores-bad sim-wrap sim-wrap-bad mutant-proof eco eco-views \
     eco-views-read eco-clock-check eco-spare-check eco-signoff metal-rtl-bad excess-bench excess-bench-unpatched \
     metal metal-compare-bad metal-checks metal-spare-check metal-views metal-views-read metal-clock-check metal-signoff
 
