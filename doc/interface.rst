@@ -191,6 +191,12 @@ The completion carries no generation. It names the task with that identifier
 that has been dispatched and has not yet completed. Its reset epoch must be
 the one received in that task's dispatch word (section 5.1).
 
+Completions offered at every edge are accepted at every edge, whatever the
+order of their identifiers, while the completed tasks have on average at
+most one successor link each, and the completing tasks and the successors
+that they release on one task-table macro (identifier bits [1:0]) number at
+most one per cycle on average.
+
 4.2 Valid and Dropped Completions
 ---------------------------------
 

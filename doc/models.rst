@@ -580,3 +580,8 @@ covers each one.
   ``make sim-wrap`` on the RTL (run 006), not here.
 - The count is a small signed range and not the 11-bit field, and its
   overflow is not checked.
+- The pipeline model's task table keeps the decrement ahead of the walk
+  start, with one decrement slot. The walk start's priority while two
+  completions wait, and the choice between the two oldest decrements, are
+  left out. They change only when an operation takes its macro, and every
+  decrement still reaches its word once.

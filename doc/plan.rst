@@ -276,6 +276,16 @@ and the link engine holds its token operations meanwhile, so the ready
 queue's holding buffer never overflows. This is the only case in which an
 operation goes ahead of the walker.
 
+A walk start goes ahead of a decrement in its macro while two or more
+completions wait in the walker's queue. The walker offers its two oldest
+decrements, and the older one goes unless its macro is taken, so a
+decrement that loses its macro is made up by the next one when the two lie
+in different macros. Without this rule, the walk start of a completion and
+the first decrement of the completion three edges before it meet in one
+macro whenever the successor lies one identifier below the completing task
+modulo 4, the walk start waits, and completions offered at every edge are
+taken at three in four edges.
+
 The init has the lowest priority, so a task word can be read by another
 operation before its init has written it, and would then still hold the
 identifier's previous task. The link engine therefore holds an operation
@@ -440,7 +450,10 @@ Walk starts run ahead of the node loop. Up to two started walks wait with
 their head and tail, and the next walk reads its head node in the cycle in
 which the previous walk's tail node arrives. A walk start therefore costs the
 loop no cycle, and the walker follows one link in every cycle while links
-remain.
+remain and its decrement queue (6 entries) has two free places. Completions
+offered at every edge are therefore accepted at every edge while their walks
+average at most one link per cycle and the walk starts and decrements of
+each task-table macro need at most one operation per cycle.
 
 2.7 Races Closed by the Design
 ------------------------------
