@@ -258,12 +258,9 @@ initializations, and the flag follows the rule of section 3.2 with that
 copy. Software should clear the flag after such an initialization.
 
 At the edge at which the core domain takes the update, the comparison still
-uses the old copy. When the write completes in its first access cycle and no
-other write of ``CTRL`` or ``CREDIT_INIT`` completed in the 8 ``apb_pclk``
-cycles before it, the old copy is used at every core edge before the
-``apb_pclk`` edge that follows the write's completion, and the new copy from
-the fifth core edge after that ``apb_pclk`` edge. Between them the order is
-free.
+uses the old copy, and from the next edge on the new one. The interface
+specification, section 7.4, gives the window in which the core domain takes
+an update.
 
 
 7 Concurrent Requests

@@ -122,8 +122,8 @@ buffer cannot take another descriptor, and it is low at every edge in the
 following cases:
 
 * the core domain is in reset or initializing (section 8.1)
-* ``CTRL.INTAKE_EN`` is 0 and the core domain has taken the value (section
-  7.4)
+* ``CTRL.INTAKE_EN`` is 0, from the second edge after the core domain takes
+  the value (section 7.4)
 
 Intake stops assigning identifiers, and the buffer then fills, in the
 following cases:
@@ -199,7 +199,7 @@ Accepted completions wait in a short queue inside the block. The block
 checks each completion when it takes the completion from that queue, which
 is one edge after its acceptance edge if no earlier completion is waiting,
 and later otherwise. The completion is valid if its identifier names a task
-that was dispatched at or before that check and has not been taken as
+that was dispatched at an edge before that check and has not been taken as
 completed, and if its reset epoch is the current one. The task has then
 completed, at the completion's acceptance edge.
 
@@ -209,7 +209,7 @@ increments ``CMPL_COUNT`` and ``DROP_COUNT``, and it sets
 therefore dropped:
 
 * a completion for an identifier that has not been dispatched since the last
-  core reset, and is still not dispatched at the check
+  core reset, and is still not dispatched before the check
 * a second completion for one dispatch of a task
 * a completion whose reset epoch is not the current one (section 8.1)
 
@@ -284,12 +284,18 @@ its ``disp_valid`` sampled high at edge r + 2 or earlier. The delay does not
 depend on the dispatch words of other tasks in the edges before r, nor on
 how recently the task was accepted.
 
-A task whose operands all have mode none needs no lookup. When it is
-accepted while intake holds no other descriptor and no task is in its
-lookup phase, or at the edge after another such task, it enters the queue at
-edge a + 5, where a is its acceptance edge. Its ``desc_to_ready_cycles`` is
-then exactly 5 if the queue is empty and a credit is available at that
-edge.
+A task whose operands all have mode none needs no lookup, only an init and
+a token on its task-table macro (identifier bits [1:0]). When it is accepted
+while intake holds no other descriptor and no task is in its lookup phase,
+or at the edge after another such task, they take that macro at edges a + 3
+and a + 4, where a is its acceptance edge, and the task enters the queue at
+edge a + 5. Each edge at which the init or the token waits delays the entry
+by one edge. Both wait while the walker or the ready queue takes the macro,
+and the token also in the other cases of section 5.4. For example, a
+completion of the task four identifiers earlier, accepted at edge a + 2 or
+a + 3, starts its walk at a + 3 or a + 4 and moves the entry to a + 6. When
+the task enters at a + 5, and the queue is empty and a credit is available
+at that edge, its ``desc_to_ready_cycles`` is exactly 5.
 
 5.4 Ready Queue Order
 ---------------------
@@ -298,6 +304,16 @@ Ready tasks are dispatched in the order in which they entered the ready
 queue. The order between tasks that enter the queue at the same edge is free.
 The queue holds all 512 tasks, so a task that becomes ready never waits for
 space.
+
+A task that has no predecessor left when its lookups are done enters the
+queue at its token. At most one token is granted per edge, to the task with
+the lowest identifier bits [5:0] among those whose lookups are done. A token
+waits while the walker or the ready queue takes its task-table macro, and
+while the ready queue holds tokens back (Sueca-TSU Specification, sections
+2.3 and 2.5). While tokens wait, for example with many tasks ready and no
+credit returned, the order in which tasks enter the queue at their tokens
+is therefore free, except that no more than 63 later tasks enter in this
+way ahead of a task.
 
 
 6 Dependence Rules
@@ -323,7 +339,10 @@ The following rules hold for every task accepted since the last core reset.
   pointer, identifier and generation.
 * Exactness. A task is never held by a later task. It waits for an earlier
   task only if the two conflict, or if a chain of earlier tasks links them in
-  which each task conflicts with the next.
+  which each task conflicts with the next. The exception is exhaustion: a
+  task whose lookup needs an overflow word of its bank, or whose link needs
+  a pool node, while every one is in use waits until one is freed, whichever
+  task frees it.
 
 Two readers of a line with no writer between them therefore never wait for
 each other. A writer waits directly for the last earlier writer of the line
@@ -335,7 +354,11 @@ earlier writer.
 
 The testbench reports three figures, defined at the ports as follows. The
 latency bounds hold for a task without predecessors, bank conflicts or chain
-collisions, with the ready queue empty and a credit available.
+collisions, with the ready queue empty and a credit available. The bound of
+``cmpl_to_disp_cycles`` also needs the released successor to be the first
+on the completing task's successor list. Each successor linked ahead of it
+that the completion does not release adds one cycle, because the walker
+follows one link per cycle.
 
 =====================  ===============================================  =====
 Figure                 Definition                                       Bound
@@ -366,6 +389,12 @@ section 10. A lookup of two bank cycles is a writer whose line has an entry
 without reader nodes in its own home word, or a line new to a home word
 that is not in use and heads no chain. A task counts from its acceptance,
 with the ready queue empty and a credit available.
+
+A bank is idle when its sweeper has nothing left to remove and is not forced
+(Sueca-TSU Specification, section 2.8), so that it gives way to every lookup
+at once. A bank whose chained entries and reader nodes take at most 124 of
+its overflow words is idle once it has taken no lookup for 1,124 cycles after
+the last walk start of a task that it references.
 
 ======================================  ==========================================
 Case                                    Outcome at the ports
@@ -493,9 +522,15 @@ A write of ``CTRL`` or ``CREDIT_INIT`` changes the APB-domain register at
 once. The new values of both registers are then sent to the core domain by
 request and acknowledge, with the data held stable while the request is
 pending. The core domain keeps its own copy of both registers, which it
-takes when the request arrives. Descriptors offered between the write and
-the edge after the core domain takes ``INTAKE_EN`` at 0 can still be
-accepted, and descriptors already in the intake buffer are still processed.
+takes when the request arrives, both at one core edge. Let W be the
+``apb_pclk`` edge at which a write completes. If the write completes in its
+first access cycle, the core domain is initialized, and no other write of
+``CTRL`` or ``CREDIT_INIT`` completed in the 8 ``apb_pclk`` cycles before
+it, the core domain takes the new values after ``apb_pclk`` edge W + 1 and
+no later than the fourth core edge after it. Where the edge falls in that
+window is free. Descriptors offered between the write and the edge after
+the core domain takes ``INTAKE_EN`` at 0 can still be accepted, and
+descriptors already in the intake buffer are still processed.
 
 
 8 Resets
@@ -526,18 +561,20 @@ A core reset has the following effects:
 
 * every task in flight is discarded and never dispatched
 * identifiers restart at identifier 0, generation 0
-* the reset epoch advances, unless the reset began during initialization
+* the reset epoch advances, unless the reset takes effect during
+  initialization
 * the credit counter restarts at ``CREDIT_INIT``
 * the core-domain registers return to their reset values
 * the APB-domain registers keep their values
 
 The reset epoch is a 7-bit count held in the core domain, which a core reset
 does not clear. It advances by one, modulo 128, at edge e0 + 2 if the
-previous initialization had ended before that edge. A core reset that begins
-during initialization leaves it unchanged, because no task has been
-dispatched with the current epoch. An APB reset alone leaves it unchanged as
-well (section 8.2). A completion from before a core reset is therefore
-dropped unless the epoch has advanced by a multiple of 128 since.
+previous initialization had ended at or before that edge. A core reset whose
+edge e0 + 2 comes earlier, during initialization, leaves it unchanged,
+because no task has been dispatched with the current epoch. An APB reset
+alone leaves it unchanged as well (section 8.2). A completion from before a
+core reset is therefore dropped unless the epoch has advanced by a multiple
+of 128 since.
 
 8.2 APB Reset
 -------------
@@ -592,20 +629,30 @@ after the APB domain leaves reset completes normally.
 ----------------------------------
 
 The APB domain learns of the core domain's state through a two-flop
-synchronizer. The core domain reports itself down from core edge e0 + 2
-(section 8.1) and up again from the edge at which its initialization ends.
-The APB domain sees each change two ``apb_pclk`` edges later. While it sees
-the core domain down, an access to a core-domain register completes in the
-first access cycle with ``apb_pslverr`` high, ``apb_prdata`` zero and no
-effect. This holds for every access whose setup phase is sampled at the
-third ``apb_pclk`` edge after core edge e0 + 2 or later, until the second
-``apb_pclk`` edge after initialization ends.
+synchronizer, and decides each access in its access cycle from that copy.
+The core domain reports itself down from core edge e0 + 2 (section 8.1) and
+up again at the end of its initialization. While the copy shows the core
+domain down, an access to a core-domain register completes in the first
+access cycle with ``apb_pslverr`` high, ``apb_prdata`` zero and no effect.
+This holds for every access whose setup phase is sampled at the third
+``apb_pclk`` edge after core edge e0 + 2 or later, up to the last
+``apb_pclk`` edge before initialization ends. Accesses set up from the
+second ``apb_pclk`` edge after initialization ends complete normally.
 
-An access to a core-domain register that started earlier and is waiting for
-the core domain when the reset begins completes with ``apb_pslverr`` high
-once the APB domain sees the reset, after one or more wait states. Near
-either end of the reset window an access can complete normally or with the
-error, and the order is free.
+An access to a core-domain register whose setup phase is sampled at the
+first ``apb_pclk`` edge after core edge e0 + 2 or earlier, and that has not
+completed by core edge e0 + 2, completes normally or, once the APB domain
+sees the reset, with ``apb_pslverr`` high after one or more wait states. The
+order is free. At the two remaining edges the copy can change as the access
+is set up, so an access set up there completes in either of two ways, in a
+free order:
+
+* An access whose setup phase is sampled at the second ``apb_pclk`` edge
+  after core edge e0 + 2 completes with the error, in the first access cycle
+  or after wait states.
+* An access whose setup phase is sampled at the first ``apb_pclk`` edge
+  after initialization ends completes with the error in the first access
+  cycle, or normally.
 
 Accesses to ``ID``, ``CTRL`` and ``CREDIT_INIT`` complete in the first
 access cycle during a core reset and never wait for the core domain. The
