@@ -40,6 +40,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 023   491679b     sign-off         +64.5      0          +9.6         37         0       22,565.7     27 pass; goals open (2.411)
 023   491679b     ECO sign-off     +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
 023   491679b     metal sign-off   +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
+024   69ed236     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.399 to 2.456, seeds 1 to 6
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -104,3 +105,7 @@ and the metal ECO from a clean checkout and signed all three off on one
 commit. Its hold figures are the worst of every mode and corner, its
 overflow is that of global routing (detailed routing left none), and its
 area is the sign-off command's cell area with the macros.
+
+Run 024 ran the linked stream of the workload run alone with seeds 1 to 6
+on the RTL and testbench of release 1.1, and gives the spread of its rate
+over seeds.
