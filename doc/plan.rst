@@ -725,14 +725,15 @@ nine descriptors and could find it completed at any rate above 2.0.
 The unlinked stream gives ``cycles_per_desc_unlinked`` and is that of the
 first measurements. One in operand reads a line written 16 to 48 tasks
 earlier, the other reads one of 1,024 read-only lines, the out operand writes
-a new line, and the inout operand updates one of 32 lines. No later task
-writes a line that it reads, so every reader node is removed by the sweeper
-and none by a writer. Each descriptor leaves up to three overflow words to the
-sweeper (two reader nodes and, once the home words are taken, the entry of its
-new line), so the 1,024 overflow words of the eight banks fill within about
-350 descriptors, and the rate settles after about 600 (run 010). The stream's
-warm-up is therefore 600 descriptors. Its rate over spans of 200 descriptors
-varies between 2.2 and 3.2 cycles, so its window is 2,000 descriptors.
+a new line, and the inout operand updates one of 32 lines in turn (task t
+updates line t mod 32). No later task writes a line that it reads, so every
+reader node is removed by the sweeper and none by a writer. Each descriptor
+leaves up to three overflow words to the sweeper (two reader nodes and, once
+the home words are taken, the entry of its new line), so the 1,024 overflow
+words of the eight banks fill within about 350 descriptors, and the rate
+settles after about 600 (run 010). The stream's warm-up is therefore 600
+descriptors. Its rate over spans of 200 descriptors varies between 2.2 and 3.2
+cycles, so its window is 2,000 descriptors.
 
 The following table gives the measurement of the two streams. A figure is the
 number of cycles from the acceptance of the last descriptor of the warm-up to
@@ -745,6 +746,58 @@ Stream      Figure                        Warm-up      Window       Live predece
 Linked      ``cycles_per_desc``           200          1,000        2.0
 Unlinked    ``cycles_per_desc_unlinked``  600          2,000        about 0.05
 ==========  ============================  ===========  ===========  =================
+
+The run's seed (``+seed``, 1 by default) draws the group sizes, the
+unlinked stream's distances and read-only lines, the payloads and the task
+lengths, so both figures vary with it (section 4.6).
+
+The line addresses decide the bank and chain collisions, and so both
+figures. Every address that the workload run draws has a class in bits
+[33:30] and a counter in bits [29:0]. In the following tables t numbers the
+tasks of a stream and g the groups of the linked stream, both from 0. The
+linked stream uses the following lines.
+
+================  =====  ============
+Line              Class  Counter
+================  =====  ============
+Producer g        4      g
+Unwritten k       4      2^20 + k
+Result t          5      t
+Join g            5      2^20 + g
+Private t         5      2^21 + t
+Handoff k         6      k
+Inout g           7      g mod 32
+================  =====  ============
+
+The following table gives the operands of each task of group g.
+
+===============  ==============  ==============  ===========  ===============
+Task             Operand 0, in   Operand 1, in   Operand 2,   Operand 3,
+                                                 out          inout
+===============  ==============  ==============  ===========  ===============
+Producer         Handoff 2g      Handoff 2g + 1  Producer g   Inout g
+Second           Producer g      Join g          Result t     Handoff 2g - 2
+Third            Producer g      Join g          Result t     Handoff 2g - 1
+Fourth of five   Producer g      L(g)            Result t     Private t
+Last             Producer g      L(g)            Result t     Join g
+===============  ==============  ==============  ===========  ===============
+
+L(g) is the line that the third task of group g - 1 updated. In group 0 the
+second and third tasks update unwritten line t instead of a handoff line,
+and L(0) is unwritten line 1,400, the number of descriptors in the stream.
+
+The unlinked stream draws a distance d from 16 to 48 and a read-only line s
+from 0 to 1,023 for each task t, and gives it the following operands.
+
+=========  =====  =====  ==============================
+Operand    Mode   Class  Counter
+=========  =====  =====  ==============================
+0          in     1      t - d, when t is d or more
+                  2      s, when t is less than d
+1          in     2      2^20 + s
+2          out    1      t
+3          inout  3      t mod 32
+=========  =====  =====  ==============================
 
 
 4.2 Operations per Descriptor
@@ -1017,9 +1070,10 @@ behind no live reference needs no node.
 4.6 Open Item
 -------------
 
-The unlinked stream meets the goal at 1.581 cycles per descriptor. The
-linked stream does not, at 2.411 against 2.0 (runs 016 and 020), for the following
-reasons:
+The unlinked stream meets the goal at 1.581 cycles per descriptor with
+seed 1. The linked stream does not. It runs at 2.411 cycles per descriptor
+with seed 1 (runs 016, 020 and 023), and at 2.399 to 2.456 over seeds 1 to
+6 with a mean of 2.426 (run 024), against 2.0, for the following reasons:
 
 * The bank queues stall intake in about half of the cycles (51.7%).
 * A finished lookup waits for room in its bank's 4-entry record queue in
@@ -1156,10 +1210,10 @@ testbench admits reaches 2.0 with a margin, so the RTL was not changed. The
 specification of the withdrawn design is kept in the history at commit
 ``6d0e2e9`` (sections 2.2 to 2.9, 3, 5 and 6), with the run 017 record.
 
-The linked stream's rate therefore stays open at 2.411 after four
-attempts. The limit is the walker's one link per cycle against the
-workload's two links per task, which the requirements state as the rate
-itself and which the testbench holds exactly.
+The linked stream's rate therefore stays open after four attempts. The
+limit is the walker's one link per cycle against the workload's two links
+per task, which the requirements state as the rate itself and which the
+testbench holds exactly.
 
 
 5 Sweeper Visiting Interval
