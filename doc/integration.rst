@@ -369,8 +369,9 @@ an M8 and M9 mesh of 1.8 um straps on a 6 um pitch. The M9 straps are the
 block's supply pins, and the chip's grid connects on M9 at the bump sites.
 Nothing of the grid enters the notch. Signals route on M1 to M7 only.
 
-The drop figures assume a flip-chip bump array over the whole chip with
-16 um pads, as the following table gives in block coordinates.
+The chip must feed every instance from a flip-chip bump array with 16 um
+pads, as the following table gives in block coordinates. The block's drop is
+known only for this feed, and a sparser one gave 9.64% on VDD in run 004.
 
 =====  ================================  ===================  =====
 Rail   Bump centres (um)                 M9 straps (um)       Bumps
@@ -432,9 +433,9 @@ Leakage              2.4 mW            2.4 mW            2.4 mW
 The power is taken over the whole workload run. It runs the linked and the
 unlinked stream on the workload's cores and then both again on the earlier
 cores of 8 to 40 cycles, each stream on a block just out of a core reset, so
-resets and warm-ups are included. The linked stream runs at 2.411 cycles per
-descriptor, below the specification's rate of one descriptor every 2 cycles,
-and the unlinked stream at 1.581. The macros' figures rest on their typical
+resets and warm-ups are included. With the run's seed of 1, the linked stream
+runs at 2.411 cycles per descriptor, below the specification's rate of one
+descriptor every 2 cycles, and the unlinked stream at 1.581. The macros' figures rest on their typical
 views and are estimates.
 
 
