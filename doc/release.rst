@@ -166,13 +166,15 @@ Port budgets, desc/cmpl/disp/APB (ps)  450/450/590/4000    met in sign-off      
 Utilization over the L at RTL freeze   52%                 50.7% (run 004),        outline as frozen     outline as frozen     met
                                                            56.01% now
 Signal layers                          M1 to M7            none above M7           none above M7         none above M7         met
-Static IR drop, VDD and VSS            3% per rail         1.31%, 1.44%            1.31%, 1.44%          1.31%, 1.44%          met
+Static IR drop, bumps every 42 um      3% per rail         VDD 1.31%, VSS 1.44%    VDD 1.31%, VSS 1.44%  VDD 1.31%, VSS 1.44%  met
 SLVT share of cells                    at most 25%         1.11%                   0.80%                 0.80%                 met
 Core clock skew and insertion, SS      59 ps, 294 ps       43.2 ps, 265.5 ps       44.5 ps, 273.1 ps     44.5 ps, 273.1 ps     met
 Banned cells of the late kit           none in the ECOs    923                     0                     0                     met
 Descriptor to ready queue              at most 9 cycles    7                       7                     7                     met
 Completion to first dispatch           at most 10 cycles   8                       8                     8                     met
-Sustained rate, linked stream          2.0 cycles          2.411                   2.411                 2.411                 open
+Sustained rate, linked stream          2.0 cycles          2.411 (seed 1),         2.411 (seed 1)        2.411 (seed 1)        open
+                                                           2.399 to 2.456 over
+                                                           seeds 1 to 6 (run 024)
 Sustained rate, unlinked stream        2.0 cycles          1.581                   1.581                 1.581                 met
 Scan chains, balance                   8, within 10%       1,863 to 1,875          1,863 to 1,875        1,863 to 1,875        met
 Cells, synthesized or reference        ceiling 100,000     82,347                  84,943                84,027                met
@@ -200,9 +202,10 @@ second benches, the sweeper bench in all three configurations and the
 credit excess bench in the metal one. The testbench alone, which is what
 counts at a release, catches 90.0% and 100% (27 of 30 and 20 of 20)
 in each configuration. The DRC deck draws 113 of the die's
-561 windows in each run. Figures that rest on the typical-only SRAM views,
-among them the slack of the loops through the macros, the macros' power and
-the drop, are estimates.
+561 windows in each run. The drop holds for the bump array that the
+Sueca-TSU Integration Notes, section 6, require of the chip. Figures that
+rest on the typical-only SRAM views, among them the slack of the loops
+through the macros, the macros' power and the drop, are estimates.
 
 The following table gives further figures of the three designs.
 
@@ -224,18 +227,17 @@ Nets routed again                     n/a                   9414                
 
 Each open item is listed below with its figure and cause.
 
-* **Sustained rate, linked stream.** The block takes 2.411 cycles per
-  descriptor against 2.0 on the workload whose tasks have two live
-  predecessors each, in all three designs. Three built attempts (runs 011
-  to 013) and a modelled fourth (run 017) did not reach it. The designs
-  that the rate estimate puts under 1.90 need two successors per pool node
-  and two decrements per cycle, which the testbench's pool exhaustion and
-  walk timing cases rule out, and the design that those cases admit is
-  estimated at 1.945. The walker follows one link per cycle, which the
-  requirements state as the rate, and the workload has two links per task,
-  so the walker is full at exactly 2.0 (Sueca-TSU Specification, section
-  4.6). The goal stands in ``signoff/pending`` for all three
-  configurations.
+* **Sustained rate, linked stream.** The block misses 2.0 cycles per
+  descriptor on the workload whose tasks have two live predecessors each, in
+  all three designs, by the figures of section 5. Three built attempts (runs
+  011 to 013) and a modelled fourth (run 017) did not reach it. The designs
+  that the rate estimate puts under 1.90 need two successors per pool node and
+  two decrements per cycle, which the testbench's pool exhaustion and walk
+  timing cases rule out, and the design that those cases admit is estimated at
+  1.945. The walker follows one link per cycle, which the requirements state
+  as the rate, and the workload has two links per task, so the walker is full
+  at exactly 2.0 (Sueca-TSU Specification, section 4.6). The goal stands in
+  ``signoff/pending`` for all three configurations.
 * **Surviving mutants at a release.** The sign-off command caught 29 of 30
   and 20 of 20 (96.7% and 100%) of the mutants in all three configurations,
   against bars of 85% and 70%, counting the second benches. At a release
