@@ -366,6 +366,14 @@ on the completing task's successor list. Each successor linked ahead of it
 that the completion does not release adds one cycle, because the walker
 follows one link per cycle.
 
+The bound of ``desc_to_ready_cycles`` is not met for a task whose line still
+lists completed readers that the sweeper has not yet removed. A writer's
+lookup reads and frees every listed reader node, one bank cycle each, so
+the figure rises by about one for each node (41 behind 40 completed readers).
+A lookup that meets a sweeper visit holding an unwritten change waits until
+the visit ends (up to 34 behind 40 completed readers). Neither happens in an
+idle bank (section 6.4).
+
 =====================  ===============================================  =====
 Figure                 Definition                                       Bound
 =====================  ===============================================  =====

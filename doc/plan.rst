@@ -1084,11 +1084,12 @@ behind no live reference needs no node.
 -------------
 
 The unlinked stream meets the goal at 1.581 cycles per descriptor with
-seed 1. The linked stream does not. It runs at 2.411 cycles per descriptor
-with seed 1 (runs 016, 020 and 023), and at 2.399 to 2.456 over seeds 1 to
-6 with a mean of 2.426 (run 024), against 2.0, for the following reasons:
+seed 1. The linked stream does not. It runs at 2.402 cycles per descriptor
+with seed 1, and at 2.395 to 2.463 over seeds 1 to 6 with a mean of 2.432
+(run 025), against 2.0, for the following reasons:
 
-* The bank queues stall intake in about half of the cycles (51.7%).
+* The bank queues stall intake in about half of the cycles (50.6% with
+  seed 1).
 * A finished lookup waits for room in its bank's 4-entry record queue in
   about 15% of cycles, because the records wait for an append lane. A lane
   serves the appends of two task-table macros in order, so an append held
