@@ -473,3 +473,58 @@ directions gave nets of 120 to 140 um, which break the slew limit, so the
 spares must be chosen between the logic that they join. Tapping a frozen
 counter bit with a long branch adds up to about 60 ps to that bit's own
 paths, which the run of the metal ECO reports.
+
+
+9 Review of the Walk Start Priority
+===================================
+
+The walk start's priority over decrements and the walker's choice between
+its two oldest decrements (Sueca-TSU Specification, sections 2.3 and 2.6)
+were reviewed against the requirements, the specification and the interface
+specification alone, with edge-by-edge cases and a cycle model of the
+text's rules. The following table gives the findings.
+
+=====  ==================================  ========  ==================================  ============================
+ID     Failing case                        Severity  Fix or reason                       Covering test or run
+=====  ==================================  ========  ==================================  ============================
+A1     The interface promised acceptance   Serious   Interface section 4.1 and plan      Bounds bench, cmpl_rate_0 to
+       at every edge under average                   section 2.6 now state the limit of  cmpl_rate_3 and
+       conditions. A run with one pending            one walk start per edge and only    cmpl_rate_none
+       append, or with lists of 4, 1, 1,             the case that holds: consecutive
+       1, 1, 0, 0, 0 links, loses edges              identifiers, at most one link
+       that completions at every edge                each, any successor distance.
+       never give back (8 in 11
+       accepted).
+A2     The condition counted released      Serious   Part of A1. The text counts links.  As A1
+       successors, while the walker makes
+       one decrement per link.
+A3     Near the linked stream's rate, a    Moderate  A walk start goes ahead only while  Workload run over seeds 1 to
+       walk start that wins can cost a               the decrement queue holds fewer     6 with and without the
+       decrement slot that the full node             than 4 entries, so the rule never   limit, loop stalls counted
+       loop cannot make up, and in a                 stalls the loop (plan section       (run 025)
+       cycle model of the text the loop              2.3).
+       kept stalling (backlogs of 165 and
+       366 in 2 of 10 sequences).
+A4     A later completion's walk start in  Moderate  Stated in plan section 2.6. The     Testbench, races run
+       the successor's macro at the                  testbench's case of 25 has no such
+       decrement's edge, with two                    walk start.
+       completions waiting, makes the
+       pending-append bound 26.
+A5     A walk start or decrement in the    Moderate  The table's premise now excludes    Testbench, latency and sweep
+       task's macro at its token's edge              walker operations in that macro at  runs
+       makes the exact figures 9, 10 and             the token's edge. This held before
+       7 of interface section 6.4 one                the change as well.
+       higher.
+A6     The completion queue's depth and    Minor     Plan section 2.3 gives the 4-entry  None needed
+       what counts as a waiting                      queue and leaves out the
+       completion were not stated.                   completion taken at its acceptance
+                                                     edge.
+=====  ==================================  ========  ==================================  ============================
+
+The review found these to hold: ``cmpl_to_disp_cycles`` of exactly 8 with
+other tasks' appends queued, ``desc_to_ready_cycles`` of 7, the 25-cycle
+bound with no walk start between, the decrement queue's depth, forwarding of
+two decrements of one count in consecutive cycles, the release order
+statements of the interface, the progress argument of section 2.9, and
+the urgent link write. The urgent link write's holding buffer, resets and rows 3 and 5 of
+interface section 6.4 were not modelled.

@@ -191,11 +191,13 @@ The completion carries no generation. It names the task with that identifier
 that has been dispatched and has not yet completed. Its reset epoch must be
 the one received in that task's dispatch word (section 5.1).
 
-Completions offered at every edge are accepted at every edge, whatever the
-order of their identifiers, while the completed tasks have on average at
-most one successor link each, and the completing tasks and the successors
-that they release on one task-table macro (identifier bits [1:0]) number at
-most one per cycle on average.
+The block starts at most one completion's walk per edge. Completions of
+consecutive identifiers offered at every edge, each with at most one
+successor link, are accepted at every edge, whatever the distance between a
+task's identifier and its successor's. A completion whose walk must wait,
+for example for a link to its task that is still being written, or behind a
+walk of more than one link per completion on average, delays the
+acceptance of every later completion of such a run by one edge.
 
 4.2 Valid and Dropped Completions
 ---------------------------------
@@ -402,7 +404,9 @@ which this timing is seen at the ports. Lines are placed by the mapping of
 section 10. A lookup of two bank cycles is a writer whose line has an entry
 without reader nodes in its own home word, or a line new to a home word
 that is not in use and heads no chain. A task counts from its acceptance,
-with the ready queue empty and a credit available.
+with the ready queue empty and a credit available. No walker operation
+takes the task's task-table macro (identifier bits [1:0]) at its token's
+edge, since a walk start or a decrement there delays its entry by one edge.
 
 A bank is idle when its sweeper has nothing left to remove and is not forced
 (Sueca-TSU Specification, section 2.8), so that it gives way to every lookup
@@ -425,9 +429,9 @@ offered while that bank's queue is      one cycle in 16 of a busy bank, plus its
 full                                    credit range of 271 units
 Four-operand tasks in four banks, each  ``desc_to_ready_cycles`` is exactly 7.
 bank getting a lookup of two bank       Every sweeper visit of up to five cycles
-cycles every 6 cycles, and no walk      completes in the four idle cycles and the
-start in the task's task-table macro    next lookup's first cycle, so none is
-at its token's edge                     forced
+cycles every 6 cycles                   completes in the four idle cycles and the
+                                        next lookup's first cycle, so none is
+                                        forced
 N readers that each need a new reader   Accepted within 4N + 200 cycles, because
 node, offered to a bank that has idled  one pass of an idle bank's sweeper frees
 1,124 cycles since its other readers    every reader node of a completed task

@@ -277,10 +277,14 @@ queue's holding buffer never overflows. This is the only case in which an
 operation goes ahead of the walker.
 
 A walk start goes ahead of a decrement in its macro while two or more
-completions wait in the walker's queue. The walker offers its two oldest
+completions wait in the walker's 4-entry completion queue (a completion
+taken at its acceptance edge does not count) and the walker's decrement
+queue holds fewer than 4 entries. The walker offers its two oldest
 decrements, and the older one goes unless its macro is taken, so a
 decrement that loses its macro is made up by the next one when the two lie
-in different macros. Without this rule, the walk start of a completion and
+in different macros. The limit on the decrement queue keeps the rule from
+stalling the node loop, so a walk start cannot gain a cycle at the cost of a
+link. Without this rule, the walk start of a completion and
 the first decrement of the completion three edges before it meet in one
 macro whenever the successor lies one identifier below the completing task
 modulo 4, the walk start waits, and completions offered at every edge are
@@ -442,7 +446,9 @@ queue at c + 2. With no other walk in progress the walker reads no pool
 macro, so by section 2.4 both writes are done by edge c + 18. The first node
 is then read at c + 19 instead of c + 2, and the first released successor's
 ``disp_valid`` is sampled high at most 25 cycles after the completion,
-against 8 without a pending append (section 3.2). The testbench checks 25 in
+against 8 without a pending append (section 3.2). A walk start of a later
+completion that takes the successor's macro at the decrement's edge, while
+two completions wait behind it, adds one cycle. The testbench checks 25 in
 this case and exactly 8 for a completion whose task has no pending append
 while other tasks' appends are queued.
 
@@ -450,10 +456,17 @@ Walk starts run ahead of the node loop. Up to two started walks wait with
 their head and tail, and the next walk reads its head node in the cycle in
 which the previous walk's tail node arrives. A walk start therefore costs the
 loop no cycle, and the walker follows one link in every cycle while links
-remain and its decrement queue (6 entries) has two free places. Completions
-offered at every edge are therefore accepted at every edge while their walks
-average at most one link per cycle and the walk starts and decrements of
-each task-table macro need at most one operation per cycle.
+remain and its decrement queue (6 entries) has two free places.
+
+The walker starts at most one walk per cycle, so completions offered at
+every edge are accepted at every edge only while no walk start waits. A
+walk start that waits, for a pending append of its task, for started walks
+ahead of it, or for its macro, delays every later completion by one edge,
+and the delay is not made up while completions keep arriving at every edge.
+With one successor link for each completion and identifiers in acceptance
+order, the rule above keeps every walk start on time for every distance
+between a task's identifier and its successor's (the completion-rate cases
+of the bounds testbench).
 
 2.7 Races Closed by the Design
 ------------------------------
