@@ -1098,7 +1098,7 @@ behind no live reference needs no node.
 
 The unlinked stream meets the goal at 1.581 cycles per descriptor with
 seed 1. The linked stream does not. It runs at 2.402 cycles per descriptor
-with seed 1, and at 2.395 to 2.463 over seeds 1 to 6 with a mean of 2.432
+with seed 1, and at 2.395 to 2.466 over seeds 1 to 6 with a mean of 2.438
 (run 025), against 2.0, for the following reasons:
 
 * The bank queues stall intake in about half of the cycles (50.6% with

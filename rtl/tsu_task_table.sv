@@ -116,10 +116,10 @@ module tsu_task_table
   logic [NUM_OPS-1:0]             op_grant;
 
   // decrement choice
-  // With two completions queued, the walk start goes ahead of a decrement in
-  // its macro. A walk start that lost its macro once more would hold back
-  // every completion behind it, while a decrement can be made up: the walker
-  // offers its two oldest, and one goes whenever they are in different macros.
+  // An urgent walk start goes ahead of a decrement in its macro. A walk start
+  // that lost its macro once more would hold back every completion behind it,
+  // while a decrement can be made up: the walker offers its two oldest, and
+  // one goes whenever they are in different macros.
   logic [3:0] dec_blocked;
   logic       dec_first_go;
   logic       dec_second_go;

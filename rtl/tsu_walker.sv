@@ -162,6 +162,8 @@ module tsu_walker
   assign walk_room        = (3'(pend_count) + 3'(start_inflight)) < 3'd2;
   assign walk_valid       = front_valid && front_dispatched && !front_stale && walk_room;
   assign walk_id          = front_id;
+  // Urgent once two completions wait, unless the decrements are falling
+  // behind, so the node loop never stalls for a walk start.
   assign walk_urgent      = (cmpl_count >= 3'd2) && (dec_count < 3'd4);
   assign front_take       = drop || walk_grant;
 
