@@ -103,8 +103,11 @@ estimate_parasitics -global_routing
 flow_timing_summary eco_replaced
 
 # Constant nets, the scan enable among them, are repaired too, as the
-# frozen flow does after the clock tree
+# frozen flow does after the clock tree. Slews do not pass a constant, so
+# the scan enable is set free while its tree is judged.
+unset_case_analysis [get_ports scan_en]
 repair_design -case_ports
+set_case_analysis 0 [get_ports scan_en]
 flow_repair_timing eco
 
 # ============================================================================
