@@ -19,12 +19,6 @@ hold_tree scan_en 1
 flow_repair_timing 5_1_grt
 hold_tree scan_en 0
 source $::env(FLOW_ROOT_DIR)/tools/hooks/case_port_repair.tcl
-
-# Timing repair's rebuffering can leave a weak driver on a net that the
-# extracted routes put over the slew limit (an INVx1 on six inverters read
-# 345 ps against 320 at sign-off), so the nets are repaired once more with a
-# margin for the gap between the routes' estimate and extraction.
-repair_design -slew_margin 20 -cap_margin 10
 lassign [fanout_tree scan_en] levels buffers fanout sinks
 puts "scan_en tree at global route: $levels levels, $buffers buffers, largest fanout $fanout"
 
