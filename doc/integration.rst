@@ -500,7 +500,7 @@ capacitance of M1 to M7. ``make views-read``, ``make eco-views-read`` and
 ``make metal-views-read`` read each set back in the layout tool, as the
 Sueca-TSU Hand-Off Views notes describe, and those notes give the figures of
 all three sets. ``make signoff`` builds and reads the three sets, and
-release 1.1 hands over the sets of run 023. Their parasitics are extracted
+release 1.2 hands over the sets of run 025. Their parasitics are extracted
 as sign-off extracts them.
 
 
@@ -514,23 +514,23 @@ capacitance of M1 to M7 by 10% in the layer RC values and the extraction
 rules. The following table compares the three designs.
 
 =================================  ==================  ==================  ==================
-Figure                             Frozen (run 023)    Kit ECO (run 023)   Metal ECO (run 023)
+Figure                             Frozen (run 025)    Kit ECO (run 025)   Metal ECO (run 025)
 =================================  ==================  ==================  ==================
-Synthesized or reference cells     82,347              84,943              84,027
-Banned instances                   923                 0                   0
-Cell area                          13,015.2 um2        13,361.2 um2        13,361.2 um2
-Signal wire length                 661,586 um          668,136 um          671,698 um
+Synthesized or reference cells     83,954              86,527              83,830
+Banned instances                   934                 0                   0
+Cell area                          13,086.8 um2        13,430.2 um2        13,430.2 um2
+Signal wire length                 671,253 um          677,833 um          680,837 um
 Unit capacitance, M1 to M7         as installed        +10%                +10%
-Setup slack, SS, both modes        +64.5 ps            +36.6 ps            +36.6 ps
+Setup slack, SS, flip-flops        +59.6 ps            +43.4 ps            +43.0 ps
 Hold slack, SS and FF, both modes  +9.6 ps             +9.8 ps             +9.8 ps
-SLVT share of cells                1.11%               0.80%               0.80%
-Static drop, VDD and VSS           1.31%, 1.44%        1.31%, 1.44%        1.31%, 1.44%
+SLVT share of cells                1.57%               1.12%               1.12%
+Static drop, VDD and VSS           1.30%, 1.44%        1.30%, 1.44%        1.30%, 1.44%
 =================================  ==================  ==================  ==================
 
 The kit ECO's reference for equivalence is the frozen synthesized netlist
 with the same replacements, hence its larger count, and the metal ECO's is
-the synthesized patched RTL. In run 023 the replacement added 3,520 cells,
-and the kit ECO added 3,687 in all with repair. Registers, taps, spares and
+the synthesized patched RTL. In run 025 the replacement added 3,500 cells,
+and the kit ECO added 3,718 in all with repair. Registers, taps, spares and
 the clock tree are locked, so the kit ECO changes only logic, repair
 buffers and hold cells, and every timing arc at the ports keeps its
 register. The ECOs' parasitics carry the raised capacitance, so their slack

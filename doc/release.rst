@@ -1,94 +1,99 @@
 =====================
-Sueca-TSU Release 1.1
+Sueca-TSU Release 1.2
 =====================
 
 Sueca-TSU is the hardware task dependence scheduler of one 16-core cluster,
 one flat block in ASAP7 at 850 MHz with 18 SRAM macros in an L-shaped
-outline. Release 1.1 hands the cluster team the block three times: as
-frozen at sign-off, now with spare cells in its layout, after the late kit
-ECO, and after a functional change made in the metal layers alone on the
-late kit ECO's database. Each is handed over as GDS, LEF abstract, timing
-models, netlist, SPEF and SDC. The frozen RTL is that of releases 1.0 to
-1.0.2. The release is not signed off, because the sustained rate on the
-linked stream still misses its goal (section 6). This release does no rate
-work, and the rate is the same in all three designs.
+outline. Release 1.2 hands the cluster team the same three designs as
+release 1.1: the frozen design with spare cells in its layout, the late kit
+ECO, and a functional change made in the metal layers alone on the late kit
+ECO's database. Each is handed over as GDS, LEF abstract, timing models,
+netlist, SPEF and SDC. The RTL now takes completions offered at every edge
+for every distance between a task's identifier and its successor's. The
+release is not signed off. Its release run failed all three configurations
+on the slew of one net, whose fix came after the run, and the linked
+stream's rate and the intake latency behind completed readers still miss
+their figures (section 6).
 
 
 1 Release
 =========
 
-Every figure of this note comes from run 023, unless another run is named.
-Run 023 is a whole release run on a fresh clone of commit ``491679b``,
-with an empty build folder, eight layout threads and four sign-off jobs:
+Every figure of this note comes from run 025, unless another run is named.
+Run 025 is a whole release run on a fresh clone of commit ``945c5d7``,
+with an empty build folder, eight layout threads and eight sign-off jobs:
 
 ::
 
-    make signoff THREADS=8 SIGNOFF_JOBS=4 SIGNOFF_FLAGS=--record
+    make signoff THREADS=8 SIGNOFF_JOBS=8 SIGNOFF_FLAGS=--record
 
 It builds the frozen design from synthesis to GDS and hand-off views, signs
 it off and runs the project's own checks, runs the late kit ECO on the
 routed database with its views, checks and sign-off, and then makes the
 metal-only change on the late kit ECO's database, with its own views,
 checks and sign-off. Every step runs whatever an earlier one gave. It
-started at 07:11:47 and ended at 10:35:58 (UTC), after 204 minutes.
-``runs/signoff.csv`` holds the figures of all three configurations. Later
-commits change only documents and run records.
+started at 20:39:21 and ended at 23:36:13 (UTC), after 177 minutes.
+``runs/signoff.csv`` holds the figures of all three configurations.
 
-The following table lists the changes since release 1.0.2. None of them
-changes the frozen RTL, the outline, a macro, a pin, a clock or the grid.
+The following table lists the changes since release 1.1.
 
 ============================================  ===========  ========
 Change                                        Commit       Run
 ============================================  ===========  ========
-Spare cells in the frozen layout: 56 groups   ``e7e2656``  021, 023
-of 16 cells by cell density, tied, held and   ``cf849d5``
-in the scan chains, at least two flip-flops
-on each clock, with their own check
-Macros balanced against the registers at SS   ``f7516f2``  021, 023
-as well as at FF in the clock tree
-Credit excess flag specified, as an RTL       ``d592376``  022, 023
-patch and with a testbench of its own         ``255ee4e``
-                                              ``f2aaa53``
-Metal-only ECO stage, its sign-off            ``7d2b3d6``  022, 023
-configuration and checks, all run by the      ``28321dd``
-release run                                   ``886d90e``
+Walk start ahead of a decrement in its macro  ``8f06ecd``  025
+while two completions wait and the            ``fad33ae``
+decrement queue holds fewer than 4 entries,
+and a choice of the two oldest decrements
+Bounds testbench: completions at every edge   ``4841824``  025
+for every successor distance, and two listed  ``06ed6ed``
+misses of intake latency
+Credit excess patch moved to the walker's     ``719b748``  025
+new line numbers
+Specification, interface, review and notes    ``ce244c0``  024, 025
+brought to the design and to its testbench    ``7734dda``
+needs                                         ``701f089``
 ============================================  ===========  ========
 
-Release 1.0.2 is rebuilt by the same command on a checkout of commit
-``1ef71c6`` (run 020), and release 1.0.1 on one of ``fed033b`` (run 016).
+The commits after ``945c5d7`` mend the slew of the scan enable's tree
+(``852f26f``, ``3279839`` and ``c6ba816``, section 6) and change documents
+and run records. Release 1.1 is rebuilt by the same command on a checkout of
+commit ``491679b`` (run 023).
 
 
 2 Sign-Off Verdicts
 ===================
 
 The following table gives the verdict of the sign-off command for each
-configuration in run 023.
+configuration in run 025.
 
-===================  ==============  =============  ===========
+===================  ==============  =============  ============================
 Configuration        Verdict         Checks passed  Not passed
-===================  ==============  =============  ===========
-``sueca_tsu``        SIGNOFF OPEN    27             open: goals
-``sueca_tsu_eco``    SIGNOFF OPEN    28             open: goals
-``sueca_tsu_metal``  SIGNOFF OPEN    28             open: goals
-===================  ==============  =============  ===========
+===================  ==============  =============  ============================
+``sueca_tsu``        SIGNOFF FAIL    26             failed: electrical; open:
+                                                    goals
+``sueca_tsu_eco``    SIGNOFF FAIL    27             failed: electrical; open:
+                                                    goals
+``sueca_tsu_metal``  SIGNOFF FAIL    27             failed: electrical; open:
+                                                    goals
+===================  ==============  =============  ============================
 
-The linked-stream goal has a row in ``signoff/pending`` for each
-configuration, so the command reports it open rather than failed. Only
-SIGNOFF PASS signs a configuration off. The metal configuration's frozen
-check holds the metal database to the late kit ECO's: ports, pins, pin
-order, outline, placement, base layers and clock tree, and the wires and
-vias of M8 and M9. In run 023 it passed all 10 items with 0 changes, and its figures gave 0 cells added, removed, resized or moved and 97 nets rerouted.
+The electrical check failed on the slew of one net at SS (section 6). The
+linked-stream goal has a row in ``signoff/pending`` for each configuration,
+so the command reports it open rather than failed. Only SIGNOFF PASS signs
+a configuration off. The metal configuration's frozen check holds the metal
+database to the late kit ECO's: ports, pins, pin order, outline, placement,
+base layers and clock tree, and the wires and vias of M8 and M9. In run 025 it passed all 10 items with 0 changes, and its figures gave 0 cells added, removed, resized or moved and 94 nets routed again.
 
-``make signoff`` ran 44 steps, and 44 of them passed.
+``make signoff`` ran 45 steps, and 42 of them passed. The three sign-off runs failed, on the slew of section 6.
 The project's own checks are the scan trace and shift of the final
 netlists, the floorplan, spare, Vt and clock checks of the three databases,
 the size and hold reports, the four-state reset simulation on the RTL and
 the synthesized and final netlists, every bench run in the simulator with
-the RTL's assertions, the access probe with the core model run, the
-sweeper interval runs, the proof of the inverted clock-gate clock, the
-reading of the three sets of views, the kit ECO's own checks, and the
-metal ECO's: the flag's bench on the patched and the frozen RTL, the
-register proof, the change record, the Vt and scan checks, the reset
+the RTL's assertions, the bounds testbench, the access probe with the core
+model run, the sweeper interval runs, the proof of the inverted clock-gate
+clock, the reading of the three sets of views, the kit ECO's own checks,
+and the metal ECO's: the flag's bench on the patched and the frozen RTL,
+the register proof, the change record, the Vt and scan checks, the reset
 simulation and the equivalence proof of its netlist. Each check that the
 project writes has a kept bad case that must fail. The release run runs
 these cases, apart from those of the floorplan check, the scan trace and
@@ -144,11 +149,10 @@ modes. Each corner's Liberty model is written in a session of its own. The
 two ECO sets are written with the constrained kit. The metal ECO's abstract
 is that of the late kit ECO, since the change keeps every pin and cell. The
 GDS holds the SRAM macros as empty cells, because the kit has no layout for
-them. The SPEF is extracted as sign-off extracts it. In run 023 the netlist
+them. The SPEF is extracted as sign-off extracts it. In run 025 the netlist
 sessions of all three sets read the same worst hold as sign-off within
-0.1 ps in every mode and corner, and the same worst setup in the functional
-mode at SS. The reading check fails on negative setup or hold in any mode
-and corner.
+0.5 ps in every mode and corner. The reading check fails on negative setup
+or hold in any mode and corner.
 
 
 5 Targets and Results
@@ -160,31 +164,36 @@ figures of the three designs.
 =====================================  ==================  ======================  ====================  ====================  ======
 Target                                 Specification       Frozen                  Kit ECO               Metal ECO             Status
 =====================================  ==================  ======================  ====================  ====================  ======
-Setup at SS with OCV, both modes       1.176 ns            +64.5 ps                +36.6 ps              +36.6 ps              met
+Setup at SS with OCV, both modes       1.176 ns            +59.6 ps                +43.4 ps              +43.0 ps              met
 Hold at SS and FF, both modes          0                   +9.6 ps                 +9.8 ps               +9.8 ps               met
 Port budgets, desc/cmpl/disp/APB (ps)  450/450/590/4000    met in sign-off         met in sign-off       met in sign-off       met
 Utilization over the L at RTL freeze   52%                 50.7% (run 004),        outline as frozen     outline as frozen     met
-                                                           56.01% now
+                                                           56.37% now
 Signal layers                          M1 to M7            none above M7           none above M7         none above M7         met
-Static IR drop, bumps every 42 um      3% per rail         VDD 1.31%, VSS 1.44%    VDD 1.31%, VSS 1.44%  VDD 1.31%, VSS 1.44%  met
-SLVT share of cells                    at most 25%         1.11%                   0.80%                 0.80%                 met
-Core clock skew and insertion, SS      59 ps, 294 ps       43.2 ps, 265.5 ps       44.5 ps, 273.1 ps     44.5 ps, 273.1 ps     met
-Banned cells of the late kit           none in the ECOs    923                     0                     0                     met
+Slew, capacitance and fanout limits    none over           7 pins over, one net    7 pins over, one net  7 pins over, one net  open
+Static IR drop, bumps every 42 um      3% per rail         VDD 1.30%, VSS 1.44%    VDD 1.30%, VSS 1.44%  VDD 1.30%, VSS 1.44%  met
+SLVT share of cells                    at most 25%         1.57%                   1.12%                 1.12%                 met
+Core clock skew and insertion, SS      59 ps, 294 ps       37.9 ps, 279.0 ps       39.3 ps, 286.1 ps     39.3 ps, 286.1 ps     met
+Banned cells of the late kit           none in the ECOs    934                     0                     0                     met
 Descriptor to ready queue              at most 9 cycles    7                       7                     7                     met
+Same, behind completed readers that    at most 9 cycles    26 to 52 (writer), up   same RTL              same RTL              open
+are still listed                                           to 34 (reader)
 Completion to first dispatch           at most 10 cycles   8                       8                     8                     met
-Sustained rate, linked stream          2.0 cycles          2.411 (seed 1),         2.411 (seed 1)        2.411 (seed 1)        open
-                                                           2.399 to 2.456 over
-                                                           seeds 1 to 6 (run 024)
+Completions at every edge, one link    120 of 120          5 of 5 cases            5 of 5 cases          5 of 5 cases          met
+each, any successor distance           accepted
+Sustained rate, linked stream          2.0 cycles          2.402 (seed 1), 2.395   2.402 (seed 1)        2.402 (seed 1)        open
+                                                           to 2.466 over seeds 1
+                                                           to 6
 Sustained rate, unlinked stream        2.0 cycles          1.581                   1.581                 1.581                 met
-Scan chains, balance                   8, within 10%       1,863 to 1,875          1,863 to 1,875        1,863 to 1,875        met
-Cells, synthesized or reference        ceiling 100,000     82,347                  84,943                84,027                met
-Placed cells                           ceiling 100,000     91,158                  93,922                93,922                met
-Spare cells                            about 1% of placed  896 (1.0%)              896 kept              896, 49 used          met
+Scan chains, balance                   8, within 10%       1,866 to 1,877          1,866 to 1,877        1,866 to 1,877        met
+Cells, synthesized or reference        ceiling 100,000     83,954                  86,527                83,830                met
+Placed cells                           ceiling 100,000     92,392                  95,181                95,181                met
+Spare cells                            about 1% of placed  896 (1.0%)              896 kept              896, 47 used          met
 Metal ECO: cells added, moved,         none                n/a                     n/a                   0, 0, 0               met
 resized
 Credit excess flag, own bench          11 cases            n/a                     n/a                   11 of 11 pass         met
 DRC, LVS, routing                      clean               clean                   clean                 clean                 met
-Coverage, lines and branches           90%                 99.12%, 99.10%          99.12%, 99.10%        99.12%, 99.11%        met
+Coverage, lines and branches           90%                 99.12%, 99.10%          99.12%, 99.10%        99.13%, 99.11%        met
 Mutants caught, all and control        85%, 70%            96.7%, 100%             96.7%, 100%           96.7%, 100%           met
 =====================================  ==================  ======================  ====================  ====================  ======
 
@@ -192,33 +201,36 @@ The utilization target applies at RTL freeze, after which the outline is
 fixed. The design placed at 50.7% then, and the throughput changes and the
 spare cells added cells inside the same outline since. The floorplan check
 allows the placed design up to the placer's density of 62% and passed. The
-worst hold slack of every design lies at FF in both modes, and at SS it is
-+28.9 ps frozen. The clock check holds the frozen tree to 284 ps, so that
-the ECOs, which keep it on wires of raised capacitance, stay under the
-limit of 294 ps (Sueca-TSU Specification, section 9.1). The metal ECO keeps
-the late kit ECO's placement, base layers and clock tree, and its frozen
-check in sign-off passed. The mutant figures count the testbench and the
-second benches, the sweeper bench in all three configurations and the
-credit excess bench in the metal one. The testbench alone, which is what
-counts at a release, catches 90.0% and 100% (27 of 30 and 20 of 20)
-in each configuration. The DRC deck draws 113 of the die's
-561 windows in each run. The drop holds for the bump array that the
-Sueca-TSU Integration Notes, section 6, require of the chip. Figures that
-rest on the typical-only SRAM views, among them the slack of the loops
-through the macros, the macros' power and the drop, are estimates.
+setup figures are those of flip-flops. Sign-off's own figure is 0 ps in all
+three, at a scan lockup latch after a falling-edge APB register that borrows
+104 ps of its 4.97 ns. The worst hold slack of every design lies at FF in
+both modes, and at SS it is +27.8 ps frozen. The clock check holds the
+frozen tree to 284 ps, so that the ECOs, which keep it on wires of raised
+capacitance, stay under the limit of 294 ps (Sueca-TSU Specification,
+section 9.1). The metal ECO keeps the late kit ECO's placement, base layers
+and clock tree, and its frozen check in sign-off passed. The mutant figures
+count the testbench and the second benches, the sweeper and bounds benches
+in all three configurations and the credit excess bench in the metal one.
+The testbench alone, which is what counts at a release, catches 90.0% and
+100% (27 of 30 and 20 of 20) in each configuration. The DRC deck draws 113
+of the die's 561 windows in each run. The drop holds for the bump array
+that the Sueca-TSU Integration Notes, section 6, require of the chip.
+Figures that rest on the typical-only SRAM views, among them the slack of
+the loops through the macros, the macros' power and the drop, are
+estimates.
 
 The following table gives further figures of the three designs.
 
 ====================================  ====================  ====================  ====================
 Figure                                Frozen                Kit ECO               Metal ECO
 ====================================  ====================  ====================  ====================
-Cell area                             13,015.2 um2          13,361.2 um2          13,361.2 um2
-Hold buffers and delay cells          3,006                 not counted           not counted
-Signal wire length                    661,586 um            668,136 um            671,698 um
-Power at TT, workload run             116.4 mW              116.8 mW              116.8 mW
-Cells added, removed, resized, moved  n/a                   3,687, 923, 1,176,    0, 0, 0, 0
-                                                            224
-Nets routed again                     n/a                   9414                  97
+Cell area                             13,086.8 um2          13,430.2 um2          13,430.2 um2
+Hold buffers and delay cells          2,356                 not counted           not counted
+Signal wire length                    671,253 um            677,833 um            680,837 um
+Power at TT, workload run             116.3 mW              116.8 mW              116.8 mW
+Cells added, removed, resized, moved  n/a                   3,718, 929, 1,264,    0, 0, 0, 0
+                                                            235
+Nets routed again                     n/a                   9,564                 94
 ====================================  ====================  ====================  ====================
 
 
@@ -227,6 +239,36 @@ Nets routed again                     n/a                   9414                
 
 Each open item is listed below with its figure and cause.
 
+* **Slew at SS.** Sign-off failed the electrical check of all three
+  configurations on one net of the scan enable's tree: an INVx1, four levels
+  below the ``scan_en`` port, drives six inverters, two of them INVx3 and
+  INVx4, over 18 fF of wire. Its load pins read up to 345 ps in the frozen
+  design and 362 ps in the kit ECO at SS in both modes, against the limit of
+  320 ps (7 pins in each). Both modes hold ``scan_en`` by case analysis, and
+  slews do not pass a constant, so the flow judged each driver of the tree
+  with an ideal input slew and left the net as it was. Since commit
+  ``852f26f`` the held-net repair of the frozen flow, and since ``3279839``
+  that of the kit ECO, set the scan enable free while they repair the tree.
+  Sign-off's parasitics, electrical and slack checks of the rebuilt frozen
+  design and kit ECO then passed (13 of 13 and 36 of 36 items, hold +9.3 ps
+  and +9.4 ps, run 025, section 3). A release run with the
+  fix has not been made.
+* **Intake latency behind completed readers.** The requirements bound
+  ``desc_to_ready_cycles`` by 9 for a task without predecessors, bank
+  conflicts or chain collisions. A writer whose line still lists completed
+  readers that the sweeper has not removed reads and frees every listed node,
+  one bank cycle each, and took 26 to 52 behind 40 to 53 completed readers.
+  A reader that meets a sweeper visit holding an unwritten change waits for
+  the visit, and took up to 34 in 22 of 63 rounds. Three attempts did not
+  meet the bound (run 025, section 2). A visit that writes its changes and
+  then gives way met the reader case (7 or 8) but failed two exact checks of
+  the testbench's burst run, whose expected edges rest on where the sweeper
+  is, and was not kept. The writer case needs a way to know that a listed
+  reader is dead without reading its node: the words of the banks, the task
+  table and the payload store have no room for the places of a task's reader
+  nodes, and the pool's nodes are counted by the testbench's exhaustion
+  cases. Both cases are listed misses of ``make bounds-bench``, and the
+  interface specification, section 6.3, states the figures.
 * **Sustained rate, linked stream.** The block misses 2.0 cycles per
   descriptor on the workload whose tasks have two live predecessors each, in
   all three designs, by the figures of section 5. Three built attempts (runs
@@ -242,9 +284,7 @@ Each open item is listed below with its figure and cause.
   and 20 of 20 (96.7% and 100%) of the mutants in all three configurations,
   against bars of 85% and 70%, counting the second benches. At a release
   only the design's own testbench counts, which catches 90.0% and 100% (27
-  of 30 and 20 of 20) in each. None of the metal configuration's mutants
-  fell in the credit excess logic, and its survivor is the frozen design's
-  mutant 9.
+  of 30 and 20 of 20) in each. None of the drawn mutants fell in the changed walker logic or the credit excess logic, and the survivor of all three is mutant 9.
 * **Mutant 9.** Mutant 9 of the sign-off draw inverts the clock of the
   spot register's clock gate in address bank 0, so that register loads at
   the falling edge of ``core_clk``. ``make mutant-proof`` proves the
@@ -271,9 +311,30 @@ The unlinked stream meets the goal at 1.581 cycles per descriptor.
 ==================
 
 The following weaknesses are known and are not expected to change in this
-release. The first group is new in release 1.1.
+release. The first group is new in release 1.2.
 
-* Hold cells rose from 2,005 to 2,917 with the spare layout, mostly
+* Completions offered at every edge are accepted at every edge only while
+  no walk start waits. A walk start that waits for an append to its task,
+  or behind walks of more than one link per completion, delays every later
+  completion of such a run by one edge, since the walker starts one walk per
+  edge (Sueca-TSU Design Review, section 9). The bound of 25 cycles with a
+  pending append becomes 26 when a later completion's walk start takes the
+  successor's macro at the decrement's edge.
+* The bounds testbench's latency figures depend on the cores' completion
+  delay and on where the sweeper is. Its reader case meets a sweeper visit
+  in 22 of its 63 rounds. Its completion cases wait 100 edges for the
+  readers' lookups to end, which is not seen at the ports.
+* The pipeline model keeps the decrement ahead of the walk start and has
+  one decrement slot (Sueca-TSU Dependence Protocol Models, section 8).
+* Sign-off's setup figure is 0 ps in all three designs, at a scan lockup
+  latch after a falling-edge APB register that borrows 104 ps of its
+  4.97 ns. The flip-flops' worst setup slack is given in section 5.
+* Run 025 ran eight sign-off jobs, where earlier release runs ran four.
+
+The following weaknesses are new in release 1.1.
+
+* Hold cells rose from 2,005 to 2,917 with the spare layout (2,349 in run
+  025), mostly
   on macro inputs, whose clock now arrives ahead of the registers' at FF
   after the balance at SS. The rise was not traced further (run 021).
 * The spare groups follow the cell density, so the sparse edges of the
@@ -300,7 +361,7 @@ release. The first group is new in release 1.1.
 
 The following weaknesses carry over from release 1.0.2.
 
-* The kit ECO's setup slack is +36.6 ps, against +64.5 ps before it.
+* The kit ECO's setup slack is +43.4 ps, against +59.6 ps before it.
   The ECO's replacement cells slow the paths that they sit on, and the
   frozen flow's 40 ps of setup in hand does not look ahead to them (run
   019).
@@ -386,15 +447,19 @@ The following weaknesses carry over from release 1.0.2.
 8 What Was Run and What Was Not
 ===============================
 
-Run 023 ran every step of ``make signoff`` on the three configurations, as
+Run 025 ran every step of ``make signoff`` on the three configurations, as
 section 2 lists. The following were not part of it:
 
 * ``make ci``, whose early sign-off run and proof of the placed netlist
-  against the RTL run on every landing. CI passed in a clean clone with an empty HOME on commit ``491679b``
-  before run 023 began (16 passed, 0 failed, 7.8 minutes).
+  against the RTL run on every landing. CI passed in a clean clone with an
+  empty HOME on commit ``43ea733`` (17 passed, 0 failed, 11.3 minutes),
+  which has the RTL of run 025, and on commit ``c6ba816`` with the slew
+  fix (17 passed, 0 failed, 11.5 minutes).
+* A release run with the slew fix. Only sign-off's parasitics, electrical
+  and slack checks ran on the rebuilt frozen design and kit ECO.
 * ``make model``, last run on commit ``720a9a5``, where all six runs passed.
-  The models describe the frozen RTL, and the credit excess flag is not
-  modelled.
+  The models describe the RTL of release 1.1, and neither the walk start's
+  priority nor the credit excess flag is modelled.
 * The bad case of the proof of mutant 9, which failed as it must when it
   was written.
 * The rate estimate of the reference model (run 017).
@@ -402,8 +467,21 @@ section 2 lists. The following were not part of it:
 * Power in the scan shift mode, and at any corner but TT.
 
 
-9 Release 1.0.2
-===============
+9 Release 1.1
+=============
+
+Release 1.1 (run 023, commit ``491679b``) handed over the same three
+designs on the RTL of releases 1.0 to 1.1, whose walk start lost its macro
+to a decrement, so that completions whose successors lay 3 identifiers above
+them modulo 4 were taken at three in four edges. Its three configurations
+were SIGNOFF OPEN with only the rate goal open, with frozen setup +64.5 ps,
+kit ECO setup +36.6 ps, 91,158 and 93,922 placed cells and 2,917 hold cells.
+Release 1.2 changes the walker and the task table's arbitration, and run 025
+records how.
+
+
+10 Release 1.0.2
+================
 
 Release 1.0.2 (run 020, commit ``1ef71c6``) handed over the frozen design
 without spare cells and the late kit ECO, with the same RTL. Its frozen
@@ -413,7 +491,7 @@ frozen and 285.8 ps in the ECO. Release 1.1 adds the spare cells and the
 metal ECO on the same flow, and runs 021 to 023 record how.
 
 
-10 Release 1.0.1
+11 Release 1.0.1
 ================
 
 Release 1.0.1 (run 016, commit ``fed033b``) handed over the same RTL. Its
@@ -424,7 +502,7 @@ of the 30 mutants in all. Release 1.0.2 fixes or answers these, and runs
 017 to 020 record how.
 
 
-11 Release 1.0
+12 Release 1.0
 ==============
 
 Release 1.0 (run 014, commit ``bfd3a58``, with the ECO's sign-off on

@@ -41,6 +41,12 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 023   491679b     ECO sign-off     +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
 023   491679b     metal sign-off   +36.6      0          +9.8         n/a        0       22,911.7     28 pass; goals open (2.411)
 024   69ed236     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.399 to 2.456, seeds 1 to 6
+025   945c5d7     RTL bench        n/a        n/a        n/a          n/a        n/a     n/a          2.395 to 2.466, seeds 1 to 6
+025   945c5d7     sign-off         +59.6      0          +9.6         55         0       22,637.3     26 pass; slew fail (345), goals open
+025   945c5d7     ECO sign-off     +43.4      0          +9.8         n/a        0       22,980.7     27 pass; slew fail (362), goals open
+025   945c5d7     metal sign-off   +43.0      0          +9.8         n/a        0       22,980.7     27 pass; slew fail (362), goals open
+025   c6ba816     sign-off (part)  +60.6      0          +9.3         n/a        n/a     n/a          slew fix: electrical, slack pass
+025   c6ba816     ECO (part)       +37.1      0          +9.4         n/a        n/a     n/a          slew fix: electrical, slack pass
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -109,3 +115,11 @@ area is the sign-off command's cell area with the macros.
 Run 024 ran the linked stream of the workload run alone with seeds 1 to 6
 on the RTL and testbench of release 1.1, and gives the spread of its rate
 over seeds.
+
+Run 025 is the release run of release 1.2, which built the frozen design,
+the late kit ECO and the metal ECO from a clean checkout and ran sign-off on
+all three on one commit. Its setup figures are those of flip-flops, since
+sign-off's own figure is 0 at a scan lockup latch that borrows. Its RTL
+bench row is the linked stream with seeds 1 to 6 on its RTL, and its
+partial rows are sign-off's parasitics, electrical and slack checks of the
+slew fix in the working build, after the run.
