@@ -251,7 +251,9 @@ Each open item is listed below with its figure and cause.
   that of the kit ECO, set the scan enable free while they repair the tree.
   Sign-off's parasitics, electrical and slack checks of the rebuilt frozen
   design and kit ECO then passed (13 of 13 and 36 of 36 items, hold +9.3 ps
-  and +9.4 ps, run 025, section 3). A release run with the
+  and +9.4 ps, run 025, section 3). A whole sign-off run of the frozen design
+  rebuilt with the fix, on commit ``c6ba816``, gave SIGNOFF OPEN with 28
+  checks passed and only the rate goal open. A release run with the
   fix has not been made.
 * **Intake latency behind completed readers.** The requirements bound
   ``desc_to_ready_cycles`` by 9 for a task without predecessors, bank
@@ -455,8 +457,10 @@ section 2 lists. The following were not part of it:
   empty HOME on commit ``43ea733`` (17 passed, 0 failed, 11.3 minutes),
   which has the RTL of run 025, and on commit ``c6ba816`` with the slew
   fix (17 passed, 0 failed, 11.5 minutes).
-* A release run with the slew fix. Only sign-off's parasitics, electrical
-  and slack checks ran on the rebuilt frozen design and kit ECO.
+* A release run with the slew fix. A whole sign-off run of the rebuilt
+  frozen design and sign-off's parasitics, electrical and slack checks of
+  the rebuilt kit ECO ran, in the working build. The metal ECO was not built
+  on the fixed layout.
 * ``make model``, last run on commit ``720a9a5``, where all six runs passed.
   The models describe the RTL of release 1.1, and neither the walk start's
   priority nor the credit excess flag is modelled.

@@ -197,6 +197,19 @@ Setup, flip-flops, SS       +60.6 ps              +37.1 ps
 Hold, FF                    +9.3 ps               +9.4 ps
 ==========================  ====================  ====================
 
+A whole sign-off run of the rebuilt frozen design on commit ``c6ba816``
+(``make signoff-run THREADS=8 SIGNOFF_JOBS=8`` in the working build, 36
+minutes) then ended as follows, with 92,395 placed cells.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 576 s
+   PASS  slack        36 of 36 items passed, 581 s
+   SIGNOFF OPEN sueca_tsu (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The kit ECO and the metal ECO were not signed off whole on the fixed
+layout, and the release run was not repeated.
+
 
 
 4 Verdicts
@@ -258,4 +271,5 @@ passed, 0 failed, 11.3 minutes), and on ``c6ba816`` with the slew fix (17
 passed, 0 failed, 11.5 minutes). ``make model`` and the rate estimate were
 not run. The views were compared with sign-off by worst slack only, and the
 DRC deck drew 113 of the die's 561 windows. The release run was not
-repeated with the slew fix.
+repeated with the slew fix, and only the frozen design was signed off whole
+with it.

@@ -47,6 +47,7 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 025   945c5d7     metal sign-off   +43.0      0          +9.8         n/a        0       22,980.7     27 pass; slew fail (362), goals open
 025   c6ba816     sign-off (part)  +60.6      0          +9.3         n/a        n/a     n/a          slew fix: electrical, slack pass
 025   c6ba816     ECO (part)       +37.1      0          +9.4         n/a        n/a     n/a          slew fix: electrical, slack pass
+025   c6ba816     sign-off         +60.6      0          +9.3         n/a        0       22,637.3     slew fix: 28 pass; goals open
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -122,4 +123,5 @@ all three on one commit. Its setup figures are those of flip-flops, since
 sign-off's own figure is 0 at a scan lockup latch that borrows. Its RTL
 bench row is the linked stream with seeds 1 to 6 on its RTL, and its
 partial rows are sign-off's parasitics, electrical and slack checks of the
-slew fix in the working build, after the run.
+slew fix in the working build, after the run, and its last row the whole
+sign-off of the frozen design with the fix in that build.
