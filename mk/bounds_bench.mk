@@ -6,12 +6,13 @@ BOUNDS_BUILD   = $(BUILD)/bounds
 BOUNDS_TB      = tests/bench/sueca_tsu_bounds_tb.sv
 BOUNDS_TOP     = sueca_tsu_bounds_tb
 BOUNDS_CASES   = cmpl_rate_0 cmpl_rate_1 cmpl_rate_2 cmpl_rate_3 cmpl_rate_none \
-    writer_dead_readers reader_dead_readers writer_running_1
+    writer_dead_readers reader_dead_readers writer_running_1 writer_running_2 \
+    writer_running_among
 
 # Listed misses: the design does not meet these cases (README, open items).
 # They run every time and must fail; one that passes fails the target, so
 # that the list is brought up to date.
-BOUNDS_MISSES  = writer_running_2 writer_running_among
+BOUNDS_MISSES  = writer_reading_2 writer_reading_among
 BOUNDS_ICG     = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BOUNDS_MACROS  = $(sort $(wildcard macros/*.v))
 BOUNDS_PERIOD  = $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')

@@ -478,8 +478,9 @@ module tsu_addr_bank
 
   // Reader nodes lie in allocation order, newest first, and each holds the
   // oldest reader that the list had below it when it was written. A node
-  // whose range of ranks holds no active task has only dead readers behind
-  // it. Every active task below the scan position is one of the old ones.
+  // whose range of ranks holds no active task with a lookup of mode in has
+  // only dead readers behind it. Every such task below the scan position is
+  // one of the old ones.
   // Ranks count from alloc_ptr, so an identifier at or above it comes first.
   function automatic logic ahead(input logic x_hi, input logic [TASK_W-1:0] x,
                                   input logic y_hi, input logic [TASK_W-1:0] y);
@@ -516,7 +517,8 @@ module tsu_addr_bank
 
   assign head_floor = floor_stale ? {alloc_ptr, alloc_epoch - 1'b1} : {floor_id, floor_gen};
 
-  // Every reader listed ahead of a writer is older than the writer.
+  // Every reader listed ahead of a writer is older than the writer, so the
+  // list is dead when no task with a lookup of mode in is active below it.
   logic lk_hi;
   logic lk_quiet;
 

@@ -242,6 +242,7 @@ module tsu_intake
   // --------------------------------------------------------------------------
 
   logic [NUM_TASKS-1:0] task_busy;
+  logic [NUM_TASKS-1:0] task_reads;
   logic                 id_free;
   logic                 issue_ok;
 
@@ -292,8 +293,18 @@ module tsu_intake
   logic [NUM_TASKS-1:0] alloc_mask;
   logic [NUM_TASKS-1:0] start_mask;
   logic [NUM_TASKS-1:0] done_mask;
+  logic [NUM_TASKS-1:0] read_mask;
+  logic [NUM_OPERANDS-1:0] head_writes;
+
+  // A task with a lookup of mode in can be listed in a reader list.
+  always_comb begin
+    for (int k = 0; k < NUM_OPERANDS; k++) begin
+      head_writes[k] = head.lanes[k].is_write;
+    end
+  end
 
   assign alloc_mask = NUM_TASKS'(issue) << alloc_ptr;
+  assign read_mask  = (|(head.used & ~head_writes)) ? alloc_mask : '0;
   // The walker's identifiers are not qualified by their valids, so the
   // valid selects the mask instead of gating a shift by an unknown amount.
   assign start_mask = walk_start_valid ? (NUM_TASKS'(1) << walk_start_id) : '0;
@@ -303,10 +314,12 @@ module tsu_intake
     if (rst) begin
       task_busy   <= '0;
       task_active <= '0;
+      task_reads  <= '0;
     end
     else begin
       task_busy   <= (task_busy & ~done_mask) | alloc_mask;
       task_active <= (task_active & ~start_mask) | alloc_mask;
+      task_reads  <= (task_reads & ~start_mask) | read_mask;
     end
   end
 
@@ -315,7 +328,8 @@ module tsu_intake
   // --------------------------------------------------------------------------
 
   // Ranks count in allocation order from alloc_ptr, the oldest. Every active
-  // task below the scan position is held in the old_id list, oldest first.
+  // task with a lookup of mode in below the scan position is held in the
+  // old_id list, oldest first. Only such a task can be listed as a reader.
   // While the list has room, the scan moves up over at most one aligned
   // group of 32 identifiers a cycle, and stops at alloc_ptr with scan_all.
   localparam int GROUP_W = 5;
@@ -368,7 +382,7 @@ module tsu_intake
 
   // the scan ends at the group's end, or at alloc_ptr within the group
   assign scan_offset = scan_pos_q[GROUP_W-1:0];
-  assign scan_group  = task_active[scan_pos_q[TASK_W-1:GROUP_W] * GROUP +: GROUP];
+  assign scan_group  = task_reads[scan_pos_q[TASK_W-1:GROUP_W] * GROUP +: GROUP];
   assign scan_stop   = alloc_ptr[TASK_W-1:GROUP_W] == scan_pos_q[TASK_W-1:GROUP_W]
                     && alloc_ptr[GROUP_W-1:0] > scan_offset;
   assign scan_end    = scan_stop ? {1'b0, alloc_ptr[GROUP_W-1:0]} : (GROUP_W + 1)'(GROUP);
@@ -481,7 +495,7 @@ module tsu_intake
 
   for (genvar i = 0; i < OLD_LIVE; i++) begin : gen_old_check
     old_is_active : assert property (
-      @(posedge clk) (rst !== 1'b0) || !old_valid_q[i] || task_active[old_id_q[i]]
+      @(posedge clk) (rst !== 1'b0) || !old_valid_q[i] || task_reads[old_id_q[i]] && task_active[old_id_q[i]]
     );
 
     old_below_scan : assert property (
@@ -501,7 +515,11 @@ module tsu_intake
   end
 
   scan_last_known : assert property (
-    @(posedge clk) (rst !== 1'b0) || scan_ranks == '0 || !task_active[scan_last_id] || scan_last_listed
+    @(posedge clk) (rst !== 1'b0) || scan_ranks == '0 || !task_reads[scan_last_id] || scan_last_listed
+  );
+
+  reads_active : assert property (
+    @(posedge clk) (rst !== 1'b0) || (task_reads & ~task_active) == '0
   );
 
   walk_done_busy : assert property (

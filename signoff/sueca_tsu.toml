@@ -81,7 +81,7 @@ top      = "sueca_tsu_bounds_tb"
 files    = ["tests/bench/sueca_tsu_bounds_tb.sv"]
 plusargs = ["+test=cmpl_rate_0", "+test=cmpl_rate_1", "+test=cmpl_rate_2", "+test=cmpl_rate_3",
             "+test=cmpl_rate_none", "+test=writer_dead_readers", "+test=reader_dead_readers",
-            "+test=writer_running_1"]
+            "+test=writer_running_1", "+test=writer_running_2", "+test=writer_running_among"]
 
 # ============================================================================
 # Scan

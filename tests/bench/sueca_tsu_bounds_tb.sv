@@ -579,7 +579,8 @@ module sueca_tsu_bounds_tb;
   task automatic dead_readers_round(input int round, input int count, input int delay,
                                     input logic [1:0] mode, input int wait_edges,
                                     output int figure, input int running = 0,
-                                    input bit among = 1'b0);
+                                    input bit among = 1'b0,
+                                    input logic [1:0] others_mode = MODE_OUT);
     logic [33:0] line;
     int          others [$];
     int          readers [$];
@@ -592,12 +593,12 @@ module sueca_tsu_bounds_tb;
     core_delay = delay;
     line = fresh_line();
     for (int i = 0; i < running && !among; i++)
-      others.push_back(push_task(fresh_line(), MODE_OUT, 1'b1));
+      others.push_back(push_task(fresh_line(), others_mode, 1'b1));
     for (int i = 0; i < count; i++) begin
       readers.push_back(push_task(line, MODE_IN, 1'b0));
       if (among && i == count / 2)
         for (int k = 0; k < running; k++)
-          others.push_back(push_task(fresh_line(), MODE_OUT, 1'b1));
+          others.push_back(push_task(fresh_line(), others_mode, 1'b1));
     end
     wait_completed(readers, 40 * count + 2000, "readers");
     last = last_completion(readers);
@@ -648,8 +649,8 @@ module sueca_tsu_bounds_tb;
 
   // Writer rounds of 40 readers with tasks of other lines that are still
   // running when the writer arrives, accepted ahead of the readers or in
-  // the middle of them.
-  task automatic writer_running(int running, bit among);
+  // the middle of them. The running tasks write their lines, or read them.
+  task automatic writer_running(int running, bit among, logic [1:0] others_mode = MODE_OUT);
     localparam int ROUNDS = 6;
     int    delays [2] = '{16, 12};
     int    figure;
@@ -659,12 +660,13 @@ module sueca_tsu_bounds_tb;
     foreach (delays[d]) begin
       line = "";
       for (int r = 0; r < ROUNDS; r++) begin
-        dead_readers_round(round, 40, delays[d], MODE_OUT, 5, figure, running, among);
+        dead_readers_round(round, 40, delays[d], MODE_OUT, 5, figure, running, among, others_mode);
         line = {line, $sformatf(" %0d", figure)};
         round++;
       end
-      note($sformatf("writer behind 40 completed readers of %0d edges, %0d running tasks %s them, desc_to_ready_cycles by round:%s",
-                     delays[d], running, among ? "among" : "ahead of", line));
+      note($sformatf("writer behind 40 completed readers of %0d edges, %0d running %s %s them, desc_to_ready_cycles by round:%s",
+                     delays[d], running, others_mode == MODE_IN ? "readers" : "writers",
+                     among ? "among" : "ahead of", line));
     end
   endtask
 
@@ -748,6 +750,10 @@ module sueca_tsu_bounds_tb;
       writer_running(2, 1'b0);
     else if (test_name == "writer_running_among")
       writer_running(1, 1'b1);
+    else if (test_name == "writer_reading_2")
+      writer_running(2, 1'b0, MODE_IN);
+    else if (test_name == "writer_reading_among")
+      writer_running(1, 1'b1, MODE_IN);
     else
       fail($sformatf("unknown test %s", test_name));
 
