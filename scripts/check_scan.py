@@ -216,6 +216,26 @@ class Netlist:
         self.source_cache[net] = found
         return found
 
+    def feeds_register(self, instance):
+        """Whether a register's output reaches another register's data
+        input through buffers and inverters only."""
+        stack = [self.output_net(instance)]
+        seen = set()
+        while stack:
+            current = stack.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for owner, pin in self.nets.get(current, []):
+                if owner == "PIN" or self.is_supply(owner, pin) or self.direction(owner, pin) != "INPUT":
+                    continue
+                master = self.master(owner)
+                if (SCAN_FLOP.match(master) or PLAIN_FLOP.match(master)) and pin == "D":
+                    return True
+                if BUFFER.match(master) or INVERTER.match(master):
+                    stack.append(self.output_net(owner))
+        return False
+
     def scan_loads(self, net):
         """Scan inputs, lockup latches and output ports fed by a net through
         buffers and inverters, each with the inversions on its way."""
@@ -352,6 +372,17 @@ def check(netlist, chains_wanted, balance, async_ports):
             if kind == "lockup":
                 lockup = (name, root)
                 described.append({"name": name, "kind": kind, "clock": root[0]})
+                # the latch would sample a synchronizer's first stage beside
+                # its second stage
+                if previous is not None and netlist.feeds_register(previous[0]):
+                    for source, source_name in netlist.sources(netlist.net_of(previous[0], "D"), async_ports):
+                        if source == "async" or source_name != previous[1]:
+                            failures.append("%s in chain %d feeds lockup latch %s and samples %s %s: "
+                                            "a synchronizer's first stage" % (
+                                                previous[0], chain, name,
+                                                "port" if source == "async" else "clock",
+                                                source_name if source == "async" else source_name[0]))
+                            break
                 continue
             if root[1]:
                 failures.append("%s in chain %d is clocked by an inverted %s" % (name, chain, root[0]))

@@ -15,6 +15,7 @@ CHECK_CASES = [
     ("good", True, ""),
     ("bad_lockup", False, "with no lockup latch"),
     ("bad_sync_end", False, "a synchronizer's first stage"),
+    ("bad_sync_lockup", False, "feeds lockup latch scan_lockup_6_apb"),
     ("bad_balance", False, "differ by more than 10%"),
     ("bad_orphan", False, "in no chain"),
     ("bad_edge_order", False, "takes the same bit in the same cycle"),

@@ -56,6 +56,10 @@ def build(case):
         chains[6] = ["launch", "sync_stage1", "sync_stage2"]
     elif case == "bad_sync_end":
         chains[6] = ["launch", "scan_lockup_6", "sync_stage2", "sync_stage1"]
+    elif case == "bad_sync_lockup":
+        del cells["scan_lockup_6"]
+        cells["scan_lockup_6_apb"] = (LATCH, {"CLK": "apb_pclk", "Q": "scan_lockup_6_apb_q"})
+        chains[6] = ["sync_stage2", "sync_stage1", "scan_lockup_6_apb", "launch"]
     elif case == "bad_balance":
         chains[0].append(chains[1].pop())
     elif case == "bad_edge_order":
@@ -145,7 +149,8 @@ def write_verilog(path, case):
 
 if __name__ == "__main__":
     folder = os.path.dirname(os.path.abspath(__file__))
-    for case in ["good", "bad_lockup", "bad_sync_end", "bad_balance", "bad_orphan", "bad_edge_order"]:
+    for case in ["good", "bad_lockup", "bad_sync_end", "bad_sync_lockup", "bad_balance", "bad_orphan",
+                 "bad_edge_order"]:
         write_def(os.path.join(folder, case + ".def"), case)
     for case in ["good", "bad_shift"]:
         write_verilog(os.path.join(folder, case + ".v"), case)
