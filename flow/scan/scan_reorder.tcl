@@ -8,8 +8,9 @@
 # 4,699 hops that took hold cells was such a hop (run 015, first layout). Once the tree is built, each
 # run of one clock in a chain is ordered again leaf by leaf: the flops of a
 # leaf stay in their placed order, and the leaves follow one another by the
-# mean position of their flops. The chains keep their flops, lockup latches
-# and last flop, so their lengths and ends are as stitched.
+# mean position of their flops. The chains keep their flops and lockup
+# latches, and each run keeps its last flop, so their lengths, their ends and
+# the flops ahead of each lockup latch are as stitched.
 
 set block [ord::get_db_block]
 
@@ -134,7 +135,6 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
 
   # Runs of one clock edge between lockup latches, ordered leaf by leaf. The
   # falling-edge flops lead each clock's run, and stay ahead of the rising.
-  set last [lindex $sequence end]
   set ordered {}
   set run {}
   foreach inst [concat $sequence [list ""]] {
@@ -143,10 +143,11 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
       lappend run $inst
       continue
     }
+    set run_last [lindex $run end]
     set positions {}
     set index 0
     foreach member $run {
-      if {$member ne $last} {
+      if {$member ne $run_last} {
         dict lappend positions [scan_leaf $member] $index
       }
       incr index
@@ -157,13 +158,13 @@ while {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {
     }
     foreach entry [lsort -real -index 1 $leaves] {
       foreach member $run {
-        if {$member ne $last && [scan_leaf $member] eq [lindex $entry 0]} {
+        if {$member ne $run_last && [scan_leaf $member] eq [lindex $entry 0]} {
           lappend ordered $member
         }
       }
     }
-    if {[lsearch -exact $run $last] >= 0} {
-      lappend ordered $last
+    if {$run_last ne ""} {
+      lappend ordered $run_last
     }
     set run {}
     if {$latch} {

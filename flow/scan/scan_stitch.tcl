@@ -80,6 +80,40 @@ proc scan_clock_root {net} {
   error "scan_stitch: clock net [$net getName] is deeper than 64 cells"
 }
 
+# Whether a register's output reaches the data input of another register,
+# through buffers and inverters only, as a synchronizer's first stage does.
+proc scan_feeds_register {inst} {
+  set queue {}
+  foreach iterm [scan_signal_iterms $inst OUTPUT] {
+    if {![scan_is_null [$iterm getNet]]} {
+      lappend queue [$iterm getNet]
+    }
+  }
+  set seen {}
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set load [$iterm getInst]
+      set master_name [[$load getMaster] getName]
+      if {[scan_is_register $master_name] && [[$iterm getMTerm] getName] eq "D"} {
+        return 1
+      }
+      if {[regexp {^(BUF|HB|INV)} $master_name]} {
+        foreach out [scan_signal_iterms $load OUTPUT] {
+          if {![scan_is_null [$out getNet]]} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # Clock ports and asynchronous ports whose signals reach a net.
 proc scan_net_sources {net} {
   global scan_source_cache scan_async_ports
@@ -231,18 +265,41 @@ for {set stripe 0} {$stripe < $chain_count} {incr stripe} {
   dict for {group count} $counts {
     lappend groups [list [expr {[lindex $group 0] eq "fall" ? 0 : 1}] $count $group]
   }
+  # A capture register never ends a chain, where scan_out would carry its
+  # possibly metastable output off the block, and a synchronizer's first
+  # stage, a capture register that feeds another register's data input,
+  # never ends a group, where the lockup latch behind it would sample it
+  # beside the second stage. The group's last register that may end it
+  # takes its place.
   set grouped {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $groups]]] {
     lassign [lindex $entry 2] edge domain
+    set group_members {}
     foreach member $ordered {
       if {[lindex $member 5] eq $edge && [lindex $member 1] eq $domain} {
-        lappend grouped $member
+        lappend group_members $member
       }
     }
+    set end [expr {[llength $group_members] - 1}]
+    if {[lindex $group_members $end 2] && [scan_feeds_register [lindex $group_members $end 0]]} {
+      set swap -1
+      for {set index [expr {$end - 1}]} {$index >= 0} {incr index -1} {
+        set member [lindex $group_members $index]
+        if {![lindex $member 2] || ![scan_feeds_register [lindex $member 0]]} {
+          set swap $index
+          break
+        }
+      }
+      if {$swap < 0} {
+        error "scan_stitch: the $domain $edge group of stripe $stripe has no register that may end it"
+      }
+      set moved [lindex $group_members $swap]
+      set group_members [lreplace $group_members $swap $swap]
+      lappend group_members $moved
+    }
+    lappend grouped {*}$group_members
   }
 
-  # A capture register never ends a chain, where scan_out would carry its
-  # possibly metastable output off the block.
   set end [expr {[llength $grouped] - 1}]
   if {[lindex $grouped $end 2]} {
     set end_group [lmap field {1 5} { lindex $grouped $end $field }]
