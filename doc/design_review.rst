@@ -544,7 +544,7 @@ ID     Failing case                        Severity  Fix or reason              
 =====  ==================================  ========  ==================================  ============================
 B1     The interface's condition for the   Moderate  Interface section 6.3 now names     Bounds bench,
        bound named tasks accepted ahead              the line's last writer, which is    writer_running_1 (pass) and
-       of the oldest listed reader, but a            the floor of the readers pushed     writer_running_among (listed
+       of the oldest listed reader, but a            the floor of the readers pushed     writer_reading_among (listed
        node pushed behind a live writer              behind it.                          miss)
        takes that writer as its floor. A
        running task accepted between the

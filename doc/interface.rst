@@ -370,16 +370,19 @@ follows one link per cycle.
 
 A line can still list readers that have completed, until the sweeper
 removes them. A writer's lookup ends its records without reading their
-nodes when intake's list of the two oldest running tasks shows them done
-(Sueca-TSU Specification, section 2.2). The bound therefore holds behind
-any number of completed readers when at most one task accepted ahead of
-the newest listed reader is still running, and it was accepted before the
-line's last writer, or before the oldest listed reader if the line had no
-writer. ``desc_to_ready_cycles`` is then 7 with no older task running and 8
-with one. Otherwise the lookup reads the list one node per bank cycle until
-the rest is known to be done, and the figure rises by one for each node
-read (41 behind 40 completed readers with two older tasks running, 24 with
-one running task accepted among them). A lookup that meets an idle sweeper
+nodes when intake's list of the two oldest running tasks with an operand
+of mode in shows them done (Sueca-TSU Specification, sections 2.1 and
+2.2). Running tasks whose operands are all of mode out or inout do not
+count. The bound therefore holds behind any number of completed readers
+when at most one task with an operand of mode in that was accepted ahead
+of the newest listed reader is still running, and it was accepted before
+the line's last writer, or before the oldest listed reader if the line had
+no writer. ``desc_to_ready_cycles`` is then 7 or 8 in every round of the
+bounds testbench. Otherwise the lookup reads the list one node
+per bank cycle until the rest is known to be done, and the figure rises by
+one for each node read (41 behind 40 completed readers with two older
+tasks with an operand of mode in running, 24 with one such task running
+that was accepted among them). A lookup that meets an idle sweeper
 visit waits at most one cycle, for the visit's changed word. A visit forced
 by the sweeper's credit or by a shortage of overflow words holds the bank
 as a lookup does (Sueca-TSU Specification, section 2.8).

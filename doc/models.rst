@@ -584,9 +584,10 @@ covers each one.
   overflow is not checked.
 - A writer emits a record for every live reader of the list and closes
   its lookup after the last node. The RTL closes it at the first node from
-  which intake's list of the oldest running tasks shows every reader done,
-  and its assertion checks that no live reader follows. The floor that each
-  reader node carries, and intake's list, are left out.
+  which intake's list of the oldest running tasks with an operand of mode
+  in shows every reader done, and its assertion checks that no live reader
+  follows. The floor that each reader node carries, and intake's list, are
+  left out.
 - The pipeline model's task table keeps the decrement ahead of the walk
   start, with one decrement slot. The walk start's priority while two
   completions wait, and the choice between the two oldest decrements, are

@@ -92,14 +92,19 @@ are read and removed later by the sweeper (section 2.8).
 
 The rank of an identifier is its place in allocation order, counted from
 ``alloc_ptr`` (rank 0, the oldest) to the identifier given out last (rank
-511). Intake keeps the two active tasks of lowest rank in a list, oldest
-first, together with a scan position ``scan_pos``, an identifier. Every
+511). Only a task with a lookup of mode in can be listed as a reader, so
+intake flags such tasks at allocation in a vector ``task_reads`` beside
+``task_active``, and clears the flag when the task's walk starts. Intake
+keeps the two flagged active tasks of lowest rank in a list, oldest first,
+together with a scan position ``scan_pos``, an identifier. Every flagged
 active task of lower rank than the scan position is in the list. While the
 list has room, the scan moves up over at most one aligned group of 32
-identifiers per cycle and adds the first active task that it finds. It
-stops at ``alloc_ptr`` with ``scan_all`` set, which an allocation clears. A
-task leaves the list when its walk starts. The banks use the list to tell,
-without reading them, that listed readers have completed (section 2.2).
+identifiers per cycle and adds the first flagged active task that it finds.
+It stops at ``alloc_ptr`` with ``scan_all`` set, which an allocation clears.
+A task leaves the list when its walk starts. The banks use the list to
+tell, without reading them, that listed readers have completed (section
+2.2). Tasks that only write their lines, or that have no operand, are
+never in the list and never delay that.
 Ranks are compared without subtraction: an identifier at or above
 ``alloc_ptr`` has a lower rank than one below it, and otherwise the lower
 identifier has the lower rank.
@@ -184,11 +189,12 @@ The effect of a lookup depends on its mode:
   writer and empties the reader list.
 
 A writer does not wait for the nodes of completed readers. Its last record
-goes at the entry's read when no active task has a lower rank than the
-writer's, and otherwise with the first node whose readers are all known to
-be dead. That holds for a node when its reader's generation has passed, or
-when the reader's rank is below the scan position and no task of intake's
-list lies between the node's floor and its reader in rank. The lookup then
+goes at the entry's read when no active task with a lookup of mode in has a
+lower rank than the writer's, and otherwise with the first node whose
+readers are all known to be dead. That holds for a node when its reader's
+generation has passed, or when the reader's rank is below the scan position
+and no task of intake's list lies between the node's floor and its reader
+in rank. The lookup then
 reads and frees the rest of the list without records, so its bank cycles
 are unchanged.
 
@@ -557,10 +563,12 @@ paused                             visit's kept node, and the visit's copy of
                                    the entry takes the new head. Any other
                                    lookup of the home index makes the visit
                                    start again from its home entry.
-Writer closing its records while   Every active task below the scan position
-a listed reader is live            is in intake's list, and each reader listed
-                                   below a node lies between the node's floor
-                                   and the node in rank (sections 2.1, 2.2).
+Writer closing its records while   Every active task with a lookup of mode in
+a listed reader is live            below the scan position is in intake's
+                                   list, a listed reader is such a task, and
+                                   each reader listed below a node lies
+                                   between the node's floor and the node in
+                                   rank (sections 2.1, 2.2).
 Later reader while the inline      Judged in the cycle of the read. A dead one
 reader's walk starts               is overwritten. A live one stays, and the new
                                    reader pushes a node without a predecessor.
@@ -1879,12 +1887,13 @@ spread from 225.2 ps to 255.2 ps at SS and its macros from 214.9 ps to
 
 The design uses full scan in 8 chains, balanced within 10%, stitched by
 placement after the first global placement. A chain that passes from one
-clock domain to the other goes through a lockup latch, and no chain ends on
-a synchronizer's first stage. Once the clock tree is built, each run of one
-clock and edge in a chain is ordered again leaf by leaf. The flops of a leaf
-keep their placed order, and the leaves follow one another by the mean
-position of their flops. The chains keep their flops, latches and last
-flop. A scan hop between flops on different leaf nets sees the clock
+clock domain to the other goes through a lockup latch. No chain ends on a
+capture register, and no lockup latch follows a synchronizer's first stage,
+which would have the latch sample it beside the second stage. Once the
+clock tree is built, each run of one clock and edge in a chain is ordered
+again leaf by leaf. The flops of a leaf keep their placed order, and the
+leaves follow one another by the mean position of their flops. The chains
+keep their flops and latches, and each run keeps its last flop. A scan hop between flops on different leaf nets sees the clock
 derates on both branches below their common buffer. In the first layout
 of run 015, before this step, every one of the 4,699 hops that took hold
 cells was such a hop. The reordering cuts those hops from 7,241 to 935.

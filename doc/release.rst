@@ -250,14 +250,17 @@ Each open item is listed below with its figure and cause.
   bound ``desc_to_ready_cycles`` by 9 for a task without predecessors, bank
   conflicts or chain collisions. A writer now ends its records without
   reading the nodes of completed readers when intake's list of the two
-  oldest running tasks shows them done, and a lookup waits at most one
-  cycle for an idle sweeper visit. Behind 40 to 53 completed readers the
-  figure is 7 or 8 with at most one older task running, in every round of
-  the bounds testbench (run 026, section 1). With two older tasks
-  running, or one accepted among the line's readers, the writer still reads
-  the list node by node, and the figure reaches 41 and 24 behind 40
-  completed readers. Both cases are listed misses of ``make bounds-bench``,
-  and interface section 6.3 states the conditions. A visit forced by the
+  oldest running tasks with an operand of mode in shows them done, and a
+  lookup waits at most one cycle for an idle sweeper visit. Behind 40 to 53
+  completed readers the figure is 7 or 8 in every round of the bounds
+  testbench with any number of running tasks that only write, ahead of the
+  readers or among them, and with at most one older running task that
+  reads. With two older running tasks that read other lines, or one
+  accepted among the line's readers, the writer still reads the list node
+  by node, and the figure reaches 41 and 24 behind 40 completed readers.
+  Both cases are listed misses of ``make bounds-bench``
+  (``writer_reading_2``, ``writer_reading_among``), and interface section
+  6.3 states the conditions. A visit forced by the
   sweeper's credit or by a shortage of overflow words still holds the bank
   as a lookup does.
 * **Sustained rate, linked stream.** The block misses 2.0 cycles per
@@ -309,11 +312,13 @@ The unlinked stream meets the goal at 1.555 cycles per descriptor.
 The following weaknesses are known and are not expected to change in this
 release. The first group is new in release 1.3.
 
-* The writer's early close needs at most one running task older than the
-  newest listed reader, accepted before the line's last writer (or before
-  its oldest listed reader). Intake's list holds the two oldest running
-  tasks, the writer itself among them when no other is running, so a
-  third is never seen. A longer list costs compare logic in every bank, and
+* The writer's early close needs at most one running task with an operand
+  of mode in older than the newest listed reader, accepted before the
+  line's last writer (or before its oldest listed reader). Intake's list
+  holds the two oldest such tasks, the writer itself among them when it
+  reads another line, so a third is never seen. A task that reads another
+  line counts as if it could be one of the line's readers, because the
+  list holds ranks and not lines. A longer list costs compare logic in every bank, and
   the kit ECO has 2,757 cells in hand under the ceiling of 100,000.
 * The bounds testbench's latency figures depend on the cores' completion
   delay and on where the sweeper is. Its completion cases wait 100 edges for
@@ -326,8 +331,8 @@ release. The first group is new in release 1.3.
   5). The sweeper-interval runs measured the same longest intervals as
   before (6,035 and 5,238 cycles in bank 0).
 * The Murphi models do not model the writer's early close, intake's list of
-  the oldest running tasks, the reader node's floor, or the sweeper's pause
-  and resume. The RTL's assertions and the sweeper bench cover them.
+  the oldest running tasks with an operand of mode in, the reader node's
+  floor, or the sweeper's pause and resume. The RTL's assertions and the sweeper bench cover them.
 * The sweeper bench's timing cases rest on this RTL's bank timing.
   ``paid_visit`` catches mutant 22 by 8 cycles in 208, and
   ``paused_change`` catches mutant 102 in one round of bank 0.
