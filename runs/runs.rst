@@ -58,6 +58,10 @@ Run   Commit      Stage reached    WNS (ps)   TNS (ps)   Hold (ps)    Overflow  
 028   5be8027     sign-off         +57.5      0          +10.4        62         0       23,100.4     27 pass; goals open
 028   5be8027     ECO sign-off     +40.1      0          +10.7        n/a        0       23,338.4     28 pass; goals open
 028   5be8027     metal sign-off   +39.9      0          +10.8        n/a        0       23,338.4     28 pass; goals open
+029   f6761e8     sign-off         +67.2      0          +9.8         165        0       23,425.9     26 pass; crossings fail, goals open
+030   38373f4     sign-off         +67.1      0          +10.5        195        0       23,425.7     27 pass; goals open
+030   38373f4     ECO sign-off     +33.8      0          +10.6        n/a        0       23,690.8     28 pass; goals open
+030   38373f4     metal sign-off   +33.8      0          +10.6        n/a        0       23,690.8     28 pass; goals open
 ====  ==========  ===============  =========  =========  ===========  =========  ======  ===========  =====================================
 
 Run 001's slack is the synthesis tool's estimate of the layout. Run 004's
@@ -150,4 +154,12 @@ same clone passed. Its build folder was lost with the machine before its
 layout picture and figure table were copied. Run 028, on commit
 ``5be8027``, whose only change is the pending goal rows, repeated it on a
 new machine with the locked limits in place, and every figure compared
-gave the same value. Run 028 is the release run of release 1.3.
+gave the same value.
+
+Runs 029 and 030 are release runs of release 1.3 with intake's list of
+running tasks that read. Run 029, on commit ``f6761e8``, failed sign-off's
+crossing check in the frozen design, where a lockup latch followed a
+synchronizer's first stage in a scan chain, and was stopped before the
+ECOs. Run 030, on commit ``38373f4``, has the scan stitch rule that mends
+it, and is the release run of release 1.3. The overflow of both is that
+of global routing (detailed routing left none).
