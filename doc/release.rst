@@ -9,17 +9,18 @@ release 1.2: the frozen design with spare cells in its layout, the late kit
 ECO, and a functional change made in the metal layers alone on the late kit
 ECO's database. Each is handed over as GDS, LEF abstract, timing models,
 netlist, SPEF and SDC. The RTL now brings a task to the ready queue within
-the bound behind completed readers that its lines still list, when at most
-one older task is still running, and the clock tree is built of stronger
-buffers. The release is not signed off. In run 028 the sign-off command gave SIGNOFF OPEN for all
+the bound behind completed readers that its lines still list, with any
+number of running tasks that only write and at most one older running task
+that reads, and the clock tree is built of stronger buffers. The release is
+not signed off. In run 030 the sign-off command gave SIGNOFF OPEN for all
 three designs with only the linked-stream goal open.
 
 
 1 Release
 =========
 
-Every figure of this note comes from run 028, unless another run is named.
-Run 028 is a whole release run on a fresh clone of commit ``5be8027``,
+Every figure of this note comes from run 030, unless another run is named.
+Run 030 is a whole release run on a fresh clone of commit ``38373f4``,
 with an empty build folder, eight layout threads and eight sign-off jobs:
 
 ::
@@ -31,7 +32,7 @@ it off and runs the project's own checks, runs the late kit ECO on the
 routed database with its views, checks and sign-off, and then makes the
 metal-only change on the late kit ECO's database, with its own views,
 checks and sign-off. Every step runs whatever an earlier one gave. It
-started at 11:32 and ended at 13:20 (UTC), after 108 minutes.
+started at 20:41 and ended at 00:11 (UTC), after 210 minutes.
 ``runs/signoff.csv`` holds the figures of all three configurations.
 
 The following table lists the changes since release 1.2.
@@ -58,11 +59,22 @@ Sweeper bench cases for the mutants that      ``e3914ff``  027
 survived run 026                              ``6379876``
 Clock tree of BUFx12 and BUFx16f buffers      ``0e16d2e``  027
 under a BUFx24 root, leaves aimed at 60 ps    ``c436e44``
+Intake's list holds only running tasks with   ``f6761e8``  030
+an operand of mode in; bounds testbench:
+``writer_running_2`` and
+``writer_running_among`` must pass, two
+listed misses with running tasks that read
+No lockup latch follows a synchronizer's      ``1de9083``  030
+first stage in the scan chains, and the scan  ``d76bbaa``
+check fails on one
 ============================================  ===========  ========
 
 Run 026, on commit ``200b0c9``, failed the project's clock check on the
 core clock's skew and insertion delay in all three designs, which the new
-clock tree mends (run 026, section 6). Release 1.2 is rebuilt by the same
+clock tree mends (run 026, section 6). Run 029, on commit ``f6761e8``,
+failed sign-off's crossing check in the frozen design on a lockup latch
+behind a synchronizer's first stage, which the scan rule mends (run 030,
+section 2). Release 1.2 is rebuilt by the same
 command on a checkout of commit ``945c5d7`` (run 025).
 
 
@@ -70,7 +82,7 @@ command on a checkout of commit ``945c5d7`` (run 025).
 ===================
 
 The following table gives the verdict of the sign-off command for each
-configuration in run 028.
+configuration in run 030.
 
 ===================  ==============  =============  ============================
 Configuration        Verdict         Checks passed  Not passed
@@ -153,8 +165,8 @@ modes. Each corner's Liberty model is written in a session of its own. The
 two ECO sets are written with the constrained kit. The metal ECO's abstract
 is that of the late kit ECO, since the change keeps every pin and cell. The
 GDS holds the SRAM macros as empty cells, because the kit has no layout for
-them. The SPEF is extracted as sign-off extracts it. The reading check of all three
-sets passed in run 028, and Sueca-TSU Hand-Off Views, section 4, compares
+them. The SPEF is extracted as sign-off extracts it. The reading check of
+all three sets passed in run 030, and Sueca-TSU Hand-Off Views, section 4, compares
 their worst slacks with sign-off. The reading check fails on negative setup
 or hold in any mode and corner.
 
@@ -168,22 +180,22 @@ figures of the three designs.
 =====================================  ==================  ======================  ====================  ====================  ======
 Target                                 Specification       Frozen                  Kit ECO               Metal ECO             Status
 =====================================  ==================  ======================  ====================  ====================  ======
-Setup at SS with OCV, both modes       1.176 ns            +57.5 ps                +40.1 ps              +39.9 ps              met
-Hold at SS and FF, both modes          0                   +10.4 ps                +10.7 ps              +10.8 ps              met
+Setup at SS with OCV, both modes       1.176 ns            +67.1 ps                +33.8 ps              +33.8 ps              met
+Hold at SS and FF, both modes          0                   +10.5 ps                +10.6 ps              +10.6 ps              met
 Port budgets, desc/cmpl/disp/APB (ps)  450/450/590/4000    met in sign-off         met in sign-off       met in sign-off       met
 Utilization over the L at RTL freeze   52%                 50.7% (run 004),        outline as frozen     outline as frozen     met
-                                                           57.52% now
+                                                           58.16% now
 Signal layers                          M1 to M7            none above M7           none above M7         none above M7         met
 Slew, capacitance and fanout limits    none over           none over               none over             none over             met
-Static IR drop, bumps every 42 um      3% per rail         VDD 1.31%, VSS 1.44%    VDD 1.31%, VSS 1.44%  VDD 1.31%, VSS 1.44%  met
-SLVT share of cells                    at most 25%         1.52%                   1.53%                 1.53%                 met
-Core clock skew and insertion, SS      59 ps, 294 ps       40.3 ps, 255.2 ps       40.6 ps, 260.7 ps     40.6 ps, 260.7 ps     met
-Banned cells of the late kit           none in the ECOs    941                     0                     0                     met
+Static IR drop, bumps every 42 um      3% per rail         VDD 1.30%, VSS 1.44%    VDD 1.30%, VSS 1.44%  VDD 1.30%, VSS 1.44%  met
+SLVT share of cells                    at most 25%         1.72%                   1.22%                 1.22%                 met
+Core clock skew and insertion, SS      59 ps, 294 ps       43.3 ps, 255.6 ps       44.9 ps, 262.6 ps     44.8 ps, 262.6 ps     met
+Banned cells of the late kit           none in the ECOs    918                     0                     0                     met
 Descriptor to ready queue              at most 9 cycles    7                       7                     7                     met
-Same, behind completed readers that    at most 9 cycles    7 or 8 with at most     same RTL              same RTL              open
-are still listed                                           one older task
-                                                           running, up to 41
-                                                           with two
+Same, behind completed readers that    at most 9 cycles    7 or 8 with running     same RTL              same RTL              open
+are still listed                                           writers or one older
+                                                           running reader, up
+                                                           to 41 with two
 Completion to first dispatch           at most 10 cycles   8                       8                     8                     met
 Completions at every edge, one link    120 of 120          5 of 5 cases            5 of 5 cases          5 of 5 cases          met
 each, any successor distance           accepted
@@ -191,15 +203,15 @@ Sustained rate, linked stream          2.0 cycles          2.443 (seed 1), 2.418
                                                            to 2.466 over seeds 1
                                                            to 6
 Sustained rate, unlinked stream        2.0 cycles          1.555                   1.555                 1.555                 met
-Scan chains, balance                   8, within 10%       1,886 to 1,890          1,886 to 1,890        1,886 to 1,890        met
-Cells, synthesized or reference        ceiling 100,000     86,513                  88,254                87,724                met
-Placed cells                           ceiling 100,000     95,416                  97,243                97,243                met
-Spare cells                            about 1% of placed  896 (0.9%)              896 kept              43 of 896 used        met
+Scan chains, balance                   8, within 10%       1,947 to 1,958          1,947 to 1,958        1,947 to 1,958        met
+Cells, synthesized or reference        ceiling 100,000     88,483                  90,193                89,350                met
+Placed cells                           ceiling 100,000     98,100                  99,895                99,895                met
+Spare cells                            about 1% of placed  896 (0.9%)              896 kept              46 of 896 used        met
 Metal ECO: cells added, moved,         none                n/a                     n/a                   none                  met
 resized
 Credit excess flag, own bench          11 cases            n/a                     n/a                   11 of 11              met
 DRC, LVS, routing                      clean               clean                   clean                 clean                 met
-Coverage, lines and branches           90%                 98.95%, 98.87%          98.95%, 98.87%        98.95%, 98.88%        met
+Coverage, lines and branches           90%                 98.95%, 98.88%          98.95%, 98.88%        98.96%, 98.88%        met
 Mutants caught, all and control        85%, 70%            96.7%, 95.0%            96.7%, 95.0%          96.7%, 95.0%          met
 =====================================  ==================  ======================  ====================  ====================  ======
 
@@ -209,9 +221,9 @@ spare cells and the latency change added cells inside the same outline
 since. The floorplan check allows the placed design up to the placer's
 density of 62% and passed. The setup figures are those of flip-flops.
 Sign-off's own figure is 0 ps in all three, at a scan lockup latch after a
-falling-edge APB register that borrows 105 ps of its 4.96 ns. The worst
+falling-edge APB register that borrows 104 ps of its 4.96 ns. The worst
 hold slack of every design lies at FF in both modes, and at SS it is
-+29.8 ps frozen. The clock check holds the frozen tree to 284 ps, so that
++26.9 ps frozen. The clock check holds the frozen tree to 284 ps, so that
 the ECOs, which keep it on wires of raised capacitance, stay under the
 limit of 294 ps (Sueca-TSU Specification, section 9.1). Sign-off's own
 clock check, which measures the skew at the port registers and the clock
@@ -231,13 +243,13 @@ The following table gives further figures of the three designs.
 ====================================  ====================  ====================  ====================
 Figure                                Frozen                Kit ECO               Metal ECO
 ====================================  ====================  ====================  ====================
-Cell area                             13,549.9 um2          13,787.9 um2          13,787.9 um2
-Hold buffers and delay cells          2,626                 not counted           not counted
-Signal wire length                    706,693 um            711,881 um            714,456 um
-Power at TT, workload run             116.7 mW              117.1 mW              117.1 mW
-Cells added, removed, resized, moved  n/a                   2,768, 941, 1,184,    0, 0, 0, 0
-                                                            83
-Nets routed again                     n/a                   8,241                 81
+Cell area                             13,875.3 um2          14,140.4 um2          14,140.4 um2
+Hold buffers and delay cells          3,175                 not counted           not counted
+Signal wire length                    750,016 um            755,049 um            757,502 um
+Power at TT, workload run             117.7 mW              118.1 mW              118.1 mW
+Cells added, removed, resized, moved  n/a                   2,713, 918, 1,524,    0, 0, 0, 0
+                                                            205
+Nets routed again                     n/a                   8,903                 86
 ====================================  ====================  ====================  ====================
 
 
@@ -318,8 +330,9 @@ release. The first group is new in release 1.3.
   holds the two oldest such tasks, the writer itself among them when it
   reads another line, so a third is never seen. A task that reads another
   line counts as if it could be one of the line's readers, because the
-  list holds ranks and not lines. A longer list costs compare logic in every bank, and
-  the kit ECO has 2,757 cells in hand under the ceiling of 100,000.
+  list holds ranks and not lines. A longer list costs compare logic in
+  every bank, and the kit ECO has 105 cells in hand under the ceiling of
+  100,000 placed cells.
 * The bounds testbench's latency figures depend on the cores' completion
   delay and on where the sweeper is. Its completion cases wait 100 edges for
   the readers' lookups to end, which is not seen at the ports.
@@ -332,7 +345,8 @@ release. The first group is new in release 1.3.
   before (6,035 and 5,238 cycles in bank 0).
 * The Murphi models do not model the writer's early close, intake's list of
   the oldest running tasks with an operand of mode in, the reader node's
-  floor, or the sweeper's pause and resume. The RTL's assertions and the sweeper bench cover them.
+  floor, or the sweeper's pause and resume. The RTL's assertions and the
+  sweeper bench cover them.
 * The sweeper bench's timing cases rest on this RTL's bank timing.
   ``paid_visit`` catches mutant 22 by 8 cycles in 208, and
   ``paused_change`` catches mutant 102 in one round of bank 0.
@@ -348,29 +362,29 @@ release. The first group is new in release 1.3.
 * The pipeline model keeps the decrement ahead of the walk start and has
   one decrement slot (Sueca-TSU Dependence Protocol Models, section 8).
 * Sign-off's setup figure is 0 ps in all three designs, at a scan lockup
-  latch after a falling-edge APB register that borrows 105 ps of its
+  latch after a falling-edge APB register that borrows 104 ps of its
   4.96 ns. The flip-flops' worst setup slack is given in section 5.
 * The clock tree's leaves aim at a slew of 60 ps at the register clock
   pins, an option of the layout tool's own (Sueca-TSU tool set-up). Sign-off
-  reads up to 43.5 ps frozen and 45.2 ps in the kit ECO at TT, against its
+  reads up to 35.8 ps frozen and 37.5 ps in the kit ECO at TT, against its
   limit of 60 ps.
-* Runs 025 to 028 ran eight sign-off jobs, where earlier release runs ran
+* Runs 025 to 030 ran eight sign-off jobs, where earlier release runs ran
   four.
 
 The following weaknesses are new in release 1.1.
 
-* Hold cells rose from 2,005 to 2,917 with the spare layout (2,613 in run
-  028, by the hold report), mostly on macro inputs, whose clock arrives
+* Hold cells rose from 2,005 to 2,917 with the spare layout (3,092 in run
+  030, by the hold report), mostly on macro inputs, whose clock arrives
   ahead of the registers' after the balance. The rise was not traced
   further (run 021).
 * The spare groups follow the cell density, so the sparse edges of the
-  layout are served worst. The farthest logic cell lies 59.9 um from
-  a group, against a limit of 65 um that was set from the layout itself.
-* The metal change took 49 spares from 12 groups, and a spare lies up to
-  106.3 um from the farthest pin that it joins, because the nearest
-  free spares of a kind are scattered. The change's paths keep
-  +274.5 ps of setup slack at SS, but the spare choice does
-  not look at slack.
+  layout are served worst. The farthest logic cell lies 49.4 um from
+  a group in run 030, against a limit of 65 um that was set from the
+  layout itself.
+* The metal change took 46 spares in run 030, and a spare lies up to
+  93.0 um from the farthest pin that it joins, because the nearest free
+  spares of a kind are scattered. The spare choice does not look at
+  slack.
 * The two new registers sit on spare flip-flops that keep their spare
   names in the layout. The project's equivalence proof reads a copy of the
   netlist in which they carry their RTL names, and the crossings entry of
@@ -387,15 +401,15 @@ The following weaknesses are new in release 1.1.
 
 The following weaknesses carry over from release 1.0.2.
 
-* The kit ECO's setup slack is +40.1 ps, against +57.5 ps before it.
+* The kit ECO's setup slack is +33.8 ps, against +67.1 ps before it.
   The ECO's replacement cells slow the paths that they sit on, and the
   frozen flow's 40 ps of setup in hand does not look ahead to them (run
   019).
 * The ECO's repair sizes cells and adds buffers but takes none out, so that
   no frozen cell moves. That cost no slack on this database, and could on
   another one.
-* A resized cell may move wherever legalization puts it (83, by up to
-  1.8 um in run 028), and its frozen placement exception comes from the ECO's
+* A resized cell may move wherever legalization puts it (205, by up to
+  1.6 um in run 030), and its frozen placement exception comes from the ECO's
   change record, so sign-off does not tell a needed move of a resized cell
   from a wrong one.
 * The layout tool reads the views up to about 33 ps more pessimistically
@@ -468,16 +482,19 @@ The following weaknesses carry over from release 1.0.2.
 8 What Was Run and What Was Not
 ===============================
 
-Run 028 ran every step of ``make signoff`` on the three configurations, as
+Run 030 ran every step of ``make signoff`` on the three configurations, as
 section 2 lists. The following were not part of it:
 
 * ``make ci``, whose early sign-off run and proof of the placed netlist
   against the RTL run on every landing. CI passed in a clean clone with an
-  empty HOME on commit ``5be8027``, the commit of run 028, beside the run
-  (17 passed, 0 failed, 9.4 minutes), and its mutant run caught 29 of 30
+  empty HOME on commit ``38373f4``, the commit of run 030, beside the run
+  (17 passed, 0 failed, 12.0 minutes), and its mutant run caught 29 of 30
   and 19 of 20.
 * ``make sweeper-bench``, which runs the sweeper bench's seven cases with
-  the RTL's assertions. It passed all seven on commit ``5be8027``.
+  the RTL's assertions. It passed all seven on commit ``38373f4``.
+* The testbench's ten randomized runs with the RTL's assertions over seeds
+  2 to 12, which passed (110 runs) on commit ``f6761e8``, whose RTL and
+  testbench are those of run 030.
 * ``make model``, last run on commit ``720a9a5``, where all six runs passed.
   The models describe the RTL of release 1.1, and neither the walk start's
   priority, the credit excess flag nor the latency change is modelled.
