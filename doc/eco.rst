@@ -367,42 +367,45 @@ in run 014 it still named the hold buffers of an earlier one.
 5 Results
 =========
 
-5.1 Run 028
+5.1 Run 030
 -----------
 
-The figures below come from run 028, the release run of commit
-``5be8027``, in which ``make signoff`` ran ``make eco`` at eight threads on
+The figures below come from run 030, the release run of commit
+``38373f4``, in which ``make signoff`` ran ``make eco`` at eight threads on
 the frozen database of the same run, with its spare cells, and then the
 ECO's sign-off. The following table gives the ECO's own reports, extracted
 at SS and FF in the functional mode, and the sign-off command's worst slack
 of every mode, in ps. Setup is that of flip-flops, because every report
-gives 0 ps at the scan lockup latch ``scan_lockup_1_21``, which borrows
-time from its open phase.
+gives 0 ps at the scan lockup latch ``scan_lockup_1_25``, which borrows
+time from its open phase. Macro inputs have more setup slack than the
+flip-flops in every column but one. In the frozen design on the new
+capacitance, the path from bank 5's read data back to its address pins
+has +41.7 ps.
 
 =================================  ==========  ============  ========  ==========
 Figure                             Frozen      Frozen, new   ECO       ECO,
                                                capacitance             sign-off
 =================================  ==========  ============  ========  ==========
-Setup WNS, SS, flip-flops          +43.4       +34.3         +21.8     +40.1
-Hold WNS, FF                       +10.6       +10.8         +10.9     +10.8
-Hold WNS, SS                       +30.8       +30.9         +30.9     +30.1
+Setup WNS, SS, flip-flops          +51.7       +43.3         +14.9     +33.8
+Hold WNS, FF                       +10.3       +10.5         +10.7     +10.6
+Hold WNS, SS                       +26.3       +26.4         +26.4     +27.1
 Slew, capacitance, fanout misses   0           0             0         0
-Banned instances                   942         942           0         0
+Banned instances                   919         919           0         0
 =================================  ==========  ============  ========  ==========
 
-The run replaced 876 FAx1_ASAP7_75t_L, 6 FAx1_ASAP7_75t_SL, 55
+The run replaced 861 FAx1_ASAP7_75t_L, 9 FAx1_ASAP7_75t_SL, 44
 MAJx2_ASAP7_75t_L, 4 MAJx3_ASAP7_75t_L and one BUFx2_ASAP7_75t_SL. It
-removed 941 frozen cells and added 2,768 cells in all, 2,681 of them in the
-replacement. Of the frozen cells, 1,184 were resized and 83 of those moved
-in legalization (largest 1.782 um, ``rebuffer3962``), while 93,291 cells,
+removed 918 frozen cells and added 2,713 cells in all, 2,628 of them in the
+replacement. Of the frozen cells, 1,524 were resized and 205 of those moved
+in legalization (largest 1.566 um, ``rebuffer1907``), while 95,658 cells,
 the 896 spares among them, were locked. Repair shifted no frozen cell, and
-no cell moved outside the change record. The router routed 8,241 nets
-again and left no violation. The change record gave 1,024 exceptions, and
+no cell moved outside the change record. The router routed 8,903 nets
+again and left no violation. The change record gave 1,123 exceptions, and
 the sign-off ``frozen`` check passed all 9 items with them. The spare check
 found every spare with its frozen master and place, the SLVT share is
-1.53%, the 8 scan chains of 1,886 to 1,890 flops traced and shifted, and
+1.22%, the 8 scan chains of 1,947 to 1,958 flops traced and shifted, and
 the netlist was proved equal to the RTL. The clock check passed on the
-ECO's views with 40.6 ps of skew and at most 260.7 ps of insertion delay at
+ECO's views with 44.9 ps of skew and at most 262.6 ps of insertion delay at
 SS, against its limits of 59 ps and 294 ps. The ECO's sign-off gave
 SIGNOFF OPEN with 28 checks passed and only the rate goal open.
 
@@ -634,7 +637,7 @@ checks passed and only the goal open (run 008).
   alone. The lock around antenna repair has not been seen to act, since no
   antenna round ran.
 * The ECO keeps the frozen clock tree, and the raised capacitance brings
-  its insertion delay from 255.2 ps to 260.7 ps at SS in run 028, within
+  its insertion delay from 255.6 ps to 262.6 ps at SS in run 030, within
   the clock check's limit of 294 ps. The frozen design is held to 284 ps
   for this reason (Sueca-TSU Specification, section 9.1).
 * A new cell that took the name of a removed frozen cell would count as that
@@ -786,35 +789,40 @@ equal netlists.
 7.6 Results
 -----------
 
-The figures below come from run 028, the release run of commit
-``5be8027``, in which ``make signoff`` ran ``make metal`` at eight threads
+The figures below come from run 030, the release run of commit
+``38373f4``, in which ``make signoff`` ran ``make metal`` at eight threads
 on the kit ECO database of the same run. The following table gives the
 change as the stage found and built it.
 
 ======================================  ==========================================
 Figure                                  Value
 ======================================  ==========================================
-Compare points, proven equal            16,951, 16,950
+Compare points, proven equal            17,463, 17,462
 Registers changed                       ``u_config.reg_rdata[2]``
 Registers new                           ``u_config.credit_excess`` (core_clk),
                                         ``u_config.reg_hold_excess_clear``
                                         (apb_pclk)
-Cells in the synthesized cones          71
-Database nets reused, cells left        50, 16
-Spare gates                             41: 10 NOR2x1, 9 OR2x2, 7 AO22x1,
-                                        7 INVx2, 6 AND2x2, 2 NAND2x1
-Spare flip-flops                        2 SDFHx1 (``spare_1_flop_1``,
+Cells in the synthesized cones          62
+Database nets reused, cells left        42, 17
+Spare gates                             44: 11 OR2x2, 10 NOR2x1, 7 AND2x2,
+                                        6 INVx2, 5 AO22x1, 5 NAND2x1
+Spare flip-flops                        2 SDFHx1 (``spare_1_flop_0``,
                                         ``spare_0_flop_1``)
-Farthest pin from a spare               77.7 um
-Nets routed again, moved by router      81, 4
-Detailed route                          2 s, 0 violations, 0 antenna nets
+Farthest pin from a spare               93.0 um
+Nets routed again, moved by router      86, 0
+Detailed route                          3 s, 0 violations, 0 antenna nets
 Cells added, removed, moved, resized    0, 0, 0, 0
-Result proven against the copy          16,953 of 16,953 compare points
+Result proven against the copy          17,465 of 17,465 compare points
 ======================================  ==========================================
 
 The changed D of ``u_config.reg_rdata[2]`` drives the head of its crossing
 padding, one delay cell. ``make metal-changes`` passed on the result with
-43 spares listed and rewired and 85 of 85 differing nets listed.
+46 spares listed and rewired, and with 86 of the 87 nets whose wiring
+differs from the start listed. The net left out is ``clknet_0__016675_``,
+the clock behind bank 1's ``u_nod_gate``, on which the detailed router
+moved one M4 jog by a track (0.048 um). The stage did not count it as
+moved, and the check does not fail on a differing net that the record
+omits.
 
 The following table gives the extracted slack of the start and the result
 on the constrained kit, and the worst path into a changed or new register,
@@ -823,22 +831,22 @@ in ps. Setup is that of flip-flops and ports, as in section 5.1.
 ==========================  ==========  ==========  ===========
 Figure                      Start       Result      Change only
 ==========================  ==========  ==========  ===========
-Setup WNS, SS, functional   +21.8       +21.9       +359.2
-Hold WNS, FF, functional    +10.9       +10.9       +90.0
-Setup WNS, SS, shift        +789.8      +789.8      n/a
-Hold WNS, FF, shift         +10.9       +10.9       n/a
+Setup WNS, SS, functional   +14.9       +14.9       +398.6
+Hold WNS, FF, functional    +10.7       +10.7       +69.7
+Setup WNS, SS, shift        +786.2      +786.1      n/a
+Hold WNS, FF, shift         +10.7       +10.7       n/a
 Slew, capacitance, fanout   0           0
 ==========================  ==========  ==========  ===========
 
-The change's worst setup path, +359.2 ps at SS, runs from
-``u_config.init_done`` through three frozen inverters, a frozen AND3 and
-five spares (an OR2, an AO22, an AND2, a NOR2 and an AND2) to
-``spare_1_flop_1``, which holds ``u_config.credit_excess``. Its worst hold
-path, +90.0 ps at FF, runs from ``u_config.bus_wdata[2]`` through a frozen
-inverter and two spares (an AND2 and an AO22) to ``spare_0_flop_1``, which
-holds ``u_config.reg_hold_excess_clear``. The metal configuration's
-sign-off results are given in the Sueca-TSU Release 1.3 notes and in run
-027.
+The change's worst setup path, +398.6 ps at SS, runs from
+``u_dispatch.credits[2]`` through a frozen inverter and nine spares (a
+NAND2, two AND2s, three NOR2s, an OR2, an AO22 and an AND2) to
+``spare_1_flop_0``, which holds ``u_config.credit_excess``. Its worst hold
+path, +69.7 ps at FF, runs from ``u_config.u_sync_to_apb.stage2[2]``
+through a frozen inverter, a frozen OR4 and one spare (an AO22) to
+``spare_0_flop_1``, which holds ``u_config.reg_hold_excess_clear``. The
+metal configuration's sign-off results are given in the Sueca-TSU Release
+1.3 notes and in run 030.
 
 7.7 Open items
 --------------
@@ -849,6 +857,10 @@ sign-off results are given in the Sueca-TSU Release 1.3 notes and in run
 * A timing miss of the change can be mended only by another choice of
   spares. The assignment takes the nearest spares and does not weigh slack.
 * Antenna faults of the rerouted nets are reported and not repaired.
+* ``make metal-changes`` counts the nets whose wiring differs from the start
+  but passes when the record omits some of them. In run 030 it passed with
+  one clock net, moved by a track in the detailed route, missing from the
+  record (section 7.6).
 * The hold multiplexer for a new register behind a clock gate (section 7.3)
   has not been exercised, since both new registers of the credit excess
   change are on free clocks.

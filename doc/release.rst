@@ -190,7 +190,7 @@ Slew, capacitance and fanout limits    none over           none over            
 Static IR drop, bumps every 42 um      3% per rail         VDD 1.30%, VSS 1.44%    VDD 1.30%, VSS 1.44%  VDD 1.30%, VSS 1.44%  met
 SLVT share of cells                    at most 25%         1.72%                   1.22%                 1.22%                 met
 Core clock skew and insertion, SS      59 ps, 294 ps       43.3 ps, 255.6 ps       44.9 ps, 262.6 ps     44.8 ps, 262.6 ps     met
-Banned cells of the late kit           none in the ECOs    918                     0                     0                     met
+Banned cells of the late kit           none in the ECOs    919                     0                     0                     met
 Descriptor to ready queue              at most 9 cycles    7                       7                     7                     met
 Same, behind completed readers that    at most 9 cycles    7 or 8 with running     same RTL              same RTL              open
 are still listed                                           writers or one older

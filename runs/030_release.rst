@@ -93,7 +93,7 @@ groups (farthest logic cell 49.4 um), scan chains of 1,947 to 1,958 flops
 with 570 bits shifted through all 8, utilization 58.16% by the floorplan
 check, 3,092 hold cells by the hold report, global routing left 195 tracks
 over the adjusted capacity on 4,996,352 (detailed routing none). The kit
-ECO replaced 918 banned cells, added 2,713 cells, resized 1,524 and moved
+ECO replaced 919 banned cells (918 frozen cells removed), added 2,713 cells, resized 1,524 and moved
 none of the frozen ones, and has 99,895 placed cells, 105 under the
 specification's ceiling of 100,000. The metal ECO used 46 of the 896 spares and
 rerouted 86 nets, and added, removed, moved or resized no cell.
