@@ -91,12 +91,13 @@ FF         33.9 ps, 168.9 ps   35.4 ps, 173.6 ps   35.5 ps, 173.7 ps
 The frozen design: SLVT 1.72% of 98,100 cells, 896 spare cells in 56
 groups (farthest logic cell 49.4 um), scan chains of 1,947 to 1,958 flops
 with 570 bits shifted through all 8, utilization 58.16% by the floorplan
-check, 3,092 hold cells by the hold report, global routing left 195 tracks
-over the adjusted capacity on 4,996,352 (detailed routing none). The kit
-ECO replaced 919 banned cells (918 frozen cells removed), added 2,713 cells, resized 1,524 and moved
-none of the frozen ones, and has 99,895 placed cells, 105 under the
-specification's ceiling of 100,000. The metal ECO used 46 of the 896 spares and
-rerouted 86 nets, and added, removed, moved or resized no cell.
+check, and 3,092 hold cells by the hold report. Global routing ended with
+195 tracks over the adjusted capacity, and detailed routing left no
+violation. The kit ECO replaced 919 banned cells, removed 918 frozen cells,
+added 2,713 cells, resized 1,524 and moved none of the frozen ones. It has
+99,895 placed cells, 105 under the specification's ceiling of 100,000. The
+metal ECO used 46 of the 896 spares and rerouted 86 nets, and added,
+removed, moved or resized no cell.
 
 The bounds testbench passed its ten cases. ``writer_running_2`` and
 ``writer_running_among``, listed misses before, gave 7 or 8 in every
