@@ -9,8 +9,8 @@ cluster's interconnect router, which fills the notch of the block's L-shaped
 outline. It takes descriptors and completions from the router and dispatches
 tasks to the cores over a credit-based link. The behaviour at the ports is
 specified in the Sueca-TSU Interface Specification. The block is handed over
-twice, as frozen at sign-off and after the late kit ECO, and these notes
-cover both.
+three times, as frozen at sign-off, after the late kit ECO and after the
+metal ECO of the credit excess flag, and these notes cover all three.
 
 
 1 Outline
@@ -122,13 +122,13 @@ root by plain buffers to arrive with the core tree. The project's own clock
 check holds the core clock's skew over every register and macro clock pin
 to 59 ps and its insertion delay to 294 ps at both corners, so that the
 cluster can plan its own tree around a known latency. The frozen design is
-held to 284 ps, which leaves room for the ECO's later arrivals. In run 028
+held to 284 ps, which leaves room for the ECO's later arrivals. In run 030
 the clock check passed on all three designs. At SS the frozen design
-measured 40.3 ps of skew and at most 255.2 ps of insertion delay, 28.8 ps
+measured 43.3 ps of skew and at most 255.6 ps of insertion delay, 28.4 ps
 under its target, and the late kit ECO, whose tree is the frozen one on
-wires of raised capacitance, 40.6 ps of skew and at most 260.7 ps of
-insertion delay, 33.3 ps under the limit. The metal ECO keeps that tree,
-and measured 40.6 ps and 260.7 ps. The timing models give the insertion
+wires of raised capacitance, 44.9 ps of skew and at most 262.6 ps of
+insertion delay, 31.4 ps under the limit. The metal ECO keeps that tree,
+and measured 44.8 ps and 262.6 ps. The timing models give the insertion
 delay of each clock.
 
 Every configuration word that crosses between the clocks is held while a
@@ -158,7 +158,7 @@ assumes the following of its neighbours:
 * The APB master does the same on ``apb_pclk`` with 4 ns each way. The
   block's APB outputs leave its registers on the falling edge.
 
-The reference arrivals of the frozen design in run 028, after the edge at
+The reference arrivals of the frozen design in run 030, after the edge at
 the block's clock pin, are given in the following table, in ps, from that
 run's sign-off reports. Its sign-off passed the port skew check with the
 means of the port registers at SS and FF given in section 3.2.
@@ -171,10 +171,10 @@ the same way.
 ==============  ======  ============================================================  =====  =====  ====================
 Clock           Corner  Reference register                                            Early  Late   Mean of registers
 ==============  ======  ============================================================  =====  =====  ====================
-``core_clk``    SS      ``gen_bank[1].u_bank.node_next_q[0]``                         228.2  268.8  248.5
-``core_clk``    FF      ``u_crossbar.gen_queue[5].u_queue.gen_slot[2].slot_r[19]``    140.3  164.0  152.1
-``apb_pclk``    SS      ``u_config.cfg_hold_credit_init[0]``                          255.1  297.5  273.1
-``apb_pclk``    FF      ``u_config.bus_addr[4]``                                      141.6  162.6  152.1
+``core_clk``    SS      ``gen_bank[0].u_bank.prv_addr_q[6]``                          221.2  264.0  242.6
+``core_clk``    FF      ``u_pool.gen_map[3].map[59]``                                 137.1  160.0  148.5
+``apb_pclk``    SS      ``u_config.cfg_hold_credit_init[1]``                          258.7  302.1  285.2
+``apb_pclk``    FF      ``spare_0_flop_0``                                            147.2  168.2  157.8
 ==============  ======  ============================================================  =====  =====  ====================
 
 Integration can check the block against its neighbours with the windows
@@ -182,23 +182,23 @@ at the pins in the following table, counted from the rising edge at the
 block's clock pin. An input must not change before its first figure and must be
 settled by its second. An output changes no earlier than its first figure
 and is settled by its second. The output figures come from sign-off's
-worst slack of each group in run 028.
+worst slack of each group in run 030.
 
 ================================  ======  ============  ============
 Ports                             Corner  First (ps)    Second (ps)
 ================================  ======  ============  ============
-``desc_*``, ``cmpl_*`` inputs     SS      228.2         718.8
-``desc_*``, ``cmpl_*`` inputs     FF      140.3         614.0
-``disp_credit``                   SS      228.2         858.8
-``disp_credit``                   FF      140.3         754.0
-``desc_ready``, ``cmpl_ready``    SS      493.1         642.4
-``desc_ready``, ``cmpl_ready``    FF      287.9         354.4
-``disp_valid``, ``disp_data``     SS      336.8         475.1
-``disp_valid``, ``disp_data``     FF      199.2         273.9
-APB inputs                        SS      255.1         4297.5
-APB inputs                        FF      141.6         4162.6
-APB outputs                       SS      5354.7        5441.2
-APB outputs                       FF      5187.9        5229.8
+``desc_*``, ``cmpl_*`` inputs     SS      221.2         714.0
+``desc_*``, ``cmpl_*`` inputs     FF      137.1         610.0
+``disp_credit``                   SS      221.2         854.0
+``disp_credit``                   FF      137.1         750.0
+``desc_ready``, ``cmpl_ready``    SS      459.0         614.3
+``desc_ready``, ``cmpl_ready``    FF      261.8         340.4
+``disp_valid``, ``disp_data``     SS      327.9         466.3
+``disp_valid``, ``disp_data``     FF      196.2         270.1
+APB inputs                        SS      258.7         4302.1
+APB inputs                        FF      147.2         4168.2
+APB outputs                       SS      5371.7        5454.8
+APB outputs                       FF      5195.5        5236.1
 ================================  ======  ============  ============
 
 A neighbour whose launching flops are clocked no earlier than the block's
@@ -210,12 +210,12 @@ registers, and one clocked later eats into the 450 ps or 590 ps budget.
 
 Because the minimum input delay counts from the reference register's early
 arrival and the port register captures on its own late arrival, the 5%
-derates on the clock tree open a gap of 24 ps at FF and 41 ps at SS
-between the two in run 028, with no credit for the path that they share.
+derates on the clock tree open a gap of 23 ps at FF and 43 ps at SS
+between the two in run 030, with no credit for the path that they share.
 With the 8 ps hold uncertainty and the flop's hold time, a port path that
 has only its input buffer misses hold at FF by about 25 ps. Hold repair adds
-its 10 ps margin, so about 316 hold cells of some 37 ps a string pad the
-port paths (170 strings in run 028). In run 016, on ``desc_data[141]`` at FF
+its 10 ps margin, so about 368 hold cells of some 39 ps a string pad the
+port paths (168 strings in run 030). In run 016, on ``desc_data[141]`` at FF
 the input could change at 150.4 ps and reached the flop's pin at 161.0 ps
 through its input buffer, while the flop needed it held to 185.6 ps (clock
 at 172.0 ps, 8 ps uncertainty and 5.6 ps hold time). The specification's
@@ -228,18 +228,18 @@ delay, and the padding stays.
 ---------------------------------------
 
 The following table gives the mean arrival of the port registers and their
-skew, in ps, from the port skew check of sign-off in run 028, in the
+skew, in ps, from the port skew check of sign-off in run 030, in the
 functional mode. The windows of section 3.1 move with the difference
-between these means and those of the frozen design (core_clk 248.5 ps at
-SS and 152.1 ps at FF, apb_pclk 273.1 ps and 152.1 ps).
+between these means and those of the frozen design (core_clk 242.6 ps at
+SS and 148.5 ps at FF, apb_pclk 285.2 ps and 157.8 ps).
 
 ============  ======  ===============  ===============  ===============
 Clock         Corner  Frozen           Kit ECO          Metal ECO
 ============  ======  ===============  ===============  ===============
-``core_clk``  SS      248.5, 9.3       255.8, 8.8       255.8, 8.9
-``core_clk``  FF      152.1, 9.3       156.3, 9.9       156.3, 9.9
-``apb_pclk``  SS      273.1, 12.3      274.7, 12.1      274.7, 12.0
-``apb_pclk``  FF      152.1, 1.8       152.9, 1.9       152.9, 1.9
+``core_clk``  SS      242.6, 16.4      249.7, 17.0      249.7, 17.1
+``core_clk``  FF      148.5, 17.5      152.7, 18.3      152.7, 18.4
+``apb_pclk``  SS      285.2, 13.4      287.0, 13.0      286.6, 13.0
+``apb_pclk``  FF      157.8, 0.9       158.7, 1.1       158.5, 1.1
 ============  ======  ===============  ===============  ===============
 
 Each entry gives the mean, then the skew over the port registers, which
@@ -353,9 +353,9 @@ The model leaves the following out:
 The SRAM macros have typical views only and take a 10% derate on each side.
 Because every port is registered, no arc of the model passes through a
 macro, but the block's internal slack through the macros rests on those
-views and is an estimate. In run 028 the worst hold slack of any mode and
-corner is +10.4 ps in the frozen design, at FF in both modes, +10.8 ps after
-the late kit ECO and +10.8 ps in the metal ECO. A top that is timed flat and sees more fast-corner wire at
+views and is an estimate. In run 030 the worst hold slack of any mode and
+corner is +10.5 ps in the frozen design, at FF in both modes, +10.6 ps after
+the late kit ECO and +10.6 ps in the metal ECO. A top that is timed flat and sees more fast-corner wire at
 the ports may need its own hold repair there.
 
 
@@ -389,9 +389,9 @@ the chip's own drop from its supply to the bumps adds to it. The following
 table gives the drop of both designs.
 
 =====  ===================  ===================  ===================
-Rail   Frozen (run 028)     Kit ECO (run 028)    Metal ECO (run 028)
+Rail   Frozen (run 030)     Kit ECO (run 030)    Metal ECO (run 030)
 =====  ===================  ===================  ===================
-VDD    1.31%                1.31%                1.31%
+VDD    1.30%                1.30%                1.30%
 VSS    1.44%                1.44%                1.44%
 =====  ===================  ===================  ===================
 
@@ -418,14 +418,14 @@ fakeregfile_128x64   4      2 mW        8 mW
 fakeram7_256x32      4      1.5 mW      6 mW
 ===================  =====  ==========  ========
 
-The following table gives the power of the three designs in run 028.
+The following table gives the power of the three designs in run 030.
 
 ===================  ================  ================  ================
 Figure               Frozen            Kit ECO           Metal ECO
 ===================  ================  ================  ================
-Total                116.7 mW          117.1 mW          117.1 mW
-Macros               97.4 mW           97.4 mW           97.4 mW
-Clock tree           4.9 mW            5.0 mW            5.0 mW
+Total                117.7 mW          118.1 mW          118.1 mW
+Macros               97.4 mW           97.5 mW           97.5 mW
+Clock tree           5.4 mW            5.5 mW            5.5 mW
 Leakage              2.5 mW            2.5 mW            2.5 mW
 ===================  ================  ================  ================
 
@@ -442,8 +442,8 @@ views and are estimates.
 =====================
 
 The design uses full scan in 8 chains, with ``scan_in[i]`` and
-``scan_out[i]`` at the ends of chain i. In run 028 the chains hold 1,886
-to 1,890 flip-flops each, the 112 spare flip-flops included, in all three
+``scan_out[i]`` at the ends of chain i. In run 030 the chains hold 1,947
+to 1,958 flip-flops each, the 112 spare flip-flops included, in all three
 designs. A chain that passes from one clock domain to the other goes
 through a lockup latch, and each design has two.
 
@@ -500,7 +500,7 @@ capacitance of M1 to M7. ``make views-read``, ``make eco-views-read`` and
 ``make metal-views-read`` read each set back in the layout tool, as the
 Sueca-TSU Hand-Off Views notes describe, and those notes give the figures of
 all three sets. ``make signoff`` builds and reads the three sets, and
-release 1.3 hands over the sets of run 028. Their parasitics are extracted
+release 1.3 hands over the sets of run 030. Their parasitics are extracted
 as sign-off extracts them.
 
 
@@ -514,23 +514,23 @@ capacitance of M1 to M7 by 10% in the layer RC values and the extraction
 rules. The following table compares the three designs.
 
 =================================  ==================  ==================  ==================
-Figure                             Frozen (run 028)    Kit ECO (run 028)   Metal ECO (run 028)
+Figure                             Frozen (run 030)    Kit ECO (run 030)   Metal ECO (run 030)
 =================================  ==================  ==================  ==================
-Synthesized or reference cells     86,513              88,254              87,724
-Banned instances                   942                 0                   0
-Cell area                          13,549.9 um2        13,787.9 um2        13,787.9 um2
-Signal wire length                 706,693 um          711,881 um          714,456 um
+Synthesized or reference cells     88,483              90,193              89,350
+Banned instances                   919                 0                   0
+Cell area                          13,875.3 um2        14,140.4 um2        14,140.4 um2
+Signal wire length                 750,016 um          755,049 um          757,502 um
 Unit capacitance, M1 to M7         as installed        +10%                +10%
-Setup slack, SS, flip-flops        +57.5 ps            +40.1 ps            +39.9 ps
-Hold slack, SS and FF, both modes  +10.4 ps            +10.8 ps            +10.8 ps
-SLVT share of cells                1.52%               1.53%               1.53%
-Static drop, VDD and VSS           1.31%, 1.44%        1.31%, 1.44%        1.31%, 1.44%
+Setup slack, SS, flip-flops        +67.1 ps            +33.8 ps            +33.8 ps
+Hold slack, SS and FF, both modes  +10.5 ps            +10.6 ps            +10.6 ps
+SLVT share of cells                1.72%               1.22%               1.22%
+Static drop, VDD and VSS           1.30%, 1.44%        1.30%, 1.44%        1.30%, 1.44%
 =================================  ==================  ==================  ==================
 
 The kit ECO's reference for equivalence is the frozen synthesized netlist
 with the same replacements, hence its larger count, and the metal ECO's is
-the synthesized patched RTL. In run 028 the replacement added 2,681 cells,
-and the kit ECO added 2,768 in all with repair. Registers, taps, spares and
+the synthesized patched RTL. In run 030 the replacement added 2,628 cells,
+and the kit ECO added 2,713 in all with repair. Registers, taps, spares and
 the clock tree are locked, so the kit ECO changes only logic, repair
 buffers and hold cells, and every timing arc at the ports keeps its
 register. The ECOs' parasitics carry the raised capacitance, so their slack
@@ -576,13 +576,13 @@ Software that uses the flag should note the following.
 
 The change's two new registers sit on spare flip-flops, which keep their
 spare names in the layout. The following table gives them for the metal
-database of run 028. A timing or test script that names the
+database of run 030. A timing or test script that names the
 registers by their RTL names must use these instances.
 
 =====================================  ================  ===========
 RTL register                           Instance          Clock
 =====================================  ================  ===========
-``u_config.credit_excess``             spare_1_flop_1    ``core_clk``
+``u_config.credit_excess``             spare_1_flop_0    ``core_clk``
 ``u_config.reg_hold_excess_clear``     spare_0_flop_1    ``apb_pclk``
 =====================================  ================  ===========
 

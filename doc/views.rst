@@ -68,10 +68,10 @@ is not used (section 4.1).
 Each corner's timing model and clock arrivals come from a session with only
 that corner's libraries loaded, because with both loaded the fast model
 takes the slow clock-to-output. The make rule runs one session a corner,
-each with that corner's libraries alone, and in run 028 the log of the slow
+each with that corner's libraries alone, and in run 030 the log of the slow
 session read 15 cell libraries, all at SS, and that of the fast session 15,
 all at FF. The fast model's clock-to-output of ``disp_data[0]`` starts at
-196.9 ps against 322.0 ps in the slow model. Only the sessions that write
+196.2 ps against 321.8 ps in the slow model. Only the sessions that write
 the constraints of a mode load both corners, and they write no timing
 model. The models are written from the functional
 constraints without their driving cells, which would otherwise be counted
@@ -125,13 +125,13 @@ following:
 * a driver without parasitics, or with only part of them.
 
 A driver whose net has no load has no wire and no parasitics. Such drivers
-are counted apart and do not fail. In run 028 the frozen set has 936 of
-them: the 728 outputs of the unused spare gates, 83 outputs of full adders,
+are counted apart and do not fail. In run 030 the frozen set has 931 of
+them: the 728 outputs of the unused spare gates, 78 outputs of full adders,
 52 SRAM read-data bits that nothing reads, and the 73 reserved input ports
 ``desc_data[255:208]`` and ``apb_pwdata[31:7]``. The ECO gives no
 replacement cell to an output that drives no load, so the ECO set has 853,
-without the full adders. The metal ECO set has 813, because the change
-takes 41 spare gates and leaves one inverter of the old logic of
+without the full adders. The metal ECO set has 810, because the change
+takes 44 spare gates and leaves one AO221 cell of the old logic of
 ``u_config.reg_rdata[2]`` without a load.
 
 The one-instance top takes only the constraints on clocks and ports, since
@@ -341,39 +341,40 @@ those paths keep some 5.7 ns of setup slack.
 5 Results
 =========
 
-The figures below come from run 028, the release run of commit
-``5be8027``, with the views written and read at eight threads by ``make
+The figures below come from run 030, the release run of commit
+``38373f4``, with the views written and read at eight threads by ``make
 views``, ``make eco-views`` and ``make metal-views`` and their reading
 targets. The following table gives the worst slack of the netlist sessions
 against the sign-off command's on the same database, in ps. Setup is an
 estimate at SS and hold an estimate at FF wherever an SRAM path sets it.
 Setup is that of flip-flops and ports, because the views and sign-off
-both give 0 ps at the scan lockup latch ``scan_lockup_1_21``, which borrows
+both give 0 ps at the scan lockup latch ``scan_lockup_1_25``, which borrows
 time from its open phase.
 
 =========  ============  ===========  ==============  ==========  =============
 Set        Mode, corner  Setup views  Setup sign-off  Hold views  Hold sign-off
 =========  ============  ===========  ==============  ==========  =============
-Frozen     func, SS      +57.5        +57.5           +29.9       +29.8
-           func, FF      +347.1       +347.7          +10.4       +10.4
-           shift, SS     +791.3       +821.3          +29.9       +29.8
-           shift, FF     +889.1       +897.8          +10.4       +10.4
-Kit ECO    func, SS      +39.9        +40.1           +30.1       +30.1
-           func, FF      +327.5       +327.1          +10.8       +10.8
-           shift, SS     +789.4       +819.4          +30.1       +30.1
-           shift, FF     +888.1       +896.9          +10.8       +10.8
-Metal ECO  func, SS      +39.7        +39.9           +30.1       +30.1
-           func, FF      +327.6       +328.4          +10.8       +10.8
-           shift, SS     +789.5       +819.4          +30.1       +30.1
-           shift, FF     +888.1       +896.9          +10.8       +10.8
+Frozen     func, SS      +66.9        +67.1           +26.9       +26.9
+           func, FF      +299.2       +318.9          +10.5       +10.5
+           shift, SS     +788.8       +812.3          +26.9       +26.9
+           shift, FF     +888.9       +897.1          +10.5       +10.5
+Kit ECO    func, SS      +33.7        +33.8           +27.1       +27.1
+           func, FF      +300.9       +321.3          +10.6       +10.6
+           shift, SS     +787.6       +811.0          +27.1       +27.1
+           shift, FF     +888.2       +896.6          +10.6       +10.6
+Metal ECO  func, SS      +33.7        +33.8           +27.1       +27.1
+           func, FF      +300.7       +321.7          +10.6       +10.6
+           shift, SS     +787.6       +810.9          +27.1       +27.1
+           shift, FF     +888.2       +896.6          +10.6       +10.6
 =========  ============  ===========  ==============  ==========  =============
 
 Hold agrees with sign-off within 0.1 ps in every mode and corner of the
-three sets. The shift mode's worst setup paths end at APB ports, where the
-views are pessimistic (section 4.3). The frozen netlist holds 95,434
-instances with 0 unannotated and 936 open drivers, the kit ECO netlist
-97,261 with 0 unannotated and 853 open drivers, and the metal ECO netlist
-97,261 with 0 unannotated and 813 open drivers. The open drivers include the
+three sets. The shift mode's worst setup paths end at APB ports, and those
+of the functional mode at FF at ``scan_out[1]``, where the views are
+pessimistic (section 4.3). The frozen netlist holds 98,118 instances with
+0 unannotated and 931 open drivers, the kit ECO netlist 99,913 with 0
+unannotated and 853 open drivers, and the metal ECO netlist 99,913 with 0
+unannotated and 810 open drivers. The open drivers include the
 outputs of the unused spare gates. Both bad sets failed with exactly their expected
 misses.
 
@@ -391,6 +392,6 @@ misses.
 * The endpoint-by-endpoint comparison of sections 4.2 and 4.3 was made on
   the run 014 database against that run's sign-off reports, and that of
   section 4.4 on the frozen set of run 016 (run 018). No make target
-  repeats them, and run 028 compares the worst slack of each mode and
+  repeats them, and run 030 compares the worst slack of each mode and
   corner only. The ECO sets were not compared endpoint by endpoint.
 * The GDS is checked for its header only. The layout tool does not read it.

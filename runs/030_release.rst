@@ -122,8 +122,13 @@ with the RTL's assertions over seeds 2 to 12, 110 runs in all, on commit
 ``f6761e8``.
 
 
-4 Not Run
-=========
+4 Not Run and Not Traced
+========================
+
+* The frozen views' writing session reports a hold WNS of -1.7 ps at FF
+  (``views/slack_fast.rpt``), where sign-off and the reading check of the
+  netlist give +10.5 ps. The kit and metal ECO sets report +0.4 and
+  +0.2 ps there. The difference was not traced.
 
 * ``make model``: the Murphi models do not describe the writer's early
   close or intake's list.
